@@ -1,0 +1,259 @@
+Wanaka-RRE interface
+====================
+
+Wanaka-RRE takes the read responses of the NIC's RDMA reads, one 64-byte segment per descriptor, and turns each into a placement record that tells the DMA engine where in host memory the segment goes. Requests are issued to it beforehand. Each outstanding request owns one row of a bitmap, and the block reports when every segment of a request has arrived, or which segments to ask for again when the request's deadline passes.
+
+This page gives everything that can be seen at the ports and registers. The plan (Wanaka-RRE plan) gives the inside.
+
+Clocks and conventions
+----------------------
+
+Every port except the AHB-Lite slave is synchronous to ``clk`` (1.25 ns). The AHB-Lite slave runs on ``fab_clk`` (2.5 ns), which is asynchronous to ``clk``. Every stream uses valid/ready: a transfer happens on a rising edge of ``clk`` at which valid and ready are both high. Once valid is high it stays high, with its data unchanged, until the transfer. Ready may rise and fall freely. A cycle is one period of ``clk``. Bit 0 is the least significant bit of every field.
+
+Request IDs
+-----------
+
+A request ID is 12 bits.
+
+========== ======= =====================================================
+field      bits    meaning
+========== ======= =====================================================
+slice      [11:10] slice that holds the request
+row        [9:3]   row in that slice, below ``ROWS`` (128)
+generation [2:0]   life of the row, advanced at every allocation
+========== ======= =====================================================
+
+The transmit side learns the ID of a new request from its issued record, and stamps it on every descriptor of that request.
+
+Ports
+-----
+
+=================== ===== ======= ==========================================
+port                dir   width   meaning
+=================== ===== ======= ==========================================
+``clk``             in    1       core clock
+``fab_clk``         in    1       AHB-Lite clock
+``rst_n``           in    1       core reset, active low, asynchronous
+``fab_rst_n``       in    1       ``fab_clk`` reset, active low, asynchronous
+``descN_valid``     in    1       descriptor lane N (N = 0 to 3)
+``descN_ready``     out   1
+``descN_data``      in    96      descriptor
+``placeN_valid``    out   1       placement lane N, from slice N
+``placeN_ready``    in    1
+``placeN_data``     out   128     placement record
+``issue_valid``     in    1       request issue
+``issue_ready``     out   1
+``issue_data``      in    80      request
+``cpl_valid``       out   1       completion records
+``cpl_ready``       in    1
+``cpl_data``        out   64      completion record
+``reissue_valid``   out   1       missing ranges
+``reissue_ready``   in    1
+``reissue_data``    out   32      range
+``ahb_*``           both          AHB-Lite slave on ``fab_clk``
+``scan_en``         in    1       scan shift enable, 0 in functional mode
+``scan_in``         in    21      scan chain inputs
+``scan_out``        out   21      scan chain outputs
+=================== ===== ======= ==========================================
+
+Descriptor (``descN_data``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================ ======== ====================================
+field                        bits     use
+============================ ======== ====================================
+request ID                   [11:0]   selects slice, row and generation
+segment                      [18:12]  0 to 127
+path                         [24:19]  ignored
+receive buffer address       [88:25]  copied to the placement record
+reserved                     [95:89]  ignored
+============================ ======== ====================================
+
+A descriptor may enter on any lane. Its ID selects the slice that handles it, and its placement leaves on the placement lane of that slice.
+
+Placement record (``placeN_data``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================ ======== ====================================
+field                        bits     value
+============================ ======== ====================================
+host address bits 47 to 6    [41:0]   request base plus segment, modulo 2^42; 0 for a stale descriptor
+request ID                   [53:42]  from the descriptor
+segment                      [60:54]  from the descriptor
+duplicate                    [61]     the segment had already arrived
+stale                        [62]     the request is not outstanding
+out of range                 [63]     the segment lies beyond the last segment
+receive buffer address       [127:64] from the descriptor
+============================ ======== ====================================
+
+At most one flag is set. Stale is judged first, then out of range, then duplicate. A record with no flag set is the first arrival of that segment, and the DMA engine writes it to host memory. A flagged record must be dropped by the DMA engine and its receive buffer freed.
+
+Request issue (``issue_data``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================ ======== ====================================
+field                        bits     use
+============================ ======== ====================================
+base address bits 47 to 6    [41:0]   host address of segment 0
+last segment                 [48:42]  segments 0 to last make up the request
+timeout                      [62:49]  ticks until the first expiry
+reserved                     [63]     ignored
+requester tag                [79:64]  echoed in the issued record
+============================ ======== ====================================
+
+Completion record (``cpl_data``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================ ======== ====================================
+field                        bits     value
+============================ ======== ====================================
+kind                         [1:0]    0 issued, 1 done, 2 aborted
+request ID                   [13:2]
+requester tag                [29:14]  issued records only, else 0
+reissue count                [31:30]  expiries that produced ranges; 0 in an issued record
+reserved                     [63:32]  0
+============================ ======== ====================================
+
+Reissue range (``reissue_data``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================ ======== ====================================
+field                        bits     value
+============================ ======== ====================================
+request ID                   [11:0]
+first segment                [18:12]  first missing segment of the range
+last segment                 [25:19]  last missing segment of the range
+reserved                     [31:26]  0
+============================ ======== ====================================
+
+Normal operation
+----------------
+
+Issue
+~~~~~
+
+A request on ``issue`` is given a free row. The slice is chosen round robin among the slices that have a free row, starting after the slice chosen last. Within the slice the row is the first free one at or after the row after the one given out last in that slice, wrapping at ``ROWS``. The row's generation advances by one (modulo 8), and the request's deadline is set to the time base plus its timeout. Its issued record (kind 0) then goes out on ``cpl`` with the new ID and the requester tag. Issued records leave in issue order, and each leaves only after the row is ready for its descriptors, so a descriptor sent after the issued record is seen is never stale.
+
+The issue port holds one request while it is allocated, which takes about six cycles, so ``issue_ready`` is low for part of that time. It also stays low while no slice has a free row, while the completion path is full, and during the hold after a core reset (Resets).
+
+Descriptors and placements
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each accepted descriptor makes exactly one placement record, on the placement lane of its slice. For a descriptor with ID (slice, row, generation) and segment s, where the row holds request R:
+
+* stale if the row is not active, or its generation differs from the ID's. Nothing else happens.
+* out of range if s is greater than R's last segment. Nothing else happens.
+* duplicate if segment s of R has already arrived. Nothing else happens.
+* otherwise segment s is recorded as arrived, and the record carries host address base + s. If every segment from 0 to last has now arrived, R is done: its row becomes quarantined and a done record (kind 1) is queued.
+
+A slice handles its descriptors one at a time in the order that its crossbar arbiter passes them on, and its placement records leave in that order. Descriptors from one lane to one slice keep their order. Descriptors from different lanes that compete for one slice are taken round robin, and their order is free. So when two copies of one segment arrive on two lanes, either one may be the unflagged record.
+
+With no contention and every ready high, a descriptor accepted in cycle 0 has ``placeN_valid`` high in cycle 7. The bound is 9 cycles. A slice takes one descriptor per cycle back to back, also on a single request, so the four slices together take 3.2 G descriptors/s.
+
+Completion order
+~~~~~~~~~~~~~~~~
+
+A done or aborted record of a request leaves on ``cpl`` only after every placement record that its slice produced before the request ended has been accepted on ``placeN``. The DMA engine can therefore release a request's buffer as soon as it sees the done record. The order between a request's done or aborted record and its reissue ranges is free. Records of different slices leave in a free order.
+
+Deadlines, expiry and reissue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Time is counted in ticks of ``TICK_DIV`` + 1 cycles. The time base is 15 bits, and a deadline is the time base plus a 14-bit interval, modulo 2^15. A request has expired when the 15-bit difference between the time base and its deadline is not negative. A sweep visits every row of each slice once per pass and starts a pass at each tick.
+
+When the sweep finds an active request expired:
+
+* if it has expired ``MAX_REISSUE`` times before, it is aborted: its row becomes quarantined and an aborted record (kind 2) is queued, with the count of expiries that produced ranges.
+* otherwise its reissue count rises by one, its missing segments go out on ``reissue`` as ranges, lowest first, each a run of consecutive missing segments, and its deadline becomes the time base plus ``REARM``. The last range runs to segment 127 whatever the request's last segment (A stepping). The transmit side drops what lies beyond the last segment.
+
+A request whose row sees a descriptor in the slice pipeline when the sweep reaches it is left for the next pass. The sweep revisits every row within ``ROWS`` x (``SWEEP_WAIT`` + 2) cycles plus the time that ``reissue`` is held back. For the expiry test to stay correct, this must stay below 2^14 ticks less the longest timeout or ``REARM``, so ``reissue_ready`` must not be held low for more than about 2^13 ticks.
+
+A request that completes while its ranges are still going out keeps its done record, and ranges already extracted may still leave. Its deadline is not re-armed. A request is never both done and aborted, and never done twice.
+
+Quarantine and row reuse
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A done or aborted request's row stays quarantined until ``QUARANTINE`` ticks have passed (checked by the sweep), then becomes free. Descriptors to a quarantined or free row are stale. The generation has 8 values, so one ID comes back only after eight lives of its row, which take at least 8 x ``QUARANTINE`` ticks. ``QUARANTINE`` must therefore be at least one eighth of the network's longest segment lifetime, in ticks, so that no late segment of an earlier life can match. The reset value (128 ticks of 1 us) covers a lifetime of 1 ms.
+
+Where requests meet
+-------------------
+
+=============================================== ==========================================================
+case                                            outcome
+=============================================== ==========================================================
+two descriptors to one segment, back to back    the first is unflagged, the second a duplicate
+the same, on two lanes in one cycle             one is unflagged, the other a duplicate; which one is free
+a duplicate right behind the completing segment a duplicate, or stale if it is merged after the row has left the active state; it completes nothing
+a descriptor after its request completed        stale
+a descriptor after its request was aborted      stale
+a segment and the sweep's expiry of its request the segment is placed unflagged if it is merged before the sweep's decision, and the expiry is then dropped; after the decision it counts for the request, or is stale if the request was aborted
+final segment and the sweep on the last expiry  either done or aborted, never both; the segment's record is unflagged if done, stale if aborted
+an old segment after its row was reused         stale, since the generation differs
+an old segment after eight reuses               placed for the new request; prevented by ``QUARANTINE``
+an issue while no slice has a free row          waits at ``issue_ready``
+many rows expiring while ``reissue`` is held    every range is kept; the sweep waits, descriptors are not stalled
+an AHB write while the core reset pulses        ERROR if the core was in reset when the access needed it; otherwise done once
+=============================================== ==========================================================
+
+Back-pressure
+-------------
+
+``placeN_ready`` low holds slice N's pipeline once its 4-entry placement FIFO and the 2-entry output register fill, and then its descriptors back up through the crossbar to every lane that feeds it. ``cpl_ready`` low fills the 64-entry completion staging FIFO, then each slice's completion FIFO, and then stalls every slice and ``issue``. ``reissue_ready`` low fills the 256-entry reissue staging FIFO and then holds the sweeps; descriptors keep flowing. No record is ever lost or repeated.
+
+Registers
+---------
+
+The registers sit on ``clk`` behind the AHB-Lite slave. Accesses are single 32-bit words, and ``ahb_haddr[1:0]`` must be 0. Every register resets with the core reset.
+
+======= ============== ====== ============ =====================================================
+address name           access reset        bits
+======= ============== ====== ============ =====================================================
+0x000   ID             RO     0x5252_0001  block identity
+0x004   STATUS         RO     see text     [0] issue hold active, [30:16] time base
+0x008   TICK_DIV       RW     799          [15:0] cycles per tick, less one
+0x00C   QUARANTINE     RW     128          [13:0] ticks
+0x010   REARM          RW     1000         [13:0] ticks added to the time base at each re-arm
+0x014   MAX_REISSUE    RW     3            [1:0] expiries with ranges before abort
+0x018   SWEEP_WAIT     RW     16           [7:0] cycles the sweep waits for a free read slot
+0x020   ISSUED         RC     0            issued records
+0x024   DESCRIPTORS    RC     0            accepted descriptors
+0x028   DUPLICATES     RC     0            duplicate records
+0x02C   STALE          RC     0            stale records
+0x030   OUT_OF_RANGE   RC     0            out-of-range records
+0x034   DONE           RC     0            done records
+0x038   ABORTED        RC     0            aborted records
+0x03C   EXPIRIES       RC     0            expiries that produced ranges
+0x040   RANGES         RC     0            ranges extracted
+======= ============== ====== ============ =====================================================
+
+Unlisted bits read 0 and ignore writes. RC counters are 32 bits, wrap, count events of all four slices, and clear on any write. A write to a read-only register and any access to an unmapped word completes with OKAY and has no effect, and reads give 0. A change of ``TICK_DIV`` takes effect at the next tick. A counter increment and a clearing write in the same cycle leave the counter at 0.
+
+AHB-Lite slave
+~~~~~~~~~~~~~~
+
+The slave decodes a transfer when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. IDLE and BUSY transfers get a zero-wait OKAY. A transfer whose ``ahb_hsize`` is not 2 (word) or whose ``ahb_haddr[1:0]`` is not 0 gets an ERROR. Every other transfer needs the core: the slave inserts wait states while it passes the access to ``clk`` and back, which takes about 6 ``fab_clk`` cycles, and completes with OKAY. If the core is in reset when the access starts or while it waits, the transfer ends with ERROR instead, and a write may or may not have taken effect before the reset, which clears it anyway. ERROR is the usual two-cycle response. ``ahb_hburst`` and ``ahb_hprot`` are ignored, and a burst is handled as its single beats.
+
+Resets
+------
+
+Each reset is asynchronous at its pin, synchronised in its own domain and used as a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. Its effect therefore starts two to three cycles of its clock after the pin falls and ends two to three cycles after it rises.
+
+=============== ================================================================= =====================
+reset           what it clears                                                    minimum low time
+=============== ================================================================= =====================
+``rst_n``       all core logic and registers, every row (all become free), every  16 cycles of ``clk``
+                FIFO, counter and the time base
+``fab_rst_n``   the AHB-Lite slave and its side of the handshake                  8 cycles of ``fab_clk``
+=============== ================================================================= =====================
+
+The minimum lengths cover the two-stage synchroniser in the reset's own domain, the two further register stages that carry the core reset to the slices, and the two-stage copy of each reset into the other domain, which must see the reset for at least one edge. Both resets may be asserted in any order and overlap in any way.
+
+While the core is in reset, and until the slices are out of reset, ``descN_ready``, ``issue_ready`` and ``placeN_valid``, ``cpl_valid`` and ``reissue_valid`` are low, so no port accepts or offers a transfer. Records and descriptors inside the block are lost, and requests outstanding before the reset are forgotten. After the reset ``descN_ready`` rises within 8 cycles.
+
+``issue_ready`` stays low after a core reset until the time base has passed 8 x ``QUARANTINE`` ticks (STATUS[0] shows the hold). Row generations restart at reset, so a late segment of a request issued before the reset could otherwise match a new request with the same ID. The hold uses the live ``QUARANTINE`` and ``TICK_DIV`` registers, so software that knows no old segment is in flight can shorten it by writing them first.
+
+While only ``fab_clk`` is in reset, the AHB-Lite slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY, and the core keeps running. An access that was waiting for the core is abandoned, and a write that the core had not yet taken is dropped. The core takes a new access only after it has seen the request line low since its own reset ended, and the slave starts one only while the acknowledge is low and the core is out of reset, so an access is never done twice or answered with another's data.
+
+Scan
+----
+
+In scan shift (``scan_en`` high, ``clk`` and ``fab_clk`` at 10 ns) the flops form 21 chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 15 lie in the slices, four each (chain 4s to 4s+3 in slice s). Chains 16 to 19 are the top's ``clk`` chains and chain 20 its ``fab_clk`` chain. The chains invert, since the scan flop has only an inverted output. In functional mode ``scan_en`` must be 0 and ``scan_out`` is not defined.

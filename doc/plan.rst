@@ -1,0 +1,173 @@
+Wanaka-RRE plan
+===============
+
+Wanaka-RRE is the read-response reorder engine of a 1.6 Tb/s NIC. It sits between the receive pipeline, which delivers RDMA read responses as 64-byte segments sprayed over up to 64 paths, and the DMA engine, which writes them to host memory. Every outstanding request owns a 128-bit row of a bitmap in one of four slices. A segment sets its bit and leaves as a placement record with its host address. A request completes when the first missing segment lies beyond its last one, and a deadline sweep turns expired rows into ranges to reissue. The block is built in ASAP7 at 800 MHz as one slice master hardened and placed four times, under a top level that holds the crossbar, the allocator, the completion and reissue merges and the registers.
+
+What is seen at the ports and registers is in the Wanaka-RRE interface. This page covers how it is built.
+
+Levels and clocks
+-----------------
+
+=========== ============ =========================================================================
+level       module       contents
+=========== ============ =========================================================================
+slice       ``rre_slice`` hardened partition, ``ROWS`` requests (128), three 128x64 SRAMs
+top         ``rre_top``   four slices, crossbar, allocation, completion and reissue merge, registers, three 64x64 SRAMs
+=========== ============ =========================================================================
+
+=========== ========= ========= ===================================================
+clock       func      shift     drives
+=========== ========= ========= ===================================================
+``clk``     1.25 ns   10 ns     slices, crossbar, allocation, merges, register file
+``fab_clk`` 2.5 ns    10 ns     AHB-Lite slave
+=========== ========= ========= ===================================================
+
+The two clocks are asynchronous. The only paths between them are the AHB request and acknowledge handshake and the reset copies, all through two-flop synchronisers (``rre_sync``).
+
+``ROWS`` lives in ``rre_pkg`` so that the top and the slice agree on it without a parameter override. The SRAMs stay 128 words deep at any setting between 64 and 128.
+
+Reset pipeline
+--------------
+
+``rst_n`` passes ``rre_reset_sync`` (two flops) on ``clk``, then one register in the top and one in each slice before it is used. The extra stages let the reset cross the die as an ordinary timed path. A second copy of the top's core reset, delayed by three cycles, gates ``descN_ready`` and ``issue_ready``, so a port never accepts a transfer while a slice behind it is still in reset. ``fab_rst_n`` passes its own ``rre_reset_sync`` on ``fab_clk``. Each synchronised reset is also passed through a ``rre_sync`` into the other domain.
+
+Slice pipeline
+--------------
+
+A descriptor takes seven cycles from the pin to ``placeN_valid``. Cycle 0 is the cycle in which ``descN_valid`` and ``descN_ready`` are both high, and each row's work is loaded into a register at the end of its cycle.
+
+===== ====================== =============================================================================
+cycle stage                  work
+===== ====================== =============================================================================
+0     top lane register      capture, slice select from ID [11:10]
+1     top crossbar           round robin per slice over the four lanes, crossbar output register
+2     wire to the slice      slice ingress register (skid)
+3     S3 ingress             same-row compare with the descriptor in S4, segment one-hot, read-port arbitration, SRAM read addresses
+4     S4 merge               read data, bypass or hold registers, fresh flag, stale, out-of-range and duplicate flags, merged row, bitmap write, bypass register
+5     S5 retire and FIFO     host address add, placement record into the 4-entry FIFO, completion test of the merged row, row state update
+6     slice output           FIFO head on the slice's placement port, top output register
+7     top pin                ``placeN_valid`` high
+===== ====================== =============================================================================
+
+The latency is 7 of the 9 cycles allowed. The host address add was moved from cycle 4 to cycle 5, where only the FIFO write follows it, so the cycle-4 path from the SRAMs ends at the merged row and the bitmap write.
+
+Bitmap and bypass
+~~~~~~~~~~~~~~~~~
+
+A row is split over ``u_bitmap_lo`` (segments 0 to 63) and ``u_bitmap_hi`` (64 to 127). Both halves and ``u_context`` are read together at the end of S3 and written together at the end of S4, so a read in S3 sees every write of a descriptor that left S4 at least one cycle earlier. The only descriptor whose write it can miss is the one in S4 at the same time, and S3 compares the rows. On a match it reads nothing, and S4 takes the row and the context word from the bypass register, which holds the row as written by the previous descriptor (or as read, with the fresh flag applied, when that one wrote nothing) and its context word. The context word is bypassed too, because the free read slot may have been given to the sweep for another row.
+
+Every write is a full-row write of both halves. Allocation never writes the bitmap: it sets the row's fresh flag, S4 then reads the row as zeros, and the first descriptor that writes clears the old request's bits with its full-row write and clears the flag.
+
+Stall
+~~~~~
+
+The slice stalls S3, S4 and S5 together from a registered flag, set when the placement FIFO held at least 3 records in the previous cycle or the completion FIFO held at least 3. Because the flag is registered, one more record can land after the count reaches the threshold, so the 4-entry FIFOs never overflow. A stalled S4 copies its read data into hold registers in its first cycle, so a read slot given to the sweep during the stall never changes what it works on. A stalled S3 repeats its read in the cycle in which the stall ends. Each descriptor writes the bitmap once, as it leaves S4.
+
+Row state
+~~~~~~~~~
+
+``rre_slice_rows`` keeps, for every row, its state (free, active, quarantined), generation, fresh flag and 2-bit reissue count in flops. The state and generation are checked in S4 for the stale flag, and again when any change takes effect:
+
+* S5 completes a request only for a descriptor that set a new bit, and only while the row is active with the descriptor's generation. The row becomes quarantined in that cycle, and a masked context write sets its quarantine end to the time base plus ``QUARANTINE``.
+* The sweep's abort, expiry and re-arm take effect only while the row is still active with the generation that the sweep read, and only while no descriptor to that row is in S3, S4 or S5. A pending re-arm is dropped if that no longer holds when its write comes up.
+* Allocation of a row waits while any descriptor to that row is in S3, S4 or S5, so no old read or bypass of the row survives it.
+
+These rules make completion, abort and re-arm of one request mutually exclusive, and the murphi pipeline model checks that.
+
+Context write port
+~~~~~~~~~~~~~~~~~~
+
+``u_context`` has one write port. S5's quarantine write goes first, because the pipeline can't wait. Allocation comes next, and the sweep's abort and re-arm writes last. An allocation or sweep write that loses simply waits a cycle.
+
+Completion and its order
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Done and aborted records go into a 4-entry completion FIFO in the slice. Each entry carries the number of placement records that were pushed before it and have not yet been accepted at the ``placeN`` pins. The top returns a ``place_taken`` pulse for each accepted record, every entry's count falls by one on it, and the head leaves only at zero. So a done record never passes the request's last placement (the case of the second review where ``placeN_ready`` is held low).
+
+Sweep and ranges
+~~~~~~~~~~~~~~~~
+
+``rre_slice_sweep`` keeps the 15-bit time base and walks a row pointer over the rows, one pass per tick. Free rows are passed in one cycle. An active or quarantined row needs a read slot: any cycle in which S3 has no descriptor, has one to the same row as S4, or is stalled. After ``SWEEP_WAIT`` cycles without a slot, S3 takes no new descriptor for one cycle. The sweep skips a row that is in S3 or S4 when it would read it and comes back on the next pass.
+
+The read gives the row (fresh flag applied) and its context word, which the sweep keeps in a register beside the range extractor. In the next cycle it decides:
+
+* quarantined and past its quarantine end: the row becomes free and is reported to the allocator.
+* active and expired with a reissue count equal to ``MAX_REISSUE``: abort, if the completion FIFO has room and S5 holds no writing descriptor.
+* active and expired otherwise: the reissue count rises, and ``rre_slice_range`` extracts the missing ranges from the kept row, two cycles a range (find the next missing segment, then the end of its run). The ranges leave under valid/ready. When the last one has gone, the sweep writes the kept context word back with the deadline set to the time base plus ``REARM``.
+
+While the extractor holds a row, the sweep reads no other. In the A stepping the last range runs to segment 127. The kept context word holds the last segment beside the extractor, so the B stepping can clip the ranges with spare gates alone.
+
+Slice ports
+-----------
+
+The slice talks to the top only through registered, cycle-exact interfaces. All are on ``clk``.
+
+=================== ===== ======= =====================================================================================
+port                dir   width   use
+=================== ===== ======= =====================================================================================
+``rst_n``           in    1       synchronous core reset from the top, registered again in the slice
+``in_*``            in    83      descriptor from the crossbar, {receive buffer [63:0], segment [6:0], ID [11:0]}, valid/ready
+``place_*``         out   128     placement record, valid/ready, the FIFO head
+``place_taken``     in    1       pulse for each of this slice's records accepted at the ``placeN`` pins
+``alloc_valid``     in    1       one-cycle allocation request with ``alloc_row``, ``alloc_base``, ``alloc_last``, ``alloc_timeout``
+``alloc_ack``       out   1       one-cycle pulse with ``alloc_gen``, once the row is active and its context written
+``free_valid``      out   1       one-cycle pulse with ``free_row``, a row that left quarantine
+``cpl_*``           out   13      {reissue count [1:0], aborted, ID [9:0]}, valid/ready
+``range_*``         out   24      {last [6:0], first [6:0], ID [9:0]}, valid/ready
+``tick``            in    1       one-cycle pulse per tick
+``cfg_*``           in    38      ``QUARANTINE``, ``REARM``, ``MAX_REISSUE``, ``SWEEP_WAIT`` from the register file
+``events``          out   8       one-cycle pulses: descriptor, duplicate, stale, out of range, done, aborted, expiry, range
+``scan_*``          both  9       ``scan_en``, four chains in and out
+=================== ===== ======= =====================================================================================
+
+The slice does not know its own number, so it sends only ID [9:0] in completion and range records and the top adds bits [11:10]. The top sends at most one allocation to a slice until its acknowledge. At reset every row is free and the top's free vectors hold ``ROWS`` ones, and afterwards the free reports keep them equal to the rows that are free and not yet handed out. ``place_taken`` comes from the top's output register, so it may lag the pin by a cycle. A count of at most seven outstanding records fits, since the slice FIFO holds four and the top's output register two.
+
+Top units
+---------
+
+============================= =======================================================================================
+unit                          job
+============================= =======================================================================================
+``rre_xbar``                  four lane skid registers, a round-robin arbiter and 4:1 mux per slice, four output skid registers
+``rre_alloc``                 issue skid, a free vector of ``ROWS`` bits per slice fed by the slices' free reports, slice and row choice, allocation request and acknowledge, issued record
+``rre_cpl_merge``             round robin over the issued records and the four slices' completion records into the 64-entry staging FIFO (``u_cpl_stage``)
+``rre_reissue_merge``         round robin over the four slices' ranges into the 256-entry staging FIFO, two ranges a word in ``u_reissue_stage0`` and ``u_reissue_stage1``
+``rre_ahb``                   AHB-Lite slave on ``fab_clk``, holding registers, fabric side of the handshake
+``rre_regs``                  core side of the handshake, registers, tick divider, time base, issue hold, event counters
+============================= =======================================================================================
+
+The allocator handles one request at a time. It chooses the slice and row, sends a one-cycle allocation request, and waits for the slice's acknowledge, which carries the new generation once the context word is written and the row is active. Only then does the issued record enter the completion merge, so every descriptor sent after it finds the row ready.
+
+The AHB handshake
+~~~~~~~~~~~~~~~~~
+
+The fabric side captures the address phase and the write data into holding registers, which are not reset, and raises ``req``. The core side sees ``req`` through ``rre_sync``, makes the access, holds read data in its own holding register and raises ``ack``. The fabric side sees ``ack``, answers the transfer and drops ``req``, and the core then drops ``ack``. The core takes a request only after it has seen ``req`` low since its own reset ended, and the fabric side starts one only while ``ack`` is low and the core is out of reset, as seen through the reset copy. Address and data are stable whenever the other side samples them, so they cross without synchronisers.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle, first estimated at 246 by 164 um. The top's own logic lies in a 34 um strip along the west edge, next to the 1,094 signal pins that it serves, in pin order: placement output registers in the south, lane registers and crossbar in the middle, and the allocator, the merges, the three top SRAMs, the AHB slave and the registers in the north. The four slices lie east of it in two rows of two, 12 um apart: slice 0 south-near, slice 1 south-far, slice 2 north-near and slice 3 north-far, so slice order follows the placement lanes from the south. The north row is mirrored about the x axis.
+
+The slice is sized for 52% utilization from its synthesized area. In each slice ``u_bitmap_lo`` is mirrored so that its pins face those of ``u_bitmap_hi`` across the merge, bypass and retire logic, and ``u_context`` faces the address adder and the sweep. The slice's signal pins lie on its west edge on M4.
+
+Clocking
+~~~~~~~~
+
+``clk`` enters the north edge above the channel between the slice columns and runs down it to the middle channel, where it splits into an H whose four ends are the slice clock pins, at the middle of each slice's edge that faces the middle channel. A separate branch from the same root feeds the strip. ``fab_clk`` enters at the north-west corner beside the AHB slave.
+
+Power
+~~~~~
+
+The slice uses M1 to M5 with supply pins on M5. The top uses M1 to M7, with M6 and M7 straps over the whole die joined to the slices' M5 pins, and supply pins on M7. The static IR limit of 3% of 0.63 V per rail is split as 1.0% in the slice and 2.0% at the top, with each SRAM taken at 2.5 mW.
+
+Test structures
+---------------
+
+Scan flops are SDFHx1 to SDFHx4, swapped in by an odb script because scan_replace fails on ASAP7, and stitched after placement. Each slice has four chains, and the top has four ``clk`` chains and one ``fab_clk`` chain. No chain crosses a clock domain or a level, and none ends on a synchroniser's first stage.
+
+Spare cells are 2% of each level's cell area (NAND2, NOR2, INV, AOI22, OAI22, XNOR2 and scan flops), placed after global placement in clusters on a grid of at most 12 um over the bitmap, range and FIFO-control logic, so that every type lies within 15 um of any point there.
+
+B stepping
+----------
+
+B clips each missing range at the request's last segment in ``rre_slice_range``, taking the last segment from the sweep's kept context word, and lowers the placement FIFO's stall threshold from three records to two in ``rre_slice_place``, because the DMA engine's B adds a cycle of ready latency. Both are RTL patches in eco/ and a metal-only ECO on the routed A slice.
