@@ -1,0 +1,35 @@
+{
+  "top": "rre_slice",
+  "files": [
+    "rtl/rre_pkg.sv",
+    "rtl/rre_clock_gate.sv",
+    "rtl/rre_sram_2p.sv",
+    "rtl/rre_slice_ingress.sv",
+    "rtl/rre_slice_merge.sv",
+    "rtl/rre_slice_retire.sv",
+    "rtl/rre_slice_rows.sv",
+    "rtl/rre_slice_place.sv",
+    "rtl/rre_slice_sweep.sv",
+    "rtl/rre_slice_range.sv",
+    "rtl/rre_slice_events.sv",
+    "rtl/rre_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "rre_slice_tb",
+    "files": ["tb/rre_slice_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 30,
+    "plusargs": ["+test=workload", "+test=duplicates", "+test=stalls +seed=1", "+test=sweep +seed=2"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/rre_model.py",
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/rre_slice_func.sdc"]},
+  "goal": {"figure": "bench_descriptor_rate_gps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
