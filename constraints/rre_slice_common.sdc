@@ -1,4 +1,4 @@
-# rre_slice constraints common to both modes, read after the mode's clock and case analysis
+# rre_slice constraints shared by the flow and both sign-off modes, read after the clock and case analysis
 
 # clk
 set_clock_uncertainty -setup 35 [get_clocks clk]

@@ -5,4 +5,4 @@ create_clock -name clk -period 10000 [get_ports clk]
 # Hold scan_en high in shift, so that every clock gate is open and every scan flop takes its chain input.
 set_case_analysis 1 [get_ports scan_en]
 
-source [file join [file dirname [info script]] rre_slice.sdc]
+source [file join [file dirname [info script]] rre_slice_common.sdc]

@@ -29,7 +29,7 @@
   "model": "model/rre_model.py",
   "macros": ["fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/rre_slice_func.sdc"]},
+  "flow": {"config": "flow/settings/rre_slice.mk", "sdc": ["constraints/rre_slice.sdc"]},
   "goal": {"figure": "bench_descriptor_rate_gps", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

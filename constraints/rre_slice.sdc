@@ -1,0 +1,7 @@
+# rre_slice for the implementation flow
+
+create_clock -name clk -period 1250 [get_ports clk]
+
+# scan_en is left free here, so that the flow times and repairs the shift paths as well. Sign-off holds it by case analysis in each mode.
+
+source [file join [file dirname [info script]] rre_slice_common.sdc]

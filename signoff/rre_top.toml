@@ -1,0 +1,51 @@
+include = "signoff/rre_top.limits.toml"
+design = "designs/rre_top.json"
+
+[files]
+synth = "build/rre_top/1_synth.v"
+odb = "build/rre_top/6_final.odb"
+gds = "build/rre_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rre_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rre_top_shift.sdc"]
+
+# kit LEF and Liberty, with the project's models in place of the kit's
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# the hardened slice, placed four times
+[[macro]]
+name = "rre_slice"
+lef = "build/rre_slice/abstract/rre_slice.lef"
+gds = "build/rre_slice/6_final.gds"
+lib = { slow = "build/rre_slice/abstract/rre_slice_SS.lib", typical = "build/rre_slice/abstract/rre_slice_TT.lib", fast = "build/rre_slice/abstract/rre_slice_FF.lib" }
+
+# Scan ports face the tester in shift and an idle chain in functional mode, so
+# they get half a core cycle each way.
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+# Shift keeps every functional port's budget.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched on the placed database; the scan ports stand in the RTL with outputs tied low"
