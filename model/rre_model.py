@@ -178,6 +178,7 @@ class Range:
 
 class Row:
     def __init__(self):
+        # Generations restart at 0, so a row's first life after reset is 1.
         self.state = FREE
         self.generation = 0
         self.bits = 0
@@ -196,6 +197,7 @@ class Slice:
     def __init__(self, top, index, rows):
         self.top = top
         self.index = index
+        # The first request after reset takes row 0.
         self.rows = [Row() for _ in range(rows)]
         self.last_row = rows - 1
 
@@ -253,6 +255,7 @@ class Slice:
         behind = self.just_ended if back_to_back else None
         self.just_ended = None
 
+        # A row at or above ROWS is never active, so its descriptors are stale.
         row = self.rows[row_index] if row_index < len(self.rows) else None
         active = row is not None and row.state == ACTIVE and row.generation == generation
 
@@ -328,8 +331,8 @@ class Slice:
         if state != ACTIVE or not time_reached(now, end):
             return "idle"
 
-        # A descriptor to the row since the read drops the decision, and the
-        # row is looked at again on the next pass.
+        # Any descriptor to the row since the read, stale ones too, drops the
+        # decision, and the row is looked at again on the next pass.
         if self.sweep_disturbed:
             return "skipped"
 
@@ -348,6 +351,8 @@ class Slice:
         return "expired"
 
     def missing_ranges(self, request_id, bits, last):
+        # A gives a range wholly beyond the last segment whenever that segment
+        # has arrived (last 9, missing 5: 5 to 5 and 10 to 127).
         limit = last if self.top.stepping == "B" else SEGMENTS - 1
         ranges = []
         segment = 0
@@ -362,6 +367,8 @@ class Slice:
         return ranges
 
     def extract_range(self):
+        # The extractor works from its kept copy of the row and finishes it
+        # even when the request completes meanwhile.
         if self.extraction is None:
             return None
         row_index, generation, pending = self.extraction
@@ -375,7 +382,8 @@ class Slice:
 
     def rearm(self, row_index, generation):
         # Dropped once the request has ended, so a quarantine end is never
-        # overwritten by a deadline.
+        # overwritten by a deadline. A descriptor that does not end the request
+        # only delays the write, and the deadline counts from the write.
         row = self.rows[row_index]
         if row.state == ACTIVE and row.generation == generation:
             row.end = (self.top.time_base + self.top.registers["REARM"]) & TIME_MASK
@@ -418,6 +426,7 @@ class RreModel:
         self.hold_over = False
         self.update_hold()
 
+        # The first request after reset goes to slice 0.
         self.slices = [Slice(self, index, self.rows) for index in range(SLICES)]
         self.last_slice = SLICES - 1
         self.issued = deque()
@@ -491,6 +500,8 @@ class RreModel:
         return self.slices[slice_index].free_rows()
 
     def issue_ready(self):
+        # Output queues are unbounded here, so a full completion path never
+        # holds the issue port.
         if self.core_in_reset or self.issue_hold_active():
             return False
         return any(slice_.free_rows() for slice_ in self.slices)
@@ -684,7 +695,8 @@ class RreModel:
             raise RuntimeError("the slave holds one access at a time")
         access = AhbAccess(address & 0xFFF, write, data & COUNTER_MASK)
 
-        # While its own reset is on, the slave answers OKAY and does nothing.
+        # While its own reset is on, the slave answers OKAY with read data 0
+        # and does nothing.
         if self.fabric_in_reset or not (selected and ready and trans & 2):
             access.response = OKAY
         elif size != 2 or address & 3:
