@@ -803,3 +803,28 @@ def test_request_completed_while_its_ranges_go_out():
         Completion(ISSUED, request_id), Completion(DONE, request_id, 0, 1)]
     assert model.counters["ABORTED"] == 0
     assert model.accept_all_ranges() == [Range(request_id, 1, 1), Range(request_id, 3, 127)]
+
+
+def test_an_end_record_waits_for_its_own_issued_record():
+    model = started()
+    model.write_register(ADDRESS["MAX_REISSUE"], 0)
+    request_id = model.issue(0, 3, 0)
+    assert model.sweep_visit(0, 0) == "aborted"
+    assert model.completion_candidates() == [Completion(ISSUED, request_id)]
+    with pytest.raises(ValueError):
+        model.accept_completion(Completion(ABORTED, request_id))
+
+
+def test_a_lowered_max_reissue_aborts_at_the_next_expiry():
+    model = started()
+    request_id = model.issue(0, 3, 0)
+    model.sweep_visit(0, 0)
+    model.advance_ticks(1000)
+    model.sweep_visit(0, 0)
+    assert row_of(model, request_id).reissue_count == 2
+
+    model.ahb_write(ADDRESS["MAX_REISSUE"], 1)
+    model.advance_ticks(1000)
+    assert model.sweep_visit(0, 0) == "aborted"
+    model.accept_all_placements()
+    assert model.accept_all_completions()[1] == Completion(ABORTED, request_id, 0, 2)
