@@ -162,12 +162,12 @@ Time is counted in ticks of ``TICK_DIV`` + 1 cycles. The time base is 15 bits, a
 
 When the sweep finds an active request expired:
 
-* if it has expired ``MAX_REISSUE`` times before, it is aborted: its row becomes quarantined and an aborted record (kind 2) is queued, with the count of expiries that produced ranges.
-* otherwise its reissue count rises by one, its missing segments go out on ``reissue`` as ranges, lowest first, each a run of consecutive missing segments, and its deadline becomes the time base plus ``REARM``. The last range runs to segment 127 whatever the request's last segment (A stepping). The transmit side drops what lies beyond the last segment.
+* if its reissue count has reached ``MAX_REISSUE``, it is aborted: its row becomes quarantined and an aborted record (kind 2) is queued, with the reissue count.
+* otherwise its reissue count rises by one, its missing segments go out on ``reissue`` as ranges, lowest first, each a run of consecutive missing segments, and once the last range has gone its deadline becomes the time base plus ``REARM``. The last range runs to segment 127 whatever the request's last segment (A stepping), and the transmit side drops what lies beyond the last segment. For example, a request with last segment 9 that lacks only segment 5 gives the ranges 5 to 5 and 10 to 127.
 
 A request whose row sees a descriptor in the slice pipeline when the sweep reaches it is left for the next pass. The sweep revisits every row within ``ROWS`` x (``SWEEP_WAIT`` + 2) cycles plus the time that ``reissue`` is held back. For the expiry test to stay correct, this must stay below 2^14 ticks less the longest timeout or ``REARM``, so ``reissue_ready`` must not be held low for more than about 2^13 ticks.
 
-A request that completes while its ranges are still going out keeps its done record, and ranges already extracted may still leave. Its deadline is not re-armed. A request is never both done and aborted, and never done twice.
+A request that completes while its ranges are still going out keeps its done record, and the rest of that expiry's ranges still leave. Its deadline is not re-armed, so its quarantine is never cut short. A request is never both done and aborted, and never done twice. A request's issued record always leaves before its done or aborted record, and within one slice, done and aborted records and ranges keep the order in which the slice made them.
 
 Quarantine and row reuse
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -225,7 +225,7 @@ address name           access reset        bits
 0x040   RANGES         RC     0            ranges extracted
 ======= ============== ====== ============ =====================================================
 
-Unlisted bits read 0 and ignore writes. RC counters are 32 bits, wrap, count events of all four slices, and clear on any write. A write to a read-only register and any access to an unmapped word completes with OKAY and has no effect, and reads give 0. A change of ``TICK_DIV`` takes effect at the next tick. A counter increment and a clearing write in the same cycle leave the counter at 0.
+Unlisted bits read 0 and ignore writes. RC counters are 32 bits, wrap, count events of all four slices, and clear on any write. A write to a read-only register and any access to an unmapped word completes with OKAY and has no effect, and reads give 0. A change of ``TICK_DIV`` takes effect at the next tick, and the interval already running keeps its length. Reads that end with ERROR, and accesses while the AHB-Lite slave is in reset, return 0. Rows are numbered from 0, and after a core reset every generation is 0, so the first life of a row has generation 1, and the first request goes to slice 0, row 0. A counter increment and a clearing write in the same cycle leave the counter at 0.
 
 AHB-Lite slave
 ~~~~~~~~~~~~~~
@@ -249,7 +249,7 @@ The minimum lengths cover the two-stage synchroniser in the reset's own domain, 
 
 While the core is in reset, and until the slices are out of reset, ``descN_ready``, ``issue_ready`` and ``placeN_valid``, ``cpl_valid`` and ``reissue_valid`` are low, so no port accepts or offers a transfer. Records and descriptors inside the block are lost, and requests outstanding before the reset are forgotten. After the reset ``descN_ready`` rises within 8 cycles.
 
-``issue_ready`` stays low after a core reset until the time base has passed 8 x ``QUARANTINE`` ticks (STATUS[0] shows the hold). Row generations restart at reset, so a late segment of a request issued before the reset could otherwise match a new request with the same ID. The hold uses the live ``QUARANTINE`` and ``TICK_DIV`` registers, so software that knows no old segment is in flight can shorten it by writing them first.
+``issue_ready`` stays low after a core reset until at least 8 x ``QUARANTINE`` ticks have passed since the reset ended (STATUS[0] shows the hold). The count is not limited to the 15-bit time base, and once the hold has ended it does not come back until the next core reset. Row generations restart at reset, so a late segment of a request issued before the reset could otherwise match a new request with the same ID. The hold uses the live ``QUARANTINE`` and ``TICK_DIV`` registers, so software that knows no old segment is in flight can shorten it by writing them first.
 
 While only ``fab_clk`` is in reset, the AHB-Lite slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY, and the core keeps running. An access that was waiting for the core is abandoned, and a write that the core had not yet taken is dropped. The core takes a new access only after it has seen the request line low since its own reset ended, and the slave starts one only while the acknowledge is low and the core is out of reset, so an access is never done twice or answered with another's data.
 

@@ -69,7 +69,7 @@ Row state
 ``rre_slice_rows`` keeps, for every row, its state (free, active, quarantined), generation, fresh flag and 2-bit reissue count in flops. The state and generation are checked in S4 for the stale flag, and again when any change takes effect:
 
 * S5 completes a request only for a descriptor that set a new bit, and only while the row is active with the descriptor's generation. The row becomes quarantined in that cycle, and a masked context write sets its quarantine end to the time base plus ``QUARANTINE``.
-* The sweep's abort, expiry and re-arm take effect only while the row is still active with the generation that the sweep read, and only while no descriptor to that row is in S3, S4 or S5. A pending re-arm is dropped if that no longer holds when its write comes up.
+* The sweep's abort and expiry take effect only while the row is still active with the generation that the sweep read, and only while no descriptor to that row is in S3, S4 or S5. Otherwise the sweep leaves the row for the next pass. The re-arm write waits while a descriptor to the row is in S3 to S5, so that it never meets a read of the same word, and it is dropped if the row has left the active state or changed generation by then.
 * Allocation of a row waits while any descriptor to that row is in S3, S4 or S5, so no old read or bypass of the row survives it.
 
 These rules make completion, abort and re-arm of one request mutually exclusive, and the murphi pipeline model checks that.
@@ -92,7 +92,7 @@ Sweep and ranges
 The read gives the row (fresh flag applied) and its context word, which the sweep keeps in a register beside the range extractor. In the next cycle it decides:
 
 * quarantined and past its quarantine end: the row becomes free and is reported to the allocator.
-* active and expired with a reissue count equal to ``MAX_REISSUE``: abort, if the completion FIFO has room and S5 holds no writing descriptor.
+* active and expired with a reissue count at or above ``MAX_REISSUE``: abort, if the completion FIFO has room and S5 holds no writing descriptor.
 * active and expired otherwise: the reissue count rises, and ``rre_slice_range`` extracts the missing ranges from the kept row, two cycles a range (find the next missing segment, then the end of its run). The ranges leave under valid/ready. When the last one has gone, the sweep writes the kept context word back with the deadline set to the time base plus ``REARM``.
 
 While the extractor holds a row, the sweep reads no other. In the A stepping the last range runs to segment 127. The kept context word holds the last segment beside the extractor, so the B stepping can clip the ranges with spare gates alone.
@@ -130,7 +130,7 @@ unit                          job
 ============================= =======================================================================================
 ``rre_xbar``                  four lane skid registers, a round-robin arbiter and 4:1 mux per slice, four output skid registers
 ``rre_alloc``                 issue skid, a free vector of ``ROWS`` bits per slice fed by the slices' free reports, slice and row choice, allocation request and acknowledge, issued record
-``rre_cpl_merge``             round robin over the issued records and the four slices' completion records into the 64-entry staging FIFO (``u_cpl_stage``)
+``rre_cpl_merge``             the issued record first, then round robin over the four slices' completion records, into the 64-entry staging FIFO (``u_cpl_stage``)
 ``rre_reissue_merge``         round robin over the four slices' ranges into the 256-entry staging FIFO, two ranges a word in ``u_reissue_stage0`` and ``u_reissue_stage1``
 ``rre_ahb``                   AHB-Lite slave on ``fab_clk``, holding registers, fabric side of the handshake
 ``rre_regs``                  core side of the handshake, registers, tick divider, time base, issue hold, event counters
