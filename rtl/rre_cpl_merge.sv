@@ -1,0 +1,170 @@
+// Completion merge. Each slice's done and aborted records land in a one-entry
+// holding register with a registered ready, and a round-robin arbiter over these
+// and the allocator's issued record writes one record a cycle into the 64-entry
+// staging FIFO in the SRAM. Reads run ahead into a three-entry output register,
+// so the port can send one record every cycle.
+module rre_cpl_merge (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             issued_valid,
+  output logic             issued_ready,
+  input  logic [31:0]      issued_data,
+
+  input  logic [3:0]       slice_valid,
+  output logic [3:0]       slice_ready,
+  input  logic [3:0][12:0] slice_data,
+
+  output logic             cpl_valid,
+  input  logic             cpl_ready,
+  output logic [63:0]      cpl_data,
+
+  output logic             stage_ren,
+  output logic [5:0]       stage_raddr,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [63:0]      stage_rdata,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic             stage_wen,
+  output logic [5:0]       stage_waddr,
+  output logic [63:0]      stage_wdata,
+  output logic [63:0]      stage_wmask
+);
+
+  // slice holding registers
+  logic [4:0]       source_valid;
+  logic [4:0][31:0] source_record;
+  logic [4:0]       grant;
+  logic             write;
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_hold
+    logic        valid_q;
+    logic [12:0] data_q;
+    logic        ready_q;
+    logic        valid_next;
+
+    assign valid_next = (valid_q && !(grant[slice] && write)) || (slice_valid[slice] && ready_q);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_q <= 1'b0;
+        ready_q <= 1'b0;
+      end else begin
+        valid_q <= valid_next;
+        ready_q <= !valid_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!valid_q) begin
+        data_q <= slice_data[slice];
+      end
+    end
+
+    // count, tag 0, ID with the slice number, kind 1 done or 2 aborted
+    assign source_valid[slice] = valid_q;
+    assign source_record[slice] = {data_q[12:11], 16'd0, 2'(slice), data_q[9:0], data_q[10], !data_q[10]};
+    assign slice_ready[slice] = ready_q;
+  end
+
+  assign source_valid[4] = issued_valid;
+  assign source_record[4] = issued_data;
+  assign issued_ready = grant[4] && write;
+
+  // round robin, starting after the source served last
+  logic [2:0] last_q;
+  logic [2:0] winner;
+  logic       found;
+  logic [5:0] write_pointer_q;
+  logic [5:0] read_pointer_q;
+  logic [6:0] stored_q;
+  logic       read;
+
+  always_comb begin
+    winner = last_q;
+    found = 1'b0;
+    for (int step = 1; step <= 5; step++) begin
+      if (!found && source_valid[(32'(last_q) + step) % 5]) begin
+        found = 1'b1;
+        winner = 3'((32'(last_q) + step) % 5);
+      end
+    end
+    grant = '0;
+    grant[winner] = found;
+  end
+
+  assign write = found && !stored_q[6];
+
+  always_comb begin
+    stage_wdata = '0;
+    for (int source = 0; source < 5; source++) begin
+      if (grant[source]) begin
+        stage_wdata[31:0] = stage_wdata[31:0] | source_record[source];
+      end
+    end
+  end
+
+  assign stage_wen = write;
+  assign stage_waddr = write_pointer_q;
+  assign stage_wmask = '1;
+
+  // output register, a three-entry shift queue fed by reads issued ahead
+  logic [2:0]       out_valid_q;
+  logic [2:0][31:0] out_record_q;
+  logic             in_flight_q;
+  logic             pop;
+  logic [2:0]       shifted_valid;
+  logic [2:0][31:0] shifted_record;
+  logic [2:0]       land;
+
+  assign pop = out_valid_q[0] && cpl_ready;
+  assign read = (stored_q != '0) && !out_valid_q[2] && !(out_valid_q[1] && in_flight_q);
+
+  always_comb begin
+    for (int slot = 0; slot < 3; slot++) begin
+      if (pop) begin
+        shifted_valid[slot] = (slot < 2) ? out_valid_q[(slot + 1) % 3] : 1'b0;
+        shifted_record[slot] = out_record_q[(slot + 1) % 3];
+      end else begin
+        shifted_valid[slot] = out_valid_q[slot];
+        shifted_record[slot] = out_record_q[slot];
+      end
+      land[slot] = in_flight_q && !shifted_valid[slot] && (slot == 0 || shifted_valid[(slot + 2) % 3]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_q <= 3'd4;
+      write_pointer_q <= '0;
+      read_pointer_q <= '0;
+      stored_q <= '0;
+      in_flight_q <= 1'b0;
+      out_valid_q <= '0;
+    end else begin
+      if (write) begin
+        last_q <= winner;
+      end
+      if (write) begin
+        write_pointer_q <= write_pointer_q + 6'd1;
+      end
+      if (read) begin
+        read_pointer_q <= read_pointer_q + 6'd1;
+      end
+      stored_q <= stored_q + 7'(write) - 7'(read);
+      in_flight_q <= read;
+      out_valid_q <= shifted_valid | land;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 3; slot++) begin
+      out_record_q[slot] <= land[slot] ? stage_rdata[31:0] : shifted_record[slot];
+    end
+  end
+
+  assign stage_ren = read;
+  assign stage_raddr = read_pointer_q;
+  assign cpl_valid = out_valid_q[0];
+  assign cpl_data = {32'd0, out_record_q[0]};
+
+endmodule
