@@ -1,0 +1,209 @@
+// Row table, allocation and the context write port
+// Every row keeps its state, generation, fresh flag and reissue count in
+// flops, read at S4, S5 and by the sweep. An allocation waits in a pending
+// register until no descriptor to its row is in S3 to S5 and the context
+// write port is free; S5's quarantine write always wins that port.
+module rre_slice_rows
+  import rre_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  // S4 port, and the fresh flag cleared by a bitmap write
+  input  logic                        s4_valid,
+  input  logic [ROW_BITS-1:0]         s4_row,
+  output logic [1:0]                  s4_state,
+  output logic [GEN_BITS-1:0]         s4_current_gen,
+  output logic                        s4_fresh,
+  input  logic                        bitmap_write,
+
+  // S5 port and completion
+  input  logic                        s5_valid,
+  input  logic [ROW_BITS-1:0]         s5_row,
+  output logic [1:0]                  s5_state,
+  output logic [GEN_BITS-1:0]         s5_current_gen,
+  output logic [REISSUE_BITS-1:0]     s5_reissues,
+  input  logic                        complete,
+
+  // sweep port and its decisions
+  input  logic [ROW_BITS-1:0]         sweep_row,
+  output logic [1:0]                  sweep_state,
+  output logic [GEN_BITS-1:0]         sweep_current_gen,
+  output logic                        sweep_fresh,
+  output logic [REISSUE_BITS-1:0]     sweep_reissues,
+  input  logic                        sweep_free,
+  input  logic                        sweep_abort,
+  input  logic                        sweep_expire,
+
+  // S3 occupant
+  input  logic                        s3_valid,
+  input  logic [ROW_BITS-1:0]         s3_row,
+
+  // allocation
+  input  logic                        alloc_valid,
+  input  logic [ROW_BITS-1:0]         alloc_row,
+  input  logic [ADDRESS_BITS-1:0]     alloc_base,
+  input  logic [SEGMENT_BITS-1:0]     alloc_last,
+  input  logic [INTERVAL_BITS-1:0]    alloc_timeout,
+  output logic                        alloc_ack,
+  output logic [GEN_BITS-1:0]         alloc_gen,
+
+  // context writes
+  input  logic [TIME_BITS-1:0]        time_base,
+  input  logic [TIME_BITS-1:0]        quarantine_end,
+  input  logic                        sweep_write,
+  input  logic                        sweep_write_whole,
+  input  logic [CONTEXT_BITS-1:0]     sweep_write_word,
+  output logic                        sweep_write_grant,
+  output logic                        context_write,
+  output logic [ROW_BITS-1:0]         context_row,
+  output logic [CONTEXT_BITS-1:0]     context_data,
+  output logic [CONTEXT_BITS-1:0]     context_mask
+);
+
+  localparam int TABLE_ROWS = 2 ** ROW_BITS;
+  localparam logic [CONTEXT_BITS-1:0] END_MASK = {{TIME_BITS{1'b1}}, {CONTEXT_END_LSB{1'b0}}};
+
+  logic [1:0]                 state [TABLE_ROWS];
+  logic [GEN_BITS-1:0]        gen [TABLE_ROWS];
+  logic                       fresh [TABLE_ROWS];
+  logic [REISSUE_BITS-1:0]    reissues [TABLE_ROWS];
+
+  logic                       pending_q;
+  logic [ROW_BITS-1:0]        pending_row;
+  logic [ADDRESS_BITS-1:0]    pending_base;
+  logic [SEGMENT_BITS-1:0]    pending_last;
+  logic [INTERVAL_BITS-1:0]   pending_timeout;
+  logic                       pending_busy;
+  logic                       allocate;
+  logic [GEN_BITS-1:0]        next_gen;
+  logic [REISSUE_BITS-1:0]    next_reissues;
+  logic                       ack_q;
+  logic [GEN_BITS-1:0]        ack_gen_q;
+
+  // read ports
+  assign s4_state = state[s4_row];
+  assign s4_current_gen = gen[s4_row];
+  assign s4_fresh = fresh[s4_row];
+  assign s5_state = state[s5_row];
+  assign s5_current_gen = gen[s5_row];
+  assign s5_reissues = reissues[s5_row];
+  assign sweep_state = state[sweep_row];
+  assign sweep_current_gen = gen[sweep_row];
+  assign sweep_fresh = fresh[sweep_row];
+  assign sweep_reissues = reissues[sweep_row];
+  assign next_gen = gen[pending_row] + 1'b1;
+  assign next_reissues = sweep_reissues + 1'b1;
+
+  // pending allocation
+  assign pending_busy = (s3_valid && (s3_row == pending_row))
+                        || (s4_valid && (s4_row == pending_row))
+                        || (s5_valid && (s5_row == pending_row));
+  assign allocate = pending_q && !pending_busy && !complete;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_q <= 1'b0;
+      ack_q <= 1'b0;
+    end else begin
+      if (alloc_valid) begin
+        pending_q <= 1'b1;
+      end else if (allocate) begin
+        pending_q <= 1'b0;
+      end
+      ack_q <= allocate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_valid) begin
+      pending_row <= alloc_row;
+      pending_base <= alloc_base;
+      pending_last <= alloc_last;
+      pending_timeout <= alloc_timeout;
+    end
+    if (allocate) begin
+      ack_gen_q <= next_gen;
+    end
+  end
+
+  assign alloc_ack = ack_q;
+  assign alloc_gen = ack_gen_q;
+
+  // table, flops only for rows below ROWS
+  for (genvar row = 0; row < TABLE_ROWS; row++) begin : g_row
+    if (row < ROWS) begin : g_used
+      logic allocate_here;
+      logic quarantine_here;
+      logic free_here;
+      logic clear_here;
+      logic expire_here;
+
+      assign allocate_here = allocate && (pending_row == ROW_BITS'(row));
+      assign quarantine_here = (complete && (s5_row == ROW_BITS'(row)))
+                               || (sweep_abort && (sweep_row == ROW_BITS'(row)));
+      assign free_here = sweep_free && (sweep_row == ROW_BITS'(row));
+      assign clear_here = bitmap_write && (s4_row == ROW_BITS'(row));
+      assign expire_here = sweep_expire && (sweep_row == ROW_BITS'(row));
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          state[row] <= ROW_FREE;
+          gen[row] <= '0;
+          fresh[row] <= 1'b0;
+          reissues[row] <= '0;
+        end else begin
+          if (allocate_here) begin
+            state[row] <= ROW_ACTIVE;
+          end else if (quarantine_here) begin
+            state[row] <= ROW_QUARANTINED;
+          end else if (free_here) begin
+            state[row] <= ROW_FREE;
+          end
+
+          if (allocate_here) begin
+            gen[row] <= next_gen;
+          end
+
+          if (allocate_here) begin
+            fresh[row] <= 1'b1;
+          end else if (clear_here) begin
+            fresh[row] <= 1'b0;
+          end
+
+          if (allocate_here) begin
+            reissues[row] <= '0;
+          end else if (expire_here) begin
+            reissues[row] <= next_reissues;
+          end
+        end
+      end
+    end else begin : g_unused
+      assign state[row] = ROW_FREE;
+      assign gen[row] = '0;
+      assign fresh[row] = 1'b0;
+      assign reissues[row] = '0;
+    end
+  end
+
+  // context write port: S5 quarantine, then allocation, then the sweep
+  assign sweep_write_grant = sweep_write && !complete && !allocate;
+  assign context_write = complete || allocate || sweep_write;
+
+  always_comb begin
+    if (complete) begin
+      context_row = s5_row;
+      context_data = {quarantine_end, {CONTEXT_END_LSB{1'b0}}};
+      context_mask = END_MASK;
+    end else if (allocate) begin
+      context_row = pending_row;
+      context_data = {time_base + TIME_BITS'(pending_timeout), pending_last, pending_base};
+      context_mask = '1;
+    end else begin
+      context_row = sweep_row;
+      context_data = sweep_write_word;
+      context_mask = sweep_write_whole ? '1 : END_MASK;
+    end
+  end
+
+endmodule

@@ -1,0 +1,262 @@
+// Deadline sweep: time base, row pointer, expiry, quarantine end and re-arm
+// A pass walks the rows from 0 at a tick. Free rows take one cycle; any other
+// row waits for a read slot, is kept (fresh flag applied) in the cycle after
+// the read and decided in the cycle after that, provided its state and
+// generation are unchanged and no descriptor to it is in S3 to S5. An expiry
+// hands the kept row to the range extractor and re-arms the deadline once
+// the last range has left.
+module rre_slice_sweep
+  import rre_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+
+  input  logic                        tick,
+  input  logic [INTERVAL_BITS-1:0]    cfg_quarantine,
+  input  logic [INTERVAL_BITS-1:0]    cfg_rearm,
+  input  logic [REISSUE_BITS-1:0]     cfg_max_reissue,
+  input  logic [7:0]                  cfg_sweep_wait,
+
+  output logic [TIME_BITS-1:0]        time_base,
+  output logic [TIME_BITS-1:0]        quarantine_end,
+
+  // read port
+  input  logic                        read_slot,
+  output logic                        sweep_read,
+  output logic                        bubble,
+  input  logic [63:0]                 bitmap_lo_data,
+  input  logic [63:0]                 bitmap_hi_data,
+  input  logic [CONTEXT_BITS-1:0]     context_data,
+
+  // pipeline occupants
+  input  logic                        s3_valid,
+  input  logic [ROW_BITS-1:0]         s3_row,
+  input  logic                        s4_valid,
+  input  logic [ROW_BITS-1:0]         s4_row,
+  input  logic                        s5_valid,
+  input  logic [ROW_BITS-1:0]         s5_row,
+  input  logic                        s5_writing,
+  input  logic                        completion_room,
+
+  // row table
+  output logic [ROW_BITS-1:0]         sweep_row,
+  input  logic [1:0]                  sweep_state,
+  input  logic [GEN_BITS-1:0]         sweep_current_gen,
+  input  logic                        sweep_fresh,
+  input  logic [REISSUE_BITS-1:0]     sweep_reissues,
+  output logic                        sweep_free,
+  output logic                        sweep_abort,
+  output logic                        sweep_expire,
+
+  // context write
+  output logic                        sweep_write,
+  output logic                        sweep_write_whole,
+  output logic [CONTEXT_BITS-1:0]     sweep_write_word,
+  input  logic                        sweep_write_grant,
+
+  // range extractor
+  output logic [SEGMENTS-1:0]         kept_row,
+  output logic [SLICE_ID_BITS-1:0]    kept_id,
+  input  logic                        range_busy,
+
+  // aborted record and freed row
+  output logic [COMPLETION_BITS-1:0]  abort_record,
+  output logic                        free_valid,
+  output logic [ROW_BITS-1:0]         free_row
+);
+
+  localparam logic [2:0] PHASE_IDLE = 3'd0;
+  localparam logic [2:0] PHASE_SCAN = 3'd1;
+  localparam logic [2:0] PHASE_KEEP = 3'd2;
+  localparam logic [2:0] PHASE_DECIDE = 3'd3;
+  localparam logic [2:0] PHASE_RANGES = 3'd4;
+  localparam logic [2:0] PHASE_WRITE = 3'd5;
+
+  logic [2:0]                phase;
+  logic [ROW_BITS-1:0]       pointer;
+  logic [TIME_BITS-1:0]      time_q;
+  logic [1:0]                read_state;
+  logic [GEN_BITS-1:0]       read_gen;
+  logic                      read_fresh;
+  logic [REISSUE_BITS-1:0]   read_reissues;
+  logic                      rearm_q;
+  logic [7:0]                wait_count;
+  logic                      bubble_q;
+  logic                      free_valid_q;
+  logic [ROW_BITS-1:0]       free_row_q;
+  logic                      kept_clk;
+  logic [CONTEXT_BITS-1:0]   kept_context;
+
+  logic                      in_front;
+  logic                      in_pipe;
+  logic                      row_used;
+  logic                      wants_slot;
+  logic                      waiting;
+  logic [8:0]                wait_next;
+  logic                      bubble_set;
+  logic                      last_row;
+  logic                      move_on;
+  logic                      unchanged;
+  logic                      still_live;
+  logic [TIME_BITS-1:0]      elapsed;
+  logic                      expired;
+  logic                      decide;
+  logic                      at_limit;
+
+  // time base
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      time_q <= '0;
+    end else if (tick) begin
+      time_q <= time_q + 1'b1;
+    end
+  end
+
+  assign time_base = time_q;
+  assign quarantine_end = time_q + TIME_BITS'(cfg_quarantine);
+
+  // row at the pointer
+  assign sweep_row = pointer;
+  assign in_front = (s3_valid && (s3_row == pointer)) || (s4_valid && (s4_row == pointer));
+  assign in_pipe = in_front || (s5_valid && (s5_row == pointer));
+  assign row_used = sweep_state != ROW_FREE;
+  assign last_row = pointer == ROW_BITS'(ROWS - 1);
+
+  // read slot, skipping a row that S3 or S4 holds
+  assign wants_slot = (phase == PHASE_SCAN) && row_used;
+  assign sweep_read = wants_slot && read_slot && !in_front;
+
+  // Wait for a slot, then ask S3 to leave one free. The bubble cycle itself
+  // is not counted, so a wait of 0 gives a slot every other cycle.
+  assign waiting = wants_slot && !read_slot && !bubble_q;
+  assign wait_next = {1'b0, wait_count} + 9'd1;
+  assign bubble_set = waiting && (wait_next >= {1'b0, cfg_sweep_wait});
+  assign bubble = bubble_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_count <= '0;
+      bubble_q <= 1'b0;
+    end else begin
+      wait_count <= (waiting && !bubble_set) ? wait_next[7:0] : 8'd0;
+      bubble_q <= bubble_set;
+    end
+  end
+
+  // kept row and context word
+  rre_clock_gate u_kept_gate (
+    .clk     (clk),
+    .en      (phase == PHASE_KEEP),
+    .scan_en (scan_en),
+    .gclk    (kept_clk)
+  );
+
+  always_ff @(posedge kept_clk) begin
+    kept_row <= {bitmap_hi_data, bitmap_lo_data} & {SEGMENTS{!read_fresh}};
+    kept_context <= context_data;
+  end
+
+  assign kept_id = {pointer, read_gen};
+
+  // decision
+  assign decide = phase == PHASE_DECIDE;
+  assign unchanged = (sweep_state == read_state) && (sweep_current_gen == read_gen) && !in_pipe;
+  assign elapsed = time_q - kept_context[CONTEXT_BITS-1:CONTEXT_END_LSB];
+  assign expired = !elapsed[TIME_BITS-1];
+  assign at_limit = read_reissues == cfg_max_reissue;
+
+  assign sweep_free = decide && unchanged && (read_state == ROW_QUARANTINED) && expired;
+  assign sweep_abort = decide && unchanged && (read_state == ROW_ACTIVE) && expired && at_limit
+                       && completion_room && !s5_writing;
+  assign sweep_expire = decide && unchanged && (read_state == ROW_ACTIVE) && expired && !at_limit;
+  assign abort_record = {read_reissues, 1'b1, pointer, read_gen};
+
+  // re-arm or quarantine write, dropped when the row has left its life
+  assign still_live = (sweep_state == ROW_ACTIVE) && (sweep_current_gen == read_gen);
+  assign sweep_write = (phase == PHASE_WRITE) && (still_live || !rearm_q);
+  assign sweep_write_whole = rearm_q;
+  assign sweep_write_word = rearm_q ? {time_q + TIME_BITS'(cfg_rearm), kept_context[CONTEXT_END_LSB-1:0]}
+                                    : {quarantine_end, {CONTEXT_END_LSB{1'b0}}};
+
+  // next row
+  always_comb begin
+    move_on = 1'b0;
+    case (phase)
+      PHASE_SCAN: move_on = !row_used || (read_slot && in_front);
+      PHASE_DECIDE: move_on = !sweep_abort && !sweep_expire;
+      PHASE_WRITE: move_on = sweep_write_grant || (rearm_q && !still_live);
+      default: move_on = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= PHASE_IDLE;
+      pointer <= '0;
+      rearm_q <= 1'b0;
+      read_state <= ROW_FREE;
+      read_gen <= '0;
+      read_fresh <= 1'b0;
+      read_reissues <= '0;
+    end else begin
+      if (move_on) begin
+        pointer <= last_row ? '0 : pointer + 1'b1;
+        phase <= last_row ? PHASE_IDLE : PHASE_SCAN;
+      end else begin
+        case (phase)
+          PHASE_IDLE: begin
+            if (tick) begin
+              phase <= PHASE_SCAN;
+            end
+          end
+          PHASE_SCAN: begin
+            if (sweep_read) begin
+              phase <= PHASE_KEEP;
+            end
+          end
+          PHASE_KEEP: begin
+            phase <= PHASE_DECIDE;
+          end
+          PHASE_DECIDE: begin
+            phase <= sweep_abort ? PHASE_WRITE : PHASE_RANGES;
+            rearm_q <= !sweep_abort;
+          end
+          PHASE_RANGES: begin
+            if (!range_busy) begin
+              phase <= PHASE_WRITE;
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+
+      if (sweep_read) begin
+        read_state <= sweep_state;
+        read_gen <= sweep_current_gen;
+        read_fresh <= sweep_fresh;
+        read_reissues <= sweep_reissues;
+      end
+    end
+  end
+
+  // freed row report
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_valid_q <= 1'b0;
+    end else begin
+      free_valid_q <= sweep_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweep_free) begin
+      free_row_q <= pointer;
+    end
+  end
+
+  assign free_valid = free_valid_q;
+  assign free_row = free_row_q;
+
+endmodule
