@@ -74,6 +74,7 @@ module rre_ahb (
             ahb_hreadyout <= 1'b0;
             if (bad_access || (settled && !core_up)) begin
               ahb_hresp <= 1'b1;
+              ahb_hrdata <= '0;
               state_q <= ERROR;
             end else begin
               state_q <= START;
@@ -83,6 +84,7 @@ module rre_ahb (
         START: begin
           if (settled && !core_up) begin
             ahb_hresp <= 1'b1;
+            ahb_hrdata <= '0;
             state_q <= ERROR;
           end else if (settled && !ack_sync) begin
             req <= 1'b1;
@@ -98,6 +100,7 @@ module rre_ahb (
           end else if (!core_up) begin
             req <= 1'b0;
             ahb_hresp <= 1'b1;
+            ahb_hrdata <= '0;
             state_q <= ERROR;
           end
         end

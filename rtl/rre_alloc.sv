@@ -6,6 +6,7 @@
 // completion merge and the next request follows only after it has been taken.
 module rre_alloc
   import rre_pkg::ROWS;
+  import rre_pkg::segments_from;
 (
   input  logic            clk,
   input  logic            rst_n,
@@ -155,6 +156,7 @@ module rre_alloc
   // row search, first cycle: per group of 16 rows, the first free row at or
   // after the start and the first free row at all
   logic [127:0]     candidates;
+  logic [127:0]     at_or_above;
   logic [7:0]       above_any;
   logic [7:0][3:0]  above_first;
   logic [7:0]       free_any;
@@ -167,6 +169,7 @@ module rre_alloc
   always_comb begin
     candidates = '0;
     candidates[ROWS-1:0] = free_q[slice_q];
+    at_or_above = segments_from(start_q);
     for (int group = 0; group < 8; group++) begin
       above_any[group] = 1'b0;
       above_first[group] = '0;
@@ -176,7 +179,7 @@ module rre_alloc
         if (candidates[group * 16 + bit_index]) begin
           free_any[group] = 1'b1;
           free_first[group] = 4'(bit_index);
-          if (group * 16 + bit_index >= 32'(start_q)) begin
+          if (at_or_above[group * 16 + bit_index]) begin
             above_any[group] = 1'b1;
             above_first[group] = 4'(bit_index);
           end

@@ -1,6 +1,6 @@
 // Completion merge. Each slice's done and aborted records land in a one-entry
-// holding register with a registered ready, and a round-robin arbiter over these
-// and the allocator's issued record writes one record a cycle into the 64-entry
+// holding register with a registered ready. The allocator's issued record, or
+// else one of these picked round robin, is written each cycle into the 64-entry
 // staging FIFO in the SRAM. Reads run ahead into a three-entry output register,
 // so the port can send one record every cycle.
 module rre_cpl_merge (
@@ -31,7 +31,7 @@ module rre_cpl_merge (
 );
 
   // slice holding registers
-  logic [4:0]       source_valid;
+  logic [3:0]       source_valid;
   logic [4:0][31:0] source_record;
   logic [4:0]       grant;
   logic             write;
@@ -66,13 +66,13 @@ module rre_cpl_merge (
     assign slice_ready[slice] = ready_q;
   end
 
-  assign source_valid[4] = issued_valid;
   assign source_record[4] = issued_data;
   assign issued_ready = grant[4] && write;
 
-  // round robin, starting after the source served last
-  logic [2:0] last_q;
-  logic [2:0] winner;
+  // The issued record goes first, so it always leaves ahead of its request's
+  // done or aborted record. The slices share the rest round robin.
+  logic [1:0] last_q;
+  logic [1:0] winner;
   logic       found;
   logic [5:0] write_pointer_q;
   logic [5:0] read_pointer_q;
@@ -82,17 +82,21 @@ module rre_cpl_merge (
   always_comb begin
     winner = last_q;
     found = 1'b0;
-    for (int step = 1; step <= 5; step++) begin
-      if (!found && source_valid[(32'(last_q) + step) % 5]) begin
+    for (int step = 1; step <= 4; step++) begin
+      if (!found && source_valid[last_q + 2'(step)]) begin
         found = 1'b1;
-        winner = 3'((32'(last_q) + step) % 5);
+        winner = last_q + 2'(step);
       end
     end
     grant = '0;
-    grant[winner] = found;
+    if (issued_valid) begin
+      grant[4] = 1'b1;
+    end else begin
+      grant[3'(winner)] = found;
+    end
   end
 
-  assign write = found && !stored_q[6];
+  assign write = (issued_valid || found) && !stored_q[6];
 
   always_comb begin
     stage_wdata = '0;
@@ -134,14 +138,14 @@ module rre_cpl_merge (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_q <= 3'd4;
+      last_q <= 2'd3;
       write_pointer_q <= '0;
       read_pointer_q <= '0;
       stored_q <= '0;
       in_flight_q <= 1'b0;
       out_valid_q <= '0;
     end else begin
-      if (write) begin
+      if (write && !issued_valid) begin
         last_q <= winner;
       end
       if (write) begin
