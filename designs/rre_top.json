@@ -16,6 +16,7 @@
     "rtl/rre_slice_events.sv",
     "rtl/rre_slice.sv",
     "rtl/rre_xbar.sv",
+    "rtl/rre_place_out.sv",
     "rtl/rre_alloc.sv",
     "rtl/rre_cpl_merge.sv",
     "rtl/rre_reissue_merge.sv",
