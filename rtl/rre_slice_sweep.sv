@@ -164,7 +164,7 @@ module rre_slice_sweep
   assign unchanged = (sweep_state == read_state) && (sweep_current_gen == read_gen) && !in_pipe;
   assign elapsed = time_q - kept_context[CONTEXT_BITS-1:CONTEXT_END_LSB];
   assign expired = !elapsed[TIME_BITS-1];
-  assign at_limit = read_reissues == cfg_max_reissue;
+  assign at_limit = read_reissues >= cfg_max_reissue;
 
   assign sweep_free = decide && unchanged && (read_state == ROW_QUARANTINED) && expired;
   assign sweep_abort = decide && unchanged && (read_state == ROW_ACTIVE) && expired && at_limit
@@ -172,9 +172,10 @@ module rre_slice_sweep
   assign sweep_expire = decide && unchanged && (read_state == ROW_ACTIVE) && expired && !at_limit;
   assign abort_record = {read_reissues, 1'b1, pointer, read_gen};
 
-  // re-arm or quarantine write, dropped when the row has left its life
+  // Re-arm or quarantine write. The re-arm is dropped once the row has left
+  // its life, and waits while a descriptor to the row could read the word.
   assign still_live = (sweep_state == ROW_ACTIVE) && (sweep_current_gen == read_gen);
-  assign sweep_write = (phase == PHASE_WRITE) && (still_live || !rearm_q);
+  assign sweep_write = (phase == PHASE_WRITE) && (!rearm_q || (still_live && !in_pipe));
   assign sweep_write_whole = rearm_q;
   assign sweep_write_word = rearm_q ? {time_q + TIME_BITS'(cfg_rearm), kept_context[CONTEXT_END_LSB-1:0]}
                                     : {quarantine_end, {CONTEXT_END_LSB{1'b0}}};
