@@ -130,6 +130,9 @@ module rre_slice
   end
 
   // scan chains are stitched after placement
+  logic [3:0] unused_scan_in;
+
+  assign unused_scan_in = scan_in;
   assign scan_out = '0;
 
   // SRAMs
