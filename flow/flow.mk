@@ -1,0 +1,104 @@
+# Implementation flow: synthesis to placement, slice first, then the top
+
+BUILD ?= build
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+YOSYS ?= yosys
+
+RTL_DIR ?= rtl
+RTL_FILES ?= $(RTL_DIR)/rre_pkg.sv $(filter-out $(RTL_DIR)/rre_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+SDC_DIR ?= constraints
+
+ABSTRACT_DIR = $(BUILD)/rre_slice/abstract
+
+include flow/settings/platform.mk
+include flow/settings/rre_slice.mk
+include flow/settings/rre_top.mk
+
+FLOW_COMMON := flow/settings/platform.mk flow/open.tcl
+
+# Stage signatures
+# A stage reruns when the hash of its inputs and settings changes, never on
+# a date alone. The signature file is rewritten only when its content moves.
+define signature
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Environment seen by every stage script
+flow_env = DESIGN=$(1) LEVEL_DIR=$(BUILD)/$(1) REPORT_DIR=$(BUILD)/$(1)/reports \
+  THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow \
+  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+  LIBS_SS="$(LIBS_SS) $($(1)_MACRO_LIBS_SS)" LIBS_FF="$(LIBS_FF) $($(1)_MACRO_LIBS_FF)" \
+  LIBS_TT="$(LIBS_TT) $($(1)_MACRO_LIBS_TT)" MACRO_LEFS="$($(1)_MACRO_LEFS)" \
+  SDC_FILE=$($(1)_SDC) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+# $(1) level, $(2) stage file without suffix, $(3) script, $(4) input, $(5) settings
+define run_stage
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@echo "== $(1) $(2)"
+	@env $(call flow_env,$(1)) $(5) INPUT=$(4) OUTPUT=$(BUILD)/$(1)/$(2).odb \
+	  $(if $(filter %.py,$(3)),$(OPENROAD) -python -exit -no_splash,$(OPENROAD) -exit -no_init -no_splash) $(3) \
+	  > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; rm -f $(BUILD)/$(1)/$(2).odb; exit 1; }
+endef
+
+# $(1) level, $(2) stage file, $(3) script, $(4) input file, $(5) extra inputs
+define stage_rules
+$(BUILD)/$(1)/$(2).sig: $(4) $(3) $(5) $(FLOW_COMMON) FORCE
+	$$(call signature,$$($(1).$(2)))
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sig
+	$$(call run_stage,$(1),$(2),$(3),$(4),$$($(1).$(2)))
+endef
+
+# Synthesis
+define synth_rules
+$(BUILD)/$(1)/1_synth.sig: $(RTL_FILES) flow/synth.tcl $($(1)_MACRO_LIBS_SS) flow/settings/platform.mk FORCE
+	$$(call signature,$$($(1).1_synth) $(RTL_FILES))
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sig
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@echo "== $(1) 1_synth"
+	@env $(call flow_env,$(1)) $$($(1).1_synth) RTL_FILES="$(RTL_FILES)" \
+	  SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DFF_LIB=$(SYNTH_DFF_LIB) MACRO_LIBS="$($(1)_MACRO_LIBS_SS)" \
+	  $(YOSYS) -c flow/synth.tcl > $(BUILD)/$(1)/logs/1_synth.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/logs/1_synth.log; rm -f $$@; exit 1; }
+endef
+
+LEVELS := rre_slice rre_top
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),2_floorplan,flow/$(level)_floorplan.tcl,$(BUILD)/$(level)/1_synth.v,$($(level)_MACRO_LEFS) $($(level)_SDC))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),3_scan,flow/scan_replace.py,$(BUILD)/$(level)/2_floorplan.odb)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),4_pins,flow/$(level)_pins.py,$(BUILD)/$(level)/3_scan.odb)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),5_macros,flow/$(level)_macros.py,$(BUILD)/$(level)/4_pins.odb)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),6_pdn,flow/$(level)_pdn.tcl,$(BUILD)/$(level)/5_macros.odb)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),7_gplace,flow/global_place.tcl,$(BUILD)/$(level)/6_pdn.odb,$($(level)_SDC) $($(level)_MACRO_LIBS_SS))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),8_stitch,flow/scan_stitch.py,$(BUILD)/$(level)/7_gplace.odb)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),9_place,flow/place.tcl,$(BUILD)/$(level)/8_stitch.odb,$($(level)_SDC) $($(level)_MACRO_LIBS_SS))))
+
+# Slice views for the top, one session a corner
+$(ABSTRACT_DIR)/abstract.sig: $(BUILD)/rre_slice/$(rre_slice_ABSTRACT_SOURCE).odb flow/abstract.tcl $(rre_slice_SDC) $(FLOW_COMMON) FORCE
+	$(call signature,$(ABSTRACT_CORNERS))
+$(ABSTRACT_DIR)/rre_slice.lef: $(ABSTRACT_DIR)/abstract.sig
+	@mkdir -p $(ABSTRACT_DIR) $(BUILD)/rre_slice/logs
+	@for corner in $(ABSTRACT_CORNERS); do \
+	  echo "== rre_slice abstract $$corner"; \
+	  env $(call flow_env,rre_slice) CORNER=$$corner ABSTRACT_DIR=$(ABSTRACT_DIR) \
+	    INPUT=$(BUILD)/rre_slice/$(rre_slice_ABSTRACT_SOURCE).odb \
+	    $(OPENROAD) -exit -no_init -no_splash flow/abstract.tcl \
+	    > $(BUILD)/rre_slice/logs/abstract_$$corner.log 2>&1 \
+	    || { tail -n 30 $(BUILD)/rre_slice/logs/abstract_$$corner.log; rm -f $@; exit 1; }; \
+	done
+$(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/rre_slice_$(corner).lib): $(ABSTRACT_DIR)/rre_slice.lef
+
+.PHONY: FORCE synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top
+FORCE:
+
+synth-slice: $(BUILD)/rre_slice/1_synth.v
+floorplan-slice: $(BUILD)/rre_slice/6_pdn.odb
+place-slice: $(BUILD)/rre_slice/9_place.odb
+abstract-slice: $(ABSTRACT_DIR)/rre_slice.lef
+synth-top: $(BUILD)/rre_top/1_synth.v
+floorplan-top: $(BUILD)/rre_top/6_pdn.odb
+place-top: $(BUILD)/rre_top/9_place.odb

@@ -1,0 +1,6 @@
+# Global placement, timing driven
+source $::env(FLOW_DIR)/open.tcl
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+write_db $::env(OUTPUT)
