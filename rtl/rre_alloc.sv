@@ -112,23 +112,27 @@ module rre_alloc
   logic [3:0][ROWS-1:0] free_q;
   logic [3:0]           has_free_q;
 
-  always_ff @(posedge clk) begin
-    for (int slice = 0; slice < 4; slice++) begin
-      for (int row = 0; row < ROWS; row++) begin
-        if (!rst_n) begin
-          free_q[slice][row] <= 1'b1;
-        end else if (free_valid[slice] && 32'(free_row[slice]) == row) begin
-          free_q[slice][row] <= 1'b1;
-        end else if (alloc_valid[slice] && 32'(alloc_row) == row) begin
-          free_q[slice][row] <= 1'b0;
-        end
-      end
+  for (genvar slice = 0; slice < 4; slice++) begin : g_free
+    logic [ROWS-1:0] rows_q;
+    logic [ROWS-1:0] freed;
+    logic [ROWS-1:0] taken;
+
+    for (genvar row = 0; row < ROWS; row++) begin : g_row
+      assign freed[row] = free_valid[slice] && (free_row[slice] == 7'(row));
+      assign taken[row] = alloc_valid[slice] && (alloc_row == 7'(row));
+    end
+
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
+        rows_q <= '1;
         has_free_q[slice] <= 1'b0;
       end else begin
-        has_free_q[slice] <= |free_q[slice];
+        rows_q <= (rows_q & ~taken) | freed;
+        has_free_q[slice] <= |rows_q;
       end
     end
+
+    assign free_q[slice] = rows_q;
   end
 
   // slice choice, round robin after the slice chosen last
