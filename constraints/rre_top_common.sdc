@@ -82,18 +82,18 @@ set_false_path -hold -from [get_ports fab_rst_n]
 
 # crossings between clk and fab_clk
 # The handshake request and the fabric reset copy enter clk through two-flop synchronisers. Bound each wire to one core cycle so that the settling time is not eaten up.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_pins {u_regs/u_req_sync/stage1*/D u_regs/u_fab_reset_sync/stage1*/D}]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_pins {u_regs/u_req_sync/stage1*/D u_fab_reset_copy/stage1*/D}]
 # A synchroniser's first flop takes either value, so its hold check means nothing.
-set_false_path -hold -from [get_clocks fab_clk] -to [get_pins {u_regs/u_req_sync/stage1*/D u_regs/u_fab_reset_sync/stage1*/D}]
+set_false_path -hold -from [get_clocks fab_clk] -to [get_pins {u_regs/u_req_sync/stage1*/D u_fab_reset_copy/stage1*/D}]
 # The acknowledge and the core reset copy enter fab_clk the same way.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_ahb/u_ack_sync/stage1*/D u_ahb/u_core_reset_sync/stage1*/D}]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_ahb/u_ack_sync/stage1*/D u_core_reset_copy/stage1*/D}]
 # A synchroniser's first flop takes either value, so its hold check means nothing.
-set_false_path -hold -from [get_clocks clk] -to [get_pins {u_ahb/u_ack_sync/stage1*/D u_ahb/u_core_reset_sync/stage1*/D}]
+set_false_path -hold -from [get_clocks clk] -to [get_pins {u_ahb/u_ack_sync/stage1*/D u_core_reset_copy/stage1*/D}]
 # The address and write data holding registers are loaded before req rises and stay unchanged until ack is seen. The core reads them at least two cycles after req reaches its synchroniser, so a one-cycle bound is plenty.
-set_max_delay 1250 -ignore_clock_latency -from [get_pins {u_ahb/hold_*/CLK}] -to [get_clocks clk]
+set_max_delay 1250 -ignore_clock_latency -from [get_pins {u_ahb/access_*/CLK}] -to [get_clocks clk]
 # The holding registers are stable whenever the core samples them, so there is no hold check to make.
-set_false_path -hold -from [get_pins {u_ahb/hold_*/CLK}] -to [get_clocks clk]
+set_false_path -hold -from [get_pins {u_ahb/access_*/CLK}] -to [get_clocks clk]
 # The core's read data register is loaded before ack rises and stays unchanged until req falls, and the fabric side reads it after ack passes its synchroniser.
-set_max_delay 1250 -ignore_clock_latency -from [get_pins {u_regs/rdata*/CLK}] -to [get_clocks fab_clk]
+set_max_delay 1250 -ignore_clock_latency -from [get_pins {u_regs/access_rdata*/CLK}] -to [get_clocks fab_clk]
 # The read data register is stable whenever the fabric side samples it, so there is no hold check to make.
-set_false_path -hold -from [get_pins {u_regs/rdata*/CLK}] -to [get_clocks fab_clk]
+set_false_path -hold -from [get_pins {u_regs/access_rdata*/CLK}] -to [get_clocks fab_clk]

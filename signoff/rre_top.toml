@@ -44,6 +44,27 @@ modes = ["shift"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
+# resets and the clk/fab_clk handshake
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "fab_rst_n"]
+reason = "asynchronous reset pins, each meeting only the rre_reset_sync of its own clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.rst_n_reg", "u_fab_reset_sync.rst_n_reg"]
+reason = "each synchronised reset is copied into the other clock through an rre_sync, so that either side knows when its partner is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req_reg", "u_regs.ack_reg"]
+reason = "four-phase AHB handshake, req into clk and ack into fab_clk, each through an rre_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.access_word*", "u_ahb.access_write_reg", "u_ahb.access_wdata*", "u_regs.access_rdata*"]
+reason = "holding registers, loaded before req or ack rises and unchanged while it is high; the other side reads them only after that signal has passed its rre_sync"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
