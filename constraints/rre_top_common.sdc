@@ -71,29 +71,29 @@ set_output_delay {*}$fabric_clock -max 625 [get_ports {scan_out[20]}]
 set_output_delay {*}$fabric_clock -min 0 [get_ports {scan_out[20]}]
 
 # asynchronous resets
-# rst_n is asynchronous at the pin and reaches only the first flop of its synchroniser on clk. Bound the wire to one core cycle, so that the second flop still gets most of a cycle to settle.
+# rst_n is asynchronous and meets only the first flop of its synchroniser on clk. Bound the path to one core cycle, so that the flow buffers it and a release reaches the synchroniser within a cycle.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
-# The synchroniser takes either value of rst_n on any edge, so there is no hold check to make.
+# The synchroniser's first flop takes either value of rst_n, so hold is not checked.
 set_false_path -hold -from [get_ports rst_n]
-# fab_rst_n likewise reaches only the first flop of its synchroniser on fab_clk, and is bounded the same way.
+# fab_rst_n meets only the first flop of its synchroniser on fab_clk, and is bounded the same way.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports fab_rst_n]
-# The synchroniser takes either value of fab_rst_n on any edge, so there is no hold check to make.
+# The synchroniser's first flop takes either value of fab_rst_n, so hold is not checked.
 set_false_path -hold -from [get_ports fab_rst_n]
 
 # crossings between clk and fab_clk
-# The handshake request and the fabric reset copy enter clk through two-flop synchronisers. Bound each wire to one core cycle so that the settling time is not eaten up.
+# req and the fabric reset copy enter clk through two-flop synchronisers. Bound each path to one core cycle, so that the handshake and the reset copy take no more cycles than the specification counts.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_pins {u_regs/u_req_sync/stage1*/D u_fab_reset_copy/stage1*/D}]
-# A synchroniser's first flop takes either value, so its hold check means nothing.
+# A synchroniser's first flop takes either value, so hold is not checked.
 set_false_path -hold -from [get_clocks fab_clk] -to [get_pins {u_regs/u_req_sync/stage1*/D u_fab_reset_copy/stage1*/D}]
-# The acknowledge and the core reset copy enter fab_clk the same way.
+# ack and the core reset copy enter fab_clk the same way, with the same bound.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_ahb/u_ack_sync/stage1*/D u_core_reset_copy/stage1*/D}]
-# A synchroniser's first flop takes either value, so its hold check means nothing.
+# A synchroniser's first flop takes either value, so hold is not checked.
 set_false_path -hold -from [get_clocks clk] -to [get_pins {u_ahb/u_ack_sync/stage1*/D u_core_reset_copy/stage1*/D}]
-# The address and write data holding registers are loaded before req rises and stay unchanged until ack is seen. The core reads them at least two cycles after req reaches its synchroniser, so a one-cycle bound is plenty.
+# The address and write data holding registers are loaded before req rises and stay unchanged until ack is seen. The core reads them at least two cycles after req reaches its synchroniser, so a one-cycle bound has them settled in time.
 set_max_delay 1250 -ignore_clock_latency -from [get_pins {u_ahb/access_*/CLK}] -to [get_clocks clk]
-# The holding registers are stable whenever the core samples them, so there is no hold check to make.
+# The holding registers are stable whenever the core samples them, so hold is not checked.
 set_false_path -hold -from [get_pins {u_ahb/access_*/CLK}] -to [get_clocks clk]
-# The core's read data register is loaded before ack rises and stays unchanged until req falls, and the fabric side reads it after ack passes its synchroniser.
+# The core's read data register is loaded before ack rises and stays unchanged until req falls. The fabric side reads it only after ack has passed its synchroniser, so the same bound holds.
 set_max_delay 1250 -ignore_clock_latency -from [get_pins {u_regs/access_rdata*/CLK}] -to [get_clocks fab_clk]
-# The read data register is stable whenever the fabric side samples it, so there is no hold check to make.
+# The read data register is stable whenever the fabric side samples it, so hold is not checked.
 set_false_path -hold -from [get_pins {u_regs/access_rdata*/CLK}] -to [get_clocks fab_clk]
