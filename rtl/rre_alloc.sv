@@ -1,4 +1,4 @@
-// Request allocator. A request from the issue skid is given a row: the slice is
+// Request allocator. A request from the issue port is given a row: the slice is
 // chosen round robin among the slices with a free row, and the row is the first
 // free one at or after the row after the slice's last, found over two cycles in
 // groups of 16. The slice gets a one-cycle allocation request, and once it
@@ -45,62 +45,41 @@ module rre_alloc
 
   state_t state_q;
 
-  // issue skid, with its wide banks on gated clocks
+  // Request register, on a gated clock since it loads once per allocation.
+  // The port takes one request at a time, and only while some slice has a
+  // free row, so a request never waits inside for a row.
   logic        head_valid_q;
   logic [78:0] head_data_q;
-  logic        spare_valid_q;
-  logic [78:0] spare_data_q;
   logic        ready_q;
   logic        accept;
   logic        pop;
-  logic        advance;
-  logic        head_load;
-  logic        spare_load;
-  logic        spare_next;
+  logic        head_next;
   logic        head_clk;
-  logic        spare_clk;
+  logic [3:0]  has_free_q;
 
   assign accept = issue_valid && ready_q;
   assign pop = issued_valid && issued_ready;
-  assign advance = !head_valid_q || pop;
-  assign head_load = advance && (spare_valid_q || accept);
-  assign spare_load = !advance && accept;
-  assign spare_next = !advance && (spare_valid_q || accept);
+  assign head_next = accept || (head_valid_q && !pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid_q <= 1'b0;
-      spare_valid_q <= 1'b0;
       ready_q <= 1'b0;
     end else begin
-      if (advance) begin
-        head_valid_q <= spare_valid_q || accept;
-      end
-      spare_valid_q <= spare_next;
-      ready_q <= port_open && !issue_hold && !spare_next;
+      head_valid_q <= head_next;
+      ready_q <= port_open && !issue_hold && !head_next && (|has_free_q);
     end
   end
 
   rre_clock_gate u_head_gate (
     .clk     (clk),
-    .en      (head_load),
+    .en      (accept),
     .scan_en (scan_en),
     .gclk    (head_clk)
   );
 
-  rre_clock_gate u_spare_gate (
-    .clk     (clk),
-    .en      (spare_load),
-    .scan_en (scan_en),
-    .gclk    (spare_clk)
-  );
-
   always_ff @(posedge head_clk) begin
-    head_data_q <= spare_valid_q ? spare_data_q : issue_data;
-  end
-
-  always_ff @(posedge spare_clk) begin
-    spare_data_q <= issue_data;
+    head_data_q <= issue_data;
   end
 
   assign issue_ready = ready_q;
@@ -110,7 +89,6 @@ module rre_alloc
 
   // free rows per slice
   logic [3:0][ROWS-1:0] free_q;
-  logic [3:0]           has_free_q;
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_free
     logic [ROWS-1:0] rows_q;
