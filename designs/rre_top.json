@@ -33,11 +33,11 @@
   "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "rre_top_tb",
-    "files": ["tb/rre_top_tb.sv"],
+    "files": ["tb/rre_tb_pkg.sv", "tb/rre_top_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=contention +seed=1", "+test=backpressure +seed=2", "+test=expiry", "+test=ahb", "+test=resets +seed=3"]
+    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=stress +seed=2", "+test=order", "+test=reuse", "+test=race", "+test=expiry", "+test=wrap", "+test=registers", "+test=reset_core", "+test=reset_fab", "+test=reset_random +seed=3"]
   },
   "spec": "doc/interface.rst",
   "model": "model/rre_model.py",
