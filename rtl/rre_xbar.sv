@@ -93,9 +93,9 @@ module rre_xbar (
       winner = last_q;
       found = 1'b0;
       for (int step = 1; step <= 4; step++) begin
-        if (!found && request[2'(32'(last_q) + step)]) begin
+        if (!found && request[last_q + 2'(step)]) begin
           found = 1'b1;
-          winner = 2'(32'(last_q) + step);
+          winner = last_q + 2'(step);
         end
       end
       if (found && slice_space[slice]) begin
