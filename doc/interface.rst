@@ -251,7 +251,7 @@ While the core is in reset, and until the slices are out of reset, ``descN_ready
 
 ``issue_ready`` stays low after a core reset until at least 8 x ``QUARANTINE`` ticks have passed since the reset ended (STATUS[0] shows the hold). The count is not limited to the 15-bit time base, and once the hold has ended it does not come back until the next core reset. Row generations restart at reset, so a late segment of a request issued before the reset could otherwise match a new request with the same ID. The hold uses the live ``QUARANTINE`` and ``TICK_DIV`` registers, so software that knows no old segment is in flight can shorten it by writing them first.
 
-While only ``fab_clk`` is in reset, the AHB-Lite slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY, and the core keeps running. An access that was waiting for the core is abandoned, and a write that the core had not yet taken is dropped. The core takes a new access only after it has seen the request line low since its own reset ended, and the slave starts one only while the acknowledge is low and the core is out of reset, so an access is never done twice or answered with another's data.
+While only ``fab_clk`` is in reset, the core keeps running. The AHB-Lite slave leaves reset two to three ``fab_clk`` cycles after ``fab_rst_n`` rises. Until then it drives ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY while idle, and answers any transfer whose address phase it sees with ERROR, so no transfer is taken while it is in reset. An access that was waiting for the core when the fabric reset came is abandoned, and a write that the core had not yet taken is dropped. The core takes a new access only after it has seen the request line low since its own reset ended, and the slave starts one only while the acknowledge is low and the core is out of reset, so an access is never done twice or answered with another's data.
 
 Scan
 ----

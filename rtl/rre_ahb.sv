@@ -58,12 +58,23 @@ module rre_ahb (
 
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
-      state_q <= READY;
       settle_q <= '0;
       req <= 1'b0;
-      ahb_hreadyout <= 1'b1;
-      ahb_hresp <= 1'b0;
       ahb_hrdata <= '0;
+      // A transfer whose address phase falls in reset, including the cycles
+      // after fab_rst_n rises, ends with ERROR rather than a silent OKAY.
+      if (ahb_hsel && ahb_hready && ahb_htrans) begin
+        state_q <= ERROR;
+        ahb_hreadyout <= 1'b0;
+        ahb_hresp <= 1'b1;
+      end else if (state_q == ERROR && !ahb_hreadyout) begin
+        state_q <= READY;
+        ahb_hreadyout <= 1'b1;
+      end else begin
+        state_q <= READY;
+        ahb_hreadyout <= 1'b1;
+        ahb_hresp <= 1'b0;
+      end
     end else begin
       settle_q <= {settle_q[0], 1'b1};
       case (state_q)
