@@ -68,9 +68,9 @@ module rre_slice
   logic [ROW_BITS-1:0]        s3_row;
   logic                       s4_valid;
   logic [ROW_BITS-1:0]        s4_row;
-  logic [1:0]                 s4_state;
-  logic [GEN_BITS-1:0]        s4_current_gen;
-  logic                       s4_fresh;
+  logic [1:0]                 s3_state;
+  logic [GEN_BITS-1:0]        s3_current_gen;
+  logic                       s3_fresh;
   logic [ID_BITS-1:0]         s4_id;
   logic [SEGMENT_BITS-1:0]    s4_segment;
   logic [BUFFER_BITS-1:0]     s4_buffer;
@@ -92,6 +92,7 @@ module rre_slice
   logic [GEN_BITS-1:0]        s5_current_gen;
   logic [REISSUE_BITS-1:0]    s5_reissues;
   logic                       complete;
+  logic                       may_complete;
   logic [PENDING_BITS-1:0]    pending_next;
   logic                       completion_full;
   logic                       completion_room;
@@ -103,9 +104,13 @@ module rre_slice
   logic [GEN_BITS-1:0]        sweep_current_gen;
   logic                       sweep_fresh;
   logic [REISSUE_BITS-1:0]    sweep_reissues;
-  logic                       sweep_free;
   logic                       sweep_abort;
   logic                       sweep_expire;
+  logic [ROW_BITS-1:0]        update_row;
+  logic                       update_free;
+  logic                       update_abort;
+  logic                       update_expire;
+  logic [REISSUE_BITS-1:0]    update_reissues;
   logic                       sweep_write;
   logic                       sweep_write_whole;
   logic [CONTEXT_BITS-1:0]    sweep_write_word;
@@ -198,14 +203,14 @@ module rre_slice
     .s3_valid        (s3_valid),
     .s3_descriptor   (s3_descriptor),
     .s3_same_row     (s3_same_row),
+    .s3_state        (s3_state),
+    .s3_current_gen  (s3_current_gen),
+    .s3_fresh        (s3_fresh),
     .bitmap_lo_data  (bitmap_lo_data),
     .bitmap_hi_data  (bitmap_hi_data),
     .context_data    (context_data[CONTEXT_END_LSB-1:0]),
     .s4_valid        (s4_valid),
     .s4_row          (s4_row),
-    .s4_state        (s4_state),
-    .s4_current_gen  (s4_current_gen),
-    .s4_fresh        (s4_fresh),
     .bitmap_write    (bitmap_write),
     .bitmap_data     (bitmap_data),
     .s4_id           (s4_id),
@@ -233,6 +238,7 @@ module rre_slice
     .s5_current_gen  (s5_current_gen),
     .s5_reissues     (s5_reissues),
     .complete        (complete),
+    .may_complete    (may_complete),
     .abort_push      (sweep_abort),
     .abort_record    (abort_record),
     .pending_next    (pending_next),
@@ -247,11 +253,12 @@ module rre_slice
   rre_slice_rows u_rows (
     .clk               (clk),
     .rst_n             (reset_n),
+    .s3_lookup_row     (s3_row),
+    .s3_state          (s3_state),
+    .s3_current_gen    (s3_current_gen),
+    .s3_fresh          (s3_fresh),
     .s4_valid          (s4_valid),
     .s4_row            (s4_row),
-    .s4_state          (s4_state),
-    .s4_current_gen    (s4_current_gen),
-    .s4_fresh          (s4_fresh),
     .bitmap_write      (bitmap_write),
     .s5_valid          (s5_valid),
     .s5_row            (s5_id[SLICE_ID_BITS-1:GEN_BITS]),
@@ -259,14 +266,17 @@ module rre_slice
     .s5_current_gen    (s5_current_gen),
     .s5_reissues       (s5_reissues),
     .complete          (complete),
+    .may_complete      (may_complete),
     .sweep_row         (sweep_row),
     .sweep_state       (sweep_state),
     .sweep_current_gen (sweep_current_gen),
     .sweep_fresh       (sweep_fresh),
     .sweep_reissues    (sweep_reissues),
-    .sweep_free        (sweep_free),
-    .sweep_abort       (sweep_abort),
-    .sweep_expire      (sweep_expire),
+    .update_row        (update_row),
+    .update_free       (update_free),
+    .update_abort      (update_abort),
+    .update_expire     (update_expire),
+    .update_reissues   (update_reissues),
     .s3_valid          (s3_valid),
     .s3_row            (s3_row),
     .alloc_valid       (alloc_valid),
@@ -343,9 +353,13 @@ module rre_slice
     .sweep_current_gen (sweep_current_gen),
     .sweep_fresh       (sweep_fresh),
     .sweep_reissues    (sweep_reissues),
-    .sweep_free        (sweep_free),
     .sweep_abort       (sweep_abort),
     .sweep_expire      (sweep_expire),
+    .update_row        (update_row),
+    .update_free       (update_free),
+    .update_abort      (update_abort),
+    .update_expire     (update_expire),
+    .update_reissues   (update_reissues),
     .sweep_write       (sweep_write),
     .sweep_write_whole (sweep_write_whole),
     .sweep_write_word  (sweep_write_word),

@@ -15,18 +15,17 @@ module rre_slice_merge
   input  logic                       s3_valid,
   input  logic [DESCRIPTOR_BITS-1:0] s3_descriptor,
   input  logic                       s3_same_row,
+  input  logic [1:0]                 s3_state,
+  input  logic [GEN_BITS-1:0]        s3_current_gen,
+  input  logic                       s3_fresh,
 
   // SRAM read data
   input  logic [63:0]                bitmap_lo_data,
   input  logic [63:0]                bitmap_hi_data,
   input  logic [CONTEXT_END_LSB-1:0] context_data,
 
-  // row table at S4
   output logic                       s4_valid,
   output logic [ROW_BITS-1:0]        s4_row,
-  input  logic [1:0]                 s4_state,
-  input  logic [GEN_BITS-1:0]        s4_current_gen,
-  input  logic                       s4_fresh,
 
   // bitmap write, also clears the fresh flag
   output logic                       bitmap_write,
@@ -47,6 +46,11 @@ module rre_slice_merge
   logic                       valid_q;
   logic [DESCRIPTOR_BITS-1:0] descriptor_q;
   logic                       same_row_q;
+  logic                       stale_q;
+  logic                       fresh_q;
+  logic                       bypass_wrote;
+  logic [SEGMENT_BITS-1:0]    bypass_segment;
+  logic [SEGMENTS-1:0]        bypass_merged;
   logic                       hold_valid;
   logic                       hold_load;
   logic                       hold_clk;
@@ -78,10 +82,13 @@ module rre_slice_merge
     end
   end
 
+  // the row's state is looked up in S3, off the path from the SRAMs
   always_ff @(posedge clk) begin
     if (!stall) begin
       descriptor_q <= s3_descriptor;
       same_row_q <= s3_same_row;
+      stale_q <= (s3_state != ROW_ACTIVE) || (s3_current_gen != s3_descriptor[GEN_BITS-1:0]);
+      fresh_q <= s3_fresh;
     end
   end
 
@@ -117,13 +124,14 @@ module rre_slice_merge
   // row and context select
   assign read_row = hold_valid ? hold_row : {bitmap_hi_data, bitmap_lo_data};
   assign read_context = hold_valid ? hold_context : context_data;
-  assign row = same_row_q ? bypass_row : (read_row & {SEGMENTS{!s4_fresh}});
+  assign bypass_merged = bypass_row | (SEGMENTS'(bypass_wrote) << bypass_segment);
+  assign row = same_row_q ? bypass_merged : (read_row & {SEGMENTS{!fresh_q}});
   assign context_word = same_row_q ? bypass_context : read_context;
   assign last = context_word[CONTEXT_END_LSB-1:CONTEXT_LAST_LSB];
 
   // flags
   assign segment_bit = SEGMENTS'(1) << s4_segment;
-  assign stale = (s4_state != ROW_ACTIVE) || (s4_current_gen != descriptor_q[GEN_BITS-1:0]);
+  assign stale = stale_q;
   assign out_of_range = !stale && (s4_segment > last);
   assign duplicate = !stale && !out_of_range && |(row & segment_bit);
   assign writes = valid_q && !stale && !out_of_range && !duplicate;
@@ -133,10 +141,14 @@ module rre_slice_merge
   assign bitmap_write = writes && !stall;
   assign bitmap_data = merged;
 
-  // bypass for a descriptor to the same row in the next cycle
+  // Bypass for a descriptor to the same row in the next cycle. The row is kept
+  // as read and the written bit is set again on the way out, so that the late
+  // write decision drives three flops and not 128.
   always_ff @(posedge clk) begin
     if (valid_q && !stall) begin
-      bypass_row <= writes ? merged : row;
+      bypass_row <= row;
+      bypass_wrote <= writes;
+      bypass_segment <= s4_segment;
       bypass_context <= context_word;
     end
   end

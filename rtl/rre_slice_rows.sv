@@ -9,12 +9,13 @@ module rre_slice_rows
   input  logic                        clk,
   input  logic                        rst_n,
 
-  // S4 port, and the fresh flag cleared by a bitmap write
+  // S3 port, and the fresh flag cleared by a bitmap write
+  input  logic [ROW_BITS-1:0]         s3_lookup_row,
+  output logic [1:0]                  s3_state,
+  output logic [GEN_BITS-1:0]         s3_current_gen,
+  output logic                        s3_fresh,
   input  logic                        s4_valid,
   input  logic [ROW_BITS-1:0]         s4_row,
-  output logic [1:0]                  s4_state,
-  output logic [GEN_BITS-1:0]         s4_current_gen,
-  output logic                        s4_fresh,
   input  logic                        bitmap_write,
 
   // S5 port and completion
@@ -24,6 +25,7 @@ module rre_slice_rows
   output logic [GEN_BITS-1:0]         s5_current_gen,
   output logic [REISSUE_BITS-1:0]     s5_reissues,
   input  logic                        complete,
+  input  logic                        may_complete,
 
   // sweep port and its decisions
   input  logic [ROW_BITS-1:0]         sweep_row,
@@ -31,9 +33,11 @@ module rre_slice_rows
   output logic [GEN_BITS-1:0]         sweep_current_gen,
   output logic                        sweep_fresh,
   output logic [REISSUE_BITS-1:0]     sweep_reissues,
-  input  logic                        sweep_free,
-  input  logic                        sweep_abort,
-  input  logic                        sweep_expire,
+  input  logic [ROW_BITS-1:0]         update_row,
+  input  logic                        update_free,
+  input  logic                        update_abort,
+  input  logic                        update_expire,
+  input  logic [REISSUE_BITS-1:0]     update_reissues,
 
   // S3 occupant
   input  logic                        s3_valid,
@@ -77,29 +81,57 @@ module rre_slice_rows
   logic                       pending_busy;
   logic                       allocate;
   logic [GEN_BITS-1:0]        next_gen;
-  logic [REISSUE_BITS-1:0]    next_reissues;
+  logic                       clear_q;
+  logic [ROW_BITS-1:0]        clear_row;
   logic                       ack_q;
   logic [GEN_BITS-1:0]        ack_gen_q;
 
+  // S3 looks up its row a cycle early, so the updates that land at the end of
+  // that cycle are forwarded. An allocation never meets a row in S3.
+  always_comb begin
+    if ((complete && (s5_row == s3_lookup_row)) || (update_abort && (update_row == s3_lookup_row))) begin
+      s3_state = ROW_QUARANTINED;
+    end else if (update_free && (update_row == s3_lookup_row)) begin
+      s3_state = ROW_FREE;
+    end else begin
+      s3_state = state[s3_lookup_row];
+    end
+  end
+
+  assign s3_current_gen = gen[s3_lookup_row];
+  assign s3_fresh = fresh[s3_lookup_row] && !(clear_q && (clear_row == s3_lookup_row));
+
   // read ports
-  assign s4_state = state[s4_row];
-  assign s4_current_gen = gen[s4_row];
-  assign s4_fresh = fresh[s4_row];
   assign s5_state = state[s5_row];
   assign s5_current_gen = gen[s5_row];
   assign s5_reissues = reissues[s5_row];
   assign sweep_state = state[sweep_row];
   assign sweep_current_gen = gen[sweep_row];
-  assign sweep_fresh = fresh[sweep_row];
+  assign sweep_fresh = fresh[sweep_row] && !(clear_q && (clear_row == sweep_row));
   assign sweep_reissues = reissues[sweep_row];
   assign next_gen = gen[pending_row] + 1'b1;
-  assign next_reissues = sweep_reissues + 1'b1;
+
+  // The fresh flag is cleared a cycle after the bitmap write, to keep the late
+  // write enable off 128 flops. S3 and the sweep see the clear forwarded.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_q <= 1'b0;
+    end else begin
+      clear_q <= bitmap_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clear_row <= s4_row;
+  end
 
   // pending allocation
   assign pending_busy = (s3_valid && (s3_row == pending_row))
                         || (s4_valid && (s4_row == pending_row))
                         || (s5_valid && (s5_row == pending_row));
-  assign allocate = pending_q && !pending_busy && !complete;
+  // Allocation yields the context port to any S5 descriptor that can complete,
+  // judged from S5's own flops so that the row check stays off this path.
+  assign allocate = pending_q && !pending_busy && !may_complete;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -141,10 +173,10 @@ module rre_slice_rows
 
       assign allocate_here = allocate && (pending_row == ROW_BITS'(row));
       assign quarantine_here = (complete && (s5_row == ROW_BITS'(row)))
-                               || (sweep_abort && (sweep_row == ROW_BITS'(row)));
-      assign free_here = sweep_free && (sweep_row == ROW_BITS'(row));
-      assign clear_here = bitmap_write && (s4_row == ROW_BITS'(row));
-      assign expire_here = sweep_expire && (sweep_row == ROW_BITS'(row));
+                               || (update_abort && (update_row == ROW_BITS'(row)));
+      assign free_here = update_free && (update_row == ROW_BITS'(row));
+      assign clear_here = clear_q && (clear_row == ROW_BITS'(row));
+      assign expire_here = update_expire && (update_row == ROW_BITS'(row));
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -174,7 +206,7 @@ module rre_slice_rows
           if (allocate_here) begin
             reissues[row] <= '0;
           end else if (expire_here) begin
-            reissues[row] <= next_reissues;
+            reissues[row] <= update_reissues;
           end
         end
       end
@@ -187,11 +219,11 @@ module rre_slice_rows
   end
 
   // context write port: S5 quarantine, then allocation, then the sweep
-  assign sweep_write_grant = sweep_write && !complete && !allocate;
-  assign context_write = complete || allocate || sweep_write;
+  assign sweep_write_grant = sweep_write && !may_complete && !allocate;
+  assign context_write = complete || allocate || sweep_write_grant;
 
   always_comb begin
-    if (complete) begin
+    if (may_complete) begin
       context_row = s5_row;
       context_data = {quarantine_end, {CONTEXT_END_LSB{1'b0}}};
       context_mask = END_MASK;

@@ -45,9 +45,13 @@ module rre_slice_sweep
   input  logic [GEN_BITS-1:0]         sweep_current_gen,
   input  logic                        sweep_fresh,
   input  logic [REISSUE_BITS-1:0]     sweep_reissues,
-  output logic                        sweep_free,
   output logic                        sweep_abort,
   output logic                        sweep_expire,
+  output logic [ROW_BITS-1:0]         update_row,
+  output logic                        update_free,
+  output logic                        update_abort,
+  output logic                        update_expire,
+  output logic [REISSUE_BITS-1:0]     update_reissues,
 
   // context write
   output logic                        sweep_write,
@@ -83,8 +87,12 @@ module rre_slice_sweep
   logic                      rearm_q;
   logic [7:0]                wait_count;
   logic                      bubble_q;
-  logic                      free_valid_q;
-  logic [ROW_BITS-1:0]       free_row_q;
+  logic                      sweep_free;
+  logic                      free_q;
+  logic                      abort_q;
+  logic                      expire_q;
+  logic [ROW_BITS-1:0]       update_row_q;
+  logic [REISSUE_BITS-1:0]   update_reissues_q;
   logic                      kept_clk;
   logic [CONTEXT_BITS-1:0]   kept_context;
 
@@ -242,22 +250,33 @@ module rre_slice_sweep
     end
   end
 
-  // freed row report
+  // Row table updates land a cycle after the decision. No descriptor to the
+  // row can reach S4 before then, and the freed row is reported in that cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_valid_q <= 1'b0;
+      free_q <= 1'b0;
+      abort_q <= 1'b0;
+      expire_q <= 1'b0;
     end else begin
-      free_valid_q <= sweep_free;
+      free_q <= sweep_free;
+      abort_q <= sweep_abort;
+      expire_q <= sweep_expire;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (sweep_free) begin
-      free_row_q <= pointer;
+    if (decide) begin
+      update_row_q <= pointer;
+      update_reissues_q <= read_reissues + 1'b1;
     end
   end
 
-  assign free_valid = free_valid_q;
-  assign free_row = free_row_q;
+  assign update_row = update_row_q;
+  assign update_free = free_q;
+  assign update_abort = abort_q;
+  assign update_expire = expire_q;
+  assign update_reissues = update_reissues_q;
+  assign free_valid = free_q;
+  assign free_row = update_row_q;
 
 endmodule
