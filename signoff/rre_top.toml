@@ -37,7 +37,7 @@ name = "scan_*"
 input_ns = [0.0, 0.625]
 output_ns = [0.0, 0.625]
 
-# Shift keeps every functional port's budget.
+# Shift keeps every functional port's budget, none below 500 ps.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
