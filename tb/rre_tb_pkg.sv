@@ -1,0 +1,702 @@
+// Scoreboard, reference model and random source shared by the benches
+package rre_tb_pkg;
+
+  localparam int MAX_ROWS = 128;
+
+  localparam int PHASE_ACTIVE = 0;
+  localparam int PHASE_DONE = 1;
+  localparam int PHASE_ABORTED = 2;
+
+  // placement flags as {out of range, stale, duplicate}
+  localparam int FLAG_DUPLICATE = 1;
+  localparam int FLAG_STALE = 2;
+  localparam int FLAG_OUT_OF_RANGE = 4;
+
+  typedef struct {
+    int          lane;
+    logic [11:0] id;
+    logic [6:0]  segment;
+    logic [63:0] rbuf;
+    longint      cycle;
+  } descriptor_t;
+
+  typedef struct {
+    logic [41:0] base;
+    logic [6:0]  last;
+    logic [13:0] timeout;
+    logic [15:0] tag;
+    longint      cycle;
+  } issue_t;
+
+  longint cycle;
+  bit failed;
+
+  function automatic void fail(string message);
+    if (!failed) begin
+      $display("BENCH FAIL at cycle %0d: %s", cycle, message);
+    end
+    failed = 1;
+    $finish;
+  endfunction
+
+  function automatic string id_text(logic [11:0] id);
+    return $sformatf("%0d.%0d.%0d", id[11:10], id[9:3], id[2:0]);
+  endfunction
+
+  function automatic int flag_value(logic [127:0] data);
+    return int'(data[63:61]);
+  endfunction
+
+  function automatic string flag_text(int flags);
+    case (flags)
+      0: return "unflagged";
+      FLAG_DUPLICATE: return "duplicate";
+      FLAG_STALE: return "stale";
+      FLAG_OUT_OF_RANGE: return "out of range";
+      default: return $sformatf("flags %03b", flags[2:0]);
+    endcase
+  endfunction
+
+  // xorshift64*, so every run repeats from its seed whatever the simulator
+  class random_c;
+    longint unsigned state;
+
+    function new(longint unsigned seed);
+      state = seed * 64'h9E37_79B9_7F4A_7C15 + 64'h2545_F491_4F6C_DD1D;
+      void'(next());
+    endfunction
+
+    function int unsigned next();
+      longint unsigned product;
+      state = state ^ (state >> 12);
+      state = state ^ (state << 25);
+      state = state ^ (state >> 27);
+      product = state * 64'h2545_F491_4F6C_DD1D;
+      return product[63:32];
+    endfunction
+
+    function int range(int low, int high);
+      int unsigned span;
+      span = unsigned'(high - low + 1);
+      return low + int'(next() % span);
+    endfunction
+
+    function bit chance(int percent);
+      return (next() % 100) < unsigned'(percent);
+    endfunction
+
+    function logic [63:0] word();
+      return {next(), next()};
+    endfunction
+  endclass
+
+  class request_c;
+    logic [11:0] id;
+    logic [41:0] base;
+    logic [6:0]  last;
+    logic [13:0] timeout;
+    logic [15:0] tag;
+    longint      issue_cycle;
+    longint      issued_cycle;
+    bit [127:0]  arrived;
+    int          arrivals[$];
+    int          phase;
+    bit          implicit_abort;
+    bit          ended;
+    int          end_kind;
+    int          end_count;
+    longint      end_first_valid;
+    int          complete_position;
+    longint      complete_desc_cycle;
+    longint      complete_accept_cycle;
+    longint      live_accept_cycle;
+    int          quarantine_at_end;
+    bit          freed;
+    bit          quiet;
+    bit          open_allowed;
+    int          range_first[$];
+    int          range_last[$];
+    int          group_start[$];
+    longint      last_range_cycle;
+
+    function new();
+      phase = PHASE_ACTIVE;
+      arrived = '0;
+      live_accept_cycle = -1;
+      complete_accept_cycle = -1;
+      complete_position = -10;
+    endfunction
+
+    function bit complete();
+      bit [127:0] needed;
+      needed = {128{1'b1}} >> (127 - int'(last));
+      return (arrived & needed) == needed;
+    endfunction
+
+    function int groups();
+      return group_start.size();
+    endfunction
+  endclass
+
+  class model_c;
+    int          rows;
+    bit          top_level;
+    request_c    row_request[4 * MAX_ROWS];
+    int          known_gen[4 * MAX_ROWS];
+    request_c    by_id[int];
+    request_c    requests[$];
+    descriptor_t pending[16][$];
+    int          position[4];
+    issue_t      issues[$];
+    int          last_slice;
+    int          last_row[4];
+
+    // settings as the bench has written them
+    longint      tick_cycles;
+    int          quarantine;
+    int          rearm;
+    int          max_reissue;
+    bit          timing_valid;
+    bit          ranges_at_slice;
+
+    // event counts, as the design's counters should show them
+    longint      count_issued;
+    longint      count_descriptors;
+    longint      count_duplicates;
+    longint      count_stale;
+    longint      count_out_of_range;
+    longint      count_done;
+    longint      count_aborted;
+    longint      count_expiries;
+    longint      count_ranges;
+
+    bit          measure_latency;
+    int          max_latency;
+    int          min_latency;
+
+    function new(int rows_per_slice, bit top);
+      rows = rows_per_slice;
+      top_level = top;
+      tick_cycles = 800;
+      quarantine = 128;
+      rearm = 1000;
+      max_reissue = 3;
+      clear();
+    endfunction
+
+    // everything the design forgets at a core reset
+    function void clear();
+      foreach (row_request[i]) begin
+        row_request[i] = null;
+        known_gen[i] = -1;
+      end
+      by_id.delete();
+      requests.delete();
+      foreach (pending[i]) begin
+        pending[i].delete();
+      end
+      foreach (position[i]) begin
+        position[i] = 0;
+        last_row[i] = -1;
+      end
+      issues.delete();
+      last_slice = -1;
+      count_issued = 0;
+      count_descriptors = 0;
+      count_duplicates = 0;
+      count_stale = 0;
+      count_out_of_range = 0;
+      count_done = 0;
+      count_aborted = 0;
+      count_expiries = 0;
+      count_ranges = 0;
+      max_latency = 0;
+      min_latency = 1000000;
+    endfunction
+
+    function int row_index(logic [11:0] id);
+      return int'(id[11:10]) * MAX_ROWS + int'(id[9:3]);
+    endfunction
+
+    function request_c find(logic [11:0] id);
+      if (by_id.exists(int'(id))) begin
+        return by_id[int'(id)];
+      end
+      return null;
+    endfunction
+
+    // earliest cycle at which the first expiry can be seen
+    function longint expiry_bound(request_c r);
+      return r.issue_cycle + (longint'(r.timeout) - 1) * tick_cycles + 1;
+    endfunction
+
+    function longint abort_bound(request_c r);
+      if (r.quiet) begin
+        return r.issue_cycle + (longint'(r.timeout) + longint'(max_reissue) * rearm - 1) * tick_cycles + 1;
+      end
+      return expiry_bound(r);
+    endfunction
+
+    // earliest cycle at which the row of an ended request can be free again
+    function longint free_bound(request_c r);
+      if (r.phase == PHASE_DONE) begin
+        return r.complete_desc_cycle + (longint'(r.quarantine_at_end) - 1) * tick_cycles + 1;
+      end
+      return abort_bound(r) + longint'(quarantine) * tick_cycles - tick_cycles;
+    endfunction
+
+    function bit possibly_free(int index, longint now);
+      request_c r;
+      r = row_request[index];
+      if (r == null || r.freed) begin
+        return 1;
+      end
+      if (!timing_valid) begin
+        return 1;
+      end
+      return now >= free_bound(r);
+    endfunction
+
+    function void descriptor(descriptor_t d);
+      pending[int'(d.id[11:10]) * 4 + d.lane].push_back(d);
+    endfunction
+
+    function void activate(logic [11:0] id, logic [41:0] base, logic [6:0] last, logic [13:0] timeout,
+                           logic [15:0] tag, longint issue_cycle, longint issued_cycle);
+      request_c r;
+      r = new();
+      r.id = id;
+      r.base = base;
+      r.last = last;
+      r.timeout = timeout;
+      r.tag = tag;
+      r.issue_cycle = issue_cycle;
+      r.issued_cycle = issued_cycle;
+      r.quarantine_at_end = quarantine;
+      row_request[row_index(id)] = r;
+      by_id[int'(id)] = r;
+      requests.push_back(r);
+    endfunction
+
+    // an active request seen to have ended inside the slice before its record
+    function void infer_abort(request_c r, longint now, string how);
+      if (timing_valid && now < expiry_bound(r)) begin
+        fail($sformatf("request %s %s in cycle %0d, before its first deadline could pass (cycle %0d)",
+                       id_text(r.id), how, now, expiry_bound(r)));
+      end
+      r.phase = PHASE_ABORTED;
+      r.implicit_abort = 1;
+    endfunction
+
+    // issue handshake at the top
+    function void issue(issue_t request);
+      issues.push_back(request);
+    endfunction
+
+    // issued record at the top: order, slice and row choice, generation
+    function void issued(logic [11:0] id, logic [15:0] tag, longint first_valid);
+      issue_t request;
+      int slice;
+      int row;
+      int index;
+      request_c old;
+      if (issues.size() == 0) begin
+        fail($sformatf("issued record %s with no request waiting", id_text(id)));
+        return;
+      end
+      request = issues.pop_front();
+      if (tag != request.tag) begin
+        fail($sformatf("issued record carries tag %04h, the oldest request has tag %04h", tag, request.tag));
+      end
+      slice = int'(id[11:10]);
+      row = int'(id[9:3]);
+      index = slice * MAX_ROWS + row;
+      if (row >= rows) begin
+        fail($sformatf("issued record %s names row %0d, beyond ROWS", id_text(id), row));
+      end
+      if (last_slice >= 0) begin
+        for (int k = 1; k < 4; k++) begin
+          int other;
+          other = (last_slice + k) % 4;
+          if (other == slice) begin
+            break;
+          end
+          for (int j = 0; j < rows; j++) begin
+            if (row_request[other * MAX_ROWS + j] == null) begin
+              fail($sformatf("issued record %s: slice %0d had a free row %0d and comes first after slice %0d",
+                             id_text(id), other, j, last_slice));
+              break;
+            end
+          end
+        end
+      end
+      if (!possibly_free(index, first_valid)) begin
+        old = row_request[index];
+        fail($sformatf("issued record %s reuses the row of %s, which can't be free before cycle %0d",
+                       id_text(id), id_text(old.id), free_bound(old)));
+      end
+      if (last_row[slice] >= 0) begin
+        for (int k = 1; k < rows; k++) begin
+          int other;
+          other = (last_row[slice] + k) % rows;
+          if (other == row) begin
+            break;
+          end
+          if (row_request[slice * MAX_ROWS + other] == null) begin
+            fail($sformatf("issued record %s: row %0d of slice %0d was free and comes first after row %0d",
+                           id_text(id), other, slice, last_row[slice]));
+            break;
+          end
+        end
+      end
+      if (known_gen[index] >= 0 && int'(id[2:0]) != (known_gen[index] + 1) % 8) begin
+        fail($sformatf("issued record %s: generation should follow %0d", id_text(id), known_gen[index]));
+      end
+      old = row_request[index];
+      if (old != null && old.phase == PHASE_ACTIVE) begin
+        infer_abort(old, first_valid, "lost its row");
+      end
+      known_gen[index] = int'(id[2:0]);
+      last_slice = slice;
+      last_row[slice] = row;
+      count_issued++;
+      activate(id, request.base, request.last, request.timeout, request.tag, request.cycle, first_valid);
+    endfunction
+
+    // placement record accepted on the placement port of a slice
+    function void placement(int slice, logic [127:0] data, longint accept_cycle, longint first_valid);
+      descriptor_t d;
+      int lane;
+      int flags;
+      int expected;
+      int at;
+      int latency;
+      request_c r;
+      logic [41:0] host;
+      lane = -1;
+      for (int l = 0; l < 4; l++) begin
+        if (pending[slice * 4 + l].size() > 0 && pending[slice * 4 + l][0].rbuf == data[127:64]) begin
+          lane = l;
+        end
+      end
+      if (lane < 0) begin
+        for (int l = 0; l < 4; l++) begin
+          foreach (pending[slice * 4 + l][i]) begin
+            if (pending[slice * 4 + l][i].rbuf == data[127:64]) begin
+              fail($sformatf("slice %0d placed the descriptor %0d places behind the head of lane %0d (id %s segment %0d)",
+                             slice, i, l, id_text(data[53:42]), data[60:54]));
+              return;
+            end
+          end
+        end
+        fail($sformatf("slice %0d placed a record that matches no accepted descriptor: %032h", slice, data));
+        return;
+      end
+      d = pending[slice * 4 + lane].pop_front();
+      if (data[53:42] != d.id || data[60:54] != d.segment) begin
+        fail($sformatf("slice %0d record carries id %s segment %0d, the descriptor had %s segment %0d",
+                       slice, id_text(data[53:42]), data[60:54], id_text(d.id), d.segment));
+      end
+      flags = flag_value(data);
+      at = position[slice];
+      position[slice]++;
+      latency = int'(first_valid - d.cycle);
+      if (measure_latency) begin
+        if (latency > max_latency) begin
+          max_latency = latency;
+        end
+        if (latency < min_latency) begin
+          min_latency = latency;
+        end
+      end
+      count_descriptors++;
+      if (flags == FLAG_DUPLICATE) begin
+        count_duplicates++;
+      end
+      if (flags == FLAG_STALE) begin
+        count_stale++;
+      end
+      if (flags == FLAG_OUT_OF_RANGE) begin
+        count_out_of_range++;
+      end
+      if (!(flags inside {0, FLAG_DUPLICATE, FLAG_STALE, FLAG_OUT_OF_RANGE})) begin
+        fail($sformatf("slice %0d record for %s segment %0d sets more than one flag (%03b)",
+                       slice, id_text(d.id), d.segment, flags[2:0]));
+      end
+
+      r = row_request[row_index(d.id)];
+      if (r != null && r.id == d.id && r.phase != PHASE_ABORTED) begin
+        if (d.segment > r.last) begin
+          expected = FLAG_OUT_OF_RANGE;
+        end else if (r.arrived[d.segment]) begin
+          expected = FLAG_DUPLICATE;
+        end else begin
+          expected = 0;
+        end
+        if (r.phase == PHASE_ACTIVE) begin
+          if (flags == FLAG_STALE && !r.ended) begin
+            infer_abort(r, accept_cycle, "was placed stale");
+          end else if (flags != expected) begin
+            fail($sformatf("slice %0d record for %s segment %0d is %s, expected %s (last segment %0d)",
+                           slice, id_text(d.id), d.segment, flag_text(flags), flag_text(expected), r.last));
+          end else begin
+            r.live_accept_cycle = accept_cycle;
+            if (expected == 0) begin
+              r.arrived[d.segment] = 1'b1;
+              r.arrivals.push_back(int'(d.segment));
+              if (r.complete()) begin
+                r.phase = PHASE_DONE;
+                r.complete_position = at;
+                r.complete_desc_cycle = d.cycle;
+                r.complete_accept_cycle = accept_cycle;
+                r.quarantine_at_end = quarantine;
+              end
+            end
+          end
+        end else begin
+          // a duplicate merged right behind the completing segment may still see the row active
+          if (!(flags == FLAG_STALE || (at == r.complete_position + 1 && flags == expected && expected != 0))) begin
+            fail($sformatf("slice %0d record for %s segment %0d is %s, expected stale after the request completed",
+                           slice, id_text(d.id), d.segment, flag_text(flags)));
+          end
+        end
+      end else if (flags != FLAG_STALE) begin
+        fail($sformatf("slice %0d record for %s segment %0d is %s, expected stale (request not outstanding)",
+                       slice, id_text(d.id), d.segment, flag_text(flags)));
+      end
+
+      host = data[41:0];
+      if (flags == FLAG_STALE) begin
+        if (host != '0) begin
+          fail($sformatf("stale record for %s carries host address %h, expected 0", id_text(d.id), host));
+        end
+      end else if (r != null && host != r.base + 42'(d.segment)) begin
+        fail($sformatf("record for %s segment %0d carries host address %h, expected %h",
+                       id_text(d.id), d.segment, host, r.base + 42'(d.segment)));
+      end
+    endfunction
+
+    // done and aborted records (and issued records at the top)
+    function void completion(int kind, logic [11:0] id, logic [15:0] tag, int count, logic [31:0] reserved,
+                             longint first_valid);
+      request_c r;
+      if (reserved != '0) begin
+        fail($sformatf("completion record for %s has reserved bits %h", id_text(id), reserved));
+      end
+      if (kind == 0) begin
+        if (count != 0) begin
+          fail($sformatf("issued record %s carries reissue count %0d", id_text(id), count));
+        end
+        issued(id, tag, first_valid);
+        return;
+      end
+      if (kind == 3) begin
+        fail($sformatf("completion record for %s has kind 3", id_text(id)));
+        return;
+      end
+      if (tag != '0) begin
+        fail($sformatf("%s record for %s carries tag %04h", kind == 1 ? "done" : "aborted", id_text(id), tag));
+      end
+      r = find(id);
+      if (r == null) begin
+        fail($sformatf("%s record for %s, which was never issued", kind == 1 ? "done" : "aborted", id_text(id)));
+        return;
+      end
+      if (r.ended) begin
+        fail($sformatf("second end record for %s (kind %0d after kind %0d)", id_text(id), kind, r.end_kind));
+        return;
+      end
+      if (kind == 1) begin
+        if (r.phase != PHASE_DONE) begin
+          fail($sformatf("done record for %s seen in cycle %0d, but not every segment 0 to %0d has been placed and accepted%s",
+                         id_text(id), first_valid, r.last, r.phase == PHASE_ABORTED ? " (its records went stale)" : ""));
+        end else if (r.complete_accept_cycle >= first_valid) begin
+          fail($sformatf("done record for %s valid in cycle %0d, its last placement accepted only in cycle %0d",
+                         id_text(id), first_valid, r.complete_accept_cycle));
+        end
+        count_done++;
+      end else begin
+        if (r.phase == PHASE_DONE) begin
+          fail($sformatf("aborted record for %s, whose final segment was placed unflagged", id_text(id)));
+        end
+        if (r.live_accept_cycle >= first_valid) begin
+          fail($sformatf("aborted record for %s valid in cycle %0d, one of its placements accepted only in cycle %0d",
+                         id_text(id), first_valid, r.live_accept_cycle));
+        end
+        if (count != max_reissue) begin
+          fail($sformatf("aborted record for %s carries reissue count %0d, MAX_REISSUE is %0d",
+                         id_text(id), count, max_reissue));
+        end
+        if (timing_valid && first_valid < abort_bound(r)) begin
+          fail($sformatf("aborted record for %s in cycle %0d, before cycle %0d", id_text(id), first_valid, abort_bound(r)));
+        end
+        r.phase = PHASE_ABORTED;
+        count_aborted++;
+      end
+      r.ended = 1;
+      r.end_kind = kind;
+      r.end_count = count;
+      r.end_first_valid = first_valid;
+    endfunction
+
+    // one missing range
+    function void range(logic [11:0] id, int first, int last, longint now);
+      request_c r;
+      bit starts;
+      r = find(id);
+      if (r == null) begin
+        fail($sformatf("range %0d..%0d for %s, which was never issued", first, last, id_text(id)));
+        return;
+      end
+      if (first > last) begin
+        fail($sformatf("range %0d..%0d for %s runs backwards", first, last, id_text(id)));
+      end
+      starts = r.range_first.size() == 0 || first <= r.range_last[$] + 1;
+      if (starts) begin
+        if (timing_valid && r.group_start.size() == 0 && now < expiry_bound(r)) begin
+          fail($sformatf("first range of %s in cycle %0d, before its deadline (timeout %0d ticks from cycle %0d)",
+                         id_text(id), now, r.timeout, r.issue_cycle));
+        end
+        if (timing_valid && ranges_at_slice && r.quiet && r.group_start.size() > 0 &&
+            now < r.last_range_cycle + (longint'(rearm) - 1) * tick_cycles + 1) begin
+          fail($sformatf("expiry %0d of %s in cycle %0d, sooner than REARM after cycle %0d",
+                         r.group_start.size() + 1, id_text(id), now, r.last_range_cycle));
+        end
+        r.group_start.push_back(r.range_first.size());
+        count_expiries++;
+      end
+      r.range_first.push_back(first);
+      r.range_last.push_back(last);
+      r.last_range_cycle = now;
+      count_ranges++;
+    endfunction
+
+    // row reported free by a slice
+    function void freed(int slice, int row, longint now);
+      request_c r;
+      r = row_request[slice * MAX_ROWS + row];
+      if (r == null) begin
+        fail($sformatf("slice %0d reported row %0d free, but it was never given out", slice, row));
+        return;
+      end
+      if (r.freed) begin
+        fail($sformatf("slice %0d reported row %0d free twice (request %s)", slice, row, id_text(r.id)));
+        return;
+      end
+      if (r.phase == PHASE_ACTIVE) begin
+        infer_abort(r, now, "had its row freed");
+      end
+      if (timing_valid && now < free_bound(r)) begin
+        fail($sformatf("row %0d of %s freed in cycle %0d, before its quarantine could end (cycle %0d)",
+                       row, id_text(r.id), now, free_bound(r)));
+      end
+      r.freed = 1;
+    endfunction
+
+    // ranges of one expiry: the runs of missing segments of one snapshot of the row
+    function bit group_matches(request_c r, int group, int arrivals_seen, bit truncated_ok);
+      bit [127:0] have;
+      int start;
+      int stop;
+      int runs_first[$];
+      int runs_last[$];
+      int s;
+      have = '0;
+      for (int i = 0; i < arrivals_seen; i++) begin
+        have[r.arrivals[i]] = 1'b1;
+      end
+      s = 0;
+      while (s < 128) begin
+        if (!have[s]) begin
+          int e;
+          e = s;
+          while (e < 127 && !have[e + 1]) begin
+            e++;
+          end
+          runs_first.push_back(s);
+          runs_last.push_back(e);
+          s = e + 1;
+        end else begin
+          s++;
+        end
+      end
+      start = r.group_start[group];
+      stop = (group + 1 < r.group_start.size()) ? r.group_start[group + 1] : r.range_first.size();
+      if (stop - start > runs_first.size()) begin
+        return 0;
+      end
+      if (stop - start < runs_first.size() && !truncated_ok) begin
+        return 0;
+      end
+      for (int i = 0; i < stop - start; i++) begin
+        if (r.range_first[start + i] != runs_first[i] || r.range_last[start + i] != runs_last[i]) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    function void check_ranges(request_c r);
+      int seen;
+      seen = 0;
+      for (int g = 0; g < r.groups(); g++) begin
+        bit found;
+        bit truncated_ok;
+        found = 0;
+        truncated_ok = (g == r.groups() - 1) && r.phase == PHASE_DONE;
+        for (int k = seen; k <= r.arrivals.size(); k++) begin
+          if (group_matches(r, g, k, truncated_ok)) begin
+            found = 1;
+            seen = k;
+            break;
+          end
+        end
+        if (!found) begin
+          string text;
+          int stop;
+          text = "";
+          stop = (g + 1 < r.groups()) ? r.group_start[g + 1] : r.range_first.size();
+          for (int i = r.group_start[g]; i < stop; i++) begin
+            text = {text, $sformatf(" %0d..%0d", r.range_first[i], r.range_last[i])};
+          end
+          fail($sformatf("expiry %0d of %s gave ranges%s, which match no state of its row (last segment %0d, %0d arrivals)",
+                         g + 1, id_text(r.id), text, r.last, r.arrivals.size()));
+        end
+      end
+    endfunction
+
+    // every record delivered once, every request ended as predicted
+    function void finish(bit require_end);
+      foreach (pending[i]) begin
+        if (pending[i].size() > 0) begin
+          fail($sformatf("%0d descriptors of lane %0d to slice %0d never placed, first %s segment %0d from cycle %0d",
+                         pending[i].size(), i % 4, i / 4, id_text(pending[i][0].id), pending[i][0].segment,
+                         pending[i][0].cycle));
+        end
+      end
+      if (issues.size() > 0) begin
+        fail($sformatf("%0d issued requests have no issued record", issues.size()));
+      end
+      foreach (requests[i]) begin
+        request_c r;
+        r = requests[i];
+        check_ranges(r);
+        if (r.phase == PHASE_DONE && !r.ended) begin
+          fail($sformatf("request %s completed in slice order but no done record came", id_text(r.id)));
+        end
+        if (r.phase == PHASE_ABORTED && !r.ended) begin
+          fail($sformatf("request %s was placed stale or lost its row, but no aborted record came", id_text(r.id)));
+        end
+        if (r.phase == PHASE_ACTIVE && require_end && !r.open_allowed) begin
+          fail($sformatf("request %s never ended (%0d of %0d segments, %0d expiries)",
+                         id_text(r.id), r.arrivals.size(), r.last + 1, r.groups()));
+        end
+        if (r.ended && r.end_count != r.groups()) begin
+          fail($sformatf("request %s ended with reissue count %0d, but %0d expiries gave ranges",
+                         id_text(r.id), r.end_count, r.groups()));
+        end
+      end
+    endfunction
+  endclass
+
+endpackage
