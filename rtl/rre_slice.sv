@@ -347,6 +347,7 @@ module rre_slice
     .s5_valid          (s5_valid),
     .s5_row            (s5_id[SLICE_ID_BITS-1:GEN_BITS]),
     .s5_writing        (s5_writing),
+    .complete          (complete),
     .completion_room   (completion_room),
     .sweep_row         (sweep_row),
     .sweep_state       (sweep_state),

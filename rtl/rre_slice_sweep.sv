@@ -37,6 +37,7 @@ module rre_slice_sweep
   input  logic                        s5_valid,
   input  logic [ROW_BITS-1:0]         s5_row,
   input  logic                        s5_writing,
+  input  logic                        complete,
   input  logic                        completion_room,
 
   // row table
@@ -106,6 +107,7 @@ module rre_slice_sweep
   logic                      last_row;
   logic                      move_on;
   logic                      unchanged;
+  logic                      touched;
   logic                      still_live;
   logic [TIME_BITS-1:0]      elapsed;
   logic                      expired;
@@ -167,9 +169,22 @@ module rre_slice_sweep
 
   assign kept_id = {pointer, read_gen};
 
+  // An active row that the sweep holds can leave its life only by completing
+  // in S5, so a flag set by that stands for a second look at state and
+  // generation and keeps the row table's mux off the decision.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      touched <= 1'b0;
+    end else if (sweep_read) begin
+      touched <= 1'b0;
+    end else if (complete && (s5_row == pointer)) begin
+      touched <= 1'b1;
+    end
+  end
+
   // decision
   assign decide = phase == PHASE_DECIDE;
-  assign unchanged = (sweep_state == read_state) && (sweep_current_gen == read_gen) && !in_pipe;
+  assign unchanged = !touched && !in_pipe;
   assign elapsed = time_q - kept_context[CONTEXT_BITS-1:CONTEXT_END_LSB];
   assign expired = !elapsed[TIME_BITS-1];
   assign at_limit = read_reissues >= cfg_max_reissue;
@@ -182,7 +197,7 @@ module rre_slice_sweep
 
   // Re-arm or quarantine write. The re-arm is dropped once the row has left
   // its life, and waits while a descriptor to the row could read the word.
-  assign still_live = (sweep_state == ROW_ACTIVE) && (sweep_current_gen == read_gen);
+  assign still_live = !touched;
   assign sweep_write = (phase == PHASE_WRITE) && (!rearm_q || (still_live && !in_pipe));
   assign sweep_write_whole = rearm_q;
   assign sweep_write_word = rearm_q ? {time_q + TIME_BITS'(cfg_rearm), kept_context[CONTEXT_END_LSB-1:0]}
