@@ -2,8 +2,8 @@
 // A descriptor that set a new bit completes its request when the cover from
 // S4 (merged row with every segment above the last one set) is all ones and
 // the row is still active with the descriptor's generation. Done records and
-// the sweep's aborted records queue in a 4-entry FIFO, and each entry counts
-// the placement records still ahead of it; the head leaves only at zero.
+// the sweep's aborted records queue in a 4-entry FIFO. Each entry counts the
+// placement records still ahead of it, and the head leaves only at zero.
 module rre_slice_retire
   import rre_pkg::*;
 (

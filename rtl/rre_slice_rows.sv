@@ -1,8 +1,8 @@
 // Row table, allocation and the context write port
 // Every row keeps its state, generation, fresh flag and reissue count in
-// flops, read at S4, S5 and by the sweep. An allocation waits in a pending
+// flops, read at S3, S5 and by the sweep. An allocation waits in a pending
 // register until no descriptor to its row is in S3 to S5 and the context
-// write port is free; S5's quarantine write always wins that port.
+// write port is free. S5's quarantine write always wins that port.
 module rre_slice_rows
   import rre_pkg::*;
 (

@@ -1,6 +1,6 @@
 // Deadline sweep: time base, row pointer, expiry, quarantine end and re-arm
-// A pass walks the rows from 0 at a tick. Free rows take one cycle; any other
-// row waits for a read slot, is kept (fresh flag applied) in the cycle after
+// A pass walks the rows from 0 at a tick. Free rows take one cycle, and any
+// other row waits for a read slot, is kept (fresh flag applied) in the cycle after
 // the read and decided in the cycle after that, provided its state and
 // generation are unchanged and no descriptor to it is in S3 to S5. An expiry
 // hands the kept row to the range extractor and re-arms the deadline once
