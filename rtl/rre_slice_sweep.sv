@@ -172,13 +172,13 @@ module rre_slice_sweep
   // An active row that the sweep holds can leave its life only by completing
   // in S5, so a flag set by that stands for a second look at state and
   // generation and keeps the row table's mux off the decision.
+  // A completion in the read cycle itself counts, since the read saw the row
+  // still active.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       touched <= 1'b0;
-    end else if (sweep_read) begin
-      touched <= 1'b0;
-    end else if (complete && (s5_row == pointer)) begin
-      touched <= 1'b1;
+    end else begin
+      touched <= (touched && !sweep_read) || (complete && (s5_row == pointer));
     end
   end
 
