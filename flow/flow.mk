@@ -55,30 +55,30 @@ endef
 
 # Synthesis
 define synth_rules
-$(BUILD)/$(1)/1_synth.sig: $(RTL_FILES) flow/synth.tcl $($(1)_MACRO_LIBS_SS) flow/settings/platform.mk FORCE
+$(BUILD)/$(1)/1_synth.sig: $(RTL_FILES) flow/synth.tcl $($(1)_SYNTH_MACRO_LIBS) flow/settings/platform.mk FORCE
 	$$(call signature,$$($(1).1_synth) $(RTL_FILES))
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sig
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@echo "== $(1) 1_synth"
 	@env $(call flow_env,$(1)) $$($(1).1_synth) RTL_FILES="$(RTL_FILES)" \
-	  SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DFF_LIB=$(SYNTH_DFF_LIB) MACRO_LIBS="$($(1)_MACRO_LIBS_SS)" \
+	  SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DFF_LIB=$(SYNTH_DFF_LIB) MACRO_LIBS="$($(1)_SYNTH_MACRO_LIBS)" \
 	  $(YOSYS) -c flow/synth.tcl > $(BUILD)/$(1)/logs/1_synth.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$(1)/logs/1_synth.log; rm -f $$@; exit 1; }
 endef
 
 LEVELS := rre_slice rre_top
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
-$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),2_floorplan,flow/$(level)_floorplan.tcl,$(BUILD)/$(level)/1_synth.v,$($(level)_MACRO_LEFS) $($(level)_SDC))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),2_floorplan,flow/$(level)_floorplan.tcl,$(BUILD)/$(level)/1_synth.v,$($(level)_MACRO_LEFS) $($(level)_SDC_FILES))))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),3_scan,flow/scan_replace.py,$(BUILD)/$(level)/2_floorplan.odb)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),4_pins,flow/$(level)_pins.py,$(BUILD)/$(level)/3_scan.odb)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),5_macros,flow/$(level)_macros.py,$(BUILD)/$(level)/4_pins.odb)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),6_pdn,flow/$(level)_pdn.tcl,$(BUILD)/$(level)/5_macros.odb)))
-$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),7_gplace,flow/global_place.tcl,$(BUILD)/$(level)/6_pdn.odb,$($(level)_SDC) $($(level)_MACRO_LIBS_SS))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),7_gplace,flow/global_place.tcl,$(BUILD)/$(level)/6_pdn.odb,$($(level)_SDC_FILES) $($(level)_MACRO_LIBS_SS))))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),8_stitch,flow/scan_stitch.py,$(BUILD)/$(level)/7_gplace.odb)))
-$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),9_place,flow/place.tcl,$(BUILD)/$(level)/8_stitch.odb,$($(level)_SDC) $($(level)_MACRO_LIBS_SS))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),9_place,flow/place.tcl,$(BUILD)/$(level)/8_stitch.odb,$($(level)_SDC_FILES) $($(level)_MACRO_LIBS_SS))))
 
 # Slice views for the top, one session a corner
-$(ABSTRACT_DIR)/abstract.sig: $(BUILD)/rre_slice/$(rre_slice_ABSTRACT_SOURCE).odb flow/abstract.tcl $(rre_slice_SDC) $(FLOW_COMMON) FORCE
+$(ABSTRACT_DIR)/abstract.sig: $(BUILD)/rre_slice/$(rre_slice_ABSTRACT_SOURCE).odb flow/abstract.tcl $(rre_slice_SDC_FILES) $(FLOW_COMMON) FORCE
 	$(call signature,$(ABSTRACT_CORNERS))
 $(ABSTRACT_DIR)/rre_slice.lef: $(ABSTRACT_DIR)/abstract.sig
 	@mkdir -p $(ABSTRACT_DIR) $(BUILD)/rre_slice/logs

@@ -1,12 +1,14 @@
 # rre_slice, settings by stage
 
 rre_slice_SDC ?= $(SDC_DIR)/rre_slice.sdc
+rre_slice_SDC_FILES = $(rre_slice_SDC) $(wildcard $(SDC_DIR)/rre_slice_common.sdc)
 rre_slice_MACRO_LEFS := $(LEF_DIR)/fakeregfile_128x64.lef
 rre_slice_MACRO_LIBS_SS := $(LIB_DIR)/fakeregfile_128x64.lib
 rre_slice_MACRO_LIBS_FF := $(LIB_DIR)/fakeregfile_128x64.lib
 rre_slice_MACRO_LIBS_TT := $(LIB_DIR)/fakeregfile_128x64.lib
 
 # synthesis
+rre_slice_SYNTH_MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib
 rre_slice.1_synth = SYNTH_PERIOD_PS=1250 SYNTH_BLACKBOXES=""
 rre_slice.1_synth += SYNTH_DRIVER_CELL=BUFx2_ASAP7_75t_L SYNTH_LOAD_FF=3.9
 rre_slice.1_synth += SYNTH_TIEHI="TIEHIx1_ASAP7_75t_L H" SYNTH_TIELO="TIELOx1_ASAP7_75t_L L"

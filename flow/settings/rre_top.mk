@@ -1,24 +1,32 @@
 # rre_top, settings by stage
 
 rre_top_SDC ?= $(SDC_DIR)/rre_top.sdc
+rre_top_SDC_FILES = $(rre_top_SDC) $(wildcard $(SDC_DIR)/rre_top_common.sdc)
 rre_top_MACRO_LEFS = $(LEF_DIR)/fakeregfile_64x64.lef $(ABSTRACT_DIR)/rre_slice.lef
 rre_top_MACRO_LIBS_SS = $(LIB_DIR)/fakeregfile_64x64.lib $(ABSTRACT_DIR)/rre_slice_SS.lib
 rre_top_MACRO_LIBS_FF = $(LIB_DIR)/fakeregfile_64x64.lib $(ABSTRACT_DIR)/rre_slice_FF.lib
 rre_top_MACRO_LIBS_TT = $(LIB_DIR)/fakeregfile_64x64.lib $(ABSTRACT_DIR)/rre_slice_TT.lib
 
 # synthesis, with the slice as a hardened block
+# The slice's RTL is read but kept as a black box, and slang still wants its
+# macro to be known.
+rre_top_SYNTH_MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
 rre_top.1_synth = SYNTH_PERIOD_PS=1250 SYNTH_BLACKBOXES="rre_slice"
 rre_top.1_synth += SYNTH_DRIVER_CELL=BUFx2_ASAP7_75t_L SYNTH_LOAD_FF=3.9
 rre_top.1_synth += SYNTH_TIEHI="TIEHIx1_ASAP7_75t_L H" SYNTH_TIELO="TIELOx1_ASAP7_75t_L L"
 rre_top.1_synth += SYNTH_BUFFER="BUFx2_ASAP7_75t_L A Y"
 
 # floorplan
-rre_top.2_floorplan = DIE_ASPECT=1.5 STRIP_WIDTH=34 CHANNEL=12 CORE_MARGIN=1.08
+rre_top.2_floorplan = DIE_ASPECT=1.5 STRIP_WIDTH=34 CHANNEL=12 CORE_MARGIN=2.16
 
 rre_top.3_scan = SCAN_ENABLE=scan_en
-rre_top.4_pins = PIN_LAYER_WEST=M4 PIN_LAYER_NORTH=M5
-rre_top.5_macros = MACRO_HALO=2.16
-rre_top.6_pdn = STRAP_PITCH=5.4 TAP_PITCH=25 MACRO_HALO=2.16
+rre_top.4_pins = PIN_LAYER_WEST=M4 PIN_LAYER_NORTH=M5 CHANNEL=12
+# macros and strip bands, as fractions of the core height from the south:
+# placement lanes by their pins, crossbar beside the descriptor pins,
+# allocation and merges beside theirs, the AHB slave and registers north
+rre_top.5_macros = MACRO_HALO=2.16 CHANNEL=12 SRAM_TOP_GAP=0
+rre_top.5_macros += STRIP_BANDS="u_place_out0:0:0.2 u_place_out1:0.1:0.32 u_place_out2:0.2:0.44 u_place_out3:0.3:0.56 u_xbar:0.3:0.85 u_alloc:0.55:1 u_cpl_merge:0.6:1 u_reissue_merge:0.6:1 u_ahb:0.75:1 u_regs:0.55:1"
+rre_top.6_pdn = STRAP_PITCH=5.4 M7_PITCH=10.8 TAP_PITCH=25 MACRO_HALO=2.16
 rre_top.7_gplace = PLACE_DENSITY=0.62
 rre_top.8_stitch = SCAN_CHAINS="clk:16,17,18,19 fab_clk:20" SYNC_FIRST_STAGE="*stage1*"
 rre_top.9_place = SETUP_MARGIN=0.0
