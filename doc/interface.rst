@@ -158,14 +158,14 @@ A done or aborted record of a request leaves on ``cpl`` only after every placeme
 Deadlines, expiry and reissue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Time is counted in ticks of ``TICK_DIV`` + 1 cycles. The time base is 15 bits, and a deadline is the time base plus a 14-bit interval, modulo 2^15. A request has expired when the 15-bit difference between the time base and its deadline is not negative. A sweep visits every row of each slice once per pass and starts a pass at each tick.
+Time is counted in ticks of ``TICK_DIV`` + 1 cycles. The time base is 15 bits, and a deadline is the time base plus a 14-bit interval, modulo 2^15. A request has expired when the 15-bit difference between the time base and its deadline is not negative. A sweep visits every row of each slice once per pass. It starts a pass at the first tick after the previous pass ended, so passes run back to back while one pass takes longer than a tick.
 
 When the sweep finds an active request expired:
 
 * if its reissue count has reached ``MAX_REISSUE``, it is aborted: its row becomes quarantined and an aborted record (kind 2) is queued, with the reissue count.
 * otherwise its reissue count rises by one, its missing segments go out on ``reissue`` as ranges, lowest first, each a run of consecutive missing segments, and once the last range has gone its deadline becomes the time base plus ``REARM``. The last range runs to segment 127 whatever the request's last segment (A stepping), and the transmit side drops what lies beyond the last segment. For example, a request with last segment 9 that lacks only segment 5 gives the ranges 5 to 5 and 10 to 127.
 
-A request whose row sees a descriptor in the slice pipeline when the sweep reaches it is left for the next pass. The sweep revisits every row within ``ROWS`` x (``SWEEP_WAIT`` + 2) cycles plus the time that ``reissue`` is held back. For the expiry test to stay correct, this must stay below 2^14 ticks less the longest timeout or ``REARM``, so ``reissue_ready`` must not be held low for more than about 2^13 ticks.
+A request whose row sees a descriptor in the slice pipeline when the sweep reaches it is left for the next pass. A row that needs a read takes the sweep at most ``SWEEP_WAIT`` + 4 cycles, so a pass takes at most ``ROWS`` x (``SWEEP_WAIT`` + 4) cycles plus the time its ranges take to leave and the time that ``reissue`` is held back. While the sweep extracts ranges or waits to re-arm, it visits no other row. For the expiry test to stay correct, this must stay below 2^14 ticks less the longest timeout or ``REARM``, so ``reissue_ready`` must not be held low for more than about 2^13 ticks.
 
 A request that completes while its ranges are still going out keeps its done record, and the rest of that expiry's ranges still leave. Its deadline is not re-armed, so its quarantine is never cut short. A request is never both done and aborted, and never done twice. A request's issued record always leaves before its done or aborted record, and within one slice, done and aborted records and ranges keep the order in which the slice made them.
 
