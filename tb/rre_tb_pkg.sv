@@ -112,6 +112,7 @@ package rre_tb_pkg;
     longint      live_accept_cycle;
     int          quarantine_at_end;
     bit          freed;
+    longint      freed_at;
     bit          quiet;
     bit          open_allowed;
     int          range_first[$];
@@ -125,6 +126,7 @@ package rre_tb_pkg;
       live_accept_cycle = -1;
       complete_accept_cycle = -1;
       complete_position = -10;
+      freed_at = -1;
     endfunction
 
     function bit complete();
@@ -248,13 +250,24 @@ package rre_tb_pkg;
     function bit possibly_free(int index, longint now);
       request_c r;
       r = row_request[index];
-      if (r == null || r.freed) begin
+      if (r == null) begin
         return 1;
       end
-      if (!timing_valid) begin
+      if (r.freed) begin
+        return 1;
+      end
+      if (!timing_valid || r.phase == PHASE_ACTIVE) begin
         return 1;
       end
       return now >= free_bound(r);
+    endfunction
+
+    // a row given out again before its request's end was seen: judged once the end is known
+    function void check_free_time(request_c r);
+      if (r.freed_at >= 0 && r.phase != PHASE_ACTIVE && timing_valid && r.freed_at < free_bound(r)) begin
+        fail($sformatf("row of %s was free again in cycle %0d, before its quarantine could end (cycle %0d)",
+                       id_text(r.id), r.freed_at, free_bound(r)));
+      end
     endfunction
 
     function void descriptor(descriptor_t d);
@@ -286,6 +299,7 @@ package rre_tb_pkg;
       end
       r.phase = PHASE_ABORTED;
       r.implicit_abort = 1;
+      check_free_time(r);
     endfunction
 
     // issue handshake at the top
@@ -353,8 +367,11 @@ package rre_tb_pkg;
         fail($sformatf("issued record %s: generation should follow %0d", id_text(id), known_gen[index]));
       end
       old = row_request[index];
-      if (old != null && old.phase == PHASE_ACTIVE) begin
-        infer_abort(old, first_valid, "lost its row");
+      if (old != null) begin
+        if (!old.freed) begin
+          old.freed = 1;
+          old.freed_at = first_valid;
+        end
       end
       known_gen[index] = int'(id[2:0]);
       last_slice = slice;
@@ -371,6 +388,7 @@ package rre_tb_pkg;
       int expected;
       int at;
       int latency;
+      bit live;
       request_c r;
       logic [41:0] host;
       lane = -1;
@@ -424,8 +442,12 @@ package rre_tb_pkg;
                        slice, id_text(d.id), d.segment, flags[2:0]));
       end
 
-      r = row_request[row_index(d.id)];
-      if (r != null && r.id == d.id && r.phase != PHASE_ABORTED) begin
+      r = find(d.id);
+      live = 0;
+      if (r != null) begin
+        live = r.phase != PHASE_ABORTED;
+      end
+      if (live) begin
         if (d.segment > r.last) begin
           expected = FLAG_OUT_OF_RANGE;
         end else if (r.arrived[d.segment]) begin
@@ -450,6 +472,7 @@ package rre_tb_pkg;
                 r.complete_desc_cycle = d.cycle;
                 r.complete_accept_cycle = accept_cycle;
                 r.quarantine_at_end = quarantine;
+                check_free_time(r);
               end
             end
           end
@@ -470,7 +493,8 @@ package rre_tb_pkg;
         if (host != '0) begin
           fail($sformatf("stale record for %s carries host address %h, expected 0", id_text(d.id), host));
         end
-      end else if (r != null && host != r.base + 42'(d.segment)) begin
+      end else if (!live) begin
+      end else if (host != r.base + 42'(d.segment)) begin
         fail($sformatf("record for %s segment %0d carries host address %h, expected %h",
                        id_text(d.id), d.segment, host, r.base + 42'(d.segment)));
       end
@@ -531,6 +555,7 @@ package rre_tb_pkg;
           fail($sformatf("aborted record for %s in cycle %0d, before cycle %0d", id_text(id), first_valid, abort_bound(r)));
         end
         r.phase = PHASE_ABORTED;
+        check_free_time(r);
         count_aborted++;
       end
       r.ended = 1;
@@ -583,14 +608,9 @@ package rre_tb_pkg;
         fail($sformatf("slice %0d reported row %0d free twice (request %s)", slice, row, id_text(r.id)));
         return;
       end
-      if (r.phase == PHASE_ACTIVE) begin
-        infer_abort(r, now, "had its row freed");
-      end
-      if (timing_valid && now < free_bound(r)) begin
-        fail($sformatf("row %0d of %s freed in cycle %0d, before its quarantine could end (cycle %0d)",
-                       row, id_text(r.id), now, free_bound(r)));
-      end
       r.freed = 1;
+      r.freed_at = now;
+      check_free_time(r);
     endfunction
 
     // ranges of one expiry: the runs of missing segments of one snapshot of the row
@@ -686,6 +706,9 @@ package rre_tb_pkg;
         end
         if (r.phase == PHASE_ABORTED && !r.ended) begin
           fail($sformatf("request %s was placed stale or lost its row, but no aborted record came", id_text(r.id)));
+        end
+        if (r.phase == PHASE_ACTIVE && r.freed) begin
+          fail($sformatf("row of %s was given out again, but the request never ended", id_text(r.id)));
         end
         if (r.phase == PHASE_ACTIVE && require_end && !r.open_allowed) begin
           fail($sformatf("request %s never ended (%0d of %0d segments, %0d expiries)",

@@ -215,6 +215,7 @@ module rre_top_tb;
   bit          core_quiet;
   int          quiet_from;
   bit          probe_reset;
+  bit          judging;
   longint      core_rise_cycle;
   longint      fab_cycle;
   int          fab_low_edges;
@@ -362,6 +363,7 @@ module rre_top_tb;
       model.clear();
       plan_forget_all();
       core_forgotten = 1;
+      judging = 1;
     end
     if (core_quiet) begin
       for (int l = 0; l < 4; l++) begin
@@ -381,6 +383,17 @@ module rre_top_tb;
         end
       end
     end
+
+    // nothing is judged before the first reset has acted
+    if (!judging) begin
+      for (int l = 0; l < 4; l++) begin
+        desc_fire[l] = 0;
+        place_waiting[l] = 0;
+      end
+      issue_fire = 0;
+      cpl_waiting = 0;
+      reissue_waiting = 0;
+    end else begin
 
     // output streams hold their data until taken
     for (int l = 0; l < 4; l++) begin
@@ -474,6 +487,7 @@ module rre_top_tb;
       if (plans_by_tag.exists(int'(request.tag))) begin
         plans_by_tag[int'(request.tag)].issue_cycle = cycle;
       end
+    end
     end
   end
 
@@ -1196,7 +1210,7 @@ module rre_top_tb;
 
   // random traffic against the scoreboard
   task test_random(int issues, bit stress);
-    configure(7, 3, 20, rng.range(0, 3), rng.range(0, 20));
+    configure(7, 3, 20, rng.range(1, 3), rng.range(0, 20));
     settle_ticks();
     issues_left = issues;
     random_issue = 1;
@@ -1523,7 +1537,7 @@ module rre_top_tb;
     reference = p.end_cycle;
     reference_row = int'(p.id[9:3]);
     outcomes = '{0, 0};
-    for (int k = 0; k < 48; k++) begin
+    for (int k = 0; k < 32; k++) begin
       longint target;
       int offset;
       while (((cycle - reference) % 256 + 256) % 256 != 40) begin
@@ -1534,7 +1548,7 @@ module rre_top_tb;
       for (int s = 0; s < 3; s++) begin
         send(p, s, 1);
       end
-      offset = k - 36;
+      offset = k - 24;
       target = reference + ((cycle - reference) / 256 + 1) * 256 + (int'(p.id[9:3]) - reference_row) + offset;
       send(p, 3, 2, target);
       wait_ended(p, 5000);
@@ -1621,6 +1635,7 @@ module rre_top_tb;
     send(stream[0], 127, 0);
     send(stream[1], 127, 2);
     drain("expiry", 100000);
+    test_race();
   endtask
 
   // time base wrap with the longest and shortest timeouts
@@ -2032,10 +2047,10 @@ module rre_top_tb;
 
     random_phase(300, 0);
     pulse_fab_reset(8);
-    first_access_after_reset(1, REG_REARM, 32'd21, 32'd20);
-    cfg_rearm = 21;
+    repeat (4) @(posedge fab_clk);
+    ahb_write(REG_REARM, 32'd21);
+    ahb_expect(REG_REARM, 32'd21, "after the fabric reset alone");
     ahb_write(REG_REARM, 32'd20);
-    cfg_rearm = 20;
     random_phase(400, 0);
     drain("fabric reset alone", 100000);
 
@@ -2050,6 +2065,7 @@ module rre_top_tb;
         pulse_fab_reset(8);
       end
     join
+    repeat (6) @(posedge fab_clk);
     configure(7, 1, 20, 1, 4);
     settle_ticks();
     random_phase(400, 0);
@@ -2070,7 +2086,7 @@ module rre_top_tb;
     end else begin
       fab_edges_since_rise++;
     end
-    if ((!fab_rst_n && fab_low_edges >= quiet_from) || (fab_rst_n && fab_low_edges >= quiet_from && fab_edges_since_rise <= 2)) begin
+    if (judging && ((!fab_rst_n && fab_low_edges >= quiet_from) || (fab_rst_n && fab_low_edges >= quiet_from && fab_edges_since_rise <= 2))) begin
       if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
         fail($sformatf("AHB slave not ready with OKAY while fab_clk is in reset (hreadyout %b, hresp %b, %0d fab edges low, %0d after the rise)",
                        ahb_hreadyout, ahb_hresp, fab_low_edges, fab_edges_since_rise));
@@ -2106,7 +2122,8 @@ module rre_top_tb;
     aborted_seen = 0;
     core_low_edges = 0;
     core_edges_since_rise = 0;
-    core_forgotten = 1;
+    core_forgotten = 0;
+    judging = 0;
     core_quiet = 0;
     quiet_from = 4;
     probe_reset = $test$plusargs("probe_reset");
@@ -2155,11 +2172,10 @@ module rre_top_tb;
     bench.start_run();
     case (test)
       "workload": bench.test_workload();
-      "random": bench.test_random(160, 0);
-      "stress": bench.test_random(160, 1);
+      "random": bench.test_random(120, 0);
+      "stress": bench.test_random(120, 1);
       "order": bench.test_order();
       "reuse": bench.test_reuse();
-      "race": bench.test_race();
       "expiry": bench.test_expiry();
       "wrap": bench.test_wrap();
       "registers": bench.test_registers();

@@ -1,0 +1,1091 @@
+`timescale 1ns / 1ps
+
+// Self-checking testbench of rre_slice, with the bench in the top's place
+module rre_slice_tb;
+
+  import rre_tb_pkg::*;
+
+  localparam int ROWS = rre_pkg::ROWS;
+
+  logic         clk;
+  logic         rst_n;
+  logic         scan_en;
+  logic [3:0]   scan_in;
+  logic [3:0]   scan_out;
+  logic         in_valid;
+  logic         in_ready;
+  logic [82:0]  in_data;
+  logic         place_valid;
+  logic         place_ready;
+  logic [127:0] place_data;
+  logic         place_taken;
+  logic         alloc_valid;
+  logic [6:0]   alloc_row;
+  logic [41:0]  alloc_base;
+  logic [6:0]   alloc_last;
+  logic [13:0]  alloc_timeout;
+  logic         alloc_ack;
+  logic [2:0]   alloc_gen;
+  logic         free_valid;
+  logic [6:0]   free_row;
+  logic         cpl_valid;
+  logic         cpl_ready;
+  logic [12:0]  cpl_data;
+  logic         range_valid;
+  logic         range_ready;
+  logic [23:0]  range_data;
+  logic         tick;
+  logic [13:0]  cfg_quarantine;
+  logic [13:0]  cfg_rearm;
+  logic [1:0]   cfg_max_reissue;
+  logic [7:0]   cfg_sweep_wait;
+  logic [7:0]   events;
+
+  rre_slice dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .in_valid        (in_valid),
+    .in_ready        (in_ready),
+    .in_data         (in_data),
+    .place_valid     (place_valid),
+    .place_ready     (place_ready),
+    .place_data      (place_data),
+    .place_taken     (place_taken),
+    .alloc_valid     (alloc_valid),
+    .alloc_row       (alloc_row),
+    .alloc_base      (alloc_base),
+    .alloc_last      (alloc_last),
+    .alloc_timeout   (alloc_timeout),
+    .alloc_ack       (alloc_ack),
+    .alloc_gen       (alloc_gen),
+    .free_valid      (free_valid),
+    .free_row        (free_row),
+    .cpl_valid       (cpl_valid),
+    .cpl_ready       (cpl_ready),
+    .cpl_data        (cpl_data),
+    .range_valid     (range_valid),
+    .range_ready     (range_ready),
+    .range_data      (range_data),
+    .tick            (tick),
+    .cfg_quarantine  (cfg_quarantine),
+    .cfg_rearm       (cfg_rearm),
+    .cfg_max_reissue (cfg_max_reissue),
+    .cfg_sweep_wait  (cfg_sweep_wait),
+    .events          (events)
+  );
+
+  class plan_c;
+    logic [11:0] id;
+    logic [41:0] base;
+    logic [6:0]  last;
+    logic [13:0] timeout;
+    int          mode;
+    bit          known;
+    bit          ended;
+    int          end_kind;
+    longint      end_cycle;
+    int          to_send[$];
+    bit          sent[128];
+    int          ranges_seen;
+  endclass
+
+  localparam int MODE_PROMPT = 0;
+  localparam int MODE_RECOVER = 1;
+  localparam int MODE_LOST = 2;
+  localparam int MODE_DIRECTED = 3;
+
+  model_c      model;
+  random_c     rng;
+  string       test;
+  int          seed;
+  real         period_ns;
+
+  plan_c       live[$];
+  plan_c       finished[$];
+  plan_c       alloc_queue[$];
+  int          send_queue[$];
+  logic [11:0] send_ids[$];
+  bit          free_rows[ROWS];
+  int          row_pointer;
+  longint      rbuf_count;
+
+  bit          random_traffic;
+  bit          draining;
+  int          in_rate;
+  bit          random_alloc;
+  int          allocs_left;
+  int          alloc_cap;
+  int          timeout_low;
+  int          timeout_high;
+  int          pin_percent;
+  bit          pin_hold;
+  int          cpl_percent;
+  bit          cpl_hold;
+  int          range_percent;
+  bit          range_hold;
+  int          tick_period;
+  int          tick_count;
+  longint      ticks;
+  bit          tick_enable;
+
+  // output register of the top, two records, with the pin behind it
+  logic [127:0] out_data[$];
+  longint      out_first[$];
+  longint      place_first;
+  bit          place_pending;
+  bit          taken_next;
+  bit          in_fire;
+  bit          alloc_busy;
+  plan_c       alloc_current;
+  longint      accepted;
+  longint      first_accept;
+  longint      last_accept;
+  longint      event_count[8];
+  bit          cpl_pending;
+  longint      cpl_first;
+  int          reset_edges;
+  bit          in_reset;
+  longint      alloc_issue_cycle;
+  bit          judging;
+
+  initial begin
+    period_ns = 1.25;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // ---------------------------------------------------------------- monitor
+
+  function automatic void end_plan(logic [11:0] id, int kind);
+    foreach (live[i]) begin
+      if (live[i].known && live[i].id == id) begin
+        live[i].ended = 1;
+        live[i].end_kind = kind;
+        live[i].end_cycle = cycle;
+        finished.push_back(live[i]);
+        live.delete(i);
+        break;
+      end
+    end
+  endfunction
+
+  function automatic void on_range(logic [23:0] data);
+    logic [11:0] id;
+    int first;
+    int last;
+    id = {2'b00, data[9:0]};
+    first = int'(data[16:10]);
+    last = int'(data[23:17]);
+    model.range(id, first, last, cycle);
+    foreach (live[i]) begin
+      if (live[i].known && live[i].id == id) begin
+        live[i].ranges_seen++;
+        if (live[i].mode == MODE_PROMPT || live[i].mode == MODE_RECOVER) begin
+          for (int s = first; s <= last && s <= int'(live[i].last); s++) begin
+            send_ids.push_back(id);
+            send_queue.push_back(s);
+          end
+        end
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    cycle++;
+    if (!rst_n) begin
+      reset_edges++;
+    end else begin
+      reset_edges = 0;
+    end
+    in_reset = !rst_n && reset_edges >= 3;
+    if (!rst_n && reset_edges == 3) begin
+      judging = 1;
+      model.clear();
+      live.delete();
+      finished.delete();
+      alloc_queue.delete();
+      send_queue.delete();
+      send_ids.delete();
+      out_data.delete();
+      out_first.delete();
+      foreach (free_rows[r]) begin
+        free_rows[r] = 1;
+      end
+      alloc_busy = 0;
+      place_pending = 0;
+      cpl_pending = 0;
+    end
+    if (!judging) begin
+      in_fire = 0;
+    end else begin
+    if (in_reset) begin
+      if (in_ready !== 1'b0 || place_valid !== 1'b0 || cpl_valid !== 1'b0 || range_valid !== 1'b0 ||
+          alloc_ack !== 1'b0 || free_valid !== 1'b0) begin
+        fail("the slice offers or accepts a transfer while in reset");
+      end
+    end
+    for (int e = 0; e < 8; e++) begin
+      if (events[e] === 1'b1 && rst_n) begin
+        event_count[e]++;
+      end
+    end
+
+    // the pin side of the output register
+    if (out_data.size() > 0 && (!pin_hold && rng.chance(pin_percent))) begin
+      model.placement(0, out_data.pop_front(), cycle + 1, out_first.pop_front());
+      taken_next = 1;
+    end
+    if (place_valid === 1'b1) begin
+      if (!place_pending) begin
+        place_first = cycle;
+      end
+      if (place_ready) begin
+        out_data.push_back(place_data);
+        out_first.push_back(place_first);
+        place_pending = 0;
+      end else begin
+        place_pending = 1;
+      end
+    end else begin
+      place_pending = 0;
+    end
+
+    if (cpl_valid === 1'b1) begin
+      if (!cpl_pending) begin
+        cpl_first = cycle;
+      end
+      if (cpl_ready) begin
+        model.completion(cpl_data[10] ? 2 : 1, {2'b00, cpl_data[9:0]}, 16'h0, int'(cpl_data[12:11]), 32'h0, cpl_first);
+        end_plan({2'b00, cpl_data[9:0]}, cpl_data[10] ? 2 : 1);
+        cpl_pending = 0;
+      end else begin
+        cpl_pending = 1;
+      end
+    end else begin
+      cpl_pending = 0;
+    end
+
+    if (range_valid === 1'b1 && range_ready) begin
+      on_range(range_data);
+    end
+
+    if (free_valid === 1'b1 || alloc_valid || alloc_ack === 1'b1) begin
+      if ($test$plusargs("probe")) $display("probe cycle %0d alloc_valid %b row %0d ack %b gen %0d free %b row %0d tick %b", cycle, alloc_valid, alloc_row, alloc_ack, alloc_gen, free_valid, free_row, tick);
+    end
+    if (free_valid === 1'b1) begin
+      model.freed(0, int'(free_row), cycle);
+      if (free_rows[free_row]) begin
+        fail($sformatf("row %0d reported free while it was free", free_row));
+      end
+      free_rows[free_row] = 1;
+    end
+
+    if (alloc_ack === 1'b1) begin
+      if (!alloc_busy) begin
+        fail("alloc_ack without an allocation");
+      end else begin
+        logic [11:0] id;
+        int index;
+        id = {2'b00, alloc_current.id[9:3], alloc_gen};
+        index = int'(alloc_current.id[9:3]);
+        if (model.known_gen[index] >= 0 && int'(alloc_gen) != (model.known_gen[index] + 1) % 8) begin
+          fail($sformatf("row %0d allocated with generation %0d after %0d", index, alloc_gen, model.known_gen[index]));
+        end
+        model.known_gen[index] = int'(alloc_gen);
+        alloc_current.id = id;
+        alloc_current.known = 1;
+        model.activate(id, alloc_current.base, alloc_current.last, alloc_current.timeout, 16'h0,
+                       alloc_issue_cycle, cycle);
+        alloc_busy = 0;
+      end
+    end
+
+    in_fire = in_valid && in_ready === 1'b1;
+    if (in_fire) begin
+      descriptor_t d;
+      d.lane = 0;
+      d.id = in_data[11:0];
+      d.segment = in_data[18:12];
+      d.rbuf = in_data[82:19];
+      d.cycle = cycle;
+      model.descriptor(d);
+      accepted++;
+      if (first_accept < 0) begin
+        first_accept = cycle;
+      end
+      last_accept = cycle;
+    end
+    end
+  end
+
+  // ---------------------------------------------------------------- drivers
+
+  function automatic bit random_descriptor(output logic [11:0] id, output logic [6:0] segment);
+    plan_c p;
+    int choice;
+    int candidates[$];
+    foreach (live[i]) begin
+      if (live[i].known && live[i].to_send.size() > 0) begin
+        candidates.push_back(i);
+      end
+    end
+    choice = draining ? 100 : rng.range(0, 99);
+    if (choice < 4 && finished.size() > 0) begin
+      p = finished[rng.range(0, finished.size() - 1)];
+      id = p.id;
+      segment = 7'(rng.range(0, int'(p.last)));
+      return 1;
+    end
+    if (choice < 7 && live.size() > 0 && live[0].known) begin
+      id = {live[0].id[11:3], live[0].id[2:0] + 3'd4};
+      segment = 7'(rng.range(0, 127));
+      return 1;
+    end
+    if (choice < 11 && live.size() > 0) begin
+      p = live[rng.range(0, live.size() - 1)];
+      if (p.known && p.last < 127) begin
+        id = p.id;
+        segment = 7'(rng.range(int'(p.last) + 1, 127));
+        return 1;
+      end
+    end
+    if (choice < 20 && live.size() > 0) begin
+      p = live[rng.range(0, live.size() - 1)];
+      if (p.known) begin
+        int s;
+        s = rng.range(0, int'(p.last));
+        if (p.sent[s]) begin
+          id = p.id;
+          segment = 7'(s);
+          return 1;
+        end
+      end
+    end
+    if (candidates.size() == 0) begin
+      return 0;
+    end
+    if (rng.chance(50)) begin
+      p = live[candidates[candidates.size() - 1]];
+    end else begin
+      p = live[candidates[rng.range(0, candidates.size() - 1)]];
+    end
+    begin
+      int pick;
+      pick = rng.chance(70) ? 0 : rng.range(0, p.to_send.size() - 1);
+      segment = 7'(p.to_send[pick]);
+      p.to_send.delete(pick);
+    end
+    id = p.id;
+    p.sent[segment] = 1;
+    return 1;
+  endfunction
+
+  function automatic plan_c new_plan(logic [41:0] base, int last, int timeout, int mode);
+    plan_c p;
+    p = new();
+    p.base = base;
+    p.last = 7'(last);
+    p.timeout = 14'(timeout);
+    p.mode = mode;
+    live.push_back(p);
+    alloc_queue.push_back(p);
+    return p;
+  endfunction
+
+  function automatic void new_random_plan();
+    plan_c p;
+    int last;
+    int mode;
+    int order[$];
+    case (rng.range(0, 9))
+      0, 1, 2, 3: last = rng.range(0, 7);
+      4, 5, 6, 7: last = rng.range(8, 63);
+      8: last = rng.range(64, 126);
+      default: last = 127;
+    endcase
+    mode = rng.chance(70) ? MODE_PROMPT : (rng.chance(65) ? MODE_RECOVER : MODE_LOST);
+    p = new_plan({rng.next()[9:0], rng.next()}, last, rng.range(timeout_low, timeout_high), mode);
+    for (int s = 0; s <= last; s++) begin
+      order.push_back(s);
+    end
+    order.shuffle();
+    foreach (order[i]) begin
+      if (mode != MODE_PROMPT && (i == 0 || rng.chance(8))) begin
+        continue;
+      end
+      p.to_send.push_back(order[i]);
+    end
+  endfunction
+
+  // the next free row at or after the pointer, as the top gives them out
+  function automatic int next_free_row();
+    for (int k = 0; k < ROWS; k++) begin
+      int row;
+      row = (row_pointer + k) % ROWS;
+      if (free_rows[row]) begin
+        row_pointer = (row + 1) % ROWS;
+        return row;
+      end
+    end
+    return -1;
+  endfunction
+
+  always @(negedge clk) begin
+    if (in_valid && in_fire) begin
+      in_valid = 1'b0;
+    end
+    in_fire = 0;
+    if (!rst_n) begin
+      in_valid = 1'b0;
+    end else if (!in_valid) begin
+      logic [11:0] id;
+      logic [6:0] segment;
+      bit have;
+      have = 0;
+      if (send_queue.size() > 0) begin
+        id = send_ids.pop_front();
+        segment = 7'(send_queue.pop_front());
+        have = 1;
+      end else if (random_traffic && rng.chance(in_rate)) begin
+        have = random_descriptor(id, segment);
+      end
+      if (have) begin
+        rbuf_count++;
+        in_data = {rng.next(), 32'(rbuf_count), segment, id};
+        in_valid = 1'b1;
+      end
+    end
+
+    alloc_valid = 1'b0;
+    if (rst_n && !alloc_busy) begin
+      if (alloc_queue.size() == 0 && random_alloc && allocs_left > 0 && live.size() < alloc_cap && rng.chance(30)) begin
+        new_random_plan();
+        allocs_left--;
+      end
+      if (alloc_queue.size() > 0) begin
+        int row;
+        row = next_free_row();
+        if (row >= 0) begin
+          plan_c p;
+          p = alloc_queue.pop_front();
+          free_rows[row] = 0;
+          p.id = {2'b00, 7'(row), 3'b000};
+          alloc_current = p;
+          alloc_busy = 1;
+          alloc_issue_cycle = cycle + 1;
+          alloc_valid = 1'b1;
+          alloc_row = 7'(row);
+          alloc_base = p.base;
+          alloc_last = p.last;
+          alloc_timeout = p.timeout;
+        end
+      end
+    end
+
+    place_ready = out_data.size() < 2 && rst_n;
+    place_taken = taken_next;
+    taken_next = 0;
+    cpl_ready = !cpl_hold && rng.chance(cpl_percent);
+    range_ready = !range_hold && rng.chance(range_percent);
+
+    tick = 1'b0;
+    if (rst_n && tick_enable) begin
+      tick_count++;
+      if (tick_count >= tick_period) begin
+        tick_count = 0;
+        tick = 1'b1;
+        ticks++;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- sequences
+
+  class bench_c;
+
+    task wait_cycles(int count);
+      repeat (count) @(posedge clk);
+    endtask
+
+    task wait_known(plan_c p);
+      int guard;
+      guard = 0;
+      while (!p.known) begin
+        @(posedge clk);
+        guard++;
+        if (guard > 100000) begin
+          fail("allocation never acknowledged");
+        end
+      end
+    endtask
+
+    task wait_ended(plan_c p, int limit);
+      int guard;
+      guard = 0;
+      while (!p.ended) begin
+        @(posedge clk);
+        guard++;
+        if (guard > limit) begin
+          fail($sformatf("request %s never ended", id_text(p.id)));
+        end
+      end
+    endtask
+
+    function void send(plan_c p, int segment);
+      send_ids.push_back(p.id);
+      send_queue.push_back(segment);
+      p.sent[segment] = 1;
+    endfunction
+
+    function void send_id(logic [11:0] id, int segment);
+      send_ids.push_back(id);
+      send_queue.push_back(segment);
+    endfunction
+
+    task wait_sent();
+      while (send_queue.size() > 0 || in_valid) begin
+        @(posedge clk);
+      end
+    endtask
+
+    task configure(int period, int quarantine, int rearm, int max_reissue, int sweep_wait);
+      @(negedge clk);
+      tick_period = period;
+      tick_count = 0;
+      cfg_quarantine = 14'(quarantine);
+      cfg_rearm = 14'(rearm);
+      cfg_max_reissue = 2'(max_reissue);
+      cfg_sweep_wait = 8'(sweep_wait);
+      model.tick_cycles = period;
+      model.quarantine = quarantine;
+      model.rearm = rearm;
+      model.max_reissue = max_reissue;
+      model.timing_valid = 1;
+      model.ranges_at_slice = 1;
+      tick_enable = 1;
+    endtask
+
+    task defaults();
+      random_traffic = 0;
+      draining = 0;
+      in_rate = 60;
+      random_alloc = 0;
+      allocs_left = 0;
+      alloc_cap = 20;
+      timeout_low = 30;
+      timeout_high = 120;
+      pin_percent = 100;
+      pin_hold = 0;
+      cpl_percent = 100;
+      cpl_hold = 0;
+      range_percent = 100;
+      range_hold = 0;
+    endtask
+
+    task reset_slice(int length);
+      @(negedge clk);
+      rst_n = 1'b0;
+      random_traffic = 0;
+      random_alloc = 0;
+      tick_enable = 0;
+      repeat (length) @(negedge clk);
+      rst_n = 1'b1;
+      row_pointer = 0;
+      repeat (4) @(negedge clk);
+    endtask
+
+    task drain(string when, int limit);
+      int guard;
+      int quiet;
+      string names [8];
+      longint expected [8];
+      random_alloc = 0;
+      draining = 1;
+      pin_hold = 0;
+      pin_percent = 100;
+      cpl_hold = 0;
+      cpl_percent = 100;
+      range_hold = 0;
+      range_percent = 100;
+      guard = 0;
+      quiet = 0;
+      while (quiet < ROWS * (int'(cfg_sweep_wait) + 2) + 300) begin
+        bit busy;
+        @(posedge clk);
+        busy = in_valid || send_queue.size() > 0 || place_valid || out_data.size() > 0 || cpl_valid ||
+               range_valid || alloc_busy || alloc_queue.size() > 0 || live.size() > 0;
+        quiet = busy ? 0 : quiet + 1;
+        guard++;
+        if (guard > limit) begin
+          fail($sformatf("%s: never drained, %0d requests open", when, live.size()));
+        end
+      end
+      random_traffic = 0;
+      draining = 0;
+      names = '{"descriptor", "duplicate", "stale", "out of range", "done", "aborted", "expiry", "range"};
+      expected = '{model.count_descriptors, model.count_duplicates, model.count_stale, model.count_out_of_range,
+                   model.count_done, model.count_aborted, model.count_expiries, model.count_ranges};
+      for (int e = 0; e < 8; e++) begin
+        if (event_count[e] != expected[e]) begin
+          fail($sformatf("%s: %0d %s events, the scoreboard counted %0d", when, event_count[e], names[e], expected[e]));
+        end
+      end
+      model.finish(1);
+    endtask
+
+    // one descriptor per cycle on a single request
+    task test_workload();
+      plan_c p[$];
+      real rate;
+      configure(800, 0, 1000, 3, 16);
+      for (int i = 0; i < 6; i++) begin
+        plan_c q;
+        q = new_plan({rng.next()[9:0], rng.next()}, 127, 16000, MODE_DIRECTED);
+        p.push_back(q);
+      end
+      foreach (p[i]) begin
+        wait_known(p[i]);
+      end
+      first_accept = -1;
+      accepted = 0;
+      model.measure_latency = 1;
+      foreach (p[i]) begin
+        int order[$];
+        for (int s = 0; s < 128; s++) begin
+          order.push_back(s);
+        end
+        if (i % 2 == 1) begin
+          order.shuffle();
+        end
+        foreach (order[s]) begin
+          send(p[i], order[s]);
+        end
+      end
+      wait_sent();
+      rate = real'(accepted) / (real'(last_accept - first_accept + 1) * period_ns);
+      drain("workload", 20000);
+      $display("workload: %0d descriptors in %0d cycles, latency %0d to %0d cycles", accepted,
+               last_accept - first_accept + 1, model.min_latency, model.max_latency);
+      $display("FIGURE descriptor_rate_gps %0.3f", rate);
+      $display("FIGURE max_latency_cycles %0d", model.max_latency);
+      // the top adds its lane, crossbar and output registers to these
+      if (model.max_latency != 4 || model.min_latency != 4) begin
+        fail($sformatf("slice latency ranged %0d to %0d cycles, the pipeline table gives 4", model.min_latency,
+                       model.max_latency));
+      end
+      if (rate < 0.8 * 1.25 / period_ns - 0.0005) begin
+        fail($sformatf("sustained rate %0.3f G descriptors/s, expected one per cycle", rate));
+      end
+    endtask
+
+    task test_random(int count, bit stress);
+      configure(8, 3, 20, rng.range(1, 3), rng.range(0, 20));
+      allocs_left = count;
+      random_alloc = 1;
+      random_traffic = 1;
+      in_rate = stress ? 85 : 60;
+      if (stress) begin
+        pin_percent = 50;
+        cpl_percent = 50;
+        range_percent = 40;
+      end
+      while (allocs_left > 0) begin
+        @(posedge clk);
+      end
+      drain(stress ? "stress" : "random", 300000);
+      $display("random: %0d descriptors, %0d done, %0d aborted, %0d ranges", model.count_descriptors,
+               model.count_done, model.count_aborted, model.count_ranges);
+    endtask
+
+    // duplicate and out-of-range right behind the completing segment, row reused at once
+    task test_duplicates();
+      plan_c a;
+      plan_c b;
+      logic [11:0] old_id;
+      configure(8, 0, 6, 1, 2);
+      for (int round = 0; round < 6; round++) begin
+        a = new_plan(42'h3FF_FFFF_FFF0 + 42'(round), 5, 16000, MODE_DIRECTED);
+        wait_known(a);
+        for (int s = 0; s < 5; s++) begin
+          send(a, s);
+        end
+        wait_sent();
+        wait_cycles(round);
+        case (round % 3)
+          0: begin
+            send(a, 5);
+            send(a, 5);
+            send(a, 6);
+          end
+          1: begin
+            send(a, 5);
+            send(a, 6);
+            send(a, 5);
+          end
+          default: begin
+            send(a, 5);
+            send(a, 5);
+            send(a, 5);
+          end
+        endcase
+        wait_ended(a, 2000);
+        old_id = a.id;
+
+        // the freed row goes straight to the next request
+        while (free_rows[old_id[9:3]] == 0) begin
+          @(posedge clk);
+        end
+        row_pointer = int'(old_id[9:3]);
+        b = new_plan(42'hB000, 3, 10, MODE_RECOVER);
+        wait_known(b);
+        if (b.id[9:3] != old_id[9:3]) begin
+          fail("bench did not reuse the row");
+        end
+        send_id(old_id, 5);
+        send(b, 0);
+        send(b, 1);
+        send(b, 3);
+        wait_ended(b, 20000);
+        send_id(old_id, 2);
+        send_id(b.id, 2);
+      end
+      drain("duplicates", 50000);
+    endtask
+
+    // final segment in each cycle around the sweep's last-expiry visit; fresh row expiry
+    task test_sweep();
+      int outcomes [2];
+      plan_c p;
+      plan_c c;
+      configure(200, 0, 4, 0, 2);
+      outcomes = '{0, 0};
+      for (int k = 0; k < 40; k++) begin
+        int row;
+        while (tick !== 1'b1) begin
+          @(posedge clk);
+        end
+        wait_cycles(2);
+        p = new_plan(42'(k * 4096), 3, 1, MODE_DIRECTED);
+        wait_known(p);
+        row = int'(p.id[9:3]);
+        for (int s = 0; s < 3; s++) begin
+          send(p, s);
+        end
+        while (tick !== 1'b1) begin
+          @(posedge clk);
+        end
+        // the pass starts at this tick and reaches the row some cycles later
+        wait_cycles(row + k - 12);
+        send(p, 3);
+        wait_ended(p, 2000);
+        outcomes[p.end_kind - 1]++;
+      end
+      $display("sweep: %0d done, %0d aborted", outcomes[0], outcomes[1]);
+      if (outcomes[0] == 0 || outcomes[1] == 0) begin
+        fail("the final segments missed the sweep's visit on one side");
+      end
+
+      // a request lacking only segment 7 completes while its ranges are held
+      configure(8, 40, 1, 1, 2);
+      c = new_plan(42'h7_0000, 20, 10, MODE_DIRECTED);
+      wait_known(c);
+      for (int s = 0; s <= 20; s++) begin
+        if (s != 7) begin
+          send(c, s);
+        end
+      end
+      range_hold = 1;
+      while (!range_valid) begin
+        @(posedge clk);
+      end
+      wait_cycles(40);
+      send(c, 7);
+      wait_ended(c, 2000);
+      if (c.end_kind != 1) begin
+        fail("request lacking segment 7 did not complete");
+      end
+      wait_cycles(40);
+      range_hold = 0;
+      wait_cycles(60 * 8);
+
+      // a reused row that sees no descriptor expires with every segment missing
+      configure(8, 0, 4, 1, 2);
+      row_pointer = int'(c.id[9:3]);
+      while (!free_rows[c.id[9:3]]) begin
+        @(posedge clk);
+      end
+      p = new_plan(42'h8_0000, 30, 5, MODE_LOST);
+      wait_known(p);
+      if (p.id[9:3] != c.id[9:3]) begin
+        fail("bench did not reuse the row");
+      end
+      wait_ended(p, 20000);
+      drain("sweep", 50000);
+    endtask
+
+    // many rows expiring while ranges are held, one row streamed back to back
+    task test_expiry();
+      plan_c heavy[$];
+      plan_c stream;
+      longint start;
+      longint count;
+      configure(8, 2, 40, 1, 2);
+      for (int i = 0; i < 5; i++) begin
+        plan_c p;
+        p = new_plan(42'h40_0000 * i, 127, 15, i % 2 == 0 ? MODE_RECOVER : MODE_LOST);
+        heavy.push_back(p);
+      end
+      stream = new_plan(42'h11_0000, 127, 16000, MODE_DIRECTED);
+      range_hold = 1;
+      foreach (heavy[i]) begin
+        wait_known(heavy[i]);
+        for (int s = 0; s < 128; s += 2) begin
+          send(heavy[i], s);
+        end
+      end
+      wait_known(stream);
+      wait_sent();
+      start = cycle;
+      count = accepted;
+      for (int round = 0; round < 6; round++) begin
+        for (int s = 0; s < 127; s++) begin
+          send(stream, (round % 2 == 0) ? s : 126 - s);
+        end
+      end
+      wait_sent();
+      count = accepted - count;
+      $display("expiry: %0d stream descriptors in %0d cycles with ranges held", count, cycle - start);
+      if (real'(count) < 0.9 * real'(cycle - start)) begin
+        fail($sformatf("descriptors stalled while ranges were held: %0d in %0d cycles", count, cycle - start));
+      end
+
+      // the same with placement back-pressure
+      pin_percent = 50;
+      for (int s = 0; s < 127; s++) begin
+        send(stream, s);
+      end
+      wait_sent();
+      pin_percent = 100;
+      range_hold = 0;
+      foreach (heavy[i]) begin
+        wait_ended(heavy[i], 100000);
+      end
+      send(stream, 127);
+      drain("expiry", 100000);
+    endtask
+
+    // time base wrap with the longest and shortest timeouts
+    task test_wrap();
+      plan_c group[$];
+      int timeouts[$];
+      configure(1, 0, 8000, 1, 2);
+      while (ticks < 30000) begin
+        @(posedge clk);
+      end
+      timeouts = '{5000, 16383};
+      wrap_group(group, timeouts);
+      while (ticks < 32700) begin
+        @(posedge clk);
+      end
+      timeouts = '{1, 2, 8191};
+      wrap_group(group, timeouts);
+      while (ticks < 32768 + 5) begin
+        @(posedge clk);
+      end
+      timeouts = '{1, 5000};
+      wrap_group(group, timeouts);
+      foreach (group[i]) begin
+        wait_ended(group[i], 100000);
+        if (group[i].ranges_seen == 0) begin
+          fail($sformatf("request %s ended without an expiry", id_text(group[i].id)));
+        end
+      end
+      drain("wrap", 100000);
+    endtask
+
+    task wrap_group(inout plan_c group[$], input int timeouts[$]);
+      foreach (timeouts[i]) begin
+        plan_c p;
+        p = new_plan(42'(rng.next()), 3, timeouts[i], timeouts[i] == 1 && group.size() < 4 ? MODE_LOST : MODE_RECOVER);
+        wait_known(p);
+        model.find(p.id).quiet = 1;
+        for (int s = 0; s < 3; s++) begin
+          send(p, s);
+        end
+        group.push_back(p);
+      end
+    endtask
+
+    // done and aborted records wait for place_taken of the request's placements
+    task test_order();
+      plan_c p;
+      configure(8, 0, 20, 0, 4);
+      p = new_plan(42'h1234_5678, 9, 16000, MODE_DIRECTED);
+      wait_known(p);
+      for (int s = 0; s < 9; s++) begin
+        send(p, s);
+      end
+      wait_sent();
+      wait_cycles(10);
+      pin_hold = 1;
+      send(p, 0);
+      send(p, 1);
+      send(p, 9);
+      wait_sent();
+      wait_cycles(200);
+      if (p.ended) begin
+        fail("done record left while its last placement was held");
+      end
+      pin_hold = 0;
+      wait_ended(p, 2000);
+
+      p = new_plan(42'h2_0000_0000, 9, 12, MODE_DIRECTED);
+      wait_known(p);
+      pin_hold = 1;
+      for (int s = 0; s < 4; s++) begin
+        send(p, s);
+      end
+      wait_sent();
+      wait_cycles(12 * 8 + 2 * ROWS * 6 + 200);
+      if (p.ended) begin
+        fail("aborted record left while placements of its request were held");
+      end
+      pin_hold = 0;
+      wait_ended(p, 3000);
+      if (p.end_kind != 2) begin
+        fail("request that expired with MAX_REISSUE 0 was not aborted");
+      end
+
+      // completion back-pressure stalls the slice, nothing is lost
+      cpl_hold = 1;
+      random_alloc = 1;
+      random_traffic = 1;
+      allocs_left = 60;
+      alloc_cap = 40;
+      wait_cycles(1500);
+      cpl_hold = 0;
+      while (allocs_left > 0) begin
+        @(posedge clk);
+      end
+      drain("order", 100000);
+    endtask
+
+    // slice reset in mid-traffic
+    task test_reset();
+      configure(8, 2, 20, 1, 4);
+      random_alloc = 1;
+      random_traffic = 1;
+      allocs_left = 1000;
+      wait_cycles(1200);
+      reset_slice(6 + rng.range(0, 4));
+      for (int e = 0; e < 8; e++) begin
+        event_count[e] = 0;
+      end
+      configure(8, 2, 20, 1, 4);
+      ticks = 0;
+      random_alloc = 1;
+      random_traffic = 1;
+      allocs_left = 60;
+      while (allocs_left > 0) begin
+        @(posedge clk);
+      end
+      drain("reset", 100000);
+    endtask
+  endclass
+
+  // ---------------------------------------------------------------- main
+
+  initial begin
+    bench_c bench;
+    longint watchdog_cycles;
+    cycle = 0;
+    failed = 0;
+    test = "random";
+    seed = 1;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    rng = new(longint'(seed) + 1000);
+    model = new(ROWS, 0);
+    bench = new();
+    bench.defaults();
+    rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    in_valid = 1'b0;
+    in_data = '0;
+    in_fire = 0;
+    place_ready = 1'b0;
+    place_taken = 1'b0;
+    taken_next = 0;
+    alloc_valid = 1'b0;
+    alloc_row = '0;
+    alloc_base = '0;
+    alloc_last = '0;
+    alloc_timeout = '0;
+    alloc_busy = 0;
+    cpl_ready = 1'b1;
+    range_ready = 1'b1;
+    tick = 1'b0;
+    tick_enable = 0;
+    tick_count = 0;
+    tick_period = 800;
+    ticks = 0;
+    cfg_quarantine = 14'd128;
+    cfg_rearm = 14'd1000;
+    cfg_max_reissue = 2'd3;
+    cfg_sweep_wait = 8'd16;
+    place_pending = 0;
+    cpl_pending = 0;
+    reset_edges = 0;
+    judging = 0;
+    in_reset = 0;
+    row_pointer = 0;
+    rbuf_count = 0;
+    accepted = 0;
+    first_accept = -1;
+    last_accept = 0;
+    alloc_issue_cycle = 0;
+    for (int e = 0; e < 8; e++) begin
+      event_count[e] = 0;
+    end
+    foreach (free_rows[r]) begin
+      free_rows[r] = 1;
+    end
+    watchdog_cycles = 300000;
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    fork
+      begin
+        bench.wait_cycles(int'(watchdog_cycles));
+        fail($sformatf("watchdog: test %s still running after %0d cycles", test, watchdog_cycles));
+      end
+    join_none
+    repeat (6) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+    case (test)
+      "workload": bench.test_workload();
+      "random": bench.test_random(150, 0);
+      "stress": bench.test_random(150, 1);
+      "duplicates": bench.test_duplicates();
+      "sweep": bench.test_sweep();
+      "expiry": bench.test_expiry();
+      "wrap": bench.test_wrap();
+      "order": bench.test_order();
+      "reset": bench.test_reset();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    if (!failed) begin
+      $display("test %s finished at cycle %0d", test, cycle);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule

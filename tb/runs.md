@@ -1,0 +1,38 @@
+# Testbench runs
+
+Both benches check every record against the scoreboard in `tb/rre_tb_pkg.sv`, which follows the interface specification. Placement flags and host addresses are predicted in each slice's placement order, the free orders (lane arbitration, done against ranges, records of different slices) are accepted, and every run ends by draining the block and comparing the event counters (the AHB counters at the top, `events` at the slice) with the scoreboard's counts. The top bench runs `clk` at the given `period_ns` and `fab_clk` at 2.5 ns, and every run repeats from its seed.
+
+## Top (`rre_top_tb`)
+
+| run | what it covers | review finding |
+|---|---|---|
+| `+test=workload +seed=1` | every lane back to back on one request of its own slice; prints `descriptor_rate_gps` (3.2) and `max_latency_cycles` (7, bound 9) | DR11 |
+| `+test=random +seed=1` | random issue and traffic with duplicates, sprayed copies, stale and out-of-range descriptors, expiries, reissue and aborts | |
+| `+test=stress +seed=2` | the same with random back-pressure and bursts on every `placeN_ready`, `cpl_ready` and `reissue_ready` | DR2 |
+| `+test=order +seed=3` | done record held until the last placement (segment 9) is taken at `place0`, the same for an aborted record, then `cpl_ready` held low until issue and the slices stall | second review (1) |
+| `+test=reuse +seed=4` | every row taken; a request lacking segment 7 completes while its ranges are held, its quarantine is not cut short; duplicate and out-of-range right behind the completing segment with the row reused at once; a segment delayed past its reissue delivered after reuse at the shortest quarantine; a reused row expires fresh | DR1, DR3, DR4, second review (3) |
+| `+test=expiry +seed=5` | six rows with 64 ranges each expire while `reissue_ready` is low, two rows streamed back to back with and without placement back-pressure; then the final segment in each cycle around the sweep's last-expiry visit | DR2, DR3, DR7, second review (3) |
+| `+test=wrap +seed=6` | deadlines across the time base's wrap with timeouts 1, 2, 5000, 8191 and 16383, re-arm across the wrap | DR6 |
+| `+test=registers +seed=7` | reset values, every register's bits, read-only and unmapped writes, size and alignment errors, IDLE, BUSY, unselected and burst transfers, counters and their clearing write | |
+| `+test=reset_core +seed=8` | core reset alone in mid-traffic, a write in the first cycle after it, a segment delayed across the reset, the issue hold of 8 x `QUARANTINE` ticks | DR5, second review (2) |
+| `+test=reset_fab +seed=9` | fabric reset alone in mid-traffic and during a write, a write in the first cycle after it, the core undisturbed | DR5 |
+| `+test=reset_ahb +seed=10` | each reset at its minimum length in each of the first 12 `fab_clk` cycles of a write and of a read | DR5 |
+| `+test=reset_random +seed=11 +verilator+rand+reset+2 +verilator+seed+11` | from a random start state, both resets at their minimum length together, then each alone, then together again | DR5 |
+
+## Slice (`rre_slice_tb`)
+
+The bench stands in for the top: it allocates rows from a rotating pointer, feeds `in_*`, keeps a two-record output register whose pin side returns `place_taken` a cycle later, and drives `tick` and `cfg_*` directly.
+
+| run | what it covers | review finding |
+|---|---|---|
+| `+test=workload +seed=1` | one descriptor per cycle on a single request; prints `descriptor_rate_gps` (0.8) and `max_latency_cycles` (4 inside the slice) | DR11 |
+| `+test=random +seed=1` | random allocation and traffic of every kind | |
+| `+test=stress +seed=2` | the same with back-pressure on the output register, `cpl_ready` and `range_ready` | DR2 |
+| `+test=duplicates +seed=3` | duplicate and out-of-range right behind the completing segment in three orders, row reused at once, delayed segment after reuse | DR1, DR4 |
+| `+test=sweep +seed=4` | final segment in each cycle around the sweep's last-expiry visit, a completion while ranges are held with the quarantine timed from `free_valid`, a reused row that expires fresh | DR3, second review (3) |
+| `+test=expiry +seed=5` | five rows with 64 ranges each held at `range_ready` while one row is streamed back to back, then with back-pressure | DR2, DR7 |
+| `+test=wrap +seed=6` | time base wrap with the longest and shortest timeouts | DR6 |
+| `+test=order +seed=7` | done and aborted records wait for `place_taken`; completion back-pressure | second review (1) |
+| `+test=reset +seed=8` | slice reset in mid-traffic | |
+
+`checks/xcheck.sh` runs `tb/xcheck_tb.sv` in Icarus with four-state logic and fails if a valid, a ready, `ahb_hreadyout` or `ahb_hresp` of `rre_top` is unknown after reset.
