@@ -276,9 +276,6 @@ module rre_slice_tb;
       on_range(range_data);
     end
 
-    if (free_valid === 1'b1 || alloc_valid || alloc_ack === 1'b1) begin
-      if ($test$plusargs("probe")) $display("probe cycle %0d alloc_valid %b row %0d ack %b gen %0d free %b row %0d tick %b", cycle, alloc_valid, alloc_row, alloc_ack, alloc_gen, free_valid, free_row, tick);
-    end
     if (free_valid === 1'b1) begin
       model.freed(0, int'(free_row), cycle);
       if (free_rows[free_row]) begin

@@ -214,7 +214,6 @@ module rre_top_tb;
   bit          core_forgotten;
   bit          core_quiet;
   int          quiet_from;
-  bit          probe_reset;
   bit          judging;
   longint      core_rise_cycle;
   longint      fab_cycle;
@@ -344,11 +343,6 @@ module rre_top_tb;
     cycle++;
 
     // core reset window: ports stay quiet from the third edge after the pin falls
-    if (probe_reset && (!rst_n || core_edges_since_rise < 12) && core_low_edges > 0) begin
-      $display("reset probe: rst_n %b low %0d rise %0d desc_ready %b%b%b%b place_valid %b%b%b%b issue_ready %b cpl %b reissue %b",
-               rst_n, core_low_edges, core_edges_since_rise, desc_ready[0], desc_ready[1], desc_ready[2], desc_ready[3],
-               place_valid[0], place_valid[1], place_valid[2], place_valid[3], issue_ready, cpl_valid, reissue_valid);
-    end
     if (!rst_n) begin
       core_low_edges++;
       core_edges_since_rise = 0;
@@ -1109,11 +1103,6 @@ module rre_top_tb;
       end
       quiet = busy ? 0 : quiet + 1;
       guard++;
-      if (guard > limit - 4) begin
-        $display("drain probe: place_valid %b%b%b%b place_ready %b%b%b%b data2 %032h", place_valid[0], place_valid[1],
-                 place_valid[2], place_valid[3], place_ready[0], place_ready[1], place_ready[2], place_ready[3],
-                 place_data[2]);
-      end
       if (guard > limit) begin
         string text;
         text = "";
@@ -2076,10 +2065,6 @@ module rre_top_tb;
 
   always @(posedge fab_clk) begin
     fab_cycle++;
-    if (probe_reset && (!fab_rst_n || fab_edges_since_rise < 6) && fab_low_edges > 0) begin
-      $display("fab reset probe: fab_rst_n %b low %0d rise %0d hreadyout %b hresp %b", fab_rst_n, fab_low_edges,
-               fab_edges_since_rise, ahb_hreadyout, ahb_hresp);
-    end
     if (!fab_rst_n) begin
       fab_low_edges++;
       fab_edges_since_rise = 0;
@@ -2126,7 +2111,6 @@ module rre_top_tb;
     judging = 0;
     core_quiet = 0;
     quiet_from = 4;
-    probe_reset = $test$plusargs("probe_reset");
     void'($value$plusargs("quiet_from=%d", quiet_from));
     core_rise_cycle = 0;
     fab_low_edges = 0;
