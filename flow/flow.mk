@@ -92,7 +92,14 @@ $(ABSTRACT_DIR)/rre_slice.lef: $(ABSTRACT_DIR)/abstract.sig
 	done
 $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/rre_slice_$(corner).lib): $(ABSTRACT_DIR)/rre_slice.lef
 
-.PHONY: FORCE synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top
+# Layout pictures of the placed levels
+$(BUILD)/%/9_place.def: $(BUILD)/%/9_place.odb flow/write_def.tcl
+	@env INPUT=$< OUTPUT=$@ $(OPENROAD) -exit -no_init -no_splash flow/write_def.tcl > $(BUILD)/$*/logs/9_place_def.log 2>&1
+$(BUILD)/%/reports/9_place.png: $(BUILD)/%/9_place.def flow/layout_image.py
+	@klayout -zz -rd def_file=$< -rd png_file=$@ -rd width=1200 -rd height=800 \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $($*_MACRO_LEFS)" -r flow/layout_image.py > $(BUILD)/$*/logs/9_place_image.log 2>&1
+
+.PHONY: FORCE synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top image-slice image-top
 FORCE:
 
 synth-slice: $(BUILD)/rre_slice/1_synth.v
@@ -102,3 +109,5 @@ abstract-slice: $(ABSTRACT_DIR)/rre_slice.lef
 synth-top: $(BUILD)/rre_top/1_synth.v
 floorplan-top: $(BUILD)/rre_top/6_pdn.odb
 place-top: $(BUILD)/rre_top/9_place.odb
+image-slice: $(BUILD)/rre_slice/reports/9_place.png
+image-top: $(BUILD)/rre_top/reports/9_place.png

@@ -86,22 +86,26 @@ for inst in block.getInsts():
         odb.dbBlockage_create(block, max(core.xMin(), box.xMin() - halo), max(core.yMin(), box.yMin() - halo),
                               min(core.xMax(), box.xMax() + halo), min(core.yMax(), box.yMax() + halo))
 
-# Top units in bands of the strip that follow their pins on the west edge.
-# Each band is a region that holds its unit, and other cells may enter it.
+# Top units seeded in bands of the strip that follow their pins on the
+# west edge: a placement lane per band in the south, the AHB slave and
+# registers in the north. Global placement starts from these seeds rather
+# than fencing them, because it diverges on regions in the narrow strip
+# beside the SRAM column. The crossbar, allocation and merges follow their
+# own pins.
 strip_east = x_near - halo
-bands = [entry.split(":") for entry in os.environ["STRIP_BANDS"].split()]
-for pattern, low, high in bands:
-    members = [inst for inst in block.getInsts()
-               if not inst.getMaster().isBlock() and inst.getName().startswith(pattern + "/")]
+for band in os.environ["STRIP_BANDS"].split():
+    patterns, low, high = band.split(":")
+    members = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()
+               and any(inst.getName().startswith(pattern + "/") for pattern in patterns.split(","))]
     if not members:
-        raise SystemExit(f"macros: no cells under {pattern}")
-    region = odb.dbRegion_create(block, pattern.replace("/", "_") + "_band")
+        raise SystemExit(f"macros: no cells under {patterns}")
     y_low = core.yMin() + int(float(low) * core.dy())
     y_high = core.yMin() + int(float(high) * core.dy())
-    odb.dbBox_create(region, core.xMin(), y_low, strip_east, y_high)
-    group = odb.dbGroup_create(region, pattern.replace("/", "_") + "_group")
-    for inst in members:
-        group.addInst(inst)
-    print(f"macros: {len(members)} cells of {pattern} between {y_low / dbu:.1f} and {y_high / dbu:.1f} um")
+    for index, inst in enumerate(members):
+        x = core.xMin() + (index * 7919) % (strip_east - core.xMin() - microns(1))
+        y = y_low + (index * 104729) % (y_high - y_low - microns(0.3))
+        inst.setLocation(x, y)
+        inst.setPlacementStatus("PLACED")
+    print(f"macros: {len(members)} cells of {patterns} seeded between {y_low / dbu:.1f} and {y_high / dbu:.1f} um")
 
 odb.write_db(db, os.environ["OUTPUT"])

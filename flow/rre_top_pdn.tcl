@@ -42,7 +42,9 @@ define_pdn_grid -name srams -macro -cells fakeregfile_64x64 -voltage_domains COR
 add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
-check_power_grid -net VDD
-check_power_grid -net VSS
+
+# The strip's seeded cells are not legal yet, so only the grid is checked.
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
 
 write_db $::env(OUTPUT)

@@ -31,7 +31,7 @@ rre_slice.5_macros = MACRO_HALO=2.16 BITMAP_GAP=24 CONTEXT_GAP=16
 rre_slice.6_pdn = STRAP_PITCH=5.4 TAP_PITCH=25 MACRO_HALO=2.16
 
 # placement
-rre_slice.7_gplace = PLACE_DENSITY=0.62
+rre_slice.7_gplace = PLACE_DENSITY=0.62 GPLACE_OPTIONS=""
 rre_slice.8_stitch = SCAN_CHAINS="clk:0,1,2,3" SYNC_FIRST_STAGE="*stage1*"
 rre_slice.9_place = SETUP_MARGIN=0.0
 

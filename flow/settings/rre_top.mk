@@ -21,12 +21,14 @@ rre_top.2_floorplan = DIE_ASPECT=1.5 STRIP_WIDTH=34 CHANNEL=12 CORE_MARGIN=2.16
 
 rre_top.3_scan = SCAN_ENABLE=scan_en
 rre_top.4_pins = PIN_LAYER_WEST=M4 PIN_LAYER_NORTH=M5 CHANNEL=12
+
 # macros and strip bands, as fractions of the core height from the south:
-# placement lanes by their pins, crossbar beside the descriptor pins,
-# allocation and merges beside theirs, the AHB slave and registers north
+# each placement lane beside its pins, the AHB slave and registers north
 rre_top.5_macros = MACRO_HALO=2.16 CHANNEL=12 SRAM_TOP_GAP=0
-rre_top.5_macros += STRIP_BANDS="u_place_out0:0:0.2 u_place_out1:0.1:0.32 u_place_out2:0.2:0.44 u_place_out3:0.3:0.56 u_xbar:0.3:0.85 u_alloc:0.55:1 u_cpl_merge:0.6:1 u_reissue_merge:0.6:1 u_ahb:0.75:1 u_regs:0.55:1"
+rre_top.5_macros += STRIP_BANDS="u_place_out0:0:0.12 u_place_out1:0.12:0.24 u_place_out2:0.24:0.36 u_place_out3:0.36:0.48 u_ahb,u_regs:0.78:1"
+
+# power grid
 rre_top.6_pdn = STRAP_PITCH=5.4 M7_PITCH=10.8 TAP_PITCH=25 MACRO_HALO=2.16
-rre_top.7_gplace = PLACE_DENSITY=0.62
+rre_top.7_gplace = PLACE_DENSITY=0.62 GPLACE_OPTIONS="-skip_initial_place"
 rre_top.8_stitch = SCAN_CHAINS="clk:16,17,18,19 fab_clk:20" SYNC_FIRST_STAGE="*stage1*"
 rre_top.9_place = SETUP_MARGIN=0.0
