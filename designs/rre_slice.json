@@ -15,21 +15,57 @@
     "rtl/rre_slice.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "rre_slice_tb",
-    "files": ["tb/rre_slice_tb.sv"],
+    "files": [
+      "tb/rre_tb_pkg.sv",
+      "tb/rre_slice_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 30,
-    "plusargs": ["+test=workload", "+test=duplicates", "+test=stalls +seed=1", "+test=sweep +seed=2"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=random +seed=1",
+      "+test=stress +seed=2",
+      "+test=duplicates +seed=3",
+      "+test=sweep +seed=4",
+      "+test=expiry +seed=5",
+      "+test=wrap +seed=6",
+      "+test=order +seed=7",
+      "+test=reset +seed=8"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/rre_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings/rre_slice.mk", "sdc": ["constraints/rre_slice.sdc"]},
-  "goal": {"figure": "bench_descriptor_rate_gps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings/rre_slice.mk",
+    "sdc": [
+      "constraints/rre_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_descriptor_rate_gps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

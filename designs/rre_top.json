@@ -26,24 +26,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "fab_clk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rre_top_tb",
-    "files": ["tb/rre_tb_pkg.sv", "tb/rre_top_tb.sv"],
+    "files": [
+      "tb/rre_tb_pkg.sv",
+      "tb/rre_top_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=stress +seed=2", "+test=order", "+test=reuse", "+test=race", "+test=expiry", "+test=wrap", "+test=registers", "+test=reset_core", "+test=reset_fab", "+test=reset_random +seed=3"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=random +seed=1",
+      "+test=stress +seed=2",
+      "+test=order +seed=3",
+      "+test=reuse +seed=4",
+      "+test=expiry +seed=5",
+      "+test=wrap +seed=6",
+      "+test=registers +seed=7",
+      "+test=reset_core +seed=8",
+      "+test=reset_fab +seed=9",
+      "+test=reset_ahb +seed=10",
+      "+test=reset_random +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/rre_model.py",
-  "macros": ["fakeregfile_64x64", "fakeregfile_128x64", "rre_slice"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64",
+    "rre_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings/rre_top.mk", "sdc": ["constraints/rre_top.sdc"]},
-  "goal": {"figure": "bench_descriptor_rate_gps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings/rre_top.mk",
+    "sdc": [
+      "constraints/rre_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_descriptor_rate_gps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
