@@ -126,3 +126,35 @@ Second review
      - Abort, re-arm and count update act only while the row is still active with the generation read and no descriptor to it is in S3 to S5. A re-arm whose row has left the active state is dropped.
      - top bench run ``test=expiry``; murphi pipeline model
      - open
+
+Protocol models
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - result
+   * - PM1
+     - Request A expires and its range is held by ``reissue_ready``. A then completes, and its done record is held by ``cpl_ready``. The quarantine, counted from the completion inside the slice, runs out while the transmit side still sends reads for A. The row lives eight more times within one segment lifetime, and a late response is placed unflagged for a new request with A's ID.
+     - high
+     - The quarantine counts from the acceptance of the done or aborted record on ``cpl``, reported to the slice by ``cpl_taken``. The transmit side sends no read for a request after its record and drops late ranges.
+     - murphi message model; top bench run ``test=reuse`` with ``cpl_ready`` held after a completion
+     - open
+   * - PM2
+     - A segment is sent just before a tick, then the core is reset. The hold ends on the 8 x ``QUARANTINE``-th tick, less than that many tick periods after the segment left, and the segment matches the first new request.
+     - low
+     - The segment lifetime must be at most 8 x (``QUARANTINE`` - 1) ticks, which the reset value covers for 1 ms.
+     - murphi message model
+     - open
+   * - PM3
+     - After an expiry the range is held and a descriptor to the live request arrives. A re-arm dropped for that descriptor leaves the deadline in the past, and the request is aborted one expiry early.
+     - medium
+     - The re-arm waits while a descriptor to the row is in S3 to S5 and is dropped only when the row has left the active state or changed generation.
+     - murphi pipeline model; top bench run ``test=expiry``
+     - open

@@ -172,7 +172,9 @@ A request that completes while its ranges are still going out keeps its done rec
 Quarantine and row reuse
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A done or aborted request's row stays quarantined until ``QUARANTINE`` ticks have passed (checked by the sweep), then becomes free. Descriptors to a quarantined or free row are stale. The generation has 8 values, so one ID comes back only after eight lives of its row, which take at least 8 x ``QUARANTINE`` ticks. ``QUARANTINE`` must therefore be at least one eighth of the network's longest segment lifetime, in ticks, so that no late segment of an earlier life can match. The reset value (128 ticks of 1 us) covers a lifetime of 1 ms.
+A done or aborted request's row is not given out again until ``QUARANTINE`` ticks have passed after its done or aborted record was accepted on ``cpl``. Until then descriptors to it are stale, as are descriptors to a free row. The quarantine counts from the record's acceptance, not from the request's end inside the block, because the transmit side may send reads for the request until it sees that record.
+
+The transmit side must send no read for a request after it has seen the request's done or aborted record, and must drop any range of such a request that still arrives. With that, a late segment of an earlier life can match a row only if it outlives eight quarantines, since the generation has 8 values. The network's longest segment lifetime, counted from the sending of the read, must therefore be at most 8 x (``QUARANTINE`` - 1) ticks. One tick is lost because the quarantine starts between two ticks. The reset value (128 ticks of 1 us) covers a lifetime of 1 ms.
 
 Where requests meet
 -------------------
@@ -249,7 +251,7 @@ The minimum lengths cover the two-stage synchroniser in the reset's own domain, 
 
 While the core is in reset, and until the slices are out of reset, ``descN_ready``, ``issue_ready`` and ``placeN_valid``, ``cpl_valid`` and ``reissue_valid`` are low, so no port accepts or offers a transfer. Records and descriptors inside the block are lost, and requests outstanding before the reset are forgotten. After the reset ``descN_ready`` rises within 8 cycles.
 
-``issue_ready`` stays low after a core reset until at least 8 x ``QUARANTINE`` ticks have passed since the reset ended (STATUS[0] shows the hold). The count is not limited to the 15-bit time base, and once the hold has ended it does not come back until the next core reset. Row generations restart at reset, so a late segment of a request issued before the reset could otherwise match a new request with the same ID. The hold uses the live ``QUARANTINE`` and ``TICK_DIV`` registers, so software that knows no old segment is in flight can shorten it by writing them first.
+``issue_ready`` stays low after a core reset until 8 x ``QUARANTINE`` ticks have been counted since the reset ended (STATUS[0] shows the hold), which covers the longest segment lifetime allowed above. The count is not limited to the 15-bit time base, and once the hold has ended it does not come back until the next core reset. Row generations restart at reset, so a late segment of a request issued before the reset could otherwise match a new request with the same ID. The hold uses the live ``QUARANTINE`` and ``TICK_DIV`` registers, so software that knows no old segment is in flight can shorten it by writing them first.
 
 While only ``fab_clk`` is in reset, the core keeps running. The AHB-Lite slave leaves reset two to three ``fab_clk`` cycles after ``fab_rst_n`` rises. Until then it drives ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY while idle, and answers any transfer whose address phase it sees with ERROR, so no transfer is taken while it is in reset. An access that was waiting for the core when the fabric reset came is abandoned, and a write that the core had not yet taken is dropped. The core takes a new access only after it has seen the request line low since its own reset ended, and the slave starts one only while the acknowledge is low and the core is out of reset, so an access is never done twice or answered with another's data.
 

@@ -66,9 +66,9 @@ The slice stalls S3, S4 and S5 together from a registered flag, set when the pla
 Row state
 ~~~~~~~~~
 
-``rre_slice_rows`` keeps, for every row, its state (free, active, quarantined), generation, fresh flag and 2-bit reissue count in flops. The state and generation are checked in S4 for the stale flag, and again when any change takes effect:
+``rre_slice_rows`` keeps, for every row, its state, generation, fresh flag and 2-bit reissue count in flops. The states are free, active, ended (the done or aborted record has not yet been accepted on ``cpl``), restart (it has, and the quarantine end is still to be written) and quarantined. The state and generation are checked in S4 for the stale flag, and again when any change takes effect:
 
-* S5 completes a request only for a descriptor that set a new bit, and only while the row is active with the descriptor's generation. The row becomes quarantined in that cycle, and a masked context write sets its quarantine end to the time base plus ``QUARANTINE``.
+* S5 completes a request only for a descriptor that set a new bit, and only while the row is active with the descriptor's generation. The row becomes ended in that cycle.
 * The sweep's abort and expiry take effect only while the row is still active with the generation that the sweep read, and only while no descriptor to that row is in S3, S4 or S5. Otherwise the sweep leaves the row for the next pass. The re-arm write waits while a descriptor to the row is in S3 to S5, so that it never meets a read of the same word, and it is dropped if the row has left the active state or changed generation by then.
 * Allocation of a row waits while any descriptor to that row is in S3, S4 or S5, so no old read or bypass of the row survives it.
 
@@ -77,7 +77,12 @@ These rules make completion, abort and re-arm of one request mutually exclusive,
 Context write port
 ~~~~~~~~~~~~~~~~~~
 
-``u_context`` has one write port. S5's quarantine write goes first, because the pipeline can't wait. Allocation comes next, and the sweep's abort and re-arm writes last. An allocation or sweep write that loses simply waits a cycle.
+``u_context`` has one write port. Allocation goes first and the sweep's quarantine and re-arm writes second. A sweep write that loses simply waits a cycle.
+
+Quarantine
+~~~~~~~~~~
+
+The top sends ``cpl_taken`` with the row for each done or aborted record accepted at the ``cpl`` pins, and the row moves from ended to restart. The sweep's next visit to a restart row writes its quarantine end (time base plus ``QUARANTINE``) with a masked write of bits [63:49] and makes it quarantined. It needs no read for that. A quarantined row past its end becomes free at a later visit. So the quarantine always counts from the moment the transmit side could have seen the record, and the delay up to the sweep's visit only lengthens it. This was found by the message model, where a done record held back by ``cpl_ready`` let the row's eight lives pass within one segment lifetime.
 
 Completion and its order
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -87,12 +92,13 @@ Done and aborted records go into a 4-entry completion FIFO in the slice. Each en
 Sweep and ranges
 ~~~~~~~~~~~~~~~~
 
-``rre_slice_sweep`` keeps the 15-bit time base and walks a row pointer over the rows, one pass per tick. Free rows are passed in one cycle. An active or quarantined row needs a read slot: any cycle in which S3 has no descriptor, has one to the same row as S4, or is stalled. After ``SWEEP_WAIT`` cycles without a slot, S3 takes no new descriptor for one cycle. The sweep skips a row that is in S3 or S4 when it would read it and comes back on the next pass.
+``rre_slice_sweep`` keeps the 15-bit time base and walks a row pointer over the rows, one pass per tick. Free and ended rows are passed in one cycle, and a restart row needs only its write. An active or quarantined row needs a read slot: any cycle in which S3 has no descriptor, has one to the same row as S4, or is stalled. After ``SWEEP_WAIT`` cycles without a slot, S3 takes no new descriptor for one cycle. The sweep skips a row that is in S3 or S4 when it would read it and comes back on the next pass.
 
 The read gives the row (fresh flag applied) and its context word, which the sweep keeps in a register beside the range extractor. In the next cycle it decides:
 
+* restart: the quarantine end is written and the row becomes quarantined.
 * quarantined and past its quarantine end: the row becomes free and is reported to the allocator.
-* active and expired with a reissue count at or above ``MAX_REISSUE``: abort, if the completion FIFO has room and S5 holds no writing descriptor.
+* active and expired with a reissue count at or above ``MAX_REISSUE``: abort, if the completion FIFO has room and S5 holds no writing descriptor. The row becomes ended.
 * active and expired otherwise: the reissue count rises, and ``rre_slice_range`` extracts the missing ranges from the kept row, two cycles a range (find the next missing segment, then the end of its run). The ranges leave under valid/ready. When the last one has gone, the sweep writes the kept context word back with the deadline set to the time base plus ``REARM``.
 
 While the extractor holds a row, the sweep reads no other. In the A stepping the last range runs to segment 127. The kept context word holds the last segment beside the extractor, so the B stepping can clip the ranges with spare gates alone.
@@ -112,6 +118,7 @@ port                dir   width   use
 ``alloc_valid``     in    1       one-cycle allocation request with ``alloc_row``, ``alloc_base``, ``alloc_last``, ``alloc_timeout``
 ``alloc_ack``       out   1       one-cycle pulse with ``alloc_gen``, once the row is active and its context written
 ``free_valid``      out   1       one-cycle pulse with ``free_row``, a row that left quarantine
+``cpl_taken``       in    1       one-cycle pulse with ``cpl_taken_row``, a done or aborted record of that row accepted at the ``cpl`` pins
 ``cpl_*``           out   13      {reissue count [1:0], aborted, ID [9:0]}, valid/ready
 ``range_*``         out   24      {last [6:0], first [6:0], ID [9:0]}, valid/ready
 ``tick``            in    1       one-cycle pulse per tick
