@@ -147,6 +147,7 @@ module rre_slice_tb;
   bit          cpl_pending;
   longint      cpl_first;
   int          reset_edges;
+  int          rise_edges;
   bit          in_reset;
   longint      alloc_issue_cycle;
   bit          judging;
@@ -201,10 +202,14 @@ module rre_slice_tb;
     cycle++;
     if (!rst_n) begin
       reset_edges++;
+      rise_edges = 0;
     end else begin
       reset_edges = 0;
+      rise_edges++;
     end
-    in_reset = !rst_n && reset_edges >= 3;
+
+    // the slice registers rst_n once, so the first edge after the rise still resets it
+    in_reset = (!rst_n && reset_edges >= 3) || (rst_n && judging && rise_edges == 1);
     if (!rst_n && reset_edges == 3) begin
       judging = 1;
       model.clear();
@@ -974,17 +979,41 @@ module rre_slice_tb;
       drain("order", 100000);
     endtask
 
-    // slice reset in mid-traffic
+    // slice reset in mid-traffic, with a descriptor waiting from the rise and an allocation in the
+    // first cycle after the reset
     task test_reset();
+      plan_c p;
+      longint rise_cycle;
       configure(8, 2, 20, 1, 4);
       random_alloc = 1;
       random_traffic = 1;
       allocs_left = 1000;
       wait_cycles(1200);
-      reset_slice(6 + rng.range(0, 4));
+      @(negedge clk);
+      rst_n = 1'b0;
+      random_traffic = 0;
+      random_alloc = 0;
+      tick_enable = 0;
+      repeat (6 + rng.range(0, 4)) @(negedge clk);
+      rst_n = 1'b1;
+      row_pointer = 0;
       for (int e = 0; e < 8; e++) begin
         event_count[e] = 0;
       end
+      rise_cycle = cycle;
+      rbuf_count++;
+      in_data = {rng.next(), 32'(rbuf_count), 7'd0, 12'h008};
+      in_valid = 1'b1;
+      @(posedge clk);
+      p = new_plan(42'h2_0000, 2, 300, MODE_DIRECTED);
+      wait_known(p);
+      if (alloc_issue_cycle != rise_cycle + 2) begin
+        fail($sformatf("bench sent the first allocation %0d cycles after the reset", alloc_issue_cycle - rise_cycle));
+      end
+      send(p, 2);
+      send(p, 0);
+      send(p, 1);
+      wait_ended(p, 5000);
       configure(8, 2, 20, 1, 4);
       ticks = 0;
       random_alloc = 1;
@@ -1041,6 +1070,7 @@ module rre_slice_tb;
     place_pending = 0;
     cpl_pending = 0;
     reset_edges = 0;
+    rise_edges = 0;
     judging = 0;
     in_reset = 0;
     row_pointer = 0;

@@ -212,6 +212,7 @@ module rre_top_tb;
   int          core_low_edges;
   int          core_edges_since_rise;
   bit          core_forgotten;
+  bit          ready_risen [4];
   bit          core_quiet;
   int          quiet_from;
   bit          judging;
@@ -219,6 +220,10 @@ module rre_top_tb;
   longint      fab_cycle;
   int          fab_low_edges;
   int          fab_edges_since_rise;
+  realtime     core_rise_time;
+  realtime     fab_rise_time;
+  int          fab_error_stage;
+  int          fab_window_transfers;
 
   // register values the bench expects
   int          cfg_tick_div;
@@ -370,9 +375,16 @@ module rre_top_tb;
         fail("issue, cpl or reissue offers or accepts a transfer while the core is in reset");
       end
     end
-    if (rst_n && core_low_edges > 0 && core_edges_since_rise == 9) begin
+    // each lane's ready must have risen by the ninth edge; a descriptor waiting there may lower it again
+    if (rst_n && core_low_edges > 0 && core_edges_since_rise <= 9) begin
       for (int l = 0; l < 4; l++) begin
-        if (desc_ready[l] !== 1'b1) begin
+        if (core_edges_since_rise == 1) begin
+          ready_risen[l] = 0;
+        end
+        if (desc_ready[l] === 1'b1) begin
+          ready_risen[l] = 1;
+        end
+        if (core_edges_since_rise == 9 && !ready_risen[l]) begin
           fail($sformatf("desc%0d_ready still low 8 cycles after the core reset", l));
         end
       end
@@ -714,6 +726,7 @@ module rre_top_tb;
   logic [31:0] beat_rdata[$];
   bit          beat_error[$];
   int          beat_waits[$];
+  realtime     beat_taken[$];
 
   task automatic ahb_present(int index);
     if (index < beats.size()) begin
@@ -761,6 +774,7 @@ module rre_top_tb;
     beat_rdata.delete();
     beat_error.delete();
     beat_waits.delete();
+    beat_taken.delete();
     if (!ahb_now) begin
       @(negedge fab_clk);
     end
@@ -801,6 +815,7 @@ module rre_top_tb;
         fail("AHB slave not ready with OKAY while no transfer is in its data phase");
       end
       if (ready && address_beat < beats.size()) begin
+        beat_taken.push_back($realtime);
         data_beat = address_beat;
         address_beat++;
       end
@@ -1002,6 +1017,7 @@ module rre_top_tb;
     random_issue = 0;
     repeat (length) @(negedge clk);
     rst_n = 1'b1;
+    core_rise_time = $realtime;
     registers_at_reset();
     model.timing_valid = 0;
     model.tick_cycles = 800;
@@ -1016,6 +1032,7 @@ module rre_top_tb;
     fab_low_edges = 0;
     repeat (length) @(negedge fab_clk);
     fab_rst_n = 1'b1;
+    fab_rise_time = $realtime;
   endtask
 
 
@@ -1833,34 +1850,147 @@ module rre_top_tb;
     end
   endtask
 
-  // first access after a reset: a write, then the value it must have left
-  task first_access_after_reset(bit fab_side, logic [11:0] addr, logic [31:0] value, logic [31:0] previous);
-    logic [31:0] after;
-    bit refused;
-    int waits;
-    ahb_now = fab_side;
-    ahb_access(1, addr, value);
-    refused = ahb_error;
-    waits = ahb_waits;
-    $display("first access after the %s reset: %s after %0d wait states", fab_side ? "fabric" : "core",
-             refused ? "ERROR" : "OKAY", waits);
-    ahb_read(addr, after);
-    if (fab_side && refused) begin
-      fail("first write after the fabric reset got ERROR, though the core was not in reset");
+  function int fab_edge_after_rise(realtime at);
+    return int'((at - fab_rise_time - 1.25) / 2.5) + 1;
+  endfunction
+
+  // Called on the falling fab_clk edge at which fab_rst_n rose. A write to refused_addr is sampled
+  // at the first rising edge, while the slave is still in reset, and must end with ERROR and no
+  // effect. The write to served_addr rides in its second ERROR cycle, so it is sampled at the third
+  // edge, the first one after the reset, and must be done normally.
+  task fab_rise_accesses(logic [11:0] refused_addr, logic [11:0] served_addr, logic [31:0] value, string when);
+    beat_t b;
+    int window_before;
+    b.sel = 1;
+    b.trans = 2'b10;
+    b.write = 1;
+    b.size = 3'd2;
+    b.burst = 3'd0;
+    b.addr = refused_addr;
+    b.wdata = ~register_value(refused_addr);
+    beats.delete();
+    beats.push_back(b);
+    b.addr = served_addr;
+    b.wdata = value;
+    beats.push_back(b);
+    window_before = fab_window_transfers;
+    ahb_now = 1;
+    ahb_run();
+    if (fab_edge_after_rise(beat_taken[0]) != 1 || fab_edge_after_rise(beat_taken[1]) != 3) begin
+      fail($sformatf("%s: bench placed the address phases at edges %0d and %0d after the fabric reset",
+                     when, fab_edge_after_rise(beat_taken[0]), fab_edge_after_rise(beat_taken[1])));
     end
-    if (refused || (fab_side && waits == 0)) begin
-      if (after !== previous) begin
-        fail($sformatf("first write after the %s reset ended %s, yet the register reads %08h (before %08h)",
-                       fab_side ? "fabric" : "core", refused ? "with ERROR" : "without wait states", after, previous));
+    if (!beat_error[0] || beat_waits[0] != 1 || fab_window_transfers != window_before + 1) begin
+      fail($sformatf("%s: write in the fabric reset's last cycles not refused with a two-cycle ERROR", when));
+    end
+    if (beat_error[1]) begin
+      fail($sformatf("%s: write at the third edge after the fabric reset got ERROR", when));
+    end
+    if (beat_waits[1] == 0) begin
+      fail($sformatf("%s: write at the third edge after the fabric reset got OKAY without the core", when));
+    end
+    note_write(served_addr, value);
+    ahb_expect(refused_addr, register_value(refused_addr), {when, ": register after the refused write"});
+    ahb_expect(served_addr, register_value(served_addr), {when, ": register after the first write"});
+  endtask
+
+  // take a served write into the bench's register view
+  function void note_write(logic [11:0] addr, logic [31:0] value);
+    case (addr)
+      REG_TICK_DIV: begin
+        cfg_tick_div = int'(value[15:0]);
+        model.tick_cycles = cfg_tick_div + 1;
       end
-    end else if (after !== value) begin
-      fail($sformatf("first write after the %s reset got OKAY, but the register reads %08h, not %08h",
-                     fab_side ? "fabric" : "core", after, value));
+      REG_QUARANTINE: begin
+        cfg_quarantine = int'(value[13:0]);
+        model.quarantine = cfg_quarantine;
+      end
+      REG_REARM: begin
+        cfg_rearm = int'(value[13:0]);
+        model.rearm = cfg_rearm;
+      end
+      REG_MAX_REISSUE: begin
+        cfg_max_reissue = int'(value[1:0]);
+        model.max_reissue = cfg_max_reissue;
+      end
+      REG_SWEEP_WAIT: cfg_sweep_wait = int'(value[7:0]);
+      default: ;
+    endcase
+  endfunction
+
+  // the time of the third clk edge after the core reset pin rose
+  function realtime core_up_time();
+    return core_rise_time + period_ns / 2.0 + 2.0 * period_ns;
+  endfunction
+
+  // A write whose address phase is the first fab_clk edge after the core reset has ended, and
+  // after the slave's own reset if that ends later. It must be done normally.
+  task first_write_after_resets(logic [11:0] addr, logic [31:0] value, string when);
+    realtime core_up;
+    realtime fab_up;
+    core_up = core_up_time();
+    fab_up = fab_rise_time + 1.25 + 2.0 * 2.5;
+    if ($realtime + 1.25 > core_up + 2.5 && $realtime + 1.25 > fab_up + 2.5) begin
+      fail($sformatf("%s: bench is past the first cycle after the reset", when));
     end
-    if (!fab_side && !refused && waits == 0) begin
-      fail("first write after the core reset got OKAY without wait states");
+    @(negedge fab_clk);
+    while ($realtime + 1.25 <= core_up || $realtime + 1.25 < fab_up - 0.1) begin
+      @(negedge fab_clk);
     end
-    ahb_expect(REG_ID, 32'h5252_0001, "after the first access");
+    ahb_now = 1;
+    ahb_access(1, addr, value);
+    $display("%s: first write sampled %0.3f ns after the core reset ended: %s after %0d wait states",
+             when, beat_taken[0] - core_up, ahb_error ? "ERROR" : "OKAY", ahb_waits);
+    if (ahb_error) begin
+      fail($sformatf("%s: write in the first fab_clk cycle after the reset ended got ERROR", when));
+    end
+    if (ahb_waits == 0) begin
+      fail($sformatf("%s: write in the first fab_clk cycle after the reset got OKAY without the core", when));
+    end
+    note_write(addr, value);
+    ahb_expect(addr, register_value(addr), {when, ": register after the first write"});
+    ahb_expect(REG_ID, 32'h5252_0001, {when, ": after the first write"});
+  endtask
+
+  // core reset with a write while rst_n is low, which must end with ERROR and no effect
+  task core_reset_accesses(int length, logic [11:0] addr, logic [31:0] value, string when);
+    fork
+      pulse_core_reset(length);
+      begin
+        wait (rst_n == 1'b0);
+        wait (core_low_edges >= quiet_from);
+        ahb_access(1, addr, ~value);
+        if (!ahb_error) begin
+          fail($sformatf("%s: write while the core is in reset got OKAY", when));
+        end
+        if (rst_n !== 1'b0) begin
+          fail($sformatf("%s: write in the core reset still open after the reset", when));
+        end
+      end
+    join
+    first_write_after_resets(addr, value, when);
+  endtask
+
+  // fabric reset with a write while fab_rst_n is low, then the two writes at the rise
+  task fab_reset_accesses(int length, logic [11:0] refused_addr, logic [11:0] served_addr, logic [31:0] value,
+                          string when);
+    fork
+      pulse_fab_reset(length);
+      begin
+        int window_before;
+        wait (fab_rst_n == 1'b0);
+        wait (fab_low_edges >= quiet_from);
+        window_before = fab_window_transfers;
+        ahb_access(1, refused_addr, ~register_value(refused_addr));
+        if (!ahb_error || ahb_waits != 1 || fab_window_transfers != window_before + 1) begin
+          fail($sformatf("%s: write while fab_rst_n is low not refused with a two-cycle ERROR", when));
+        end
+        if (fab_rst_n !== 1'b0) begin
+          fail($sformatf("%s: write in the fabric reset still open after the reset", when));
+        end
+      end
+    join
+    fab_rise_accesses(refused_addr, served_addr, value, when);
   endtask
 
   task random_phase(int cycles, bit stress);
@@ -1886,14 +2016,20 @@ module rre_top_tb;
         old_ids.push_back(live[i].id);
       end
     end
-    pulse_core_reset(16 + rng.range(0, 4));
-    first_access_after_reset(0, REG_REARM, 32'h0000_1357, 32'd1000);
 
-    // a segment delayed across the reset is stale, and issue waits 8 x QUARANTINE ticks
-    foreach (old_ids[i]) begin
-      send_id(old_ids[i], 0, i % 4);
-    end
-    request(p, 42'h1_0000, 0, 100);
+    // Segments delayed across the reset and a request wait at the ports from the first cycle
+    // after the core reset ends. The segments must be stale, and issue waits 8 x QUARANTINE ticks.
+    fork
+      core_reset_accesses(16 + rng.range(0, 4), REG_REARM, 32'h0000_1357, "reset_core");
+      begin
+        wait (rst_n == 1'b0);
+        wait (rst_n == 1'b1);
+        foreach (old_ids[i]) begin
+          send_id(old_ids[i], 0, i % 4, cycle + 2);
+        end
+        request(p, 42'h1_0000, 0, 100);
+      end
+    join
     ahb_write(REG_QUARANTINE, 32'd2);
     ahb_write(REG_TICK_DIV, 32'd3);
     cfg_quarantine = 2;
@@ -1940,16 +2076,14 @@ module rre_top_tb;
         pulse_fab_reset(8 + rng.range(0, 3));
       end
     join
+    fab_rise_accesses(REG_REARM, REG_QUARANTINE, 32'd3, "fabric reset during a write");
     ahb_read(REG_SWEEP_WAIT, value);
     if (value != 32'd9 && value != 32'd4) begin
       fail($sformatf("SWEEP_WAIT reads %0d after a write cut by the fabric reset", value));
     end
     cfg_sweep_wait = int'(value);
     wait_cycles(300);
-    pulse_fab_reset(8);
-    first_access_after_reset(1, REG_SWEEP_WAIT, 32'd6, 32'(cfg_sweep_wait));
-    ahb_read(REG_SWEEP_WAIT, value);
-    cfg_sweep_wait = int'(value);
+    fab_reset_accesses(8, REG_REARM, REG_SWEEP_WAIT, 32'd6, "fabric reset in traffic");
     random_phase(800, 0);
     drain("reset_fab", 200000);
   endtask
@@ -1966,11 +2100,8 @@ module rre_top_tb;
           pulse_core_reset(16);
         end
       join
-      wait_cycles(8);
+      first_write_after_resets(REG_MAX_REISSUE, 32'(k % 4), $sformatf("core reset in cycle %0d of a write", k));
       ahb_expect(REG_REARM, 32'd1000, $sformatf("core reset in cycle %0d of a write", k));
-      ahb_expect(REG_ID, 32'h5252_0001, $sformatf("core reset in cycle %0d of a write", k));
-      ahb_write(REG_MAX_REISSUE, 32'(k % 4));
-      ahb_expect(REG_MAX_REISSUE, 32'(k % 4), $sformatf("core reset in cycle %0d of a write", k));
 
       fork
         ahb_access(0, REG_TICK_DIV, 32'h0);
@@ -1982,7 +2113,10 @@ module rre_top_tb;
       if (!ahb_error && ahb_rdata !== 32'd799) begin
         fail($sformatf("read cut by a core reset in cycle %0d gave %08h with OKAY", k, ahb_rdata));
       end
-      wait_cycles(8);
+      if (ahb_error && ahb_rdata !== 32'd0) begin
+        fail($sformatf("read cut by a core reset in cycle %0d gave %08h with ERROR", k, ahb_rdata));
+      end
+      first_write_after_resets(REG_QUARANTINE, 32'(k), $sformatf("core reset in cycle %0d of a read", k));
       ahb_expect(REG_TICK_DIV, 32'd799, $sformatf("core reset in cycle %0d of a read", k));
 
       ahb_write(REG_SWEEP_WAIT, 32'd50);
@@ -1993,7 +2127,7 @@ module rre_top_tb;
           pulse_fab_reset(8);
         end
       join
-      repeat (4) @(posedge fab_clk);
+      fab_rise_accesses(REG_REARM, REG_MAX_REISSUE, 32'((k + 1) % 4), $sformatf("fabric reset in cycle %0d of a write", k));
       ahb_read(REG_SWEEP_WAIT, value);
       if (value != 32'd50 && value != 32'h20 + 32'(k)) begin
         fail($sformatf("fabric reset in cycle %0d of a write left SWEEP_WAIT at %0d", k, value));
@@ -2008,7 +2142,10 @@ module rre_top_tb;
           pulse_fab_reset(8);
         end
       join
-      repeat (4) @(posedge fab_clk);
+      if (ahb_error || (ahb_rdata !== 32'h5252_0001 && ahb_rdata !== 32'h0)) begin
+        fail($sformatf("read cut by a fabric reset in cycle %0d gave %08h", k, ahb_rdata));
+      end
+      fab_rise_accesses(REG_REARM, REG_SWEEP_WAIT, 32'h60 + 32'(k), $sformatf("fabric reset in cycle %0d of a read", k));
       ahb_expect(REG_REARM, 32'd1000, $sformatf("fabric reset in cycle %0d of a read", k));
     end
     cfg_sweep_wait = 16;
@@ -2027,19 +2164,16 @@ module rre_top_tb;
     drain("random start", 100000);
 
     random_phase(300, 0);
-    pulse_core_reset(16);
-    first_access_after_reset(0, REG_QUARANTINE, 32'd1, 32'd128);
+    core_reset_accesses(16, REG_QUARANTINE, 32'd1, "core reset alone");
     configure(7, 1, 20, 1, 4);
     settle_ticks();
     random_phase(400, 0);
     drain("core reset alone", 100000);
 
     random_phase(300, 0);
-    pulse_fab_reset(8);
-    repeat (4) @(posedge fab_clk);
-    ahb_write(REG_REARM, 32'd21);
-    ahb_expect(REG_REARM, 32'd21, "after the fabric reset alone");
+    fab_reset_accesses(8, REG_QUARANTINE, REG_REARM, 32'd21, "fabric reset alone");
     ahb_write(REG_REARM, 32'd20);
+    note_write(REG_REARM, 32'd20);
     random_phase(400, 0);
     drain("fabric reset alone", 100000);
 
@@ -2054,7 +2188,7 @@ module rre_top_tb;
         pulse_fab_reset(8);
       end
     join
-    repeat (6) @(posedge fab_clk);
+    first_write_after_resets(REG_SWEEP_WAIT, 32'd5, "both resets");
     configure(7, 1, 20, 1, 4);
     settle_ticks();
     random_phase(400, 0);
@@ -2063,7 +2197,11 @@ module rre_top_tb;
 
   endclass
 
+  // The slave is surely in reset from the fourth fab_clk edge after the pin falls to the second
+  // edge after it rises. It is idle with OKAY there, except for the two-cycle ERROR that answers
+  // an address phase sampled in that window.
   always @(posedge fab_clk) begin
+    bit window;
     fab_cycle++;
     if (!fab_rst_n) begin
       fab_low_edges++;
@@ -2071,11 +2209,28 @@ module rre_top_tb;
     end else begin
       fab_edges_since_rise++;
     end
-    if (judging && ((!fab_rst_n && fab_low_edges >= quiet_from) || (fab_rst_n && fab_low_edges >= quiet_from && fab_edges_since_rise <= 2))) begin
+    window = judging && fab_low_edges >= quiet_from && (!fab_rst_n || fab_edges_since_rise <= 2);
+    if (fab_error_stage == 1) begin
+      if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b1) begin
+        fail($sformatf("transfer seen by the AHB slave in reset not answered with ERROR (hreadyout %b, hresp %b, %0d fab edges after the rise)",
+                       ahb_hreadyout, ahb_hresp, fab_edges_since_rise));
+      end
+      fab_error_stage = 2;
+    end else if (fab_error_stage == 2) begin
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1) begin
+        fail($sformatf("ERROR from the AHB slave in reset lasted one cycle (hreadyout %b, hresp %b)",
+                       ahb_hreadyout, ahb_hresp));
+      end
+      fab_error_stage = 0;
+    end else if (window) begin
       if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
         fail($sformatf("AHB slave not ready with OKAY while fab_clk is in reset (hreadyout %b, hresp %b, %0d fab edges low, %0d after the rise)",
                        ahb_hreadyout, ahb_hresp, fab_low_edges, fab_edges_since_rise));
       end
+    end
+    if (window && ahb_hsel && ahb_hready === 1'b1 && ahb_htrans[1]) begin
+      fab_error_stage = 1;
+      fab_window_transfers++;
     end
   end
 
@@ -2115,6 +2270,8 @@ module rre_top_tb;
     core_rise_cycle = 0;
     fab_low_edges = 0;
     fab_edges_since_rise = 0;
+    fab_error_stage = 0;
+    fab_window_transfers = 0;
     for (int l = 0; l < 4; l++) begin
       desc_valid[l] = 1'b0;
       desc_data[l] = '0;

@@ -14,10 +14,10 @@ Both benches check every record against the scoreboard in `tb/rre_tb_pkg.sv`, wh
 | `+test=expiry +seed=5` | six rows with 64 ranges each expire while `reissue_ready` is low, two rows streamed back to back with and without placement back-pressure; then the final segment in each cycle around the sweep's last-expiry visit | DR2, DR3, DR7, second review (3) |
 | `+test=wrap +seed=6` | deadlines across the time base's wrap with timeouts 1, 2, 5000, 8191 and 16383, re-arm across the wrap | DR6 |
 | `+test=registers +seed=7` | reset values, every register's bits, read-only and unmapped writes, size and alignment errors, IDLE, BUSY, unselected and burst transfers, counters and their clearing write | |
-| `+test=reset_core +seed=8` | core reset alone in mid-traffic, a write in the first cycle after it, a segment delayed across the reset, the issue hold of 8 x `QUARANTINE` ticks | DR5, second review (2) |
-| `+test=reset_fab +seed=9` | fabric reset alone in mid-traffic and during a write, a write in the first cycle after it, the core undisturbed | DR5 |
-| `+test=reset_ahb +seed=10` | each reset at its minimum length in each of the first 12 `fab_clk` cycles of a write and of a read | DR5 |
-| `+test=reset_random +seed=11 +verilator+rand+reset+2 +verilator+seed+11` | from a random start state, both resets at their minimum length together, then each alone, then together again | DR5 |
+| `+test=reset_core +seed=8` | core reset alone in mid-traffic; a write while `rst_n` is low ends with ERROR, and a write sampled at the first `fab_clk` edge after the core reset ends (the third `clk` edge after the rise) is served; segments of earlier requests and a new request wait at the ports from that cycle; the issue hold of 8 x `QUARANTINE` ticks | DR5, second review (2) |
+| `+test=reset_fab +seed=9` | fabric reset alone in mid-traffic and during a write; writes sampled while `fab_rst_n` is low and at the first edge after the rise end with a two-cycle ERROR and no effect, and a write sampled at the third edge is served; the core undisturbed | DR5 |
+| `+test=reset_ahb +seed=10` | each reset at its minimum length in each of the first 12 `fab_clk` cycles of a write and of a read, each followed by the writes at the end of the reset as above | DR5 |
+| `+test=reset_random +seed=11 +verilator+rand+reset+2 +verilator+seed+11` | from a random start state, both resets at their minimum length together, then each alone, then together again, with the writes at the end of each reset as above | DR5 |
 
 ## Slice (`rre_slice_tb`)
 
@@ -33,6 +33,8 @@ The bench stands in for the top: it allocates rows from a rotating pointer, feed
 | `+test=expiry +seed=5` | five rows with 64 ranges each held at `range_ready` while one row is streamed back to back, then with back-pressure | DR2, DR7 |
 | `+test=wrap +seed=6` | time base wrap with the longest and shortest timeouts | DR6 |
 | `+test=order +seed=7` | done and aborted records wait for `place_taken`; completion back-pressure | second review (1) |
-| `+test=reset +seed=8` | slice reset in mid-traffic | |
+| `+test=reset +seed=8` | slice reset in mid-traffic; a descriptor waits from the rise and is not taken at the first edge, while the slice's own reset register is still low; an allocation in the first cycle after the reset and its request completed | |
+
+Every transfer that the AHB-Lite slave sees from the fourth `fab_clk` edge after `fab_rst_n` falls to the second edge after it rises must get a two-cycle ERROR, and the slave must be idle with OKAY at every other edge of that window. Each lane's `descN_ready` must have risen by the ninth `clk` edge after `rst_n` rises.
 
 `checks/xcheck.sh` runs `tb/xcheck_tb.sv` in Icarus with four-state logic and fails if a valid, a ready, `ahb_hreadyout` or `ahb_hresp` of `rre_top` is unknown after reset.
