@@ -14,6 +14,8 @@ module rre_cpl_merge (
   input  logic [3:0]       slice_valid,
   output logic [3:0]       slice_ready,
   input  logic [3:0][12:0] slice_data,
+  output logic [3:0]       slice_taken,
+  output logic [6:0]       slice_taken_row,
 
   output logic             cpl_valid,
   input  logic             cpl_ready,
@@ -170,5 +172,26 @@ module rre_cpl_merge (
   assign stage_raddr = read_pointer_q;
   assign cpl_valid = out_valid_q[0];
   assign cpl_data = {32'd0, out_record_q[0]};
+
+  // done or aborted record taken at the pins, back to its slice and row
+  logic [3:0] taken_q;
+  logic [6:0] taken_row_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_q <= '0;
+    end else begin
+      for (int slice = 0; slice < 4; slice++) begin
+        taken_q[slice] <= pop && (out_record_q[0][1:0] != 2'd0) && (out_record_q[0][13:12] == 2'(slice));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_row_q <= out_record_q[0][11:5];
+  end
+
+  assign slice_taken = taken_q;
+  assign slice_taken_row = taken_row_q;
 
 endmodule

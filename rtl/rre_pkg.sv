@@ -33,10 +33,14 @@ package rre_pkg;
   localparam int CONTEXT_LAST_LSB = ADDRESS_BITS;
   localparam int CONTEXT_END_LSB = ADDRESS_BITS + SEGMENT_BITS;
 
-  // row states
-  localparam logic [1:0] ROW_FREE = 2'd0;
-  localparam logic [1:0] ROW_ACTIVE = 2'd1;
-  localparam logic [1:0] ROW_QUARANTINED = 2'd2;
+  // Row states. Bit 0 is set in the active state alone, so the stale and
+  // completion tests look at that bit only.
+  localparam int STATE_BITS = 3;
+  localparam logic [STATE_BITS-1:0] ROW_FREE = 3'b000;
+  localparam logic [STATE_BITS-1:0] ROW_ACTIVE = 3'b001;
+  localparam logic [STATE_BITS-1:0] ROW_QUARANTINED = 3'b010;
+  localparam logic [STATE_BITS-1:0] ROW_ENDED = 3'b100;
+  localparam logic [STATE_BITS-1:0] ROW_RESTART = 3'b110;
 
   // Segments at or above a position, built from a decode of the upper three
   // bits and a thermometer of the lower four to keep it at three gate levels.

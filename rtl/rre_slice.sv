@@ -31,6 +31,8 @@ module rre_slice
 
   output logic         free_valid,
   output logic [6:0]   free_row,
+  input  logic         cpl_taken,
+  input  logic [6:0]   cpl_taken_row,
 
   output logic         cpl_valid,
   input  logic         cpl_ready,
@@ -68,7 +70,7 @@ module rre_slice
   logic [ROW_BITS-1:0]        s3_row;
   logic                       s4_valid;
   logic [ROW_BITS-1:0]        s4_row;
-  logic [1:0]                 s3_state;
+  logic                       s3_active;
   logic [GEN_BITS-1:0]        s3_current_gen;
   logic                       s3_fresh;
   logic [ID_BITS-1:0]         s4_id;
@@ -88,11 +90,10 @@ module rre_slice
   logic                       s5_stale;
   logic                       s5_out_of_range;
   logic                       s5_duplicate;
-  logic [1:0]                 s5_state;
+  logic                       s5_active;
   logic [GEN_BITS-1:0]        s5_current_gen;
   logic [REISSUE_BITS-1:0]    s5_reissues;
   logic                       complete;
-  logic                       may_complete;
   logic [PENDING_BITS-1:0]    pending_next;
   logic                       completion_full;
   logic                       completion_room;
@@ -100,7 +101,7 @@ module rre_slice
   // sweep
   logic                       sweep_read;
   logic [ROW_BITS-1:0]        sweep_row;
-  logic [1:0]                 sweep_state;
+  logic [STATE_BITS-1:0]      sweep_state;
   logic [GEN_BITS-1:0]        sweep_current_gen;
   logic                       sweep_fresh;
   logic [REISSUE_BITS-1:0]    sweep_reissues;
@@ -111,12 +112,12 @@ module rre_slice
   logic                       update_abort;
   logic                       update_expire;
   logic [REISSUE_BITS-1:0]    update_reissues;
+  logic                       sweep_quarantine;
   logic                       sweep_write;
   logic                       sweep_write_whole;
   logic [CONTEXT_BITS-1:0]    sweep_write_word;
   logic                       sweep_write_grant;
   logic [TIME_BITS-1:0]       time_base;
-  logic [TIME_BITS-1:0]       quarantine_end;
   logic [SEGMENTS-1:0]        kept_row;
   logic [SLICE_ID_BITS-1:0]   kept_id;
   logic [COMPLETION_BITS-1:0] abort_record;
@@ -203,7 +204,7 @@ module rre_slice
     .s3_valid        (s3_valid),
     .s3_descriptor   (s3_descriptor),
     .s3_same_row     (s3_same_row),
-    .s3_state        (s3_state),
+    .s3_active       (s3_active),
     .s3_current_gen  (s3_current_gen),
     .s3_fresh        (s3_fresh),
     .bitmap_lo_data  (bitmap_lo_data),
@@ -234,11 +235,10 @@ module rre_slice
     .s5_valid        (s5_valid),
     .s5_writing      (s5_writing),
     .s5_id           (s5_id),
-    .s5_state        (s5_state),
+    .s5_active       (s5_active),
     .s5_current_gen  (s5_current_gen),
     .s5_reissues     (s5_reissues),
     .complete        (complete),
-    .may_complete    (may_complete),
     .abort_push      (sweep_abort),
     .abort_record    (abort_record),
     .pending_next    (pending_next),
@@ -254,7 +254,7 @@ module rre_slice
     .clk               (clk),
     .rst_n             (reset_n),
     .s3_lookup_row     (s3_row),
-    .s3_state          (s3_state),
+    .s3_active         (s3_active),
     .s3_current_gen    (s3_current_gen),
     .s3_fresh          (s3_fresh),
     .s4_valid          (s4_valid),
@@ -262,11 +262,12 @@ module rre_slice
     .bitmap_write      (bitmap_write),
     .s5_valid          (s5_valid),
     .s5_row            (s5_id[SLICE_ID_BITS-1:GEN_BITS]),
-    .s5_state          (s5_state),
+    .s5_active         (s5_active),
     .s5_current_gen    (s5_current_gen),
     .s5_reissues       (s5_reissues),
     .complete          (complete),
-    .may_complete      (may_complete),
+    .cpl_taken         (cpl_taken),
+    .cpl_taken_row     (cpl_taken_row),
     .sweep_row         (sweep_row),
     .sweep_state       (sweep_state),
     .sweep_current_gen (sweep_current_gen),
@@ -277,6 +278,7 @@ module rre_slice
     .update_abort      (update_abort),
     .update_expire     (update_expire),
     .update_reissues   (update_reissues),
+    .sweep_quarantine  (sweep_quarantine),
     .s3_valid          (s3_valid),
     .s3_row            (s3_row),
     .alloc_valid       (alloc_valid),
@@ -287,7 +289,6 @@ module rre_slice
     .alloc_ack         (alloc_ack),
     .alloc_gen         (alloc_gen),
     .time_base         (time_base),
-    .quarantine_end    (quarantine_end),
     .sweep_write       (sweep_write),
     .sweep_write_whole (sweep_write_whole),
     .sweep_write_word  (sweep_write_word),
@@ -333,7 +334,6 @@ module rre_slice
     .cfg_max_reissue   (cfg_max_reissue),
     .cfg_sweep_wait    (cfg_sweep_wait),
     .time_base         (time_base),
-    .quarantine_end    (quarantine_end),
     .read_slot         (read_slot),
     .sweep_read        (sweep_read),
     .bubble            (bubble),
@@ -361,6 +361,7 @@ module rre_slice
     .update_abort      (update_abort),
     .update_expire     (update_expire),
     .update_reissues   (update_reissues),
+    .sweep_quarantine  (sweep_quarantine),
     .sweep_write       (sweep_write),
     .sweep_write_whole (sweep_write_whole),
     .sweep_write_word  (sweep_write_word),

@@ -15,7 +15,7 @@ module rre_slice_merge
   input  logic                       s3_valid,
   input  logic [DESCRIPTOR_BITS-1:0] s3_descriptor,
   input  logic                       s3_same_row,
-  input  logic [1:0]                 s3_state,
+  input  logic                       s3_active,
   input  logic [GEN_BITS-1:0]        s3_current_gen,
   input  logic                       s3_fresh,
 
@@ -87,7 +87,7 @@ module rre_slice_merge
     if (!stall) begin
       descriptor_q <= s3_descriptor;
       same_row_q <= s3_same_row;
-      stale_q <= (s3_state != ROW_ACTIVE) || (s3_current_gen != s3_descriptor[GEN_BITS-1:0]);
+      stale_q <= !s3_active || (s3_current_gen != s3_descriptor[GEN_BITS-1:0]);
       fresh_q <= s3_fresh;
     end
   end

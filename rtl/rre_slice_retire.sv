@@ -20,11 +20,10 @@ module rre_slice_retire
   output logic                       s5_valid,
   output logic                       s5_writing,
   input  logic [SLICE_ID_BITS-1:0]   s5_id,
-  input  logic [1:0]                 s5_state,
+  input  logic                       s5_active,
   input  logic [GEN_BITS-1:0]        s5_current_gen,
   input  logic [REISSUE_BITS-1:0]    s5_reissues,
   output logic                       complete,
-  output logic                       may_complete,
 
   // aborted record from the sweep
   input  logic                       abort_push,
@@ -80,8 +79,8 @@ module rre_slice_retire
   assign s5_writing = valid_q && writes_q;
 
   // completion test
-  assign may_complete = valid_q && writes_q && !stall && (&cover_q);
-  assign complete = may_complete && (s5_state == ROW_ACTIVE) && (s5_current_gen == s5_id[GEN_BITS-1:0]);
+  assign complete = valid_q && writes_q && !stall && (&cover_q)
+                    && s5_active && (s5_current_gen == s5_id[GEN_BITS-1:0]);
 
   // completion FIFO, entry 0 is the head
   assign push = complete || abort_push;

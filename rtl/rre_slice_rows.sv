@@ -1,8 +1,10 @@
 // Row table, allocation and the context write port
 // Every row keeps its state, generation, fresh flag and reissue count in
-// flops, read at S3, S5 and by the sweep. An allocation waits in a pending
-// register until no descriptor to its row is in S3 to S5 and the context
-// write port is free. S5's quarantine write always wins that port.
+// flops, read at S3, S5 and by the sweep. A row that ends waits as ended until
+// the top reports its record taken at the cpl pins, then as restart until the
+// sweep writes its quarantine end. An allocation waits in a pending register
+// until no descriptor to its row is in S3 to S5, and always wins the context
+// write port over the sweep.
 module rre_slice_rows
   import rre_pkg::*;
 (
@@ -11,7 +13,7 @@ module rre_slice_rows
 
   // S3 port, and the fresh flag cleared by a bitmap write
   input  logic [ROW_BITS-1:0]         s3_lookup_row,
-  output logic [1:0]                  s3_state,
+  output logic                        s3_active,
   output logic [GEN_BITS-1:0]         s3_current_gen,
   output logic                        s3_fresh,
   input  logic                        s4_valid,
@@ -21,15 +23,18 @@ module rre_slice_rows
   // S5 port and completion
   input  logic                        s5_valid,
   input  logic [ROW_BITS-1:0]         s5_row,
-  output logic [1:0]                  s5_state,
+  output logic                        s5_active,
   output logic [GEN_BITS-1:0]         s5_current_gen,
   output logic [REISSUE_BITS-1:0]     s5_reissues,
   input  logic                        complete,
-  input  logic                        may_complete,
+
+  // record taken at the cpl pins
+  input  logic                        cpl_taken,
+  input  logic [ROW_BITS-1:0]         cpl_taken_row,
 
   // sweep port and its decisions
   input  logic [ROW_BITS-1:0]         sweep_row,
-  output logic [1:0]                  sweep_state,
+  output logic [STATE_BITS-1:0]       sweep_state,
   output logic [GEN_BITS-1:0]         sweep_current_gen,
   output logic                        sweep_fresh,
   output logic [REISSUE_BITS-1:0]     sweep_reissues,
@@ -38,6 +43,7 @@ module rre_slice_rows
   input  logic                        update_abort,
   input  logic                        update_expire,
   input  logic [REISSUE_BITS-1:0]     update_reissues,
+  input  logic                        sweep_quarantine,
 
   // S3 occupant
   input  logic                        s3_valid,
@@ -54,7 +60,6 @@ module rre_slice_rows
 
   // context writes
   input  logic [TIME_BITS-1:0]        time_base,
-  input  logic [TIME_BITS-1:0]        quarantine_end,
   input  logic                        sweep_write,
   input  logic                        sweep_write_whole,
   input  logic [CONTEXT_BITS-1:0]     sweep_write_word,
@@ -68,7 +73,7 @@ module rre_slice_rows
   localparam int TABLE_ROWS = 2 ** ROW_BITS;
   localparam logic [CONTEXT_BITS-1:0] END_MASK = {{TIME_BITS{1'b1}}, {CONTEXT_END_LSB{1'b0}}};
 
-  logic [1:0]                 state [TABLE_ROWS];
+  logic [STATE_BITS-1:0]      state [TABLE_ROWS];
   logic [GEN_BITS-1:0]        gen [TABLE_ROWS];
   logic                       fresh [TABLE_ROWS];
   logic [REISSUE_BITS-1:0]    reissues [TABLE_ROWS];
@@ -86,23 +91,17 @@ module rre_slice_rows
   logic                       ack_q;
   logic [GEN_BITS-1:0]        ack_gen_q;
 
-  // S3 looks up its row a cycle early, so the updates that land at the end of
-  // that cycle are forwarded. An allocation never meets a row in S3.
-  always_comb begin
-    if ((complete && (s5_row == s3_lookup_row)) || (update_abort && (update_row == s3_lookup_row))) begin
-      s3_state = ROW_QUARANTINED;
-    end else if (update_free && (update_row == s3_lookup_row)) begin
-      s3_state = ROW_FREE;
-    end else begin
-      s3_state = state[s3_lookup_row];
-    end
-  end
+  // S3 looks up its row a cycle early, so a completion or abort that lands at
+  // the end of that cycle is forwarded. An allocation never meets a row in S3.
+  assign s3_active = state[s3_lookup_row][0]
+                     && !(complete && (s5_row == s3_lookup_row))
+                     && !(update_abort && (update_row == s3_lookup_row));
 
   assign s3_current_gen = gen[s3_lookup_row];
   assign s3_fresh = fresh[s3_lookup_row] && !(clear_q && (clear_row == s3_lookup_row));
 
   // read ports
-  assign s5_state = state[s5_row];
+  assign s5_active = state[s5_row][0];
   assign s5_current_gen = gen[s5_row];
   assign s5_reissues = reissues[s5_row];
   assign sweep_state = state[sweep_row];
@@ -129,9 +128,7 @@ module rre_slice_rows
   assign pending_busy = (s3_valid && (s3_row == pending_row))
                         || (s4_valid && (s4_row == pending_row))
                         || (s5_valid && (s5_row == pending_row));
-  // Allocation yields the context port to any S5 descriptor that can complete,
-  // judged from S5's own flops so that the row check stays off this path.
-  assign allocate = pending_q && !pending_busy && !may_complete;
+  assign allocate = pending_q && !pending_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -166,14 +163,18 @@ module rre_slice_rows
   for (genvar row = 0; row < TABLE_ROWS; row++) begin : g_row
     if (row < ROWS) begin : g_used
       logic allocate_here;
+      logic end_here;
+      logic taken_here;
       logic quarantine_here;
       logic free_here;
       logic clear_here;
       logic expire_here;
 
       assign allocate_here = allocate && (pending_row == ROW_BITS'(row));
-      assign quarantine_here = (complete && (s5_row == ROW_BITS'(row)))
-                               || (update_abort && (update_row == ROW_BITS'(row)));
+      assign end_here = (complete && (s5_row == ROW_BITS'(row)))
+                        || (update_abort && (update_row == ROW_BITS'(row)));
+      assign taken_here = cpl_taken && (cpl_taken_row == ROW_BITS'(row)) && (state[row] == ROW_ENDED);
+      assign quarantine_here = sweep_quarantine && (sweep_row == ROW_BITS'(row));
       assign free_here = update_free && (update_row == ROW_BITS'(row));
       assign clear_here = clear_q && (clear_row == ROW_BITS'(row));
       assign expire_here = update_expire && (update_row == ROW_BITS'(row));
@@ -187,6 +188,10 @@ module rre_slice_rows
         end else begin
           if (allocate_here) begin
             state[row] <= ROW_ACTIVE;
+          end else if (end_here) begin
+            state[row] <= ROW_ENDED;
+          end else if (taken_here) begin
+            state[row] <= ROW_RESTART;
           end else if (quarantine_here) begin
             state[row] <= ROW_QUARANTINED;
           end else if (free_here) begin
@@ -218,16 +223,12 @@ module rre_slice_rows
     end
   end
 
-  // context write port: S5 quarantine, then allocation, then the sweep
-  assign sweep_write_grant = sweep_write && !may_complete && !allocate;
-  assign context_write = complete || allocate || sweep_write_grant;
+  // context write port, allocation ahead of the sweep
+  assign sweep_write_grant = sweep_write && !allocate;
+  assign context_write = allocate || sweep_write;
 
   always_comb begin
-    if (may_complete) begin
-      context_row = s5_row;
-      context_data = {quarantine_end, {CONTEXT_END_LSB{1'b0}}};
-      context_mask = END_MASK;
-    end else if (allocate) begin
+    if (allocate) begin
       context_row = pending_row;
       context_data = {time_base + TIME_BITS'(pending_timeout), pending_last, pending_base};
       context_mask = '1;

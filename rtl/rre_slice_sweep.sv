@@ -1,10 +1,11 @@
 // Deadline sweep: time base, row pointer, expiry, quarantine end and re-arm
-// A pass walks the rows from 0 at a tick. Free rows take one cycle, and any
-// other row waits for a read slot, is kept (fresh flag applied) in the cycle after
-// the read and decided in the cycle after that, provided its state and
-// generation are unchanged and no descriptor to it is in S3 to S5. An expiry
-// hands the kept row to the range extractor and re-arms the deadline once
-// the last range has left.
+// A pass walks the rows from 0 at a tick. Free and ended rows take one cycle,
+// and a restart row gets its quarantine end written without a read. Active and
+// quarantined rows wait for a read slot, are kept (fresh flag applied) in the
+// cycle after the read and decided in the cycle after that, provided their
+// state and generation are unchanged and no descriptor to them is in S3 to S5.
+// An expiry hands the kept row to the range extractor and re-arms the deadline
+// once the last range has left.
 module rre_slice_sweep
   import rre_pkg::*;
 (
@@ -19,7 +20,6 @@ module rre_slice_sweep
   input  logic [7:0]                  cfg_sweep_wait,
 
   output logic [TIME_BITS-1:0]        time_base,
-  output logic [TIME_BITS-1:0]        quarantine_end,
 
   // read port
   input  logic                        read_slot,
@@ -42,7 +42,7 @@ module rre_slice_sweep
 
   // row table
   output logic [ROW_BITS-1:0]         sweep_row,
-  input  logic [1:0]                  sweep_state,
+  input  logic [STATE_BITS-1:0]       sweep_state,
   input  logic [GEN_BITS-1:0]         sweep_current_gen,
   input  logic                        sweep_fresh,
   input  logic [REISSUE_BITS-1:0]     sweep_reissues,
@@ -53,6 +53,7 @@ module rre_slice_sweep
   output logic                        update_abort,
   output logic                        update_expire,
   output logic [REISSUE_BITS-1:0]     update_reissues,
+  output logic                        sweep_quarantine,
 
   // context write
   output logic                        sweep_write,
@@ -81,11 +82,10 @@ module rre_slice_sweep
   logic [2:0]                phase;
   logic [ROW_BITS-1:0]       pointer;
   logic [TIME_BITS-1:0]      time_q;
-  logic [1:0]                read_state;
+  logic                      read_active;
   logic [GEN_BITS-1:0]       read_gen;
   logic                      read_fresh;
   logic [REISSUE_BITS-1:0]   read_reissues;
-  logic                      rearm_q;
   logic [7:0]                wait_count;
   logic                      bubble_q;
   logic                      sweep_free;
@@ -99,7 +99,11 @@ module rre_slice_sweep
 
   logic                      in_front;
   logic                      in_pipe;
-  logic                      row_used;
+  logic                      row_passed;
+  logic                      row_restart;
+  logic                      row_read;
+  logic                      restart_write;
+  logic [TIME_BITS-1:0]      quarantine_end;
   logic                      wants_slot;
   logic                      waiting;
   logic [8:0]                wait_next;
@@ -130,11 +134,13 @@ module rre_slice_sweep
   assign sweep_row = pointer;
   assign in_front = (s3_valid && (s3_row == pointer)) || (s4_valid && (s4_row == pointer));
   assign in_pipe = in_front || (s5_valid && (s5_row == pointer));
-  assign row_used = sweep_state != ROW_FREE;
+  assign row_passed = (sweep_state == ROW_FREE) || (sweep_state == ROW_ENDED);
+  assign row_restart = sweep_state == ROW_RESTART;
+  assign row_read = (sweep_state == ROW_ACTIVE) || (sweep_state == ROW_QUARANTINED);
   assign last_row = pointer == ROW_BITS'(ROWS - 1);
 
   // read slot, skipping a row that S3 or S4 holds
-  assign wants_slot = (phase == PHASE_SCAN) && row_used;
+  assign wants_slot = (phase == PHASE_SCAN) && row_read;
   assign sweep_read = wants_slot && read_slot && !in_front;
 
   // Wait for a slot, then ask S3 to leave one free. The bubble cycle itself
@@ -189,27 +195,33 @@ module rre_slice_sweep
   assign expired = !elapsed[TIME_BITS-1];
   assign at_limit = read_reissues >= cfg_max_reissue;
 
-  assign sweep_free = decide && unchanged && (read_state == ROW_QUARANTINED) && expired;
-  assign sweep_abort = decide && unchanged && (read_state == ROW_ACTIVE) && expired && at_limit
+  assign sweep_free = decide && unchanged && !read_active && expired;
+  assign sweep_abort = decide && unchanged && read_active && expired && at_limit
                        && completion_room && !s5_writing;
-  assign sweep_expire = decide && unchanged && (read_state == ROW_ACTIVE) && expired && !at_limit;
+  assign sweep_expire = decide && unchanged && read_active && expired && !at_limit;
   assign abort_record = {read_reissues, 1'b1, pointer, read_gen};
 
-  // Re-arm or quarantine write. The re-arm is dropped once the row has left
-  // its life, and waits while a descriptor to the row could read the word.
+  // Quarantine write of a restart row, which only the sweep moves on, so it
+  // needs no read and no check of the pipeline. A stale descriptor to the row
+  // may read the word meanwhile, but it uses only the base and last segment.
+  assign restart_write = (phase == PHASE_SCAN) && row_restart;
+  assign sweep_quarantine = restart_write && sweep_write_grant;
+
+  // The re-arm is dropped once the row has left its life, and waits while a
+  // descriptor to the row could read the word.
   assign still_live = !touched;
-  assign sweep_write = (phase == PHASE_WRITE) && (!rearm_q || (still_live && !in_pipe));
-  assign sweep_write_whole = rearm_q;
-  assign sweep_write_word = rearm_q ? {time_q + TIME_BITS'(cfg_rearm), kept_context[CONTEXT_END_LSB-1:0]}
-                                    : {quarantine_end, {CONTEXT_END_LSB{1'b0}}};
+  assign sweep_write = restart_write || ((phase == PHASE_WRITE) && still_live && !in_pipe);
+  assign sweep_write_whole = phase == PHASE_WRITE;
+  assign sweep_write_word = sweep_write_whole ? {time_q + TIME_BITS'(cfg_rearm), kept_context[CONTEXT_END_LSB-1:0]}
+                                              : {quarantine_end, {CONTEXT_END_LSB{1'b0}}};
 
   // next row
   always_comb begin
     move_on = 1'b0;
     case (phase)
-      PHASE_SCAN: move_on = !row_used || (read_slot && in_front);
-      PHASE_DECIDE: move_on = !sweep_abort && !sweep_expire;
-      PHASE_WRITE: move_on = sweep_write_grant || (rearm_q && !still_live);
+      PHASE_SCAN: move_on = row_passed || sweep_quarantine || (row_read && read_slot && in_front);
+      PHASE_DECIDE: move_on = !sweep_expire;
+      PHASE_WRITE: move_on = sweep_write_grant || !still_live;
       default: move_on = 1'b0;
     endcase
   end
@@ -218,8 +230,7 @@ module rre_slice_sweep
     if (!rst_n) begin
       phase <= PHASE_IDLE;
       pointer <= '0;
-      rearm_q <= 1'b0;
-      read_state <= ROW_FREE;
+      read_active <= 1'b0;
       read_gen <= '0;
       read_fresh <= 1'b0;
       read_reissues <= '0;
@@ -243,8 +254,7 @@ module rre_slice_sweep
             phase <= PHASE_DECIDE;
           end
           PHASE_DECIDE: begin
-            phase <= sweep_abort ? PHASE_WRITE : PHASE_RANGES;
-            rearm_q <= !sweep_abort;
+            phase <= PHASE_RANGES;
           end
           PHASE_RANGES: begin
             if (!range_busy) begin
@@ -257,7 +267,7 @@ module rre_slice_sweep
       end
 
       if (sweep_read) begin
-        read_state <= sweep_state;
+        read_active <= sweep_state[0];
         read_gen <= sweep_current_gen;
         read_fresh <= sweep_fresh;
         read_reissues <= sweep_reissues;

@@ -144,6 +144,8 @@ module rre_top (
   logic [3:0][2:0]         alloc_gen;
   logic [3:0]              free_valid;
   logic [3:0][6:0]         free_row;
+  logic [3:0]              cpl_taken;
+  logic [6:0]              cpl_taken_row;
   logic [3:0]              slice_cpl_valid;
   logic [3:0]              slice_cpl_ready;
   logic [3:0][12:0]        slice_cpl_data;
@@ -179,6 +181,8 @@ module rre_top (
     .alloc_gen       (alloc_gen[0]),
     .free_valid      (free_valid[0]),
     .free_row        (free_row[0]),
+    .cpl_taken       (cpl_taken[0]),
+    .cpl_taken_row   (cpl_taken_row),
     .cpl_valid       (slice_cpl_valid[0]),
     .cpl_ready       (slice_cpl_ready[0]),
     .cpl_data        (slice_cpl_data[0]),
@@ -215,6 +219,8 @@ module rre_top (
     .alloc_gen       (alloc_gen[1]),
     .free_valid      (free_valid[1]),
     .free_row        (free_row[1]),
+    .cpl_taken       (cpl_taken[1]),
+    .cpl_taken_row   (cpl_taken_row),
     .cpl_valid       (slice_cpl_valid[1]),
     .cpl_ready       (slice_cpl_ready[1]),
     .cpl_data        (slice_cpl_data[1]),
@@ -251,6 +257,8 @@ module rre_top (
     .alloc_gen       (alloc_gen[2]),
     .free_valid      (free_valid[2]),
     .free_row        (free_row[2]),
+    .cpl_taken       (cpl_taken[2]),
+    .cpl_taken_row   (cpl_taken_row),
     .cpl_valid       (slice_cpl_valid[2]),
     .cpl_ready       (slice_cpl_ready[2]),
     .cpl_data        (slice_cpl_data[2]),
@@ -287,6 +295,8 @@ module rre_top (
     .alloc_gen       (alloc_gen[3]),
     .free_valid      (free_valid[3]),
     .free_row        (free_row[3]),
+    .cpl_taken       (cpl_taken[3]),
+    .cpl_taken_row   (cpl_taken_row),
     .cpl_valid       (slice_cpl_valid[3]),
     .cpl_ready       (slice_cpl_ready[3]),
     .cpl_data        (slice_cpl_data[3]),
@@ -409,24 +419,26 @@ module rre_top (
   logic [63:0] cpl_stage_wmask;
 
   rre_cpl_merge u_cpl_merge (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .issued_valid (issued_valid),
-    .issued_ready (issued_ready),
-    .issued_data  (issued_data),
-    .slice_valid  (slice_cpl_valid),
-    .slice_ready  (slice_cpl_ready),
-    .slice_data   (slice_cpl_data),
-    .cpl_valid    (cpl_valid),
-    .cpl_ready    (cpl_ready),
-    .cpl_data     (cpl_data),
-    .stage_ren    (cpl_stage_ren),
-    .stage_raddr  (cpl_stage_raddr),
-    .stage_rdata  (cpl_stage_rdata),
-    .stage_wen    (cpl_stage_wen),
-    .stage_waddr  (cpl_stage_waddr),
-    .stage_wdata  (cpl_stage_wdata),
-    .stage_wmask  (cpl_stage_wmask)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .issued_valid    (issued_valid),
+    .issued_ready    (issued_ready),
+    .issued_data     (issued_data),
+    .slice_valid     (slice_cpl_valid),
+    .slice_ready     (slice_cpl_ready),
+    .slice_data      (slice_cpl_data),
+    .slice_taken     (cpl_taken),
+    .slice_taken_row (cpl_taken_row),
+    .cpl_valid       (cpl_valid),
+    .cpl_ready       (cpl_ready),
+    .cpl_data        (cpl_data),
+    .stage_ren       (cpl_stage_ren),
+    .stage_raddr     (cpl_stage_raddr),
+    .stage_rdata     (cpl_stage_rdata),
+    .stage_wen       (cpl_stage_wen),
+    .stage_waddr     (cpl_stage_waddr),
+    .stage_wdata     (cpl_stage_wdata),
+    .stage_wmask     (cpl_stage_wmask)
   );
 
   rre_sram_2p #(
