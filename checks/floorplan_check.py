@@ -10,7 +10,7 @@ SLICE_WEST_ORDER = [
     "place_valid", "place_ready", "place_taken", "place_data",
     "alloc_valid", "alloc_ack", "alloc_row", "alloc_gen", "alloc_base", "alloc_last",
     "alloc_timeout", "free_valid", "free_row",
-    "cpl_valid", "cpl_ready", "cpl_data",
+    "cpl_valid", "cpl_ready", "cpl_data", "cpl_taken", "cpl_taken_row",
     "range_valid", "range_ready", "range_data",
     "tick", "cfg_quarantine", "cfg_rearm", "cfg_max_reissue", "cfg_sweep_wait",
     "events",
