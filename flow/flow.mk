@@ -74,7 +74,8 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),4_pins,flow/$(level
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),5_macros,flow/$(level)_macros.py,$(BUILD)/$(level)/4_pins.odb)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),6_pdn,flow/$(level)_pdn.tcl,$(BUILD)/$(level)/5_macros.odb)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),7_gplace,flow/global_place.tcl,$(BUILD)/$(level)/6_pdn.odb,$($(level)_SDC_FILES) $($(level)_MACRO_LIBS_SS))))
-$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),8_stitch,flow/scan_stitch.py,$(BUILD)/$(level)/7_gplace.odb)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),7_spares,flow/spares.py,$(BUILD)/$(level)/7_gplace.odb)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),8_stitch,flow/scan_stitch.py,$(BUILD)/$(level)/7_spares.odb)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),9_place,flow/place.tcl,$(BUILD)/$(level)/8_stitch.odb,$($(level)_SDC_FILES) $($(level)_MACRO_LIBS_SS))))
 
 # Slice views for the top, one session a corner

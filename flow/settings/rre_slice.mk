@@ -32,6 +32,23 @@ rre_slice.6_pdn = STRAP_PITCH=5.4 TAP_PITCH=25 MACRO_HALO=2.16
 
 # placement
 rre_slice.7_gplace = PLACE_DENSITY=0.62 GPLACE_OPTIONS=""
+
+# spares
+# One cell of each type to a cluster, on a grid of at most 12 um over the
+# merge, retire, range and placement FIFO control. The grid sets the count,
+# and when 2% of the cell area asks for more, the extra clusters go to the
+# centres of the squares with the most logic. Here the grid holds 44
+# clusters and 2% asks for 45, so one is added. The FIFO control is named by
+# its registers and entry clock gates, because its gates carry no names.
+rre_slice_SPARE_LOGIC := u_merge/* u_retire/* u_range/* u_place/write_index* u_place/read_index* \
+  u_place/level* u_place/pending_q* u_place/stall* u_place/g_entry*
+rre_slice_SPARE_CELLS := NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R AOI22x1_ASAP7_75t_R \
+  OAI22x1_ASAP7_75t_R XNOR2x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+rre_slice.7_spares = SPARE_LOGIC="$(rre_slice_SPARE_LOGIC)" SPARE_CELLS="$(rre_slice_SPARE_CELLS)"
+rre_slice.7_spares += SPARE_TIE="TIELOx1_ASAP7_75t_R L" SPARE_SHARE=2 SPARE_PITCH=12 SPARE_CLUSTER_ROWS=3
+rre_slice.7_spares += SPARE_CLOCK=clk SPARE_SCAN_ENABLE=scan_en MACRO_HALO=2.16
+
+# stitching and legal placement
 rre_slice.8_stitch = SCAN_CHAINS="clk:0,1,2,3" SYNC_FIRST_STAGE="*stage1*"
 rre_slice.9_place = SETUP_MARGIN=0.0
 
