@@ -30,5 +30,18 @@ rre_top.5_macros += STRIP_BANDS="u_place_out0:0:0.12 u_place_out1:0.12:0.24 u_pl
 # power grid
 rre_top.6_pdn = STRAP_PITCH=5.4 M7_PITCH=10.8 TAP_PITCH=25 MACRO_HALO=2.16
 rre_top.7_gplace = PLACE_DENSITY=0.62 GPLACE_OPTIONS="-skip_initial_place"
+
+# spares
+# Same clusters and rule as the slice, over the placement output registers
+# and both merges. That logic runs along the strip and into the channels
+# between the slices, so the grid needs far more than 2% of the cell area
+# and sets the count.
+rre_top_SPARE_LOGIC := u_place_out* u_cpl_merge/* u_reissue_merge/*
+rre_top_SPARE_CELLS := $(rre_slice_SPARE_CELLS)
+rre_top.7_spares = SPARE_LOGIC="$(rre_top_SPARE_LOGIC)" SPARE_CELLS="$(rre_top_SPARE_CELLS)"
+rre_top.7_spares += SPARE_TIE="TIELOx1_ASAP7_75t_R L" SPARE_SHARE=2 SPARE_PITCH=12 SPARE_CLUSTER_ROWS=3
+rre_top.7_spares += SPARE_CLOCK=clk SPARE_SCAN_ENABLE=scan_en MACRO_HALO=2.16
+
+# stitching and legal placement
 rre_top.8_stitch = SCAN_CHAINS="clk:16,17,18,19 fab_clk:20" SYNC_FIRST_STAGE="*stage1*"
 rre_top.9_place = SETUP_MARGIN=0.0
