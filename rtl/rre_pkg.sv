@@ -33,8 +33,9 @@ package rre_pkg;
   localparam int CONTEXT_LAST_LSB = ADDRESS_BITS;
   localparam int CONTEXT_END_LSB = ADDRESS_BITS + SEGMENT_BITS;
 
-  // Row states. Bit 0 is set in the active state alone, so the stale and
-  // completion tests look at that bit only.
+  // Row states. Bit 0 marks an active row, bit 1 a record taken at the cpl
+  // pins, bit 2 a quarantine end not yet written. The stale and completion
+  // tests look at bit 0 alone.
   localparam int STATE_BITS = 3;
   localparam logic [STATE_BITS-1:0] ROW_FREE = 3'b000;
   localparam logic [STATE_BITS-1:0] ROW_ACTIVE = 3'b001;

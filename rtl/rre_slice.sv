@@ -116,7 +116,7 @@ module rre_slice
   logic                       sweep_write;
   logic                       sweep_write_whole;
   logic [CONTEXT_BITS-1:0]    sweep_write_word;
-  logic                       sweep_write_grant;
+  logic                       sweep_port_free;
   logic [TIME_BITS-1:0]       time_base;
   logic [SEGMENTS-1:0]        kept_row;
   logic [SLICE_ID_BITS-1:0]   kept_id;
@@ -292,7 +292,7 @@ module rre_slice
     .sweep_write       (sweep_write),
     .sweep_write_whole (sweep_write_whole),
     .sweep_write_word  (sweep_write_word),
-    .sweep_write_grant (sweep_write_grant),
+    .sweep_port_free   (sweep_port_free),
     .context_write     (context_write),
     .context_row       (context_row),
     .context_data      (context_write_data),
@@ -365,7 +365,7 @@ module rre_slice
     .sweep_write       (sweep_write),
     .sweep_write_whole (sweep_write_whole),
     .sweep_write_word  (sweep_write_word),
-    .sweep_write_grant (sweep_write_grant),
+    .sweep_port_free   (sweep_port_free),
     .kept_row          (kept_row),
     .kept_id           (kept_id),
     .range_busy        (range_busy),

@@ -63,7 +63,7 @@ module rre_slice_rows
   input  logic                        sweep_write,
   input  logic                        sweep_write_whole,
   input  logic [CONTEXT_BITS-1:0]     sweep_write_word,
-  output logic                        sweep_write_grant,
+  output logic                        sweep_port_free,
   output logic                        context_write,
   output logic [ROW_BITS-1:0]         context_row,
   output logic [CONTEXT_BITS-1:0]     context_data,
@@ -186,17 +186,12 @@ module rre_slice_rows
           fresh[row] <= 1'b0;
           reissues[row] <= '0;
         end else begin
-          if (allocate_here) begin
-            state[row] <= ROW_ACTIVE;
-          end else if (end_here) begin
-            state[row] <= ROW_ENDED;
-          end else if (taken_here) begin
-            state[row] <= ROW_RESTART;
-          end else if (quarantine_here) begin
-            state[row] <= ROW_QUARANTINED;
-          end else if (free_here) begin
-            state[row] <= ROW_FREE;
-          end
+          // No two updates meet on one row, so each state bit is set and
+          // cleared on its own. That keeps the late completion one gate from
+          // the flops.
+          state[row][0] <= allocate_here || (state[row][0] && !end_here);
+          state[row][1] <= taken_here || (state[row][1] && !free_here);
+          state[row][2] <= end_here || (state[row][2] && !quarantine_here);
 
           if (allocate_here) begin
             gen[row] <= next_gen;
@@ -224,7 +219,7 @@ module rre_slice_rows
   end
 
   // context write port, allocation ahead of the sweep
-  assign sweep_write_grant = sweep_write && !allocate;
+  assign sweep_port_free = !allocate;
   assign context_write = allocate || sweep_write;
 
   always_comb begin

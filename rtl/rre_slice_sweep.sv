@@ -59,7 +59,7 @@ module rre_slice_sweep
   output logic                        sweep_write,
   output logic                        sweep_write_whole,
   output logic [CONTEXT_BITS-1:0]     sweep_write_word,
-  input  logic                        sweep_write_grant,
+  input  logic                        sweep_port_free,
 
   // range extractor
   output logic [SEGMENTS-1:0]         kept_row,
@@ -103,6 +103,7 @@ module rre_slice_sweep
   logic                      row_restart;
   logic                      row_read;
   logic                      restart_write;
+  logic                      rearm_write;
   logic [TIME_BITS-1:0]      quarantine_end;
   logic                      wants_slot;
   logic                      waiting;
@@ -134,9 +135,11 @@ module rre_slice_sweep
   assign sweep_row = pointer;
   assign in_front = (s3_valid && (s3_row == pointer)) || (s4_valid && (s4_row == pointer));
   assign in_pipe = in_front || (s5_valid && (s5_row == pointer));
-  assign row_passed = (sweep_state == ROW_FREE) || (sweep_state == ROW_ENDED);
-  assign row_restart = sweep_state == ROW_RESTART;
-  assign row_read = (sweep_state == ROW_ACTIVE) || (sweep_state == ROW_QUARANTINED);
+  // Decoded from the state bits (active, taken, end unwritten) rather than
+  // whole codes, to keep the pointer's own loop short.
+  assign row_passed = !sweep_state[0] && !sweep_state[1];
+  assign row_restart = sweep_state[1] && sweep_state[2];
+  assign row_read = !sweep_state[2] && (sweep_state[0] || sweep_state[1]);
   assign last_row = pointer == ROW_BITS'(ROWS - 1);
 
   // read slot, skipping a row that S3 or S4 holds
@@ -205,12 +208,13 @@ module rre_slice_sweep
   // needs no read and no check of the pipeline. A stale descriptor to the row
   // may read the word meanwhile, but it uses only the base and last segment.
   assign restart_write = (phase == PHASE_SCAN) && row_restart;
-  assign sweep_quarantine = restart_write && sweep_write_grant;
+  assign sweep_quarantine = restart_write && sweep_port_free;
 
   // The re-arm is dropped once the row has left its life, and waits while a
   // descriptor to the row could read the word.
   assign still_live = !touched;
-  assign sweep_write = restart_write || ((phase == PHASE_WRITE) && still_live && !in_pipe);
+  assign rearm_write = (phase == PHASE_WRITE) && still_live && !in_pipe;
+  assign sweep_write = restart_write || rearm_write;
   assign sweep_write_whole = phase == PHASE_WRITE;
   assign sweep_write_word = sweep_write_whole ? {time_q + TIME_BITS'(cfg_rearm), kept_context[CONTEXT_END_LSB-1:0]}
                                               : {quarantine_end, {CONTEXT_END_LSB{1'b0}}};
@@ -221,7 +225,7 @@ module rre_slice_sweep
     case (phase)
       PHASE_SCAN: move_on = row_passed || sweep_quarantine || (row_read && read_slot && in_front);
       PHASE_DECIDE: move_on = !sweep_expire;
-      PHASE_WRITE: move_on = sweep_write_grant || !still_live;
+      PHASE_WRITE: move_on = (rearm_write && sweep_port_free) || !still_live;
       default: move_on = 1'b0;
     endcase
   end
