@@ -88,7 +88,6 @@ cluster_area = sum(master_area(master) for _, master in types) + master_area(tie
 share = float(os.environ["SPARE_SHARE"])
 needed = math.ceil(share / 100.0 * cell_area / cluster_area)
 
-
 # Grid over the logic, no coarser than SPARE_PITCH
 pitch = microns(os.environ["SPARE_PITCH"])
 x0 = min(box.xMin() for box in boxes)
