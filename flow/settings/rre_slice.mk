@@ -38,9 +38,9 @@ rre_slice.7_gplace = PLACE_DENSITY=0.62 GPLACE_OPTIONS=""
 # merge, retire, range and placement FIFO control. The grid sets the count,
 # and when 2% of the cell area asks for more, the extra clusters go to the
 # centres of the squares with the most logic. In the slice the two nearly
-# agree, so the area rule adds one or two clusters. The FIFO control is
-# named by its registers and entry clock gates, because its gates carry no
-# names.
+# agree, so the spares come to about 2% whichever sets the count. The FIFO
+# control is named by its registers and entry clock gates, because its
+# gates carry no names.
 rre_slice_SPARE_LOGIC := u_merge/* u_retire/* u_range/* u_place/write_index* u_place/read_index* \
   u_place/level* u_place/pending_q* u_place/stall* u_place/g_entry*
 rre_slice_SPARE_CELLS := NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R AOI22x1_ASAP7_75t_R \
