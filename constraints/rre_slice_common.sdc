@@ -49,8 +49,8 @@ set_output_delay {*}$core_clock -min 0 [get_ports {free_valid free_row[*]}]
 # completion records
 set_output_delay {*}$core_clock -max 300 [get_ports {cpl_valid cpl_data[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {cpl_valid cpl_data[*]}]
-set_input_delay {*}$core_clock -max 300 [get_ports cpl_ready]
-set_input_delay {*}$core_clock -min 0 [get_ports cpl_ready]
+set_input_delay {*}$core_clock -max 300 [get_ports {cpl_ready cpl_taken cpl_taken_row[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {cpl_ready cpl_taken cpl_taken_row[*]}]
 
 # missing ranges
 set_output_delay {*}$core_clock -max 300 [get_ports {range_valid range_data[*]}]

@@ -144,7 +144,7 @@ Each accepted descriptor makes exactly one placement record, on the placement la
 * stale if the row is not active, or its generation differs from the ID's. Nothing else happens.
 * out of range if s is greater than R's last segment. Nothing else happens.
 * duplicate if segment s of R has already arrived. Nothing else happens.
-* otherwise segment s is recorded as arrived, and the record carries host address base + s. If every segment from 0 to last has now arrived, R is done: its row becomes quarantined and a done record (kind 1) is queued.
+* otherwise segment s is recorded as arrived, and the record carries host address base + s. If every segment from 0 to last has now arrived, R is done: its row leaves the active state and a done record (kind 1) is queued.
 
 A slice handles its descriptors one at a time in the order that its crossbar arbiter passes them on, and its placement records leave in that order. Descriptors from one lane to one slice keep their order. Descriptors from different lanes that compete for one slice are taken round robin, and their order is free. So when two copies of one segment arrive on two lanes, either one may be the unflagged record.
 
@@ -162,7 +162,7 @@ Time is counted in ticks of ``TICK_DIV`` + 1 cycles. The time base is 15 bits, a
 
 When the sweep finds an active request expired:
 
-* if its reissue count has reached ``MAX_REISSUE``, it is aborted: its row becomes quarantined and an aborted record (kind 2) is queued, with the reissue count.
+* if its reissue count has reached ``MAX_REISSUE``, it is aborted: its row leaves the active state and an aborted record (kind 2) is queued, with the reissue count.
 * otherwise its reissue count rises by one, its missing segments go out on ``reissue`` as ranges, lowest first, each a run of consecutive missing segments, and once the last range has gone its deadline becomes the time base plus ``REARM``. The last range runs to segment 127 whatever the request's last segment (A stepping), and the transmit side drops what lies beyond the last segment. For example, a request with last segment 9 that lacks only segment 5 gives the ranges 5 to 5 and 10 to 127.
 
 A request whose row sees a descriptor in the slice pipeline when the sweep reaches it is left for the next pass. A row that needs a read takes the sweep at most ``SWEEP_WAIT`` + 4 cycles, so a pass takes at most ``ROWS`` x (``SWEEP_WAIT`` + 4) cycles plus the time its ranges take to leave and the time that ``reissue`` is held back. While the sweep extracts ranges or waits to re-arm, it visits no other row. For the expiry test to stay correct, this must stay below 2^14 ticks less the longest timeout or ``REARM``, so ``reissue_ready`` must not be held low for more than about 2^13 ticks.

@@ -50,6 +50,8 @@ The model holds every table of the slice: both bitmap halves as one row, the con
 
 The stages are those of the plan. The ingress register feeds S3, which compares its row with S4, reads the SRAMs or leaves the slot to the sweep. S4 takes the read data, the hold registers or the bypass register (row and context word), applies the fresh flag, sets the stale, out-of-range or duplicate flag and writes the whole row. S5 pushes the placement, completes the request, quarantines the row and writes its quarantine end. The stall is registered from the FIFO counts. The placement FIFO drains through the top output register, and ``place_taken`` returns one cycle after the pin. Each completion entry carries its count of outstanding placements. The sweep reads a row in a free slot, keeps the row and context word, decides two cycles after the read, extracts the range and re-arms when the range has gone. Allocation waits for the context write port and for the row to leave S3 to S5. The context port serves S5 first, then allocation, then the sweep.
 
+Note that the design has moved on from this model in one point. Following the message model's finding, S5 no longer writes the quarantine end: the row waits as ended until the top's ``cpl_taken``, and the sweep then writes the end, so the context port serves allocation first and the sweep second. The pipeline model has not been rerun with that rule, and until it is, the quarantine's start is checked only by the message model and the benches.
+
 =================== ========= ===========================================
 constant            value     scaled from
 =================== ========= ===========================================
