@@ -45,7 +45,8 @@
       "+test=expiry +seed=5",
       "+test=wrap +seed=6",
       "+test=order +seed=7",
-      "+test=reset +seed=8"
+      "+test=reset +seed=8",
+      "+test=rows +seed=9"
     ]
   },
   "spec": "doc/interface.rst",

@@ -19,6 +19,8 @@ module rre_slice_tb;
   logic         place_ready;
   logic [127:0] place_data;
   logic         place_taken;
+  logic         cpl_taken;
+  logic [6:0]   cpl_taken_row;
   logic         alloc_valid;
   logic [6:0]   alloc_row;
   logic [41:0]  alloc_base;
@@ -54,6 +56,8 @@ module rre_slice_tb;
     .place_ready     (place_ready),
     .place_data      (place_data),
     .place_taken     (place_taken),
+    .cpl_taken       (cpl_taken),
+    .cpl_taken_row   (cpl_taken_row),
     .alloc_valid     (alloc_valid),
     .alloc_row       (alloc_row),
     .alloc_base      (alloc_base),
@@ -152,6 +156,13 @@ module rre_slice_tb;
   longint      alloc_issue_cycle;
   bit          judging;
 
+  // end records on their way to the cpl pins of the top
+  logic [11:0] taken_queue[$];
+  longint      taken_due[$];
+  logic [11:0] taken_id;
+  int          taken_percent;
+  bit          taken_hold;
+
   initial begin
     period_ns = 1.25;
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -226,6 +237,8 @@ module rre_slice_tb;
       alloc_busy = 0;
       place_pending = 0;
       cpl_pending = 0;
+      taken_queue.delete();
+      taken_due.delete();
     end
     if (!judging) begin
       in_fire = 0;
@@ -269,6 +282,8 @@ module rre_slice_tb;
       if (cpl_ready) begin
         model.completion(cpl_data[10] ? 2 : 1, {2'b00, cpl_data[9:0]}, 16'h0, int'(cpl_data[12:11]), 32'h0, cpl_first);
         end_plan({2'b00, cpl_data[9:0]}, cpl_data[10] ? 2 : 1);
+        taken_queue.push_back({2'b00, cpl_data[9:0]});
+        taken_due.push_back(cycle + 2);
         cpl_pending = 0;
       end else begin
         cpl_pending = 1;
@@ -279,6 +294,10 @@ module rre_slice_tb;
 
     if (range_valid === 1'b1 && range_ready) begin
       on_range(range_data);
+    end
+
+    if (cpl_taken === 1'b1) begin
+      model.taken(taken_id, cycle);
     end
 
     if (free_valid === 1'b1) begin
@@ -494,6 +513,13 @@ module rre_slice_tb;
     place_ready = out_data.size() < 2 && rst_n;
     place_taken = taken_next;
     taken_next = 0;
+    cpl_taken = 1'b0;
+    if (rst_n && taken_queue.size() > 0 && taken_due[0] <= cycle && !taken_hold && rng.chance(taken_percent)) begin
+      taken_id = taken_queue.pop_front();
+      void'(taken_due.pop_front());
+      cpl_taken = 1'b1;
+      cpl_taken_row = taken_id[9:3];
+    end
     cpl_ready = !cpl_hold && rng.chance(cpl_percent);
     range_ready = !range_hold && rng.chance(range_percent);
 
@@ -587,6 +613,8 @@ module rre_slice_tb;
       pin_hold = 0;
       cpl_percent = 100;
       cpl_hold = 0;
+      taken_percent = 100;
+      taken_hold = 0;
       range_percent = 100;
       range_hold = 0;
     endtask
@@ -614,6 +642,8 @@ module rre_slice_tb;
       pin_percent = 100;
       cpl_hold = 0;
       cpl_percent = 100;
+      taken_hold = 0;
+      taken_percent = 100;
       range_hold = 0;
       range_percent = 100;
       guard = 0;
@@ -622,7 +652,7 @@ module rre_slice_tb;
         bit busy;
         @(posedge clk);
         busy = in_valid || send_queue.size() > 0 || place_valid || out_data.size() > 0 || cpl_valid ||
-               range_valid || alloc_busy || alloc_queue.size() > 0 || live.size() > 0;
+               range_valid || alloc_busy || alloc_queue.size() > 0 || live.size() > 0 || taken_queue.size() > 0;
         quiet = busy ? 0 : quiet + 1;
         guard++;
         if (guard > limit) begin
@@ -696,6 +726,7 @@ module rre_slice_tb;
       if (stress) begin
         pin_percent = 50;
         cpl_percent = 50;
+        taken_percent = 10;
         range_percent = 40;
       end
       while (allocs_left > 0) begin
@@ -948,6 +979,17 @@ module rre_slice_tb;
       pin_hold = 0;
       wait_ended(p, 2000);
 
+      // the row stays ended until the top has taken the done record
+      taken_hold = 1;
+      wait_cycles(2 * ROWS * 6 + 200);
+      if (free_rows[p.id[9:3]]) begin
+        fail("row freed while its done record had not been taken at the cpl pins");
+      end
+      taken_hold = 0;
+      while (!free_rows[p.id[9:3]]) begin
+        @(posedge clk);
+      end
+
       p = new_plan(42'h2_0000_0000, 9, 12, MODE_DIRECTED);
       wait_known(p);
       pin_hold = 1;
@@ -977,6 +1019,106 @@ module rre_slice_tb;
         @(posedge clk);
       end
       drain("order", 100000);
+    endtask
+
+    // every row lives twice: aborted after one expiry, then reused and done after one expiry
+    task test_rows();
+      plan_c lives[$];
+      plan_c stream;
+      plan_c waiting;
+      longint start;
+      configure(8, 0, 1, 1, 2);
+      for (int row = 0; row < ROWS; row++) begin
+        lives.push_back(new_plan(42'(row) << 20, 1, 1, MODE_DIRECTED));
+      end
+      foreach (lives[i]) begin
+        wait_known(lives[i]);
+        send(lives[i], 1);
+      end
+      foreach (lives[i]) begin
+        wait_ended(lives[i], 20000);
+        if (lives[i].end_kind != 2 || lives[i].ranges_seen != 2) begin
+          fail($sformatf("%s ended with kind %0d after %0d ranges, not aborted after one expiry",
+                         id_text(lives[i].id), lives[i].end_kind, lives[i].ranges_seen));
+        end
+        send(lives[i], 0);
+      end
+      wait_sent();
+      lives.delete();
+      cfg_rearm = 14'd1000;
+      model.rearm = 1000;
+      for (int row = 0; row < ROWS; row++) begin
+        lives.push_back(new_plan((42'(row) << 20) + 42'h8_0000, 1, 1, MODE_DIRECTED));
+      end
+      foreach (lives[i]) begin
+        wait_known(lives[i]);
+      end
+      foreach (lives[i]) begin
+        while (lives[i].ranges_seen == 0 && !lives[i].ended) begin
+          @(posedge clk);
+        end
+        send(lives[i], 1);
+        send(lives[i], 0);
+      end
+      foreach (lives[i]) begin
+        wait_ended(lives[i], 20000);
+      end
+
+      // Each row in turn is done, freed and reused with no other row written or freed in between,
+      // so nothing pending from its first life can hide behind another row's update.
+      configure(8, 0, 1000, 1, 2);
+      for (int row = 0; row < ROWS; row++) begin
+        plan_c first;
+        plan_c second;
+        row_pointer = row;
+        first = new_plan(42'(row) << 12, 0, 16000, MODE_DIRECTED);
+        wait_known(first);
+        send(first, 0);
+        wait_ended(first, 2000);
+        while (!free_rows[row]) begin
+          @(posedge clk);
+        end
+        row_pointer = row;
+        second = new_plan(42'(row) << 14, 1, 16000, MODE_DIRECTED);
+        wait_known(second);
+        if (int'(second.id[9:3]) != row) begin
+          fail($sformatf("bench did not reuse row %0d", row));
+        end
+        send(second, 1);
+        wait_sent();
+        wait_cycles(8);
+        send(second, 0);
+        wait_ended(second, 2000);
+        while (!free_rows[row]) begin
+          @(posedge clk);
+        end
+      end
+
+      // A stream of duplicates on one row must not keep the sweep from other rows, since only a
+      // descriptor to the swept row puts it off.
+      configure(8, 0, 1000, 3, 2);
+      stream = new_plan(42'h5_0000, 127, 16000, MODE_DIRECTED);
+      wait_known(stream);
+      waiting = new_plan(42'h6_0000, 3, 1, MODE_DIRECTED);
+      wait_known(waiting);
+      start = cycle;
+      for (int k = 0; k < 3000; k++) begin
+        send(stream, k % 4);
+      end
+      while (send_queue.size() > 1000) begin
+        @(posedge clk);
+      end
+      if (waiting.ranges_seen == 0) begin
+        fail($sformatf("no range of an expired row in %0d cycles of descriptors to another row", cycle - start));
+      end
+      wait_sent();
+      for (int s = 0; s < 4; s++) begin
+        send(waiting, s);
+      end
+      for (int s = 4; s < 128; s++) begin
+        send(stream, s);
+      end
+      drain("rows", 100000);
     endtask
 
     // slice reset in mid-traffic, with a descriptor waiting from the rise and an allocation in the
@@ -1049,6 +1191,8 @@ module rre_slice_tb;
     in_fire = 0;
     place_ready = 1'b0;
     place_taken = 1'b0;
+    cpl_taken = 1'b0;
+    cpl_taken_row = '0;
     taken_next = 0;
     alloc_valid = 1'b0;
     alloc_row = '0;
@@ -1106,6 +1250,7 @@ module rre_slice_tb;
       "wrap": bench.test_wrap();
       "order": bench.test_order();
       "reset": bench.test_reset();
+      "rows": bench.test_rows();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (!failed) begin

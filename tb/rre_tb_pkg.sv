@@ -111,6 +111,7 @@ package rre_tb_pkg;
     longint      complete_accept_cycle;
     longint      live_accept_cycle;
     int          quarantine_at_end;
+    longint      taken_cycle;
     bit          freed;
     longint      freed_at;
     bit          quiet;
@@ -127,6 +128,7 @@ package rre_tb_pkg;
       complete_accept_cycle = -1;
       complete_position = -10;
       freed_at = -1;
+      taken_cycle = -1;
     endfunction
 
     function bit complete();
@@ -239,12 +241,16 @@ package rre_tb_pkg;
       return expiry_bound(r);
     endfunction
 
-    // earliest cycle at which the row of an ended request can be free again
+    // The quarantine counts from the cycle in which the done or aborted record was taken at the
+    // cpl pins, and the first of its ticks may come right after it.
     function longint free_bound(request_c r);
-      if (r.phase == PHASE_DONE) begin
-        return r.complete_desc_cycle + (longint'(r.quarantine_at_end) - 1) * tick_cycles + 1;
+      if (r.taken_cycle < 0) begin
+        return 64'h7FFF_FFFF_FFFF_FFFF;
       end
-      return abort_bound(r) + longint'(quarantine) * tick_cycles - tick_cycles;
+      if (!timing_valid) begin
+        return r.taken_cycle + 1;
+      end
+      return r.taken_cycle + (longint'(r.quarantine_at_end) - 1) * tick_cycles + 1;
     endfunction
 
     function bit possibly_free(int index, longint now);
@@ -256,18 +262,36 @@ package rre_tb_pkg;
       if (r.freed) begin
         return 1;
       end
-      if (!timing_valid || r.phase == PHASE_ACTIVE) begin
-        return 1;
-      end
       return now >= free_bound(r);
     endfunction
 
-    // a row given out again before its request's end was seen: judged once the end is known
+    // a row can't be free before its end record was taken, nor before its quarantine ran out
     function void check_free_time(request_c r);
-      if (r.freed_at >= 0 && r.phase != PHASE_ACTIVE && timing_valid && r.freed_at < free_bound(r)) begin
-        fail($sformatf("row of %s was free again in cycle %0d, before its quarantine could end (cycle %0d)",
-                       id_text(r.id), r.freed_at, free_bound(r)));
+      if (r.freed_at >= 0 && r.freed_at < free_bound(r)) begin
+        if (r.taken_cycle < 0) begin
+          fail($sformatf("row of %s was free again in cycle %0d, before its end record was taken", id_text(r.id),
+                         r.freed_at));
+        end else begin
+          fail($sformatf("row of %s was free again in cycle %0d, before its quarantine could end (cycle %0d)",
+                         id_text(r.id), r.freed_at, free_bound(r)));
+        end
       end
+    endfunction
+
+    // the end record of a request taken at the cpl pins, which starts its quarantine
+    function void taken(logic [11:0] id, longint now);
+      request_c r;
+      r = find(id);
+      if (r == null || !r.ended) begin
+        fail($sformatf("end record of %s taken at the pins before the slice sent it", id_text(id)));
+        return;
+      end
+      if (r.taken_cycle >= 0) begin
+        fail($sformatf("end record of %s taken twice", id_text(id)));
+        return;
+      end
+      r.taken_cycle = now;
+      r.quarantine_at_end = quarantine;
     endfunction
 
     function void descriptor(descriptor_t d);
@@ -346,8 +370,13 @@ package rre_tb_pkg;
       end
       if (!possibly_free(index, first_valid)) begin
         old = row_request[index];
-        fail($sformatf("issued record %s reuses the row of %s, which can't be free before cycle %0d",
-                       id_text(id), id_text(old.id), free_bound(old)));
+        if (old.taken_cycle < 0) begin
+          fail($sformatf("issued record %s reuses the row of %s, whose end record was not taken", id_text(id),
+                         id_text(old.id)));
+        end else begin
+          fail($sformatf("issued record %s reuses the row of %s, which can't be free before cycle %0d",
+                         id_text(id), id_text(old.id), free_bound(old)));
+        end
       end
       if (last_row[slice] >= 0) begin
         for (int k = 1; k < rows; k++) begin
@@ -562,6 +591,9 @@ package rre_tb_pkg;
       r.end_kind = kind;
       r.end_count = count;
       r.end_first_valid = first_valid;
+      if (top_level) begin
+        taken(id, cycle);
+      end
     endfunction
 
     // one missing range

@@ -1,6 +1,6 @@
 # Testbench runs
 
-Both benches check every record against the scoreboard in `tb/rre_tb_pkg.sv`, which follows the interface specification. Placement flags and host addresses are predicted in each slice's placement order, the free orders (lane arbitration, done against ranges, records of different slices) are accepted, and every run ends by draining the block and comparing the event counters (the AHB counters at the top, `events` at the slice) with the scoreboard's counts. The top bench runs `clk` at the given `period_ns` and `fab_clk` at 2.5 ns, and every run repeats from its seed.
+Both benches check every record against the scoreboard in `tb/rre_tb_pkg.sv`, which follows the interface specification. Placement flags and host addresses are predicted in each slice's placement order, the free orders (lane arbitration, done against ranges, records of different slices) are accepted, a row given out or reported free before its done or aborted record was taken at the `cpl` pins, or less than `QUARANTINE` - 1 ticks after that, fails, and every run ends by draining the block and comparing the event counters (the AHB counters at the top, `events` at the slice) with the scoreboard's counts. The top bench runs `clk` at the given `period_ns` and `fab_clk` at 2.5 ns, and every run repeats from its seed.
 
 ## Top (`rre_top_tb`)
 
@@ -21,7 +21,7 @@ Both benches check every record against the scoreboard in `tb/rre_tb_pkg.sv`, wh
 
 ## Slice (`rre_slice_tb`)
 
-The bench stands in for the top: it allocates rows from a rotating pointer, feeds `in_*`, keeps a two-record output register whose pin side returns `place_taken` a cycle later, and drives `tick` and `cfg_*` directly.
+The bench stands in for the top: it allocates rows from a rotating pointer, feeds `in_*`, keeps a two-record output register whose pin side returns `place_taken` a cycle later, returns `cpl_taken` two or more cycles after it takes each done or aborted record, and drives `tick` and `cfg_*` directly.
 
 | run | what it covers | review finding |
 |---|---|---|
@@ -32,8 +32,9 @@ The bench stands in for the top: it allocates rows from a rotating pointer, feed
 | `+test=sweep +seed=4` | final segment in each cycle around the sweep's last-expiry visit, a completion while ranges are held with the quarantine timed from `free_valid`, a reused row that expires fresh | DR3, second review (3) |
 | `+test=expiry +seed=5` | five rows with 64 ranges each held at `range_ready` while one row is streamed back to back, then with back-pressure | DR2, DR7 |
 | `+test=wrap +seed=6` | time base wrap with the longest and shortest timeouts | DR6 |
-| `+test=order +seed=7` | done and aborted records wait for `place_taken`; completion back-pressure | second review (1) |
+| `+test=order +seed=7` | done and aborted records wait for `place_taken`; a done row stays out of the free list while `cpl_taken` is held back; completion back-pressure | second review (1) |
 | `+test=reset +seed=8` | slice reset in mid-traffic; a descriptor waits from the rise and is not taken at the first edge, while the slice's own reset register is still low; an allocation in the first cycle after the reset and its request completed | |
+| `+test=rows +seed=9` | every row aborted after one expiry and then reused and done after one expiry; each row in turn done, freed and reused with no other row written or freed in between; a row that expired keeps its sweep visit while a stream of duplicates goes to another row | |
 
 Every transfer that the AHB-Lite slave sees from the fourth `fab_clk` edge after `fab_rst_n` falls to the second edge after it rises must get a two-cycle ERROR, and the slave must be idle with OKAY at every other edge of that window. Each lane's `descN_ready` must have risen by the ninth `clk` edge after `rst_n` rises.
 
