@@ -1,0 +1,87 @@
+# The project's own sign-off checks, beside the signoff command
+
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+CHECKS_DIR := $(BUILD)/checks
+SCAN_THREADS ?= 3
+SLICE_LEF ?= $(BUILD)/rre_slice/abstract/rre_slice.lef
+
+.PHONY: check-own check-own-bad check-scan-slice check-scan-top check-slvt check-ir-split check-flat-timing \
+  check-scan-slice-bad check-slvt-bad check-ir-split-bad
+
+check-own: check-scan-slice check-scan-top check-slvt check-ir-split check-flat-timing
+
+check-own-bad: check-scan-slice-bad check-slvt-bad check-ir-split-bad
+
+# scan shift through every chain
+check-scan-slice:
+	FLOW_HOME=$(FLOW_HOME) python3 checks/scan_shift.py rre_slice --threads $(SCAN_THREADS) \
+	  --work $(CHECKS_DIR)/scan_rre_slice
+
+# The slice chains pass through the top and are shifted in the slice's own run.
+check-scan-top:
+	FLOW_HOME=$(FLOW_HOME) python3 checks/scan_shift.py rre_top --threads $(SCAN_THREADS) \
+	  --blackbox $(SLICE_LEF) --work $(CHECKS_DIR)/scan_rre_top
+
+# Two damaged copies of the slice netlist: the 100th flop's scan enable tied
+# low, which only the simulation sees, and the 200th flop's scan input cut.
+check-scan-slice-bad: check-scan-slice
+	mkdir -p $(CHECKS_DIR)/scan_bad
+	awk '/\.SE\(/ && ++seen == 100 { sub(/\.SE\([^)]*\)/, ".SE(1\047b0)") } { print }' \
+	  $(CHECKS_DIR)/scan_rre_slice/netlist.v > $(CHECKS_DIR)/scan_bad/enable_cut.v
+	! cmp -s $(CHECKS_DIR)/scan_rre_slice/netlist.v $(CHECKS_DIR)/scan_bad/enable_cut.v
+	if FLOW_HOME=$(FLOW_HOME) python3 checks/scan_shift.py rre_slice --threads $(SCAN_THREADS) \
+	  --netlist $(CHECKS_DIR)/scan_bad/enable_cut.v --work $(CHECKS_DIR)/scan_bad/enable_cut \
+	  > $(CHECKS_DIR)/scan_bad/enable_cut.log 2>&1; then \
+	  echo "scan_shift passed a chain with a flop's scan enable tied low"; exit 1; fi
+	grep "bits wrong after" $(CHECKS_DIR)/scan_bad/enable_cut.log
+	awk '/\.SI\(/ && ++seen == 200 { sub(/\.SI\([^)]*\)/, ".SI(1\047b0)") } { print }' \
+	  $(CHECKS_DIR)/scan_rre_slice/netlist.v > $(CHECKS_DIR)/scan_bad/input_cut.v
+	! cmp -s $(CHECKS_DIR)/scan_rre_slice/netlist.v $(CHECKS_DIR)/scan_bad/input_cut.v
+	if FLOW_HOME=$(FLOW_HOME) python3 checks/scan_shift.py rre_slice --threads $(SCAN_THREADS) \
+	  --netlist $(CHECKS_DIR)/scan_bad/input_cut.v --work $(CHECKS_DIR)/scan_bad/input_cut \
+	  > $(CHECKS_DIR)/scan_bad/input_cut.log 2>&1; then \
+	  echo "scan_shift passed a chain with a cut scan input"; exit 1; fi
+	grep "is cut after" $(CHECKS_DIR)/scan_bad/input_cut.log
+	echo "scan_shift fails on both damaged netlists as it should"
+
+# SLVT share
+check-slvt:
+	python3 checks/slvt_share.py --work $(CHECKS_DIR)/slvt
+
+# every slice cell swapped to SLVT
+check-slvt-bad: check-slvt
+	mkdir -p $(CHECKS_DIR)/slvt_bad
+	sed -E 's/^( *[A-Za-z0-9]+_ASAP7_75t_)(L|R) /\1SL /' $(CHECKS_DIR)/slvt/rre_slice.v > $(CHECKS_DIR)/slvt_bad/rre_slice.v
+	if python3 checks/slvt_share.py --netlist rre_slice=$(CHECKS_DIR)/slvt_bad/rre_slice.v \
+	  --work $(CHECKS_DIR)/slvt_bad > $(CHECKS_DIR)/slvt_bad/check.log 2>&1; then \
+	  echo "slvt_share passed a slice of SLVT cells alone"; exit 1; fi
+	grep "SLVT share above" $(CHECKS_DIR)/slvt_bad/check.log
+
+# IR drop split between the levels
+check-ir-split:
+	python3 checks/ir_split.py
+
+# Hand-made reports in the sign-off format: each rail of the slice within its
+# share, the top's VDD over its own and the sum over 3%.
+ir_report = printf '{"verdict": "FAIL", "figures": {"ir_drop_pct": %s}, "checks": {"ir": {"status": "pass", "items": [{"name": "drop/VDD", "status": "pass", "text": "%s %% (at most %s)"}, {"name": "drop/VSS", "status": "pass", "text": "%s %% (at most %s)"}]}}}\n'
+check-ir-split-bad:
+	mkdir -p $(CHECKS_DIR)/ir_bad
+	$(ir_report) 0.8 0.8 1 0.5 1 > $(CHECKS_DIR)/ir_bad/rre_slice.json
+	$(ir_report) 2.4 2.4 2 1.1 2 > $(CHECKS_DIR)/ir_bad/rre_top.json
+	if python3 checks/ir_split.py --report rre_slice=$(CHECKS_DIR)/ir_bad/rre_slice.json \
+	  --report rre_top=$(CHECKS_DIR)/ir_bad/rre_top.json > $(CHECKS_DIR)/ir_bad/check.log 2>&1; then \
+	  echo "ir_split passed a top drop over its share"; exit 1; fi
+	grep "over its share of 2%" $(CHECKS_DIR)/ir_bad/check.log
+	grep "in all, over 3%" $(CHECKS_DIR)/ir_bad/check.log
+
+# flat timing, each corner in its own session, both run before the verdict
+check-flat-timing:
+	mkdir -p $(CHECKS_DIR)
+	status=0; \
+	for corner in SS FF; do \
+	  CORNER=$$corner FLOW_HOME=$(FLOW_HOME) sta -no_splash -exit checks/flat_timing.tcl \
+	    > $(CHECKS_DIR)/flat_timing_$$corner.log 2>&1 || status=1; \
+	  grep -v "^Warning" $(CHECKS_DIR)/flat_timing_$$corner.log; \
+	done; \
+	exit $$status
