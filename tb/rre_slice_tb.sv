@@ -1156,6 +1156,11 @@ module rre_slice_tb;
       send(p, 0);
       send(p, 1);
       wait_ended(p, 5000);
+
+      // generations restart at 0 and every other row is free, so these are all stale
+      for (int row = 1; row < ROWS; row++) begin
+        send_id({2'b00, 7'(row), 3'd0}, row % 128);
+      end
       configure(8, 2, 20, 1, 4);
       ticks = 0;
       random_alloc = 1;

@@ -1522,6 +1522,46 @@ module rre_top_tb;
       send(fill[i], 0, i % 4);
     end
     drain("reuse", 100000);
+    free_row_search();
+  endtask
+
+  // With every row taken, one row at a time is freed and must be the one given out next: the row
+  // given out last, the one before it, and the one after it, so the search passes every busy row.
+  task free_row_search();
+    plan_c grid[4][ROWS];
+    plan_c all[$];
+    int last_row[4];
+    configure(3, 1, 1000, 3, 2);
+    for (int i = 0; i < 4 * ROWS; i++) begin
+      plan_c p;
+      request(p, 42'(i) << 16, 0, 16383);
+      all.push_back(p);
+    end
+    foreach (all[i]) begin
+      wait_known(all[i]);
+      grid[all[i].id[11:10]][all[i].id[9:3]] = all[i];
+      last_row[all[i].id[11:10]] = int'(all[i].id[9:3]);
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      int rows[3];
+      rows = '{last_row[slice], (last_row[slice] + ROWS - 1) % ROWS, (last_row[slice] + 1) % ROWS};
+      foreach (rows[k]) begin
+        plan_c p;
+        send(grid[slice][rows[k]], 0, k);
+        wait_ended(grid[slice][rows[k]], 20000);
+        request(p, 42'h3_0000 + 42'(k), 0, 16383);
+        wait_known(p);
+        if (int'(p.id[11:10]) != slice || int'(p.id[9:3]) != rows[k]) begin
+          fail($sformatf("the only free row was %0d of slice %0d, the request got %s", rows[k], slice,
+                         id_text(p.id)));
+        end
+        grid[slice][rows[k]] = p;
+      end
+    end
+    foreach (grid[slice, row]) begin
+      send(grid[slice][row], 0, row % 4);
+    end
+    drain("free row search", 100000);
   endtask
 
   // final segment in each cycle around the sweep's last-expiry visit
@@ -2026,6 +2066,7 @@ module rre_top_tb;
         wait (rst_n == 1'b1);
         foreach (old_ids[i]) begin
           send_id(old_ids[i], 0, i % 4, cycle + 2);
+          send_id({old_ids[i][11:3], 3'd0}, 0, (i + 1) % 4, cycle + 2);
         end
         request(p, 42'h1_0000, 0, 100);
       end

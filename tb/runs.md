@@ -10,11 +10,11 @@ Both benches check every record against the scoreboard in `tb/rre_tb_pkg.sv`, wh
 | `+test=random +seed=1` | random issue and traffic with duplicates, sprayed copies, stale and out-of-range descriptors, expiries, reissue and aborts | |
 | `+test=stress +seed=2` | the same with random back-pressure and bursts on every `placeN_ready`, `cpl_ready` and `reissue_ready` | DR2 |
 | `+test=order +seed=3` | done record held until the last placement (segment 9) is taken at `place0`, the same for an aborted record, then `cpl_ready` held low until issue and the slices stall | second review (1) |
-| `+test=reuse +seed=4` | every row taken; a request lacking segment 7 completes while its ranges are held, its quarantine is not cut short; duplicate and out-of-range right behind the completing segment with the row reused at once; a segment delayed past its reissue delivered after reuse at the shortest quarantine; a reused row expires fresh | DR1, DR3, DR4, second review (3) |
+| `+test=reuse +seed=4` | every row taken; a request lacking segment 7 completes while its ranges are held, its quarantine is not cut short; duplicate and out-of-range right behind the completing segment with the row reused at once; a segment delayed past its reissue delivered after reuse at the shortest quarantine; a reused row expires fresh; then with every row taken, the row given out last, the one before and the one after are freed in turn in each slice and must be given out next | DR1, DR3, DR4, second review (3) |
 | `+test=expiry +seed=5` | six rows with 64 ranges each expire while `reissue_ready` is low, two rows streamed back to back with and without placement back-pressure; then the final segment in each cycle around the sweep's last-expiry visit | DR2, DR3, DR7, second review (3) |
 | `+test=wrap +seed=6` | deadlines across the time base's wrap with timeouts 1, 2, 5000, 8191 and 16383, re-arm across the wrap | DR6 |
 | `+test=registers +seed=7` | reset values, every register's bits, read-only and unmapped writes, size and alignment errors, IDLE, BUSY, unselected and burst transfers, counters and their clearing write | |
-| `+test=reset_core +seed=8` | core reset alone in mid-traffic; a write while `rst_n` is low ends with ERROR, and a write sampled at the first `fab_clk` edge after the core reset ends (the third `clk` edge after the rise) is served; segments of earlier requests and a new request wait at the ports from that cycle; the issue hold of 8 x `QUARANTINE` ticks | DR5, second review (2) |
+| `+test=reset_core +seed=8` | core reset alone in mid-traffic; a write while `rst_n` is low ends with ERROR, and a write sampled at the first `fab_clk` edge after the core reset ends (the third `clk` edge after the rise) is served; segments of earlier requests, the same rows at generation 0, and a new request wait at the ports from that cycle; the issue hold of 8 x `QUARANTINE` ticks | DR5, second review (2) |
 | `+test=reset_fab +seed=9` | fabric reset alone in mid-traffic and during a write; writes sampled while `fab_rst_n` is low and at the first edge after the rise end with a two-cycle ERROR and no effect, and a write sampled at the third edge is served; the core undisturbed | DR5 |
 | `+test=reset_ahb +seed=10` | each reset at its minimum length in each of the first 12 `fab_clk` cycles of a write and of a read, each followed by the writes at the end of the reset as above | DR5 |
 | `+test=reset_random +seed=11 +verilator+rand+reset+2 +verilator+seed+11` | from a random start state, both resets at their minimum length together, then each alone, then together again, with the writes at the end of each reset as above | DR5 |
@@ -33,7 +33,7 @@ The bench stands in for the top: it allocates rows from a rotating pointer, feed
 | `+test=expiry +seed=5` | five rows with 64 ranges each held at `range_ready` while one row is streamed back to back, then with back-pressure | DR2, DR7 |
 | `+test=wrap +seed=6` | time base wrap with the longest and shortest timeouts | DR6 |
 | `+test=order +seed=7` | done and aborted records wait for `place_taken`; a done row stays out of the free list while `cpl_taken` is held back; completion back-pressure | second review (1) |
-| `+test=reset +seed=8` | slice reset in mid-traffic; a descriptor waits from the rise and is not taken at the first edge, while the slice's own reset register is still low; an allocation in the first cycle after the reset and its request completed | |
+| `+test=reset +seed=8` | slice reset in mid-traffic; a descriptor waits from the rise and is not taken at the first edge, while the slice's own reset register is still low; an allocation in the first cycle after the reset and its request completed; then every other row at generation 0 must be stale | |
 | `+test=rows +seed=9` | every row aborted after one expiry and then reused and done after one expiry; each row in turn done, freed and reused with no other row written or freed in between; a row that expired keeps its sweep visit while a stream of duplicates goes to another row | |
 
 Every transfer that the AHB-Lite slave sees from the fourth `fab_clk` edge after `fab_rst_n` falls to the second edge after it rises must get a two-cycle ERROR, and the slave must be idle with OKAY at every other edge of that window. Each lane's `descN_ready` must have risen by the ninth `clk` edge after `rst_n` rises.
