@@ -46,20 +46,6 @@ def latest_database(level):
 
 # Netlist and cell models
 
-def write_netlist(database, netlist, work):
-    if not database.is_file():
-        raise ScanError(f"missing {database}")
-    script = work / "write_netlist.tcl"
-    script.write_text(f"read_db {{{database}}}\n" + RENAME_SHADOWS + f"write_verilog {{{netlist}}}\n")
-    log = work / "write_netlist.log"
-    run(["openroad", "-exit", "-no_init", "-no_splash", str(script)], log, 600)
-    if not netlist.is_file():
-        raise ScanError(f"openroad wrote no {netlist}")
-    shadows = re.findall(r"^shadow net (\S+)$", log.read_text(), re.M)
-    if shadows:
-        print(f"scan_shift: {len(shadows)} nets named like a port but not on it renamed, first {shadows[0]}")
-
-
 # A port buffer can leave the old net with the port's name while the port sits
 # on the buffer's output. write_verilog then names both alike, and the netlist
 # drives the buffer from its own output, so such nets are renamed first.
@@ -73,6 +59,20 @@ foreach port [$block getBTerms] {
   }
 }
 """
+
+
+def write_netlist(database, netlist, work):
+    if not database.is_file():
+        raise ScanError(f"missing {database}")
+    script = work / "write_netlist.tcl"
+    script.write_text(f"read_db {{{database}}}\n" + RENAME_SHADOWS + f"write_verilog {{{netlist}}}\n")
+    log = work / "write_netlist.log"
+    run(["openroad", "-exit", "-no_init", "-no_splash", str(script)], log, 600)
+    if not netlist.is_file():
+        raise ScanError(f"openroad wrote no {netlist}")
+    shadows = re.findall(r"^shadow net (\S+)$", log.read_text(), re.M)
+    if shadows:
+        print(f"scan_shift: {len(shadows)} nets named like a port but not on it renamed, first {shadows[0]}")
 
 
 def write_cell_models(models, work):
