@@ -10,6 +10,8 @@ LEVELS := rre_slice rre_top
 all: ci
 
 include flow/flow.mk
+include checks/checks.mk
+include checks/own.mk
 
 # protocol models, outside CI
 model:
@@ -42,3 +44,22 @@ check-floorplan-slice: $(BUILD)/rre_slice/9_place.odb
 	grep -q "west pins out of order" $(BUILD)/rre_slice/reports/floorplan_check_bad.txt
 	grep -q "do not face each other" $(BUILD)/rre_slice/reports/floorplan_check_bad.txt
 	echo "floorplan check fails on the damaged copy as it should"
+
+# placed slice: legal macros, tied supplies, no unconstrained endpoint, no constraint that matches nothing
+check-place-slice: $(BUILD)/rre_slice/9_place.odb
+	env LEVEL=rre_slice ODB=$< SDC=$(rre_slice_SDC) LIBS="$(LIBS_SS) $(rre_slice_MACRO_LIBS_SS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -exit -no_init -no_splash checks/place_gate.tcl > $(BUILD)/rre_slice/reports/place_gate.txt 2>&1 \
+	  || { cat $(BUILD)/rre_slice/reports/place_gate.txt; exit 1; }
+	if grep "WARNING STA" $(BUILD)/rre_slice/reports/place_gate.txt; then echo "place_gate: constraint warnings"; exit 1; fi
+	grep "place_gate" $(BUILD)/rre_slice/reports/place_gate.txt
+
+# sign-off's early checks: the placed slice, and the top's synthesized netlist
+early: $(BUILD)/rre_slice/9_place.odb $(BUILD)/rre_top/1_synth.v
+	$(SIGNOFF) run signoff/rre_slice.toml --early $(BUILD)/rre_slice/9_place.odb
+	$(SIGNOFF) run signoff/rre_top.toml --early $(BUILD)/rre_top/1_synth.v
+
+xcheck:
+	bash checks/xcheck.sh
+
+# the test command of the README and of CI
+ci: pytest lint xcheck bench place-slice check-place-slice check-floorplan-slice check-spares-slice early

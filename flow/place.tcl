@@ -11,6 +11,9 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 detailed_placement
 check_placement
 
+# repair buffers come without supply connections
+global_connect
+
 estimate_parasitics -placement
 set stage 9_place
 source $::env(FLOW_DIR)/report.tcl
