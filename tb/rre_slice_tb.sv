@@ -1028,6 +1028,7 @@ module rre_slice_tb;
       plan_c waiting;
       longint start;
       configure(8, 0, 1, 1, 2);
+      taken_hold = 1;
       for (int row = 0; row < ROWS; row++) begin
         lives.push_back(new_plan(42'(row) << 20, 1, 1, MODE_DIRECTED));
       end
@@ -1044,6 +1045,10 @@ module rre_slice_tb;
         send(lives[i], 0);
       end
       wait_sent();
+
+      // no row may leave the ended state before its record is taken at the cpl pins
+      wait_cycles(2 * ROWS * 6);
+      taken_hold = 0;
       lives.delete();
       cfg_rearm = 14'd1000;
       model.rearm = 1000;
