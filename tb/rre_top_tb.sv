@@ -1525,31 +1525,33 @@ module rre_top_tb;
     free_row_search();
   endtask
 
-  // With every row taken, one row at a time is freed and must be the one given out next: the row
-  // given out last, the one before it, and the one after it, so the search passes every busy row.
+  // With every row taken, one row at a time is freed and must be the one given out next. Rows 127
+  // and then 126 are found at or above the pointer, and 126 again only after the search wraps, so
+  // both searches pass every busy row below them. Each request is two segments with a duplicate,
+  // which also exercises every row's bitmap and fresh flag.
   task free_row_search();
     plan_c grid[4][ROWS];
     plan_c all[$];
-    int last_row[4];
     configure(3, 1, 1000, 3, 2);
     for (int i = 0; i < 4 * ROWS; i++) begin
       plan_c p;
-      request(p, 42'(i) << 16, 0, 16383);
+      request(p, 42'(i) << 16, 1, 16383);
       all.push_back(p);
     end
     foreach (all[i]) begin
       wait_known(all[i]);
       grid[all[i].id[11:10]][all[i].id[9:3]] = all[i];
-      last_row[all[i].id[11:10]] = int'(all[i].id[9:3]);
     end
     for (int slice = 0; slice < 4; slice++) begin
       int rows[3];
-      rows = '{last_row[slice], (last_row[slice] + ROWS - 1) % ROWS, (last_row[slice] + 1) % ROWS};
+      rows = '{ROWS - 1, ROWS - 2, ROWS - 2};
       foreach (rows[k]) begin
         plan_c p;
         send(grid[slice][rows[k]], 0, k);
+        send(grid[slice][rows[k]], 0, k);
+        send(grid[slice][rows[k]], 1, k);
         wait_ended(grid[slice][rows[k]], 20000);
-        request(p, 42'h3_0000 + 42'(k), 0, 16383);
+        request(p, 42'h3_0000 + 42'(k), 1, 16383);
         wait_known(p);
         if (int'(p.id[11:10]) != slice || int'(p.id[9:3]) != rows[k]) begin
           fail($sformatf("the only free row was %0d of slice %0d, the request got %s", rows[k], slice,
@@ -1560,6 +1562,8 @@ module rre_top_tb;
     end
     foreach (grid[slice, row]) begin
       send(grid[slice][row], 0, row % 4);
+      send(grid[slice][row], 0, row % 4);
+      send(grid[slice][row], 1, row % 4);
     end
     drain("free row search", 100000);
   endtask
@@ -1681,7 +1685,53 @@ module rre_top_tb;
     send(stream[0], 127, 0);
     send(stream[1], 127, 2);
     drain("expiry", 100000);
+    sweep_beside_streams();
     test_race();
+  endtask
+
+  // A stream to one row of each slice must not keep the sweep from the slice's other rows.
+  task sweep_beside_streams();
+    plan_c streams[4];
+    plan_c waiting[4];
+    plan_c issued[$];
+    configure(7, 2, 1000, 3, 2);
+    for (int i = 0; i < 8; i++) begin
+      plan_c p;
+      request(p, 42'h40_0000 + (42'(i) << 12), i < 4 ? 127 : 3, i < 4 ? 16383 : 1);
+      issued.push_back(p);
+    end
+    foreach (issued[i]) begin
+      wait_known(issued[i]);
+      if (i < 4) begin
+        streams[issued[i].id[11:10]] = issued[i];
+      end else begin
+        waiting[issued[i].id[11:10]] = issued[i];
+      end
+    end
+    for (int k = 0; k < 2400; k++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        send(streams[slice], k % 8, slice);
+      end
+    end
+    while (lane_plan[0].size() > 600) begin
+      @(posedge clk);
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      if (waiting[slice].ranges_seen == 0) begin
+        fail($sformatf("no range of %s in 1800 cycles of descriptors to another row of its slice",
+                       id_text(waiting[slice].id)));
+      end
+    end
+    wait_lanes_empty();
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int s = 0; s < 4; s++) begin
+        send(waiting[slice], s, slice);
+      end
+      for (int s = 8; s < 128; s++) begin
+        send(streams[slice], s, slice);
+      end
+    end
+    drain("sweep beside streams", 100000);
   endtask
 
   // time base wrap with the longest and shortest timeouts
