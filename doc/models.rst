@@ -14,7 +14,7 @@ Measured on the project machine, two threads.
 model         size                                             states      rules fired   run time
 ============= ================================================ =========== ============= ========
 rre_messages  1 row, 2 segments, 2-bit generation, 1 reset     267,144     1,713,724     3 s
-rre_pipeline  2 rows, 2 segments, 1-bit generation             4,794,548   30,056,416    101 s
+rre_pipeline  2 rows, 2 segments, 1-bit generation             4,875,012   25,448,092    98 s
 ============= ================================================ =========== ============= ========
 
 Message model
@@ -46,11 +46,9 @@ It leaves out the placements, the slices other than one, the rotating row pointe
 Pipeline model
 --------------
 
-The model holds every table of the slice: both bitmap halves as one row, the context word (base, last segment, and whether the time field is a deadline or a quarantine end), and the row flops (state, generation, fresh flag, reissue count). Each cycle, the environment may offer a descriptor, start an allocation, and set ``placeN_ready``, ``cpl_ready`` and the range port's ready, and in the sweep's decision cycle it decides whether the row has expired or left quarantine.
+The model holds every table of the slice: both bitmap halves as one row, the context word (base, last segment, and whether the time field is a deadline or a quarantine end), and the row flops (state, generation, fresh flag, reissue count). Each cycle, the environment may offer a descriptor, start an allocation, set ``placeN_ready`` and the range port's ready, and let the ``cpl`` pins accept a record, and in the sweep's decision cycle it decides whether the row has expired or left quarantine.
 
-The stages are those of the plan. The ingress register feeds S3, which compares its row with S4, reads the SRAMs or leaves the slot to the sweep. S4 takes the read data, the hold registers or the bypass register (row and context word), applies the fresh flag, sets the stale, out-of-range or duplicate flag and writes the whole row. S5 pushes the placement, completes the request, quarantines the row and writes its quarantine end. The stall is registered from the FIFO counts. The placement FIFO drains through the top output register, and ``place_taken`` returns one cycle after the pin. Each completion entry carries its count of outstanding placements. The sweep reads a row in a free slot, keeps the row and context word, decides two cycles after the read, extracts the range and re-arms when the range has gone. Allocation waits for the context write port and for the row to leave S3 to S5. The context port serves S5 first, then allocation, then the sweep.
-
-Note that the design has moved on from this model in one point. Following the message model's finding, S5 no longer writes the quarantine end: the row waits as ended until the top's ``cpl_taken``, and the sweep then writes the end, so the context port serves allocation first and the sweep second. The pipeline model has not been rerun with that rule, and until it is, the quarantine's start is checked only by the message model and the benches.
+The stages are those of the plan. The ingress register feeds S3, which compares its row with S4, reads the SRAMs or leaves the slot to the sweep. S4 takes the read data, the hold registers or the bypass register (row and context word), applies the fresh flag, sets the stale, out-of-range or duplicate flag and writes the whole row. S5 pushes the placement and completes the request, and the row becomes ended. The stall is registered from the FIFO counts. The placement FIFO drains through the top output register, and ``place_taken`` returns one cycle after the pin. Each completion entry carries its row and its count of outstanding placements. The head moves into the top's output register when that is empty, waits there until the pins accept it, and ``cpl_taken`` comes back with the row in the next cycle. An ended row then becomes restart. The sweep passes free and ended rows and writes the quarantine end of a restart row without a read, which makes the row quarantined. It reads an active or quarantined row in a free slot, keeps the row and context word, decides two cycles after the read, extracts the range and re-arms when the range has gone. Allocation waits for the row to leave S3 to S5. The context port serves allocation first and the sweep second, and a sweep write that loses waits a cycle.
 
 =================== ========= ===========================================
 constant            value     scaled from
@@ -66,7 +64,7 @@ constant            value     scaled from
 ``IN_FLIGHT``       2         descriptors in the ingress register to S5
 =================== ========= ===========================================
 
-A ghost bitmap follows the segments that have arrived for each request. Every merge must see exactly that row and its own context word, every range must come from it, a done must find it full and an abort must not. A re-arm must never be dropped while its request is active, and a quarantined row must never be freed with a deadline in its time field. At the completion FIFO's head a ghost count of the placements pushed before it and not yet taken at the pin must be zero.
+A ghost bitmap follows the segments that have arrived for each request. Every merge must see exactly that row and its own context word, every range must come from it, a done must find it full and an abort must not. A re-arm must never be dropped while its request is active, and a quarantined row must never be freed with a deadline in its time field or before the pins have accepted its done or aborted record. At the completion FIFO's head a ghost count of the placements pushed before it and not yet taken at the pin must be zero.
 
 We had to decide the following:
 
@@ -74,8 +72,9 @@ We had to decide the following:
 * The sweep's decision compares the row state and generation with those it read, and looks for descriptors to the row in S3 to S5, for every outcome including the release from quarantine. When either fails, the row waits for the next pass.
 * The count of a new completion entry includes a placement pushed in the same cycle, and a ``place_taken`` in that cycle.
 * A row's SRAM bits after its request ends are taken as all ones, the leftover that shows a missed fresh flag.
+* The top's side of the completion path is one output register, so the pins can hold a record back for any number of cycles while the slice's FIFO fills behind it.
 
-It leaves out the skid entry of the ingress register, more than two descriptors in flight, the time base and the expiry compare (expiry is a free choice), the B stepping's threshold and range clip, and the event counters. Liveness was cut because rumur's liveness pass did not finish within the limit at this size. Deadlock is covered by rumur's stuttering check and by an invariant that no completion entry waits for more ``place_taken`` pulses than are still to come.
+It leaves out the skid entry of the ingress register, more than two descriptors in flight, the top's holding register, staging FIFO and the records of other slices, the time base and the expiry compare (expiry is a free choice), the B stepping's threshold and range clip, and the event counters. Liveness was cut because rumur's liveness pass did not finish within the limit at this size. Deadlock is covered by rumur's stuttering check and by an invariant that no completion entry waits for more ``place_taken`` pulses than are still to come.
 
 Findings
 --------
@@ -94,22 +93,23 @@ variant                           counterexample                                
                                   hold.
 ``ISSUE_HOLD`` = 0                Without the hold after a core reset, a late segment matches the    ``murphi_reset_hold.txt``
                                   first request after it.
-``REARM_IGNORES_DESCRIPTORS`` = 0 The plan drops a re-arm while a descriptor to the row is in S3 to  ``murphi_rearm_descriptor.txt``
-                                  S5. The request stays expired and is counted again on the next
+``REARM_IGNORES_DESCRIPTORS`` = 0 A re-arm dropped while a descriptor to the row is in S3 to S5      ``murphi_rearm_descriptor.txt``
+                                  leaves the request expired, and it is counted again on the next
                                   pass.
 ``COUNT_OWN_PLACEMENT`` = 0       A done record whose count leaves out the completing descriptor's   ``murphi_done_behind_placement.txt``
                                   own placement leaves cpl while that placement waits at placeN.
-``REARM_CHECKS_ROW`` = 0          A request completes while the sweep waits for the range port. A    ``murphi_sweep_completed_row.txt``
-                                  re-arm that does not check the row overwrites the quarantine end.
 ``SWEEP_CHECKS_ROW`` = 0          The sweep takes ranges from a row that a descriptor in S3 to S5 is ``murphi_sweep_completed_row.txt``
                                   changing.
 ``CONTEXT_BYPASS`` = 0            A bypassed descriptor is merged with the context word that the     ``murphi_context_bypass.txt``
                                   sweep read for another row.
 ``HOLD_REGISTERS`` = 0            A stalled S4 leaves with the read data of the sweep's row.         ``murphi_hold_registers.txt``
+``ENDED_WAITS_FOR_TAKEN`` = 0     The sweep writes the quarantine end of an ended row. The row is    ``murphi_ended_until_taken.txt``
+                                  freed while the pins still hold its done record back in the top's
+                                  output register.
 ================================= ================================================================== ============================================
 
-The first, second and fourth rows are faults of the current specification. The models pass with these rules in their place:
+The first, second and fourth rows were faults of the specification. It now has the following rules, with which the models pass:
 
-* The quarantine counts from the moment the done or aborted record is accepted on ``cpl``, and the transmit side sends no read for an ID after that record. While the plan counts it from the done in the slice, ``QUARANTINE`` would have to cover the lifetime plus the longest time that ``cpl_ready`` and ``reissue_ready`` can be held low.
+* The quarantine counts from the moment the done or aborted record is accepted on ``cpl``, and the transmit side sends no read for an ID after that record. Counted from the done in the slice, ``QUARANTINE`` would have to cover the lifetime plus the longest time that ``cpl_ready`` and ``reissue_ready`` can be held low.
 * The longest segment lifetime must be shorter than 8 x ``QUARANTINE`` ticks, not equal to it, and the issue hold must end only once the time base is past 8 x ``QUARANTINE``. The reset value of 128 ticks still covers 1 ms.
-* A pending re-arm is dropped only when the row is no longer active with the generation that the sweep read. A descriptor in S3 to S5 does not write the deadline, and S5's quarantine write wins the context port, so the re-arm need not wait for it.
+* A pending re-arm is dropped only when the row is no longer active with the generation that the sweep read. A descriptor in S3 to S5 never writes the context word, so the model's re-arm does not wait for it. The plan's wait only keeps a read and a write of one SRAM word out of the same cycle, which the model does not represent. The check of the row before the re-arm no longer has a counterexample, because an ended row keeps its deadline until the sweep writes its quarantine end, so a late re-arm of that row only writes the same field again.

@@ -17,8 +17,8 @@ const
   HOLD_REGISTERS: 1;
   COUNT_OWN_PLACEMENT: 1;
   SWEEP_CHECKS_ROW: 1;
-  REARM_CHECKS_ROW: 1;
   REARM_IGNORES_DESCRIPTORS: 1;
+  ENDED_WAITS_FOR_TAKEN: 1;
 
 type
   Row: 0..ROWS-1;
@@ -27,7 +27,7 @@ type
   Bits: array [Seg] of boolean;
   Outstanding: 0..OUTSTANDING_MAX;
 
-  RowState: enum { Free, Active, Quarantined };
+  RowState: enum { Free, Active, Ended, Restart, Quarantined };
   TimeField: enum { Deadline, QuarantineEnd };
   Flag: enum { New, Duplicate, OutOfRange, Stale };
   Source: enum { FromRead, FromBypass };
@@ -75,6 +75,7 @@ type
   end;
 
   CplEntry: record
+    row: Row;
     count: Outstanding;
     unaccepted: Outstanding;
   end;
@@ -91,6 +92,9 @@ var
   -- what the request holds, as the interface defines it
   arrived: array [Row] of Bits;
   expired_unarmed: array [Row] of boolean;
+
+  -- the pins have accepted the row's done or aborted record
+  end_accepted: array [Row] of boolean;
 
   -- pipeline
   s2: Descriptor;
@@ -110,6 +114,12 @@ var
   outstanding: Outstanding;
   cpl: array [0..CPL_DEPTH-1] of CplEntry;
   cpl_count: 0..CPL_DEPTH;
+
+  -- top output and the cpl_taken return
+  top_cpl_valid: boolean;
+  top_cpl_row: Row;
+  taken_valid: boolean;
+  taken_row: Row;
 
   -- sweep and ranges
   phase: Phase;
@@ -210,11 +220,11 @@ end;
 
 -- The sweep decides only while no range is waiting, so one input serves as
 -- both the expiry test and the range port's ready.
-ruleset d: 0..ROWS*SEGS; place_ready: boolean; cpl_ready: boolean;
+ruleset d: 0..ROWS*SEGS; place_ready: boolean; cpl_accept: boolean;
         choice: boolean; alloc: 0..ROWS do
 rule "cycle"
   (!choice | phase = Decide | range_valid)
-  & (!cpl_ready | cpl_count > 0)
+  & (!cpl_accept | top_cpl_valid)
   & (!place_ready | out_count > 0)
   & (alloc = 0 | (!alloc_valid & top_free[alloc-1]))
   & (d = 0 | (in_ready() & in_flight() < IN_FLIGHT))
@@ -233,6 +243,7 @@ var
   stalled: boolean;
   port_busy: boolean;
   cpl_push: boolean;
+  cpl_ready: boolean;
   accepted: boolean;
   same_row: boolean;
   read_slot: boolean;
@@ -269,6 +280,23 @@ begin
   row_ended := false;
   undefine new_rdata;
   new_rdata.valid := false;
+
+  -- cpl pins and the cpl_taken return
+  cpl_ready := !top_cpl_valid & cpl_count > 0;
+  if taken_valid then
+    if ostate[taken_row] = Ended then
+      state[taken_row] := Restart;
+    endif;
+    taken_valid := false;
+    undefine taken_row;
+  endif;
+  if cpl_accept then
+    end_accepted[top_cpl_row] := true;
+    taken_valid := true;
+    taken_row := top_cpl_row;
+    top_cpl_valid := false;
+    undefine top_cpl_row;
+  endif;
 
   -- S4: merge
   if o4.valid & !stalled then
@@ -344,19 +372,18 @@ begin
     s4.hold_context := rdata.context;
   endif;
 
-  -- S5: placement, completion and the quarantine write
+  -- S5: placement and completion
   if o5.valid & !stalled then
     r := o5.row;
     if o5.flag = New & ostate[r] = Active & ogen[r] = o5.gen & complete(o5.merged, o5.last) then
       if !complete(arrived[r], o5.last) then
         error "done before every segment arrived";
       endif;
-      state[r] := Quarantined;
-      context[r].time := QuarantineEnd;
+      state[r] := Ended;
+      end_accepted[r] := false;
       undefine reissues[r];
       undefine arrived[r];
       expired_unarmed[r] := false;
-      port_busy := true;
       cpl_push := true;
       ended_row := r;
       row_ended := true;
@@ -403,8 +430,8 @@ begin
     s2.seg := (d-1) % SEGS;
   endif;
 
-  -- allocation waits for the write port and for the row to leave S3 to S5
-  if alloc_valid & !port_busy then
+  -- allocation waits for the row to leave S3 to S5
+  if alloc_valid then
     r := alloc_row;
     busy := (o3.valid & o3.row = r) | (o4.valid & o4.row = r) | (o5.valid & o5.row = r);
     if !busy then
@@ -430,8 +457,16 @@ begin
   -- sweep
   switch phase
   case Look:
-    if ostate[pointer] = Free then
+    -- An ended row is passed until cpl_taken, because its quarantine must
+    -- count from the record's acceptance at the pins.
+    if ostate[pointer] = Free | (ostate[pointer] = Ended & ENDED_WAITS_FOR_TAKEN = 1) then
       next_row();
+    elsif ostate[pointer] = Restart | ostate[pointer] = Ended then
+      if !port_busy then
+        context[pointer].time := QuarantineEnd;
+        state[pointer] := Quarantined;
+        next_row();
+      endif;
     elsif (o3.valid & o3.row = pointer) | (o4.valid & o4.row = pointer) then
       next_row();
     elsif read_slot then
@@ -472,7 +507,11 @@ begin
         error "row freed without its quarantine end";
       endif;
       if expired then
+        if !end_accepted[r] then
+          error "row freed before its end record was accepted";
+        endif;
         state[r] := Free;
+        undefine end_accepted[r];
         undefine context[r];
         top_free[r] := true;
       endif;
@@ -482,15 +521,14 @@ begin
     elsif expired_unarmed[r] then
       error "request expired again before its deadline was re-armed";
     elsif reissues[r] = MAX_REISSUE then
-      if ocpl_count < CPL_DEPTH & !cpl_push & !port_busy & !(o5.valid & o5.flag = New) then
+      if ocpl_count < CPL_DEPTH & !cpl_push & !(o5.valid & o5.flag = New) then
         if complete(arrived[r], kept_context.last) then
           error "abort of a request whose segments have all arrived";
         endif;
-        state[r] := Quarantined;
-        context[r].time := QuarantineEnd;
+        state[r] := Ended;
+        end_accepted[r] := false;
         undefine reissues[r];
         undefine arrived[r];
-        port_busy := true;
         cpl_push := true;
         ended_row := r;
         row_ended := true;
@@ -524,10 +562,6 @@ begin
         context[r] := kept_context;
         context[r].time := Deadline;
         expired_unarmed[r] := false;
-        port_busy := true;
-      elsif REARM_CHECKS_ROW = 0 then
-        context[r] := kept_context;
-        context[r].time := Deadline;
         port_busy := true;
       elsif ostate[r] = Active & ogen[r] = kept_gen then
         error "re-arm dropped while the request is still outstanding";
@@ -576,6 +610,8 @@ begin
 
   -- completion FIFO, whose head leaves once its placements are taken
   if cpl_ready & cpl[0].count = 0 then
+    top_cpl_valid := true;
+    top_cpl_row := cpl[0].row;
     if cpl[0].unaccepted != 0 then
       error "done record overtook one of the request's placements";
     endif;
@@ -587,6 +623,7 @@ begin
     if cpl_count = CPL_DEPTH then
       error "completion FIFO overflow";
     endif;
+    cpl[cpl_count].row := ended_row;
     if COUNT_OWN_PLACEMENT = 1 then
       cpl[cpl_count].count := outstanding;
     else
@@ -636,6 +673,7 @@ begin
     undefine reissues[r];
     undefine arrived[r];
     expired_unarmed[r] := false;
+    undefine end_accepted[r];
     top_free[r] := true;
   end;
   clear_descriptor(s2);
@@ -654,6 +692,10 @@ begin
   outstanding := 0;
   undefine cpl;
   cpl_count := 0;
+  top_cpl_valid := false;
+  undefine top_cpl_row;
+  taken_valid := false;
+  undefine taken_row;
   phase := Look;
   pointer := 0;
   wait := 0;
