@@ -8,12 +8,23 @@ foreach lib $::env(LIBS_$corner) {
   read_liberty $lib
 }
 
-# The top gives every slice input its own driver, so the view must not
-# count the SDC's outside driver into each arc as well.
+# The view leaves out the SDC's outside driver, because write_timing_model
+# would count it into every arc, clock included, and the top gives each
+# slice input a driver of its own.
+rename set_driving_cell sdc_driving_cell
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-set_drive 0 [all_inputs]
+rename set_driving_cell {}
+rename sdc_driving_cell set_driving_cell
+
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(ABSTRACT_SPEF)]} {
+  read_spef $::env(ABSTRACT_SPEF)
+} else {
+  set_wire_rc -clock -layer $::env(CLOCK_LAYER)
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name rre_slice_$corner $::env(ABSTRACT_DIR)/rre_slice_$corner.lib
 # Obstructions follow the block's own shapes, so that the top's M6 straps

@@ -78,6 +78,23 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),7_spares,flow/spare
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),8_stitch,flow/scan_stitch.py,$(BUILD)/$(level)/7_spares.odb)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),9_place,flow/place.tcl,$(BUILD)/$(level)/8_stitch.odb,$($(level)_SDC_FILES) $($(level)_MACRO_LIBS_SS))))
 
+# Clock tree, routing and the final database
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),10_cts,flow/$(level)_cts.tcl,$(BUILD)/$(level)/9_place.odb,$($(level)_SDC_FILES) $($(level)_MACRO_LIBS_SS) $($(level)_MACRO_LIBS_FF))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),11_route,flow/route.tcl,$(BUILD)/$(level)/10_cts.odb,$($(level)_SDC_FILES) $($(level)_MACRO_LIBS_SS) $($(level)_MACRO_LIBS_FF))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),12_final,flow/final.tcl,$(BUILD)/$(level)/11_route.odb,$($(level)_SDC_FILES) $($(level)_MACRO_LIBS_SS) $($(level)_MACRO_LIBS_FF))))
+
+# GDS from the final DEF, with the kit's cells and each level's macros merged in
+$(BUILD)/%/12_final.gds: $(BUILD)/%/12_final.odb flow/stream_gds.py
+	@echo "== $* gds"
+	@klayout -zz -rd def_file=$(BUILD)/$*/12_final.def -rd gds_file=$@ -rd design=$* \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $($*_MACRO_LEFS)" -rd gds_files="$(CELL_GDS) $($*_MACRO_GDS)" \
+	  -rd allow_empty="$(GDS_ALLOW_EMPTY)" -r flow/stream_gds.py > $(BUILD)/$*/logs/12_final_gds.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$*/logs/12_final_gds.log; rm -f $@; exit 1; }
+$(BUILD)/rre_top/12_final.gds: $(rre_top_MACRO_GDS)
+$(BUILD)/%/reports/12_final.png: $(BUILD)/%/12_final.odb flow/layout_image.py
+	@klayout -zz -rd def_file=$(BUILD)/$*/12_final.def -rd png_file=$@ -rd width=1200 -rd height=800 \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $($*_MACRO_LEFS)" -r flow/layout_image.py > $(BUILD)/$*/logs/12_final_image.log 2>&1
+
 # Slice views for the top, one session a corner
 $(ABSTRACT_DIR)/abstract.sig: $(BUILD)/rre_slice/$(rre_slice_ABSTRACT_SOURCE).odb flow/abstract.tcl $(rre_slice_SDC_FILES) $(FLOW_COMMON) FORCE
 	$(call signature,$(ABSTRACT_CORNERS))
@@ -85,7 +102,7 @@ $(ABSTRACT_DIR)/rre_slice.lef: $(ABSTRACT_DIR)/abstract.sig
 	@mkdir -p $(ABSTRACT_DIR) $(BUILD)/rre_slice/logs
 	@for corner in $(ABSTRACT_CORNERS); do \
 	  echo "== rre_slice abstract $$corner"; \
-	  env $(call flow_env,rre_slice) CORNER=$$corner ABSTRACT_DIR=$(ABSTRACT_DIR) \
+	  env $(call flow_env,rre_slice) $(rre_slice_ABSTRACT_SETTINGS) CORNER=$$corner ABSTRACT_DIR=$(ABSTRACT_DIR) \
 	    INPUT=$(BUILD)/rre_slice/$(rre_slice_ABSTRACT_SOURCE).odb \
 	    $(OPENROAD) -exit -no_init -no_splash flow/abstract.tcl \
 	    > $(BUILD)/rre_slice/logs/abstract_$$corner.log 2>&1 \
@@ -101,6 +118,7 @@ $(BUILD)/%/reports/9_place.png: $(BUILD)/%/9_place.def flow/layout_image.py
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $($*_MACRO_LEFS)" -r flow/layout_image.py > $(BUILD)/$*/logs/9_place_image.log 2>&1
 
 .PHONY: FORCE synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top image-slice image-top
+.PHONY: cts-slice route-slice final-slice cts-top route-top final-top
 FORCE:
 
 synth-slice: $(BUILD)/rre_slice/1_synth.v
@@ -112,3 +130,9 @@ floorplan-top: $(BUILD)/rre_top/6_pdn.odb
 place-top: $(BUILD)/rre_top/9_place.odb
 image-slice: $(BUILD)/rre_slice/reports/9_place.png
 image-top: $(BUILD)/rre_top/reports/9_place.png
+cts-slice: $(BUILD)/rre_slice/10_cts.odb
+route-slice: $(BUILD)/rre_slice/11_route.odb
+final-slice: $(BUILD)/rre_slice/12_final.gds $(BUILD)/rre_slice/reports/12_final.png $(ABSTRACT_DIR)/rre_slice.lef
+cts-top: $(BUILD)/rre_top/10_cts.odb
+route-top: $(BUILD)/rre_top/11_route.odb
+final-top: $(BUILD)/rre_top/12_final.gds $(BUILD)/rre_top/reports/12_final.png

@@ -10,9 +10,19 @@ if {[file extension $::env(INPUT)] eq ".v"} {
   read_db $::env(INPUT)
 }
 
+# Slow corner alone up to placement, slow and fast from the clock tree on
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach lib $::env(LIBS_SS) {
-  read_liberty $lib
+if {[info exists ::env(CORNERS)]} {
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    foreach lib $::env(LIBS_$corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $::env(LIBS_SS) {
+    read_liberty $lib
+  }
 }
 
 if {[file extension $::env(INPUT)] eq ".v"} {
@@ -20,6 +30,10 @@ if {[file extension $::env(INPUT)] eq ".v"} {
   link_design $::env(DESIGN)
 }
 
+# Port budgets count from the built tree once it exists
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)

@@ -1,6 +1,12 @@
 # Repair and legal placement
 source $::env(FLOW_DIR)/open.tcl
 
+# High-fanout nets as trees, ahead of repair
+source $::env(FLOW_DIR)/fanout_tree.tcl
+foreach net $::env(FANOUT_TREE_NETS) {
+  fanout_tree $net $::env(FANOUT_TREE_BUFFER) $::env(FANOUT_TREE_PITCHES)
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -47,6 +47,16 @@ puts $out "taps $taps"
 puts $out [format "slvt_pct %.1f" [expr {100.0 * $slvt / max(1, $cells)}]]
 puts $out [format "setup_wns_ns %.3f" [expr {[sta::worst_slack_cmd max] / 1e-9}]]
 puts $out [format "setup_tns_ns %.3f" [expr {[sta::total_negative_slack_cmd max] / 1e-9}]]
+
+# Setup at the slow corner and hold at every corner, once both are loaded
+if {[info exists ::env(CORNERS)]} {
+  foreach corner $::env(CORNERS) {
+    puts $out [format "setup_wns_%s_ns %.3f" $corner [expr {[sta::worst_slack -corner $corner -max] / 1000.0}]]
+    puts $out [format "setup_tns_%s_ns %.3f" $corner [expr {[sta::total_negative_slack -corner $corner -max] / 1000.0}]]
+    puts $out [format "hold_wns_%s_ns %.3f" $corner [expr {[sta::worst_slack -corner $corner -min] / 1000.0}]]
+    puts $out [format "hold_tns_%s_ns %.3f" $corner [expr {[sta::total_negative_slack -corner $corner -min] / 1000.0}]]
+  }
+}
 close $out
 puts [exec cat $report_file]
 

@@ -86,6 +86,22 @@ for inst in block.getInsts():
         odb.dbBlockage_create(block, max(core.xMin(), box.xMin() - halo), max(core.yMin(), box.yMin() - halo),
                               min(core.xMax(), box.xMax() + halo), min(core.yMax(), box.yMax() + halo))
 
+# The channels between the slices are left to the clock trunk and to the
+# repeaters of the far slices' nets. Soft blockages keep the top's logic in
+# the strip during global placement and still let repair buffer there.
+slices = [inst for inst in block.getInsts() if inst.getMaster().getName() == "rre_slice"]
+west_column = min(inst.getBBox().xMin() for inst in slices)
+east_column = max(inst.getBBox().xMin() for inst in slices)
+south_row = min(inst.getBBox().yMin() for inst in slices)
+north_row = max(inst.getBBox().yMin() for inst in slices)
+near_east = max(inst.getBBox().xMax() for inst in slices if inst.getBBox().xMin() == west_column)
+south_top = max(inst.getBBox().yMax() for inst in slices if inst.getBBox().yMin() == south_row)
+channels = [(near_east, core.yMin(), east_column, core.yMax()),
+            (west_column - halo, south_top, core.xMax(), north_row)]
+for x_low, y_low, x_high, y_high in channels:
+    odb.dbBlockage_create(block, x_low, y_low, x_high, y_high).setSoft()
+    print(f"macros: channel kept free from {x_low / dbu:.1f} {y_low / dbu:.1f} to {x_high / dbu:.1f} {y_high / dbu:.1f}")
+
 # Top units seeded in bands of the strip that follow their pins on the
 # west edge: a placement lane per band in the south, the AHB slave and
 # registers in the north. Global placement starts from these seeds rather

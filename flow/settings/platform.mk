@@ -27,3 +27,8 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* D
 # Synthesis maps flops from the first threshold voltage
 SYNTH_LIBS := $(LIBS_SS)
 SYNTH_DFF_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+# Layout of the cells for the GDS. The fakeregfiles have none, so their
+# cells stay empty.
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fake.*

@@ -52,7 +52,24 @@ rre_slice.7_spares += SPARE_CLOCK=clk SPARE_SCAN_ENABLE=scan_en MACRO_HALO=2.16
 # stitching and legal placement
 rre_slice.8_stitch = SCAN_CHAINS="clk:0,1,2,3" SYNC_FIRST_STAGE="*stage1*"
 rre_slice.9_place = SETUP_MARGIN=0.0
+rre_slice.9_place += FANOUT_TREE_NETS=scan_en FANOUT_TREE_BUFFER=BUFx12f_ASAP7_75t_L FANOUT_TREE_PITCHES="8 40 200"
 
-# views for the top
-rre_slice_ABSTRACT_SOURCE := 9_place
+# clock tree: clustered sinks, wires on M5, repair at SS and FF
+# Hold keeps 10 ps in hand for the 4 to 6 ps that a slice loses in flat
+# timing at the top.
+rre_slice_CORNERS := CORNERS="SS FF" CLOCK_LAYER=M5 SETUP_MARGIN=0 HOLD_MARGIN=10
+rre_slice.10_cts = $(rre_slice_CORNERS) CTS_BUFFERS=BUFx12f_ASAP7_75t_L CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_L
+rre_slice.10_cts += CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=40
+
+# routing on M2 to M5
+rre_slice.11_route = $(rre_slice_CORNERS) CLOCK_TREE_BUILT=1 SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M3-M5
+rre_slice.11_route += LAYER_ADJUSTMENTS="M2:0.5 M3:0.3 M4:0.2 M5:0.2"
+
+# fill and extraction
+rre_slice.12_final = $(rre_slice_CORNERS) CLOCK_TREE_BUILT=1
+rre_slice.12_final += FILL_CELLS="FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R"
+
+# views for the top, from the built tree
+rre_slice_ABSTRACT_SOURCE := 10_cts
+rre_slice_ABSTRACT_SETTINGS := CLOCK_LAYER=M5
 ABSTRACT_CORNERS := SS FF TT

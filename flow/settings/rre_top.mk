@@ -29,7 +29,8 @@ rre_top.5_macros += STRIP_BANDS="u_place_out0:0:0.12 u_place_out1:0.12:0.24 u_pl
 
 # power grid
 rre_top.6_pdn = STRAP_PITCH=5.4 M7_PITCH=10.8 TAP_PITCH=25 MACRO_HALO=2.16
-rre_top.7_gplace = PLACE_DENSITY=0.62 GPLACE_OPTIONS="-skip_initial_place"
+# The strip holds the top's logic at about 72%, so its target density sits above that.
+rre_top.7_gplace = PLACE_DENSITY=0.8 GPLACE_OPTIONS="-skip_initial_place"
 
 # spares
 # Same clusters and rule as the slice, over the placement output registers
@@ -45,3 +46,18 @@ rre_top.7_spares += SPARE_CLOCK=clk SPARE_SCAN_ENABLE=scan_en MACRO_HALO=2.16
 # stitching and legal placement
 rre_top.8_stitch = SCAN_CHAINS="clk:16,17,18,19 fab_clk:20" SYNC_FIRST_STAGE="*stage1*"
 rre_top.9_place = SETUP_MARGIN=0.0
+rre_top.9_place += FANOUT_TREE_NETS=scan_en FANOUT_TREE_BUFFER=BUFx12f_ASAP7_75t_L FANOUT_TREE_PITCHES="8 40 200"
+
+# clock tree: own root, trunk and H to the slices, a built tree in the strip
+rre_top_CORNERS := CORNERS="SS FF" CLOCK_LAYER=M5 SETUP_MARGIN=0 HOLD_MARGIN=10
+rre_top.10_cts = $(rre_top_CORNERS) TRUNK_BUFFER=BUFx24_ASAP7_75t_L TRUNK_SPACING=40
+rre_top.10_cts += CTS_BUFFERS=BUFx12f_ASAP7_75t_L CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_L
+rre_top.10_cts += CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=40 BALANCE_CORNER=SS
+
+# routing on M2 to M7, over the slices on M6 and M7
+rre_top.11_route = $(rre_top_CORNERS) CLOCK_TREE_BUILT=1 SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7
+rre_top.11_route += LAYER_ADJUSTMENTS="M2:0.5 M3:0.3 M4:0.2 M5:0.2 M6:0.1 M7:0.1"
+
+# fill and extraction
+rre_top.12_final = $(rre_top_CORNERS) CLOCK_TREE_BUILT=1 FILL_CELLS="FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R"
+rre_top_MACRO_GDS = $(BUILD)/rre_slice/12_final.gds

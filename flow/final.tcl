@@ -1,0 +1,26 @@
+# Fill, extraction and the final timing of a routed level
+source $::env(FLOW_DIR)/open.tcl
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# The database and DEF go out before extraction, which drops the router's patches.
+write_db $::env(OUTPUT)
+write_def [file rootname $::env(OUTPUT)].def
+write_verilog [file rootname $::env(OUTPUT)].v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef [file rootname $::env(OUTPUT)].spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+set stage 12_final
+source $::env(FLOW_DIR)/report.tcl
+report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $::env(REPORT_DIR)/12_final_hold.txt
+report_clock_skew > $::env(REPORT_DIR)/12_final_clock.txt
+report_clock_latency -include_internal_latency >> $::env(REPORT_DIR)/12_final_clock.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORT_DIR)/12_final_electrical.txt

@@ -1,0 +1,51 @@
+# Global route with repair, antennas, then detailed route
+source $::env(FLOW_DIR)/open.tcl
+
+set_wire_rc -clock -layer $::env(CLOCK_LAYER)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+foreach adjustment $::env(LAYER_ADJUSTMENTS) {
+  lassign [split $adjustment :] layer value
+  set_global_routing_layer_adjustment $layer $value
+}
+
+# Global route, which must leave no overflow
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $::env(REPORT_DIR)/11_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair on global-route parasitics
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/11_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/11_congestion_timing.rpt
+check_placement
+
+estimate_parasitics -global_routing
+set stage 11_groute
+source $::env(FLOW_DIR)/report.tcl
+
+# Antennas by diodes before detailed route
+if {[check_antennas]} {
+  repair_antennas -iterations 5 -ratio_margin 20
+  check_placement
+}
+
+# Detailed route, with a diode round for whatever antennas remain
+detailed_route -output_drc $::env(REPORT_DIR)/11_route_drc.rpt -droute_end_iter 64 -verbose 1
+set antennas [check_antennas -report_file $::env(REPORT_DIR)/11_antennas.txt]
+for {set round 0} {$antennas && $round < 3} {incr round} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORT_DIR)/11_route_drc.rpt -droute_end_iter 64 -verbose 1
+  set antennas [check_antennas -report_file $::env(REPORT_DIR)/11_antennas.txt]
+}
+
+write_db $::env(OUTPUT)

@@ -1,0 +1,184 @@
+# Top clock: an H from the channel crossing to the slices, a branch to the strip
+source $::env(FLOW_DIR)/open.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_net [[$block findBTerm clk] getNet]
+
+# Trunk buffers stand where the plan puts them, legalized later.
+proc trunk_buffer {name x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TRUNK_BUFFER)] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# The SRAMs join the strip's register tree after it is built, as in the slice.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {rclk wclk}} {
+      lappend sram_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+
+# Slice clock pins, and the crossing of the channels between them
+foreach index {0 1 2 3} {
+  set iterm [[$block findInst u_slice$index] findITerm clk]
+  lassign [$iterm getAvgXY] found x y
+  set slice_pin($index) [list $iterm $x $y]
+}
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [$port_box yMin]
+set cross_y [expr {([lindex $slice_pin(0) 2] + [lindex $slice_pin(2) 2]) / 2}]
+set west_x [expr {([lindex $slice_pin(0) 1] + [lindex $slice_pin(2) 1]) / 2}]
+set east_x [expr {([lindex $slice_pin(1) 1] + [lindex $slice_pin(3) 1]) / 2}]
+puts [format "cts: crossing at %.1f %.1f um, arms to %.1f and %.1f um" [expr {$port_x / double($dbu)}] \
+  [expr {$cross_y / double($dbu)}] [expr {$west_x / double($dbu)}] [expr {$east_x / double($dbu)}]]
+
+# Root at the port, trunk down the channel between the slice columns
+set strip_sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {![[$iterm getInst] isBlock]} {
+    lappend strip_sinks $iterm
+  }
+  $iterm disconnect
+}
+set step [expr {2 * $dbu}]
+set root [trunk_buffer clk_root $port_x [expr {$port_y - $step}] $clock_net]
+set trunk $root
+set trunk_stops [expr {int(($port_y - $cross_y) / ($::env(TRUNK_SPACING) * $dbu))}]
+for {set stop 1} {$stop <= $trunk_stops} {incr stop} {
+  set y [expr {$port_y - $step - $stop * ($port_y - $step - $cross_y) / ($trunk_stops + 1)}]
+  set trunk [trunk_buffer clk_trunk$stop $port_x $y $trunk]
+}
+set centre [trunk_buffer clk_h $port_x $cross_y $trunk]
+
+# H arms of equal length along the middle channel, each end feeding a
+# south slice and the mirrored north slice above it
+set west [trunk_buffer clk_h_west $west_x $cross_y $centre]
+set east [trunk_buffer clk_h_east $east_x $cross_y $centre]
+foreach {index net} [list 0 $west 2 $west 1 $east 3 $east] {
+  [lindex $slice_pin($index) 0] connect $net
+}
+
+# Strip branch from the root, with buffers of its own beside the trunk and
+# then west along the middle channel, so that its tree starts at the middle
+# of the strip
+set branch $root
+set side [expr {$port_x + 3 * $dbu}]
+for {set stop 1} {$stop <= $trunk_stops} {incr stop} {
+  set y [expr {$port_y - $step - $stop * ($port_y - $step - $cross_y) / ($trunk_stops + 1)}]
+  set branch [trunk_buffer clk_branch$stop $side $y $branch]
+}
+set core [$block getCoreArea]
+set strip_x [expr {([$core xMin] + [[[$block findInst u_slice0] getBBox] xMin]) / 2}]
+set west_stops [expr {int(($side - $strip_x) / ($::env(TRUNK_SPACING) * $dbu))}]
+for {set stop 0} {$stop < $west_stops} {incr stop} {
+  set x [expr {$side - $stop * ($side - $strip_x) / $west_stops}]
+  set branch [trunk_buffer clk_branch_west$stop $x [expr {$cross_y - 3 * $dbu}] $branch]
+}
+set strip [trunk_buffer clk_strip $strip_x $cross_y $branch]
+foreach iterm $strip_sinks {
+  $iterm connect $strip
+}
+
+# Trunk legalized and then held, so that later placement leaves it alone
+global_connect
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match clk_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Trees on the strip branch, on fab_clk and behind the clock gates
+set tree_nets [list [$strip getName] [[[$block findBTerm fab_clk] getNet] getName]]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set_wire_rc -clock -layer $::env(CLOCK_LAYER)
+clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+
+# Each SRAM clock pin joins the nearest leaf of the strip's register tree
+proc under {net root} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq $root} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  foreach sink [$net getITerms] {
+    if {[[$sink getMTerm] getName] eq "CLK" && [string match SDFH* [[[$sink getInst] getMaster] getName]]} {
+      if {[under $net $strip]} {
+        lappend leaves [list $net {*}[$inst getLocation]]
+      }
+      break
+    }
+  }
+}
+if {![llength $leaves]} {
+  error "cts: no leaf of the strip tree drives a flop"
+}
+foreach iterm $sram_pins {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+source $::env(FLOW_DIR)/clock_gates.tcl
+balance_clock_gates $strip
+detailed_placement
+
+# Budgets again, now from the registers' mean clock arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+set stage 10_cts_tree
+source $::env(FLOW_DIR)/clock_report.tcl
+
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+set stage 10_cts
+source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/clock_report.tcl
+
+write_db $::env(OUTPUT)
