@@ -1532,6 +1532,8 @@ module rre_top_tb;
   task free_row_search();
     plan_c grid[4][ROWS];
     plan_c all[$];
+    longint start;
+    longint bound;
     configure(3, 1, 1000, 3, 2);
     for (int i = 0; i < 4 * ROWS; i++) begin
       plan_c p;
@@ -1560,6 +1562,41 @@ module rre_top_tb;
         grid[slice][rows[k]] = p;
       end
     end
+    // Every row again: aborted after one expiry, so the deadline left in its context word has
+    // passed, and given out once more only after its own quarantine.
+    configure(3, 60, 1, 1, 2);
+    bound = 60 * 4 + 2 * ROWS * (2 + 4) + 4 * 4 + 4 * ROWS * 8;
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (grid[slice, row]) begin
+        send(grid[slice][row], 0, row % 4);
+        send(grid[slice][row], 0, row % 4);
+        send(grid[slice][row], 1, row % 4);
+      end
+      all.delete();
+      for (int i = 0; i < 4 * ROWS; i++) begin
+        plan_c p;
+        request(p, 42'(i) << 20, 1, pass == 0 ? 1 : 16383);
+        all.push_back(p);
+      end
+      foreach (all[i]) begin
+        // the restart write waits for one pass, and the free for one more after the quarantine
+        while (pass == 1 && !all[i].known) begin
+          @(posedge clk);
+          if (cycle - start > bound) begin
+            fail($sformatf("rows not back %0d cycles after their aborted records", bound));
+          end
+        end
+        wait_known(all[i]);
+        grid[all[i].id[11:10]][all[i].id[9:3]] = all[i];
+      end
+      if (pass == 0) begin
+        foreach (all[i]) begin
+          wait_ended(all[i], 100000);
+        end
+        start = cycle;
+      end
+    end
+    $display("free row search: rows back %0d cycles after their aborted records", cycle - start);
     foreach (grid[slice, row]) begin
       send(grid[slice][row], 0, row % 4);
       send(grid[slice][row], 0, row % 4);
@@ -1689,46 +1726,45 @@ module rre_top_tb;
     test_race();
   endtask
 
-  // A stream to one row of each slice must not keep the sweep from the slice's other rows.
+  // A stream of first arrivals to other rows of each slice must not keep the sweep from a row
+  // that expires, since only a descriptor or a completion of the swept row puts it off.
   task sweep_beside_streams();
-    plan_c streams[4];
+    plan_c streams[4][$];
     plan_c waiting[4];
     plan_c issued[$];
     configure(7, 2, 1000, 3, 2);
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 60; i++) begin
       plan_c p;
-      request(p, 42'h40_0000 + (42'(i) << 12), i < 4 ? 127 : 3, i < 4 ? 16383 : 1);
+      request(p, 42'h40_0000 + (42'(i) << 12), i < 56 ? 127 : 3, i < 56 ? 16383 : 1);
       issued.push_back(p);
+      if (i == 55) begin
+        foreach (issued[j]) begin
+          wait_known(issued[j]);
+          streams[issued[j].id[11:10]].push_back(issued[j]);
+        end
+      end
     end
-    foreach (issued[i]) begin
+    foreach (streams[slice]) begin
+      foreach (streams[slice][j]) begin
+        for (int s = 0; s < 128; s++) begin
+          send(streams[slice][j], s, slice);
+        end
+      end
+    end
+    for (int i = 56; i < 60; i++) begin
       wait_known(issued[i]);
-      if (i < 4) begin
-        streams[issued[i].id[11:10]] = issued[i];
-      end else begin
-        waiting[issued[i].id[11:10]] = issued[i];
-      end
+      waiting[issued[i].id[11:10]] = issued[i];
     end
-    for (int k = 0; k < 2400; k++) begin
-      for (int slice = 0; slice < 4; slice++) begin
-        send(streams[slice], k % 8, slice);
-      end
-    end
-    while (lane_plan[0].size() > 600) begin
+    while (lane_plan[0].size() > 300) begin
       @(posedge clk);
     end
     for (int slice = 0; slice < 4; slice++) begin
       if (waiting[slice].ranges_seen == 0) begin
-        fail($sformatf("no range of %s in 1800 cycles of descriptors to another row of its slice",
+        fail($sformatf("no range of %s while first arrivals streamed to other rows of its slice",
                        id_text(waiting[slice].id)));
       end
-    end
-    wait_lanes_empty();
-    for (int slice = 0; slice < 4; slice++) begin
       for (int s = 0; s < 4; s++) begin
         send(waiting[slice], s, slice);
-      end
-      for (int s = 8; s < 128; s++) begin
-        send(streams[slice], s, slice);
       end
     end
     drain("sweep beside streams", 100000);

@@ -10,8 +10,8 @@ Both benches check every record against the scoreboard in `tb/rre_tb_pkg.sv`, wh
 | `+test=random +seed=1` | random issue and traffic with duplicates, sprayed copies, stale and out-of-range descriptors, expiries, reissue and aborts | |
 | `+test=stress +seed=2` | the same with random back-pressure and bursts on every `placeN_ready`, `cpl_ready` and `reissue_ready` | DR2 |
 | `+test=order +seed=3` | done record held until the last placement (segment 9) is taken at `place0`, the same for an aborted record, then `cpl_ready` held low until issue and the slices stall | second review (1) |
-| `+test=reuse +seed=4` | every row taken; a request lacking segment 7 completes while its ranges are held, its quarantine is not cut short; duplicate and out-of-range right behind the completing segment with the row reused at once; a segment delayed past its reissue delivered after reuse at the shortest quarantine; a reused row expires fresh; then with every row taken by a two-segment request, rows 127, 126 and again 126 of each slice are freed in turn and must be given out next, once found at or above the pointer and once after the search wraps | DR1, DR3, DR4, second review (3) |
-| `+test=expiry +seed=5` | six rows with 64 ranges each expire while `reissue_ready` is low, two rows streamed back to back with and without placement back-pressure; then a row in each slice expires while a stream of duplicates goes to another row of that slice; then the final segment in each cycle around the sweep's last-expiry visit | DR2, DR3, DR7, second review (3) |
+| `+test=reuse +seed=4` | every row taken; a request lacking segment 7 completes while its ranges are held, its quarantine is not cut short; duplicate and out-of-range right behind the completing segment with the row reused at once; a segment delayed past its reissue delivered after reuse at the shortest quarantine; a reused row expires fresh; then with every row taken by a two-segment request, rows 127, 126 and again 126 of each slice are freed in turn and must be given out next, once found at or above the pointer and once after the search wraps; then every row is aborted after one expiry and must be given out again no sooner than `QUARANTINE` ticks after its aborted record and within two sweep passes more | DR1, DR3, DR4, second review (3) |
+| `+test=expiry +seed=5` | six rows with 64 ranges each expire while `reissue_ready` is low, two rows streamed back to back with and without placement back-pressure; then a row in each slice expires while first arrivals stream to other rows of that slice; then the final segment in each cycle around the sweep's last-expiry visit | DR2, DR3, DR7, second review (3) |
 | `+test=wrap +seed=6` | deadlines across the time base's wrap with timeouts 1, 2, 5000, 8191 and 16383, re-arm across the wrap | DR6 |
 | `+test=registers +seed=7` | reset values, every register's bits, read-only and unmapped writes, size and alignment errors, IDLE, BUSY, unselected and burst transfers, counters and their clearing write | |
 | `+test=reset_core +seed=8` | core reset alone in mid-traffic; a write while `rst_n` is low ends with ERROR, and a write sampled at the first `fab_clk` edge after the core reset ends (the third `clk` edge after the rise) is served; segments of earlier requests, the same rows at generation 0, and a new request wait at the ports from that cycle; the issue hold of 8 x `QUARANTINE` ticks | DR5, second review (2) |
