@@ -4,7 +4,8 @@
 # y, of the covered logic. The second run must fail on a copy with a hole
 # in the NAND2 spares.
 SPARE_REACH_UM := 15
-spare_env = SPARE_LOGIC="$($(1)_SPARE_LOGIC)" SPARE_CELLS="$($(1)_SPARE_CELLS)" SPARE_REACH_UM=$(SPARE_REACH_UM)
+spare_env = SPARE_LOGIC="$($(1)_SPARE_LOGIC)" SPARE_SKIP="$($(1)_SPARE_SKIP)" SPARE_CELLS="$($(1)_SPARE_CELLS)" \
+  SPARE_REACH_UM=$(SPARE_REACH_UM)
 
 .PHONY: check-spares-slice check-spares-top
 check-spares-slice: SPARE_LEVEL = rre_slice

@@ -1,5 +1,5 @@
 # Distance from the covered logic to the nearest free spare of each type, run as:
-# openroad -python checks/spare_distance.py ODB, with SPARE_LOGIC, SPARE_CELLS and SPARE_REACH_UM set
+# openroad -python checks/spare_distance.py ODB, with SPARE_LOGIC, SPARE_SKIP, SPARE_CELLS and SPARE_REACH_UM set
 import fnmatch
 import math
 import os
@@ -11,7 +11,7 @@ import odb
 
 if len(sys.argv) != 2:
     raise SystemExit("spare_distance: usage spare_distance.py ODB")
-for name in ("SPARE_LOGIC", "SPARE_CELLS", "SPARE_REACH_UM"):
+for name in ("SPARE_LOGIC", "SPARE_SKIP", "SPARE_CELLS", "SPARE_REACH_UM"):
     if not os.environ.get(name, "").strip():
         raise SystemExit(f"spare_distance: {name} is not set")
 
@@ -38,10 +38,13 @@ def is_placed(inst):
     return inst.getPlacementStatus() in ("PLACED", "LEGAL", "FIRM", "LOCKED", "COVER")
 
 
-# Covered logic, by the same instance patterns as the spare stage
+# Covered logic, by the same instance patterns as the spare stage, without
+# the buffers that placement repair adds
+repair_buffer = re.compile(os.environ["SPARE_SKIP"])
 logic = []
 for pattern in os.environ["SPARE_LOGIC"].split():
-    found = [inst for inst in block.getInsts() if fnmatch.fnmatchcase(plain_name(inst), pattern)]
+    found = [inst for inst in block.getInsts() if fnmatch.fnmatchcase(plain_name(inst), pattern)
+             and not repair_buffer.fullmatch(plain_name(inst).split("/")[-1])]
     if not found:
         raise SystemExit(f"spare_distance: no instance matches {pattern}")
     logic.extend(found)

@@ -37,7 +37,8 @@ rre_slice.7_gplace = PLACE_DENSITY=0.62 GPLACE_OPTIONS=""
 # One cell of each type to a cluster, on a grid of at most 12 um over the
 # merge, retire, range and placement FIFO control. The grid sets the count,
 # and when 2% of the cell area asks for more, the extra clusters go to the
-# centres of the squares with the most logic. In the slice the two nearly
+# centres of the squares with the most logic. Buffers from placement
+# repair, named by the resizer, are not covered. In the slice the two nearly
 # agree, so the spares come to about 2% whichever sets the count. The FIFO
 # control is named by its registers and entry clock gates, because its
 # gates carry no names.
@@ -45,7 +46,9 @@ rre_slice_SPARE_LOGIC := u_merge/* u_retire/* u_range/* u_place/write_index* u_p
   u_place/level* u_place/pending_q* u_place/stall* u_place/g_entry*
 rre_slice_SPARE_CELLS := NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R AOI22x1_ASAP7_75t_R \
   OAI22x1_ASAP7_75t_R XNOR2x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
-rre_slice.7_spares = SPARE_LOGIC="$(rre_slice_SPARE_LOGIC)" SPARE_CELLS="$(rre_slice_SPARE_CELLS)"
+rre_slice_SPARE_SKIP := (place|wire|load_slew|rebuffer|split)[0-9]+
+rre_slice.7_spares = SPARE_LOGIC="$(rre_slice_SPARE_LOGIC)" SPARE_SKIP="$(rre_slice_SPARE_SKIP)"
+rre_slice.7_spares += SPARE_CELLS="$(rre_slice_SPARE_CELLS)"
 rre_slice.7_spares += SPARE_TIE="TIELOx1_ASAP7_75t_R L" SPARE_SHARE=2 SPARE_PITCH=12 SPARE_CLUSTER_ROWS=3
 rre_slice.7_spares += SPARE_CLOCK=clk SPARE_SCAN_ENABLE=scan_en MACRO_HALO=2.16
 

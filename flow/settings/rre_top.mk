@@ -34,12 +34,14 @@ rre_top.7_gplace = PLACE_DENSITY=0.8 GPLACE_OPTIONS="-skip_initial_place"
 
 # spares
 # Same clusters and rule as the slice, over the placement output registers
-# and both merges. That logic runs along the strip and into the channels
-# between the slices, so the grid needs far more than 2% of the cell area
-# and sets the count.
+# and both merges. That logic runs the length of the strip and around the
+# SRAM column, so the grid sets the count, somewhat above 2% of the cell
+# area.
 rre_top_SPARE_LOGIC := u_place_out* u_cpl_merge/* u_reissue_merge/*
 rre_top_SPARE_CELLS := $(rre_slice_SPARE_CELLS)
-rre_top.7_spares = SPARE_LOGIC="$(rre_top_SPARE_LOGIC)" SPARE_CELLS="$(rre_top_SPARE_CELLS)"
+rre_top_SPARE_SKIP := $(rre_slice_SPARE_SKIP)
+rre_top.7_spares = SPARE_LOGIC="$(rre_top_SPARE_LOGIC)" SPARE_SKIP="$(rre_top_SPARE_SKIP)"
+rre_top.7_spares += SPARE_CELLS="$(rre_top_SPARE_CELLS)"
 rre_top.7_spares += SPARE_TIE="TIELOx1_ASAP7_75t_R L" SPARE_SHARE=2 SPARE_PITCH=12 SPARE_CLUSTER_ROWS=3
 rre_top.7_spares += SPARE_CLOCK=clk SPARE_SCAN_ENABLE=scan_en MACRO_HALO=2.16
 
