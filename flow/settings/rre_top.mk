@@ -34,9 +34,9 @@ rre_top.7_gplace = PLACE_DENSITY=0.8 GPLACE_OPTIONS="-skip_initial_place"
 
 # spares
 # Same clusters and rule as the slice, over the placement output registers
-# and both merges. That logic runs the length of the strip and around the
-# SRAM column, so the grid sets the count, somewhat above 2% of the cell
-# area.
+# and both merges, which run the length of the strip beside the SRAM
+# column. Here too the grid and the area rule land within a few clusters of
+# each other, so the spares come to about 2%.
 rre_top_SPARE_LOGIC := u_place_out* u_cpl_merge/* u_reissue_merge/*
 rre_top_SPARE_CELLS := $(rre_slice_SPARE_CELLS)
 rre_top_SPARE_SKIP := $(rre_slice_SPARE_SKIP)
