@@ -5,7 +5,7 @@ THREADS ?= 4
 SIGNOFF ?= signoff
 LEVELS := rre_slice rre_top
 
-.PHONY: all ci model pytest lint bench early signoff handoff clean
+.PHONY: all ci model pytest lint bench early xcheck signoff handoff clean check-place-slice check-floorplan-slice
 
 all: ci
 
@@ -63,3 +63,28 @@ xcheck:
 
 # the test command of the README and of CI
 ci: pytest lint xcheck bench place-slice check-place-slice check-floorplan-slice check-spares-slice early
+
+# every level from a clean checkout to GDS, the signoff command, then the project's own checks
+signoff: final-slice final-top
+	$(SIGNOFF) run signoff/rre_slice.toml
+	$(SIGNOFF) run signoff/rre_top.toml
+	$(MAKE) check-own check-own-bad check-spares-slice check-spares-top check-floorplan-slice
+
+# views for chip integration, from the signed-off runs
+HANDOFF := $(BUILD)/handoff
+handoff:
+	for level in $(LEVELS); do \
+	  out=$(HANDOFF)/$$level; mkdir -p $$out; \
+	  cp $(BUILD)/$$level/12_final.gds $$out/$$level.gds || exit 1; \
+	  cp $(BUILD)/signoff/$$level/layout/final.v $$out/$$level.v || exit 1; \
+	  for spef in $(BUILD)/signoff/$$level/parasitics/*.spef; do cp $$spef $$out/ || exit 1; done; \
+	  cp constraints/$${level}_common.sdc constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $$out/ || exit 1; \
+	done
+	for level in $(LEVELS); do \
+	  for corner in SS FF TT; do \
+	    spef=$$(ls $(BUILD)/signoff/$$level/parasitics/*$$corner*.spef | head -1); \
+	    env $(call flow_env,$$level) CORNER=$$corner VIEW_DIR=$(HANDOFF)/$$level VIEW_SPEF=$$spef \
+	      INPUT=$(BUILD)/$$level/12_final.odb $(OPENROAD) -exit -no_init -no_splash flow/views.tcl \
+	      > $(HANDOFF)/$$level/views_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$$level/views_$$corner.log; exit 1; }; \
+	  done; \
+	done
