@@ -2188,6 +2188,32 @@ module rre_top_tb;
     end
     random_phase(1500, 0);
     drain("reset_core", 200000);
+
+    // a hold of 8 x 4200 ticks of one cycle outlasts the 15-bit time base
+    pulse_core_reset(16);
+    request(p, 42'h2_0000, 0, 100);
+    wait_cycles(20);
+    ahb_write(REG_TICK_DIV, 32'd0);
+    ahb_write(REG_QUARANTINE, 32'd4200);
+    cfg_tick_div = 0;
+    cfg_quarantine = 4200;
+    model.tick_cycles = 1;
+    model.quarantine = 4200;
+    while (cycle < core_rise_cycle + 800 + 32768 + 200) begin
+      @(posedge clk);
+    end
+    ahb_read(REG_STATUS, status);
+    if (status[0] !== 1'b1 || p.known || status[30:16] > 1000) begin
+      fail($sformatf("STATUS reads %08h after the time base wrapped during the issue hold", status));
+    end
+    wait_known(p);
+    hold = issue_accept_cycle - core_rise_cycle;
+    if (hold < 799 + 8 * 4200 - 1 || hold > 800 + 8 * 4200 + 60) begin
+      fail($sformatf("issue taken %0d cycles after the core reset; the hold of 33600 ticks ends after about %0d",
+                     hold, 800 + 8 * 4200));
+    end
+    send(p, 0, 0);
+    drain("hold across the wrap", 20000);
   endtask
 
   // fabric reset alone in mid-traffic; the core keeps going

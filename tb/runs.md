@@ -14,7 +14,7 @@ Both benches check every record against the scoreboard in `tb/rre_tb_pkg.sv`, wh
 | `+test=expiry +seed=5` | six rows with 64 ranges each expire while `reissue_ready` is low, two rows streamed back to back with and without placement back-pressure; then a row in each slice expires while first arrivals stream to other rows of that slice; then the final segment in each cycle around the sweep's last-expiry visit | DR2, DR3, DR7, second review (3) |
 | `+test=wrap +seed=6` | deadlines across the time base's wrap with timeouts 1, 2, 5000, 8191 and 16383, re-arm across the wrap | DR6 |
 | `+test=registers +seed=7` | reset values, every register's bits, read-only and unmapped writes, size and alignment errors, IDLE, BUSY, unselected and burst transfers, counters and their clearing write | |
-| `+test=reset_core +seed=8` | core reset alone in mid-traffic; a write while `rst_n` is low ends with ERROR, and a write sampled at the first `fab_clk` edge after the core reset ends (the third `clk` edge after the rise) is served; segments of earlier requests, the same rows at generation 0, and a new request wait at the ports from that cycle; the issue hold of 8 x `QUARANTINE` ticks | DR5, second review (2) |
+| `+test=reset_core +seed=8` | core reset alone in mid-traffic; a write while `rst_n` is low ends with ERROR, and a write sampled at the first `fab_clk` edge after the core reset ends (the third `clk` edge after the rise) is served; segments of earlier requests, the same rows at generation 0, and a new request wait at the ports from that cycle; the issue hold of 8 x `QUARANTINE` ticks, and after a second reset a hold of 8 x 4200 one-cycle ticks that outlasts the 15-bit time base | DR5, second review (2) |
 | `+test=reset_fab +seed=9` | fabric reset alone in mid-traffic and during a write; writes sampled while `fab_rst_n` is low and at the first edge after the rise end with a two-cycle ERROR and no effect, and a write sampled at the third edge is served; the core undisturbed | DR5 |
 | `+test=reset_ahb +seed=10` | each reset at its minimum length in each of the first 12 `fab_clk` cycles of a write and of a read, each followed by the writes at the end of the reset as above | DR5 |
 | `+test=reset_random +seed=11 +verilator+rand+reset+2 +verilator+seed+11` | from a random start state, both resets at their minimum length together, then each alone, then together again, with the writes at the end of each reset as above | DR5 |
