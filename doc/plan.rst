@@ -172,7 +172,16 @@ Test structures
 
 Scan flops are SDFHx1 to SDFHx4, swapped in by an odb script because scan_replace fails on ASAP7, and stitched after placement. Each slice has four chains, and the top has four ``clk`` chains and one ``fab_clk`` chain. No chain crosses a clock domain or a level, and none ends on a synchroniser's first stage.
 
-Spare cells are 2% of each level's cell area (NAND2, NOR2, INV, AOI22, OAI22, XNOR2 and scan flops), placed after global placement in clusters on a grid of at most 12 um over the bitmap, range and FIFO-control logic, so that every type lies within 15 um of any point there.
+Spare cells are 2% of each level's cell area (NAND2, NOR2, INV, AOI22, OAI22, XNOR2 and scan flops), placed after global placement in clusters on a grid of at most 12 um over the bitmap, range and FIFO-control logic, so that every type lies within 15 um of any point there. A cluster holds one x1 RVT cell of each type and a tie cell, 1.094 um2 in all. The grid sets the number of clusters, and where 2% of the cell area needs more, the extra clusters go to the centres of the grid squares with the most logic, since a square's centre is its farthest point from the grid. A cluster whose grid point falls on a macro moves to the nearest free spot. In the slice the covered logic is ``u_merge``, ``u_retire``, ``u_range`` and the FIFO control of ``u_place`` (its index, level, pending and stall registers and the entry clock gates). At the top it is the placement output registers and ``u_cpl_merge`` and ``u_reissue_merge``. Buffers that placement repair adds later on long nets are not counted as covered logic, because an ECO never patches them.
+
+======= ============== =========== =============== ======================
+level   grid pitch     clusters    share of area   worst distance (type)
+======= ============== =========== =============== ======================
+slice   11.7 x 10.6 um 46          2.03%           11.6 um (NAND2)
+top     11.0 x 11.4 um 56          2.03%           11.2 um (INV)
+======= ============== =========== =============== ======================
+
+The spare gates are dont_touch with tied inputs. The spare flops sit on ``clk`` with D tied low and SE on ``scan_en``, and the stitcher puts them on the chains. They can't be dont_touch, because OpenDB refuses the scan connection to such an instance, so the ECO of a later stepping must find them by their ``spare_`` names.
 
 B stepping
 ----------
