@@ -33,7 +33,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Registers on port paths, leaving out the clocks and the scan ports
 set clock_ports {}
 foreach clock [all_clocks] {
-  lappend clock_ports {*}[get_object_name [get_property $clock sources]]
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
 }
 set inputs {}
 foreach port [all_inputs] {

@@ -8,6 +8,12 @@ foreach adjustment $::env(LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $value
 }
 
+# Repair buffers on long wires may land over a slice, far from any row.
+set displacement {}
+if {[info exists ::env(PLACE_DISPLACEMENT)]} {
+  set displacement [list -max_displacement $::env(PLACE_DISPLACEMENT)]
+}
+
 # Global route, which must leave no overflow
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $::env(REPORT_DIR)/11_congestion.rpt
@@ -18,14 +24,14 @@ report_worst_slack -min
 # Repair on global-route parasitics
 repair_design
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$displacement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/11_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$displacement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/11_congestion_timing.rpt
 check_placement
 

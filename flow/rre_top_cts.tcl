@@ -62,6 +62,12 @@ for {set stop 1} {$stop <= $trunk_stops} {incr stop} {
   set y [expr {$port_y - $step - $stop * ($port_y - $step - $cross_y) / ($trunk_stops + 1)}]
   set trunk [trunk_buffer clk_trunk$stop $port_x $y $trunk]
 }
+
+# Delay stages at the crossing bring the slices' flops, behind their own
+# trees, level with the strip's
+for {set stage 1} {$stage <= $::env(H_DELAY_BUFFERS)} {incr stage} {
+  set trunk [trunk_buffer clk_h_delay$stage $port_x [expr {$cross_y + $stage * $dbu}] $trunk]
+}
 set centre [trunk_buffer clk_h $port_x $cross_y $trunk]
 
 # H arms of equal length along the middle channel, each end feeding a

@@ -3,8 +3,8 @@ design = "designs/rre_slice.json"
 
 [files]
 synth = "build/rre_slice/1_synth.v"
-odb = "build/rre_slice/6_final.odb"
-gds = "build/rre_slice/6_final.gds"
+odb = "build/rre_slice/12_final.odb"
+gds = "build/rre_slice/12_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,10 +1,16 @@
 include = "signoff/rre_top.limits.toml"
 design = "designs/rre_top.json"
 
+# Bumps 50 um apart on each rail over the die, one feed point a bump on the
+# nearest M7 strap, rather than every strap end, so that the drop is that of
+# the real supply.
+power.sources.VDD = [["M7", 26.432, 32.0], ["M7", 80.432, 32.0], ["M7", 123.632, 32.0], ["M7", 177.632, 32.0], ["M7", 220.832, 32.0], ["M7", 26.432, 82.0], ["M7", 80.432, 82.0], ["M7", 123.632, 82.0], ["M7", 177.632, 82.0], ["M7", 220.832, 82.0], ["M7", 26.432, 132.0], ["M7", 80.432, 132.0], ["M7", 123.632, 132.0], ["M7", 177.632, 132.0], ["M7", 220.832, 132.0]]
+power.sources.VSS = [["M7", 25.760, 32.0], ["M7", 79.760, 32.0], ["M7", 122.960, 32.0], ["M7", 176.960, 32.0], ["M7", 220.160, 32.0], ["M7", 25.760, 82.0], ["M7", 79.760, 82.0], ["M7", 122.960, 82.0], ["M7", 176.960, 82.0], ["M7", 220.160, 82.0], ["M7", 25.760, 132.0], ["M7", 79.760, 132.0], ["M7", 122.960, 132.0], ["M7", 176.960, 132.0], ["M7", 220.160, 132.0]]
+
 [files]
 synth = "build/rre_top/1_synth.v"
-odb = "build/rre_top/6_final.odb"
-gds = "build/rre_top/6_final.gds"
+odb = "build/rre_top/12_final.odb"
+gds = "build/rre_top/12_final.gds"
 
 [[mode]]
 name = "func"
@@ -27,7 +33,7 @@ model = ["sim/fakeregfile_128x64.sv"]
 [[macro]]
 name = "rre_slice"
 lef = "build/rre_slice/abstract/rre_slice.lef"
-gds = "build/rre_slice/6_final.gds"
+gds = "build/rre_slice/12_final.gds"
 lib = { slow = "build/rre_slice/abstract/rre_slice_SS.lib", typical = "build/rre_slice/abstract/rre_slice_TT.lib", fast = "build/rre_slice/abstract/rre_slice_FF.lib" }
 
 # Scan ports face the tester in shift and an idle chain in functional mode, so

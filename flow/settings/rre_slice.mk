@@ -66,13 +66,13 @@ rre_slice.10_cts += CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=40
 
 # routing on M2 to M5
 rre_slice.11_route = $(rre_slice_CORNERS) CLOCK_TREE_BUILT=1 SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M3-M5
-rre_slice.11_route += LAYER_ADJUSTMENTS="M2:0.5 M3:0.3 M4:0.2 M5:0.2"
+rre_slice.11_route += LAYER_ADJUSTMENTS="M2:0.1 M3:0.1 M4:0.1 M5:0.1"
 
 # fill and extraction
 rre_slice.12_final = $(rre_slice_CORNERS) CLOCK_TREE_BUILT=1
 rre_slice.12_final += FILL_CELLS="FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R"
 
-# views for the top, from the built tree
-rre_slice_ABSTRACT_SOURCE := 10_cts
-rre_slice_ABSTRACT_SETTINGS := CLOCK_LAYER=M5
+# views for the top, from the routed and extracted slice
+rre_slice_ABSTRACT_SOURCE := 12_final
+rre_slice_ABSTRACT_SETTINGS := ABSTRACT_SPEF=$(BUILD)/rre_slice/12_final.spef
 ABSTRACT_CORNERS := SS FF TT

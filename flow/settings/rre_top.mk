@@ -52,13 +52,13 @@ rre_top.9_place += FANOUT_TREE_NETS=scan_en FANOUT_TREE_BUFFER=BUFx12f_ASAP7_75t
 
 # clock tree: own root, trunk and H to the slices, a built tree in the strip
 rre_top_CORNERS := CORNERS="SS FF" CLOCK_LAYER=M5 SETUP_MARGIN=0 HOLD_MARGIN=10
-rre_top.10_cts = $(rre_top_CORNERS) TRUNK_BUFFER=BUFx24_ASAP7_75t_L TRUNK_SPACING=40
+rre_top.10_cts = $(rre_top_CORNERS) TRUNK_BUFFER=BUFx24_ASAP7_75t_L TRUNK_SPACING=40 H_DELAY_BUFFERS=2
 rre_top.10_cts += CTS_BUFFERS=BUFx12f_ASAP7_75t_L CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_L
 rre_top.10_cts += CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=40 BALANCE_CORNER=SS
 
 # routing on M2 to M7, over the slices on M6 and M7
 rre_top.11_route = $(rre_top_CORNERS) CLOCK_TREE_BUILT=1 SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7
-rre_top.11_route += LAYER_ADJUSTMENTS="M2:0.5 M3:0.3 M4:0.2 M5:0.2 M6:0.1 M7:0.1"
+rre_top.11_route += LAYER_ADJUSTMENTS="M2:0.1 M3:0.1 M4:0.1 M5:0.1 M6:0.1 M7:0.1" PLACE_DISPLACEMENT="2000 400"
 
 # fill and extraction
 rre_top.12_final = $(rre_top_CORNERS) CLOCK_TREE_BUILT=1 FILL_CELLS="FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R"
