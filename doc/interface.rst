@@ -232,7 +232,7 @@ Unlisted bits read 0 and ignore writes. RC counters are 32 bits, wrap, count eve
 AHB-Lite slave
 ~~~~~~~~~~~~~~
 
-The slave decodes a transfer when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. IDLE and BUSY transfers get a zero-wait OKAY. A transfer whose ``ahb_hsize`` is not 2 (word) or whose ``ahb_haddr[1:0]`` is not 0 gets an ERROR. Every other transfer needs the core: the slave inserts wait states while it passes the access to ``clk`` and back, which takes about 6 ``fab_clk`` cycles, and completes with OKAY. If the core is in reset when the access starts or while it waits, the transfer ends with ERROR instead, and a write may or may not have taken effect before the reset, which clears it anyway. ERROR is the usual two-cycle response. ``ahb_hburst`` and ``ahb_hprot`` are ignored, and a burst is handled as its single beats.
+The slave decodes a transfer when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. IDLE and BUSY transfers get a zero-wait OKAY. A transfer whose ``ahb_hsize`` is not 2 (word) or whose ``ahb_haddr[1:0]`` is not 0 gets an ERROR. Every other transfer needs the core: the slave inserts wait states while it passes the access to ``clk`` and back, which takes about 6 ``fab_clk`` cycles, and completes with OKAY. The slave sees the core reset through a two-stage copy, so it lags the core by two to three ``fab_clk`` cycles. If the core is in reset when an access starts, the slave waits up to four more ``fab_clk`` cycles for it to leave reset and then ends the transfer with ERROR, so an access that starts in the first cycle after the core reset ends is still served. If the core reset comes while an access waits for its acknowledge, the transfer ends with ERROR, and a write may or may not have taken effect before the reset, which clears it anyway. ERROR is the usual two-cycle response. ``ahb_hburst`` and ``ahb_hprot`` are ignored, and a burst is handled as its single beats.
 
 Resets
 ------

@@ -36,7 +36,10 @@ module rre_ahb (
     ERROR
   } state_t;
 
+  localparam logic [2:0] CORE_WAIT_LIMIT = 3'd4;
+
   state_t     state_q;
+  logic [2:0] core_wait_q;
   logic       ack_sync;
   logic [1:0] settle_q;
   logic       settled;
@@ -83,7 +86,8 @@ module rre_ahb (
           ahb_hresp <= 1'b0;
           if (select) begin
             ahb_hreadyout <= 1'b0;
-            if (bad_access || (settled && !core_up)) begin
+            core_wait_q <= '0;
+            if (bad_access) begin
               ahb_hresp <= 1'b1;
               ahb_hrdata <= '0;
               state_q <= ERROR;
@@ -93,10 +97,14 @@ module rre_ahb (
           end
         end
         START: begin
-          if (settled && !core_up) begin
+          // The reset copy lags the core by its synchroniser, so an access
+          // that meets the core in reset waits a few cycles before ERROR.
+          if (settled && !core_up && core_wait_q == CORE_WAIT_LIMIT) begin
             ahb_hresp <= 1'b1;
             ahb_hrdata <= '0;
             state_q <= ERROR;
+          end else if (settled && !core_up) begin
+            core_wait_q <= core_wait_q + 3'd1;
           end else if (settled && !ack_sync) begin
             req <= 1'b1;
             state_q <= WAIT_ACK;

@@ -76,3 +76,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched on the placed database; the scan ports stand in the RTL with outputs tied low"
+
+[[coverage.exclude]]
+module = "rre_alloc"
+text = ["default: begin"]
+reason = "the allocator's state has five codes in three bits, and no input leads to the three unused codes"

@@ -2078,23 +2078,55 @@ module rre_top_tb;
     ahb_expect(REG_ID, 32'h5252_0001, {when, ": after the first write"});
   endtask
 
-  // core reset with a write while rst_n is low, which must end with ERROR and no effect
+  // core reset with a write while rst_n is low: it ends with ERROR and no
+  // effect, or, when the core leaves reset within the slave's wait, it is
+  // served after the reset and takes effect
   task core_reset_accesses(int length, logic [11:0] addr, logic [31:0] value, string when);
+    bit served;
+    bit open_past_reset;
+    realtime write_end;
+    served = 0;
+    open_past_reset = 0;
     fork
       pulse_core_reset(length);
       begin
         wait (rst_n == 1'b0);
         wait (core_low_edges >= quiet_from);
         ahb_access(1, addr, ~value);
+        write_end = $realtime;
+        open_past_reset = (rst_n === 1'b1);
         if (!ahb_error) begin
-          fail($sformatf("%s: write while the core is in reset got OKAY", when));
-        end
-        if (rst_n !== 1'b0) begin
-          fail($sformatf("%s: write in the core reset still open after the reset", when));
+          if (rst_n !== 1'b1) begin
+            fail($sformatf("%s: write while the core is in reset got OKAY before the reset ended", when));
+          end
+          served = 1;
+        end else if (rst_n !== 1'b0 && ahb_waits > 12) begin
+          fail($sformatf("%s: write in the core reset got ERROR only after %0d wait states", when, ahb_waits));
         end
       end
     join
-    first_write_after_resets(addr, value, when);
+    if (served) begin
+      $display("%s: write during the core reset served after the reset", when);
+      note_write(addr, ~value);
+      ahb_expect(addr, register_value(addr), {when, ": register after the write served after the reset"});
+    end else begin
+      $display("%s: write during the core reset refused with ERROR", when);
+    end
+
+    // A write that meets a short core reset holds the bus past the reset's
+    // end while the slave waits for its copy of the reset. The write in the
+    // first cycle after the reset is then checked by the reset_ahb run,
+    // which pulses the core reset at its minimum length in each cycle of a
+    // transfer and writes in the first cycle after every one.
+    if (open_past_reset) begin
+      $display("%s: the write during the reset ended %0.3f ns after the reset, no first-cycle write here", when,
+               write_end - core_rise_time);
+      ahb_write(addr, value);
+      note_write(addr, value);
+      ahb_expect(addr, register_value(addr), {when, ": register after the write following the reset"});
+    end else begin
+      first_write_after_resets(addr, value, when);
+    end
   endtask
 
   // fabric reset with a write while fab_rst_n is low, then the two writes at the rise
