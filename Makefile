@@ -24,11 +24,18 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module rre_top \
 	  rtl/rre_pkg.sv $(filter-out rtl/rre_pkg.sv,$(wildcard rtl/*.sv)) sim/*.sv
 
-# sign-off groups that need only the sources
+# sign-off groups that need only the sources, both levels side by side
+BENCH_GROUPS ?= lock,design,bench,coverage,mutants
 bench:
+	mkdir -p $(BUILD)/signoff
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/signoff/$$level.bench || exit 1; \
-	done
+	  ( $(SIGNOFF) run signoff/$$level.toml --only $(BENCH_GROUPS) --out $(BUILD)/signoff/$$level.bench \
+	      > $(BUILD)/signoff/$$level.bench.log 2>&1; echo $$? > $(BUILD)/signoff/$$level.bench.rc ) & \
+	done; wait
+	status=0; for level in $(LEVELS); do \
+	  cat $(BUILD)/signoff/$$level.bench.log; \
+	  test "$$(cat $(BUILD)/signoff/$$level.bench.rc)" = 0 || status=1; \
+	done; exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
