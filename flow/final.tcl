@@ -21,6 +21,7 @@ foreach corner $::env(CORNERS) {
 set stage 12_final
 source $::env(FLOW_DIR)/report.tcl
 report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $::env(REPORT_DIR)/12_final_hold.txt
-report_clock_skew > $::env(REPORT_DIR)/12_final_clock.txt
-report_clock_latency -include_internal_latency >> $::env(REPORT_DIR)/12_final_clock.txt
+report_clock_skew > $::env(REPORT_DIR)/12_final_skew.txt
+report_clock_latency -include_internal_latency >> $::env(REPORT_DIR)/12_final_skew.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORT_DIR)/12_final_electrical.txt
+source $::env(FLOW_DIR)/clock_report.tcl
