@@ -1,0 +1,33 @@
+Runs
+====
+
+Each run is named by its kind and the commit it was made from. Timing is at SS with 5% OCV and the specification's uncertainty, hold at FF. Placement figures use estimated parasitics.
+
+============== ======== ======== ============ =========== ========== ========== ======== ==== ==================
+run            level    stage    WNS (ns)     TNS (ns)    hold (ns)  overflow   DRC      util cell area (um2)
+============== ======== ======== ============ =========== ========== ========== ======== ==== ==================
+pd-5b7293d     slice    9_place  -0.001       -0.001      -          -          -        51.6 2,447.9
+pd-6df7c9f     top      9_place  -3.438       -2,348.0    -          -          -        -    3,195.5
+pd-40f35b6     top      9_place  -0.003       -           -          -          -        -    -
+pd-40f35b6     slice    10_cts   +0.032       0           +0.010     -          -        55.5 2,704.6
+ci-b6484e0     slice    9_place  +0.033       0           -          -          -        52.0 2,482.2
+============== ======== ======== ============ =========== ========== ========== ======== ==== ==================
+
+Other runs that decided something:
+
+================ =========================================================== =====================================
+run              result                                                      record
+================ =========================================================== =====================================
+model-first      message model found the quarantine fault and two more       models_first.rst
+bench-5ecdbb4    top bench 15 of 16, AHB access right after the fabric reset bench_reset_fab.rst
+ci-b6484e0       ``make ci`` passes in 13.5 minutes; both benches pass,      (this table)
+                 coverage 100% of lines and branches at both levels,
+                 mutants 28 of 30 and 19 of 20 at both levels
+own-8274805      scan shift through all chains of the placed slice (4 of     (this table)
+                 737 flops) and top (4 of 1,002 and one of 74): pass;
+                 SLVT 4.7% slice, 3.9% top; each check fails on its
+                 damaged input
+sp-3711b04       spares 2.03% at both levels, worst distance 11.6 um in the  (this table)
+                 slice and 11.2 um at the top; fails at 32.7 um with a hole
+top-place-fix    top placement from -3.44 ns to -3 ps                        top_first_place.rst
+================ =========================================================== =====================================
