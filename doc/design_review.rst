@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the requirements and the plan, and again later from the same material. Each finding came with a concrete failing case. The table keeps the case, its severity, the fix that went into the plan, and the test or run that shows it. A result of "open" means the test or run has not passed yet, and the runs table in runs/ gives the latest figures.
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan, and again later from the same material. Each finding came with a concrete failing case. The table keeps the case, its severity, the fix that went into the plan, and the test or run that shows it. The result names the run that showed it, from the runs table in runs/.
 
 First review
 ------------
@@ -20,80 +20,80 @@ First review
      - A request lacks only segment 5. D1 brings it, and a duplicate D2 one cycle behind merges with D1's bypassed row, finds nothing missing and completes the request a second time, freeing the row twice.
      - high
      - Only a descriptor that sets a new bit completes. Completion, abort and re-arm act only while the row is active with the generation that was read.
-     - top bench run ``test=meet`` (duplicate and out-of-range descriptor right behind the completing segment, row reused at once); murphi pipeline model
-     - open
+     - top bench run ``test=reuse``, slice bench run ``test=duplicates`` (duplicate and out-of-range descriptor right behind the completing segment, row reused at once); murphi pipeline model
+     - pass (ci-b6484e0)
    * - DR2
      - D1 reads row R, D2 to R skips the read and the sweep uses the slot for row S. D2 then merges with S's context word. A stall gives the same fault through a slot given away while merge is held.
      - high
      - The bypass register holds the context word as well as the row. A stalled merge keeps its read data in hold registers.
-     - top bench run ``test=backpressure`` (back-to-back descriptors on one row while other rows expire, with placement back-pressure); murphi pipeline model
-     - open
+     - top bench runs ``test=stress`` and ``test=expiry`` (back-to-back descriptors on one row while other rows expire, with placement back-pressure); murphi pipeline model, variants ``CONTEXT_BYPASS`` and ``HOLD_REGISTERS``
+     - pass (ci-b6484e0)
    * - DR3
      - The sweep reads row R while D1's bit is in flight and, on the last expiry, aborts a request that D1 completes a cycle later. A row just reused is swept with the old request's bits.
      - high
      - The sweep skips rows in S3 or S4, applies the fresh flag, and decides only while the row holds the state and generation that it read and no descriptor to it is in S3 to S5.
-     - top bench run ``test=expiry`` (final segment in each cycle around the sweep's visit, a fresh row expiring)
-     - open
+     - top bench runs ``test=expiry`` and ``test=reuse``, slice bench run ``test=sweep`` (final segment in each cycle around the sweep's visit, a fresh row expiring)
+     - pass (ci-b6484e0)
    * - DR4
      - With a 3-bit generation and first-free allocation the same ID returns after 32 issues, and a slow original of a reissued segment sets a bit of the new request.
      - high
      - Rows are given out from a rotating pointer, and a freed row waits ``QUARANTINE`` ticks, at least an eighth of the longest segment lifetime.
      - top bench run ``test=reuse`` at the shortest quarantine; murphi message model
-     - open
+     - pass (ci-b6484e0)
    * - DR5
      - ``rst_n`` pulses during an AHB write: the fabric side answers ERROR while the core, out of reset, still finds the request high, makes the write, and later acknowledges the next access at once with old data.
      - high
      - Each reset is copied into the other domain, holding registers are not reset, the core takes a request only after seeing it low since its reset, and the fabric side starts one only with the acknowledge low and the core out of reset.
-     - top bench runs ``test=reset_core`` and ``test=reset_fab`` (each reset in every cycle of a transfer, an access in the first cycle after each reset, both at minimum length from a random start)
-     - open
+     - top bench runs ``test=reset_core``, ``test=reset_fab``, ``test=reset_ahb`` and ``test=reset_random`` (each reset in every cycle of a transfer, an access in the first cycle after each reset, both at minimum length from a random start)
+     - pass (ci-b6484e0)
    * - DR6
      - A 15-bit deadline can't hold a 15-bit timeout: at time 30,000 a timeout of 5,000 gives deadline 2,232, which an unsigned compare sees as past.
      - medium
      - The timeout is 14 bits, expiry is the sign of the 15-bit difference, and the sweep's revisit time is bounded.
-     - top bench run ``test=expiry`` across the time base's wrap with the longest and shortest timeouts
-     - open
+     - top bench run ``test=wrap`` and slice bench run ``test=wrap``, across the time base's wrap with the longest and shortest timeouts
+     - pass (ci-b6484e0)
    * - DR7
      - Five rows missing every second segment expire while ``reissue_ready`` is low: 320 ranges for 256 places.
      - medium
      - Ranges leave the slice under valid/ready, and the sweep and extractor hold their row without stalling descriptors.
-     - top bench run ``test=backpressure`` with ``reissue_ready`` low while many rows expire, every range checked once
-     - open
+     - top bench run ``test=expiry`` and slice bench run ``test=expiry``, with ``reissue_ready`` low while many rows expire, every range checked once
+     - pass (ci-b6484e0)
    * - DR8
      - B's clip needs the row's last segment, but A's extractor uses only the row bits, so synthesis leaves nothing that a metal-only change can use.
      - medium
      - The sweep keeps the whole context word beside the extractor until its whole-word re-arm write.
      - ECO run on the routed A slice, equivalence with the patched RTL, layer compare
-     - open
+     - open: no ECO run yet
    * - DR9
      - The slice at 90 by 65 um can't reach 52%: the flops, other cells, macros and taps fill 62% of it.
      - high
      - The slice is sized from its synthesized area for 52%.
      - slice placement run with the floorplan check
-     - open
+     - pass, 52.0% (ci-b6484e0)
    * - DR10
      - A 25 um west strip holds neither the three top SRAMs beside their pins nor the top's cells, and the lane registers sat far from the descriptor pins.
      - high
      - A 34 um strip laid out in pin order, die about 246 by 164 um.
      - top placement run, congestion map and layout picture
-     - open
+     - placed at -3 ps, channels clear (pd-40f35b6)
    * - DR11
      - By the table's own rule ``placeN_valid`` first rose in cycle 9, with no spare.
      - medium
      - The record is complete in S5 and enters the FIFO at its end. The latency is 7.
      - workload run printing ``FIGURE max_latency_cycles``
-     - open
+     - pass, 7 cycles (ci-b6484e0)
    * - DR12
      - With every slice pin on its west edge, a clock trunk reaches the near slices only in about 210 um.
      - medium
      - Each slice's clock pin is at the middle of the edge facing the middle channel, fed by an H.
      - clock tree run, insertion delay and skew at the slice pins, flat timing
-     - open
+     - open: top clock tree not yet built
    * - DR13
      - On a 20 um spare grid the centre of a square is 20 um away along x plus y.
      - medium
      - A grid of at most 12 um, clusters on a macro moved to its edge.
      - spare-distance script on the placed slice and top
-     - open
+     - pass, 11.6 um worst (sp-3711b04)
 
 Second review
 -------------
@@ -112,20 +112,20 @@ Second review
      - A request lacks only segment 9 while ``place0_ready`` is low and a record is queued. Segment 9's placement waits in the FIFO, but the done record leaves on ``cpl`` at once, and the requester reuses a buffer that still lacks 64 bytes. An aborted record can pass queued placements the same way.
      - high
      - Each done or aborted record carries the count of earlier placements not yet accepted at ``placeN`` and leaves the slice only when it reaches zero.
-     - top bench run ``test=order``; murphi pipeline model
-     - open
+     - top bench run ``test=order``, slice bench run ``test=order``; murphi pipeline model, variant ``COUNT_OWN_PLACEMENT``
+     - pass (ci-b6484e0)
    * - SR2
      - A core reset restarts the generations, so a segment delayed across the reset matches the next request given the same row and is placed unflagged.
      - high
      - ``issue_ready`` stays low after a core reset until 8 x ``QUARANTINE`` ticks have passed.
-     - top bench run ``test=reset_core`` with a segment delayed across the reset; murphi message model
-     - open
+     - top bench run ``test=reset_core`` with segments delayed across the reset; murphi message model, variant ``ISSUE_HOLD``
+     - pass (ci-b6484e0)
    * - SR3
      - The sweep is held by reissue back-pressure while the request completes. Its re-arm then overwrites the quarantine end, and on a last expiry it can abort a request that is also done.
      - high
      - Abort, re-arm and count update act only while the row is still active with the generation read and no descriptor to it is in S3 to S5. A re-arm whose row has left the active state is dropped.
-     - top bench run ``test=expiry``; murphi pipeline model
-     - open
+     - top bench runs ``test=reuse`` and ``test=expiry``, slice bench run ``test=sweep``; murphi pipeline model
+     - pass (ci-b6484e0)
 
 Protocol models
 ---------------
@@ -144,17 +144,17 @@ Protocol models
      - Request A expires and its range is held by ``reissue_ready``. A then completes, and its done record is held by ``cpl_ready``. The quarantine, counted from the completion inside the slice, runs out while the transmit side still sends reads for A. The row lives eight more times within one segment lifetime, and a late response is placed unflagged for a new request with A's ID.
      - high
      - The quarantine counts from the acceptance of the done or aborted record on ``cpl``, reported to the slice by ``cpl_taken``. The transmit side sends no read for a request after its record and drops late ranges.
-     - murphi message model; top bench run ``test=reuse`` with ``cpl_ready`` held after a completion
-     - open
+     - murphi message model, variant ``QUARANTINE_FROM_CPL``; murphi pipeline model, variant ``ENDED_WAITS_FOR_TAKEN``; slice bench run ``test=rows`` with ``cpl_taken`` held back
+     - pass (model-first, ci-b6484e0)
    * - PM2
      - A segment is sent just before a tick, then the core is reset. The hold ends on the 8 x ``QUARANTINE``-th tick, less than that many tick periods after the segment left, and the segment matches the first new request.
      - low
      - The segment lifetime must be at most 8 x (``QUARANTINE`` - 1) ticks, which the reset value covers for 1 ms.
      - murphi message model
-     - open
+     - pass (model-first)
    * - PM3
      - After an expiry the range is held and a descriptor to the live request arrives. A re-arm dropped for that descriptor leaves the deadline in the past, and the request is aborted one expiry early.
      - medium
      - The re-arm waits while a descriptor to the row is in S3 to S5 and is dropped only when the row has left the active state or changed generation.
      - murphi pipeline model; top bench run ``test=expiry``
-     - open
+     - pass (model-first, ci-b6484e0)
