@@ -150,6 +150,17 @@ The AHB handshake
 
 The fabric side captures the address phase and the write data into holding registers, which are not reset, and raises ``req``. The core side sees ``req`` through ``rre_sync``, makes the access, holds read data in its own holding register and raises ``ack``. The fabric side sees ``ack``, answers the transfer and drops ``req``, and the core then drops ``ack``. The core takes a request only after it has seen ``req`` low since its own reset ended, and the fabric side starts one only while ``ack`` is low and the core is out of reset, as seen through the reset copy. Address and data are stable whenever the other side samples them, so they cross without synchronisers.
 
+Sizes
+-----
+
+The sizes follow from the first synthesis and placement (run ci-b6484e0 for the slice, pd-6df7c9f and pd-40f35b6 for the top).
+
+The slice synthesizes to 17,845 cells at ``ROWS`` = 128, of which 2,898 are flops. That is 19% below the 22,000 cells of the first estimate, at the top of the accepted range of ``ROWS``, so the slice keeps 128 rows and its size is taken as it is. Placed with its taps and 2% of spares, its cells cover 2,482 um2, and with the three macros (842.7 um2) a core of 92.8 by 69.7 um gives 52.0%. The core's height is three quarters of its width, so that two rows of two slices and the strip make a 3:2 die, and a 2.16 um margin all round gives a slice of 97.1 by 74.0 um.
+
+The top's own logic synthesizes to 19,914 cells, 4,082 of them flops, 42% above the estimate of 14,000. Most of the excess is the flop banks that the plan asks for (lane and crossbar skid registers, four free vectors of 128 bits and the counters), each flop with an inverter, since the scan flop has only an inverted output. The strip is 35.5 um wide. Two slices and a 12 um channel give 206 um across and 160 um up, so with the strip and the margins the die is 245.6 by 163.6 um, 3:2 within 0.1%. The 1,094 west-edge pins sit on every third M4 track (0.144 um), which takes 157.5 um of the 159.3 um core edge.
+
+Each slice port has a 300 ps budget at the slice boundary. The top register behind it gives about 50 ps of clock-to-output, and up to 130 um of wire to a far slice, repeated on M6, about 80 to 150 ps, so 300 ps leaves margin for the repeaters' placement. Flat timing across the levels checks the real figure.
+
 Floorplan
 ---------
 
