@@ -11,7 +11,15 @@ pd-6df7c9f     top      9_place  -3.438       -2,348.0    -          -          
 pd-40f35b6     top      9_place  -0.003       -           -          -          -        -    -
 pd-40f35b6     slice    10_cts   +0.032       0           +0.010     -          -        55.5 2,704.6
 ci-b6484e0     slice    9_place  +0.033       0           -          -          -        52.0 2,482.2
+pd-1243a42     slice    groute   +0.002       0           +0.010     0          -        56.2 -
+pd-1243a42     top      10_cts   -0.168       -12.2       +0.010     -          -        -    -
+pd-1243a42     top      groute   -0.154       -11.2       +0.010     0          -        -    -
+pd-1243a42     slice    droute   -            -           -          0          232 [1]_ 56.2 -
 ============== ======== ======== ============ =========== ========== ========== ======== ==== ==================
+
+.. [1] after the twelfth detailed-route iteration, still falling by 30 to 40 an iteration; the run had not ended when these figures were taken.
+
+At the top after the tree, every failing endpoint starts at ``scan_en``. The flow's SDC leaves ``scan_en`` free so that shift paths get their hold repair, which times it as a functional input against the 1.25 ns clock. Sign-off holds it by case analysis in func and times it at 10 ns in shift, so these misses are the flow's alone. Global-route overflow was about 960 gcells in the slice with 0.5 of M2 held back, and none with 0.1 on every layer.
 
 Other runs that decided something:
 

@@ -8,13 +8,13 @@ The specification is in doc/: [the plan](doc/plan.rst) (architecture, pipeline, 
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized, placed and through the clock tree, and the routing stages are being brought up. The figures below come from commit b6484e0 (run `ci-b6484e0`, a clean build of `make ci`) unless the table says otherwise. runs/runs.rst lists every run.
+The design is **not signed off**. Both levels are synthesized, placed, through the clock tree and globally routed with no overflow, and detailed routing is being brought up. The figures below come from commit b6484e0 (run `ci-b6484e0`, a clean build of `make ci`) unless the table says otherwise. runs/runs.rst lists every run.
 
 | target | limit | slice | top | run |
 |---|---|---|---|---|
-| clock `clk` | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | WNS +33 ps placed, +32 ps after the tree | WNS -3 ps placed | ci-b6484e0; pd-40f35b6 |
+| clock `clk` | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | WNS +33 ps placed, +2 ps at global route | WNS -3 ps placed, -154 ps at global route, all on the flow's free `scan_en` | ci-b6484e0; pd-40f35b6; pd-1243a42 |
 | clock `fab_clk` | 400 MHz, asynchronous | - | met at placement | pd-40f35b6 |
-| hold at FF | 8 ps uncertainty | +10 ps after the tree | open | pd-40f35b6 |
+| hold at FF | 8 ps uncertainty | +10 ps after the tree | +10 ps after the tree | pd-1243a42 |
 | descriptor rate | 3.2 G/s (0.8 per slice) | 0.8 G/s | 3.2 G/s | ci-b6484e0 |
 | latency, descriptor to placement | at most 9 cycles | 4 cycles inside the slice | 7 cycles | ci-b6484e0 |
 | cells | slice about 22,000, top 14,000 of its own | 17,845 synthesized (`ROWS` = 128, 19% below at the bound) | 19,914 synthesized | ci-b6484e0 |
@@ -25,7 +25,9 @@ The design is **not signed off**. Both levels are synthesized, placed and throug
 | static IR drop | 3% per rail, split 1.0% slice and 2.0% top | open | open | - |
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | ci-b6484e0 |
 | mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | ci-b6484e0 |
-| routing, DRC, LVS, antennas | clean | open | open | - |
+| global-route overflow | none | 0 | 0 | pd-1243a42 |
+| routing, DRC, LVS, antennas | clean | open: 232 router violations at iteration 12, still converging | open | pd-1243a42 |
+| clock tree | H to the slice pins | 224 to 305 ps at the flops | 226 ps at the four slice pins (0.7 ps skew), strip port registers 31 ps of skew | pd-1243a42 |
 
 Closed: the specification, the protocol models, the reference model, the RTL of every unit, both testbenches with every review case, the constraints of both modes, and the flow through placement and the clock tree of the slice. Open: routing, GDS and a whole `signoff run` of each level, the flat timing across the hierarchy on routed netlists, the IR split, and RTL freeze. signoff/pending will list each miss once the first whole runs exist.
 
