@@ -87,7 +87,7 @@ The top sends ``cpl_taken`` with the row for each done or aborted record accepte
 Completion and its order
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Done and aborted records go into a 4-entry completion FIFO in the slice. Each entry carries the number of placement records that were pushed before it and have not yet been accepted at the ``placeN`` pins. The top returns a ``place_taken`` pulse for each accepted record, every entry's count falls by one on it, and the head leaves only at zero. So a done record never passes the request's last placement (the case of the second review where ``placeN_ready`` is held low).
+Done and aborted records go into a 4-entry completion FIFO in the slice. Each entry carries the number of placement records that were pushed before it and have not yet been accepted at the ``placeN`` pins. The top returns a ``place_taken`` pulse for each accepted record, every entry's count falls by one on it, and the head leaves only at zero. So a done record never passes the request's last placement.
 
 Sweep and ranges
 ~~~~~~~~~~~~~~~~
