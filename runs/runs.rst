@@ -17,7 +17,7 @@ pd-1243a42     top      groute   -0.154       -11.2       +0.010     0          
 pd-1243a42     slice    droute   -            -           -          0          232 [1]_ 56.2 -
 ============== ======== ======== ============ =========== ========== ========== ======== ==== ==================
 
-.. [1] after the twelfth detailed-route iteration, still falling by 30 to 40 an iteration; the run had not ended when these figures were taken.
+.. [1] after the twelfth detailed-route iteration, still falling by 30 to 40 an iteration, when the run was stopped with the session. The top reached 4,488 after its second iteration and was stopped too.
 
 At the top after the tree, every failing endpoint starts at ``scan_en``. The flow's SDC leaves ``scan_en`` free so that shift paths get their hold repair, which times it as a functional input against the 1.25 ns clock. Sign-off holds it by case analysis in func and times it at 10 ns in shift, so these misses are the flow's alone. Global-route overflow was about 960 gcells in the slice with 0.5 of M2 held back, and none with 0.1 on every layer.
 

@@ -26,7 +26,7 @@ The design is **not signed off**. Both levels are synthesized, placed, through t
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | ci-b6484e0 |
 | mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | ci-b6484e0 |
 | global-route overflow | none | 0 | 0 | pd-1243a42 |
-| routing, DRC, LVS, antennas | clean | open: 232 router violations at iteration 12, still converging | open | pd-1243a42 |
+| routing, DRC, LVS, antennas | clean | open: 232 router violations at iteration 12, run stopped while still converging | open | pd-1243a42 |
 | clock tree | H to the slice pins | 224 to 305 ps at the flops | 226 ps at the four slice pins (0.7 ps skew), strip port registers 31 ps of skew | pd-1243a42 |
 
 Closed: the specification, the protocol models, the reference model, the RTL of every unit, both testbenches with every review case, the constraints of both modes, and the flow through placement and the clock tree of the slice. Open: routing, GDS and a whole `signoff run` of each level, the flat timing across the hierarchy on routed netlists, the IR split, and RTL freeze. signoff/pending will list each miss once the first whole runs exist.
