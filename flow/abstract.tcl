@@ -27,8 +27,14 @@ if {[info exists ::env(ABSTRACT_SPEF)]} {
 }
 
 write_timing_model -library_name rre_slice_$corner $::env(ABSTRACT_DIR)/rre_slice_$corner.lib
-# Obstructions follow the block's own shapes, so that the top's M6 straps
-# can drop vias onto the M5 supply pins.
+# The LEF's obstructions cover the outline up to M4, with a window round
+# each pin, so that the LEF follows the outline and pins alone and is the
+# same from every stage after the pins. The M5 cover goes to a file of its
+# own, for the top to lay as routing blockages (flow/abstract_obs.py).
 if {$corner eq "SS"} {
-  write_abstract_lef $::env(ABSTRACT_DIR)/rre_slice.lef
+  set shapes $::env(ABSTRACT_DIR)/rre_slice_shapes.lef
+  write_abstract_lef $shapes
+  exec $::env(PYTHON_KLAYOUT) $::env(FLOW_DIR)/abstract_obs.py $shapes $::env(ABSTRACT_DIR)/rre_slice.lef \
+    $::env(ABSTRACT_TOP_LAYER) $::env(ABSTRACT_WINDOW) $::env(ABSTRACT_COVER_LAYER) $::env(ABSTRACT_DIR)/rre_slice_cover.txt
+  file delete $shapes
 }

@@ -11,6 +11,11 @@ RTL_FILES ?= $(RTL_DIR)/rre_pkg.sv $(filter-out $(RTL_DIR)/rre_pkg.sv,$(sort $(w
 SDC_DIR ?= constraints
 
 ABSTRACT_DIR = $(BUILD)/rre_slice/abstract
+ABSTRACT_EARLY_DIR = $(BUILD)/rre_slice/abstract_early
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+# The slice LEF's covers reach M4, with windows as wide as each layer's
+# spacing to the pins; the M5 cover is laid by the top after its grid.
+ABSTRACT_OBS := ABSTRACT_TOP_LAYER=M4 ABSTRACT_WINDOW=M5=0.08,default=0.05 ABSTRACT_COVER_LAYER=M5
 
 include flow/settings/platform.mk
 include flow/settings/rre_slice.mk
@@ -72,7 +77,7 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),2_floorplan,flow/$(
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),3_scan,flow/scan_replace.py,$(BUILD)/$(level)/2_floorplan.odb)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),4_pins,flow/$(level)_pins.py,$(BUILD)/$(level)/3_scan.odb)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),5_macros,flow/$(level)_macros.py,$(BUILD)/$(level)/4_pins.odb)))
-$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),6_pdn,flow/$(level)_pdn.tcl,$(BUILD)/$(level)/5_macros.odb)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),6_pdn,flow/$(level)_pdn.tcl,$(BUILD)/$(level)/5_macros.odb,$($(level)_PDN_INPUTS))))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),7_gplace,flow/global_place.tcl,$(BUILD)/$(level)/6_pdn.odb,$($(level)_SDC_FILES) $($(level)_MACRO_LIBS_SS))))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),7_spares,flow/spares.py,$(BUILD)/$(level)/7_gplace.odb)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),8_stitch,flow/scan_stitch.py,$(BUILD)/$(level)/7_spares.odb)))
@@ -81,7 +86,8 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),9_place,flow/place.
 # Clock tree, routing and the final database
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),10_cts,flow/$(level)_cts.tcl,$(BUILD)/$(level)/9_place.odb,$($(level)_SDC_FILES) $($(level)_MACRO_LIBS_SS) $($(level)_MACRO_LIBS_FF))))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),11_route,flow/route.tcl,$(BUILD)/$(level)/10_cts.odb,$($(level)_SDC_FILES) $($(level)_MACRO_LIBS_SS) $($(level)_MACRO_LIBS_FF))))
-$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),12_final,flow/final.tcl,$(BUILD)/$(level)/11_route.odb,$($(level)_SDC_FILES) $($(level)_MACRO_LIBS_SS) $($(level)_MACRO_LIBS_FF))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),12_eco,flow/eco.tcl,$(BUILD)/$(level)/11_route.odb,$($(level)_SDC_FILES) $($(level)_FINAL_VIEWS))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),12_final,flow/final.tcl,$(BUILD)/$(level)/12_eco.odb,$($(level)_SDC_FILES) $($(level)_FINAL_VIEWS))))
 
 # GDS from the final DEF, with the kit's cells and each level's macros merged in
 $(BUILD)/%/12_final.gds: $(BUILD)/%/12_final.odb flow/stream_gds.py
@@ -95,20 +101,28 @@ $(BUILD)/%/reports/12_final.png: $(BUILD)/%/12_final.odb flow/layout_image.py
 	@klayout -zz -rd def_file=$(BUILD)/$*/12_final.def -rd png_file=$@ -rd width=1200 -rd height=800 \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $($*_MACRO_LEFS)" -r flow/layout_image.py > $(BUILD)/$*/logs/12_final_image.log 2>&1
 
-# Slice views for the top, one session a corner
-$(ABSTRACT_DIR)/abstract.sig: $(BUILD)/rre_slice/$(rre_slice_ABSTRACT_SOURCE).odb flow/abstract.tcl $(rre_slice_SDC_FILES) $(FLOW_COMMON) FORCE
-	$(call signature,$(ABSTRACT_CORNERS))
-$(ABSTRACT_DIR)/rre_slice.lef: $(ABSTRACT_DIR)/abstract.sig
-	@mkdir -p $(ABSTRACT_DIR) $(BUILD)/rre_slice/logs
+# Slice views for the top, one session a corner. The early views come from
+# the slice after its clock tree and carry the top to routing; the final ones
+# come from the routed and extracted slice, and the top's ECO stage times
+# against them. Both LEFs hold the outline and pins alone, and must be equal.
+# $(1) folder, $(2) source stage, $(3) settings
+define abstract_rules
+$(1)/abstract.sig: $(BUILD)/rre_slice/$(2).odb flow/abstract.tcl flow/abstract_obs.py $(rre_slice_SDC_FILES) $(FLOW_COMMON) FORCE
+	$$(call signature,$(ABSTRACT_CORNERS) $(3) $(ABSTRACT_OBS))
+$(1)/rre_slice.lef: $(1)/abstract.sig
+	@mkdir -p $(1) $(BUILD)/rre_slice/logs
 	@for corner in $(ABSTRACT_CORNERS); do \
-	  echo "== rre_slice abstract $$corner"; \
-	  env $(call flow_env,rre_slice) $(rre_slice_ABSTRACT_SETTINGS) CORNER=$$corner ABSTRACT_DIR=$(ABSTRACT_DIR) \
-	    INPUT=$(BUILD)/rre_slice/$(rre_slice_ABSTRACT_SOURCE).odb \
+	  echo "== rre_slice $(notdir $(1)) $$$$corner"; \
+	  env $(call flow_env,rre_slice) $(3) CORNER=$$$$corner ABSTRACT_DIR=$(1) PYTHON_KLAYOUT=$(PYTHON_KLAYOUT) \
+	    $(ABSTRACT_OBS) INPUT=$(BUILD)/rre_slice/$(2).odb \
 	    $(OPENROAD) -exit -no_init -no_splash flow/abstract.tcl \
-	    > $(BUILD)/rre_slice/logs/abstract_$$corner.log 2>&1 \
-	    || { tail -n 30 $(BUILD)/rre_slice/logs/abstract_$$corner.log; rm -f $@; exit 1; }; \
+	    > $(BUILD)/rre_slice/logs/$(notdir $(1))_$$$$corner.log 2>&1 \
+	    || { tail -n 30 $(BUILD)/rre_slice/logs/$(notdir $(1))_$$$$corner.log; rm -f $$@; exit 1; }; \
 	done
-$(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/rre_slice_$(corner).lib): $(ABSTRACT_DIR)/rre_slice.lef
+$(foreach corner,$(ABSTRACT_CORNERS),$(1)/rre_slice_$(corner).lib) $(1)/rre_slice_cover.txt: $(1)/rre_slice.lef
+endef
+$(eval $(call abstract_rules,$(ABSTRACT_EARLY_DIR),$(rre_slice_ABSTRACT_EARLY_SOURCE),$(rre_slice_ABSTRACT_EARLY_SETTINGS)))
+$(eval $(call abstract_rules,$(ABSTRACT_DIR),$(rre_slice_ABSTRACT_SOURCE),$(rre_slice_ABSTRACT_SETTINGS)))
 
 # Layout pictures of the placed levels
 $(BUILD)/%/9_place.def: $(BUILD)/%/9_place.odb flow/write_def.tcl
@@ -118,7 +132,7 @@ $(BUILD)/%/reports/9_place.png: $(BUILD)/%/9_place.def flow/layout_image.py
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $($*_MACRO_LEFS)" -r flow/layout_image.py > $(BUILD)/$*/logs/9_place_image.log 2>&1
 
 .PHONY: FORCE synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top image-slice image-top
-.PHONY: cts-slice route-slice final-slice cts-top route-top final-top
+.PHONY: cts-slice route-slice final-slice abstract-early-slice cts-top route-top final-top
 FORCE:
 
 synth-slice: $(BUILD)/rre_slice/1_synth.v
@@ -133,6 +147,7 @@ image-top: $(BUILD)/rre_top/reports/9_place.png
 cts-slice: $(BUILD)/rre_slice/10_cts.odb
 route-slice: $(BUILD)/rre_slice/11_route.odb
 final-slice: $(BUILD)/rre_slice/12_final.gds $(BUILD)/rre_slice/reports/12_final.png $(ABSTRACT_DIR)/rre_slice.lef
+abstract-early-slice: $(ABSTRACT_EARLY_DIR)/rre_slice.lef
 cts-top: $(BUILD)/rre_top/10_cts.odb
 route-top: $(BUILD)/rre_top/11_route.odb
 final-top: $(BUILD)/rre_top/12_final.gds $(BUILD)/rre_top/reports/12_final.png

@@ -43,6 +43,50 @@ add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
 
+# M5 over each slice: routing blockages from the slice's cover, less windows
+# round its pins, so that the top's wires cross the slices on M6 and M7 and
+# meet a slice only at its pins. The grid's vias onto the slice's M5 supply
+# pins lie inside those windows.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cover {}
+set file [open $::env(SLICE_COVER)]
+foreach line [split [read $file] "\n"] {
+  if {[string match "#*" $line] || [string trim $line] eq ""} continue
+  if {[llength $line] != 5} {
+    error "pdn: cannot read the cover line '$line'"
+  }
+  lappend cover $line
+}
+close $file
+if {![llength $cover]} {
+  error "pdn: the slice cover $::env(SLICE_COVER) is empty"
+}
+set blockages 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rre_slice"} continue
+  lassign [$inst getOrigin] origin_x origin_y
+  switch [$inst getOrient] {
+    R0 { set sx 1; set sy 1 }
+    MX { set sx 1; set sy -1 }
+    MY { set sx -1; set sy 1 }
+    R180 { set sx -1; set sy -1 }
+    default { error "pdn: [$inst getName] stands [$inst getOrient]" }
+  }
+  foreach line $cover {
+    lassign $line layer_name x0 y0 x1 y1
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set xa [expr {$origin_x + $sx * round($x0 * $dbu)}]
+    set xb [expr {$origin_x + $sx * round($x1 * $dbu)}]
+    set ya [expr {$origin_y + $sy * round($y0 * $dbu)}]
+    set yb [expr {$origin_y + $sy * round($y1 * $dbu)}]
+    odb::dbObstruction_create $block $layer [expr {min($xa, $xb)}] [expr {min($ya, $yb)}] \
+      [expr {max($xa, $xb)}] [expr {max($ya, $yb)}]
+    incr blockages
+  }
+}
+puts "pdn: $blockages M5 blockages over the slices"
+
 # The strip's seeded cells are not legal yet, so only the grid is checked.
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning

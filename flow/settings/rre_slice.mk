@@ -68,11 +68,19 @@ rre_slice.10_cts += CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=40
 rre_slice.11_route = $(rre_slice_CORNERS) CLOCK_TREE_BUILT=1 SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M3-M5
 rre_slice.11_route += LAYER_ADJUSTMENTS="M2:0.1 M3:0.1 M4:0.1 M5:0.1"
 
+# ECO on the routed slice, from extracted parasitics
+rre_slice_FINAL_VIEWS = $(rre_slice_MACRO_LIBS_SS) $(rre_slice_MACRO_LIBS_FF)
+rre_slice.12_eco = $(rre_slice.11_route)
+
 # fill and extraction
 rre_slice.12_final = $(rre_slice_CORNERS) CLOCK_TREE_BUILT=1
 rre_slice.12_final += FILL_CELLS="FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R"
 
-# views for the top, from the routed and extracted slice
+# Views for the top. The early ones come from the slice's clock tree, with
+# parasitics estimated, and carry the top through routing; the final ones
+# come from the routed and extracted slice, for the top's ECO and sign-off.
+rre_slice_ABSTRACT_EARLY_SOURCE := 10_cts
+rre_slice_ABSTRACT_EARLY_SETTINGS := CLOCK_LAYER=M5
 rre_slice_ABSTRACT_SOURCE := 12_final
 rre_slice_ABSTRACT_SETTINGS := ABSTRACT_SPEF=$(BUILD)/rre_slice/12_final.spef
 ABSTRACT_CORNERS := SS FF TT

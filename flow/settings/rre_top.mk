@@ -2,10 +2,15 @@
 
 rre_top_SDC ?= $(SDC_DIR)/rre_top.sdc
 rre_top_SDC_FILES = $(rre_top_SDC) $(wildcard $(SDC_DIR)/rre_top_common.sdc)
-rre_top_MACRO_LEFS = $(LEF_DIR)/fakeregfile_64x64.lef $(ABSTRACT_DIR)/rre_slice.lef
-rre_top_MACRO_LIBS_SS = $(LIB_DIR)/fakeregfile_64x64.lib $(ABSTRACT_DIR)/rre_slice_SS.lib
-rre_top_MACRO_LIBS_FF = $(LIB_DIR)/fakeregfile_64x64.lib $(ABSTRACT_DIR)/rre_slice_FF.lib
-rre_top_MACRO_LIBS_TT = $(LIB_DIR)/fakeregfile_64x64.lib $(ABSTRACT_DIR)/rre_slice_TT.lib
+# The top is built to routing on the slice's early views and judged from
+# its ECO stage on against the final ones (rre_slice.mk).
+rre_top_MACRO_LEFS = $(LEF_DIR)/fakeregfile_64x64.lef $(ABSTRACT_EARLY_DIR)/rre_slice.lef
+rre_top_MACRO_LIBS_SS = $(LIB_DIR)/fakeregfile_64x64.lib $(ABSTRACT_EARLY_DIR)/rre_slice_SS.lib
+rre_top_MACRO_LIBS_FF = $(LIB_DIR)/fakeregfile_64x64.lib $(ABSTRACT_EARLY_DIR)/rre_slice_FF.lib
+rre_top_MACRO_LIBS_TT = $(LIB_DIR)/fakeregfile_64x64.lib $(ABSTRACT_EARLY_DIR)/rre_slice_TT.lib
+rre_top_FINAL_VIEWS = $(LIB_DIR)/fakeregfile_64x64.lib $(ABSTRACT_DIR)/rre_slice.lef \
+  $(foreach corner,SS FF TT,$(ABSTRACT_DIR)/rre_slice_$(corner).lib)
+rre_top_FINAL_LIBS = $(foreach corner,SS FF TT,LIBS_$(corner)="$(LIBS_$(corner)) $(LIB_DIR)/fakeregfile_64x64.lib $(ABSTRACT_DIR)/rre_slice_$(corner).lib")
 
 # synthesis, with the slice as a hardened block
 # The slice's RTL is read but kept as a black box, and slang still wants its
@@ -29,6 +34,9 @@ rre_top.5_macros += STRIP_BANDS="u_place_out0:0:0.12 u_place_out1:0.12:0.24 u_pl
 
 # power grid
 rre_top.6_pdn = STRAP_PITCH=5.4 M7_PITCH=10.8 TAP_PITCH=25 MACRO_HALO=2.16
+# M5 over each slice is blocked but for windows round its pins
+rre_top_PDN_INPUTS = $(ABSTRACT_EARLY_DIR)/rre_slice_cover.txt
+rre_top.6_pdn += SLICE_COVER=$(ABSTRACT_EARLY_DIR)/rre_slice_cover.txt
 # The strip holds the top's logic at about 72%, so its target density sits above that.
 rre_top.7_gplace = PLACE_DENSITY=0.8 GPLACE_OPTIONS="-skip_initial_place"
 
@@ -60,6 +68,10 @@ rre_top.10_cts += CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=40 BALANCE_CORNER=SS
 rre_top.11_route = $(rre_top_CORNERS) CLOCK_TREE_BUILT=1 SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7
 rre_top.11_route += LAYER_ADJUSTMENTS="M2:0.1 M3:0.1 M4:0.1 M5:0.1 M6:0.1 M7:0.1" PLACE_DISPLACEMENT="2000 400"
 
+# ECO against the slice's final views
+rre_top.12_eco = $(rre_top.11_route) $(rre_top_FINAL_LIBS)
+rre_top.12_eco += EARLY_LEF=$(ABSTRACT_EARLY_DIR)/rre_slice.lef FINAL_LEF=$(ABSTRACT_DIR)/rre_slice.lef
+
 # fill and extraction
-rre_top.12_final = $(rre_top_CORNERS) CLOCK_TREE_BUILT=1 FILL_CELLS="FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R"
+rre_top.12_final = $(rre_top_CORNERS) $(rre_top_FINAL_LIBS) CLOCK_TREE_BUILT=1 FILL_CELLS="FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R"
 rre_top_MACRO_GDS = $(BUILD)/rre_slice/12_final.gds

@@ -1,0 +1,123 @@
+# ECO on the routed database: timing from extracted parasitics at SS and FF,
+# setup and hold repair, then the router on the touched nets alone
+source $::env(FLOW_DIR)/open.tcl
+
+# The top routes with the slice's early LEF and times here against its final
+# views. Both LEFs hold the outline and pins alone, so they must be equal.
+if {[info exists ::env(EARLY_LEF)]} {
+  if {[catch {exec cmp $::env(EARLY_LEF) $::env(FINAL_LEF)} message]} {
+    error "eco: the slice's final LEF differs from the early one the top was routed with: $message"
+  }
+}
+
+set_wire_rc -clock -layer $::env(CLOCK_LAYER)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+foreach adjustment $::env(LAYER_ADJUSTMENTS) {
+  lassign [split $adjustment :] layer value
+  set_global_routing_layer_adjustment $layer $value
+}
+set displacement {}
+if {[info exists ::env(PLACE_DISPLACEMENT)]} {
+  set displacement [list -max_displacement $::env(PLACE_DISPLACEMENT)]
+}
+
+# Parasitics of the routed database, one SPEF read for each corner
+proc extract {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef $::env(LEVEL_DIR)/12_eco_extracted.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+extract
+set stage 12_eco_before
+source $::env(FLOW_DIR)/report.tcl
+
+# Cells and connections before the repair
+set block [ord::get_db_block]
+proc snapshot {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  set nets [dict create]
+  foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+lassign [snapshot $block] cells_before nets_before
+
+# Slack in ps, as the margins
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+puts [format "eco: before repair, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+set changed 0
+if {$setup_before < $::env(SETUP_MARGIN) || $hold_before < $::env(HOLD_MARGIN)} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  detailed_placement {*}$displacement
+  check_placement
+  global_connect
+
+  # Every net with a new, moved or resized cell on it loses its wires, so that
+  # the router draws it again; the rest keep theirs.
+  lassign [snapshot $block] cells_after nets_after
+  set touched_cells {}
+  dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+      lappend touched_cells $name
+    }
+  }
+  set touched_nets {}
+  foreach name $touched_cells {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched_nets [$net getName] 1
+      }
+    }
+  }
+  dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      dict set touched_nets $name 1
+    }
+  }
+  foreach name [dict keys $touched_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts [format "eco: %d cells new, moved or resized, %d nets to route again" \
+    [llength $touched_cells] [dict size $touched_nets]]
+  global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/12_eco_congestion.rpt
+  set changed [dict size $touched_nets]
+}
+
+if {$changed} {
+  detailed_route -output_drc $::env(REPORT_DIR)/12_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  set antennas [check_antennas -report_file $::env(REPORT_DIR)/12_eco_antennas.txt]
+  for {set round 0} {$antennas && $round < 3} {incr round} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORT_DIR)/12_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    set antennas [check_antennas -report_file $::env(REPORT_DIR)/12_eco_antennas.txt]
+  }
+  write_db $::env(OUTPUT)
+  # Timing of the result, from a fresh extraction
+  extract
+} else {
+  puts "eco: setup and hold within their margins, nothing to repair"
+  write_db $::env(OUTPUT)
+}
+set stage 12_eco
+source $::env(FLOW_DIR)/report.tcl
