@@ -104,12 +104,18 @@ if {$setup_before < $::env(SETUP_MARGIN) || $hold_before < $::env(HOLD_MARGIN)} 
   set changed [dict size $touched_nets]
 }
 
+# The router's passes here: each pass costs about as much as one in the
+# first route, however few nets changed, so two by default.
+set passes 2
+if {[info exists ::env(ECO_DROUTE_END_ITER)]} {
+  set passes $::env(ECO_DROUTE_END_ITER)
+}
 if {$changed} {
-  detailed_route -output_drc $::env(REPORT_DIR)/12_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $::env(REPORT_DIR)/12_eco_drc.rpt -droute_end_iter $passes -verbose 1
   set antennas [check_antennas -report_file $::env(REPORT_DIR)/12_eco_antennas.txt]
   for {set round 0} {$antennas && $round < 3} {incr round} {
     repair_antennas
-    detailed_route -output_drc $::env(REPORT_DIR)/12_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $::env(REPORT_DIR)/12_eco_drc.rpt -droute_end_iter $passes -verbose 1
     set antennas [check_antennas -report_file $::env(REPORT_DIR)/12_eco_antennas.txt]
   }
   write_db $::env(OUTPUT)

@@ -46,11 +46,11 @@ if {[check_antennas]} {
 }
 
 # Detailed route, with a diode round for whatever antennas remain
-detailed_route -output_drc $::env(REPORT_DIR)/11_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(REPORT_DIR)/11_route_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 set antennas [check_antennas -report_file $::env(REPORT_DIR)/11_antennas.txt]
 for {set round 0} {$antennas && $round < 3} {incr round} {
   repair_antennas
-  detailed_route -output_drc $::env(REPORT_DIR)/11_route_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $::env(REPORT_DIR)/11_route_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
   set antennas [check_antennas -report_file $::env(REPORT_DIR)/11_antennas.txt]
 }
 

@@ -19,7 +19,7 @@ pd-1243a42     slice    droute   -            -           -          0          
 
 .. [1] after the twelfth detailed-route iteration, still falling by 30 to 40 an iteration, when the run was stopped with the session. The top reached 4,488 after its second iteration and was stopped too.
 
-At the top after the tree, every failing endpoint starts at ``scan_en``. The flow's SDC leaves ``scan_en`` free so that shift paths get their hold repair, which times it as a functional input against the 1.25 ns clock. Sign-off holds it by case analysis in func and times it at 10 ns in shift, so these misses are the flow's alone. Global-route overflow was about 960 gcells in the slice with 0.5 of M2 held back, and none with 0.1 on every layer.
+At the top after the tree (pd-1243a42), every failing endpoint started at ``scan_en``. The flow's SDC leaves ``scan_en`` free so that shift paths get their hold repair, and so timed it as a functional input, arriving 625 ps into the 1.25 ns clock. Sign-off holds it constant by case analysis in both modes, so these misses were the flow's alone. The flow's SDC now takes its arrival at the clock edge (an input delay, no exception), and the top came to +4 ps at global route (pd-9fa94b6). Global-route overflow was about 960 gcells in the slice with 0.5 of M2 held back, and none with 0.1 on every layer.
 
 Other runs that decided something:
 

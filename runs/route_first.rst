@@ -1,0 +1,38 @@
+First detailed routes
+=====================
+
+Slice
+-----
+
+The slice was globally routed with 0.1 of each layer held back and no overflow (runs pd-1243a42 and pd-f05f4fd), and the detailed router was left to run its 64 passes. It reported, pass by pass (run pd-f05f4fd, 8 threads, with two top runs beside it):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 11423.    pass 0, 9 min
+   [INFO DRT-0199]   Number of violations = 3798.     pass 1, 11 min
+   [INFO DRT-0199]   Number of violations = 3829.
+   [INFO DRT-0199]   Number of violations = 1227.
+   [INFO DRT-0199]   Number of violations = 864.
+   [INFO DRT-0199]   Number of violations = 736.
+   [INFO DRT-0199]   Number of violations = 676.
+   [INFO DRT-0199]   Number of violations = 529.
+   [INFO DRT-0199]   Number of violations = 457.
+   [INFO DRT-0199]   Number of violations = 439.      pass 9, 13 min
+   [INFO DRT-0199]   Number of violations = 331.
+   [INFO DRT-0199]   Number of violations = 268.
+   [INFO DRT-0199]   Number of violations = 232.      pass 12, 10 min
+
+After pass 6 the markers were spread over M2 to M5: shorts (76 on M2, 85 on M3, 52 on M4), end-of-line keep-outs (78, 103 and 79) and V3 cut spacing (34). A pass took 5 to 13 minutes however few markers were left, so the last 232 would have taken hours. The run was stopped in its fourteenth pass, at 219.
+
+Diagnosis. The slice routes on M2 to M5 alone, by the specification, at 52% placed and 56% after the tree and repair. Held back by 0.25 on every layer, the kit's own setting, global routing had not cleared its overflow after 170 extra passes, when it was stopped, so the slice is close to the capacity of four layers and 0.1 only hid that from the global router. Half-perimeter wire length is 100 mm, 46% of it in ``u_rows``, whose per-row state is read and written by broadcast nets that span the block. Cell area per 5 um square is 50 to 60% over most of the core and 65 to 85% in the column of port logic beside the west pins, where the slice's M4 signal pins also land. A placement with the placer's routability mode and a target density of 0.58 (run pd-f05f4fd-b) spread that column only a little (60 to 83%) and still overflowed at 0.25, so it was not taken.
+
+Fix. The router now stops after a set number of passes (eight in the slice, five at the top), so that each level reaches GDS and sign-off in bounded time with whatever markers remain, and those stand in signoff/pending with their count. The slice's routability is open: the candidates are a larger slice (which the 52% target forbids), fewer broadcast nets in ``u_rows``, and a density cap on the port column.
+
+Top
+---
+
+The first top route (run pd-f05f4fd-early, 4 threads beside the slice) reported 17,271 markers after its first pass (26 minutes) and 3,894 after its second (28 minutes). It ran on a slice LEF whose obstructions followed the placed slice's shapes, so the top could have routed through gaps on M2 to M5 that the routed slice fills later; that run was stopped and its result not used.
+
+Fix. The slice LEF now covers M1 to M4 over the whole outline, less a 0.05 um window round each pin, and is the same whichever stage of the slice it is written from. A cover on M5 as well stopped the top's power grid (``PSM-0069 Check connectivity failed on VDD``, no strap joined to the slices' M5 supply pins) even with windows of 0.3 um round the pins, and with no cover on M5 the grid was whole. So M5 stays open in the LEF, and the top lays the M5 cover itself as routing blockages after its grid, less 0.08 um windows round the slice's M5 pins (doc/plan.rst, Slice views at the top). The top is then built to routing on views of the slice after its clock tree, and a new ECO stage times it against the routed slice's views and repairs it.
+
+The top's flow SDC also no longer holds ``scan_en`` to a 625 ps arrival against the 1.25 ns clock: the top went from -154 ps (pd-1243a42) to +4 ps at global route (pd-9fa94b6).
