@@ -183,7 +183,7 @@ Slice views at the top
 
 The top is built as far as detailed routing on views of the slice written after its clock tree, with parasitics estimated from placement, so that it need not wait for the slice's routing. From its ECO stage on it is timed against views of the routed and extracted slice, and repaired and rerouted where they differ. Each Liberty view is written in a session with one corner loaded, from an SDC without the outside driver, which write_timing_model would count into every arc.
 
-The slice's LEF covers M1 to M4 over the whole outline, less a window of 0.05 um round each pin, so it depends on the outline and pins alone: the early and final LEFs are equal, and the ECO stage stops if they are not. M5 stays open in the LEF, because pdngen joins no strap to a pin on a layer that the LEF obstructs anywhere. The top lays the M5 cover itself, as routing blockages after its grid, less windows of 0.08 um round the slice's M5 pins (M5 asks 0.072 um beside a pin as wide as the 0.12 um supply pins). The top's wires so cross the slices on M6 and M7 only, and meet a slice only at its pins.
+The slice's LEF covers M1 to M4 over the whole outline, less a window of 0.08 um round each pin, so it depends on the outline and pins alone: the early and final LEFs are equal, and the ECO stage stops if they are not. M5 stays open in the LEF, because pdngen joins no strap to a pin on a layer that the LEF obstructs anywhere. The top lays the M5 cover itself, as routing blockages after its grid, less the same windows round the slice's M5 pins. The router takes a cover as wide metal, which asks 0.072 um of space on M4 and M5, hence 0.08 um; on M4 the windows of neighbouring pins merge into a strip 0.176 um deep along the west edge, where M4 runs only east to west, into the pins. The top's wires so cross the slices on M6 and M7 only, and meet a slice only at its pins.
 
 Test structures
 ---------------

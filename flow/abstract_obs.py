@@ -5,16 +5,16 @@
 # so the LEF of the placed slice differs from that of the routed one, and
 # the top could route through gaps that the slice's wires fill later. Here
 # each routing and cut layer up to the block's top layer is covered over the
-# whole outline, less a window around each pin on its own layer, as wide as
-# the layer's spacing to a pin of that width (0.072 um beside the 0.12 um
-# supply pins on M5, 0.024 um beside signal pins), so that the
+# whole outline, less a window around each pin on its own layer, at least
+# the layer's spacing to wide metal (the router takes a cover as wide metal:
+# 0.072 um on M4 and M5), so that the
 # top reaches a pin from outside the block or drops a via onto a supply pin
 # and nothing else. The LEF is then the same for every stage of the block
 # from the pins on.
 #
 #   python3 abstract_obs.py IN.lef OUT.lef TOP_LAYER WINDOWS [COVER_LAYER COVER_FILE]
 #
-# WINDOWS gives the window in um by layer, as M5=0.08,default=0.05.
+# WINDOWS gives the window in um by layer, as M5=0.1,default=0.08.
 #
 # pdngen joins no strap to a pin on a layer that the LEF obstructs at all, so
 # the supply pins' layer (M5) stays open in the LEF. Its cover goes instead

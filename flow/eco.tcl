@@ -100,7 +100,9 @@ if {$setup_before < $::env(SETUP_MARGIN) || $hold_before < $::env(HOLD_MARGIN)} 
   }
   puts [format "eco: %d cells new, moved or resized, %d nets to route again" \
     [llength $touched_cells] [dict size $touched_nets]]
-  global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/12_eco_congestion.rpt
+  # The first route left markers where the slice is crowded, so congestion
+  # here is reported, not fatal.
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORT_DIR)/12_eco_congestion.rpt
   set changed [dict size $touched_nets]
 }
 

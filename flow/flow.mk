@@ -15,7 +15,7 @@ ABSTRACT_EARLY_DIR = $(BUILD)/rre_slice/abstract_early
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 # The slice LEF's covers reach M4, with windows as wide as each layer's
 # spacing to the pins; the M5 cover is laid by the top after its grid.
-ABSTRACT_OBS := ABSTRACT_TOP_LAYER=M4 ABSTRACT_WINDOW=M5=0.08,default=0.05 ABSTRACT_COVER_LAYER=M5
+ABSTRACT_OBS := ABSTRACT_TOP_LAYER=M4 ABSTRACT_WINDOW=default=0.08 ABSTRACT_COVER_LAYER=M5
 
 include flow/settings/platform.mk
 include flow/settings/rre_slice.mk

@@ -26,13 +26,25 @@ After pass 6 the markers were spread over M2 to M5: shorts (76 on M2, 85 on M3, 
 
 Diagnosis. The slice routes on M2 to M5 alone, by the specification, at 52% placed and 56% after the tree and repair. Held back by 0.25 on every layer, the kit's own setting, global routing had not cleared its overflow after 170 extra passes, when it was stopped, so the slice is close to the capacity of four layers and 0.1 only hid that from the global router. Half-perimeter wire length is 100 mm, 46% of it in ``u_rows``, whose per-row state is read and written by broadcast nets that span the block. Cell area per 5 um square is 50 to 60% over most of the core and 65 to 85% in the column of port logic beside the west pins, where the slice's M4 signal pins also land. A placement with the placer's routability mode and a target density of 0.58 (run pd-f05f4fd-b) spread that column only a little (60 to 83%) and still overflowed at 0.25, so it was not taken.
 
-Fix. The router now stops after a set number of passes (eight in the slice, five at the top), so that each level reaches GDS and sign-off in bounded time with whatever markers remain, and those stand in signoff/pending with their count. The slice's routability is open: the candidates are a larger slice (which the 52% target forbids), fewer broadcast nets in ``u_rows``, and a density cap on the port column.
+The same route stopped after eight passes (run pd-29b0119, 8 threads) ended at 457 markers, as the first run had at that pass, and its report places them: all 457 lie in one 30 by 20 um area, x 40 to 70 um and y 30 to 50 um, between ``u_context``'s SRAM and the top of ``u_bitmap_lo``'s. That area holds 1,870 cells of ``u_rows``, the per-row state whose broadcast nets carry 46% of the wire length, and little else. The slice is routable elsewhere; ``u_rows`` is packed too tightly where its nets meet.
+
+Fix. The router now stops after a set number of passes (eight in the slice, five at the top), so that each level reaches GDS and sign-off in bounded time with whatever markers remain, and those stand in signoff/pending with their count. The slice's routability is open. The next step is a density cap or padding over ``u_rows``, so that its 1,870 cells spread beyond that area; fewer broadcast nets in ``u_rows`` would be an RTL change.
 
 Top
 ---
 
 The first top route (run pd-f05f4fd-early, 4 threads beside the slice) reported 17,271 markers after its first pass (26 minutes) and 3,894 after its second (28 minutes). It ran on a slice LEF whose obstructions followed the placed slice's shapes, so the top could have routed through gaps on M2 to M5 that the routed slice fills later; that run was stopped and its result not used.
 
-Fix. The slice LEF now covers M1 to M4 over the whole outline, less a 0.05 um window round each pin, and is the same whichever stage of the slice it is written from. A cover on M5 as well stopped the top's power grid (``PSM-0069 Check connectivity failed on VDD``, no strap joined to the slices' M5 supply pins) even with windows of 0.3 um round the pins, and with no cover on M5 the grid was whole. So M5 stays open in the LEF, and the top lays the M5 cover itself as routing blockages after its grid, less 0.08 um windows round the slice's M5 pins (doc/plan.rst, Slice views at the top). The top is then built to routing on views of the slice after its clock tree, and a new ECO stage times it against the routed slice's views and repairs it.
+Fix. The slice LEF now covers M1 to M4 over the whole outline, less a window round each pin, and is the same whichever stage of the slice it is written from. A cover on M5 as well stopped the top's power grid (``PSM-0069 Check connectivity failed on VDD``, no strap joined to the slices' M5 supply pins) even with windows of 0.3 um round the pins, and with no cover on M5 the grid was whole. So M5 stays open in the LEF, and the top lays the M5 cover itself as routing blockages after its grid, less windows round the slice's M5 pins (doc/plan.rst, Slice views at the top). The top is then built to routing on views of the slice after its clock tree, and a new ECO stage times it against the routed slice's views and repairs it.
 
 The top's flow SDC also no longer holds ``scan_en`` to a 625 ps arrival against the 1.25 ns clock: the top went from -154 ps (pd-1243a42) to +4 ps at global route (pd-9fa94b6).
+
+The second top route (run pd-9fa94b6, 7 threads, five passes) ended at 1,776 markers after 18,421, 5,519, 5,222 and 2,155:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+   	srcs: inst:u_slice2 net:net3396
+   	bbox = (38.0160, 152.1840) - (38.1120, 152.2340) on Layer M4
+
+Every one of them was M4 spacing between a top wire on a slice pin and the slice's cover, 888 at the west edge of each slice column. The windows were 0.05 um on M4, and the router takes a cover as wide metal, which asks 0.072 um. They stood only against the cover, since the slice's own metal next to a pin is the neighbouring pin, 0.12 um away, but sign-off's routing check reads the same cover. The windows are now 0.08 um on every layer, and the top was routed again from its floorplan (the LEF is an input of every top stage).

@@ -67,9 +67,11 @@ rre_top.10_cts += CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=40 BALANCE_CORNER=SS
 # routing on M2 to M7, over the slices on M6 and M7
 rre_top.11_route = $(rre_top_CORNERS) CLOCK_TREE_BUILT=1 SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7
 rre_top.11_route += LAYER_ADJUSTMENTS="M2:0.1 M3:0.1 M4:0.1 M5:0.1 M6:0.1 M7:0.1" PLACE_DISPLACEMENT="2000 400"
-# The router stops after five passes, whatever is left: each pass over the
-# top took 26 to 28 minutes on 4 threads, shared with the slice.
-rre_top.11_route += DROUTE_END_ITER=5
+# The router stops after four passes, whatever is left: each pass over the
+# top took 26 to 28 minutes on 4 threads and 15 to 20 on 7, and the real
+# markers, those not on the slice cover, were gone after the fifth
+# (runs/route_first.rst).
+rre_top.11_route += DROUTE_END_ITER=4
 
 # ECO against the slice's final views
 rre_top.12_eco = $(rre_top.11_route) $(rre_top_FINAL_LIBS)
