@@ -59,7 +59,14 @@ set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "eco: before repair, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 set changed 0
-if {$setup_before < $::env(SETUP_MARGIN) || $hold_before < $::env(HOLD_MARGIN)} {
+# With ECO_REPAIR=0 the stage only times and reports the routed database.
+set repair 1
+if {[info exists ::env(ECO_REPAIR)]} {
+  set repair $::env(ECO_REPAIR)
+}
+if {!$repair} {
+  puts "eco: repair is off, the figures above stand"
+} elseif {$setup_before < $::env(SETUP_MARGIN) || $hold_before < $::env(HOLD_MARGIN)} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
@@ -124,7 +131,7 @@ if {$changed} {
   # Timing of the result, from a fresh extraction
   extract
 } else {
-  puts "eco: setup and hold within their margins, nothing to repair"
+  puts "eco: nothing repaired"
   write_db $::env(OUTPUT)
 }
 set stage 12_eco

@@ -48,3 +48,15 @@ The second top route (run pd-9fa94b6, 7 threads, five passes) ended at 1,776 mar
    	bbox = (38.0160, 152.1840) - (38.1120, 152.2340) on Layer M4
 
 Every one of them was M4 spacing between a top wire on a slice pin and the slice's cover, 888 at the west edge of each slice column. The windows were 0.05 um on M4, and the router takes a cover as wide metal, which asks 0.072 um. They stood only against the cover, since the slice's own metal next to a pin is the neighbouring pin, 0.12 um away, but sign-off's routing check reads the same cover. The windows are now 0.08 um on every layer, and the top was routed again from its floorplan (the LEF is an input of every top stage).
+
+ECO on the routed slice
+-----------------------
+
+Timed from extracted parasitics, the routed slice read setup -72.7 ps at SS and hold -5.2 ps at FF, against +2 ps and +10 ps at global route. The ECO stage repaired them (54 hold buffers, 234 cells new, moved or resized, 512 nets to route again), and its detailed route then stopped:
+
+.. code-block:: text
+
+   Error: checkConnectivity break, net alloc_base[13]
+   Segmentation fault
+
+Repair in the ECO stage is off until that is understood (``ECO_REPAIR=0``); the stage times and reports the routed database, and its misses stand in signoff/pending.

@@ -74,10 +74,17 @@ rre_slice.11_route += DROUTE_END_ITER=8
 # ECO on the routed slice, from extracted parasitics
 rre_slice_FINAL_VIEWS = $(rre_slice_MACRO_LIBS_SS) $(rre_slice_MACRO_LIBS_FF)
 rre_slice.12_eco = $(rre_slice.11_route)
+# Repair is off: on the routed slice the ECO's detailed_route stopped with
+# 'checkConnectivity break, net alloc_base[13]' and a segmentation fault
+# (runs/route_first.rst), so the stage times the routed database and the
+# misses stand in signoff/pending.
+rre_slice.12_eco += ECO_REPAIR=0
 
 # fill and extraction
 rre_slice.12_final = $(rre_slice_CORNERS) CLOCK_TREE_BUILT=1
-rre_slice.12_final += FILL_CELLS="FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R"
+# fill of each threshold voltage, since the placer fills by implant layer
+FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+rre_slice.12_final += FILL_CELLS="$(FILL_CELLS)"
 
 # Views for the top. The early ones come from the slice's clock tree, with
 # parasitics estimated, and carry the top through routing; the final ones

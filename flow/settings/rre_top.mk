@@ -74,9 +74,14 @@ rre_top.11_route += LAYER_ADJUSTMENTS="M2:0.1 M3:0.1 M4:0.1 M5:0.1 M6:0.1 M7:0.1
 rre_top.11_route += DROUTE_END_ITER=4
 
 # ECO against the slice's final views
-rre_top.12_eco = $(rre_top.11_route) $(rre_top_FINAL_LIBS)
+rre_top.12_eco = $(rre_top.11_route)
+# Repair is off: on the routed slice the ECO's detailed_route stopped with
+# 'checkConnectivity break, net alloc_base[13]' and a segmentation fault
+# (runs/route_first.rst), so the stage times the routed database and the
+# misses stand in signoff/pending.
+rre_top.12_eco += ECO_REPAIR=0 $(rre_top_FINAL_LIBS)
 rre_top.12_eco += EARLY_LEF=$(ABSTRACT_EARLY_DIR)/rre_slice.lef FINAL_LEF=$(ABSTRACT_DIR)/rre_slice.lef
 
 # fill and extraction
-rre_top.12_final = $(rre_top_CORNERS) $(rre_top_FINAL_LIBS) CLOCK_TREE_BUILT=1 FILL_CELLS="FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R"
+rre_top.12_final = $(rre_top_CORNERS) $(rre_top_FINAL_LIBS) CLOCK_TREE_BUILT=1 FILL_CELLS="$(FILL_CELLS)"
 rre_top_MACRO_GDS = $(BUILD)/rre_slice/12_final.gds
