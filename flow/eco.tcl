@@ -21,6 +21,10 @@ if {[info exists ::env(PLACE_DISPLACEMENT)]} {
   set displacement [list -max_displacement $::env(PLACE_DISPLACEMENT)]
 }
 
+# The routed database goes out first: extraction drops the router's patches,
+# and the repair below writes it again before its own extraction.
+write_db $::env(OUTPUT)
+
 # Parasitics of the routed database, one SPEF read for each corner
 proc extract {} {
   define_process_corner -ext_model_index 0 X
@@ -131,8 +135,7 @@ if {$changed} {
   # Timing of the result, from a fresh extraction
   extract
 } else {
-  puts "eco: nothing repaired"
-  write_db $::env(OUTPUT)
+  puts "eco: nothing repaired, the database as routed"
 }
 set stage 12_eco
 source $::env(FLOW_DIR)/report.tcl

@@ -5,6 +5,22 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# A fanout tree's buffer and its output net share a name, which a Verilog
+# reader refuses: such a net takes the suffix _net. Only names change.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    if {[$block findNet ${name}_net] ne "NULL"} {
+      error "final: cannot rename net $name, ${name}_net exists"
+    }
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from their instances"
+
 # The database and DEF go out before extraction, which drops the router's patches.
 write_db $::env(OUTPUT)
 write_def [file rootname $::env(OUTPUT)].def

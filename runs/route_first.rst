@@ -60,3 +60,5 @@ Timed from extracted parasitics, the routed slice read setup -72.7 ps at SS and 
    Segmentation fault
 
 Repair in the ECO stage is off until that is understood (``ECO_REPAIR=0``); the stage times and reports the routed database, and its misses stand in signoff/pending.
+
+The first whole sign-off run of the slice (pd-5e8b5c1) then found 13,550 router markers, mostly corner spacing, all over the block, against 457 in the router's own report, and noted that no wire had a patch. The ECO stage had written the database after extracting parasitics, which drops the router's patches. It now writes the database before the extraction. With repair on, the repair would still start after that extraction, so the patches of nets that it leaves alone would be lost; that stands as a known weakness of the stage while its repair is off.

@@ -1,0 +1,15 @@
+name,figure,value
+rre_slice,bench_descriptor_rate_gps,0.8
+rre_slice,bench_max_latency_cycles,4
+rre_slice,cell_area_um2,2751.25
+rre_slice,core_area_um2,6466.26
+rre_slice,die_area_um2,7186.86
+rre_slice,excepted_endpoints,0
+rre_slice,exceptions,2
+rre_slice,hold_slack_ns,0.004517
+rre_slice,period_ns,1.25
+rre_slice,power_mw,24.1107
+rre_slice,setup_slack_ns,-0.072745
+rre_slice,synth_cells,17842
+rre_slice,timed_endpoints,12660
+rre_slice,wire_length_um,152027
