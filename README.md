@@ -8,28 +8,33 @@ The specification is in doc/: [the plan](doc/plan.rst) (architecture, pipeline, 
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized, placed, through the clock tree and globally routed with no overflow, and detailed routing is being brought up. The figures below come from commit b6484e0 (run `ci-b6484e0`, a clean build of `make ci`) unless the table says otherwise. runs/runs.rst lists every run.
+The design is **not signed off**. The slice has been taken to GDS and through a whole `signoff run` (SIGNOFF FAIL, every miss listed in signoff/pending); the top is routed and its final stage and whole run follow. Figures come from the runs the table names; each run is named by its kind and the commit whose files it was made from, and runs/runs.rst lists every run. `signoff-efff2c9` is the whole sign-off run of the slice at commit efff2c9.
+
+**RTL freeze** is declared at commit 1a942de, whose RTL every run since was built from. A later RTL change needs a reason from a report, a review or a failing test.
 
 | target | limit | slice | top | run |
 |---|---|---|---|---|
-| clock `clk` | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | WNS +33 ps placed, +2 ps at global route | WNS -3 ps placed, -154 ps at global route, all on the flow's free `scan_en` | ci-b6484e0; pd-40f35b6; pd-1243a42 |
+| clock `clk`, setup | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | **-72.7 ps** after routing (202 of 6,137 endpoints, TNS -4.43 ns); +2 ps at global route | +9 ps at global route | signoff-efff2c9; pd-29b0119; pd-47fc14c |
 | clock `fab_clk` | 400 MHz, asynchronous | - | met at placement | pd-40f35b6 |
-| hold at FF | 8 ps uncertainty | +10 ps after the tree | +10 ps after the tree | pd-1243a42 |
-| descriptor rate | 3.2 G/s (0.8 per slice) | 0.8 G/s | 3.2 G/s | ci-b6484e0 |
-| latency, descriptor to placement | at most 9 cycles | 4 cycles inside the slice | 7 cycles | ci-b6484e0 |
-| cells | slice about 22,000, top 14,000 of its own | 17,845 synthesized (`ROWS` = 128, 19% below at the bound) | 19,914 synthesized | ci-b6484e0 |
-| slice utilization | 52% | 52.0% placed | - | ci-b6484e0 |
-| outline | rectangle; top 3:2, channels at most 12 um | 97.1 x 74.0 um | 245.6 x 163.6 um, channels 11.99 and 10.8 um | ci-b6484e0; pd-6df7c9f |
-| SLVT share | at most 35% of cells | 5.3% | 3.9% (4.5% over the die) | ci-b6484e0; own-8274805 |
+| hold | 8 ps uncertainty, every corner | +4.5 ps (SS), +5.4 ps (FF) after routing | +9 ps at FF at global route | signoff-efff2c9; pd-47fc14c |
+| descriptor rate | 3.2 G/s (0.8 per slice) | 0.8 G/s | 3.2 G/s | signoff-efff2c9; ci-b6484e0 |
+| latency, descriptor to placement | at most 9 cycles | 4 cycles inside the slice | 7 cycles | signoff-efff2c9; ci-b6484e0 |
+| cells | slice about 22,000, top 14,000 of its own | 17,842 synthesized (`ROWS` = 128), 20,105 placed | 19,914 synthesized | signoff-efff2c9; ci-b6484e0 |
+| slice utilization | 52% | 52.0% placed; 56.2% after the tree and repair | - | ci-b6484e0; signoff-efff2c9 |
+| outline | rectangle; top 3:2, channels at most 12 um | die 97.1 x 74.0 um, core 92.8 x 69.7 um | die 246.4 x 164.2 um, core 242.1 x 159.8 um, channels 11.99 and 10.8 um | signoff-efff2c9; pd-47fc14c |
+| SLVT share | at most 35% of cells | 4.6% | 2.6% at global route | pd-5e8b5c1; pd-47fc14c |
 | spares | 2% of cell area, every type within 15 um | 2.03%, worst 11.6 um | 2.03%, worst 11.2 um | sp-3711b04 |
-| static IR drop | 3% per rail, split 1.0% slice and 2.0% top | open | open | - |
-| coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | ci-b6484e0 |
-| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | ci-b6484e0 |
-| global-route overflow | none | 0 | 0 | pd-1243a42 |
-| routing, DRC, LVS, antennas | clean | open: 232 router violations at iteration 12, run stopped while still converging | open | pd-1243a42 |
-| clock tree | H to the slice pins | 224 to 305 ps at the flops | 226 ps at the four slice pins (0.7 ps skew), strip port registers 31 ps of skew | pd-1243a42 |
+| static IR drop | 3% per rail, split 1.0% slice and 2.0% top | 0.55% (3.5 mV) | open | signoff-efff2c9 |
+| power | - | 24.1 mW at SS, 20.8 mW of it counted to the three SRAMs | open | signoff-efff2c9 |
+| coverage | 90% of lines and branches | passed (at least 90%) | 100% and 100% | signoff-efff2c9; ci-b6484e0 |
+| mutants | 26 of 30, and 14 of 20 in control | 93.3%, control 95% | 28 of 30, 19 of 20 | signoff-efff2c9; ci-b6484e0 |
+| global-route overflow | none | 0 | 0 | pd-29b0119; pd-47fc14c |
+| routing | no marker | **454** router markers, all in one 30 x 20 um area of `u_rows` | 33 markers in the router's own report after four passes; sign-off open | signoff-efff2c9; pd-47fc14c |
+| DRC, LVS | clean | **23** DRC markers; **42** shorts in the same area | open | signoff-efff2c9 |
+| antennas | clean | the kit has no antenna rules | - | signoff-efff2c9 |
+| clock tree | H to the slice pins | latency 249 ps, skew 82 ps; **73 ps** clock slew at TT on 27 pins (at most 60) | 226 ps at the four slice pins (0.7 ps skew), strip port registers 31 ps of skew | signoff-efff2c9; pd-1243a42 |
 
-Closed: the specification, the protocol models, the reference model, the RTL of every unit, both testbenches with every review case, the constraints of both modes, and the flow through placement and the clock tree of the slice. Open: routing, GDS and a whole `signoff run` of each level, the flat timing across the hierarchy on routed netlists, the IR split, and RTL freeze. signoff/pending will list each miss once the first whole runs exist.
+Closed: the specification, the protocol models, the reference model, the RTL of every unit (frozen), both testbenches with every review case, the constraints of both modes, scan chains and their shift simulation, spares, both clock trees, and the slice's GDS and whole sign-off run. Open: the slice's misses in signoff/pending (routing in one crowded area of `u_rows`, setup, clock and signal slew, buffers on the slice's inputs), the top's final stage, GDS and whole run, the flat timing across the hierarchy on routed netlists, the IR split, and `make signoff` end to end. The ECO stage only times the routed database for now: its repair made the router crash (runs/route_first.rst).
 
 ## Tools
 
