@@ -62,3 +62,8 @@ Timed from extracted parasitics, the routed slice read setup -72.7 ps at SS and 
 Repair in the ECO stage is off until that is understood (``ECO_REPAIR=0``); the stage times and reports the routed database, and its misses stand in signoff/pending.
 
 The first whole sign-off run of the slice (pd-5e8b5c1) then found 13,550 router markers, mostly corner spacing, all over the block, against 457 in the router's own report, and noted that no wire had a patch. The ECO stage had written the database after extracting parasitics, which drops the router's patches. It now writes the database before the extraction. With repair on, the repair would still start after that extraction, so the patches of nets that it leaves alone would be lost; that stands as a known weakness of the stage while its repair is off.
+
+Top, with the wider windows
+---------------------------
+
+Routed again from its floorplan with 0.08 um windows (run pd-47fc14c, 10 threads, four passes), the top's router reported 17,356, 4,144, 3,226 and 33 markers. Timed from extracted parasitics against the routed slice's views, its ECO stage read setup +9.5 ps at SS and hold -38 ps at FF, while the final stage's report, after fill and a fresh extraction, read hold +2 ps at FF (run pd-efff2c9). The two have not been reconciled; sign-off's own timing of the top decides.

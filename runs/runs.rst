@@ -20,11 +20,15 @@ pd-9fa94b6     top      groute   +0.004       0           +0.007     0          
 pd-9fa94b6     top      droute   -            -           -          0          1,776 [3]_ -   -
 pd-29b0119     slice    droute   -            -           -          0          457 [4]_ 56.2 -
 pd-5e8b5c1     slice    final    -0.073       -4.432      -0.005     0          457      56.2 2,751.2
+pd-47fc14c     top      groute   +0.009       0           +0.009     0          -        -    -
+pd-47fc14c     top      droute   -            -           -          0          33 [5]_  -    -
+pd-efff2c9     top      final    +0.009       0           +0.002     0          33       -    3,283.4
 ============== ======== ======== ============ =========== ========== ========== ======== ==== ==================
 
 .. [1] after the twelfth detailed-route iteration, still falling by 30 to 40 an iteration, when the run was stopped with the session. The top reached 4,488 after its second iteration and was stopped too.
 .. [2] stopped in the fourteenth pass, the passes taking 5 to 13 minutes each (route_first.rst).
 .. [3] after five passes, every one M4 spacing to the slice's cover beside a slice pin; the windows were widened and the top routed again (route_first.rst).
+.. [5] after four passes, the set limit: 17,356, 4,144, 3,226 and 33 markers, with the 0.08 um pin windows (route_first.rst).
 .. [4] after eight passes, the set limit; all in one 30 by 20 um area packed with ``u_rows`` (route_first.rst). Final timing is from parasitics extracted from the routed slice, with the ECO's repair off.
 
 At the top after the tree (pd-1243a42), every failing endpoint started at ``scan_en``. The flow's SDC leaves ``scan_en`` free so that shift paths get their hold repair, and so timed it as a functional input, arriving 625 ps into the 1.25 ns clock. Sign-off holds it constant by case analysis in both modes, so these misses were the flow's alone. The flow's SDC now takes its arrival at the clock edge (an input delay, no exception), and the top came to +4 ps at global route (pd-9fa94b6). Global-route overflow was about 960 gcells in the slice with 0.5 of M2 held back, and none with 0.1 on every layer.
