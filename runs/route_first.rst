@@ -26,9 +26,9 @@ After pass 6 the markers were spread over M2 to M5: shorts (76 on M2, 85 on M3, 
 
 Diagnosis. The slice routes on M2 to M5 alone, by the specification, at 52% placed and 56% after the tree and repair. Held back by 0.25 on every layer, the kit's own setting, global routing had not cleared its overflow after 170 extra passes, when it was stopped, so the slice is close to the capacity of four layers and 0.1 only hid that from the global router. Half-perimeter wire length is 100 mm, 46% of it in ``u_rows``, whose per-row state is read and written by broadcast nets that span the block. Cell area per 5 um square is 50 to 60% over most of the core and 65 to 85% in the column of port logic beside the west pins, where the slice's M4 signal pins also land. A placement with the placer's routability mode and a target density of 0.58 (run pd-f05f4fd-b) spread that column only a little (60 to 83%) and still overflowed at 0.25, so it was not taken.
 
-The same route stopped after eight passes (run pd-29b0119, 8 threads) ended at 457 markers, as the first run had at that pass, and its report places them: all 457 lie in one 30 by 20 um area, x 40 to 70 um and y 30 to 50 um, between ``u_context``'s SRAM and the top of ``u_bitmap_lo``'s. That area holds 1,870 cells of ``u_rows``, the per-row state whose broadcast nets carry 46% of the wire length, and little else. The slice is routable elsewhere; ``u_rows`` is packed too tightly where its nets meet.
+The same route stopped after nine passes, the router's passes 0 to 8 (run pd-29b0119, 8 threads) ended at 457 markers, as the first run had at that pass, and its report places them: all 457 lie in one 30 by 20 um area, x 40 to 70 um and y 30 to 50 um, between ``u_context``'s SRAM and the top of ``u_bitmap_lo``'s. That area holds 1,870 cells of ``u_rows``, the per-row state whose broadcast nets carry 46% of the wire length, and little else. The slice is routable elsewhere; ``u_rows`` is packed too tightly where its nets meet.
 
-Fix. The router now stops after a set number of passes (eight in the slice, five at the top), so that each level reaches GDS and sign-off in bounded time with whatever markers remain, and those stand in signoff/pending with their count. The slice's routability is open. The next step is a density cap or padding over ``u_rows``, so that its 1,870 cells spread beyond that area; fewer broadcast nets in ``u_rows`` would be an RTL change.
+Fix. The router now stops after a set number of passes (nine in the slice, five at the top, counting the router's pass 0), so that each level reaches GDS and sign-off in bounded time with whatever markers remain, and those stand in signoff/pending with their count. The slice's routability is open. The next step is a density cap or padding over ``u_rows``, so that its 1,870 cells spread beyond that area; fewer broadcast nets in ``u_rows`` would be an RTL change.
 
 Top
 ---
@@ -39,7 +39,7 @@ Fix. The slice LEF now covers M1 to M4 over the whole outline, less a window rou
 
 The top's flow SDC also no longer holds ``scan_en`` to a 625 ps arrival against the 1.25 ns clock: the top went from -154 ps (pd-1243a42) to +4 ps at global route (pd-9fa94b6).
 
-The second top route (run pd-9fa94b6, 7 threads, five passes) ended at 1,776 markers after 18,421, 5,519, 5,222 and 2,155:
+The second top route (run pd-9fa94b6, 7 threads, six passes) ended at 1,776 markers after 18,421, 5,519, 5,222, 2,155 and 1,796:
 
 .. code-block:: text
 
@@ -66,4 +66,4 @@ The first whole sign-off run of the slice (pd-5e8b5c1) then found 13,550 router 
 Top, with the wider windows
 ---------------------------
 
-Routed again from its floorplan with 0.08 um windows (run pd-47fc14c, 10 threads, four passes), the top's router reported 17,356, 4,144, 3,226 and 33 markers. Timed from extracted parasitics against the routed slice's views, its ECO stage read setup +9.5 ps at SS and hold -38 ps at FF, while the final stage's report, after fill and a fresh extraction, read hold +2 ps at FF (run pd-efff2c9). The two have not been reconciled; sign-off's own timing of the top decides.
+Routed again from its floorplan with 0.08 um windows (run pd-47fc14c, 10 threads, five passes), the top's router reported 17,356, 4,144, 3,226, 309 and 33 markers. Timed from extracted parasitics against the routed slice's views, its ECO stage read setup +9.5 ps at SS and hold -38 ps at FF, while the final stage's report, after fill and a fresh extraction, read hold +2 ps at FF (run pd-efff2c9). The two have not been reconciled; sign-off's own timing of the top decides.

@@ -27,9 +27,9 @@ pd-efff2c9     top      final    +0.009       0           +0.002     0          
 
 .. [1] after the twelfth detailed-route iteration, still falling by 30 to 40 an iteration, when the run was stopped with the session. The top reached 4,488 after its second iteration and was stopped too.
 .. [2] stopped in the fourteenth pass, the passes taking 5 to 13 minutes each (route_first.rst).
-.. [3] after five passes, every one M4 spacing to the slice's cover beside a slice pin; the windows were widened and the top routed again (route_first.rst).
-.. [5] after four passes, the set limit: 17,356, 4,144, 3,226 and 33 markers, with the 0.08 um pin windows (route_first.rst).
-.. [4] after eight passes, the set limit; all in one 30 by 20 um area packed with ``u_rows`` (route_first.rst). Final timing is from parasitics extracted from the routed slice, with the ECO's repair off.
+.. [3] after six passes, every one M4 spacing to the slice's cover beside a slice pin; the windows were widened and the top routed again (route_first.rst).
+.. [5] after five passes, the set limit: 17,356, 4,144, 3,226, 309 and 33 markers, with the 0.08 um pin windows (route_first.rst).
+.. [4] after nine passes, the set limit; all in one 30 by 20 um area packed with ``u_rows`` (route_first.rst). Final timing is from parasitics extracted from the routed slice, with the ECO's repair off.
 
 At the top after the tree (pd-1243a42), every failing endpoint started at ``scan_en``. The flow's SDC leaves ``scan_en`` free so that shift paths get their hold repair, and so timed it as a functional input, arriving 625 ps into the 1.25 ns clock. Sign-off holds it constant by case analysis in both modes, so these misses were the flow's alone. The flow's SDC now takes its arrival at the clock edge (an input delay, no exception), and the top came to +4 ps at global route (pd-9fa94b6). Global-route overflow was about 960 gcells in the slice with 0.5 of M2 held back, and none with 0.1 on every layer.
 
@@ -50,6 +50,6 @@ own-8274805      scan shift through all chains of the placed slice (4 of     (th
 sp-3711b04       spares 2.03% at both levels, worst distance 11.6 um in the  (this table)
                  slice and 11.2 um at the top; fails at 32.7 um with a hole
 top-place-fix    top placement from -3.44 ns to -3 ps                        top_first_place.rst
-route-first      slice router capped at eight passes (457 markers, one area  route_first.rst
+route-first      slice router capped at nine passes (457 markers, one area   route_first.rst
                  of ``u_rows``); top's pin windows widened; ECO repair off
 ================ =========================================================== =====================================

@@ -67,7 +67,7 @@ rre_slice.10_cts += CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=40
 # routing on M2 to M5
 rre_slice.11_route = $(rre_slice_CORNERS) CLOCK_TREE_BUILT=1 SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M3-M5
 rre_slice.11_route += LAYER_ADJUSTMENTS="M2:0.1 M3:0.1 M4:0.1 M5:0.1"
-# The router stops after eight passes, whatever is left: on M2 to M5 at this
+# The router stops after its pass numbered 8 (nine passes from 0), whatever is left: on M2 to M5 at this
 # density a pass takes 5 to 13 minutes once the first has run.
 rre_slice.11_route += DROUTE_END_ITER=8
 

@@ -67,9 +67,9 @@ rre_top.10_cts += CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=40 BALANCE_CORNER=SS
 # routing on M2 to M7, over the slices on M6 and M7
 rre_top.11_route = $(rre_top_CORNERS) CLOCK_TREE_BUILT=1 SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7
 rre_top.11_route += LAYER_ADJUSTMENTS="M2:0.1 M3:0.1 M4:0.1 M5:0.1 M6:0.1 M7:0.1" PLACE_DISPLACEMENT="2000 400"
-# The router stops after four passes, whatever is left: each pass over the
+# The router stops after its pass numbered 4 (five passes from 0), whatever is left: each pass over the
 # top took 26 to 28 minutes on 4 threads and 15 to 20 on 7, and the real
-# markers, those not on the slice cover, were gone after the fifth
+# markers, those not on the slice cover, were gone by the sixth
 # (runs/route_first.rst).
 rre_top.11_route += DROUTE_END_ITER=4
 

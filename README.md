@@ -29,7 +29,7 @@ The design is **not signed off**. The slice has been taken to GDS and through a 
 | coverage | 90% of lines and branches | passed (at least 90%) | 100% and 100% | signoff-efff2c9; ci-b6484e0 |
 | mutants | 26 of 30, and 14 of 20 in control | 93.3%, control 95% | 28 of 30, 19 of 20 | signoff-efff2c9; ci-b6484e0 |
 | global-route overflow | none | 0 | 0 | pd-29b0119; pd-47fc14c |
-| routing | no marker | **454** router markers, all in one 30 x 20 um area of `u_rows` | 33 markers in the router's own report after four passes; sign-off open | signoff-efff2c9; pd-47fc14c |
+| routing | no marker | **454** router markers, all in one 30 x 20 um area of `u_rows` | 33 markers in the router's own report after five passes; sign-off open | signoff-efff2c9; pd-47fc14c |
 | DRC, LVS | clean | **23** DRC markers; **42** shorts in the same area | open | signoff-efff2c9 |
 | antennas | clean | the kit has no antenna rules | - | signoff-efff2c9 |
 | clock tree | H to the slice pins | latency 249 ps, skew 82 ps; **73 ps** clock slew at TT on 27 pins (at most 60) | 226 ps at the four slice pins (0.7 ps skew), strip port registers 31 ps of skew | signoff-efff2c9; pd-1243a42 |
