@@ -93,7 +93,7 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),12_final,flow/final
 $(BUILD)/%/12_final.gds: $(BUILD)/%/12_final.odb flow/stream_gds.py
 	@echo "== $* gds"
 	@klayout -zz -rd def_file=$(BUILD)/$*/12_final.def -rd gds_file=$@ -rd design=$* \
-	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $($*_MACRO_LEFS)" -rd gds_files="$(CELL_GDS) $($*_MACRO_GDS)" \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $($*_MACRO_LEFS))" -rd gds_files="$(abspath $(CELL_GDS) $($*_MACRO_GDS))" \
 	  -rd allow_empty="$(GDS_ALLOW_EMPTY)" -r flow/stream_gds.py > $(BUILD)/$*/logs/12_final_gds.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$*/logs/12_final_gds.log; rm -f $@; exit 1; }
 $(BUILD)/rre_top/12_final.gds: $(rre_top_MACRO_GDS)

@@ -1,11 +1,12 @@
 include = "signoff/rre_top.limits.toml"
 design = "designs/rre_top.json"
 
-# Bumps 50 um apart on each rail over the die, one feed point a bump on the
-# nearest M7 strap, rather than every strap end, so that the drop is that of
-# the real supply.
-power.sources.VDD = [["M7", 26.432, 32.0], ["M7", 80.432, 32.0], ["M7", 123.632, 32.0], ["M7", 177.632, 32.0], ["M7", 220.832, 32.0], ["M7", 26.432, 82.0], ["M7", 80.432, 82.0], ["M7", 123.632, 82.0], ["M7", 177.632, 82.0], ["M7", 220.832, 82.0], ["M7", 26.432, 132.0], ["M7", 80.432, 132.0], ["M7", 123.632, 132.0], ["M7", 177.632, 132.0], ["M7", 220.832, 132.0]]
-power.sources.VSS = [["M7", 25.760, 32.0], ["M7", 79.760, 32.0], ["M7", 122.960, 32.0], ["M7", 176.960, 32.0], ["M7", 220.160, 32.0], ["M7", 25.760, 82.0], ["M7", 79.760, 82.0], ["M7", 122.960, 82.0], ["M7", 176.960, 82.0], ["M7", 220.160, 82.0], ["M7", 25.760, 132.0], ["M7", 79.760, 132.0], ["M7", 122.960, 132.0], ["M7", 176.960, 132.0], ["M7", 220.160, 132.0]]
+# Bumps about 50 um apart on each rail over the die, one feed point a bump on
+# the nearest M7 strap of its rail that runs through the bump's row (straps
+# over the slices stop at each slice's edge), rather than every strap end, so
+# that the drop is that of the real supply.
+power.sources.VDD = [["M7", 26.432, 32.0], ["M7", 83.888, 32.0], ["M7", 127.088, 32.0], ["M7", 181.952, 32.0], ["M7", 225.152, 32.0], ["M7", 26.432, 82.0], ["M7", 80.432, 82.0], ["M7", 123.632, 82.0], ["M7", 177.632, 82.0], ["M7", 220.832, 82.0], ["M7", 26.432, 132.0], ["M7", 83.888, 132.0], ["M7", 127.088, 132.0], ["M7", 181.952, 132.0], ["M7", 225.152, 132.0]]
+power.sources.VSS = [["M7", 25.76, 32.0], ["M7", 83.216, 32.0], ["M7", 126.416, 32.0], ["M7", 181.28, 32.0], ["M7", 224.48, 32.0], ["M7", 25.76, 82.0], ["M7", 79.76, 82.0], ["M7", 122.96, 82.0], ["M7", 176.96, 82.0], ["M7", 220.16, 82.0], ["M7", 25.76, 132.0], ["M7", 83.216, 132.0], ["M7", 126.416, 132.0], ["M7", 181.28, 132.0], ["M7", 224.48, 132.0]]
 
 [files]
 synth = "build/rre_top/1_synth.v"
