@@ -8,12 +8,12 @@ What is seen at the ports and registers is in the Wanaka-RRE interface. This pag
 Levels and clocks
 -----------------
 
-=========== ============ =========================================================================
-level       module       contents
-=========== ============ =========================================================================
-slice       ``rre_slice`` hardened partition, ``ROWS`` requests (128), three 128x64 SRAMs
-top         ``rre_top``   four slices, crossbar, allocation, completion and reissue merge, registers, three 64x64 SRAMs
-=========== ============ =========================================================================
+=========== ============== =========================================================================
+level       module         contents
+=========== ============== =========================================================================
+slice       ``rre_slice``  hardened partition, ``ROWS`` requests (128), three 128x64 SRAMs
+top         ``rre_top``    four slices, crossbar, allocation, completion and reissue merge, registers, three 64x64 SRAMs
+=========== ============== =========================================================================
 
 =========== ========= ========= ===================================================
 clock       func      shift     drives

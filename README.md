@@ -8,33 +8,36 @@ The specification is in doc/: [the plan](doc/plan.rst) (architecture, pipeline, 
 
 ## Status
 
-The design is **not signed off**. The slice has been taken to GDS and through a whole `signoff run` (SIGNOFF FAIL, every miss listed in signoff/pending); the top is routed and its final stage and whole run follow. Figures come from the runs the table names; each run is named by its kind and the commit whose files it was made from, and runs/runs.rst lists every run. `signoff-efff2c9` is the whole sign-off run of the slice at commit efff2c9.
+The design is **not signed off**. Both levels have been taken to GDS and through a whole `signoff run` (SIGNOFF FAIL at both; every miss is listed in signoff/pending, which turns them into open items). Figures come from the runs the table names; a run is named by its kind and the commit whose files it was made from, and runs/runs.rst lists every run. `signoff-efff2c9` is the whole sign-off run of the slice, `signoff-b0727bf` that of the top, and `own-b0727bf` the project's own checks on their outputs.
 
 **RTL freeze** is declared at commit 1a942de, whose RTL every run since was built from. A later RTL change needs a reason from a report, a review or a failing test.
 
 | target | limit | slice | top | run |
 |---|---|---|---|---|
-| clock `clk`, setup | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | **-72.7 ps** after routing (202 of 6,137 endpoints, TNS -4.43 ns); +2 ps at global route | +9 ps at global route | signoff-efff2c9; pd-29b0119; pd-47fc14c |
-| clock `fab_clk` | 400 MHz, asynchronous | - | met at placement | pd-40f35b6 |
-| hold | 8 ps uncertainty, every corner | +4.5 ps (SS), +5.4 ps (FF) after routing | +9 ps at FF at global route | signoff-efff2c9; pd-47fc14c |
-| descriptor rate | 3.2 G/s (0.8 per slice) | 0.8 G/s | 3.2 G/s | signoff-efff2c9; ci-b6484e0 |
-| latency, descriptor to placement | at most 9 cycles | 4 cycles inside the slice | 7 cycles | signoff-efff2c9; ci-b6484e0 |
-| cells | slice about 22,000, top 14,000 of its own | 17,842 synthesized (`ROWS` = 128), 20,105 placed | 19,914 synthesized | signoff-efff2c9; ci-b6484e0 |
+| clock `clk`, setup at SS | 800 MHz (1.25 ns), 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | **-72.7 ps** (202 of 6,137 endpoints, TNS -4.43 ns) | +7.0 ps, with the slices as their Liberty views | signoff-efff2c9; signoff-b0727bf |
+| clock `fab_clk` | 400 MHz, asynchronous | - | met (in the +7.0 ps) | signoff-b0727bf |
+| hold, every corner | 8 ps uncertainty | +4.5 ps | +1.8 ps | signoff-efff2c9; signoff-b0727bf |
+| flat timing across the levels | setup and hold met | - | **-95.9 ps** setup at SS (top register to slice 1's context SRAM); **-65.4 ps** hold at FF (slice 3 to the top's placement output registers), which the top's own run, on the slice views, does not see | own-b0727bf |
+| descriptor rate | 3.2 G/s (0.8 per slice) | 0.8 G/s | 3.2 G/s | signoff-efff2c9; signoff-b0727bf |
+| latency, descriptor to placement | at most 9 cycles | 4 cycles inside the slice | 7 cycles | signoff-efff2c9; signoff-b0727bf |
+| cells | slice about 22,000, top 14,000 of its own | 17,842 synthesized (`ROWS` = 128), 20,105 placed | 19,907 synthesized, 23,219 placed | signoff-efff2c9; signoff-b0727bf |
 | slice utilization | 52% | 52.0% placed; 56.2% after the tree and repair | - | ci-b6484e0; signoff-efff2c9 |
-| outline | rectangle; top 3:2, channels at most 12 um | die 97.1 x 74.0 um, core 92.8 x 69.7 um | die 246.4 x 164.2 um, core 242.1 x 159.8 um, channels 11.99 and 10.8 um | signoff-efff2c9; pd-47fc14c |
-| SLVT share | at most 35% of cells | 4.6% | 2.6% at global route | pd-5e8b5c1; pd-47fc14c |
-| spares | 2% of cell area, every type within 15 um | 2.03%, worst 11.6 um | 2.03%, worst 11.2 um | sp-3711b04 |
-| static IR drop | 3% per rail, split 1.0% slice and 2.0% top | 0.55% (3.5 mV) | open | signoff-efff2c9 |
-| power | - | 24.1 mW at SS, 20.8 mW of it counted to the three SRAMs | open | signoff-efff2c9 |
-| coverage | 90% of lines and branches | passed (at least 90%) | 100% and 100% | signoff-efff2c9; ci-b6484e0 |
-| mutants | 26 of 30, and 14 of 20 in control | 93.3%, control 95% | 28 of 30, 19 of 20 | signoff-efff2c9; ci-b6484e0 |
+| outline | rectangle; top 3:2, channels at most 12 um | die 97.1 x 74.0 um, core 92.8 x 69.7 um | die 246.4 x 164.2 um, core 242.1 x 159.8 um, channels 11.99 and 10.8 um | signoff-efff2c9; signoff-b0727bf |
+| SLVT share | at most 35% of cells | 4.6% | 2.6% | pd-5e8b5c1; pd-b0727bf |
+| spares | 2% of cell area, every type within 15 um | 2.03%, worst 11.6 um (11.58 um again on the routed slice) | 2.03%, worst 11.2 um | sp-3711b04; own-b0727bf |
+| static IR drop | 3% per rail, split 1.0% slice and 2.0% top | 0.55% (3.5 mV) | **10.9%** on VSS, 9.05% on VDD, at the north staging SRAM | signoff-efff2c9; signoff-b0727bf |
+| power at SS | - | 24.1 mW, 20.8 mW of it counted to the three SRAMs | 26.9 mW of its own, the slices apart | signoff-efff2c9; signoff-b0727bf |
+| coverage | 90% of lines and branches | passed | passed | signoff-efff2c9; signoff-b0727bf |
+| mutants | 26 of 30, and 14 of 20 in control | 93.3%, control 95% | 93.3%, control 95% | signoff-efff2c9; signoff-b0727bf |
 | global-route overflow | none | 0 | 0 | pd-29b0119; pd-47fc14c |
-| routing | no marker | **454** router markers, all in one 30 x 20 um area of `u_rows` | 33 markers in the router's own report after five passes; sign-off open | signoff-efff2c9; pd-47fc14c |
-| DRC, LVS | clean | **23** DRC markers; **42** shorts in the same area | open | signoff-efff2c9 |
-| antennas | clean | the kit has no antenna rules | - | signoff-efff2c9 |
-| clock tree | H to the slice pins | latency 249 ps, skew 82 ps; **73 ps** clock slew at TT on 27 pins (at most 60) | 226 ps at the four slice pins (0.7 ps skew), strip port registers 31 ps of skew | signoff-efff2c9; pd-1243a42 |
+| routing | no marker | **454** router markers, all in one 30 x 20 um area of `u_rows` | **23** markers in the strip | signoff-efff2c9; signoff-b0727bf |
+| DRC | clean | **23** markers | **34** markers (on 85 of the 425 windows the deck drew) | signoff-efff2c9; signoff-b0727bf |
+| LVS (traced, the kit has no deck) | clean | **42** shorts in the `u_rows` area | **4** shorts, one of them VDD to VSS | signoff-efff2c9; signoff-b0727bf |
+| antennas | clean | the kit has no antenna rules | the kit has no antenna rules | signoff-efff2c9; signoff-b0727bf |
+| clock tree | H to the slice pins | latency 249 ps, skew 82 ps; **73 ps** clock slew at TT on 27 pins (at most 60) | latency 449 ps, skew 105 ps; **110 ps** clock slew at TT on 44 pins | signoff-efff2c9; signoff-b0727bf |
+| scan | chains shifted through | 4 chains of 736 flops, pass on the routed slice | passed on the placed top; not yet rerun on the routed top | own-b0727bf; own-8274805 |
 
-Closed: the specification, the protocol models, the reference model, the RTL of every unit (frozen), both testbenches with every review case, the constraints of both modes, scan chains and their shift simulation, spares, both clock trees, and the slice's GDS and whole sign-off run. Open: the slice's misses in signoff/pending (routing in one crowded area of `u_rows`, setup, clock and signal slew, buffers on the slice's inputs), the top's final stage, GDS and whole run, the flat timing across the hierarchy on routed netlists, the IR split, and `make signoff` end to end. The ECO stage only times the routed database for now: its repair made the router crash (runs/route_first.rst).
+Closed: the specification, the protocol models, the reference model, the RTL of every unit (frozen), both testbenches with every review case, the constraints of both modes, scan chains and their shift simulation, spares, both clock trees, routing and GDS of both levels, and a whole sign-off run of each. Open, each in signoff/pending or above: the slice's routing in one crowded area of `u_rows` and its setup; the top's IR drop at the north staging SRAM; signal and clock slew at both levels; buffers on both levels' inputs; the top's constant outputs and unread inputs, not yet traced to the interface's reserved fields; the flat timing across the levels (hold out of slice 3 and setup into slice 1); the top's routing, DRC and LVS shorts in the strip. The ECO stage only times the routed database for now: its repair made the router crash (runs/route_first.rst). `make signoff` stops at the flat timing, which fails.
 
 ## Tools
 
