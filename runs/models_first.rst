@@ -17,12 +17,12 @@ Diagnosis. In the first trace a request expires, its range is held by ``reissue_
 
 Fix. The quarantine now counts from the acceptance of the done or aborted record on ``cpl`` (the top returns ``cpl_taken`` to the slice), the lifetime rule is at most 8 x (``QUARANTINE`` - 1) ticks, and the re-arm waits rather than being dropped. The RTL change cost no cells (17,845 against 18,227 before) and left the slice's worst synthesized path 27 ps better.
 
-========================= ============== =============================
-model                     before         after (commit 57361e0)
-========================= ============== =============================
-message model             3 faults       pass, 267,144 states, 3 s
-pipeline model            pass (old rule) pass, 4,875,012 states, 98 s
-counterexample variants   8 of 8 fail    9 of 9 fail as intended
-========================= ============== =============================
+========================= ================= =============================
+model                     before            after (commit 57361e0)
+========================= ================= =============================
+message model             3 faults          pass, 267,144 states, 3 s
+pipeline model            pass (old rule)   pass, 4,875,012 states, 98 s
+counterexample variants   8 of 8 fail       9 of 9 fail as intended
+========================= ================= =============================
 
 Not checked by the models: the time-base arithmetic, the B stepping, and the top's staging FIFOs beyond one output register. doc/models.rst lists the rest.
