@@ -23,7 +23,7 @@ The design is **not signed off**. Both levels have been taken to GDS and through
 | cells | slice about 22,000, top 14,000 of its own | 17,842 synthesized (`ROWS` = 128), 20,105 placed | 19,907 synthesized, 23,219 placed | signoff-efff2c9; signoff-b0727bf |
 | slice utilization | 52% | 52.0% placed; 56.2% after the tree and repair | - | ci-b6484e0; signoff-efff2c9 |
 | outline | rectangle; top 3:2, channels at most 12 um | die 97.1 x 74.0 um, core 92.8 x 69.7 um | die 246.4 x 164.2 um, core 242.1 x 159.8 um, channels 11.99 and 10.8 um | signoff-efff2c9; signoff-b0727bf |
-| SLVT share | at most 35% of cells | 4.6% | 2.6% | pd-5e8b5c1; pd-b0727bf |
+| SLVT share | at most 35% of cells | 4.6% | 2.6%; 4.2% over the die's 103,639 cells | own-b35949f |
 | spares | 2% of cell area, every type within 15 um | 2.03%, worst 11.6 um (11.58 um again on the routed slice) | 2.03%, worst 11.2 um | sp-3711b04; own-b0727bf |
 | static IR drop | 3% per rail, split 1.0% slice and 2.0% top | 0.55% (3.5 mV) | **10.9%** on VSS, 9.05% on VDD, at the north staging SRAM | signoff-efff2c9; signoff-b0727bf |
 | power at SS | - | 24.1 mW, 20.8 mW of it counted to the three SRAMs | 26.9 mW of its own, the slices apart | signoff-efff2c9; signoff-b0727bf |
@@ -35,7 +35,7 @@ The design is **not signed off**. Both levels have been taken to GDS and through
 | LVS (traced, the kit has no deck) | clean | **42** shorts in the `u_rows` area | **4** shorts, one of them VDD to VSS | signoff-efff2c9; signoff-b0727bf |
 | antennas | clean | the kit has no antenna rules | the kit has no antenna rules | signoff-efff2c9; signoff-b0727bf |
 | clock tree | H to the slice pins | latency 249 ps, skew 82 ps; **73 ps** clock slew at TT on 27 pins (at most 60) | latency 449 ps, skew 105 ps; **110 ps** clock slew at TT on 44 pins | signoff-efff2c9; signoff-b0727bf |
-| scan | chains shifted through | 4 chains of 736 flops, pass on the routed slice | passed on the placed top; not yet rerun on the routed top | own-b0727bf; own-8274805 |
+| scan | chains shifted through | 4 chains of 736 flops, pass on the routed slice | 5 chains (4 of 1,017 to 1,020 flops on `clk`, 77 on `fab_clk`), pass on the routed top | own-b0727bf; own-b35949f |
 
 Closed: the specification, the protocol models, the reference model, the RTL of every unit (frozen), both testbenches with every review case, the constraints of both modes, scan chains and their shift simulation, spares, both clock trees, routing and GDS of both levels, and a whole sign-off run of each. Open, each in signoff/pending or above: the slice's routing in one crowded area of `u_rows` and its setup; the top's IR drop at the north staging SRAM; signal and clock slew at both levels; buffers on both levels' inputs; the top's constant outputs and unread inputs, not yet traced to the interface's reserved fields; the flat timing across the levels (hold out of slice 3 and setup into slice 1); the top's routing, DRC and LVS shorts in the strip. The ECO stage only times the routed database for now: its repair made the router crash (runs/route_first.rst). `make signoff` stops at the flat timing, which fails.
 
