@@ -57,6 +57,11 @@ own-b0727bf      flat timing across the levels on sign-off's netlists and     (t
                  SPEF: setup -95.9 ps at SS into slice 1, hold -65.4 ps at
                  FF out of slice 3; scan shift through the routed slice's
                  four chains passes
+signoff-2aaf00b  whole sign-off run of the slice with signoff/pending:       (this table)
+                 SIGNOFF OPEN, figures as signoff-efff2c9
+signoff-02efadc  whole sign-off run of the top with signoff/pending and the (this table)
+                 slice's OPEN run: SIGNOFF OPEN; IR 11.1% VDD and 11.4% VSS
+                 with the slices' power (123.3 mW); own IR split 11.9%
 route-first      slice router capped at nine passes (457 markers, one area   route_first.rst
                  of ``u_rows``); top's pin windows widened; ECO repair off
 ================ =========================================================== =====================================

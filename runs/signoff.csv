@@ -23,7 +23,7 @@ rre_top,exceptions,14
 rre_top,hold_slack_ns,0.001823
 rre_top,max_delays_ns,1.25
 rre_top,period_ns,1.25
-rre_top,power_mw,26.8631
+rre_top,power_mw,123.306
 rre_top,setup_slack_ns,0.006968
 rre_top,synth_cells,19907
 rre_top,timed_endpoints,20074

@@ -8,7 +8,7 @@ The specification is in doc/: [the plan](doc/plan.rst) (architecture, pipeline, 
 
 ## Status
 
-The design is **not signed off**. Both levels have been taken to GDS and through a whole `signoff run` (SIGNOFF FAIL at both; every miss is listed in signoff/pending, which turns them into open items). Figures come from the runs the table names; a run is named by its kind and the commit whose files it was made from, and runs/runs.rst lists every run. `signoff-efff2c9` is the whole sign-off run of the slice, `signoff-b0727bf` that of the top, and `own-b0727bf` the project's own checks on their outputs.
+The design is **not signed off**. Both levels have been taken to GDS and through a whole `signoff run`: **SIGNOFF OPEN** at both (slice run `signoff-2aaf00b`, top run `signoff-02efadc`), every failing check listed in signoff/pending. Figures come from the runs the table names; a run is named by its kind and the commit whose files it was made from, and runs/runs.rst lists every run. `signoff-efff2c9` and `signoff-b0727bf` are the first whole runs of slice and top, with the same timing, routing, DRC and LVS figures as the reruns; `own-b0727bf` and `own-b35949f` are the project's own checks on their outputs.
 
 **RTL freeze** is declared at commit 1a942de, whose RTL every run since was built from. A later RTL change needs a reason from a report, a review or a failing test.
 
@@ -25,8 +25,8 @@ The design is **not signed off**. Both levels have been taken to GDS and through
 | outline | rectangle; top 3:2, channels at most 12 um | die 97.1 x 74.0 um, core 92.8 x 69.7 um | die 246.4 x 164.2 um, core 242.1 x 159.8 um, channels 11.99 and 10.8 um | signoff-efff2c9; signoff-b0727bf |
 | SLVT share | at most 35% of cells | 4.6% | 2.6%; 4.2% over the die's 103,639 cells | own-b35949f |
 | spares | 2% of cell area, every type within 15 um | 2.03%, worst 11.6 um (11.58 um again on the routed slice) | 2.03%, worst 11.2 um | sp-3711b04; own-b0727bf |
-| static IR drop | 3% per rail, split 1.0% slice and 2.0% top | 0.55% (3.5 mV) | **10.9%** on VSS, 9.05% on VDD, at the north staging SRAM | signoff-efff2c9; signoff-b0727bf |
-| power at SS | - | 24.1 mW, 20.8 mW of it counted to the three SRAMs | 26.9 mW of its own, the slices apart | signoff-efff2c9; signoff-b0727bf |
+| static IR drop | 3% per rail, split 1.0% slice and 2.0% top | 0.55% (3.5 mV) | **11.4%** on VSS, 11.1% on VDD, with the slices' own power; own IR split: 11.9% in all on VSS | signoff-efff2c9; signoff-02efadc; own-02efadc |
+| power at SS | - | 24.1 mW, 20.8 mW of it counted to the three SRAMs | 26.9 mW of its own; 123.3 mW with the four slices | signoff-efff2c9; signoff-b0727bf; signoff-02efadc |
 | coverage | 90% of lines and branches | passed | passed | signoff-efff2c9; signoff-b0727bf |
 | mutants | 26 of 30, and 14 of 20 in control | 93.3%, control 95% | 93.3%, control 95% | signoff-efff2c9; signoff-b0727bf |
 | global-route overflow | none | 0 | 0 | pd-29b0119; pd-47fc14c |
@@ -37,7 +37,7 @@ The design is **not signed off**. Both levels have been taken to GDS and through
 | clock tree | H to the slice pins | latency 249 ps, skew 82 ps; **73 ps** clock slew at TT on 27 pins (at most 60) | latency 449 ps, skew 105 ps; **110 ps** clock slew at TT on 44 pins | signoff-efff2c9; signoff-b0727bf |
 | scan | chains shifted through | 4 chains of 736 flops, pass on the routed slice | 5 chains (4 of 1,017 to 1,020 flops on `clk`, 77 on `fab_clk`), pass on the routed top | own-b0727bf; own-b35949f |
 
-Closed: the specification, the protocol models, the reference model, the RTL of every unit (frozen), both testbenches with every review case, the constraints of both modes, scan chains and their shift simulation, spares, both clock trees, routing and GDS of both levels, and a whole sign-off run of each. Open, each in signoff/pending or above: the slice's routing in one crowded area of `u_rows` and its setup; the top's IR drop at the north staging SRAM; signal and clock slew at both levels; buffers on both levels' inputs; the top's constant outputs and unread inputs, not yet traced to the interface's reserved fields; the flat timing across the levels (hold out of slice 3 and setup into slice 1); the top's routing, DRC and LVS shorts in the strip. The ECO stage only times the routed database for now: its repair made the router crash (runs/route_first.rst). `make signoff` stops at the flat timing, which fails.
+Closed: the specification, the protocol models, the reference model, the RTL of every unit (frozen), both testbenches with every review case, the constraints of both modes, scan chains and their shift simulation, spares, both clock trees, routing and GDS of both levels, and a whole sign-off run of each. Open, each in signoff/pending or above: the slice's routing in one crowded area of `u_rows` and its setup; the top's IR drop (11.4%, against a 2% share); signal and clock slew at both levels; buffers on both levels' inputs; the top's constant outputs and unread inputs, not yet traced to the interface's reserved fields; the flat timing across the levels (hold out of slice 3 and setup into slice 1); the top's routing, DRC and LVS shorts in the strip. The ECO stage only times the routed database for now: its repair made the router crash (runs/route_first.rst). `make signoff` has not yet been run end to end from a clean checkout; run now, it would stop at the flat timing and the IR split, which fail.
 
 ## Tools
 
