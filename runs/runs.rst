@@ -53,15 +53,16 @@ own-8274805      scan shift through all chains of the placed slice (4 of     (th
 sp-3711b04       spares 2.03% at both levels, worst distance 11.6 um in the  (this table)
                  slice and 11.2 um at the top; fails at 32.7 um with a hole
 top-place-fix    top placement from -3.44 ns to -3 ps                        top_first_place.rst
-own-b0727bf      flat timing across the levels on sign-off's netlists and     (this table)
+own-b0727bf      flat timing across the levels on sign-off's netlists and    (this table)
                  SPEF: setup -95.9 ps at SS into slice 1, hold -65.4 ps at
                  FF out of slice 3; scan shift through the routed slice's
                  four chains passes
 signoff-2aaf00b  whole sign-off run of the slice with signoff/pending:       (this table)
                  SIGNOFF OPEN, figures as signoff-efff2c9
-signoff-02efadc  whole sign-off run of the top with signoff/pending and the (this table)
-                 slice's OPEN run: SIGNOFF OPEN; IR 11.1% VDD and 11.4% VSS
-                 with the slices' power (123.3 mW); own IR split 11.9%
+signoff-02efadc  whole sign-off run of the top with signoff/pending and      (this table)
+                 the slice's OPEN run: SIGNOFF OPEN; IR 11.1% on VDD and
+                 11.4% on VSS with the slices' power (123.3 mW); own IR
+                 split 11.9%
 route-first      slice router capped at nine passes (457 markers, one area   route_first.rst
                  of ``u_rows``); top's pin windows widened; ECO repair off
 ================ =========================================================== =====================================
