@@ -37,7 +37,7 @@ The design is **not signed off**. Both levels have been taken to GDS and through
 | clock tree | H to the slice pins | latency 249 ps, skew 82 ps; **73 ps** clock slew at TT on 27 pins (at most 60) | latency 449 ps, skew 105 ps; **110 ps** clock slew at TT on 44 pins | signoff-efff2c9; signoff-b0727bf |
 | scan | chains shifted through | 4 chains of 736 flops, pass on the routed slice | 5 chains (4 of 1,017 to 1,020 flops on `clk`, 77 on `fab_clk`), pass on the routed top | own-b0727bf; own-b35949f |
 
-Closed: the specification, the protocol models, the reference model, the RTL of every unit (frozen), both testbenches with every review case, the constraints of both modes, scan chains and their shift simulation, spares, both clock trees, routing and GDS of both levels, and a whole sign-off run of each. Open, each in signoff/pending or above: the slice's routing in one crowded area of `u_rows` and its setup; the top's IR drop (11.4%, against a 2% share); signal and clock slew at both levels; buffers on both levels' inputs; the top's constant outputs and unread inputs, not yet traced to the interface's reserved fields; the flat timing across the levels (hold out of slice 3 and setup into slice 1); the top's routing, DRC and LVS shorts in the strip. The ECO stage only times the routed database for now: its repair made the router crash (runs/route_first.rst). `make signoff` has not yet been run end to end from a clean checkout; run now, it would stop at the flat timing and the IR split, which fail.
+Closed: the specification, the protocol models, the reference model, the RTL of every unit (frozen), both testbenches with every review case, the constraints of both modes, scan chains and their shift simulation, spares, both clock trees, routing and GDS of both levels, and a whole sign-off run of each. Open, each in signoff/pending or above: the slice's routing in one crowded area of `u_rows` and its setup; the top's IR drop (11.4%, against a 2% share); signal and clock slew at both levels; buffers on both levels' inputs; the top's constant outputs and unread inputs, not yet traced to the interface's reserved fields; the flat timing across the levels (hold out of slice 3 and setup into slice 1); the top's routing, DRC and LVS shorts in the strip. The ECO stage only times the routed database for now: its repair made the router crash (runs/route_first.rst). `make signoff` has not yet been run end to end from a clean checkout; run now, it would stop at the flat timing and the IR split, which fail. Known weaknesses of the flow: with repair on, the ECO stage would lose the router's patches on nets it leaves alone; the top's ECO and final stages read hold at FF differently on the same routed database (-38 ps against +2 ps, sign-off +1.8 ps); and helper scripts that stages source (fanout_tree.tcl, report.tcl, clock_report.tcl) are not in the stage signatures, so a change to one alone redoes no stage.
 
 ## Tools
 
