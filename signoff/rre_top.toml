@@ -78,6 +78,65 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched on the placed database; the scan ports stand in the RTL with outputs tied low"
 
+# AHB-Lite slave
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot"]
+reason = "HBURST and HPROT are ignored and a burst is handled as its single beats (Wanaka-RRE interface, AHB-Lite slave)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "The slave decodes a transfer on HTRANS[1] alone, so IDLE and BUSY get the same zero-wait OKAY and a SEQ beat is taken like a NONSEQ one (Wanaka-RRE interface, AHB-Lite slave)"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]",
+  "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]",
+]
+reason = "No writable register field lies above bit 15, and unlisted bits ignore writes (Wanaka-RRE interface, Registers)"
+
+# descriptor lanes
+[[allow]]
+what = "unread_input"
+names = [
+  "desc0_data[19]", "desc0_data[20]", "desc0_data[21]", "desc0_data[22]", "desc0_data[23]", "desc0_data[24]",
+  "desc0_data[89]", "desc0_data[90]", "desc0_data[91]", "desc0_data[92]", "desc0_data[93]", "desc0_data[94]", "desc0_data[95]",
+  "desc1_data[19]", "desc1_data[20]", "desc1_data[21]", "desc1_data[22]", "desc1_data[23]", "desc1_data[24]",
+  "desc1_data[89]", "desc1_data[90]", "desc1_data[91]", "desc1_data[92]", "desc1_data[93]", "desc1_data[94]", "desc1_data[95]",
+  "desc2_data[19]", "desc2_data[20]", "desc2_data[21]", "desc2_data[22]", "desc2_data[23]", "desc2_data[24]",
+  "desc2_data[89]", "desc2_data[90]", "desc2_data[91]", "desc2_data[92]", "desc2_data[93]", "desc2_data[94]", "desc2_data[95]",
+  "desc3_data[19]", "desc3_data[20]", "desc3_data[21]", "desc3_data[22]", "desc3_data[23]", "desc3_data[24]",
+  "desc3_data[89]", "desc3_data[90]", "desc3_data[91]", "desc3_data[92]", "desc3_data[93]", "desc3_data[94]", "desc3_data[95]",
+]
+reason = "The descriptor's path field [24:19] and reserved field [95:89] are ignored (Wanaka-RRE interface, Descriptor)"
+
+# request issue
+[[allow]]
+what = "unread_input"
+names = ["issue_data[63]"]
+reason = "Bit 63 of the request issue record is reserved and ignored (Wanaka-RRE interface, Request issue)"
+
+# completion records
+[[allow]]
+what = "constant_output"
+names = [
+  "cpl_data[32]", "cpl_data[33]", "cpl_data[34]", "cpl_data[35]", "cpl_data[36]", "cpl_data[37]", "cpl_data[38]", "cpl_data[39]",
+  "cpl_data[40]", "cpl_data[41]", "cpl_data[42]", "cpl_data[43]", "cpl_data[44]", "cpl_data[45]", "cpl_data[46]", "cpl_data[47]",
+  "cpl_data[48]", "cpl_data[49]", "cpl_data[50]", "cpl_data[51]", "cpl_data[52]", "cpl_data[53]", "cpl_data[54]", "cpl_data[55]",
+  "cpl_data[56]", "cpl_data[57]", "cpl_data[58]", "cpl_data[59]", "cpl_data[60]", "cpl_data[61]", "cpl_data[62]", "cpl_data[63]",
+]
+reason = "The reserved field [63:32] of the completion record is always 0 (Wanaka-RRE interface, Completion record)"
+
+# reissue ranges
+[[allow]]
+what = "constant_output"
+names = [
+  "reissue_data[26]", "reissue_data[27]", "reissue_data[28]", "reissue_data[29]", "reissue_data[30]", "reissue_data[31]",
+]
+reason = "The reserved field [31:26] of the reissue range is always 0 (Wanaka-RRE interface, Reissue range)"
+
 [[coverage.exclude]]
 module = "rre_alloc"
 text = ["default: begin"]
