@@ -72,10 +72,13 @@ xcheck:
 ci: pytest lint xcheck bench place-slice check-place-slice check-floorplan-slice check-spares-slice early
 
 # every level from a clean checkout to GDS, the signoff command, then the project's own checks
+# Every step runs whatever an earlier one found, and the target fails if any did.
 signoff: final-slice final-top
-	$(SIGNOFF) run signoff/rre_slice.toml
-	$(SIGNOFF) run signoff/rre_top.toml
-	$(MAKE) check-own check-own-bad check-spares-slice check-spares-top check-floorplan-slice
+	status=0; \
+	$(SIGNOFF) run signoff/rre_slice.toml || status=1; \
+	$(SIGNOFF) run signoff/rre_top.toml || status=1; \
+	$(MAKE) -k check-own check-own-bad check-spares-slice check-spares-top check-floorplan-slice || status=1; \
+	exit $$status
 
 # views for chip integration, from the signed-off runs
 HANDOFF := $(BUILD)/handoff

@@ -178,6 +178,8 @@ Power
 
 The slice uses M1 to M5 with supply pins on M5. The top uses M1 to M7, with M6 and M7 straps over the whole die joined to the slices' M5 pins, and supply pins on M7. The static IR limit of 3% of 0.63 V per rail is split as 1.0% in the slice and 2.0% at the top, with each SRAM taken at 2.5 mW.
 
+The top's supply comes from bumps about 50 um apart on each rail, and each bump's 16 um pad lands on every M7 strap of its rail below it. M6 and M7 run over the whole die, slices included, so that a slice draws on its neighbours' bumps as well as its own. M6 straps are 0.288 um wide every 2.7 um, M7 straps 1.088 um wide every 5.4 um, and M5 straps in the strip and channels every 2.7 um. At the metal's sheet resistance (0.38 and 0.40 ohm a square on M6 and M7), the first grid, whose straps over each slice stopped at its edge, read 11% of drop in sign-off. runs/ir_top.rst records how the grid was sized. The slices' and SRAMs' own grids only join the core straps above their supply pins. Their halo is half the rows' own, because a wider one cut the vias of the rails at the rows' edge, and a row of the middle channel then hung on its M1 rail alone.
+
 Slice views at the top
 ~~~~~~~~~~~~~~~~~~~~~~
 

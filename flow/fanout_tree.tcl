@@ -57,7 +57,7 @@ proc fanout_tree {net_name buffer_cell pitches} {
       set y [expr {$sum_y / double([llength $iterms] * $dbu)}]
       set name ${net_name}_tree${level}_$count
       insert_buffer -buffer_cell $buffer_cell -net $net_name -load_pins $pins -location [list $x $y] \
-        -buffer_name $name -net_name $name
+        -buffer_name $name -net_name ${name}_net
       incr count
     }
     puts "fanout tree: $net_name level $level, $count buffers on a $pitch um grid"

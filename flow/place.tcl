@@ -7,6 +7,38 @@ foreach net $::env(FANOUT_TREE_NETS) {
   fanout_tree $net $::env(FANOUT_TREE_BUFFER) $::env(FANOUT_TREE_PITCHES)
 }
 
+# A buffer at every data input, beside its pin, so that no port meets logic
+# directly. buffer_ports passes over inputs under case analysis, so each is
+# buffered here by hand.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  if {[$bterm getName] in $clock_ports} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set sinks [$net getITerms]
+  if {![llength $sinks]} continue
+  if {[llength $sinks] == 1 && [string match BUF* [[[[lindex $sinks 0] getInst] getMaster] getName]]} continue
+  lassign [$bterm getFirstPinLocation] found x y
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(PORT_BUFFER) \
+    -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers -location $location
+  incr port_buffers
+}
+puts "place: $port_buffers input ports buffered"
+# Held, so that timing repair does not take them out again
+if {$port_buffers} {
+  set_dont_touch [get_cells port_buffer_*]
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -54,13 +54,13 @@ rre_slice.7_spares += SPARE_CLOCK=clk SPARE_SCAN_ENABLE=scan_en MACRO_HALO=2.16
 
 # stitching and legal placement
 rre_slice.8_stitch = SCAN_CHAINS="clk:0,1,2,3" SYNC_FIRST_STAGE="*stage1*"
-rre_slice.9_place = SETUP_MARGIN=0.0
+rre_slice.9_place = SETUP_MARGIN=0.0 PORT_BUFFER=BUFx2_ASAP7_75t_L
 rre_slice.9_place += FANOUT_TREE_NETS=scan_en FANOUT_TREE_BUFFER=BUFx12f_ASAP7_75t_L FANOUT_TREE_PITCHES="8 40 200"
 
 # clock tree: clustered sinks, wires on M5, repair at SS and FF
 # Hold keeps 10 ps in hand for the 4 to 6 ps that a slice loses in flat
 # timing at the top.
-rre_slice_CORNERS := CORNERS="SS FF" CLOCK_LAYER=M5 SETUP_MARGIN=0 HOLD_MARGIN=10
+rre_slice_CORNERS := CORNERS="SS FF" CLOCK_LAYER=M5 SETUP_MARGIN=20 HOLD_MARGIN=10
 rre_slice.10_cts = $(rre_slice_CORNERS) CTS_BUFFERS=BUFx12f_ASAP7_75t_L CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_L
 rre_slice.10_cts += CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=40
 

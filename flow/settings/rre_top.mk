@@ -33,7 +33,10 @@ rre_top.5_macros = MACRO_HALO=2.16 CHANNEL=12 SRAM_TOP_GAP=0
 rre_top.5_macros += STRIP_BANDS="u_place_out0:0:0.12 u_place_out1:0.12:0.24 u_place_out2:0.24:0.36 u_place_out3:0.36:0.48 u_ahb,u_regs:0.78:1"
 
 # power grid
-rre_top.6_pdn = STRAP_PITCH=5.4 M7_PITCH=10.8 TAP_PITCH=25 MACRO_HALO=2.16
+# M5 in the strip and channels, M6 and M7 over the die, for at most 2% of
+# drop with every bump's pad on the M7 straps below it (doc/plan.rst, Power)
+rre_top.6_pdn = M5_PITCH=2.7 M6_PITCH=2.7 M7_PITCH=5.4 M7_WIDTH=1.088 GRID_HALO=1.08
+rre_top.6_pdn += TAP_PITCH=25 MACRO_HALO=2.16
 # M5 over each slice is blocked but for windows round its pins
 rre_top_PDN_INPUTS = $(ABSTRACT_EARLY_DIR)/rre_slice_cover.txt
 rre_top.6_pdn += SLICE_COVER=$(ABSTRACT_EARLY_DIR)/rre_slice_cover.txt
@@ -55,7 +58,7 @@ rre_top.7_spares += SPARE_CLOCK=clk SPARE_SCAN_ENABLE=scan_en MACRO_HALO=2.16
 
 # stitching and legal placement
 rre_top.8_stitch = SCAN_CHAINS="clk:16,17,18,19 fab_clk:20" SYNC_FIRST_STAGE="*stage1*"
-rre_top.9_place = SETUP_MARGIN=0.0
+rre_top.9_place = SETUP_MARGIN=0.0 PORT_BUFFER=BUFx2_ASAP7_75t_L
 rre_top.9_place += FANOUT_TREE_NETS=scan_en FANOUT_TREE_BUFFER=BUFx12f_ASAP7_75t_L FANOUT_TREE_PITCHES="8 40 200"
 
 # clock tree: own root, trunk and H to the slices, a built tree in the strip
