@@ -17,10 +17,8 @@ proc need {path} {
   return $path
 }
 
-switch $corner {
-  SS { set check max; set check_name setup }
-  FF { set check min; set check_name hold }
-  default { fail "CORNER is SS or FF, not $corner" }
+if {$corner ni {SS FF}} {
+  fail "CORNER is SS or FF, not $corner"
 }
 
 # Stage databases from this number on have a built clock tree
@@ -258,31 +256,40 @@ proc report_set {title args} {
   return $slack
 }
 
-set worst [worst_paths 20]
-if {![llength $worst]} {
-  fail "no constrained path found"
-}
-set worst_slack [[lindex $worst 0] slack]
-puts "flat_timing: $corner $check_name, 20 worst paths (ps)"
-puts [format "%9s %-7s %-60s %s" slack crosses startpoint endpoint]
-foreach end $worst {
-  puts [format "%9s %-7s %-60s %s" [ps [$end slack]] [crosses $end] \
-    [get_full_name [[[$end path] start_path] pin]] [get_full_name [$end pin]]]
-}
-set summary "all paths [report_set "worst paths"]"
+# Setup and hold at each corner
+set failed {}
+foreach {check check_name} {max setup min hold} {
+  set worst [worst_paths 20]
+  if {![llength $worst]} {
+    fail "no constrained path found for $check_name"
+  }
+  set worst_slack [[lindex $worst 0] slack]
+  puts "flat_timing: $corner $check_name, 20 worst paths (ps)"
+  puts [format "%9s %-7s %-60s %s" slack crosses startpoint endpoint]
+  foreach end $worst {
+    puts [format "%9s %-7s %-60s %s" [ps [$end slack]] [crosses $end] \
+      [get_full_name [[[$end path] start_path] pin]] [get_full_name [$end pin]]]
+  }
+  set summary "all paths [report_set "worst paths"]"
 
-set inbound [get_pins -of_objects $slices -filter "direction == input"]
-append summary ", into the slices [report_set "worst paths into the slices" -through $inbound]"
-set outbound [get_pins -of_objects $slices -filter "direction == output"]
-append summary ", out of the slices [report_set "worst paths out of the slices" -through $outbound]"
+  set inbound [get_pins -of_objects $slices -filter "direction == input"]
+  append summary ", into the slices [report_set "worst paths into the slices" -through $inbound]"
+  set outbound [get_pins -of_objects $slices -filter "direction == output"]
+  append summary ", out of the slices [report_set "worst paths out of the slices" -through $outbound]"
 
-puts "flat_timing: $corner worst $check_name slack (ps): $summary"
+  puts "flat_timing: $corner worst $check_name slack (ps): $summary"
+  if {$worst_slack < 0} {
+    lappend failed "negative $check_name slack [ps $worst_slack] ps"
+  } else {
+    puts "flat_timing: $corner $check_name: PASS"
+  }
+}
+
 puts "flat_timing: full paths in $report_file"
 if {$estimated} {
   puts "flat_timing: note: parasitics are estimated from placement, not extracted"
 }
-if {$worst_slack < 0} {
-  fail "negative $check_name slack [ps $worst_slack] ps"
+if {[llength $failed]} {
+  fail [join $failed ", "]
 }
-puts "flat_timing: $corner $check_name: PASS"
 exit 0

@@ -15,3 +15,7 @@ source [file join [file dirname [info script]] rre_top_common.sdc]
 # arrival is taken at the clock edge instead. This sets an input delay and
 # adds no timing exception.
 set_input_delay {*}$core_clock -max 0 [get_ports scan_en]
+
+# The slice views carry no slew limit on their inputs, and their setup arcs
+# assume a sharp edge, so every net is held to 150 ps at the slow corner.
+set_max_transition 150 [current_design]

@@ -27,6 +27,19 @@ if {[info exists ::env(ABSTRACT_SPEF)]} {
 }
 
 write_timing_model -library_name rre_slice_$corner $::env(ABSTRACT_DIR)/rre_slice_$corner.lib
+
+# write_timing_model keeps the latest path from the clock to each output, so
+# the top would read hold from it 245 ps late. An early copy moves each
+# output's clock arcs to its earliest arrival, without OCV as in the view,
+# and the top's flow times hold with it.
+unset_timing_derate
+set arrival [file join $::env(ABSTRACT_DIR) rre_slice_${corner}_arrival]
+report_checks -path_delay min -from [all_registers -clock_pins] -to [all_outputs] \
+  -group_path_count 100000 -endpoint_path_count 1 -format end > ${arrival}_min.txt
+report_checks -path_delay max -from [all_registers -clock_pins] -to [all_outputs] \
+  -group_path_count 100000 -endpoint_path_count 1 -format end > ${arrival}_max.txt
+exec python3 $::env(FLOW_DIR)/early_view.py $::env(ABSTRACT_DIR)/rre_slice_$corner.lib \
+  ${arrival}_min.txt ${arrival}_max.txt $::env(ABSTRACT_DIR)/rre_slice_${corner}_early.lib
 # The LEF's obstructions cover the outline up to M4, with a window round
 # each pin, so that the LEF follows the outline and pins alone and is the
 # same from every stage after the pins. The M5 cover goes to a file of its

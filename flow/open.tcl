@@ -12,11 +12,23 @@ if {[file extension $::env(INPUT)] eq ".v"} {
 
 # Slow corner alone up to placement, slow and fast from the clock tree on
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+# A hardened block's early view, where given as VIEW=EARLY, times hold.
 if {[info exists ::env(CORNERS)]} {
   define_corners {*}$::env(CORNERS)
+  set early_views [dict create]
+  if {[info exists ::env(EARLY_VIEWS)]} {
+    foreach pair $::env(EARLY_VIEWS) {
+      dict set early_views {*}[split $pair =]
+    }
+  }
   foreach corner $::env(CORNERS) {
     foreach lib $::env(LIBS_$corner) {
-      read_liberty -corner $corner $lib
+      if {[dict exists $early_views $lib]} {
+        read_liberty -corner $corner -max $lib
+        read_liberty -corner $corner -min [dict get $early_views $lib]
+      } else {
+        read_liberty -corner $corner $lib
+      }
     }
   }
 } else {

@@ -9,7 +9,12 @@ rre_top_MACRO_LIBS_SS = $(LIB_DIR)/fakeregfile_64x64.lib $(ABSTRACT_EARLY_DIR)/r
 rre_top_MACRO_LIBS_FF = $(LIB_DIR)/fakeregfile_64x64.lib $(ABSTRACT_EARLY_DIR)/rre_slice_FF.lib
 rre_top_MACRO_LIBS_TT = $(LIB_DIR)/fakeregfile_64x64.lib $(ABSTRACT_EARLY_DIR)/rre_slice_TT.lib
 rre_top_FINAL_VIEWS = $(LIB_DIR)/fakeregfile_64x64.lib $(ABSTRACT_DIR)/rre_slice.lef \
-  $(foreach corner,SS FF TT,$(ABSTRACT_DIR)/rre_slice_$(corner).lib)
+  $(foreach corner,SS FF TT,$(ABSTRACT_DIR)/rre_slice_$(corner).lib $(ABSTRACT_DIR)/rre_slice_$(corner)_early.lib)
+
+# Hold is timed against each view's early copy, whose clock-to-output
+# follows the slice's earliest path to each output (flow/early_view.py).
+rre_top_EARLY_LIBS = $(foreach corner,SS FF TT,$(ABSTRACT_EARLY_DIR)/rre_slice_$(corner)_early.lib)
+early_views = EARLY_VIEWS="$(foreach corner,SS FF TT,$(1)/rre_slice_$(corner).lib=$(1)/rre_slice_$(corner)_early.lib)"
 rre_top_FINAL_LIBS = $(foreach corner,SS FF TT,LIBS_$(corner)="$(LIBS_$(corner)) $(LIB_DIR)/fakeregfile_64x64.lib $(ABSTRACT_DIR)/rre_slice_$(corner).lib")
 
 # synthesis, with the slice as a hardened block
@@ -62,7 +67,10 @@ rre_top.9_place = SETUP_MARGIN=0.0 PORT_BUFFER=BUFx2_ASAP7_75t_L
 rre_top.9_place += FANOUT_TREE_NETS=scan_en FANOUT_TREE_BUFFER=BUFx12f_ASAP7_75t_L FANOUT_TREE_PITCHES="8 40 200"
 
 # clock tree: own root, trunk and H to the slices, a built tree in the strip
-rre_top_CORNERS := CORNERS="SS FF" CLOCK_LAYER=M5 SETUP_MARGIN=0 HOLD_MARGIN=10
+# Setup keeps 40 ps in hand on every path, because the slice views time
+# their inputs without OCV, which cost a path into slice 1 45 ps in flat
+# timing.
+rre_top_CORNERS := CORNERS="SS FF" CLOCK_LAYER=M5 SETUP_MARGIN=40 HOLD_MARGIN=10 $(call early_views,$(ABSTRACT_EARLY_DIR))
 rre_top.10_cts = $(rre_top_CORNERS) TRUNK_BUFFER=BUFx24_ASAP7_75t_L TRUNK_SPACING=40 H_DELAY_BUFFERS=2
 rre_top.10_cts += CTS_BUFFERS=BUFx12f_ASAP7_75t_L CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_L
 rre_top.10_cts += CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=40 BALANCE_CORNER=SS
@@ -82,9 +90,10 @@ rre_top.12_eco = $(rre_top.11_route)
 # 'checkConnectivity break, net alloc_base[13]' and a segmentation fault
 # (runs/route_first.rst), so the stage times the routed database and the
 # misses stand in signoff/pending.
-rre_top.12_eco += ECO_REPAIR=0 $(rre_top_FINAL_LIBS)
+rre_top.12_eco += ECO_REPAIR=0 $(rre_top_FINAL_LIBS) $(call early_views,$(ABSTRACT_DIR))
 rre_top.12_eco += EARLY_LEF=$(ABSTRACT_EARLY_DIR)/rre_slice.lef FINAL_LEF=$(ABSTRACT_DIR)/rre_slice.lef
 
 # fill and extraction
 rre_top.12_final = $(rre_top_CORNERS) $(rre_top_FINAL_LIBS) CLOCK_TREE_BUILT=1 FILL_CELLS="$(FILL_CELLS)"
+rre_top.12_final += $(call early_views,$(ABSTRACT_DIR))
 rre_top_MACRO_GDS = $(BUILD)/rre_slice/12_final.gds
