@@ -72,7 +72,7 @@ if {!$repair} {
   puts "eco: repair is off, the figures above stand"
 } elseif {$setup_before < $::env(SETUP_MARGIN) || $hold_before < $::env(HOLD_MARGIN)} {
   global_route -start_incremental
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   detailed_placement {*}$displacement
   check_placement

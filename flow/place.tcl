@@ -34,10 +34,9 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 puts "place: $port_buffers input ports buffered"
-# Held, so that timing repair does not take them out again
-if {$port_buffers} {
-  set_dont_touch [get_cells port_buffer_*]
-}
+# Every setup repair from here on skips buffer removal, which would take the
+# port buffers out again. Holding them by dont_touch instead stops hold
+# repair on the port nets (RSZ-3009).
 
 estimate_parasitics -placement
 repair_design
@@ -45,7 +44,7 @@ detailed_placement
 optimize_mirroring
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 detailed_placement
 check_placement
 

@@ -28,7 +28,7 @@ detailed_placement {*}$displacement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/11_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement {*}$displacement

@@ -87,7 +87,7 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency -include_internal_latency > $::env(REPORT_DIR)/10_cts_latency.txt
 
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement

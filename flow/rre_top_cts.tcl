@@ -177,7 +177,7 @@ estimate_parasitics -placement
 set stage 10_cts_tree
 source $::env(FLOW_DIR)/clock_report.tcl
 
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
