@@ -166,7 +166,7 @@ Floorplan
 
 The die is a 3:2 rectangle, first estimated at 246 by 164 um. The top's own logic lies in a 34 um strip along the west edge, next to the 1,094 signal pins that it serves, in pin order: placement output registers in the south, lane registers and crossbar in the middle, and the allocator, the merges, the three top SRAMs, the AHB slave and the registers in the north. The four slices lie east of it in two rows of two, 12 um apart: slice 0 south-near, slice 1 south-far, slice 2 north-near and slice 3 north-far, so slice order follows the placement lanes from the south. The north row is mirrored about the x axis.
 
-The slice is sized for 52% utilization from its synthesized area. In each slice ``u_bitmap_lo`` is mirrored so that its pins face those of ``u_bitmap_hi`` across the merge, bypass and retire logic, and ``u_context`` faces the address adder and the sweep. The slice's signal pins lie on its west edge on M4.
+The slice is sized for 52% utilization from its synthesized area. In each slice ``u_bitmap_lo`` is mirrored so that its pins face those of ``u_bitmap_hi`` across the merge, bypass and retire logic, and ``u_context`` faces the address adder and the sweep. The three SRAMs stand in one row along the south edge, so that the north half is free for wires across the slice. With ``u_context`` on the north edge, every wire across had to pass between its corner and the top of ``u_bitmap_lo``, where the router left all its markers, and global routing with 0.3 of each layer held back overflowed in 879 places there against none with the row (runs/route_first.rst). The slice's signal pins lie on its west edge on M4.
 
 Clocking
 ~~~~~~~~

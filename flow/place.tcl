@@ -1,6 +1,12 @@
 # Repair and legal placement
 source $::env(FLOW_DIR)/open.tcl
 
+# Repair buffers on long wires may land over a slice, far from any row.
+set displacement {}
+if {[info exists ::env(PLACE_DISPLACEMENT)]} {
+  set displacement [list -max_displacement $::env(PLACE_DISPLACEMENT)]
+}
+
 # High-fanout nets as trees, ahead of repair
 source $::env(FLOW_DIR)/fanout_tree.tcl
 foreach net $::env(FANOUT_TREE_NETS) {
@@ -40,12 +46,12 @@ puts "place: $port_buffers input ports buffered"
 
 estimate_parasitics -placement
 repair_design
-detailed_placement
+detailed_placement {*}$displacement
 optimize_mirroring
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
-detailed_placement
+detailed_placement {*}$displacement
 check_placement
 
 # repair buffers come without supply connections

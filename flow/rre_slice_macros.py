@@ -1,4 +1,4 @@
-# Slice macros on the east and south core edges, pins toward the logic
+# Slice macros in one row along the south core edge, pins toward the logic
 import os
 
 import odb
@@ -40,17 +40,18 @@ place(bitmap_hi, "R0", core.xMax() - width, core.yMin())
 gap = microns(os.environ["BITMAP_GAP"])
 place(bitmap_lo, "MY", core.xMax() - 2 * width - gap, core.yMin())
 
-# Context on the north edge, west of the bitmap column, facing the host
-# address adder and the sweep. No macro sits above another, because the
-# M5 straps over a macro reach the rails only through rows beside it, and
-# the grid must join without the top. Its pins land on M4 tracks, so its
-# row is chosen on the 48 nm grid as well.
+# Context on the south edge too, west of the bitmap column, facing the host
+# address adder and the sweep. With it on the north edge, every wire across
+# the slice had to pass between its corner and the top of the low bitmap
+# half, where the router left all its markers. In one row along the south
+# edge the three leave the north half free for wires across. Its pins land
+# on M4 tracks, so its row is chosen on the 48 nm grid as well.
 row_height = block.getRows()[0].getSite().getHeight()
 m4_pitch = db.getTech().findLayer("M4").getPitch()
 context_gap = microns(os.environ["CONTEXT_GAP"])
-y = core.yMax() - height
+y = core.yMin()
 while (y - core.yMin()) % row_height or (y % m4_pitch):
-    y -= 1
+    y += 1
 place(context, "R0", bitmap_lo.getBBox().xMin() - context_gap - width, y)
 
 # Halos as placement blockages

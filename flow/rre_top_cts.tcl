@@ -1,6 +1,12 @@
 # Top clock: an H from the channel crossing to the slices, a branch to the strip
 source $::env(FLOW_DIR)/open.tcl
 
+# Repair buffers on long wires may land over a slice, far from any row.
+set displacement {}
+if {[info exists ::env(PLACE_DISPLACEMENT)]} {
+  set displacement [list -max_displacement $::env(PLACE_DISPLACEMENT)]
+}
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -101,7 +107,7 @@ foreach iterm $strip_sinks {
 
 # Trunk legalized and then held, so that later placement leaves it alone
 global_connect
-detailed_placement
+detailed_placement {*}$displacement
 foreach inst [$block getInsts] {
   if {[string match clk_* [$inst getName]]} {
     $inst setPlacementStatus FIRM
@@ -168,7 +174,7 @@ foreach iterm $sram_pins {
 }
 source $::env(FLOW_DIR)/clock_gates.tcl
 balance_clock_gates $strip
-detailed_placement
+detailed_placement {*}$displacement
 
 # Budgets again, now from the registers' mean clock arrival
 set ::clock_tree_built 1
@@ -179,7 +185,7 @@ source $::env(FLOW_DIR)/clock_report.tcl
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-detailed_placement
+detailed_placement {*}$displacement
 check_placement
 
 estimate_parasitics -placement

@@ -63,7 +63,7 @@ rre_top.7_spares += SPARE_CLOCK=clk SPARE_SCAN_ENABLE=scan_en MACRO_HALO=2.16
 
 # stitching and legal placement
 rre_top.8_stitch = SCAN_CHAINS="clk:16,17,18,19 fab_clk:20" SYNC_FIRST_STAGE="*stage1*"
-rre_top.9_place = SETUP_MARGIN=0.0 PORT_BUFFER=BUFx2_ASAP7_75t_L
+rre_top.9_place = SETUP_MARGIN=0.0 PORT_BUFFER=BUFx2_ASAP7_75t_L PLACE_DISPLACEMENT="2000 400"
 rre_top.9_place += FANOUT_TREE_NETS=scan_en FANOUT_TREE_BUFFER=BUFx12f_ASAP7_75t_L FANOUT_TREE_PITCHES="8 40 200"
 
 # clock tree: own root, trunk and H to the slices, a built tree in the strip
@@ -71,7 +71,7 @@ rre_top.9_place += FANOUT_TREE_NETS=scan_en FANOUT_TREE_BUFFER=BUFx12f_ASAP7_75t
 # their inputs without OCV, which cost a path into slice 1 45 ps in flat
 # timing.
 rre_top_CORNERS := CORNERS="SS FF" CLOCK_LAYER=M5 SETUP_MARGIN=40 HOLD_MARGIN=10 $(call early_views,$(ABSTRACT_EARLY_DIR))
-rre_top.10_cts = $(rre_top_CORNERS) TRUNK_BUFFER=BUFx24_ASAP7_75t_L TRUNK_SPACING=40 H_DELAY_BUFFERS=2
+rre_top.10_cts = $(rre_top_CORNERS) TRUNK_BUFFER=BUFx24_ASAP7_75t_L TRUNK_SPACING=40 H_DELAY_BUFFERS=2 PLACE_DISPLACEMENT="2000 400"
 rre_top.10_cts += CTS_BUFFERS=BUFx12f_ASAP7_75t_L CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_L
 rre_top.10_cts += CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=40 BALANCE_CORNER=SS
 
