@@ -73,11 +73,11 @@ Slice floorplan
 
 The 454 markers of the first whole sign-off run sat in one corridor. ``u_context`` stood on the north edge (x 29.9 to 38.3 um, y 36.7 to 70.3 um) and ``u_bitmap_lo`` on the south edge (x 54.3 to 62.6 um, y 2.2 to 35.8 um), so the two together blocked the horizontal layers over the whole height: a wire from the west half to the east had to run below the context SRAM and above the bitmap SRAM, and so turn between x 38 and 54 um near y = 36 um. Padding ``u_rows``'s cells by a site moved 9 of the 1,892 cells out of that area (placed cell density there was 44%), and the placer's routability mode found no overflow at the flow's 0.1 adjustment, so neither was kept.
 
-Global routing with 0.3 of every layer held back shows the corridor. With the clock tree built (runs on the same commit, 4 threads, 30 congestion passes), overflowed gcells per 10 um square:
+Global routing with 0.3 of every layer held back shows the corridor. With the clock tree built (4 threads, 30 congestion passes), overflowed gcells per 10 um square, x from 0 um on the left:
 
 .. code-block:: text
 
-   u_context north (879 overflows)          u_context south (no overflow)
+   u_context on the north edge, 879 overflows
    y 60    0  0 12 143  0  4  0  0  0  0
    y 50    0  0 11 143  0  6  1  0  0  0
    y 40    0  0  6 126  1 19  5  0  0  0
