@@ -166,7 +166,7 @@ Floorplan
 
 The die is a 3:2 rectangle, first estimated at 246 by 164 um. The top's own logic lies in a 34 um strip along the west edge, next to the 1,094 signal pins that it serves, in pin order: placement output registers in the south, lane registers and crossbar in the middle, and the allocator, the merges, the three top SRAMs, the AHB slave and the registers in the north. The four slices lie east of it in two rows of two, 12 um apart: slice 0 south-near, slice 1 south-far, slice 2 north-near and slice 3 north-far, so slice order follows the placement lanes from the south. The north row is mirrored about the x axis.
 
-The slice is sized for 52% utilization from its synthesized area. In each slice ``u_bitmap_lo`` is mirrored so that its pins face those of ``u_bitmap_hi`` across the merge, bypass and retire logic, and ``u_context`` faces the address adder and the sweep. The three SRAMs stand in one row along the south edge, so that the north half is free for wires across the slice. With ``u_context`` on the north edge, every wire across had to pass between its corner and the top of ``u_bitmap_lo``, where the router left all its markers, and global routing with 0.3 of each layer held back overflowed in 879 places there against none with the row (runs/route_first.rst). The slice's signal pins lie on its west edge on M4.
+The slice is sized for 52% utilization from its synthesized area. In each slice ``u_bitmap_lo`` is mirrored so that its pins face those of ``u_bitmap_hi`` across the merge, bypass and retire logic, and ``u_context`` faces the address adder and the sweep. The three SRAMs stand in one row along the south edge, so that the north half is free for wires across the slice. With ``u_context`` on the north edge, every wire across had to pass between its corner and the top of ``u_bitmap_lo``, where the router left all its markers, and global routing with 0.3 of each layer held back overflowed in 879 places there against none with the row (runs/route_first.rst). The slice's signal pins lie on its west edge on M4. At both levels every data input gets a buffer beside its pin at placement, so that no port meets logic directly.
 
 Clocking
 ~~~~~~~~
@@ -183,7 +183,7 @@ The top's supply comes from bumps about 50 um apart on each rail, and each bump'
 Slice views at the top
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The top is built as far as detailed routing on views of the slice written after its clock tree, with parasitics estimated from placement, so that it need not wait for the slice's routing. From its ECO stage on it is timed against views of the routed and extracted slice, and repaired and rerouted where they differ. Each Liberty view is written in a session with one corner loaded, from an SDC without the outside driver, which write_timing_model would count into every arc.
+The top is built as far as detailed routing on views of the slice written after its clock tree, with parasitics estimated from placement, so that it need not wait for the slice's routing. From its ECO stage on it is timed against views of the routed and extracted slice, and repaired and rerouted where they differ. Each Liberty view is written in a session with one corner loaded, from an SDC without the outside driver, which write_timing_model would count into every arc. write_timing_model keeps only the latest path from the clock to each output, so each view also gets an early copy whose clock arcs sit at each output's earliest arrival in the slice, and the top's flow times hold with it. Sign-off times the top against the views alone, so hold out of the slices is judged by the flat timing across both levels. The views carry no OCV and assume a sharp edge at their inputs, so the top's flow keeps 40 ps of setup margin and holds every net to 150 ps of slew.
 
 The slice's LEF covers M1 to M4 over the whole outline, less a window of 0.08 um round each pin, so it depends on the outline and pins alone: the early and final LEFs are equal, and the ECO stage stops if they are not. M5 stays open in the LEF, because pdngen joins no strap to a pin on a layer that the LEF obstructs anywhere. The top lays the M5 cover itself, as routing blockages after its grid, less the same windows round the slice's M5 pins. The router takes a cover as wide metal, which asks 0.072 um of space on M4 and M5, hence 0.08 um; on M4 the windows of neighbouring pins merge into a strip 0.176 um deep along the west edge, where M4 runs only east to west, into the pins. The top's wires so cross the slices on M6 and M7 only, and meet a slice only at its pins.
 
