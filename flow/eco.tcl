@@ -39,8 +39,49 @@ extract
 set stage 12_eco_before
 source $::env(FLOW_DIR)/report.tcl
 
-# Cells and connections before the repair
+# Threshold-voltage swaps keep each cell's footprint and pins, so the routed
+# wires stand. They are chosen here on extracted parasitics and listed for
+# the final stage, which applies them to the database as routed.
+set db [ord::get_db]
 set block [ord::get_db_block]
+set swaps {}
+if {[info exists ::env(ECO_VT_SWAP)] && $::env(ECO_VT_SWAP)} {
+  for {set round 0} {$round < 6} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 5 \
+      -slack_max $::env(SETUP_MARGIN)]
+    if {![llength $ends]} break
+    set names [dict create]
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        set inst [$pin instance]
+        if {$inst ne "NULL"} {
+          dict set names [get_full_name $inst] 1
+        }
+      }
+    }
+    set count 0
+    foreach name [dict keys $names] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base]} continue
+      set faster [$db findMaster ${base}_ASAP7_75t_SL]
+      if {$faster eq "NULL"} continue
+      $inst swapMaster $faster
+      lappend swaps [list $name [$faster getName]]
+      incr count
+    }
+    puts [format "eco: round %d, %d cells to SLVT, setup %.1f ps, hold %.1f ps" $round $count \
+      [sta::worst_slack -max] [sta::worst_slack -min]]
+    if {!$count || [sta::worst_slack -min] < 0} break
+  }
+}
+set stream [open [file rootname $::env(OUTPUT)]_swaps.txt w]
+foreach swap $swaps {
+  puts $stream $swap
+}
+close $stream
+puts "eco: [llength $swaps] cells swapped to SLVT"
+
+# Cells and connections before the repair
 proc snapshot {block} {
   set cells [dict create]
   foreach inst [$block getInsts] {

@@ -1,13 +1,31 @@
 # Fill, extraction and the final timing of a routed level
 source $::env(FLOW_DIR)/open.tcl
 
+# Threshold-voltage swaps chosen by the ECO stage
+set block [ord::get_db_block]
+set swaps [file rootname $::env(INPUT)]_swaps.txt
+if {![file exists $swaps]} {
+  error "final: no swap list $swaps from the ECO stage"
+}
+set stream [open $swaps]
+foreach line [split [read $stream] "\n"] {
+  if {[llength $line] != 2} continue
+  lassign $line name master
+  set inst [$block findInst $name]
+  set faster [[ord::get_db] findMaster $master]
+  if {$inst eq "NULL" || $faster eq "NULL"} {
+    error "final: cannot swap $name to $master"
+  }
+  $inst swapMaster $faster
+}
+close $stream
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
 # A fanout tree's buffer and its output net share a name, which a Verilog
 # reader refuses: such a net takes the suffix _net. Only names change.
-set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {
   set name [$net getName]

@@ -78,7 +78,8 @@ rre_slice.12_eco = $(rre_slice.11_route)
 # 'checkConnectivity break, net alloc_base[13]' and a segmentation fault
 # (runs/route_first.rst), so the stage times the routed database and the
 # misses stand in signoff/pending.
-rre_slice.12_eco += ECO_REPAIR=0
+# Setup is mended by threshold-voltage swaps alone, which keep the routing.
+rre_slice.12_eco += ECO_REPAIR=0 ECO_VT_SWAP=1
 
 # fill and extraction
 rre_slice.12_final = $(rre_slice_CORNERS) CLOCK_TREE_BUILT=1
