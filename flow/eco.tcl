@@ -1,5 +1,6 @@
-# ECO on the routed database: timing from extracted parasitics at SS and FF,
-# setup and hold repair, then the router on the touched nets alone
+# ECO on the routed database: output buffers, timing from extracted
+# parasitics at SS and FF, threshold-voltage swaps, repair, and the router on
+# the touched nets alone
 source $::env(FLOW_DIR)/open.tcl
 
 # The top routes with the slice's early LEF and times here against its final
@@ -21,67 +22,6 @@ if {[info exists ::env(PLACE_DISPLACEMENT)]} {
   set displacement [list -max_displacement $::env(PLACE_DISPLACEMENT)]
 }
 
-# The routed database goes out first: extraction drops the router's patches,
-# and the repair below writes it again before its own extraction.
-write_db $::env(OUTPUT)
-
-# Parasitics of the routed database, one SPEF read for each corner
-proc extract {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  set spef $::env(LEVEL_DIR)/12_eco_extracted.spef
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-extract
-set stage 12_eco_before
-source $::env(FLOW_DIR)/report.tcl
-
-# Threshold-voltage swaps keep each cell's footprint and pins, so the routed
-# wires stand. They are chosen here on extracted parasitics and listed for
-# the final stage, which applies them to the database as routed.
-set db [ord::get_db]
-set block [ord::get_db_block]
-set swaps {}
-if {[info exists ::env(ECO_VT_SWAP)] && $::env(ECO_VT_SWAP)} {
-  for {set round 0} {$round < 6} {incr round} {
-    set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 5 \
-      -slack_max $::env(SETUP_MARGIN)]
-    if {![llength $ends]} break
-    set names [dict create]
-    foreach end $ends {
-      foreach pin [[$end path] pins] {
-        set inst [$pin instance]
-        if {$inst ne "NULL"} {
-          dict set names [get_full_name $inst] 1
-        }
-      }
-    }
-    set count 0
-    foreach name [dict keys $names] {
-      set inst [$block findInst $name]
-      if {$inst eq "NULL" || ![regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base]} continue
-      set faster [$db findMaster ${base}_ASAP7_75t_SL]
-      if {$faster eq "NULL"} continue
-      $inst swapMaster $faster
-      lappend swaps [list $name [$faster getName]]
-      incr count
-    }
-    puts [format "eco: round %d, %d cells to SLVT, setup %.1f ps, hold %.1f ps" $round $count \
-      [sta::worst_slack -max] [sta::worst_slack -min]]
-    if {!$count || [sta::worst_slack -min] < 0} break
-  }
-}
-set stream [open [file rootname $::env(OUTPUT)]_swaps.txt w]
-foreach swap $swaps {
-  puts $stream $swap
-}
-close $stream
-puts "eco: [llength $swaps] cells swapped to SLVT"
-
-# Cells and connections before the repair
 proc snapshot {block} {
   set cells [dict create]
   foreach inst [$block getInsts] {
@@ -97,30 +37,10 @@ proc snapshot {block} {
   }
   return [list $cells $nets]
 }
-lassign [snapshot $block] cells_before nets_before
 
-# Slack in ps, as the margins
-set setup_before [sta::worst_slack -max]
-set hold_before [sta::worst_slack -min]
-puts [format "eco: before repair, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
-set changed 0
-# With ECO_REPAIR=0 the stage only times and reports the routed database.
-set repair 1
-if {[info exists ::env(ECO_REPAIR)]} {
-  set repair $::env(ECO_REPAIR)
-}
-if {!$repair} {
-  puts "eco: repair is off, the figures above stand"
-} elseif {$setup_before < $::env(SETUP_MARGIN) || $hold_before < $::env(HOLD_MARGIN)} {
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-  detailed_placement {*}$displacement
-  check_placement
-  global_connect
-
-  # Every net with a new, moved or resized cell on it loses its wires, so that
-  # the router draws it again; the rest keep theirs.
+# Every net with a new, moved or resized cell on it loses its wires, so that
+# the router draws it again; the rest keep theirs.
+proc drop_touched_wires {block cells_before nets_before} {
   lassign [snapshot $block] cells_after nets_after
   set touched_cells {}
   dict for {name state} $cells_after {
@@ -152,10 +72,17 @@ if {!$repair} {
   }
   puts [format "eco: %d cells new, moved or resized, %d nets to route again" \
     [llength $touched_cells] [dict size $touched_nets]]
-  # The first route left markers where the slice is crowded, so congestion
-  # here is reported, not fatal.
-  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORT_DIR)/12_eco_congestion.rpt
-  set changed [dict size $touched_nets]
+  return [dict size $touched_nets]
+}
+
+proc route_again {passes} {
+  detailed_route -output_drc $::env(REPORT_DIR)/12_eco_drc.rpt -droute_end_iter $passes -verbose 1
+  set antennas [check_antennas -report_file $::env(REPORT_DIR)/12_eco_antennas.txt]
+  for {set round 0} {$antennas && $round < 3} {incr round} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORT_DIR)/12_eco_drc.rpt -droute_end_iter $passes -verbose 1
+    set antennas [check_antennas -report_file $::env(REPORT_DIR)/12_eco_antennas.txt]
+  }
 }
 
 # The router's passes here: each pass costs about as much as one in the
@@ -164,14 +91,135 @@ set passes 2
 if {[info exists ::env(ECO_DROUTE_END_ITER)]} {
   set passes $::env(ECO_DROUTE_END_ITER)
 }
-if {$changed} {
-  detailed_route -output_drc $::env(REPORT_DIR)/12_eco_drc.rpt -droute_end_iter $passes -verbose 1
-  set antennas [check_antennas -report_file $::env(REPORT_DIR)/12_eco_antennas.txt]
-  for {set round 0} {$antennas && $round < 3} {incr round} {
-    repair_antennas
-    detailed_route -output_drc $::env(REPORT_DIR)/12_eco_drc.rpt -droute_end_iter $passes -verbose 1
-    set antennas [check_antennas -report_file $::env(REPORT_DIR)/12_eco_antennas.txt]
+
+# Output buffers, each beside its pin, so that no output meets logic
+# directly. This edit comes before any extraction, which would drop the
+# router's patches on the nets it leaves alone. Only the new buffers move.
+set block [ord::get_db_block]
+if {[info exists ::env(ECO_OUTPUT_BUFFERS)] && $::env(ECO_OUTPUT_BUFFERS)} {
+  lassign [snapshot $block] cells_before nets_before
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  global_route -start_incremental
+  buffer_ports -outputs -buffer_cell $::env(PORT_BUFFER)
+  detailed_placement {*}$displacement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  global_connect
+  drop_touched_wires $block $cells_before $nets_before
+  # Congestion here is reported, not fatal, since the first route stands.
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORT_DIR)/12_eco_buffers_congestion.rpt
+  route_again $passes
+}
+
+# The routed database goes out first: extraction drops the router's patches,
+# and the repair below writes it again before its own extraction.
+write_db $::env(OUTPUT)
+
+# Parasitics of the routed database, one SPEF read for each corner
+proc extract {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef $::env(LEVEL_DIR)/12_eco_extracted.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+extract
+set stage 12_eco_before
+source $::env(FLOW_DIR)/report.tcl
+
+# Threshold-voltage swaps keep each cell's footprint and pins, so the routed
+# wires stand. They are chosen here on extracted parasitics and listed for
+# the final stage, which applies them to the database as routed.
+set db [ord::get_db]
+set swaps {}
+if {[info exists ::env(ECO_VT_SWAP)] && $::env(ECO_VT_SWAP)} {
+  for {set round 0} {$round < 6} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 5 \
+      -slack_max $::env(ECO_VT_MARGIN)]
+    if {![llength $ends]} break
+    set names [dict create]
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        set inst [$pin instance]
+        if {$inst ne "NULL"} {
+          dict set names [get_full_name $inst] 1
+        }
+      }
+    }
+    set round_swaps {}
+    foreach name [dict keys $names] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base]} continue
+      set faster [$db findMaster ${base}_ASAP7_75t_SL]
+      if {$faster eq "NULL"} continue
+      lappend round_swaps [list $inst [$inst getMaster]]
+      $inst swapMaster $faster
+    }
+    puts [format "eco: round %d, %d cells to SLVT, setup %.1f ps, hold %.1f ps" $round [llength $round_swaps] \
+      [sta::worst_slack -max] [sta::worst_slack -min]]
+
+    # A round that breaks hold is taken back, and the swaps end there.
+    if {[sta::worst_slack -min] < $::env(HOLD_MARGIN) / 2.0} {
+      foreach pair $round_swaps {
+        [lindex $pair 0] swapMaster [lindex $pair 1]
+      }
+      puts [format "eco: round %d taken back, setup %.1f ps, hold %.1f ps" $round \
+        [sta::worst_slack -max] [sta::worst_slack -min]]
+      break
+    }
+    foreach pair $round_swaps {
+      set inst [lindex $pair 0]
+      lappend swaps [list [$inst getName] [[$inst getMaster] getName]]
+    }
+    if {![llength $round_swaps]} break
+  }
+}
+set stream [open [file rootname $::env(OUTPUT)]_swaps.txt w]
+foreach swap $swaps {
+  puts $stream $swap
+}
+close $stream
+puts "eco: [llength $swaps] cells swapped to SLVT"
+
+# Cells and connections before the repair
+lassign [snapshot $block] cells_before nets_before
+
+# Slack in ps, as the margins
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+puts [format "eco: before repair, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+set changed 0
+# With ECO_REPAIR=0 the stage only times and reports the routed database.
+set repair 1
+if {[info exists ::env(ECO_REPAIR)]} {
+  set repair $::env(ECO_REPAIR)
+}
+if {!$repair} {
+  puts "eco: repair is off, the figures above stand"
+} elseif {$setup_before < $::env(SETUP_MARGIN) || $hold_before < $::env(HOLD_MARGIN)} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  detailed_placement {*}$displacement
+  check_placement
+  global_connect
+
+  set changed [drop_touched_wires $block $cells_before $nets_before]
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORT_DIR)/12_eco_congestion.rpt
+}
+
+if {$changed} {
+  route_again $passes
   write_db $::env(OUTPUT)
   # Timing of the result, from a fresh extraction
   extract

@@ -79,7 +79,10 @@ rre_slice.12_eco = $(rre_slice.11_route)
 # (runs/route_first.rst), so the stage times the routed database and the
 # misses stand in signoff/pending.
 # Setup is mended by threshold-voltage swaps alone, which keep the routing.
-rre_slice.12_eco += ECO_REPAIR=0 ECO_VT_SWAP=1
+# Each output gets a buffer beside its pin, and the router then runs up to
+# nine passes on the nets that touches (a pass took about a minute and a half).
+rre_slice.12_eco += ECO_REPAIR=0 ECO_VT_SWAP=1 ECO_VT_MARGIN=5
+rre_slice.12_eco += ECO_OUTPUT_BUFFERS=1 PORT_BUFFER=BUFx2_ASAP7_75t_L ECO_DROUTE_END_ITER=8
 
 # fill and extraction
 rre_slice.12_final = $(rre_slice_CORNERS) CLOCK_TREE_BUILT=1
