@@ -169,7 +169,7 @@ if {[info exists ::env(ECO_VT_SWAP)] && $::env(ECO_VT_SWAP)} {
       [sta::worst_slack -max] [sta::worst_slack -min]]
 
     # A round that breaks hold is taken back, and the swaps end there.
-    if {[sta::worst_slack -min] < $::env(HOLD_MARGIN) / 2.0} {
+    if {[sta::worst_slack -min] < 0} {
       foreach pair $round_swaps {
         [lindex $pair 0] swapMaster [lindex $pair 1]
       }

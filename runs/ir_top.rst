@@ -26,3 +26,5 @@ same, M5 every 2.7 um in the strip and channels                        1.60     
 With a single point a bump, the densest grid tried (M6 1.152 um and M7 2.176 um wide) still read 4.35%, because one strap carries the whole bump's current, so the sources now give each bump's 16 um pad on every strap of its rail below it. The worst points of the last grid are the staging SRAMs in the strip and the middle of each slice. The estimate rebuilt the grid on a routed database, so pdngen left out M7 straps where signal wires already ran in the strip, and the strip read worse there than it will from the floorplan.
 
 The straps of both rails now take 21% of M6 and 40% of M7, against 11% and 10% before, over the slices where the top routes on M6 and M7 alone. Whether the top still routes clean with it is settled by the next top route.
+
+Sign-off on the routed top with this grid (signoff-09ed742) read 1.78% (11.2 mV) with the slices' own power, 123.7 mW in all, and the project's IR split passed with both levels' drops together under 3%. The 1.088 um M7 straps break the deck's maximum M7 width of 0.64 um (M7.W.2), and the denser M5 and M6 left the strip's west edge short of tracks (route_first.rst, Second whole pass), so the grid is to be redrawn with 0.544 um M7 straps every 2.7 um and checked again at global route.

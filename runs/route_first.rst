@@ -85,3 +85,10 @@ Global routing with 0.3 of every layer held back shows the corridor. With the cl
    y 20    0  0  0   0  0 21  4  0  0  0
 
 With ``u_context`` moved to the south edge, west of the bitmap column, the same global route finished with no overflow at all, the tree's slack was +31 ps (against +28 ps), and repair added 2,757 buffers (against 3,116). The three SRAMs now stand in one row along the south edge.
+
+Second whole pass
+-----------------
+
+With the context SRAM on the south edge, the slice's router finished its nine passes with no marker (8,727, 1,545, 1,258, 124, 29, 14, 14, 14 and 0), against 457 before, and sign-off's routing, DRC and LVS trace of the slice all passed (signoff-09ed742). Setup after extraction was -7.7 ps at SS, which the ECO stage's threshold-voltage swaps brought to +41 ps; at a 20 ps margin they also left one hold endpoint at -1.1 ps, so the stage now stops at 5 ps and takes back a round that breaks hold.
+
+The top did worse. Its grid now takes 21% of M6 and 40% of M7, and the router ended its five passes at 1,692 markers (26,841, 10,358, 8,936, 2,817, 1,692), against 33 before, nearly all at the strip's west edge between x = 3 and 15 um, where the lane inputs meet ``u_xbar`` under the M5 straps, now every 2.7 um. Sign-off counted 1,641 router markers and 106 LVS shorts there. Its DRC deck also found the 1.088 um M7 straps over the deck's 0.64 um maximum width (M7.W.2, 78 markers on the windows it drew), which the flow's own checks did not see. The next top grid keeps M7 at 0.544 um and at most 0.64 um, and leaves the strip's M5 at 5.4 um where the lane inputs enter.

@@ -25,6 +25,14 @@ pd-47fc14c       top      droute   -            -           -          0        
 pd-efff2c9       top      final    +0.009       0           +0.002     0          33         -    3,283.4
 signoff-efff2c9  slice    whole    -0.073       -4.432      +0.005     0          454 [6]_   56.2 2,751.2
 signoff-b0727bf  top      whole    +0.007       0           +0.002     0          23 [6]_    84.8 3,283.4
+pd-2d123d8       slice    groute   +0.033       0           +0.009     0          -          55.2 -
+pd-2d123d8       slice    droute   -            -           -          0          0 [7]_     55.2 -
+pd-2d123d8       top      10_cts   +0.014       0           +0.010     -          -          85.6 3,595.2
+pd-2d123d8       top      groute   +0.010       0           +0.009     0          -          -    -
+pd-2d123d8       top      droute   -            -           -          0          1,692 [8]_ -    -
+signoff-09ed742  slice    whole    +0.041       0           -0.001     0          0          55.6 2,713.5
+signoff-09ed742  top      whole    -0.020       -0.066      -0.008     0          1,641      85.9 3,700.0
+pd-499b050       slice    eco      -0.008       -0.028      +0.004     0          0 [9]_     -    -
 ================ ======== ======== ============ =========== ========== ========== ========== ==== ==================
 
 .. [1] after the twelfth detailed-route iteration, still falling by 30 to 40 an iteration, when the run was stopped with the session. The top reached 4,488 after its second iteration and was stopped too.
@@ -32,6 +40,9 @@ signoff-b0727bf  top      whole    +0.007       0           +0.002     0        
 .. [3] after six passes, every one M4 spacing to the slice's cover beside a slice pin; the windows were widened and the top routed again (route_first.rst).
 .. [5] after five passes, the set limit: 17,356, 4,144, 3,226, 309 and 33 markers, with the 0.08 um pin windows (route_first.rst).
 .. [6] router markers in sign-off's own check; its DRC deck found 23 markers in the slice and 34 at the top, and its LVS trace 42 and 4 shorts. Hold is sign-off's worst over every corner.
+.. [7] 8,727, 1,545, 1,258, 124, 29, 14, 14, 14 and 0 markers in the nine passes, with ``u_context`` moved to the south edge (route_first.rst, Slice floorplan).
+.. [8] 26,841, 10,358, 8,936, 2,817 and 1,692 in the five passes, all but a few in the strip's west edge, with the denser M6 and M7 grid (route_first.rst).
+.. [9] output buffers in the ECO stage: 193 buffers, 388 nets routed again, 459, 77, 64, 1, 1 and 0 markers; the one round of VT swaps (+27.0 ps, hold +2.4 ps) was taken back by the rule then in place.
 .. [4] after nine passes, the set limit; all in one 30 by 20 um area packed with ``u_rows`` (route_first.rst). Final timing is from parasitics extracted from the routed slice, with the ECO's repair off.
 
 At the top after the tree (pd-1243a42), every failing endpoint started at ``scan_en``. The flow's SDC leaves ``scan_en`` free so that shift paths get their hold repair, and so timed it as a functional input, arriving 625 ps into the 1.25 ns clock. Sign-off holds it constant by case analysis in both modes, so these misses were the flow's alone. The flow's SDC now takes its arrival at the clock edge (an input delay, no exception), and the top came to +4 ps at global route (pd-9fa94b6). Global-route overflow was about 960 gcells in the slice with 0.5 of M2 held back, and none with 0.1 on every layer.
@@ -65,4 +76,16 @@ signoff-02efadc  whole sign-off run of the top with signoff/pending and      (th
                  split 11.9%
 route-first      slice router capped at nine passes (457 markers, one area   route_first.rst
                  of ``u_rows``); top's pin windows widened; ECO repair off
+ci-64a81c1       ``make ci`` passes in a fresh clone with an empty HOME in   (this table)
+                 19 minutes 47 seconds
+ir-top           top grid sized on the routed top with analyze_power_grid;   ir_top.rst
+                 sign-off then read 1.78% (signoff-09ed742)
+signoff-09ed742  ``make signoff`` from an empty build folder in a fresh      (this table)
+                 clone: slice FAIL (stale pending rows, hold -1.1 ps, 131
+                 unbuffered outputs), top FAIL (routing, DRC, LVS shorts,
+                 setup -19.6 ps, hold -7.7 ps); IR 0.39% slice, 1.78% top
+own-09ed742      own checks in the same run: IR split, SLVT share, scan      (this table)
+                 shift at both levels, spares, floorplan pass; flat timing
+                 fails (setup -90.4 ps at SS into slice 1, hold -14.5 ps
+                 out of the slices; -46.3 ps on top input ports)
 ================ =========================================================== =====================================

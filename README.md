@@ -8,36 +8,39 @@ The specification is in doc/: [the plan](doc/plan.rst) (architecture, pipeline, 
 
 ## Status
 
-The design is **not signed off**. Both levels have been taken to GDS and through a whole `signoff run`: **SIGNOFF OPEN** at both (slice run `signoff-2aaf00b`, top run `signoff-02efadc`), every failing check listed in signoff/pending. Figures come from the runs the table names; a run is named by its kind and the commit whose files it was made from, and runs/runs.rst lists every run. `signoff-efff2c9` and `signoff-b0727bf` are the first whole runs of slice and top, with the same timing, routing, DRC and LVS figures as the reruns; `own-b0727bf` and `own-b35949f` are the project's own checks on their outputs.
+The design is **not signed off**. `make signoff` ran end to end in a fresh clone from an empty build folder (runs `signoff-09ed742` and `own-09ed742`, made from commit 09ed742): both levels to GDS, a whole `signoff run` of each in both modes at every corner, and the project's own checks. Both verdicts were **SIGNOFF FAIL**, partly because rows of signoff/pending that the run had cleared were still listed; signoff/pending now holds exactly the misses of that run. Figures come from the runs the table names; a run is named by its kind and the commit whose files it was made from, and runs/runs.rst lists every run. The runs were made in a clone outside this folder, so sign-off's comparison with the locked limits reported N/A there.
 
 **RTL freeze** is declared at commit 1a942de, whose RTL every run since was built from. A later RTL change needs a reason from a report, a review or a failing test.
 
 | target | limit | slice | top | run |
 |---|---|---|---|---|
-| clock `clk`, setup at SS | 800 MHz (1.25 ns), 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | **-72.7 ps** (202 of 6,137 endpoints, TNS -4.43 ns) | +7.0 ps, with the slices as their Liberty views | signoff-efff2c9; signoff-b0727bf |
-| clock `fab_clk` | 400 MHz, asynchronous | - | met (in the +7.0 ps) | signoff-b0727bf |
-| hold, every corner | 8 ps uncertainty | +4.5 ps | +1.8 ps | signoff-efff2c9; signoff-b0727bf |
-| flat timing across the levels | setup and hold met | - | **-95.9 ps** setup at SS (top register to slice 1's context SRAM); **-65.4 ps** hold at FF (slice 3 to the top's placement output registers), which the top's own run, on the slice views, does not see | own-b0727bf |
-| descriptor rate | 3.2 G/s (0.8 per slice) | 0.8 G/s | 3.2 G/s | signoff-efff2c9; signoff-b0727bf |
-| latency, descriptor to placement | at most 9 cycles | 4 cycles inside the slice | 7 cycles | signoff-efff2c9; signoff-b0727bf |
-| cells | slice about 22,000, top 14,000 of its own | 17,842 synthesized (`ROWS` = 128), 20,105 placed | 19,907 synthesized, 23,219 placed | signoff-efff2c9; signoff-b0727bf |
-| slice utilization | 52% | 52.0% placed; 56.2% after the tree and repair | - | ci-b6484e0; signoff-efff2c9 |
-| outline | rectangle; top 3:2, channels at most 12 um | die 97.1 x 74.0 um, core 92.8 x 69.7 um | die 246.4 x 164.2 um, core 242.1 x 159.8 um, channels 11.99 and 10.8 um | signoff-efff2c9; signoff-b0727bf |
-| SLVT share | at most 35% of cells | 4.6% | 2.6%; 4.2% over the die's 103,639 cells | own-b35949f |
-| spares | 2% of cell area, every type within 15 um | 2.03%, worst 11.6 um (11.58 um again on the routed slice) | 2.03%, worst 11.2 um | sp-3711b04; own-b0727bf |
-| static IR drop | 3% per rail, split 1.0% slice and 2.0% top | 0.55% (3.5 mV) | **11.4%** on VSS, 11.1% on VDD, with the slices' own power; own IR split: 11.9% in all on VSS | signoff-efff2c9; signoff-02efadc; own-02efadc |
-| power at SS | - | 24.1 mW, 20.8 mW of it counted to the three SRAMs | 26.9 mW of its own; 123.3 mW with the four slices | signoff-efff2c9; signoff-b0727bf; signoff-02efadc |
-| coverage | 90% of lines and branches | passed | passed | signoff-efff2c9; signoff-b0727bf |
-| mutants | 26 of 30, and 14 of 20 in control | 93.3%, control 95% | 93.3%, control 95% | signoff-efff2c9; signoff-b0727bf |
-| global-route overflow | none | 0 | 0 | pd-29b0119; pd-47fc14c |
-| routing | no marker | **454** router markers, all in one 30 x 20 um area of `u_rows` | **23** markers in the strip | signoff-efff2c9; signoff-b0727bf |
-| DRC | clean | **23** markers | **34** markers (on 85 of the 425 windows the deck drew) | signoff-efff2c9; signoff-b0727bf |
-| LVS (traced, the kit has no deck) | clean | **42** shorts in the `u_rows` area | **4** shorts, one of them VDD to VSS | signoff-efff2c9; signoff-b0727bf |
-| antennas | clean | the kit has no antenna rules | the kit has no antenna rules | signoff-efff2c9; signoff-b0727bf |
-| clock tree | H to the slice pins | latency 249 ps, skew 82 ps; **73 ps** clock slew at TT on 27 pins (at most 60) | latency 449 ps, skew 105 ps; **110 ps** clock slew at TT on 44 pins | signoff-efff2c9; signoff-b0727bf |
-| scan | chains shifted through | 4 chains of 736 flops, pass on the routed slice | 5 chains (4 of 1,017 to 1,020 flops on `clk`, 77 on `fab_clk`), pass on the routed top | own-b0727bf; own-b35949f |
+| clock `clk`, setup at SS | 800 MHz (1.25 ns), 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | +41.2 ps (after 126 VT swaps; -7.7 ps as routed) | **-19.6 ps** (5 of 9,402 endpoints), with the slices as their Liberty views | signoff-09ed742 |
+| clock `fab_clk` | 400 MHz, asynchronous | - | met | signoff-09ed742 |
+| hold, every corner | 8 ps uncertainty | **-1.1 ps** at FF (one endpoint), +2.3 ps SS | **-7.7 ps** FF, -4.2 ps TT, -1.6 ps SS | signoff-09ed742 |
+| flat timing across the levels | setup and hold met | - | **-90.4 ps** setup at SS into slice 1's context SRAM; hold out of the slices **-14.5 ps** at SS and -12.9 ps at FF (was -65.4 ps); -46.3 ps on top input ports | own-09ed742 |
+| descriptor rate | 3.2 G/s (0.8 per slice) | 0.8 G/s | 3.2 G/s | signoff-09ed742 |
+| latency, descriptor to placement | at most 9 cycles | 4 cycles inside the slice | 7 cycles | signoff-09ed742 |
+| cells | slice about 22,000, top 14,000 of its own | 17,842 synthesized (`ROWS` = 128), 19,647 placed | 19,907 synthesized, 27,980 placed | signoff-09ed742 |
+| slice utilization | 52% | 52.0% placed; 55.6% after the tree and repair | - | ci-b6484e0; signoff-09ed742 |
+| outline | rectangle; top 3:2, channels at most 12 um | die 97.1 x 74.0 um, core 92.8 x 69.7 um | die 246.4 x 164.2 um, core 242.1 x 159.8 um, channels 11.99 and 10.8 um | signoff-09ed742 |
+| SLVT share | at most 35% of cells | 5.5% | 2.6%; 4.7% over the die's 106,568 cells | own-09ed742 |
+| spares | 2% of cell area, every type within 15 um | 2.03%, worst 11.6 um; the check passes again on the routed slice | 2.03%, worst 11.2 um; passes again on the routed top | sp-3711b04; own-09ed742 |
+| static IR drop | 3% per rail, split 1.0% slice and 2.0% top | 0.39% (2.5 mV) | 1.78% (11.2 mV) with the slices' own power; own IR split passes | signoff-09ed742; own-09ed742 |
+| power at SS | - | 24.1 mW, 20.8 mW of it counted to the three SRAMs | 123.7 mW with the four slices | signoff-09ed742 |
+| coverage | 90% of lines and branches | 100% | 100% | signoff-09ed742 |
+| mutants | 26 of 30, and 14 of 20 in control | 93.3%, control 95% | 93.3%, control 95% | signoff-09ed742 |
+| global-route overflow | none | 0 | 0 | pd-2d123d8 |
+| routing | no marker | 0 | **1,641** router markers at the strip's west edge | signoff-09ed742 |
+| DRC | clean | clean | **281** markers, 78 of them the M7 straps' width | signoff-09ed742 |
+| LVS (traced, the kit has no deck) | clean | clean | **106** shorts at the strip's west edge | signoff-09ed742 |
+| antennas | clean | the kit has no antenna rules | the kit has no antenna rules | signoff-09ed742 |
+| port buffers | a buffer at every port | inputs buffered; **131** outputs driven from logic | inputs buffered; **7** scan outputs driven from flops | signoff-09ed742 |
+| clock tree | H to the slice pins | latency 234 ps, skew 94 ps; **81 ps** clock slew at TT on 19 pins (at most 60) | latency 557 ps, skew 186 ps; **70 ps** clock slew at TT on 17 pins | signoff-09ed742 |
+| scan | chains shifted through | 4 chains of 736 flops, pass on the routed slice | 5 chains, 4,155 flops, pass on the routed top | own-09ed742 |
 
-Closed: the specification, the protocol models, the reference model, the RTL of every unit (frozen), both testbenches with every review case, the constraints of both modes, scan chains and their shift simulation, spares, both clock trees, routing and GDS of both levels, and a whole sign-off run of each. Open, each in signoff/pending or above: the slice's routing in one crowded area of `u_rows` and its setup; the top's IR drop (11.4%, against a 2% share); signal and clock slew at both levels; buffers on both levels' inputs; the top's constant outputs and unread inputs, not yet traced to the interface's reserved fields; the flat timing across the levels (hold out of slice 3 and setup into slice 1); the top's routing, DRC and LVS shorts in the strip. The ECO stage only times the routed database for now: its repair made the router crash (runs/route_first.rst). `make signoff` has not yet been run end to end from a clean checkout; run now, it would stop at the flat timing and the IR split, which fail. Known weaknesses of the flow: with repair on, the ECO stage would lose the router's patches on nets it leaves alone; the top's ECO and final stages read hold at FF differently on the same routed database (-38 ps against +2 ps, sign-off +1.8 ps); and helper scripts that stages source (fanout_tree.tcl, report.tcl, clock_report.tcl) are not in the stage signatures, so a change to one alone redoes no stage.
+Closed: the specification, the protocol models, the reference model, the RTL of every unit (frozen), both testbenches with every review case, the constraints of both modes, scan chains and their shift simulation, spares, both clock trees, routing and GDS of both levels, `make signoff` from a clean checkout, and a whole sign-off run of each level. The slice now routes clean and passes routing, DRC, LVS, IR and signal slew, since its three SRAMs stand in one row along the south edge (runs/route_first.rst). The top passes IR with its new grid (runs/ir_top.rst), structure with its reserved port bits listed, and signal slew and capacitance.
+
+Open, each in signoff/pending: the slice's one hold endpoint, its clock slew and its output buffers; the top's routing, DRC and LVS shorts at the strip's west edge, where the denser grid left too few tracks, and its M7 straps, which break the deck's maximum width; the top's setup and hold, its clock slew and seven scan outputs; flat timing into slice 1 and out of the slices; the figures to record with the next whole run. The commits after 09ed742 buffer the slice's outputs in its ECO stage: at 499b050 the 193 buffers routed to no marker, but that run's VT swaps were all taken back by a rule that wanted 5 ps of hold, and the slice stayed at -7.8 ps (pd-499b050). The rule now takes back a round only when hold turns negative. Neither change has been through sign-off yet. The ECO stage's timing repair with new buffers stays off, because its router crashed on the old floorplan (runs/route_first.rst). Known weaknesses of the flow: the top's sign-off times hold against the slice views, which give only each output's latest clock path, so hold out of the slices rests on the flat timing; the views carry no OCV on their inputs, so the top's flow keeps 40 ps of setup margin instead.
 
 ## Tools
 
