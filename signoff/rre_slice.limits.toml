@@ -34,3 +34,11 @@ uncertainty_ns = [0.008, 0.035]
 [[goal]]
 figure = "bench_descriptor_rate_gps"
 min = 0.8
+
+# Outline at the specification's 52% utilization: the synthesized slice
+# placed with taps and spares (2,482 um2) and its three SRAMs (843 um2) in a
+# core of 92.8 x 69.7 um, with a 2.16 um margin round it: 97.1 x 74.0 um,
+# 7,186 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 7200

@@ -91,3 +91,13 @@ min = 3.2
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 9
+
+# Outline, a 3:2 rectangle: four slices at 52% (97.1 x 74.0 um) in two rows
+# with channels of at most 12 um take 206.2 x 160.0 um; the west strip holds
+# the top's own logic as synthesized (19,907 cells, 3,700 um2 placed) and
+# its three SRAMs. At 86% of the strip's free area that logic did not route,
+# so the budget leaves room for a strip about 10 um wider, near 60%:
+# 257 x 171 um at most.
+[[goal]]
+figure = "die_area_um2"
+max = 44000
