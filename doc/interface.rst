@@ -227,6 +227,8 @@ address name           access reset        bits
 0x040   RANGES         RC     0            ranges extracted
 ======= ============== ====== ============ =====================================================
 
+A written ``QUARANTINE``, ``REARM``, ``MAX_REISSUE`` or ``SWEEP_WAIT`` reaches the slices one ``clk`` cycle after the register takes it, since each slice registers the settings where they enter. A sweep decision, a re-arm or the start of a quarantine in that cycle still uses the old value. The value is read when it is used: a quarantine already running keeps the end it was given, a deadline keeps the value it was re-armed with, and a row's next expiry compares its count with the ``MAX_REISSUE`` in force at that visit. The issue hold after a core reset reads ``QUARANTINE`` at the top, without that cycle.
+
 Unlisted bits read 0 and ignore writes. RC counters are 32 bits, wrap, count events of all four slices, and clear on any write. A write to a read-only register and any access to an unmapped word completes with OKAY and has no effect, and reads give 0. A change of ``TICK_DIV`` takes effect at the next tick, and the interval already running keeps its length. Reads that end with ERROR, and accesses while the AHB-Lite slave is in reset, return 0. Rows are numbered from 0, and after a core reset every generation is 0, so the first life of a row has generation 1, and the first request goes to slice 0, row 0. A counter increment and a clearing write in the same cycle leave the counter at 0.
 
 AHB-Lite slave

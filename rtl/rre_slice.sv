@@ -135,6 +135,21 @@ module rre_slice
     reset_n <= rst_n;
   end
 
+  // settings, registered at the boundary
+  // The settings come from the top's registers up to about 200 um away, so
+  // they take a register here and reach the sweep one cycle later.
+  logic [13:0] quarantine_q;
+  logic [13:0] rearm_q;
+  logic [1:0]  max_reissue_q;
+  logic [7:0]  sweep_wait_q;
+
+  always_ff @(posedge clk) begin
+    quarantine_q <= cfg_quarantine;
+    rearm_q <= cfg_rearm;
+    max_reissue_q <= cfg_max_reissue;
+    sweep_wait_q <= cfg_sweep_wait;
+  end
+
   // scan chains are stitched after placement
   logic [3:0] unused_scan_in;
 
@@ -329,10 +344,10 @@ module rre_slice
     .rst_n             (reset_n),
     .scan_en           (scan_en),
     .tick              (tick),
-    .cfg_quarantine    (cfg_quarantine),
-    .cfg_rearm         (cfg_rearm),
-    .cfg_max_reissue   (cfg_max_reissue),
-    .cfg_sweep_wait    (cfg_sweep_wait),
+    .cfg_quarantine    (quarantine_q),
+    .cfg_rearm         (rearm_q),
+    .cfg_max_reissue   (max_reissue_q),
+    .cfg_sweep_wait    (sweep_wait_q),
     .time_base         (time_base),
     .read_slot         (read_slot),
     .sweep_read        (sweep_read),
