@@ -12,6 +12,7 @@ all: ci
 include flow/flow.mk
 include checks/checks.mk
 include checks/own.mk
+include eco/eco.mk
 
 # protocol models, outside CI
 model:

@@ -163,7 +163,7 @@ Time is counted in ticks of ``TICK_DIV`` + 1 cycles. The time base is 15 bits, a
 When the sweep finds an active request expired:
 
 * if its reissue count has reached ``MAX_REISSUE``, it is aborted: its row leaves the active state and an aborted record (kind 2) is queued, with the reissue count.
-* otherwise its reissue count rises by one, its missing segments go out on ``reissue`` as ranges, lowest first, each a run of consecutive missing segments, and once the last range has gone its deadline becomes the time base plus ``REARM``. The last range runs to segment 127 whatever the request's last segment (A stepping), and the transmit side drops what lies beyond the last segment. For example, a request with last segment 9 that lacks only segment 5 gives the ranges 5 to 5 and 10 to 127.
+* otherwise its reissue count rises by one, its missing segments go out on ``reissue`` as ranges, lowest first, each a run of consecutive missing segments, and once the last range has gone its deadline becomes the time base plus ``REARM``. In the A stepping the last range runs to segment 127 whatever the request's last segment, and the transmit side drops what lies beyond the last segment. For example, a request with last segment 9 that lacks only segment 5 gives the ranges 5 to 5 and 10 to 127. The B stepping clips the ranges at the last segment (B stepping).
 
 A request whose row sees a descriptor in the slice pipeline when the sweep reaches it is left for the next pass. A row that needs a read takes the sweep at most ``SWEEP_WAIT`` + 4 cycles, so a pass takes at most ``ROWS`` x (``SWEEP_WAIT`` + 4) cycles plus the time its ranges take to leave and the time that ``reissue`` is held back. While the sweep extracts ranges or waits to re-arm, it visits no other row. For the expiry test to stay correct, this must stay below 2^14 ticks less the longest timeout or ``REARM``, so ``reissue_ready`` must not be held low for more than about 2^13 ticks.
 
@@ -261,3 +261,44 @@ Scan
 ----
 
 In scan shift (``scan_en`` high, ``clk`` and ``fab_clk`` at 10 ns) the flops form 21 chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 15 lie in the slices, four each (chain 4s to 4s+3 in slice s). Chains 16 to 19 are the top's ``clk`` chains and chain 20 its ``fab_clk`` chain. The chains invert, since the scan flop has only an inverted output. In functional mode ``scan_en`` must be 0 and ``scan_out`` is not defined.
+
+B stepping
+----------
+
+The B stepping is a metal-only respin of the slice and changes two things that can be seen at the ports: the reissue ranges and the depth of placement back-pressure. Everything else on this page holds for both steppings, and so do the port widths, the record formats and the registers.
+
+Reissue ranges
+~~~~~~~~~~~~~~
+
+In B every range is clipped at the request's last segment L. The ranges of an expiry are the runs of consecutive missing segments among segments 0 to L, lowest first, so no range starts or ends beyond L. A run that continues past L ends at L, and the segments beyond L, which never arrive because their descriptors are out of range, give no range of their own. A request whose last segment is 127 gets exactly the ranges of the A stepping.
+
+A row that misses nothing at or below L gives no range. An active request always misses a segment there, since it would otherwise be done, so every expiry of B still sends at least one range. The reissue count, ``EXPIRIES``, the re-arm once the last range has gone and the order rules are as in A. ``RANGES`` counts the clipped ranges, which means one range fewer than in A for each expiry of a request whose last segment is below 127.
+
+================ =========================== ========================= =====================
+last segment     missing at the expiry       A stepping                B stepping
+================ =========================== ========================= =====================
+9                5                           5 to 5, 10 to 127         5 to 5
+9                2, 3 and 7                  2 to 3, 7 to 7, 10 to 127 2 to 3, 7 to 7
+9                8 and 9                     8 to 127                  8 to 9
+40               all (nothing has arrived)   0 to 127                  0 to 40
+127              3 and 100 to 127            3 to 3, 100 to 127        3 to 3, 100 to 127
+127              all                         0 to 127                  0 to 127
+0                0 (nothing has arrived)     0 to 127                  0 to 0
+================ =========================== ========================= =====================
+
+A request whose last segment is 0 has one segment. It can only expire with segment 0 missing, because that segment completes it, so in B its one range is 0 to 0 at every expiry until it completes or is aborted.
+
+Placement back-pressure
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``placeN`` handshake is unchanged: a record moves on an edge at which ``placeN_valid`` and ``placeN_ready`` are both high, in the slice's placement order. What changes is how far records back up inside the slice. The slice stops its pipeline one cycle after its 4-entry placement FIFO holds at least 2 records (3 in A), because the DMA engine's B stepping adds a cycle of ready latency. One more record can land in that cycle, so in B the FIFO holds at most 3 records and one entry is always free.
+
+================================================ =========== ===========
+while ``placeN_ready`` is held low               A stepping  B stepping
+================================================ =========== ===========
+records in the slice's placement FIFO, at most   4           3
+records waiting for lane N, at most              6           5
+FIFO level at which the pipeline resumes         2 or less   1 or less
+================================================ =========== ===========
+
+The records waiting for lane N are those in the FIFO and the two in the top's output register. So when ``placeN_ready`` falls during a stream to slice N, the slice's pipeline stops one record earlier in B, and its descriptors back up to ``descN_ready`` one record earlier. No record is lost or repeated in either stepping. With ``placeN_ready`` high, or low for too short a time to fill the top's output register, nothing changes: the rate is 3.2 G descriptors/s and the latency 7 cycles, as in A.
