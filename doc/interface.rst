@@ -262,6 +262,8 @@ Scan
 
 In scan shift (``scan_en`` high, ``clk`` and ``fab_clk`` at 10 ns) the flops form 21 chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 15 lie in the slices, four each (chain 4s to 4s+3 in slice s). Chains 16 to 19 are the top's ``clk`` chains and chain 20 its ``fab_clk`` chain. The chains invert, since the scan flop has only an inverted output. In functional mode ``scan_en`` must be 0 and ``scan_out`` is not defined.
 
+In shift the tester reaches the scan ports through the NIC's pads and test wiring, which can take most of a shift cycle. Each scan port therefore gives the outside 4 ns of the 10 ns cycle: ``scan_en`` and ``scan_in`` may change up to 4 ns after the rising edge of ``clk`` (``scan_in[20]`` of ``fab_clk``), and ``scan_out`` is valid from 4 ns before the next one. The block then has 6 ns to bring a change of ``scan_en`` to every scan flop and clock gate, and 2 ns for the first and last stage of each chain. In functional mode every scan port has 625 ps each way.
+
 B stepping
 ----------
 

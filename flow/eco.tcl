@@ -76,20 +76,19 @@ proc drop_touched_wires {block cells_before nets_before} {
 }
 
 proc route_again {passes} {
-  detailed_route -output_drc $::env(REPORT_DIR)/12_eco_drc.rpt -droute_end_iter $passes -verbose 1
+  detailed_route -output_drc $::env(REPORT_DIR)/12_eco_drc.rpt {*}$passes -verbose 1
   set antennas [check_antennas -report_file $::env(REPORT_DIR)/12_eco_antennas.txt]
   for {set round 0} {$antennas && $round < 3} {incr round} {
     repair_antennas
-    detailed_route -output_drc $::env(REPORT_DIR)/12_eco_drc.rpt -droute_end_iter $passes -verbose 1
+    detailed_route -output_drc $::env(REPORT_DIR)/12_eco_drc.rpt {*}$passes -verbose 1
     set antennas [check_antennas -report_file $::env(REPORT_DIR)/12_eco_antennas.txt]
   }
 }
 
-# The router's passes here: each pass costs about as much as one in the
-# first route, however few nets changed, so two by default.
-set passes 2
+# The router runs to its own end unless a pass count is given.
+set passes {}
 if {[info exists ::env(ECO_DROUTE_END_ITER)]} {
-  set passes $::env(ECO_DROUTE_END_ITER)
+  set passes [list -droute_end_iter $::env(ECO_DROUTE_END_ITER)]
 }
 
 # Output buffers, each beside its pin, so that no output meets logic
@@ -209,8 +208,26 @@ if {!$repair} {
 } elseif {$setup_before < $::env(SETUP_MARGIN) || $hold_before < $::env(HOLD_MARGIN)} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
+  # Hold takes delay cells, which the flow bars elsewhere, once setup is done.
+  if {[info exists ::env(ECO_HOLD_CELLS)]} {
+    unset_dont_use $::env(ECO_HOLD_CELLS)
+  }
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  # Only new and resized cells move in legalization.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq $state} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
   detailed_placement {*}$displacement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
   check_placement
   global_connect
 

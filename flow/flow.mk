@@ -21,7 +21,7 @@ include flow/settings/platform.mk
 include flow/settings/rre_slice.mk
 include flow/settings/rre_top.mk
 
-FLOW_COMMON := flow/settings/platform.mk flow/open.tcl flow/report.tcl flow/fanout_tree.tcl flow/clock_report.tcl flow/clock_gates.tcl
+FLOW_COMMON := flow/settings/platform.mk flow/open.tcl flow/report.tcl flow/fanout_tree.tcl flow/clock_report.tcl flow/clock_gates.tcl flow/sram_clock.tcl
 
 # Stage signatures
 # A stage reruns when the hash of its inputs and settings changes, never on

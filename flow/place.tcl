@@ -40,6 +40,28 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 puts "place: $port_buffers input ports buffered"
+
+# A buffer at every output that a buffer or tie cell does not drive already,
+# placed at its pin by buffer_ports. The nets that have one are held while
+# it runs.
+set held {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^(BUF|TIE)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend held $net
+      $net setDoNotTouch 1
+    }
+  }
+}
+set cells_before [llength [$block getInsts]]
+buffer_ports -outputs -buffer_cell $::env(PORT_BUFFER)
+foreach net $held {
+  $net setDoNotTouch 0
+}
+puts "place: [expr {[llength [$block getInsts]] - $cells_before}] output ports buffered"
 # Every setup repair from here on skips buffer removal, which would take the
 # port buffers out again. Holding them by dont_touch instead stops hold
 # repair on the port nets (RSZ-3009).

@@ -45,12 +45,17 @@ if {[check_antennas]} {
   check_placement
 }
 
-# Detailed route, with a diode round for whatever antennas remain
-detailed_route -output_drc $::env(REPORT_DIR)/11_route_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+# Detailed route to the router's own end, with a diode round for whatever
+# antennas remain
+set passes {}
+if {[info exists ::env(DROUTE_END_ITER)]} {
+  set passes [list -droute_end_iter $::env(DROUTE_END_ITER)]
+}
+detailed_route -output_drc $::env(REPORT_DIR)/11_route_drc.rpt {*}$passes -verbose 1
 set antennas [check_antennas -report_file $::env(REPORT_DIR)/11_antennas.txt]
 for {set round 0} {$antennas && $round < 3} {incr round} {
   repair_antennas
-  detailed_route -output_drc $::env(REPORT_DIR)/11_route_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+  detailed_route -output_drc $::env(REPORT_DIR)/11_route_drc.rpt {*}$passes -verbose 1
   set antennas [check_antennas -report_file $::env(REPORT_DIR)/11_antennas.txt]
 }
 

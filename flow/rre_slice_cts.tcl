@@ -10,7 +10,7 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] in {rclk wclk}} {
-      lappend sram_pins [list $iterm [$iterm getNet]]
+      lappend sram_pins $iterm
       $iterm disconnect
     }
   }
@@ -23,7 +23,7 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_
   -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 
-# Each SRAM clock pin joins the nearest leaf of the ungated register tree
+# SRAM clock pins beside the nearest leaf of the ungated register tree
 proc on_port_tree {net port} {
   for {set depth 0} {$depth < 32} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -59,23 +59,8 @@ foreach inst [$block getInsts] {
 if {![llength $leaves]} {
   error "cts: no leaf of the clk tree drives a flop"
 }
-foreach pair $sram_pins {
-  lassign $pair iterm old_net
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  $iterm connect $best
-  puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
-}
+source $::env(FLOW_DIR)/sram_clock.tcl
+sram_clock_buffers $sram_pins $leaves [lindex $::env(CTS_BUFFERS) 0]
 
 estimate_parasitics -placement
 detailed_placement

@@ -126,7 +126,7 @@ clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_enable -repair_clock_
   -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 
-# Each SRAM clock pin joins the nearest leaf of the strip's register tree
+# SRAM clock pins beside the nearest leaf of the strip's register tree
 proc under {net root} {
   for {set depth 0} {$depth < 32} {incr depth} {
     if {$net eq $root} {
@@ -157,21 +157,8 @@ foreach inst [$block getInsts] {
 if {![llength $leaves]} {
   error "cts: no leaf of the strip tree drives a flop"
 }
-foreach iterm $sram_pins {
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  $iterm connect $best
-  puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
-}
+source $::env(FLOW_DIR)/sram_clock.tcl
+sram_clock_buffers $sram_pins $leaves [lindex $::env(CTS_BUFFERS) 0]
 source $::env(FLOW_DIR)/clock_gates.tcl
 balance_clock_gates $strip
 detailed_placement {*}$displacement

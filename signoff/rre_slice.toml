@@ -28,6 +28,14 @@ output_ns = [0.0, 0.3]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# In shift the slice's scan ports carry the top's tester budget of 4 ns and
+# up to 0.5 ns of the top's wires (the interface, Scan).
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -67,22 +67,15 @@ rre_slice.10_cts += CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=40
 # routing on M2 to M5
 rre_slice.11_route = $(rre_slice_CORNERS) CLOCK_TREE_BUILT=1 SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M3-M5
 rre_slice.11_route += LAYER_ADJUSTMENTS="M2:0.1 M3:0.1 M4:0.1 M5:0.1"
-# The router stops after its pass numbered 8 (nine passes from 0), whatever is left: on M2 to M5 at this
-# density a pass takes 5 to 13 minutes once the first has run.
-rre_slice.11_route += DROUTE_END_ITER=8
 
 # ECO on the routed slice, from extracted parasitics
 rre_slice_FINAL_VIEWS = $(rre_slice_MACRO_LIBS_SS) $(rre_slice_MACRO_LIBS_FF)
 rre_slice.12_eco = $(rre_slice.11_route)
-# Repair is off: on the routed slice the ECO's detailed_route stopped with
-# 'checkConnectivity break, net alloc_base[13]' and a segmentation fault
-# (runs/route_first.rst), so the stage times the routed database and the
-# misses stand in signoff/pending.
-# Setup is mended by threshold-voltage swaps alone, which keep the routing.
-# Each output gets a buffer beside its pin, and the router then runs up to
-# nine passes on the nets that touches (a pass took about a minute and a half).
-rre_slice.12_eco += ECO_REPAIR=0 ECO_VT_SWAP=1 ECO_VT_MARGIN=5
-rre_slice.12_eco += ECO_OUTPUT_BUFFERS=1 PORT_BUFFER=BUFx2_ASAP7_75t_L ECO_DROUTE_END_ITER=8
+# Setup is mended first by threshold-voltage swaps, which keep the routing,
+# then whatever is left and hold by repair with delay cells, and the router
+# draws the touched nets again.
+rre_slice.12_eco += ECO_REPAIR=1 ECO_VT_SWAP=1 ECO_VT_MARGIN=5
+rre_slice.12_eco += ECO_HOLD_CELLS="$(foreach vt,L R,HB1xp67_ASAP7_75t_$(vt) HB2xp67_ASAP7_75t_$(vt))"
 
 # fill and extraction
 rre_slice.12_final = $(rre_slice_CORNERS) CLOCK_TREE_BUILT=1
