@@ -28,6 +28,12 @@ if {[info exists ::env(ABSTRACT_SPEF)]} {
 
 write_timing_model -library_name rre_slice_$corner $::env(ABSTRACT_DIR)/rre_slice_$corner.lib
 
+# Mean clock arrival at the registers from the clock pin, which the top's
+# tree adds to each slice pin to balance the slices against the strip
+set latency [open $::env(ABSTRACT_DIR)/rre_slice_${corner}_latency.txt w]
+puts $latency [format "%.1f" [expr {[mean_clock_arrival clk] * 1e12}]]
+close $latency
+
 # write_timing_model keeps the latest path from the clock to each output, so
 # the top would read hold from it 245 ps late. An early copy moves each
 # output's clock arcs to its earliest arrival, without OCV as in the view,

@@ -6,15 +6,11 @@ import sys
 
 import odb
 
-# Bump centres, about 50 um apart on each rail, and the pad's width
-BUMPS = {
-    "VDD": [(26.432, 32.0), (83.888, 32.0), (127.088, 32.0), (181.952, 32.0), (225.152, 32.0),
-            (26.432, 82.0), (80.432, 82.0), (123.632, 82.0), (177.632, 82.0), (220.832, 82.0),
-            (26.432, 132.0), (83.888, 132.0), (127.088, 132.0), (181.952, 132.0), (225.152, 132.0)],
-    "VSS": [(25.76, 32.0), (83.216, 32.0), (126.416, 32.0), (181.28, 32.0), (224.48, 32.0),
-            (25.76, 82.0), (79.76, 82.0), (122.96, 82.0), (176.96, 82.0), (220.16, 82.0),
-            (25.76, 132.0), (83.216, 132.0), (126.416, 132.0), (181.28, 132.0), (224.48, 132.0)],
-}
+# Bumps in three rows of five a rail, 50 um apart on each rail, with the
+# VSS columns 25 um east of the VDD columns, centred on the die
+PITCH = 50.0
+COLUMNS = 5
+ROWS = 3
 PAD = 16.0
 STEP = 2.0
 
@@ -22,6 +18,13 @@ db = odb.dbDatabase.create()
 odb.read_db(db, sys.argv[1])
 block = db.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+x_first = (die.dx() / dbu - (COLUMNS - 1) * PITCH - PITCH / 2) / 2
+y_first = (die.dy() / dbu - (ROWS - 1) * PITCH) / 2
+BUMPS = {}
+for name, shift in (("VDD", 0.0), ("VSS", PITCH / 2)):
+    BUMPS[name] = [(round(x_first + shift + column * PITCH, 3), round(y_first + row * PITCH, 3))
+                   for row in range(ROWS) for column in range(COLUMNS)]
 
 for name, bumps in BUMPS.items():
     straps = []

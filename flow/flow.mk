@@ -84,7 +84,7 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),8_stitch,flow/scan_
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),9_place,flow/place.tcl,$(BUILD)/$(level)/8_stitch.odb,$($(level)_SDC_FILES) $($(level)_MACRO_LIBS_SS))))
 
 # Clock tree, routing and the final database
-$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),10_cts,flow/$(level)_cts.tcl,$(BUILD)/$(level)/9_place.odb,$($(level)_SDC_FILES) $($(level)_MACRO_LIBS_SS) $($(level)_MACRO_LIBS_FF) $($(level)_EARLY_LIBS))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),10_cts,flow/$(level)_cts.tcl,$(BUILD)/$(level)/9_place.odb,$($(level)_SDC_FILES) $($(level)_MACRO_LIBS_SS) $($(level)_MACRO_LIBS_FF) $($(level)_EARLY_LIBS) $($(level)_CTS_INPUTS))))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),11_route,flow/route.tcl,$(BUILD)/$(level)/10_cts.odb,$($(level)_SDC_FILES) $($(level)_MACRO_LIBS_SS) $($(level)_MACRO_LIBS_FF) $($(level)_EARLY_LIBS))))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),12_eco,flow/eco.tcl,$(BUILD)/$(level)/11_route.odb,$($(level)_SDC_FILES) $($(level)_FINAL_VIEWS))))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),12_final,flow/final.tcl,$(BUILD)/$(level)/12_eco.odb,$($(level)_SDC_FILES) $($(level)_FINAL_VIEWS))))
@@ -119,7 +119,7 @@ $(1)/rre_slice.lef: $(1)/abstract.sig
 	    > $(BUILD)/rre_slice/logs/$(notdir $(1))_$$$$corner.log 2>&1 \
 	    || { tail -n 30 $(BUILD)/rre_slice/logs/$(notdir $(1))_$$$$corner.log; rm -f $$@; exit 1; }; \
 	done
-$(foreach corner,$(ABSTRACT_CORNERS),$(1)/rre_slice_$(corner).lib $(1)/rre_slice_$(corner)_early.lib) $(1)/rre_slice_cover.txt: $(1)/rre_slice.lef
+$(foreach corner,$(ABSTRACT_CORNERS),$(1)/rre_slice_$(corner).lib $(1)/rre_slice_$(corner)_early.lib $(1)/rre_slice_$(corner)_latency.txt) $(1)/rre_slice_cover.txt: $(1)/rre_slice.lef
 endef
 $(eval $(call abstract_rules,$(ABSTRACT_EARLY_DIR),$(rre_slice_ABSTRACT_EARLY_SOURCE),$(rre_slice_ABSTRACT_EARLY_SETTINGS)))
 $(eval $(call abstract_rules,$(ABSTRACT_DIR),$(rre_slice_ABSTRACT_SOURCE),$(rre_slice_ABSTRACT_SETTINGS)))

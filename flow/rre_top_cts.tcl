@@ -163,6 +163,38 @@ source $::env(FLOW_DIR)/clock_gates.tcl
 balance_clock_gates $strip
 detailed_placement {*}$displacement
 
+# Delay stages ahead of the H until the slices' flops, behind their own
+# trees, meet the mean of the strip's flops. The slice view's file gives the
+# mean arrival from the slice's clock pin to its registers.
+set stream [open $::env(SLICE_LATENCY_$::env(BALANCE_CORNER))]
+set slice_latency [string trim [read $stream]]
+close $stream
+set strip_flops {}
+set strip_buffers {}
+tree_below $strip strip_flops strip_buffers
+set slice_clock_pins [lmap index {0 1 2 3} {lindex $slice_pin($index) 0}]
+set feed [[[$block findInst clk_h] findITerm A] getNet]
+lassign [[$block findInst clk_h] getLocation] h_x h_y
+for {set stage 1} {$stage <= $::env(H_BALANCE_LIMIT)} {incr stage} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set strip_mean [mean [lmap iterm $strip_flops {pin_arrival $iterm}]]
+  set slice_mean [expr {[mean [lmap iterm $slice_clock_pins {pin_arrival $iterm}]] + $slice_latency}]
+  puts [format "cts: strip flops at %.1f ps, slice flops at %.1f ps (%.1f ps behind the pins)" \
+    $strip_mean $slice_mean $slice_latency]
+  if {$slice_mean >= $strip_mean - $::env(H_BALANCE_STEP)} break
+  set feed [trunk_buffer clk_h_balance$stage $h_x [expr {$h_y + ($::env(H_DELAY_BUFFERS) + $stage) * $dbu}] $feed]
+  set centre_input [[$block findInst clk_h] findITerm A]
+  $centre_input disconnect
+  $centre_input connect $feed
+}
+detailed_placement {*}$displacement
+foreach inst [$block getInsts] {
+  if {[string match clk_h_balance* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # Legalization can move a leaf buffer far from its sinks when the channel
 # rows are full, which left 60 um of wire and 110 ps of clock slew on one
 # leaf, so long clock wires get repeaters.

@@ -27,7 +27,9 @@ rre_top.1_synth += SYNTH_TIEHI="TIEHIx1_ASAP7_75t_L H" SYNTH_TIELO="TIELOx1_ASAP
 rre_top.1_synth += SYNTH_BUFFER="BUFx2_ASAP7_75t_L A Y"
 
 # floorplan
-rre_top.2_floorplan = DIE_ASPECT=1.5 STRIP_WIDTH=34 CHANNEL=12 CORE_MARGIN=2.16
+# The strip is as wide as the die-area goal allows at 3:2 (doc/plan.rst,
+# Floorplan): 46 um puts the top's cells near 55% of its free area.
+rre_top.2_floorplan = DIE_ASPECT=1.5 STRIP_WIDTH=46 CHANNEL=12 CORE_MARGIN=2.16
 
 rre_top.3_scan = SCAN_ENABLE=scan_en
 rre_top.4_pins = PIN_LAYER_WEST=M4 PIN_LAYER_NORTH=M5 CHANNEL=12
@@ -40,13 +42,16 @@ rre_top.5_macros += STRIP_BANDS="u_place_out0:0:0.12 u_place_out1:0.12:0.24 u_pl
 # power grid
 # M5 in the strip and channels, M6 and M7 over the die, for at most 2% of
 # drop with every bump's pad on the M7 straps below it (doc/plan.rst, Power)
-rre_top.6_pdn = M5_PITCH=2.7 M6_PITCH=2.7 M7_PITCH=5.4 M7_WIDTH=1.088 GRID_HALO=1.08
+# M7 straps stay within the deck's 0.64 um maximum width, twice as many at
+# half the width.
+rre_top.6_pdn = M5_PITCH=2.7 M6_PITCH=2.7 M7_PITCH=2.7 M7_WIDTH=0.544 GRID_HALO=1.08
 rre_top.6_pdn += TAP_PITCH=25 MACRO_HALO=2.16
 # M5 over each slice is blocked but for windows round its pins
 rre_top_PDN_INPUTS = $(ABSTRACT_EARLY_DIR)/rre_slice_cover.txt
 rre_top.6_pdn += SLICE_COVER=$(ABSTRACT_EARLY_DIR)/rre_slice_cover.txt
-# The strip holds the top's logic at about 72%, so its target density sits above that.
-rre_top.7_gplace = PLACE_DENSITY=0.8 GPLACE_OPTIONS="-skip_initial_place"
+# Routability-driven, so that the placer spreads the crossbar where the lane
+# inputs enter the strip.
+rre_top.7_gplace = PLACE_DENSITY=0.65 GPLACE_OPTIONS="-skip_initial_place -routability_driven"
 
 # spares
 # Same clusters and rule as the slice, over the placement output registers
@@ -71,26 +76,24 @@ rre_top.9_place += FANOUT_TREE_NETS=scan_en FANOUT_TREE_BUFFER=BUFx12f_ASAP7_75t
 # their inputs without OCV, which cost a path into slice 1 45 ps in flat
 # timing.
 rre_top_CORNERS := CORNERS="SS FF" CLOCK_LAYER=M5 SETUP_MARGIN=40 HOLD_MARGIN=10 $(call early_views,$(ABSTRACT_EARLY_DIR))
-rre_top.10_cts = $(rre_top_CORNERS) TRUNK_BUFFER=BUFx24_ASAP7_75t_L TRUNK_SPACING=40 H_DELAY_BUFFERS=2 PLACE_DISPLACEMENT="2000 400"
+# Delay stages ahead of the H are added until the slices' flops meet the
+# strip's mean at SS, within half a stage.
+rre_top_CTS_INPUTS = $(foreach corner,SS FF TT,$(ABSTRACT_EARLY_DIR)/rre_slice_$(corner)_latency.txt)
+rre_top.10_cts = $(rre_top_CORNERS) TRUNK_BUFFER=BUFx24_ASAP7_75t_L TRUNK_SPACING=40 H_DELAY_BUFFERS=0 PLACE_DISPLACEMENT="2000 400"
+rre_top.10_cts += H_BALANCE_LIMIT=12 H_BALANCE_STEP=10 SLICE_LATENCY_SS=$(ABSTRACT_EARLY_DIR)/rre_slice_SS_latency.txt
 rre_top.10_cts += CTS_BUFFERS=BUFx12f_ASAP7_75t_L CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_L
 rre_top.10_cts += CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=40 BALANCE_CORNER=SS CLOCK_WIRE_LENGTH=40
 
 # routing on M2 to M7, over the slices on M6 and M7
 rre_top.11_route = $(rre_top_CORNERS) CLOCK_TREE_BUILT=1 SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7
 rre_top.11_route += LAYER_ADJUSTMENTS="M2:0.1 M3:0.1 M4:0.1 M5:0.1 M6:0.1 M7:0.1" PLACE_DISPLACEMENT="2000 400"
-# The router stops after its pass numbered 4 (five passes from 0), whatever is left: each pass over the
-# top took 26 to 28 minutes on 4 threads and 15 to 20 on 7, and the real
-# markers, those not on the slice cover, were gone by the sixth
-# (runs/route_first.rst).
-rre_top.11_route += DROUTE_END_ITER=4
 
 # ECO against the slice's final views
 rre_top.12_eco = $(rre_top.11_route)
-# Repair is off: on the routed slice the ECO's detailed_route stopped with
-# 'checkConnectivity break, net alloc_base[13]' and a segmentation fault
-# (runs/route_first.rst), so the stage times the routed database and the
-# misses stand in signoff/pending.
-rre_top.12_eco += ECO_REPAIR=0 $(rre_top_FINAL_LIBS) $(call early_views,$(ABSTRACT_DIR))
+# Setup by threshold-voltage swaps, then repair with delay cells for hold,
+# against the slices' final views
+rre_top.12_eco += ECO_REPAIR=1 ECO_VT_SWAP=1 ECO_VT_MARGIN=5 $(rre_top_FINAL_LIBS) $(call early_views,$(ABSTRACT_DIR))
+rre_top.12_eco += ECO_HOLD_CELLS="$(foreach vt,L R,HB1xp67_ASAP7_75t_$(vt) HB2xp67_ASAP7_75t_$(vt))"
 rre_top.12_eco += EARLY_LEF=$(ABSTRACT_EARLY_DIR)/rre_slice.lef FINAL_LEF=$(ABSTRACT_DIR)/rre_slice.lef
 
 # fill and extraction
