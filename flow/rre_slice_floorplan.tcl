@@ -40,6 +40,15 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {$rows * $row_height}]
+puts [format "floorplan: %.1f%% of the core gives %.3f x %.3f um" $::env(CORE_UTILIZATION) $core_width $core_height]
+
+# The outline is frozen with the RTL, and later RTL changes only move the
+# utilization it gives.
+if {[info exists ::env(CORE_SIZE)]} {
+  lassign $::env(CORE_SIZE) core_width core_height
+  puts [format "floorplan: frozen core, %.2f%% utilization" \
+    [expr {100.0 * ($cell_area + $macro_area + $tap_total) / ($core_width * $core_height)}]]
+}
 
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]

@@ -17,6 +17,9 @@ rre_slice.1_synth += SYNTH_BUFFER="BUFx2_ASAP7_75t_L A Y"
 # floorplan: 52% of the core, height to width 3:4, so that the die is 3:2
 rre_slice.2_floorplan = CORE_UTILIZATION=52 CORE_ASPECT=0.75 CORE_MARGIN=2.16
 rre_slice.2_floorplan += TAP_PITCH=25
+# Core as frozen with the RTL at 1a942de (52.0%). The settings registers
+# added since take it to 52.2%.
+rre_slice.2_floorplan += CORE_SIZE="92.826 69.660"
 
 # scan flops
 rre_slice.3_scan = SCAN_ENABLE=scan_en
