@@ -28,10 +28,10 @@ if {[info exists ::env(ABSTRACT_SPEF)]} {
 
 write_timing_model -library_name rre_slice_$corner $::env(ABSTRACT_DIR)/rre_slice_$corner.lib
 
-# Mean clock arrival at the registers from the clock pin, which the top's
+# Mean clock arrival at the registers from the clock pin (ps), which the top's
 # tree adds to each slice pin to balance the slices against the strip
 set latency [open $::env(ABSTRACT_DIR)/rre_slice_${corner}_latency.txt w]
-puts $latency [format "%.1f" [expr {[mean_clock_arrival clk] * 1e12}]]
+puts $latency [format "%.1f" [mean_clock_arrival clk]]
 close $latency
 
 # write_timing_model keeps the latest path from the clock to each output, so
