@@ -21,20 +21,18 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair on global-route parasitics. The incremental router must start
-# ahead of the edits, or it misses the new buffers' nets and can stop with
-# GRT-0183 on a net beside them.
-global_route -start_incremental
+# Repair on global-route parasitics, each round routed again in full: the
+# incremental router stopped with GRT-0183 (heap underflow) on a net of
+# u_merge beside a moved cell, in whichever order it was started.
 repair_design
 detailed_placement {*}$displacement
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/11_congestion_design.rpt
+global_route -congestion_iterations 50 -congestion_report_file $::env(REPORT_DIR)/11_congestion_design.rpt
 
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement {*}$displacement
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/11_congestion_timing.rpt
+global_route -congestion_iterations 50 -congestion_report_file $::env(REPORT_DIR)/11_congestion_timing.rpt
 check_placement
 
 estimate_parasitics -global_routing
