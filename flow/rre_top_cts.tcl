@@ -163,6 +163,13 @@ source $::env(FLOW_DIR)/clock_gates.tcl
 balance_clock_gates $strip
 detailed_placement {*}$displacement
 
+# Legalization can move a leaf buffer far from its sinks when the channel
+# rows are full, which left 60 um of wire and 110 ps of clock slew on one
+# leaf, so long clock wires get repeaters.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_LENGTH)
+detailed_placement {*}$displacement
+
 # Delay stages ahead of the H until the slices' flops, behind their own
 # trees, meet the mean of the strip's flops. The slice view's file gives the
 # mean arrival from the slice's clock pin to its registers.
@@ -194,13 +201,6 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
-
-# Legalization can move a leaf buffer far from its sinks when the channel
-# rows are full, which left 60 um of wire and 110 ps of clock slew on one
-# leaf, so long clock wires get repeaters.
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_LENGTH)
-detailed_placement {*}$displacement
 
 # Budgets again, now from the registers' mean clock arrival
 set ::clock_tree_built 1
