@@ -164,21 +164,36 @@ Each slice port has a 300 ps budget at the slice boundary. The top register behi
 Floorplan
 ---------
 
-The die is a 3:2 rectangle, first estimated at 246 by 164 um. The top's own logic lies in a 34 um strip along the west edge, next to the 1,094 signal pins that it serves, in pin order: placement output registers in the south, lane registers and crossbar in the middle, and the allocator, the merges, the three top SRAMs, the AHB slave and the registers in the north. The four slices lie east of it in two rows of two, 12 um apart: slice 0 south-near, slice 1 south-far, slice 2 north-near and slice 3 north-far, so slice order follows the placement lanes from the south. The north row is mirrored about the x axis.
+The die is a 3:2 rectangle of 256.6 by 170.9 um (43,857 um2, within the goal of 44,000). The top's own logic lies in a 46 um strip along the west edge, next to the 1,094 signal pins that it serves, in pin order: placement output registers in the south, lane registers and crossbar in the middle, and the allocator, the merges, the three top SRAMs, the AHB slave and the registers in the north. The four slices lie east of it in two rows of two, 12 um apart: slice 0 south-near, slice 1 south-far, slice 2 north-near and slice 3 north-far, so slice order follows the placement lanes from the south. The north row is mirrored about the x axis.
 
-The slice is sized for 52% utilization from its synthesized area. In each slice ``u_bitmap_lo`` is mirrored so that its pins face those of ``u_bitmap_hi`` across the merge, bypass and retire logic, and ``u_context`` faces the address adder and the sweep. The three SRAMs stand in one row along the south edge, so that the north half is free for wires across the slice. With ``u_context`` on the north edge, every wire across had to pass between its corner and the top of ``u_bitmap_lo``, where the router left all its markers, and global routing with 0.3 of each layer held back overflowed in 879 places there against none with the row (runs/route_first.rst). The slice's signal pins lie on its west edge on M4. At both levels every data input gets a buffer beside its pin at placement, so that no port meets logic directly.
+The slice was sized for 52% utilization from its synthesized area at RTL freeze, and its core is held at that 92.826 by 69.660 um since. The settings registers added after the freeze take it to 52.2%. In each slice ``u_bitmap_lo`` is mirrored so that its pins face those of ``u_bitmap_hi`` across the merge, bypass and retire logic, and ``u_context`` faces the address adder and the sweep. The three SRAMs stand in one row along the south edge, so that the north half is free for wires across the slice. With ``u_context`` on the north edge, every wire across had to pass between its corner and the top of ``u_bitmap_lo``, where the router left all its markers, and global routing with 0.3 of each layer held back overflowed in 879 places there against none with the row (runs/route_first.rst). The slice's signal pins lie on its west edge on M4. At both levels every data input gets a buffer beside its pin at placement, so that no port meets logic directly.
+
+The first strip was 34 um wide, with the SRAM column taking 8.4 um of it and its halos north of y = 65 um. The top's cells stood at 69% of the strip's free area on average, but at 90 to 100% in the 20 um beside the pins, and the router left 1,641 markers at x 3 to 15 um, y 89 to 127 um, where the descriptor lanes enter the crossbar (run signoff-09ed742). The band's routing budget, per micron of edge, shows that tracks were not what ran out:
+
+===== =========== ========== ============= ============== ============
+layer direction   pitch (um) tracks per um straps, per um pins, per um
+===== =========== ========== ============= ============== ============
+M2    east-west   0.036      25.9          3.7 (rails)    none
+M4    east-west   0.048      20.8          none           6.9
+M6    east-west   0.064      15.6          4.4            none
+M3    north-south 0.036      27.8          none           none
+M5    north-south 0.048      20.8          3.0            none
+M7    north-south 0.064      15.6          7.4            none
+===== =========== ========== ============= ============== ============
+
+The 392 descriptor pins need 7 east-west tracks per micron of edge, and the three east-west layers leave 47 after pins and straps (M2 has seven tracks in each 0.27 um row). What the band lacked was room for the pins' vias and the cells' own pin access, since the lane registers and the crossbar's first stage were packed against the pins. The strip is therefore as wide as the goal allows at 3:2, 46 um, and the top is placed routability-driven at a target density of 0.65, so its cells come to 47% of the free area on average and 60 to 65% in the band (run pd-fbe7651).
 
 Clocking
 ~~~~~~~~
 
-``clk`` enters the north edge above the channel between the slice columns and runs down it to the middle channel, where it splits into an H whose four ends are the slice clock pins, at the middle of each slice's edge that faces the middle channel. A separate branch from the same root feeds the strip. ``fab_clk`` enters at the north-west corner beside the AHB slave.
+``clk`` enters the north edge above the channel between the slice columns and runs down it to the middle channel, where it splits into an H whose four ends are the slice clock pins, at the middle of each slice's edge that faces the middle channel. A separate branch from the same root feeds the strip. Delay stages ahead of the H, added one at a time once the strip's tree is built, bring the slices' flops to the mean arrival of the strip's flops at SS within half a stage, counting the slice's own mean arrival from its clock pin (186 ps at SS, from its view). With the first tree the strip's flops ran 100 to 150 ps behind the slices', which cost every path from the strip into a slice that much setup and took the flat run's hold at the top's input ports to -46 ps. Each SRAM's clock pins hang on a buffer of their own beside the SRAM, driven from the net above the nearest leaf, since on the leaf itself they took it to 85 ps of slew at TT. ``fab_clk`` enters at the north-west corner beside the AHB slave.
 
 Power
 ~~~~~
 
 The slice uses M1 to M5 with supply pins on M5. The top uses M1 to M7, with M6 and M7 straps over the whole die joined to the slices' M5 pins, and supply pins on M7. The static IR limit of 3% of 0.63 V per rail is split as 1.0% in the slice and 2.0% at the top, with each SRAM taken at 2.5 mW.
 
-The top's supply comes from bumps about 50 um apart on each rail, and each bump's 16 um pad lands on every M7 strap of its rail below it. M6 and M7 run over the whole die, slices included, so that a slice draws on its neighbours' bumps as well as its own. M6 straps are 0.288 um wide every 2.7 um, M7 straps 1.088 um wide every 5.4 um, and M5 straps in the strip and channels every 2.7 um. At the metal's sheet resistance (0.38 and 0.40 ohm a square on M6 and M7), the first grid, whose straps over each slice stopped at its edge, read 11% of drop in sign-off. runs/ir_top.rst records how the grid was sized. The slices' and SRAMs' own grids only join the core straps above their supply pins. Their halo is half the rows' own, because a wider one cut the vias of the rails at the rows' edge, and a row of the middle channel then hung on its M1 rail alone.
+The top's supply comes from bumps about 50 um apart on each rail, and each bump's 16 um pad lands on every M7 strap of its rail below it. M6 and M7 run over the whole die, slices included, so that a slice draws on its neighbours' bumps as well as its own. M6 straps are 0.288 um wide every 2.7 um, M7 straps 0.544 um wide every 2.7 um, and M5 straps in the strip and channels every 2.7 um. The first M7 straps were 1.088 um wide every 5.4 um, which broke the deck's maximum width of 0.64 um (M7.W.2), so they were halved and doubled in number for the same copper. The bumps stand in three rows of five on each rail, with the VSS columns 25 um east of the VDD columns. At the metal's sheet resistance (0.38 and 0.40 ohm a square on M6 and M7), the first grid, whose straps over each slice stopped at its edge, read 11% of drop in sign-off. runs/ir_top.rst records how the grid was sized. The slices' and SRAMs' own grids only join the core straps above their supply pins. Their halo is half the rows' own, because a wider one cut the vias of the rails at the rows' edge, and a row of the middle channel then hung on its M1 rail alone.
 
 Slice views at the top
 ~~~~~~~~~~~~~~~~~~~~~~
