@@ -102,3 +102,5 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 handoff: handoff-rre_slice handoff-rre_top
+
+include checks/handoff.mk
