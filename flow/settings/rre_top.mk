@@ -72,6 +72,9 @@ rre_top.9_place = SETUP_MARGIN=0.0 PORT_BUFFER=BUFx2_ASAP7_75t_L PLACE_DISPLACEM
 rre_top.9_place += FANOUT_TREE_NETS=scan_en FANOUT_TREE_BUFFER=BUFx12f_ASAP7_75t_L FANOUT_TREE_PITCHES="8 40 200"
 
 # clock tree: own root, trunk and H to the slices, a built tree in the strip
+# Trunk buffers stand 75 um apart on M5 and only wires over 80 um get
+# repeaters. At 40 um each, the strip's branch took 7 BUFx24 and 6 repeaters,
+# 420 ps, before its own tree began.
 # Setup keeps 40 ps in hand on every path, because the slice views time
 # their inputs without OCV, which cost a path into slice 1 45 ps in flat
 # timing.
@@ -79,10 +82,10 @@ rre_top_CORNERS := CORNERS="SS FF" CLOCK_LAYER=M5 SETUP_MARGIN=40 HOLD_MARGIN=10
 # Delay stages ahead of the H are added until the slices' flops meet the
 # strip's mean at SS, within half a stage.
 rre_top_CTS_INPUTS = $(foreach corner,SS FF TT,$(ABSTRACT_EARLY_DIR)/rre_slice_$(corner)_latency.txt)
-rre_top.10_cts = $(rre_top_CORNERS) TRUNK_BUFFER=BUFx24_ASAP7_75t_L TRUNK_SPACING=40 H_DELAY_BUFFERS=0 PLACE_DISPLACEMENT="2000 400"
+rre_top.10_cts = $(rre_top_CORNERS) TRUNK_BUFFER=BUFx24_ASAP7_75t_L TRUNK_SPACING=75 H_DELAY_BUFFERS=0 PLACE_DISPLACEMENT="2000 400"
 rre_top.10_cts += H_BALANCE_LIMIT=16 H_BALANCE_STEP=10 SLICE_LATENCY_SS=$(ABSTRACT_EARLY_DIR)/rre_slice_SS_latency.txt
 rre_top.10_cts += CTS_BUFFERS=BUFx12f_ASAP7_75t_L CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_L
-rre_top.10_cts += CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=40 BALANCE_CORNER=SS CLOCK_WIRE_LENGTH=40
+rre_top.10_cts += CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=40 BALANCE_CORNER=SS CLOCK_WIRE_LENGTH=80
 
 # routing on M2 to M7, over the slices on M6 and M7
 rre_top.11_route = $(rre_top_CORNERS) CLOCK_TREE_BUILT=1 SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7
