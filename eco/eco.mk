@@ -1,21 +1,85 @@
 # B stepping: patched RTL and the metal-only ECO on the routed A slice
 
 ECO_PATCHES := eco/range_clip.patch eco/place_ready.patch
+RTL_A_DIR ?= rtl
 RTL_B_DIR = $(BUILD)/rtl_b
-RTL_B_FILES = $(RTL_B_DIR)/rre_pkg.sv $(filter-out $(RTL_B_DIR)/rre_pkg.sv,$(addprefix $(RTL_B_DIR)/,$(notdir $(sort $(wildcard rtl/*.sv)))))
+RTL_B_FILES = $(RTL_B_DIR)/rre_pkg.sv $(filter-out $(RTL_B_DIR)/rre_pkg.sv,$(addprefix $(RTL_B_DIR)/,$(notdir $(sort $(wildcard $(RTL_A_DIR)/*.sv)))))
 
 .PHONY: rtl-b
 
 # B's RTL, a patched copy of the frozen A RTL
-$(RTL_B_DIR)/.patched: $(wildcard rtl/*.sv) $(ECO_PATCHES)
+$(RTL_B_DIR)/.patched: $(wildcard $(RTL_A_DIR)/*.sv) $(ECO_PATCHES)
 	@echo "== rtl_b"
 	@rm -rf $(RTL_B_DIR)
 	@mkdir -p $(RTL_B_DIR)
-	@cp rtl/*.sv $(RTL_B_DIR)/
+	@cp $(RTL_A_DIR)/*.sv $(RTL_B_DIR)/
 	@for patch_file in $(ECO_PATCHES); do \
 	  patch --batch --forward --fuzz=0 --no-backup-if-mismatch -p2 -d $(RTL_B_DIR) -i $(abspath $$patch_file) \
-	    || { echo "$$patch_file does not apply to rtl/"; exit 1; }; \
+	    || { echo "$$patch_file does not apply to $(RTL_A_DIR)"; exit 1; }; \
 	done
 	@touch $@
 
 rtl-b: $(RTL_B_DIR)/.patched
+
+# B's slice, synthesised with A's script and settings
+ECO_DIR = $(BUILD)/rre_slice_b
+
+$(ECO_DIR)/1_synth.v: $(RTL_B_DIR)/.patched flow/synth.tcl $(rre_slice_SYNTH_MACRO_LIBS) flow/settings/platform.mk flow/settings/rre_slice.mk
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	@echo "== rre_slice_b 1_synth"
+	@env $(call flow_env,rre_slice) LEVEL_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_DIR)/reports $(rre_slice.1_synth) \
+	  RTL_FILES="$(RTL_B_FILES)" SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DFF_LIB=$(SYNTH_DFF_LIB) \
+	  MACRO_LIBS="$(rre_slice_SYNTH_MACRO_LIBS)" \
+	  $(YOSYS) -c flow/synth.tcl > $(ECO_DIR)/logs/1_synth.log 2>&1 \
+	  || { tail -n 30 $(ECO_DIR)/logs/1_synth.log; rm -f $@; exit 1; }
+
+synth-slice-b: $(ECO_DIR)/1_synth.v
+.PHONY: synth-slice-b
+
+$(ECO_DIR)/1_synth.odb: $(ECO_DIR)/1_synth.v eco/netlist_db.tcl
+	@echo "== rre_slice_b 1_synth.odb"
+	@env $(call flow_env,rre_slice) LEVEL_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_DIR)/reports INPUT=$< OUTPUT=$@ \
+	  $(OPENROAD) -exit -no_init -no_splash eco/netlist_db.tcl > $(ECO_DIR)/logs/1_synth_odb.log 2>&1 \
+	  || { tail -n 30 $(ECO_DIR)/logs/1_synth_odb.log; rm -f $@; exit 1; }
+
+# Changed registers and their cones, on A's final slice. Each round that
+# ends with 3 found a counterexample to its proof and hands it to the next.
+ECO_BASE ?= $(BUILD)/rre_slice/12_final.odb
+ECO_ROUNDS ?= 20
+eco_env = LIBS_SS="$(LIBS_SS)" SPARE_CELLS="$(rre_slice_SPARE_CELLS)" ECO_IGNORE_PORTS="scan_out*" YOSYS=$(YOSYS)
+
+$(ECO_DIR)/eco_patch.json: $(ECO_DIR)/1_synth.odb $(ECO_BASE) eco/cones.py eco/netlist.py
+	@echo "== rre_slice_b cones"
+	@rm -f $@ $@.examples
+	@for round in $$(seq $(ECO_ROUNDS)); do \
+	  env $(eco_env) ECO_BASE=$(ECO_BASE) ECO_SYNTH_DB=$< ECO_PATCH=$@ \
+	    $(OPENROAD) -python -exit -no_splash eco/cones.py > $(ECO_DIR)/logs/cones.log 2>&1; status=$$?; \
+	  test $$status = 3 || break; \
+	done; \
+	if test $$status != 0; then tail -n 30 $(ECO_DIR)/logs/cones.log; rm -f $@; exit 1; fi
+	@grep -v "ORD-0039\|is A's" $(ECO_DIR)/logs/cones.log | grep -v "^cones: reads" > $(ECO_DIR)/reports/cones.txt
+	@tail -n 4 $(ECO_DIR)/reports/cones.txt
+
+# Reach of B in A's layout: the nets the cones read, and spares of every
+# type they need within the specification's 15 um of u_range and the FIFO
+# control. The second run must fail on a copy without one of those nets and
+# without the spares of one type near u_range.
+ECO_REACH_LOGIC := u_range/* u_place/write_index* u_place/read_index* u_place/level* u_place/pending_q* \
+  u_place/stall* u_place/g_entry*
+reach_env = ECO_REACH_LOGIC="$(ECO_REACH_LOGIC)" SPARE_SKIP="$(rre_slice_SPARE_SKIP)" SPARE_REACH_UM=$(SPARE_REACH_UM)
+
+.PHONY: reach-slice-b
+reach-slice-b: $(ECO_DIR)/eco_patch.json eco/reach.py eco/reach_break.py
+	@env $(reach_env) $(OPENROAD) -python -exit -no_splash eco/reach.py $(ECO_BASE) $< > $(ECO_DIR)/reports/reach.txt 2>&1 \
+	  || { cat $(ECO_DIR)/reports/reach.txt; exit 1; }
+	@grep -v ORD-0039 $(ECO_DIR)/reports/reach.txt
+	@$(OPENROAD) -python -exit -no_splash eco/reach_break.py $(ECO_BASE) $< $(ECO_DIR)/reach_bad.odb > $(ECO_DIR)/logs/reach_break.log 2>&1 \
+	  || { cat $(ECO_DIR)/logs/reach_break.log; exit 1; }
+	@if env $(reach_env) $(OPENROAD) -python -exit -no_splash eco/reach.py $(ECO_DIR)/reach_bad.odb $< \
+	  > $(ECO_DIR)/reports/reach_bad.txt 2>&1; then echo "reach passed a copy without a net and its spares"; exit 1; fi
+	@grep -q "FAIL net .* is not in the database" $(ECO_DIR)/reports/reach_bad.txt \
+	  && grep -q "FAIL .* um from .*, above" $(ECO_DIR)/reports/reach_bad.txt \
+	  || { cat $(ECO_DIR)/reports/reach_bad.txt; echo "reach failed the damaged copy for another reason"; exit 1; }
+	@grep "FAIL" $(ECO_DIR)/reports/reach_bad.txt
+	@echo "reach fails on the damaged copy as it should"
+	@rm -f $(ECO_DIR)/reach_bad.odb

@@ -45,8 +45,16 @@ B stepping: clip each missing range at the request's last segment
    input  logic [SLICE_ID_BITS-1:0]  id,
    output logic                      busy,
  
-@@ -36,6 +38,9 @@
-   logic [SEGMENT_BITS-1:0] found_index;
+@@ -32,10 +34,15 @@
+   logic [RANGE_BITS-1:0]   out_data;
+   logic [SEGMENTS-1:0]     search;
+   logic [SEGMENT_BITS-1:0] search_from;
+-  logic                    found;
+-  logic [SEGMENT_BITS-1:0] found_index;
++  // The search result stays a net in B's netlist, so that the cones of the
++  // metal-only ECO stop at the same nets of A's layout.
++  (* keep *) logic                    found;
++  (* keep *) logic [SEGMENT_BITS-1:0] found_index;
    logic                    out_free;
    logic                    load;
 +  logic                    past_last;
@@ -55,7 +63,7 @@ B stepping: clip each missing range at the request's last segment
  
    // Lowest set bit as a binary tree, seven mux levels deep
    function automatic logic [SEGMENT_BITS:0] lowest_set(input logic [SEGMENTS-1:0] bits);
-@@ -64,6 +69,11 @@
+@@ -64,6 +71,11 @@
  
    assign {found, found_index} = lowest_set(search & segments_from(search_from));
  
@@ -67,7 +75,7 @@ B stepping: clip each missing range at the request's last segment
    assign out_free = !out_valid || range_ready;
    assign load = (step == STEP_END) && out_free;
  
-@@ -73,10 +83,10 @@
+@@ -73,10 +85,10 @@
        out_valid <= 1'b0;
      end else begin
        case (step)
@@ -80,7 +88,7 @@ B stepping: clip each missing range at the request's last segment
            end
          end
          default: begin
-@@ -104,7 +114,7 @@
+@@ -104,7 +116,7 @@
        first <= found_index;
      end
      if (load) begin
