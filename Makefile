@@ -81,26 +81,4 @@ signoff: final-slice final-top
 	$(MAKE) -k check-own check-own-bad check-spares-slice check-spares-top check-floorplan-slice || status=1; \
 	exit $$status
 
-# views for chip integration, from the signed-off runs
-HANDOFF := $(BUILD)/handoff
-
-define handoff_rules
-handoff-$(1):
-	mkdir -p $(HANDOFF)/$(1)
-	cp $(BUILD)/$(1)/12_final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(BUILD)/signoff/$(1)/layout/final.v $(HANDOFF)/$(1)/$(1).v
-	cp $(BUILD)/signoff/$(1)/parasitics/*.spef $(HANDOFF)/$(1)/
-	cp constraints/$(1)_common.sdc constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
-	for corner in SS FF TT; do \
-	  spef=$$$$(ls $(BUILD)/signoff/$(1)/parasitics/*$$$${corner}*.spef | head -1); \
-	  test -n "$$$$spef" || { echo "no $$$$corner parasitics for $(1)"; exit 1; }; \
-	  env $(call flow_env,$(1)) CORNER=$$$$corner VIEW_DIR=$(HANDOFF)/$(1) VIEW_SPEF=$$$$spef \
-	    INPUT=$(BUILD)/$(1)/12_final.odb $(OPENROAD) -exit -no_init -no_splash flow/views.tcl \
-	    > $(HANDOFF)/$(1)/views_$$$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$(1)/views_$$$$corner.log; exit 1; }; \
-	done
-endef
-$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
-
-handoff: handoff-rre_slice handoff-rre_top
-
 include checks/handoff.mk

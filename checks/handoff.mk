@@ -1,9 +1,108 @@
-# Hand-off to chip integration: the layer compare of the two steppings and the spare map
+# Hand-off to chip integration: views of both steppings, the layer compare and the spare map
 
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+HANDOFF := $(BUILD)/handoff
+HANDOFF_LOGS := $(HANDOFF)/logs
+STEPPINGS ?= a b
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
 KIT_LAYERS := $(PLATFORM_DIR)/KLayout/asap7.lyp
 
-.PHONY: compare compare-bad spare-map
+.PHONY: handoff check-handoff-bad compare compare-bad spare-map
+
+# Where a stepping's level lies: B is built beside A with the suffix _b,
+# and each is signed off under its own name.
+handoff_level = $(firstword $(subst -, ,$*))
+handoff_stepping = $(lastword $(subst -, ,$*))
+handoff_name = $(handoff_level)$(if $(filter b,$(handoff_stepping)),_b)
+handoff_db = $(BUILD)/$(handoff_name)
+handoff_signoff = $(BUILD)/signoff/$(handoff_name)
+handoff_out = $(HANDOFF)/$(handoff_stepping)/$(handoff_level)
+handoff_log = $(HANDOFF_LOGS)/$(handoff_stepping)/$(handoff_level)
+
+# Liberty of a level at one corner: the kit's, the SRAM model and, at the
+# top, the slice's own hand-off view of the same stepping
+handoff_libs_rre_slice = $(LIBS_$(1)) $(rre_slice_MACRO_LIBS_$(1))
+handoff_libs_rre_top = $(LIBS_$(1)) $(LIB_DIR)/fakeregfile_64x64.lib $(HANDOFF)/$(2)/rre_slice/rre_slice_$(1).lib
+handoff_libs = LIBS_SS="$(call handoff_libs_$(handoff_level),SS,$(handoff_stepping))" \
+  LIBS_TT="$(call handoff_libs_$(handoff_level),TT,$(handoff_stepping))" \
+  LIBS_FF="$(call handoff_libs_$(handoff_level),FF,$(handoff_stepping))"
+
+HANDOFF_TARGETS := $(foreach stepping,a b,$(foreach level,$(LEVELS),handoff-$(level)-$(stepping)))
+.PHONY: $(HANDOFF_TARGETS) $(foreach stepping,a b,handoff-$(stepping) check-handoff-$(stepping))
+handoff-rre_top-a: handoff-rre_slice-a
+handoff-rre_top-b: handoff-rre_slice-b
+
+# GDS from the final stage, the netlist, parasitics and layout that sign-off
+# judged, and from that layout the LEF, a Liberty view a corner and an SDC a mode
+$(HANDOFF_TARGETS): handoff-%: checks/sdc_flatten.tcl checks/handoff_views.tcl flow/views.tcl
+	@echo "== handoff $(handoff_level), $(handoff_stepping) stepping"
+	@for file in $(handoff_db)/12_final.gds $(handoff_signoff)/layout/final.odb $(handoff_signoff)/layout/final.v \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(handoff_signoff)/parasitics/$(corner).spef); do \
+	  test -s $$file || { echo "handoff: $(handoff_level), $(handoff_stepping) stepping, has no $$file"; exit 1; }; \
+	done
+	@rm -rf $(handoff_out) $(handoff_log)
+	@mkdir -p $(handoff_out) $(handoff_log)
+	@cp $(handoff_db)/12_final.gds $(handoff_out)/$(handoff_level).gds
+	@cp $(handoff_signoff)/layout/final.v $(handoff_out)/$(handoff_level).v
+	@for corner in $(HANDOFF_CORNERS); do \
+	  cp $(handoff_signoff)/parasitics/$$corner.spef $(handoff_out)/$(handoff_level)_$$corner.spef; \
+	done
+	@for corner in $(HANDOFF_CORNERS); do \
+	  env $(call flow_env,$(handoff_level)) $(handoff_libs) CORNER=$$corner VIEW_DIR=$(handoff_out) \
+	    VIEW_SPEF=$(handoff_signoff)/parasitics/$$corner.spef INPUT=$(handoff_signoff)/layout/final.odb \
+	    $(OPENROAD) -exit -no_init -no_splash checks/handoff_views.tcl > $(handoff_log)/views_$$corner.log 2>&1 \
+	    || { tail -n 20 $(handoff_log)/views_$$corner.log; exit 1; }; \
+	  if grep "WARNING STA-16" $(handoff_log)/views_$$corner.log | head -5 | grep .; then \
+	    echo "handoff: parasitics that match no net of the layout, $(handoff_log)/views_$$corner.log"; exit 1; fi; \
+	done
+	@for mode in $(HANDOFF_MODES); do \
+	  env $(call flow_env,$(handoff_level)) $(handoff_libs) MODE=$$mode STEPPING=$(if $(filter b,$(handoff_stepping)),B,A) \
+	    MODE_SDC=$(SDC_DIR)/$(handoff_level)_$$mode.sdc INPUT=$(handoff_signoff)/layout/final.odb \
+	    $(foreach corner,$(HANDOFF_CORNERS),SPEF_$(corner)=$(handoff_signoff)/parasitics/$(corner).spef) \
+	    OUTPUT=$(handoff_out)/$(handoff_level)_$$mode.sdc \
+	    $(OPENROAD) -exit -no_init -no_splash checks/sdc_flatten.tcl > $(handoff_log)/sdc_$$mode.log 2>&1 \
+	    || { tail -n 20 $(handoff_log)/sdc_$$mode.log; rm -f $(handoff_out)/$(handoff_level)_$$mode.sdc; exit 1; }; \
+	  if grep "WARNING STA-16" $(handoff_log)/sdc_$$mode.log | head -5 | grep .; then \
+	    echo "handoff: parasitics that match no net of the layout, $(handoff_log)/sdc_$$mode.log"; exit 1; fi; \
+	done
+	@ls $(handoff_out)
+
+# Each view present and read back: GDS in KLayout, LEF and Liberty in
+# OpenROAD, netlist, parasitics and SDC in OpenSTA. $(1) views, $(2) work folder
+handoff_check = $(PYTHON_KLAYOUT) checks/handoff_check.py --tech-lef $(TECH_LEF) \
+  $(foreach corner,$(HANDOFF_CORNERS),--libs $(corner)="$(LIBS_$(corner))") \
+  $(foreach corner,$(HANDOFF_CORNERS),--macros rre_slice:$(corner)="$(rre_slice_MACRO_LIBS_$(corner))") \
+  $(foreach corner,$(HANDOFF_CORNERS),--macros rre_top:$(corner)="$(LIB_DIR)/fakeregfile_64x64.lib $(1)/rre_slice/rre_slice_$(corner).lib") \
+  --work $(2) $(1) $(LEVELS)
+
+# handoff-a and handoff-b write a stepping's views and check them, and
+# check-handoff-a and check-handoff-b check the views as they stand.
+handoff-a: handoff-rre_top-a
+	@echo "== check the views in $(HANDOFF)/a"
+	@$(call handoff_check,$(HANDOFF)/a,$(HANDOFF_LOGS)/a/check)
+handoff-b: handoff-rre_top-b
+	@echo "== check the views in $(HANDOFF)/b"
+	@$(call handoff_check,$(HANDOFF)/b,$(HANDOFF_LOGS)/b/check)
+check-handoff-a check-handoff-b: check-handoff-%: checks/handoff_check.py
+	@echo "== check the views in $(HANDOFF)/$*"
+	@$(call handoff_check,$(HANDOFF)/$*,$(HANDOFF_LOGS)/$*/check)
+
+handoff: $(foreach stepping,$(STEPPINGS),handoff-$(stepping))
+
+# The check must fail on a copy of A's views that lacks the slice's TT Liberty.
+HANDOFF_BAD := $(BUILD)/handoff_bad
+check-handoff-bad: checks/handoff_check.py
+	test -d $(HANDOFF)/a || { echo "no views under $(HANDOFF)/a: run make handoff-a first"; exit 1; }
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)
+	cp -al $(HANDOFF)/a $(HANDOFF_BAD)/a
+	rm $(HANDOFF_BAD)/a/rre_slice/rre_slice_TT.lib
+	@if $(call handoff_check,$(HANDOFF_BAD)/a,$(HANDOFF_BAD)/check) > $(HANDOFF_BAD)/check.log 2>&1; then \
+	  echo "handoff_check passed views without the slice's TT Liberty"; exit 1; fi
+	grep "FAIL" $(HANDOFF_BAD)/check.log
+	grep -q "FAIL missing rre_slice/rre_slice_TT.lib" $(HANDOFF_BAD)/check.log
+	echo "handoff_check fails on the copy without a view as it should"
 
 # Layer compare of A and B at each level; the report of each goes to the compare folder.
 COMPARE := $(BUILD)/compare
