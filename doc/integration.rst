@@ -1,0 +1,284 @@
+Wanaka-RRE integration notes
+============================
+
+Wanaka-RRE reaches the NIC top as one hardened macro, ``rre_top``, which holds four placements of the hardened slice ``rre_slice`` and the top's own strip of logic beside its west pins. It comes in two steppings, and both are delivered. A is the design as frozen. B is a metal-only respin of A's routed slice that clips each reissue range at the request's last segment and drops placement ready at two FIFO entries instead of three (Wanaka-RRE interface, B stepping). The B top is A's top with its own layout unchanged and four B slices in it. Cells, placement, clock tree, outline, pins and every front-end layer are the same in both, so the NIC floorplan need not know which stepping it holds.
+
+We hand off the slice's views as well as the top's, because timing across the two levels needs the slice's netlist and parasitics (What the views leave out).
+
+The design is not signed off yet. Every figure below comes from the run it names, and the table of runs lists them all.
+
+Views
+-----
+
+``make handoff`` writes each stepping's views into the build folder, under ``handoff/a/`` and ``handoff/b/``, one folder a level. The file names are the same in both steppings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - file
+     - contents
+   * - ``LEVEL.gds``
+     - the layout from the final stage (A) or the ECO (B), with the kit's cells merged in. The SRAM models have no layout and stay empty cells.
+   * - ``LEVEL.lef``
+     - outline, pins and obstructions, written from the layout that sign-off judged
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing model at each corner, each written in a session with that corner alone, from the flow's SDC without its outside driver. The top's are written against the slice's own views of the same stepping.
+   * - ``LEVEL.v``
+     - the netlist that sign-off judged, without fill and tap cells
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - sign-off's extraction of that layout. The kit has one RC corner, so the three files hold the same values.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode as one file (Constraints)
+
+A's views come from ``make signoff``. The GDS is the final stage's, and the other views come from the layout, netlist and parasitics that sign-off judged at each level. B's come from the ECO's databases and B's own sign-off runs, which are named after the level with the suffix ``_b``. The LEF's outline and pins are the same in both steppings, since B's sign-off holds them to A's, and its obstructions follow each stepping's wiring.
+
+Constraints
+~~~~~~~~~~~
+
+The project's SDC of each mode sources the level's common constraints and a helper of the sign-off tool that finds, on the routed layout, the register nearest the mean clock arrival. ``checks/sdc_flatten.tcl`` reads each mode's file on the signed-off layout with all three corners loaded, writes the common constraints in place, and replaces each reference to the helper by the register it chose, so a budget reads ``-reference_pin [get_pins {...}]``. It keeps every comment, which carries the reason for each timing exception, and adds ``set_propagated_clock [all_clocks]``, since the budgets count from a register of the built tree. The flattener stops on any Tcl that it can't write out as a constraint. Times are in ps and capacitances in fF, the units of the kit's Liberty.
+
+``checks/handoff_check.py`` then reads every view back and fails when one is missing or does not read cleanly:
+
+* KLayout reads the GDS, which must have one top cell named after the level and a die area of the LEF's size.
+* OpenROAD reads the LEF and the three Liberty views, which must have the same pins.
+* OpenSTA reads the netlist, its parasitics and each SDC, in one session a mode and corner. The netlist's ports must equal the LEF's signal pins, and neither the SPEF nor the SDC may give a warning, so no constraint names an object that the netlist lacks.
+* Each SDC must say that it was generated, source nothing and name no path.
+
+``make check-handoff-bad`` shows the check fail on a copy of A's views without the slice's TT Liberty.
+
+Pins
+----
+
+The top is a rectangle of 3:2. Its size is the LEF's (246.4 by 164.2 um in signoff-09ed742). The pin plan is in the Wanaka-RRE plan (Floorplan), and the port list in the Wanaka-RRE interface (Ports).
+
+Every wide port is on the west edge, on M4, in the frozen order of the receive pipeline and the DMA engine. The pins sit on every third M4 track (0.144 um), centred on the edge, and run from the south in this order, each lane valid, ready and then data from bit 0:
+
+#. ``place0`` to ``place3``
+#. ``desc0`` to ``desc3``
+#. ``issue``, ``cpl`` and ``reissue``
+
+That gives 1,094 pins. The north edge carries the rest on M5, four tracks apart from the west corner: ``fab_clk``, ``fab_rst_n``, the AHB-Lite slave (``ahb_hsel`` to ``ahb_hresp``), ``rst_n``, ``scan_en``, ``scan_in[0]`` to ``scan_in[20]`` and ``scan_out[0]`` to ``scan_out[20]``. ``clk`` enters the north edge above the channel between the slice columns, where the clock trunk starts. The slice's signal pins are on its west edge on M4, and its clock pin is at the middle of the edge that faces the middle channel (Wanaka-RRE plan, Clocking).
+
+Clocks and resets
+-----------------
+
+=========== ============== =========== ===========================================================
+clock       functional     scan shift  use
+=========== ============== =========== ===========================================================
+``clk``     1.25 ns        10 ns       slices, crossbar, allocation, merges, register file
+``fab_clk`` 2.5 ns         10 ns       AHB-Lite slave, asynchronous to ``clk``
+=========== ============== =========== ===========================================================
+
+``clk`` reaches the top's registers after 557 ps with 186 ps of skew (signoff-09ed742), so the NIC's registers that face the block should be clocked near that arrival.
+
+Both resets are asynchronous at their pins and synchronised inside (Wanaka-RRE interface, Resets). Each needs only a minimum low time, since the block bounds its own path from the pin to the synchroniser to one ``clk`` period and checks no hold there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - reset
+     - minimum low time
+     - what it clears
+   * - ``rst_n``
+     - 16 cycles of ``clk``
+     - all core logic, every row and FIFO, the registers
+   * - ``fab_rst_n``
+     - 8 cycles of ``fab_clk``
+     - the AHB-Lite slave and its side of the handshake
+
+Port budgets
+------------
+
+Each budget is the time that the NIC may take outside the block, after the clock edge at the block's reference register (Constraints). Every port's hold budget is 0. Inputs are taken as driven by a ``BUFx2_ASAP7_75t_R`` and outputs as loaded by 4 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 12 14 14
+
+   * - interface
+     - ports
+     - clock
+     - functional
+     - shift
+   * - descriptors
+     - ``descN_valid`` and ``descN_data`` in, ``descN_ready`` out
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - placements
+     - ``placeN_valid`` and ``placeN_data`` out, ``placeN_ready`` in
+     - ``clk``
+     - 560 ps
+     - 560 ps
+   * - request issue
+     - ``issue_*``
+     - ``clk``
+     - 625 ps
+     - 625 ps
+   * - completions
+     - ``cpl_*``
+     - ``clk``
+     - 625 ps
+     - 625 ps
+   * - reissue ranges
+     - ``reissue_*``
+     - ``clk``
+     - 625 ps
+     - 625 ps
+   * - AHB-Lite
+     - ``ahb_*``
+     - ``fab_clk``
+     - 1,100 ps
+     - 1,100 ps
+   * - scan chains 0 to 19
+     - ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - ``clk``
+     - 625 ps
+     - 4,000 ps
+   * - scan chain 20
+     - ``scan_in[20]``, ``scan_out[20]``
+     - ``fab_clk``
+     - 625 ps
+     - 4,000 ps
+
+In shift mode ``scan_en`` is not held, so its tree is timed against the 10 ns shift clock with the tester's 4 ns. In functional mode it must be 0.
+
+Supplies, bumps and IR drop
+---------------------------
+
+The top's supply pins are its M7 straps, ``VDD`` and ``VSS``, which the LEF lists as the pins of each rail. M6 and M7 run over the whole die, slices included, and join the slices' own M5 supply pins (Wanaka-RRE plan, Power). The grid is built for bumps on each rail about 50 um apart, three rows of five a rail centred on the die, with the ``VSS`` columns 25 um east of the ``VDD`` columns. Each bump's 16 um pad must land on every M7 strap of its rail beneath it, because sign-off feeds the grid at those straps (``flow/bump_sources.py`` gives the points from the routed top). The NIC's bump map should give the block these bumps or closer ones.
+
+The static IR limit is 3% of 0.63 V per rail, with each SRAM taken at 2.5 mW. Since the drops of the two levels add, it is split as 1.0% in the slice and 2.0% at the top. Drop in the package and bumps is outside this budget.
+
+======== ========= ============================================== ================
+level    share     measured                                       run
+======== ========= ============================================== ================
+slice    1.0%      0.39% (2.5 mV)                                 signoff-09ed742
+top      2.0%      1.78% (11.2 mV), with the slices' own power    signoff-09ed742
+both     3%        the split check passes                         own-09ed742
+======== ========= ============================================== ================
+
+The top draws 123.7 mW at SS with its four slices (signoff-09ed742).
+
+What the views leave out
+------------------------
+
+A Liberty view from ``write_timing_model`` keeps only the latest path from the clock to each output, and carries no OCV and no slew dependence at its inputs. The top's flow therefore times hold against an early copy of each slice view and keeps 40 ps of setup margin and a 150 ps slew limit (Wanaka-RRE plan, Slice views at the top). Sign-off of the top still times it against the views alone, so hold out of the slices and the OCV on paths into them are judged by flat timing across both levels, with each level's netlist and sign-off parasitics (``make check-flat-timing``).
+
+The top's own hand-off views have the same two gaps at the NIC: a clock-to-output in ``rre_top_FF.lib`` is the latest path, and its setup arcs carry no OCV. The NIC should time the block's ports flat for hold, or allow for it. A flat run needs only the hand-off files: the kit's Liberty of one corner with ``fakeregfile_128x64`` and ``fakeregfile_64x64``, ``rre_slice.v`` and ``rre_top.v`` linked as ``rre_top``, ``rre_top_CORNER.spef`` at the top, the slice's SPEF read once for each of ``u_slice0`` to ``u_slice3`` with ``-path``, and ``rre_top_func.sdc``. The SPEF names a flat design with the divider ``|``, so a slash in a name is part of it, and OpenSTA's Verilog reader needs those slashes escaped in a copy, as the flat timing check does.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 40 18
+
+   * - target
+     - slice
+     - top
+     - run
+   * - setup at SS, ``clk`` at 800 MHz
+     - +41.2 ps
+     - -19.6 ps (5 endpoints), with the slices as their views
+     - signoff-09ed742
+   * - hold, every corner
+     - -1.1 ps at FF
+     - -7.7 ps at FF
+     - signoff-09ed742
+   * - flat setup at SS
+     - -
+     - -90.4 ps into slice 1's context SRAM
+     - own-09ed742
+   * - flat hold
+     - -
+     - -14.5 ps out of the slices at SS and -12.9 ps at FF, and -46.3 ps from a top scan input
+     - own-09ed742
+   * - latency, descriptor to placement
+     - 4 cycles inside the slice
+     - 7 cycles (9 allowed)
+     - signoff-09ed742
+   * - descriptor rate
+     - 0.8 G/s
+     - 3.2 G/s
+     - signoff-09ed742
+
+Since those runs the four settings are registered where they enter each slice, against the flat setup miss into slice 1, and that has not been through sign-off yet. B has no figures of its own yet.
+
+Layer compare
+-------------
+
+``make compare`` runs ``checks/gds_compare.py`` on A's and B's GDS of each level and writes its report to ``compare/`` in the build folder. It XORs the two layouts layer by layer over the whole hierarchy, so it does not matter how the cells are named, and fails when any front-end layer differs. For every metal and via layer that differs it counts the changed shapes, those of A that B lacks and those of B that A lacks. The SRAM models have no layout, so the compare checks the placement of every cell without layout as well. Every layer of either file must be in the kit's layer map, or be one of the two floorplan layers that the stream step adds, and any other layer stops the compare.
+
+The kit's map gives the layers below M1 as the device layers, the middle-of-line layers (LIG and LISD) with V0, which joins them to M1, and the implant and marker layers. All of those are front-end. M1 has the same purposes in the map as M2 to M9 and is joined to M2 by V1. The cells' pins are on M1 and the router's V1 vias land on it, so a new connection to a spare changes M1 shapes, and M1 counts as interconnect with every via from V1 up. A moved or swapped cell shows on the front-end layers whatever its M1 does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - layers
+     - GDS layer
+     - group
+   * - well, fin, Gate, Dummy, GCut
+     - 1, 2, 7, 8, 10
+     - front-end
+   * - Active, Nselect, Pselect
+     - 11, 12, 13
+     - front-end
+   * - LIG, LISD, V0
+     - 16, 17, 18
+     - front-end
+   * - SDT, SLVT, LVT, SRAMDRC, SRAMVT
+     - 88, 97, 98, 99, 110
+     - front-end
+   * - P_SUB, BOUNDARY, TEXT
+     - 3, 100, 101
+     - front-end
+   * - die area and placement blockages, from the stream step
+     - 235/0, 31/0
+     - front-end
+   * - M1 to M9
+     - 19, 20, 30, 40 and so on to 90
+     - interconnect
+   * - V1 to V9
+     - 21, 25, 35, 45 and so on to 95
+     - interconnect
+
+``make compare-bad`` shows the compare pass A's slice against itself and fail on a copy of it with one NAND2 moved by a site. The compare of B against A will join the run records once B is built.
+
+Spare map
+---------
+
+``make spare-map`` writes the map of each level into doc/ (``rre_slice_spares.csv`` and ``rre_top_spares.csv``), so that a later stepping starts from it. The committed maps are the A stepping's, and after B they are made again from B's databases. Each row is one spare instance (named ``spare_*``) with its type, master, placement in um as in the DEF, and its state: free, taken by B for the gate and output net that B's ECO list names, or the tie cell of its cluster. The last two columns give its distance, along x plus y, to the nearest covered logic and whether that is within 15 um. The covered logic is the same as for the spare check: the merge, retire, range and placement FIFO control of the slice, and the placement output registers and both merges at the top (Wanaka-RRE plan, Test structures), without the buffers that repair added.
+
+The map fails when the database and B's ECO list disagree, for example a listed spare that is still free or a connected spare that no list names. Its summary gives, for each type, the free spares, those taken, and the worst distance from the covered logic to a free one. In A every spare is free, and the spare check placed every type within 11.6 um of the slice's covered logic and 11.2 um of the top's (sp-3711b04).
+
+Rebuilding the views
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - command
+     - what it does
+   * - ``make signoff``
+     - A's databases and sign-off runs, which A's views are taken from
+   * - ``make handoff``
+     - the views of both steppings, each read back (``STEPPINGS=a`` for A alone)
+   * - ``make handoff-a``, ``make handoff-b``
+     - one stepping's views and their check
+   * - ``make check-handoff-a``, ``make check-handoff-b``
+     - the check alone, on the views as they stand
+   * - ``make check-handoff-bad``
+     - the check on A's views less one Liberty view, which must fail
+   * - ``make compare``
+     - the layer compare of A and B at both levels
+   * - ``make compare-bad``
+     - the compare of A against itself and against a copy with a moved cell
+   * - ``make spare-map``
+     - the spare maps, from B (``SPARE_MAP_STEPPING=a`` for A)
+
+B's views need B's databases from the ECO stages and B's sign-off runs of both levels first.
