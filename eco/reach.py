@@ -48,13 +48,27 @@ nets = {plain(net.getName()): net for net in block.getNets()}
 insts = {plain(inst.getName()): inst for inst in block.getInsts()}
 failures = []
 
+def source_of(iterm):
+    """The cell behind a chain of buffers, such as hold and repair buffers."""
+    for _ in range(20):
+        inst = iterm.getInst()
+        if not inst.getMaster().getName().startswith(("BUF", "HB")):
+            break
+        inputs = [other for other in inst.getITerms() if other.isInputSignal() and other.getNet() is not None]
+        drivers = [other for other in inputs[0].getNet().getITerms() if other.isOutputSignal()] if inputs else []
+        if len(drivers) != 1:
+            break
+        iterm = drivers[0]
+    return f"{plain(iterm.getInst().getName())}/{iterm.getMTerm().getName()}"
+
+
 # Nets the cones read, each with one driver
 print(f"reach: {len(patch['reads'])} nets of A read by B's cones")
-print(f"{'net':32} {'driver':44} {'x_um':>7} {'y_um':>7}")
+print(f"{'net':24} {'driver':30} {'behind buffers':40} {'x_um':>7} {'y_um':>7}")
 for read in patch["reads"]:
     net = nets.get(read["net"])
     if net is None:
-        print(f"{read['net']:32} {'missing':44}")
+        print(f"{read['net']:24} {'missing':30}")
         failures.append(f"net {read['net']} ({read['driver']}) is not in the database")
         continue
     drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
@@ -65,10 +79,12 @@ for read in patch["reads"]:
     if drivers:
         x, y = centre(drivers[0].getInst().getBBox())
         driver = f"{plain(drivers[0].getInst().getName())}/{drivers[0].getMTerm().getName()}"
+        source = source_of(drivers[0])
     else:
         x, y = centre(ports[0].getBBox())
         driver = f"port {ports[0].getName()}"
-    print(f"{read['net']:32} {driver:44} {x:7.2f} {y:7.2f}")
+        source = driver
+    print(f"{read['net']:24} {driver:30} {'' if source == driver else source:40} {x:7.2f} {y:7.2f}")
 
 # Registers the patch rewires
 for endpoint in patch["endpoints"]:
