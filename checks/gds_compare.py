@@ -11,7 +11,7 @@ import klayout.db as db
 # middle-of-line LIG, LISD and V0, and the implant and marker layers. A
 # metal-only stepping leaves every one of them as it was.
 FRONT_END = {"well", "fin", "Gate", "Dummy", "GCut", "Active", "Nselect", "Pselect", "LIG", "LISD", "V0",
-             "SDT", "SLVT", "LVT", "SRAMVT", "SRAMDRC", "P_SUB", "BOUNDARY", "TEXT"}
+             "SDT", "SLVT", "LVT", "SRAMVT", "SRAMDRC", "P_SUB", "BOUNDARY", "TEXT", "Die"}
 
 # M1 carries the cells' pins, and the router's V1 vias land on it, so a new
 # connection to a spare draws on M1. The kit's map gives M1 the purposes of
@@ -77,7 +77,7 @@ def region(layout, top, index, store=None):
     return db.Region(iterator, store) if store is not None else db.Region(iterator)
 
 
-def texts(layout, top, index):
+def texts(top, index):
     if index is None:
         return set()
     found = set()
@@ -134,8 +134,8 @@ def compare(args):
         deep_a = region(layout_a, top_a, index_a, store)
         deep_b = region(layout_b, top_b, index_b, store)
         shapes_differ = not (deep_a ^ deep_b).is_empty()
-        texts_a = texts(layout_a, top_a, index_a)
-        texts_b = texts(layout_b, top_b, index_b)
+        texts_a = texts(top_a, index_a)
+        texts_b = texts(top_b, index_b)
         removed = added = 0
         if shapes_differ:
             flat_a = region(layout_a, top_a, index_a)

@@ -233,8 +233,8 @@ The kit's map gives the layers below M1 as the device layers, the middle-of-line
    * - SDT, SLVT, LVT, SRAMDRC, SRAMVT
      - 88, 97, 98, 99, 110
      - front-end
-   * - P_SUB, BOUNDARY, TEXT
-     - 3, 100, 101
+   * - P_SUB, BOUNDARY, TEXT, Die Area
+     - 3, 100, 101, 235/5
      - front-end
    * - die area and placement blockages, from the stream step
      - 235/0, 31/0
