@@ -118,16 +118,20 @@ if {[info exists ::env(ECO_OUTPUT_BUFFERS)] && $::env(ECO_OUTPUT_BUFFERS)} {
   route_again $passes
 }
 
-# The routed database goes out first: extraction drops the router's patches,
-# and the repair below writes it again before its own extraction.
+# The routed database goes out first, and the repair below writes it again.
 write_db $::env(OUTPUT)
 
-# Parasitics of the routed database, one SPEF read for each corner
+# Parasitics of the routed database, one SPEF read for each corner. The
+# extraction runs in a session of its own on a copy, because in this one it
+# drops the router's patch wires, and the router then stopped on the broken
+# nets (checkConnectivity break) once the repair had touched others.
 proc extract {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set copy $::env(LEVEL_DIR)/12_eco_extract.odb
   set spef $::env(LEVEL_DIR)/12_eco_extracted.spef
-  write_spef $spef
+  write_db $copy
+  exec env EXTRACT_INPUT=$copy EXTRACT_SPEF=$spef openroad -exit -no_init -no_splash \
+    $::env(FLOW_DIR)/extract.tcl > $::env(LEVEL_DIR)/logs/12_eco_extract.log 2>@1
+  file delete $copy
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }

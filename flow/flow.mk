@@ -86,7 +86,7 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),9_place,flow/place.
 # Clock tree, routing and the final database
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),10_cts,flow/$(level)_cts.tcl,$(BUILD)/$(level)/9_place.odb,$($(level)_SDC_FILES) $($(level)_MACRO_LIBS_SS) $($(level)_MACRO_LIBS_FF) $($(level)_EARLY_LIBS) $($(level)_CTS_INPUTS))))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),11_route,flow/route.tcl,$(BUILD)/$(level)/10_cts.odb,$($(level)_SDC_FILES) $($(level)_MACRO_LIBS_SS) $($(level)_MACRO_LIBS_FF) $($(level)_EARLY_LIBS))))
-$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),12_eco,flow/eco.tcl,$(BUILD)/$(level)/11_route.odb,$($(level)_SDC_FILES) $($(level)_FINAL_VIEWS))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),12_eco,flow/eco.tcl,$(BUILD)/$(level)/11_route.odb,flow/extract.tcl $($(level)_SDC_FILES) $($(level)_FINAL_VIEWS))))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),12_final,flow/final.tcl,$(BUILD)/$(level)/12_eco.odb,$($(level)_SDC_FILES) $($(level)_FINAL_VIEWS))))
 
 # GDS from the final DEF, with the kit's cells and each level's macros merged in

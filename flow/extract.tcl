@@ -1,0 +1,6 @@
+# Parasitics of a routed database, in a session of its own
+set_thread_count $::env(THREADS)
+read_db $::env(EXTRACT_INPUT)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(EXTRACT_SPEF)
