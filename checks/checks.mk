@@ -4,7 +4,9 @@
 # y, of the covered logic. The second run must fail on a copy with a hole
 # in the NAND2 spares.
 SPARE_REACH_UM := 15
-spare_env = SPARE_LOGIC="$($(1)_SPARE_LOGIC)" SPARE_SKIP="$($(1)_SPARE_SKIP)" SPARE_CELLS="$($(1)_SPARE_CELLS)" \
+# Hold buffers from the tree and routing stages are no covered logic either,
+# like the placement's repair buffers, since an ECO never patches them.
+spare_env = SPARE_LOGIC="$($(1)_SPARE_LOGIC)" SPARE_SKIP="$($(1)_SPARE_SKIP)|hold[0-9]+" SPARE_CELLS="$($(1)_SPARE_CELLS)" \
   SPARE_REACH_UM=$(SPARE_REACH_UM)
 
 .PHONY: check-spares-slice check-spares-top
