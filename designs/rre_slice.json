@@ -46,7 +46,9 @@
       "+test=wrap +seed=6",
       "+test=order +seed=7",
       "+test=reset +seed=8",
-      "+test=rows +seed=9"
+      "+test=rows +seed=9",
+      "+test=settings +seed=10",
+      "+test=ready_latency +seed=13"
     ]
   },
   "spec": "doc/interface.rst",

@@ -46,7 +46,9 @@
       "+test=wrap +seed=6 +stepping=b",
       "+test=order +seed=7 +stepping=b",
       "+test=reset +seed=8 +stepping=b",
-      "+test=rows +seed=9 +stepping=b"
+      "+test=rows +seed=9 +stepping=b",
+      "+test=settings +seed=10 +stepping=b",
+      "+test=ready_latency +seed=13 +stepping=b"
     ]
   },
   "spec": "doc/interface.rst",

@@ -41,3 +41,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched on the placed database; the scan ports stand in the RTL with outputs tied low"
+
+# the ranges of the interface's B examples, judged in either stepping; the bench takes twelve
+# runs, so this one counts for coverage and mutants
+[[extra_bench]]
+top = "rre_slice_tb"
+files = ["tb/rre_tb_pkg.sv", "tb/rre_slice_tb.sv"]
+plusargs = ["+test=clip +seed=14"]

@@ -87,6 +87,7 @@ module rre_slice_tb;
     logic [6:0]  last;
     logic [13:0] timeout;
     int          mode;
+    bit          watched;
     bit          known;
     bit          ended;
     int          end_kind;
@@ -102,6 +103,7 @@ module rre_slice_tb;
   localparam int MODE_DIRECTED = 3;
 
   model_c      model;
+  setting_c    sweep_wait;
   random_c     rng;
   string       test;
   int          seed;
@@ -141,10 +143,18 @@ module rre_slice_tb;
   longint      place_first;
   bit          place_pending;
   bit          taken_next;
+  bit          taken_line[$];
+  int          taken_lag;
+
+  // a DMA engine behind the output register, whose ready is its room two cycles before
+  bit          dma_pattern;
+  int          dma_level;
+  bit          dma_room[$];
   bit          in_fire;
   bit          alloc_busy;
   plan_c       alloc_current;
   longint      accepted;
+  longint      place_transfers;
   longint      first_accept;
   longint      last_accept;
   longint      event_count[8];
@@ -155,6 +165,14 @@ module rre_slice_tb;
   bit          in_reset;
   longint      alloc_issue_cycle;
   bit          judging;
+
+  // sweep bubbles in a stream, cycles in which in_valid is high and in_ready low
+  bit          bubble_watch;
+  longint      bubble_last;
+  bit          bubble_event;
+  int          bubble_gaps[$];
+  int          bubble_waits[$];
+  bit          bubble_plain[$];
 
   // end records on their way to the cpl pins of the top
   logic [11:0] taken_queue[$];
@@ -231,6 +249,7 @@ module rre_slice_tb;
       send_ids.delete();
       out_data.delete();
       out_first.delete();
+      taken_line.delete();
       foreach (free_rows[r]) begin
         free_rows[r] = 1;
       end
@@ -256,7 +275,20 @@ module rre_slice_tb;
     end
 
     // the pin side of the output register
-    if (out_data.size() > 0 && (!pin_hold && rng.chance(pin_percent))) begin
+    if (dma_pattern) begin
+      if (dma_level > 0 && rng.chance(dma_level > 4 ? 60 : 25)) begin
+        dma_level--;
+      end
+      dma_room.push_back(dma_level < 6);
+      if (dma_room.size() > 2) begin
+        void'(dma_room.pop_front());
+      end
+      if (out_data.size() > 0 && dma_room[0]) begin
+        model.placement(0, out_data.pop_front(), cycle + 1, out_first.pop_front());
+        taken_next = 1;
+        dma_level++;
+      end
+    end else if (out_data.size() > 0 && (!pin_hold && rng.chance(pin_percent))) begin
       model.placement(0, out_data.pop_front(), cycle + 1, out_first.pop_front());
       taken_next = 1;
     end
@@ -265,6 +297,7 @@ module rre_slice_tb;
         place_first = cycle;
       end
       if (place_ready) begin
+        place_transfers++;
         out_data.push_back(place_data);
         out_first.push_back(place_first);
         place_pending = 0;
@@ -296,6 +329,22 @@ module rre_slice_tb;
       on_range(range_data);
     end
 
+    if (bubble_watch) begin
+      if (range_valid === 1'b1 || cpl_valid === 1'b1 || free_valid === 1'b1 || alloc_ack === 1'b1) begin
+        bubble_event = 1;
+      end
+      if (in_valid && in_ready === 1'b0) begin
+        if (bubble_last >= 0) begin
+          check_bubble_gap(bubble_last, cycle, bubble_event);
+        end
+        bubble_last = cycle;
+        bubble_event = 0;
+      end
+    end
+    if (model.free_slack > 0 || model.expire_slack > 0) begin
+      model.check_late(cycle, 1);
+    end
+
     if (cpl_taken === 1'b1) begin
       model.taken(taken_id, cycle);
     end
@@ -324,6 +373,7 @@ module rre_slice_tb;
         alloc_current.known = 1;
         model.activate(id, alloc_current.base, alloc_current.last, alloc_current.timeout, 16'h0,
                        alloc_issue_cycle, cycle);
+        model.find(id).watched = alloc_current.watched;
         alloc_busy = 0;
       end
     end
@@ -346,6 +396,53 @@ module rre_slice_tb;
     end
   end
 
+  // A row that needs a read gets a slot after SWEEP_WAIT cycles without one, so in a stream that
+  // leaves no slot two bubbles are at least that far apart.
+  function automatic void check_bubble_gap(longint previous, longint now, bit other_work);
+    int gap;
+    int low;
+    int high;
+    gap = int'(now - previous - 1);
+    low = sweep_wait.lowest(previous, now);
+    high = sweep_wait.highest(previous, now);
+    bubble_gaps.push_back(gap);
+    bubble_waits.push_back(low == high ? low : -1);
+    bubble_plain.push_back(!other_work);
+    if (gap < low) begin
+      fail($sformatf("sweep bubble %0d cycles after the last, SWEEP_WAIT was at least %0d", gap + 1, low));
+    end
+  endfunction
+
+  // segments named in a list such as "2 3 7" or "3 100-127", or all of them
+  function automatic bit [127:0] missing_set(string text);
+    bit [127:0] result;
+    int value;
+    int first;
+    result = '0;
+    if (text == "all") begin
+      return '1;
+    end
+    value = 0;
+    first = -1;
+    for (int i = 0; i <= text.len(); i++) begin
+      byte c;
+      c = (i < text.len()) ? text[i] : " ";
+      if (c >= "0" && c <= "9") begin
+        value = value * 10 + int'(c - "0");
+      end else if (c == "-") begin
+        first = value;
+        value = 0;
+      end else begin
+        for (int s = (first >= 0 ? first : value); s <= value; s++) begin
+          result[s] = 1'b1;
+        end
+        first = -1;
+        value = 0;
+      end
+    end
+    return result;
+  endfunction
+
   // ---------------------------------------------------------------- drivers
 
   function automatic bit random_descriptor(output logic [11:0] id, output logic [6:0] segment);
@@ -364,14 +461,14 @@ module rre_slice_tb;
       segment = 7'(rng.range(0, int'(p.last)));
       return 1;
     end
-    if (choice < 7 && live.size() > 0 && live[0].known) begin
+    if (choice < 7 && live.size() > 0 && live[0].known && !live[0].watched) begin
       id = {live[0].id[11:3], live[0].id[2:0] + 3'd4};
       segment = 7'(rng.range(0, 127));
       return 1;
     end
     if (choice < 11 && live.size() > 0) begin
       p = live[rng.range(0, live.size() - 1)];
-      if (p.known && p.last < 127) begin
+      if (p.known && !p.watched && p.last < 127) begin
         id = p.id;
         segment = 7'(rng.range(int'(p.last) + 1, 127));
         return 1;
@@ -379,7 +476,7 @@ module rre_slice_tb;
     end
     if (choice < 20 && live.size() > 0) begin
       p = live[rng.range(0, live.size() - 1)];
-      if (p.known) begin
+      if (p.known && !p.watched) begin
         int s;
         s = rng.range(0, int'(p.last));
         if (p.sent[s]) begin
@@ -511,8 +608,14 @@ module rre_slice_tb;
     end
 
     place_ready = out_data.size() < 2 && rst_n;
-    place_taken = taken_next;
+
+    // A DMA side with more ready latency confirms each take later.
+    taken_line.push_back(taken_next);
     taken_next = 0;
+    while (taken_line.size() > taken_lag) begin
+      void'(taken_line.pop_front());
+    end
+    place_taken = taken_line.size() == taken_lag ? taken_line[0] : 1'b0;
     cpl_taken = 1'b0;
     if (rst_n && taken_queue.size() > 0 && taken_due[0] <= cycle && !taken_hold && rng.chance(taken_percent)) begin
       taken_id = taken_queue.pop_front();
@@ -587,18 +690,38 @@ module rre_slice_tb;
       @(negedge clk);
       tick_period = period;
       tick_count = 0;
-      cfg_quarantine = 14'(quarantine);
-      cfg_rearm = 14'(rearm);
-      cfg_max_reissue = 2'(max_reissue);
-      cfg_sweep_wait = 8'(sweep_wait);
+      set_quarantine(quarantine);
+      set_rearm(rearm);
+      set_max_reissue(max_reissue);
+      set_sweep_wait(sweep_wait);
       model.tick_cycles = period;
-      model.quarantine = quarantine;
-      model.rearm = rearm;
-      model.max_reissue = max_reissue;
+      model.tick_cycles_max = period;
       model.timing_valid = 1;
       model.ranges_at_slice = 1;
       tick_enable = 1;
     endtask
+
+    // Settings are driven at the falling edge, the slice registers them at the next rising one,
+    // and logic behind that register uses them from the edge after.
+    function void set_quarantine(int value);
+      cfg_quarantine = 14'(value);
+      model.quarantine.write(value, cycle + 1, cycle + 2);
+    endfunction
+
+    function void set_rearm(int value);
+      cfg_rearm = 14'(value);
+      model.rearm.write(value, cycle + 1, cycle + 2);
+    endfunction
+
+    function void set_max_reissue(int value);
+      cfg_max_reissue = 2'(value);
+      model.max_reissue.write(value, cycle + 1, cycle + 2);
+    endfunction
+
+    function void set_sweep_wait(int value);
+      cfg_sweep_wait = 8'(value);
+      sweep_wait.write(value, cycle + 1, cycle + 2);
+    endfunction
 
     task defaults();
       random_traffic = 0;
@@ -948,7 +1071,6 @@ module rre_slice_tb;
         plan_c p;
         p = new_plan(42'(rng.next()), 3, timeouts[i], timeouts[i] == 1 && group.size() < 4 ? MODE_LOST : MODE_RECOVER);
         wait_known(p);
-        model.find(p.id).quiet = 1;
         for (int s = 0; s < 3; s++) begin
           send(p, s);
         end
@@ -1036,9 +1158,10 @@ module rre_slice_tb;
         wait_known(lives[i]);
         send(lives[i], 1);
       end
+      // one expiry gives 0..0, and in A also 2..127
       foreach (lives[i]) begin
         wait_ended(lives[i], 20000);
-        if (lives[i].end_kind != 2 || lives[i].ranges_seen != 2) begin
+        if (lives[i].end_kind != 2 || lives[i].ranges_seen != (stepping_b ? 1 : 2)) begin
           fail($sformatf("%s ended with kind %0d after %0d ranges, not aborted after one expiry",
                          id_text(lives[i].id), lives[i].end_kind, lives[i].ranges_seen));
         end
@@ -1050,8 +1173,7 @@ module rre_slice_tb;
       wait_cycles(2 * ROWS * 6);
       taken_hold = 0;
       lives.delete();
-      cfg_rearm = 14'd1000;
-      model.rearm = 1000;
+      set_rearm(1000);
       for (int row = 0; row < ROWS; row++) begin
         lives.push_back(new_plan((42'(row) << 20) + 42'h8_0000, 1, 1, MODE_DIRECTED));
       end
@@ -1120,6 +1242,24 @@ module rre_slice_tb;
       for (int s = 0; s < 4; s++) begin
         send(waiting, s);
       end
+      wait_ended(waiting, 2000);
+
+      // The same for an abort: the sweep waits only for a descriptor in S5 that writes the
+      // bitmap, and none of the duplicates does.
+      @(negedge clk);
+      set_max_reissue(0);
+      waiting = new_plan(42'h7_0000, 3, 1, MODE_DIRECTED);
+      wait_known(waiting);
+      start = cycle;
+      for (int k = 0; k < 3000; k++) begin
+        send(stream, k % 4);
+      end
+      while (send_queue.size() > 1000) begin
+        @(posedge clk);
+      end
+      if (!waiting.ended) begin
+        fail($sformatf("no abort of an expired row in %0d cycles of duplicates to another row", cycle - start));
+      end
       for (int s = 4; s < 128; s++) begin
         send(stream, s);
       end
@@ -1176,6 +1316,297 @@ module rre_slice_tb;
       end
       drain("reset", 100000);
     endtask
+
+    // The expiries of the interface's examples for the two steppings: A runs the last range to
+    // segment 127, B clips every range at the request's last segment.
+    task test_clip();
+      int lasts[$];
+      string missing[$];
+      string in_a[$];
+      string in_b[$];
+      plan_c p[$];
+      configure(8, 0, 6, 2, 2);
+      lasts = '{9, 9, 9, 40, 127, 127, 0, 127, 0};
+      missing = '{"5", "2 3 7", "8 9", "all", "3 100-127", "all", "all", "127", "all"};
+      in_a = '{"5..5 10..127", "2..3 7..7 10..127", "8..127", "0..127", "3..3 100..127", "0..127", "0..127", "127..127", "0..127"};
+      in_b = '{"5..5", "2..3 7..7", "8..9", "0..40", "3..3 100..127", "0..127", "0..0", "127..127", "0..0"};
+      foreach (lasts[i]) begin
+        plan_c q;
+        bit [127:0] absent;
+        q = new_plan(42'(i) << 32, lasts[i], 3 + i, MODE_DIRECTED);
+        wait_known(q);
+        absent = missing_set(missing[i]);
+        for (int s = 0; s <= lasts[i]; s++) begin
+          if (!absent[s]) begin
+            send(q, s);
+          end
+        end
+        p.push_back(q);
+      end
+      foreach (p[i]) begin
+        request_c r;
+        wait_ended(p[i], 20000);
+        r = model.find(p[i].id);
+        for (int g = 0; g < 2; g++) begin
+          string seen;
+          string expected;
+          seen = model.group_text(r, g);
+          expected = stepping_b ? in_b[i] : in_a[i];
+          $display("clip: last %0d, missing %s, expiry %0d: %s", lasts[i], missing[i], g + 1, seen);
+          if (seen != expected) begin
+            fail($sformatf("last segment %0d, missing %s: expiry %0d gave %s, the %s stepping gives %s", lasts[i],
+                           missing[i], g + 1, seen, stepping_b ? "B" : "A", expected));
+          end
+        end
+        if (p[i].end_kind != 2) begin
+          fail($sformatf("request %s did not abort after two expiries", id_text(p[i].id)));
+        end
+      end
+      drain("clip", 50000);
+    endtask
+
+    // Placement back-pressure from a DMA side with two cycles of ready latency. Its ready shows
+    // the room in its buffer two cycles earlier, and each take reaches place_taken a cycle later
+    // than the top's output register gives it. While the DMA side holds its ready low, the slice
+    // keeps at most 4 records in its placement FIFO in A and 3 in B. The descriptors that the
+    // stalled pipeline holds besides are counted under completion back-pressure, which stops the
+    // same pipeline with the placement FIFO empty. SWEEP_WAIT is at its longest, so that no
+    // sweep bubble leaves a hole in the pipeline when it stops.
+    task test_ready_latency();
+      plan_c single[$];
+      plan_c stream;
+      longint pipeline;
+      longint held;
+      int expected;
+      configure(8, 2, 20, 2, 255);
+      for (int i = 0; i < 40; i++) begin
+        single.push_back(new_plan(42'(i) << 30, 0, 16000, MODE_DIRECTED));
+      end
+      stream = new_plan(42'h3F_0000_0000, 127, 16000, MODE_DIRECTED);
+      foreach (single[i]) begin
+        wait_known(single[i]);
+      end
+      wait_known(stream);
+
+      // completion back-pressure: each descriptor ends a request
+      cpl_hold = 1;
+      foreach (single[i]) begin
+        send(single[i], 0);
+      end
+      held_after_stall(pipeline);
+      cpl_hold = 0;
+      foreach (single[i]) begin
+        wait_ended(single[i], 5000);
+      end
+
+      // placement back-pressure: the DMA side takes nothing
+      pin_hold = 1;
+      for (int s = 0; s < 40; s++) begin
+        send(stream, s);
+      end
+      held_after_stall(held);
+      expected = stepping_b ? 3 : 4;
+      $display("ready latency: %0d descriptors held under completion back-pressure, %0d under placement back-pressure",
+               pipeline, held);
+      if (held - pipeline != expected) begin
+        fail($sformatf("the slice kept %0d records in its placement FIFO while place_ready was low, the %s stepping keeps %0d",
+                       held - pipeline, stepping_b ? "B" : "A", expected));
+      end
+
+      // the DMA side with its latency takes the rest, then random traffic against it
+      @(negedge clk);
+      set_sweep_wait(4);
+      taken_lag = 2;
+      dma_pattern = 1;
+      pin_hold = 0;
+      for (int s = 40; s < 128; s++) begin
+        send(stream, s);
+      end
+      wait_ended(stream, 20000);
+      timeout_low = 40;
+      timeout_high = 200;
+      alloc_cap = 12;
+      allocs_left = 150;
+      random_alloc = 1;
+      random_traffic = 1;
+      in_rate = 90;
+      while (allocs_left > 0) begin
+        @(posedge clk);
+      end
+      drain("ready latency", 200000);
+      dma_pattern = 0;
+      taken_lag = 1;
+    endtask
+
+    // descriptors taken and not yet out on the place port, once in_ready has stayed low
+    task held_after_stall(output longint held);
+      int low_cycles;
+      int guard;
+      low_cycles = 0;
+      guard = 0;
+      while (low_cycles < 40) begin
+        @(posedge clk);
+        low_cycles = (in_valid && in_ready === 1'b0) ? low_cycles + 1 : 0;
+        guard++;
+        if (guard > 5000) begin
+          fail("in_ready never stayed low under back-pressure");
+        end
+      end
+      held = accepted - place_transfers;
+    endtask
+
+    // Settings written while requests arrive, expire, reissue, abort and sit in quarantine. The
+    // scoreboard takes each value that was possibly in force while the slice could have read it,
+    // and only the new one once the slice must have it.
+    task test_settings();
+      int reissue_values[$];
+      int rearm_values[$];
+      int quarantine_values[$];
+      configure(32, 40, 30, 2, 1);
+
+      // A pass takes at most ROWS x (SWEEP_WAIT + 4) cycles plus its ranges. A row freed or
+      // expired late waits for two visits, and a stale descriptor to it can cost one pass more.
+      model.free_slack = 3 * (ROWS * 5 + 32) + 600;
+      model.expire_slack = 3 * (ROWS * 5 + 32) + 600;
+      timeout_low = 4;
+      timeout_high = 40;
+      alloc_cap = 16;
+      allocs_left = 600;
+      random_alloc = 1;
+      random_traffic = 1;
+      in_rate = 50;
+      reissue_values = '{3, 1, 0, 2, 3, 1, 2, 0};
+      rearm_values = '{120, 4, 30, 120, 4, 60, 4, 30};
+      quarantine_values = '{150, 2, 0, 150, 40, 2, 150, 0};
+      for (int change = 0; change < 24; change++) begin
+        for (int k = 0; k < 3; k++) begin
+          watched_request(rng.range(0, 20), rng.range(2, 24));
+        end
+        wait_cycles(rng.range(900, 1800));
+        @(negedge clk);
+        case (change % 3)
+          0: set_max_reissue(reissue_values[change / 3]);
+          1: set_rearm(rearm_values[change / 3]);
+          default: set_quarantine(quarantine_values[change / 3]);
+        endcase
+      end
+      @(negedge clk);
+      set_rearm(10);
+      @(negedge clk);
+      set_max_reissue(1);
+      drain("settings", 200000);
+      $display("settings: %0d descriptors, %0d done, %0d aborted, %0d expiries, %0d ranges", model.count_descriptors,
+               model.count_done, model.count_aborted, model.count_expiries, model.count_ranges);
+      if (model.count_aborted == 0 || model.count_expiries == 0 || model.count_done == 0) begin
+        fail("settings: traffic missed an outcome (done, aborted, expiry)");
+      end
+      model.free_slack = 0;
+      model.expire_slack = 0;
+      sweep_wait_stream('{3, 40, 12, 255, 1, 2});
+    endtask
+
+    // a request that gets some of its segments at once and no descriptor after, held to the
+    // deadlines of its expiries
+    task watched_request(int last, int timeout);
+      plan_c p;
+      p = new_plan({rng.next()[9:0], rng.next()}, last, timeout, MODE_LOST);
+      p.watched = 1;
+      wait_known(p);
+      for (int s = 1; s <= last; s++) begin
+        if (rng.chance(70)) begin
+          send(p, s);
+        end
+      end
+    endtask
+
+    // SWEEP_WAIT written while a stream on two rows leaves the sweep no read slot, so each row it
+    // reads costs one bubble on in_ready
+    task sweep_wait_stream(int waits[$]);
+      plan_c fill[$];
+      plan_c pair[2];
+      plan_c lost[2];
+      configure(8, 0, 1000, 1, waits[0]);
+      for (int i = 0; i < ROWS - 4; i++) begin
+        fill.push_back(new_plan(42'(i) << 24, 0, 16000, MODE_DIRECTED));
+      end
+      pair[0] = new_plan(42'h100_0000_0000, 127, 16000, MODE_DIRECTED);
+      pair[1] = new_plan(42'h200_0000_0000, 127, 16000, MODE_DIRECTED);
+      lost[0] = new_plan(42'h300_0000_0000, 9, 60, MODE_LOST);
+      lost[1] = new_plan(42'h301_0000_0000, 40, 150, MODE_LOST);
+      foreach (fill[i]) begin
+        wait_known(fill[i]);
+      end
+      for (int i = 0; i < 2; i++) begin
+        wait_known(pair[i]);
+        wait_known(lost[i]);
+      end
+      send(lost[0], 3);
+      send(lost[1], 20);
+      wait_sent();
+
+      bubble_last = -1;
+      bubble_event = 1;
+      bubble_gaps.delete();
+      bubble_waits.delete();
+      bubble_plain.delete();
+      bubble_watch = 1;
+      for (int k = 0; k < 5000 * waits.size(); k++) begin
+        send(pair[k % 2], (k / 2) % 127);
+      end
+      for (int i = 1; i < waits.size(); i++) begin
+        wait_cycles(3000 + rng.range(0, 200));
+        @(negedge clk);
+        set_sweep_wait(waits[i]);
+      end
+      wait_sent();
+      bubble_watch = 0;
+      judge_bubbles(waits);
+
+      foreach (fill[i]) begin
+        send(fill[i], 0);
+      end
+      send(pair[0], 127);
+      send(pair[1], 127);
+      drain("sweep wait", 100000);
+    endtask
+
+    // A pass takes at most ROWS x (SWEEP_WAIT + 4) cycles, and here it reads all rows but the
+    // two that the stream holds, so bubbles come on average no further apart than that over
+    // ROWS - 2. Gaps in which the sweep also sent a range, a record or a freed row are left out.
+    task judge_bubbles(int waits[$]);
+      foreach (waits[v]) begin
+        int low;
+        int high;
+        int count;
+        longint total;
+        real mean;
+        real bound;
+        low = 1000000;
+        high = -1;
+        count = 0;
+        total = 0;
+        foreach (bubble_gaps[i]) begin
+          if (bubble_waits[i] == waits[v] && bubble_plain[i]) begin
+            count++;
+            total += bubble_gaps[i] + 1;
+            low = bubble_gaps[i] < low ? bubble_gaps[i] : low;
+            high = bubble_gaps[i] > high ? bubble_gaps[i] : high;
+          end
+        end
+        if (count < 10) begin
+          fail($sformatf("SWEEP_WAIT %0d: only %0d bubbles measured", waits[v], count));
+          return;
+        end
+        mean = real'(total) / real'(count);
+        bound = real'((waits[v] + 4) * ROWS) / real'(ROWS - 2);
+        $display("SWEEP_WAIT %0d: %0d bubbles, %0.2f cycles apart on average (bound %0.2f), gaps %0d to %0d",
+                 waits[v], count, mean, bound, low, high);
+        if (mean > bound) begin
+          fail($sformatf("SWEEP_WAIT %0d: bubbles %0.2f cycles apart on average, a read row may take at most %0d",
+                         waits[v], mean, waits[v] + 4));
+        end
+      end
+    endtask
   endclass
 
   // ---------------------------------------------------------------- main
@@ -1189,8 +1620,11 @@ module rre_slice_tb;
     seed = 1;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    read_stepping();
     rng = new(longint'(seed) + 1000);
     model = new(ROWS, 0);
+    sweep_wait = new(16);
+    bubble_watch = 0;
     bench = new();
     bench.defaults();
     rst_n = 1'b0;
@@ -1204,6 +1638,9 @@ module rre_slice_tb;
     cpl_taken = 1'b0;
     cpl_taken_row = '0;
     taken_next = 0;
+    taken_lag = 1;
+    dma_pattern = 0;
+    dma_level = 0;
     alloc_valid = 1'b0;
     alloc_row = '0;
     alloc_base = '0;
@@ -1230,6 +1667,7 @@ module rre_slice_tb;
     row_pointer = 0;
     rbuf_count = 0;
     accepted = 0;
+    place_transfers = 0;
     first_accept = -1;
     last_accept = 0;
     alloc_issue_cycle = 0;
@@ -1261,6 +1699,10 @@ module rre_slice_tb;
       "order": bench.test_order();
       "reset": bench.test_reset();
       "rows": bench.test_rows();
+      "settings": bench.test_settings();
+      "ready_latency": bench.test_ready_latency();
+      "clip": bench.test_clip();
+      "sweep_wait_zero": bench.sweep_wait_stream('{2, 0});
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (!failed) begin

@@ -31,6 +31,31 @@ package rre_tb_pkg;
   longint cycle;
   bit failed;
 
+  // Stepping under test: A, or B when the bench is built with RRE_STEPPING_B, and either one
+  // by +stepping=a or +stepping=b.
+  bit stepping_b;
+
+  function automatic void read_stepping();
+    string text;
+`ifdef RRE_STEPPING_B
+    stepping_b = 1;
+`else
+    stepping_b = 0;
+`endif
+    if ($value$plusargs("stepping=%s", text)) begin
+      if (text == "b" || text == "B") begin
+        stepping_b = 1;
+      end else if (text == "a" || text == "A") begin
+        stepping_b = 0;
+      end else begin
+        $display("BENCH FAIL: unknown stepping %s", text);
+        failed = 1;
+        $finish;
+      end
+    end
+    $display("stepping %s", stepping_b ? "B" : "A");
+  endfunction
+
   function automatic void fail(string message);
     if (!failed) begin
       $display("BENCH FAIL at cycle %0d: %s", cycle, message);
@@ -90,6 +115,67 @@ package rre_tb_pkg;
     endfunction
   endclass
 
+  // A setting as the slices see it. The bench writes each value with the first cycle in which a
+  // slice may use it and the first in which it must, and a check asks which values were possibly
+  // in force over the cycles in which the design could have read it.
+  class setting_c;
+    int     values[$];
+    longint may_from[$];
+    longint must_from[$];
+
+    function new(int value);
+      reset(value);
+    endfunction
+
+    function void reset(int value);
+      values.delete();
+      may_from.delete();
+      must_from.delete();
+      values.push_back(value);
+      may_from.push_back(0);
+      must_from.push_back(0);
+    endfunction
+
+    function void write(int value, longint may, longint must);
+      values.push_back(value);
+      may_from.push_back(may);
+      must_from.push_back(must);
+    endfunction
+
+    function int latest();
+      return values[$];
+    endfunction
+
+    function bit possible(int index, longint low, longint high);
+      if (may_from[index] > high) begin
+        return 0;
+      end
+      return index + 1 == values.size() || must_from[index + 1] > low;
+    endfunction
+
+    function int lowest(longint low, longint high);
+      int result;
+      result = 32'h7FFF_FFFF;
+      foreach (values[i]) begin
+        if (possible(i, low, high) && values[i] < result) begin
+          result = values[i];
+        end
+      end
+      return result;
+    endfunction
+
+    function int highest(longint low, longint high);
+      int result;
+      result = -1;
+      foreach (values[i]) begin
+        if (possible(i, low, high) && values[i] > result) begin
+          result = values[i];
+        end
+      end
+      return result;
+    endfunction
+  endclass
+
   class request_c;
     logic [11:0] id;
     logic [41:0] base;
@@ -110,16 +196,18 @@ package rre_tb_pkg;
     longint      complete_desc_cycle;
     longint      complete_accept_cycle;
     longint      live_accept_cycle;
-    int          quarantine_at_end;
     longint      taken_cycle;
     bit          freed;
     longint      freed_at;
-    bit          quiet;
+    bit          watched;
     bit          open_allowed;
     int          range_first[$];
     int          range_last[$];
     int          group_start[$];
     longint      last_range_cycle;
+    longint      rearm_low;
+    longint      ranges_before_taken;
+    longint      ranges_before_visit;
 
     function new();
       phase = PHASE_ACTIVE;
@@ -155,13 +243,17 @@ package rre_tb_pkg;
     int          last_slice;
     int          last_row[4];
 
-    // settings as the bench has written them
+    // Settings as the bench has written them. Lower bounds take the shortest tick that may have
+    // run, upper bounds the longest, and the slacks (0 for none) bound a sweep's delays.
     longint      tick_cycles;
-    int          quarantine;
-    int          rearm;
-    int          max_reissue;
+    longint      tick_cycles_max;
+    setting_c    quarantine;
+    setting_c    rearm;
+    setting_c    max_reissue;
     bit          timing_valid;
     bit          ranges_at_slice;
+    longint      free_slack;
+    longint      expire_slack;
 
     // event counts, as the design's counters should show them
     longint      count_issued;
@@ -173,6 +265,8 @@ package rre_tb_pkg;
     longint      count_aborted;
     longint      count_expiries;
     longint      count_ranges;
+    longint      slice_ranges[4];
+    longint      count_passed_over;
 
     bit          measure_latency;
     int          max_latency;
@@ -182,9 +276,10 @@ package rre_tb_pkg;
       rows = rows_per_slice;
       top_level = top;
       tick_cycles = 800;
-      quarantine = 128;
-      rearm = 1000;
-      max_reissue = 3;
+      tick_cycles_max = 800;
+      quarantine = new(128);
+      rearm = new(1000);
+      max_reissue = new(3);
       clear();
     endfunction
 
@@ -214,6 +309,9 @@ package rre_tb_pkg;
       count_aborted = 0;
       count_expiries = 0;
       count_ranges = 0;
+      foreach (slice_ranges[i]) begin
+        slice_ranges[i] = 0;
+      end
       max_latency = 0;
       min_latency = 1000000;
     endfunction
@@ -234,23 +332,47 @@ package rre_tb_pkg;
       return r.issue_cycle + (longint'(r.timeout) - 1) * tick_cycles + 1;
     endfunction
 
-    function longint abort_bound(request_c r);
-      if (r.quiet) begin
-        return r.issue_cycle + (longint'(r.timeout) + longint'(max_reissue) * rearm - 1) * tick_cycles + 1;
+    // Earliest sweep decision that can expire or abort the request next. After an expiry the
+    // re-arm comes once its last range has gone, so no sooner than rearm_low.
+    function longint visit_low(request_c r, longint now);
+      if (r.groups() == 0) begin
+        return expiry_bound(r);
       end
-      return expiry_bound(r);
+      return r.rearm_low + (longint'(rearm.lowest(r.rearm_low, now)) - 1) * tick_cycles + 1;
+    endfunction
+
+    // A pass takes longer by the time its ranges take to leave, taken here as four cycles for
+    // each range that the request's slice has sent since.
+    function longint range_time(request_c r, longint since);
+      return 4 * (slice_ranges[r.id[11:10]] - since);
+    endfunction
+
+    // Latest cycle by which a watched request's next expiry or abort must have been seen
+    function longint visit_deadline(request_c r);
+      if (r.groups() == 0) begin
+        return r.issued_cycle + longint'(r.timeout) * tick_cycles_max + expire_slack + range_time(r, r.ranges_before_visit);
+      end
+      return r.last_range_cycle + longint'(rearm.highest(r.last_range_cycle, r.last_range_cycle + expire_slack)) *
+             tick_cycles_max + expire_slack + range_time(r, r.ranges_before_visit);
     endfunction
 
     // The quarantine counts from the cycle in which the done or aborted record was taken at the
     // cpl pins, and the first of its ticks may come right after it.
-    function longint free_bound(request_c r);
+    function longint free_bound(request_c r, longint now);
       if (r.taken_cycle < 0) begin
         return 64'h7FFF_FFFF_FFFF_FFFF;
       end
       if (!timing_valid) begin
         return r.taken_cycle + 1;
       end
-      return r.taken_cycle + (longint'(r.quarantine_at_end) - 1) * tick_cycles + 1;
+      return r.taken_cycle + (longint'(quarantine.lowest(r.taken_cycle, now)) - 1) * tick_cycles + 1;
+    endfunction
+
+    // The quarantine starts at the sweep's first visit after cpl_taken, and the row is free at a
+    // visit after its end, so free_slack covers two visits and the top's delays.
+    function longint free_deadline(request_c r);
+      return r.taken_cycle + longint'(quarantine.highest(r.taken_cycle, r.taken_cycle + free_slack)) * tick_cycles_max +
+             free_slack + range_time(r, r.ranges_before_taken);
     endfunction
 
     function bit possibly_free(int index, longint now);
@@ -262,18 +384,31 @@ package rre_tb_pkg;
       if (r.freed) begin
         return 1;
       end
-      return now >= free_bound(r);
+      return now >= free_bound(r, now);
+    endfunction
+
+    // a row that is free whatever setting was used, as far as the bench can tell
+    function bit surely_free(int index, longint now);
+      request_c r;
+      r = row_request[index];
+      if (r == null) begin
+        return 1;
+      end
+      if (free_slack == 0 || r.taken_cycle < 0 || !timing_valid) begin
+        return 0;
+      end
+      return now > free_deadline(r);
     endfunction
 
     // a row can't be free before its end record was taken, nor before its quarantine ran out
     function void check_free_time(request_c r);
-      if (r.freed_at >= 0 && r.freed_at < free_bound(r)) begin
+      if (r.freed_at >= 0 && r.freed_at < free_bound(r, r.freed_at)) begin
         if (r.taken_cycle < 0) begin
           fail($sformatf("row of %s was free again in cycle %0d, before its end record was taken", id_text(r.id),
                          r.freed_at));
         end else begin
           fail($sformatf("row of %s was free again in cycle %0d, before its quarantine could end (cycle %0d)",
-                         id_text(r.id), r.freed_at, free_bound(r)));
+                         id_text(r.id), r.freed_at, free_bound(r, r.freed_at)));
         end
       end
     endfunction
@@ -291,7 +426,7 @@ package rre_tb_pkg;
         return;
       end
       r.taken_cycle = now;
-      r.quarantine_at_end = quarantine;
+      r.ranges_before_taken = slice_ranges[id[11:10]];
     endfunction
 
     function void descriptor(descriptor_t d);
@@ -309,7 +444,7 @@ package rre_tb_pkg;
       r.tag = tag;
       r.issue_cycle = issue_cycle;
       r.issued_cycle = issued_cycle;
-      r.quarantine_at_end = quarantine;
+      r.ranges_before_visit = slice_ranges[id[11:10]];
       row_request[row_index(id)] = r;
       by_id[int'(id)] = r;
       requests.push_back(r);
@@ -317,9 +452,9 @@ package rre_tb_pkg;
 
     // an active request seen to have ended inside the slice before its record
     function void infer_abort(request_c r, longint now, string how);
-      if (timing_valid && now < expiry_bound(r)) begin
-        fail($sformatf("request %s %s in cycle %0d, before its first deadline could pass (cycle %0d)",
-                       id_text(r.id), how, now, expiry_bound(r)));
+      if (timing_valid && now < visit_low(r, now)) begin
+        fail($sformatf("request %s %s in cycle %0d, before its deadline could pass (cycle %0d)",
+                       id_text(r.id), how, now, visit_low(r, now)));
       end
       r.phase = PHASE_ABORTED;
       r.implicit_abort = 1;
@@ -360,7 +495,7 @@ package rre_tb_pkg;
             break;
           end
           for (int j = 0; j < rows; j++) begin
-            if (row_request[other * MAX_ROWS + j] == null) begin
+            if (surely_free(other * MAX_ROWS + j, request.cycle)) begin
               fail($sformatf("issued record %s: slice %0d had a free row %0d and comes first after slice %0d",
                              id_text(id), other, j, last_slice));
               break;
@@ -375,7 +510,7 @@ package rre_tb_pkg;
                          id_text(old.id)));
         end else begin
           fail($sformatf("issued record %s reuses the row of %s, which can't be free before cycle %0d",
-                         id_text(id), id_text(old.id), free_bound(old)));
+                         id_text(id), id_text(old.id), free_bound(old, first_valid)));
         end
       end
       if (last_row[slice] >= 0) begin
@@ -385,7 +520,10 @@ package rre_tb_pkg;
           if (other == row) begin
             break;
           end
-          if (row_request[slice * MAX_ROWS + other] == null) begin
+          if (row_request[slice * MAX_ROWS + other] != null && row_request[slice * MAX_ROWS + other].taken_cycle >= 0) begin
+            count_passed_over++;
+          end
+          if (surely_free(slice * MAX_ROWS + other, request.cycle)) begin
             fail($sformatf("issued record %s: row %0d of slice %0d was free and comes first after row %0d",
                            id_text(id), other, slice, last_row[slice]));
             break;
@@ -500,7 +638,6 @@ package rre_tb_pkg;
                 r.complete_position = at;
                 r.complete_desc_cycle = d.cycle;
                 r.complete_accept_cycle = accept_cycle;
-                r.quarantine_at_end = quarantine;
                 check_free_time(r);
               end
             end
@@ -533,6 +670,7 @@ package rre_tb_pkg;
     function void completion(int kind, logic [11:0] id, logic [15:0] tag, int count, logic [31:0] reserved,
                              longint first_valid);
       request_c r;
+      longint low;
       if (reserved != '0) begin
         fail($sformatf("completion record for %s has reserved bits %h", id_text(id), reserved));
       end
@@ -576,12 +714,13 @@ package rre_tb_pkg;
           fail($sformatf("aborted record for %s valid in cycle %0d, one of its placements accepted only in cycle %0d",
                          id_text(id), first_valid, r.live_accept_cycle));
         end
-        if (count != max_reissue) begin
-          fail($sformatf("aborted record for %s carries reissue count %0d, MAX_REISSUE is %0d",
-                         id_text(id), count, max_reissue));
+        low = visit_low(r, first_valid);
+        if (count < max_reissue.lowest(low, first_valid)) begin
+          fail($sformatf("aborted record for %s carries reissue count %0d, MAX_REISSUE was at least %0d from cycle %0d",
+                         id_text(id), count, max_reissue.lowest(low, first_valid), low));
         end
-        if (timing_valid && first_valid < abort_bound(r)) begin
-          fail($sformatf("aborted record for %s in cycle %0d, before cycle %0d", id_text(id), first_valid, abort_bound(r)));
+        if (timing_valid && first_valid < low) begin
+          fail($sformatf("aborted record for %s in cycle %0d, before cycle %0d", id_text(id), first_valid, low));
         end
         r.phase = PHASE_ABORTED;
         check_free_time(r);
@@ -608,24 +747,38 @@ package rre_tb_pkg;
       if (first > last) begin
         fail($sformatf("range %0d..%0d for %s runs backwards", first, last, id_text(id)));
       end
+      if (stepping_b && last > int'(r.last)) begin
+        fail($sformatf("range %0d..%0d for %s runs past its last segment %0d", first, last, id_text(id), r.last));
+      end
       starts = r.range_first.size() == 0 || first <= r.range_last[$] + 1;
       if (starts) begin
-        if (timing_valid && r.group_start.size() == 0 && now < expiry_bound(r)) begin
-          fail($sformatf("first range of %s in cycle %0d, before its deadline (timeout %0d ticks from cycle %0d)",
-                         id_text(id), now, r.timeout, r.issue_cycle));
+        longint low;
+        low = visit_low(r, now);
+        if (timing_valid && now < low) begin
+          if (r.groups() == 0) begin
+            fail($sformatf("first range of %s in cycle %0d, before its deadline (timeout %0d ticks from cycle %0d)",
+                           id_text(id), now, r.timeout, r.issue_cycle));
+          end else begin
+            fail($sformatf("expiry %0d of %s in cycle %0d, sooner than REARM allows (cycle %0d)",
+                           r.groups() + 1, id_text(id), now, low));
+          end
         end
-        if (timing_valid && ranges_at_slice && r.quiet && r.group_start.size() > 0 &&
-            now < r.last_range_cycle + (longint'(rearm) - 1) * tick_cycles + 1) begin
-          fail($sformatf("expiry %0d of %s in cycle %0d, sooner than REARM after cycle %0d",
-                         r.group_start.size() + 1, id_text(id), now, r.last_range_cycle));
+        if (r.groups() >= max_reissue.highest(low, now)) begin
+          fail($sformatf("expiry %0d of %s in cycle %0d, with its count at %0d and MAX_REISSUE at most %0d from cycle %0d",
+                         r.groups() + 1, id_text(id), now, r.groups(), max_reissue.highest(low, now), low));
         end
         r.group_start.push_back(r.range_first.size());
+        r.rearm_low = ranges_at_slice ? now : low + 1;
         count_expiries++;
+      end else begin
+        r.rearm_low = ranges_at_slice ? now : r.rearm_low + 1;
       end
       r.range_first.push_back(first);
       r.range_last.push_back(last);
       r.last_range_cycle = now;
       count_ranges++;
+      slice_ranges[id[11:10]]++;
+      r.ranges_before_visit = slice_ranges[id[11:10]];
     endfunction
 
     // row reported free by a slice
@@ -645,24 +798,27 @@ package rre_tb_pkg;
       check_free_time(r);
     endfunction
 
-    // ranges of one expiry: the runs of missing segments of one snapshot of the row
+    // Ranges of one expiry: the runs of missing segments of one snapshot of the row. In B they
+    // stop at the last segment.
     function bit group_matches(request_c r, int group, int arrivals_seen, bit truncated_ok);
       bit [127:0] have;
       int start;
       int stop;
       int runs_first[$];
       int runs_last[$];
+      int limit;
       int s;
       have = '0;
       for (int i = 0; i < arrivals_seen; i++) begin
         have[r.arrivals[i]] = 1'b1;
       end
+      limit = stepping_b ? int'(r.last) : 127;
       s = 0;
-      while (s < 128) begin
+      while (s <= limit) begin
         if (!have[s]) begin
           int e;
           e = s;
-          while (e < 127 && !have[e + 1]) begin
+          while (e < limit && !have[e + 1]) begin
             e++;
           end
           runs_first.push_back(s);
@@ -715,6 +871,46 @@ package rre_tb_pkg;
                          g + 1, id_text(r.id), text, r.last, r.arrivals.size()));
         end
       end
+    endfunction
+
+    // Rows that should be free by now, and watched requests that should have expired or been
+    // aborted by now. Each bound is off while its slack is 0.
+    function void check_late(longint now, bit free_seen);
+      foreach (requests[i]) begin
+        request_c r;
+        r = requests[i];
+        if (free_seen && free_slack > 0 && timing_valid && r.taken_cycle >= 0 && !r.freed && now > free_deadline(r)) begin
+          fail($sformatf("row of %s still not free in cycle %0d, its record was taken in cycle %0d with QUARANTINE at most %0d",
+                         id_text(r.id), now, r.taken_cycle,
+                         quarantine.highest(r.taken_cycle, r.taken_cycle + free_slack)));
+        end
+        if (expire_slack > 0 && timing_valid && r.watched && r.phase == PHASE_ACTIVE && !r.ended &&
+            now > visit_deadline(r)) begin
+          if (r.groups() == 0) begin
+            fail($sformatf("watched request %s neither expired nor aborted by cycle %0d, timeout %0d ticks",
+                           id_text(r.id), now, r.timeout));
+          end else begin
+            fail($sformatf("watched request %s neither expired nor aborted by cycle %0d, %0d cycles after its last range with REARM at most %0d",
+                           id_text(r.id), now, now - r.last_range_cycle,
+                           rearm.highest(r.last_range_cycle, r.last_range_cycle + expire_slack)));
+          end
+        end
+      end
+    endfunction
+
+    // the ranges of one expiry as text, such as "5..5 10..127"
+    function string group_text(request_c r, int group);
+      string text;
+      int stop;
+      text = "";
+      if (group >= r.groups()) begin
+        return "none";
+      end
+      stop = (group + 1 < r.groups()) ? r.group_start[group + 1] : r.range_first.size();
+      for (int i = r.group_start[group]; i < stop; i++) begin
+        text = {text, i == r.group_start[group] ? "" : " ", $sformatf("%0d..%0d", r.range_first[i], r.range_last[i])};
+      end
+      return text;
     endfunction
 
     // every record delivered once, every request ended as predicted

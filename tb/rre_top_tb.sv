@@ -142,6 +142,7 @@ module rre_top_tb;
     bit          sent[128];
     int          ranges_seen;
     longint      first_range_cycle;
+    bit          watched;
   endclass
 
   typedef struct {
@@ -152,6 +153,7 @@ module rre_top_tb;
 
   // bench state
   model_c      model;
+  setting_c    sweep_wait;
   random_c     rng;
   string       test;
   int          seed;
@@ -188,6 +190,7 @@ module rre_top_tb;
   int          timeout_low;
   int          timeout_high;
   int          spray_percent;
+  int          short_percent;
 
   // handshake bookkeeping
   bit          desc_fire [4];
@@ -205,6 +208,10 @@ module rre_top_tb;
   longint      last_accept_cycle;
   longint      issue_accept_cycle;
   longint      lane_accepts [4];
+  longint      lane_places [4];
+  bit          dma_pattern;
+  int          dma_level [4];
+  bit          dma_room [4][$];
   int          done_seen;
   int          aborted_seen;
 
@@ -290,6 +297,9 @@ module rre_top_tb;
         p = plans_by_tag[int'(tag)];
         p.id = id;
         p.known = 1;
+        if (model.find(id) != null) begin
+          model.find(id).watched = p.watched;
+        end
       end
     end else begin
       foreach (live[i]) begin
@@ -424,6 +434,8 @@ module rre_top_tb;
         end
         if (place_ready[l]) begin
           model.placement(l, place_data[l], cycle, place_first[l]);
+          lane_places[l]++;
+          dma_level[l]++;
           place_waiting[l] = 0;
         end else begin
           place_waiting[l] = 1;
@@ -480,6 +492,10 @@ module rre_top_tb;
       end
     end
 
+    if (model.expire_slack > 0 && cycle % 8 == 0) begin
+      model.check_late(cycle, 0);
+    end
+
     issue_fire = issue_valid && issue_ready === 1'b1;
     if (issue_fire) begin
       issue_t request;
@@ -496,6 +512,36 @@ module rre_top_tb;
     end
     end
   end
+
+  // segments named in a list such as "2 3 7" or "3 100-127", or all of them
+  function automatic bit [127:0] missing_set(string text);
+    bit [127:0] result;
+    int value;
+    int first;
+    result = '0;
+    if (text == "all") begin
+      return '1;
+    end
+    value = 0;
+    first = -1;
+    for (int i = 0; i <= text.len(); i++) begin
+      byte c;
+      c = (i < text.len()) ? text[i] : " ";
+      if (c >= "0" && c <= "9") begin
+        value = value * 10 + int'(c - "0");
+      end else if (c == "-") begin
+        first = value;
+        value = 0;
+      end else begin
+        for (int s = (first >= 0 ? first : value); s <= value; s++) begin
+          result[s] = 1'b1;
+        end
+        first = -1;
+        value = 0;
+      end
+    end
+    return result;
+  endfunction
 
   // ---------------------------------------------------------------- drivers
 
@@ -525,7 +571,7 @@ module rre_top_tb;
     end
     if (choice < 7 && live.size() > 0) begin
       p = live[rng.range(0, live.size() - 1)];
-      if (p.known) begin
+      if (p.known && !p.watched) begin
         id = {p.id[11:3], p.id[2:0] + 3'd4};
         segment = 7'(rng.range(0, 127));
         return 1;
@@ -533,7 +579,7 @@ module rre_top_tb;
     end
     if (choice < 11 && live.size() > 0) begin
       p = live[rng.range(0, live.size() - 1)];
-      if (p.known && p.last < 127) begin
+      if (p.known && !p.watched && p.last < 127) begin
         id = p.id;
         segment = 7'(rng.range(int'(p.last) + 1, 127));
         return 1;
@@ -541,7 +587,7 @@ module rre_top_tb;
     end
     if (choice < 20 && live.size() > 0) begin
       p = live[rng.range(0, live.size() - 1)];
-      if (p.known) begin
+      if (p.known && !p.watched) begin
         for (int tries = 0; tries < 4; tries++) begin
           int s;
           s = rng.range(0, int'(p.last));
@@ -620,7 +666,19 @@ module rre_top_tb;
           desc_valid[l] = 1'b1;
         end
       end
-      place_ready[l] = 1'(ready_now(place_percent[l], place_hold[l], place_burst[l]));
+      if (dma_pattern && !place_hold[l]) begin
+        // a DMA engine whose ready is the room in its buffer two cycles before
+        if (dma_level[l] > 0 && rng.chance(dma_level[l] > 4 ? 60 : 25)) begin
+          dma_level[l]--;
+        end
+        dma_room[l].push_back(dma_level[l] < 6);
+        place_ready[l] = dma_room[l][0];
+        if (dma_room[l].size() > 2) begin
+          void'(dma_room[l].pop_front());
+        end
+      end else begin
+        place_ready[l] = 1'(ready_now(place_percent[l], place_hold[l], place_burst[l]));
+      end
     end
 
     if (issue_valid && issue_fire) begin
@@ -676,6 +734,10 @@ module rre_top_tb;
       default: last = 127;
     endcase
     mode = rng.chance(70) ? MODE_PROMPT : (rng.chance(65) ? MODE_RECOVER : MODE_LOST);
+    if (rng.chance(short_percent)) begin
+      last = rng.range(0, 3);
+      mode = MODE_PROMPT;
+    end
     base = {rng.next()[9:0], rng.next()};
     if (rng.chance(10)) begin
       base = 42'h3FF_FFFF_FFFF - 42'(rng.range(0, 100));
@@ -962,21 +1024,48 @@ module rre_top_tb;
   endfunction
 
   task configure(int tick_div, int quarantine, int rearm, int max_reissue, int sweep_wait);
-    ahb_write(REG_QUARANTINE, 32'(quarantine));
-    ahb_write(REG_TICK_DIV, 32'(tick_div));
-    ahb_write(REG_REARM, 32'(rearm));
-    ahb_write(REG_MAX_REISSUE, 32'(max_reissue));
-    ahb_write(REG_SWEEP_WAIT, 32'(sweep_wait));
-    cfg_tick_div = tick_div;
-    cfg_quarantine = quarantine;
-    cfg_rearm = rearm;
-    cfg_max_reissue = max_reissue;
-    cfg_sweep_wait = sweep_wait;
-    model.quarantine = quarantine;
-    model.rearm = rearm;
-    model.max_reissue = max_reissue;
-    model.tick_cycles = tick_div + 1;
+    write_setting(REG_QUARANTINE, quarantine);
+    write_setting(REG_TICK_DIV, tick_div);
+    write_setting(REG_REARM, rearm);
+    write_setting(REG_MAX_REISSUE, max_reissue);
+    write_setting(REG_SWEEP_WAIT, sweep_wait);
   endtask
+
+  // A written setting may reach the slices from the write's address phase on, and must have
+  // reached them a cycle after the register took it, which is before the transfer ends.
+  task write_setting(logic [11:0] addr, int value);
+    longint start;
+    start = cycle;
+    ahb_write(addr, 32'(value));
+    take_setting(addr, value, start, cycle + 2);
+  endtask
+
+  function void take_setting(logic [11:0] addr, int value, longint may, longint must);
+    case (addr)
+      REG_TICK_DIV: begin
+        cfg_tick_div = value;
+        model.tick_cycles = value + 1;
+        model.tick_cycles_max = value + 1;
+      end
+      REG_QUARANTINE: begin
+        cfg_quarantine = value;
+        model.quarantine.write(value, may, must);
+      end
+      REG_REARM: begin
+        cfg_rearm = value;
+        model.rearm.write(value, may, must);
+      end
+      REG_MAX_REISSUE: begin
+        cfg_max_reissue = value;
+        model.max_reissue.write(value, may, must);
+      end
+      REG_SWEEP_WAIT: begin
+        cfg_sweep_wait = value;
+        sweep_wait.write(value, may, must);
+      end
+      default: ;
+    endcase
+  endfunction
 
   // the divider takes a new TICK_DIV at its next tick, up to 800 cycles after reset
   task settle_ticks();
@@ -1021,9 +1110,11 @@ module rre_top_tb;
     registers_at_reset();
     model.timing_valid = 0;
     model.tick_cycles = 800;
-    model.quarantine = 128;
-    model.rearm = 1000;
-    model.max_reissue = 3;
+    model.tick_cycles_max = 800;
+    model.quarantine.reset(128);
+    model.rearm.reset(1000);
+    model.max_reissue.reset(3);
+    sweep_wait.reset(16);
   endtask
 
   task pulse_fab_reset(int length);
@@ -1085,6 +1176,7 @@ module rre_top_tb;
     timeout_low = 30;
     timeout_high = 120;
     spray_percent = 3;
+    short_percent = 0;
   endtask
 
   // wait until every request has ended and nothing is in flight, then compare counters
@@ -1393,8 +1485,10 @@ module rre_top_tb;
     end
     wait_known(c);
     c_slice = int'(c.id[11:10]);
+    // In B its ranges stop at segment 20, so it also lacks segment 9 there, to keep two ranges
+    // that a full reissue path can hold back.
     for (int s = 0; s <= 20; s++) begin
-      if (s != 7) begin
+      if (s != 7 && !(stepping_b && s == 9)) begin
         send(c, s, s % 4);
       end
     end
@@ -1415,9 +1509,7 @@ module rre_top_tb;
     end
 
     // every row is taken now, so the next issue waits
-    ahb_write(REG_QUARANTINE, 32'd40);
-    cfg_quarantine = 40;
-    model.quarantine = 40;
+    write_setting(REG_QUARANTINE, 40);
     request(waiting, 42'h5_5555, 3, 16000);
     wait_cycles(200);
     if (waiting.known) begin
@@ -1433,6 +1525,9 @@ module rre_top_tb;
                      id_text(c.id), c.end_kind, c.end_cycle, c.issue_cycle, c.ranges_seen));
     end
     send(c, 7, 1);
+    if (stepping_b) begin
+      send(c, 9, 2);
+    end
     wait_ended(c, 3000);
     if (c.end_kind != 1) begin
       fail("request lacking segment 7 did not complete");
@@ -1816,7 +1911,6 @@ module rre_top_tb;
       request(p, 42'(rng.next()), 3, timeouts[i]);
       wait_known(p);
       p.mode = (timeouts[i] == 1 && group.size() < 4) ? MODE_LOST : MODE_RECOVER;
-      model.find(p.id).quiet = 1;
       for (int s = 0; s < 3; s++) begin
         send(p, s, s);
       end
@@ -1952,7 +2046,6 @@ module rre_top_tb;
     wait_known(p);
     wait_known(q);
     q.mode = MODE_LOST;
-    model.find(q.id).quiet = 1;
     for (int s = 0; s <= 20; s++) begin
       send(p, s, s % 4);
     end
@@ -2020,26 +2113,14 @@ module rre_top_tb;
     ahb_expect(served_addr, register_value(served_addr), {when, ": register after the first write"});
   endtask
 
-  // take a served write into the bench's register view
+  // take a served write into the bench's register view; the core took it during the access
   function void note_write(logic [11:0] addr, logic [31:0] value);
     case (addr)
-      REG_TICK_DIV: begin
-        cfg_tick_div = int'(value[15:0]);
-        model.tick_cycles = cfg_tick_div + 1;
-      end
-      REG_QUARANTINE: begin
-        cfg_quarantine = int'(value[13:0]);
-        model.quarantine = cfg_quarantine;
-      end
-      REG_REARM: begin
-        cfg_rearm = int'(value[13:0]);
-        model.rearm = cfg_rearm;
-      end
-      REG_MAX_REISSUE: begin
-        cfg_max_reissue = int'(value[1:0]);
-        model.max_reissue = cfg_max_reissue;
-      end
-      REG_SWEEP_WAIT: cfg_sweep_wait = int'(value[7:0]);
+      REG_TICK_DIV: take_setting(addr, int'(value[15:0]), cycle - 200, cycle + 2);
+      REG_QUARANTINE: take_setting(addr, int'(value[13:0]), cycle - 200, cycle + 2);
+      REG_REARM: take_setting(addr, int'(value[13:0]), cycle - 200, cycle + 2);
+      REG_MAX_REISSUE: take_setting(addr, int'(value[1:0]), cycle - 200, cycle + 2);
+      REG_SWEEP_WAIT: take_setting(addr, int'(value[7:0]), cycle - 200, cycle + 2);
       default: ;
     endcase
   endfunction
@@ -2189,12 +2270,8 @@ module rre_top_tb;
         request(p, 42'h1_0000, 0, 100);
       end
     join
-    ahb_write(REG_QUARANTINE, 32'd2);
-    ahb_write(REG_TICK_DIV, 32'd3);
-    cfg_quarantine = 2;
-    cfg_tick_div = 3;
-    model.quarantine = 2;
-    model.tick_cycles = 4;
+    write_setting(REG_QUARANTINE, 2);
+    write_setting(REG_TICK_DIV, 3);
     ahb_read(REG_STATUS, status);
     if (status[0] !== 1'b1) begin
       fail("STATUS does not show the issue hold after the core reset");
@@ -2225,12 +2302,8 @@ module rre_top_tb;
     pulse_core_reset(16);
     request(p, 42'h2_0000, 0, 100);
     wait_cycles(20);
-    ahb_write(REG_TICK_DIV, 32'd0);
-    ahb_write(REG_QUARANTINE, 32'd4200);
-    cfg_tick_div = 0;
-    cfg_quarantine = 4200;
-    model.tick_cycles = 1;
-    model.quarantine = 4200;
+    write_setting(REG_TICK_DIV, 0);
+    write_setting(REG_QUARANTINE, 4200);
     while (cycle < core_rise_cycle + 800 + 32768 + 200) begin
       @(posedge clk);
     end
@@ -2380,6 +2453,401 @@ module rre_top_tb;
     drain("both resets", 100000);
   endtask
 
+
+  // ---------------------------------------------------------------- settings
+
+  // Settings written through AHB while requests arrive, expire, reissue, abort and sit in
+  // quarantine. The scoreboard takes each value that was possibly in force while a slice could
+  // have read it, and only the new one once the write has ended.
+  task test_settings();
+    int reissue_values[$];
+    int rearm_values[$];
+    int quarantine_values[$];
+    configure(31, 40, 30, 2, 1);
+    settle_ticks();
+
+    // A pass takes at most ROWS x (SWEEP_WAIT + 4) cycles plus its ranges. A row freed or
+    // expired late waits for two visits, and a stale descriptor to it can cost one pass more.
+    model.free_slack = 3 * (ROWS * 5 + 32) + 800;
+    model.expire_slack = 3 * (ROWS * 5 + 32) + 800;
+    timeout_low = 4;
+    timeout_high = 40;
+    short_percent = 75;
+    issue_cap = 48;
+    issue_rate = 100;
+    issues_left = 100000;
+    random_issue = 1;
+    random_traffic = 1;
+    lane_rate = 70;
+    reissue_values = '{3, 1, 0, 2, 3, 1, 2, 0};
+    rearm_values = '{120, 4, 30, 120, 4, 60, 4, 30};
+    quarantine_values = '{150, 2, 0, 150, 40, 2, 150, 0};
+    for (int change = 0; change < 18; change++) begin
+      for (int k = 0; k < 3; k++) begin
+        watched_request(rng.range(0, 20), rng.range(2, 24));
+      end
+      wait_cycles(rng.range(900, 1500));
+      case (change % 3)
+        0: write_setting(REG_MAX_REISSUE, reissue_values[change / 3]);
+        1: write_setting(REG_REARM, rearm_values[change / 3]);
+        default: write_setting(REG_QUARANTINE, quarantine_values[change / 3]);
+      endcase
+    end
+    write_setting(REG_REARM, 10);
+    write_setting(REG_MAX_REISSUE, 1);
+    drain("settings", 200000);
+    $display("settings: %0d issued, %0d descriptors, %0d done, %0d aborted, %0d expiries, %0d ranges, %0d rows passed over in quarantine",
+             model.count_issued, model.count_descriptors, model.count_done, model.count_aborted,
+             model.count_expiries, model.count_ranges, model.count_passed_over);
+    if (model.count_aborted == 0 || model.count_expiries == 0 || model.count_done == 0) begin
+      fail("settings: traffic missed an outcome (done, aborted, expiry)");
+    end
+    model.free_slack = 0;
+    model.expire_slack = 0;
+    short_percent = 0;
+    tick_div_changes();
+    sweep_wait_streams();
+  endtask
+
+  // a request that gets some of its segments at once and no descriptor after, held to the
+  // deadlines of its expiries
+  task watched_request(int last, int timeout);
+    plan_c p;
+    request(p, {rng.next()[9:0], rng.next()}, last, timeout);
+    p.mode = MODE_LOST;
+    p.watched = 1;
+    wait_known(p);
+    for (int s = 1; s <= last; s++) begin
+      if (rng.chance(70)) begin
+        send(p, s, s % 4);
+      end
+    end
+  endtask
+
+  // STATUS read with the cycles between which the core sampled it
+  task status_sample(output longint start, output longint stop, output int time_base);
+    logic [31:0] value;
+    start = cycle;
+    ahb_read(REG_STATUS, value);
+    stop = cycle;
+    time_base = int'(value[30:16]);
+  endtask
+
+  // Read STATUS until the time base moves. The tick lies after the start of the last read that
+  // showed the old value, and no later than the end of the first that showed the new one.
+  task wait_tick(output longint low, output longint high);
+    longint start;
+    longint stop;
+    int base;
+    int first;
+    status_sample(start, stop, first);
+    do begin
+      low = start;
+      status_sample(start, stop, base);
+    end while (base == first);
+    high = stop;
+  endtask
+
+  // the time base advances by one every length cycles over about span cycles
+  task check_tick_length(int length, int span, string when);
+    longint start_a;
+    longint stop_a;
+    longint start_b;
+    longint stop_b;
+    int base_a;
+    int base_b;
+    int advance;
+    longint fewest;
+    longint most;
+    status_sample(start_a, stop_a, base_a);
+    wait_cycles(span);
+    status_sample(start_b, stop_b, base_b);
+    advance = (base_b - base_a + 32768) % 32768;
+    fewest = (start_b - stop_a) / length;
+    most = (stop_b - start_a + length - 1) / length;
+    $display("%s: time base advanced %0d in %0d to %0d cycles, TICK_DIV %0d", when, advance, start_b - stop_a,
+             stop_b - start_a, length - 1);
+    if (advance < fewest || advance > most) begin
+      fail($sformatf("%s: time base advanced %0d, ticks of %0d cycles give %0d to %0d", when, advance, length,
+                     fewest, most));
+    end
+  endtask
+
+  // TICK_DIV written in traffic. A new value takes effect at the next tick, and the interval that
+  // is running keeps its length.
+  task tick_div_changes();
+    longint first_low;
+    longint first_high;
+    longint next_low;
+    longint next_high;
+    model.tick_cycles = 8;
+    model.tick_cycles_max = 500;
+    timeout_low = 2;
+    timeout_high = 12;
+    check_tick_length(32, 1500, "TICK_DIV 31");
+    write_setting(REG_TICK_DIV, 7);
+    model.tick_cycles = 8;
+    model.tick_cycles_max = 500;
+    wait_cycles(40);
+    check_tick_length(8, 1500, "TICK_DIV 7");
+    write_setting(REG_TICK_DIV, 63);
+    model.tick_cycles = 8;
+    model.tick_cycles_max = 500;
+    wait_cycles(70);
+    check_tick_length(64, 2000, "TICK_DIV 63");
+    write_setting(REG_TICK_DIV, 499);
+    model.tick_cycles = 8;
+    model.tick_cycles_max = 500;
+    wait_cycles(600);
+
+    // find a tick of 500 cycles and write TICK_DIV right after it
+    wait_tick(first_low, first_high);
+    write_setting(REG_TICK_DIV, 7);
+    model.tick_cycles = 8;
+    model.tick_cycles_max = 500;
+    wait_tick(next_low, next_high);
+    $display("TICK_DIV 499 to 7: next tick %0d to %0d cycles after the last one", next_low - first_high,
+             next_high - first_low);
+    if (next_high - first_low <= 500 || next_low - first_high >= 500) begin
+      fail($sformatf("TICK_DIV 499 to 7: next tick %0d to %0d cycles after the last one, the running interval is 500",
+                     next_low - first_high, next_high - first_low));
+    end
+    wait_cycles(10);
+    check_tick_length(8, 1500, "TICK_DIV 7 after 499");
+    write_setting(REG_TICK_DIV, 31);
+    drain("tick div", 200000);
+    model.tick_cycles = 32;
+    model.tick_cycles_max = 32;
+  endtask
+
+  // SWEEP_WAIT written while each slice streams on two of its rows and holds every other row
+  // active, so that each row the sweep reads costs one bubble on the slice's lane
+  task sweep_wait_streams();
+    plan_c all[$];
+    plan_c fill[$];
+    plan_c pair[4][$];
+    int waits[$];
+    longint accepted[4];
+    longint start;
+    configure(7, 0, 1000, 1, 3);
+    for (int i = 0; i < 4 * ROWS; i++) begin
+      plan_c p;
+      request(p, 42'(i) << 20, i < 8 ? 127 : 0, 16383);
+      all.push_back(p);
+    end
+    foreach (all[i]) begin
+      wait_known(all[i]);
+      if (i < 8) begin
+        pair[all[i].id[11:10]].push_back(all[i]);
+      end else begin
+        fill.push_back(all[i]);
+      end
+    end
+    foreach (pair[slice]) begin
+      if (pair[slice].size() != 2) begin
+        fail($sformatf("slice %0d got %0d of the first eight requests", slice, pair[slice].size()));
+      end
+    end
+    for (int k = 0; k < 3000 * 5; k++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        send(pair[slice][k % 2], (k / 2) % 127, slice);
+      end
+    end
+    waits = '{3, 40, 1, 12, 255};
+    foreach (waits[i]) begin
+      if (i > 0) begin
+        write_setting(REG_SWEEP_WAIT, waits[i]);
+      end
+      wait_cycles(400);
+      start = cycle;
+      for (int slice = 0; slice < 4; slice++) begin
+        accepted[slice] = lane_accepts[slice];
+      end
+      wait_cycles(2500);
+      for (int slice = 0; slice < 4; slice++) begin
+        judge_stream_rate(slice, waits[i], lane_accepts[slice] - accepted[slice], cycle - start);
+      end
+    end
+    for (int l = 0; l < 4; l++) begin
+      lane_plan[l].delete();
+    end
+    wait_lanes_empty();
+    foreach (fill[i]) begin
+      send(fill[i], 0, i % 4);
+    end
+    foreach (pair[slice]) begin
+      send(pair[slice][0], 127, slice);
+      send(pair[slice][1], 127, slice);
+    end
+    write_setting(REG_SWEEP_WAIT, 2);
+    drain("sweep wait", 100000);
+  endtask
+
+  // Bubbles are at least SWEEP_WAIT + 1 cycles apart and on average at most (SWEEP_WAIT + 4) x
+  // ROWS / (ROWS - 2), since a pass reads every row but the two that the stream holds.
+  function void judge_stream_rate(int slice, int wait_setting, longint count, longint cycles);
+    real fewest;
+    real most;
+    fewest = real'(cycles) * (1.0 - 1.0 / real'(wait_setting + 1)) - 4.0;
+    most = real'(cycles) * (1.0 - real'(ROWS - 2) / real'((wait_setting + 4) * ROWS)) + 4.0;
+    $display("SWEEP_WAIT %0d: slice %0d took %0d descriptors in %0d cycles (%0.1f to %0.1f)", wait_setting, slice,
+             count, cycles, fewest, most);
+    if (real'(count) < fewest || real'(count) > most) begin
+      fail($sformatf("SWEEP_WAIT %0d: slice %0d took %0d descriptors in %0d cycles, the sweep allows %0.1f to %0.1f",
+                     wait_setting, slice, count, cycles, fewest, most));
+    end
+  endfunction
+
+  // ---------------------------------------------------------------- B stepping
+
+  // The expiries of the interface's examples for the two steppings: A runs the last range to
+  // segment 127, B clips every range at the request's last segment.
+  task test_clip();
+    int lasts[$];
+    string missing[$];
+    string in_a[$];
+    string in_b[$];
+    plan_c p[$];
+    configure(7, 0, 6, 2, 2);
+    settle_ticks();
+    lasts = '{9, 9, 9, 40, 127, 127, 0, 127, 0};
+    missing = '{"5", "2 3 7", "8 9", "all", "3 100-127", "all", "all", "127", "all"};
+    in_a = '{"5..5 10..127", "2..3 7..7 10..127", "8..127", "0..127", "3..3 100..127", "0..127", "0..127", "127..127", "0..127"};
+    in_b = '{"5..5", "2..3 7..7", "8..9", "0..40", "3..3 100..127", "0..127", "0..0", "127..127", "0..0"};
+    foreach (lasts[i]) begin
+      plan_c q;
+      bit [127:0] absent;
+      request(q, 42'(i) << 32, lasts[i], 3 + i);
+      wait_known(q);
+      absent = missing_set(missing[i]);
+      for (int s = 0; s <= lasts[i]; s++) begin
+        if (!absent[s]) begin
+          send(q, s, s % 4);
+        end
+      end
+      p.push_back(q);
+    end
+    foreach (p[i]) begin
+      request_c r;
+      wait_ended(p[i], 20000);
+      r = model.find(p[i].id);
+      for (int g = 0; g < 2; g++) begin
+        string seen;
+        string expected;
+        seen = model.group_text(r, g);
+        expected = stepping_b ? in_b[i] : in_a[i];
+        $display("clip: last %0d, missing %s, expiry %0d: %s", lasts[i], missing[i], g + 1, seen);
+        if (seen != expected) begin
+          fail($sformatf("last segment %0d, missing %s: expiry %0d gave %s, the %s stepping gives %s", lasts[i],
+                         missing[i], g + 1, seen, stepping_b ? "B" : "A", expected));
+        end
+      end
+      if (p[i].end_kind != 2) begin
+        fail($sformatf("request %s did not abort after two expiries", id_text(p[i].id)));
+      end
+    end
+    drain("clip", 50000);
+  endtask
+
+  // Placement back-pressure from a DMA side with two cycles of ready latency, whose ready shows
+  // the room in its buffer two cycles earlier. While place0_ready is held low, at most 6 records
+  // wait for lane 0 in A and 5 in B. The descriptors that the stalled pipeline and the lane and
+  // crossbar registers hold besides are counted under completion back-pressure, which stops the
+  // same pipeline with no record waiting. SWEEP_WAIT is at its longest, so that no sweep bubble
+  // leaves a hole in the pipeline when it stops.
+  task test_ready_latency();
+    plan_c all[$];
+    plan_c single[$];
+    plan_c stream;
+    longint pipeline;
+    longint held;
+    int expected;
+    configure(7, 0, 1000, 2, 255);
+    settle_ticks();
+    for (int i = 0; i < 4 * 100; i++) begin
+      plan_c p;
+      request(p, 42'(i) << 28, 0, 16383);
+      all.push_back(p);
+    end
+    request(stream, 42'h3F_0000_0000, 127, 16383);
+    foreach (all[i]) begin
+      wait_known(all[i]);
+      if (all[i].id[11:10] == 2'd0) begin
+        single.push_back(all[i]);
+      end
+    end
+    wait_known(stream);
+    if (stream.id[11:10] != 2'd0) begin
+      fail($sformatf("request %s after 400 in round robin is not in slice 0", id_text(stream.id)));
+    end
+
+    // completion back-pressure: each descriptor ends a request of slice 0
+    cpl_hold = 1;
+    foreach (single[i]) begin
+      send(single[i], 0, 0);
+    end
+    held_after_stall(pipeline);
+    cpl_hold = 0;
+    foreach (single[i]) begin
+      wait_ended(single[i], 20000);
+    end
+
+    // placement back-pressure: the DMA side takes nothing on lane 0
+    place_hold[0] = 1;
+    for (int s = 0; s < 60; s++) begin
+      send(stream, s, 0);
+    end
+    held_after_stall(held);
+    expected = stepping_b ? 5 : 6;
+    $display("ready latency: %0d descriptors held under completion back-pressure, %0d under placement back-pressure",
+             pipeline, held);
+    if (held - pipeline != expected) begin
+      fail($sformatf("%0d records waited for lane 0 while place0_ready was low, the %s stepping keeps %0d",
+                     held - pipeline, stepping_b ? "B" : "A", expected));
+    end
+
+    // the DMA side with its latency takes the rest, then random traffic against it
+    write_setting(REG_SWEEP_WAIT, 4);
+    dma_pattern = 1;
+    place_hold[0] = 0;
+    for (int s = 60; s < 128; s++) begin
+      send(stream, s, 0);
+    end
+    wait_ended(stream, 20000);
+    foreach (all[i]) begin
+      if (all[i].id[11:10] != 2'd0) begin
+        send(all[i], 0, i % 4);
+      end
+    end
+    issues_left = 150;
+    issue_cap = 16;
+    random_issue = 1;
+    random_traffic = 1;
+    lane_rate = 80;
+    while (issues_left > 0) begin
+      @(posedge clk);
+    end
+    drain("ready latency", 200000);
+    dma_pattern = 0;
+  endtask
+
+  // descriptors taken on lane 0 and not yet out on place0, once desc0_ready has stayed low
+  task held_after_stall(output longint held);
+    int low_cycles;
+    int guard;
+    low_cycles = 0;
+    guard = 0;
+    while (low_cycles < 60) begin
+      @(posedge clk);
+      low_cycles = (desc_valid[0] && desc_ready[0] === 1'b0) ? low_cycles + 1 : 0;
+      guard++;
+      if (guard > 20000) begin
+        fail("desc0_ready never stayed low under back-pressure");
+      end
+    end
+    held = lane_accepts[0] - lane_places[0];
+  endtask
+
   endclass
 
   // The slave is surely in reset from the fourth fab_clk edge after the pin falls to the second
@@ -2436,8 +2904,10 @@ module rre_top_tb;
     seed = 1;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    read_stepping();
     rng = new(longint'(seed));
     model = new(ROWS, 1);
+    sweep_wait = new(16);
     next_tag = 16'(seed * 7919);
     rbuf_count = 0;
     accepted_descriptors = 0;
@@ -2464,6 +2934,8 @@ module rre_top_tb;
       place_ready[l] = 1'b1;
       place_waiting[l] = 0;
       lane_accepts[l] = 0;
+      lane_places[l] = 0;
+      dma_level[l] = 0;
     end
     issue_valid = 1'b0;
     issue_data = '0;
@@ -2483,6 +2955,7 @@ module rre_top_tb;
     scan_en = 1'b0;
     scan_in = '0;
     ahb_now = 0;
+    dma_pattern = 0;
     bench = new();
     bench.registers_at_reset();
     bench.defaults();
@@ -2509,6 +2982,9 @@ module rre_top_tb;
       "reset_fab": bench.test_reset_fab();
       "reset_ahb": bench.test_reset_ahb();
       "reset_random": bench.test_reset_random();
+      "settings": bench.test_settings();
+      "clip": bench.test_clip();
+      "ready_latency": bench.test_ready_latency();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (!failed) begin
