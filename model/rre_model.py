@@ -14,6 +14,12 @@ HOST_MASK = (1 << 42) - 1
 BUFFER_MASK = (1 << 64) - 1
 COUNTER_MASK = (1 << 32) - 1
 
+# Records that can wait for a placement lane while its ready is held low: the slice's
+# placement FIFO and the top's two-record output register. B keeps one FIFO entry free
+# for the extra cycle of ready latency of the DMA engine's B stepping.
+PLACEMENT_FIFO_RECORDS = {"A": 4, "B": 3}
+OUTPUT_REGISTER_RECORDS = 2
+
 FREE = "free"
 ACTIVE = "active"
 QUARANTINED = "quarantined"
@@ -291,6 +297,12 @@ class Slice:
         self.placements.append(record)
         self.placements_made += 1
 
+    def placement_room(self):
+        # The model makes each record at once, so this says how many more the block would
+        # make for the lane while none is accepted there.
+        limit = PLACEMENT_FIFO_RECORDS[self.top.stepping] + OUTPUT_REGISTER_RECORDS
+        return max(0, limit - len(self.placements))
+
     # Done and aborted
     def end_request(self, row_index, kind):
         row = self.rows[row_index]
@@ -347,6 +359,12 @@ class Slice:
         row.reissue_count = count + 1
         self.top.count("EXPIRIES")
         pending = deque(self.missing_ranges(request_id, bits, last))
+
+        # A row that misses nothing up to its last segment gives no range in B and is re-armed
+        # at once. An active request always misses one there, so this is a guard only.
+        if not pending:
+            self.rearm(row_index, generation)
+            return "expired"
         self.extraction = (row_index, generation, pending)
         return "expired"
 
@@ -548,6 +566,9 @@ class RreModel:
     # Placement ports
     def pending_placements(self, slice_index):
         return list(self.slices[slice_index].placements)
+
+    def placement_room(self, slice_index):
+        return self.slices[slice_index].placement_room()
 
     def accept_placement(self, slice_index):
         slice_ = self.slices[slice_index]

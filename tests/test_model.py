@@ -268,6 +268,71 @@ def test_expiry_ranges_clip_at_the_last_segment_in_b():
     assert len(ranges) == 64
 
 
+# Ranges of the B stepping's examples: (last segment, missing segments, A ranges, B ranges)
+B_EXAMPLES = [
+    (9, [5], [(5, 5), (10, 127)], [(5, 5)]),
+    (9, [2, 3, 7], [(2, 3), (7, 7), (10, 127)], [(2, 3), (7, 7)]),
+    (9, [8, 9], [(8, 127)], [(8, 9)]),
+    (40, list(range(41)), [(0, 127)], [(0, 40)]),
+    (127, [3] + list(range(100, 128)), [(3, 3), (100, 127)], [(3, 3), (100, 127)]),
+    (127, list(range(128)), [(0, 127)], [(0, 127)]),
+    (0, [0], [(0, 127)], [(0, 0)]),
+]
+
+
+@pytest.mark.parametrize("stepping", ["A", "B"])
+@pytest.mark.parametrize("last, missing, in_a, in_b", B_EXAMPLES)
+def test_ranges_of_the_stepping_examples(stepping, last, missing, in_a, in_b):
+    model = started(stepping=stepping)
+    request_id = model.issue(0, last, 3)
+    deliver(model, request_id, [s for s in range(last + 1) if s not in missing])
+    model.advance_ticks(3)
+    assert model.sweep_visit(0, 0) == "expired"
+    expected = in_b if stepping == "B" else in_a
+    assert model.accept_all_ranges() == [Range(request_id, first, end) for first, end in expected]
+    assert model.counters["RANGES"] == len(expected)
+    assert model.counters["EXPIRIES"] == 1
+
+
+def test_one_segment_request_gets_range_0_to_0_at_every_expiry_in_b():
+    model = started(stepping="B")
+    request_id = model.issue(0, 0, 2)
+    model.advance_ticks(2)
+    for _ in range(3):
+        assert model.sweep_visit(0, 0) == "expired"
+        assert model.accept_all_ranges() == [Range(request_id, 0, 0)]
+        model.advance_ticks(1000)
+    assert model.sweep_visit(0, 0) == "aborted"
+    model.accept_all_placements()
+    assert model.accept_all_completions()[1] == Completion(ABORTED, request_id, 0, 3)
+    assert model.counters["RANGES"] == 3
+
+
+def test_b_rearms_at_once_when_nothing_up_to_the_last_segment_is_missing():
+    # Not reachable through the ports, since such a request is done: the guard alone is tested.
+    model = started(stepping="B")
+    request_id = model.issue(0, 3, 2)
+    row_of(model, request_id).bits = 0b1111
+    model.advance_ticks(2)
+    assert model.sweep_visit(0, 0, drain=False) == "expired"
+    assert model.range_candidates() == []
+    assert row_of(model, request_id).reissue_count == 1
+    assert row_of(model, request_id).end == (model.time_base + 1000) & 0x7FFF
+
+
+@pytest.mark.parametrize("stepping, waiting", [("A", 6), ("B", 5)])
+def test_records_waiting_for_a_lane_held_low(stepping, waiting):
+    model = started(stepping=stepping)
+    request_id = model.issue(0, 127, 1000)
+    made = 0
+    while model.placement_room(0):
+        model.descriptor(request_id, made)
+        made += 1
+    assert made == waiting
+    model.accept_placement(0)
+    assert model.placement_room(0) == 1
+
+
 def test_abort_after_max_reissue_expiries():
     model = started(quarantine=4)
     request_id = model.issue(0, 3, 10)
