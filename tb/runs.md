@@ -2,6 +2,20 @@
 
 Both benches check every record against the scoreboard in `tb/rre_tb_pkg.sv`, which follows the interface specification. Placement flags and host addresses are predicted in each slice's placement order, the free orders (lane arbitration, done against ranges, records of different slices) are accepted, a row given out or reported free before its done or aborted record was taken at the `cpl` pins, or less than `QUARANTINE` - 1 ticks after that, fails, and every run ends by draining the block and comparing the event counters (the AHB counters at the top, `events` at the slice) with the scoreboard's counts. The top bench runs `clk` at the given `period_ns` and `fab_clk` at 2.5 ns, and every run repeats from its seed.
 
+The scoreboard keeps each setting as a history of written values. Every value is entered with the first cycle in which a slice may use it and the first in which it must: at the slice, the edge that registers `cfg_*` and the edge after it, and at the top, the address phase of the AHB write and two cycles after the transfer ends. A decision is judged against every value that was possibly in force between the earliest cycle it could have been made and the cycle it was seen, so only the new value is accepted once the decision lies wholly after the write. The checks are these:
+
+| setting | lower bound | upper bound (watched requests and rows only) |
+|---|---|---|
+| `MAX_REISSUE` | an expiry is seen only while the count is below a possible value, an abort only at or above one | |
+| `REARM` | the next expiry or abort no sooner than the smallest possible `REARM` after the last range | no later than the largest possible `REARM` after the last range, plus the sweep's slack |
+| `QUARANTINE` | a row free, or given out again, no sooner than the smallest possible `QUARANTINE` after its record was taken | free (slice) or given out when the allocator passes it (top) no later than the largest possible one, plus the slack |
+| `SWEEP_WAIT` | two sweep bubbles in a stream at least `SWEEP_WAIT` cycles apart | bubbles on average at most (`SWEEP_WAIT` + 4) x `ROWS` / (`ROWS` - 2) cycles apart |
+| `TICK_DIV` (top) | the time base, read through STATUS, moves once per `TICK_DIV` + 1 cycles once the running interval has ended, and a running interval keeps its length | the same |
+
+The slack covers three sweep passes of `ROWS` x (`SWEEP_WAIT` + 4) cycles, two ticks and 600 cycles (800 at the top), and four cycles for every range that the request's slice sent meanwhile. A watched request gets some of its segments once and no descriptor after, so that its sweep visits are not put off. The upper bounds and the `SWEEP_WAIT` and `TICK_DIV` measurements are made in the `settings` runs only, and the other lower bounds hold in every run.
+
+Both benches judge either stepping. They judge A unless they are built with `RRE_STEPPING_B` defined, and `+stepping=a` or `+stepping=b` chooses at run time. In B the scoreboard expects every range to stop at the request's last segment and fails a range that runs past it. The reference model takes `stepping="A"` or `"B"`.
+
 ## Top (`rre_top_tb`)
 
 | run | what it covers | review finding |
@@ -18,6 +32,9 @@ Both benches check every record against the scoreboard in `tb/rre_tb_pkg.sv`, wh
 | `+test=reset_fab +seed=9` | fabric reset alone in mid-traffic and during a write; writes sampled while `fab_rst_n` is low and at the first edge after the rise end with a two-cycle ERROR and no effect, and a write sampled at the third edge is served; the core undisturbed | DR5 |
 | `+test=reset_ahb +seed=10` | each reset at its minimum length in each of the first 12 `fab_clk` cycles of a write and of a read, each followed by the writes at the end of the reset as above | DR5 |
 | `+test=reset_random +seed=11 +verilator+rand+reset+2 +verilator+seed+11` | from a random start state, both resets at their minimum length together, then each alone, then together again, with the writes at the end of each reset as above | DR5 |
+| `+test=settings +seed=12` | `MAX_REISSUE`, `REARM` and `QUARANTINE` written 18 times through AHB in random traffic with short requests, expiries, reissues, aborts and three watched requests per write, with ticks of 32 cycles; then `TICK_DIV` written 31, 7, 63, 499 and 7 in traffic, the last one right after a tick of 500 cycles, with the time base measured through STATUS; then every row taken, two rows of each slice streamed back to back on its own lane, and `SWEEP_WAIT` written 3, 40, 1, 12 and 255, with each slice's descriptor rate measured over 2,500 cycles | |
+| `+test=clip +seed=14` | the seven examples of the interface's B section and two more (last segment 127 lacking only segment 127, and a second request with last segment 0), each with two expiries compared with the stepping's ranges, then aborted | |
+| `+test=ready_latency +seed=13` | `place0_ready` held low in a stream to slice 0: the records waiting for lane 0 are the descriptors held then, less those held when `cpl_ready` is low, and must be 6 in A and 5 in B; then a DMA side on every lane whose ready is its buffer's room two cycles before, in random traffic | |
 
 ## Slice (`rre_slice_tb`)
 
@@ -34,8 +51,62 @@ The bench stands in for the top: it allocates rows from a rotating pointer, feed
 | `+test=wrap +seed=6` | time base wrap with the longest and shortest timeouts | DR6 |
 | `+test=order +seed=7` | done and aborted records wait for `place_taken`; a done row stays out of the free list while `cpl_taken` is held back; completion back-pressure | SR1 |
 | `+test=reset +seed=8` | slice reset in mid-traffic; a descriptor waits from the rise and is not taken at the first edge, while the slice's own reset register is still low; an allocation in the first cycle after the reset and its request completed; then every other row at generation 0 must be stale | |
-| `+test=rows +seed=9` | every row aborted after one expiry, held out of the free list while `cpl_taken` is held back, and then reused and done after one expiry; each row in turn done, freed and reused with no other row written or freed in between; a row that expired keeps its sweep visit while a stream of duplicates goes to another row | |
+| `+test=rows +seed=9` | every row aborted after one expiry, held out of the free list while `cpl_taken` is held back, and then reused and done after one expiry; each row in turn done, freed and reused with no other row written or freed in between; a row that expired keeps its sweep visit while a stream of duplicates goes to another row, and is aborted during such a stream with `MAX_REISSUE` 0 | |
+| `+test=settings +seed=10` | `MAX_REISSUE`, `REARM` and `QUARANTINE` written 24 times on `cfg_*` in random traffic with expiries, reissues, aborts and three watched requests per write, with ticks of 32 cycles; then every row active, a stream alternating between two rows, and `SWEEP_WAIT` written 3, 40, 12, 255, 1 and 2 with every gap between sweep bubbles judged | |
+| `+test=ready_latency +seed=13` | `place_ready` held low in a stream: the records in the placement FIFO are the descriptors held then, less those held when `cpl_ready` is low, and must be 4 in A and 3 in B; then a DMA side whose ready is its buffer's room two cycles before and whose takes reach `place_taken` a cycle later than the top's output register gives them, in random traffic | |
+| `+test=clip +seed=14` | the examples of the B section as in the top's run | |
+| `+test=sweep_wait_zero +seed=1` | the stream of the `settings` run with `SWEEP_WAIT` 2 and then 0; a known miss, see below | |
 
 Every transfer that the AHB-Lite slave sees from the fourth `fab_clk` edge after `fab_rst_n` falls to the second edge after it rises must get a two-cycle ERROR, and the slave must be idle with OKAY at every other edge of that window. Each lane's `descN_ready` must have risen by the ninth `clk` edge after `rst_n` rises.
 
 `checks/xcheck.sh` runs `tb/xcheck_tb.sv` in Icarus with four-state logic and fails if a valid, a ready, `ahb_hreadyout` or `ahb_hresp` of `rre_top` is unknown after reset.
+
+## Where the runs are listed
+
+The bench check takes at most twelve runs of each bench. The slice's first twelve are in `designs/rre_slice.json`. Its `clip` run, and the top's `settings`, `clip` and `ready_latency` runs, are `[[extra_bench]]` entries of `signoff/rre_slice.toml` and `signoff/rre_top.toml`, so sign-off runs them for coverage and mutants, where every run must pass, but not in its bench check. The B configurations list the same runs with `+stepping=b`. `sweep_wait_zero` is in no list. Sign-off's checks on the B configurations were not run for these results, because they read B's RTL from the build folder, which had not been made.
+
+## Results
+
+Run bench-f7ac29e used the benches of commit f7ac29e, built with Verilator 5.046, on the A RTL in `rtl/` and on B's RTL, which is `rtl/` with `eco/range_clip.patch` and `eco/place_ready.patch` applied in a copy. Every run of both benches passes on A with `+stepping=a` and on B with `+stepping=b`, except `sweep_wait_zero`. The B runs tell the steppings apart:
+
+| run | A RTL, `+stepping=a` | A RTL, `+stepping=b` | B RTL, `+stepping=b` |
+|---|---|---|---|
+| slice `clip` | pass | fail: range 10..127 for 0.0.1 runs past its last segment 9 | pass |
+| slice `ready_latency` | pass, 4 records in the FIFO | fail: 4 records, the B stepping keeps 3 | pass, 3 records |
+| top `clip` | pass | fail: range 8..127 for 2.0.1 runs past its last segment 9 | pass |
+| top `ready_latency` | pass, 6 records waiting | fail: 6 records, the B stepping keeps 5 | pass, 5 records |
+
+In both `ready_latency` runs the stalled pipeline held the same number of descriptors under completion back-pressure in either stepping (4 at the slice), so the difference is the placement FIFO alone.
+
+The sweep bubbles of the slice's `settings` run (seed 10) against their bound:
+
+| `SWEEP_WAIT` | bubbles | mean spacing (cycles) | bound |
+|---|---|---|---|
+| 1 | 619 | 5.00 | 5.08 |
+| 2 | 3179 | 6.03 | 6.10 |
+| 3 | 438 | 7.00 | 7.11 |
+| 12 | 188 | 16.03 | 16.25 |
+| 40 | 67 | 44.06 | 44.70 |
+| 255 | 10 | 259.00 | 263.11 |
+| 0 (`sweep_wait_zero`) | 1838 | 5.01 | 4.06 |
+
+Sign-off's bench, coverage and mutants checks on the A configurations of commit f7ac29e (same run) all passed. The slice's bench passed its twelve runs, coverage was 100% of lines and branches, and mutants 96.7% overall and 95% in control. The two survivors clear a row's reissue count at reset, which allocation clears again, and reset the counts of the completion FIFO's empty entries to ones, which a push overwrites before any read, so no test at the ports can catch them. The top's bench passed its twelve runs, coverage was 100%, and mutants 96.7% overall and 100% in control with the extra runs (90% and 95% by the twelve alone). Its survivor arms the register file's handshake on a request seen high after a core reset, not low. Since the slave starts no access until it has seen the core out of reset, that only adds a `clk` cycle to the first access after each core reset, within the interface's "about 6 `fab_clk` cycles".
+
+The new checks were each seen to fail on a bad input, none of which is in the repository:
+
+| bad input | run | failure |
+|---|---|---|
+| slice RTL that loads `QUARANTINE` only every 4,096 cycles after its first 20,000 | slice and top `settings` | row freed before its quarantine could end, or still not free after it; issued record reuses a row too early |
+| the same for `REARM` | slice and top `settings` | expiry or abort sooner than `REARM` allows |
+| the same for `MAX_REISSUE` | slice and top `settings` | aborted record with its count below `MAX_REISSUE`, or expiry with its count at it |
+| the same for `SWEEP_WAIT` | slice and top `settings` | bubble closer than `SWEEP_WAIT`, or slice rate outside its bounds |
+| a tick divider that cuts its running interval when `TICK_DIV` is lowered | top `settings` | next tick 16 to 80 cycles after the last one, the running interval is 500 |
+| scoreboard that takes each value 3,000 cycles before it is written | slice and top `settings` | expiry sooner than `REARM` allows |
+| retire stage whose write flag is stuck at 1 | slice `rows` | no abort of an expired row in 2,000 cycles of duplicates to another row |
+| A RTL under `+stepping=b` | `clip`, `ready_latency` | as in the table above |
+
+A scoreboard that expects the new value one cycle early (at the edge before the slice registers it, or from the AHB address phase at the top) still passes. The checks bound each decision by the cycles in which it was seen, which lie many cycles after the write, so they cannot tell a setting that takes effect one cycle early or late from a correct one.
+
+## Known miss
+
+`+test=sweep_wait_zero` fails in both steppings. With `SWEEP_WAIT` 0 the sweep takes 5 cycles for each row that needs a read while a stream leaves it no slot, one more than the interface allows: the bubbles come 5.01 cycles apart on average against a bound of 4.06. At 1 and above a row takes `SWEEP_WAIT` + 4 cycles, within the bound. Either the interface must say that a wait of 0 acts as 1, or the RTL must give a slot after no waiting cycle.
