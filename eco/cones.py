@@ -94,9 +94,27 @@ for round_index in range(20):
         if choices:
             b_netlist.alias[name] = choices.pop(0)
             found += 1
+    b_netlist.values.clear()
+    if found:
+        continue
+    # A register that reads itself (a hold mux) matches only once it is taken
+    # for its partner, so each pair on one clock is tried that way.
+    paired = set(b_netlist.alias.values())
+    for name in lone_b:
+        inst = b_flops[name]
+        for other in [other for other in lone_a if other not in paired]:
+            if a_netlist.clock_root(a_flops[other]) != b_netlist.clock_root(inst):
+                continue
+            b_netlist.alias[name] = other
+            b_netlist.values.clear()
+            if b_netlist.pin_value(inst, "D") == a_netlist.pin_value(a_flops[other], "D"):
+                paired.add(other)
+                found += 1
+                break
+            del b_netlist.alias[name]
+    b_netlist.values.clear()
     if not found:
         break
-    b_netlist.values.clear()
 for name, target in sorted(b_netlist.alias.items()):
     print(f"cones: B register {name} is A's {target}")
 
@@ -172,6 +190,16 @@ def nearest(names, anchor):
 # far). A's synthesis did not build B's gates, so few nets agree everywhere:
 # the search result of u_range, for one, is one net in A, but in B it only
 # agrees with A's nets in the cycles that use it.
+# A changed output's own net lies after the pin the patch drives, so the
+# patch must not read it.
+for key in changed:
+    if key[0] == "port":
+        net_name = plain(a_points[key].getNet().getName())
+        value = a_netlist.value(net_name)
+        if net_name in index.get(value, []):
+            index[value].remove(net_name)
+            if not index[value]:
+                del index[value]
 a_values = {name: a_netlist.value(name) for names in index.values() for name in names}
 gates = {}
 sources = {}
@@ -381,10 +409,24 @@ def matches(name, value, care, anchor):
 a_insts = {plain(inst.getName()): inst for inst in a_block.getInsts()}
 endpoint_nets = []
 heap = []
-for key in changed:
+
+
+def rewired_pin(key):
+    """The pin of A that the patch drives: a register input, or for an
+    output the input of the buffer that A put before the port."""
     inst_name, pin = key
-    if inst_name == "port":
-        fail(f"output port {pin} changed, which a spare gate cannot drive through its buffer")
+    if inst_name != "port":
+        return inst_name, pin
+    source = a_netlist.driver.get(plain(a_points[key].getNet().getName()))
+    if source is None or source[0] != "pin" or not source[1].getInst().getMaster().getName().startswith("BUF"):
+        fail(f"output port {pin} changed, and no buffer of A drives it")
+    inst = source[1].getInst()
+    inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
+    return plain(inst.getName()), inputs[0].getMTerm().getName()
+
+
+for key in changed:
+    inst_name, pin = rewired_pin(key)
     name = plain(b_points[key].getNet().getName())
     number(name)
     endpoint_nets.append(name)
@@ -476,7 +518,7 @@ buffers = [name for name, gate in gates.items() if gate["kind"] == "gate" and ga
 
 endpoints = []
 for key, name in zip(changed, endpoint_nets):
-    inst_name, pin = key
+    inst_name, pin = rewired_pin(key)
     old = a_insts[inst_name].findITerm(pin).getNet()
     endpoints.append({"inst": inst_name, "pin": pin, "old_net": plain(old.getName()) if old else None,
                       "source": through_buffers(sources[name] if "new" not in sources[name] else {"new": name})})

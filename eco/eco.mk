@@ -83,3 +83,82 @@ reach-slice-b: $(ECO_DIR)/eco_patch.json eco/reach.py eco/reach_break.py
 	@grep "FAIL" $(ECO_DIR)/reports/reach_bad.txt
 	@echo "reach fails on the damaged copy as it should"
 	@rm -f $(ECO_DIR)/reach_bad.odb
+
+# Spares for the patch's gates, and the ECO itself on a copy of A's final
+# slice: rewiring, the touched nets routed again, fill, extraction, GDS
+ECO_B_SETTINGS = $(rre_slice.11_route) FILL_CELLS="$(FILL_CELLS)" ECO_DROUTE_END_ITER=8
+
+$(ECO_DIR)/eco_spares.csv: $(ECO_DIR)/eco_patch.json $(ECO_BASE) eco/spares.py
+	@echo "== rre_slice_b spares"
+	@$(OPENROAD) -python -exit -no_splash eco/spares.py $(ECO_BASE) $< $@ $(ECO_DIR)/eco_rewire.txt \
+	  > $(ECO_DIR)/logs/spares.log 2>&1 || { tail -n 30 $(ECO_DIR)/logs/spares.log; rm -f $@; exit 1; }
+	@grep "^spares: [0-9]\|farthest" $(ECO_DIR)/logs/spares.log
+$(ECO_DIR)/eco_rewire.txt: $(ECO_DIR)/eco_spares.csv
+
+$(ECO_DIR)/12_final.odb: $(ECO_DIR)/eco_rewire.txt eco/eco.tcl $(ECO_BASE) $(rre_slice_SDC_FILES) $(FLOW_COMMON)
+	@echo "== rre_slice_b 12_final"
+	@env $(call flow_env,rre_slice) LEVEL_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_DIR)/reports $(ECO_B_SETTINGS) \
+	  INPUT=$(ECO_BASE) OUTPUT=$@ ECO_REWIRE=$< \
+	  $(OPENROAD) -exit -no_init -no_splash eco/eco.tcl > $(ECO_DIR)/logs/12_final.log 2>&1 \
+	  || { tail -n 30 $(ECO_DIR)/logs/12_final.log; rm -f $@; exit 1; }
+	@grep "^eco:" $(ECO_DIR)/logs/12_final.log
+$(ECO_DIR)/12_final.def $(ECO_DIR)/12_final.v $(ECO_DIR)/12_final.spef: $(ECO_DIR)/12_final.odb
+
+$(ECO_DIR)/12_final.gds: $(ECO_DIR)/12_final.odb flow/stream_gds.py
+	@echo "== rre_slice_b gds"
+	@klayout -zz -rd def_file=$(ECO_DIR)/12_final.def -rd gds_file=$@ -rd design=rre_slice \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(rre_slice_MACRO_LEFS))" \
+	  -rd gds_files="$(abspath $(CELL_GDS) $(rre_slice_MACRO_GDS))" \
+	  -rd allow_empty="$(GDS_ALLOW_EMPTY)" -r flow/stream_gds.py > $(ECO_DIR)/logs/12_final_gds.log 2>&1 \
+	  || { tail -n 30 $(ECO_DIR)/logs/12_final_gds.log; rm -f $@; exit 1; }
+
+.PHONY: eco-slice-b
+eco-slice-b: $(ECO_DIR)/12_final.gds $(ECO_DIR)/eco_spares.csv
+
+# B's slice views for the top, one session a corner as for A
+ECO_ABSTRACT_DIR = $(ECO_DIR)/abstract
+$(ECO_ABSTRACT_DIR)/rre_slice.lef: $(ECO_DIR)/12_final.odb flow/abstract.tcl flow/abstract_obs.py flow/early_view.py $(rre_slice_SDC_FILES)
+	@mkdir -p $(ECO_ABSTRACT_DIR)
+	@for corner in $(ABSTRACT_CORNERS); do \
+	  echo "== rre_slice_b abstract $$corner"; \
+	  env $(call flow_env,rre_slice) LEVEL_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_DIR)/reports ABSTRACT_SPEF=$(ECO_DIR)/12_final.spef \
+	    CORNER=$$corner ABSTRACT_DIR=$(ECO_ABSTRACT_DIR) PYTHON_KLAYOUT=$(PYTHON_KLAYOUT) $(ABSTRACT_OBS) INPUT=$< \
+	    $(OPENROAD) -exit -no_init -no_splash flow/abstract.tcl > $(ECO_DIR)/logs/abstract_$$corner.log 2>&1 \
+	    || { tail -n 30 $(ECO_DIR)/logs/abstract_$$corner.log; rm -f $@; exit 1; }; \
+	done
+	@cmp -s $@ $(ABSTRACT_DIR)/rre_slice.lef || { echo "B's slice LEF differs from A's"; rm -f $@; exit 1; }
+$(foreach corner,$(ABSTRACT_CORNERS),$(ECO_ABSTRACT_DIR)/rre_slice_$(corner).lib): $(ECO_ABSTRACT_DIR)/rre_slice.lef
+
+# The top with four B slices: its own synthesis from B's RTL, A's layout,
+# and a GDS with B's slices merged in
+TOP_B_DIR = $(BUILD)/rre_top_b
+
+$(TOP_B_DIR)/1_synth.v: $(RTL_B_DIR)/.patched flow/synth.tcl $(rre_top_SYNTH_MACRO_LIBS) flow/settings/platform.mk flow/settings/rre_top.mk
+	@mkdir -p $(TOP_B_DIR)/logs $(TOP_B_DIR)/reports
+	@echo "== rre_top_b 1_synth"
+	@env $(call flow_env,rre_top) LEVEL_DIR=$(TOP_B_DIR) REPORT_DIR=$(TOP_B_DIR)/reports $(rre_top.1_synth) \
+	  RTL_FILES="$(RTL_B_FILES)" SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DFF_LIB=$(SYNTH_DFF_LIB) \
+	  MACRO_LIBS="$(rre_top_SYNTH_MACRO_LIBS)" \
+	  $(YOSYS) -c flow/synth.tcl > $(TOP_B_DIR)/logs/1_synth.log 2>&1 \
+	  || { tail -n 30 $(TOP_B_DIR)/logs/1_synth.log; rm -f $@; exit 1; }
+
+TOP_B_BASE ?= $(BUILD)/rre_top
+$(foreach kind,def v spef,$(TOP_B_BASE)/12_final.$(kind)): $(TOP_B_BASE)/12_final.odb
+$(foreach kind,odb def v spef,$(TOP_B_DIR)/12_final.$(kind)): $(TOP_B_DIR)/12_final.%: $(TOP_B_BASE)/12_final.%
+	@mkdir -p $(TOP_B_DIR)/logs
+	@cp $< $@
+
+$(TOP_B_DIR)/12_final.gds: $(TOP_B_DIR)/12_final.def $(ECO_DIR)/12_final.gds flow/stream_gds.py
+	@echo "== rre_top_b gds"
+	@klayout -zz -rd def_file=$(TOP_B_DIR)/12_final.def -rd gds_file=$@ -rd design=rre_top \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(rre_top_MACRO_LEFS))" \
+	  -rd gds_files="$(abspath $(CELL_GDS) $(ECO_DIR)/12_final.gds)" \
+	  -rd allow_empty="$(GDS_ALLOW_EMPTY)" -r flow/stream_gds.py > $(TOP_B_DIR)/logs/12_final_gds.log 2>&1 \
+	  || { tail -n 30 $(TOP_B_DIR)/logs/12_final_gds.log; rm -f $@; exit 1; }
+
+.PHONY: eco-top-b config-top-b
+eco-top-b: $(TOP_B_DIR)/1_synth.v $(foreach kind,odb def v spef gds,$(TOP_B_DIR)/12_final.$(kind)) $(ECO_ABSTRACT_DIR)/rre_slice.lef
+
+# B's top configuration follows A's; run after A's changes, and commit both.
+config-top-b:
+	python3 eco/top_b_config.py signoff/rre_top.toml signoff/rre_top_b.toml

@@ -27,17 +27,19 @@ B stepping: clip each missing range at the request's last segment
      .range_valid (range_valid),
 --- a/rtl/rre_slice_range.sv
 +++ b/rtl/rre_slice_range.sv
-@@ -3,7 +3,8 @@
+@@ -3,7 +3,10 @@
  // first finds the next zero at or after the search position, the second the
  // end of its run (the next one, looked up in the row shifted down by one so
  // that the run's last zero is found directly). A range waits in the output
 -// register until the top takes it. Ranges run to segment 127.
 +// register until the top takes it. Each range is clipped at the request's last
-+// segment, and a row that misses nothing up to it gives no range.
++// segment as it leaves the register, and a range that starts beyond it is
++// dropped instead of loaded, so a row that misses nothing up to the last
++// segment gives no range.
  module rre_slice_range
    import rre_pkg::*;
  (
-@@ -12,6 +13,7 @@
+@@ -12,6 +15,7 @@
  
    input  logic                      start,
    input  logic [SEGMENTS-1:0]       row,
@@ -45,58 +47,55 @@ B stepping: clip each missing range at the request's last segment
    input  logic [SLICE_ID_BITS-1:0]  id,
    output logic                      busy,
  
-@@ -32,10 +34,15 @@
-   logic [RANGE_BITS-1:0]   out_data;
-   logic [SEGMENTS-1:0]     search;
-   logic [SEGMENT_BITS-1:0] search_from;
--  logic                    found;
--  logic [SEGMENT_BITS-1:0] found_index;
-+  // The search result stays a net in B's netlist, so that the cones of the
-+  // metal-only ECO stop at the same nets of A's layout.
-+  (* keep *) logic                    found;
-+  (* keep *) logic [SEGMENT_BITS-1:0] found_index;
+@@ -36,6 +40,8 @@
+   logic [SEGMENT_BITS-1:0] found_index;
    logic                    out_free;
    logic                    load;
-+  logic                    past_last;
-+  logic                    at_or_past_last;
-+  logic [SEGMENT_BITS-1:0] end_index;
++  logic                    beyond_last;
++  logic [SEGMENT_BITS-1:0] out_end;
  
    // Lowest set bit as a binary tree, seven mux levels deep
    function automatic logic [SEGMENT_BITS:0] lowest_set(input logic [SEGMENTS-1:0] bits);
-@@ -64,6 +71,11 @@
- 
-   assign {found, found_index} = lowest_set(search & segments_from(search_from));
- 
-+  // clip at the last segment
-+  assign past_last = found_index > last;
-+  assign at_or_past_last = found_index >= last;
-+  assign end_index = past_last ? last : found_index;
-+
+@@ -67,6 +73,12 @@
    assign out_free = !out_valid || range_ready;
    assign load = (step == STEP_END) && out_free;
  
-@@ -73,10 +85,10 @@
-       out_valid <= 1'b0;
-     end else begin
-       case (step)
--        STEP_FIRST: step <= found ? STEP_END : STEP_IDLE;
-+        STEP_FIRST: step <= (found && !past_last) ? STEP_END : STEP_IDLE;
++  // Both compares start from registers rather than from the search, which
++  // ends late in the cycle. The last segment holds still while the
++  // extractor is busy, since the sweep keeps its row until then.
++  assign beyond_last = first > last;
++  assign out_end = (out_data[RANGE_BITS-1 -: SEGMENT_BITS] > last) ? last : out_data[RANGE_BITS-1 -: SEGMENT_BITS];
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       step <= STEP_IDLE;
+@@ -76,7 +88,7 @@
+         STEP_FIRST: step <= found ? STEP_END : STEP_IDLE;
          STEP_END: begin
            if (load) begin
 -            step <= (found_index == SEGMENT_BITS'(SEGMENTS - 1)) ? STEP_IDLE : STEP_FIRST;
-+            step <= at_or_past_last ? STEP_IDLE : STEP_FIRST;
++            step <= (beyond_last || found_index == SEGMENT_BITS'(SEGMENTS - 1)) ? STEP_IDLE : STEP_FIRST;
            end
          end
          default: begin
-@@ -104,7 +116,7 @@
-       first <= found_index;
-     end
-     if (load) begin
--      out_data <= {found_index, first, id};
-+      out_data <= {end_index, first, id};
-     end
-   end
+@@ -86,7 +98,7 @@
+         end
+       endcase
  
+-      if (load) begin
++      if (load && !beyond_last) begin
+         out_valid <= 1'b1;
+       end else if (range_ready) begin
+         out_valid <= 1'b0;
+@@ -110,7 +122,7 @@
+ 
+   assign busy = (step != STEP_IDLE) || out_valid;
+   assign range_valid = out_valid;
+-  assign range_data = out_data;
++  assign range_data = {out_end, out_data[RANGE_BITS-SEGMENT_BITS-1:0]};
+   assign range_sent = out_valid && range_ready;
+ 
+ endmodule
 --- a/rtl/rre_slice_sweep.sv
 +++ b/rtl/rre_slice_sweep.sv
 @@ -64,6 +64,7 @@
