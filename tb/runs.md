@@ -67,7 +67,7 @@ The bench check takes at most twelve runs of each bench. The slice's first twelv
 
 ## Results
 
-Run bench-f7ac29e used the benches of commit f7ac29e, built with Verilator 5.046, on the A RTL in `rtl/` and on B's RTL, which is `rtl/` with `eco/range_clip.patch` and `eco/place_ready.patch` applied in a copy. Every run of both benches passes on A with `+stepping=a` and on B with `+stepping=b`, except `sweep_wait_zero`. The B runs tell the steppings apart:
+Run bench-f7ac29e used the benches of commit f7ac29e, built with Verilator 5.046, on the A RTL in `rtl/` and on B's RTL, which is `rtl/` with `eco/range_clip.patch` and `eco/place_ready.patch` applied in a copy, first as of commit bedeb15 and again as of commit 2a3b1d2, which clips each range as it leaves the range register. Every run of both benches passes on A with `+stepping=a` and on both versions of B with `+stepping=b`, except `sweep_wait_zero`. The B runs tell the steppings apart:
 
 | run | A RTL, `+stepping=a` | A RTL, `+stepping=b` | B RTL, `+stepping=b` |
 |---|---|---|---|
