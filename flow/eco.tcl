@@ -62,6 +62,43 @@ proc drop_touched_wires {block cells_before nets_before} {
       dict set touched_nets $name 1
     }
   }
+
+  # The signal nets of each neighbour within the halo lose their wires too:
+  # with them kept, the top's ECO route stopped with DRT-1231 (no access
+  # point) on scan pins of flops beside new cells, on nets it had not touched.
+  set halo 0
+  if {[info exists ::env(ECO_NEIGHBOUR_HALO)]} {
+    set halo [expr {round($::env(ECO_NEIGHBOUR_HALO) * [$block getDbUnitsPerMicron])}]
+  }
+  set neighbours 0
+  if {$halo > 0 && [llength $touched_cells]} {
+    set areas {}
+    foreach name $touched_cells {
+      set box [[$block findInst $name] getBBox]
+      lappend areas [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      foreach area $areas {
+        lassign $area ax0 ay0 ax1 ay1
+        if {$x1 < $ax0 || $x0 > $ax1 || $y1 < $ay0 || $y0 > $ay1} continue
+        incr neighbours
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+            dict set touched_nets [$net getName] 1
+          }
+        }
+        break
+      }
+    }
+  }
   foreach name [dict keys $touched_nets] {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial]} continue
@@ -70,8 +107,8 @@ proc drop_touched_wires {block cells_before nets_before} {
       odb::dbWire_destroy $wire
     }
   }
-  puts [format "eco: %d cells new, moved or resized, %d nets to route again" \
-    [llength $touched_cells] [dict size $touched_nets]]
+  puts [format "eco: %d cells new, moved or resized, %d cells beside them, %d nets to route again" \
+    [llength $touched_cells] $neighbours [dict size $touched_nets]]
   return [dict size $touched_nets]
 }
 

@@ -5,14 +5,14 @@ rre_slice,cell_area_um2,2751.25
 rre_slice,core_area_um2,6466.26
 rre_slice,die_area_um2,7186.86
 rre_slice,excepted_endpoints,0
-rre_slice,exceptions,2
-rre_slice,hold_slack_ns,0.004517
+rre_slice,exceptions,1
+rre_slice,hold_slack_ns,0.008361
 rre_slice,period_ns,1.25
 rre_slice,power_mw,24.1107
-rre_slice,setup_slack_ns,-0.072745
+rre_slice,setup_slack_ns,0.017308
 rre_slice,synth_cells,17842
 rre_slice,timed_endpoints,12660
-rre_slice,wire_length_um,152027
+rre_slice,wire_length_um,129581
 rre_top,bench_descriptor_rate_gps,3.2
 rre_top,bench_max_latency_cycles,7
 rre_top,cell_area_um2,3283.45
