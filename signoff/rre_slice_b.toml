@@ -47,10 +47,11 @@ files = ["tb/rre_tb_pkg.sv", "tb/rre_slice_tb.sv"]
 plusargs = ["+test=clip +seed=14 +stepping=b"]
 
 # Cells, their places, the clock tree, pins and outline stay as in A's
-# final slice. Only wires and vias on the routing layers change, and the
+# final slice, and so does every layer above the slice's M5. The router
+# changes wires and vias on M1 to M5, also on neighbouring nets, and the
 # spares that the ECO takes change their connections.
 [frozen]
 start = "build/rre_slice/12_final.odb"
 keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 reason = "the B stepping is a metal-only respin of A's routed slice"
