@@ -11,7 +11,7 @@ rre_slice,period_ns,1.25
 rre_slice,power_mw,24.1107
 rre_slice,setup_slack_ns,0.017308
 rre_slice,synth_cells,17842
-rre_slice,timed_endpoints,12660
+rre_slice,timed_endpoints,15800
 rre_slice,wire_length_um,129581
 rre_top,bench_descriptor_rate_gps,3.2
 rre_top,bench_max_latency_cycles,7
