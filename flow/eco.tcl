@@ -254,6 +254,25 @@ if {!$repair} {
     unset_dont_use $::env(ECO_HOLD_CELLS)
   }
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+  # New and resized cells keep a site clear on each side. Abutted to the
+  # scan pins of two flops, new hold cells left those pins without an access
+  # point (DRT-1231), whether or not their nets were routed again.
+  if {[info exists ::env(ECO_PADDING)]} {
+    set changed_cells {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $cells_before $name]
+          || [lindex [dict get $cells_before $name] 3] ne [[$inst getMaster] getName]} {
+        lappend changed_cells $name
+      }
+    }
+    if {[llength $changed_cells]} {
+      set_placement_padding -instances [lmap name $changed_cells {sta::find_instance $name}] -left $::env(ECO_PADDING) -right $::env(ECO_PADDING)
+    }
+    puts "eco: [llength $changed_cells] new or resized cells padded"
+  }
+
   # Only new and resized cells move in legalization.
   foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -96,7 +96,7 @@ rre_top.12_eco = $(rre_top.11_route)
 # Setup by threshold-voltage swaps, then repair with delay cells for hold,
 # against the slices' final views
 rre_top.12_eco += ECO_REPAIR=1 ECO_VT_SWAP=1 ECO_VT_MARGIN=5 $(rre_top_FINAL_LIBS) $(call early_views,$(ABSTRACT_DIR))
-rre_top.12_eco += ECO_NEIGHBOUR_HALO=1.0
+rre_top.12_eco += ECO_NEIGHBOUR_HALO=1.0 ECO_PADDING=1
 rre_top.12_eco += ECO_HOLD_CELLS="$(foreach vt,L R,HB1xp67_ASAP7_75t_$(vt) HB2xp67_ASAP7_75t_$(vt))"
 rre_top.12_eco += EARLY_LEF=$(ABSTRACT_EARLY_DIR)/rre_slice.lef FINAL_LEF=$(ABSTRACT_DIR)/rre_slice.lef
 
