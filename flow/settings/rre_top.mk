@@ -93,9 +93,12 @@ rre_top.11_route += LAYER_ADJUSTMENTS="M2:0.1 M3:0.1 M4:0.1 M5:0.1 M6:0.1 M7:0.1
 
 # ECO against the slice's final views
 rre_top.12_eco = $(rre_top.11_route)
-# Setup by threshold-voltage swaps, then repair with delay cells for hold,
-# against the slices' final views
-rre_top.12_eco += ECO_REPAIR=1 ECO_VT_SWAP=1 ECO_VT_MARGIN=5 $(rre_top_FINAL_LIBS) $(call early_views,$(ABSTRACT_DIR))
+# Setup by threshold-voltage swaps against the slices' final views. Repair
+# is off: its router stopped with DRT-1231 (no access point) on the scan
+# pins of u_ahb/ahb_hrdata[24]_reg and u_alloc/free_q[67]_reg, with their
+# neighbours' nets routed again and a site kept clear beside every new cell
+# (runs/closure_second.rst).
+rre_top.12_eco += ECO_REPAIR=0 ECO_VT_SWAP=1 ECO_VT_MARGIN=5 $(rre_top_FINAL_LIBS) $(call early_views,$(ABSTRACT_DIR))
 rre_top.12_eco += ECO_NEIGHBOUR_HALO=1.0 ECO_PADDING=1
 rre_top.12_eco += ECO_HOLD_CELLS="$(foreach vt,L R,HB1xp67_ASAP7_75t_$(vt) HB2xp67_ASAP7_75t_$(vt))"
 rre_top.12_eco += EARLY_LEF=$(ABSTRACT_EARLY_DIR)/rre_slice.lef FINAL_LEF=$(ABSTRACT_DIR)/rre_slice.lef
