@@ -39,6 +39,23 @@ foreach net [$block getNets] {
 }
 puts "final: $renamed nets renamed apart from their instances"
 
+# A buffer that placement puts at an output can leave the old net with the
+# port's name while the port hangs on the buffer's output. In Verilog that
+# net is the port, so cpl_valid got two drivers and a loop: the old net takes
+# the suffix _inside.
+set renamed 0
+foreach port [$block getBTerms] {
+  set net [$block findNet [$port getName]]
+  if {$net ne "NULL" && $net ne [$port getNet]} {
+    if {[$block findNet [$port getName]_inside] ne "NULL"} {
+      error "final: cannot rename net [$port getName], [$port getName]_inside exists"
+    }
+    $net rename [$port getName]_inside
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from their ports"
+
 # The database and DEF go out before extraction, which drops the router's patches.
 write_db $::env(OUTPUT)
 write_def [file rootname $::env(OUTPUT)].def
