@@ -158,3 +158,79 @@ Protocol models
      - The re-arm waits while a descriptor to the row is in S3 to S5 and is dropped only when the row has left the active state or changed generation.
      - murphi pipeline model; top bench run ``test=expiry``
      - pass (model-first, ci-b6484e0)
+
+Layout and timing
+-----------------
+
+These findings come from reading the first whole sign-off run of both levels (run signoff-09ed742) and its flat timing (run own-09ed742).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - result
+   * - LT1
+     - The top's strip does not route: 1,641 router markers and 106 shorts at x 3 to 15 um, y 89 to 127 um, where the descriptor lanes enter the crossbar. The strip was 34 um wide with the SRAM column in it, and its cells stood at 90 to 100% in the 20 um beside the pins.
+     - high
+     - The pin band's routing budget (the plan, Floorplan) shows tracks to spare and cells packed against the pins. The strip is 46 um wide, the die 256.6 x 170.9 um within the goal, and the top is placed routability-driven at a target density of 0.65.
+     - placed density map and global-route overflow of the top; router markers, DRC and LVS in sign-off
+     - global route 0 overflow, router 0 markers after seven passes (pd-cd2a309); top routing passes, one LVS short left at two slice pins (signoff-13e4e5b)
+   * - LT2
+     - The 1.088 um M7 straps exceed the deck's 0.64 um maximum width (M7.W.2, 78 markers).
+     - medium
+     - M7 straps of 0.544 um every 2.7 um, the same copper as before. The bumps stand on staggered 50 um columns.
+     - sign-off DRC and IR of the top; IR split
+     - no M7.W.2 marker; 77 M5 markers at one spot over slice 0; IR 2.58% on VDD at the strip's north SRAM, over 2.0% (signoff-13e4e5b)
+   * - LT3
+     - Settings are one-cycle paths across the die: flat setup -90.4 ps from ``u_regs/cfg_rearm[2]`` through the re-arm adder into slice 1's context SRAM, and -19.6 ps into ``u_slice3`` in the top's own run.
+     - high
+     - Each slice registers the four settings where they enter it, so a setting reaches the sweep one cycle after its register. The interface says when a written setting takes effect.
+     - flat timing; top and slice bench runs that write each setting in mid-traffic
+     - bench runs pass (bench-f7ac29e); flat setup +17.3 ps at SS (own-13e4e5b, was -90.4 ps), top setup met (signoff-13e4e5b)
+   * - LT4
+     - The top's own run and the flat run disagree: -19.6 against -90.4 ps of setup, -7.7 against -14.5 ps of hold out of the slices and -46.3 ps at the top's input ports.
+     - medium
+     - The views time the slice from an ideal edge at its clock pin, with their latest clock arcs only and no OCV at their inputs, and the flat run takes the port budgets from the mean arrival of every register, the slices' included, which ran 100 to 150 ps ahead of the strip's. The H is now balanced against the strip, so both runs see the same skew. The slice's 300 ps budgets bound only its own paths: the view's arcs carry its real delays, so they do not mislead the top.
+     - top sign-off and flat timing from one build
+     - setup met in both; hold -0.9 ps at FF in both, on the same path in ``u_xbar`` (signoff-13e4e5b, own-13e4e5b)
+   * - LT5
+     - Clock slew at TT of 81.1 ps on 19 slice pins and 70.2 ps on 17 top pins, over the 60 ps limit. Top latency 557 ps with 186 ps of skew.
+     - medium
+     - Each SRAM's clock pins hang on a buffer of their own instead of a leaf, whose two extra pins and wire made the slow leaves. The top's trunk buffers stand 75 um apart and only wires over 80 um get repeaters, which took the strip's flops from 594 to 400 ps, and delay stages ahead of the H balance the slices against the strip.
+     - clock slew, latency and skew in sign-off; the clock report of each level by group
+     - slice 56.7 ps, skew 72 ps (signoff-caec10e); top 74.1 ps on 7 pins, strip flops at 400 ps, balanced with the slices (signoff-13e4e5b)
+   * - LT6
+     - 131 slice outputs and 7 top scan outputs are driven straight from logic or flops.
+     - medium
+     - Every output that no buffer or tie cell drives gets a buffer beside its pin at placement, as the inputs already did.
+     - sign-off port buffers
+     - slice pass (signoff-caec10e); top pass (signoff-13e4e5b)
+   * - LT7
+     - Hold misses of -1.1 ps in the slice and up to -7.7 ps at the top, and the ECO stage's repair was off after its router crashed.
+     - medium
+     - The ECO stage repairs setup and hold on extracted parasitics with the slices' final views at the top, hold with delay cells, legalizes only new and resized cells, and routes the touched nets again.
+     - sign-off hold at every corner
+     - slice +8.4 ps at FF (signoff-caec10e); top -0.9 ps at FF with repair off (signoff-13e4e5b)
+   * - LT8
+     - The router stopped after a fixed number of passes with markers left.
+     - medium
+     - The router runs to its own end at both levels and in the ECO stage.
+     - router markers in sign-off
+     - slice 0 markers after 24 passes, top 0 after 7 (pd-cd2a309)
+   * - LT9
+     - Both modes held ``scan_en`` constant, so its tree to every scan flop and clock gate was never timed.
+     - medium
+     - The shift mode leaves ``scan_en`` free, with the tester's budgets of 4 ns each way on the scan ports (the interface, Scan).
+     - sign-off setup and hold in the shift mode
+     - slice shift setup +4.95 ns, ``scan_en`` to a clock gate's SE (signoff-caec10e); top shift setup met (signoff-13e4e5b)
+   * - LT10
+     - The B stepping must be reachable in A's routed slice before its layout closes.
+     - high
+     - B's cones were traced in A's routed slice before the layout closed: every net they read exists, and every spare type they need lies within 15 um (runs/b_reach.rst).
+     - runs/b_reach.rst
+     - global route 0 overflow, router 0 markers after seven passes (pd-cd2a309); top routing passes, one LVS short left at two slice pins (signoff-13e4e5b)0

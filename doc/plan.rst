@@ -181,7 +181,7 @@ M5    north-south 0.048      20.8          3.0            none
 M7    north-south 0.064      15.6          7.4            none
 ===== =========== ========== ============= ============== ============
 
-The 392 descriptor pins need 7 east-west tracks per micron of edge, and the three east-west layers leave 47 after pins and straps (M2 has seven tracks in each 0.27 um row). What the band lacked was room for the pins' vias and the cells' own pin access, since the lane registers and the crossbar's first stage were packed against the pins. The strip is therefore as wide as the goal allows at 3:2, 46 um, and the top is placed routability-driven at a target density of 0.65, so its cells come to 47% of the free area on average and 60 to 65% in the band (run pd-fbe7651).
+The 392 descriptor pins need 7 east-west tracks per micron of edge, and the three east-west layers leave 47 after pins and straps (M2 has seven tracks in each 0.27 um row). What the band lacked was room for the pins' vias and the cells' own pin access, since the lane registers and the crossbar's first stage were packed against the pins. The strip is therefore as wide as the goal allows at 3:2, 46 um, and the top is placed routability-driven at a target density of 0.65, so its cells come to 47% of the free area on average and 60 to 65% in the band (run pd-cd2a309).
 
 Clocking
 ~~~~~~~~

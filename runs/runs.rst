@@ -33,6 +33,15 @@ pd-2d123d8       top      droute   -            -           -          0        
 signoff-09ed742  slice    whole    +0.041       0           -0.001     0          0          55.6 2,713.5
 signoff-09ed742  top      whole    -0.020       -0.066      -0.008     0          1,641      85.9 3,700.0
 pd-499b050       slice    eco      -0.008       -0.028      +0.004     0          0 [9]_     -    -
+pd-cd2a309       slice    groute   +0.031       0           +0.007     0          -          56.1 2,743.6
+pd-cd2a309       slice    droute   -            -           -          0          0 [10]_    56.1 -
+pd-cd2a309       slice    eco      +0.019       0           +0.008     0          0          56.1 2,747.1
+signoff-caec10e  slice    whole    +0.017       0           +0.008     0          0          56.1 2,747.1
+pd-cd2a309       top      10_cts   +0.051       0           +0.010     -          -          79.1 3,700.4
+pd-cd2a309       top      groute   +0.042       0           +0.004     0          -          79.1 3,728.2
+pd-cd2a309       top      droute   -            -           -          0          0 [11]_    79.1 -
+pd-377ceb7       top      eco      +0.057       0           -0.005     0          0 [12]_    79.1 3,728.2
+signoff-13e4e5b  top      whole    +0.058       0           -0.001     0          77 [13]_   79.1 3,728.2
 ================ ======== ======== ============ =========== ========== ========== ========== ==== ==================
 
 .. [1] after the twelfth detailed-route iteration, still falling by 30 to 40 an iteration, when the run was stopped with the session. The top reached 4,488 after its second iteration and was stopped too.
@@ -43,6 +52,10 @@ pd-499b050       slice    eco      -0.008       -0.028      +0.004     0        
 .. [7] 8,727, 1,545, 1,258, 124, 29, 14, 14, 14 and 0 markers in the nine passes, with ``u_context`` moved to the south edge (route_first.rst, Slice floorplan).
 .. [8] 26,841, 10,358, 8,936, 2,817 and 1,692 in the five passes, all but a few in the strip's west edge, with the denser M6 and M7 grid (route_first.rst).
 .. [9] output buffers in the ECO stage: 193 buffers, 388 nets routed again, 459, 77, 64, 1, 1 and 0 markers; the one round of VT swaps (+27.0 ps, hold +2.4 ps) was taken back by the rule then in place.
+.. [10] 9,083, 1,723, 1,453, 221, 105, 75 and 61 markers, then between 27 and 2 for fifteen passes, and 0 in the twenty-fourth (closure_second.rst).
+.. [11] 17,156, 4,379, 3,651, 424, 42, 10 and 0 markers in seven passes with the 46 um strip (closure_second.rst).
+.. [13] sign-off's DRC deck on 94 of 468 windows; routing clean, one LVS short, IR 2.58% on VDD, 123.7 mW; hold is sign-off's worst over every corner.
+.. [12] ECO repair off: with it on, the router stopped with DRT-1231 on two scan pins (closure_second.rst); the figures are the routed database's on extracted parasitics.
 .. [4] after nine passes, the set limit; all in one 30 by 20 um area packed with ``u_rows`` (route_first.rst). Final timing is from parasitics extracted from the routed slice, with the ECO's repair off.
 
 At the top after the tree (pd-1243a42), every failing endpoint started at ``scan_en``. The flow's SDC leaves ``scan_en`` free so that shift paths get their hold repair, and so timed it as a functional input, arriving 625 ps into the 1.25 ns clock. Sign-off holds it constant by case analysis in both modes, so these misses were the flow's alone. The flow's SDC now takes its arrival at the clock edge (an input delay, no exception), and the top came to +4 ps at global route (pd-9fa94b6). Global-route overflow was about 960 gcells in the slice with 0.5 of M2 held back, and none with 0.1 on every layer.
@@ -84,6 +97,20 @@ signoff-09ed742  ``make signoff`` from an empty build folder in a fresh      (th
                  clone: slice FAIL (stale pending rows, hold -1.1 ps, 131
                  unbuffered outputs), top FAIL (routing, DRC, LVS shorts,
                  setup -19.6 ps, hold -7.7 ps); IR 0.39% slice, 1.78% top
+pd-cd2a309       second closure pass at both levels: settings registers,     closure_second.rst
+                 46 um strip, SRAM clock buffers, balanced H, ECO
+                 extraction in a session of its own
+reach-2a3b1d2    B's cones in A's routed slice: 34 nets, all present,        b_reach.rst
+                 spares within 10.2 um
+bench-f7ac29e    both benches with the settings runs and either stepping;    (this table)
+                 A 12 of 12 at each level, coverage 100%, mutants 96.7%;
+                 ``+test=sweep_wait_zero`` fails (a row takes 5 cycles at
+                 ``SWEEP_WAIT`` 0 against 4), listed in tb/runs.md
+bench-b-d2d9c8a  B's slice RTL: bench 15 of 15, coverage 100%, mutants       (this table)
+                 96.7%, control 95%
+ci-d2d9c8a       ``make ci`` passes in a fresh clone with an empty HOME in   (this table)
+                 27 minutes 45 seconds, with the top's ECO and the slice's
+                 sign-off running beside it
 own-09ed742      own checks in the same run: IR split, SLVT share, scan      (this table)
                  shift at both levels, spares, floorplan pass; flat timing
                  fails (setup -90.4 ps at SS into slice 1, hold -14.5 ps

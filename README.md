@@ -8,40 +8,41 @@ The specification is in doc/: [the plan](doc/plan.rst) (architecture, pipeline, 
 
 ## Status
 
-The design is **not signed off**. `make signoff` ran end to end in a fresh clone from an empty build folder (runs `signoff-09ed742` and `own-09ed742`, made from commit 09ed742): both levels to GDS, a whole `signoff run` of each in both modes at every corner, and the project's own checks. Both verdicts were **SIGNOFF FAIL**, partly because rows of signoff/pending that the run had cleared were still listed; signoff/pending now holds exactly the misses of that run. Figures come from the runs the table names; a run is named by its kind and the commit whose files it was made from, and runs/runs.rst lists every run. The runs were made in a clone outside this folder, so sign-off's comparison with the locked limits reported N/A there.
+The slice is **signed off**: a whole `signoff run signoff/rre_slice.toml` gave **SIGNOFF PASS** in both modes at SS, TT and FF (run `signoff-caec10e`, on the slice built from the files of commit cd2a309 and its ECO stage, run `pd-cd2a309`). The top is **not signed off**: its whole run (signoff-13e4e5b) fails on the items that signoff/pending lists, and flat timing across the levels (own-13e4e5b) is given below. These runs were made in the project's own build folder, not yet by `make signoff` from a clean checkout; the last run of that kind is `signoff-09ed742`. A run is named by its kind and the commit whose files it was made from, and runs/runs.rst lists every run.
 
-**RTL freeze** is declared at commit 1a942de, whose RTL every run since was built from. A later RTL change needs a reason from a report, a review or a failing test.
+**RTL freeze** is declared at commit 1a942de. One RTL change came after it, at 2ee73de: each slice registers the four settings where they enter it, because flat timing in run own-09ed742 failed by 90.4 ps on the one-cycle path from the top's registers into slice 1's context SRAM. The outline of the slice stayed as frozen.
 
 | target | limit | slice | top | run |
 |---|---|---|---|---|
-| clock `clk`, setup at SS | 800 MHz (1.25 ns), 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | +41.2 ps (after 126 VT swaps; -7.7 ps as routed) | **-19.6 ps** (5 of 9,402 endpoints), with the slices as their Liberty views | signoff-09ed742 |
-| clock `fab_clk` | 400 MHz, asynchronous | - | met | signoff-09ed742 |
-| hold, every corner | 8 ps uncertainty | **-1.1 ps** at FF (one endpoint), +2.3 ps SS | **-7.7 ps** FF, -4.2 ps TT, -1.6 ps SS | signoff-09ed742 |
-| flat timing across the levels | setup and hold met | - | **-90.4 ps** setup at SS into slice 1's context SRAM; hold out of the slices **-14.5 ps** at SS and -12.9 ps at FF (was -65.4 ps); -46.3 ps on top input ports | own-09ed742 |
-| descriptor rate | 3.2 G/s (0.8 per slice) | 0.8 G/s | 3.2 G/s | signoff-09ed742 |
-| latency, descriptor to placement | at most 9 cycles | 4 cycles inside the slice | 7 cycles | signoff-09ed742 |
-| cells | slice about 22,000, top 14,000 of its own | 17,842 synthesized (`ROWS` = 128), 19,647 placed | 19,907 synthesized, 27,980 placed | signoff-09ed742 |
-| slice utilization | 52% | 52.0% placed; 55.6% after the tree and repair | - | ci-b6484e0; signoff-09ed742 |
-| outline | rectangle; top 3:2, channels at most 12 um | die 97.1 x 74.0 um, core 92.8 x 69.7 um | die 246.4 x 164.2 um, core 242.1 x 159.8 um, channels 11.99 and 10.8 um | signoff-09ed742 |
-| SLVT share | at most 35% of cells | 5.5% | 2.6%; 4.7% over the die's 106,568 cells | own-09ed742 |
-| spares | 2% of cell area, every type within 15 um | 2.03%, worst 11.6 um; the check passes again on the routed slice | 2.03%, worst 11.2 um; passes again on the routed top | sp-3711b04; own-09ed742 |
-| static IR drop | 3% per rail, split 1.0% slice and 2.0% top | 0.39% (2.5 mV) | 1.78% (11.2 mV) with the slices' own power; own IR split passes | signoff-09ed742; own-09ed742 |
-| power at SS | - | 24.1 mW, 20.8 mW of it counted to the three SRAMs | 123.7 mW with the four slices | signoff-09ed742 |
-| coverage | 90% of lines and branches | 100% | 100% | signoff-09ed742 |
-| mutants | 26 of 30, and 14 of 20 in control | 93.3%, control 95% | 93.3%, control 95% | signoff-09ed742 |
-| global-route overflow | none | 0 | 0 | pd-2d123d8 |
-| routing | no marker | 0 | **1,641** router markers at the strip's west edge | signoff-09ed742 |
-| DRC | clean | clean | **281** markers, 78 of them the M7 straps' width | signoff-09ed742 |
-| LVS (traced, the kit has no deck) | clean | clean | **106** shorts at the strip's west edge | signoff-09ed742 |
-| antennas | clean | the kit has no antenna rules | the kit has no antenna rules | signoff-09ed742 |
-| port buffers | a buffer at every port | inputs buffered; **131** outputs driven from logic | inputs buffered; **7** scan outputs driven from flops | signoff-09ed742 |
-| clock tree | H to the slice pins | latency 234 ps, skew 94 ps; **81 ps** clock slew at TT on 19 pins (at most 60) | latency 557 ps, skew 186 ps; **70 ps** clock slew at TT on 17 pins | signoff-09ed742 |
-| scan | chains shifted through | 4 chains of 736 flops, pass on the routed slice | 5 chains, 4,155 flops, pass on the routed top | own-09ed742 |
+| clock `clk`, setup at SS | 800 MHz (1.25 ns), 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | +17.3 ps; +388 ps TT, +550 ps FF | met at SS, TT and FF (the first run's -19.6 ps cleared) | signoff-caec10e; signoff-13e4e5b |
+| clock `fab_clk` | 400 MHz, asynchronous | - | met | signoff-13e4e5b |
+| hold, every corner | 8 ps uncertainty | +8.4 ps at FF, +15.5 ps TT, +21.0 ps SS | **-0.9 ps** at FF on 2 of 9,425 endpoints (a scan path in `u_xbar`); met at SS and TT | signoff-caec10e; signoff-13e4e5b |
+| scan shift, 10 ns, `scan_en` timed | tester 4 ns each way | setup +4.95 ns (`scan_en` to a clock gate) | setup met; hold **-0.9 ps** at FF as in func | signoff-caec10e; signoff-13e4e5b |
+| flat timing across the levels | setup and hold met | - | setup +17.3 ps SS, +285.7 ps FF; hold +22.6 ps SS, **-0.9 ps** FF (the same `u_xbar` scan path); out of the slices +72.7 ps SS, +0.6 ps FF (was -90.4 ps setup and -46.3 ps hold) | own-13e4e5b |
+| descriptor rate | 3.2 G/s (0.8 per slice) | 0.8 G/s | 3.2 G/s | signoff-caec10e; signoff-09ed742 |
+| latency, descriptor to placement | at most 9 cycles | 4 cycles inside the slice | 7 cycles | signoff-caec10e; signoff-09ed742 |
+| cells | slice about 22,000, top 14,000 of its own | 17,918 synthesized, 19,953 placed | 27,214 placed | signoff-caec10e; pd-cd2a309 |
+| slice utilization | 52% | 52.2% of the frozen core at floorplan; 56.1% routed | - | pd-cd2a309; signoff-caec10e |
+| outline | rectangle; top 3:2, channels at most 12 um; goals 7,200 and 44,000 um2 | die 97.1 x 74.0 um (7,187 um2) | die 256.6 x 170.9 um (43,857 um2), strip 46 um | signoff-caec10e; pd-cd2a309 |
+| SLVT share | at most 35% of cells | 4.7% | 2.3% | pd-cd2a309 |
+| static IR drop | 3% per rail, split 1.0% slice and 2.0% top | 0.62% (3.9 mV) | **2.58%** on VDD (16.3 mV) at `u_reissue_stage1`, over the top's 2.0%; VSS within | signoff-caec10e; signoff-13e4e5b |
+| power at SS | - | 24.2 mW, 20.8 mW of it the three SRAMs | 123.7 mW with the four slices | signoff-caec10e; signoff-13e4e5b |
+| coverage | 90% of lines and branches | 100% | 100% | signoff-caec10e; signoff-13e4e5b |
+| mutants | 26 of 30, and 14 of 20 in control | 96.7%, control 95% | 96.7%, control 100% | signoff-caec10e; bench-f7ac29e |
+| global-route overflow | none | 0 | 0 | pd-cd2a309 |
+| routing | no marker | 0 (24 router passes) | 0 (7 router passes) | signoff-caec10e; signoff-13e4e5b |
+| DRC | clean | clean | **77** markers of M5 bends and spacing at one spot over slice 0; the M7 width markers are gone | signoff-caec10e; signoff-13e4e5b |
+| LVS (traced, the kit has no deck) | clean | clean | **1** short: VDD, VSS and the nets into `u_slice3/scan_in[2]` and `u_slice1/cfg_max_reissue[0]` | signoff-caec10e; signoff-13e4e5b |
+| antennas | clean | the kit has no antenna rules | the kit has no antenna rules | signoff-caec10e |
+| port buffers | a buffer at every port | pass | pass | signoff-caec10e; signoff-13e4e5b |
+| clock tree | slew at most 60 ps at TT; port registers within 62.5 ps of the mean | latency 246 ps, skew 72 ps, slew 56.7 ps | H balanced, strip flops at 400 ps; **74.1 ps** slew at TT on 7 of 4,180 pins; one spare flop **75 ps** from the port registers' mean (at most 62.5) | signoff-caec10e; signoff-13e4e5b |
+| B stepping | signed off at A's targets | patched RTL: bench, coverage 100%, mutants 96.7%; ECO not signed off | not run | bench-b-d2d9c8a; runs/b_reach.rst |
 
-Closed: the specification, the protocol models, the reference model, the RTL of every unit (frozen), both testbenches with every review case, the constraints of both modes, scan chains and their shift simulation, spares, both clock trees, routing and GDS of both levels, `make signoff` from a clean checkout, and a whole sign-off run of each level. The slice now routes clean and passes routing, DRC, LVS, IR and signal slew, since its three SRAMs stand in one row along the south edge (runs/route_first.rst). The top passes IR with its new grid (runs/ir_top.rst), structure with its reserved port bits listed, and signal slew and capacitance.
+Closed: the specification, the protocol models, the reference model, the RTL of every unit, both testbenches with every review case and bench runs that write each setting in mid-traffic, the constraints of both modes (the shift mode now times `scan_en` against the tester's budgets), scan chains and their shift simulation, spares, both clock trees, routing to no marker at both levels, and the slice's sign-off. The slice's fixes: output buffers at placement, its SRAMs' clock pins on buffers of their own (clock slew from 81.1 to 56.7 ps), and ECO repair of setup and hold with delay cells (runs/closure_second.rst). The top's strip is 46 um wide and routes to no marker where the first one left 1,641; its M7 straps are of legal width; its H is balanced against the strip, which took the strip's flops from 594 to 400 ps (runs/closure_second.rst, doc/plan.rst). The B stepping's RTL, its reach in A's routed slice (runs/b_reach.rst), the ECO scripts, the layer compare, the spare maps, the hand-off views with their check, and the integration notes (doc/integration.rst) are written.
 
-Open, each in signoff/pending: the slice's one hold endpoint, its clock slew and its output buffers; the top's routing, DRC and LVS shorts at the strip's west edge, where the denser grid left too few tracks, and its M7 straps, which break the deck's maximum width; the top's setup and hold, its clock slew and seven scan outputs; flat timing into slice 1 and out of the slices; the figures to record with the next whole run. The commits after 09ed742 buffer the slice's outputs in its ECO stage: at 499b050 the 193 buffers routed to no marker, but that run's VT swaps were all taken back by a rule that wanted 5 ps of hold, and the slice stayed at -7.8 ps (pd-499b050). The rule now takes back a round only when hold turns negative. Neither change has been through sign-off yet. The ECO stage's timing repair with new buffers stays off, because its router crashed on the old floorplan (runs/route_first.rst). Known weaknesses of the flow: the top's sign-off times hold against the slice views, which give only each output's latest clock path, so hold out of the slices rests on the flat timing; the views carry no OCV on their inputs, so the top's flow keeps 40 ps of setup margin instead.
+Open, each in signoff/pending with its figure and cause: the top's hold of -0.9 ps at FF on two scan paths in `u_xbar`, left because the top's ECO repair is off (its router stops with DRT-1231 on two scan pins, runs/closure_second.rst); 74.1 ps of clock slew on 7 top pins and one spare flop 75 ps from the port registers' mean; 2.58% of static drop on VDD at the north staging SRAM, against the top's 2.0%; one LVS short where the top's wires meet two slice pins; 77 DRC markers of M5 at one spot over slice 0 and the top's figures to record. The B stepping is not signed off: its ECO was developed on the previous A slice, where the patch missed setup by 348 ps and left one router short, and it has not been run on this slice. `make signoff` does not yet build or sign off B. A bench run finds that at `SWEEP_WAIT` 0 a row takes 5 cycles against the 4 the interface gives (tb/runs.md). CI passed in 27 minutes 45 seconds (ci-d2d9c8a), over its 20-minute aim.
 
+## Tools
 ## Tools
 
 The project needs the `signoff` command (the sign-off of this project: only SIGNOFF PASS is signed off), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, the ASAP7 platform files of OpenROAD-flow-scripts in `$FLOW_HOME`, Python 3 with pytest, and rumur with a C compiler for the protocol models.
