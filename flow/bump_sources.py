@@ -6,11 +6,15 @@ import sys
 
 import odb
 
-# Bumps in three rows of five a rail, 50 um apart on each rail, with the
-# VSS columns 25 um east of the VDD columns, centred on the die
+# Bumps in four rows of five a rail. In each row the two rails alternate
+# 25 um apart, and the next row swaps them, so that each rail's bumps form
+# a staggered lattice about 50 um apart. One column stands over the strip's
+# SRAMs, because their current crossed 23 um of M6 from the nearest bump
+# and read the top's worst drop, and it then meets both rails in turn.
+# The rows run through the middles of the two slice rows and of the channel
+# between them, and the last lies under the north edge.
 PITCH = 50.0
 COLUMNS = 5
-ROWS = 3
 PAD = 16.0
 STEP = 2.0
 
@@ -19,12 +23,25 @@ odb.read_db(db, sys.argv[1])
 block = db.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 die = block.getDieArea()
-x_first = (die.dx() / dbu - (COLUMNS - 1) * PITCH - PITCH / 2) / 2
-y_first = (die.dy() / dbu - (ROWS - 1) * PITCH) / 2
-BUMPS = {}
-for name, shift in (("VDD", 0.0), ("VSS", PITCH / 2)):
-    BUMPS[name] = [(round(x_first + shift + column * PITCH, 3), round(y_first + row * PITCH, 3))
-                   for row in range(ROWS) for column in range(COLUMNS)]
+srams = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().getName() == "fakeregfile_64x64"]
+if not srams:
+    raise SystemExit("bump_sources: no SRAM in the strip")
+x_first = sum((box.xMin() + box.xMax()) / 2 for box in srams) / len(srams) / dbu
+slices = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().getName() == "rre_slice"]
+middles = sorted({(box.yMin() + box.yMax()) / 2 / dbu for box in slices})
+if len(middles) != 2:
+    raise SystemExit(f"bump_sources: slice rows at {middles}, not two")
+strap_top = min(max(wire.yMax() for swire in block.findNet(name).getSWires() for wire in swire.getWires()
+                    if not wire.isVia() and wire.getTechLayer().getName() == "M7") for name in ("VDD", "VSS"))
+rows = [middles[0], sum(middles) / 2, middles[1], strap_top / dbu - PAD / 2 - 0.1]
+BUMPS = {"VDD": [], "VSS": []}
+for row, y in enumerate(rows):
+    swap = row % 2 == 1
+    for column in range(COLUMNS):
+        on = round(x_first + column * PITCH, 3)
+        beside = round(x_first - PITCH / 2 + column * PITCH, 3)
+        BUMPS["VSS" if swap else "VDD"].append((on, round(y, 3)))
+        BUMPS["VDD" if swap else "VSS"].append((beside, round(y, 3)))
 
 for name, bumps in BUMPS.items():
     straps = []

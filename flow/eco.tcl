@@ -224,12 +224,66 @@ if {[info exists ::env(ECO_VT_SWAP)] && $::env(ECO_VT_SWAP)} {
     if {![llength $round_swaps]} break
   }
 }
+# Hold misses left by the router: the gates and buffers on each failing
+# path go one threshold voltage slower (SLVT to LVT, LVT to RVT) while
+# setup keeps its margin. Flops stay as they are, because a slower flop
+# needs more hold time at its own scan input, and so does the clock tree.
+if {[info exists ::env(ECO_VT_HOLD)] && $::env(ECO_VT_HOLD)} {
+  set slower_vt {SL L L R}
+  for {set round 0} {$round < 6} {incr round} {
+    set ends [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 5 \
+      -slack_max $::env(ECO_VT_HOLD_MARGIN)]
+    if {![llength $ends]} break
+    set names [dict create]
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        set inst [$pin instance]
+        if {$inst ne "NULL"} {
+          dict set names [get_full_name $inst] 1
+        }
+      }
+    }
+    set round_swaps {}
+    foreach name [dict keys $names] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![regexp {^(.*)_ASAP7_75t_(SL|L)$} [[$inst getMaster] getName] -> base vt]} continue
+      if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $base]} continue
+      set clocked 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clocked 1
+        }
+      }
+      if {$clocked} continue
+      set slower [$db findMaster ${base}_ASAP7_75t_[dict get $slower_vt $vt]]
+      if {$slower eq "NULL"} continue
+      lappend round_swaps [list $inst [$inst getMaster]]
+      $inst swapMaster $slower
+    }
+    puts [format "eco: hold round %d, %d cells to a slower Vt, setup %.1f ps, hold %.1f ps" $round \
+      [llength $round_swaps] [sta::worst_slack -max] [sta::worst_slack -min]]
+    if {[sta::worst_slack -max] < $::env(ECO_VT_MARGIN)} {
+      foreach pair $round_swaps {
+        [lindex $pair 0] swapMaster [lindex $pair 1]
+      }
+      puts [format "eco: hold round %d taken back, setup %.1f ps, hold %.1f ps" $round \
+        [sta::worst_slack -max] [sta::worst_slack -min]]
+      break
+    }
+    foreach pair $round_swaps {
+      set inst [lindex $pair 0]
+      lappend swaps [list [$inst getName] [[$inst getMaster] getName]]
+    }
+    if {![llength $round_swaps]} break
+  }
+}
+
 set stream [open [file rootname $::env(OUTPUT)]_swaps.txt w]
 foreach swap $swaps {
   puts $stream $swap
 }
 close $stream
-puts "eco: [llength $swaps] cells swapped to SLVT"
+puts "eco: [llength $swaps] cells swapped"
 
 # Cells and connections before the repair
 lassign [snapshot $block] cells_before nets_before

@@ -121,10 +121,37 @@ foreach inst [$block getInsts] {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
+source $::env(FLOW_DIR)/clock_gates.tcl
 set_wire_rc -clock -layer $::env(CLOCK_LAYER)
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+
+# Leaf buffers to the middle of their sinks. The tree builder leaves each
+# at a branch point of its own tree, which for the clusters in the middle
+# channel lay up to 48 um away, and one such leaf reached 74 ps of slew.
+set pulled 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  set xs {}
+  set ys {}
+  foreach sink [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$sink getInst] eq $inst} continue
+    lassign [$sink getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} continue
+  lassign [$inst getLocation] x y
+  set master [$inst getMaster]
+  set target_x [expr {int([mean $xs]) - [$master getWidth] / 2}]
+  set target_y [expr {int([mean $ys]) - [$master getHeight] / 2}]
+  if {abs($target_x - $x) + abs($target_y - $y) > $::env(CTS_LEAF_PULL) * $dbu} {
+    $inst setLocation $target_x $target_y
+    incr pulled
+  }
+}
+puts "cts: $pulled leaf buffers moved to their sinks"
 
 # SRAM clock pins beside the nearest leaf of the strip's register tree
 proc under {net root} {
@@ -159,13 +186,10 @@ if {![llength $leaves]} {
 }
 source $::env(FLOW_DIR)/sram_clock.tcl
 sram_clock_buffers $sram_pins $leaves [lindex $::env(CTS_BUFFERS) 0]
-source $::env(FLOW_DIR)/clock_gates.tcl
 balance_clock_gates $strip
 detailed_placement {*}$displacement
 
-# Legalization can move a leaf buffer far from its sinks when the channel
-# rows are full, which left 60 um of wire and 110 ps of clock slew on one
-# leaf, so long clock wires get repeaters.
+# Long clock wires get repeaters
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_LENGTH)
 detailed_placement {*}$displacement

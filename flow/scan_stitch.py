@@ -54,6 +54,12 @@ def serpentine(flops, band):
     return sorted(flops, key=key)
 
 
+def port_distance(flop, name):
+    box = port_net(name).getBPins()[0].getBBox()
+    x, y = flop.getLocation()
+    return abs(x - (box.xMin() + box.xMax()) // 2) + abs(y - (box.yMin() + box.yMax()) // 2)
+
+
 def fresh_net(name):
     net = block.findNet(name)
     suffix = 0
@@ -100,6 +106,14 @@ for clock, numbers in chains_of.items():
     size = -(-len(flops) // len(numbers))
     for index, number in enumerate(numbers):
         chain = serpentine(flops[index * size:(index + 1) * size], band)
+
+        # The ends of a chain are port registers. Where SCAN_ENDS_AT_PORTS
+        # is set, the chain is rotated to end on its flop nearest scan_out,
+        # because a tail far out in a channel sat 75 ps off the other port
+        # registers' clock. The old ends are then joined by one long hop.
+        if os.environ.get("SCAN_ENDS_AT_PORTS") == "1":
+            nearest = min(range(len(chain)), key=lambda k: port_distance(chain[k], f"scan_out[{number}]"))
+            chain = chain[nearest + 1:] + chain[:nearest + 1]
 
         # A chain never ends on a synchroniser's first stage
         while any(fnmatch.fnmatch(chain[-1].getName(), pattern) for pattern in sync_first):

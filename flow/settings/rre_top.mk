@@ -67,7 +67,7 @@ rre_top.7_spares += SPARE_TIE="TIELOx1_ASAP7_75t_R L" SPARE_SHARE=2 SPARE_PITCH=
 rre_top.7_spares += SPARE_CLOCK=clk SPARE_SCAN_ENABLE=scan_en MACRO_HALO=2.16
 
 # stitching and legal placement
-rre_top.8_stitch = SCAN_CHAINS="clk:16,17,18,19 fab_clk:20" SYNC_FIRST_STAGE="*stage1*"
+rre_top.8_stitch = SCAN_CHAINS="clk:16,17,18,19 fab_clk:20" SYNC_FIRST_STAGE="*stage1*" SCAN_ENDS_AT_PORTS=1
 rre_top.9_place = SETUP_MARGIN=0.0 PORT_BUFFER=BUFx2_ASAP7_75t_L PLACE_DISPLACEMENT="2000 400"
 rre_top.9_place += FANOUT_TREE_NETS=scan_en FANOUT_TREE_BUFFER=BUFx12f_ASAP7_75t_L FANOUT_TREE_PITCHES="8 40 200"
 
@@ -85,7 +85,7 @@ rre_top_CTS_INPUTS = $(foreach corner,SS FF TT,$(ABSTRACT_EARLY_DIR)/rre_slice_$
 rre_top.10_cts = $(rre_top_CORNERS) TRUNK_BUFFER=BUFx24_ASAP7_75t_L TRUNK_SPACING=75 H_DELAY_BUFFERS=0 PLACE_DISPLACEMENT="2000 400"
 rre_top.10_cts += H_BALANCE_LIMIT=16 H_BALANCE_STEP=10 SLICE_LATENCY_SS=$(ABSTRACT_EARLY_DIR)/rre_slice_SS_latency.txt
 rre_top.10_cts += CTS_BUFFERS=BUFx12f_ASAP7_75t_L CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_L
-rre_top.10_cts += CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=40 BALANCE_CORNER=SS CLOCK_WIRE_LENGTH=80
+rre_top.10_cts += CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=40 CTS_LEAF_PULL=4 BALANCE_CORNER=SS CLOCK_WIRE_LENGTH=80
 
 # routing on M2 to M7, over the slices on M6 and M7
 rre_top.11_route = $(rre_top_CORNERS) CLOCK_TREE_BUILT=1 SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7
@@ -98,7 +98,7 @@ rre_top.12_eco = $(rre_top.11_route)
 # pins of u_ahb/ahb_hrdata[24]_reg and u_alloc/free_q[67]_reg, with their
 # neighbours' nets routed again and a site kept clear beside every new cell
 # (runs/closure_second.rst).
-rre_top.12_eco += ECO_REPAIR=0 ECO_VT_SWAP=1 ECO_VT_MARGIN=5 $(rre_top_FINAL_LIBS) $(call early_views,$(ABSTRACT_DIR))
+rre_top.12_eco += ECO_REPAIR=0 ECO_VT_SWAP=1 ECO_VT_MARGIN=5 ECO_VT_HOLD=1 ECO_VT_HOLD_MARGIN=3 $(rre_top_FINAL_LIBS) $(call early_views,$(ABSTRACT_DIR))
 rre_top.12_eco += ECO_NEIGHBOUR_HALO=1.0 ECO_PADDING=1
 rre_top.12_eco += ECO_HOLD_CELLS="$(foreach vt,L R,HB1xp67_ASAP7_75t_$(vt) HB2xp67_ASAP7_75t_$(vt))"
 rre_top.12_eco += EARLY_LEF=$(ABSTRACT_EARLY_DIR)/rre_slice.lef FINAL_LEF=$(ABSTRACT_DIR)/rre_slice.lef
