@@ -45,10 +45,22 @@ $(ECO_DIR)/1_synth.odb: $(ECO_DIR)/1_synth.v eco/netlist_db.tcl
 # Changed registers and their cones, on A's final slice. Each round that
 # ends with 3 found a counterexample to its proof and hands it to the next.
 ECO_BASE ?= $(BUILD)/rre_slice/12_final.odb
+ECO_BASE_SPEF ?= $(basename $(ECO_BASE)).spef
 ECO_ROUNDS ?= 20
-eco_env = LIBS_SS="$(LIBS_SS)" SPARE_CELLS="$(rre_slice_SPARE_CELLS)" ECO_IGNORE_PORTS="scan_out*" YOSYS=$(YOSYS)
+eco_env = LIBS_SS="$(LIBS_SS)" SPARE_CELLS="$(rre_slice_SPARE_CELLS)" ECO_IGNORE_PORTS="scan_out*" YOSYS=$(YOSYS) \
+  ECO_SLACK=$(ECO_DIR)/base_slack.txt
 
-$(ECO_DIR)/eco_patch.json: $(ECO_DIR)/1_synth.odb $(ECO_BASE) eco/cones.py eco/netlist.py
+# Slack at A's register outputs: the patch reads those under 300 ps through
+# a spare inverter beside the register.
+$(ECO_DIR)/base_slack.txt: $(ECO_BASE) $(ECO_BASE_SPEF) eco/slack.tcl $(rre_slice_SDC_FILES) $(FLOW_COMMON)
+	@mkdir -p $(ECO_DIR)/logs
+	@echo "== rre_slice_b base slack"
+	@env $(call flow_env,rre_slice) LEVEL_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_DIR)/reports CLOCK_TREE_BUILT=1 \
+	  INPUT=$(ECO_BASE) ECO_BASE_SPEF=$(ECO_BASE_SPEF) OUTPUT=$@ \
+	  $(OPENROAD) -exit -no_init -no_splash eco/slack.tcl > $(ECO_DIR)/logs/base_slack.log 2>&1 \
+	  || { tail -n 30 $(ECO_DIR)/logs/base_slack.log; rm -f $@; exit 1; }
+
+$(ECO_DIR)/eco_patch.json: $(ECO_DIR)/1_synth.odb $(ECO_BASE) $(ECO_DIR)/base_slack.txt eco/cones.py eco/netlist.py
 	@echo "== rre_slice_b cones"
 	@rm -f $@ $@.examples
 	@for round in $$(seq $(ECO_ROUNDS)); do \

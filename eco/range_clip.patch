@@ -27,15 +27,17 @@ B stepping: clip each missing range at the request's last segment
      .range_valid (range_valid),
 --- a/rtl/rre_slice_range.sv
 +++ b/rtl/rre_slice_range.sv
-@@ -3,7 +3,10 @@
+@@ -2,8 +2,11 @@
+ // Each range takes two passes through one shared lowest-set-bit encoder: the
  // first finds the next zero at or after the search position, the second the
  // end of its run (the next one, looked up in the row shifted down by one so
- // that the run's last zero is found directly). A range waits in the output
+-// that the run's last zero is found directly). A range waits in the output
 -// register until the top takes it. Ranges run to segment 127.
-+// register until the top takes it. Each range is clipped at the request's last
-+// segment as it leaves the register, and a range that starts beyond it is
-+// dropped instead of loaded, so a row that misses nothing up to the last
-+// segment gives no range.
++// that the run's last zero is found directly). A third cycle puts the range
++// out, and it waits in the output register until the top takes it. Segments
++// beyond the request's last one never arrive, so only the run that reaches
++// segment 127 can pass the last segment. The third cycle sets that run's end
++// to the last segment, or drops the run if it starts beyond it.
  module rre_slice_range
    import rre_pkg::*;
  (
@@ -47,55 +49,71 @@ B stepping: clip each missing range at the request's last segment
    input  logic [SLICE_ID_BITS-1:0]  id,
    output logic                      busy,
  
-@@ -36,6 +40,8 @@
+@@ -24,6 +28,7 @@
+   localparam logic [1:0] STEP_IDLE = 2'd0;
+   localparam logic [1:0] STEP_FIRST = 2'd1;
+   localparam logic [1:0] STEP_END = 2'd2;
++  localparam logic [1:0] STEP_OUT = 2'd3;
+ 
+   logic [1:0]              step;
+   logic [SEGMENT_BITS-1:0] position;
+@@ -36,6 +41,12 @@
    logic [SEGMENT_BITS-1:0] found_index;
    logic                    out_free;
    logic                    load;
++  logic                    final_run;
 +  logic                    beyond_last;
-+  logic [SEGMENT_BITS-1:0] out_end;
++
++  // Kept as a net, so that the metal-only ECO builds the clip from the
++  // registers rather than from the ready input's logic.
++  (* keep *) logic         clip_end;
  
    // Lowest set bit as a binary tree, seven mux levels deep
    function automatic logic [SEGMENT_BITS:0] lowest_set(input logic [SEGMENTS-1:0] bits);
-@@ -67,6 +73,12 @@
+@@ -67,6 +78,13 @@
    assign out_free = !out_valid || range_ready;
    assign load = (step == STEP_END) && out_free;
  
-+  // Both compares start from registers rather than from the search, which
-+  // ends late in the cycle. The last segment holds still while the
-+  // extractor is busy, since the sweep keeps its row until then.
-+  assign beyond_last = first > last;
-+  assign out_end = (out_data[RANGE_BITS-1 -: SEGMENT_BITS] > last) ? last : out_data[RANGE_BITS-1 -: SEGMENT_BITS];
++  // The clip reads the range register and the last segment only. The
++  // search ends late in the cycle, the step, position and first registers
++  // start its paths, and the range register drives the ports.
++  assign final_run = &out_data[RANGE_BITS-1 -: SEGMENT_BITS];
++  assign beyond_last = out_data[RANGE_BITS-SEGMENT_BITS-1 -: SEGMENT_BITS] > last;
++  assign clip_end = (step == STEP_OUT) && final_run;
 +
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        step <= STEP_IDLE;
-@@ -76,7 +88,7 @@
+@@ -76,9 +94,10 @@
          STEP_FIRST: step <= found ? STEP_END : STEP_IDLE;
          STEP_END: begin
            if (load) begin
 -            step <= (found_index == SEGMENT_BITS'(SEGMENTS - 1)) ? STEP_IDLE : STEP_FIRST;
-+            step <= (beyond_last || found_index == SEGMENT_BITS'(SEGMENTS - 1)) ? STEP_IDLE : STEP_FIRST;
++            step <= STEP_OUT;
            end
          end
++        STEP_OUT: step <= final_run ? STEP_IDLE : STEP_FIRST;
          default: begin
-@@ -86,7 +98,7 @@
+           if (start) begin
+             step <= STEP_FIRST;
+@@ -86,7 +105,7 @@
          end
        endcase
  
 -      if (load) begin
-+      if (load && !beyond_last) begin
++      if (step == STEP_OUT && !(final_run && beyond_last)) begin
          out_valid <= 1'b1;
        end else if (range_ready) begin
          out_valid <= 1'b0;
-@@ -110,7 +122,7 @@
+@@ -105,6 +124,8 @@
+     end
+     if (load) begin
+       out_data <= {found_index, first, id};
++    end else if (clip_end) begin
++      out_data[RANGE_BITS-1 -: SEGMENT_BITS] <= last;
+     end
+   end
  
-   assign busy = (step != STEP_IDLE) || out_valid;
-   assign range_valid = out_valid;
--  assign range_data = out_data;
-+  assign range_data = {out_end, out_data[RANGE_BITS-SEGMENT_BITS-1:0]};
-   assign range_sent = out_valid && range_ready;
- 
- endmodule
 --- a/rtl/rre_slice_sweep.sv
 +++ b/rtl/rre_slice_sweep.sv
 @@ -64,6 +64,7 @@

@@ -97,14 +97,17 @@ for position in range(len(gates)):
     if not points:
         points = [centre(insts[endpoint["inst"]].getBBox()) for endpoint in patch["endpoints"]]
     places[position] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+# A tap inverter stays at the register it reads.
 for _ in range(30):
     for position in range(len(gates)):
+        if gates[position].get("tap"):
+            continue
         points = fixed[position] + [places[other] for other in neighbours[position]]
         if points:
             places[position] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
 taken = {}
-for position in sorted(range(len(gates)), key=lambda item: (-len(fixed[item]), item)):
+for position in sorted(range(len(gates)), key=lambda item: (not gates[item].get("tap"), -len(fixed[item]), item)):
     label = gates[position]["type"]
     choices = [spare for spare in spares.get(label, []) if spare[0] not in taken.values()]
     if not choices:
@@ -125,7 +128,7 @@ for _ in range(10):
     better = False
     for first in range(len(gates)):
         for second in range(first + 1, len(gates)):
-            if gates[first]["type"] != gates[second]["type"]:
+            if gates[first]["type"] != gates[second]["type"] or gates[first].get("tap") or gates[second].get("tap"):
                 continue
             before = length(first, taken[first]) + length(second, taken[second])
             taken[first], taken[second] = taken[second], taken[first]
