@@ -73,11 +73,13 @@ xcheck:
 ci: pytest lint xcheck bench place-slice check-place-slice check-floorplan-slice check-spares-slice early
 
 # every level from a clean checkout to GDS, the signoff command, then the project's own checks
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures)
+SIGNOFF_FLAGS ?=
 # Every step runs whatever an earlier one found, and the target fails if any did.
 signoff: final-slice final-top
 	status=0; \
-	$(SIGNOFF) run signoff/rre_slice.toml || status=1; \
-	$(SIGNOFF) run signoff/rre_top.toml || status=1; \
+	$(SIGNOFF) run signoff/rre_slice.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/rre_top.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k check-own check-own-bad check-spares-slice check-spares-top check-floorplan-slice || status=1; \
 	exit $$status
 

@@ -233,4 +233,4 @@ These findings come from reading the first whole sign-off run of both levels (ru
      - high
      - B's cones were traced in A's routed slice before the layout closed: every net they read exists, and every spare type they need lies within 15 um (runs/b_reach.rst).
      - runs/b_reach.rst
-     - global route 0 overflow, router 0 markers after seven passes (pd-cd2a309); top routing passes, one LVS short left at two slice pins (signoff-13e4e5b)0
+     - every one of the 34 nets present, spares of each type within 10.2 um (reach-2a3b1d2)

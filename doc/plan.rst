@@ -186,26 +186,26 @@ The 392 descriptor pins need 7 east-west tracks per micron of edge, and the thre
 Clocking
 ~~~~~~~~
 
-``clk`` enters the north edge above the channel between the slice columns and runs down it to the middle channel, where it splits into an H whose four ends are the slice clock pins, at the middle of each slice's edge that faces the middle channel. A separate branch from the same root feeds the strip. Delay stages ahead of the H, added one at a time once the strip's tree is built, bring the slices' flops to the mean arrival of the strip's flops at SS within half a stage, counting the slice's own mean arrival from its clock pin (186 ps at SS, from its view). With the first tree the strip's flops ran 100 to 150 ps behind the slices', which cost every path from the strip into a slice that much setup and took the flat run's hold at the top's input ports to -46 ps. Each SRAM's clock pins hang on a buffer of their own beside the SRAM, driven from the net above the nearest leaf, since on the leaf itself they took it to 85 ps of slew at TT. ``fab_clk`` enters at the north-west corner beside the AHB slave.
+``clk`` enters the north edge above the channel between the slice columns and runs down it to the middle channel, where it splits into an H whose four ends are the slice clock pins, at the middle of each slice's edge that faces the middle channel. A separate branch from the same root feeds the strip. Delay stages ahead of the H, added one at a time once the strip's tree is built, bring the slices' flops to the mean arrival of the strip's flops at SS within half a stage, counting the slice's own mean arrival from its clock pin (186 ps at SS, from its view). With the first tree the strip's flops ran 100 to 150 ps behind the slices', which cost every path from the strip into a slice that much setup and took the flat run's hold at the top's input ports to -46 ps. Each SRAM's clock pins hang on a buffer of their own beside the SRAM, driven from the net above the nearest leaf, since on the leaf itself they took it to 85 ps of slew at TT. The tree builder leaves each leaf buffer at a branch point of its own tree, which for the few clusters of flops in the middle channel lay up to 48 um from their sinks, and one such leaf reached 74 ps of slew. Every leaf buffer of the top that stands more than 4 um from the middle of its sinks is therefore moved there before legalization. ``fab_clk`` enters at the north-west corner beside the AHB slave.
 
 Power
 ~~~~~
 
 The slice uses M1 to M5 with supply pins on M5. The top uses M1 to M7, with M6 and M7 straps over the whole die joined to the slices' M5 pins, and supply pins on M7. The static IR limit of 3% of 0.63 V per rail is split as 1.0% in the slice and 2.0% at the top, with each SRAM taken at 2.5 mW.
 
-The top's supply comes from bumps about 50 um apart on each rail, and each bump's 16 um pad lands on every M7 strap of its rail below it. M6 and M7 run over the whole die, slices included, so that a slice draws on its neighbours' bumps as well as its own. M6 straps are 0.288 um wide every 2.7 um, M7 straps 0.544 um wide every 2.7 um, and M5 straps in the strip and channels every 2.7 um. The first M7 straps were 1.088 um wide every 5.4 um, which broke the deck's maximum width of 0.64 um (M7.W.2), so they were halved and doubled in number for the same copper. The bumps stand in three rows of five on each rail, with the VSS columns 25 um east of the VDD columns. At the metal's sheet resistance (0.38 and 0.40 ohm a square on M6 and M7), the first grid, whose straps over each slice stopped at its edge, read 11% of drop in sign-off. runs/ir_top.rst records how the grid was sized. The slices' and SRAMs' own grids only join the core straps above their supply pins. Their halo is half the rows' own, because a wider one cut the vias of the rails at the rows' edge, and a row of the middle channel then hung on its M1 rail alone.
+The top's supply comes from bumps about 50 um apart on each rail, and each bump's 16 um pad lands on every M7 strap of its rail below it. M6 and M7 run over the whole die, slices included, so that a slice draws on its neighbours' bumps as well as its own. M6 straps are 0.288 um wide every 2.7 um, M7 straps 0.544 um wide every 2.7 um, and M5 straps in the strip and channels every 2.7 um. The M5 straps stop at the slices, whose own M5 straps stand 2.5 um off the top's: drawn across a slice, the top's straps touched its M5 signal wires, which gave 77 M5 markers and a short between the rails in run signoff-13e4e5b. The first M7 straps were 1.088 um wide every 5.4 um, which broke the deck's maximum width of 0.64 um (M7.W.2), so they were halved and doubled in number for the same copper. The bumps stand in four rows of five on each rail. Along a row the two rails alternate 25 um apart, and the next row swaps them, so that each rail's bumps form a staggered lattice with neighbours about 50 um apart. One column stands over the strip's SRAMs, and the rows run through the middles of the two slice rows, of the channel between them and just under the north edge. With three aligned rows the north SRAM's current crossed 23 um of M6 from the nearest VDD bump and read 2.58% of drop (run signoff-13e4e5b). Sign-off feeds each slice's current into the middle of each of its M5 supply pins, so the rows through the slices' middles sit where its model draws most. At the metal's sheet resistance (0.38 and 0.40 ohm a square on M6 and M7), the first grid, whose straps over each slice stopped at its edge, read 11% of drop in sign-off. runs/ir_top.rst records how the grid was sized. The slices' and SRAMs' own grids only join the core straps above their supply pins. Their halo is half the rows' own, because a wider one cut the vias of the rails at the rows' edge, and a row of the middle channel then hung on its M1 rail alone.
 
 Slice views at the top
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The top is built as far as detailed routing on views of the slice written after its clock tree, with parasitics estimated from placement, so that it need not wait for the slice's routing. From its ECO stage on it is timed against views of the routed and extracted slice, and repaired and rerouted where they differ. Each Liberty view is written in a session with one corner loaded, from an SDC without the outside driver, which write_timing_model would count into every arc. write_timing_model keeps only the latest path from the clock to each output, so each view also gets an early copy whose clock arcs sit at each output's earliest arrival in the slice, and the top's flow times hold with it. Sign-off times the top against the views alone, so hold out of the slices is judged by the flat timing across both levels. The views carry no OCV and assume a sharp edge at their inputs, so the top's flow keeps 40 ps of setup margin and holds every net to 150 ps of slew.
 
-The slice's LEF covers M1 to M4 over the whole outline, less a window of 0.08 um round each pin, so it depends on the outline and pins alone: the early and final LEFs are equal, and the ECO stage stops if they are not. M5 stays open in the LEF, because pdngen joins no strap to a pin on a layer that the LEF obstructs anywhere. The top lays the M5 cover itself, as routing blockages after its grid, less the same windows round the slice's M5 pins. The router takes a cover as wide metal, which asks 0.072 um of space on M4 and M5, hence 0.08 um; on M4 the windows of neighbouring pins merge into a strip 0.176 um deep along the west edge, where M4 runs only east to west, into the pins. The top's wires so cross the slices on M6 and M7 only, and meet a slice only at its pins.
+The slice's LEF covers M1 to M4 over the whole outline, less a window of 0.08 um round each pin, so it depends on the outline and pins alone: the early and final LEFs are equal, and the ECO stage stops if they are not. M5 stays open in the LEF, because pdngen joins no strap to a pin on a layer that the LEF obstructs anywhere. The top lays the M5 cover itself, as routing blockages ahead of its grid, less the same windows round the slice's M5 pins, so that its own M5 straps stop at each slice as well. The router takes a cover as wide metal, which asks 0.072 um of space on M4 and M5, hence 0.08 um; on M4 the windows of neighbouring pins merge into a strip 0.176 um deep along the west edge, where M4 runs only east to west, into the pins. The top's wires so cross the slices on M6 and M7 only, and meet a slice only at its pins.
 
 Test structures
 ---------------
 
-Scan flops are SDFHx1 to SDFHx4, swapped in by an odb script because scan_replace fails on ASAP7, and stitched after placement. Each slice has four chains, and the top has four ``clk`` chains and one ``fab_clk`` chain. No chain crosses a clock domain or a level, and none ends on a synchroniser's first stage.
+Scan flops are SDFHx1 to SDFHx4, swapped in by an odb script because scan_replace fails on ASAP7, and stitched after placement. Each slice has four chains, and the top has four ``clk`` chains and one ``fab_clk`` chain. No chain crosses a clock domain or a level, and none ends on a synchroniser's first stage. A chain's first and last flops are port registers, so at the top each chain is turned to end on its flop nearest its ``scan_out`` pin. Stitched by location alone, chain 19 ended on a spare flop 100 um away in the north channel, whose clock came 75 ps after the port registers' mean.
 
 Spare cells are 2% of each level's cell area (NAND2, NOR2, INV, AOI22, OAI22, XNOR2 and scan flops), placed after global placement in clusters on a grid of at most 12 um over the bitmap, range and FIFO-control logic, so that every type lies within 15 um of any point there. A cluster holds one x1 RVT cell of each type and a tie cell, 1.094 um2 in all. The grid sets the number of clusters, and where 2% of the cell area needs more, the extra clusters go to the centres of the grid squares with the most logic, since a square's centre is its farthest point from the grid. A cluster whose grid point falls on a macro moves to the nearest free spot. In the slice the covered logic is ``u_merge``, ``u_retire``, ``u_range`` and the FIFO control of ``u_place`` (its index, level, pending and stall registers and the entry clock gates). At the top it is the placement output registers and ``u_cpl_merge`` and ``u_reissue_merge``. Buffers that placement repair adds later on long nets are not counted as covered logic, because an ECO never patches them.
 
