@@ -274,7 +274,9 @@ Reissue ranges
 
 In B every range is clipped at the request's last segment L. The ranges of an expiry are the runs of consecutive missing segments among segments 0 to L, lowest first, so no range starts or ends beyond L. A run that continues past L ends at L, and the segments beyond L, which never arrive because their descriptors are out of range, give no range of their own. A request whose last segment is 127 gets exactly the ranges of the A stepping.
 
-A row that misses nothing at or below L gives no range. An active request always misses a segment there, since it would otherwise be done, so every expiry of B still sends at least one range. The reissue count, ``EXPIRIES``, the re-arm once the last range has gone and the order rules are as in A. ``RANGES`` counts the clipped ranges, which means one range fewer than in A for each expiry of a request whose last segment is below 127.
+A row that misses nothing at or below L gives no range. An active request always misses a segment there, since it would otherwise be done, so every expiry of B still sends at least one range. The reissue count, ``EXPIRIES``, the re-arm once the last range has gone and the order rules are as in A. ``RANGES`` counts the ranges that leave, so it counts one range fewer than in A for each expiry in which segment L has arrived and L is below 127, because A's last range then starts beyond L.
+
+Each slice puts out at most one range every three cycles in B, against two in A, because the range extractor spends a third cycle on every range to make the clip from its registers. The time that an expiry's ranges take to leave (Deadlines, expiry and reissue) therefore grows by up to half.
 
 ================ =========================== ========================= =====================
 last segment     missing at the expiry       A stepping                B stepping
