@@ -1,0 +1,44 @@
+Third closure pass
+==================
+
+This pass took the top's remaining misses of run signoff-13e4e5b to their causes, and rebuilt both levels with ``make signoff`` in a clean clone. The slice's files did not change, so it came out as before. The top was rebuilt from its grid onwards.
+
+M5 over the slices
+------------------
+
+The 77 M5 markers (M5.AUX.3 and M5.S.1) and the one LVS short all lay over the slices. The top's core grid drew its M5 straps across the whole die, slices included, 2.5 um off the slice's own M5 straps and so over the slice's M5 signal wires. Where a slice wire ran or jogged under a strap the two merged, which gave the bends, the spacing markers and a short between the rails and two slice nets. The top already laid the slice's M5 cover as routing blockages, but only after its grid. The blockages now go down first, so the top's M5 straps stop at each slice, and the slice is joined from M6 at its M5 supply pins as before:
+
+.. code-block:: text
+
+   M5 supply shapes over slice 0      before   after
+   VDD straps                         52       0
+   VDD vias M5-M6                     1,570    442 (all on the slice's pins)
+
+Scan chain ends
+---------------
+
+The one register off the port registers' clock was ``spare_22_28_sdfh``, 75 ps after their mean. It was a spare flop in the north channel, 100 um from the strip, and it was the last flop of chain 19, so it drove ``scan_out[19]`` and counted as a port register. The stitcher orders each chain by location, and the chain's last row ended wherever the serpentine did. At the top each chain is now rotated to end on its flop nearest its ``scan_out`` pin (chain 19 now ends on ``u_regs/tick_div_q[9]_reg``, beside the pin). The slice's chains are unchanged, and so is its stitched database, byte for byte.
+
+Clock leaves
+------------
+
+The 74.1 ps of clock slew came from one leaf, ``clkbuf_leaf_179``, whose 13 flops lay in the middle channel at x 87 to 120 um while the buffer stood at x 148 um. The tree builder leaves each leaf buffer at a branch point of its own tree, and for the few clusters in the middle channel those lay up to 48 um from the sinks. The channel was nearly empty there (2 to 22% of its area), so legalization was not the cause, as the earlier comment in the tree script had it. Every leaf buffer more than 4 um from the middle of its sinks now moves there before legalization, 21 of 206, and after the tree the farthest stands 3.7 um off.
+
+Bumps and the drop at the north SRAM
+------------------------------------
+
+The 2.58% on VDD was at ``u_reissue_stage1``'s SRAM. The current file of that run showed its supply arriving along the M6 straps from the bump column 23 um to the west, about 0.6 mA a strap. Sign-off also feeds each slice's current into the middle of each of its supply pins, which put the slices' worst points on two lines through the slice rows' middles. The bumps now stand in four rows of five a rail, with the rails alternating 25 um apart along each row and swapping from row to row, one column over the SRAMs and the rows through the slice rows' middles, the middle channel and the north edge. Sign-off's IR check alone, run on the previous layout with each plan, read:
+
+================================================ ============== ==============
+bump plan                                        VDD            VSS
+================================================ ============== ==============
+three aligned rows, 50 um (signoff-13e4e5b)      2.58% (SRAM)   1.74% (slice)
+four rows, 42.7 um                               2.30% (SRAM)   2.16% (slice)
+four rows, VDD column over the SRAMs             2.16% (slice)  2.43% (SRAM)
+staggered lattice, column over the SRAMs         1.86% (SRAM)   1.73% (SRAM)
+================================================ ============== ==============
+
+Hold
+----
+
+The top missed hold by 0.9 ps at FF on a scan path in ``u_xbar`` and its ECO stage's repair stays off. The ECO stage now swaps the gates and buffers on each path that misses hold by less than 3 ps to the next slower threshold voltage, which keeps footprints and wires, while setup keeps 5 ps. Flops and clock buffers are left alone: the first trial also swapped a repeater on the strip's clock branch and a scan flop, and hold fell from -4.8 to -10.2 ps. On the previous routed top the stage then took the worst hold that it sees from -4.8 to -1.6 ps with two buffers. What is left there are flop-to-flop scan paths with no gate between them. A trial of the repair with delay cells, in which the router would route a net again when it reported a pin without an access point, stopped in its first pass after 11 minutes at 10% on three threads and was not run to its end.
