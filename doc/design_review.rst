@@ -234,3 +234,47 @@ These findings come from reading the first whole sign-off run of both levels (ru
      - B's cones were traced in A's routed slice before the layout closed: every net they read exists, and every spare type they need lies within 15 um (runs/b_reach.rst).
      - runs/b_reach.rst
      - every one of the 34 nets present, spares of each type within 10.2 um (reach-2a3b1d2)
+
+The second closure pass left the top with the misses of run signoff-13e4e5b. These are their causes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - result
+   * - LT11
+     - 77 M5 markers and a short between the rails and two slice nets, all over the slices. The top's M5 straps crossed the slices 2.5 um off the slice's own straps and touched its M5 signal wires.
+     - high
+     - The slice's M5 cover goes down as routing blockages ahead of the top's grid, so the top's M5 straps stop at each slice.
+     - sign-off DRC and LVS of the top
+     - clean (signoff-d2398d9)
+   * - LT12
+     - A spare flop 75 ps off the port registers' clock: it ended scan chain 19, 100 um from its ``scan_out`` pin.
+     - medium
+     - Each top chain is rotated to end on its flop nearest its ``scan_out`` pin.
+     - sign-off port skew; scan shift simulation
+     - port registers within 30.7 ps; every chain shifts (signoff-d2398d9, own-d2398d9)
+   * - LT13
+     - 74.1 ps of clock slew on one top leaf, whose buffer stood 41 um from its flops in the middle channel.
+     - medium
+     - Leaf buffers more than 4 um from the middle of their sinks move there before legalization.
+     - sign-off clock slew
+     - 25.5 ps at TT (signoff-d2398d9)
+   * - LT14
+     - 2.58% of VDD drop at the north SRAM, whose supply crossed 23 um of M6 from the nearest bump.
+     - medium
+     - Bumps on a staggered lattice with a column over the strip's SRAMs and rows through the slice rows' middles.
+     - sign-off IR; IR split
+     - 1.86% VDD, 1.74% VSS (signoff-d2398d9)
+   * - LT15
+     - Hold at FF out of slice 3 into ``u_place_out3``'s north-channel registers, whose clock comes 124 ps after the slice's flops; the top's ECO cannot add delay cells while its router stops with DRT-1231.
+     - medium
+     - Vt swaps for hold in the ECO stage (gates and buffers only); delay cells or the registers' placement still to come.
+     - flat timing
+     - -2.4 ps at FF, open (own-d2398d9)
+

@@ -5,7 +5,7 @@ Wanaka-RRE reaches the NIC top as one hardened macro, ``rre_top``, which holds f
 
 We hand off the slice's views as well as the top's, because timing across the two levels needs the slice's netlist and parasitics (What the views leave out).
 
-The design is not signed off yet. Every figure below comes from the run it names, and the table of runs lists them all.
+Both levels of A pass sign-off, and flat timing across them misses hold at FF by 2.4 ps. B is not signed off. Every figure below comes from the run it names, and the table of runs lists them all.
 
 Views
 -----
@@ -70,7 +70,7 @@ clock       functional     scan shift  use
 ``fab_clk`` 2.5 ns         10 ns       AHB-Lite slave, asynchronous to ``clk``
 =========== ============== =========== ===========================================================
 
-``clk`` reaches the top's registers after 557 ps with 186 ps of skew (signoff-09ed742), so the NIC's registers that face the block should be clocked near that arrival.
+``clk`` reaches the top's registers after 399 ps at SS, and its port registers lie within 30.7 ps of their mean (signoff-d2398d9), so the NIC's registers that face the block should be clocked near that arrival.
 
 Both resets are asynchronous at their pins and synchronised inside (Wanaka-RRE interface, Resets). Each needs only a minimum low time, since the block bounds its own path from the pin to the synchroniser to one ``clk`` period and checks no hold there.
 
@@ -148,19 +148,19 @@ In shift mode ``scan_en`` is not held, so its tree is timed against the 10 ns sh
 Supplies, bumps and IR drop
 ---------------------------
 
-The top's supply pins are its M7 straps, ``VDD`` and ``VSS``, which the LEF lists as the pins of each rail. M6 and M7 run over the whole die, slices included, and join the slices' own M5 supply pins (Wanaka-RRE plan, Power). The grid is built for bumps on each rail about 50 um apart, three rows of five a rail centred on the die, with the ``VSS`` columns 25 um east of the ``VDD`` columns. Each bump's 16 um pad must land on every M7 strap of its rail beneath it, because sign-off feeds the grid at those straps (``flow/bump_sources.py`` gives the points from the routed top). The NIC's bump map should give the block these bumps or closer ones.
+The top's supply pins are its M7 straps, ``VDD`` and ``VSS``, which the LEF lists as the pins of each rail. M6 and M7 run over the whole die, slices included, and join the slices' own M5 supply pins (Wanaka-RRE plan, Power). The grid is built for bumps on each rail about 50 um apart: four rows of five a rail, the rails alternating 25 um apart along each row and swapping from row to row, with one column over the strip's SRAMs (Wanaka-RRE plan, Power). Each bump's 16 um pad must land on every M7 strap of its rail beneath it, because sign-off feeds the grid at those straps (``flow/bump_sources.py`` gives the points from the routed top). The NIC's bump map should give the block these bumps or closer ones.
 
 The static IR limit is 3% of 0.63 V per rail, with each SRAM taken at 2.5 mW. Since the drops of the two levels add, it is split as 1.0% in the slice and 2.0% at the top. Drop in the package and bumps is outside this budget.
 
 ======== ========= ============================================== ================
 level    share     measured                                       run
 ======== ========= ============================================== ================
-slice    1.0%      0.39% (2.5 mV)                                 signoff-09ed742
-top      2.0%      1.78% (11.2 mV), with the slices' own power    signoff-09ed742
-both     3%        the split check passes                         own-09ed742
+slice    1.0%      0.62% (3.9 mV)                                 signoff-d2398d9
+top      2.0%      1.86% (11.7 mV), with the slices' own power    signoff-d2398d9
+both     3%        the split check passes                         own-d2398d9
 ======== ========= ============================================== ================
 
-The top draws 123.7 mW at SS with its four slices (signoff-09ed742).
+The top draws 123.7 mW at SS with its four slices (signoff-d2398d9).
 
 What the views leave out
 ------------------------
@@ -181,21 +181,21 @@ Timing
      - top
      - run
    * - setup at SS, ``clk`` at 800 MHz
-     - +41.2 ps
-     - -19.6 ps (5 endpoints), with the slices as their views
-     - signoff-09ed742
+     - +17.3 ps
+     - +57.1 ps, with the slices as their views
+     - signoff-d2398d9
    * - hold, every corner
-     - -1.1 ps at FF
-     - -7.7 ps at FF
-     - signoff-09ed742
+     - +8.4 ps at FF
+     - +3.7 ps at FF
+     - signoff-d2398d9
    * - flat setup at SS
      - -
-     - -90.4 ps into slice 1's context SRAM
-     - own-09ed742
+     - +17.3 ps
+     - own-d2398d9
    * - flat hold
      - -
-     - -14.5 ps out of the slices at SS and -12.9 ps at FF, and -46.3 ps from a top scan input
-     - own-09ed742
+     - +23.0 ps at SS; -2.4 ps at FF on two paths out of slice 3 into ``u_place_out3``
+     - own-d2398d9
    * - latency, descriptor to placement
      - 4 cycles inside the slice
      - 7 cycles (9 allowed)
@@ -205,7 +205,7 @@ Timing
      - 3.2 G/s
      - signoff-09ed742
 
-Since those runs the four settings are registered where they enter each slice, against the flat setup miss into slice 1, and that has not been through sign-off yet. B has no figures of its own yet.
+Both levels pass sign-off in run signoff-d2398d9; the flat hold miss at FF is open (the Wanaka-RRE README, Status). B has no sign-off figures of its own yet.
 
 Layer compare
 -------------

@@ -42,3 +42,34 @@ Hold
 ----
 
 The top missed hold by 0.9 ps at FF on a scan path in ``u_xbar`` and its ECO stage's repair stays off. The ECO stage now swaps the gates and buffers on each path that misses hold by less than 3 ps to the next slower threshold voltage, which keeps footprints and wires, while setup keeps 5 ps. Flops and clock buffers are left alone: the first trial also swapped a repeater on the strip's clock branch and a scan flop, and hold fell from -4.8 to -10.2 ps. On the previous routed top the stage then took the worst hold that it sees from -4.8 to -1.6 ps with two buffers. What is left there are flop-to-flop scan paths with no gate between them. A trial of the repair with delay cells, in which the router would route a net again when it reported a pin without an access point, stopped in its first pass after 11 minutes at 10% on three threads and was not run to its end.
+
+Results
+-------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran in a clean clone of commit d2398d9 with an empty build folder (the slice's stages up to its route were started from the clone at 6fbb930, whose slice files are the same; the stage signatures, which hash the inputs' content, kept them). The slice came out as in pd-cd2a309, marker for marker. Both levels pass sign-off (signoff-d2398d9), and runs/signoff.csv holds the run's figures.
+
+================================ ======================== ================================
+figure                           slice                    top
+================================ ======================== ================================
+setup at SS, TT, FF (ps)         +17.3, +388, +550        +57.1, +219, +308
+hold at SS, TT, FF (ps)          +21.0, +15.5, +8.4       +23.0, +12.0, +3.7
+router markers, overflow         0, 0                     0, 0 (8 passes)
+DRC, LVS                         clean, clean             clean, clean (was 77 and 1 short)
+IR, VDD and VSS                  0.62%                    1.86%, 1.74% (was 2.58% on VDD)
+clock slew at TT (ps)            56.7                     25.5 (was 74.1)
+port registers from the mean     56 ps                    30.7 ps (was 75.0)
+cells placed                     19,953                   27,196
+================================ ======================== ================================
+
+Flat timing across the levels (own-d2398d9) meets setup (+17.3 ps at SS, +304.9 ps at FF) and hold at SS (+23.0 ps), but misses hold at FF by 2.4 and 1.6 ps on two paths from slice 3's placement FIFO into ``u_place_out3/spare_data[49]`` and ``[51]``:
+
+.. code-block:: text
+
+   219.5  clock at u_slice3/u_place/entry[305]_reg/CLK
+   250.8  QN, then OAI21 and OA21 (RVT) and the slice's output buffer
+   304.1  u_place_out3/hold14307, hold12861 (BUFx2 RVT), _1140_ (AO21x2 RVT), hold12862
+   352.2  u_place_out3/spare_data[49]_reg/D
+   348.9  required: its clock at 344.3 ps, in the north channel
+    -2.4  slack
+
+The capturing registers stand in the north channel, where their clock arrives 124 ps after the slice's flops at FF, and every top gate on the path is RVT already, so the ECO stage's swaps find nothing. The flow's own timing saw them on the early views at +5 ps after global routing and -3.6 ps after detailed routing. Closing them needs delay cells, that is the ECO stage's repair, and with it the router's DRT-1231 stop, or a register placement for ``u_place_out3`` nearer the strip's clock. Both are open, and the row stands in signoff/pending.

@@ -42,6 +42,14 @@ pd-cd2a309       top      groute   +0.042       0           +0.004     0        
 pd-cd2a309       top      droute   -            -           -          0          0 [11]_    79.1 -
 pd-377ceb7       top      eco      +0.057       0           -0.005     0          0 [12]_    79.1 3,728.2
 signoff-13e4e5b  top      whole    +0.058       0           -0.001     0          77 [13]_   79.1 3,728.2
+pd-d2398d9       slice    droute   -            -           -          0          0 [14]_    56.1 -
+pd-d2398d9       slice    eco      +0.019       0           +0.008     0          0          56.1 2,747.1
+pd-d2398d9       top      10_cts   +0.051       0           +0.010     -          -          79.1 3,700.5
+pd-d2398d9       top      groute   +0.040       0           +0.005     0          -          79.1 3,725.7
+pd-d2398d9       top      droute   -            -           -          0          0 [15]_    79.1 -
+pd-d2398d9       top      eco      +0.057       0           -0.004     0          0 [16]_    79.1 3,725.7
+signoff-d2398d9  slice    whole    +0.017       0           +0.008     0          0          56.1 2,747.1
+signoff-d2398d9  top      whole    +0.057       0           +0.004     0          0 [17]_    79.1 3,725.7
 ================ ======== ======== ============ =========== ========== ========== ========== ==== ==================
 
 .. [1] after the twelfth detailed-route iteration, still falling by 30 to 40 an iteration, when the run was stopped with the session. The top reached 4,488 after its second iteration and was stopped too.
@@ -115,4 +123,19 @@ own-09ed742      own checks in the same run: IR split, SLVT share, scan      (th
                  shift at both levels, spares, floorplan pass; flat timing
                  fails (setup -90.4 ps at SS into slice 1, hold -14.5 ps
                  out of the slices; -46.3 ps on top input ports)
+ir-bumps         sign-off's IR check alone on the routed top of              closure_third.rst
+                 signoff-13e4e5b with four bump plans; the staggered
+                 lattice read 1.86% VDD, 1.73% VSS
+ci-91c077c       ``make ci`` passes in a fresh clone with an empty HOME in   (this table)
+                 28 minutes 50 seconds, with both levels routing beside it
+pd-d2398d9       third closure pass: the top rebuilt from its grid in a      closure_third.rst
+                 clean clone by ``make signoff``, the slice unchanged
+own-d2398d9      own checks of the same run: scan shift at both levels, SLVT   (this table)
+                 share, IR split, spares and floorplan pass; flat timing
+                 fails, hold -2.4 ps at FF out of slice 3 (two paths)
 ================ =========================================================== =====================================
+
+.. [14] ``make signoff`` in a clean clone; the same 24 passes and markers as pd-cd2a309, since the slice's files did not change (closure_third.rst).
+.. [15] 16,672, 4,328, 3,602, 299, 43, 3, 3 and 0 markers in eight passes, 1 h 57 min on 6 threads, with the M5 straps off the slices (closure_third.rst).
+.. [16] on the early slice views, which the flow uses for hold; every path below 0 starts in ``u_slice3``. The stage swapped two buffers to RVT.
+.. [17] SIGNOFF PASS at both levels; DRC and LVS clean, IR 1.86% VDD and 1.74% VSS, clock slew 25.5 ps, hold is sign-off's worst over every corner; ``make signoff`` took 49 minutes once both levels were built.
