@@ -276,6 +276,61 @@ if {[info exists ::env(ECO_VT_HOLD)] && $::env(ECO_VT_HOLD)} {
     }
     if {![llength $round_swaps]} break
   }
+
+  # Paths left with nothing to slow get their capturing flop, or else the
+  # nearest clock buffer above it, one Vt faster, each swap kept only if
+  # its path gains, the worst hold does not fall and setup keeps its margin.
+  # A faster flop needs less hold time, and a faster buffer clocks the flop
+  # earlier. Slice 3's placement FIFO into the north channel's registers
+  # missed so by 2.4 ps in flat timing, with every gate at RVT.
+  set faster_vt {R L L SL}
+  set tried [dict create]
+  for {set round 0} {$round < 20} {incr round} {
+    set leaf ""
+    foreach end [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 \
+        -slack_max $::env(ECO_VT_HOLD_MARGIN)] {
+      set capture [[$end pin] instance]
+      if {$capture eq "NULL"} continue
+      set clock_pin [[sta::sta_to_db_inst $capture] findITerm CLK]
+      if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+      # the capturing flop itself, then the nearest buffer up the tree
+      set flop [sta::sta_to_db_inst $capture]
+      if {![dict exists $tried [$flop getName]]
+          && [regexp {^(SDFH.*)_ASAP7_75t_(R|L)$} [[$flop getMaster] getName] -> base vt]} {
+        set leaf $flop
+        break
+      }
+      set net [$clock_pin getNet]
+      for {set level 0} {$level < 3 && $leaf eq ""} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set inst [$driver getInst]
+        if {![dict exists $tried [$inst getName]]
+            && [regexp {^(BUF.*)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base vt]} {
+          set leaf $inst
+        }
+        set net [[$inst findITerm A] getNet]
+      }
+      if {$leaf ne ""} break
+    }
+    if {$leaf eq ""} break
+    set end_pin [get_pins [get_full_name [$end pin]]]
+    set end_before [$end slack]
+    dict set tried [$leaf getName] 1
+    set faster [$db findMaster ${base}_ASAP7_75t_[dict get $faster_vt $vt]]
+    if {$faster eq "NULL"} continue
+    set hold_before [sta::worst_slack -min]
+    set master [$leaf getMaster]
+    $leaf swapMaster $faster
+    set end_after [[lindex [find_timing_paths -path_delay min -to $end_pin] 0] slack]
+    if {$end_after > $end_before && [sta::worst_slack -min] >= $hold_before
+        && [sta::worst_slack -max] >= $::env(ECO_VT_MARGIN)} {
+      lappend swaps [list [$leaf getName] [$faster getName]]
+      puts [format "eco: %s to %s, hold %.1f ps" [$leaf getName] [$faster getName] [sta::worst_slack -min]]
+    } else {
+      $leaf swapMaster $master
+    }
+  }
 }
 
 set stream [open [file rootname $::env(OUTPUT)]_swaps.txt w]
