@@ -40,7 +40,7 @@ Both levels are **signed off**: `make signoff` in a clean clone with an empty bu
 
 Closed: the specification, the protocol models, the reference model, the RTL of every unit, both testbenches with every review case and bench runs that write each setting in mid-traffic, the constraints of both modes (the shift mode times `scan_en` against the tester's budgets), scan chains and their shift simulation, spares, both clock trees, routing to no marker at both levels, and sign-off of both levels from a clean checkout. This pass (runs/closure_third.rst) kept the top's M5 straps off the slices, which cleared the 77 M5 markers and the LVS short; ended each top scan chain at its port, which brought the last port register within 30.7 ps of the mean; moved the top's leaf clock buffers to their sinks (74.1 to 25.5 ps of slew); put the bumps on a staggered lattice with a column over the strip's SRAMs (2.58 to 1.86% of drop); and added threshold-voltage swaps for hold to the ECO stage. The B stepping's RTL, its reach in A's routed slice (runs/b_reach.rst), the ECO scripts up to rewiring (runs/b_eco.rst), the layer compare, the spare maps, the hand-off views with their check, and the integration notes (doc/integration.rst) are written.
 
-Open: flat timing misses hold by 2.4 ps at FF (and 1.6 ps on a second path) from slice 3's placement FIFO into `u_place_out3`'s registers in the north channel, whose clock arrives 124 ps after the slice's flops. The top's gates on those paths are RVT already, and the ECO stage's repair with delay cells stays off, because its router stops with DRT-1231 on two scan pins (signoff/pending). The B stepping is not signed off: its patch now meets setup before routing (+80.6 ps at SS on estimated parasitics, at one range every three cycles, per the interface's B section), but its incremental route was stopped while still converging, and `make signoff` does not build or sign off B. A bench run finds that at `SWEEP_WAIT` 0 a row takes 5 cycles against the 4 the interface gives (tb/runs.md). CI passed in 28 minutes 50 seconds (ci-91c077c) with both levels routing beside it, over its 20-minute aim.
+Open: flat timing misses hold by 2.4 ps at FF (and 1.6 ps on a second path) from slice 3's placement FIFO into `u_place_out3`'s registers in the north channel, whose clock arrives 124 ps after the slice's flops. The top's gates on those paths are RVT already, and the ECO stage's repair with delay cells stays off, because its router stops with DRT-1231 on two scan pins (signoff/pending). Commit 6d5abb9 lets the ECO stage take such a path's capturing flop or its leaf clock buffer one Vt faster; a flat what-if with three of those swaps read +1.0 ps at FF, and no whole run has judged it yet. The B stepping is not signed off: its patch now meets setup before routing (+80.6 ps at SS on estimated parasitics, at one range every three cycles, per the interface's B section), but its incremental route was stopped while still converging, and `make signoff` does not build or sign off B. A bench run finds that at `SWEEP_WAIT` 0 a row takes 5 cycles against the 4 the interface gives (tb/runs.md). CI passed in 28 minutes 50 seconds (ci-91c077c) with both levels routing beside it, over its 20-minute aim.
 
 ## Tools
 
