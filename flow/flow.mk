@@ -87,7 +87,11 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),9_place,flow/place.
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),10_cts,flow/$(level)_cts.tcl,$(BUILD)/$(level)/9_place.odb,$($(level)_SDC_FILES) $($(level)_MACRO_LIBS_SS) $($(level)_MACRO_LIBS_FF) $($(level)_EARLY_LIBS) $($(level)_CTS_INPUTS))))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),11_route,flow/route.tcl,$(BUILD)/$(level)/10_cts.odb,$($(level)_SDC_FILES) $($(level)_MACRO_LIBS_SS) $($(level)_MACRO_LIBS_FF) $($(level)_EARLY_LIBS))))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),12_eco,flow/eco.tcl,$(BUILD)/$(level)/11_route.odb,flow/extract.tcl $($(level)_SDC_FILES) $($(level)_FINAL_VIEWS))))
-$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),12_final,flow/final.tcl,$(BUILD)/$(level)/12_eco.odb,$($(level)_SDC_FILES) $($(level)_FINAL_VIEWS))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),12_final,flow/final.tcl,$(BUILD)/$(level)/12_eco.odb,$(BUILD)/$(level)/12_eco_swaps.txt $($(level)_SDC_FILES) $($(level)_FINAL_VIEWS))))
+
+# The ECO stage's Vt swaps leave its database as routed and go to the final
+# stage in their own list, so the list is an input of its own.
+$(foreach level,$(LEVELS),$(BUILD)/$(level)/12_eco_swaps.txt): %_swaps.txt: %.odb
 
 # GDS from the final DEF, with the kit's cells and each level's macros merged in
 $(BUILD)/%/12_final.gds: $(BUILD)/%/12_final.odb flow/stream_gds.py
