@@ -274,7 +274,7 @@ The second closure pass left the top with the misses of run signoff-13e4e5b. The
    * - LT15
      - Hold at FF out of slice 3 into ``u_place_out3``'s north-channel registers, whose clock comes 124 ps after the slice's flops; the top's ECO cannot add delay cells while its router stops with DRT-1231.
      - medium
-     - Vt swaps for hold in the ECO stage (gates and buffers only); delay cells or the registers' placement still to come.
+     - Vt swaps for hold in the ECO stage: gates and buffers one Vt slower, and where none is left the capturing flop or its nearest clock buffer one Vt faster.
      - flat timing
-     - -2.4 ps at FF, open (own-d2398d9)
+     - -2.4 ps at FF (own-d2398d9); +1.0 ps with the capturing flops and their leaf buffer one Vt faster (own-b275601), no whole run yet
 

@@ -5,7 +5,7 @@ Wanaka-RRE reaches the NIC top as one hardened macro, ``rre_top``, which holds f
 
 We hand off the slice's views as well as the top's, because timing across the two levels needs the slice's netlist and parasitics (What the views leave out).
 
-Both levels of A pass sign-off, and flat timing across them misses hold at FF by 2.4 ps. B is not signed off. Every figure below comes from the run it names, and the table of runs lists them all.
+Both levels of A pass sign-off (signoff-d2398d9), and flat timing across them meets setup and hold after the ECO's faster-Vt swaps (own-b275601). B is not signed off. Every figure below comes from the run it names, and the table of runs lists them all.
 
 Views
 -----
@@ -194,8 +194,8 @@ Timing
      - own-d2398d9
    * - flat hold
      - -
-     - +23.0 ps at SS; -2.4 ps at FF on two paths out of slice 3 into ``u_place_out3``
-     - own-d2398d9
+     - +23.0 ps at SS; +1.0 ps at FF (-2.4 ps before the ECO's faster-Vt swaps, own-d2398d9)
+     - own-b275601
    * - latency, descriptor to placement
      - 4 cycles inside the slice
      - 7 cycles (9 allowed)
@@ -205,7 +205,7 @@ Timing
      - 3.2 G/s
      - signoff-09ed742
 
-Both levels pass sign-off in run signoff-d2398d9; the flat hold miss at FF is open (the Wanaka-RRE README, Status). B has no sign-off figures of its own yet.
+Both levels pass sign-off in run signoff-d2398d9, and flat timing passes on the build after it (own-b275601); a whole run on that build is still to come (the Wanaka-RRE README, Status). B has no sign-off figures of its own yet.
 
 Layer compare
 -------------

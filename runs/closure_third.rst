@@ -74,4 +74,6 @@ Flat timing across the levels (own-d2398d9) meets setup (+17.3 ps at SS, +304.9 
 
 The capturing registers stand in the north channel, where their clock arrives 124 ps after the slice's flops at FF, and every top gate on the path is RVT already, so the ECO stage's swaps find nothing. The flow's own timing saw them on the early views at +5 ps after global routing and -3.6 ps after detailed routing. Closing them needs delay cells, that is the ECO stage's repair, and with it the router's DRT-1231 stop, or a register placement for ``u_place_out3`` nearer the strip's clock. Both are open, and the row stands in signoff/pending.
 
-After the run, the ECO stage was given one more step (6d5abb9): where a path that misses hold has no gate left to slow, its capturing flop, or else the nearest clock buffer above it, goes one Vt faster, and a swap stays only if the path gains and the worst hold does not fall. On the release top's routed database the stage then swapped six flops and one leaf buffer to SLVT, and its own worst hold went from -3.6 to -0.5 ps on the early views. Flat timing on the signed-off netlist with the leaf buffer and the two flops of the failing paths swapped by hand read +1.0 ps at FF on the worst path (was -2.4). That what-if is not a run of record, and ``make signoff`` has not yet been run on 6d5abb9.
+After the run, the ECO stage was given one more step (6d5abb9): where a path that misses hold has no gate left to slow, its capturing flop, or else the nearest clock buffer above it, goes one Vt faster, and a swap stays only if the path gains and the worst hold does not fall. On the release top's routed database the stage then swapped six flops and one leaf buffer to SLVT, and its own worst hold went from -3.6 to -0.5 ps on the early views. Flat timing on the signed-off netlist with the leaf buffer and the two flops of the failing paths swapped by hand read +1.0 ps at FF on the worst path (was -2.4). That what-if is not a run of record. A second ``make signoff`` on 6d5abb9 rebuilt the top's ECO stage, which listed seven more swaps, but not its final stage: the final stage's signature hashed the ECO database, which swaps leave as routed, and not the swap list. Both levels passed again on the unchanged final databases, and flat timing read -2.4 ps as before. The list is now an input of the final stage (b275601).
+
+With b275601 the final stage of both levels ran again in the same clone (the slice's database and netlist came out as signed off, and its views unchanged), and the top's final netlist holds the seven swaps. Flat timing on it (own-b275601) passes: setup +17.3 ps at SS and +304.9 ps at FF, hold +23.0 ps at SS and +1.0 ps at FF, out of the slices +1.0 ps. The top's sign-off on it (top-b275601) passed 27 checks with hold +3.7 ps at FF and IR 1.82%, and failed ``levels``, because the slice's GDS had been streamed again after the slice's own run. A whole ``make signoff`` on b275601 has not been run.

@@ -133,6 +133,11 @@ pd-d2398d9       third closure pass: the top rebuilt from its grid in a      clo
 own-d2398d9      own checks of the same run: scan shift at both levels, SLVT   (this table)
                  share, IR split, spares and floorplan pass; flat timing
                  fails, hold -2.4 ps at FF out of slice 3 (two paths)
+top-b275601      the top's sign-off after the ECO's faster-Vt swaps: 27      closure_third.rst
+                 checks pass, levels fails (the slice's GDS streamed again
+                 after its own run); hold +3.7 ps FF, IR 1.82%
+own-b275601      flat timing on the same build: hold +1.0 ps at FF, setup    closure_third.rst
+                 +17.3 ps SS, passes
 ================ =========================================================== =====================================
 
 .. [14] ``make signoff`` in a clean clone; the same 24 passes and markers as pd-cd2a309, since the slice's files did not change (closure_third.rst).

@@ -8,7 +8,7 @@ The specification is in doc/: [the plan](doc/plan.rst) (architecture, pipeline, 
 
 ## Status
 
-Both levels are **signed off**: `make signoff` in a clean clone with an empty build folder built both levels to GDS (the clone was made at 6fbb930 and brought to d2398d9 while the slice routed; the slice's files are the same in both, and the stage signatures kept its stages) and gave **SIGNOFF PASS** for `rre_slice` and for `rre_top`, in both modes at SS, TT and FF (run `signoff-d2398d9`, build `pd-d2398d9`). The project's own checks in the same run passed except **flat timing**, which misses hold by **2.4 ps at FF** on two paths from slice 3 into the top's placement registers (own-d2398d9), so the block as a whole is not yet closed. The lock check ran in this checkout, since the clean clone has no lock folder beside it. A run is named by its kind and the commit whose files it was made from, and runs/runs.rst lists every run.
+Both levels are **signed off**: `make signoff` in a clean clone with an empty build folder built both levels to GDS (the clone was made at 6fbb930 and brought to d2398d9 while the slice routed; the slice's files are the same in both, and the stage signatures kept its stages) and gave **SIGNOFF PASS** for `rre_slice` and for `rre_top`, in both modes at SS, TT and FF (run `signoff-d2398d9`, build `pd-d2398d9`). The project's own checks in the same run passed except **flat timing**, which missed hold by 2.4 ps at FF on two paths from slice 3 into the top's placement registers (own-d2398d9). The ECO fix that followed brings it to +1.0 ps (own-b275601), and a whole run on it is still to come. The lock check ran in this checkout, since the clean clone has no lock folder beside it. A run is named by its kind and the commit whose files it was made from, and runs/runs.rst lists every run.
 
 **RTL freeze** is declared at commit 1a942de. One RTL change came after it, at 2ee73de: each slice registers the four settings where they enter it, because flat timing in run own-09ed742 failed by 90.4 ps on the one-cycle path from the top's registers into slice 1's context SRAM. The outline of the slice stayed as frozen.
 
@@ -18,7 +18,7 @@ Both levels are **signed off**: `make signoff` in a clean clone with an empty bu
 | clock `fab_clk` | 400 MHz, asynchronous | - | met | signoff-d2398d9 |
 | hold, every corner | 8 ps uncertainty | +8.4 ps FF, +15.5 ps TT, +21.0 ps SS | +3.7 ps FF, +12.0 ps TT, +23.0 ps SS | signoff-d2398d9 |
 | scan shift, 10 ns, `scan_en` timed | tester 4 ns each way | setup +4.95 ns | setup +0.61 ns; hold +3.7 ps | signoff-d2398d9 |
-| flat timing across the levels | setup and hold met | - | setup +17.3 ps SS, +304.9 ps FF; hold +23.0 ps SS, **-2.4 ps FF** out of slice 3 (2 paths) | own-d2398d9 |
+| flat timing across the levels | setup and hold met | - | setup +17.3 ps SS, +304.9 ps FF; hold +23.0 ps SS, -2.4 ps FF out of slice 3 (2 paths), **+1.0 ps FF** after the ECO's faster-Vt swaps | own-d2398d9; own-b275601 |
 | descriptor rate | 3.2 G/s (0.8 per slice) | 0.8 G/s | 3.2 G/s | signoff-d2398d9 |
 | latency, descriptor to placement | at most 9 cycles | 4 cycles inside the slice | 7 cycles | signoff-d2398d9 |
 | cells | slice about 22,000, top 14,000 of its own (locked 28,000) | 17,918 synthesized, 19,953 placed | 19,907 synthesized, 27,196 placed | signoff-d2398d9 |
@@ -40,7 +40,7 @@ Both levels are **signed off**: `make signoff` in a clean clone with an empty bu
 
 Closed: the specification, the protocol models, the reference model, the RTL of every unit, both testbenches with every review case and bench runs that write each setting in mid-traffic, the constraints of both modes (the shift mode times `scan_en` against the tester's budgets), scan chains and their shift simulation, spares, both clock trees, routing to no marker at both levels, and sign-off of both levels from a clean checkout. This pass (runs/closure_third.rst) kept the top's M5 straps off the slices, which cleared the 77 M5 markers and the LVS short; ended each top scan chain at its port, which brought the last port register within 30.7 ps of the mean; moved the top's leaf clock buffers to their sinks (74.1 to 25.5 ps of slew); put the bumps on a staggered lattice with a column over the strip's SRAMs (2.58 to 1.86% of drop); and added threshold-voltage swaps for hold to the ECO stage. The B stepping's RTL, its reach in A's routed slice (runs/b_reach.rst), the ECO scripts up to rewiring (runs/b_eco.rst), the layer compare, the spare maps, the hand-off views with their check, and the integration notes (doc/integration.rst) are written.
 
-Open: flat timing misses hold by 2.4 ps at FF (and 1.6 ps on a second path) from slice 3's placement FIFO into `u_place_out3`'s registers in the north channel, whose clock arrives 124 ps after the slice's flops. The top's gates on those paths are RVT already, and the ECO stage's repair with delay cells stays off, because its router stops with DRT-1231 on two scan pins (signoff/pending). Commit 6d5abb9 lets the ECO stage take such a path's capturing flop or its leaf clock buffer one Vt faster; a flat what-if with three of those swaps read +1.0 ps at FF, and no whole run has judged it yet. The B stepping is not signed off: its patch now meets setup before routing (+80.6 ps at SS on estimated parasitics, at one range every three cycles, per the interface's B section), but its incremental route was stopped while still converging, and `make signoff` does not build or sign off B. A bench run finds that at `SWEEP_WAIT` 0 a row takes 5 cycles against the 4 the interface gives (tb/runs.md). CI passed in 28 minutes 50 seconds (ci-91c077c) with both levels routing beside it, over its 20-minute aim.
+Open: a whole `make signoff` on the current commit. After signoff-d2398d9, the ECO stage takes a hold-failing path's capturing flop or leaf clock buffer one Vt faster where no gate is left to slow (6d5abb9), and the final stage now rebuilds when only the ECO's swap list changes (b275601). On that build, in the same clone, flat timing passes with **+1.0 ps** of hold at FF (was -2.4 ps) and setup +17.3 ps SS, +304.9 ps FF (own-b275601), and the top's sign-off passed every check but `levels`, which failed only because the slice's GDS had been streamed again after its own sign-off (top-b275601: setup +57.1 ps, hold +3.7 ps FF, IR 1.82%). The ECO's repair with delay cells stays off at the top, because its router stops with DRT-1231 on two scan pins. The B stepping is not signed off: its patch now meets setup before routing (+80.6 ps at SS on estimated parasitics, at one range every three cycles, per the interface's B section), but its incremental route was stopped while still converging, and `make signoff` does not build or sign off B. A bench run finds that at `SWEEP_WAIT` 0 a row takes 5 cycles against the 4 the interface gives (tb/runs.md). CI passed in 28 minutes 50 seconds (ci-91c077c) with both levels routing beside it, over its 20-minute aim.
 
 ## Tools
 
