@@ -83,4 +83,14 @@ signoff: final-slice final-top
 	$(MAKE) -k check-own check-own-bad check-spares-slice check-spares-top check-floorplan-slice || status=1; \
 	exit $$status
 
+# The B stepping on A's final layout: the ECO at both levels, the signoff
+# command on each, flat timing and the layer compare of A against B
+.PHONY: signoff-b
+signoff-b: final-slice final-top eco-slice-b eco-top-b
+	status=0; \
+	$(SIGNOFF) run signoff/rre_slice_b.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/rre_top_b.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k check-flat-timing-b compare compare-bad || status=1; \
+	exit $$status
+
 include checks/handoff.mk

@@ -2,7 +2,16 @@
 
 set corner $::env(CORNER)
 set flow_home $::env(FLOW_HOME)
-set work build/checks/flat_timing/$corner
+# STEPPING=B times B's levels, which are built and signed off with the suffix _b.
+set suffix ""
+if {[info exists ::env(STEPPING)] && $::env(STEPPING) ne "A"} {
+  if {$::env(STEPPING) ne "B"} {
+    puts "flat_timing: FAIL: STEPPING is A or B, not $::env(STEPPING)"
+    exit 1
+  }
+  set suffix _b
+}
+set work build/checks/flat_timing$suffix/$corner
 file mkdir $work
 
 proc fail {message} {
@@ -76,7 +85,7 @@ set prepare {
 set estimated 0
 set propagated 1
 foreach level {rre_slice rre_top} {
-  set signoff build/signoff/$level
+  set signoff build/signoff/$level$suffix
   if {[file exists $signoff/layout/final.v] && [file exists $signoff/parasitics/$corner.spef]} {
     set netlist($level) $signoff/layout/final.v
     set spef($level) $signoff/parasitics/$corner.spef
@@ -85,13 +94,13 @@ foreach level {rre_slice rre_top} {
   }
 
   set stages {}
-  foreach path [glob -nocomplain build/$level/*.odb] {
+  foreach path [glob -nocomplain build/$level$suffix/*.odb] {
     if {[regexp {^(\d+)_\w+\.odb$} [file tail $path] -> number]} {
       lappend stages [list $number $path]
     }
   }
   if {![llength $stages]} {
-    fail "neither $signoff/layout/final.v with $signoff/parasitics/$corner.spef nor a stage database under build/$level"
+    fail "neither $signoff/layout/final.v with $signoff/parasitics/$corner.spef nor a stage database under build/$level$suffix"
   }
   lassign [lindex [lsort -integer -index 0 $stages] end] number database
   if {$number < $cts_stage} {

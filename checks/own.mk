@@ -75,13 +75,17 @@ check-ir-split-bad:
 	grep "over its share of 2%" $(CHECKS_DIR)/ir_bad/check.log
 	grep "in all, over 3%" $(CHECKS_DIR)/ir_bad/check.log
 
-# flat timing, each corner in its own session, both run before the verdict
-check-flat-timing:
+# flat timing, each corner in its own session, both run before the verdict;
+# check-flat-timing-b times B's levels
+.PHONY: check-flat-timing-b
+check-flat-timing: FLAT_STEPPING = A
+check-flat-timing-b: FLAT_STEPPING = B
+check-flat-timing check-flat-timing-b:
 	mkdir -p $(CHECKS_DIR)
 	status=0; \
 	for corner in SS FF; do \
-	  CORNER=$$corner FLOW_HOME=$(FLOW_HOME) sta -no_splash -exit checks/flat_timing.tcl \
-	    > $(CHECKS_DIR)/flat_timing_$$corner.log 2>&1 || status=1; \
-	  grep -v "^Warning" $(CHECKS_DIR)/flat_timing_$$corner.log; \
+	  CORNER=$$corner STEPPING=$(FLAT_STEPPING) FLOW_HOME=$(FLOW_HOME) sta -no_splash -exit checks/flat_timing.tcl \
+	    > $(CHECKS_DIR)/flat_timing_$(FLAT_STEPPING)_$$corner.log 2>&1 || status=1; \
+	  grep -v "^Warning" $(CHECKS_DIR)/flat_timing_$(FLAT_STEPPING)_$$corner.log; \
 	done; \
 	exit $$status

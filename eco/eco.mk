@@ -107,29 +107,16 @@ $(ECO_DIR)/eco_spares.csv: $(ECO_DIR)/eco_patch.json $(ECO_BASE) eco/spares.py
 	@grep "^spares: [0-9]\|farthest" $(ECO_DIR)/logs/spares.log
 $(ECO_DIR)/eco_rewire.txt: $(ECO_DIR)/eco_spares.csv
 
-$(ECO_DIR)/12_eco_open.odb: $(ECO_DIR)/eco_rewire.txt eco/eco.tcl $(ECO_BASE) $(rre_slice_SDC_FILES) $(FLOW_COMMON)
-	@echo "== rre_slice_b rewiring"
+# Rewiring and routing in one session: the global router keeps A's guides
+# and gives new ones to the touched nets alone, and the detailed router runs
+# to its end on them, moving neighbouring wires on M1 to M5 where it must.
+$(ECO_DIR)/12_eco_routed.odb: $(ECO_DIR)/eco_rewire.txt eco/eco.tcl $(ECO_BASE) $(rre_slice_SDC_FILES) $(FLOW_COMMON)
+	@echo "== rre_slice_b rewiring and routing"
 	@env $(call flow_env,rre_slice) LEVEL_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_DIR)/reports $(ECO_B_SETTINGS) \
 	  INPUT=$(ECO_BASE) OUTPUT=$@ ECO_REWIRE=$< ECO_TOUCHED=$(ECO_DIR)/eco_touched.txt \
-	  $(OPENROAD) -exit -no_init -no_splash eco/eco.tcl > $(ECO_DIR)/logs/12_eco_open.log 2>&1 \
-	  || { tail -n 30 $(ECO_DIR)/logs/12_eco_open.log; rm -f $@; exit 1; }
-	@grep "^eco:" $(ECO_DIR)/logs/12_eco_open.log
-
-# The touched nets are routed in a session of their own, with every other
-# net held as special wiring, since the router otherwise moves neighbours
-# and left one of them against a macro's blockage.
-$(ECO_DIR)/12_eco_routes.json: $(ECO_DIR)/12_eco_open.odb eco/route_held.py
-	@echo "== rre_slice_b held routing"
-	@env $(call flow_env,rre_slice) LEVEL_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_DIR)/reports $(ECO_B_SETTINGS) \
-	  INPUT=$(ECO_DIR)/12_eco_open.def ECO_TOUCHED=$(ECO_DIR)/eco_touched.txt OUTPUT=$@ \
-	  $(OPENROAD) -python -exit -no_splash eco/route_held.py > $(ECO_DIR)/logs/12_eco_routes.log 2>&1 \
-	  || { tail -n 30 $(ECO_DIR)/logs/12_eco_routes.log; rm -f $@; exit 1; }
-	@grep "^eco:" $(ECO_DIR)/logs/12_eco_routes.log
-
-$(ECO_DIR)/12_eco_routed.odb: $(ECO_DIR)/12_eco_routes.json eco/splice.py
-	@$(OPENROAD) -python -exit -no_splash eco/splice.py $(ECO_DIR)/12_eco_open.odb $< $@ > $(ECO_DIR)/logs/12_eco_splice.log 2>&1 \
-	  || { tail -n 30 $(ECO_DIR)/logs/12_eco_splice.log; rm -f $@; exit 1; }
-	@grep "^splice:" $(ECO_DIR)/logs/12_eco_splice.log
+	  $(OPENROAD) -exit -no_init -no_splash eco/eco.tcl > $(ECO_DIR)/logs/12_eco_routed.log 2>&1 \
+	  || { tail -n 30 $(ECO_DIR)/logs/12_eco_routed.log; rm -f $@; exit 1; }
+	@grep "^eco:" $(ECO_DIR)/logs/12_eco_routed.log
 
 $(ECO_DIR)/12_final.odb: $(ECO_DIR)/12_eco_routed.odb eco/eco_final.tcl
 	@echo "== rre_slice_b 12_final"

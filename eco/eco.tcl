@@ -1,7 +1,17 @@
-# B's metal-only ECO on A's final slice: spares rewired, touched nets left open for the router
+# B's metal-only ECO on A's final slice: spares rewired, and the touched nets
+# routed again by the whole slice's router, which may move neighbouring wires
+# on M1 to M5 but no cell
 source $::env(FLOW_DIR)/open.tcl
 
 set block [ord::get_db_block]
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+foreach adjustment $::env(LAYER_ADJUSTMENTS) {
+  lassign [split $adjustment :] layer value
+  set_global_routing_layer_adjustment $layer $value
+}
+# The global router keeps A's routes and gives new guides only to the nets
+# whose pins change below.
+global_route -start_incremental
 
 # Every cell and its place, to show afterwards that none moved
 proc cell_places {block} {
@@ -93,6 +103,26 @@ if {$moved} {
   error "eco: $moved cells differ from A's placement"
 }
 puts "eco: no cell moved, added or removed"
+
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/12_eco_b_congestion.rpt
+# The router runs to its own end unless a pass count is given.
+set passes {}
+if {[info exists ::env(ECO_DROUTE_END_ITER)]} {
+  set passes [list -droute_end_iter $::env(ECO_DROUTE_END_ITER)]
+}
+set markers_file $::env(REPORT_DIR)/12_eco_b_drc.rpt
+detailed_route -output_drc $markers_file {*}$passes -verbose 1
+set markers 0
+if {[file exists $markers_file]} {
+  set stream [open $markers_file]
+  foreach line [split [read $stream] "\n"] {
+    if {[string match "*violation type*" $line]} {
+      incr markers
+    }
+  }
+  close $stream
+}
+puts "eco: $markers router markers after routing"
 
 write_db $::env(OUTPUT)
 write_def [file rootname $::env(OUTPUT)].def
