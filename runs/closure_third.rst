@@ -76,4 +76,22 @@ The capturing registers stand in the north channel, where their clock arrives 12
 
 After the run, the ECO stage was given one more step (6d5abb9): where a path that misses hold has no gate left to slow, its capturing flop, or else the nearest clock buffer above it, goes one Vt faster, and a swap stays only if the path gains and the worst hold does not fall. On the release top's routed database the stage then swapped six flops and one leaf buffer to SLVT, and its own worst hold went from -3.6 to -0.5 ps on the early views. Flat timing on the signed-off netlist with the leaf buffer and the two flops of the failing paths swapped by hand read +1.0 ps at FF on the worst path (was -2.4). That what-if is not a run of record. A second ``make signoff`` on 6d5abb9 rebuilt the top's ECO stage, which listed seven more swaps, but not its final stage: the final stage's signature hashed the ECO database, which swaps leave as routed, and not the swap list. Both levels passed again on the unchanged final databases, and flat timing read -2.4 ps as before. The list is now an input of the final stage (b275601).
 
-With b275601 the final stage of both levels ran again in the same clone (the slice's database and netlist came out as signed off, and its views unchanged), and the top's final netlist holds the seven swaps. Flat timing on it (own-b275601) passes: setup +17.3 ps at SS and +304.9 ps at FF, hold +23.0 ps at SS and +1.0 ps at FF, out of the slices +1.0 ps. The top's sign-off on it (top-b275601) passed 27 checks with hold +3.7 ps at FF and IR 1.82%, and failed ``levels``, because the slice's GDS had been streamed again after the slice's own run. A whole ``make signoff`` on b275601 has not been run.
+With b275601 the final stage of both levels ran again in the same clone (the slice's database and netlist came out as signed off, and its views unchanged), and the top's final netlist holds the seven swaps. Flat timing on it (own-b275601) passes: setup +17.3 ps at SS and +304.9 ps at FF, hold +23.0 ps at SS and +1.0 ps at FF, out of the slices +1.0 ps. The top's sign-off on it (top-b275601) passed 27 checks with hold +3.7 ps at FF and IR 1.82%, and failed ``levels``, because the slice's GDS had been streamed again after the slice's own run. Whole run on 6aa15d5
+--------------------
+
+``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` then ran in the same clean clone, brought to 6aa15d5 (b275601 with notes only). Every stage's signature matched, so no stage ran again, and the run judged the finals of b275601 (signoff-6aa15d5, own-6aa15d5). Both levels passed, and so did every own check:
+
+.. code-block:: text
+
+   SIGNOFF PASS rre_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rre_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   flat_timing: SS worst setup slack (ps): all paths 17.3, into the slices 82.4, out of the slices 107.1
+   flat_timing: SS worst hold slack (ps): all paths 23.0, into the slices 95.8, out of the slices 77.6
+   flat_timing: FF worst setup slack (ps): all paths 304.9, into the slices 304.9, out of the slices 371.3
+   flat_timing: FF worst hold slack (ps): all paths 1.0, into the slices 44.6, out of the slices 1.0
+   rail        slice      top      sum      mV
+   VDD        0.624%   1.863%   2.488%   15.67
+   VSS        0.579%   1.738%   2.317%   14.60
+   rre_top          27196     645    2.4%    (SLVT)
+
+The top's figures are those of signoff-d2398d9 within 0.1 ps: setup +57.1/+219/+308 ps at SS/TT/FF, hold +23.0/+12.0/+3.7 ps, IR 1.86% VDD and 1.74% VSS, 123.7 mW. The seven swaps raise the top's SLVT share from 2.3 to 2.4%. runs/signoff.csv was renewed by this run (the top's power and setup moved in the fourth digit). The run took 55 minutes on the built levels.

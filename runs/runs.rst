@@ -50,6 +50,8 @@ pd-d2398d9       top      droute   -            -           -          0        
 pd-d2398d9       top      eco      +0.057       0           -0.004     0          0 [16]_    79.1 3,725.7
 signoff-d2398d9  slice    whole    +0.017       0           +0.008     0          0          56.1 2,747.1
 signoff-d2398d9  top      whole    +0.057       0           +0.004     0          0 [17]_    79.1 3,725.7
+signoff-6aa15d5  slice    whole    +0.017       0           +0.008     0          0          56.1 2,747.1
+signoff-6aa15d5  top      whole    +0.057       0           +0.004     0          0 [18]_    79.1 3,725.7
 ================ ======== ======== ============ =========== ========== ========== ========== ==== ==================
 
 .. [1] after the twelfth detailed-route iteration, still falling by 30 to 40 an iteration, when the run was stopped with the session. The top reached 4,488 after its second iteration and was stopped too.
@@ -138,9 +140,13 @@ top-b275601      the top's sign-off after the ECO's faster-Vt swaps: 27      clo
                  after its own run); hold +3.7 ps FF, IR 1.82%
 own-b275601      flat timing on the same build: hold +1.0 ps at FF, setup    closure_third.rst
                  +17.3 ps SS, passes
+own-6aa15d5      own checks of ``make signoff`` on 6aa15d5: scan shift at    closure_third.rst
+                 both levels, SLVT share, IR split, spares, floorplan and
+                 flat timing (hold +1.0 ps FF, setup +17.3 ps SS) pass
 ================ =========================================================== =====================================
 
 .. [14] ``make signoff`` in a clean clone; the same 24 passes and markers as pd-cd2a309, since the slice's files did not change (closure_third.rst).
 .. [15] 16,672, 4,328, 3,602, 299, 43, 3, 3 and 0 markers in eight passes, 1 h 57 min on 6 threads, with the M5 straps off the slices (closure_third.rst).
 .. [16] on the early slice views, which the flow uses for hold; every path below 0 starts in ``u_slice3``. The stage swapped two buffers to RVT.
 .. [17] SIGNOFF PASS at both levels; DRC and LVS clean, IR 1.86% VDD and 1.74% VSS, clock slew 25.5 ps, hold is sign-off's worst over every corner; ``make signoff`` took 49 minutes once both levels were built.
+.. [18] ``make signoff`` in the clean clone brought to 6aa15d5, judging the finals of b275601 with the ECO's seven faster-Vt swaps; SIGNOFF PASS at both levels, 55 minutes on the built levels (closure_third.rst).

@@ -23,8 +23,8 @@ rre_top,exceptions,13
 rre_top,hold_slack_ns,0.00368
 rre_top,max_delays_ns,1.25
 rre_top,period_ns,1.25
-rre_top,power_mw,123.668
-rre_top,setup_slack_ns,0.057085
+rre_top,power_mw,123.672
+rre_top,setup_slack_ns,0.057106
 rre_top,synth_cells,19907
 rre_top,timed_endpoints,24311
 rre_top,wire_length_um,370244
