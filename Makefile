@@ -69,8 +69,18 @@ early: $(BUILD)/rre_slice/9_place.odb $(BUILD)/rre_top/1_synth.v
 xcheck:
 	bash checks/xcheck.sh
 
-# the test command of the README and of CI
-ci: pytest lint xcheck bench place-slice check-place-slice check-floorplan-slice check-spares-slice early
+# the test command of the README and of CI. The bench runs, whose top
+# mutants take most of the time, go on beside the slice's placement and the
+# early checks; the target fails if either part does.
+CI_FLOW_TARGETS := place-slice check-place-slice check-floorplan-slice check-spares-slice early
+ci: pytest lint xcheck
+	mkdir -p $(BUILD)
+	status=0; \
+	$(MAKE) bench > $(BUILD)/ci_bench.log 2>&1 & bench=$$!; \
+	$(MAKE) $(CI_FLOW_TARGETS) || status=1; \
+	wait $$bench || status=1; \
+	cat $(BUILD)/ci_bench.log; \
+	exit $$status
 
 # every level from a clean checkout to GDS, the signoff command, then the project's own checks
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures)
