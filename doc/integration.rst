@@ -5,7 +5,7 @@ Wanaka-RRE reaches the NIC top as one hardened macro, ``rre_top``, which holds f
 
 We hand off the slice's views as well as the top's, because timing across the two levels needs the slice's netlist and parasitics (What the views leave out).
 
-Both levels of A pass sign-off (signoff-d2398d9), and flat timing across them meets setup and hold after the ECO's faster-Vt swaps (own-b275601). B is not signed off. Every figure below comes from the run it names, and the table of runs lists them all.
+Both levels of A pass sign-off, and flat timing across them meets setup and hold (signoff-6aa15d5, own-6aa15d5). Both levels of B pass sign-off against A's final layout, with flat timing met (signoff-b-94c2262). Every figure below comes from the run it names, and the table of runs lists them all.
 
 Views
 -----
@@ -70,7 +70,7 @@ clock       functional     scan shift  use
 ``fab_clk`` 2.5 ns         10 ns       AHB-Lite slave, asynchronous to ``clk``
 =========== ============== =========== ===========================================================
 
-``clk`` reaches the top's registers after 399 ps at SS, and its port registers lie within 30.7 ps of their mean (signoff-d2398d9), so the NIC's registers that face the block should be clocked near that arrival.
+``clk`` reaches the top's registers after 399 ps at SS, and its port registers lie within 30.7 ps of their mean (signoff-6aa15d5; the same in B, signoff-b-94c2262), so the NIC's registers that face the block should be clocked near that arrival.
 
 Both resets are asynchronous at their pins and synchronised inside (Wanaka-RRE interface, Resets). Each needs only a minimum low time, since the block bounds its own path from the pin to the synchroniser to one ``clk`` period and checks no hold there.
 
@@ -155,12 +155,12 @@ The static IR limit is 3% of 0.63 V per rail, with each SRAM taken at 2.5 mW. Si
 ======== ========= ============================================== ================
 level    share     measured                                       run
 ======== ========= ============================================== ================
-slice    1.0%      0.62% (3.9 mV)                                 signoff-d2398d9
-top      2.0%      1.86% (11.7 mV), with the slices' own power    signoff-d2398d9
-both     3%        the split check passes                         own-d2398d9
+slice    1.0%      0.62% (3.9 mV)                                 signoff-6aa15d5
+top      2.0%      1.86% (11.7 mV), with the slices' own power    signoff-6aa15d5
+both     3%        the split check passes                         own-6aa15d5
 ======== ========= ============================================== ================
 
-The top draws 123.7 mW at SS with its four slices (signoff-d2398d9).
+The top draws 123.7 mW at SS with its four slices (signoff-6aa15d5), and the same in B. B's levels read the same drops as A's, 0.62% and 1.86% (signoff-b-94c2262); the split check reads A's reports only.
 
 What the views leave out
 ------------------------
@@ -174,38 +174,52 @@ Timing
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 18 40 18
+   :widths: 20 14 22 14 14 16
 
    * - target
-     - slice
-     - top
+     - A slice
+     - A top
+     - B slice
+     - B top
      - run
    * - setup at SS, ``clk`` at 800 MHz
      - +17.3 ps
      - +57.1 ps, with the slices as their views
-     - signoff-d2398d9
+     - +11.5 ps
+     - +57.1 ps
+     - signoff-6aa15d5, signoff-b-94c2262
    * - hold, every corner
      - +8.4 ps at FF
      - +3.7 ps at FF
-     - signoff-d2398d9
-   * - flat setup at SS
+     - +8.4 ps at FF
+     - +3.7 ps at FF
+     - signoff-6aa15d5, signoff-b-94c2262
+   * - flat setup at SS and FF
      - -
-     - +17.3 ps
-     - own-d2398d9
-   * - flat hold
+     - +17.3 ps, +304.9 ps
      - -
-     - +23.0 ps at SS; +1.0 ps at FF (-2.4 ps before the ECO's faster-Vt swaps, own-d2398d9)
-     - own-b275601
+     - +11.5 ps, +303.9 ps
+     - own-6aa15d5, signoff-b-94c2262
+   * - flat hold at SS and FF
+     - -
+     - +23.0 ps, +1.0 ps (-2.4 ps before the ECO's faster-Vt swaps, own-d2398d9)
+     - -
+     - +23.0 ps, +1.0 ps
+     - own-6aa15d5, signoff-b-94c2262
    * - latency, descriptor to placement
      - 4 cycles inside the slice
      - 7 cycles (9 allowed)
-     - signoff-09ed742
+     - 4 cycles
+     - 7 cycles
+     - signoff-6aa15d5, signoff-b-94c2262
    * - descriptor rate
      - 0.8 G/s
      - 3.2 G/s
-     - signoff-09ed742
+     - 0.8 G/s
+     - 3.2 G/s
+     - signoff-6aa15d5, signoff-b-94c2262
 
-Both levels pass sign-off in run signoff-d2398d9, and flat timing passes on the build after it (own-b275601); a whole run on that build is still to come (the Wanaka-RRE README, Status). B has no sign-off figures of its own yet.
+B's slice loses 5.8 ps of setup at SS on A's own worst path in ``u_sweep``, beside which the ECO's wires run; the top's figures with B's slice views are A's to the tenth of a picosecond. The worst flat hold path at FF is the same in both steppings, from slice 3's placement FIFO into ``u_place_out3``.
 
 Layer compare
 -------------
@@ -246,14 +260,14 @@ The kit's map gives the layers below M1 as the device layers, the middle-of-line
      - 21, 25, 35, 45 and so on to 95
      - interconnect
 
-``make compare-bad`` shows the compare pass A's slice against itself and fail on a copy of it with one NAND2 moved by a site. The compare of B against A will join the run records once B is built.
+``make compare-bad`` shows the compare pass A's slice against itself and fail on a copy of it with one NAND2 moved by a site. In signoff-b-94c2262 no front-end layer differs at either level; at the slice nine interconnect layers differ, M1 to M5 and V1 to V4 (from 363 shapes on V4 to 5,692 on M3), and nothing above M5. The counts per layer are in the B ECO record (runs/b_eco.rst in the repository).
 
 Spare map
 ---------
 
-``make spare-map`` writes the map of each level into doc/ (``rre_slice_spares.csv`` and ``rre_top_spares.csv``), so that a later stepping starts from it. The committed maps are the A stepping's, and after B they are made again from B's databases. Each row is one spare instance (named ``spare_*``) with its type, master, placement in um as in the DEF, and its state: free, taken by B for the gate and output net that B's ECO list names, or the tie cell of its cluster. The last two columns give its distance, along x plus y, to the nearest covered logic and whether that is within 15 um. The covered logic is the same as for the spare check: the merge, retire, range and placement FIFO control of the slice, and the placement output registers and both merges at the top (Wanaka-RRE plan, Test structures), without the buffers that repair added.
+``make spare-map`` writes the map of each level into doc/ (``rre_slice_spares.csv`` and ``rre_top_spares.csv``), so that a later stepping starts from it. The committed maps are the B stepping's, made from the build of signoff-b-94c2262. Each row is one spare instance (named ``spare_*``) with its type, master, placement in um as in the DEF, and its state: free, taken by B for the gate and output net that B's ECO list names, or the tie cell of its cluster. The last two columns give its distance, along x plus y, to the nearest covered logic and whether that is within 15 um. The covered logic is the same as for the spare check: the merge, retire, range and placement FIFO control of the slice, and the placement output registers and both merges at the top (Wanaka-RRE plan, Test structures), without the buffers that repair added.
 
-The map fails when the database and B's ECO list disagree, for example a listed spare that is still free or a connected spare that no list names. Its summary gives, for each type, the free spares, those taken, and the worst distance from the covered logic to a free one. In A every spare is free, and the spare check placed every type within 11.6 um of the slice's covered logic and 11.2 um of the top's (sp-3711b04).
+The map fails when the database and B's ECO list disagree, for example a listed spare that is still free or a connected spare that no list names. Its summary gives, for each type, the free spares, those taken, and the worst distance from the covered logic to a free one. In A every spare is free, and every type stands within 11.6 um of the slice's covered logic and 11.2 um of the top's. B took 84 of the slice's 322 spares (22 NAND2, 24 NOR2, 29 inverters, 4 AOI22, 5 OAI22) and none at the top. After B the slice keeps 238 free spares, but the covered logic nearest ``u_range`` is up to 45.6 um from a free NAND2, 49.3 um from a NOR2, 56.7 um from an inverter, 16.0 um from an AOI22 and 20.5 um from an OAI22, so a later stepping that changes that logic again needs longer wires or more spares. The top keeps all 588 logic spares, each type within 11.6 um.
 
 Rebuilding the views
 --------------------

@@ -76,7 +76,9 @@ The capturing registers stand in the north channel, where their clock arrives 12
 
 After the run, the ECO stage was given one more step (6d5abb9): where a path that misses hold has no gate left to slow, its capturing flop, or else the nearest clock buffer above it, goes one Vt faster, and a swap stays only if the path gains and the worst hold does not fall. On the release top's routed database the stage then swapped six flops and one leaf buffer to SLVT, and its own worst hold went from -3.6 to -0.5 ps on the early views. Flat timing on the signed-off netlist with the leaf buffer and the two flops of the failing paths swapped by hand read +1.0 ps at FF on the worst path (was -2.4). That what-if is not a run of record. A second ``make signoff`` on 6d5abb9 rebuilt the top's ECO stage, which listed seven more swaps, but not its final stage: the final stage's signature hashed the ECO database, which swaps leave as routed, and not the swap list. Both levels passed again on the unchanged final databases, and flat timing read -2.4 ps as before. The list is now an input of the final stage (b275601).
 
-With b275601 the final stage of both levels ran again in the same clone (the slice's database and netlist came out as signed off, and its views unchanged), and the top's final netlist holds the seven swaps. Flat timing on it (own-b275601) passes: setup +17.3 ps at SS and +304.9 ps at FF, hold +23.0 ps at SS and +1.0 ps at FF, out of the slices +1.0 ps. The top's sign-off on it (top-b275601) passed 27 checks with hold +3.7 ps at FF and IR 1.82%, and failed ``levels``, because the slice's GDS had been streamed again after the slice's own run. Whole run on 6aa15d5
+With b275601 the final stage of both levels ran again in the same clone (the slice's database and netlist came out as signed off, and its views unchanged), and the top's final netlist holds the seven swaps. Flat timing on it (own-b275601) passes: setup +17.3 ps at SS and +304.9 ps at FF, hold +23.0 ps at SS and +1.0 ps at FF, out of the slices +1.0 ps. The top's sign-off on it (top-b275601) passed 27 checks with hold +3.7 ps at FF and IR 1.82%, and failed ``levels``, because the slice's GDS had been streamed again after the slice's own run.
+
+Whole run on 6aa15d5
 --------------------
 
 ``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` then ran in the same clean clone, brought to 6aa15d5 (b275601 with notes only). Every stage's signature matched, so no stage ran again, and the run judged the finals of b275601 (signoff-6aa15d5, own-6aa15d5). Both levels passed, and so did every own check:

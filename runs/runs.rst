@@ -3,56 +3,58 @@ Runs
 
 Each run is named by its kind and the commit it was made from. Timing is at SS with 5% OCV and the specification's uncertainty, hold at FF. Placement figures use estimated parasitics.
 
-================ ======== ======== ============ =========== ========== ========== ========== ==== ==================
-run              level    stage    WNS (ns)     TNS (ns)    hold (ns)  overflow   DRC        util cell area (um2)
-================ ======== ======== ============ =========== ========== ========== ========== ==== ==================
-pd-5b7293d       slice    9_place  -0.001       -0.001      -          -          -          51.6 2,447.9
-pd-6df7c9f       top      9_place  -3.438       -2,348.0    -          -          -          -    3,195.5
-pd-40f35b6       top      9_place  -0.003       -           -          -          -          -    -
-pd-40f35b6       slice    10_cts   +0.032       0           +0.010     -          -          55.5 2,704.6
-ci-b6484e0       slice    9_place  +0.033       0           -          -          -          52.0 2,482.2
-pd-1243a42       slice    groute   +0.002       0           +0.010     0          -          56.2 -
-pd-1243a42       top      10_cts   -0.168       -12.2       +0.010     -          -          -    -
-pd-1243a42       top      groute   -0.154       -11.2       +0.010     0          -          -    -
-pd-1243a42       slice    droute   -            -           -          0          232 [1]_   56.2 -
-pd-f05f4fd       slice    droute   -            -           -          0          219 [2]_   56.2 -
-pd-9fa94b6       top      groute   +0.004       0           +0.007     0          -          -    -
-pd-9fa94b6       top      droute   -            -           -          0          1,776 [3]_ -    -
-pd-29b0119       slice    droute   -            -           -          0          457 [4]_   56.2 -
-pd-5e8b5c1       slice    final    -0.073       -4.432      -0.005     0          457        56.2 2,751.2
-pd-47fc14c       top      groute   +0.009       0           +0.009     0          -          -    -
-pd-47fc14c       top      droute   -            -           -          0          33 [5]_    -    -
-pd-efff2c9       top      final    +0.009       0           +0.002     0          33         -    3,283.4
-signoff-efff2c9  slice    whole    -0.073       -4.432      +0.005     0          454 [6]_   56.2 2,751.2
-signoff-b0727bf  top      whole    +0.007       0           +0.002     0          23 [6]_    84.8 3,283.4
-pd-2d123d8       slice    groute   +0.033       0           +0.009     0          -          55.2 -
-pd-2d123d8       slice    droute   -            -           -          0          0 [7]_     55.2 -
-pd-2d123d8       top      10_cts   +0.014       0           +0.010     -          -          85.6 3,595.2
-pd-2d123d8       top      groute   +0.010       0           +0.009     0          -          -    -
-pd-2d123d8       top      droute   -            -           -          0          1,692 [8]_ -    -
-signoff-09ed742  slice    whole    +0.041       0           -0.001     0          0          55.6 2,713.5
-signoff-09ed742  top      whole    -0.020       -0.066      -0.008     0          1,641      85.9 3,700.0
-pd-499b050       slice    eco      -0.008       -0.028      +0.004     0          0 [9]_     -    -
-pd-cd2a309       slice    groute   +0.031       0           +0.007     0          -          56.1 2,743.6
-pd-cd2a309       slice    droute   -            -           -          0          0 [10]_    56.1 -
-pd-cd2a309       slice    eco      +0.019       0           +0.008     0          0          56.1 2,747.1
-signoff-caec10e  slice    whole    +0.017       0           +0.008     0          0          56.1 2,747.1
-pd-cd2a309       top      10_cts   +0.051       0           +0.010     -          -          79.1 3,700.4
-pd-cd2a309       top      groute   +0.042       0           +0.004     0          -          79.1 3,728.2
-pd-cd2a309       top      droute   -            -           -          0          0 [11]_    79.1 -
-pd-377ceb7       top      eco      +0.057       0           -0.005     0          0 [12]_    79.1 3,728.2
-signoff-13e4e5b  top      whole    +0.058       0           -0.001     0          77 [13]_   79.1 3,728.2
-pd-d2398d9       slice    droute   -            -           -          0          0 [14]_    56.1 -
-pd-d2398d9       slice    eco      +0.019       0           +0.008     0          0          56.1 2,747.1
-pd-d2398d9       top      10_cts   +0.051       0           +0.010     -          -          79.1 3,700.5
-pd-d2398d9       top      groute   +0.040       0           +0.005     0          -          79.1 3,725.7
-pd-d2398d9       top      droute   -            -           -          0          0 [15]_    79.1 -
-pd-d2398d9       top      eco      +0.057       0           -0.004     0          0 [16]_    79.1 3,725.7
-signoff-d2398d9  slice    whole    +0.017       0           +0.008     0          0          56.1 2,747.1
-signoff-d2398d9  top      whole    +0.057       0           +0.004     0          0 [17]_    79.1 3,725.7
-signoff-6aa15d5  slice    whole    +0.017       0           +0.008     0          0          56.1 2,747.1
-signoff-6aa15d5  top      whole    +0.057       0           +0.004     0          0 [18]_    79.1 3,725.7
-================ ======== ======== ============ =========== ========== ========== ========== ==== ==================
+================== ======== ======== ============ =========== ========== ========== ========== ==== ==================
+run                level    stage    WNS (ns)     TNS (ns)    hold (ns)  overflow   DRC        util cell area (um2)
+================== ======== ======== ============ =========== ========== ========== ========== ==== ==================
+pd-5b7293d         slice    9_place  -0.001       -0.001      -          -          -          51.6 2,447.9
+pd-6df7c9f         top      9_place  -3.438       -2,348.0    -          -          -          -    3,195.5
+pd-40f35b6         top      9_place  -0.003       -           -          -          -          -    -
+pd-40f35b6         slice    10_cts   +0.032       0           +0.010     -          -          55.5 2,704.6
+ci-b6484e0         slice    9_place  +0.033       0           -          -          -          52.0 2,482.2
+pd-1243a42         slice    groute   +0.002       0           +0.010     0          -          56.2 -
+pd-1243a42         top      10_cts   -0.168       -12.2       +0.010     -          -          -    -
+pd-1243a42         top      groute   -0.154       -11.2       +0.010     0          -          -    -
+pd-1243a42         slice    droute   -            -           -          0          232 [1]_   56.2 -
+pd-f05f4fd         slice    droute   -            -           -          0          219 [2]_   56.2 -
+pd-9fa94b6         top      groute   +0.004       0           +0.007     0          -          -    -
+pd-9fa94b6         top      droute   -            -           -          0          1,776 [3]_ -    -
+pd-29b0119         slice    droute   -            -           -          0          457 [4]_   56.2 -
+pd-5e8b5c1         slice    final    -0.073       -4.432      -0.005     0          457        56.2 2,751.2
+pd-47fc14c         top      groute   +0.009       0           +0.009     0          -          -    -
+pd-47fc14c         top      droute   -            -           -          0          33 [5]_    -    -
+pd-efff2c9         top      final    +0.009       0           +0.002     0          33         -    3,283.4
+signoff-efff2c9    slice    whole    -0.073       -4.432      +0.005     0          454 [6]_   56.2 2,751.2
+signoff-b0727bf    top      whole    +0.007       0           +0.002     0          23 [6]_    84.8 3,283.4
+pd-2d123d8         slice    groute   +0.033       0           +0.009     0          -          55.2 -
+pd-2d123d8         slice    droute   -            -           -          0          0 [7]_     55.2 -
+pd-2d123d8         top      10_cts   +0.014       0           +0.010     -          -          85.6 3,595.2
+pd-2d123d8         top      groute   +0.010       0           +0.009     0          -          -    -
+pd-2d123d8         top      droute   -            -           -          0          1,692 [8]_ -    -
+signoff-09ed742    slice    whole    +0.041       0           -0.001     0          0          55.6 2,713.5
+signoff-09ed742    top      whole    -0.020       -0.066      -0.008     0          1,641      85.9 3,700.0
+pd-499b050         slice    eco      -0.008       -0.028      +0.004     0          0 [9]_     -    -
+pd-cd2a309         slice    groute   +0.031       0           +0.007     0          -          56.1 2,743.6
+pd-cd2a309         slice    droute   -            -           -          0          0 [10]_    56.1 -
+pd-cd2a309         slice    eco      +0.019       0           +0.008     0          0          56.1 2,747.1
+signoff-caec10e    slice    whole    +0.017       0           +0.008     0          0          56.1 2,747.1
+pd-cd2a309         top      10_cts   +0.051       0           +0.010     -          -          79.1 3,700.4
+pd-cd2a309         top      groute   +0.042       0           +0.004     0          -          79.1 3,728.2
+pd-cd2a309         top      droute   -            -           -          0          0 [11]_    79.1 -
+pd-377ceb7         top      eco      +0.057       0           -0.005     0          0 [12]_    79.1 3,728.2
+signoff-13e4e5b    top      whole    +0.058       0           -0.001     0          77 [13]_   79.1 3,728.2
+pd-d2398d9         slice    droute   -            -           -          0          0 [14]_    56.1 -
+pd-d2398d9         slice    eco      +0.019       0           +0.008     0          0          56.1 2,747.1
+pd-d2398d9         top      10_cts   +0.051       0           +0.010     -          -          79.1 3,700.5
+pd-d2398d9         top      groute   +0.040       0           +0.005     0          -          79.1 3,725.7
+pd-d2398d9         top      droute   -            -           -          0          0 [15]_    79.1 -
+pd-d2398d9         top      eco      +0.057       0           -0.004     0          0 [16]_    79.1 3,725.7
+signoff-d2398d9    slice    whole    +0.017       0           +0.008     0          0          56.1 2,747.1
+signoff-d2398d9    top      whole    +0.057       0           +0.004     0          0 [17]_    79.1 3,725.7
+signoff-6aa15d5    slice    whole    +0.017       0           +0.008     0          0          56.1 2,747.1
+signoff-6aa15d5    top      whole    +0.057       0           +0.004     0          0 [18]_    79.1 3,725.7
+signoff-b-94c2262  slice B  whole    +0.012       0           +0.008     0          0 [19]_    56.1 2,747.2
+signoff-b-94c2262  top B    whole    +0.057       0           +0.004     0          0          79.1 3,725.7
+================== ======== ======== ============ =========== ========== ========== ========== ==== ==================
 
 .. [1] after the twelfth detailed-route iteration, still falling by 30 to 40 an iteration, when the run was stopped with the session. The top reached 4,488 after its second iteration and was stopped too.
 .. [2] stopped in the fourteenth pass, the passes taking 5 to 13 minutes each (route_first.rst).
@@ -150,3 +152,4 @@ own-6aa15d5      own checks of ``make signoff`` on 6aa15d5: scan shift at    clo
 .. [16] on the early slice views, which the flow uses for hold; every path below 0 starts in ``u_slice3``. The stage swapped two buffers to RVT.
 .. [17] SIGNOFF PASS at both levels; DRC and LVS clean, IR 1.86% VDD and 1.74% VSS, clock slew 25.5 ps, hold is sign-off's worst over every corner; ``make signoff`` took 49 minutes once both levels were built.
 .. [18] ``make signoff`` in the clean clone brought to 6aa15d5, judging the finals of b275601 with the ECO's seven faster-Vt swaps; SIGNOFF PASS at both levels, 55 minutes on the built levels (closure_third.rst).
+.. [19] ``make signoff-b`` in the clean clone of 94c2262 on A's build of signoff-6aa15d5: B's ECO routed to 0 markers in four passes, 208 nets rerouted, no cell moved; SIGNOFF PASS at both B levels, flat timing of B and the layer compare pass (b_eco.rst).

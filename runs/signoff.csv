@@ -13,6 +13,20 @@ rre_slice,setup_slack_ns,0.017308
 rre_slice,synth_cells,17918
 rre_slice,timed_endpoints,15800
 rre_slice,wire_length_um,129581
+rre_slice_b,bench_descriptor_rate_gps,0.8
+rre_slice_b,bench_max_latency_cycles,4
+rre_slice_b,cell_area_um2,2747.15
+rre_slice_b,core_area_um2,6466.26
+rre_slice_b,die_area_um2,7186.86
+rre_slice_b,excepted_endpoints,0
+rre_slice_b,exceptions,1
+rre_slice_b,hold_slack_ns,0.008358
+rre_slice_b,period_ns,1.25
+rre_slice_b,power_mw,24.1648
+rre_slice_b,setup_slack_ns,0.011506
+rre_slice_b,synth_cells,18085
+rre_slice_b,timed_endpoints,15800
+rre_slice_b,wire_length_um,132245
 rre_top,bench_descriptor_rate_gps,3.2
 rre_top,bench_max_latency_cycles,7
 rre_top,cell_area_um2,3725.73
@@ -28,3 +42,18 @@ rre_top,setup_slack_ns,0.057106
 rre_top,synth_cells,19907
 rre_top,timed_endpoints,24311
 rre_top,wire_length_um,370244
+rre_top_b,bench_descriptor_rate_gps,3.2
+rre_top_b,bench_max_latency_cycles,7
+rre_top_b,cell_area_um2,3725.73
+rre_top_b,core_area_um2,42028.7
+rre_top_b,die_area_um2,43856.9
+rre_top_b,excepted_endpoints,1648
+rre_top_b,exceptions,13
+rre_top_b,hold_slack_ns,0.00368
+rre_top_b,max_delays_ns,1.25
+rre_top_b,period_ns,1.25
+rre_top_b,power_mw,123.677
+rre_top_b,setup_slack_ns,0.057106
+rre_top_b,synth_cells,19907
+rre_top_b,timed_endpoints,24311
+rre_top_b,wire_length_um,370244

@@ -8,39 +8,41 @@ The specification is in doc/: [the plan](doc/plan.rst) (architecture, pipeline, 
 
 ## Status
 
-Both levels of the A stepping are **signed off**: `make signoff` in a clean clone gave **SIGNOFF PASS** for `rre_slice` and for `rre_top`, in both modes at SS, TT and FF, and every own check passed, flat timing across the levels included (run `signoff-6aa15d5`, own checks `own-6aa15d5`). The clone's build folder was empty at its first run (`signoff-d2398d9`, build `pd-d2398d9`); the run of record judged the finals that the ECO stage's faster-Vt swaps of b275601 rebuilt there, and no stage's signature had changed since. The lock check ran in this checkout, since the clean clone has no lock folder beside it. A run is named by its kind and the commit whose files it was made from, and runs/runs.rst lists every run.
+Both steppings are **signed off** at both levels. A: `make signoff` in a clean clone gave **SIGNOFF PASS** for `rre_slice` and for `rre_top`, in both modes at SS, TT and FF, and every own check passed, flat timing across the levels included (run `signoff-6aa15d5`, own checks `own-6aa15d5`). The clone's build folder was empty at its first run (`signoff-d2398d9`, build `pd-d2398d9`); the run of record judged the finals that the ECO stage's faster-Vt swaps of b275601 rebuilt there, and no stage's signature had changed since. B: `make signoff-b` in the same clone, brought to 94c2262, ran the metal-only ECO on A's final slice and gave **SIGNOFF PASS** for `rre_slice_b` and `rre_top_b`, with `[frozen]` holding A's placement, base layers, clock tree, pins and outline, flat timing of B met and no front-end layer changed (run `signoff-b-94c2262`, runs/b_eco.rst). The lock check ran in this checkout, since the clean clone has no lock folder beside it. A run is named by its kind and the commit whose files it was made from, and runs/runs.rst lists every run.
 
 **RTL freeze** is declared at commit 1a942de. One RTL change came after it, at 2ee73de: each slice registers the four settings where they enter it, because flat timing in run own-09ed742 failed by 90.4 ps on the one-cycle path from the top's registers into slice 1's context SRAM. The outline of the slice stayed as frozen.
 
-| target | limit | slice | top | run |
-|---|---|---|---|---|
-| clock `clk`, setup | 800 MHz (1.25 ns), 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | +17.3 ps SS, +388 ps TT, +550 ps FF | +57.1 ps SS, +219 ps TT, +308 ps FF | signoff-6aa15d5 |
-| clock `fab_clk` | 400 MHz, asynchronous | - | met | signoff-6aa15d5 |
-| hold, every corner | 8 ps uncertainty | +8.4 ps FF, +15.5 ps TT, +21.0 ps SS | +3.7 ps FF, +12.0 ps TT, +23.0 ps SS | signoff-6aa15d5 |
-| scan shift, 10 ns, `scan_en` timed | tester 4 ns each way | setup +4.95 ns | setup +0.61 ns; hold +3.7 ps | signoff-6aa15d5 |
-| flat timing across the levels | setup and hold met | - | setup +17.3 ps SS, +304.9 ps FF; hold +23.0 ps SS, +1.0 ps FF (out of slice 3, after the ECO's faster-Vt swaps) | own-6aa15d5 |
-| descriptor rate | 3.2 G/s (0.8 per slice) | 0.8 G/s | 3.2 G/s | signoff-6aa15d5 |
-| latency, descriptor to placement | at most 9 cycles | 4 cycles inside the slice | 7 cycles | signoff-6aa15d5 |
-| cells | slice about 22,000, top 14,000 of its own (locked 28,000) | 17,918 synthesized, 19,953 placed | 19,907 synthesized, 27,196 placed | signoff-6aa15d5 |
-| slice utilization | 52% | 52.2% of the frozen core at floorplan; 56.1% routed | - | pd-d2398d9; signoff-6aa15d5 |
-| outline | rectangle; top 3:2, channels at most 12 um; goals 7,200 and 44,000 um2 | die 97.1 x 74.0 um (7,187 um2) | die 256.6 x 170.9 um (43,857 um2), strip 46 um | signoff-6aa15d5 |
-| SLVT share | at most 35% of cells | 4.7% | 2.4% | own-6aa15d5 |
-| static IR drop | 3% per rail, split 1.0% slice and 2.0% top | 0.62% (3.9 mV) | 1.86% VDD (11.7 mV), 1.74% VSS, at the strip's SRAMs | signoff-6aa15d5; own-6aa15d5 |
-| power at SS | - | 24.2 mW, 20.8 mW of it the three SRAMs | 123.7 mW with the four slices | signoff-6aa15d5 |
-| coverage | 90% of lines and branches | 100% | 100% | signoff-6aa15d5 |
-| mutants | 26 of 30, and 14 of 20 in control | 96.7%, control 95% | 96.7%, control 100% | signoff-6aa15d5 |
-| global-route overflow | none | 0 | 0 | pd-d2398d9 |
-| routing | no marker | 0 (24 router passes) | 0 (8 router passes) | signoff-6aa15d5 |
-| DRC | no class beyond a stock block's | clean | clean | signoff-6aa15d5 |
-| LVS (traced, the kit has no deck) | clean | clean | clean | signoff-6aa15d5 |
-| antennas | clean | the kit has no antenna rules | the kit has no antenna rules | signoff-6aa15d5 |
-| port buffers | a buffer at every port | pass | pass | signoff-6aa15d5 |
-| clock tree | slew at most 60 ps at TT; port registers within 62.5 ps of the mean | slew 56.7 ps, latency 246 ps, skew 72 ps | slew 25.5 ps, latency 399 ps, port registers within 30.7 ps | signoff-6aa15d5 |
-| B stepping | signed off at A's targets | patched RTL: bench 13 of 13, coverage 100%, mutants 96.7%; ECO rewired onto spares, its route not finished | not run | eco-91c077c; runs/b_eco.rst |
+| target | limit | A slice | A top | B slice | B top | run |
+|---|---|---|---|---|---|---|
+| clock `clk`, setup | 800 MHz (1.25 ns), 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | +17.3 ps SS, +388 ps TT, +550 ps FF | +57.1 ps SS, +219 ps TT, +308 ps FF | +11.5 ps SS, +386 ps TT, +548 ps FF | as A | signoff-6aa15d5; signoff-b-94c2262 |
+| clock `fab_clk` | 400 MHz, asynchronous | - | met | - | met | signoff-6aa15d5; signoff-b-94c2262 |
+| hold, every corner | 8 ps uncertainty | +8.4 ps FF, +15.5 ps TT, +21.0 ps SS | +3.7 ps FF, +12.0 ps TT, +23.0 ps SS | +8.4 ps FF, +15.1 ps TT, +20.8 ps SS | as A | signoff-6aa15d5; signoff-b-94c2262 |
+| scan shift, 10 ns, `scan_en` timed | tester 4 ns each way | setup +4.95 ns | setup +0.61 ns; hold +3.7 ps | setup +4.95 ns | as A | signoff-6aa15d5; signoff-b-94c2262 |
+| flat timing across the levels | setup and hold met | - | setup +17.3 ps SS, +304.9 ps FF; hold +23.0 ps SS, +1.0 ps FF (out of slice 3, after the ECO's faster-Vt swaps) | - | setup +11.5 ps SS, +303.9 ps FF; hold +23.0 ps SS, +1.0 ps FF | own-6aa15d5; signoff-b-94c2262 |
+| descriptor rate | 3.2 G/s (0.8 per slice) | 0.8 G/s | 3.2 G/s | 0.8 G/s | 3.2 G/s | signoff-6aa15d5; signoff-b-94c2262 |
+| latency, descriptor to placement | at most 9 cycles | 4 cycles inside the slice | 7 cycles | 4 cycles | 7 cycles | signoff-6aa15d5; signoff-b-94c2262 |
+| cells | slice about 22,000, top 14,000 of its own (locked 28,000) | 17,918 synthesized, 19,953 placed | 19,907 synthesized, 27,196 placed | 18,085 synthesized; A's 19,953 placed, 84 spares rewired | as A | signoff-6aa15d5; signoff-b-94c2262 |
+| metal-only respin | no cell moved, added or removed | - | - | 0 moved, 0 removed, 208 nets rerouted on M1 to M5 | 0 changes on every layer | signoff-b-94c2262 |
+| layer compare, A against B | no front-end layer differs | - | - | 0 front-end, 9 interconnect layers differ (M1 to M5, V1 to V4) | 0 front-end; the same 9 interconnect layers, inside the slices only |  signoff-b-94c2262 |
+| slice utilization | 52% | 52.2% of the frozen core at floorplan; 56.1% routed | - | as A | - | pd-d2398d9; signoff-6aa15d5 |
+| outline | rectangle; top 3:2, channels at most 12 um; goals 7,200 and 44,000 um2 | die 97.1 x 74.0 um (7,187 um2) | die 256.6 x 170.9 um (43,857 um2), strip 46 um | as A | as A | signoff-6aa15d5; signoff-b-94c2262 |
+| SLVT share | at most 35% of cells | 4.7% | 2.4% | as A | as A | own-6aa15d5 |
+| static IR drop | 3% per rail, split 1.0% slice and 2.0% top | 0.62% (3.9 mV) | 1.86% VDD (11.7 mV), 1.74% VSS, at the strip's SRAMs | 0.62% | 1.86% VDD, 1.74% VSS | signoff-6aa15d5; own-6aa15d5; signoff-b-94c2262 |
+| power at SS | - | 24.2 mW, 20.8 mW of it the three SRAMs | 123.7 mW with the four slices | 24.2 mW | 123.7 mW | signoff-6aa15d5; signoff-b-94c2262 |
+| coverage | 90% of lines and branches | 100% | 100% | 100% | 100% | signoff-6aa15d5; signoff-b-94c2262 |
+| mutants | 26 of 30, and 14 of 20 in control | 96.7%, control 95% | 96.7%, control 100% | 96.7%, control 95% | 93.3%, control 100% | signoff-6aa15d5; signoff-b-94c2262 |
+| global-route overflow | none | 0 | 0 | - | - | pd-d2398d9 |
+| routing | no marker | 0 (24 router passes) | 0 (8 router passes) | 0 (4 ECO router passes) | 0 | signoff-6aa15d5; signoff-b-94c2262 |
+| DRC | no class beyond a stock block's | clean | clean | clean | clean | signoff-6aa15d5; signoff-b-94c2262 |
+| LVS (traced, the kit has no deck) | clean | clean | clean | clean | clean | signoff-6aa15d5; signoff-b-94c2262 |
+| antennas | clean | the kit has no antenna rules | the kit has no antenna rules | the kit has no antenna rules | the kit has no antenna rules | signoff-6aa15d5; signoff-b-94c2262 |
+| port buffers | a buffer at every port | pass | pass | pass | pass | signoff-6aa15d5; signoff-b-94c2262 |
+| clock tree | slew at most 60 ps at TT; port registers within 62.5 ps of the mean | slew 56.7 ps, latency 246 ps, skew 72 ps | slew 25.5 ps, latency 399 ps, port registers within 30.7 ps | slew 56.8 ps, latency 246 ps, skew 72 ps | as A | signoff-6aa15d5; signoff-b-94c2262 |
+| spares | a later stepping starts from the map | 322 free | 588 free | 238 free; the covered logic no longer has a free NAND2, NOR2, inverter, AOI22 and OAI22 within 15 um everywhere | 588 free | make spare-map on the build of signoff-b-94c2262 (doc/rre_slice_spares.csv, doc/rre_top_spares.csv) |
 
-Closed: the specification, the protocol models, the reference model, the RTL of every unit, both testbenches with every review case and bench runs that write each setting in mid-traffic, the constraints of both modes (the shift mode times `scan_en` against the tester's budgets), scan chains and their shift simulation, spares, both clock trees, routing to no marker at both levels, and sign-off of both levels from a clean checkout. This pass (runs/closure_third.rst) kept the top's M5 straps off the slices, which cleared the 77 M5 markers and the LVS short; ended each top scan chain at its port, which brought the last port register within 30.7 ps of the mean; moved the top's leaf clock buffers to their sinks (74.1 to 25.5 ps of slew); put the bumps on a staggered lattice with a column over the strip's SRAMs (2.58 to 1.86% of drop); and added threshold-voltage swaps for hold to the ECO stage. The B stepping's RTL, its reach in A's routed slice (runs/b_reach.rst), the ECO scripts up to rewiring (runs/b_eco.rst), the layer compare, the spare maps, the hand-off views with their check, and the integration notes (doc/integration.rst) are written.
+Closed: the specification, the protocol models, the reference model, the RTL of every unit, both testbenches with every review case and bench runs that write each setting in mid-traffic, the constraints of both modes (the shift mode times `scan_en` against the tester's budgets), scan chains and their shift simulation, spares, both clock trees, routing to no marker at both levels, and sign-off of both levels from a clean checkout (runs/closure_third.rst). The B stepping: its RTL as patches on A's, its benches, the ECO as scripted stages (cones proved by SAT, 49 gates on 84 spares, the touched nets rerouted by the whole slice's router to no marker), sign-off of both B levels, the layer compare and the spare maps after B (runs/b_eco.rst). The hand-off views with their check, and the integration notes (doc/integration.rst).
 
-Open: the B stepping is not yet signed off. Its patch meets setup before routing (+80.6 ps at SS on estimated parasitics, at one range every three cycles, per the interface's B section), and the ECO now routes its touched nets in the whole slice's router to 0 markers (e7208a7); `make signoff-b` builds both B levels and runs the `signoff` command on each, flat timing of B and the layer compare, and its first whole run is still to come. The ECO's repair with delay cells stays off at the top, because its router stops with DRT-1231 on two scan pins; the top meets hold without it. A bench run finds that at `SWEEP_WAIT` 0 a row takes 5 cycles against the 4 the interface gives (tb/runs.md). CI passed in 28 minutes 50 seconds (ci-91c077c) with both levels routing beside it, over its 20-minute aim.
+Open: release 1.0 (`make signoff` and `make signoff-b` with `signoff run --release` on every level, and its tag) is still to run. The ECO's repair with delay cells stays off at the top, because its router stops with DRT-1231 on two scan pins; the top meets hold without it. B took the slice's spares nearest the range extractor, so parts of its covered logic have no free NAND2, NOR2, inverter, AOI22 or OAI22 within 15 um any more (up to 57 um), which a later stepping has to allow for. A bench run finds that at `SWEEP_WAIT` 0 a row takes 5 cycles against the 4 the interface gives (tb/runs.md). CI passed in 13 minutes 17 seconds in a clean clone with an empty HOME (ci-adcc71a), with the bench groups beside the slice's placement and B's ECO and sign-off running on the same machine.
 
 ## Tools
 
