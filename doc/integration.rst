@@ -45,7 +45,19 @@ The project's SDC of each mode sources the level's common constraints and a help
 * OpenSTA reads the netlist, its parasitics and each SDC, in one session a mode and corner. The netlist's ports must equal the LEF's signal pins, and neither the SPEF nor the SDC may give a warning, so no constraint names an object that the netlist lacks.
 * Each SDC must say that it was generated, source nothing and name no path.
 
-``make check-handoff-bad`` shows the check fail on a copy of A's views without the slice's TT Liberty.
+``make check-handoff-bad`` shows the check fail on a copy of A's views without the slice's TT Liberty. On the builds of signoff-6aa15d5 and signoff-b-94c2262, ``make handoff-a`` and ``make handoff-b`` wrote every view of both levels and the check passed for each stepping, and the check failed on the copy without the TT view (run handoff-94c2262):
+
+.. code-block:: text
+
+   handoff_check: rre_slice.lef 97.146 x 73.98 um and 408 pins, the same pins in rre_slice_SS.lib, rre_slice_TT.lib, rre_slice_FF.lib
+   handoff_check: rre_top.lef 256.608 x 170.91 um and 1236 pins, the same pins in rre_top_SS.lib, rre_top_TT.lib, rre_top_FF.lib
+   handoff_check: rre_top.v with rre_top_func.sdc and its parasitics in OpenSTA: 1234 ports, at SS, TT, FF, no warning
+   handoff_check: rre_top.v with rre_top_shift.sdc and its parasitics in OpenSTA: 1234 ports, at SS, no warning
+   handoff_check: PASS build/handoff/a
+   handoff_check: PASS build/handoff/b
+   handoff_check: FAIL missing rre_slice/rre_slice_TT.lib
+
+The check reads the shift SDC at SS alone; sign-off times shift at all three corners.
 
 Pins
 ----

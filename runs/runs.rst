@@ -145,6 +145,12 @@ own-b275601      flat timing on the same build: hold +1.0 ps at FF, setup    clo
 own-6aa15d5      own checks of ``make signoff`` on 6aa15d5: scan shift at    closure_third.rst
                  both levels, SLVT share, IR split, spares, floorplan and
                  flat timing (hold +1.0 ps FF, setup +17.3 ps SS) pass
+handoff-94c2262  ``make handoff-a`` and ``make handoff-b`` on the builds of  integration.rst
+                 signoff-6aa15d5 and signoff-b-94c2262: every view of both
+                 levels reads back in both steppings; the check fails on
+                 a copy without the slice's TT Liberty
+ci-adcc71a       ``.ci/run`` in a clean clone with an empty HOME passes in   (this table)
+                 13 min 17 s, the bench groups beside the slice's placement
 ================ =========================================================== =====================================
 
 .. [14] ``make signoff`` in a clean clone; the same 24 passes and markers as pd-cd2a309, since the slice's files did not change (closure_third.rst).

@@ -40,7 +40,7 @@ Both steppings are **signed off** at both levels. A: `make signoff` in a clean c
 | clock tree | slew at most 60 ps at TT; port registers within 62.5 ps of the mean | slew 56.7 ps, latency 246 ps, skew 72 ps | slew 25.5 ps, latency 399 ps, port registers within 30.7 ps | slew 56.8 ps, latency 246 ps, skew 72 ps | as A | signoff-6aa15d5; signoff-b-94c2262 |
 | spares | a later stepping starts from the map | 322 free | 588 free | 238 free; the covered logic no longer has a free NAND2, NOR2, inverter, AOI22 and OAI22 within 15 um everywhere | 588 free | make spare-map on the build of signoff-b-94c2262 (doc/rre_slice_spares.csv, doc/rre_top_spares.csv) |
 
-Closed: the specification, the protocol models, the reference model, the RTL of every unit, both testbenches with every review case and bench runs that write each setting in mid-traffic, the constraints of both modes (the shift mode times `scan_en` against the tester's budgets), scan chains and their shift simulation, spares, both clock trees, routing to no marker at both levels, and sign-off of both levels from a clean checkout (runs/closure_third.rst). The B stepping: its RTL as patches on A's, its benches, the ECO as scripted stages (cones proved by SAT, 49 gates on 84 spares, the touched nets rerouted by the whole slice's router to no marker), sign-off of both B levels, the layer compare and the spare maps after B (runs/b_eco.rst). The hand-off views with their check, and the integration notes (doc/integration.rst).
+Closed: the specification, the protocol models, the reference model, the RTL of every unit, both testbenches with every review case and bench runs that write each setting in mid-traffic, the constraints of both modes (the shift mode times `scan_en` against the tester's budgets), scan chains and their shift simulation, spares, both clock trees, routing to no marker at both levels, and sign-off of both levels from a clean checkout (runs/closure_third.rst). The B stepping: its RTL as patches on A's, its benches, the ECO as scripted stages (cones proved by SAT, 49 gates on 84 spares, the touched nets rerouted by the whole slice's router to no marker), sign-off of both B levels, the layer compare and the spare maps after B (runs/b_eco.rst). The hand-off views of both steppings at both levels, with their check passing on each and failing on a copy that lacks a view (handoff-94c2262), and the integration notes (doc/integration.rst).
 
 Release 1.0 is `make signoff SIGNOFF_FLAGS=--release` and `make signoff-b SIGNOFF_FLAGS=--release` from a clean checkout of one commit, which runs `signoff run --release` on all four levels; the tag `v1.0` goes on that commit once both pass, and runs/runs.rst names the run.
 
