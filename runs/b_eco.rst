@@ -64,7 +64,7 @@ Two other ways were tried first and dropped. Routing the touched nets in a sessi
 Sign-off of B
 -------------
 
-``make signoff-b THREADS=6 SIGNOFF_FLAGS=--record`` in the clean clone of 94c2262 that holds A's build of signoff-6aa15d5 ran B's RTL patches, B's synthesis, the cones, the spares, the rewiring and routing, fill, extraction, the GDS and B's slice views, and the top with four B slices; then the ``signoff`` command on both B levels, flat timing of B and the layer compare (signoff-b-94c2262). Both levels pass:
+``make signoff-b THREADS=6 SIGNOFF_FLAGS=--record`` in the clean clone of 94c2262 that holds A's build of signoff-6aa15d5 ran B's RTL patches, B's synthesis, the cones, the spares, the rewiring and routing, fill, extraction, the GDS and B's slice views, and the top with four B slices; then the ``signoff`` command on both B levels, flat timing of B and the layer compare (signoff-b-94c2262). Both levels pass (and again with ``--release`` in release-a8b354a, where the ECO was built again and gave the same database byte for byte):
 
 .. code-block:: text
 

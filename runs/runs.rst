@@ -151,6 +151,12 @@ handoff-94c2262  ``make handoff-a`` and ``make handoff-b`` on the builds of  int
                  a copy without the slice's TT Liberty
 ci-adcc71a       ``.ci/run`` in a clean clone with an empty HOME passes in   (this table)
                  13 min 17 s, the bench groups beside the slice's placement
+release-a8b354a  release 1.0: ``make signoff`` and ``make signoff-b``, both   (this table)
+                 with ``SIGNOFF_FLAGS=--release``, in a fresh clone of
+                 a8b354a beside the locked limits (lock compared, pass):
+                 SIGNOFF PASS at all four levels, every own check, flat
+                 timing of A and B and the layer compare pass; figures
+                 equal to signoff-6aa15d5 and signoff-b-94c2262; tag v1.0
 ================ =========================================================== =====================================
 
 .. [14] ``make signoff`` in a clean clone; the same 24 passes and markers as pd-cd2a309, since the slice's files did not change (closure_third.rst).

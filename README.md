@@ -42,7 +42,7 @@ Both steppings are **signed off** at both levels. A: `make signoff` in a clean c
 
 Closed: the specification, the protocol models, the reference model, the RTL of every unit, both testbenches with every review case and bench runs that write each setting in mid-traffic, the constraints of both modes (the shift mode times `scan_en` against the tester's budgets), scan chains and their shift simulation, spares, both clock trees, routing to no marker at both levels, and sign-off of both levels from a clean checkout (runs/closure_third.rst). The B stepping: its RTL as patches on A's, its benches, the ECO as scripted stages (cones proved by SAT, 49 gates on 84 spares, the touched nets rerouted by the whole slice's router to no marker), sign-off of both B levels, the layer compare and the spare maps after B (runs/b_eco.rst). The hand-off views of both steppings at both levels, with their check passing on each and failing on a copy that lacks a view (handoff-94c2262), and the integration notes (doc/integration.rst).
 
-Release 1.0 is `make signoff SIGNOFF_FLAGS=--release` and `make signoff-b SIGNOFF_FLAGS=--release` from a clean checkout of one commit, which runs `signoff run --release` on all four levels; the tag `v1.0` goes on that commit once both pass, and runs/runs.rst names the run.
+**Release 1.0** is tagged `v1.0` on a8b354a. A fresh clone of that commit, beside the locked limits so that the lock was compared, ran `make signoff SIGNOFF_FLAGS=--release` and `make signoff-b SIGNOFF_FLAGS=--release`, which run `signoff run --release` on all four levels: **SIGNOFF PASS** for `rre_slice`, `rre_top`, `rre_slice_b` and `rre_top_b`, and every own check, flat timing of both steppings and the layer compare passed (run `release-a8b354a`). Its build folder held the levels of signoff-6aa15d5, whose stage signatures matched; B's ECO was built again from its patches and came out byte for byte as in signoff-b-94c2262. Every figure in the table below is the same in the release run.
 
 Open: the ECO's repair with delay cells stays off at the top, because its router stops with DRT-1231 on two scan pins; the top meets hold without it. B took the slice's spares nearest the range extractor, so parts of its covered logic have no free NAND2, NOR2, inverter, AOI22 or OAI22 within 15 um any more (up to 57 um), which a later stepping has to allow for. A bench run finds that at `SWEEP_WAIT` 0 a row takes 5 cycles against the 4 the interface gives (tb/runs.md). CI passed in 13 minutes 17 seconds in a clean clone with an empty HOME (ci-adcc71a), with the bench groups beside the slice's placement and B's ECO and sign-off running on the same machine.
 
