@@ -8,7 +8,7 @@ The specification is in doc/: [the plan](doc/plan.rst) (architecture, pipeline, 
 
 ## Status
 
-Both steppings are **signed off** at both levels. A: `make signoff` in a clean clone gave **SIGNOFF PASS** for `rre_slice` and for `rre_top`, in both modes at SS, TT and FF, and every own check passed, flat timing across the levels included (run `signoff-6aa15d5`, own checks `own-6aa15d5`). The clone's build folder was empty at its first run (`signoff-d2398d9`, build `pd-d2398d9`); the run of record judged the finals that the ECO stage's faster-Vt swaps of b275601 rebuilt there, and no stage's signature had changed since. B: `make signoff-b` in the same clone, brought to 94c2262, ran the metal-only ECO on A's final slice and gave **SIGNOFF PASS** for `rre_slice_b` and `rre_top_b`, with `[frozen]` holding A's placement, base layers, clock tree, pins and outline, flat timing of B met and no front-end layer changed (run `signoff-b-94c2262`, runs/b_eco.rst). The lock check ran in this checkout, since the clean clone has no lock folder beside it. A run is named by its kind and the commit whose files it was made from, and runs/runs.rst lists every run.
+Both steppings are **signed off** at both levels. A: `make signoff` in a clean clone gave **SIGNOFF PASS** for `rre_slice` and for `rre_top`, in both modes at SS, TT and FF, and every own check passed, flat timing across the levels included (run `signoff-6aa15d5`, own checks `own-6aa15d5`). The clone's build folder was empty at its first run (`signoff-d2398d9`, build `pd-d2398d9`); the run of record judged the finals that the ECO stage's faster-Vt swaps of b275601 rebuilt there, and no stage's signature had changed since. B: `make signoff-b` in the same clone, brought to 94c2262, ran the metal-only ECO on A's final slice and gave **SIGNOFF PASS** for `rre_slice_b` and `rre_top_b`, with `[frozen]` holding A's placement, base layers, clock tree, pins and outline, flat timing of B met and no front-end layer changed (run `signoff-b-94c2262`, runs/b_eco.rst). That clone has no lock folder beside it, so for those runs the lock check ran in this checkout; the release run below compared the lock itself. A run is named by its kind and the commit whose files it was made from, and runs/runs.rst lists every run.
 
 **RTL freeze** is declared at commit 1a942de. One RTL change came after it, at 2ee73de: each slice registers the four settings where they enter it, because flat timing in run own-09ed742 failed by 90.4 ps on the one-cycle path from the top's registers into slice 1's context SRAM. The outline of the slice stayed as frozen.
 
