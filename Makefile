@@ -1,7 +1,6 @@
 # Wanaka-RRE build, test and sign-off
 
 BUILD ?= build
-THREADS ?= 4
 SIGNOFF ?= signoff
 LEVELS := rre_slice rre_top
 

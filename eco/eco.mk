@@ -98,7 +98,7 @@ reach-slice-b: $(ECO_DIR)/eco_patch.json eco/reach.py eco/reach_break.py
 
 # Spares for the patch's gates, and the ECO itself on a copy of A's final
 # slice: rewiring, the touched nets routed again, fill, extraction, GDS
-ECO_B_SETTINGS = $(rre_slice.11_route) FILL_CELLS="$(FILL_CELLS)"
+ECO_B_SETTINGS = $(rre_slice.11_route) FILL_CELLS="$(FILL_CELLS)" THREADS=$(ECO_THREADS)
 
 $(ECO_DIR)/eco_spares.csv: $(ECO_DIR)/eco_patch.json $(ECO_BASE) eco/spares.py
 	@echo "== rre_slice_b spares"

@@ -1,7 +1,6 @@
 # Implementation flow: synthesis to placement, slice first, then the top
 
 BUILD ?= build
-THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 YOSYS ?= yosys
@@ -34,7 +33,7 @@ endef
 
 # Environment seen by every stage script
 flow_env = DESIGN=$(1) LEVEL_DIR=$(BUILD)/$(1) REPORT_DIR=$(BUILD)/$(1)/reports \
-  THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow \
+  THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow \
   TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
   LIBS_SS="$(LIBS_SS) $($(1)_MACRO_LIBS_SS)" LIBS_FF="$(LIBS_FF) $($(1)_MACRO_LIBS_FF)" \
   LIBS_TT="$(LIBS_TT) $($(1)_MACRO_LIBS_TT)" MACRO_LEFS="$($(1)_MACRO_LEFS)" \
@@ -53,7 +52,7 @@ endef
 # $(1) level, $(2) stage file, $(3) script, $(4) input file, $(5) extra inputs
 define stage_rules
 $(BUILD)/$(1)/$(2).sig: $(4) $(3) $(5) $(FLOW_COMMON) FORCE
-	$$(call signature,$$($(1).$(2)))
+	$$(call signature,$$($(1).$(2)) THREADS=$(FLOW_THREADS))
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sig
 	$$(call run_stage,$(1),$(2),$(3),$(4),$$($(1).$(2)))
 endef
@@ -112,7 +111,7 @@ $(BUILD)/%/reports/12_final.png: $(BUILD)/%/12_final.odb flow/layout_image.py
 # $(1) folder, $(2) source stage, $(3) settings
 define abstract_rules
 $(1)/abstract.sig: $(BUILD)/rre_slice/$(2).odb flow/abstract.tcl flow/abstract_obs.py flow/early_view.py $(rre_slice_SDC_FILES) $(FLOW_COMMON) FORCE
-	$$(call signature,$(ABSTRACT_CORNERS) $(3) $(ABSTRACT_OBS))
+	$$(call signature,$(ABSTRACT_CORNERS) $(3) $(ABSTRACT_OBS) THREADS=$(FLOW_THREADS))
 $(1)/rre_slice.lef: $(1)/abstract.sig
 	@mkdir -p $(1) $(BUILD)/rre_slice/logs
 	@for corner in $(ABSTRACT_CORNERS); do \

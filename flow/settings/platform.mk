@@ -32,3 +32,10 @@ SYNTH_DFF_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 # cells stay empty.
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_ALLOW_EMPTY := fake.*
+
+# Thread counts
+# The detailed router's result depends on its thread count, so each stage
+# runs at the count its records were made at, whatever the command line
+# says. The flow stages of A were made at 8 and the ECO routing at 6.
+FLOW_THREADS := 8
+ECO_THREADS := 6
