@@ -165,7 +165,7 @@ When the sweep finds an active request expired:
 * if its reissue count has reached ``MAX_REISSUE``, it is aborted: its row leaves the active state and an aborted record (kind 2) is queued, with the reissue count.
 * otherwise its reissue count rises by one, its missing segments go out on ``reissue`` as ranges, lowest first, each a run of consecutive missing segments, and once the last range has gone its deadline becomes the time base plus ``REARM``. In the A stepping the last range runs to segment 127 whatever the request's last segment, and the transmit side drops what lies beyond the last segment. For example, a request with last segment 9 that lacks only segment 5 gives the ranges 5 to 5 and 10 to 127. The B stepping clips the ranges at the last segment (B stepping).
 
-A request whose row sees a descriptor in the slice pipeline when the sweep reaches it is left for the next pass. A row that needs a read takes the sweep at most ``SWEEP_WAIT`` + 4 cycles, so a pass takes at most ``ROWS`` x (``SWEEP_WAIT`` + 4) cycles plus the time its ranges take to leave and the time that ``reissue`` is held back. While the sweep extracts ranges or waits to re-arm, it visits no other row. For the expiry test to stay correct, this must stay below 2^14 ticks less the longest timeout or ``REARM``, so ``reissue_ready`` must not be held low for more than about 2^13 ticks.
+A request whose row sees a descriptor in the slice pipeline when the sweep reaches it is left for the next pass. A row that needs a read takes the sweep at most ``SWEEP_WAIT`` + 4 cycles (5 cycles at ``SWEEP_WAIT`` 0 in A and B, see C stepping), so a pass takes at most ``ROWS`` x (``SWEEP_WAIT`` + 4) cycles plus the time its ranges take to leave and the time that ``reissue`` is held back. While the sweep extracts ranges or waits to re-arm, it visits no other row. For the expiry test to stay correct, this must stay below 2^14 ticks less the longest timeout or ``REARM``, so ``reissue_ready`` must not be held low for more than about 2^13 ticks.
 
 A request that completes while its ranges are still going out keeps its done record, and the rest of that expiry's ranges still leave. Its deadline is not re-armed, so its quarantine is never cut short. A request is never both done and aborted, and never done twice. A request's issued record always leaves before its done or aborted record, and within one slice, done and aborted records and ranges keep the order in which the slice made them.
 
@@ -306,3 +306,20 @@ FIFO level at which the pipeline resumes         2 or less   1 or less
 ================================================ =========== ===========
 
 The records waiting for lane N are those in the FIFO and the two in the top's output register. So when ``placeN_ready`` falls during a stream to slice N, the slice's pipeline stops one record earlier in B, and its descriptors back up to ``descN_ready`` one record earlier. No record is lost or repeated in either stepping. With ``placeN_ready`` high, or low for too short a time to fill the top's output register, nothing changes: the rate is 3.2 G descriptors/s and the latency 7 cycles, as in A.
+
+C stepping
+----------
+
+The C stepping is a metal-only respin of B's slice and changes one thing: the sweep's row time at ``SWEEP_WAIT`` 0. Everything in B, the clipped ranges and the shallower placement back-pressure included, holds in C, and so does the rest of this page.
+
+The sweep waits ``SWEEP_WAIT`` cycles for a free read slot on a row that needs a read, and then makes S3 leave the next cycle free. In A and B the request for that free cycle always goes out after at least one cycle without a slot, so ``SWEEP_WAIT`` 0 acts as 1 and such a row takes 5 cycles while descriptors stream, one more than the ``SWEEP_WAIT`` + 4 that this page gives. This is an erratum of A and B, and software that needs the shorter pass there must allow for 5 cycles a row. In C the request goes out in the first cycle that finds no slot when ``SWEEP_WAIT`` is 0, so the row takes 4 cycles. At 1 and above nothing changes.
+
+================================================ =========== =========== ===========
+row that needs a read, while descriptors stream  A stepping  B stepping  C stepping
+================================================ =========== =========== ===========
+``SWEEP_WAIT`` 0                                 5 cycles    5 cycles    4 cycles
+``SWEEP_WAIT`` W, 1 or more                      W + 4       W + 4       W + 4
+================================================ =========== =========== ===========
+
+A sweep's free cycle costs the stream one descriptor slot, so at ``SWEEP_WAIT`` 0 a slice whose every row needs a read gives the sweep one slot in 4 cycles in C, against one in 5 in A and B.
+

@@ -1,5 +1,7 @@
-# B's functional patch on A's layout: changed registers, their cones in B's
-# netlist, and the nets of A where the cones stop
+# A stepping's functional patch on the previous stepping's layout: changed
+# registers, their cones in the new netlist, and the nets of the layout where
+# the cones stop. Here A is the layout the ECO starts from and B the new
+# stepping's synthesis, so for the C stepping A is B's final slice.
 #
 # Both netlists are simulated on the same random values at every register,
 # macro output and input port, which share names between A and B. A register

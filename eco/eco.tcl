@@ -1,6 +1,6 @@
-# B's metal-only ECO on A's final slice: spares rewired, and the touched nets
-# routed again by the whole slice's router, which may move neighbouring wires
-# on M1 to M5 but no cell
+# Metal-only ECO on the previous stepping's final slice: spares rewired, and
+# the touched nets routed again by the whole slice's router, which may move
+# neighbouring wires on M1 to M5 but no cell
 source $::env(FLOW_DIR)/open.tcl
 
 set block [ord::get_db_block]
@@ -9,7 +9,7 @@ foreach adjustment $::env(LAYER_ADJUSTMENTS) {
   lassign [split $adjustment :] layer value
   set_global_routing_layer_adjustment $layer $value
 }
-# The global router keeps A's routes and gives new guides only to the nets
+# The global router keeps the base's routes and gives new guides only to the nets
 # whose pins change below.
 global_route -start_incremental
 
@@ -100,17 +100,17 @@ if {[dict size $places_after] != [dict size $places_before]} {
   incr moved
 }
 if {$moved} {
-  error "eco: $moved cells differ from A's placement"
+  error "eco: $moved cells differ from the base's placement"
 }
 puts "eco: no cell moved, added or removed"
 
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/12_eco_b_congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/12_eco_$::env(STEPPING)_congestion.rpt
 # The router runs to its own end unless a pass count is given.
 set passes {}
 if {[info exists ::env(ECO_DROUTE_END_ITER)]} {
   set passes [list -droute_end_iter $::env(ECO_DROUTE_END_ITER)]
 }
-set markers_file $::env(REPORT_DIR)/12_eco_b_drc.rpt
+set markers_file $::env(REPORT_DIR)/12_eco_$::env(STEPPING)_drc.rpt
 detailed_route -output_drc $markers_file {*}$passes -verbose 1
 set markers 0
 if {[file exists $markers_file]} {

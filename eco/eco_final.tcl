@@ -1,8 +1,8 @@
-# B's slice after the held routing: fill, supplies, database, netlist, parasitics and reports
+# A later stepping's slice after its ECO routing: fill, supplies, database, netlist, parasitics and reports
 source $::env(FLOW_DIR)/open.tcl
 
 set block [ord::get_db_block]
-set antennas [check_antennas -report_file $::env(REPORT_DIR)/12_eco_b_antennas.txt]
+set antennas [check_antennas -report_file $::env(REPORT_DIR)/12_eco_$::env(STEPPING)_antennas.txt]
 puts "eco: $antennas antenna violations after routing"
 
 # Fill is already in place from A, so this adds nothing unless a gap opened.
@@ -28,8 +28,8 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
-set stage 12_final_b
+set stage 12_final_$::env(STEPPING)
 source $::env(FLOW_DIR)/report.tcl
 report_checks -path_delay max -through [get_pins -of_objects [get_cells spare_*]] -group_path_count 10 \
-  -fields {slew cap fanout} -digits 1 > $::env(REPORT_DIR)/12_final_b_spares.txt
-report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $::env(REPORT_DIR)/12_final_b_hold.txt
+  -fields {slew cap fanout} -digits 1 > $::env(REPORT_DIR)/12_final_$::env(STEPPING)_spares.txt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $::env(REPORT_DIR)/12_final_$::env(STEPPING)_hold.txt

@@ -1,5 +1,6 @@
-# Bad input for the reach check: one net that B reads renamed, and the spares of B's most used type near u_range taken out
+# Bad input for the reach check: one net that the patch reads renamed, and the spares of its most used type near the patched unit taken out
 import json
+import os
 import sys
 
 import odb
@@ -32,7 +33,7 @@ victim.setDoNotTouch(False)
 victim.rename(plain(victim.getName()) + "_gone")
 
 # Every spare of the type the patch uses most, within 15 um along each axis
-# of any u_range cell
+# of any cell of the first unit in ECO_REACH_LOGIC
 counts = {}
 for gate in patch["gates"]:
     label = gate["master"].split("x")[0].lower()
@@ -40,9 +41,10 @@ for gate in patch["gates"]:
 if not counts:
     raise SystemExit("reach_break: the patch uses no spare")
 label = max(sorted(counts), key=counts.get)
-logic = [centre(inst) for inst in block.getInsts() if plain(inst.getName()).startswith("u_range/")]
+unit = os.environ.get("ECO_REACH_LOGIC", "u_range/*").split()[0].split("/")[0] + "/"
+logic = [centre(inst) for inst in block.getInsts() if plain(inst.getName()).startswith(unit)]
 if not logic:
-    raise SystemExit("reach_break: no u_range cells")
+    raise SystemExit(f"reach_break: no {unit} cells")
 for inst in list(block.getInsts()):
     if not plain(inst.getName()).startswith("spare_") or not plain(inst.getName()).endswith("_" + label):
         continue

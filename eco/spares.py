@@ -1,4 +1,4 @@
-# Spare cell for each gate of B's patch, nearest free one of its type, and the rewiring that follows
+# Spare cell for each gate of a stepping's patch, nearest free one of its type, and the rewiring that follows
 import csv
 import json
 import os
