@@ -14,12 +14,18 @@ ECO_FROM_c := b
 level_dir = $(BUILD)/$(1)$(if $(filter-out a,$(2)),_$(2))
 
 # Logic that each patch changes, for its reach: B's range extractor and FIFO
-# control, and C's sweep and S3 stage
+# control, and C's sweep, stall register and settings
 ECO_REACH_LOGIC_b := u_range/* u_place/write_index* u_place/read_index* u_place/level* u_place/pending_q* \
   u_place/stall* u_place/g_entry*
-ECO_REACH_LOGIC_c := u_sweep/* u_ingress/*
+ECO_REACH_LOGIC_c := u_sweep/* u_place/stall* sweep_wait_q*
 
 ECO_ROUNDS ?= 20
+
+# C's change shows only while SWEEP_WAIT is all zeros and the sweep asks
+# for its slot, which the cone search's random patterns reach only with a
+# bias per bus. The sweep's request comes from the row table late in the
+# cycle, so the patch takes it at its last gates.
+ECO_CONES_SETTINGS_c := ECO_BUS_CHUNKS=32 ECO_LATE_DEPTH=8
 ECO_SETTINGS = $(rre_slice.11_route) FILL_CELLS="$(FILL_CELLS)" THREADS=$(ECO_THREADS)
 
 # $(1) stepping, $(2) the stepping it starts from
@@ -82,7 +88,7 @@ $$(ECO_$(1)_DIR)/eco_patch.json: $$(ECO_$(1)_DIR)/1_synth.odb $$(ECO_$(1)_BASE) 
 	@echo "== rre_slice_$(1) cones"
 	@rm -f $$@ $$@.examples
 	@for round in $$$$(seq $$(ECO_ROUNDS)); do \
-	  env LIBS_SS="$$(LIBS_SS)" SPARE_CELLS="$$(rre_slice_SPARE_CELLS)" ECO_IGNORE_PORTS="scan_out*" YOSYS=$$(YOSYS) \
+	  env LIBS_SS="$$(LIBS_SS)" SPARE_CELLS="$$(rre_slice_SPARE_CELLS)" ECO_IGNORE_PORTS="scan_out*" YOSYS=$$(YOSYS) $$(ECO_CONES_SETTINGS_$(1)) \
 	    ECO_SLACK=$$(ECO_$(1)_DIR)/base_slack.txt ECO_BASE=$$(ECO_$(1)_BASE) ECO_SYNTH_DB=$$< ECO_PATCH=$$@ \
 	    $$(OPENROAD) -python -exit -no_splash eco/cones.py > $$(ECO_$(1)_DIR)/logs/cones.log 2>&1; status=$$$$?; \
 	  test $$$$status = 3 || break; \
@@ -122,11 +128,20 @@ $$(ECO_$(1)_DIR)/eco_spares.csv: $$(ECO_$(1)_DIR)/eco_patch.json $$(ECO_$(1)_BAS
 	@grep "^spares: [0-9]\|farthest" $$(ECO_$(1)_DIR)/logs/spares.log
 $$(ECO_$(1)_DIR)/eco_rewire.txt: $$(ECO_$(1)_DIR)/eco_spares.csv
 
+# The patch's timing before routing, with placement parasitics on every net
+.PHONY: patch-timing-$(1)
+patch-timing-$(1): $$(ECO_$(1)_DIR)/eco_rewire.txt eco/patch_timing.tcl eco/rewire.tcl
+	@env $$(call flow_env,rre_slice) LEVEL_DIR=$$(ECO_$(1)_DIR) REPORT_DIR=$$(ECO_$(1)_DIR)/reports $$(ECO_SETTINGS) \
+	  INPUT=$$(ECO_$(1)_BASE) ECO_REWIRE=$$< ECO_SPARES=$$(ECO_$(1)_DIR)/eco_spares.csv OUTPUT=$$(ECO_$(1)_DIR)/reports/patch_timing.txt \
+	  $$(OPENROAD) -exit -no_init -no_splash eco/patch_timing.tcl > $$(ECO_$(1)_DIR)/logs/patch_timing.log 2>&1 \
+	  || { tail -n 30 $$(ECO_$(1)_DIR)/logs/patch_timing.log; exit 1; }
+	@grep "setup\|rewired" $$(ECO_$(1)_DIR)/reports/patch_timing.txt
+
 # Rewiring and routing in one session: the global router keeps the base's
 # guides and gives new ones to the touched nets alone, and the detailed
 # router runs to its end on them, moving neighbouring wires on M1 to M5
 # where it must.
-$$(ECO_$(1)_DIR)/12_eco_routed.odb: $$(ECO_$(1)_DIR)/eco_rewire.txt eco/eco.tcl $$(ECO_$(1)_BASE) $$(rre_slice_SDC_FILES) $$(FLOW_COMMON)
+$$(ECO_$(1)_DIR)/12_eco_routed.odb: $$(ECO_$(1)_DIR)/eco_rewire.txt eco/eco.tcl eco/rewire.tcl $$(ECO_$(1)_BASE) $$(rre_slice_SDC_FILES) $$(FLOW_COMMON)
 	@echo "== rre_slice_$(1) rewiring and routing"
 	@env $$(call flow_env,rre_slice) LEVEL_DIR=$$(ECO_$(1)_DIR) REPORT_DIR=$$(ECO_$(1)_DIR)/reports $$(ECO_SETTINGS) \
 	  STEPPING=$(1) INPUT=$$(ECO_$(1)_BASE) OUTPUT=$$@ ECO_REWIRE=$$< ECO_TOUCHED=$$(ECO_$(1)_DIR)/eco_touched.txt \

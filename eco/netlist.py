@@ -1,10 +1,13 @@
 # Cell functions from Liberty and bit-parallel simulation of an OpenDB netlist
 import gzip
+import os
 import random
 import re
 
-PATTERNS = 8192
 CHUNK = 256
+# Extra chunks in which each register bus has a bias of its own (below)
+BUS_CHUNKS = int(os.environ.get("ECO_BUS_CHUNKS", "0"))
+PATTERNS = 8192 + BUS_CHUNKS * CHUNK
 MASK = (1 << PATTERNS) - 1
 
 
@@ -154,11 +157,23 @@ def chunk_bits(generator, level):
 LEVELS = [1, 1, 1, 1, 2, -2, 3, -3, 4, -4, 5, -5, 6, -6, 7, -7] * 2
 
 
+# A change that shows only where one bus is all zeros and other registers
+# are mixed (SWEEP_WAIT at 0 while the sweep waits for a slot) is missed
+# when every variable shares a chunk's bias. In the extra chunks every bit of
+# a bus shares a bias drawn for that bus, and the first 8192 patterns stay
+# as they were.
+BUS_LEVELS = [1, 2, 3, 4, -2, -3, -4]
+
+
 def pattern(seed, key):
     generator = random.Random(f"{seed}:{key}")
     value = 0
     for index, level in enumerate(LEVELS):
         value |= chunk_bits(generator, level) << (index * CHUNK)
+    bus = re.sub(r"\[\d+\]", "", key)
+    for index in range(BUS_CHUNKS):
+        level = random.Random(f"{seed}:{bus}:{index}").choice(BUS_LEVELS)
+        value |= chunk_bits(generator, level) << ((len(LEVELS) + index) * CHUNK)
     return value
 
 
