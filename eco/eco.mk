@@ -26,6 +26,10 @@ ECO_ROUNDS ?= 20
 # bias per bus. The sweep's request comes from the row table late in the
 # cycle, so the patch takes it at its last gates.
 ECO_CONES_SETTINGS_c := ECO_BUS_CHUNKS=32 ECO_LATE_DEPTH=8
+
+# B left C few NAND2, NOR2 and inverter spares near the sweep, so C's gates
+# may take a nearby AOI22, OAI22 or XNOR2 with inputs joined or tied low.
+ECO_SPARES_SETTINGS_c := ECO_SPARE_STANDINS=1
 ECO_SETTINGS = $(rre_slice.11_route) FILL_CELLS="$(FILL_CELLS)" THREADS=$(ECO_THREADS)
 
 # $(1) stepping, $(2) the stepping it starts from
@@ -123,7 +127,7 @@ reach-slice-$(1): $$(ECO_$(1)_DIR)/eco_patch.json eco/reach.py eco/reach_break.p
 # final slice: rewiring, the touched nets routed again, fill, extraction, GDS
 $$(ECO_$(1)_DIR)/eco_spares.csv: $$(ECO_$(1)_DIR)/eco_patch.json $$(ECO_$(1)_BASE) eco/spares.py
 	@echo "== rre_slice_$(1) spares"
-	@$$(OPENROAD) -python -exit -no_splash eco/spares.py $$(ECO_$(1)_BASE) $$< $$@ $$(ECO_$(1)_DIR)/eco_rewire.txt \
+	@env $$(ECO_SPARES_SETTINGS_$(1)) $$(OPENROAD) -python -exit -no_splash eco/spares.py $$(ECO_$(1)_BASE) $$< $$@ $$(ECO_$(1)_DIR)/eco_rewire.txt \
 	  > $$(ECO_$(1)_DIR)/logs/spares.log 2>&1 || { tail -n 30 $$(ECO_$(1)_DIR)/logs/spares.log; rm -f $$@; exit 1; }
 	@grep "^spares: [0-9]\|farthest" $$(ECO_$(1)_DIR)/logs/spares.log
 $$(ECO_$(1)_DIR)/eco_rewire.txt: $$(ECO_$(1)_DIR)/eco_spares.csv

@@ -60,6 +60,27 @@ spares = {}
 for name, inst in sorted(insts.items()):
     if name.startswith("spare_") and not inst.getMaster().isSequential() and free(inst):
         spares.setdefault(cell_type(inst.getMaster().getName()), []).append((name, centre(inst.getBBox())))
+spare_place = {name: place for found in spares.values() for name, place in found}
+spare_type = {name: label for label, found in spares.items() for name, _ in found}
+
+# Stand-ins (ECO_SPARE_STANDINS=1): where the spares of a gate's own type
+# are far, a nearby spare of a wider type serves with inputs joined or left
+# on their tie (0). Each entry maps the gate's pins onto the stand-in's.
+STANDINS = {
+    "inv": {"xnor2": {"A": ["A"]}, "aoi22": {"A": ["A1", "A2"]}, "oai22": {"A": ["A1", "B1"]},
+            "nand2": {"A": ["A", "B"]}, "nor2": {"A": ["A", "B"]}},
+    "nand2": {"aoi22": {"A": ["A1"], "B": ["A2"]}, "oai22": {"A": ["A1"], "B": ["B1"]}},
+    "nor2": {"aoi22": {"A": ["A1", "A2"], "B": ["B1", "B2"]}, "oai22": {"A": ["A1", "B1"], "B": ["A2", "B2"]}},
+}
+use_standins = os.environ.get("ECO_SPARE_STANDINS") == "1"
+# A stand-in is taken only where it is this much nearer than the nearest spare of the gate's own type.
+STANDIN_GAIN_UM = 5.0
+
+
+def pin_map(label, spare_name):
+    """The stand-in's pins for each of the gate's pins, or the gate's own."""
+    kind = spare_type[spare_name]
+    return None if kind == label else STANDINS[label][kind]
 
 # Places the patch is tied to: drivers of the nets of A it reads, and the
 # registers it feeds
@@ -109,17 +130,28 @@ for _ in range(30):
 taken = {}
 for position in sorted(range(len(gates)), key=lambda item: (not gates[item].get("tap"), -len(fixed[item]), item)):
     label = gates[position]["type"]
+    x, y = places[position]
+
+    def distance(spare):
+        return abs(spare[1][0] - x) + abs(spare[1][1] - y)
+
     choices = [spare for spare in spares.get(label, []) if spare[0] not in taken.values()]
     if not choices:
         raise SystemExit(f"spares: no free {label} spare is left for {gates[position]['implements']}")
-    x, y = places[position]
-    name, _ = min(choices, key=lambda spare: (abs(spare[1][0] - x) + abs(spare[1][1] - y), spare[0]))
+    name, place = min(choices, key=lambda spare: (distance(spare), spare[0]))
+    if use_standins:
+        others = [spare for kind in STANDINS.get(label, {}) for spare in spares.get(kind, [])
+                  if spare[0] not in taken.values()]
+        if others:
+            other = min(others, key=lambda spare: (distance(spare), spare[0]))
+            if distance(other) < distance((name, place)) - STANDIN_GAIN_UM:
+                name = other[0]
     taken[position] = name
 
 
 def length(position, spare_name):
-    x, y = dict(spares[gates[position]["type"]])[spare_name]
-    points = fixed[position] + [dict(spares[gates[other]["type"]])[taken[other]] for other in neighbours[position]]
+    x, y = spare_place[spare_name]
+    points = fixed[position] + [spare_place[taken[other]] for other in neighbours[position]]
     return sum(abs(x - px) + abs(y - py) for px, py in points)
 
 
@@ -129,6 +161,8 @@ for _ in range(10):
     for first in range(len(gates)):
         for second in range(first + 1, len(gates)):
             if gates[first]["type"] != gates[second]["type"] or gates[first].get("tap") or gates[second].get("tap"):
+                continue
+            if spare_type[taken[first]] != spare_type[taken[second]]:
                 continue
             before = length(first, taken[first]) + length(second, taken[second])
             taken[first], taken[second] = taken[second], taken[first]
@@ -159,19 +193,21 @@ rows = []
 distances = []
 for position, gate in enumerate(gates):
     inst = insts[taken[position]]
+    standin = pin_map(gate["type"], taken[position])
     for pin, source in sorted(gate["inputs"].items()):
+        pins = [pin] if standin is None else standin[pin]
         if "a" in source:
             target = source["a"]
         elif "new" in source:
             target = source["new"]
         else:
-            tie = tie_net(inst.findITerm(pin))
-            if source["const"] != 0 or tie is None:
+            if source["const"] != 0 or any(tie_net(inst.findITerm(each)) is None for each in pins):
                 raise SystemExit(f"spares: {taken[position]}/{pin} needs a constant 1, which the spares lack")
             continue
-        lines.append(f"connect {inst.getName()} {pin} {odb_net(target)}")
+        for each in pins:
+            lines.append(f"connect {inst.getName()} {each} {odb_net(target)}")
     lines.append(f"connect {inst.getName()} {gate['output_pin']} {gate['output']}")
-    x, y = dict(spares[gate["type"]])[taken[position]]
+    x, y = spare_place[taken[position]]
     distances.append(max([abs(x - px) + abs(y - py) for px, py in fixed[position]] or [0.0]))
     rows.append([taken[position], inst.getMaster().getName(), gate["implements"], gate["output"]])
 for endpoint in patch["endpoints"]:
@@ -189,9 +225,11 @@ with open(rewire_path, "w") as stream:
     stream.write("\n".join(lines) + "\n")
 
 used = {}
-for gate in gates:
-    used[gate["type"]] = used.get(gate["type"], 0) + 1
+for position in range(len(gates)):
+    used[spare_type[taken[position]]] = used.get(spare_type[taken[position]], 0) + 1
 print(f"spares: {len(gates)} gates on spares, " + ", ".join(f"{label} {count} of {len(spares.get(label, []))}" for label, count in sorted(used.items())))
 print(f"spares: farthest fixed pin from its spare {max(distances):.1f} um, mean {sum(distances) / len(distances):.1f} um")
-for row in rows:
-    print(f"spares: {row[0]} ({row[1]}) takes {row[2]}, drives {row[3]}")
+for position, row in enumerate(rows):
+    x, y = spare_place[taken[position]]
+    print(f"spares: {row[0]} ({row[1]}) at {x:.1f} {y:.1f} takes {row[2]}, drives {row[3]}, "
+          f"{distances[position]:.1f} um from its farthest fixed pin")
