@@ -44,8 +44,11 @@ TOP_$(1)_BASE ?= $(call level_dir,rre_top,$(2))
 
 .PHONY: rtl-$(1) synth-slice-$(1) reach-slice-$(1) eco-slice-$(1) eco-top-$(1)
 
-# RTL, a patched copy of the frozen A RTL
-$$(RTL_$(1)_DIR)/.patched: $$(wildcard $(RTL_A_DIR)/*.sv) $$(ECO_PATCHES_$(1))
+# RTL, a patched copy of the frozen A RTL. Each stage below reruns when
+# the hash of its inputs and settings changes, as the flow's stages do.
+$(BUILD)/rtl_$(1).sig: $$(wildcard $(RTL_A_DIR)/*.sv) $$(ECO_PATCHES_$(1)) FORCE
+	$$(call signature,$$(ECO_PATCHES_$(1)))
+$$(RTL_$(1)_DIR)/.patched: $(BUILD)/rtl_$(1).sig
 	@echo "== rtl_$(1)"
 	@rm -rf $$(RTL_$(1)_DIR)
 	@mkdir -p $$(RTL_$(1)_DIR)
@@ -59,7 +62,10 @@ $$(RTL_$(1)_DIR)/.patched: $$(wildcard $(RTL_A_DIR)/*.sv) $$(ECO_PATCHES_$(1))
 rtl-$(1): $$(RTL_$(1)_DIR)/.patched
 
 # The slice, synthesised with A's script and settings
-$$(ECO_$(1)_DIR)/1_synth.v: $$(RTL_$(1)_DIR)/.patched flow/synth.tcl $$(rre_slice_SYNTH_MACRO_LIBS) flow/settings/platform.mk flow/settings/rre_slice.mk
+$$(RTL_$(1)_FILES): $$(RTL_$(1)_DIR)/.patched
+$$(ECO_$(1)_DIR)/1_synth.sig: $$(RTL_$(1)_FILES) flow/synth.tcl $$(rre_slice_SYNTH_MACRO_LIBS) flow/settings/platform.mk FORCE
+	$$(call signature,$$(rre_slice.1_synth))
+$$(ECO_$(1)_DIR)/1_synth.v: $$(ECO_$(1)_DIR)/1_synth.sig
 	@mkdir -p $$(ECO_$(1)_DIR)/logs $$(ECO_$(1)_DIR)/reports
 	@echo "== rre_slice_$(1) 1_synth"
 	@env $$(call flow_env,rre_slice) LEVEL_DIR=$$(ECO_$(1)_DIR) REPORT_DIR=$$(ECO_$(1)_DIR)/reports $$(rre_slice.1_synth) \
@@ -70,15 +76,19 @@ $$(ECO_$(1)_DIR)/1_synth.v: $$(RTL_$(1)_DIR)/.patched flow/synth.tcl $$(rre_slic
 
 synth-slice-$(1): $$(ECO_$(1)_DIR)/1_synth.v
 
-$$(ECO_$(1)_DIR)/1_synth.odb: $$(ECO_$(1)_DIR)/1_synth.v eco/netlist_db.tcl
+$$(ECO_$(1)_DIR)/1_synth_odb.sig: $$(ECO_$(1)_DIR)/1_synth.v eco/netlist_db.tcl FORCE
+	$$(call signature,)
+$$(ECO_$(1)_DIR)/1_synth.odb: $$(ECO_$(1)_DIR)/1_synth_odb.sig
 	@echo "== rre_slice_$(1) 1_synth.odb"
-	@env $$(call flow_env,rre_slice) LEVEL_DIR=$$(ECO_$(1)_DIR) REPORT_DIR=$$(ECO_$(1)_DIR)/reports INPUT=$$< OUTPUT=$$@ \
+	@env $$(call flow_env,rre_slice) LEVEL_DIR=$$(ECO_$(1)_DIR) REPORT_DIR=$$(ECO_$(1)_DIR)/reports INPUT=$$(ECO_$(1)_DIR)/1_synth.v OUTPUT=$$@ \
 	  $$(OPENROAD) -exit -no_init -no_splash eco/netlist_db.tcl > $$(ECO_$(1)_DIR)/logs/1_synth_odb.log 2>&1 \
 	  || { tail -n 30 $$(ECO_$(1)_DIR)/logs/1_synth_odb.log; rm -f $$@; exit 1; }
 
 # Slack at the base's register outputs: the patch reads those under 300 ps
 # through a spare inverter beside the register.
-$$(ECO_$(1)_DIR)/base_slack.txt: $$(ECO_$(1)_BASE) $$(ECO_$(1)_BASE_SPEF) eco/slack.tcl $$(rre_slice_SDC_FILES) $$(FLOW_COMMON)
+$$(ECO_$(1)_DIR)/base_slack.sig: $$(ECO_$(1)_BASE) $$(ECO_$(1)_BASE_SPEF) eco/slack.tcl $$(rre_slice_SDC_FILES) $$(FLOW_COMMON) FORCE
+	$$(call signature,)
+$$(ECO_$(1)_DIR)/base_slack.txt: $$(ECO_$(1)_DIR)/base_slack.sig
 	@mkdir -p $$(ECO_$(1)_DIR)/logs
 	@echo "== rre_slice_$(1) base slack"
 	@env $$(call flow_env,rre_slice) LEVEL_DIR=$$(ECO_$(1)_DIR) REPORT_DIR=$$(ECO_$(1)_DIR)/reports CLOCK_TREE_BUILT=1 \
@@ -88,12 +98,14 @@ $$(ECO_$(1)_DIR)/base_slack.txt: $$(ECO_$(1)_BASE) $$(ECO_$(1)_BASE_SPEF) eco/sl
 
 # Changed registers and their cones, on the base's final slice. Each round
 # that ends with 3 found a counterexample to its proof and hands it to the next.
-$$(ECO_$(1)_DIR)/eco_patch.json: $$(ECO_$(1)_DIR)/1_synth.odb $$(ECO_$(1)_BASE) $$(ECO_$(1)_DIR)/base_slack.txt eco/cones.py eco/netlist.py
+$$(ECO_$(1)_DIR)/eco_patch.sig: $$(ECO_$(1)_DIR)/1_synth.odb $$(ECO_$(1)_BASE) $$(ECO_$(1)_DIR)/base_slack.txt eco/cones.py eco/netlist.py FORCE
+	$$(call signature,$$(ECO_CONES_SETTINGS_$(1)) $$(ECO_ROUNDS))
+$$(ECO_$(1)_DIR)/eco_patch.json: $$(ECO_$(1)_DIR)/eco_patch.sig
 	@echo "== rre_slice_$(1) cones"
 	@rm -f $$@ $$@.examples
 	@for round in $$$$(seq $$(ECO_ROUNDS)); do \
 	  env LIBS_SS="$$(LIBS_SS)" SPARE_CELLS="$$(rre_slice_SPARE_CELLS)" ECO_IGNORE_PORTS="scan_out*" YOSYS=$$(YOSYS) $$(ECO_CONES_SETTINGS_$(1)) \
-	    ECO_SLACK=$$(ECO_$(1)_DIR)/base_slack.txt ECO_BASE=$$(ECO_$(1)_BASE) ECO_SYNTH_DB=$$< ECO_PATCH=$$@ \
+	    ECO_SLACK=$$(ECO_$(1)_DIR)/base_slack.txt ECO_BASE=$$(ECO_$(1)_BASE) ECO_SYNTH_DB=$$(ECO_$(1)_DIR)/1_synth.odb ECO_PATCH=$$@ \
 	    $$(OPENROAD) -python -exit -no_splash eco/cones.py > $$(ECO_$(1)_DIR)/logs/cones.log 2>&1; status=$$$$?; \
 	  test $$$$status = 3 || break; \
 	done; \
@@ -125,9 +137,11 @@ reach-slice-$(1): $$(ECO_$(1)_DIR)/eco_patch.json eco/reach.py eco/reach_break.p
 
 # Spares for the patch's gates, and the ECO itself on a copy of the base's
 # final slice: rewiring, the touched nets routed again, fill, extraction, GDS
-$$(ECO_$(1)_DIR)/eco_spares.csv: $$(ECO_$(1)_DIR)/eco_patch.json $$(ECO_$(1)_BASE) eco/spares.py
+$$(ECO_$(1)_DIR)/eco_spares.sig: $$(ECO_$(1)_DIR)/eco_patch.json $$(ECO_$(1)_BASE) eco/spares.py FORCE
+	$$(call signature,$$(ECO_SPARES_SETTINGS_$(1)))
+$$(ECO_$(1)_DIR)/eco_spares.csv: $$(ECO_$(1)_DIR)/eco_spares.sig
 	@echo "== rre_slice_$(1) spares"
-	@env $$(ECO_SPARES_SETTINGS_$(1)) $$(OPENROAD) -python -exit -no_splash eco/spares.py $$(ECO_$(1)_BASE) $$< $$@ $$(ECO_$(1)_DIR)/eco_rewire.txt \
+	@env $$(ECO_SPARES_SETTINGS_$(1)) $$(OPENROAD) -python -exit -no_splash eco/spares.py $$(ECO_$(1)_BASE) $$(ECO_$(1)_DIR)/eco_patch.json $$@ $$(ECO_$(1)_DIR)/eco_rewire.txt \
 	  > $$(ECO_$(1)_DIR)/logs/spares.log 2>&1 || { tail -n 30 $$(ECO_$(1)_DIR)/logs/spares.log; rm -f $$@; exit 1; }
 	@grep "^spares: [0-9]\|farthest" $$(ECO_$(1)_DIR)/logs/spares.log
 $$(ECO_$(1)_DIR)/eco_rewire.txt: $$(ECO_$(1)_DIR)/eco_spares.csv
@@ -145,24 +159,30 @@ patch-timing-$(1): $$(ECO_$(1)_DIR)/eco_rewire.txt eco/patch_timing.tcl eco/rewi
 # guides and gives new ones to the touched nets alone, and the detailed
 # router runs to its end on them, moving neighbouring wires on M1 to M5
 # where it must.
-$$(ECO_$(1)_DIR)/12_eco_routed.odb: $$(ECO_$(1)_DIR)/eco_rewire.txt eco/eco.tcl eco/rewire.tcl $$(ECO_$(1)_BASE) $$(rre_slice_SDC_FILES) $$(FLOW_COMMON)
+$$(ECO_$(1)_DIR)/12_eco_routed.sig: $$(ECO_$(1)_DIR)/eco_rewire.txt eco/eco.tcl eco/rewire.tcl $$(ECO_$(1)_BASE) $$(rre_slice_SDC_FILES) $$(FLOW_COMMON) FORCE
+	$$(call signature,$$(ECO_SETTINGS))
+$$(ECO_$(1)_DIR)/12_eco_routed.odb: $$(ECO_$(1)_DIR)/12_eco_routed.sig
 	@echo "== rre_slice_$(1) rewiring and routing"
 	@env $$(call flow_env,rre_slice) LEVEL_DIR=$$(ECO_$(1)_DIR) REPORT_DIR=$$(ECO_$(1)_DIR)/reports $$(ECO_SETTINGS) \
-	  STEPPING=$(1) INPUT=$$(ECO_$(1)_BASE) OUTPUT=$$@ ECO_REWIRE=$$< ECO_TOUCHED=$$(ECO_$(1)_DIR)/eco_touched.txt \
+	  STEPPING=$(1) INPUT=$$(ECO_$(1)_BASE) OUTPUT=$$@ ECO_REWIRE=$$(ECO_$(1)_DIR)/eco_rewire.txt ECO_TOUCHED=$$(ECO_$(1)_DIR)/eco_touched.txt \
 	  $$(OPENROAD) -exit -no_init -no_splash eco/eco.tcl > $$(ECO_$(1)_DIR)/logs/12_eco_routed.log 2>&1 \
 	  || { tail -n 30 $$(ECO_$(1)_DIR)/logs/12_eco_routed.log; rm -f $$@; exit 1; }
 	@grep "^eco:" $$(ECO_$(1)_DIR)/logs/12_eco_routed.log
 
-$$(ECO_$(1)_DIR)/12_final.odb: $$(ECO_$(1)_DIR)/12_eco_routed.odb eco/eco_final.tcl
+$$(ECO_$(1)_DIR)/12_final.sig: $$(ECO_$(1)_DIR)/12_eco_routed.odb eco/eco_final.tcl $$(FLOW_COMMON) FORCE
+	$$(call signature,$$(ECO_SETTINGS))
+$$(ECO_$(1)_DIR)/12_final.odb: $$(ECO_$(1)_DIR)/12_final.sig
 	@echo "== rre_slice_$(1) 12_final"
 	@env $$(call flow_env,rre_slice) LEVEL_DIR=$$(ECO_$(1)_DIR) REPORT_DIR=$$(ECO_$(1)_DIR)/reports $$(ECO_SETTINGS) \
-	  STEPPING=$(1) INPUT=$$< OUTPUT=$$@ \
+	  STEPPING=$(1) INPUT=$$(ECO_$(1)_DIR)/12_eco_routed.odb OUTPUT=$$@ \
 	  $$(OPENROAD) -exit -no_init -no_splash eco/eco_final.tcl > $$(ECO_$(1)_DIR)/logs/12_final.log 2>&1 \
 	  || { tail -n 30 $$(ECO_$(1)_DIR)/logs/12_final.log; rm -f $$@; exit 1; }
 	@grep "^eco:" $$(ECO_$(1)_DIR)/logs/12_final.log
 $$(ECO_$(1)_DIR)/12_final.def $$(ECO_$(1)_DIR)/12_final.v $$(ECO_$(1)_DIR)/12_final.spef: $$(ECO_$(1)_DIR)/12_final.odb
 
-$$(ECO_$(1)_DIR)/12_final.gds: $$(ECO_$(1)_DIR)/12_final.odb flow/stream_gds.py
+$$(ECO_$(1)_DIR)/12_final_gds.sig: $$(ECO_$(1)_DIR)/12_final.def flow/stream_gds.py FORCE
+	$$(call signature,)
+$$(ECO_$(1)_DIR)/12_final.gds: $$(ECO_$(1)_DIR)/12_final_gds.sig
 	@echo "== rre_slice_$(1) gds"
 	@klayout -zz -rd def_file=$$(ECO_$(1)_DIR)/12_final.def -rd gds_file=$$@ -rd design=rre_slice \
 	  -rd tech_file=$$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$$(abspath $$(TECH_LEF) $$(CELL_LEFS) $$(rre_slice_MACRO_LEFS))" \
@@ -173,12 +193,14 @@ $$(ECO_$(1)_DIR)/12_final.gds: $$(ECO_$(1)_DIR)/12_final.odb flow/stream_gds.py
 eco-slice-$(1): $$(ECO_$(1)_DIR)/12_final.gds $$(ECO_$(1)_DIR)/eco_spares.csv
 
 # Slice views for the top, one session a corner as for A. The LEF must be A's.
-$$(ECO_$(1)_DIR)/abstract/rre_slice.lef: $$(ECO_$(1)_DIR)/12_final.odb flow/abstract.tcl flow/abstract_obs.py flow/early_view.py $$(rre_slice_SDC_FILES)
+$$(ECO_$(1)_DIR)/abstract.sig: $$(ECO_$(1)_DIR)/12_final.odb $$(ECO_$(1)_DIR)/12_final.spef flow/abstract.tcl flow/abstract_obs.py flow/early_view.py $$(rre_slice_SDC_FILES) $$(ABSTRACT_DIR)/rre_slice.lef $$(FLOW_COMMON) FORCE
+	$$(call signature,$$(ABSTRACT_CORNERS) $$(ABSTRACT_OBS) THREADS=$$(FLOW_THREADS))
+$$(ECO_$(1)_DIR)/abstract/rre_slice.lef: $$(ECO_$(1)_DIR)/abstract.sig
 	@mkdir -p $$(ECO_$(1)_DIR)/abstract
 	@for corner in $$(ABSTRACT_CORNERS); do \
 	  echo "== rre_slice_$(1) abstract $$$$corner"; \
 	  env $$(call flow_env,rre_slice) LEVEL_DIR=$$(ECO_$(1)_DIR) REPORT_DIR=$$(ECO_$(1)_DIR)/reports ABSTRACT_SPEF=$$(ECO_$(1)_DIR)/12_final.spef \
-	    CORNER=$$$$corner ABSTRACT_DIR=$$(ECO_$(1)_DIR)/abstract PYTHON_KLAYOUT=$$(PYTHON_KLAYOUT) $$(ABSTRACT_OBS) INPUT=$$< \
+	    CORNER=$$$$corner ABSTRACT_DIR=$$(ECO_$(1)_DIR)/abstract PYTHON_KLAYOUT=$$(PYTHON_KLAYOUT) $$(ABSTRACT_OBS) INPUT=$$(ECO_$(1)_DIR)/12_final.odb \
 	    $$(OPENROAD) -exit -no_init -no_splash flow/abstract.tcl > $$(ECO_$(1)_DIR)/logs/abstract_$$$$corner.log 2>&1 \
 	    || { tail -n 30 $$(ECO_$(1)_DIR)/logs/abstract_$$$$corner.log; rm -f $$@; exit 1; }; \
 	done
@@ -187,7 +209,9 @@ $$(foreach corner,$$(ABSTRACT_CORNERS),$$(ECO_$(1)_DIR)/abstract/rre_slice_$$(co
 
 # The top with four new slices: its own synthesis from the stepping's RTL,
 # the base's layout, and a GDS with the new slices merged in
-$$(TOP_$(1)_DIR)/1_synth.v: $$(RTL_$(1)_DIR)/.patched flow/synth.tcl $$(rre_top_SYNTH_MACRO_LIBS) flow/settings/platform.mk flow/settings/rre_top.mk
+$$(TOP_$(1)_DIR)/1_synth.sig: $$(RTL_$(1)_FILES) flow/synth.tcl $$(rre_top_SYNTH_MACRO_LIBS) flow/settings/platform.mk FORCE
+	$$(call signature,$$(rre_top.1_synth))
+$$(TOP_$(1)_DIR)/1_synth.v: $$(TOP_$(1)_DIR)/1_synth.sig
 	@mkdir -p $$(TOP_$(1)_DIR)/logs $$(TOP_$(1)_DIR)/reports
 	@echo "== rre_top_$(1) 1_synth"
 	@env $$(call flow_env,rre_top) LEVEL_DIR=$$(TOP_$(1)_DIR) REPORT_DIR=$$(TOP_$(1)_DIR)/reports $$(rre_top.1_synth) \
@@ -200,7 +224,9 @@ $$(foreach kind,odb def v spef,$$(TOP_$(1)_DIR)/12_final.$$(kind)): $$(TOP_$(1)_
 	@mkdir -p $$(TOP_$(1)_DIR)/logs
 	@cp $$< $$@
 
-$$(TOP_$(1)_DIR)/12_final.gds: $$(TOP_$(1)_DIR)/12_final.def $$(ECO_$(1)_DIR)/12_final.gds flow/stream_gds.py
+$$(TOP_$(1)_DIR)/12_final_gds.sig: $$(TOP_$(1)_DIR)/12_final.def $$(ECO_$(1)_DIR)/12_final.gds flow/stream_gds.py FORCE
+	$$(call signature,)
+$$(TOP_$(1)_DIR)/12_final.gds: $$(TOP_$(1)_DIR)/12_final_gds.sig
 	@echo "== rre_top_$(1) gds"
 	@klayout -zz -rd def_file=$$(TOP_$(1)_DIR)/12_final.def -rd gds_file=$$@ -rd design=rre_top \
 	  -rd tech_file=$$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$$(abspath $$(TECH_LEF) $$(CELL_LEFS) $$(rre_top_MACRO_LEFS))" \
