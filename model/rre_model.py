@@ -14,11 +14,22 @@ HOST_MASK = (1 << 42) - 1
 BUFFER_MASK = (1 << 64) - 1
 COUNTER_MASK = (1 << 32) - 1
 
+STEPPINGS = ("A", "B", "C")
+
 # Records that can wait for a placement lane while its ready is held low: the slice's
-# placement FIFO and the top's two-record output register. B keeps one FIFO entry free
-# for the extra cycle of ready latency of the DMA engine's B stepping.
-PLACEMENT_FIFO_RECORDS = {"A": 4, "B": 3}
+# placement FIFO and the top's two-record output register. B and C keep one FIFO entry
+# free for the extra cycle of ready latency of the DMA engine's B stepping.
+PLACEMENT_FIFO_RECORDS = {"A": 4, "B": 3, "C": 3}
 OUTPUT_REGISTER_RECORDS = 2
+
+# B clips every range at the request's last segment, and C keeps that.
+CLIPPED_RANGES = {"A": False, "B": True, "C": True}
+
+# A row that needs a read takes the sweep SWEEP_WAIT + 4 cycles while descriptors stream.
+# A and B ask for the free cycle only after one cycle without a slot, so a wait of 0
+# acts as 1 there.
+SWEEP_ROW_CYCLES = 4
+SWEEP_WAIT_FLOOR = {"A": 1, "B": 1, "C": 0}
 
 FREE = "free"
 ACTIVE = "active"
@@ -360,7 +371,7 @@ class Slice:
         self.top.count("EXPIRIES")
         pending = deque(self.missing_ranges(request_id, bits, last))
 
-        # A row that misses nothing up to its last segment gives no range in B and is re-armed
+        # A row that misses nothing up to its last segment gives no range in B or C and is re-armed
         # at once. An active request always misses one there, so this is a guard only.
         if not pending:
             self.rearm(row_index, generation)
@@ -371,7 +382,7 @@ class Slice:
     def missing_ranges(self, request_id, bits, last):
         # A gives a range wholly beyond the last segment whenever that segment
         # has arrived (last 9, missing 5: 5 to 5 and 10 to 127).
-        limit = last if self.top.stepping == "B" else SEGMENTS - 1
+        limit = last if CLIPPED_RANGES[self.top.stepping] else SEGMENTS - 1
         ranges = []
         segment = 0
         while segment <= limit:
@@ -423,8 +434,8 @@ class RreModel:
     def __init__(self, rows=ROWS, stepping="A"):
         if not 64 <= rows <= 128:
             raise ValueError("ROWS must lie between 64 and 128")
-        if stepping not in ("A", "B"):
-            raise ValueError("stepping is A or B")
+        if stepping not in STEPPINGS:
+            raise ValueError("stepping is A, B or C")
         self.rows = rows
         self.stepping = stepping
         self.core_in_reset = False
@@ -676,6 +687,20 @@ class RreModel:
         if drain:
             self.drain_extraction(slice_index)
         return outcome
+
+    def sweep_row_cycles(self, sweep_wait=None):
+        """Longest time the sweep spends on a row that needs a read while descriptors leave it no slot.
+
+        That row costs the stream one descriptor slot, so with every row needing a read
+        this is also the spacing of the stream's bubbles.
+        """
+        if sweep_wait is None:
+            sweep_wait = self.registers["SWEEP_WAIT"]
+        return max(sweep_wait, SWEEP_WAIT_FLOOR[self.stepping]) + SWEEP_ROW_CYCLES
+
+    def sweep_pass_cycles(self, sweep_wait=None):
+        """Longest pass without ranges, reissue back-pressure or the wait for its starting tick."""
+        return self.rows * self.sweep_row_cycles(sweep_wait)
 
     def sweep_pass(self, slice_indices=range(SLICES)):
         outcomes = {}

@@ -251,8 +251,9 @@ def test_expiry_ranges_run_to_segment_127_in_a():
     assert row_of(model, request_id).end == (model.time_base + 1000) & 0x7FFF
 
 
-def test_expiry_ranges_clip_at_the_last_segment_in_b():
-    model = started(stepping="B")
+@pytest.mark.parametrize("stepping", ["B", "C"])
+def test_expiry_ranges_clip_at_the_last_segment_from_b_on(stepping):
+    model = started(stepping=stepping)
     request_id = model.issue(0, 9, 5)
     deliver(model, request_id, [0, 1, 2, 3, 4, 6, 7, 8, 9])
     model.advance_ticks(5)
@@ -280,7 +281,7 @@ B_EXAMPLES = [
 ]
 
 
-@pytest.mark.parametrize("stepping", ["A", "B"])
+@pytest.mark.parametrize("stepping", ["A", "B", "C"])
 @pytest.mark.parametrize("last, missing, in_a, in_b", B_EXAMPLES)
 def test_ranges_of_the_stepping_examples(stepping, last, missing, in_a, in_b):
     model = started(stepping=stepping)
@@ -288,14 +289,15 @@ def test_ranges_of_the_stepping_examples(stepping, last, missing, in_a, in_b):
     deliver(model, request_id, [s for s in range(last + 1) if s not in missing])
     model.advance_ticks(3)
     assert model.sweep_visit(0, 0) == "expired"
-    expected = in_b if stepping == "B" else in_a
+    expected = in_a if stepping == "A" else in_b
     assert model.accept_all_ranges() == [Range(request_id, first, end) for first, end in expected]
     assert model.counters["RANGES"] == len(expected)
     assert model.counters["EXPIRIES"] == 1
 
 
-def test_one_segment_request_gets_range_0_to_0_at_every_expiry_in_b():
-    model = started(stepping="B")
+@pytest.mark.parametrize("stepping", ["B", "C"])
+def test_one_segment_request_gets_range_0_to_0_at_every_expiry_from_b_on(stepping):
+    model = started(stepping=stepping)
     request_id = model.issue(0, 0, 2)
     model.advance_ticks(2)
     for _ in range(3):
@@ -308,9 +310,10 @@ def test_one_segment_request_gets_range_0_to_0_at_every_expiry_in_b():
     assert model.counters["RANGES"] == 3
 
 
-def test_b_rearms_at_once_when_nothing_up_to_the_last_segment_is_missing():
+@pytest.mark.parametrize("stepping", ["B", "C"])
+def test_rearm_at_once_when_nothing_up_to_the_last_segment_is_missing(stepping):
     # Not reachable through the ports, since such a request is done: the guard alone is tested.
-    model = started(stepping="B")
+    model = started(stepping=stepping)
     request_id = model.issue(0, 3, 2)
     row_of(model, request_id).bits = 0b1111
     model.advance_ticks(2)
@@ -320,7 +323,7 @@ def test_b_rearms_at_once_when_nothing_up_to_the_last_segment_is_missing():
     assert row_of(model, request_id).end == (model.time_base + 1000) & 0x7FFF
 
 
-@pytest.mark.parametrize("stepping, waiting", [("A", 6), ("B", 5)])
+@pytest.mark.parametrize("stepping, waiting", [("A", 6), ("B", 5), ("C", 5)])
 def test_records_waiting_for_a_lane_held_low(stepping, waiting):
     model = started(stepping=stepping)
     request_id = model.issue(0, 127, 1000)
@@ -331,6 +334,48 @@ def test_records_waiting_for_a_lane_held_low(stepping, waiting):
     assert made == waiting
     model.accept_placement(0)
     assert model.placement_room(0) == 1
+
+
+# Sweep row time while descriptors stream
+
+@pytest.mark.parametrize("stepping, cycles", [("A", 5), ("B", 5), ("C", 4)])
+def test_read_row_at_sweep_wait_zero_takes_4_cycles_only_in_c(stepping, cycles):
+    model = started(stepping=stepping)
+    assert model.ahb_write(ADDRESS["SWEEP_WAIT"], 0) == OKAY
+    assert model.sweep_row_cycles() == cycles
+    assert model.sweep_pass_cycles() == 128 * cycles
+
+
+def test_c_tells_itself_from_b_by_the_row_time_alone():
+    b_model = started(stepping="B")
+    c_model = started(stepping="C")
+    for model in (b_model, c_model):
+        model.write_register(ADDRESS["SWEEP_WAIT"], 0)
+    assert c_model.sweep_row_cycles() == b_model.sweep_row_cycles() - 1
+    assert c_model.placement_room(0) == b_model.placement_room(0)
+
+
+@pytest.mark.parametrize("stepping", ["A", "B", "C"])
+@pytest.mark.parametrize("sweep_wait", [1, 2, 16, 255])
+def test_read_row_takes_sweep_wait_plus_4_from_1_up(stepping, sweep_wait):
+    model = started(stepping=stepping, rows=64)
+    model.write_register(ADDRESS["SWEEP_WAIT"], sweep_wait)
+    assert model.sweep_row_cycles() == sweep_wait + 4
+    assert model.sweep_pass_cycles() == 64 * (sweep_wait + 4)
+
+
+def test_row_time_follows_the_register_at_reset_and_after_writes():
+    model = started(stepping="C")
+    assert model.sweep_row_cycles() == 20
+    model.write_register(ADDRESS["SWEEP_WAIT"], 0x100)
+    assert model.sweep_row_cycles() == 4
+    model.core_reset()
+    assert model.sweep_row_cycles() == 20
+
+
+def test_only_steppings_a_b_and_c_are_known():
+    with pytest.raises(ValueError):
+        RreModel(stepping="D")
 
 
 def test_abort_after_max_reissue_expiries():
