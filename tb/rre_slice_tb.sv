@@ -1161,7 +1161,7 @@ module rre_slice_tb;
       // one expiry gives 0..0, and in A also 2..127
       foreach (lives[i]) begin
         wait_ended(lives[i], 20000);
-        if (lives[i].end_kind != 2 || lives[i].ranges_seen != (stepping_b ? 1 : 2)) begin
+        if (lives[i].end_kind != 2 || lives[i].ranges_seen != (clipped_ranges ? 1 : 2)) begin
           fail($sformatf("%s ended with kind %0d after %0d ranges, not aborted after one expiry",
                          id_text(lives[i].id), lives[i].end_kind, lives[i].ranges_seen));
         end
@@ -1317,8 +1317,8 @@ module rre_slice_tb;
       drain("reset", 100000);
     endtask
 
-    // The expiries of the interface's examples for the two steppings: A runs the last range to
-    // segment 127, B clips every range at the request's last segment.
+    // The expiries of the interface's examples: A runs the last range to segment 127, and B and
+    // C clip every range at the request's last segment.
     task test_clip();
       int lasts[$];
       string missing[$];
@@ -1351,11 +1351,11 @@ module rre_slice_tb;
           string seen;
           string expected;
           seen = model.group_text(r, g);
-          expected = stepping_b ? in_b[i] : in_a[i];
+          expected = clipped_ranges ? in_b[i] : in_a[i];
           $display("clip: last %0d, missing %s, expiry %0d: %s", lasts[i], missing[i], g + 1, seen);
           if (seen != expected) begin
             fail($sformatf("last segment %0d, missing %s: expiry %0d gave %s, the %s stepping gives %s", lasts[i],
-                           missing[i], g + 1, seen, stepping_b ? "B" : "A", expected));
+                           missing[i], g + 1, seen, stepping, expected));
           end
         end
         if (p[i].end_kind != 2) begin
@@ -1368,7 +1368,7 @@ module rre_slice_tb;
     // Placement back-pressure from a DMA side with two cycles of ready latency. Its ready shows
     // the room in its buffer two cycles earlier, and each take reaches place_taken a cycle later
     // than the top's output register gives it. While the DMA side holds its ready low, the slice
-    // keeps at most 4 records in its placement FIFO in A and 3 in B. The descriptors that the
+    // keeps at most 4 records in its placement FIFO in A and 3 in B and C. The descriptors that the
     // stalled pipeline holds besides are counted under completion back-pressure, which stops the
     // same pipeline with the placement FIFO empty. SWEEP_WAIT is at its longest, so that no
     // sweep bubble leaves a hole in the pipeline when it stops.
@@ -1405,12 +1405,12 @@ module rre_slice_tb;
         send(stream, s);
       end
       held_after_stall(held);
-      expected = stepping_b ? 3 : 4;
+      expected = placement_fifo_records();
       $display("ready latency: %0d descriptors held under completion back-pressure, %0d under placement back-pressure",
                pipeline, held);
       if (held - pipeline != expected) begin
         fail($sformatf("the slice kept %0d records in its placement FIFO while place_ready was low, the %s stepping keeps %0d",
-                       held - pipeline, stepping_b ? "B" : "A", expected));
+                       held - pipeline, stepping, expected));
       end
 
       // the DMA side with its latency takes the rest, then random traffic against it
@@ -1599,11 +1599,11 @@ module rre_slice_tb;
         end
         mean = real'(total) / real'(count);
         bound = real'((waits[v] + 4) * ROWS) / real'(ROWS - 2);
-        $display("SWEEP_WAIT %0d: %0d bubbles, %0.2f cycles apart on average (bound %0.2f), gaps %0d to %0d",
+        $display("SWEEP_WAIT %0d: %0d bubbles, %0.3f cycles apart on average (bound %0.3f), gaps %0d to %0d",
                  waits[v], count, mean, bound, low, high);
         if (mean > bound) begin
-          fail($sformatf("SWEEP_WAIT %0d: bubbles %0.2f cycles apart on average, a read row may take at most %0d",
-                         waits[v], mean, waits[v] + 4));
+          fail($sformatf("SWEEP_WAIT %0d: bubbles %0.3f cycles apart on average, a read row may take at most %0d%s",
+                         waits[v], mean, waits[v] + 4, waits[v] == 0 && stepping != "C" ? " (the A and B erratum)" : ""));
         end
       end
     endtask

@@ -31,29 +31,35 @@ package rre_tb_pkg;
   longint cycle;
   bit failed;
 
-  // Stepping under test: A, or B when the bench is built with RRE_STEPPING_B, and either one
-  // by +stepping=a or +stepping=b.
-  bit stepping_b;
+  // Stepping under test: A, or B or C when the bench is built with RRE_STEPPING_B or
+  // RRE_STEPPING_C, and any of them by +stepping=a, b or c. C keeps every change of B.
+  string stepping;
+  bit clipped_ranges;
 
   function automatic void read_stepping();
     string text;
-`ifdef RRE_STEPPING_B
-    stepping_b = 1;
+`ifdef RRE_STEPPING_C
+    stepping = "C";
+`elsif RRE_STEPPING_B
+    stepping = "B";
 `else
-    stepping_b = 0;
+    stepping = "A";
 `endif
     if ($value$plusargs("stepping=%s", text)) begin
-      if (text == "b" || text == "B") begin
-        stepping_b = 1;
-      end else if (text == "a" || text == "A") begin
-        stepping_b = 0;
-      end else begin
-        $display("BENCH FAIL: unknown stepping %s", text);
-        failed = 1;
-        $finish;
-      end
+      stepping = text.toupper();
     end
-    $display("stepping %s", stepping_b ? "B" : "A");
+    if (!(stepping inside {"A", "B", "C"})) begin
+      $display("BENCH FAIL: unknown stepping %s", text);
+      failed = 1;
+      $finish;
+    end
+    clipped_ranges = stepping != "A";
+    $display("stepping %s", stepping);
+  endfunction
+
+  // records that the slice's placement FIFO keeps while placement ready is held low
+  function automatic int placement_fifo_records();
+    return stepping == "A" ? 4 : 3;
   endfunction
 
   function automatic void fail(string message);
@@ -747,7 +753,7 @@ package rre_tb_pkg;
       if (first > last) begin
         fail($sformatf("range %0d..%0d for %s runs backwards", first, last, id_text(id)));
       end
-      if (stepping_b && last > int'(r.last)) begin
+      if (clipped_ranges && last > int'(r.last)) begin
         fail($sformatf("range %0d..%0d for %s runs past its last segment %0d", first, last, id_text(id), r.last));
       end
       starts = r.range_first.size() == 0 || first <= r.range_last[$] + 1;
@@ -798,8 +804,8 @@ package rre_tb_pkg;
       check_free_time(r);
     endfunction
 
-    // Ranges of one expiry: the runs of missing segments of one snapshot of the row. In B they
-    // stop at the last segment.
+    // Ranges of one expiry: the runs of missing segments of one snapshot of the row. From B on
+    // they stop at the last segment.
     function bit group_matches(request_c r, int group, int arrivals_seen, bit truncated_ok);
       bit [127:0] have;
       int start;
@@ -812,7 +818,7 @@ package rre_tb_pkg;
       for (int i = 0; i < arrivals_seen; i++) begin
         have[r.arrivals[i]] = 1'b1;
       end
-      limit = stepping_b ? int'(r.last) : 127;
+      limit = clipped_ranges ? int'(r.last) : 127;
       s = 0;
       while (s <= limit) begin
         if (!have[s]) begin

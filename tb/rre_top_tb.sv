@@ -208,6 +208,7 @@ module rre_top_tb;
   longint      last_accept_cycle;
   longint      issue_accept_cycle;
   longint      lane_accepts [4];
+  longint      lane_stalls [4];
   longint      lane_places [4];
   bit          dma_pattern;
   int          dma_level [4];
@@ -474,6 +475,9 @@ module rre_top_tb;
     end
 
     for (int l = 0; l < 4; l++) begin
+      if (desc_valid[l] && desc_ready[l] === 1'b0) begin
+        lane_stalls[l]++;
+      end
       desc_fire[l] = desc_valid[l] && desc_ready[l] === 1'b1;
       if (desc_fire[l]) begin
         descriptor_t d;
@@ -1485,10 +1489,10 @@ module rre_top_tb;
     end
     wait_known(c);
     c_slice = int'(c.id[11:10]);
-    // In B its ranges stop at segment 20, so it also lacks segment 9 there, to keep two ranges
+    // In B and C its ranges stop at segment 20, so it also lacks segment 9 there, to keep two ranges
     // that a full reissue path can hold back.
     for (int s = 0; s <= 20; s++) begin
-      if (s != 7 && !(stepping_b && s == 9)) begin
+      if (s != 7 && !(clipped_ranges && s == 9)) begin
         send(c, s, s % 4);
       end
     end
@@ -1525,7 +1529,7 @@ module rre_top_tb;
                      id_text(c.id), c.end_kind, c.end_cycle, c.issue_cycle, c.ranges_seen));
     end
     send(c, 7, 1);
-    if (stepping_b) begin
+    if (clipped_ranges) begin
       send(c, 9, 2);
     end
     wait_ended(c, 3000);
@@ -2623,36 +2627,10 @@ module rre_top_tb;
   // SWEEP_WAIT written while each slice streams on two of its rows and holds every other row
   // active, so that each row the sweep reads costs one bubble on the slice's lane
   task sweep_wait_streams();
-    plan_c all[$];
-    plan_c fill[$];
-    plan_c pair[4][$];
     int waits[$];
     longint accepted[4];
     longint start;
-    configure(7, 0, 1000, 1, 3);
-    for (int i = 0; i < 4 * ROWS; i++) begin
-      plan_c p;
-      request(p, 42'(i) << 20, i < 8 ? 127 : 0, 16383);
-      all.push_back(p);
-    end
-    foreach (all[i]) begin
-      wait_known(all[i]);
-      if (i < 8) begin
-        pair[all[i].id[11:10]].push_back(all[i]);
-      end else begin
-        fill.push_back(all[i]);
-      end
-    end
-    foreach (pair[slice]) begin
-      if (pair[slice].size() != 2) begin
-        fail($sformatf("slice %0d got %0d of the first eight requests", slice, pair[slice].size()));
-      end
-    end
-    for (int k = 0; k < 3000 * 5; k++) begin
-      for (int slice = 0; slice < 4; slice++) begin
-        send(pair[slice][k % 2], (k / 2) % 127, slice);
-      end
-    end
+    stream_start(3, 3000 * 5);
     waits = '{3, 40, 1, 12, 255};
     foreach (waits[i]) begin
       if (i > 0) begin
@@ -2668,16 +2646,58 @@ module rre_top_tb;
         judge_stream_rate(slice, waits[i], lane_accepts[slice] - accepted[slice], cycle - start);
       end
     end
+    stream_end();
+  endtask
+
+  // Every row of every slice active, the first two of each slice streamed back to back on the
+  // slice's own lane, with the first SWEEP_WAIT written through AHB
+  plan_c stream_fill[$];
+  plan_c stream_pair[4][$];
+
+  task stream_start(int first_wait, int per_slice);
+    plan_c all[$];
+    configure(7, 0, 1000, 1, first_wait);
+    stream_fill.delete();
+    foreach (stream_pair[slice]) begin
+      stream_pair[slice].delete();
+    end
+    for (int i = 0; i < 4 * ROWS; i++) begin
+      plan_c p;
+      request(p, 42'(i) << 20, i < 8 ? 127 : 0, 16383);
+      all.push_back(p);
+    end
+    foreach (all[i]) begin
+      wait_known(all[i]);
+      if (i < 8) begin
+        stream_pair[all[i].id[11:10]].push_back(all[i]);
+      end else begin
+        stream_fill.push_back(all[i]);
+      end
+    end
+    foreach (stream_pair[slice]) begin
+      if (stream_pair[slice].size() != 2) begin
+        fail($sformatf("slice %0d got %0d of the first eight requests", slice, stream_pair[slice].size()));
+      end
+    end
+    for (int k = 0; k < per_slice; k++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        send(stream_pair[slice][k % 2], (k / 2) % 127, slice);
+      end
+    end
+  endtask
+
+  // The streams cut short, then every request completed and the rows left to drain
+  task stream_end();
     for (int l = 0; l < 4; l++) begin
       lane_plan[l].delete();
     end
     wait_lanes_empty();
-    foreach (fill[i]) begin
-      send(fill[i], 0, i % 4);
+    foreach (stream_fill[i]) begin
+      send(stream_fill[i], 0, i % 4);
     end
-    foreach (pair[slice]) begin
-      send(pair[slice][0], 127, slice);
-      send(pair[slice][1], 127, slice);
+    foreach (stream_pair[slice]) begin
+      send(stream_pair[slice][0], 127, slice);
+      send(stream_pair[slice][1], 127, slice);
     end
     write_setting(REG_SWEEP_WAIT, 2);
     drain("sweep wait", 100000);
@@ -2698,10 +2718,65 @@ module rre_top_tb;
     end
   endfunction
 
+  // ---------------------------------------------------------------- SWEEP_WAIT 0
+
+  // The streams of the settings run with SWEEP_WAIT 2 and then 0. Each slice's bubbles are the
+  // cycles in which its lane holds a descriptor that it does not take. Each window starts 400
+  // cycles after the write has ended and covers ten passes or more.
+  task test_sweep_wait_zero();
+    int waits[$];
+    longint stalls[4];
+    longint start;
+    waits = '{2, 0};
+    stream_start(waits[0], 16000);
+    settle_ticks();
+    foreach (waits[i]) begin
+      if (i > 0) begin
+        write_setting(REG_SWEEP_WAIT, waits[i]);
+      end
+      wait_cycles(400);
+      start = cycle;
+      for (int slice = 0; slice < 4; slice++) begin
+        stalls[slice] = lane_stalls[slice];
+      end
+      wait_cycles(7500);
+      for (int slice = 0; slice < 4; slice++) begin
+        judge_bubble_spacing(slice, waits[i], lane_stalls[slice] - stalls[slice], cycle - start);
+      end
+    end
+    stream_end();
+  endtask
+
+  // A pass reads every row but the two that the stream holds in at most ROWS x (SWEEP_WAIT + 4)
+  // cycles, so the bubbles come on average at most (SWEEP_WAIT + 4) x ROWS / (ROWS - 2) cycles
+  // apart. A slice that meets the bound exactly can still show a window a little over it, since
+  // either end of the window may cut a long gap short, so the window may lack up to two of the
+  // bubbles that the bound asks for.
+  function void judge_bubble_spacing(int slice, int wait_setting, longint bubbles, longint cycles);
+    real mean;
+    real bound;
+    real fewest;
+    if (bubbles < 10) begin
+      fail($sformatf("SWEEP_WAIT %0d: slice %0d gave only %0d bubbles in %0d cycles", wait_setting, slice, bubbles,
+                     cycles));
+      return;
+    end
+    mean = real'(cycles) / real'(bubbles);
+    bound = real'((wait_setting + 4) * ROWS) / real'(ROWS - 2);
+    fewest = real'(cycles) / bound - 2.0;
+    $display("SWEEP_WAIT %0d: slice %0d gave %0d bubbles in %0d cycles, %0.3f cycles apart on average (bound %0.3f, at least %0.1f bubbles)",
+             wait_setting, slice, bubbles, cycles, mean, bound, fewest);
+    if (real'(bubbles) < fewest) begin
+      fail($sformatf("SWEEP_WAIT %0d: slice %0d bubbles %0.3f cycles apart on average, a read row may take at most %0d%s",
+                     wait_setting, slice, mean, wait_setting + 4,
+                     wait_setting == 0 && stepping != "C" ? " (the A and B erratum)" : ""));
+    end
+  endfunction
+
   // ---------------------------------------------------------------- B stepping
 
-  // The expiries of the interface's examples for the two steppings: A runs the last range to
-  // segment 127, B clips every range at the request's last segment.
+  // The expiries of the interface's examples: A runs the last range to segment 127, and B and C
+  // clip every range at the request's last segment.
   task test_clip();
     int lasts[$];
     string missing[$];
@@ -2735,11 +2810,11 @@ module rre_top_tb;
         string seen;
         string expected;
         seen = model.group_text(r, g);
-        expected = stepping_b ? in_b[i] : in_a[i];
+        expected = clipped_ranges ? in_b[i] : in_a[i];
         $display("clip: last %0d, missing %s, expiry %0d: %s", lasts[i], missing[i], g + 1, seen);
         if (seen != expected) begin
           fail($sformatf("last segment %0d, missing %s: expiry %0d gave %s, the %s stepping gives %s", lasts[i],
-                         missing[i], g + 1, seen, stepping_b ? "B" : "A", expected));
+                         missing[i], g + 1, seen, stepping, expected));
         end
       end
       if (p[i].end_kind != 2) begin
@@ -2751,7 +2826,7 @@ module rre_top_tb;
 
   // Placement back-pressure from a DMA side with two cycles of ready latency, whose ready shows
   // the room in its buffer two cycles earlier. While place0_ready is held low, at most 6 records
-  // wait for lane 0 in A and 5 in B. The descriptors that the stalled pipeline and the lane and
+  // wait for lane 0 in A and 5 in B and C. The descriptors that the stalled pipeline and the lane and
   // crossbar registers hold besides are counted under completion back-pressure, which stops the
   // same pipeline with no record waiting. SWEEP_WAIT is at its longest, so that no sweep bubble
   // leaves a hole in the pipeline when it stops.
@@ -2798,12 +2873,13 @@ module rre_top_tb;
       send(stream, s, 0);
     end
     held_after_stall(held);
-    expected = stepping_b ? 5 : 6;
+    // the slice's FIFO and the top's two-record output register
+    expected = placement_fifo_records() + 2;
     $display("ready latency: %0d descriptors held under completion back-pressure, %0d under placement back-pressure",
              pipeline, held);
     if (held - pipeline != expected) begin
       fail($sformatf("%0d records waited for lane 0 while place0_ready was low, the %s stepping keeps %0d",
-                     held - pipeline, stepping_b ? "B" : "A", expected));
+                     held - pipeline, stepping, expected));
     end
 
     // the DMA side with its latency takes the rest, then random traffic against it
@@ -2934,6 +3010,7 @@ module rre_top_tb;
       place_ready[l] = 1'b1;
       place_waiting[l] = 0;
       lane_accepts[l] = 0;
+      lane_stalls[l] = 0;
       lane_places[l] = 0;
       dma_level[l] = 0;
     end
@@ -2985,6 +3062,7 @@ module rre_top_tb;
       "settings": bench.test_settings();
       "clip": bench.test_clip();
       "ready_latency": bench.test_ready_latency();
+      "sweep_wait_zero": bench.test_sweep_wait_zero();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (!failed) begin
