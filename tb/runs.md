@@ -9,12 +9,12 @@ The scoreboard keeps each setting as a history of written values. Every value is
 | `MAX_REISSUE` | an expiry is seen only while the count is below a possible value, an abort only at or above one | |
 | `REARM` | the next expiry or abort no sooner than the smallest possible `REARM` after the last range | no later than the largest possible `REARM` after the last range, plus the sweep's slack |
 | `QUARANTINE` | a row free, or given out again, no sooner than the smallest possible `QUARANTINE` after its record was taken | free (slice) or given out when the allocator passes it (top) no later than the largest possible one, plus the slack |
-| `SWEEP_WAIT` | two sweep bubbles in a stream at least `SWEEP_WAIT` cycles apart | bubbles on average at most (`SWEEP_WAIT` + 4) x `ROWS` / (`ROWS` - 2) cycles apart |
+| `SWEEP_WAIT` | two sweep bubbles in a stream at least `SWEEP_WAIT` cycles apart | bubbles on average at most (`SWEEP_WAIT` + 4) x `ROWS` / (`ROWS` - 2) cycles apart, in every stepping |
 | `TICK_DIV` (top) | the time base, read through STATUS, moves once per `TICK_DIV` + 1 cycles once the running interval has ended, and a running interval keeps its length | the same |
 
 The slack covers three sweep passes of `ROWS` x (`SWEEP_WAIT` + 4) cycles, two ticks and 600 cycles (800 at the top), and four cycles for every range that the request's slice sent meanwhile. A watched request gets some of its segments once and no descriptor after, so that its sweep visits are not put off. The upper bounds and the `SWEEP_WAIT` and `TICK_DIV` measurements are made in the `settings` runs only, and the other lower bounds hold in every run.
 
-Both benches judge either stepping. They judge A unless they are built with `RRE_STEPPING_B` defined, and `+stepping=a` or `+stepping=b` chooses at run time. In B the scoreboard expects every range to stop at the request's last segment and fails a range that runs past it. The reference model takes `stepping="A"` or `"B"`.
+Both benches judge each of the three steppings. They judge A unless they are built with `RRE_STEPPING_B` or `RRE_STEPPING_C` defined, and `+stepping=a`, `b` or `c` chooses at run time. In B and C the scoreboard expects every range to stop at the request's last segment and fails a range that runs past it, and the `ready_latency` runs expect B's placement FIFO depth. The bound on the sweep's bubbles does not depend on the stepping, so `sweep_wait_zero` fails in A and B, whose erratum it shows (Known miss), and passes in C. The reference model takes `stepping="A"`, `"B"` or `"C"`. Its row time for the sweep at `SWEEP_WAIT` 0 is 5 cycles in A and B and 4 in C.
 
 ## Top (`rre_top_tb`)
 
@@ -34,7 +34,8 @@ Both benches judge either stepping. They judge A unless they are built with `RRE
 | `+test=reset_random +seed=11 +verilator+rand+reset+2 +verilator+seed+11` | from a random start state, both resets at their minimum length together, then each alone, then together again, with the writes at the end of each reset as above | DR5 |
 | `+test=settings +seed=12` | `MAX_REISSUE`, `REARM` and `QUARANTINE` written 18 times through AHB in random traffic with short requests, expiries, reissues, aborts and three watched requests per write, with ticks of 32 cycles; then `TICK_DIV` written 31, 7, 63, 499 and 7 in traffic, the last one right after a tick of 500 cycles, with the time base measured through STATUS; then every row taken, two rows of each slice streamed back to back on its own lane, and `SWEEP_WAIT` written 3, 40, 1, 12 and 255, with each slice's descriptor rate measured over 2,500 cycles | |
 | `+test=clip +seed=14` | the seven examples of the interface's B section and two more (last segment 127 lacking only segment 127, and a second request with last segment 0), each with two expiries compared with the stepping's ranges, then aborted | |
-| `+test=ready_latency +seed=13` | `place0_ready` held low in a stream to slice 0: the records waiting for lane 0 are the descriptors held then, less those held when `cpl_ready` is low, and must be 6 in A and 5 in B; then a DMA side on every lane whose ready is its buffer's room two cycles before, in random traffic | |
+| `+test=ready_latency +seed=13` | `place0_ready` held low in a stream to slice 0: the records waiting for lane 0 are the descriptors held then, less those held when `cpl_ready` is low, and must be 6 in A and 5 in B and C; then a DMA side on every lane whose ready is its buffer's room two cycles before, in random traffic | |
+| `+test=sweep_wait_zero +seed=1` | every row of every slice taken, two rows of each slice streamed back to back on its own lane, and `SWEEP_WAIT` written 2 and then 0 through AHB; a slice's bubbles are the cycles in which its lane holds a descriptor that it does not take, counted over 7,500 cycles from 400 cycles after each write, and each slice must give at least 7,500 / bound - 2 of them, since each end of the window can cut a gap short; fails in A and B, see below | |
 
 ## Slice (`rre_slice_tb`)
 
@@ -53,9 +54,9 @@ The bench stands in for the top: it allocates rows from a rotating pointer, feed
 | `+test=reset +seed=8` | slice reset in mid-traffic; a descriptor waits from the rise and is not taken at the first edge, while the slice's own reset register is still low; an allocation in the first cycle after the reset and its request completed; then every other row at generation 0 must be stale | |
 | `+test=rows +seed=9` | every row aborted after one expiry, held out of the free list while `cpl_taken` is held back, and then reused and done after one expiry; each row in turn done, freed and reused with no other row written or freed in between; a row that expired keeps its sweep visit while a stream of duplicates goes to another row, and is aborted during such a stream with `MAX_REISSUE` 0 | |
 | `+test=settings +seed=10` | `MAX_REISSUE`, `REARM` and `QUARANTINE` written 24 times on `cfg_*` in random traffic with expiries, reissues, aborts and three watched requests per write, with ticks of 32 cycles; then every row active, a stream alternating between two rows, and `SWEEP_WAIT` written 3, 40, 12, 255, 1 and 2 with every gap between sweep bubbles judged | |
-| `+test=ready_latency +seed=13` | `place_ready` held low in a stream: the records in the placement FIFO are the descriptors held then, less those held when `cpl_ready` is low, and must be 4 in A and 3 in B; then a DMA side whose ready is its buffer's room two cycles before and whose takes reach `place_taken` a cycle later than the top's output register gives them, in random traffic | |
+| `+test=ready_latency +seed=13` | `place_ready` held low in a stream: the records in the placement FIFO are the descriptors held then, less those held when `cpl_ready` is low, and must be 4 in A and 3 in B and C; then a DMA side whose ready is its buffer's room two cycles before and whose takes reach `place_taken` a cycle later than the top's output register gives them, in random traffic | |
 | `+test=clip +seed=14` | the examples of the B section as in the top's run | |
-| `+test=sweep_wait_zero +seed=1` | the stream of the `settings` run with `SWEEP_WAIT` 2 and then 0; a known miss, see below | |
+| `+test=sweep_wait_zero +seed=1` | the stream of the `settings` run with `SWEEP_WAIT` 2 and then 0, every gap judged and the mean against the bound; fails in A and B, see below | |
 
 Every transfer that the AHB-Lite slave sees from the fourth `fab_clk` edge after `fab_rst_n` falls to the second edge after it rises must get a two-cycle ERROR, and the slave must be idle with OKAY at every other edge of that window. Each lane's `descN_ready` must have risen by the ninth `clk` edge after `rst_n` rises.
 
@@ -63,36 +64,64 @@ Every transfer that the AHB-Lite slave sees from the fourth `fab_clk` edge after
 
 ## Where the runs are listed
 
-The bench check takes at most twelve runs of each bench. The slice's first twelve are in `designs/rre_slice.json`. Its `clip` run, and the top's `settings`, `clip` and `ready_latency` runs, are `[[extra_bench]]` entries of `signoff/rre_slice.toml` and `signoff/rre_top.toml`, so sign-off runs them for coverage and mutants, where every run must pass, but not in its bench check. The B configurations list the same runs with `+stepping=b`. `sweep_wait_zero` is in no list. Sign-off's checks on the B configurations were not run for these results, because they read B's RTL from the build folder, which had not been made.
+The bench check takes at most twelve runs of each bench. The slice's first twelve are in `designs/rre_slice.json`. Its `clip` run, and the top's `settings`, `clip` and `ready_latency` runs, are `[[extra_bench]]` entries of `signoff/rre_slice.toml` and `signoff/rre_top.toml`, so sign-off runs them for coverage and mutants, where every run must pass, but not in its bench check. The B and C configurations list the same runs with `+stepping=b` and `+stepping=c`, and the C slice's also runs `sweep_wait_zero`. Neither A's nor B's configurations list `sweep_wait_zero`, since it fails there. The C top's configuration is generated from A's and does not list the top's `sweep_wait_zero` yet, so sign-off's coverage and mutants on the C top run without it.
 
 ## Results
 
-Run bench-f7ac29e used the benches of commit f7ac29e, built with Verilator 5.046, on the A RTL in `rtl/` and on B's RTL, which is `rtl/` with `eco/range_clip.patch` and `eco/place_ready.patch` applied in a copy, first as of commit bedeb15 and again as of commit 2a3b1d2, which clips each range as it leaves the range register. Every run of both benches passes on A with `+stepping=a` and on both versions of B with `+stepping=b`, except `sweep_wait_zero`. The B runs tell the steppings apart:
+Run bench-5e9844c used the benches of commit 5e9844c, built with Verilator 5.046 with the options of sign-off's bench build (`--timing`, `--x-initial unique`, `--x-assign unique`, the project's SRAM and clock gate models, `-O1`), each run with `+verilator+seed+1` and `+period_ns=1.25` as sign-off adds them. The RTL was A's in `rtl/`, B's (`rtl/` with `eco/range_clip.patch` and `eco/place_ready.patch` applied in `build/rtl_b`) and C's (B's with `eco/sweep_no_wait.patch`, in `build/rtl_c`), made by `make rtl-b rtl-c`. Every listed run, the twelve of each design description and the `[[extra_bench]]` runs, passes on each RTL under its own stepping, and `sweep_wait_zero` fails on A and B and passes on C:
 
-| run | A RTL, `+stepping=a` | A RTL, `+stepping=b` | B RTL, `+stepping=b` |
+| runs | A RTL, `+stepping=a` | B RTL, `+stepping=b` | C RTL, `+stepping=c` |
 |---|---|---|---|
-| slice `clip` | pass | fail: range 10..127 for 0.0.1 runs past its last segment 9 | pass |
-| slice `ready_latency` | pass, 4 records in the FIFO | fail: 4 records, the B stepping keeps 3 | pass, 3 records |
-| top `clip` | pass | fail: range 8..127 for 2.0.1 runs past its last segment 9 | pass |
-| top `ready_latency` | pass, 6 records waiting | fail: 6 records, the B stepping keeps 5 | pass, 5 records |
+| slice, twelve listed and `clip` | 13 pass | 13 pass | 13 pass |
+| slice `sweep_wait_zero` | fail, 5.007 cycles apart | fail, 5.003 | pass, 4.042 |
+| top, twelve listed and `settings`, `clip`, `ready_latency` | 15 pass | 15 pass | 15 pass |
+| top `sweep_wait_zero` | fail, 5.000 at each slice | fail, 5.000 at each slice | pass, 4.000 to 4.061 |
 
-In both `ready_latency` runs the stalled pipeline held the same number of descriptors under completion back-pressure in either stepping (4 at the slice), so the difference is the placement FIFO alone.
+The runs under another stepping tell the steppings apart. A RTL under `+stepping=c` fails 11 of the slice's 14 runs and 14 of the top's 16, every one that sees a range past a last segment, a fourth record in the placement FIFO or a 5-cycle row. B RTL under `+stepping=c` fails `sweep_wait_zero` alone at both levels:
 
-The sweep bubbles of the slice's `settings` run (seed 10) against their bound:
-
-| `SWEEP_WAIT` | bubbles | mean spacing (cycles) | bound |
+| run | A RTL, `+stepping=c` | B RTL, `+stepping=c` | C RTL, `+stepping=a` |
 |---|---|---|---|
-| 1 | 619 | 5.00 | 5.08 |
-| 2 | 3179 | 6.03 | 6.10 |
-| 3 | 438 | 7.00 | 7.11 |
-| 12 | 188 | 16.03 | 16.25 |
-| 40 | 67 | 44.06 | 44.70 |
-| 255 | 10 | 259.00 | 263.11 |
-| 0 (`sweep_wait_zero`) | 1838 | 5.01 | 4.06 |
+| slice `clip` | fail: range 10..127 for 0.0.1 runs past its last segment 9 | pass | fail: expiry 1 gave 5..5, the A stepping gives 5..5 10..127 |
+| slice `ready_latency` | fail: 4 records, the C stepping keeps 3 | pass | fail: 3 records, the A stepping keeps 4 |
+| slice `sweep_wait_zero` | fail: range 4..127 for 0.126.1 runs past its last segment 9 | fail: 5.003 cycles apart, bound 4.063 | fail: ranges 0..2 4..9 of 0.126.1 match no state of its row |
+| top `clip` | fail: range 8..127 for 2.0.1 runs past its last segment 9 | pass | fail: expiry 1 gave 5..5, the A stepping gives 5..5 10..127 |
+| top `ready_latency` | fail: 6 records, the C stepping keeps 5 | pass | fail: 5 records, the A stepping keeps 6 |
+| top `sweep_wait_zero` | fail: 5.000 cycles apart, bound 4.063 | fail: 5.000 cycles apart | pass |
 
-Sign-off's bench, coverage and mutants checks on the A configurations of commit f7ac29e (same run) all passed. The slice's bench passed its twelve runs, coverage was 100% of lines and branches, and mutants 96.7% overall and 95% in control. The two survivors clear a row's reissue count at reset, which allocation clears again, and reset the counts of the completion FIFO's empty entries to ones, which a push overwrites before any read, so no test at the ports can catch them. The top's bench passed its twelve runs, coverage was 100%, and mutants 96.7% overall and 100% in control with the extra runs (90% and 95% by the twelve alone). Its survivor arms the register file's handshake on a request seen high after a core reset, not low. Since the slave starts no access until it has seen the core out of reset, that only adds a `clk` cycle to the first access after each core reset, within the interface's "about 6 `fab_clk` cycles".
+A RTL under `+stepping=b` fails `clip` and `ready_latency` at both levels with the same ranges and counts. C RTL under `+stepping=b` passes all 14 slice runs and all 16 top runs, because C differs from B only in being faster at `SWEEP_WAIT` 0, which the common bound allows. In both `ready_latency` runs the stalled pipeline held the same number of descriptors under completion back-pressure in every stepping (4 at the slice, 8 at the top), so the difference is the placement FIFO alone.
 
-The new checks were each seen to fail on a bad input, none of which is in the repository:
+The sweep's row time at `SWEEP_WAIT` 0 is seen in the mean spacing of the bubbles while every row needs a read. The slice figure is the mean of every gap after the write, and the top's is 7,500 cycles over the bubbles of that window:
+
+| `sweep_wait_zero` | A | B | C | bound |
+|---|---|---|---|---|
+| interface's row time at `SWEEP_WAIT` 0 (cycles) | 5 | 5 | 4 | 4 |
+| slice, `SWEEP_WAIT` 0 | 1838 bubbles, 5.007 | 1837, 5.003 | 2415, 4.042 | 4.063 |
+| top, `SWEEP_WAIT` 0, slices 0 to 3 | 1500 bubbles each, 5.000 | 1500 each, 5.000 | 1875, 1847, 1875, 1875; 4.000, 4.061, 4.000, 4.000 | 4.063 (at least 1843.7 bubbles) |
+| slice, `SWEEP_WAIT` 2 | 6.037 | 6.033 | 6.033 | 6.095 |
+| top, `SWEEP_WAIT` 2, slices 0 to 3 | 6.000, 6.063, 6.000, 6.000 | the same | the same | 6.095 |
+
+At the top in C, three slices give a bubble every 4 cycles, the two streamed rows included, and slice 1 gives 126 bubbles in every 512 cycles, so it sits on the bound itself. Seeds 2 to 7 gave the same two patterns, 1875 or 1847 bubbles per slice. A window that starts or ends inside a slice's longer gap can lack a bubble of the bound's share, which is why the top's check allows two.
+
+The sweep bubbles of the slice's `settings` run (seed 10) against their bound, with C the same as B at every setting there:
+
+| `SWEEP_WAIT` | A bubbles | A mean spacing (cycles) | B and C bubbles | B and C mean spacing | bound |
+|---|---|---|---|---|---|
+| 1 | 628 | 5.016 | 596 | 5.013 | 5.079 |
+| 2 | 3109 | 6.033 | 3150 | 6.033 | 6.095 |
+| 3 | 441 | 7.005 | 437 | 7.005 | 7.111 |
+| 12 | 188 | 16.016 | 189 | 16.042 | 16.254 |
+| 40 | 72 | 44.056 | 70 | 44.086 | 44.698 |
+| 255 | 11 | 259.000 | 11 | 259.273 | 263.111 |
+
+Sign-off's bench, coverage and mutants checks on `signoff/rre_slice_c.toml`, with the C RTL of `build/rtl_c` and the benches of commit 5e9844c, passed (`signoff run signoff/rre_slice_c.toml -j 4 --only lock,design,bench,coverage,mutants`, 335 s on four cores). The bench passed its twelve runs, coverage was 100% of lines and branches, and mutants were 96.7% overall and 95% in control, with the same two survivors as A: a row's reissue count cleared at reset, which allocation clears again, and the completion FIFO's empty entries reset to ones, which a push overwrites before any read. No mutant fell in the sweep's C logic in that draw.
+
+The same checks on `signoff/rre_top_c.toml` passed too (1,021 s on four cores). The bench passed its twelve runs, coverage was 100% of lines and branches with the allocator's exclusion, and mutants were 93.3% overall (28 of 30) and 100% in control (20 of 20) with the extra runs, and 86.7% and 95% by the twelve alone. One survivor is A's, the register file's handshake armed on a request seen high after a core reset (below). The other reads bit 1 of the reissue merge's round-robin pointer (`last_q`) inverted, which only changes which slice's range enters the staging FIFO next. Every range still enters once. A C slice offers at most one range every three cycles, so its holding register stays empty for two cycles after each write, and the changed order holds no slice's range back by more than a few cycles. The interface orders ranges only within a slice, so no check at the ports can catch it in C. In A, whose slices offer a range every two cycles, the same change can hold one slice off for as long as two others stream ranges. A's draw does not contain it, and no run streams ranges of two slices past a watched request of a third, so the benches would not catch it there.
+
+With `+test=sweep_wait_zero +seed=1 +stepping=c` added to the C top's `[[extra_bench]]` runs in a copy of its configuration outside the repository, coverage and mutants gave the same figures and survivors (1,009 s), so the run also passes in sign-off's own build.
+
+Earlier, in run bench-f7ac29e, sign-off's bench, coverage and mutants checks on the A configurations all passed. The slice's bench passed its twelve runs, coverage was 100% of lines and branches, and mutants 96.7% overall and 95% in control, with the two survivors above, which no test at the ports can catch. The top's bench passed its twelve runs, coverage was 100%, and mutants 96.7% overall and 100% in control with the extra runs (90% and 95% by the twelve alone). Its survivor arms the register file's handshake on a request seen high after a core reset, not low. Since the slave starts no access until it has seen the core out of reset, that only adds a `clk` cycle to the first access after each core reset, within the interface's "about 6 `fab_clk` cycles".
+
+Each check was seen to fail on a bad input, none of which is in the repository. The settings rows come from run bench-f7ac29e and the stepping rows from bench-5e9844c:
 
 | bad input | run | failure |
 |---|---|---|
@@ -103,10 +132,17 @@ The new checks were each seen to fail on a bad input, none of which is in the re
 | a tick divider that cuts its running interval when `TICK_DIV` is lowered | top `settings` | next tick 16 to 80 cycles after the last one, the running interval is 500 |
 | scoreboard that takes each value 3,000 cycles before it is written | slice and top `settings` | expiry sooner than `REARM` allows |
 | retire stage whose write flag is stuck at 1 | slice `rows` | no abort of an expired row in 2,000 cycles of duplicates to another row |
-| A RTL under `+stepping=b` | `clip`, `ready_latency` | as in the table above |
+| A RTL under `+stepping=b` or `+stepping=c` | `clip`, `ready_latency`, and under `c` every run with a range past a last segment | as in the table above |
+| A and B RTL under their own stepping, and B RTL under `+stepping=c` | top `sweep_wait_zero` | slice 0 gave 1500 bubbles in 7,500 cycles, 5.000 apart, where the bound asks for 1843.7 |
+| C RTL under `+stepping=a` | `clip`, `ready_latency` | as in the table above |
+| `+stepping=d` | slice `clip` | BENCH FAIL: unknown stepping d |
+| model whose C keeps the 5-cycle row at `SWEEP_WAIT` 0 | `make pytest` | 3 tests fail, the one that tells C from B among them |
+| model whose C keeps A's ranges and placement depth | `make pytest` | 10 tests fail |
 
-A scoreboard that expects the new value one cycle early (at the edge before the slice registers it, or from the AHB address phase at the top) still passes. The checks bound each decision by the cycles in which it was seen, which lie many cycles after the write, so they cannot tell a setting that takes effect one cycle early or late from a correct one.
+A slice bench built with `RRE_STEPPING_C` and run without `+stepping` judged C (it printed `stepping C`, and `clip` passed on C RTL and failed on it under `+stepping=a`).
+
+A scoreboard that expects the new value one cycle early (at the edge before the slice registers it, or from the AHB address phase at the top) still passes. The checks bound each decision by the cycles in which it was seen, which lie many cycles after the write, so they cannot tell a setting that takes effect one cycle early or late from a correct one. Likewise the top's `sweep_wait_zero` cannot see a slice that is slower than the bound by less than about two bubbles in 1,846, 0.1%.
 
 ## Known miss
 
-`+test=sweep_wait_zero` fails in both steppings. With `SWEEP_WAIT` 0 the sweep takes 5 cycles for each row that needs a read while a stream leaves it no slot, one more than the interface allows: the bubbles come 5.01 cycles apart on average against a bound of 4.06. At 1 and above a row takes `SWEEP_WAIT` + 4 cycles, within the bound. Either the interface must say that a wait of 0 acts as 1, or the RTL must give a slot after no waiting cycle.
+`+test=sweep_wait_zero` fails in A and B at both levels, and this is the erratum of those steppings in the interface's C section. With `SWEEP_WAIT` 0 their sweep asks for its free cycle only after a cycle without a slot, so each row that needs a read takes 5 cycles while a stream leaves it no slot, one more than `SWEEP_WAIT` + 4: the bubbles come 5.007 (A) and 5.003 (B) cycles apart at the slice and 5.000 at the top, against a bound of 4.063. The run stays in as it is, and its failure message names the erratum. At 1 and above a row takes `SWEEP_WAIT` + 4 cycles in every stepping, within the bound. C asks for the free cycle in the first cycle without a slot, and passes at both levels.
