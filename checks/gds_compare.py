@@ -1,5 +1,5 @@
 # Layer-by-layer compare of two steppings' GDS, run as:
-# $PYTHON_EXE checks/gds_compare.py --layers LYP A.gds B.gds
+# $PYTHON_EXE checks/gds_compare.py --layers LYP [--leave-out CELL] A.gds B.gds
 import argparse
 import re
 import sys
@@ -70,6 +70,28 @@ def load(path):
     return layout, tops[0]
 
 
+def leave_out(layout, top, name, path):
+    """Delete every instance of the cell from the layout in memory and
+    return where they stood, so that the rest can be compared alone."""
+    cell = layout.cell(name)
+    if cell is None or cell.cell_index() == top.cell_index():
+        raise CompareError(f"{path} has no cell {name} below {top.name}")
+    places = []
+    iterator = top.begin_instances_rec()
+    iterator.targets = [cell.cell_index()]
+    while not iterator.at_end():
+        if iterator.inst_cell().cell_index() == cell.cell_index():
+            places.append((iterator.dtrans() * iterator.inst_dtrans()).to_s())
+        iterator.next()
+    if not places:
+        raise CompareError(f"{path} places no {name}")
+    for parent in list(cell.each_parent_cell()):
+        doomed = [inst for inst in layout.cell(parent).each_inst() if inst.cell_index == cell.cell_index()]
+        for inst in doomed:
+            inst.delete()
+    return sorted(places)
+
+
 def region(layout, top, index, store=None):
     if index is None:
         return db.Region()
@@ -117,6 +139,18 @@ def compare(args):
         raise CompareError(f"database units differ: {layout_a.dbu} and {layout_b.dbu}")
     print(f"gds_compare: A {args.a} ({top_a.name}), B {args.b} ({top_b.name}), dbu {layout_a.dbu}")
 
+    # Cells left out
+    moved_blocks = []
+    for name in args.leave_out:
+        places_a = leave_out(layout_a, top_a, name, args.a)
+        places_b = leave_out(layout_b, top_b, name, args.b)
+        print(f"  {name:22} {'':7} {'left out':12} {len(places_a)} in A, {len(places_b)} in B, "
+              f"{'same' if places_a == places_b else 'moved'}")
+        for where in places_a:
+            print(f"  {'':22} {'':7} {'':12} {where}")
+        if places_a != places_b:
+            moved_blocks.append(name)
+
     keys = set()
     for layout in (layout_a, layout_b):
         for index in layout.layer_indexes():
@@ -162,21 +196,26 @@ def compare(args):
         if places_a != places_b:
             moved_cells.append(name)
 
+    # With cells left out, what remains must match on every layer.
     front = [row for row in rows if row[2] == "front-end" and row[3] + row[4]]
     metal = [row for row in rows if row[2] == "interconnect" and row[3] + row[4]]
-    print(f"gds_compare: {len(rows)} layers in {time.time() - start:.0f} s, "
+    outside = " outside " + ", ".join(args.leave_out) if args.leave_out else ""
+    print(f"gds_compare: {len(rows)} layers{outside} in {time.time() - start:.0f} s, "
           f"{len(front)} front-end and {len(metal)} interconnect layers differ")
     for label, key, _, removed, added in metal:
-        print(f"gds_compare: interconnect {label} {key[0]}/{key[1]}: {removed + added} shapes changed "
-              f"({removed} removed, {added} added)")
+        print(f"gds_compare: {'FAIL ' if args.leave_out else ''}interconnect {label} {key[0]}/{key[1]}: "
+              f"{removed + added} shapes changed ({removed} removed, {added} added)")
     for label, key, _, removed, added in front:
         print(f"gds_compare: FAIL front-end {label} {key[0]}/{key[1]}: {removed + added} shapes changed "
               f"({removed} removed, {added} added)")
-    for name in moved_cells:
+    for name in moved_blocks + moved_cells:
         print(f"gds_compare: FAIL {name} instances are not where they were")
-    if front or moved_cells:
+    if front or moved_cells or moved_blocks or (args.leave_out and metal):
         return 1
-    print("gds_compare: PASS no front-end layer differs")
+    if args.leave_out:
+        print(f"gds_compare: PASS no layer differs{outside}")
+    else:
+        print("gds_compare: PASS no front-end layer differs")
     return 0
 
 
@@ -184,6 +223,8 @@ def main():
     parser = argparse.ArgumentParser(description="layer-by-layer compare of two GDS files")
     parser.add_argument("--layers", required=True, help="the kit's KLayout layer properties")
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--leave-out", action="append", default=[], metavar="CELL",
+                        help="compare without the instances of CELL, which must stand in the same places")
     parser.add_argument("a")
     parser.add_argument("b")
     args = parser.parse_args()

@@ -106,15 +106,26 @@ check-handoff-bad: checks/handoff_check.py
 
 # Layer compare of A and B at each level; the report of each goes to the compare folder.
 COMPARE := $(BUILD)/compare
-.PHONY: $(addprefix compare-,$(LEVELS))
-compare: $(addprefix compare-,$(LEVELS))
+.PHONY: $(addprefix compare-,$(LEVELS)) compare-top-own
+compare: $(addprefix compare-,$(LEVELS)) compare-top-own
 $(addprefix compare-,$(LEVELS)): compare-%: checks/gds_compare.py
 	@mkdir -p $(COMPARE)
 	@echo "== compare $*, A against B"
 	@$(PYTHON_KLAYOUT) checks/gds_compare.py --layers $(KIT_LAYERS) $(BUILD)/$*/12_final.gds $(BUILD)/$*_b/12_final.gds \
 	  > $(COMPARE)/$*.txt 2>&1; status=$$?; grep "^gds_compare" $(COMPARE)/$*.txt; exit $$status
 
-# A's slice against itself must pass, and against a copy with one cell moved by a site must fail.
+# The top without its slices: B keeps A's own layout on every layer, and the
+# slices stand where they did.
+compare-top-own: checks/gds_compare.py
+	@mkdir -p $(COMPARE)
+	@echo "== compare rre_top outside its slices, A against B"
+	@$(PYTHON_KLAYOUT) checks/gds_compare.py --layers $(KIT_LAYERS) --leave-out rre_slice \
+	  $(BUILD)/rre_top/12_final.gds $(BUILD)/rre_top_b/12_final.gds \
+	  > $(COMPARE)/rre_top_own.txt 2>&1; status=$$?; grep "^gds_compare" $(COMPARE)/rre_top_own.txt; exit $$status
+
+# A's slice against itself must pass, and against a copy with one cell moved
+# by a site must fail. Without its slices, A's top must fail against a copy
+# with one of the top's own V1 vias moved by a site.
 compare-bad: checks/gds_compare.py checks/gds_break.py
 	@mkdir -p $(COMPARE)
 	$(PYTHON_KLAYOUT) checks/gds_compare.py --layers $(KIT_LAYERS) $(BUILD)/rre_slice/12_final.gds \
@@ -127,6 +138,13 @@ compare-bad: checks/gds_compare.py checks/gds_break.py
 	grep "FAIL front-end" $(COMPARE)/rre_slice_moved.txt
 	rm -f $(COMPARE)/rre_slice_moved.gds
 	echo "gds_compare fails on the moved cell as it should"
+	$(PYTHON_KLAYOUT) checks/gds_break.py $(BUILD)/rre_top/12_final.gds $(COMPARE)/rre_top_via.gds VIA_VIA12
+	if $(PYTHON_KLAYOUT) checks/gds_compare.py --layers $(KIT_LAYERS) --leave-out rre_slice $(BUILD)/rre_top/12_final.gds \
+	  $(COMPARE)/rre_top_via.gds > $(COMPARE)/rre_top_via.txt 2>&1; then \
+	  echo "gds_compare passed a top with one of its own vias moved"; exit 1; fi
+	grep "FAIL interconnect V1" $(COMPARE)/rre_top_via.txt
+	rm -f $(COMPARE)/rre_top_via.gds
+	echo "gds_compare fails on the top's moved via as it should"
 
 # Spare map of each level, written into doc/ for the next stepping. B's
 # map reads which spares its ECO took. Hold buffers are left out of the
