@@ -272,7 +272,9 @@ The kit's map gives the layers below M1 as the device layers, the middle-of-line
      - 21, 25, 35, 45 and so on to 95
      - interconnect
 
-``make compare-bad`` shows the compare pass A's slice against itself and fail on a copy of it with one NAND2 moved by a site. In signoff-b-94c2262 no front-end layer differs at either level; at the slice nine interconnect layers differ, M1 to M5 and V1 to V4 (from 363 shapes on V4 to 5,692 on M3), and nothing above M5. The counts per layer are in the B ECO record (runs/b_eco.rst in the repository).
+At the top the four slices are B's, so the plain compare counts their changes there too. ``make compare-top-own`` (part of ``make compare``) runs the compare with ``--leave-out rre_slice``: every instance of the slice is taken out of both layouts, the four must stand in the same places and orientations in A and B, and every remaining layer, interconnect included, must be the same. The counts at the top are flattened shapes. The top's GDS holds each kit cell and each of the technology LEF's vias that the slice uses twice over, as identical copies, because the stream step reads the slice's GDS into a layout that already has those cells. A changed via in a slice therefore counts eight times at the top, and a changed wire four times.
+
+``make compare-bad`` shows the compare pass A's slice against itself and fail on a copy of it with one NAND2 moved by a site, and fail on A's top, without its slices, against a copy with one of the top's own V1 vias moved by a site. In signoff-b-94c2262 no front-end layer differs at either level; at the slice nine interconnect layers differ, M1 to M5 and V1 to V4 (from 363 shapes on V4 to 5,692 on M3), and nothing above M5. The counts per layer are in the B ECO record (runs/b_eco.rst in the repository).
 
 Spare map
 ---------

@@ -128,7 +128,7 @@ The top, whose four slices are B's and whose own layout is A's:
    gds_compare: interconnect M5.drawing 50/0: 3668 shapes changed (192 removed, 3476 added)
    gds_compare: PASS no front-end layer differs
 
-A shape counts as changed when the other layout has no identical shape on its layer, so a wire that the router redrew counts once as removed and once as added. The top's changes are those of its four B slices, flattened into it: the top's own layout is A's on every layer, as B's ``[frozen]`` check shows (0 changes on M1 to V9). The top's counts are not four times the slice's (M1 is eight times, M5 6.6 times), and why was not traced. The compare passes A's slice against itself and fails on a copy with one NAND2 moved by a site (``make compare-bad`` in the same run).
+A shape counts as changed when the other layout has no identical shape on its layer, so a wire that the router redrew counts once as removed and once as added. The top's changes are those of its four B slices, flattened into it: the top's own layout is A's on every layer, as B's ``[frozen]`` check shows (0 changes on M1 to V9). The top's counts are not four times the slice's (M1 is eight times, M5 6.6 times), because the top's GDS holds the kit's cells and the slice's via cells twice over; runs/compare_trace.rst traces the counts and compares the top without its slices. The compare passes A's slice against itself and fails on a copy with one NAND2 moved by a site (``make compare-bad`` in the same run).
 
 Spares after B
 --------------
