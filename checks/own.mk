@@ -7,7 +7,7 @@ SCAN_THREADS ?= 3
 SLICE_LEF ?= $(BUILD)/rre_slice/abstract/rre_slice.lef
 
 .PHONY: check-own check-own-bad check-scan-slice check-scan-top check-slvt check-ir-split check-flat-timing \
-  check-scan-slice-bad check-slvt-bad check-ir-split-bad
+  check-scan-slice-bad check-slvt-bad check-ir-split-bad check-drc-windows-bad
 
 check-own: check-scan-slice check-scan-top check-slvt check-ir-split check-flat-timing
 
@@ -89,3 +89,35 @@ check-flat-timing check-flat-timing-b:
 	  grep -v "^Warning" $(CHECKS_DIR)/flat_timing_$(FLAT_STEPPING)_$$corner.log; \
 	done; \
 	exit $$status
+
+# Windows of the die that sign-off's DRC has checked, over the level's own run
+# in build/signoff/LEVEL and the further draws of
+#   signoff run signoff/LEVEL.toml --only drc --seed N --out build/signoff/drc-NAME-sN
+# where NAME is the level without rre_ (slice, top, slice_b, top_b). A release
+# needs every window: DRC_WINDOWS_FLAGS=--complete.
+DRC_WINDOW_LEVELS := rre_slice rre_top rre_slice_b rre_top_b
+DRC_WINDOWS_FLAGS ?=
+.PHONY: $(addprefix check-drc-windows-,$(DRC_WINDOW_LEVELS))
+$(addprefix check-drc-windows-,$(DRC_WINDOW_LEVELS)): check-drc-windows-%: checks/drc_windows.py
+	$(PYTHON_KLAYOUT) checks/drc_windows.py $(DRC_WINDOWS_FLAGS) $(BUILD)/$*/12_final.gds \
+	  $(sort $(wildcard $(BUILD)/signoff/$* $(BUILD)/signoff/drc-$(patsubst rre_%,%,$*)-s*))
+
+# A run folder without cuts, and one whose only cut reaches two opposite
+# corners of the slice, so that it fits no window
+DRC_WINDOWS_BAD := $(CHECKS_DIR)/drc_windows_bad
+DRC_WINDOWS_CUT ?= $(BUILD)/signoff/rre_slice/drc/window0.gds
+check-drc-windows-bad: checks/drc_windows.py checks/drc_windows_break.py
+	test -s $(DRC_WINDOWS_CUT) || { echo "no cut $(DRC_WINDOWS_CUT): run the slice's drc first"; exit 1; }
+	rm -rf $(DRC_WINDOWS_BAD)
+	mkdir -p $(DRC_WINDOWS_BAD)/empty/drc $(DRC_WINDOWS_BAD)/corners/drc
+	if $(PYTHON_KLAYOUT) checks/drc_windows.py $(BUILD)/rre_slice/12_final.gds $(DRC_WINDOWS_BAD)/empty \
+	  > $(DRC_WINDOWS_BAD)/empty.log 2>&1; then \
+	  echo "drc_windows passed a run without cuts"; exit 1; fi
+	grep "holds no window" $(DRC_WINDOWS_BAD)/empty.log
+	$(PYTHON_KLAYOUT) checks/drc_windows_break.py $(DRC_WINDOWS_CUT) $(DRC_WINDOWS_BAD)/corners/drc/window0.gds
+	if $(PYTHON_KLAYOUT) checks/drc_windows.py $(BUILD)/rre_slice/12_final.gds $(DRC_WINDOWS_BAD)/corners \
+	  > $(DRC_WINDOWS_BAD)/corners.log 2>&1; then \
+	  echo "drc_windows placed a cut that reaches two corners of the die"; exit 1; fi
+	grep "fits 0 windows" $(DRC_WINDOWS_BAD)/corners.log
+	rm -f $(DRC_WINDOWS_BAD)/corners/drc/window0.gds
+	echo "drc_windows fails on both bad runs as it should"
