@@ -1,7 +1,7 @@
 Layer compare of the top, traced
 ================================
 
-The top's GDS (``rre_top``) places the slice cell four times: twice as placed (``r0`` at 48.384, 2.16 and 157.248, 2.16) and twice mirrored about the x axis (``m0`` at 48.384, 160.92 and 157.248, 160.92). In B the four instances are B's slice and the top's own layout is A's. The plain compare (``make compare``) still counted about eight times the slice's changes on M1 and the vias, and about six times on M2 to M5, where four times was expected. This record traces those counts on the release build (release-a8b354a) and compares the top without its slices.
+The top's GDS (``rre_top``) places the slice cell four times: twice as placed (``r0`` at 48.384, 2.16 and 157.248, 2.16) and twice mirrored about the x axis (``m0`` at 48.384, 160.92 and 157.248, 160.92). In B the four instances are B's slice and the top's own layout is A's. The plain compare (``make compare``) still counted about eight times the slice's changes on M1 and the vias, and about six times on M2 to M5, where four times was expected. This record (run compare-c7ec84f) traces those counts on the release build (release-a8b354a) and compares the top without its slices.
 
 Cause
 -----
@@ -19,26 +19,25 @@ cell                         V1 shapes in the slice's GDS V1 shapes in the top's
 ``rre_slice`` (own shapes)   0                            0
 ============================ ============================ =========================
 
-The slice cell draws no via itself. Every via is an instance of a via cell, and every via cell that B's router used is doubled at the top, so a changed via counts 4 x 2 = 8 times. M1 changes only in the pads of ``VIA_VIA12``, so it follows V1. On M2 to M5 the changed shapes are partly via pads (eight times) and partly wires drawn in the slice cell (four times). Splitting the slice's changes that way predicts the top's counts exactly on every layer:
+The slice cell draws no via itself. Every via is an instance of a via cell, and every via cell that B's router used is doubled at the top, so a changed via counts 4 x 2 = 8 times. M1 changes only in the pads of ``VIA_VIA12``, so it follows V1. On M2 to M5 the changed shapes are partly via pads (eight times) and partly wires drawn in the slice cell (four times). Splitting the slice's changes that way predicts the top's counts exactly on every layer (each entry gives shapes removed, then added):
 
-===== ============================= ============================ ================================= ====================
-layer slice, wires of the slice cell slice, shapes in via cells  4 x wires + 8 x via cells          top, as reported
-      (removed, added)              (removed, added)             (removed, added)                   (removed, added)
-===== ============================= ============================ ================================= ====================
-M1    0, 0                          327, 414                     2,616, 3,312                      2,616, 3,312
-V1    0, 0                          327, 414                     2,616, 3,312                      2,616, 3,312
-M2    942, 1,210                    1,202, 1,833                 13,384, 19,504                    13,384, 19,504
-V2    0, 0                          919, 1,476                   7,352, 11,808                     7,352, 11,808
-M3    825, 1,436                    1,136, 2,295                 12,388, 24,104                    12,388, 24,104
-V3    0, 0                          217, 819                     1,736, 6,552                      1,736, 6,552
-M4    148, 717                      235, 1,164                   2,472, 12,180                     2,472, 12,180
-V4    0, 0                          18, 345                      144, 2,760                        144, 2,760
-M5    12, 179                       18, 345                      192, 3,476                        192, 3,476
-===== ============================= ============================ ================================= ====================
+===== ================== ============ ==================== ==============
+layer slice cell's wires via cells    4 x wires + 8 x vias top, reported
+===== ================== ============ ==================== ==============
+M1    0, 0               327, 414     2,616, 3,312         2,616, 3,312
+V1    0, 0               327, 414     2,616, 3,312         2,616, 3,312
+M2    942, 1,210         1,202, 1,833 13,384, 19,504       13,384, 19,504
+V2    0, 0               919, 1,476   7,352, 11,808        7,352, 11,808
+M3    825, 1,436         1,136, 2,295 12,388, 24,104       12,388, 24,104
+V3    0, 0               217, 819     1,736, 6,552         1,736, 6,552
+M4    148, 717           235, 1,164   2,472, 12,180        2,472, 12,180
+V4    0, 0               18, 345      144, 2,760           144, 2,760
+M5    12, 179            18, 345      192, 3,476           192, 3,476
+===== ================== ============ ==================== ==============
 
 Nothing is left over for the top's own layout. On V1, counting distinct shapes instead gives exactly four times the slice (1,308 removed and 1,656 added). The orientation plays no part, since a mirrored instance changes where a shape lies but not how often it is counted.
 
-The doubled cells are identical copies, so the XOR, DRC and LVS see the same layout, and both releases signed off with them. They do make the top's GDS larger, and the handed-off GDS carries them. The fix belongs to the stream step: read the block's GDS so that a cell which already has its layout is skipped (for example ``SkipNewCell``, with the emptied block cells marked as ghost cells so that they are still filled). That was not tried here.
+The doubled cells are identical copies, so the XOR, DRC and LVS see the same layout, and both steppings signed off with them. They do make the top's GDS larger, and the handed-off GDS carries them. The fix belongs to the stream step: read the block's GDS so that a cell which already has its layout is skipped (for example ``SkipNewCell``, with the emptied block cells marked as ghost cells so that they are still filled). That was not tried here.
 
 The top without its slices
 --------------------------

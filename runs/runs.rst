@@ -157,6 +157,15 @@ release-a8b354a  release 1.0: ``make signoff`` and ``make signoff-b``, both   (t
                  SIGNOFF PASS at all four levels, every own check, flat
                  timing of A and B and the layer compare pass; figures
                  equal to signoff-6aa15d5 and signoff-b-94c2262; tag v1.0
+compare-c7ec84f  the top's layer-compare counts traced on the release build: compare_trace.rst
+                 its GDS holds the kit cells and the slice's via cells
+                 twice, so a changed via counts 8 times and a slice wire 4;
+                 without its slices the top is the same in A and B on all 39
+                 layers; ``make compare-bad`` passes
+windows-fd5d002  five further drc draws of the release slice and one of the  drc_windows.rst
+                 top: 64 of 80 and 125 of 468 windows checked; the draws
+                 favour windows with logic cells, and the slice's 12 windows
+                 without any were never drawn
 ================ =========================================================== =====================================
 
 .. [14] ``make signoff`` in a clean clone; the same 24 passes and markers as pd-cd2a309, since the slice's files did not change (closure_third.rst).

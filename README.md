@@ -74,7 +74,7 @@ The project needs the `signoff` command (the sign-off of this project: only SIGN
 | murphi/ | the message and pipeline models |
 | constraints/ | SDC by level and mode |
 | flow/ | Yosys and OpenROAD stages, OpenDB scripts for floorplan, pins, macros, scan and spares |
-| checks/ | the project's own checks: floorplan and scan targets, placement gate, spare distance, scan shift, SLVT share, IR split, flat timing |
+| checks/ | the project's own checks: floorplan and scan targets, placement gate, spare distance, scan shift, SLVT share, IR split, flat timing, the layer compare and the DRC windows that sign-off's draws have covered |
 | signoff/, designs/ | sign-off configurations with the specification's limits, and design descriptions |
 | doc/ | the specification and the review |
 | runs/ | the table of runs, records of the runs that decided something, and layout pictures |
