@@ -2,14 +2,15 @@
 
 set corner $::env(CORNER)
 set flow_home $::env(FLOW_HOME)
-# STEPPING=B times B's levels, which are built and signed off with the suffix _b.
+# A later stepping's levels are built and signed off with its letter as a
+# suffix, so STEPPING=C times rre_slice_c and rre_top_c.
 set suffix ""
 if {[info exists ::env(STEPPING)] && $::env(STEPPING) ne "A"} {
-  if {$::env(STEPPING) ne "B"} {
-    puts "flat_timing: FAIL: STEPPING is A or B, not $::env(STEPPING)"
+  if {$::env(STEPPING) ni {B C}} {
+    puts "flat_timing: FAIL: STEPPING is A, B or C, not $::env(STEPPING)"
     exit 1
   }
-  set suffix _b
+  set suffix _[string tolower $::env(STEPPING)]
 }
 set work build/checks/flat_timing$suffix/$corner
 file mkdir $work

@@ -76,11 +76,12 @@ check-ir-split-bad:
 	grep "in all, over 3%" $(CHECKS_DIR)/ir_bad/check.log
 
 # flat timing, each corner in its own session, both run before the verdict;
-# check-flat-timing-b times B's levels
-.PHONY: check-flat-timing-b
+# check-flat-timing-b and check-flat-timing-c time the later steppings
+.PHONY: check-flat-timing-b check-flat-timing-c
 check-flat-timing: FLAT_STEPPING = A
 check-flat-timing-b: FLAT_STEPPING = B
-check-flat-timing check-flat-timing-b:
+check-flat-timing-c: FLAT_STEPPING = C
+check-flat-timing check-flat-timing-b check-flat-timing-c:
 	mkdir -p $(CHECKS_DIR)
 	status=0; \
 	for corner in SS FF; do \
