@@ -1,21 +1,23 @@
-# Hand-off to chip integration: views of both steppings, the layer compare and the spare map
+# Hand-off to chip integration: views of each stepping, the layer compare and the spare map
 
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LOGS := $(HANDOFF)/logs
-STEPPINGS ?= a b
+HANDOFF_STEPPINGS := a $(ECO_STEPPINGS)
+STEPPINGS ?= $(HANDOFF_STEPPINGS)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 KIT_LAYERS := $(PLATFORM_DIR)/KLayout/asap7.lyp
 
 .PHONY: handoff check-handoff-bad compare compare-bad spare-map
 
-# Where a stepping's level lies: B is built beside A with the suffix _b,
-# and each is signed off under its own name.
+# Where a stepping's level lies: each later stepping is built beside A with
+# its letter as a suffix, and each is signed off under its own name.
+stepping_letter = $(subst a,A,$(subst b,B,$(subst c,C,$(1))))
 handoff_level = $(firstword $(subst -, ,$*))
 handoff_stepping = $(lastword $(subst -, ,$*))
-handoff_name = $(handoff_level)$(if $(filter b,$(handoff_stepping)),_b)
-handoff_db = $(BUILD)/$(handoff_name)
+handoff_db = $(call level_dir,$(handoff_level),$(handoff_stepping))
+handoff_name = $(notdir $(handoff_db))
 handoff_signoff = $(BUILD)/signoff/$(handoff_name)
 handoff_out = $(HANDOFF)/$(handoff_stepping)/$(handoff_level)
 handoff_log = $(HANDOFF_LOGS)/$(handoff_stepping)/$(handoff_level)
@@ -28,10 +30,9 @@ handoff_libs = LIBS_SS="$(call handoff_libs_$(handoff_level),SS,$(handoff_steppi
   LIBS_TT="$(call handoff_libs_$(handoff_level),TT,$(handoff_stepping))" \
   LIBS_FF="$(call handoff_libs_$(handoff_level),FF,$(handoff_stepping))"
 
-HANDOFF_TARGETS := $(foreach stepping,a b,$(foreach level,$(LEVELS),handoff-$(level)-$(stepping)))
-.PHONY: $(HANDOFF_TARGETS) $(foreach stepping,a b,handoff-$(stepping) check-handoff-$(stepping))
-handoff-rre_top-a: handoff-rre_slice-a
-handoff-rre_top-b: handoff-rre_slice-b
+HANDOFF_TARGETS := $(foreach stepping,$(HANDOFF_STEPPINGS),$(foreach level,$(LEVELS),handoff-$(level)-$(stepping)))
+.PHONY: $(HANDOFF_TARGETS) $(foreach stepping,$(HANDOFF_STEPPINGS),handoff-$(stepping) check-handoff-$(stepping))
+$(foreach stepping,$(HANDOFF_STEPPINGS),$(eval handoff-rre_top-$(stepping): handoff-rre_slice-$(stepping)))
 
 # GDS from the final stage, the netlist, parasitics and layout that sign-off
 # judged, and from that layout the LEF, a Liberty view a corner and an SDC a mode
@@ -57,7 +58,7 @@ $(HANDOFF_TARGETS): handoff-%: checks/sdc_flatten.tcl checks/handoff_views.tcl f
 	    echo "handoff: parasitics that match no net of the layout, $(handoff_log)/views_$$corner.log"; exit 1; fi; \
 	done
 	@for mode in $(HANDOFF_MODES); do \
-	  env $(call flow_env,$(handoff_level)) $(handoff_libs) MODE=$$mode STEPPING=$(if $(filter b,$(handoff_stepping)),B,A) \
+	  env $(call flow_env,$(handoff_level)) $(handoff_libs) MODE=$$mode STEPPING=$(call stepping_letter,$(handoff_stepping)) \
 	    MODE_SDC=$(SDC_DIR)/$(handoff_level)_$$mode.sdc INPUT=$(handoff_signoff)/layout/final.odb \
 	    $(foreach corner,$(HANDOFF_CORNERS),SPEF_$(corner)=$(handoff_signoff)/parasitics/$(corner).spef) \
 	    OUTPUT=$(handoff_out)/$(handoff_level)_$$mode.sdc \
@@ -69,29 +70,31 @@ $(HANDOFF_TARGETS): handoff-%: checks/sdc_flatten.tcl checks/handoff_views.tcl f
 	@ls $(handoff_out)
 
 # Each view present and read back: GDS in KLayout, LEF and Liberty in
-# OpenROAD, netlist, parasitics and SDC in OpenSTA. $(1) views, $(2) work folder
+# OpenROAD, netlist, parasitics and SDC in OpenSTA, every mode at every
+# corner. $(1) views, $(2) work folder, $(3) levels if not all
 handoff_check = $(PYTHON_KLAYOUT) checks/handoff_check.py --tech-lef $(TECH_LEF) \
   $(foreach corner,$(HANDOFF_CORNERS),--libs $(corner)="$(LIBS_$(corner))") \
   $(foreach corner,$(HANDOFF_CORNERS),--macros rre_slice:$(corner)="$(rre_slice_MACRO_LIBS_$(corner))") \
   $(foreach corner,$(HANDOFF_CORNERS),--macros rre_top:$(corner)="$(LIB_DIR)/fakeregfile_64x64.lib $(1)/rre_slice/rre_slice_$(corner).lib") \
-  --work $(2) $(1) $(LEVELS)
+  --work $(2) $(1) $(or $(3),$(LEVELS))
 
-# handoff-a and handoff-b write a stepping's views and check them, and
-# check-handoff-a and check-handoff-b check the views as they stand.
-handoff-a: handoff-rre_top-a
-	@echo "== check the views in $(HANDOFF)/a"
-	@$(call handoff_check,$(HANDOFF)/a,$(HANDOFF_LOGS)/a/check)
-handoff-b: handoff-rre_top-b
-	@echo "== check the views in $(HANDOFF)/b"
-	@$(call handoff_check,$(HANDOFF)/b,$(HANDOFF_LOGS)/b/check)
-check-handoff-a check-handoff-b: check-handoff-%: checks/handoff_check.py
+# handoff-a, handoff-b and handoff-c write a stepping's views and check
+# them, and check-handoff-a and the like check the views as they stand.
+$(addprefix handoff-,$(HANDOFF_STEPPINGS)): handoff-%: handoff-rre_top-%
+	@echo "== check the views in $(HANDOFF)/$*"
+	@$(call handoff_check,$(HANDOFF)/$*,$(HANDOFF_LOGS)/$*/check)
+$(addprefix check-handoff-,$(HANDOFF_STEPPINGS)): check-handoff-%: checks/handoff_check.py
 	@echo "== check the views in $(HANDOFF)/$*"
 	@$(call handoff_check,$(HANDOFF)/$*,$(HANDOFF_LOGS)/$*/check)
 
 handoff: $(foreach stepping,$(STEPPINGS),handoff-$(stepping))
 
-# The check must fail on a copy of A's views that lacks the slice's TT Liberty.
+# The check must fail on a copy of A's views that lacks the slice's TT
+# Liberty, and on a copy whose shift SDC takes its driving cell from the SS
+# library by name. Only a shift session at TT or FF sees the second, since
+# that library is loaded at SS alone.
 HANDOFF_BAD := $(BUILD)/handoff_bad
+SS_DRIVER_LIBRARY := asap7sc7p5t_INVBUF_RVT_SS_nldm_211120
 check-handoff-bad: checks/handoff_check.py
 	test -d $(HANDOFF)/a || { echo "no views under $(HANDOFF)/a: run make handoff-a first"; exit 1; }
 	rm -rf $(HANDOFF_BAD)
@@ -103,6 +106,19 @@ check-handoff-bad: checks/handoff_check.py
 	grep "FAIL" $(HANDOFF_BAD)/check.log
 	grep -q "FAIL missing rre_slice/rre_slice_TT.lib" $(HANDOFF_BAD)/check.log
 	echo "handoff_check fails on the copy without a view as it should"
+
+	cp -al $(HANDOFF)/a $(HANDOFF_BAD)/shift_ss
+	rm $(HANDOFF_BAD)/shift_ss/rre_slice/rre_slice_shift.sdc
+	sed 's/^set_driving_cell -lib_cell /set_driving_cell -library $(SS_DRIVER_LIBRARY) -lib_cell /' \
+	  $(HANDOFF)/a/rre_slice/rre_slice_shift.sdc > $(HANDOFF_BAD)/shift_ss/rre_slice/rre_slice_shift.sdc
+	grep -q "^set_driving_cell -library $(SS_DRIVER_LIBRARY) " $(HANDOFF_BAD)/shift_ss/rre_slice/rre_slice_shift.sdc
+	@if $(call handoff_check,$(HANDOFF_BAD)/shift_ss,$(HANDOFF_BAD)/shift_ss_check,rre_slice) \
+	  > $(HANDOFF_BAD)/shift_ss.log 2>&1; then \
+	  echo "handoff_check passed a shift SDC that reads only at SS"; exit 1; fi
+	grep "FAIL\|OpenSTA" $(HANDOFF_BAD)/shift_ss.log
+	grep -q "FAIL rre_slice: shift mode at FF" $(HANDOFF_BAD)/shift_ss.log
+	grep -q "rre_slice_func.sdc .* at SS, TT, FF, no warning" $(HANDOFF_BAD)/shift_ss.log
+	echo "handoff_check fails on the shift SDC at FF as it should"
 
 # Layer compare of A and B at each level; the report of each goes to the compare folder.
 COMPARE := $(BUILD)/compare

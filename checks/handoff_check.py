@@ -157,40 +157,52 @@ def escaped_spef(source, target):
             outside.write(line)
 
 
-def check_sta(folder, level, args, work, pins):
-    macros = dict(args.macros)
-    facts = {}
-    for mode, corner in [("func", corner) for corner in CORNERS] + [("shift", "SS")]:
-        spef = work / f"{level}_{corner}.spef"
-        if not spef.exists():
-            escaped_spef(folder / f"{level}_{corner}.spef", spef)
-        libs = "\n".join(f"read_liberty {lib}" for lib in args.libs[corner].split() + macros.get(f"{level}:{corner}", "").split())
-        script = work / f"{level}_{mode}_{corner}.tcl"
-        script.write_text(f"""{NAMES}
+def time_mode(folder, level, mode, corner, libs, spef, work, pins):
+    ports_file = work / f"{level}_ports.txt"
+    ports_file.unlink(missing_ok=True)
+    script = work / f"{level}_{mode}_{corner}.tcl"
+    script.write_text(f"""{NAMES}
 # The kit's Liberty has timing groups on output ports, which OpenSTA notes
 # and ignores. The note concerns the kit's files, not the views.
 suppress_msg 1212
 {libs}
 read_verilog {folder / f'{level}.v'}
 link_design {level}
-names {work / f'{level}_ports.txt'} [lmap port [get_ports *] {{get_name $port}}]
+names {ports_file} [lmap port [get_ports *] {{get_name $port}}]
 read_spef {spef}
 read_sdc {folder / f'{level}_{mode}.sdc'}
 puts "handoff_check: clocks [llength [all_clocks]]"
 report_checks -path_delay max -format end -group_path_count 1
 puts "handoff_check: timed"
 """)
-        text = run(["sta", "-no_init", "-no_splash", "-exit", str(script)], work / f"{level}_{mode}_{corner}.log")
-        if not marked(text, "timed"):
-            raise CheckError(f"OpenSTA did not time {level} in {mode} mode at {corner}")
-        ports = set((work / f"{level}_ports.txt").read_text().split())
-        if ports != pins:
-            raise CheckError(f"netlist ports and LEF signal pins differ, first {sorted(ports ^ pins)[0]}")
-        facts.setdefault(mode, []).append(corner)
-        clocks = marked(text, "clocks")[0][0]
+    text = run(["sta", "-no_init", "-no_splash", "-exit", str(script)], work / f"{level}_{mode}_{corner}.log")
+    if not marked(text, "timed"):
+        raise CheckError(f"OpenSTA did not time it, see {work / f'{level}_{mode}_{corner}.log'}")
+    if int(marked(text, "clocks")[0][0]) == 0:
+        raise CheckError(f"{level}_{mode}.sdc defines no clock")
+    ports = set(ports_file.read_text().split())
+    if ports != pins:
+        raise CheckError(f"netlist ports and LEF signal pins differ, first {sorted(ports ^ pins)[0]}")
+
+
+def check_sta(folder, level, args, work, pins):
+    """Every mode at every corner, each in its own session. A failure is
+    noted and the other sessions still run."""
+    macros = dict(args.macros)
+    timed = {mode: [] for mode in MODES}
+    failures = []
     for corner in CORNERS:
-        (work / f"{level}_{corner}.spef").unlink(missing_ok=True)
-    return {mode: f"{len(pins)} ports, at {', '.join(corners)}" for mode, corners in facts.items()}
+        spef = work / f"{level}_{corner}.spef"
+        escaped_spef(folder / f"{level}_{corner}.spef", spef)
+        libs = "\n".join(f"read_liberty {lib}" for lib in args.libs[corner].split() + macros.get(f"{level}:{corner}", "").split())
+        for mode in MODES:
+            try:
+                time_mode(folder, level, mode, corner, libs, spef, work, pins)
+                timed[mode].append(corner)
+            except CheckError as error:
+                failures.append(f"{mode} mode at {corner}: {error}")
+        spef.unlink()
+    return timed, failures
 
 
 def check_level(folder, level, args, work):
@@ -207,9 +219,14 @@ def check_level(folder, level, args, work):
     pins, signals = check_openroad(folder, level, args, work)
     print(f"handoff_check: {level}.lef {size[0]} x {size[1]} um and {len(pins)} pins, "
           f"the same pins in {', '.join(f'{level}_{corner}.lib' for corner in CORNERS)}")
-    for mode, fact in check_sta(folder, level, args, work, signals).items():
-        print(f"handoff_check: {level}.v with {level}_{mode}.sdc and its parasitics in OpenSTA: {fact}, no warning")
-    return True
+    timed, failures = check_sta(folder, level, args, work, signals)
+    for mode in MODES:
+        if timed[mode]:
+            print(f"handoff_check: {level}.v with {level}_{mode}.sdc and its parasitics in OpenSTA: "
+                  f"{len(signals)} ports, at {', '.join(timed[mode])}, no warning")
+    for failure in failures:
+        print(f"handoff_check: FAIL {level}: {failure}")
+    return not failures
 
 
 def main():
