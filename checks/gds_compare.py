@@ -1,5 +1,5 @@
 # Layer-by-layer compare of two steppings' GDS, run as:
-# $PYTHON_EXE checks/gds_compare.py --layers LYP A.gds B.gds
+# $PYTHON_EXE checks/gds_compare.py --layers LYP [--names B,C] A.gds B.gds
 import argparse
 import re
 import sys
@@ -115,7 +115,8 @@ def compare(args):
     layout_b, top_b = load(args.b)
     if abs(layout_a.dbu - layout_b.dbu) > 1e-12:
         raise CompareError(f"database units differ: {layout_a.dbu} and {layout_b.dbu}")
-    print(f"gds_compare: A {args.a} ({top_a.name}), B {args.b} ({top_b.name}), dbu {layout_a.dbu}")
+    first, second = args.names
+    print(f"gds_compare: {first} {args.a} ({top_a.name}), {second} {args.b} ({top_b.name}), dbu {layout_a.dbu}")
 
     keys = set()
     for layout in (layout_a, layout_b):
@@ -157,7 +158,7 @@ def compare(args):
     moved_cells = []
     for name in sorted(set(cells_a) | set(cells_b)):
         places_a, places_b = cells_a.get(name, []), cells_b.get(name, [])
-        print(f"  {name:22} {'':7} {'placement':12} {len(places_a)} in A, {len(places_b)} in B, "
+        print(f"  {name:22} {'':7} {'placement':12} {len(places_a)} in {first}, {len(places_b)} in {second}, "
               f"{'same' if places_a == places_b else 'moved'}")
         if places_a != places_b:
             moved_cells.append(name)
@@ -184,9 +185,14 @@ def main():
     parser = argparse.ArgumentParser(description="layer-by-layer compare of two GDS files")
     parser.add_argument("--layers", required=True, help="the kit's KLayout layer properties")
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--names", default="A,B", help="the two steppings, as the report calls them")
     parser.add_argument("a")
     parser.add_argument("b")
     args = parser.parse_args()
+    args.names = args.names.split(",")
+    if len(args.names) != 2 or not all(args.names):
+        print(f"gds_compare: FAIL --names takes two names, not {','.join(args.names)}")
+        return 2
     try:
         return compare(args)
     except CompareError as error:

@@ -120,15 +120,27 @@ check-handoff-bad: checks/handoff_check.py
 	grep -q "rre_slice_func.sdc .* at SS, TT, FF, no warning" $(HANDOFF_BAD)/shift_ss.log
 	echo "handoff_check fails on the shift SDC at FF as it should"
 
-# Layer compare of A and B at each level; the report of each goes to the compare folder.
+# Layer compare of each later stepping against the one it was made from, at
+# each level: A against B (compare) and B against C (compare-c). The report
+# of each goes to the compare folder.
 COMPARE := $(BUILD)/compare
-.PHONY: $(addprefix compare-,$(LEVELS))
+compare_names = $(call stepping_letter,$(ECO_FROM_$(1))),$(call stepping_letter,$(1))
+.PHONY: compare-c compare-c-bad $(addprefix compare-,$(LEVELS)) $(addprefix compare-c-,$(LEVELS))
 compare: $(addprefix compare-,$(LEVELS))
-$(addprefix compare-,$(LEVELS)): compare-%: checks/gds_compare.py
+compare-c: $(addprefix compare-c-,$(LEVELS))
+
+# $(1) stepping, $(2) level, $(3) report
+define compare_level
 	@mkdir -p $(COMPARE)
-	@echo "== compare $*, A against B"
-	@$(PYTHON_KLAYOUT) checks/gds_compare.py --layers $(KIT_LAYERS) $(BUILD)/$*/12_final.gds $(BUILD)/$*_b/12_final.gds \
-	  > $(COMPARE)/$*.txt 2>&1; status=$$?; grep "^gds_compare" $(COMPARE)/$*.txt; exit $$status
+	@echo "== compare $(2), $(call stepping_letter,$(ECO_FROM_$(1))) against $(call stepping_letter,$(1))"
+	@$(PYTHON_KLAYOUT) checks/gds_compare.py --layers $(KIT_LAYERS) --names $(call compare_names,$(1)) \
+	  $(call level_dir,$(2),$(ECO_FROM_$(1)))/12_final.gds $(call level_dir,$(2),$(1))/12_final.gds \
+	  > $(3) 2>&1; status=$$?; grep "^gds_compare" $(3); exit $$status
+endef
+$(addprefix compare-,$(LEVELS)): compare-%: checks/gds_compare.py
+	$(call compare_level,b,$*,$(COMPARE)/$*.txt)
+$(addprefix compare-c-,$(LEVELS)): compare-c-%: checks/gds_compare.py
+	$(call compare_level,c,$*,$(COMPARE)/$*_c.txt)
 
 # A's slice against itself must pass, and against a copy with one cell moved by a site must fail.
 compare-bad: checks/gds_compare.py checks/gds_break.py
@@ -143,6 +155,23 @@ compare-bad: checks/gds_compare.py checks/gds_break.py
 	grep "FAIL front-end" $(COMPARE)/rre_slice_moved.txt
 	rm -f $(COMPARE)/rre_slice_moved.gds
 	echo "gds_compare fails on the moved cell as it should"
+
+# C's slice against itself must pass, and B's slice against a copy of C's
+# with one cell moved by a site must fail, although its wiring differs too.
+SLICE_B_GDS = $(call level_dir,rre_slice,b)/12_final.gds
+SLICE_C_GDS = $(call level_dir,rre_slice,c)/12_final.gds
+compare-c-bad: checks/gds_compare.py checks/gds_break.py
+	@mkdir -p $(COMPARE)
+	$(PYTHON_KLAYOUT) checks/gds_compare.py --layers $(KIT_LAYERS) --names C,C $(SLICE_C_GDS) $(SLICE_C_GDS) \
+	  > $(COMPARE)/rre_slice_c_self.txt 2>&1 || { cat $(COMPARE)/rre_slice_c_self.txt; exit 1; }
+	tail -n 2 $(COMPARE)/rre_slice_c_self.txt
+	$(PYTHON_KLAYOUT) checks/gds_break.py $(SLICE_C_GDS) $(COMPARE)/rre_slice_c_moved.gds
+	if $(PYTHON_KLAYOUT) checks/gds_compare.py --layers $(KIT_LAYERS) --names B,C $(SLICE_B_GDS) \
+	  $(COMPARE)/rre_slice_c_moved.gds > $(COMPARE)/rre_slice_c_moved.txt 2>&1; then \
+	  echo "gds_compare passed a C slice with a moved cell"; exit 1; fi
+	grep "FAIL front-end" $(COMPARE)/rre_slice_c_moved.txt
+	rm -f $(COMPARE)/rre_slice_c_moved.gds
+	echo "gds_compare fails on the moved cell in C as it should"
 
 # Spare map of each level, written into doc/ for the next stepping. B's
 # map reads which spares its ECO took. Hold buffers are left out of the
