@@ -173,16 +173,20 @@ compare-c-bad: checks/gds_compare.py checks/gds_break.py
 	rm -f $(COMPARE)/rre_slice_c_moved.gds
 	echo "gds_compare fails on the moved cell in C as it should"
 
-# Spare map of each level, written into doc/ for the next stepping. B's
-# map reads which spares its ECO took. Hold buffers are left out of the
+# Spare map of each level, written into doc/ for the next stepping. Each
+# ECO's list names only the spares that it took, so a stepping's map reads
+# the lists of every stepping since A. Hold buffers are left out of the
 # covered logic as well: like the buffers in SPARE_SKIP they come from
 # repair, which an ECO never patches, but hold repair runs after the spare
 # stage, so its list lacks them.
 SPARE_MAP_STEPPING ?= b
-spare_map_name = $(1)$(if $(filter b,$(SPARE_MAP_STEPPING)),_b)
+eco_chain = $(if $(filter-out a,$(1)),$(call eco_chain,$(ECO_FROM_$(1))) $(1))
+spare_map_list = $(call level_dir,$(1),$(2))/eco_spares.csv
+spare_map_lists = $(foreach stepping,$(call eco_chain,$(SPARE_MAP_STEPPING)),\
+  $(if $(wildcard $(call spare_map_list,$(1),$(stepping))),$(call stepping_letter,$(stepping))=$(call spare_map_list,$(1),$(stepping))))
 .PHONY: $(addprefix spare-map-,$(LEVELS))
 spare-map: $(addprefix spare-map-,$(LEVELS))
 $(addprefix spare-map-,$(LEVELS)): spare-map-%: checks/spare_map.py
-	env $(call spare_env,$*) SPARE_SKIP="$($*_SPARE_SKIP)|hold[0-9]+" SPARE_STEPPING=$(if $(filter b,$(SPARE_MAP_STEPPING)),B,A) \
-	  $(OPENROAD) -python -exit -no_splash checks/spare_map.py $(BUILD)/$(call spare_map_name,$*)/12_final.odb \
-	  doc/$*_spares.csv $(wildcard $(BUILD)/$(call spare_map_name,$*)/eco_spares.csv)
+	env $(call spare_env,$*) SPARE_SKIP="$($*_SPARE_SKIP)|hold[0-9]+" SPARE_STEPPING=$(call stepping_letter,$(SPARE_MAP_STEPPING)) \
+	  $(OPENROAD) -python -exit -no_splash checks/spare_map.py $(call level_dir,$*,$(SPARE_MAP_STEPPING))/12_final.odb \
+	  doc/$*_spares.csv $(call spare_map_lists,$*)

@@ -1,6 +1,6 @@
 # Spare-cell map of a routed level, run as:
-# openroad -python checks/spare_map.py ODB OUTPUT.csv [ECO_SPARES.csv], with SPARE_LOGIC, SPARE_SKIP,
-# SPARE_CELLS, SPARE_REACH_UM and SPARE_STEPPING set
+# openroad -python checks/spare_map.py ODB OUTPUT.csv [STEPPING=ECO_SPARES.csv ...], with SPARE_LOGIC,
+# SPARE_SKIP, SPARE_CELLS, SPARE_REACH_UM and SPARE_STEPPING set
 import csv
 import fnmatch
 import math
@@ -11,13 +11,13 @@ import sys
 import numpy
 import odb
 
-if len(sys.argv) not in (3, 4):
-    raise SystemExit("spare_map: usage spare_map.py ODB OUTPUT [ECO_SPARES]")
+if len(sys.argv) < 3 or not all(re.fullmatch(r"\w+=.+", entry) for entry in sys.argv[3:]):
+    raise SystemExit("spare_map: usage spare_map.py ODB OUTPUT [STEPPING=ECO_SPARES ...]")
 for name in ("SPARE_LOGIC", "SPARE_SKIP", "SPARE_CELLS", "SPARE_REACH_UM", "SPARE_STEPPING"):
     if not os.environ.get(name, "").strip():
         raise SystemExit(f"spare_map: {name} is not set")
 database, output = sys.argv[1], sys.argv[2]
-eco_file = sys.argv[3] if len(sys.argv) == 4 else None
+eco_files = [entry.split("=", 1) for entry in sys.argv[3:]]
 stepping = os.environ["SPARE_STEPPING"]
 reach = float(os.environ["SPARE_REACH_UM"])
 
@@ -63,9 +63,9 @@ def output_net(inst):
     return plain_name(nets[0]) if nets else ""
 
 
-# What the stepping's ECO took
+# What each stepping's ECO took
 taken = {}
-if eco_file:
+for taker, eco_file in eco_files:
     try:
         with open(eco_file, newline="") as stream:
             rows = list(csv.reader(stream))
@@ -77,8 +77,8 @@ if eco_file:
         if len(row) != 4 or not all(field.strip() for field in row):
             raise SystemExit(f"spare_map: {eco_file} line {number} is not spare,cell,gate,net")
         if row[0] in taken:
-            raise SystemExit(f"spare_map: {eco_file} lists {row[0]} twice")
-        taken[row[0]] = row
+            raise SystemExit(f"spare_map: {eco_file} lists {row[0]}, which {taken[row[0]][0]}'s list names already")
+        taken[row[0]] = (taker, row)
 
 # Covered logic, sampled as in the spare distance check
 repair_buffer = re.compile(os.environ["SPARE_SKIP"])
@@ -124,22 +124,22 @@ for inst in sorted(block.getInsts(), key=plain_name):
         errors.append(f"{name} is a {master}, which is no spare type")
         continue
     elif name in taken:
-        _, cell, gate, net = taken.pop(name)
+        taker, (_, cell, gate, net) = taken.pop(name)
         if cell != master:
-            errors.append(f"{name} is a {master}, the ECO list says {cell}")
+            errors.append(f"{name} is a {master}, the {taker} ECO list says {cell}")
         if free(inst):
-            errors.append(f"{name} is listed as {gate} but is still free")
+            errors.append(f"{name} is listed by {taker} as {gate} but is still free")
         if output_net(inst) != net.replace("\\", ""):
-            errors.append(f"{name} drives {output_net(inst) or 'nothing'}, the ECO list says {net}")
-        entry.update(state=stepping, gate=gate, net=net)
+            errors.append(f"{name} drives {output_net(inst) or 'nothing'}, the {taker} ECO list says {net}")
+        entry.update(state=taker, gate=gate, net=net)
     elif free(inst):
         entry["state"] = "free"
     else:
         errors.append(f"{name} is connected, but no ECO list names it")
     entries.append(entry)
     centres[name] = centre
-for name in taken:
-    errors.append(f"the ECO list names {name}, which the database lacks")
+for name, (taker, _) in taken.items():
+    errors.append(f"the {taker} ECO list names {name}, which the database lacks")
 if not entries:
     errors.append("no spare cells found")
 for error in errors:
