@@ -102,4 +102,15 @@ signoff-b: final-slice final-top eco-slice-b eco-top-b
 	$(MAKE) -k check-flat-timing-b compare compare-bad || status=1; \
 	exit $$status
 
+# The C stepping on B's final layout, in the same way: the ECO at both
+# levels, the signoff command on each, flat timing and the layer compare of
+# B against C
+.PHONY: signoff-c
+signoff-c: final-slice final-top eco-slice-b eco-top-b eco-slice-c eco-top-c
+	status=0; \
+	$(SIGNOFF) run signoff/rre_slice_c.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/rre_top_c.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k check-flat-timing-c compare-c compare-c-bad || status=1; \
+	exit $$status
+
 include checks/handoff.mk

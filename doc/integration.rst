@@ -10,7 +10,7 @@ Both levels of A pass sign-off, and flat timing across them meets setup and hold
 Views
 -----
 
-``make handoff`` writes each stepping's views into the build folder, under ``handoff/a/`` and ``handoff/b/``, one folder a level. The file names are the same in both steppings.
+``make handoff`` writes each stepping's views into the build folder, under ``handoff/a/``, ``handoff/b/`` and ``handoff/c/``, one folder a level. The file names are the same in every stepping.
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +19,7 @@ Views
    * - file
      - contents
    * - ``LEVEL.gds``
-     - the layout from the final stage (A) or the ECO (B), with the kit's cells merged in. The SRAM models have no layout and stay empty cells.
+     - the layout from the final stage (A) or the ECO (B and C), with the kit's cells merged in. The SRAM models have no layout and stay empty cells.
    * - ``LEVEL.lef``
      - outline, pins and obstructions, written from the layout that sign-off judged
    * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
@@ -31,7 +31,7 @@ Views
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - the constraints of each mode as one file (Constraints)
 
-A's views come from ``make signoff``. The GDS is the final stage's, and the other views come from the layout, netlist and parasitics that sign-off judged at each level. B's come from the ECO's databases and B's own sign-off runs, which are named after the level with the suffix ``_b``. The LEF's outline and pins are the same in both steppings, since B's sign-off holds them to A's, and its obstructions follow each stepping's wiring.
+A's views come from ``make signoff``. The GDS is the final stage's, and the other views come from the layout, netlist and parasitics that sign-off judged at each level. B's come from the ECO's databases and B's own sign-off runs, which are named after the level with the suffix ``_b``, and C's likewise from ``make signoff-c`` with the suffix ``_c``. The LEF's outline and pins are the same in both steppings, since B's sign-off holds them to A's, and its obstructions follow each stepping's wiring.
 
 Constraints
 ~~~~~~~~~~~
@@ -45,7 +45,7 @@ The project's SDC of each mode sources the level's common constraints and a help
 * OpenSTA reads the netlist, its parasitics and each SDC, in one session a mode and corner. The netlist's ports must equal the LEF's signal pins, and neither the SPEF nor the SDC may give a warning, so no constraint names an object that the netlist lacks.
 * Each SDC must say that it was generated, source nothing and name no path.
 
-``make check-handoff-bad`` shows the check fail on a copy of A's views without the slice's TT Liberty. On the builds of signoff-6aa15d5 and signoff-b-94c2262, ``make handoff-a`` and ``make handoff-b`` wrote every view of both levels and the check passed for each stepping, and the check failed on the copy without the TT view (run handoff-94c2262):
+``make check-handoff-bad`` shows the check fail on a copy of A's views without the slice's TT Liberty, and on a copy whose shift SDC takes its driving cell from the SS library by name, which only the shift sessions at TT and FF can see. On the builds of signoff-6aa15d5 and signoff-b-94c2262, ``make handoff-a`` and ``make handoff-b`` wrote every view of both levels and the check passed for each stepping, and the check failed on the copy without the TT view (run handoff-94c2262):
 
 .. code-block:: text
 
@@ -56,8 +56,6 @@ The project's SDC of each mode sources the level's common constraints and a help
    handoff_check: PASS build/handoff/a
    handoff_check: PASS build/handoff/b
    handoff_check: FAIL missing rre_slice/rre_slice_TT.lib
-
-The check reads the shift SDC at SS alone; sign-off times shift at all three corners.
 
 Pins
 ----
@@ -177,7 +175,7 @@ The top draws 123.7 mW at SS with its four slices (signoff-6aa15d5), and the sam
 What the views leave out
 ------------------------
 
-A Liberty view from ``write_timing_model`` keeps only the latest path from the clock to each output, and carries no OCV and no slew dependence at its inputs. The top's flow therefore times hold against an early copy of each slice view and keeps 40 ps of setup margin and a 150 ps slew limit (Wanaka-RRE plan, Slice views at the top). Sign-off of the top still times it against the views alone, so hold out of the slices and the OCV on paths into them are judged by flat timing across both levels, with each level's netlist and sign-off parasitics (``make check-flat-timing``).
+A Liberty view from ``write_timing_model`` keeps only the latest path from the clock to each output, and carries no OCV and no slew dependence at its inputs. The top's flow therefore times hold against an early copy of each slice view and keeps 40 ps of setup margin and a 150 ps slew limit (Wanaka-RRE plan, Slice views at the top). Sign-off of the top still times it against the views alone, so hold out of the slices and the OCV on paths into them are judged by flat timing across both levels, with each level's netlist and sign-off parasitics (``make check-flat-timing``, and ``check-flat-timing-b`` or ``check-flat-timing-c`` for a later stepping).
 
 The top's own hand-off views have the same two gaps at the NIC: a clock-to-output in ``rre_top_FF.lib`` is the latest path, and its setup arcs carry no OCV. The NIC should time the block's ports flat for hold, or allow for it. A flat run needs only the hand-off files: the kit's Liberty of one corner with ``fakeregfile_128x64`` and ``fakeregfile_64x64``, ``rre_slice.v`` and ``rre_top.v`` linked as ``rre_top``, ``rre_top_CORNER.spef`` at the top, the slice's SPEF read once for each of ``u_slice0`` to ``u_slice3`` with ``-path``, and ``rre_top_func.sdc``. The SPEF names a flat design with the divider ``|``, so a slash in a name is part of it, and OpenSTA's Verilog reader needs those slashes escaped in a copy, as the flat timing check does.
 
@@ -236,7 +234,7 @@ B's slice loses 5.8 ps of setup at SS on A's own worst path in ``u_sweep``, besi
 Layer compare
 -------------
 
-``make compare`` runs ``checks/gds_compare.py`` on A's and B's GDS of each level and writes its report to ``compare/`` in the build folder. It XORs the two layouts layer by layer over the whole hierarchy, so it does not matter how the cells are named, and fails when any front-end layer differs. For every metal and via layer that differs it counts the changed shapes, those of A that B lacks and those of B that A lacks. The SRAM models have no layout, so the compare checks the placement of every cell without layout as well. Every layer of either file must be in the kit's layer map, or be one of the two floorplan layers that the stream step adds, and any other layer stops the compare.
+``make compare`` runs ``checks/gds_compare.py`` on A's and B's GDS of each level and writes its report to ``compare/`` in the build folder. It XORs the two layouts layer by layer over the whole hierarchy, so it does not matter how the cells are named, and fails when any front-end layer differs. For every metal and via layer that differs it counts the changed shapes, those of A that B lacks and those of B that A lacks. The SRAM models have no layout, so the compare checks the placement of every cell without layout as well. Every layer of either file must be in the kit's layer map, or be one of the two floorplan layers that the stream step adds, and any other layer stops the compare. ``make compare-c`` compares B's GDS with C's in the same way, and its reports carry the suffix ``_c``.
 
 The kit's map gives the layers below M1 as the device layers, the middle-of-line layers (LIG and LISD) with V0, which joins them to M1, and the implant and marker layers. All of those are front-end. M1 has the same purposes in the map as M2 to M9 and is joined to M2 by V1. The cells' pins are on M1 and the router's V1 vias land on it, so a new connection to a spare changes M1 shapes, and M1 counts as interconnect with every via from V1 up. A moved or swapped cell shows on the front-end layers whatever its M1 does.
 
@@ -272,14 +270,14 @@ The kit's map gives the layers below M1 as the device layers, the middle-of-line
      - 21, 25, 35, 45 and so on to 95
      - interconnect
 
-``make compare-bad`` shows the compare pass A's slice against itself and fail on a copy of it with one NAND2 moved by a site. In signoff-b-94c2262 no front-end layer differs at either level; at the slice nine interconnect layers differ, M1 to M5 and V1 to V4 (from 363 shapes on V4 to 5,692 on M3), and nothing above M5. The counts per layer are in the B ECO record (runs/b_eco.rst in the repository).
+``make compare-bad`` shows the compare pass A's slice against itself and fail on a copy of it with one NAND2 moved by a site. ``make compare-c-bad`` does the same for C's slice, and the moved copy is compared with B's slice, so the moved cell must show among C's own wiring changes. In signoff-b-94c2262 no front-end layer differs at either level; at the slice nine interconnect layers differ, M1 to M5 and V1 to V4 (from 363 shapes on V4 to 5,692 on M3), and nothing above M5. The counts per layer are in the B ECO record (runs/b_eco.rst in the repository).
 
 Spare map
 ---------
 
 ``make spare-map`` writes the map of each level into doc/ (``rre_slice_spares.csv`` and ``rre_top_spares.csv``), so that a later stepping starts from it. The committed maps are the B stepping's, made from the build of signoff-b-94c2262. Each row is one spare instance (named ``spare_*``) with its type, master, placement in um as in the DEF, and its state: free, taken by B for the gate and output net that B's ECO list names, or the tie cell of its cluster. The last two columns give its distance, along x plus y, to the nearest covered logic and whether that is within 15 um. The covered logic is the same as for the spare check: the merge, retire, range and placement FIFO control of the slice, and the placement output registers and both merges at the top (Wanaka-RRE plan, Test structures), without the buffers that repair added.
 
-The map fails when the database and B's ECO list disagree, for example a listed spare that is still free or a connected spare that no list names. Its summary gives, for each type, the free spares, those taken, and the worst distance from the covered logic to a free one. In A every spare is free, and every type stands within 11.6 um of the slice's covered logic and 11.2 um of the top's. B took 84 of the slice's 322 spares (22 NAND2, 24 NOR2, 29 inverters, 4 AOI22, 5 OAI22) and none at the top. After B the slice keeps 238 free spares, but the covered logic nearest ``u_range`` is up to 45.6 um from a free NAND2, 49.3 um from a NOR2, 56.7 um from an inverter, 16.0 um from an AOI22 and 20.5 um from an OAI22, so a later stepping that changes that logic again needs longer wires or more spares. The top keeps all 588 logic spares, each type within 11.6 um.
+Each ECO's list names only the spares that it took, so the map of a stepping reads the lists of every stepping since A (B's and C's for ``SPARE_MAP_STEPPING=c``) and gives each taken spare the stepping that took it. The map fails when the database and those lists disagree, for example a listed spare that is still free, a connected spare that no list names, or a spare that two lists name. Its summary gives, for each type, the free spares, those taken, and the worst distance from the covered logic to a free one. In A every spare is free, and every type stands within 11.6 um of the slice's covered logic and 11.2 um of the top's. B took 84 of the slice's 322 spares (22 NAND2, 24 NOR2, 29 inverters, 4 AOI22, 5 OAI22) and none at the top. After B the slice keeps 238 free spares, but the covered logic nearest ``u_range`` is up to 45.6 um from a free NAND2, 49.3 um from a NOR2, 56.7 um from an inverter, 16.0 um from an AOI22 and 20.5 um from an OAI22, so a later stepping that changes that logic again needs longer wires or more spares. The top keeps all 588 logic spares, each type within 11.6 um.
 
 Rebuilding the views
 --------------------
@@ -292,19 +290,21 @@ Rebuilding the views
      - what it does
    * - ``make signoff``
      - A's databases and sign-off runs, which A's views are taken from
+   * - ``make signoff-b``, ``make signoff-c``
+     - a later stepping's ECO at both levels and its sign-off runs, which its views are taken from
    * - ``make handoff``
-     - the views of both steppings, each read back (``STEPPINGS=a`` for A alone)
-   * - ``make handoff-a``, ``make handoff-b``
+     - the views of every stepping, each read back (``STEPPINGS="a b"`` for A and B alone)
+   * - ``make handoff-a``, ``make handoff-b``, ``make handoff-c``
      - one stepping's views and their check
-   * - ``make check-handoff-a``, ``make check-handoff-b``
+   * - ``make check-handoff-a``, ``make check-handoff-b``, ``make check-handoff-c``
      - the check alone, on the views as they stand
    * - ``make check-handoff-bad``
-     - the check on A's views less one Liberty view, which must fail
-   * - ``make compare``
-     - the layer compare of A and B at both levels
-   * - ``make compare-bad``
-     - the compare of A against itself and against a copy with a moved cell
+     - the check on A's views less one Liberty view, and with a shift SDC that reads at SS alone, both of which must fail
+   * - ``make compare``, ``make compare-c``
+     - the layer compare of A and B, or of B and C, at both levels
+   * - ``make compare-bad``, ``make compare-c-bad``
+     - the compare of A or C against itself and against a copy with a moved cell
    * - ``make spare-map``
-     - the spare maps, from B (``SPARE_MAP_STEPPING=a`` for A)
+     - the spare maps, from B (``SPARE_MAP_STEPPING=a`` for A, ``c`` for C)
 
-B's views need B's databases from the ECO stages and B's sign-off runs of both levels first.
+The views of B or C need that stepping's databases from the ECO stages and its sign-off runs of both levels first.

@@ -59,7 +59,8 @@ The project needs the `signoff` command (the sign-off of this project: only SIGN
 | `make place-slice`, `make place-top` | the flow to placement; `cts-`, `route-` and `final-` follow |
 | `make signoff` | every level from a clean checkout to GDS, the `signoff` command on each, and the project's own checks |
 | `make signoff-b` | the B stepping: the metal-only ECO of both levels on A's finals, the `signoff` command on each, flat timing of B and the layer compare of A against B |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level for chip integration |
+| `make signoff-c` | the C stepping: the metal-only ECO of both levels on B's finals, the `signoff` command on each, flat timing of C and the layer compare of B against C |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level and stepping for chip integration, each read back in every mode at every corner |
 
 `build/` is the build folder. It is best made a link to a roomy disk before the first run.
 
