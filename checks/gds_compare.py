@@ -1,5 +1,5 @@
 # Layer-by-layer compare of two steppings' GDS, run as:
-# $PYTHON_EXE checks/gds_compare.py --layers LYP [--leave-out CELL] A.gds B.gds
+# $PYTHON_EXE checks/gds_compare.py --layers LYP [--names B,C] [--leave-out CELL] A.gds B.gds
 import argparse
 import re
 import sys
@@ -137,14 +137,15 @@ def compare(args):
     layout_b, top_b = load(args.b)
     if abs(layout_a.dbu - layout_b.dbu) > 1e-12:
         raise CompareError(f"database units differ: {layout_a.dbu} and {layout_b.dbu}")
-    print(f"gds_compare: A {args.a} ({top_a.name}), B {args.b} ({top_b.name}), dbu {layout_a.dbu}")
+    first, second = args.names
+    print(f"gds_compare: {first} {args.a} ({top_a.name}), {second} {args.b} ({top_b.name}), dbu {layout_a.dbu}")
 
     # Cells left out
     moved_blocks = []
     for name in args.leave_out:
         places_a = leave_out(layout_a, top_a, name, args.a)
         places_b = leave_out(layout_b, top_b, name, args.b)
-        print(f"  {name:22} {'':7} {'left out':12} {len(places_a)} in A, {len(places_b)} in B, "
+        print(f"  {name:22} {'':7} {'left out':12} {len(places_a)} in {first}, {len(places_b)} in {second}, "
               f"{'same' if places_a == places_b else 'moved'}")
         for where in places_a:
             print(f"  {'':22} {'':7} {'':12} {where}")
@@ -191,7 +192,7 @@ def compare(args):
     moved_cells = []
     for name in sorted(set(cells_a) | set(cells_b)):
         places_a, places_b = cells_a.get(name, []), cells_b.get(name, [])
-        print(f"  {name:22} {'':7} {'placement':12} {len(places_a)} in A, {len(places_b)} in B, "
+        print(f"  {name:22} {'':7} {'placement':12} {len(places_a)} in {first}, {len(places_b)} in {second}, "
               f"{'same' if places_a == places_b else 'moved'}")
         if places_a != places_b:
             moved_cells.append(name)
@@ -223,11 +224,16 @@ def main():
     parser = argparse.ArgumentParser(description="layer-by-layer compare of two GDS files")
     parser.add_argument("--layers", required=True, help="the kit's KLayout layer properties")
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--names", default="A,B", help="the two steppings, as the report calls them")
     parser.add_argument("--leave-out", action="append", default=[], metavar="CELL",
                         help="compare without the instances of CELL, which must stand in the same places")
     parser.add_argument("a")
     parser.add_argument("b")
     args = parser.parse_args()
+    args.names = args.names.split(",")
+    if len(args.names) != 2 or not all(args.names):
+        print(f"gds_compare: FAIL --names takes two names, not {','.join(args.names)}")
+        return 2
     try:
         return compare(args)
     except CompareError as error:
