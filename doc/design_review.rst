@@ -278,3 +278,73 @@ The second closure pass left the top with the misses of run signoff-13e4e5b. The
      - flat timing
      - -2.4 ps at FF (own-d2398d9); +1.0 ps with the capturing flops and their leaf buffer one Vt faster (own-b275601), and the same in the whole run own-6aa15d5 and in release-a8b354a
 
+
+Release 1.1
+-----------
+
+These findings come from reading release 1.0 (release-a8b354a) and from building the C stepping on B's routed slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - result
+   * - LT16
+     - At ``SWEEP_WAIT`` 0 a row that needs a read takes the sweep 5 cycles while descriptors stream, against the ``SWEEP_WAIT`` + 4 of the interface, in A and B: the sweep asks for its free cycle only after a cycle without a slot.
+     - medium
+     - The C stepping adds the sweep's request at ``SWEEP_WAIT`` 0 to the stall register's next state, so the pipeline stops for the bubble cycle and the sweep reads in it (the interface, C stepping). A and B keep the 5-cycle row as a listed erratum.
+     - ``sweep_wait_zero`` at both levels in all three steppings
+     - C 3.994 cycles apart at the slice and 4.000 at each slice of the top, bound 4.063; A and B 5.0, failing as listed (bench-65e57a9, tb/runs.md)
+   * - LT17
+     - C's first patch raised the bubble in the cycle that finds no slot. It put the row table's state, the patch and S3's 200-bit load enable in one cycle (-623 ps before routing), and its cones changed every S3 data register (over 300 spare gates).
+     - high
+     - The request goes into the stall register's next state instead, so only that register's input changes. The cone search takes the late request at the patch's last gates.
+     - patch timing before routing; sign-off of C
+     - 19 spare gates; +289 ps on the patch's own path before routing; C's slice +6.6 ps at SS (signoff-c-65e57a9)
+   * - LT18
+     - The cone search found no changed register for C: its random patterns share one bias per chunk, so ``SWEEP_WAIT`` all zeros while the sweep waits never came up. A routed form of the patch missed setup by 180 ps, because B had taken the NAND2, NOR2 and inverter spares of the west half and the late input crossed 50 um to a free inverter.
+     - high
+     - 32 more pattern chunks with a bias per register bus, and stand-in spares: a nearby AOI22, OAI22 or XNOR2 serves a far NAND2, NOR2 or inverter, with inputs joined or tied low. Both are set for C alone, and B's patch comes out the same.
+     - the cones' SAT proof; routed timing; sign-off equiv and rtl of C
+     - patch proved; spares 6.3 um from their pins on average (24.8 before); equiv 2,981 of 2,981 registers (signoff-c-65e57a9)
+   * - LT19
+     - C's logic stands outside the spare grid's covered logic (merge, retire, range and FIFO control): no free spare of any type C needs lies within 15 um of all of ``u_sweep``, the stall register and the settings registers.
+     - medium
+     - Recorded as a finding of C's reach (runs/c_reach.rst); C uses the spares that are left, and its timing, not its reach, decides.
+     - ``make reach-slice-c``
+     - fails as recorded: inverter 57.8 um, NOR2 50.6 um, NAND2 44.3 um, OAI22 21.2 um (reach-c-77e6e09)
+   * - LT20
+     - The Makefile defaulted to 4 threads while the records were made at 8 (flow) and 6 (ECO routing), and the detailed router's result depends on the count, so the README's commands did not rebuild the records as written.
+     - medium
+     - The counts are pinned per stage in the flow settings and are part of each stage's signature.
+     - a build from an empty folder with the README's commands
+     - open: the release build of 1.1 had not finished at this writing
+   * - LT21
+     - One sign-off run checks 36 of the slice's 80 windows and 94 of the top's 468, and the draws favour windows with many wires, so the slice's windows over ``u_context``, ``u_bitmap_hi`` and fill were never drawn in six draws.
+     - medium
+     - ``checks/drc_windows.py`` reads which windows each run checked. No practicable number of seeds covers every window (runs/drc_windows.rst), so the item stands open with a reason that starts with ``tool:``.
+     - ``make check-drc-windows-LEVEL``
+     - slice 64 of 80 after six draws, top 125 of 468 after two (windows-fd5d002); open
+   * - LT22
+     - The layer compare of A against B counted about eight times the slice's M1 and V1 changes at the top, not four, and nothing showed that the top's own layout was unchanged.
+     - low
+     - Traced: the top's GDS holds each kit cell and via cell twice, as identical copies, so a changed via counts eight times (runs/compare_trace.rst). ``--leave-out rre_slice`` compares the top without its slices.
+     - ``make compare``, ``make compare-c``, ``make compare-bad``
+     - 0 layers differ outside the slices, A against B (compare-c7ec84f)
+   * - LT23
+     - The hand-off check read the shift SDC at SS only.
+     - low
+     - It reads both modes at SS, TT and FF for every level and stepping, and fails on a shift SDC that loads only at SS.
+     - ``make check-handoff-bad``
+     - the bad copy fails at TT and FF (handoff-196c13c, on the build of release-a8b354a)
+   * - LT24
+     - The top's GDS, as handed off, holds every kit cell and via cell that the slice uses twice over: the stream step reads the slice's GDS into a layout that already has those cells, and KLayout adds the second copy's shapes to the first.
+     - low
+     - The copies are identical, so XOR, DRC and LVS are unaffected. The fix belongs in the stream step (read the block's GDS without adding to existing cells), which changes the top's GDS of every stepping and needs its sign-off again.
+     - layer compare with the slice written out of the top
+     - open (compare-c7ec84f)

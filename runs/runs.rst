@@ -54,6 +54,7 @@ signoff-6aa15d5    slice    whole    +0.017       0           +0.008     0      
 signoff-6aa15d5    top      whole    +0.057       0           +0.004     0          0 [18]_    79.1 3,725.7
 signoff-b-94c2262  slice B  whole    +0.012       0           +0.008     0          0 [19]_    56.1 2,747.2
 signoff-b-94c2262  top B    whole    +0.057       0           +0.004     0          0          79.1 3,725.7
+signoff-c-65e57a9  slice C  whole    +0.007       0           +0.008     0          0 [20]_    56.1 2,747.1
 ================== ======== ======== ============ =========== ========== ========== ========== ==== ==================
 
 .. [1] after the twelfth detailed-route iteration, still falling by 30 to 40 an iteration, when the run was stopped with the session. The top reached 4,488 after its second iteration and was stopped too.
@@ -166,6 +167,18 @@ windows-fd5d002  five further drc draws of the release slice and one of the  drc
                  top: 64 of 80 and 125 of 468 windows checked; the draws
                  favour windows with logic cells, and the slice's 12 windows
                  without any were never drawn
+reach-c-77e6e09  C's cones in B's routed slice: 14 nets, all present; no     c_reach.rst
+                 spare type within 15 um of all of C's logic (inverter
+                 57.8 um); the patch meets setup by 105 ps before routing
+bench-65e57a9    both benches on C's RTL as it stands: every listed run and  tb/runs.md
+                 both ``sweep_wait_zero`` runs pass with ``+stepping=c``
+                 (3.994 and 4.000 cycles a row, bound 4.063)
+eco-c-4ab3266    C's ECO on B's final slice of release-a8b354a: 19 spares    c_eco.rst
+                 (stand-ins), 45 nets routed to 0 markers in five passes;
+                 a first build without stand-ins read -180 ps
+handoff-196c13c  the hand-off check over both modes at SS, TT and FF on the  integration.rst
+                 build of release-a8b354a: A and B pass, the copy whose
+                 shift SDC loads only at SS fails at TT and FF
 ================ =========================================================== =====================================
 
 .. [14] ``make signoff`` in a clean clone; the same 24 passes and markers as pd-cd2a309, since the slice's files did not change (closure_third.rst).
@@ -174,3 +187,4 @@ windows-fd5d002  five further drc draws of the release slice and one of the  drc
 .. [17] SIGNOFF PASS at both levels; DRC and LVS clean, IR 1.86% VDD and 1.74% VSS, clock slew 25.5 ps, hold is sign-off's worst over every corner; ``make signoff`` took 49 minutes once both levels were built.
 .. [18] ``make signoff`` in the clean clone brought to 6aa15d5, judging the finals of b275601 with the ECO's seven faster-Vt swaps; SIGNOFF PASS at both levels, 55 minutes on the built levels (closure_third.rst).
 .. [19] ``make signoff-b`` in the clean clone of 94c2262 on A's build of signoff-6aa15d5: B's ECO routed to 0 markers in four passes, 208 nets rerouted, no cell moved; SIGNOFF PASS at both B levels, flat timing of B and the layer compare pass (b_eco.rst).
+.. [20] C's ECO of eco-c-4ab3266, judged by the ``signoff`` command from a checkout of 65e57a9 beside the locked limits: SIGNOFF PASS; 65 nets rerouted against B, no cell moved; flat timing of C and the layer compare of B against C pass (c_eco.rst).

@@ -64,7 +64,7 @@ Every transfer that the AHB-Lite slave sees from the fourth `fab_clk` edge after
 
 ## Where the runs are listed
 
-The bench check takes at most twelve runs of each bench. The slice's first twelve are in `designs/rre_slice.json`. Its `clip` run, and the top's `settings`, `clip` and `ready_latency` runs, are `[[extra_bench]]` entries of `signoff/rre_slice.toml` and `signoff/rre_top.toml`, so sign-off runs them for coverage and mutants, where every run must pass, but not in its bench check. The B and C configurations list the same runs with `+stepping=b` and `+stepping=c`, and the C slice's also runs `sweep_wait_zero`. Neither A's nor B's configurations list `sweep_wait_zero`, since it fails there. The C top's configuration is generated from A's and does not list the top's `sweep_wait_zero` yet, so sign-off's coverage and mutants on the C top run without it.
+The bench check takes at most twelve runs of each bench. The slice's first twelve are in `designs/rre_slice.json`. Its `clip` run, and the top's `settings`, `clip` and `ready_latency` runs, are `[[extra_bench]]` entries of `signoff/rre_slice.toml` and `signoff/rre_top.toml`, so sign-off runs them for coverage and mutants, where every run must pass, but not in its bench check. The B and C configurations list the same runs with `+stepping=b` and `+stepping=c`, and the C slice's also runs `sweep_wait_zero`. Neither A's nor B's configurations list `sweep_wait_zero`, since it fails there. The C top's configuration, generated from A's, adds the top's `sweep_wait_zero` to its `[[extra_bench]]` runs.
 
 ## Results
 
@@ -73,9 +73,9 @@ Run bench-5e9844c used the benches of commit 5e9844c, built with Verilator 5.046
 | runs | A RTL, `+stepping=a` | B RTL, `+stepping=b` | C RTL, `+stepping=c` |
 |---|---|---|---|
 | slice, twelve listed and `clip` | 13 pass | 13 pass | 13 pass |
-| slice `sweep_wait_zero` | fail, 5.007 cycles apart | fail, 5.003 | pass, 4.042 |
+| slice `sweep_wait_zero` | fail, 5.007 cycles apart | fail, 5.003 | pass, 3.994 |
 | top, twelve listed and `settings`, `clip`, `ready_latency` | 15 pass | 15 pass | 15 pass |
-| top `sweep_wait_zero` | fail, 5.000 at each slice | fail, 5.000 at each slice | pass, 4.000 to 4.061 |
+| top `sweep_wait_zero` | fail, 5.000 at each slice | fail, 5.000 at each slice | pass, 4.000 at each slice |
 
 The runs under another stepping tell the steppings apart. A RTL under `+stepping=c` fails 11 of the slice's 14 runs and 14 of the top's 16, every one that sees a range past a last segment, a fourth record in the placement FIFO or a 5-cycle row. B RTL under `+stepping=c` fails `sweep_wait_zero` alone at both levels:
 
@@ -95,12 +95,14 @@ The sweep's row time at `SWEEP_WAIT` 0 is seen in the mean spacing of the bubble
 | `sweep_wait_zero` | A | B | C | bound |
 |---|---|---|---|---|
 | interface's row time at `SWEEP_WAIT` 0 (cycles) | 5 | 5 | 4 | 4 |
-| slice, `SWEEP_WAIT` 0 | 1838 bubbles, 5.007 | 1837, 5.003 | 2415, 4.042 | 4.063 |
-| top, `SWEEP_WAIT` 0, slices 0 to 3 | 1500 bubbles each, 5.000 | 1500 each, 5.000 | 1875, 1847, 1875, 1875; 4.000, 4.061, 4.000, 4.000 | 4.063 (at least 1843.7 bubbles) |
+| slice, `SWEEP_WAIT` 0 | 1838 bubbles, 5.007 | 1837, 5.003 | 2451, 3.994 | 4.063 |
+| top, `SWEEP_WAIT` 0, slices 0 to 3 | 1500 bubbles each, 5.000 | 1500 each, 5.000 | 1875 each, 4.000 | 4.063 (at least 1843.7 bubbles) |
 | slice, `SWEEP_WAIT` 2 | 6.037 | 6.033 | 6.033 | 6.095 |
 | top, `SWEEP_WAIT` 2, slices 0 to 3 | 6.000, 6.063, 6.000, 6.000 | the same | the same | 6.095 |
 
-At the top in C, three slices give a bubble every 4 cycles, the two streamed rows included, and slice 1 gives 126 bubbles in every 512 cycles, so it sits on the bound itself. Seeds 2 to 7 gave the same two patterns, 1875 or 1847 bubbles per slice. A window that starts or ends inside a slice's longer gap can lack a bubble of the bound's share, which is why the top's check allows two.
+At the top in C every slice gives a bubble every 4 cycles, the two streamed rows included. The slice's gaps in C run from 1 to 7 cycles around that mean, since the pipeline stops for the bubble cycle and the sweep's next row can find its slot at once. A window that starts or ends inside a slice's longer gap can lack a bubble of the bound's share, which is why the top's check allows two.
+
+These C figures are from run bench-65e57a9, the same benches on C's RTL as it now stands, in which the sweep's request at `SWEEP_WAIT` 0 stops the pipeline for the bubble cycle (the interface's C section). Run bench-5e9844c had judged a first C patch that raised the bubble itself a cycle sooner. That patch gave 4.042 at the slice and 4.000 to 4.061 at the top, and was dropped for timing before any layout (runs/c_reach.rst). In bench-65e57a9 every listed run of both benches and both `sweep_wait_zero` runs pass on C's RTL with `+stepping=c`. The runs under another stepping give the results of the table below for the current C as well: under `+stepping=a` C's RTL fails `clip`, `ready_latency` and every run that sees a clipped range, and under `+stepping=b` it passes every run tried (`clip`, `ready_latency`, `sweep_wait_zero`, `settings`, `random` at both levels).
 
 The sweep bubbles of the slice's `settings` run (seed 10) against their bound, with C the same as B at every setting there:
 
@@ -113,7 +115,7 @@ The sweep bubbles of the slice's `settings` run (seed 10) against their bound, w
 | 40 | 72 | 44.056 | 70 | 44.086 | 44.698 |
 | 255 | 11 | 259.000 | 11 | 259.273 | 263.111 |
 
-Sign-off's bench, coverage and mutants checks on `signoff/rre_slice_c.toml`, with the C RTL of `build/rtl_c` and the benches of commit 5e9844c, passed (`signoff run signoff/rre_slice_c.toml -j 4 --only lock,design,bench,coverage,mutants`, 335 s on four cores). The bench passed its twelve runs, coverage was 100% of lines and branches, and mutants were 96.7% overall and 95% in control, with the same two survivors as A: a row's reissue count cleared at reset, which allocation clears again, and the completion FIFO's empty entries reset to ones, which a push overwrites before any read. No mutant fell in the sweep's C logic in that draw.
+With the first C patch, sign-off's bench, coverage and mutants checks on `signoff/rre_slice_c.toml`, with the C RTL of `build/rtl_c` and the benches of commit 5e9844c, passed (`signoff run signoff/rre_slice_c.toml -j 4 --only lock,design,bench,coverage,mutants`, 335 s on four cores). The bench passed its twelve runs, coverage was 100% of lines and branches, and mutants were 96.7% overall and 95% in control, with the same two survivors as A: a row's reissue count cleared at reset, which allocation clears again, and the completion FIFO's empty entries reset to ones, which a push overwrites before any read. No mutant fell in the sweep's C logic in that draw. The whole sign-off run of C's slice on the current C RTL (signoff-c-65e57a9) gave the same bench, coverage and mutant figures, with the same two survivors.
 
 The same checks on `signoff/rre_top_c.toml` passed too (1,021 s on four cores). The bench passed its twelve runs, coverage was 100% of lines and branches with the allocator's exclusion, and mutants were 93.3% overall (28 of 30) and 100% in control (20 of 20) with the extra runs, and 86.7% and 95% by the twelve alone. One survivor is A's, the register file's handshake armed on a request seen high after a core reset (below). The other reads bit 1 of the reissue merge's round-robin pointer (`last_q`) inverted, which only changes which slice's range enters the staging FIFO next. Every range still enters once. A C slice offers at most one range every three cycles, so its holding register stays empty for two cycles after each write, and the changed order holds no slice's range back by more than a few cycles. The interface orders ranges only within a slice, so no check at the ports can catch it in C. In A, whose slices offer a range every two cycles, the same change can hold one slice off for as long as two others stream ranges. A's draw does not contain it, and no run streams ranges of two slices past a watched request of a third, so the benches would not catch it there.
 
@@ -145,4 +147,4 @@ A scoreboard that expects the new value one cycle early (at the edge before the 
 
 ## Known miss
 
-`+test=sweep_wait_zero` fails in A and B at both levels, and this is the erratum of those steppings in the interface's C section. With `SWEEP_WAIT` 0 their sweep asks for its free cycle only after a cycle without a slot, so each row that needs a read takes 5 cycles while a stream leaves it no slot, one more than `SWEEP_WAIT` + 4: the bubbles come 5.007 (A) and 5.003 (B) cycles apart at the slice and 5.000 at the top, against a bound of 4.063. The run stays in as it is, and its failure message names the erratum. At 1 and above a row takes `SWEEP_WAIT` + 4 cycles in every stepping, within the bound. C asks for the free cycle in the first cycle without a slot, and passes at both levels.
+`+test=sweep_wait_zero` fails in A and B at both levels, and this is the erratum of those steppings in the interface's C section. With `SWEEP_WAIT` 0 their sweep asks for its free cycle only after a cycle without a slot, so each row that needs a read takes 5 cycles while a stream leaves it no slot, one more than `SWEEP_WAIT` + 4: the bubbles come 5.007 (A) and 5.003 (B) cycles apart at the slice and 5.000 at the top, against a bound of 4.063. The run stays in as it is, and its failure message names the erratum. At 1 and above a row takes `SWEEP_WAIT` + 4 cycles in every stepping, within the bound. C stops the pipeline for the bubble cycle, so the sweep reads in it, and passes at both levels.
