@@ -62,7 +62,15 @@ The project needs the `signoff` command (the sign-off of this project: only SIGN
 | `make signoff-c` | the C stepping: the metal-only ECO of both levels on B's finals, the `signoff` command on each, flat timing of C and the layer compare of B against C |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level and stepping for chip integration, each read back in every mode at every corner |
 
-`build/` is the build folder. It is best made a link to a roomy disk before the first run.
+`build/` is the build folder. It is best made a link to a roomy disk before the first run. Every stage reruns when the hash of its inputs and settings changes, never on a date alone.
+
+Thread counts are pinned in `flow/settings/platform.mk`, since the detailed router's result depends on them: the flow's stages run on 8 threads and the ECO's routing on 6, whatever the command line says, and each count is part of its stage's signature. The records in runs/ were made at these counts. The `signoff` command takes its own `-j`, which changes no result.
+
+| further check | what it does |
+|---|---|
+| `make check-drc-windows-LEVEL` | the windows of the die that sign-off's DRC has checked, over the level's own run and its further `--seed` draws (runs/drc_windows.rst) |
+| `make reach-slice-c`, `make patch-timing-c` | a stepping's cones in the previous stepping's routed slice: the nets they read, the spares in reach, and the patch's timing before routing |
+| `make spare-map SPARE_MAP_STEPPING=c` | the spare maps in doc/ after the C stepping |
 
 ## Layout of the repository
 
