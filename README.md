@@ -8,7 +8,13 @@ The specification is in doc/: [the plan](doc/plan.rst) (architecture, pipeline, 
 
 ## Status
 
-Both steppings are **signed off** at both levels. A: `make signoff` in a clean clone gave **SIGNOFF PASS** for `rre_slice` and for `rre_top`, in both modes at SS, TT and FF, and every own check passed, flat timing across the levels included (run `signoff-6aa15d5`, own checks `own-6aa15d5`). The clone's build folder was empty at its first run (`signoff-d2398d9`, build `pd-d2398d9`); the run of record judged the finals that the ECO stage's faster-Vt swaps of b275601 rebuilt there, and no stage's signature had changed since. B: `make signoff-b` in the same clone, brought to 94c2262, ran the metal-only ECO on A's final slice and gave **SIGNOFF PASS** for `rre_slice_b` and `rre_top_b`, with `[frozen]` holding A's placement, base layers, clock tree, pins and outline, flat timing of B met and no front-end layer changed (run `signoff-b-94c2262`, runs/b_eco.rst). That clone has no lock folder beside it, so for those runs the lock check ran in this checkout; the release run below compared the lock itself. A run is named by its kind and the commit whose files it was made from, and runs/runs.rst lists every run.
+All three steppings are **signed off** at both levels, A and B in release 1.0 and C in a development build. A: `make signoff` in a clean clone gave **SIGNOFF PASS** for `rre_slice` and for `rre_top`, in both modes at SS, TT and FF, and every own check passed, flat timing across the levels included (run `signoff-6aa15d5`, own checks `own-6aa15d5`). B: `make signoff-b` ran the metal-only ECO on A's final slice and gave **SIGNOFF PASS** for `rre_slice_b` and `rre_top_b`, with `[frozen]` holding A's placement, base layers, clock tree, pins and outline, flat timing of B met and no front-end layer changed (run `signoff-b-94c2262`, runs/b_eco.rst). Both were made again in release-a8b354a below.
+
+C is a metal-only respin of B's slice that gives the sweep its read at `SWEEP_WAIT` 0 after 4 cycles a row, not 5 (the interface, C stepping). Its ECO (19 spare gates, 45 nets routed again, no cell moved) ran on B's final slice of release-a8b354a, and the `signoff` command, run from a checkout of 65e57a9 beside the locked limits, gave **SIGNOFF PASS** for `rre_slice_c` and `rre_top_c` (run `signoff-c-65e57a9`, runs/c_eco.rst). Flat timing of C and the layer compare of B against C pass, and `sweep_wait_zero` passes on C's RTL at both levels while A and B fail it as their listed erratum (tb/runs.md).
+
+**Release 1.1 is not made yet.** Its build runs from an empty build folder with the pinned thread counts in a clean clone of 53ce459 (whose flow files are those of the current commit), and had not reached A's finals when these figures were written. `make signoff`, `make signoff-b` and `make signoff-c` with `SIGNOFF_FLAGS=--release` remain to be run on it, and the tag v1.1 waits for them. Until then every C figure below comes from the development build, and A's and B's from release 1.0.
+
+A run is named by its kind and the commit whose files it was made from, and runs/runs.rst lists every run.
 
 **RTL freeze** is declared at commit 1a942de. One RTL change came after it, at 2ee73de: each slice registers the four settings where they enter it, because flat timing in run own-09ed742 failed by 90.4 ps on the one-cycle path from the top's registers into slice 1's context SRAM. The outline of the slice stayed as frozen.
 
@@ -40,11 +46,19 @@ Both steppings are **signed off** at both levels. A: `make signoff` in a clean c
 | clock tree | slew at most 60 ps at TT; port registers within 62.5 ps of the mean | slew 56.7 ps, latency 246 ps, skew 72 ps | slew 25.5 ps, latency 399 ps, port registers within 30.7 ps | slew 56.8 ps, latency 246 ps, skew 72 ps | as A | signoff-6aa15d5; signoff-b-94c2262 |
 | spares | a later stepping starts from the map | 322 free | 588 free | 238 free; the covered logic no longer has a free NAND2, NOR2, inverter, AOI22 and OAI22 within 15 um everywhere | 588 free | make spare-map on the build of signoff-b-94c2262 (doc/rre_slice_spares.csv, doc/rre_top_spares.csv) |
 
-Closed: the specification, the protocol models, the reference model, the RTL of every unit, both testbenches with every review case and bench runs that write each setting in mid-traffic, the constraints of both modes (the shift mode times `scan_en` against the tester's budgets), scan chains and their shift simulation, spares, both clock trees, routing to no marker at both levels, and sign-off of both levels from a clean checkout (runs/closure_third.rst). The B stepping: its RTL as patches on A's, its benches, the ECO as scripted stages (cones proved by SAT, 49 gates on 84 spares, the touched nets rerouted by the whole slice's router to no marker), sign-off of both B levels, the layer compare and the spare maps after B (runs/b_eco.rst). The hand-off views of both steppings at both levels, with their check passing on each and failing on a copy that lacks a view (handoff-94c2262), and the integration notes (doc/integration.rst).
+Closed: the specification, the protocol models, the reference model, the RTL of every unit, both testbenches with every review case and bench runs that write each setting in mid-traffic, the constraints of both modes (the shift mode times `scan_en` against the tester's budgets), scan chains and their shift simulation, spares, both clock trees, routing to no marker at both levels, and sign-off of both levels from a clean checkout (runs/closure_third.rst). The B stepping: its RTL as patches on A's, its benches, the ECO as scripted stages (cones proved by SAT, 49 gates on 84 spares, the touched nets rerouted by the whole slice's router to no marker), sign-off of both B levels, the layer compare and the spare maps after B (runs/b_eco.rst). The hand-off views of both steppings at both levels, with their check passing on each and failing on a copy that lacks a view (handoff-94c2262), and now reading both modes at every corner (handoff-196c13c), and the integration notes (doc/integration.rst). The C stepping: its patch, the interface's C section, the reference model and both benches with `+stepping=c`, its reach in B's slice (runs/c_reach.rst), the ECO as the same scripted stages with the base stepping as a parameter, sign-off of both C levels, flat timing of C, the layer compare of B against C and the spare maps after C (runs/c_eco.rst). The trace of the top's layer-compare counts and a compare of the top without its slices (runs/compare_trace.rst). Thread counts pinned per stage, and the ECO's stages rerun on content like the flow's.
 
 **Release 1.0** is tagged `v1.0` on a8b354a. A fresh clone of that commit, beside the locked limits so that the lock was compared, ran `make signoff SIGNOFF_FLAGS=--release` and `make signoff-b SIGNOFF_FLAGS=--release`, which run `signoff run --release` on all four levels: **SIGNOFF PASS** for `rre_slice`, `rre_top`, `rre_slice_b` and `rre_top_b`, and every own check, flat timing of both steppings and the layer compare passed (run `release-a8b354a`). Its build folder held the levels of signoff-6aa15d5, whose stage signatures matched; B's ECO was built again from its patches and came out byte for byte as in signoff-b-94c2262. Every figure in the table below is the same in the release run.
 
-Open: the ECO's repair with delay cells stays off at the top, because its router stops with DRT-1231 on two scan pins; the top meets hold without it. B took the slice's spares nearest the range extractor, so parts of its covered logic have no free NAND2, NOR2, inverter, AOI22 or OAI22 within 15 um any more (up to 57 um), which a later stepping has to allow for. A bench run finds that at `SWEEP_WAIT` 0 a row takes 5 cycles against the 4 the interface gives (tb/runs.md). CI passed in 13 minutes 17 seconds in a clean clone with an empty HOME (ci-adcc71a), with the bench groups beside the slice's placement and B's ECO and sign-off running on the same machine.
+Open:
+
+- Release 1.1: the build from an empty folder, the three `make signoff` targets with `--release` on it, the hand-off views of C on it, and the tag (see Status).
+- Sign-off's DRC checks a draw of windows in each run, and no practicable number of `--seed` draws covers every window: six slice draws reached 64 of 80 windows and two top draws 125 of 468, and the windows over the SRAMs and fill are drawn in under 4% of draws (runs/drc_windows.rst). This stands in signoff/pending as a `tool:` row. Every draw so far was clean, and no own check covers the windows left.
+- The ECO's repair with delay cells stays off at the top, because its router stops with DRT-1231 on two scan pins; the top meets hold without it (+3.7 ps at FF).
+- After C the slice has 219 of its 322 spares, but none of the NAND2, NOR2 and inverters of its west half: its covered logic is up to 56.7 um from a free inverter, and the sweep up to 57.8 um (runs/c_reach.rst). A later stepping there has to use stand-ins, as C did.
+- The top's GDS holds the slice's kit cells and via cells twice over, as identical copies (runs/compare_trace.rst).
+- At `SWEEP_WAIT` 0, A and B take 5 cycles a row against the 4 the interface gives, which stays their listed erratum (tb/runs.md).
+- CI last passed in 13 minutes 17 seconds (ci-adcc71a); it was not run again after the C stepping's changes, which add no CI target.
 
 ## Tools
 
