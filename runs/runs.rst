@@ -179,6 +179,9 @@ eco-c-4ab3266    C's ECO on B's final slice of release-a8b354a: 19 spares    c_e
 handoff-196c13c  the hand-off check over both modes at SS, TT and FF on the  integration.rst
                  build of release-a8b354a: A and B pass, the copy whose
                  shift SDC loads only at SS fails at TT and FF
+ci-a3af164       ``.ci/run`` in a clean clone with an empty HOME passes in   (this table)
+                 17 min 29 s, with the release build and C's sign-off
+                 running beside it; the slice placed on 8 threads
 ================ =========================================================== =====================================
 
 .. [14] ``make signoff`` in a clean clone; the same 24 passes and markers as pd-cd2a309, since the slice's files did not change (closure_third.rst).

@@ -46,7 +46,7 @@ A run is named by its kind and the commit whose files it was made from, and runs
 | clock tree | slew at most 60 ps at TT; port registers within 62.5 ps of the mean | slew 56.7 ps, latency 246 ps, skew 72 ps | slew 25.5 ps, latency 399 ps, port registers within 30.7 ps | slew 56.8 ps, latency 246 ps, skew 72 ps | as A | signoff-6aa15d5; signoff-b-94c2262 |
 | spares | a later stepping starts from the map | 322 free | 588 free | 238 free; the covered logic no longer has a free NAND2, NOR2, inverter, AOI22 and OAI22 within 15 um everywhere | 588 free | make spare-map on the build of signoff-b-94c2262 (doc/rre_slice_spares.csv, doc/rre_top_spares.csv) |
 
-Closed: the specification, the protocol models, the reference model, the RTL of every unit, both testbenches with every review case and bench runs that write each setting in mid-traffic, the constraints of both modes (the shift mode times `scan_en` against the tester's budgets), scan chains and their shift simulation, spares, both clock trees, routing to no marker at both levels, and sign-off of both levels from a clean checkout (runs/closure_third.rst). The B stepping: its RTL as patches on A's, its benches, the ECO as scripted stages (cones proved by SAT, 49 gates on 84 spares, the touched nets rerouted by the whole slice's router to no marker), sign-off of both B levels, the layer compare and the spare maps after B (runs/b_eco.rst). The hand-off views of both steppings at both levels, with their check passing on each and failing on a copy that lacks a view (handoff-94c2262), and now reading both modes at every corner (handoff-196c13c), and the integration notes (doc/integration.rst). The C stepping: its patch, the interface's C section, the reference model and both benches with `+stepping=c`, its reach in B's slice (runs/c_reach.rst), the ECO as the same scripted stages with the base stepping as a parameter, sign-off of both C levels, flat timing of C, the layer compare of B against C and the spare maps after C (runs/c_eco.rst). The trace of the top's layer-compare counts and a compare of the top without its slices (runs/compare_trace.rst). Thread counts pinned per stage, and the ECO's stages rerun on content like the flow's.
+Closed: the specification, the protocol models, the reference model, the RTL of every unit, both testbenches with every review case and bench runs that write each setting in mid-traffic, the constraints of both modes (the shift mode times `scan_en` against the tester's budgets), scan chains and their shift simulation, spares, both clock trees, routing to no marker at both levels, and sign-off of both levels from a clean checkout (runs/closure_third.rst). The B stepping: its RTL as patches on A's, its benches, the ECO as scripted stages (cones proved by SAT, 49 gates on 84 spares, the touched nets rerouted by the whole slice's router to no marker), sign-off of both B levels, the layer compare and the spare maps after B (runs/b_eco.rst). The hand-off views of both steppings at both levels, with their check passing on each and failing on a copy that lacks a view (handoff-94c2262), and now reading both modes at every corner (handoff-196c13c), and the integration notes (doc/integration.rst). The C stepping: its patch, the interface's C section, the reference model and both benches with `+stepping=c`, its reach in B's slice (runs/c_reach.rst), the ECO as the same scripted stages with the base stepping as a parameter, sign-off of both C levels, flat timing of C, the layer compare of B against C and the spare maps after C (runs/c_eco.rst). The trace of the top's layer-compare counts and a compare of the top without its slices (runs/compare_trace.rst). Thread counts pinned per stage, and the ECO's stages rerun on content like the flow's. CI passes in a clean clone with an empty HOME in 17 minutes 29 seconds (ci-a3af164), with the release build and C's sign-off running beside it.
 
 **Release 1.0** is tagged `v1.0` on a8b354a. A fresh clone of that commit, beside the locked limits so that the lock was compared, ran `make signoff SIGNOFF_FLAGS=--release` and `make signoff-b SIGNOFF_FLAGS=--release`, which run `signoff run --release` on all four levels: **SIGNOFF PASS** for `rre_slice`, `rre_top`, `rre_slice_b` and `rre_top_b`, and every own check, flat timing of both steppings and the layer compare passed (run `release-a8b354a`). Its build folder held the levels of signoff-6aa15d5, whose stage signatures matched; B's ECO was built again from its patches and came out byte for byte as in signoff-b-94c2262. Every figure in the table below is the same in the release run.
 
@@ -58,7 +58,6 @@ Open:
 - After C the slice has 219 of its 322 spares, but none of the NAND2, NOR2 and inverters of its west half: its covered logic is up to 56.7 um from a free inverter, and the sweep up to 57.8 um (runs/c_reach.rst). A later stepping there has to use stand-ins, as C did.
 - The top's GDS holds the slice's kit cells and via cells twice over, as identical copies (runs/compare_trace.rst).
 - At `SWEEP_WAIT` 0, A and B take 5 cycles a row against the 4 the interface gives, which stays their listed erratum (tb/runs.md).
-- CI last passed in 13 minutes 17 seconds (ci-adcc71a); it was not run again after the C stepping's changes, which add no CI target.
 
 ## Tools
 
