@@ -37,27 +37,28 @@ Sign-off of C
 
 .. code-block:: text
 
-   SIGNOFF PASS rre_slice_c
+   SIGNOFF PASS rre_slice_c: 29 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rre_top_c: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 ================================== ======================== ========================
 figure                             rre_slice_c              rre_top_c
 ================================== ======================== ========================
-setup, func, SS / TT / FF (ps)     +6.6 / +375 / +549       (top run)
-hold, func, SS / TT / FF (ps)      +21.8 / +16.0 / +8.4     (top run)
-setup, shift, SS / TT / FF (ns)    +4.95 / +5.08 / +5.15    (top run)
-[frozen] cells moved, removed      0, 0                     (top run)
-[frozen] nets rerouted             65                       (top run)
-[frozen] layers kept               V5 to V9, 0 changes      (top run)
-equiv to C's synthesis             2,981 of 2,981 registers (top run)
-rtl, proved equal to C's RTL       2,976 of 2,977 registers (top run)
-router markers, DRC, LVS           0, clean, clean          (top run)
-IR drop                            0.62%                    (top run)
-clock slew at TT (ps)              56.8                     (top run)
-power at SS (mW)                   24.2                     (top run)
-coverage, mutants (control)        100%, 96.7% (95%)        (top run)
+setup, func, SS / TT / FF (ps)     +6.6 / +375 / +549       +57.1 / +219 / +308
+hold, func, SS / TT / FF (ps)      +21.8 / +16.0 / +8.4     +23.0 / +12.0 / +3.7
+setup, shift, SS / TT / FF (ns)    +4.95 / +5.08 / +5.15    +0.61 at SS
+[frozen] cells moved, removed      0, 0                     0, 0
+[frozen] nets rerouted             65                       0
+[frozen] layers kept               V5 to V9, 0 changes      M1 to V9, 0 changes
+equiv to C's synthesis             2,981 of 2,981 registers 4,169 of 4,169 registers
+rtl, proved equal to C's RTL       2,976 of 2,977 registers 4,165 of 4,165 registers
+router markers, DRC, LVS           0, clean, clean          0, clean, clean
+IR drop                            0.62%                    1.86% VDD, 1.74% VSS
+clock slew at TT (ps)              56.8                     25.5
+power at SS (mW)                   24.2                     123.7
+coverage, mutants (control)        100%, 96.7% (95%)        100%, 93.3% (100%)
 ================================== ======================== ========================
 
-The slice's worst setup path is B's own, ``u_sweep/abort_record`` through the row table to ``u_sweep/touched_reg``, 4.9 ps below B's +11.5 ps, since the sweep's request net now also reaches the patch's XNOR2. [frozen] counts 65 nets rerouted against B's final slice. ``rtl`` leaves the same register as in A and B to its random runs (``u_retire.record[3][10]``). Flat timing across the C hierarchy passes: setup +6.6 ps at SS and +303.5 ps at FF, hold +23.0 ps at SS and +0.7 ps at FF, out of the slices as in A and B (``make check-flat-timing-c``).
+The slice's worst setup path is B's own, ``u_sweep/abort_record`` through the row table to ``u_sweep/touched_reg``, 4.9 ps below B's +11.5 ps, since the sweep's request net now also reaches the patch's XNOR2. [frozen] counts 65 nets rerouted against B's final slice. The top's layout is B's, and so A's, on every layer, and its figures are A's and B's; its mutant draw is B's, 28 of 30. ``rtl`` leaves the same register as in A and B to its random runs (``u_retire.record[3][10]``). Flat timing across the C hierarchy passes: setup +6.6 ps at SS and +303.5 ps at FF, hold +23.0 ps at SS and +0.7 ps at FF, out of the slices as in A and B (``make check-flat-timing-c``).
 
 Layer compare
 -------------

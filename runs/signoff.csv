@@ -27,6 +27,20 @@ rre_slice_b,setup_slack_ns,0.011506
 rre_slice_b,synth_cells,18085
 rre_slice_b,timed_endpoints,15800
 rre_slice_b,wire_length_um,132245
+rre_slice_c,bench_descriptor_rate_gps,0.8
+rre_slice_c,bench_max_latency_cycles,4
+rre_slice_c,cell_area_um2,2747.15
+rre_slice_c,core_area_um2,6466.26
+rre_slice_c,die_area_um2,7186.86
+rre_slice_c,excepted_endpoints,0
+rre_slice_c,exceptions,1
+rre_slice_c,hold_slack_ns,0.008356
+rre_slice_c,period_ns,1.25
+rre_slice_c,power_mw,24.1648
+rre_slice_c,setup_slack_ns,0.006586
+rre_slice_c,synth_cells,18136
+rre_slice_c,timed_endpoints,15800
+rre_slice_c,wire_length_um,132614
 rre_top,bench_descriptor_rate_gps,3.2
 rre_top,bench_max_latency_cycles,7
 rre_top,cell_area_um2,3725.73
@@ -57,3 +71,18 @@ rre_top_b,setup_slack_ns,0.057106
 rre_top_b,synth_cells,19907
 rre_top_b,timed_endpoints,24311
 rre_top_b,wire_length_um,370244
+rre_top_c,bench_descriptor_rate_gps,3.2
+rre_top_c,bench_max_latency_cycles,7
+rre_top_c,cell_area_um2,3725.73
+rre_top_c,core_area_um2,42028.7
+rre_top_c,die_area_um2,43856.9
+rre_top_c,excepted_endpoints,1648
+rre_top_c,exceptions,13
+rre_top_c,hold_slack_ns,0.00368
+rre_top_c,max_delays_ns,1.25
+rre_top_c,period_ns,1.25
+rre_top_c,power_mw,123.678
+rre_top_c,setup_slack_ns,0.057106
+rre_top_c,synth_cells,19907
+rre_top_c,timed_endpoints,24311
+rre_top_c,wire_length_um,370244

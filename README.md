@@ -18,33 +18,33 @@ A run is named by its kind and the commit whose files it was made from, and runs
 
 **RTL freeze** is declared at commit 1a942de. One RTL change came after it, at 2ee73de: each slice registers the four settings where they enter it, because flat timing in run own-09ed742 failed by 90.4 ps on the one-cycle path from the top's registers into slice 1's context SRAM. The outline of the slice stayed as frozen.
 
-| target | limit | A slice | A top | B slice | B top | run |
-|---|---|---|---|---|---|---|
-| clock `clk`, setup | 800 MHz (1.25 ns), 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | +17.3 ps SS, +388 ps TT, +550 ps FF | +57.1 ps SS, +219 ps TT, +308 ps FF | +11.5 ps SS, +386 ps TT, +548 ps FF | as A | signoff-6aa15d5; signoff-b-94c2262 |
-| clock `fab_clk` | 400 MHz, asynchronous | - | met | - | met | signoff-6aa15d5; signoff-b-94c2262 |
-| hold, every corner | 8 ps uncertainty | +8.4 ps FF, +15.5 ps TT, +21.0 ps SS | +3.7 ps FF, +12.0 ps TT, +23.0 ps SS | +8.4 ps FF, +15.1 ps TT, +20.8 ps SS | as A | signoff-6aa15d5; signoff-b-94c2262 |
-| scan shift, 10 ns, `scan_en` timed | tester 4 ns each way | setup +4.95 ns | setup +0.61 ns; hold +3.7 ps | setup +4.95 ns | as A | signoff-6aa15d5; signoff-b-94c2262 |
-| flat timing across the levels | setup and hold met | - | setup +17.3 ps SS, +304.9 ps FF; hold +23.0 ps SS, +1.0 ps FF (out of slice 3, after the ECO's faster-Vt swaps) | - | setup +11.5 ps SS, +303.9 ps FF; hold +23.0 ps SS, +1.0 ps FF | own-6aa15d5; signoff-b-94c2262 |
-| descriptor rate | 3.2 G/s (0.8 per slice) | 0.8 G/s | 3.2 G/s | 0.8 G/s | 3.2 G/s | signoff-6aa15d5; signoff-b-94c2262 |
-| latency, descriptor to placement | at most 9 cycles | 4 cycles inside the slice | 7 cycles | 4 cycles | 7 cycles | signoff-6aa15d5; signoff-b-94c2262 |
-| cells | slice about 22,000, top 14,000 of its own (locked 28,000) | 17,918 synthesized, 19,953 placed | 19,907 synthesized, 27,196 placed | 18,085 synthesized; A's 19,953 placed, 84 spares rewired | as A | signoff-6aa15d5; signoff-b-94c2262 |
-| metal-only respin | no cell moved, added or removed | - | - | 0 moved, 0 removed, 208 nets rerouted on M1 to M5 | 0 changes on every layer | signoff-b-94c2262 |
-| layer compare, A against B | no front-end layer differs | - | - | 0 front-end, 9 interconnect layers differ (M1 to M5, V1 to V4) | 0 front-end; the same 9 interconnect layers, inside the slices only |  signoff-b-94c2262 |
-| slice utilization | 52% | 52.2% of the frozen core at floorplan; 56.1% routed | - | as A | - | pd-d2398d9; signoff-6aa15d5 |
-| outline | rectangle; top 3:2, channels at most 12 um; goals 7,200 and 44,000 um2 | die 97.1 x 74.0 um (7,187 um2) | die 256.6 x 170.9 um (43,857 um2), strip 46 um | as A | as A | signoff-6aa15d5; signoff-b-94c2262 |
-| SLVT share | at most 35% of cells | 4.7% | 2.4% | as A | as A | own-6aa15d5 |
-| static IR drop | 3% per rail, split 1.0% slice and 2.0% top | 0.62% (3.9 mV) | 1.86% VDD (11.7 mV), 1.74% VSS, at the strip's SRAMs | 0.62% | 1.86% VDD, 1.74% VSS | signoff-6aa15d5; own-6aa15d5; signoff-b-94c2262 |
-| power at SS | - | 24.2 mW, 20.8 mW of it the three SRAMs | 123.7 mW with the four slices | 24.2 mW | 123.7 mW | signoff-6aa15d5; signoff-b-94c2262 |
-| coverage | 90% of lines and branches | 100% | 100% | 100% | 100% | signoff-6aa15d5; signoff-b-94c2262 |
-| mutants | 26 of 30, and 14 of 20 in control | 96.7%, control 95% | 96.7%, control 100% | 96.7%, control 95% | 93.3%, control 100% | signoff-6aa15d5; signoff-b-94c2262 |
-| global-route overflow | none | 0 | 0 | - | - | pd-d2398d9 |
-| routing | no marker | 0 (24 router passes) | 0 (8 router passes) | 0 (4 ECO router passes) | 0 | signoff-6aa15d5; signoff-b-94c2262 |
-| DRC | no class beyond a stock block's | clean | clean | clean | clean | signoff-6aa15d5; signoff-b-94c2262 |
-| LVS (traced, the kit has no deck) | clean | clean | clean | clean | clean | signoff-6aa15d5; signoff-b-94c2262 |
-| antennas | clean | the kit has no antenna rules | the kit has no antenna rules | the kit has no antenna rules | the kit has no antenna rules | signoff-6aa15d5; signoff-b-94c2262 |
-| port buffers | a buffer at every port | pass | pass | pass | pass | signoff-6aa15d5; signoff-b-94c2262 |
-| clock tree | slew at most 60 ps at TT; port registers within 62.5 ps of the mean | slew 56.7 ps, latency 246 ps, skew 72 ps | slew 25.5 ps, latency 399 ps, port registers within 30.7 ps | slew 56.8 ps, latency 246 ps, skew 72 ps | as A | signoff-6aa15d5; signoff-b-94c2262 |
-| spares | a later stepping starts from the map | 322 free | 588 free | 238 free; the covered logic no longer has a free NAND2, NOR2, inverter, AOI22 and OAI22 within 15 um everywhere | 588 free | make spare-map on the build of signoff-b-94c2262 (doc/rre_slice_spares.csv, doc/rre_top_spares.csv) |
+| target | limit | A slice | A top | B slice | B top | C slice | C top | run |
+|---|---|---|---|---|---|---|---|---|
+| clock `clk`, setup | 800 MHz (1.25 ns), 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | +17.3 ps SS, +388 ps TT, +550 ps FF | +57.1 ps SS, +219 ps TT, +308 ps FF | +11.5 ps SS, +386 ps TT, +548 ps FF | as A | +6.6 ps SS, +375 ps TT, +549 ps FF | as A | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
+| clock `fab_clk` | 400 MHz, asynchronous | - | met | - | met | - | met | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
+| hold, every corner | 8 ps uncertainty | +8.4 ps FF, +15.5 ps TT, +21.0 ps SS | +3.7 ps FF, +12.0 ps TT, +23.0 ps SS | +8.4 ps FF, +15.1 ps TT, +20.8 ps SS | as A | +8.4 ps FF, +16.0 ps TT, +21.8 ps SS | as A | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
+| scan shift, 10 ns, `scan_en` timed | tester 4 ns each way | setup +4.95 ns | setup +0.61 ns; hold +3.7 ps | setup +4.95 ns | as A | setup +4.95 ns | as A | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
+| flat timing across the levels | setup and hold met | - | setup +17.3 ps SS, +304.9 ps FF; hold +23.0 ps SS, +1.0 ps FF (out of slice 3, after the ECO's faster-Vt swaps) | - | setup +11.5 ps SS, +303.9 ps FF; hold +23.0 ps SS, +1.0 ps FF | - | setup +6.6 ps SS, +303.5 ps FF; hold +23.0 ps SS, +0.7 ps FF | own-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
+| descriptor rate | 3.2 G/s (0.8 per slice) | 0.8 G/s | 3.2 G/s | 0.8 G/s | 3.2 G/s | 0.8 G/s | 3.2 G/s | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
+| latency, descriptor to placement | at most 9 cycles | 4 cycles inside the slice | 7 cycles | 4 cycles | 7 cycles | 4 cycles | 7 cycles | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
+| cells | slice about 22,000, top 14,000 of its own (locked 28,000) | 17,918 synthesized, 19,953 placed | 19,907 synthesized, 27,196 placed | 18,085 synthesized; A's 19,953 placed, 84 spares rewired | as A | 18,136 synthesized; A's 19,953 placed, 19 more spares rewired | as A | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
+| metal-only respin | no cell moved, added or removed | - | - | 0 moved, 0 removed, 208 nets rerouted on M1 to M5 | 0 changes on every layer | 0 moved, 0 removed, 65 nets rerouted on M1 to M5 (against B) | 0 changes on every layer | signoff-b-94c2262; signoff-c-65e57a9 |
+| layer compare with the previous stepping | no front-end layer differs | - | - | 0 front-end, 9 interconnect layers differ (M1 to M5, V1 to V4) | 0 front-end; the same 9 interconnect layers, inside the slices only | B against C: 0 front-end, the same 9 interconnect layers | B against C: 0 front-end; nothing differs outside the slices | signoff-b-94c2262; signoff-c-65e57a9 |
+| slice utilization | 52% | 52.2% of the frozen core at floorplan; 56.1% routed | - | as A | - | as A | - | pd-d2398d9; signoff-6aa15d5; signoff-c-65e57a9 |
+| outline | rectangle; top 3:2, channels at most 12 um; goals 7,200 and 44,000 um2 | die 97.1 x 74.0 um (7,187 um2) | die 256.6 x 170.9 um (43,857 um2), strip 46 um | as A | as A | as A | as A | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
+| SLVT share | at most 35% of cells | 4.7% | 2.4% | as A | as A | as A | as A | own-6aa15d5 |
+| static IR drop | 3% per rail, split 1.0% slice and 2.0% top | 0.62% (3.9 mV) | 1.86% VDD (11.7 mV), 1.74% VSS, at the strip's SRAMs | 0.62% | 1.86% VDD, 1.74% VSS | 0.62% | 1.86% VDD, 1.74% VSS | signoff-6aa15d5; own-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
+| power at SS | - | 24.2 mW, 20.8 mW of it the three SRAMs | 123.7 mW with the four slices | 24.2 mW | 123.7 mW | 24.2 mW | 123.7 mW | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
+| coverage | 90% of lines and branches | 100% | 100% | 100% | 100% | 100% | 100% | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
+| mutants | 26 of 30, and 14 of 20 in control | 96.7%, control 95% | 96.7%, control 100% | 96.7%, control 95% | 93.3%, control 100% | 96.7%, control 95% | 93.3%, control 100% | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
+| global-route overflow | none | 0 | 0 | - | - | - | - | pd-d2398d9 |
+| routing | no marker | 0 (24 router passes) | 0 (8 router passes) | 0 (4 ECO router passes) | 0 | 0 (5 ECO router passes) | 0 | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
+| DRC | no class beyond a stock block's | clean | clean | clean | clean | clean | clean | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
+| LVS (traced, the kit has no deck) | clean | clean | clean | clean | clean | clean | clean | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
+| antennas | clean | the kit has no antenna rules | the kit has no antenna rules | the kit has no antenna rules | the kit has no antenna rules | the kit has no antenna rules | the kit has no antenna rules | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
+| port buffers | a buffer at every port | pass | pass | pass | pass | pass | pass | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
+| clock tree | slew at most 60 ps at TT; port registers within 62.5 ps of the mean | slew 56.7 ps, latency 246 ps, skew 72 ps | slew 25.5 ps, latency 399 ps, port registers within 30.7 ps | slew 56.8 ps, latency 246 ps, skew 72 ps | as A | slew 56.8 ps, latency 246 ps, skew 73 ps | as A | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
+| spares | a later stepping starts from the map | 322 free | 588 free | 238 free; the covered logic no longer has a free NAND2, NOR2, inverter, AOI22 and OAI22 within 15 um everywhere | 588 free | 219 free; the covered logic up to 45.6, 49.3 and 56.7 um from a free NAND2, NOR2 and inverter, 16.3 um from an XNOR2 | 588 free | make spare-map on the build of signoff-b-94c2262 (doc/rre_slice_spares.csv, doc/rre_top_spares.csv); make spare-map SPARE_MAP_STEPPING=c on the build of signoff-c-65e57a9 |
 
 Closed: the specification, the protocol models, the reference model, the RTL of every unit, both testbenches with every review case and bench runs that write each setting in mid-traffic, the constraints of both modes (the shift mode times `scan_en` against the tester's budgets), scan chains and their shift simulation, spares, both clock trees, routing to no marker at both levels, and sign-off of both levels from a clean checkout (runs/closure_third.rst). The B stepping: its RTL as patches on A's, its benches, the ECO as scripted stages (cones proved by SAT, 49 gates on 84 spares, the touched nets rerouted by the whole slice's router to no marker), sign-off of both B levels, the layer compare and the spare maps after B (runs/b_eco.rst). The hand-off views of both steppings at both levels, with their check passing on each and failing on a copy that lacks a view (handoff-94c2262), and now reading both modes at every corner (handoff-196c13c), and the integration notes (doc/integration.rst). The C stepping: its patch, the interface's C section, the reference model and both benches with `+stepping=c`, its reach in B's slice (runs/c_reach.rst), the ECO as the same scripted stages with the base stepping as a parameter, sign-off of both C levels, flat timing of C, the layer compare of B against C and the spare maps after C (runs/c_eco.rst). The trace of the top's layer-compare counts and a compare of the top without its slices (runs/compare_trace.rst). Thread counts pinned per stage, and the ECO's stages rerun on content like the flow's. CI passes in a clean clone with an empty HOME in 17 minutes 29 seconds (ci-a3af164), with the release build and C's sign-off running beside it.
 
