@@ -1,11 +1,11 @@
 Wanaka-RRE integration notes
 ============================
 
-Wanaka-RRE reaches the NIC top as one hardened macro, ``rre_top``, which holds four placements of the hardened slice ``rre_slice`` and the top's own strip of logic beside its west pins. It comes in two steppings, and both are delivered. A is the design as frozen. B is a metal-only respin of A's routed slice that clips each reissue range at the request's last segment and drops placement ready at two FIFO entries instead of three (Wanaka-RRE interface, B stepping). The B top is A's top with its own layout unchanged and four B slices in it. Cells, placement, clock tree, outline, pins and every front-end layer are the same in both, so the NIC floorplan need not know which stepping it holds.
+Wanaka-RRE reaches the NIC top as one hardened macro, ``rre_top``, which holds four placements of the hardened slice ``rre_slice`` and the top's own strip of logic beside its west pins. It comes in three steppings. A is the design as frozen. B is a metal-only respin of A's routed slice that clips each reissue range at the request's last segment and drops placement ready at two FIFO entries instead of three (Wanaka-RRE interface, B stepping). C is a metal-only respin of B's routed slice whose sweep takes 4 cycles a row at ``SWEEP_WAIT`` 0, as the interface gives, where A and B take 5 (Wanaka-RRE interface, C stepping). The B and C tops are A's top with its own layout unchanged and four B or C slices in it. Cells, placement, clock tree, outline, pins and every front-end layer are the same in both, so the NIC floorplan need not know which stepping it holds.
 
 We hand off the slice's views as well as the top's, because timing across the two levels needs the slice's netlist and parasitics (What the views leave out).
 
-Both levels of A pass sign-off, and flat timing across them meets setup and hold (signoff-6aa15d5, own-6aa15d5). Both levels of B pass sign-off against A's final layout, with flat timing met (signoff-b-94c2262). Every figure below comes from the run it names, and the table of runs lists them all.
+Both levels of A pass sign-off, and flat timing across them meets setup and hold (signoff-6aa15d5, own-6aa15d5). Both levels of B pass sign-off against A's final layout, with flat timing met (signoff-b-94c2262), and both levels of C against B's (signoff-c-65e57a9). Every figure below comes from the run it names, and the table of runs lists them all.
 
 Views
 -----
@@ -45,7 +45,7 @@ The project's SDC of each mode sources the level's common constraints and a help
 * OpenSTA reads the netlist, its parasitics and each SDC, in one session a mode and corner. The netlist's ports must equal the LEF's signal pins, and neither the SPEF nor the SDC may give a warning, so no constraint names an object that the netlist lacks.
 * Each SDC must say that it was generated, source nothing and name no path.
 
-``make check-handoff-bad`` shows the check fail on a copy of A's views without the slice's TT Liberty, and on a copy whose shift SDC takes its driving cell from the SS library by name, which only the shift sessions at TT and FF can see. On the builds of signoff-6aa15d5 and signoff-b-94c2262, ``make handoff-a`` and ``make handoff-b`` wrote every view of both levels and the check passed for each stepping, and the check failed on the copy without the TT view (run handoff-94c2262):
+``make check-handoff-bad`` shows the check fail on a copy of A's views without the slice's TT Liberty, and on a copy whose shift SDC takes its driving cell from the SS library by name, which only the shift sessions at TT and FF can see. On the builds of signoff-6aa15d5 and signoff-b-94c2262, ``make handoff-a`` and ``make handoff-b`` wrote every view of both levels and the check passed for each stepping, and the check failed on the copy without the TT view (run handoff-94c2262). The lines below are from that run, which read the shift SDC at SS alone. The check now reads both modes at SS, TT and FF, and passed so on A and B's views of the same builds, while the copy with the SS-only driving cell failed at TT and FF (run handoff-196c13c). C's views were not written in either run.
 
 .. code-block:: text
 

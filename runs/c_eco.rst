@@ -37,7 +37,7 @@ Sign-off of C
 
 .. code-block:: text
 
-   SIGNOFF PASS rre_slice_c: 29 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rre_slice_c: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS rre_top_c: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 ================================== ======================== ========================
