@@ -182,6 +182,11 @@ handoff-196c13c  the hand-off check over both modes at SS, TT and FF on the  int
 ci-a3af164       ``.ci/run`` in a clean clone with an empty HOME passes in   (this table)
                  17 min 29 s, with the release build and C's sign-off
                  running beside it; the slice placed on 8 threads
+rel-53ce459      release 1.1's build from an empty folder, flow stages on 8  (this table)
+                 threads: A's routed, ECO and final databases, netlists
+                 and DEF of both levels equal release 1.0's byte for
+                 byte, the SPEF but for its date; the slice's detailed
+                 route took 2 h 47 min with the machine shared
 ================ =========================================================== =====================================
 
 .. [14] ``make signoff`` in a clean clone; the same 24 passes and markers as pd-cd2a309, since the slice's files did not change (closure_third.rst).

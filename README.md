@@ -12,7 +12,7 @@ All three steppings are **signed off** at both levels, A and B in release 1.0 an
 
 C is a metal-only respin of B's slice that gives the sweep its read at `SWEEP_WAIT` 0 after 4 cycles a row, not 5 (the interface, C stepping). Its ECO (19 spare gates, 45 nets routed again, no cell moved) ran on B's final slice of release-a8b354a, and the `signoff` command, run from a checkout of 65e57a9 beside the locked limits, gave **SIGNOFF PASS** for `rre_slice_c` and `rre_top_c` (run `signoff-c-65e57a9`, runs/c_eco.rst). Flat timing of C and the layer compare of B against C pass, and `sweep_wait_zero` passes on C's RTL at both levels while A and B fail it as their listed erratum (tb/runs.md).
 
-**Release 1.1 is not made yet.** Its build runs from an empty build folder with the pinned thread counts in a clean clone of 53ce459 (whose flow files are those of the current commit), and had not reached A's finals when these figures were written. `make signoff`, `make signoff-b` and `make signoff-c` with `SIGNOFF_FLAGS=--release` remain to be run on it, and the tag v1.1 waits for them. Until then every C figure below comes from the development build, and A's and B's from release 1.0.
+**Release 1.1 is not made yet.** Its build started from an empty build folder in a clean clone of 53ce459 beside the locked limits, with the pinned thread counts, and the clone was brought to 8e7e60f once A's stages had run (no flow, RTL or constraint file differs between the two). A's finals came out byte for byte as in release 1.0 at both levels, from the routed databases to the netlists and DEF, and the SPEF differs only in its date (run rel-53ce459), so the pinned counts rebuild A's records. `make signoff`, `make signoff-b` and `make signoff-c` with `SIGNOFF_FLAGS=--release` were started on that build and had not ended at this writing; the tag v1.1 waits for them. Until then every C figure below comes from the development build, and A's and B's from release 1.0.
 
 A run is named by its kind and the commit whose files it was made from, and runs/runs.rst lists every run.
 
