@@ -323,7 +323,7 @@ These findings come from reading release 1.0 (release-a8b354a) and from building
      - medium
      - The counts are pinned per stage in the flow settings and are part of each stage's signature.
      - a build from an empty folder with the README's commands
-     - open: the release build of 1.1 had not finished at this writing
+     - A's databases, netlists and DEF of both levels come out byte for byte as in release 1.0 from an empty build folder (rel-53ce459)
    * - LT21
      - One sign-off run checks 36 of the slice's 80 windows and 94 of the top's 468, and the draws favour windows with many wires, so the slice's windows over ``u_context``, ``u_bitmap_hi`` and fill were never drawn in six draws.
      - medium
