@@ -119,4 +119,4 @@ The patch's own worst path starts at ``u_sweep/abort_record[4]_reg``, passes the
 Result
 ------
 
-C reaches B's slice in its nets, and in its spares only beyond the specification's 15 um: 19 spare gates, up to 70.5 um from the pins they serve. Before routing the patch meets setup with 105 ps to spare on its own paths and leaves B's worst path the worst. Not checked here: routing and extracted timing, which the ECO's run records (c_eco.rst).
+C reaches B's slice in its nets, and in its spares only beyond the specification's 15 um: 19 spare gates, up to 70.5 um from the pins they serve. Before routing the patch meets setup with 105 ps to spare on its own paths and leaves B's worst path the worst. Routed, these spares did not serve: the late input's 50 um wire to ``spare_10_4_inv`` cost 337 ps, far more than placement parasitics showed, and setup missed by 180 ps. The ECO therefore takes stand-ins, an AOI22, OAI22 or XNOR2 near the gate's pins with inputs joined or tied low, which put the 19 gates 6.3 um on average from their pins and left the patch's own path 289 ps before routing (c_eco.rst).
