@@ -182,6 +182,15 @@ handoff-196c13c  the hand-off check over both modes at SS, TT and FF on the  int
 ci-a3af164       ``.ci/run`` in a clean clone with an empty HOME passes in   (this table)
                  17 min 29 s, with the release build and C's sign-off
                  running beside it; the slice placed on 8 threads
+release-8e7e60f  release 1.1's sign-off in the clone of rel-53ce459 brought  (this table)
+                 to 8e7e60f, beside the locked limits: ``make signoff`` and
+                 ``make signoff-b`` with ``--release``, and ``make
+                 signoff-c``'s commands with ``--release``; SIGNOFF PASS at
+                 all six levels, every own check, flat timing of A, B and
+                 C and both layer compares pass; B's and C's ECO (6
+                 threads) byte for byte as in signoff-b-94c2262 and
+                 eco-c-4ab3266; figures as in signoff-6aa15d5,
+                 signoff-b-94c2262 and signoff-c-65e57a9; not tagged
 rel-53ce459      release 1.1's build from an empty folder, flow stages on 8  (this table)
                  threads: A's routed, ECO and final databases, netlists
                  and DEF of both levels equal release 1.0's byte for

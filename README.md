@@ -8,11 +8,11 @@ The specification is in doc/: [the plan](doc/plan.rst) (architecture, pipeline, 
 
 ## Status
 
-All three steppings are **signed off** at both levels, A and B in release 1.0 and C in a development build. A: `make signoff` in a clean clone gave **SIGNOFF PASS** for `rre_slice` and for `rre_top`, in both modes at SS, TT and FF, and every own check passed, flat timing across the levels included (run `signoff-6aa15d5`, own checks `own-6aa15d5`). B: `make signoff-b` ran the metal-only ECO on A's final slice and gave **SIGNOFF PASS** for `rre_slice_b` and `rre_top_b`, with `[frozen]` holding A's placement, base layers, clock tree, pins and outline, flat timing of B met and no front-end layer changed (run `signoff-b-94c2262`, runs/b_eco.rst). Both were made again in release-a8b354a below.
+All three steppings are **signed off** at both levels: A and B in release 1.0, C in a development build, and all three again with `--release` in the build of release 1.1 below. A: `make signoff` in a clean clone gave **SIGNOFF PASS** for `rre_slice` and for `rre_top`, in both modes at SS, TT and FF, and every own check passed, flat timing across the levels included (run `signoff-6aa15d5`, own checks `own-6aa15d5`). B: `make signoff-b` ran the metal-only ECO on A's final slice and gave **SIGNOFF PASS** for `rre_slice_b` and `rre_top_b`, with `[frozen]` holding A's placement, base layers, clock tree, pins and outline, flat timing of B met and no front-end layer changed (run `signoff-b-94c2262`, runs/b_eco.rst). Both were made again in release-a8b354a below.
 
 C is a metal-only respin of B's slice that gives the sweep its read at `SWEEP_WAIT` 0 after 4 cycles a row, not 5 (the interface, C stepping). Its ECO (19 spare gates, 45 nets routed again, no cell moved) ran on B's final slice of release-a8b354a, and the `signoff` command, run from a checkout of 65e57a9 beside the locked limits, gave **SIGNOFF PASS** for `rre_slice_c` and `rre_top_c` (run `signoff-c-65e57a9`, runs/c_eco.rst). Flat timing of C and the layer compare of B against C pass, and `sweep_wait_zero` passes on C's RTL at both levels while A and B fail it as their listed erratum (tb/runs.md).
 
-**Release 1.1 is not made yet.** Its build started from an empty build folder in a clean clone of 53ce459 beside the locked limits, with the pinned thread counts, and the clone was brought to 8e7e60f once A's stages had run (no flow, RTL or constraint file differs between the two). A's finals came out byte for byte as in release 1.0 at both levels, from the routed databases to the netlists and DEF, and the SPEF differs only in its date (run rel-53ce459), so the pinned counts rebuild A's records. `make signoff`, `make signoff-b` and `make signoff-c` with `SIGNOFF_FLAGS=--release` were started on that build and had not ended at this writing; the tag v1.1 waits for them. Until then every C figure below comes from the development build, and A's and B's from release 1.0.
+**Release 1.1: every level signs off from a clean build, and the tag waits for the DRC coverage.** The build started from an empty build folder in a clean clone of 53ce459 beside the locked limits, with the pinned thread counts, and the clone was brought to 8e7e60f once A's stages had run (no flow, RTL or constraint file differs between the two). A's finals came out byte for byte as in release 1.0 at both levels, from the routed databases to the netlists and DEF, with the SPEF differing only in its date (run rel-53ce459). B's ECO did too, and C's came out byte for byte as in the development build of signoff-c-65e57a9. In that clone `make signoff SIGNOFF_FLAGS=--release` and `make signoff-b SIGNOFF_FLAGS=--release` ran, and the commands of `make signoff-c` with `--release` ran one by one, the layer compare beside the sign-off runs: **SIGNOFF PASS** with `--release` for `rre_slice`, `rre_top`, `rre_slice_b`, `rre_top_b`, `rre_slice_c` and `rre_top_c`, every own check, flat timing of A, B and C, and the layer compares of A against B and B against C passed, with every figure as in the table (run release-8e7e60f). The tag v1.1 is not set: sign-off's DRC has not checked every window of the released levels, which no practicable number of `--seed` draws achieves, and no own check stands in for the windows left yet (Open).
 
 A run is named by its kind and the commit whose files it was made from, and runs/runs.rst lists every run.
 
@@ -52,7 +52,7 @@ Closed: the specification, the protocol models, the reference model, the RTL of 
 
 Open:
 
-- Release 1.1: the build from an empty folder, the three `make signoff` targets with `--release` on it, the hand-off views of C on it, and the tag (see Status).
+- Release 1.1's tag, which waits for the DRC coverage below; C's hand-off views were not written on the release build.
 - Sign-off's DRC checks a draw of windows in each run, and no practicable number of `--seed` draws covers every window: six slice draws reached 64 of 80 windows and two top draws 125 of 468, and the windows over the SRAMs and fill are drawn in under 4% of draws (runs/drc_windows.rst). This stands in signoff/pending as a `tool:` row. Every draw so far was clean, and no own check covers the windows left.
 - The ECO's repair with delay cells stays off at the top, because its router stops with DRT-1231 on two scan pins; the top meets hold without it (+3.7 ps at FF).
 - After C the slice has 219 of its 322 spares, but none of the NAND2, NOR2 and inverters of its west half: its covered logic is up to 56.7 um from a free inverter, and the sweep up to 57.8 um (runs/c_reach.rst). A later stepping there has to use stand-ins, as C did.
