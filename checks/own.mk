@@ -122,3 +122,54 @@ check-drc-windows-bad: checks/drc_windows.py checks/drc_windows_break.py
 	grep "fits 0 windows" $(DRC_WINDOWS_BAD)/corners.log
 	rm -f $(DRC_WINDOWS_BAD)/corners/drc/window0.gds
 	echo "drc_windows fails on both bad runs as it should"
+
+# The flow's KLayout deck over a level's whole GDS, every window included:
+# the own check that stands in for the windows that sign-off's drc draws
+# leave out. It passes on markers only in the rules that the level's own
+# sign-off run counted as stock markers, and needs that run in
+# build/signoff/LEVEL, passed, on the same GDS. The deck reruns when the GDS
+# or the deck changes in content. A release runs check-drc-die.
+DRC_DECK := $(PLATFORM_DIR)/drc/asap7.lydrc
+KLAYOUT ?= klayout
+DRC_DIE_LEVELS := rre_slice rre_top rre_slice_b rre_top_b rre_slice_c rre_top_c
+DRC_DIE_DIR := $(CHECKS_DIR)/drc_die
+.PHONY: check-drc-die check-drc-die-bad $(addprefix check-drc-die-,$(DRC_DIE_LEVELS))
+.PRECIOUS: $(DRC_DIE_DIR)/%.sig $(DRC_DIE_DIR)/%.lyrdb
+check-drc-die: $(addprefix check-drc-die-,$(DRC_DIE_LEVELS))
+$(addprefix check-drc-die-,$(DRC_DIE_LEVELS)): check-drc-die-%: $(DRC_DIE_DIR)/%.lyrdb checks/drc_die.py checks/drc_windows.py
+	$(PYTHON_KLAYOUT) checks/drc_die.py $(BUILD)/$*/12_final.gds $< $(BUILD)/signoff/$*
+$(DRC_DIE_DIR)/%.sig: FORCE
+	@test -s $(BUILD)/$*/12_final.gds || { echo "drc_die: no $(BUILD)/$*/12_final.gds"; exit 1; }
+	@test -s $(DRC_DECK) || { echo "drc_die: no deck $(DRC_DECK)"; exit 1; }
+	@mkdir -p $(@D)
+	@{ sha256sum $(BUILD)/$*/12_final.gds $(DRC_DECK); $(KLAYOUT) -v; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(DRC_DIE_DIR)/%.lyrdb: $(DRC_DIE_DIR)/%.sig
+	@echo "== drc over the whole die of $*"
+	@rm -f $@
+	@cd $(@D) && $(KLAYOUT) -b -r $(DRC_DECK) -rd in_gds=$(abspath $(BUILD)/$*/12_final.gds) \
+	  -rd report_file=$(abspath $(DRC_DIE_DIR))/$*.lyrdb.new > $*.log 2>&1 \
+	  || { tail -n 20 $*.log; rm -f $*.lyrdb.new; exit 1; }
+	@mv $@.new $@
+
+# Bad input: a clip of the slice round its south-west window, with two M2
+# boxes 5 nm apart added in its top cell, judged against the slice's own
+# sign-off run with the clip's digest in its place; and the slice's GDS
+# judged without a deck report.
+DRC_DIE_BAD := $(CHECKS_DIR)/drc_die_bad
+check-drc-die-bad: checks/drc_die.py checks/drc_die_break.py
+	test -s $(BUILD)/signoff/rre_slice/report.json || { echo "no sign-off run of rre_slice"; exit 1; }
+	rm -rf $(DRC_DIE_BAD)
+	mkdir -p $(DRC_DIE_BAD)/signoff/drc
+	$(PYTHON_KLAYOUT) checks/drc_die_break.py $(BUILD)/rre_slice/12_final.gds $(BUILD)/signoff/rre_slice \
+	  $(DRC_DIE_BAD)/clip.gds $(DRC_DIE_BAD)/signoff
+	cd $(DRC_DIE_BAD) && $(KLAYOUT) -b -r $(DRC_DECK) -rd in_gds=$(abspath $(DRC_DIE_BAD))/clip.gds \
+	  -rd report_file=$(abspath $(DRC_DIE_BAD))/clip.lyrdb > clip.log 2>&1
+	if $(PYTHON_KLAYOUT) checks/drc_die.py $(DRC_DIE_BAD)/clip.gds $(DRC_DIE_BAD)/clip.lyrdb $(DRC_DIE_BAD)/signoff \
+	  > $(DRC_DIE_BAD)/clip.txt 2>&1; then cat $(DRC_DIE_BAD)/clip.txt; echo "drc_die passed a GDS with M2 boxes 5 nm apart"; exit 1; fi
+	grep "FAIL .* markers in rules that sign-off does not take as stock" $(DRC_DIE_BAD)/clip.txt
+	grep "^  M2.S.1 in rre_slice at (5.1000 5.0000)" $(DRC_DIE_BAD)/clip.txt
+	if $(PYTHON_KLAYOUT) checks/drc_die.py $(BUILD)/rre_slice/12_final.gds $(DRC_DIE_BAD)/none.lyrdb $(BUILD)/signoff/rre_slice \
+	  > $(DRC_DIE_BAD)/none.txt 2>&1; then echo "drc_die passed without a deck report"; exit 1; fi
+	grep "FAIL cannot read" $(DRC_DIE_BAD)/none.txt
+	echo "drc_die fails on both bad inputs as it should"
