@@ -123,53 +123,46 @@ check-drc-windows-bad: checks/drc_windows.py checks/drc_windows_break.py
 	rm -f $(DRC_WINDOWS_BAD)/corners/drc/window0.gds
 	echo "drc_windows fails on both bad runs as it should"
 
-# The flow's KLayout deck over a level's whole GDS, every window included:
-# the own check that stands in for the windows that sign-off's drc draws
-# leave out. It passes on markers only in the rules that the level's own
-# sign-off run counted as stock markers, and needs that run in
-# build/signoff/LEVEL, passed, on the same GDS. The deck reruns when the GDS
-# or the deck changes in content. A release runs check-drc-die.
+# The flow's KLayout deck on every window of a level that no sign-off drc run
+# has checked: the own check that stands in for the windows that sign-off's
+# draws leave out (runs/drc_windows.rst). It passes on markers only in the
+# rules that the level's own sign-off run counted as stock markers, and
+# needs that run in build/signoff/LEVEL, passed, on the same GDS; the seed
+# draws in build/signoff/drc-NAME-sN count as checked too. A release runs
+# check-drc-cover.
 DRC_DECK := $(PLATFORM_DIR)/drc/asap7.lydrc
-KLAYOUT ?= klayout
-DRC_DIE_LEVELS := rre_slice rre_top rre_slice_b rre_top_b rre_slice_c rre_top_c
-DRC_DIE_DIR := $(CHECKS_DIR)/drc_die
-.PHONY: check-drc-die check-drc-die-bad $(addprefix check-drc-die-,$(DRC_DIE_LEVELS))
-.PRECIOUS: $(DRC_DIE_DIR)/%.sig $(DRC_DIE_DIR)/%.lyrdb
-check-drc-die: $(addprefix check-drc-die-,$(DRC_DIE_LEVELS))
-$(addprefix check-drc-die-,$(DRC_DIE_LEVELS)): check-drc-die-%: $(DRC_DIE_DIR)/%.lyrdb checks/drc_die.py checks/drc_windows.py
-	$(PYTHON_KLAYOUT) checks/drc_die.py $(BUILD)/$*/12_final.gds $< $(BUILD)/signoff/$*
-$(DRC_DIE_DIR)/%.sig: FORCE
-	@test -s $(BUILD)/$*/12_final.gds || { echo "drc_die: no $(BUILD)/$*/12_final.gds"; exit 1; }
-	@test -s $(DRC_DECK) || { echo "drc_die: no deck $(DRC_DECK)"; exit 1; }
-	@mkdir -p $(@D)
-	@{ sha256sum $(BUILD)/$*/12_final.gds $(DRC_DECK); $(KLAYOUT) -v; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(DRC_DIE_DIR)/%.lyrdb: $(DRC_DIE_DIR)/%.sig
-	@echo "== drc over the whole die of $*"
-	@rm -f $@
-	@cd $(@D) && $(KLAYOUT) -b -r $(DRC_DECK) -rd in_gds=$(abspath $(BUILD)/$*/12_final.gds) \
-	  -rd report_file=$(abspath $(DRC_DIE_DIR))/$*.lyrdb.new > $*.log 2>&1 \
-	  || { tail -n 20 $*.log; rm -f $*.lyrdb.new; exit 1; }
-	@mv $@.new $@
+DRC_COVER_LEVELS := rre_slice rre_top rre_slice_b rre_top_b rre_slice_c rre_top_c
+DRC_COVER_DIR := $(CHECKS_DIR)/drc_cover
+DRC_COVER_JOBS ?= 12
+.PHONY: check-drc-cover check-drc-cover-bad $(addprefix check-drc-cover-,$(DRC_COVER_LEVELS))
+check-drc-cover: $(addprefix check-drc-cover-,$(DRC_COVER_LEVELS))
+$(addprefix check-drc-cover-,$(DRC_COVER_LEVELS)): check-drc-cover-%: checks/drc_cover.py checks/drc_windows.py
+	@mkdir -p $(DRC_COVER_DIR)
+	$(PYTHON_KLAYOUT) checks/drc_cover.py --deck $(DRC_DECK) --work $(DRC_COVER_DIR)/$* --jobs $(DRC_COVER_JOBS) \
+	  $(BUILD)/$*/12_final.gds $(BUILD)/signoff/$* \
+	  $(sort $(wildcard $(BUILD)/signoff/drc-$(patsubst rre_%,%,$*)-s*)) > $(DRC_COVER_DIR)/$*.txt 2>&1 \
+	  || { cat $(DRC_COVER_DIR)/$*.txt; exit 1; }
+	@cat $(DRC_COVER_DIR)/$*.txt
 
-# Bad input: a clip of the slice round its south-west window, with two M2
-# boxes 5 nm apart added in its top cell, judged against the slice's own
-# sign-off run with the clip's digest in its place; and the slice's GDS
-# judged without a deck report.
-DRC_DIE_BAD := $(CHECKS_DIR)/drc_die_bad
-check-drc-die-bad: checks/drc_die.py checks/drc_die_break.py
+# Bad input: a copy of the slice's GDS with two M2 boxes 5 nm apart in window
+# x1y0 and no tap cell in its west 70 um, judged against a copy of the slice's sign-off run that names the
+# copy's digest, on that window alone; and the slice judged against a run
+# folder without a report.
+DRC_COVER_BAD := $(CHECKS_DIR)/drc_cover_bad
+check-drc-cover-bad: checks/drc_cover.py checks/drc_cover_break.py
 	test -s $(BUILD)/signoff/rre_slice/report.json || { echo "no sign-off run of rre_slice"; exit 1; }
-	rm -rf $(DRC_DIE_BAD)
-	mkdir -p $(DRC_DIE_BAD)/signoff/drc
-	$(PYTHON_KLAYOUT) checks/drc_die_break.py $(BUILD)/rre_slice/12_final.gds $(BUILD)/signoff/rre_slice \
-	  $(DRC_DIE_BAD)/clip.gds $(DRC_DIE_BAD)/signoff
-	cd $(DRC_DIE_BAD) && $(KLAYOUT) -b -r $(DRC_DECK) -rd in_gds=$(abspath $(DRC_DIE_BAD))/clip.gds \
-	  -rd report_file=$(abspath $(DRC_DIE_BAD))/clip.lyrdb > clip.log 2>&1
-	if $(PYTHON_KLAYOUT) checks/drc_die.py $(DRC_DIE_BAD)/clip.gds $(DRC_DIE_BAD)/clip.lyrdb $(DRC_DIE_BAD)/signoff \
-	  > $(DRC_DIE_BAD)/clip.txt 2>&1; then cat $(DRC_DIE_BAD)/clip.txt; echo "drc_die passed a GDS with M2 boxes 5 nm apart"; exit 1; fi
-	grep "FAIL .* markers in rules that sign-off does not take as stock" $(DRC_DIE_BAD)/clip.txt
-	grep "^  M2.S.1 in rre_slice at (5.1000 5.0000)" $(DRC_DIE_BAD)/clip.txt
-	if $(PYTHON_KLAYOUT) checks/drc_die.py $(BUILD)/rre_slice/12_final.gds $(DRC_DIE_BAD)/none.lyrdb $(BUILD)/signoff/rre_slice \
-	  > $(DRC_DIE_BAD)/none.txt 2>&1; then echo "drc_die passed without a deck report"; exit 1; fi
-	grep "FAIL cannot read" $(DRC_DIE_BAD)/none.txt
-	echo "drc_die fails on both bad inputs as it should"
+	rm -rf $(DRC_COVER_BAD)
+	mkdir -p $(DRC_COVER_BAD)/empty
+	$(PYTHON_KLAYOUT) checks/drc_cover_break.py $(BUILD)/rre_slice/12_final.gds $(BUILD)/signoff/rre_slice 1 0 \
+	  $(DRC_COVER_BAD)/rre_slice.gds $(DRC_COVER_BAD)/signoff
+	if $(PYTHON_KLAYOUT) checks/drc_cover.py --deck $(DRC_DECK) --work $(DRC_COVER_BAD)/work --windows x1y0 \
+	  $(DRC_COVER_BAD)/rre_slice.gds $(DRC_COVER_BAD)/signoff > $(DRC_COVER_BAD)/boxes.txt 2>&1; then \
+	  cat $(DRC_COVER_BAD)/boxes.txt; echo "drc_cover passed a window with M2 boxes 5 nm apart and a die without taps"; exit 1; fi
+	grep "M2.S.1 in window x1y0" $(DRC_COVER_BAD)/boxes.txt
+	grep "ACTIVE.LUP.1 in the whole die" $(DRC_COVER_BAD)/boxes.txt
+	grep "FAIL .* markers in rules that sign-off does not take as stock" $(DRC_COVER_BAD)/boxes.txt
+	if $(PYTHON_KLAYOUT) checks/drc_cover.py --deck $(DRC_DECK) --work $(DRC_COVER_BAD)/work \
+	  $(BUILD)/rre_slice/12_final.gds $(DRC_COVER_BAD)/empty > $(DRC_COVER_BAD)/empty.txt 2>&1; then \
+	  echo "drc_cover passed without a sign-off run"; exit 1; fi
+	grep "FAIL cannot read" $(DRC_COVER_BAD)/empty.txt
+	echo "drc_cover fails on both bad inputs as it should"
