@@ -70,9 +70,11 @@ def signoff_run(folder, gds):
     stock = drc.get("figures", {}).get("drc_stock_markers", {}).get("value")
     if not isinstance(stock, int):
         raise CoverError(f"{folder}: sign-off's drc gives no count of stock markers")
-    digests = [value for name, value in report.get("inputs", {}).items() if name.endswith(".gds")]
+    # The level's own GDS among those that sign-off read (a top reads its slice's too)
+    digests = [value for name, value in report.get("inputs", {}).items()
+               if name.endswith(".gds") and Path(name).resolve() == Path(gds).resolve()]
     if len(digests) != 1:
-        raise CoverError(f"{folder}: sign-off read {len(digests)} GDS files, not one")
+        raise CoverError(f"{folder}: sign-off did not read {gds}")
     if digests[0] != sha256(gds):
         raise CoverError(f"{gds} is not the GDS that {folder} judged")
 

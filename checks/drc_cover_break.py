@@ -38,7 +38,12 @@ print(f"drc_cover_break: M2 boxes 5 nm apart at ({x:.3f} {y:.3f}) in {top.name},
 
 report = json.loads((run / "report.json").read_text())
 digest = hashlib.sha256(Path(broken).read_bytes()).hexdigest()
-report["inputs"] = {key: (digest if key.endswith(".gds") else value) for key, value in report["inputs"].items()}
+# The copy stands where sign-off read the slice's GDS.
+report["inputs"] = {(broken if Path(key).resolve() == Path(source).resolve() else key):
+                    (digest if Path(key).resolve() == Path(source).resolve() else value)
+                    for key, value in report["inputs"].items()}
+if broken not in report["inputs"]:
+    raise SystemExit(f"drc_cover_break: {run} did not read {source}")
 (copy / "drc").mkdir(parents=True, exist_ok=True)
 (copy / "report.json").write_text(json.dumps(report))
 shutil.copy(run / "drc" / "violations.txt", copy / "drc" / "violations.txt")
