@@ -1,7 +1,8 @@
 # The flow's KLayout deck on each window of a die that no sign-off drc run
-# has checked, judged by the rules that the level's sign-off drc counted as
-# stock markers, run as:
-# $PYTHON_EXE checks/drc_cover.py --deck DECK --work DIR --jobs N LEVEL.gds SIGNOFF_RUN [RUN ...]
+# has checked, judged by the rules that sign-off's drc counted as stock
+# markers, run as:
+# $PYTHON_EXE checks/drc_cover.py --deck DECK --work DIR --jobs N [--stock-from OTHER_RUN ...] \
+#   LEVEL.gds SIGNOFF_RUN [RUN ...]
 #
 # Sign-off's drc checks a draw of the die's windows, and its draws do not
 # reach every window (runs/drc_windows.rst). This check stands in for the
@@ -11,7 +12,8 @@
 # and run through the deck alone. A marker that touches the window counts;
 # one that lies wholly in the margin belongs to a neighbouring window, and
 # the clip's cut edges make markers there. A counted marker passes only in
-# a stock rule; any other fails with its place.
+# a stock rule, one that the level's sign-off run or another passed run of
+# the project (--stock-from) listed as stock; any other fails with its place.
 #
 # A clip holds too little for the latch-up rule (ACTIVE.LUP.1: at most 30 um
 # from an active that forms a device to a bulk or well contact), since a
@@ -53,8 +55,8 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def signoff_run(folder, gds):
-    """The stock rules of a passed sign-off drc on this same GDS."""
+def signoff_run(folder, gds=None):
+    """The stock rules of a passed sign-off drc, on this same GDS where one is given."""
     try:
         report = json.loads((folder / "report.json").read_text())
     except (OSError, ValueError) as error:
@@ -72,10 +74,10 @@ def signoff_run(folder, gds):
         raise CoverError(f"{folder}: sign-off's drc gives no count of stock markers")
     # The level's own GDS among those that sign-off read (a top reads its slice's too)
     digests = [value for name, value in report.get("inputs", {}).items()
-               if name.endswith(".gds") and Path(name).resolve() == Path(gds).resolve()]
-    if len(digests) != 1:
+               if gds and name.endswith(".gds") and Path(name).resolve() == Path(gds).resolve()]
+    if gds and len(digests) != 1:
         raise CoverError(f"{folder}: sign-off did not read {gds}")
-    if digests[0] != sha256(gds):
+    if gds and digests[0] != sha256(gds):
         raise CoverError(f"{gds} is not the GDS that {folder} judged")
 
     # Every marker that sign-off lists lies in a stock rule, since it counted no violation.
@@ -216,6 +218,8 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the clips and their reports, emptied of them first")
     parser.add_argument("--jobs", type=int, default=4, help="decks run side by side")
     parser.add_argument("--windows", help="these windows (xCyR, with commas) in place of those left, for a bad input")
+    parser.add_argument("--stock-from", action="append", default=[],
+                        help="another passed sign-off run, of any level, whose stock markers' rules count as stock")
     parser.add_argument("gds", help="the level's GDS, as sign-off read it")
     parser.add_argument("signoff", help="the level's own sign-off run folder")
     parser.add_argument("runs", nargs="*", help="further sign-off runs of the level (--seed draws)")
@@ -227,6 +231,15 @@ def main():
         top, stock = signoff_run(Path(args.signoff), args.gds)
         if top != die.name:
             raise CoverError(f"{args.signoff} judged {top}, the GDS's top cell is {die.name}")
+        # Sign-off lists a marker as stock only in a rule that stock blocks break
+        # too, so a rule that any passed run of the project lists is one of those.
+        own_stock = set(stock)
+        others = {}
+        for run in args.stock_from:
+            for rule in signoff_run(Path(run))[1]:
+                if rule not in own_stock:
+                    others.setdefault(rule, []).append(Path(run).name)
+        stock = own_stock | set(others)
         covered = set()
         for run in [args.signoff] + args.runs:
             covered |= {die.place(cut) for cut in cuts_of(Path(run))}
@@ -241,7 +254,9 @@ def main():
             left = [window for window in everything if window not in covered]
         print(f"drc_cover: {die.name}, {die.columns} x {die.rows} windows of {die.width:.3f} x {die.height:.3f} um; "
               f"sign-off checked {len(covered)}, {len(left)} left for the deck, each with {MARGIN_UM} um round it")
-        print(f"drc_cover: stock rules of {die.name}'s sign-off run: {', '.join(sorted(stock))}")
+        print(f"drc_cover: stock rules of {die.name}'s sign-off run: {', '.join(sorted(own_stock))}")
+        for rule in sorted(others):
+            print(f"drc_cover: stock rule {rule} from the sign-off runs of {', '.join(sorted(set(others[rule])))}")
         work.mkdir(parents=True, exist_ok=True)
         for stale in list(work.glob("x*y*.*")):
             stale.unlink()

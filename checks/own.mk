@@ -126,10 +126,10 @@ check-drc-windows-bad: checks/drc_windows.py checks/drc_windows_break.py
 # The flow's KLayout deck on every window of a level that no sign-off drc run
 # has checked: the own check that stands in for the windows that sign-off's
 # draws leave out (runs/drc_windows.rst). It passes on markers only in the
-# rules that the level's own sign-off run counted as stock markers, and
-# needs that run in build/signoff/LEVEL, passed, on the same GDS; the seed
-# draws in build/signoff/drc-NAME-sN count as checked too. A release runs
-# check-drc-cover.
+# rules that the sign-off runs of the released levels counted as stock
+# markers, and needs those runs in build/signoff/LEVEL, passed, the level's
+# own on the same GDS; the seed draws in build/signoff/drc-NAME-sN count as
+# checked too. A release runs check-drc-cover.
 DRC_DECK := $(PLATFORM_DIR)/drc/asap7.lydrc
 DRC_COVER_LEVELS := rre_slice rre_top rre_slice_b rre_top_b rre_slice_c rre_top_c
 DRC_COVER_DIR := $(CHECKS_DIR)/drc_cover
@@ -139,6 +139,7 @@ check-drc-cover: $(addprefix check-drc-cover-,$(DRC_COVER_LEVELS))
 $(addprefix check-drc-cover-,$(DRC_COVER_LEVELS)): check-drc-cover-%: checks/drc_cover.py checks/drc_windows.py
 	@mkdir -p $(DRC_COVER_DIR)
 	$(PYTHON_KLAYOUT) checks/drc_cover.py --deck $(DRC_DECK) --work $(DRC_COVER_DIR)/$* --jobs $(DRC_COVER_JOBS) \
+	  $(foreach level,$(filter-out $*,$(DRC_COVER_LEVELS)),--stock-from $(BUILD)/signoff/$(level)) \
 	  $(BUILD)/$*/12_final.gds $(BUILD)/signoff/$* \
 	  $(sort $(wildcard $(BUILD)/signoff/drc-$(patsubst rre_%,%,$*)-s*)) > $(DRC_COVER_DIR)/$*.txt 2>&1 \
 	  || { cat $(DRC_COVER_DIR)/$*.txt; exit 1; }
