@@ -8,8 +8,8 @@
 # reach every window (runs/drc_windows.rst). This check stands in for the
 # windows left. SIGNOFF_RUN is the level's own sign-off run, passed, on the
 # same GDS; it and the further RUNs (--seed draws) give the windows already
-# checked. Each window left is clipped from the GDS with a margin, made flat
-# and run through the deck alone. A marker that touches the window counts;
+# checked. Each window left is clipped from the GDS with a margin, made flat,
+# with pin shapes counted as metal, and run through the deck alone. A marker that touches the window counts;
 # one that lies wholly in the margin belongs to a neighbouring window, and
 # the clip's cut edges make markers there. A counted marker passes only in
 # a stock rule, one that the level's sign-off run or another passed run of
@@ -147,12 +147,37 @@ def markers(path):
 MARGIN_UM = 1.0
 
 
+PIN_DATATYPE = 251
+
+
+def same_layout(path, layout):
+    """Whether the clip at path holds the same shapes as layout, layer by layer."""
+    try:
+        old = db.Layout()
+        old.read(str(path))
+    except RuntimeError:
+        return False
+    if len(old.top_cells()) != 1 or old.top_cells()[0].name != layout.top_cells()[0].name:
+        return False
+    infos = {str(old.get_info(index)) for index in old.layer_indexes()} | \
+            {str(layout.get_info(index)) for index in layout.layer_indexes()}
+    for name in infos:
+        info = db.LayerInfo.from_string(name)
+        mine = db.Region(old.top_cells()[0].shapes(old.layer(info)))
+        theirs = db.Region(layout.top_cells()[0].shapes(layout.layer(info)))
+        if not (mine ^ theirs).is_empty():
+            return False
+    return True
+
+
 def clip_windows(gds, die, windows, work):
-    """One flat GDS a window, named as the level's top cell."""
+    """One flat GDS a window, named as the level's top cell, with pin shapes
+    counted as metal; and whether a clip left from an earlier run holds the
+    same shapes, so that its deck report stands."""
     layout = db.Layout()
     layout.read(str(gds))
     top = layout.cell(die.name)
-    paths = {}
+    paths, kept = {}, set()
     for column, row in windows:
         x = die.box.left + column * die.width
         y = die.box.bottom + row * die.height
@@ -165,11 +190,21 @@ def clip_windows(gds, die, windows, work):
         for index in layout.layer_indexes():
             info = layout.get_info(index)
             target.shapes(single.layer(info)).insert(clipped.shapes(index))
+            # A block's pins are streamed on the pin datatype alone, and the
+            # deck reads the drawing one: a wire of the top then ends short
+            # of the slice's wire, joined only by the slice's pin shape.
+            if info.datatype == PIN_DATATYPE:
+                target.shapes(single.layer(info.layer, 0)).insert(clipped.shapes(index))
         path = work / f"{die.label(column, row)}.gds"
-        single.write(str(path))
+        report = path.with_suffix(".lyrdb")
+        if report.exists() and path.exists() and same_layout(path, single):
+            kept.add((column, row))
+        else:
+            report.unlink(missing_ok=True)
+            single.write(str(path))
         paths[(column, row)] = path
         layout.delete_cell(clipped.cell_index())
-    return paths
+    return paths, kept
 
 
 LATCH_UP = "ACTIVE.LUP.1"
@@ -258,12 +293,30 @@ def main():
         for rule in sorted(others):
             print(f"drc_cover: stock rule {rule} from the sign-off runs of {', '.join(sorted(set(others[rule])))}")
         work.mkdir(parents=True, exist_ok=True)
+        # A window's report from an earlier run stands when its clip holds the
+        # same shapes and the deck is the same; everything else is run again.
+        deck_digest = sha256(args.deck)
+        stamp = work / "deck.sha256"
+        if not stamp.exists() or stamp.read_text().strip() != deck_digest:
+            for stale in list(work.glob("x*y*.*")):
+                stale.unlink()
+        stamp.write_text(deck_digest + "\n")
+        wanted = {die.label(*window) for window in left}
         for stale in list(work.glob("x*y*.*")):
-            stale.unlink()
+            if stale.name.split(".")[0] not in wanted:
+                stale.unlink()
         latch = latch_up(args.gds)
-        clips = clip_windows(args.gds, die, left, work)
+        clips, kept = clip_windows(args.gds, die, left, work)
+        print(f"drc_cover: {len(kept)} windows keep their reports from an earlier run on the same shapes, "
+              f"{len(clips) - len(kept)} run through the deck")
+
+        def deck(window):
+            if window in kept:
+                return clips[window].with_suffix(".lyrdb")
+            return run_deck(args.deck, clips[window])
+
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-            reports = dict(zip(clips, pool.map(lambda window: run_deck(args.deck, clips[window]), clips)))
+            reports = dict(zip(clips, pool.map(deck, clips)))
     except (CoverError, WindowError) as error:
         print(f"drc_cover: FAIL {error}")
         return 2
@@ -315,6 +368,9 @@ def main():
     if failures:
         print(f"drc_cover: FAIL {len(failures)} markers in rules that sign-off does not take as stock")
         return 1
+    if args.windows:
+        print("drc_cover: pass on the windows named; a run on named windows covers nothing")
+        return 0
     covered_now = covered | set(left)
     if len(covered_now) != len(everything):
         print(f"drc_cover: FAIL {len(everything) - len(covered_now)} windows neither drawn nor run")
