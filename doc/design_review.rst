@@ -327,9 +327,9 @@ These findings come from reading release 1.0 (release-a8b354a) and from building
    * - LT21
      - One sign-off run checks 36 of the slice's 80 windows and 94 of the top's 468, and the draws favour windows with many wires, so the slice's windows over ``u_context``, ``u_bitmap_hi`` and fill were never drawn in six draws.
      - medium
-     - ``checks/drc_windows.py`` reads which windows each run checked. No practicable number of seeds covers every window (runs/drc_windows.rst), so the item stands open with a reason that starts with ``tool:``.
-     - ``make check-drc-windows-LEVEL``
-     - slice 64 of 80 after six draws, top 125 of 468 after two (windows-fd5d002); open
+     - ``checks/drc_windows.py`` reads which windows each run checked. No practicable number of seeds covers every window (runs/drc_windows.rst), so the item stands open with a reason that starts with ``tool:``. The own check ``checks/drc_cover.py`` stands in for the windows left: the flow's deck on each of them, clipped with 1 um round it, judged by the rules that sign-off's runs list as stock, and the latch-up rule over the whole die.
+     - ``make check-drc-windows-LEVEL``; ``make check-drc-cover``, ``make check-drc-cover-bad``
+     - slice 64 of 80 after six draws, top 125 of 468 after two (windows-fd5d002); on the release build every window of all six levels checked, the ones left by the own check with no marker outside the stock rules (cover-3b64079); sign-off's item open as a ``tool:`` row
    * - LT22
      - The layer compare of A against B counted about eight times the slice's M1 and V1 changes at the top, not four, and nothing showed that the top's own layout was unchanged.
      - low
@@ -348,3 +348,15 @@ These findings come from reading release 1.0 (release-a8b354a) and from building
      - The copies are identical, so XOR, DRC and LVS are unaffected. The fix belongs in the stream step (read the block's GDS without adding to existing cells), which changes the top's GDS of every stepping and needs its sign-off again.
      - layer compare with the slice written out of the top
      - open (compare-c7ec84f)
+   * - LT25
+     - The flow's DRC deck can't run over a whole released die: its latch-up rule sizes every device by 30 um and merges them, and the slice's run grew past 10 GB in that rule and was stopped by the system.
+     - low
+     - The own check runs the deck a window at a time and judges the latch-up rule over the whole die by its text (each device within 30 um of a contact), which is stricter than the deck's merged form.
+     - ``make check-drc-cover``
+     - latch-up met on all six levels, 0 um2 of device area farther than 30 um from a contact (cover-3b64079)
+   * - LT26
+     - A block's pins are streamed on the pin datatype alone. At the top, all 1,580 M4 pin shapes of the four slices (395 each) and 38 of their 180 M5 pin shapes join the top's wire to the slice's own only through the pin shape: on the drawing datatype the two wire ends stand apart, 17 to 24 nm at the M5 joins that the DRC deck flags (``M5.S.2``).
+     - medium
+     - The ``signoff`` command's drc passes these joins in the windows that it draws (x5y8, x9y8), and its lvs traces metal to every pin, so the own DRC check counts pin shapes as metal. The integration notes say that the pin datatype must be merged into the drawing one before a mask is made. Streaming each block's pins on the drawing datatype as well would close the joins in the GDS itself; it changes the GDS of every level and needs all six signed off again, and is not done.
+     - ``make check-drc-cover``; a count of the joins on the release build's top
+     - open; with pins left out the deck's reports held 54 ``M5.S.2`` markers in six of the top's windows that sign-off had not drawn (cover-e45a795, stopped after 232 windows) and 22 in x5y8 and x9y8; with pins counted as metal, none (cover-3b64079)

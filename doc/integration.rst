@@ -33,6 +33,8 @@ Views
 
 A's views come from ``make signoff``. The GDS is the final stage's, and the other views come from the layout, netlist and parasitics that sign-off judged at each level. B's come from the ECO's databases and B's own sign-off runs, which are named after the level with the suffix ``_b``, and C's likewise from ``make signoff-c`` with the suffix ``_c``. The LEF's outline and pins are the same in both steppings, since B's sign-off holds them to A's, and its obstructions follow each stepping's wiring.
 
+Each level's pins are in its GDS on the pin datatype of their metal (for example 50/251 on M5) and not on the drawing datatype (50/0). At the top, the top's wire ends inside the slice's pin shape: at all 1,580 M4 pin shapes of the four slices (395 each) and at 38 of their 180 M5 pin shapes, the top's wire and the slice's own do not meet on the drawing datatype, and the pin shape joins them (design review LT26). The ``signoff`` command's drc and lvs pass these joins, and the project's own DRC of the windows that sign-off's draws left counts pin shapes as metal. A mask must take each metal's pin datatype with its drawing datatype; a mask of the drawing datatype alone would leave those joins open. The NIC's wires that end on ``rre_top``'s pins meet the same: the top's pins are on the pin datatype alone.
+
 Constraints
 ~~~~~~~~~~~
 

@@ -84,3 +84,38 @@ These are estimates from the fitted models, for one level and stepping:
 A uniform draw would have needed 8 draws (13 for 95%) at the slice and 30 (41) at the top. Each figure doubles for the two steppings. Seeds alone will not cover the released levels in a reasonable time, and may never cover the slice's SRAM windows, so the release needs another way to check those windows.
 
 Not run: draws of B's levels, and more than one further draw of the top. The weighting is inferred from the draws and is not read from the ``signoff`` command.
+
+The windows left: an own check (release 1.1)
+--------------------------------------------
+
+Sign-off's drc stays open for the windows that its draws leave, as a ``tool:`` row in signoff/pending. For release 1.1 the project's own check stands in for those windows, on the release build (release-8e7e60f), in run cover-3b64079. It does not replace sign-off's drc on the windows that sign-off drew.
+
+**First form, dropped: the deck over the whole die.** ``make check-drc-die`` (commit 7a64bb7) ran the flow's KLayout deck (``$FLOW_HOME/platforms/asap7/drc/asap7.lydrc``, as shipped, hierarchical) over each released level's whole GDS, six runs side by side. Each reached the latch-up rule ``ACTIVE.LUP.1`` after about 12 minutes (slice) or 25 (top), and none got past it: the rule sizes every device by 30 um and merges the result, and in it the slice's run grew past 10 GB in 45 minutes and was stopped by the system for want of memory, with the other five at 6 to 10 GB when they were stopped by hand, 57 minutes in. A flat run of the slice (the deck with its ``deep`` line left out, a run-time copy) reached the same rule after about 30 minutes, and the rule alone, flat over the slice, had not ended after 6 minutes.
+
+**The form used: the windows left, one at a time.** ``make check-drc-cover`` runs ``checks/drc_cover.py`` on each released level:
+
+* The windows that sign-off checked come from the cuts in the level's own sign-off run and in any ``--seed`` draws beside it (``checks/drc_windows.py``). In the release build these are the default draws, 36 of the slice's 80 windows and 94 of the top's 468 at every stepping, and for A's slice a seventh draw, seed 6 (run seed6-e45a795: drc passed, 14 windows not in the default draw, among them x5y1, one of the 16 that six draws had not reached); together 50 of A's slice windows.
+* Each window left is clipped from the level's GDS with 1 um round it, made flat, and run through the flow's deck as shipped. A marker that touches the window counts. One that lies wholly in the 1 um margin belongs to a neighbouring window, and the clip's cut edges make such markers.
+* In the clip, each metal's pin shapes (datatype 251) count as metal (datatype 0). The deck reads the drawing datatype alone, and a block's pins are streamed on the pin datatype alone: at the top, the top's wire ends inside the slice's pin, and at 38 of the four slices' 180 M5 pin shapes it stops 17 to 24 nm short of the slice's own wire, so that only the pin shape joins them. The first run of the top's windows without this (commit e45a795, stopped after 232 of each top's 374 windows) had flagged those joins as ``M5.S.2``: 54 markers in six windows of ``rre_top``, x5y9, x9y9, x16y8, x16y9, x20y8 and x20y9, and as many in B's and C's tops. In two windows that sign-off drew and passed, x5y8 and x9y8, the deck flagged 22 such markers with pins left out and none with pins counted as metal, so counting them is what sign-off's drc does there (design review LT26).
+* A window's deck report from an earlier run stands when its new clip holds the same shapes on every layer and the deck's SHA-256 is unchanged. The runs of e45a795 stood so for every window where the pins add no metal, and the rest ran again.
+* A counted marker passes only in a rule that a passed sign-off run of the released levels lists among its stock markers (sign-off lists a marker there only in a rule that stock blocks break as well, and does not judge it). Any other marker fails the check with its window and place. The level's own run must have passed drc with 0 violations, on the same GDS (by its SHA-256 in the run's report).
+* A clip holds too little for the latch-up rule: a window without a bulk or well contact of its own fails it. Its markers in the windows are set aside, and the rule is judged over the whole die instead, by its text: every part of every device active lies within 30 um of a contact of its kind (n devices: active with pselect outside nwell; p devices: active with nselect inside nwell). This is stricter than the deck's form, which lets a merged group of devices pass on one contact, and takes about 3 seconds for the slice and 30 for a top.
+
+``make check-drc-cover-bad`` (run in the same build) fails as it should on a copy of the slice's GDS with two M2 boxes 5 nm apart in window x1y0 and its tap cells west of 70 um taken out, judged against a copy of the slice's sign-off run that names the copy's digest: ``M2.S.1 in window x1y0`` and ``ACTIVE.LUP.1 in the whole die`` (284 um2 of device area farther than 30 um from a contact, on each kind); and it fails on a run folder without a report.
+
+Result on the release build (run cover-3b64079, ``make check-drc-cover`` with 4 decks side by side for each level, six levels at once): every window of every released level checked, and the check passes at each. "Kept" counts the windows whose clips held the same shapes as in cover-e45a795, so that those reports stood; the rest ran again, either because the earlier run had not reached them or because pin shapes add metal there.
+
+=============== ========= ========= ============ ============== ============ ==============
+level           sign-off  own check kept, rerun  stock markers  other        latch-up
+=============== ========= ========= ============ ============== ============ ==============
+``rre_slice``   50        30        30, 0        5,299          0            met
+``rre_slice_b`` 36        44        41, 3        9,153          0            met
+``rre_slice_c`` 36        44        41, 3        9,168          0            met
+``rre_top``     94        374       234, 140     374,065        0            met
+``rre_top_b``   94        374       231, 143     373,772        0            met
+``rre_top_c``   94        374       234, 140     373,848        0            met
+=============== ========= ========= ============ ============== ============ ==============
+
+Latch-up over each whole die: 0 um2 of device active farther than 30 um from a contact of its kind; the slice has 33,364 n and 36,340 p device actives on 1,306 contacts of each kind, the top 178,486 and 194,620 on 8,200. At the slices the stock markers lie in the sign-off slice run's rules and in ``GATE.ACTIVE.S.4`` (8 markers in windows x1y1, x4y0 and x4y1 at each stepping), a rule that the tops' sign-off runs list as stock and that the slice's own draws had not met. At the tops 261,848 of the stock markers are ``V6.M7.AUX.2``, the rule with most stock markers in sign-off's own run of the top too.
+
+What the check does not do: it does not judge the rules that sign-off counts as a stock block's, as sign-off does not; it judges latch-up in its own form, not the deck's; it runs no window that sign-off drew, but for the two control windows x5y8 and x9y8 of ``rre_top``; and its deck is the flow's, not sign-off's own copy, which was not read.

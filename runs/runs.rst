@@ -196,6 +196,23 @@ rel-53ce459      release 1.1's build from an empty folder, flow stages on 8  (th
                  and DEF of both levels equal release 1.0's byte for
                  byte, the SPEF but for its date; the slice's detailed
                  route took 2 h 47 min with the machine shared
+handoff-b4b59f8  ``make handoff`` and ``make check-handoff-bad`` on the      integration.rst
+                 release 1.1 build: the views of A, B and C at both levels
+                 pass the check; both bad copies fail as they should
+die-7a64bb7      the flow's DRC deck over each released level's whole GDS,   drc_windows.rst
+                 six side by side: all stopped in the latch-up rule, the
+                 slice's by the system at 10 GB, the rest by hand after 57
+                 minutes; the form is dropped
+cover-e45a795    the flow's deck on each window that sign-off's draws left,  drc_windows.rst
+                 on the release build: the three slices pass (44 windows
+                 each); the tops were stopped after 232 windows, their
+                 reports holding ``M5.S.2`` at the slice's pin joins
+seed6-e45a795    a seventh drc draw of A's slice (seed 6) on the release     drc_windows.rst
+                 build under signoff 1.6d: clean, 14 windows new to the
+                 release's draw, 50 of 80 together
+ci-99d2e49       ``.ci/run`` in a clean clone with an empty HOME passes in   (this table)
+                 13 min 45 s, with the DRC check of the release build
+                 running beside it
 ================ =========================================================== =====================================
 
 .. [14] ``make signoff`` in a clean clone; the same 24 passes and markers as pd-cd2a309, since the slice's files did not change (closure_third.rst).

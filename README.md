@@ -12,7 +12,7 @@ All three steppings are **signed off** at both levels: A and B in release 1.0, C
 
 C is a metal-only respin of B's slice that gives the sweep its read at `SWEEP_WAIT` 0 after 4 cycles a row, not 5 (the interface, C stepping). Its ECO (19 spare gates, 45 nets routed again, no cell moved) ran on B's final slice of release-a8b354a, and the `signoff` command, run from a checkout of 65e57a9 beside the locked limits, gave **SIGNOFF PASS** for `rre_slice_c` and `rre_top_c` (run `signoff-c-65e57a9`, runs/c_eco.rst). Flat timing of C and the layer compare of B against C pass, and `sweep_wait_zero` passes on C's RTL at both levels while A and B fail it as their listed erratum (tb/runs.md).
 
-**Release 1.1: every level signs off from a clean build, and the tag waits for the DRC coverage.** The build started from an empty build folder in a clean clone of 53ce459 beside the locked limits, with the pinned thread counts, and the clone was brought to 8e7e60f once A's stages had run (no flow, RTL or constraint file differs between the two). A's finals came out byte for byte as in release 1.0 at both levels, from the routed databases to the netlists and DEF, with the SPEF differing only in its date (run rel-53ce459). B's ECO did too, and C's came out byte for byte as in the development build of signoff-c-65e57a9. In that clone `make signoff SIGNOFF_FLAGS=--release` and `make signoff-b SIGNOFF_FLAGS=--release` ran, and the commands of `make signoff-c` with `--release` ran one by one, the layer compare beside the sign-off runs: **SIGNOFF PASS** with `--release` for `rre_slice`, `rre_top`, `rre_slice_b`, `rre_top_b`, `rre_slice_c` and `rre_top_c`, every own check, flat timing of A, B and C, and the layer compares of A against B and B against C passed, with every figure as in the table (run release-8e7e60f). The tag v1.1 is not set: sign-off's DRC has not checked every window of the released levels, which no practicable number of `--seed` draws achieves, and no own check stands in for the windows left yet (Open).
+**Release 1.1 (tag `v1.1`): every level signs off from a clean build, and an own check covers the DRC windows that sign-off's draw left.** The build started from an empty build folder in a clean clone of 53ce459 beside the locked limits, with the pinned thread counts, and the clone was brought to 8e7e60f once A's stages had run (no flow, RTL or constraint file differs between the two). A's finals came out byte for byte as in release 1.0 at both levels, from the routed databases to the netlists and DEF, with the SPEF differing only in its date (run rel-53ce459). B's ECO did too, and C's came out byte for byte as in the development build of signoff-c-65e57a9. In that clone `make signoff SIGNOFF_FLAGS=--release` and `make signoff-b SIGNOFF_FLAGS=--release` ran, and the commands of `make signoff-c` with `--release` ran one by one, the layer compare beside the sign-off runs: **SIGNOFF PASS** with `--release` for `rre_slice`, `rre_top`, `rre_slice_b`, `rre_top_b`, `rre_slice_c` and `rre_top_c`, every own check, flat timing of A, B and C, and the layer compares of A against B and B against C passed, with every figure as in the table (run release-8e7e60f). Sign-off's DRC checks a draw of each level's windows (36 of the slice's 80, 94 of the top's 468), and no practicable number of `--seed` draws reaches every window, so that item stays open as a `tool:` row in signoff/pending. The project's own check stands in for the windows left: `make check-drc-cover` ran the flow's KLayout deck on each of them, clipped with 1 um round it and with pin shapes counted as metal, at all six levels of the release build, and judged the latch-up rule over the whole die; no marker lies outside the rules that sign-off's own runs list as a stock block's, and latch-up is met (run cover-3b64079, runs/drc_windows.rst). The hand-off views of all three steppings were written and checked on the same build (run handoff-b4b59f8). The tag `v1.1` is set on the commit that lands these records, whose flow, RTL, constraint and sign-off configuration files are 8e7e60f's.
 
 A run is named by its kind and the commit whose files it was made from, and runs/runs.rst lists every run.
 
@@ -40,20 +40,21 @@ A run is named by its kind and the commit whose files it was made from, and runs
 | global-route overflow | none | 0 | 0 | - | - | - | - | pd-d2398d9 |
 | routing | no marker | 0 (24 router passes) | 0 (8 router passes) | 0 (4 ECO router passes) | 0 | 0 (5 ECO router passes) | 0 | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
 | DRC | no class beyond a stock block's | clean | clean | clean | clean | clean | clean | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
+| DRC of the windows that sign-off's draws left (own check standing in for an open sign-off item) | every window checked, no rule beyond a stock block's; latch-up over the whole die | the 30 of 80 windows that two draws left, no marker outside the stock rules; latch-up met | the 374 of 468 windows that the release's draw left, no marker outside the stock rules; latch-up met | the 44 of 80 that the release's draw left, the same | the 374 of 468, the same | the 44 of 80, the same | the 374 of 468, the same | cover-3b64079; seed6-e45a795 |
 | LVS (traced, the kit has no deck) | clean | clean | clean | clean | clean | clean | clean | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
 | antennas | clean | the kit has no antenna rules | the kit has no antenna rules | the kit has no antenna rules | the kit has no antenna rules | the kit has no antenna rules | the kit has no antenna rules | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
 | port buffers | a buffer at every port | pass | pass | pass | pass | pass | pass | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
 | clock tree | slew at most 60 ps at TT; port registers within 62.5 ps of the mean | slew 56.7 ps, latency 246 ps, skew 72 ps | slew 25.5 ps, latency 399 ps, port registers within 30.7 ps | slew 56.8 ps, latency 246 ps, skew 72 ps | as A | slew 56.8 ps, latency 246 ps, skew 73 ps | as A | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
 | spares | a later stepping starts from the map | 322 free | 588 free | 238 free; the covered logic no longer has a free NAND2, NOR2, inverter, AOI22 and OAI22 within 15 um everywhere | 588 free | 219 free; the covered logic up to 45.6, 49.3 and 56.7 um from a free NAND2, NOR2 and inverter, 16.3 um from an XNOR2 | 588 free | make spare-map on the build of signoff-b-94c2262 (doc/rre_slice_spares.csv, doc/rre_top_spares.csv); make spare-map SPARE_MAP_STEPPING=c on the build of signoff-c-65e57a9 |
 
-Closed: the specification, the protocol models, the reference model, the RTL of every unit, both testbenches with every review case and bench runs that write each setting in mid-traffic, the constraints of both modes (the shift mode times `scan_en` against the tester's budgets), scan chains and their shift simulation, spares, both clock trees, routing to no marker at both levels, and sign-off of both levels from a clean checkout (runs/closure_third.rst). The B stepping: its RTL as patches on A's, its benches, the ECO as scripted stages (cones proved by SAT, 49 gates on 84 spares, the touched nets rerouted by the whole slice's router to no marker), sign-off of both B levels, the layer compare and the spare maps after B (runs/b_eco.rst). The hand-off views of both steppings at both levels, with their check passing on each and failing on a copy that lacks a view (handoff-94c2262), and now reading both modes at every corner (handoff-196c13c), and the integration notes (doc/integration.rst). The C stepping: its patch, the interface's C section, the reference model and both benches with `+stepping=c`, its reach in B's slice (runs/c_reach.rst), the ECO as the same scripted stages with the base stepping as a parameter, sign-off of both C levels, flat timing of C, the layer compare of B against C and the spare maps after C (runs/c_eco.rst). The trace of the top's layer-compare counts and a compare of the top without its slices (runs/compare_trace.rst). Thread counts pinned per stage, and the ECO's stages rerun on content like the flow's. CI passes in a clean clone with an empty HOME in 17 minutes 29 seconds (ci-a3af164), with the release build and C's sign-off running beside it.
+Closed: the specification, the protocol models, the reference model, the RTL of every unit, both testbenches with every review case and bench runs that write each setting in mid-traffic, the constraints of both modes (the shift mode times `scan_en` against the tester's budgets), scan chains and their shift simulation, spares, both clock trees, routing to no marker at both levels, and sign-off of both levels from a clean checkout (runs/closure_third.rst). The B stepping: its RTL as patches on A's, its benches, the ECO as scripted stages (cones proved by SAT, 49 gates on 84 spares, the touched nets rerouted by the whole slice's router to no marker), sign-off of both B levels, the layer compare and the spare maps after B (runs/b_eco.rst). The hand-off views of both steppings at both levels, with their check passing on each and failing on a copy that lacks a view (handoff-94c2262), and now reading both modes at every corner (handoff-196c13c), and those of all three steppings on the release 1.1 build (handoff-b4b59f8), and the integration notes (doc/integration.rst). The C stepping: its patch, the interface's C section, the reference model and both benches with `+stepping=c`, its reach in B's slice (runs/c_reach.rst), the ECO as the same scripted stages with the base stepping as a parameter, sign-off of both C levels, flat timing of C, the layer compare of B against C and the spare maps after C (runs/c_eco.rst). The trace of the top's layer-compare counts and a compare of the top without its slices (runs/compare_trace.rst). Thread counts pinned per stage, and the ECO's stages rerun on content like the flow's. CI passes in a clean clone with an empty HOME in 13 minutes 45 seconds (ci-99d2e49), with the DRC check of the release build running beside it.
 
 **Release 1.0** is tagged `v1.0` on a8b354a. A fresh clone of that commit, beside the locked limits so that the lock was compared, ran `make signoff SIGNOFF_FLAGS=--release` and `make signoff-b SIGNOFF_FLAGS=--release`, which run `signoff run --release` on all four levels: **SIGNOFF PASS** for `rre_slice`, `rre_top`, `rre_slice_b` and `rre_top_b`, and every own check, flat timing of both steppings and the layer compare passed (run `release-a8b354a`). Its build folder held the levels of signoff-6aa15d5, whose stage signatures matched; B's ECO was built again from its patches and came out byte for byte as in signoff-b-94c2262. Every figure in the table below is the same in the release run.
 
 Open:
 
-- Release 1.1's tag, which waits for the DRC coverage below; C's hand-off views were not written on the release build.
-- Sign-off's DRC checks a draw of windows in each run, and no practicable number of `--seed` draws covers every window: six slice draws reached 64 of 80 windows and two top draws 125 of 468, and the windows over the SRAMs and fill are drawn in under 4% of draws (runs/drc_windows.rst). This stands in signoff/pending as a `tool:` row. Every draw so far was clean, and no own check covers the windows left.
+- Sign-off's DRC checks a draw of windows in each run, and no practicable number of `--seed` draws covers every window: six slice draws reached 64 of 80 windows and two top draws 125 of 468, and the windows over the SRAMs and fill are drawn in under 4% of draws (runs/drc_windows.rst); a seventh slice draw on the release build under signoff 1.6d drew the same way (seed6-e45a795). This stays in signoff/pending as a `tool:` row, and the `signoff` command notes that nothing fails under it, since its drc passes on the windows it draws. The own check `make check-drc-cover` stands in for the windows left and passes at all six levels; it does not judge the rules that sign-off counts as a stock block's, and it judges latch-up by the rule's text over the whole die, since the flow's deck can't run that rule over a die (design review LT25).
+- A block's pins are in its GDS on the pin datatype alone. At the top all 1,580 M4 pin shapes of the four slices and 38 of their 180 M5 pin shapes join the top's wire to the slice's only through the pin shape. Sign-off's drc and lvs pass these joins, and a mask must take each metal's pin datatype with its drawing one (design review LT26, doc/integration.rst). Streaming the pins on the drawing datatype as well would need all six levels signed off again, and is not done.
 - The ECO's repair with delay cells stays off at the top, because its router stops with DRT-1231 on two scan pins; the top meets hold without it (+3.7 ps at FF).
 - After C the slice has 219 of its 322 spares, but none of the NAND2, NOR2 and inverters of its west half: its covered logic is up to 56.7 um from a free inverter, and the sweep up to 57.8 um (runs/c_reach.rst). A later stepping there has to use stand-ins, as C did.
 - The top's GDS holds the slice's kit cells and via cells twice over, as identical copies (runs/compare_trace.rst).
@@ -82,6 +83,7 @@ Thread counts are pinned in `flow/settings/platform.mk`, since the detailed rout
 | further check | what it does |
 |---|---|
 | `make check-drc-windows-LEVEL` | the windows of the die that sign-off's DRC has checked, over the level's own run and its further `--seed` draws (runs/drc_windows.rst) |
+| `make check-drc-cover` | the flow's DRC deck on every window that sign-off's draws left, at all six levels, and the latch-up rule over each whole die; a release runs it after the sign-off runs. `make check-drc-cover-bad` shows it fail |
 | `make reach-slice-c`, `make patch-timing-c` | a stepping's cones in the previous stepping's routed slice: the nets they read, the spares in reach, and the patch's timing before routing |
 | `make spare-map SPARE_MAP_STEPPING=c` | the spare maps in doc/ after the C stepping |
 
@@ -96,7 +98,7 @@ Thread counts are pinned in `flow/settings/platform.mk`, since the detailed rout
 | murphi/ | the message and pipeline models |
 | constraints/ | SDC by level and mode |
 | flow/ | Yosys and OpenROAD stages, OpenDB scripts for floorplan, pins, macros, scan and spares |
-| checks/ | the project's own checks: floorplan and scan targets, placement gate, spare distance, scan shift, SLVT share, IR split, flat timing, the layer compare and the DRC windows that sign-off's draws have covered |
+| checks/ | the project's own checks: floorplan and scan targets, placement gate, spare distance, scan shift, SLVT share, IR split, flat timing, the layer compare, the DRC windows that sign-off's draws have covered and the DRC of those they left |
 | signoff/, designs/ | sign-off configurations with the specification's limits, and design descriptions |
 | doc/ | the specification and the review |
 | runs/ | the table of runs, records of the runs that decided something, and layout pictures |
