@@ -84,21 +84,42 @@ ci: pytest lint xcheck
 # every level from a clean checkout to GDS, the signoff command, then the project's own checks
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures)
 SIGNOFF_FLAGS ?=
+
+# One signoff run a level. Each level's run goes as soon as its layout is
+# built, so that with -j the steppings' runs go side by side. A top's run
+# reads its slice's run, so it waits for it. The verdict's exit code is kept
+# and judged by the target that asks for the run, so that a failed run
+# stops nothing else.
+SIGNOFF_LEVELS := rre_slice rre_top rre_slice_b rre_top_b rre_slice_c rre_top_c
+.PHONY: $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
+signoff-run-rre_slice: final-slice
+signoff-run-rre_top: final-top signoff-run-rre_slice
+signoff-run-rre_slice_b: eco-slice-b
+signoff-run-rre_top_b: eco-top-b signoff-run-rre_slice_b
+signoff-run-rre_slice_c: eco-slice-c
+signoff-run-rre_top_c: eco-top-c signoff-run-rre_slice_c
+$(addprefix signoff-run-,$(SIGNOFF_LEVELS)): signoff-run-%:
+	@mkdir -p $(BUILD)/signoff
+	@echo "== signoff $*"
+	@$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$*.log 2>&1; echo $$? > $(BUILD)/signoff/$*.rc
+	@grep "SIGNOFF" $(BUILD)/signoff/$*.log | tail -n 1
+signoff_verdicts = for level in $(1); do \
+	  test "$$(cat $(BUILD)/signoff/$$level.rc 2>/dev/null)" = 0 || { echo "signoff run of $$level failed"; status=1; }; \
+	done
+
 # Every step runs whatever an earlier one found, and the target fails if any did.
-signoff: final-slice final-top
+signoff: signoff-run-rre_slice signoff-run-rre_top
 	status=0; \
-	$(SIGNOFF) run signoff/rre_slice.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/rre_top.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(call signoff_verdicts,rre_slice rre_top); \
 	$(MAKE) -k check-own check-own-bad check-spares-slice check-spares-top check-floorplan-slice || status=1; \
 	exit $$status
 
 # The B stepping on A's final layout: the ECO at both levels, the signoff
 # command on each, flat timing and the layer compare of A against B
 .PHONY: signoff-b
-signoff-b: final-slice final-top eco-slice-b eco-top-b
+signoff-b: signoff-run-rre_slice_b signoff-run-rre_top_b
 	status=0; \
-	$(SIGNOFF) run signoff/rre_slice_b.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/rre_top_b.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(call signoff_verdicts,rre_slice_b rre_top_b); \
 	$(MAKE) -k check-flat-timing-b compare compare-bad || status=1; \
 	exit $$status
 
@@ -106,11 +127,24 @@ signoff-b: final-slice final-top eco-slice-b eco-top-b
 # levels, the signoff command on each, flat timing and the layer compare of
 # B against C
 .PHONY: signoff-c
-signoff-c: final-slice final-top eco-slice-b eco-top-b eco-slice-c eco-top-c
+signoff-c: signoff-run-rre_slice_c signoff-run-rre_top_c
 	status=0; \
-	$(SIGNOFF) run signoff/rre_slice_c.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/rre_top_c.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(call signoff_verdicts,rre_slice_c rre_top_c); \
 	$(MAKE) -k check-flat-timing-c compare-c compare-c-bad || status=1; \
 	exit $$status
 
 include checks/handoff.mk
+include checks/mask.mk
+
+# A release from a clean checkout: every level and stepping with the release
+# bars, the DRC of the windows that sign-off's draws leave, the GDS as a mask
+# reads it against release 1.1's, and the hand-off views. With -j the
+# steppings build and sign off side by side; the checks after them need
+# every level's run.
+RELEASE_CHECKS := check-drc-cover check-drc-joins check-pins check-pins-bad compare-1.1 check-digests handoff check-handoff-bad
+.PHONY: release
+release:
+	status=0; \
+	$(MAKE) -k signoff signoff-b signoff-c SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) -k $(RELEASE_CHECKS) || status=1; \
+	exit $$status

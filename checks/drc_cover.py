@@ -9,7 +9,9 @@
 # windows left. SIGNOFF_RUN is the level's own sign-off run, passed, on the
 # same GDS; it and the further RUNs (--seed draws) give the windows already
 # checked. Each window left is clipped from the GDS with a margin, made flat,
-# with pin shapes counted as metal, and run through the deck alone. A marker that touches the window counts;
+# without the pin datatype, as a mask is made, and run through the deck
+# alone; a clip with the same shapes as one already run, at this level or
+# another, takes that run's report. A marker that touches the window counts;
 # one that lies wholly in the margin belongs to a neighbouring window, and
 # the clip's cut edges make markers there. A counted marker passes only in
 # a stock rule, one that the level's sign-off run or another passed run of
@@ -26,12 +28,17 @@
 # and was stopped by the system, so the whole deck can't run over the die
 # either (runs/drc_windows.rst).
 import argparse
+import collections
 import concurrent.futures
 import hashlib
 import json
+import os
 import re
+import shutil
 import subprocess
 import sys
+import threading
+import time
 import xml.etree.ElementTree as ElementTree
 from collections import Counter
 from pathlib import Path
@@ -150,34 +157,32 @@ MARGIN_UM = 1.0
 PIN_DATATYPE = 251
 
 
-def same_layout(path, layout):
-    """Whether the clip at path holds the same shapes as layout, layer by layer."""
-    try:
-        old = db.Layout()
-        old.read(str(path))
-    except RuntimeError:
-        return False
-    if len(old.top_cells()) != 1 or old.top_cells()[0].name != layout.top_cells()[0].name:
-        return False
-    infos = {str(old.get_info(index)) for index in old.layer_indexes()} | \
-            {str(layout.get_info(index)) for index in layout.layer_indexes()}
-    for name in infos:
-        info = db.LayerInfo.from_string(name)
-        mine = db.Region(old.top_cells()[0].shapes(old.layer(info)))
-        theirs = db.Region(layout.top_cells()[0].shapes(layout.layer(info)))
-        if not (mine ^ theirs).is_empty():
-            return False
-    return True
+def content_key(layout, deck_digest):
+    """SHA-256 of a flat clip's shapes, layer by layer, and of the deck, so
+    that a clip of another level or stepping with the same shapes in the
+    same places takes the same deck report."""
+    digest = hashlib.sha256(deck_digest.encode())
+    top = layout.top_cells()[0]
+    digest.update(top.name.encode())
+    for index in sorted(layout.layer_indexes(), key=lambda item: (layout.get_info(item).layer,
+                                                                  layout.get_info(item).datatype)):
+        info = layout.get_info(index)
+        shapes = sorted(str(shape.text) if shape.is_text() else str(shape.polygon)
+                        for shape in top.shapes(index).each())
+        if shapes:
+            digest.update(f"{info.layer}/{info.datatype}:{len(shapes)}\n".encode())
+            digest.update("\n".join(shapes).encode())
+    return digest.hexdigest()
 
 
-def clip_windows(gds, die, windows, work):
-    """One flat GDS a window, named as the level's top cell, with pin shapes
-    counted as metal; and whether a clip left from an earlier run holds the
-    same shapes, so that its deck report stands."""
+def clip_windows(gds, die, windows, work, deck_digest):
+    """One flat GDS a window, named as the level's top cell, with the pin
+    datatype left out, since a mask is made from the drawing datatypes;
+    and the content key of each."""
     layout = db.Layout()
     layout.read(str(gds))
     top = layout.cell(die.name)
-    paths, kept = {}, set()
+    paths, keys = {}, {}
     for column, row in windows:
         x = die.box.left + column * die.width
         y = die.box.bottom + row * die.height
@@ -189,22 +194,51 @@ def clip_windows(gds, die, windows, work):
         target = single.create_cell(die.name)
         for index in layout.layer_indexes():
             info = layout.get_info(index)
-            target.shapes(single.layer(info)).insert(clipped.shapes(index))
-            # A block's pins are streamed on the pin datatype alone, and the
-            # deck reads the drawing one: a wire of the top then ends short
-            # of the slice's wire, joined only by the slice's pin shape.
-            if info.datatype == PIN_DATATYPE:
-                target.shapes(single.layer(info.layer, 0)).insert(clipped.shapes(index))
+            if info.datatype != PIN_DATATYPE:
+                target.shapes(single.layer(info)).insert(clipped.shapes(index))
         path = work / f"{die.label(column, row)}.gds"
-        report = path.with_suffix(".lyrdb")
-        if report.exists() and path.exists() and same_layout(path, single):
-            kept.add((column, row))
-        else:
-            report.unlink(missing_ok=True)
-            single.write(str(path))
+        single.write(str(path))
         paths[(column, row)] = path
+        keys[(column, row)] = content_key(single, deck_digest)
         layout.delete_cell(clipped.cell_index())
-    return paths, kept
+    return paths, keys
+
+
+class Store:
+    """Deck reports by content key, shared by every level's run. A key that
+    another run is working on is taken up again after the rest, so levels
+    that run side by side do not run the same clip twice."""
+
+    def __init__(self, folder):
+        self.folder = folder
+        folder.mkdir(parents=True, exist_ok=True)
+
+    def report(self, key):
+        return self.folder / f"{key}.lyrdb"
+
+    def claim(self, key):
+        lock = self.folder / f"{key}.lock"
+        try:
+            with open(lock, "x") as stream:
+                stream.write(f"{os.getpid()}\n")
+            return True
+        except FileExistsError:
+            try:
+                owner = int(lock.read_text().split()[0])
+                os.kill(owner, 0)
+            except (OSError, ValueError, IndexError):
+                lock.unlink(missing_ok=True)
+                return self.claim(key)
+            return False
+
+    def keep(self, key, report):
+        stored = self.report(key)
+        shutil.copyfile(report, stored.with_suffix(".new"))
+        os.replace(stored.with_suffix(".new"), stored)
+        (self.folder / f"{key}.lock").unlink(missing_ok=True)
+
+    def release(self, key):
+        (self.folder / f"{key}.lock").unlink(missing_ok=True)
 
 
 LATCH_UP = "ACTIVE.LUP.1"
@@ -252,6 +286,8 @@ def main():
     parser.add_argument("--deck", required=True, help="the flow's KLayout deck")
     parser.add_argument("--work", required=True, help="folder for the clips and their reports, emptied of them first")
     parser.add_argument("--jobs", type=int, default=4, help="decks run side by side")
+    parser.add_argument("--store", help="folder of deck reports by content key, shared by the levels' runs "
+                        "(default: a folder in --work)")
     parser.add_argument("--windows", help="these windows (xCyR, with commas) in place of those left, for a bad input")
     parser.add_argument("--stock-from", action="append", default=[],
                         help="another passed sign-off run, of any level, whose stock markers' rules count as stock")
@@ -263,7 +299,8 @@ def main():
     work = Path(args.work)
     try:
         die = Die(args.gds)
-        top, stock = signoff_run(Path(args.signoff), args.gds)
+        # Named windows claim no coverage, so the run may judge another GDS of the level.
+        top, stock = signoff_run(Path(args.signoff), None if args.windows else args.gds)
         if top != die.name:
             raise CoverError(f"{args.signoff} judged {top}, the GDS's top cell is {die.name}")
         # Sign-off lists a marker as stock only in a rule that stock blocks break
@@ -293,30 +330,61 @@ def main():
         for rule in sorted(others):
             print(f"drc_cover: stock rule {rule} from the sign-off runs of {', '.join(sorted(set(others[rule])))}")
         work.mkdir(parents=True, exist_ok=True)
-        # A window's report from an earlier run stands when its clip holds the
-        # same shapes and the deck is the same; everything else is run again.
-        deck_digest = sha256(args.deck)
-        stamp = work / "deck.sha256"
-        if not stamp.exists() or stamp.read_text().strip() != deck_digest:
-            for stale in list(work.glob("x*y*.*")):
-                stale.unlink()
-        stamp.write_text(deck_digest + "\n")
-        wanted = {die.label(*window) for window in left}
         for stale in list(work.glob("x*y*.*")):
-            if stale.name.split(".")[0] not in wanted:
-                stale.unlink()
+            stale.unlink()
+        store = Store(Path(args.store) if args.store else work / "store")
+        deck_digest = sha256(args.deck)
         latch = latch_up(args.gds)
-        clips, kept = clip_windows(args.gds, die, left, work)
-        print(f"drc_cover: {len(kept)} windows keep their reports from an earlier run on the same shapes, "
-              f"{len(clips) - len(kept)} run through the deck")
+        clips, keys = clip_windows(args.gds, die, left, work, deck_digest)
+        stored = [window for window in clips if store.report(keys[window]).exists()]
+        print(f"drc_cover: {len(stored)} windows have a deck report on the same shapes in {store.folder}, "
+              f"{len(clips) - len(stored)} go to the deck unless a run beside this one reports them first")
 
-        def deck(window):
-            if window in kept:
-                return clips[window].with_suffix(".lyrdb")
-            return run_deck(args.deck, clips[window])
+        queue = collections.deque(clips)
+        guard = threading.Lock()
+        reports = {}
+        ran = Counter()
+
+        def work_through():
+            while True:
+                with guard:
+                    if not queue:
+                        return
+                    window = queue.popleft()
+                key = keys[window]
+                report = clips[window].with_suffix(".lyrdb")
+                if store.report(key).exists():
+                    shutil.copyfile(store.report(key), report)
+                    reports[window] = report
+                    with guard:
+                        ran["stored"] += 1
+                    continue
+                if not store.claim(key):
+                    with guard:
+                        queue.append(window)
+                        ran["deferred"] += 1
+                        wait = ran["deferred"] > len(queue)
+                    if wait:
+                        time.sleep(2)
+                    continue
+                with guard:
+                    ran["deferred"] = 0
+                try:
+                    run_deck(args.deck, clips[window])
+                    markers(report)
+                except CoverError:
+                    store.release(key)
+                    raise
+                store.keep(key, report)
+                reports[window] = report
+                with guard:
+                    ran["deck"] += 1
 
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-            reports = dict(zip(clips, pool.map(deck, clips)))
+            for future in [pool.submit(work_through) for _ in range(args.jobs)]:
+                future.result()
+        print(f"drc_cover: {ran['deck']} windows run through the deck here, {ran['stored']} reports taken "
+              f"from the store")
     except (CoverError, WindowError) as error:
         print(f"drc_cover: FAIL {error}")
         return 2

@@ -23,6 +23,8 @@ INTERCONNECT = re.compile(r"M[1-9]|V[1-9]")
 # on the first free number. Both belong to the floorplan.
 FLOORPLAN = {(235, 0): "DIEAREA", (31, 0): "placement blockage"}
 
+PIN_DATATYPE = 251
+
 
 class CompareError(Exception):
     pass
@@ -162,6 +164,8 @@ def compare(args):
     store = db.DeepShapeStore()
     store.threads = args.threads
     rows = []
+    pin_rows = []
+    not_pins = []
     for key in sorted(keys, key=lambda item: (classes[item][1] != "front-end", item)):
         label, group = classes[key]
         index_a = layout_a.find_layer(*key)
@@ -172,20 +176,33 @@ def compare(args):
         texts_a = texts(top_a, index_a)
         texts_b = texts(top_b, index_b)
         removed = added = 0
-        if shapes_differ:
+        counts = ""
+        if shapes_differ or args.pins_to_drawing:
             flat_a = region(layout_a, top_a, index_a)
             flat_b = region(layout_b, top_b, index_b)
             flat_a.merged_semantics = False
             flat_b.merged_semantics = False
             removed = flat_a.not_in(flat_b).count()
-            added = flat_b.not_in(flat_a).count()
-            if removed + added == 0:
+            added_shapes = flat_b.not_in(flat_a)
+            added = added_shapes.count()
+            if shapes_differ and removed + added == 0:
                 raise CompareError(f"{label} differs in area but no shape differs")
+            if args.pins_to_drawing:
+                counts = f", {flat_a.count()} and {flat_b.count()} shapes flat"
+                extra = added
+                if added and key[1] == 0:
+                    pins = region(layout_b, top_b, layout_b.find_layer(key[0], PIN_DATATYPE))
+                    pins.merged_semantics = False
+                    extra = added_shapes.not_in(pins).count()
+                if extra or removed:
+                    not_pins.append((label, key, removed, extra))
+                elif added:
+                    pin_rows.append((label, key, added))
         removed += len(texts_a - texts_b)
         added += len(texts_b - texts_a)
         rows.append((label, key, group, removed, added))
         print(f"  {label:22} {key[0]:3}/{key[1]:<3} {group:12} "
-              f"{'same' if removed + added == 0 else f'{removed} removed, {added} added'}", flush=True)
+              f"{'same' if removed + added == 0 else f'{removed} removed, {added} added'}{counts}", flush=True)
 
     cells_a = layout_free_cells(layout_a, top_a)
     cells_b = layout_free_cells(layout_b, top_b)
@@ -197,23 +214,35 @@ def compare(args):
         if places_a != places_b:
             moved_cells.append(name)
 
-    # With cells left out, what remains must match on every layer.
+    # With cells left out, what remains must match on every layer, but for
+    # pin shapes put on the drawing datatype where those are allowed.
     front = [row for row in rows if row[2] == "front-end" and row[3] + row[4]]
     metal = [row for row in rows if row[2] == "interconnect" and row[3] + row[4]]
+    if args.pins_to_drawing:
+        for label, key, added in pin_rows:
+            print(f"gds_compare: {label} {key[0]}/{key[1]}: {added} shapes added, each a pin shape of {second}")
+        for label, key, removed, extra in not_pins:
+            print(f"gds_compare: FAIL interconnect {label} {key[0]}/{key[1]}: {removed} shapes removed, "
+                  f"{extra} added that are no pin shape of {second}")
+        explained = {(label, key) for label, key, _ in pin_rows}
+        metal = [row for row in metal if (row[0], row[1]) not in explained]
     outside = " outside " + ", ".join(args.leave_out) if args.leave_out else ""
     print(f"gds_compare: {len(rows)} layers{outside} in {time.time() - start:.0f} s, "
           f"{len(front)} front-end and {len(metal)} interconnect layers differ")
     for label, key, _, removed, added in metal:
-        print(f"gds_compare: {'FAIL ' if args.leave_out else ''}interconnect {label} {key[0]}/{key[1]}: "
+        print(f"gds_compare: {'FAIL ' if args.leave_out or args.pins_to_drawing else ''}interconnect {label} {key[0]}/{key[1]}: "
               f"{removed + added} shapes changed ({removed} removed, {added} added)")
     for label, key, _, removed, added in front:
         print(f"gds_compare: FAIL front-end {label} {key[0]}/{key[1]}: {removed + added} shapes changed "
               f"({removed} removed, {added} added)")
     for name in moved_blocks + moved_cells:
         print(f"gds_compare: FAIL {name} instances are not where they were")
-    if front or moved_cells or moved_blocks or (args.leave_out and metal):
+    if front or moved_cells or moved_blocks or not_pins or ((args.leave_out or args.pins_to_drawing) and metal):
         return 1
-    if args.leave_out:
+    if args.pins_to_drawing:
+        print(f"gds_compare: PASS no layer differs{outside} but for {len(pin_rows)} metals' pin shapes "
+              f"on their drawing datatype in {second}")
+    elif args.leave_out:
         print(f"gds_compare: PASS no layer differs{outside}")
     else:
         print("gds_compare: PASS no front-end layer differs")
@@ -227,6 +256,8 @@ def main():
     parser.add_argument("--names", default="A,B", help="the two steppings, as the report calls them")
     parser.add_argument("--leave-out", action="append", default=[], metavar="CELL",
                         help="compare without the instances of CELL, which must stand in the same places")
+    parser.add_argument("--pins-to-drawing", action="store_true",
+                        help="allow shapes added on a metal's drawing datatype that are pin shapes of the second")
     parser.add_argument("a")
     parser.add_argument("b")
     args = parser.parse_args()

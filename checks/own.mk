@@ -133,12 +133,13 @@ check-drc-windows-bad: checks/drc_windows.py checks/drc_windows_break.py
 DRC_DECK := $(PLATFORM_DIR)/drc/asap7.lydrc
 DRC_COVER_LEVELS := rre_slice rre_top rre_slice_b rre_top_b rre_slice_c rre_top_c
 DRC_COVER_DIR := $(CHECKS_DIR)/drc_cover
-DRC_COVER_JOBS ?= 12
+DRC_COVER_JOBS ?= 5
 .PHONY: check-drc-cover check-drc-cover-bad $(addprefix check-drc-cover-,$(DRC_COVER_LEVELS))
 check-drc-cover: $(addprefix check-drc-cover-,$(DRC_COVER_LEVELS))
 $(addprefix check-drc-cover-,$(DRC_COVER_LEVELS)): check-drc-cover-%: checks/drc_cover.py checks/drc_windows.py
 	@mkdir -p $(DRC_COVER_DIR)
 	$(PYTHON_KLAYOUT) checks/drc_cover.py --deck $(DRC_DECK) --work $(DRC_COVER_DIR)/$* --jobs $(DRC_COVER_JOBS) \
+	  --store $(DRC_COVER_DIR)/store \
 	  $(foreach level,$(filter-out $*,$(DRC_COVER_LEVELS)),--stock-from $(BUILD)/signoff/$(level)) \
 	  $(BUILD)/$*/12_final.gds $(BUILD)/signoff/$* \
 	  $(sort $(wildcard $(BUILD)/signoff/drc-$(patsubst rre_%,%,$*)-s*)) > $(DRC_COVER_DIR)/$*.txt 2>&1 \
@@ -167,3 +168,4 @@ check-drc-cover-bad: checks/drc_cover.py checks/drc_cover_break.py
 	  echo "drc_cover passed without a sign-off run"; exit 1; fi
 	grep "FAIL cannot read" $(DRC_COVER_BAD)/empty.txt
 	echo "drc_cover fails on both bad inputs as it should"
+

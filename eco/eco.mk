@@ -180,16 +180,6 @@ $$(ECO_$(1)_DIR)/12_final.odb: $$(ECO_$(1)_DIR)/12_final.sig
 	@grep "^eco:" $$(ECO_$(1)_DIR)/logs/12_final.log
 $$(ECO_$(1)_DIR)/12_final.def $$(ECO_$(1)_DIR)/12_final.v $$(ECO_$(1)_DIR)/12_final.spef: $$(ECO_$(1)_DIR)/12_final.odb
 
-$$(ECO_$(1)_DIR)/12_final_gds.sig: $$(ECO_$(1)_DIR)/12_final.def flow/stream_gds.py FORCE
-	$$(call signature,)
-$$(ECO_$(1)_DIR)/12_final.gds: $$(ECO_$(1)_DIR)/12_final_gds.sig
-	@echo "== rre_slice_$(1) gds"
-	@klayout -zz -rd def_file=$$(ECO_$(1)_DIR)/12_final.def -rd gds_file=$$@ -rd design=rre_slice \
-	  -rd tech_file=$$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$$(abspath $$(TECH_LEF) $$(CELL_LEFS) $$(rre_slice_MACRO_LEFS))" \
-	  -rd gds_files="$$(abspath $$(CELL_GDS) $$(rre_slice_MACRO_GDS))" \
-	  -rd allow_empty="$$(GDS_ALLOW_EMPTY)" -r flow/stream_gds.py > $$(ECO_$(1)_DIR)/logs/12_final_gds.log 2>&1 \
-	  || { tail -n 30 $$(ECO_$(1)_DIR)/logs/12_final_gds.log; rm -f $$@; exit 1; }
-
 eco-slice-$(1): $$(ECO_$(1)_DIR)/12_final.gds $$(ECO_$(1)_DIR)/eco_spares.csv
 
 # Slice views for the top, one session a corner as for A. The LEF must be A's.
@@ -224,19 +214,13 @@ $$(foreach kind,odb def v spef,$$(TOP_$(1)_DIR)/12_final.$$(kind)): $$(TOP_$(1)_
 	@mkdir -p $$(TOP_$(1)_DIR)/logs
 	@cp $$< $$@
 
-$$(TOP_$(1)_DIR)/12_final_gds.sig: $$(TOP_$(1)_DIR)/12_final.def $$(ECO_$(1)_DIR)/12_final.gds flow/stream_gds.py FORCE
-	$$(call signature,)
-$$(TOP_$(1)_DIR)/12_final.gds: $$(TOP_$(1)_DIR)/12_final_gds.sig
-	@echo "== rre_top_$(1) gds"
-	@klayout -zz -rd def_file=$$(TOP_$(1)_DIR)/12_final.def -rd gds_file=$$@ -rd design=rre_top \
-	  -rd tech_file=$$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$$(abspath $$(TECH_LEF) $$(CELL_LEFS) $$(rre_top_MACRO_LEFS))" \
-	  -rd gds_files="$$(abspath $$(CELL_GDS) $$(ECO_$(1)_DIR)/12_final.gds)" \
-	  -rd allow_empty="$$(GDS_ALLOW_EMPTY)" -r flow/stream_gds.py > $$(TOP_$(1)_DIR)/logs/12_final_gds.log 2>&1 \
-	  || { tail -n 30 $$(TOP_$(1)_DIR)/logs/12_final_gds.log; rm -f $$@; exit 1; }
-
 eco-top-$(1): $$(TOP_$(1)_DIR)/1_synth.v $$(foreach kind,odb def v spef gds,$$(TOP_$(1)_DIR)/12_final.$$(kind)) $$(ECO_$(1)_DIR)/abstract/rre_slice.lef
 endef
 $(foreach stepping,$(ECO_STEPPINGS),$(eval $(call eco_rules,$(stepping),$(ECO_FROM_$(stepping)))))
+
+# GDS of each stepping's levels, the top with that stepping's slices
+$(foreach stepping,$(ECO_STEPPINGS),$(eval $(call stream_rules,$(call level_dir,rre_slice,$(stepping))/12_final.gds,$(call level_dir,rre_slice,$(stepping))/12_final.def,rre_slice,$(rre_slice_MACRO_LEFS),$(rre_slice_MACRO_GDS),flow/stream_gds.py)))
+$(foreach stepping,$(ECO_STEPPINGS),$(eval $(call stream_rules,$(call level_dir,rre_top,$(stepping))/12_final.gds,$(call level_dir,rre_top,$(stepping))/12_final.def,rre_top,$(rre_top_MACRO_LEFS),$(call level_dir,rre_slice,$(stepping))/12_final.gds,flow/stream_gds.py)))
 
 # A's top database files come from its final stage.
 $(foreach kind,def v spef,$(BUILD)/rre_top/12_final.$(kind)): $(BUILD)/rre_top/12_final.odb

@@ -93,13 +93,21 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),12_final,flow/final
 $(foreach level,$(LEVELS),$(BUILD)/$(level)/12_eco_swaps.txt): %_swaps.txt: %.odb
 
 # GDS from the final DEF, with the kit's cells and each level's macros merged in
-$(BUILD)/%/12_final.gds: $(BUILD)/%/12_final.odb flow/stream_gds.py
-	@echo "== $* gds"
-	@klayout -zz -rd def_file=$(BUILD)/$*/12_final.def -rd gds_file=$@ -rd design=$* \
-	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $($*_MACRO_LEFS))" -rd gds_files="$(abspath $(CELL_GDS) $($*_MACRO_GDS))" \
-	  -rd allow_empty="$(GDS_ALLOW_EMPTY)" -r flow/stream_gds.py > $(BUILD)/$*/logs/12_final_gds.log 2>&1 \
-	  || { tail -n 30 $(BUILD)/$*/logs/12_final_gds.log; rm -f $@; exit 1; }
-$(BUILD)/rre_top/12_final.gds: $(rre_top_MACRO_GDS)
+# $(1) GDS, $(2) DEF, $(3) design, $(4) LEF files, $(5) GDS files besides the kit's, $(6) stream script
+define stream_rules
+$(1:.gds=_gds.sig): $(2) $(6) $(5) FORCE
+	$$(call signature,)
+$(1): $(1:.gds=_gds.sig)
+	@mkdir -p $(dir $(1))logs
+	@echo "== $(3) gds $(1)"
+	@klayout -zz -rd def_file=$(2) -rd gds_file=$(1) -rd design=$(3) \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$$(abspath $(TECH_LEF) $(CELL_LEFS) $(4))" \
+	  -rd gds_files="$$(abspath $(CELL_GDS) $(5))" -rd allow_empty="$(GDS_ALLOW_EMPTY)" \
+	  -r $(6) > $(dir $(1))logs/$(notdir $(1:.gds=_gds.log)) 2>&1 \
+	  || { tail -n 30 $(dir $(1))logs/$(notdir $(1:.gds=_gds.log)); rm -f $(1); exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call stream_rules,$(BUILD)/$(level)/12_final.gds,$(BUILD)/$(level)/12_final.def,$(level),$($(level)_MACRO_LEFS),$($(level)_MACRO_GDS),flow/stream_gds.py)))
+$(foreach kind,def v spef,$(BUILD)/rre_slice/12_final.$(kind)): $(BUILD)/rre_slice/12_final.odb
 $(BUILD)/%/reports/12_final.png: $(BUILD)/%/12_final.odb flow/layout_image.py
 	@klayout -zz -rd def_file=$(BUILD)/$*/12_final.def -rd png_file=$@ -rd width=1200 -rd height=800 \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $($*_MACRO_LEFS)" -r flow/layout_image.py > $(BUILD)/$*/logs/12_final_image.log 2>&1

@@ -17,6 +17,47 @@ top = layout.cell(design)
 if top is None:
     raise SystemExit(f"stream: no cell {design} in {def_file}")
 
+# Pins on the drawing datatype too
+# The DEF reader puts a pin only on its metal's pin datatype, and a mask is
+# made from the drawing one. A wire that ends on the pin, from the level
+# above or from inside, must meet metal there.
+PIN_DATATYPE = 251
+pins = 0
+for index in list(layout.layer_indexes()):
+    info = layout.get_info(index)
+    if info.datatype != PIN_DATATYPE:
+        continue
+    shapes = pya.Region(top.shapes(index))
+    drawing = layout.find_layer(info.layer, 0)
+    if drawing is None:
+        drawing = layout.layer(info.layer, 0)
+    top.shapes(drawing).insert(shapes)
+    pins += shapes.count()
+print(f"stream: {pins} pin shapes put on their metal's drawing datatype")
+
+
+def shape_key(shape):
+    if shape.is_text():
+        return ("text", shape.text.string, str(shape.text.trans))
+    return str(shape.polygon)
+
+
+# The DEF's routing repeats some patch rectangles, and a pin can lie exactly
+# on a wire, so a shape that stands twice in the level's cell goes once.
+doubles = 0
+for index in layout.layer_indexes():
+    seen = set()
+    doomed = []
+    for shape in top.shapes(index).each():
+        key = shape_key(shape)
+        if key in seen:
+            doomed.append(shape)
+        seen.add(key)
+    for shape in doomed:
+        top.shapes(index).erase(shape)
+    doubles += len(doomed)
+print(f"stream: {doubles} shapes that stood twice in {design} written once")
+
 # Cells from LEF are emptied and filled from the GDS files. Via cells stay.
 macros = set()
 for lef in lefs.split():
@@ -25,8 +66,46 @@ for lef in lefs.split():
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and cell.name in macros:
         cell.clear()
+
+
+def same_cell(mine, theirs):
+    """Whether two cells hold the same shapes and instances, layer by layer."""
+    for index in theirs.layout().layer_indexes():
+        info = theirs.layout().get_info(index)
+        here = mine.layout().find_layer(info.layer, info.datatype)
+        other = pya.Region(theirs.shapes(index))
+        own = pya.Region(mine.shapes(here)) if here is not None else pya.Region()
+        if not (own ^ other).is_empty():
+            return False
+    return placements(mine) == placements(theirs)
+
+
+def placements(cell):
+    return sorted((cell.layout().cell(inst.cell_index).name, str(inst.dcplx_trans)) for inst in cell.each_inst())
+
+
+# A block's GDS carries its own copy of every kit cell and via cell that it
+# uses. The default reader adds such a copy's shapes to the cell already in
+# the layout, which doubles every shape, so a cell that already has its
+# layout is skipped, after a check that the block's copy is the same. The
+# emptied cells are ghost cells while they wait, since the reader fills a
+# ghost cell in every mode.
+options = pya.LoadLayoutOptions()
+options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
 for gds in gds_files.split():
-    layout.read(gds)
+    block = pya.Layout()
+    block.read(gds)
+    for theirs in block.each_cell():
+        mine = layout.cell(theirs.name)
+        if mine is None or mine.is_empty() or theirs.is_empty():
+            continue
+        if not same_cell(mine, theirs):
+            raise SystemExit(f"stream: {gds} has a cell {theirs.name} that differs from the one in the layout")
+    for cell in layout.each_cell():
+        cell.ghost_cell = cell.cell_index() != top.cell_index() and cell.name in macros and cell.is_empty()
+    layout.read(gds, options)
+for cell in layout.each_cell():
+    cell.ghost_cell = False
 
 # Every used cell needs a layout, apart from the allowed empty ones
 allowed = re.compile(allow_empty)
@@ -78,5 +157,14 @@ for master, wanted in places.items():
 result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(design).copy_tree(top)
-result.write(gds_file)
+
+# No cell twice, and no date in the header, so the same layout gives the same bytes
+names = [cell.name for cell in result.each_cell()]
+twice = sorted(name for name in names if "$" in name)
+if len(set(names)) != len(names) or twice:
+    raise SystemExit(f"stream: cells named twice in {gds_file}: {twice[:3]}")
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+result.write(gds_file, save)
 print(f"stream: {gds_file} written")
