@@ -98,6 +98,12 @@ signoff-run-rre_slice_b: eco-slice-b
 signoff-run-rre_top_b: eco-top-b signoff-run-rre_slice_b
 signoff-run-rre_slice_c: eco-slice-c
 signoff-run-rre_top_c: eco-top-c signoff-run-rre_slice_c
+# A top's run takes about 25 GB at its peak, so a release runs the tops one
+# at a time, beside the slices' runs and the build.
+ifeq ($(SIGNOFF_ONE_TOP),1)
+signoff-run-rre_top_b: | signoff-run-rre_top
+signoff-run-rre_top_c: | signoff-run-rre_top_b
+endif
 $(addprefix signoff-run-,$(SIGNOFF_LEVELS)): signoff-run-%:
 	@mkdir -p $(BUILD)/signoff
 	@echo "== signoff $*"
@@ -145,6 +151,6 @@ RELEASE_CHECKS := check-drc-cover check-drc-joins check-pins check-pins-bad comp
 .PHONY: release
 release:
 	status=0; \
-	$(MAKE) -k signoff signoff-b signoff-c SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) -k signoff signoff-b signoff-c SIGNOFF_FLAGS=--release SIGNOFF_ONE_TOP=1 || status=1; \
 	$(MAKE) -k $(RELEASE_CHECKS) || status=1; \
 	exit $$status

@@ -133,7 +133,7 @@ check-drc-windows-bad: checks/drc_windows.py checks/drc_windows_break.py
 DRC_DECK := $(PLATFORM_DIR)/drc/asap7.lydrc
 DRC_COVER_LEVELS := rre_slice rre_top rre_slice_b rre_top_b rre_slice_c rre_top_c
 DRC_COVER_DIR := $(CHECKS_DIR)/drc_cover
-DRC_COVER_JOBS ?= 5
+DRC_COVER_JOBS ?= 7
 .PHONY: check-drc-cover check-drc-cover-bad $(addprefix check-drc-cover-,$(DRC_COVER_LEVELS))
 check-drc-cover: $(addprefix check-drc-cover-,$(DRC_COVER_LEVELS))
 $(addprefix check-drc-cover-,$(DRC_COVER_LEVELS)): check-drc-cover-%: checks/drc_cover.py checks/drc_windows.py
