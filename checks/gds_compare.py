@@ -188,7 +188,9 @@ def compare(args):
             if shapes_differ and removed + added == 0:
                 raise CompareError(f"{label} differs in area but no shape differs")
             if args.pins_to_drawing:
-                counts = f", {flat_a.count()} and {flat_b.count()} shapes flat"
+                # Region.count() still counts the instances that leave_out
+                # deleted, so the shapes are counted one by one.
+                counts = f", {sum(1 for _ in flat_a.each())} and {sum(1 for _ in flat_b.each())} shapes flat"
                 extra = added
                 if added and key[1] == 0:
                     pins = region(layout_b, top_b, layout_b.find_layer(key[0], PIN_DATATYPE))
