@@ -33,7 +33,7 @@ Views
 
 A's views come from ``make signoff``. The GDS is the final stage's, and the other views come from the layout, netlist and parasitics that sign-off judged at each level. B's come from the ECO's databases and B's own sign-off runs, which are named after the level with the suffix ``_b``, and C's likewise from ``make signoff-c`` with the suffix ``_c``. The LEF's outline and pins are the same in both steppings, since B's sign-off holds them to A's, and its obstructions follow each stepping's wiring.
 
-Each level's pins are in its GDS on the pin datatype of their metal (for example 50/251 on M5) and not on the drawing datatype (50/0). At the top, the top's wire ends inside the slice's pin shape: at all 1,580 M4 pin shapes of the four slices (395 each) and at 38 of their 180 M5 pin shapes, the top's wire and the slice's own do not meet on the drawing datatype, and the pin shape joins them (design review LT26). The ``signoff`` command's drc and lvs pass these joins, and the project's own DRC of the windows that sign-off's draws left counts pin shapes as metal. A mask must take each metal's pin datatype with its drawing datatype; a mask of the drawing datatype alone would leave those joins open. The NIC's wires that end on ``rre_top``'s pins meet the same: the top's pins are on the pin datatype alone.
+Each level's pins are in its GDS on the drawing datatype of their metal as well as on its pin datatype (for example 50/0 and 50/251 on M5), with their labels on the label datatype (50/2). A mask made from the drawing datatypes alone therefore has metal under every pin: the NIC's wire that ends on a pin of ``rre_top`` meets metal there, and inside the top each wire that ends on a slice's pin meets the slice's own wire on the drawing datatype. ``make check-pins`` counts both on each level's GDS with the pin datatype read only to find the pins, and fails on release 1.1's top, whose pins were on the pin datatype alone (``make check-pins-bad``, design review LT26). Each cell is in the top's GDS once, the slice's kit and via cells included (LT24).
 
 Constraints
 ~~~~~~~~~~~
@@ -272,7 +272,7 @@ The kit's map gives the layers below M1 as the device layers, the middle-of-line
      - 21, 25, 35, 45 and so on to 95
      - interconnect
 
-At the top the four slices are the new stepping's, so the plain compare counts their changes there too. ``make compare-top-own`` (part of ``make compare``, and ``compare-top-own-c`` of ``make compare-c``) runs the compare with ``--leave-out rre_slice``: every instance of the slice is taken out of both layouts, the four must stand in the same places and orientations in both, and every remaining layer, interconnect included, must be the same. The counts at the top are flattened shapes. The top's GDS holds each kit cell and each of the technology LEF's vias that the slice uses twice over, as identical copies, because the stream step reads the slice's GDS into a layout that already has those cells. A changed via in a slice therefore counts eight times at the top, and a changed wire four times.
+At the top the four slices are the new stepping's, so the plain compare counts their changes there too. ``make compare-top-own`` (part of ``make compare``, and ``compare-top-own-c`` of ``make compare-c``) runs the compare with ``--leave-out rre_slice``: every instance of the slice is taken out of both layouts, the four must stand in the same places and orientations in both, and every remaining layer, interconnect included, must be the same. The counts at the top are flattened shapes, so a changed wire or via in a slice counts four times there. Up to release 1.1 the top's GDS held each kit cell and via cell that the slice uses twice over, and a changed via counted eight times (runs/compare_trace.rst in the repository).
 
 ``make compare-bad`` shows the compare pass A's slice against itself and fail on a copy of it with one NAND2 moved by a site, and fail on A's top, without its slices, against a copy with one of the top's own V1 vias moved by a site. ``make compare-c-bad`` does the same for C's slice, and the moved copy is compared with B's slice, so the moved cell must show among C's own wiring changes. In signoff-b-94c2262 no front-end layer differs at either level; at the slice nine interconnect layers differ, M1 to M5 and V1 to V4 (from 363 shapes on V4 to 5,692 on M3), and nothing above M5. The counts per layer are in the B ECO record (runs/b_eco.rst in the repository).
 

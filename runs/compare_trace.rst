@@ -37,7 +37,7 @@ M5    12, 179            18, 345      192, 3,476           192, 3,476
 
 Nothing is left over for the top's own layout. On V1, counting distinct shapes instead gives exactly four times the slice (1,308 removed and 1,656 added). The orientation plays no part, since a mirrored instance changes where a shape lies but not how often it is counted.
 
-The doubled cells are identical copies, so the XOR, DRC and LVS see the same layout, and both steppings signed off with them. They do make the top's GDS larger, and the handed-off GDS carries them. The fix belongs to the stream step: read the block's GDS so that a cell which already has its layout is skipped (for example ``SkipNewCell``, with the emptied block cells marked as ghost cells so that they are still filled). That was not tried here.
+The doubled cells are identical copies, so the XOR, DRC and LVS see the same layout, and both steppings signed off with them. They do make the top's GDS larger, and the handed-off GDS carries them. The fix belongs to the stream step: read the block's GDS so that a cell which already has its layout is skipped (for example ``SkipNewCell``, with the emptied block cells marked as ghost cells so that they are still filled). That was not tried here. Release 1.2's stream step does so (runs/mask_gds.rst), and a changed via in a slice now counts four times at the top, as a wire does.
 
 The top without its slices
 --------------------------

@@ -96,8 +96,8 @@ Sign-off's drc stays open for the windows that its draws leave, as a ``tool:`` r
 
 * The windows that sign-off checked come from the cuts in the level's own sign-off run and in any ``--seed`` draws beside it (``checks/drc_windows.py``). In the release build these are the default draws, 36 of the slice's 80 windows and 94 of the top's 468 at every stepping, and for A's slice a seventh draw, seed 6 (run seed6-e45a795: drc passed, 14 windows not in the default draw, among them x5y1, one of the 16 that six draws had not reached); together 50 of A's slice windows.
 * Each window left is clipped from the level's GDS with 1 um round it, made flat, and run through the flow's deck as shipped. A marker that touches the window counts. One that lies wholly in the 1 um margin belongs to a neighbouring window, and the clip's cut edges make such markers.
-* In the clip, each metal's pin shapes (datatype 251) count as metal (datatype 0). The deck reads the drawing datatype alone, and a block's pins are streamed on the pin datatype alone: at the top, the top's wire ends inside the slice's pin, and at 38 of the four slices' 180 M5 pin shapes it stops 17 to 24 nm short of the slice's own wire, so that only the pin shape joins them. The first run of the top's windows without this (commit e45a795, stopped after 232 of each top's 374 windows) had flagged those joins as ``M5.S.2``: 54 markers in six windows of ``rre_top``, x5y9, x9y9, x16y8, x16y9, x20y8 and x20y9, and as many in B's and C's tops. In two windows that sign-off drew and passed, x5y8 and x9y8, the deck flagged 22 such markers with pins left out and none with pins counted as metal, so counting them is what sign-off's drc does there (design review LT26).
-* A window's deck report from an earlier run stands when its new clip holds the same shapes on every layer and the deck's SHA-256 is unchanged. The runs of e45a795 stood so for every window where the pins add no metal, and the rest ran again.
+* Up to release 1.1, each metal's pin shapes (datatype 251) counted as metal (datatype 0) in the clip. The deck reads the drawing datatype alone, and a block's pins were streamed on the pin datatype alone: at the top, the top's wire ends inside the slice's pin, and at 38 of the four slices' 180 M5 pin shapes it stops 17 to 24 nm short of the slice's own wire, so that only the pin shape joined them. The first run of the top's windows without this (commit e45a795, stopped after 232 of each top's 374 windows) had flagged those joins as ``M5.S.2``: 54 markers in six windows of ``rre_top``, x5y9, x9y9, x16y8, x16y9, x20y8 and x20y9, and as many in B's and C's tops. In two windows that sign-off drew and passed, x5y8 and x9y8, the deck flagged 22 such markers with pins left out and none with pins counted as metal (design review LT26). From release 1.2 the stream step puts every pin on its metal's drawing datatype too, and the clip leaves the pin datatype out, as a mask made from the drawing datatypes would.
+* A window's deck report stands for every clip with the same shapes on every layer under the same deck (by the SHA-256 of both), at any level or stepping: the reports are kept by that key in one folder that all six levels' runs share. Runs that go side by side take up a clip that another run is working on after the rest, so each clip goes through the deck once. In cover-3b64079 the reports of cover-e45a795 stood so, within each level, for every window where the pins add no metal.
 * A counted marker passes only in a rule that a passed sign-off run of the released levels lists among its stock markers (sign-off lists a marker there only in a rule that stock blocks break as well, and does not judge it). Any other marker fails the check with its window and place. The level's own run must have passed drc with 0 violations, on the same GDS (by its SHA-256 in the run's report).
 * A clip holds too little for the latch-up rule: a window without a bulk or well contact of its own fails it. Its markers in the windows are set aside, and the rule is judged over the whole die instead, by its text: every part of every device active lies within 30 um of a contact of its kind (n devices: active with pselect outside nwell; p devices: active with nselect inside nwell). This is stricter than the deck's form, which lets a merged group of devices pass on one contact, and takes about 3 seconds for the slice and 30 for a top.
 

@@ -213,6 +213,23 @@ seed6-e45a795    a seventh drc draw of A's slice (seed 6) on the release     drc
 ci-99d2e49       ``.ci/run`` in a clean clone with an empty HOME passes in   (this table)
                  13 min 45 s, with the DRC check of the release build
                  running beside it
+build11-aa13a09  release 1.1's flow built from an empty folder on this       mask_gds.rst
+                 machine at the pinned thread counts, every level and
+                 stepping in 1 h 48 min; its finals' digests are
+                 runs/release_1.1.sha256, and ``make gds-1.1`` reproduces
+                 its GDS byte for byte but for the header's dates
+dev-0446b87      the new stream step on build11-aa13a09's finals: only the   mask_gds.rst
+                 six GDS stages ran again; check-pins passes at every
+                 level and fails on 1.1's top (1,618 joins); SIGNOFF PASS
+                 with ``--release`` for ``rre_slice`` and ``rre_slice_b``;
+                 compare-1.1 passes; stopped for the release run
+release-0446b87  first release 1.2 run, ``make -j3 release``: the top's      mask_gds.rst
+                 detailed route was stopped by the system for want of
+                 memory, with two top sign-off runs of dev-0446b87 beside
+                 it; the release target then ran the tops' sign-off one at
+                 a time (4605d34)
+ci-4605d34       ``.ci/run`` in a clean clone with an empty HOME passes in   (this table)
+                 16 min 29 s, with the release run's build beside it
 ================ =========================================================== =====================================
 
 .. [14] ``make signoff`` in a clean clone; the same 24 passes and markers as pd-cd2a309, since the slice's files did not change (closure_third.rst).

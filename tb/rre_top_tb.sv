@@ -142,6 +142,7 @@ module rre_top_tb;
     bit          sent[128];
     int          ranges_seen;
     longint      first_range_cycle;
+    longint      range_cycles[$];
     bit          watched;
   endclass
 
@@ -340,6 +341,7 @@ module rre_top_tb;
           p.first_range_cycle = cycle;
         end
         p.ranges_seen++;
+        p.range_cycles.push_back(cycle);
         if (react_to_ranges && (p.mode == MODE_PROMPT || p.mode == MODE_RECOVER)) begin
           for (int s = first; s <= last && s <= int'(p.last); s++) begin
             send_t copy;
@@ -1661,6 +1663,8 @@ module rre_top_tb;
         grid[slice][rows[k]] = p;
       end
     end
+    search_past_free_rows(grid);
+
     // Every row again: aborted after one expiry, so the deadline left in its context word has
     // passed, and given out once more only after its own quarantine.
     configure(3, 60, 1, 1, 2);
@@ -1702,6 +1706,73 @@ module rre_top_tb;
       send(grid[slice][row], 1, row % 4);
     end
     drain("free row search", 100000);
+  endtask
+
+  // The pointer of every slice is at row 126, and rows 0 and 127 stay taken while every row between
+  // them is freed. The next request of each slice must wrap to row 1, although every row from 1 to
+  // 125 is free and below the pointer. Rows 2 to 15 follow. Then row 0 is freed too, and row 16 must
+  // still come first, with row 0 free below it. Last, every free row is taken again in order, with
+  // row 0 after the wrap.
+  task search_past_free_rows(inout plan_c grid[4][ROWS]);
+    plan_c ending[$];
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int row = 1; row < ROWS - 1; row++) begin
+        send(grid[slice][row], 0, row % 4);
+        send(grid[slice][row], 1, row % 4);
+        ending.push_back(grid[slice][row]);
+      end
+    end
+    foreach (ending[i]) begin
+      wait_ended(ending[i], 20000);
+    end
+    wait_rows_free();
+    take_rows(grid, 1, 1, "search past free rows below the pointer");
+    take_rows(grid, 2, 15, "rows after the wrap");
+
+    // row 0 free below the pointer, row 16 free at it
+    ending.delete();
+    for (int slice = 0; slice < 4; slice++) begin
+      send(grid[slice][0], 0, slice);
+      send(grid[slice][0], 1, slice);
+      ending.push_back(grid[slice][0]);
+    end
+    foreach (ending[i]) begin
+      wait_ended(ending[i], 20000);
+    end
+    wait_rows_free();
+    take_rows(grid, 16, 16, "search with row 0 free below the pointer");
+    take_rows(grid, 17, ROWS - 2, "refill");
+    take_rows(grid, 0, 0, "refill after the wrap");
+  endtask
+
+  // A row is free again within its quarantine and three sweep passes of its end record being taken.
+  task wait_rows_free();
+    wait_cycles(cfg_quarantine * (cfg_tick_div + 1) + 3 * ROWS * (cfg_sweep_wait + 4) + 400);
+  endtask
+
+  // One request for each row from first to last in every slice, which round robin hands to slices
+  // 0 to 3 in turn, each at that row.
+  task take_rows(inout plan_c grid[4][ROWS], input int first, input int last, input string when);
+    plan_c taken[$];
+    for (int row = first; row <= last; row++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        plan_c p;
+        request(p, 42'h9_0000 + 42'(slice * ROWS + row), 1, 16383);
+        taken.push_back(p);
+      end
+    end
+    foreach (taken[i]) begin
+      int row;
+      int slice;
+      row = first + i / 4;
+      slice = i % 4;
+      wait_known(taken[i]);
+      if (int'(taken[i].id[11:10]) != slice || int'(taken[i].id[9:3]) != row) begin
+        fail($sformatf("%s: the request got %s, the search gives row %0d of slice %0d", when,
+                       id_text(taken[i].id), row, slice));
+      end
+      grid[slice][row] = taken[i];
+    end
   endtask
 
   // final segment in each cycle around the sweep's last-expiry visit
@@ -1823,6 +1894,99 @@ module rre_top_tb;
     drain("expiry", 100000);
     sweep_beside_streams();
     test_race();
+    rearm_beside_completion();
+  endtask
+
+  // A row of each slice expires with 64 ranges, and another request of the same slice completes
+  // while they leave. Only a completion of the expiring row itself cancels its re-arm, so the next
+  // expiry must still come REARM ticks after the last range, within the sweep's slack either way.
+  // REARM is 60, which leaves bit 8 clear, and a tick is 64 cycles, so that a row re-armed 256
+  // ticks late or not at all shows.
+  task rearm_beside_completion();
+    plan_c issued[$];
+    plan_c expiring[4];
+    plan_c finishing[4];
+    bit sent[4];
+    int guard;
+    configure(63, 2, 60, 2, 2);
+    wait_cycles(300);
+
+    // three passes of ROWS x (SWEEP_WAIT + 4) cycles and a tick each, as in the settings run
+    model.expire_slack = 3 * (ROWS * (2 + 4) + 64) + 800;
+    for (int i = 0; i < 8; i++) begin
+      plan_c p;
+      request(p, 42'h60_0000 + (42'(i) << 12), i < 4 ? 127 : 0, i < 4 ? 6 : 16383);
+      p.watched = i < 4;
+      issued.push_back(p);
+    end
+    foreach (issued[i]) begin
+      wait_known(issued[i]);
+      if (i < 4) begin
+        expiring[issued[i].id[11:10]] = issued[i];
+      end else begin
+        finishing[issued[i].id[11:10]] = issued[i];
+      end
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      if (expiring[slice] == null || finishing[slice] == null) begin
+        fail($sformatf("slice %0d did not get one of the first four requests and one of the next four", slice));
+        return;
+      end
+      for (int s = 0; s < 128; s += 2) begin
+        send(expiring[slice], s, slice);
+      end
+    end
+
+    // the other request completes once the first range of the expiry is out
+    sent = '{0, 0, 0, 0};
+    guard = 0;
+    while (!(sent[0] && sent[1] && sent[2] && sent[3])) begin
+      @(posedge clk);
+      for (int slice = 0; slice < 4; slice++) begin
+        if (!sent[slice] && expiring[slice].ranges_seen > 0) begin
+          send(finishing[slice], 0, slice);
+          sent[slice] = 1;
+        end
+      end
+      guard++;
+      if (guard > 20000) begin
+        fail("an expiring request gave no range");
+      end
+    end
+
+    // The scoreboard bounds the second expiry on both sides.
+    for (int slice = 0; slice < 4; slice++) begin
+      plan_c p;
+      request_c r;
+      int second;
+      p = expiring[slice];
+      r = model.find(p.id);
+      guard = 0;
+      while (r.groups() < 2) begin
+        @(posedge clk);
+        guard++;
+        if (guard > 100000) begin
+          fail($sformatf("request %s never expired again", id_text(p.id)));
+        end
+      end
+      wait_ended(finishing[slice], 5000);
+      second = r.group_start[1];
+      $display("re-arm: %s gave ranges in cycles %0d to %0d, %s was done in cycle %0d, the next expiry came in cycle %0d",
+               id_text(p.id), p.range_cycles[0], p.range_cycles[second - 1], id_text(finishing[slice].id),
+               finishing[slice].end_cycle, p.range_cycles[second]);
+      if (finishing[slice].end_cycle >= p.range_cycles[second - 1]) begin
+        fail($sformatf("done record of %s came after the last range of %s, so the completion missed the expiry",
+                       id_text(finishing[slice].id), id_text(p.id)));
+      end
+      for (int s = 1; s < 128; s += 2) begin
+        send(p, s, slice);
+      end
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      wait_ended(expiring[slice], 20000);
+    end
+    model.expire_slack = 0;
+    drain("re-arm", 100000);
   endtask
 
   // A stream of first arrivals to other rows of each slice must not keep the sweep from a row

@@ -12,7 +12,7 @@ The scoreboard keeps each setting as a history of written values. Every value is
 | `SWEEP_WAIT` | two sweep bubbles in a stream at least `SWEEP_WAIT` cycles apart | bubbles on average at most (`SWEEP_WAIT` + 4) x `ROWS` / (`ROWS` - 2) cycles apart, in every stepping |
 | `TICK_DIV` (top) | the time base, read through STATUS, moves once per `TICK_DIV` + 1 cycles once the running interval has ended, and a running interval keeps its length | the same |
 
-The slack covers three sweep passes of `ROWS` x (`SWEEP_WAIT` + 4) cycles, two ticks and 600 cycles (800 at the top), and four cycles for every range that the request's slice sent meanwhile. A watched request gets some of its segments once and no descriptor after, so that its sweep visits are not put off. The upper bounds and the `SWEEP_WAIT` and `TICK_DIV` measurements are made in the `settings` runs only, and the other lower bounds hold in every run.
+The slack covers three sweep passes of `ROWS` x (`SWEEP_WAIT` + 4) cycles, two ticks and 600 cycles (800 at the top), and four cycles for every range that the request's slice sent meanwhile. A watched request gets some of its segments once and no descriptor after, so that its sweep visits are not put off. The upper bounds and the `SWEEP_WAIT` and `TICK_DIV` measurements are made in the `settings` runs, the `REARM` upper bound also in the last step of the top's `expiry` run, and the other lower bounds hold in every run.
 
 Both benches judge each of the three steppings. They judge A unless they are built with `RRE_STEPPING_B` or `RRE_STEPPING_C` defined, and `+stepping=a`, `b` or `c` chooses at run time. In B and C the scoreboard expects every range to stop at the request's last segment and fails a range that runs past it, and the `ready_latency` runs expect B's placement FIFO depth. The bound on the sweep's bubbles does not depend on the stepping, so `sweep_wait_zero` fails in A and B, whose erratum it shows (Known miss), and passes in C. The reference model takes `stepping="A"`, `"B"` or `"C"`. Its row time for the sweep at `SWEEP_WAIT` 0 is 5 cycles in A and B and 4 in C.
 
@@ -24,8 +24,8 @@ Both benches judge each of the three steppings. They judge A unless they are bui
 | `+test=random +seed=1` | random issue and traffic with duplicates, sprayed copies, stale and out-of-range descriptors, expiries, reissue and aborts | |
 | `+test=stress +seed=2` | the same with random back-pressure and bursts on every `placeN_ready`, `cpl_ready` and `reissue_ready` | DR2 |
 | `+test=order +seed=3` | done record held until the last placement (segment 9) is taken at `place0`, the same for an aborted record, then `cpl_ready` held low until issue and the slices stall | SR1 |
-| `+test=reuse +seed=4` | every row taken; a request lacking segment 7 completes while its ranges are held, its quarantine is not cut short; duplicate and out-of-range right behind the completing segment with the row reused at once; a segment delayed past its reissue delivered after reuse at the shortest quarantine; a reused row expires fresh; then with every row taken by a two-segment request, rows 127, 126 and again 126 of each slice are freed in turn and must be given out next, once found at or above the pointer and once after the search wraps; then every row is aborted after one expiry and must be given out again no sooner than `QUARANTINE` ticks after its aborted record and within two sweep passes more | DR1, DR3, DR4, SR3 |
-| `+test=expiry +seed=5` | six rows with 64 ranges each expire while `reissue_ready` is low, two rows streamed back to back with and without placement back-pressure; then a row in each slice expires while first arrivals stream to other rows of that slice; then the final segment in each cycle around the sweep's last-expiry visit | DR2, DR3, DR7, SR3 |
+| `+test=reuse +seed=4` | every row taken; a request lacking segment 7 completes while its ranges are held, its quarantine is not cut short; duplicate and out-of-range right behind the completing segment with the row reused at once; a segment delayed past its reissue delivered after reuse at the shortest quarantine; a reused row expires fresh; then with every row taken by a two-segment request, rows 127, 126 and again 126 of each slice are freed in turn and must be given out next, once found at or above the pointer and once after the search wraps; then, with the pointer at row 126, rows 1 to 126 of each slice are freed while rows 0 and 127 stay taken, and the next request of each slice must wrap to row 1; rows 2 to 15 follow, row 0 is freed and row 16 must still come first, and every free row is taken again in order; then every row is aborted after one expiry and must be given out again no sooner than `QUARANTINE` ticks after its aborted record and within two sweep passes more | DR1, DR3, DR4, SR3 |
+| `+test=expiry +seed=5` | six rows with 64 ranges each expire while `reissue_ready` is low, two rows streamed back to back with and without placement back-pressure; then a row in each slice expires while first arrivals stream to other rows of that slice; then the final segment in each cycle around the sweep's last-expiry visit; then in each slice a watched row with 64 ranges expires while another request of that slice completes, and its next expiry must come `REARM` (60 ticks of 64 cycles) after its last range, neither sooner nor later than the sweep's slack allows | DR2, DR3, DR7, SR3 |
 | `+test=wrap +seed=6` | deadlines across the time base's wrap with timeouts 1, 2, 5000, 8191 and 16383, re-arm across the wrap | DR6 |
 | `+test=registers +seed=7` | reset values, every register's bits, read-only and unmapped writes, size and alignment errors, IDLE, BUSY, unselected and burst transfers, counters and their clearing write | |
 | `+test=reset_core +seed=8` | core reset alone in mid-traffic; a write while `rst_n` is low ends with ERROR, and a write sampled at the first `fab_clk` edge after the core reset ends (the third `clk` edge after the rise) is served; segments of earlier requests, the same rows at generation 0, and a new request wait at the ports from that cycle; the issue hold of 8 x `QUARANTINE` ticks, and after a second reset a hold of 8 x 4200 one-cycle ticks that outlasts the 15-bit time base | DR5, SR2 |
@@ -65,6 +65,8 @@ Every transfer that the AHB-Lite slave sees from the fourth `fab_clk` edge after
 ## Where the runs are listed
 
 The bench check takes at most twelve runs of each bench. The slice's first twelve are in `designs/rre_slice.json`. Its `clip` run, and the top's `settings`, `clip` and `ready_latency` runs, are `[[extra_bench]]` entries of `signoff/rre_slice.toml` and `signoff/rre_top.toml`, so sign-off runs them for coverage and mutants, where every run must pass, but not in its bench check. The B and C configurations list the same runs with `+stepping=b` and `+stepping=c`, and the C slice's also runs `sweep_wait_zero`. Neither A's nor B's configurations list `sweep_wait_zero`, since it fails there. The C top's configuration, generated from A's, adds the top's `sweep_wait_zero` to its `[[extra_bench]]` runs.
+
+At a release, sign-off judges mutants by the design's own twelve runs alone and leaves the `[[extra_bench]]` runs out. A check that must catch a mutant there therefore goes into one of the twelve.
 
 ## Results
 
@@ -144,6 +146,40 @@ Each check was seen to fail on a bad input, none of which is in the repository. 
 A slice bench built with `RRE_STEPPING_C` and run without `+stepping` judged C (it printed `stepping C`, and `clip` passed on C RTL and failed on it under `+stepping=a`).
 
 A scoreboard that expects the new value one cycle early (at the edge before the slice registers it, or from the AHB address phase at the top) still passes. The checks bound each decision by the cycles in which it was seen, which lie many cycles after the write, so they cannot tell a setting that takes effect one cycle early or late from a correct one. Likewise the top's `sweep_wait_zero` cannot see a slice that is slower than the bound by less than about two bubbles in 1,846, 0.1%.
+
+### Mutant survivors of the top
+
+The mutants check of release 1.2's run on `signoff/rre_top.toml` (release-4605d34, with `--release`) left four survivors. Survivor 12 is the register file's handshake armed on a request seen high after a core reset, explained above. The other three change what the ports show, but the twelve runs missed survivors 9 and 107 and most of the places that survivor 23 can take. We made each by hand in a copy of the RTL outside the repository, built the top bench as sign-off's bench build does (Verilator 5.046, `--timing`, `--x-initial unique`, `--x-assign unique`, the project's SRAM and clock gate models, `-O1`) and ran every listed run with `+verilator+seed+1 +period_ns=1.25`. Survivors 9 and 107 live in `u_slice1` alone, so the copies change that instance and leave the other three slices as they are.
+
+| survivor | change | seen at the ports |
+|---|---|---|
+| 9 | `u_slice1.rearm_q[8]` stuck at 1 (`rre_slice.sv:146`) | In slice 1 a `REARM` with bit 8 clear acts as `REARM` + 256, so a request's next expiry or abort comes 256 ticks late. The reset value 1000 has bit 8 set and shows nothing. |
+| 23 | in the search for `u_alloc.above_any`, the value carried into `if (at_or_above[...])` stuck at 1 (`rre_alloc.sv:164`) | The loop is unrolled, and the mutant sits at one row r = 16g + b with b from 0 to 14, which the report does not name. A free row r then counts as lying at or after the pointer. When r is free and below the pointer and no free row of its group lies at or after the pointer, the request gets row 16g, taken or not, in place of the first free row after the pointer. |
+| 107 | `s5_row == pointer` stuck at 1 in `u_slice1.u_sweep.touched` (`rre_slice_sweep.sv:190`) | Any completion in slice 1 counts as one of the swept row. A request whose ranges are still leaving when another request of its slice completes is then not re-armed, so it expires again on the next pass, long before `REARM` ticks have passed. A completion in the cycles around a read also defers that row's decision by one pass, which the sweep's slack hides. |
+
+On the old benches survivors 9 and 107 failed `settings` alone, which writes `REARM` values with bit 8 clear and bounds watched requests from above. Survivor 23 was tried at each of its 120 places, stopping at the first run that failed: rows 0 to 14 failed `random`, row 126 failed `reuse`, rows 16 to 110 failed only `settings`, and rows 112 to 125 passed every run, since no run freed a row of the top group below the pointer while the search had to wrap. Two steps were added to runs of the twelve. `reuse` now frees every row between row 0 and the pointer at row 126 and expects row 1 after the wrap, and then frees row 0 and expects row 16. `expiry` now completes a request of each slice while another one's ranges leave, with `REARM` 60 and ticks of 64 cycles, and holds the next expiry to `REARM` on both sides.
+
+| copy | runs that fail, before | runs that fail, after | first failure after |
+|---|---|---|---|
+| survivor 9 | `settings` | `expiry`, `settings` | watched request 1.25.1 neither expired nor aborted by cycle 32912, 7144 cycles after its last range with REARM at most 60 |
+| survivor 107 | `settings` | `expiry`, `settings` | expiry 2 of 1.25.1 in cycle 23931, sooner than REARM allows (cycle 27237) |
+
+With the new step, `reuse` alone fails at every one of the 120 places of survivor 23:
+
+| places of survivor 23 | first run that fails, before | `reuse`, after |
+|---|---|---|
+| rows 16 to 125 (104 places) | `settings` up to row 110, none from row 112 | search past free rows below the pointer: the request got 0.112.3, the search gives row 1 of slice 0 (row 112) |
+| row 0 | `random` | search with row 0 free below the pointer: the request got 0.0.5, the search gives row 16 of slice 0 |
+| rows 1 to 14 and 126 | `random` (rows 1 to 14), `reuse` (row 126) | issued record 0.0.5 reuses the row of 0.0.4, whose end record was not taken (rows 2 to 14) |
+
+On the unchanged RTL every listed run of the top passes under its own stepping, with A's RTL, B's and C's (made from the patches in `eco/`), 45 runs in all, and `reuse` and `expiry` pass from random and all-ones starts too. The two runs grow as follows, and the twelve still take about 7 s of processor time together:
+
+| run | cycles before | cycles after |
+|---|---|---|
+| `reuse` | 41,625 | 52,299 |
+| `expiry` | 22,694 | 29,996 |
+
+Sign-off itself was not run on these benches, so the new verdicts come from the hand-made copies and not from its own draw of the Yosys-read RTL. The copies of survivors 9 and 107 were made on A's RTL only, and the slice bench was not changed.
 
 ## Known miss
 
