@@ -345,9 +345,9 @@ These findings come from reading release 1.0 (release-a8b354a) and from building
    * - LT24
      - The top's GDS, as handed off, holds every kit cell and via cell that the slice uses twice over: the stream step reads the slice's GDS into a layout that already has those cells, and KLayout adds the second copy's shapes to the first.
      - low
-     - The copies are identical, so XOR, DRC and LVS are unaffected. The fix belongs in the stream step (read the block's GDS without adding to existing cells), which changes the top's GDS of every stepping and needs its sign-off again.
-     - layer compare with the slice written out of the top
-     - open (compare-c7ec84f)
+     - The stream step reads a block's GDS so that a cell already in the layout keeps its own shapes, after checking that the block's copy is the same, and writes a shape that stands twice in the level's own cell once (runs/mask_gds.rst). Every level was signed off again.
+     - ``make check-pins`` (no shape twice in a cell, kit cells as the kit draws them), ``make compare-1.1``, ``make check-pins-bad``
+     - closed: 143 cells in each top's GDS, none with a shape twice, where release 1.1's top had 10,262 in 103 cells; flat M1 shapes at the top 2,484,929 against 4,959,242 (release-4605d34)
    * - LT25
      - The flow's DRC deck can't run over a whole released die: its latch-up rule sizes every device by 30 um and merges them, and the slice's run grew past 10 GB in that rule and was stopped by the system.
      - low
@@ -357,6 +357,6 @@ These findings come from reading release 1.0 (release-a8b354a) and from building
    * - LT26
      - A block's pins are streamed on the pin datatype alone. At the top, all 1,580 M4 pin shapes of the four slices (395 each) and 38 of their 180 M5 pin shapes join the top's wire to the slice's own only through the pin shape: on the drawing datatype the two wire ends stand apart, 17 to 24 nm at the M5 joins that the DRC deck flags (``M5.S.2``).
      - medium
-     - The ``signoff`` command's drc passes these joins in the windows that it draws (x5y8, x9y8), and its lvs traces metal to every pin, so the own DRC check counts pin shapes as metal. The integration notes say that the pin datatype must be merged into the drawing one before a mask is made. Streaming each block's pins on the drawing datatype as well would close the joins in the GDS itself; it changes the GDS of every level and needs all six signed off again, and is not done.
-     - ``make check-drc-cover``; a count of the joins on the release build's top
-     - open; with pins left out the deck's reports held 54 ``M5.S.2`` markers in six of the top's windows that sign-off had not drawn (cover-e45a795, stopped after 232 windows) and 22 in x5y8 and x9y8; with pins counted as metal, none (cover-3b64079)
+     - The stream step writes each pin of a level on its metal's drawing datatype as well, at every level and stepping, and the own DRC check reads the drawing datatypes alone (runs/mask_gds.rst). Every level was signed off again. Up to release 1.1 the integration notes asked for the pin datatype to be merged into the drawing one.
+     - ``make check-pins``, ``make check-pins-bad``, ``make check-drc-joins``, ``make check-drc-cover``
+     - closed: 0 joins through a pin shape alone and every pin on drawing metal at all six levels, where release 1.1's top has 1,618 joins; no ``M5.S.2`` in x5y8 and x9y8 or in any window of the tops (release-4605d34)

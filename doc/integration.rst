@@ -47,7 +47,7 @@ The project's SDC of each mode sources the level's common constraints and a help
 * OpenSTA reads the netlist, its parasitics and each SDC, in one session a mode and corner. The netlist's ports must equal the LEF's signal pins, and neither the SPEF nor the SDC may give a warning, so no constraint names an object that the netlist lacks.
 * Each SDC must say that it was generated, source nothing and name no path.
 
-``make check-handoff-bad`` shows the check fail on a copy of A's views without the slice's TT Liberty, and on a copy whose shift SDC takes its driving cell from the SS library by name, which only the shift sessions at TT and FF can see. On the builds of signoff-6aa15d5 and signoff-b-94c2262, ``make handoff-a`` and ``make handoff-b`` wrote every view of both levels and the check passed for each stepping, and the check failed on the copy without the TT view (run handoff-94c2262). The lines below are from that run, which read the shift SDC at SS alone. The check now reads both modes at SS, TT and FF, and passed so on A and B's views of the same builds, while the copy with the SS-only driving cell failed at TT and FF (run handoff-196c13c). C's views were not written in either run. On the build of release 1.1 (release-8e7e60f), ``make handoff`` wrote the views of all three steppings at both levels and the check passed on each, and ``make check-handoff-bad`` failed both bad copies as it should: the one without the TT view, and the shift SDC at TT and FF (run handoff-b4b59f8).
+``make check-handoff-bad`` shows the check fail on a copy of A's views without the slice's TT Liberty, and on a copy whose shift SDC takes its driving cell from the SS library by name, which only the shift sessions at TT and FF can see. On the builds of signoff-6aa15d5 and signoff-b-94c2262, ``make handoff-a`` and ``make handoff-b`` wrote every view of both levels and the check passed for each stepping, and the check failed on the copy without the TT view (run handoff-94c2262). The lines below are from that run, which read the shift SDC at SS alone. The check now reads both modes at SS, TT and FF, and passed so on A and B's views of the same builds, while the copy with the SS-only driving cell failed at TT and FF (run handoff-196c13c). C's views were not written in either run. On the build of release 1.1 (release-8e7e60f), ``make handoff`` wrote the views of all three steppings at both levels and the check passed on each, and ``make check-handoff-bad`` failed both bad copies as it should: the one without the TT view, and the shift SDC at TT and FF (run handoff-b4b59f8). Release 1.2 wrote them again from its own build, whose GDS holds the pins on the drawing datatype, and the check passed on every level of the three steppings while both bad copies failed (run release-4605d34).
 
 .. code-block:: text
 

@@ -39,15 +39,24 @@ Runs
 
 **release-0446b87.** The first release run, ``make -j3 release`` in a clean checkout, ran beside dev-0446b87's sign-off runs of two tops. The system stopped the top's detailed route for want of memory (``Out of memory: Killed process 5859 (openroad.bin)``, 14.2 GB resident), with the two sign-off runs at about 25 GB between them. The release target now runs the tops' sign-off one at a time (``SIGNOFF_ONE_TOP``), beside the slices' runs and the build, and runs at ``-j2`` (commit 4605d34). Nothing else of the dev run went on beside the release after that, but for ``make compare-1.1`` and one ``--only drc`` run, both at low priority.
 
+**release-4605d34.** Release 1.2: a clean checkout of 4605d34 beside the locked limits, an empty build folder and the pinned thread counts, ``make -j2 release`` in one go, 3 h 43 min from the empty folder to the last check. SIGNOFF PASS with ``--release`` at all six levels, with the figures of release 1.1 but for the mutant draws (tb/runs.md). Every own check, flat timing of A, B and C and the layer compares of A against B and B against C passed, and so did:
+
+* ``make check-digests``: every level's final database, netlist, DEF and SPEF as in ``runs/release_1.1.sha256``. Each GDS is byte for byte dev-0446b87's, so the counts below, made on that build, hold for the release.
+* ``make check-pins`` at all six levels, and ``make check-pins-bad`` failing on release 1.1's top with 1,580 M4 and 38 M5 joins through a pin shape alone and 10,262 shapes twice.
+* ``make check-drc-cover`` reading the drawing datatypes alone: every window of every level checked and no marker outside the stock rules, no ``M5.S.2`` among them; latch-up met over each die. The deck ran 44, 23 and 10 of the slices' 44 windows left (the rest took the report of a clip with the same shapes) and 314, 232 and 86 of the tops' 374.
+* ``make check-drc-joins``: windows x5y8 and x9y8 of each top pass with no marker outside the stock rules, and release 1.1's top fails there with the 22 ``M5.S.2`` markers of design review LT26 (``M5.S.2 in window x5y8 at (52.8960 76.0960) (52.9200 76.0960)`` is the first).
+* ``make compare-1.1`` at all six levels and at each top without its slices, with the additions in the table below.
+* ``make handoff`` and ``make check-handoff-bad``: the views of all three steppings written from the new GDS and read back in both modes at SS, TT and FF, and both bad copies failing.
+
 Counts on the GDS of release 1.1 and of release 1.2, each with the pin datatype read only to find the pins (``checks/gds_pins.py``):
 
 ======================= =========================== =========================== ======================== =============================
 level                   own pins not wholly on      joins to the slices through cells, shapes             shapes twice in one cell, or
                         drawing metal, 1.1 / 1.2    a pin shape alone, 1.1/1.2  (1.1 / 1.2)              kit cells unlike the kit's
 ======================= =========================== =========================== ======================== =============================
-``rre_slice``           406 / 0 (M4 395, M5 11)     -                           107, 250,515 / 250,848   73 / 0
-``rre_slice_b``         406 / 0                     -                           107, 252,130 / 252,461   75 / 0
-``rre_slice_c``         406 / 0                     -                           107, 252,439 / 252,770   75 / 0
+``rre_slice``           406 / 0 (M4 395, M5 11)     no slices                   107, 250,515 / 250,848   73 / 0
+``rre_slice_b``         406 / 0                     no slices                   107, 252,130 / 252,461   75 / 0
+``rre_slice_c``         406 / 0                     no slices                   107, 252,439 / 252,770   75 / 0
 ``rre_top``             1,234 / 0 (M4 1,094, M5     1,618 / 0 (M4 1,580,        143, 625,437 / 616,815   10,262 in 103 cells / 0
                         140; 77 with none under)    M5 38)
 ``rre_top_b``           1,234 / 0                   1,618 / 0                   143, 627,052 / 618,428   10,264 in 103 cells / 0

@@ -230,6 +230,17 @@ release-0446b87  first release 1.2 run, ``make -j3 release``: the top's      mas
                  a time (4605d34)
 ci-4605d34       ``.ci/run`` in a clean clone with an empty HOME passes in   (this table)
                  16 min 29 s, with the release run's build beside it
+release-4605d34  release 1.2: ``make -j2 release`` in a clean checkout       mask_gds.rst
+                 beside the locked limits, empty build folder, 3 h 43 min;
+                 SIGNOFF PASS with ``--release`` at all six levels, every
+                 own check, flat timing of A, B and C, both stepping
+                 compares, the DRC of the windows left, the pin joins,
+                 check-pins and its bad input, compare-1.1, check-digests
+                 and the hand-off views all pass
+mut-588f063      sign-off's bench, coverage and mutants checks on the top    tb/runs.md
+                 with the benches of 588f063, the twelve runs alone: 29 of
+                 30 caught, control 20 of 20; survivors 9, 23 and 107 of
+                 release-4605d34 caught, survivor 12 left
 ================ =========================================================== =====================================
 
 .. [14] ``make signoff`` in a clean clone; the same 24 passes and markers as pd-cd2a309, since the slice's files did not change (closure_third.rst).

@@ -8,11 +8,19 @@ The specification is in doc/: [the plan](doc/plan.rst) (architecture, pipeline, 
 
 ## Status
 
-All three steppings are **signed off** at both levels: A and B in release 1.0, C in a development build, and all three again with `--release` in the build of release 1.1 below. A: `make signoff` in a clean clone gave **SIGNOFF PASS** for `rre_slice` and for `rre_top`, in both modes at SS, TT and FF, and every own check passed, flat timing across the levels included (run `signoff-6aa15d5`, own checks `own-6aa15d5`). B: `make signoff-b` ran the metal-only ECO on A's final slice and gave **SIGNOFF PASS** for `rre_slice_b` and `rre_top_b`, with `[frozen]` holding A's placement, base layers, clock tree, pins and outline, flat timing of B met and no front-end layer changed (run `signoff-b-94c2262`, runs/b_eco.rst). Both were made again in release-a8b354a below.
+All three steppings are **signed off** at both levels, and release 1.2 is the one to hand off. Its GDS builds as a mask of drawing layers alone: every pin of every level lies on its metal's drawing datatype as well as on the pin datatype, every join between the top's wires and a slice's lies on drawing metal, and each cell is in the top's GDS once (runs/mask_gds.rst, design review LT24 and LT26). Only the stream step changed from release 1.1, so every level's routed database, netlist, DEF and SPEF is release 1.1's.
 
-C is a metal-only respin of B's slice that gives the sweep its read at `SWEEP_WAIT` 0 after 4 cycles a row, not 5 (the interface, C stepping). Its ECO (19 spare gates, 45 nets routed again, no cell moved) ran on B's final slice of release-a8b354a, and the `signoff` command, run from a checkout of 65e57a9 beside the locked limits, gave **SIGNOFF PASS** for `rre_slice_c` and `rre_top_c` (run `signoff-c-65e57a9`, runs/c_eco.rst). Flat timing of C and the layer compare of B against C pass, and `sweep_wait_zero` passes on C's RTL at both levels while A and B fail it as their listed erratum (tb/runs.md).
+**Release 1.2.** A clean checkout of 4605d34 beside the locked limits, with an empty build folder and the pinned thread counts, ran `make -j2 release` in one go: `make signoff`, `make signoff-b` and `make signoff-c` with `--release`, so `signoff run --release` on all six levels, every own check, flat timing of A, B and C and the layer compares of A against B and B against C, then the DRC of the windows that sign-off's draws left, the pin count and its bad input, the layer compares against release 1.1, the digests of the finals against release 1.1's, and the hand-off views of all three steppings (run release-4605d34). It took 3 h 43 min and passed throughout: **SIGNOFF PASS** with `--release` for `rre_slice`, `rre_top`, `rre_slice_b`, `rre_top_b`, `rre_slice_c` and `rre_top_c`, B's and C's `[frozen]` tables holding against the new finals, every own check, and every figure in the table below. Each level's final database, netlist, DEF and SPEF came out byte for byte as in the build of release 1.1's flow (build11-aa13a09). No pin of any level and no join between the top and a slice rests on the pin datatype alone, where release 1.1's top had 1,618 such joins, and the compare against release 1.1 shows pin shapes added on M4 and M5 drawing and nothing else.
 
-**Release 1.1 (tag `v1.1`): every level signs off from a clean build, and an own check covers the DRC windows that sign-off's draw left.** The build started from an empty build folder in a clean clone of 53ce459 beside the locked limits, with the pinned thread counts, and the clone was brought to 8e7e60f once A's stages had run (no flow, RTL or constraint file differs between the two). A's finals came out byte for byte as in release 1.0 at both levels, from the routed databases to the netlists and DEF, with the SPEF differing only in its date (run rel-53ce459). B's ECO did too, and C's came out byte for byte as in the development build of signoff-c-65e57a9. In that clone `make signoff SIGNOFF_FLAGS=--release` and `make signoff-b SIGNOFF_FLAGS=--release` ran, and the commands of `make signoff-c` with `--release` ran one by one, the layer compare beside the sign-off runs: **SIGNOFF PASS** with `--release` for `rre_slice`, `rre_top`, `rre_slice_b`, `rre_top_b`, `rre_slice_c` and `rre_top_c`, every own check, flat timing of A, B and C, and the layer compares of A against B and B against C passed, with every figure as in the table (run release-8e7e60f). Sign-off's DRC checks a draw of each level's windows (36 of the slice's 80, 94 of the top's 468), and no practicable number of `--seed` draws reaches every window, so that item stays open as a `tool:` row in signoff/pending. The project's own check stands in for the windows left: `make check-drc-cover` ran the flow's KLayout deck on each of them, clipped with 1 um round it and with pin shapes counted as metal, at all six levels of the release build, and judged the latch-up rule over the whole die; no marker lies outside the rules that sign-off's own runs list as a stock block's, and latch-up is met (run cover-3b64079, runs/drc_windows.rst). The hand-off views of all three steppings were written and checked on the same build (run handoff-b4b59f8). The tag `v1.1` is set on the commit that lands these records, whose flow, RTL, constraint and sign-off configuration files are 8e7e60f's.
+| release | flow, RTL, constraints and configuration of | run | recorded in |
+|---|---|---|---|
+| 1.0 | a8b354a | release-a8b354a | b61502b |
+| 1.1 | 8e7e60f (the build started at 53ce459, which differs only in records) | release-8e7e60f, with cover-3b64079 and handoff-b4b59f8 on its build | b4b59f8, aa13a09 |
+| 1.2 | 4605d34 | release-4605d34 | RECORD_PLACEHOLDER |
+
+Tags `v1.0` and `v1.1` do not reach a clone of this repository, so this table is what names each release.
+
+Sign-off's DRC checks a draw of each level's windows (36 of the slice's 80, 94 of the top's 468), and no practicable number of `--seed` draws reaches every window, so that item stays open as a `tool:` row in signoff/pending. The project's own check stands in for the windows left (`make check-drc-cover`, runs/drc_windows.rst).
 
 A run is named by its kind and the commit whose files it was made from, and runs/runs.rst lists every run.
 
@@ -20,44 +28,46 @@ A run is named by its kind and the commit whose files it was made from, and runs
 
 | target | limit | A slice | A top | B slice | B top | C slice | C top | run |
 |---|---|---|---|---|---|---|---|---|
-| clock `clk`, setup | 800 MHz (1.25 ns), 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | +17.3 ps SS, +388 ps TT, +550 ps FF | +57.1 ps SS, +219 ps TT, +308 ps FF | +11.5 ps SS, +386 ps TT, +548 ps FF | as A | +6.6 ps SS, +375 ps TT, +549 ps FF | as A | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
-| clock `fab_clk` | 400 MHz, asynchronous | - | met | - | met | - | met | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
-| hold, every corner | 8 ps uncertainty | +8.4 ps FF, +15.5 ps TT, +21.0 ps SS | +3.7 ps FF, +12.0 ps TT, +23.0 ps SS | +8.4 ps FF, +15.1 ps TT, +20.8 ps SS | as A | +8.4 ps FF, +16.0 ps TT, +21.8 ps SS | as A | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
-| scan shift, 10 ns, `scan_en` timed | tester 4 ns each way | setup +4.95 ns | setup +0.61 ns; hold +3.7 ps | setup +4.95 ns | as A | setup +4.95 ns | as A | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
-| flat timing across the levels | setup and hold met | - | setup +17.3 ps SS, +304.9 ps FF; hold +23.0 ps SS, +1.0 ps FF (out of slice 3, after the ECO's faster-Vt swaps) | - | setup +11.5 ps SS, +303.9 ps FF; hold +23.0 ps SS, +1.0 ps FF | - | setup +6.6 ps SS, +303.5 ps FF; hold +23.0 ps SS, +0.7 ps FF | own-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
-| descriptor rate | 3.2 G/s (0.8 per slice) | 0.8 G/s | 3.2 G/s | 0.8 G/s | 3.2 G/s | 0.8 G/s | 3.2 G/s | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
-| latency, descriptor to placement | at most 9 cycles | 4 cycles inside the slice | 7 cycles | 4 cycles | 7 cycles | 4 cycles | 7 cycles | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
-| cells | slice about 22,000, top 14,000 of its own (locked 28,000) | 17,918 synthesized, 19,953 placed | 19,907 synthesized, 27,196 placed | 18,085 synthesized; A's 19,953 placed, 84 spares rewired | as A | 18,136 synthesized; A's 19,953 placed, 19 more spares rewired | as A | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
-| metal-only respin | no cell moved, added or removed | - | - | 0 moved, 0 removed, 208 nets rerouted on M1 to M5 | 0 changes on every layer | 0 moved, 0 removed, 65 nets rerouted on M1 to M5 (against B) | 0 changes on every layer | signoff-b-94c2262; signoff-c-65e57a9 |
-| layer compare with the previous stepping | no front-end layer differs | - | - | 0 front-end, 9 interconnect layers differ (M1 to M5, V1 to V4) | 0 front-end; the same 9 interconnect layers, inside the slices only | B against C: 0 front-end, the same 9 interconnect layers | B against C: 0 front-end; nothing differs outside the slices | signoff-b-94c2262; signoff-c-65e57a9 |
-| slice utilization | 52% | 52.2% of the frozen core at floorplan; 56.1% routed | - | as A | - | as A | - | pd-d2398d9; signoff-6aa15d5; signoff-c-65e57a9 |
-| outline | rectangle; top 3:2, channels at most 12 um; goals 7,200 and 44,000 um2 | die 97.1 x 74.0 um (7,187 um2) | die 256.6 x 170.9 um (43,857 um2), strip 46 um | as A | as A | as A | as A | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
-| SLVT share | at most 35% of cells | 4.7% | 2.4% | as A | as A | as A | as A | own-6aa15d5 |
-| static IR drop | 3% per rail, split 1.0% slice and 2.0% top | 0.62% (3.9 mV) | 1.86% VDD (11.7 mV), 1.74% VSS, at the strip's SRAMs | 0.62% | 1.86% VDD, 1.74% VSS | 0.62% | 1.86% VDD, 1.74% VSS | signoff-6aa15d5; own-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
-| power at SS | - | 24.2 mW, 20.8 mW of it the three SRAMs | 123.7 mW with the four slices | 24.2 mW | 123.7 mW | 24.2 mW | 123.7 mW | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
-| coverage | 90% of lines and branches | 100% | 100% | 100% | 100% | 100% | 100% | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
-| mutants | 26 of 30, and 14 of 20 in control | 96.7%, control 95% | 96.7%, control 100% | 96.7%, control 95% | 93.3%, control 100% | 96.7%, control 95% | 93.3%, control 100% | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
+| clock `clk`, setup | 800 MHz (1.25 ns), 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | +17.3 ps SS, +388 ps TT, +550 ps FF | +57.1 ps SS, +219 ps TT, +308 ps FF | +11.5 ps SS, +386 ps TT, +548 ps FF | as A | +6.6 ps SS, +375 ps TT, +549 ps FF | as A | release-4605d34 |
+| clock `fab_clk` | 400 MHz, asynchronous | - | met | - | met | - | met | release-4605d34 |
+| hold, every corner | 8 ps uncertainty | +8.4 ps FF, +15.5 ps TT, +21.0 ps SS | +3.7 ps FF, +12.0 ps TT, +23.0 ps SS | +8.4 ps FF, +15.1 ps TT, +20.8 ps SS | as A | +8.4 ps FF, +16.0 ps TT, +21.8 ps SS | as A | release-4605d34 |
+| scan shift, 10 ns, `scan_en` timed | tester 4 ns each way | setup +4.95 ns | setup +0.61 ns; hold +3.7 ps | setup +4.95 ns | as A | setup +4.95 ns | as A | release-4605d34 |
+| flat timing across the levels | setup and hold met | - | setup +17.3 ps SS, +304.9 ps FF; hold +23.0 ps SS, +1.0 ps FF (out of slice 3, after the ECO's faster-Vt swaps) | - | setup +11.5 ps SS, +303.9 ps FF; hold +23.0 ps SS, +1.0 ps FF | - | setup +6.6 ps SS, +303.5 ps FF; hold +23.0 ps SS, +0.7 ps FF | release-4605d34 |
+| descriptor rate | 3.2 G/s (0.8 per slice) | 0.8 G/s | 3.2 G/s | 0.8 G/s | 3.2 G/s | 0.8 G/s | 3.2 G/s | release-4605d34 |
+| latency, descriptor to placement | at most 9 cycles | 4 cycles inside the slice | 7 cycles | 4 cycles | 7 cycles | 4 cycles | 7 cycles | release-4605d34 |
+| cells | slice about 22,000, top 14,000 of its own (locked 28,000) | 17,918 synthesized, 19,953 placed | 19,907 synthesized, 27,196 placed | 18,085 synthesized; A's 19,953 placed, 84 spares rewired | as A | 18,136 synthesized; A's 19,953 placed, 19 more spares rewired | as A | release-4605d34 |
+| metal-only respin | no cell moved, added or removed | - | - | 0 moved, 0 removed, 208 nets rerouted on M1 to M5 | 0 changes on every layer | 0 moved, 0 removed, 65 nets rerouted on M1 to M5 (against B) | 0 changes on every layer | release-4605d34 |
+| layer compare with the previous stepping | no front-end layer differs | - | - | 0 front-end, 9 interconnect layers differ (M1 to M5, V1 to V4) | 0 front-end; the same 9 interconnect layers, inside the slices only | B against C: 0 front-end, the same 9 interconnect layers | B against C: 0 front-end; nothing differs outside the slices | release-4605d34 |
+| slice utilization | 52% | 52.2% of the frozen core at floorplan; 56.1% routed | - | as A | - | as A | - | pd-d2398d9; release-4605d34 |
+| outline | rectangle; top 3:2, channels at most 12 um; goals 7,200 and 44,000 um2 | die 97.1 x 74.0 um (7,187 um2) | die 256.6 x 170.9 um (43,857 um2), strip 46 um | as A | as A | as A | as A | release-4605d34 |
+| SLVT share | at most 35% of cells | 4.7% | 2.4% | as A | as A | as A | as A | release-4605d34 |
+| static IR drop | 3% per rail, split 1.0% slice and 2.0% top | 0.62% (3.9 mV) | 1.86% VDD (11.7 mV), 1.74% VSS, at the strip's SRAMs | 0.62% | 1.86% VDD, 1.74% VSS | 0.62% | 1.86% VDD, 1.74% VSS | signoff-6aa15d5; release-4605d34 |
+| power at SS | - | 24.2 mW, 20.8 mW of it the three SRAMs | 123.7 mW with the four slices | 24.2 mW | 123.7 mW | 24.2 mW | 123.7 mW | release-4605d34 |
+| coverage | 90% of lines and branches | 100% | 100% | 100% | 100% | 100% | 100% | release-4605d34 |
+| mutants | 26 of 30, and 14 of 20 in control | 96.7%, control 95% | 90.0%, control 95% | 96.7%, control 100% | 86.7%, control 95% | 96.7%, control 95% | 86.7%, control 95% | release-4605d34 (survivors in tb/runs.md) |
 | global-route overflow | none | 0 | 0 | - | - | - | - | pd-d2398d9 |
-| routing | no marker | 0 (24 router passes) | 0 (8 router passes) | 0 (4 ECO router passes) | 0 | 0 (5 ECO router passes) | 0 | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
-| DRC | no class beyond a stock block's | clean | clean | clean | clean | clean | clean | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
-| DRC of the windows that sign-off's draws left (own check standing in for an open sign-off item) | every window checked, no rule beyond a stock block's; latch-up over the whole die | the 30 of 80 windows that two draws left, no marker outside the stock rules; latch-up met | the 374 of 468 windows that the release's draw left, no marker outside the stock rules; latch-up met | the 44 of 80 that the release's draw left, the same | the 374 of 468, the same | the 44 of 80, the same | the 374 of 468, the same | cover-3b64079; seed6-e45a795 |
-| LVS (traced, the kit has no deck) | clean | clean | clean | clean | clean | clean | clean | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
-| antennas | clean | the kit has no antenna rules | the kit has no antenna rules | the kit has no antenna rules | the kit has no antenna rules | the kit has no antenna rules | the kit has no antenna rules | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
-| port buffers | a buffer at every port | pass | pass | pass | pass | pass | pass | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
-| clock tree | slew at most 60 ps at TT; port registers within 62.5 ps of the mean | slew 56.7 ps, latency 246 ps, skew 72 ps | slew 25.5 ps, latency 399 ps, port registers within 30.7 ps | slew 56.8 ps, latency 246 ps, skew 72 ps | as A | slew 56.8 ps, latency 246 ps, skew 73 ps | as A | signoff-6aa15d5; signoff-b-94c2262; signoff-c-65e57a9 |
+| routing | no marker | 0 (24 router passes) | 0 (8 router passes) | 0 (4 ECO router passes) | 0 | 0 (5 ECO router passes) | 0 | release-4605d34 |
+| DRC | no class beyond a stock block's | clean | clean | clean | clean | clean | clean | release-4605d34 |
+| DRC of the windows that sign-off's draws left (own check standing in for an open sign-off item) | every window checked on the drawing datatypes, no rule beyond a stock block's; latch-up over the whole die | the 44 of 80 windows that the release's draw left, no marker outside the stock rules; latch-up met | the 374 of 468 windows that the release's draw left, no marker outside the stock rules and no `M5.S.2` at the pin joins; latch-up met | the 44 of 80, the same | the 374 of 468, the same | the 44 of 80, the same | the 374 of 468, the same | release-4605d34 |
+| GDS as a mask of drawing layers reads it | every pin and every join between levels on drawing metal, each cell once, no shape twice | 440 pins on drawing metal; no shape twice | 1,420 own pins on drawing metal; 1,580 M4 and 180 M5 joins to the slices on drawing metal; 143 cells, no shape twice | as A | as A | as A | as A | release-4605d34 (release 1.1's top: 1,618 joins through a pin shape alone, 10,262 shapes twice) |
+| layer compare against release 1.1 | no front-end layer differs; only pin shapes added on drawing metal | 395 M4 and 11 M5 pin shapes added, nothing else differs | 2,674 M4 and 184 M5 pin shapes added, nothing else differs; without the slices the top's own 1,094 and 140 | as A | as A | as A | as A | release-4605d34 |
+| final databases against release 1.1's | byte for byte | database, netlist, DEF and SPEF the same | the same | the same | the same | the same | the same | release-4605d34 against build11-aa13a09 |
+| LVS (traced, the kit has no deck) | clean | clean | clean | clean | clean | clean | clean | release-4605d34 |
+| antennas | clean | the kit has no antenna rules | the kit has no antenna rules | the kit has no antenna rules | the kit has no antenna rules | the kit has no antenna rules | the kit has no antenna rules | release-4605d34 |
+| port buffers | a buffer at every port | pass | pass | pass | pass | pass | pass | release-4605d34 |
+| clock tree | slew at most 60 ps at TT; port registers within 62.5 ps of the mean | slew 56.7 ps, latency 246 ps, skew 72 ps | slew 25.5 ps, latency 399 ps, port registers within 30.7 ps | slew 56.8 ps, latency 246 ps, skew 72 ps | as A | slew 56.8 ps, latency 246 ps, skew 73 ps | as A | release-4605d34 |
 | spares | a later stepping starts from the map | 322 free | 588 free | 238 free; the covered logic no longer has a free NAND2, NOR2, inverter, AOI22 and OAI22 within 15 um everywhere | 588 free | 219 free; the covered logic up to 45.6, 49.3 and 56.7 um from a free NAND2, NOR2 and inverter, 16.3 um from an XNOR2 | 588 free | make spare-map on the build of signoff-b-94c2262 (doc/rre_slice_spares.csv, doc/rre_top_spares.csv); make spare-map SPARE_MAP_STEPPING=c on the build of signoff-c-65e57a9 |
 
-Closed: the specification, the protocol models, the reference model, the RTL of every unit, both testbenches with every review case and bench runs that write each setting in mid-traffic, the constraints of both modes (the shift mode times `scan_en` against the tester's budgets), scan chains and their shift simulation, spares, both clock trees, routing to no marker at both levels, and sign-off of both levels from a clean checkout (runs/closure_third.rst). The B stepping: its RTL as patches on A's, its benches, the ECO as scripted stages (cones proved by SAT, 49 gates on 84 spares, the touched nets rerouted by the whole slice's router to no marker), sign-off of both B levels, the layer compare and the spare maps after B (runs/b_eco.rst). The hand-off views of both steppings at both levels, with their check passing on each and failing on a copy that lacks a view (handoff-94c2262), and now reading both modes at every corner (handoff-196c13c), and those of all three steppings on the release 1.1 build (handoff-b4b59f8), and the integration notes (doc/integration.rst). The C stepping: its patch, the interface's C section, the reference model and both benches with `+stepping=c`, its reach in B's slice (runs/c_reach.rst), the ECO as the same scripted stages with the base stepping as a parameter, sign-off of both C levels, flat timing of C, the layer compare of B against C and the spare maps after C (runs/c_eco.rst). The trace of the top's layer-compare counts and a compare of the top without its slices (runs/compare_trace.rst). Thread counts pinned per stage, and the ECO's stages rerun on content like the flow's. CI passes in a clean clone with an empty HOME in 13 minutes 45 seconds (ci-99d2e49), with the DRC check of the release build running beside it.
+Closed: the specification, the protocol models, the reference model, the RTL of every unit, both testbenches with every review case and bench runs that write each setting in mid-traffic, the constraints of both modes (the shift mode times `scan_en` against the tester's budgets), scan chains and their shift simulation, spares, both clock trees, routing to no marker at both levels, and sign-off of both levels from a clean checkout (runs/closure_third.rst). The B stepping: its RTL as patches on A's, its benches, the ECO as scripted stages (cones proved by SAT, 49 gates on 84 spares, the touched nets rerouted by the whole slice's router to no marker), sign-off of both B levels, the layer compare and the spare maps after B (runs/b_eco.rst). The C stepping: its patch, the interface's C section, the reference model and both benches with `+stepping=c`, its reach in B's slice (runs/c_reach.rst), the ECO as the same scripted stages with the base stepping as a parameter, sign-off of both C levels, flat timing of C, the layer compare of B against C and the spare maps after C (runs/c_eco.rst). The hand-off views of all three steppings at both levels, with their check passing on each and failing on a copy that lacks a view or whose shift SDC reads only at SS (doc/integration.rst). The hand-off GDS as a mask of drawing layers reads it, with the pin count, the compare against release 1.1 and the DRC of the pin joins (runs/mask_gds.rst). The trace of the top's layer-compare counts and a compare of the top without its slices (runs/compare_trace.rst). Thread counts pinned per stage, and every stage, the GDS included, reruns on content. CI passes in a clean clone with an empty HOME in 16 minutes 29 seconds (ci-4605d34), with the release run's build beside it.
 
-**Release 1.0** is tagged `v1.0` on a8b354a. A fresh clone of that commit, beside the locked limits so that the lock was compared, ran `make signoff SIGNOFF_FLAGS=--release` and `make signoff-b SIGNOFF_FLAGS=--release`, which run `signoff run --release` on all four levels: **SIGNOFF PASS** for `rre_slice`, `rre_top`, `rre_slice_b` and `rre_top_b`, and every own check, flat timing of both steppings and the layer compare passed (run `release-a8b354a`). Its build folder held the levels of signoff-6aa15d5, whose stage signatures matched; B's ECO was built again from its patches and came out byte for byte as in signoff-b-94c2262. Every figure in the table below is the same in the release run.
+Since release 1.2 the top bench's `reuse` and `expiry` runs hold three more cases that the release's mutant draw at the top left uncaught (survivors 9, 23 and 107 in tb/runs.md). Sign-off's bench, coverage and mutants checks on the top with these benches, run from a copy of its configuration without the `[[extra_bench]]` runs, as a release judges mutants, caught 29 of 30 (control 20 of 20); only survivor 12, explained there, is left (run mut-588f063). The release's own figures above are from the benches of 4605d34.
 
 Open:
 
-- Sign-off's DRC checks a draw of windows in each run, and no practicable number of `--seed` draws covers every window: six slice draws reached 64 of 80 windows and two top draws 125 of 468, and the windows over the SRAMs and fill are drawn in under 4% of draws (runs/drc_windows.rst); a seventh slice draw on the release build under signoff 1.6d drew the same way (seed6-e45a795). This stays in signoff/pending as a `tool:` row, and the `signoff` command notes that nothing fails under it, since its drc passes on the windows it draws. The own check `make check-drc-cover` stands in for the windows left and passes at all six levels; it does not judge the rules that sign-off counts as a stock block's, and it judges latch-up by the rule's text over the whole die, since the flow's deck can't run that rule over a die (design review LT25).
-- A block's pins are in its GDS on the pin datatype alone. At the top all 1,580 M4 pin shapes of the four slices and 38 of their 180 M5 pin shapes join the top's wire to the slice's only through the pin shape. Sign-off's drc and lvs pass these joins, and a mask must take each metal's pin datatype with its drawing one (design review LT26, doc/integration.rst). Streaming the pins on the drawing datatype as well would need all six levels signed off again, and is not done.
+- Sign-off's DRC checks a draw of windows in each run, and no practicable number of `--seed` draws covers every window: six slice draws reached 64 of 80 windows and two top draws 125 of 468, and the windows over the SRAMs and fill are drawn in under 4% of draws (runs/drc_windows.rst). Under signoff 1.6d the draw is unchanged and its help says the same. This stays in signoff/pending as a `tool:` row, and the `signoff` command notes that nothing fails under it, since its drc passes on the windows it draws. The own check `make check-drc-cover` stands in for the windows left; it does not judge the rules that sign-off counts as a stock block's, and it judges latch-up by the rule's text over the whole die, since the flow's deck can't run that rule over a die (design review LT25).
 - The ECO's repair with delay cells stays off at the top, because its router stops with DRT-1231 on two scan pins; the top meets hold without it (+3.7 ps at FF).
 - After C the slice has 219 of its 322 spares, but none of the NAND2, NOR2 and inverters of its west half: its covered logic is up to 56.7 um from a free inverter, and the sweep up to 57.8 um (runs/c_reach.rst). A later stepping there has to use stand-ins, as C did.
-- The top's GDS holds the slice's kit cells and via cells twice over, as identical copies (runs/compare_trace.rst).
+- At C's top one mutant survives, in the reissue merge's round-robin bit. It changes only the order between slices, which the interface leaves free, and no test at the ports catches it (tb/runs.md).
 - At `SWEEP_WAIT` 0, A and B take 5 cycles a row against the 4 the interface gives, which stays their listed erratum (tb/runs.md).
 
 ## Tools
@@ -75,6 +85,7 @@ The project needs the `signoff` command (the sign-off of this project: only SIGN
 | `make signoff-b` | the B stepping: the metal-only ECO of both levels on A's finals, the `signoff` command on each, flat timing of B and the layer compare of A against B |
 | `make signoff-c` | the C stepping: the metal-only ECO of both levels on B's finals, the `signoff` command on each, flat timing of C and the layer compare of B against C |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level and stepping for chip integration, each read back in every mode at every corner |
+| `make -j2 release` | a whole release from a clean checkout: the three steppings' builds and sign-off runs with `--release`, side by side where memory allows, then every check below that a release needs and the hand-off views |
 
 `build/` is the build folder. It is best made a link to a roomy disk before the first run. Every stage reruns when the hash of its inputs and settings changes, never on a date alone.
 
@@ -83,7 +94,11 @@ Thread counts are pinned in `flow/settings/platform.mk`, since the detailed rout
 | further check | what it does |
 |---|---|
 | `make check-drc-windows-LEVEL` | the windows of the die that sign-off's DRC has checked, over the level's own run and its further `--seed` draws (runs/drc_windows.rst) |
-| `make check-drc-cover` | the flow's DRC deck on every window that sign-off's draws left, at all six levels, and the latch-up rule over each whole die; a release runs it after the sign-off runs. `make check-drc-cover-bad` shows it fail |
+| `make check-drc-cover` | the flow's DRC deck on every window that sign-off's draws left, at all six levels, on the drawing datatypes as a mask is made, and the latch-up rule over each whole die; a release runs it after the sign-off runs. `make check-drc-cover-bad` shows it fail |
+| `make check-pins` | each level's GDS as a mask of drawing layers reads it: drawing metal under every pin and at every join between the top and its slices, no cell or shape twice. `make check-pins-bad` shows it fail on release 1.1's top |
+| `make gds-1.1`, `make compare-1.1` | release 1.1's GDS of every level streamed again from this build's finals by release 1.1's stream step, and each level compared with it |
+| `make check-digests` | each level's final database, netlist, DEF and SPEF against release 1.1's (runs/release_1.1.sha256, written by `make digests`) |
+| `make check-drc-joins` | the DRC deck on the top's windows that hold pin joins on M5, at each stepping, and on release 1.1's top, where it must flag them |
 | `make reach-slice-c`, `make patch-timing-c` | a stepping's cones in the previous stepping's routed slice: the nets they read, the spares in reach, and the patch's timing before routing |
 | `make spare-map SPARE_MAP_STEPPING=c` | the spare maps in doc/ after the C stepping |
 
@@ -98,7 +113,7 @@ Thread counts are pinned in `flow/settings/platform.mk`, since the detailed rout
 | murphi/ | the message and pipeline models |
 | constraints/ | SDC by level and mode |
 | flow/ | Yosys and OpenROAD stages, OpenDB scripts for floorplan, pins, macros, scan and spares |
-| checks/ | the project's own checks: floorplan and scan targets, placement gate, spare distance, scan shift, SLVT share, IR split, flat timing, the layer compare, the DRC windows that sign-off's draws have covered and the DRC of those they left |
+| checks/ | the project's own checks: floorplan and scan targets, placement gate, spare distance, scan shift, SLVT share, IR split, flat timing, the layer compare, the DRC windows that sign-off's draws have covered and the DRC of those they left, and the GDS as a mask reads it |
 | signoff/, designs/ | sign-off configurations with the specification's limits, and design descriptions |
 | doc/ | the specification and the review |
 | runs/ | the table of runs, records of the runs that decided something, and layout pictures |

@@ -179,7 +179,7 @@ On the unchanged RTL every listed run of the top passes under its own stepping, 
 | `reuse` | 41,625 | 52,299 |
 | `expiry` | 22,694 | 29,996 |
 
-Sign-off itself was not run on these benches, so the new verdicts come from the hand-made copies and not from its own draw of the Yosys-read RTL. The copies of survivors 9 and 107 were made on A's RTL only, and the slice bench was not changed.
+Sign-off's bench, coverage and mutants checks then ran on these benches with a copy of `signoff/rre_top.toml` outside the repository that leaves out its `[[extra_bench]]` runs, under the same name, so that the draw is the same and the twelve runs alone judge it, as at a release (run mut-588f063). The bench passed its twelve runs, coverage was 100%, and mutants 96.7% (29 of 30) and 100% in control (20 of 20); survivors 9, 23 and 107 were caught, and survivor 12 is the only one left. The copies of survivors 9 and 107 were made on A's RTL only, and the slice bench was not changed.
 
 ## Known miss
 
