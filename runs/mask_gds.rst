@@ -48,22 +48,20 @@ Runs
 * ``make compare-1.1`` at all six levels and at each top without its slices, with the additions in the table below.
 * ``make handoff`` and ``make check-handoff-bad``: the views of all three steppings written from the new GDS and read back in both modes at SS, TT and FF, and both bad copies failing.
 
-Counts on the GDS of release 1.1 and of release 1.2, each with the pin datatype read only to find the pins (``checks/gds_pins.py``):
+Counts on the GDS of release 1.1 and of release 1.2 (``checks/gds_pins.py``, the pin datatype read only to find the pins). Each entry gives release 1.1's figure, then release 1.2's. The second column counts the level's own pins that are not wholly on drawing metal, and the last the shapes that stand twice in one cell and layer, with the kit cells that differ from the kit's own GDS:
 
 ======================= =========================== =========================== ======================== =============================
-level                   own pins not wholly on      joins to the slices through cells, shapes             shapes twice in one cell, or
-                        drawing metal, 1.1 / 1.2    a pin shape alone, 1.1/1.2  (1.1 / 1.2)              kit cells unlike the kit's
+level                   pins off drawing metal      joins by pin shape alone    cells, shapes            shapes twice
 ======================= =========================== =========================== ======================== =============================
 ``rre_slice``           406 / 0 (M4 395, M5 11)     no slices                   107, 250,515 / 250,848   73 / 0
 ``rre_slice_b``         406 / 0                     no slices                   107, 252,130 / 252,461   75 / 0
 ``rre_slice_c``         406 / 0                     no slices                   107, 252,439 / 252,770   75 / 0
-``rre_top``             1,234 / 0 (M4 1,094, M5     1,618 / 0 (M4 1,580,        143, 625,437 / 616,815   10,262 in 103 cells / 0
-                        140; 77 with none under)    M5 38)
+``rre_top``             1,234 / 0                   1,618 / 0                   143, 625,437 / 616,815   10,262 in 103 cells / 0
 ``rre_top_b``           1,234 / 0                   1,618 / 0                   143, 627,052 / 618,428   10,264 in 103 cells / 0
 ``rre_top_c``           1,234 / 0                   1,618 / 0                   143, 627,361 / 618,737   10,264 in 103 cells / 0
 ======================= =========================== =========================== ======================== =============================
 
-The top's 186 M7 pins lay on drawing metal in release 1.1 already. The kit's own GDS holds 103 shapes twice in the slice's kit cells and 113 in the top's, and those stand as the kit draws them.
+At the tops the 1,234 pins are 1,094 on M4 and 140 on M5, 77 of them with no drawing metal under them at all, and the 1,618 joins are 1,580 on M4 and 38 on M5. The top's 186 M7 pins lay on drawing metal in release 1.1 already. The kit's own GDS holds 103 shapes twice in the slice's kit cells and 113 in the top's, and those stand as the kit draws them.
 
 Layer compare of release 1.1's GDS against release 1.2's (``make compare-1.1``). No front-end layer differs at any level, no shape is removed on any layer, and every shape added is a pin shape of release 1.2 on its metal's drawing datatype. The flattened shape counts fall at the tops, since each kit cell and via cell that the slice uses now holds its shapes once:
 
