@@ -16,7 +16,7 @@ All three steppings are **signed off** at both levels, and release 1.2 is the on
 |---|---|---|---|
 | 1.0 | a8b354a | release-a8b354a | b61502b |
 | 1.1 | 8e7e60f (the build started at 53ce459, which differs only in records) | release-8e7e60f, with cover-3b64079 and handoff-b4b59f8 on its build | b4b59f8, aa13a09 |
-| 1.2 | 4605d34 | release-4605d34 | RECORD_PLACEHOLDER |
+| 1.2 | 4605d34 | release-4605d34, with mut-588f063 for the top bench after it | e17c8e9 |
 
 Tags `v1.0` and `v1.1` do not reach a clone of this repository, so this table is what names each release.
 
