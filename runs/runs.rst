@@ -241,6 +241,8 @@ mut-588f063      sign-off's bench, coverage and mutants checks on the top    tb/
                  with the benches of 588f063, the twelve runs alone: 29 of
                  30 caught, control 20 of 20; survivors 9, 23 and 107 of
                  release-4605d34 caught, survivor 12 left
+ci-0a5cbdd       ``.ci/run`` in a clean clone with an empty HOME passes in   (this table)
+                 6 min 56 s on an idle machine, with the new top bench
 ================ =========================================================== =====================================
 
 .. [14] ``make signoff`` in a clean clone; the same 24 passes and markers as pd-cd2a309, since the slice's files did not change (closure_third.rst).

@@ -58,7 +58,7 @@ A run is named by its kind and the commit whose files it was made from, and runs
 | clock tree | slew at most 60 ps at TT; port registers within 62.5 ps of the mean | slew 56.7 ps, latency 246 ps, skew 72 ps | slew 25.5 ps, latency 399 ps, port registers within 30.7 ps | slew 56.8 ps, latency 246 ps, skew 72 ps | as A | slew 56.8 ps, latency 246 ps, skew 73 ps | as A | release-4605d34 |
 | spares | a later stepping starts from the map | 322 free | 588 free | 238 free; the covered logic no longer has a free NAND2, NOR2, inverter, AOI22 and OAI22 within 15 um everywhere | 588 free | 219 free; the covered logic up to 45.6, 49.3 and 56.7 um from a free NAND2, NOR2 and inverter, 16.3 um from an XNOR2 | 588 free | make spare-map on the build of signoff-b-94c2262 (doc/rre_slice_spares.csv, doc/rre_top_spares.csv); make spare-map SPARE_MAP_STEPPING=c on the build of signoff-c-65e57a9 |
 
-Closed: the specification, the protocol models, the reference model, the RTL of every unit, both testbenches with every review case and bench runs that write each setting in mid-traffic, the constraints of both modes (the shift mode times `scan_en` against the tester's budgets), scan chains and their shift simulation, spares, both clock trees, routing to no marker at both levels, and sign-off of both levels from a clean checkout (runs/closure_third.rst). The B stepping: its RTL as patches on A's, its benches, the ECO as scripted stages (cones proved by SAT, 49 gates on 84 spares, the touched nets rerouted by the whole slice's router to no marker), sign-off of both B levels, the layer compare and the spare maps after B (runs/b_eco.rst). The C stepping: its patch, the interface's C section, the reference model and both benches with `+stepping=c`, its reach in B's slice (runs/c_reach.rst), the ECO as the same scripted stages with the base stepping as a parameter, sign-off of both C levels, flat timing of C, the layer compare of B against C and the spare maps after C (runs/c_eco.rst). The hand-off views of all three steppings at both levels, with their check passing on each and failing on a copy that lacks a view or whose shift SDC reads only at SS (doc/integration.rst). The hand-off GDS as a mask of drawing layers reads it, with the pin count, the compare against release 1.1 and the DRC of the pin joins (runs/mask_gds.rst). The trace of the top's layer-compare counts and a compare of the top without its slices (runs/compare_trace.rst). Thread counts pinned per stage, and every stage, the GDS included, reruns on content. CI passes in a clean clone with an empty HOME in 16 minutes 29 seconds (ci-4605d34), with the release run's build beside it.
+Closed: the specification, the protocol models, the reference model, the RTL of every unit, both testbenches with every review case and bench runs that write each setting in mid-traffic, the constraints of both modes (the shift mode times `scan_en` against the tester's budgets), scan chains and their shift simulation, spares, both clock trees, routing to no marker at both levels, and sign-off of both levels from a clean checkout (runs/closure_third.rst). The B stepping: its RTL as patches on A's, its benches, the ECO as scripted stages (cones proved by SAT, 49 gates on 84 spares, the touched nets rerouted by the whole slice's router to no marker), sign-off of both B levels, the layer compare and the spare maps after B (runs/b_eco.rst). The C stepping: its patch, the interface's C section, the reference model and both benches with `+stepping=c`, its reach in B's slice (runs/c_reach.rst), the ECO as the same scripted stages with the base stepping as a parameter, sign-off of both C levels, flat timing of C, the layer compare of B against C and the spare maps after C (runs/c_eco.rst). The hand-off views of all three steppings at both levels, with their check passing on each and failing on a copy that lacks a view or whose shift SDC reads only at SS (doc/integration.rst). The hand-off GDS as a mask of drawing layers reads it, with the pin count, the compare against release 1.1 and the DRC of the pin joins (runs/mask_gds.rst). The trace of the top's layer-compare counts and a compare of the top without its slices (runs/compare_trace.rst). Thread counts pinned per stage, and every stage, the GDS included, reruns on content. CI passes in a clean clone with an empty HOME in 6 minutes 56 seconds on an idle machine (ci-0a5cbdd), and in 16 minutes 29 seconds with the release run's build beside it (ci-4605d34).
 
 Since release 1.2 the top bench's `reuse` and `expiry` runs hold three more cases that the release's mutant draw at the top left uncaught (survivors 9, 23 and 107 in tb/runs.md). Sign-off's bench, coverage and mutants checks on the top with these benches, run from a copy of its configuration without the `[[extra_bench]]` runs, as a release judges mutants, caught 29 of 30 (control 20 of 20); only survivor 12, explained there, is left (run mut-588f063). The release's own figures above are from the benches of 4605d34.
 
