@@ -1,0 +1,37 @@
+# Wanaka-RRE slice partition, 1 GHz speed grade: limits from the specification
+kind = "block"
+kit = "asap7"
+
+# twice the slice's estimate of 22,000 cells
+cells = 44000
+
+# 3% per rail in all, shared with the top (2.0%)
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+# IR and power at the sign-off corner, each SRAM taken at 2.5 mW at 800 MHz,
+# so 3.125 mW at 1 GHz
+[power]
+corner = "SS"
+macro_mw.fakeregfile_128x64 = 3.125
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# one descriptor per cycle per slice
+[[goal]]
+figure = "bench_descriptor_rate_gps"
+min = 1.0

@@ -1,0 +1,95 @@
+# Wanaka-RRE top level, 1 GHz speed grade: limits from the specification
+kind = "block"
+kit = "asap7"
+
+# twice the top's own estimate of 14,000 cells
+cells = 28000
+
+# 3% per rail in all, shared with the slice (1.0%)
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+# IR and power at the sign-off corner, each SRAM taken at 2.5 mW at 800 MHz,
+# so 3.125 mW at 1 GHz
+[power]
+corner = "SS"
+macro_mw.fakeregfile_64x64 = 3.125
+
+# crossings between clk and fab_clk, and the asynchronous resets
+[timing]
+max_delay_ns = 1.0
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "fab_clk"
+modes = ["func"]
+period_ns = 2.5
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# outside drivers and loads on every port
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# each interface's budget holds for both directions of its handshake; the
+# figures are the neighbours', as at 800 MHz
+[[timing.port]]
+name = "desc*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "place*"
+modes = ["func"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "issue*"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "cpl*"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "reissue*"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["func"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+
+# 4.0 G descriptors/s over four slices, and at most 9 cycles in to out
+[[goal]]
+figure = "bench_descriptor_rate_gps"
+min = 4.0
+
+[[goal]]
+figure = "bench_max_latency_cycles"
+max = 9
