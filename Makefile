@@ -1,5 +1,13 @@
 # Wanaka-RRE build, test and sign-off
 
+# GRADE=1g builds the 1 GHz speed grade in a folder of its own, from the
+# grade's RTL and constraints. The released levels build without it.
+GRADE ?=
+ifeq ($(GRADE),1g)
+BUILD ?= build/1g
+SDC_DIR ?= constraints/1g
+GRADE_RTL_DIR := rtl/1g
+endif
 BUILD ?= build
 SIGNOFF ?= signoff
 LEVELS := rre_slice rre_top

@@ -7,6 +7,10 @@ YOSYS ?= yosys
 
 RTL_DIR ?= rtl
 RTL_FILES ?= $(RTL_DIR)/rre_pkg.sv $(filter-out $(RTL_DIR)/rre_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+# A grade's own copy of a module takes the place of A's
+ifneq ($(GRADE_RTL_DIR),)
+RTL_FILES := $(foreach file,$(RTL_FILES),$(or $(wildcard $(GRADE_RTL_DIR)/$(notdir $(file))),$(file)))
+endif
 SDC_DIR ?= constraints
 
 ABSTRACT_DIR = $(BUILD)/rre_slice/abstract
@@ -19,6 +23,9 @@ ABSTRACT_OBS := ABSTRACT_TOP_LAYER=M4 ABSTRACT_WINDOW=default=0.08 ABSTRACT_COVE
 include flow/settings/platform.mk
 include flow/settings/rre_slice.mk
 include flow/settings/rre_top.mk
+ifneq ($(GRADE),)
+include flow/settings/grade_$(GRADE).mk
+endif
 
 FLOW_COMMON := flow/settings/platform.mk flow/open.tcl flow/report.tcl flow/fanout_tree.tcl flow/clock_report.tcl flow/clock_gates.tcl flow/sram_clock.tcl
 

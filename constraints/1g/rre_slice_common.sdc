@@ -1,0 +1,77 @@
+# rre_slice constraints shared by the flow and both sign-off modes, read after the clock and case analysis
+
+# clk
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The bitmap and context SRAMs have a typical view only, so they take 10% in place of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Every port carries 300 ps each way. A slice port faces a top register up to about 130 um away on M6, which
+# costs about 60 ps of clock-to-output and 80 ps of buffered wire at SS, so 300 ps leaves the top room for a
+# gate and its own setup on either side, and the slice keeps about 900 ps of its cycle.
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+
+# descriptors from the crossbar
+set_input_delay {*}$core_clock -max 300 [get_ports {in_valid in_data[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {in_valid in_data[*]}]
+set_output_delay {*}$core_clock -max 300 [get_ports in_ready]
+set_output_delay {*}$core_clock -min 0 [get_ports in_ready]
+
+# placement records
+set_output_delay {*}$core_clock -max 300 [get_ports {place_valid place_data[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {place_valid place_data[*]}]
+set_input_delay {*}$core_clock -max 300 [get_ports {place_ready place_taken}]
+set_input_delay {*}$core_clock -min 0 [get_ports {place_ready place_taken}]
+
+# allocation
+set_input_delay {*}$core_clock -max 300 [get_ports {alloc_valid alloc_row[*] alloc_base[*] alloc_last[*] alloc_timeout[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {alloc_valid alloc_row[*] alloc_base[*] alloc_last[*] alloc_timeout[*]}]
+set_output_delay {*}$core_clock -max 300 [get_ports {alloc_ack alloc_gen[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {alloc_ack alloc_gen[*]}]
+
+# free rows
+set_output_delay {*}$core_clock -max 300 [get_ports {free_valid free_row[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {free_valid free_row[*]}]
+
+# completion records
+set_output_delay {*}$core_clock -max 300 [get_ports {cpl_valid cpl_data[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {cpl_valid cpl_data[*]}]
+set_input_delay {*}$core_clock -max 300 [get_ports {cpl_ready cpl_taken cpl_taken_row[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {cpl_ready cpl_taken cpl_taken_row[*]}]
+
+# missing ranges
+set_output_delay {*}$core_clock -max 300 [get_ports {range_valid range_data[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {range_valid range_data[*]}]
+set_input_delay {*}$core_clock -max 300 [get_ports range_ready]
+set_input_delay {*}$core_clock -min 0 [get_ports range_ready]
+
+# time base and settings
+set_input_delay {*}$core_clock -max 300 [get_ports {tick cfg_quarantine[*] cfg_rearm[*] cfg_max_reissue[*] cfg_sweep_wait[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {tick cfg_quarantine[*] cfg_rearm[*] cfg_max_reissue[*] cfg_sweep_wait[*]}]
+
+# event pulses
+set_output_delay {*}$core_clock -max 300 [get_ports {events[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {events[*]}]
+
+# reset, already synchronised at the top
+set_input_delay {*}$core_clock -max 300 [get_ports rst_n]
+set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+
+# scan chains
+set_input_delay {*}$core_clock -max 300 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$core_clock -max 300 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
