@@ -1,18 +1,18 @@
 {
   "top": "rre_slice",
   "files": [
-    "build/rtl_c/rre_pkg.sv",
-    "build/rtl_c/rre_clock_gate.sv",
-    "build/rtl_c/rre_sram_2p.sv",
-    "build/rtl_c/rre_slice_ingress.sv",
-    "build/rtl_c/rre_slice_merge.sv",
-    "build/rtl_c/rre_slice_retire.sv",
-    "build/rtl_c/rre_slice_rows.sv",
-    "build/rtl_c/rre_slice_place.sv",
-    "build/rtl_c/rre_slice_sweep.sv",
-    "build/rtl_c/rre_slice_range.sv",
-    "build/rtl_c/rre_slice_events.sv",
-    "build/rtl_c/rre_slice.sv"
+    "rtl/rre_pkg.sv",
+    "rtl/rre_clock_gate.sv",
+    "rtl/rre_sram_2p.sv",
+    "rtl/rre_slice_ingress.sv",
+    "rtl/rre_slice_merge.sv",
+    "rtl/rre_slice_retire.sv",
+    "rtl/1g/rre_slice_rows.sv",
+    "rtl/1g/rre_slice_place.sv",
+    "rtl/1g/rre_slice_sweep.sv",
+    "rtl/1g/rre_slice_range.sv",
+    "rtl/rre_slice_events.sv",
+    "rtl/1g/rre_slice.sv"
   ],
   "inc": [],
   "clocks": [

@@ -1,28 +1,28 @@
 {
   "top": "rre_top",
   "files": [
-    "build/rtl_c/rre_pkg.sv",
-    "build/rtl_c/rre_clock_gate.sv",
-    "build/rtl_c/rre_sram_2p.sv",
-    "build/rtl_c/rre_sync.sv",
-    "build/rtl_c/rre_reset_sync.sv",
-    "build/rtl_c/rre_slice_ingress.sv",
-    "build/rtl_c/rre_slice_merge.sv",
-    "build/rtl_c/rre_slice_retire.sv",
-    "build/rtl_c/rre_slice_rows.sv",
-    "build/rtl_c/rre_slice_place.sv",
-    "build/rtl_c/rre_slice_sweep.sv",
-    "build/rtl_c/rre_slice_range.sv",
-    "build/rtl_c/rre_slice_events.sv",
-    "build/rtl_c/rre_slice.sv",
-    "build/rtl_c/rre_xbar.sv",
-    "build/rtl_c/rre_place_out.sv",
-    "build/rtl_c/rre_alloc.sv",
-    "build/rtl_c/rre_cpl_merge.sv",
-    "build/rtl_c/rre_reissue_merge.sv",
-    "build/rtl_c/rre_ahb.sv",
-    "build/rtl_c/rre_regs.sv",
-    "build/rtl_c/rre_top.sv"
+    "rtl/rre_pkg.sv",
+    "rtl/rre_clock_gate.sv",
+    "rtl/rre_sram_2p.sv",
+    "rtl/rre_sync.sv",
+    "rtl/rre_reset_sync.sv",
+    "rtl/rre_slice_ingress.sv",
+    "rtl/rre_slice_merge.sv",
+    "rtl/rre_slice_retire.sv",
+    "rtl/1g/rre_slice_rows.sv",
+    "rtl/1g/rre_slice_place.sv",
+    "rtl/1g/rre_slice_sweep.sv",
+    "rtl/1g/rre_slice_range.sv",
+    "rtl/rre_slice_events.sv",
+    "rtl/1g/rre_slice.sv",
+    "rtl/rre_xbar.sv",
+    "rtl/rre_place_out.sv",
+    "rtl/rre_alloc.sv",
+    "rtl/rre_cpl_merge.sv",
+    "rtl/rre_reissue_merge.sv",
+    "rtl/rre_ahb.sv",
+    "rtl/rre_regs.sv",
+    "rtl/rre_top.sv"
   ],
   "inc": [],
   "clocks": [

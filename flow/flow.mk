@@ -169,3 +169,10 @@ abstract-early-slice: $(ABSTRACT_EARLY_DIR)/rre_slice.lef
 cts-top: $(BUILD)/rre_top/10_cts.odb
 route-top: $(BUILD)/rre_top/11_route.odb
 final-top: $(BUILD)/rre_top/12_final.gds $(BUILD)/rre_top/reports/12_final.png
+
+# Worst paths of a placed level by unit, for the records
+$(BUILD)/%/reports/9_place_units.txt: $(BUILD)/%/9_place.odb flow/path_units.tcl
+	@env $(call flow_env,$*) INPUT=$< OUTPUT=$@ PATH_COUNT=20 \
+	  $(OPENROAD) -exit -no_init -no_splash flow/path_units.tcl > $(BUILD)/$*/logs/9_place_units.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$*/logs/9_place_units.log; exit 1; }
+	@cat $@

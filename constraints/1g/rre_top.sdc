@@ -7,9 +7,9 @@ create_clock -name fab_clk -period 2500 [get_ports fab_clk]
 
 source [file join [file dirname [info script]] rre_top_common.sdc]
 
-# The common constraints give scan_en a budget of 625 ps, as for the scan
+# The common constraints give scan_en a budget of 500 ps, as for the scan
 # inputs. Sign-off holds scan_en constant in both modes, so no mode times a
-# change of it; here it would be held to the 1.25 ns functional clock, and
+# change of it; here it would be held to the 1.0 ns functional clock, and
 # the flow would repair the enable's tree across the die for a transition
 # that only happens between shift and capture, at the tester's pace. Its
 # arrival is taken at the clock edge instead. This sets an input delay and

@@ -52,10 +52,10 @@ set_output_delay {*}$core_clock -min 0 [get_ports {reissue_valid reissue_data[*]
 set_input_delay {*}$core_clock -max 625 [get_ports reissue_ready]
 set_input_delay {*}$core_clock -min 0 [get_ports reissue_ready]
 
-# clk: scan chains 0 to 19 and the enable
-set_input_delay {*}$core_clock -max 625 [get_ports {scan_en scan_in[19:0]}]
+# clk: scan chains 0 to 19 and the enable, half a core cycle each way
+set_input_delay {*}$core_clock -max 500 [get_ports {scan_en scan_in[19:0]}]
 set_input_delay {*}$core_clock -min 0 [get_ports {scan_en scan_in[19:0]}]
-set_output_delay {*}$core_clock -max 625 [get_ports {scan_out[19:0]}]
+set_output_delay {*}$core_clock -max 500 [get_ports {scan_out[19:0]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[19:0]}]
 
 # fab_clk: AHB-Lite slave
