@@ -100,6 +100,11 @@ Both resets are asynchronous at their pins and synchronised inside (Wanaka-RRE i
      - 8 cycles of ``fab_clk``
      - the AHB-Lite slave and its side of the handshake
 
+Tick divider in the 1 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1 GHz grade keeps C's registers and reset values, so ``TICK_DIV`` still resets to 799 and a tick is 800 cycles of 1.0 ns, 0.8 us (Wanaka-RRE interface, Speed grade at 1 GHz). The NIC's firmware should write ``TICK_DIV`` = 999 for ticks of 1 us, as its first access after every core reset, because the register returns to 799 with the core. The issue hold reads the live register, so the hold that is running then stretches to about 1.02 ms as well. Left at 799, every interval counted in ticks is 20% short. Request timeouts and ``REARM`` run out early and send reissues sooner, the reset ``QUARANTINE`` covers a segment lifetime of only 0.81 ms, and the issue hold after a core reset ends after 0.82 ms. A segment that outlives 0.81 ms in the network can then meet its row eight lives later and be placed unflagged for the wrong request.
+
 Port budgets
 ------------
 

@@ -323,3 +323,41 @@ row that needs a read, while descriptors stream  A stepping  B stepping  C stepp
 
 A sweep's free cycle costs the stream one descriptor slot, so at ``SWEEP_WAIT`` 0 a slice whose every row needs a read gives the sweep one slot in 4 cycles in C, against one in 5 in A and B. The records in S4 and S5 wait that cycle too, so in C a descriptor inside the slice can take one cycle longer for each such row that the sweep reads while it passes. Placement order, flags and counters are as in B.
 
+Speed grade at 1 GHz
+--------------------
+
+The 1 GHz grade is the C stepping implemented again for ``clk`` at 1.0 ns. ``fab_clk`` stays at 2.5 ns, asynchronous to ``clk``, and scan shift stays at 10 ns on both clocks. The ports, record formats, registers and reset values are C's, and so is every figure that this page gives in cycles. A descriptor accepted in cycle 0 still has ``placeN_valid`` high in cycle 7 (bound 9), placement ready still drops at two of four FIFO entries, a sweep row still takes ``SWEEP_WAIT`` + 4 cycles, and the order rules are unchanged. One descriptor per cycle per slice now gives 4.0 G descriptors/s.
+
+Everything counted in ``clk`` cycles is 20% shorter in time. That includes the tick, because ``TICK_DIV`` still resets to 799, and so every interval counted in ticks: the timeout of each request, ``REARM``, the quarantine and the issue hold after a core reset. Written to 999, ``TICK_DIV`` gives ticks of 1 us, and every interval in ticks is then as long as in C.
+
+=========================================== ====================== =========== =========== ====================
+figure                                      count                  C, 1.25 ns  grade       grade, ``TICK_DIV``
+                                                                               (reset      = 999
+                                                                               values)
+=========================================== ====================== =========== =========== ====================
+tick                                        ``TICK_DIV`` + 1       1.0 us      0.8 us      1.0 us
+                                            cycles
+lifetime covered by ``QUARANTINE`` 128      8 x (128 - 1) =        1.016 ms    0.813 ms    1.016 ms
+                                            1,016 ticks
+issue hold after a core reset               8 x 128 = 1,024 ticks  1.024 ms    0.819 ms    1.024 ms
+re-arm interval, ``REARM`` 1000             1,000 ticks            1.0 ms      0.8 ms      1.0 ms
+=========================================== ====================== =========== =========== ====================
+
+So at reset values the quarantine covers a lifetime of about 0.8 ms, not 1 ms. A network whose segments can live 1 ms needs ``TICK_DIV`` = 999, or a larger ``QUARANTINE`` (158 at 0.8 us ticks).
+
+The minimum reset lengths count synchroniser stages in both clocks, so they are counted again with a ``fab_clk`` cycle of 2.5 ``clk`` cycles rather than 2. A reset is long enough when its pin is still low at the edge at which the last register that it must reach acts on it. For ``rst_n`` that is the AHB-Lite slave, which thereby sees the core in reset while it still is, and for ``fab_rst_n`` it is the core side of the handshake. A synchroniser takes up to one cycle of its clock for the phase of its input and one more to its output, and the logic behind it acts at the next edge. Each count is rounded up to the next whole cycle of the reset's own clock above it, which leaves room for the sampling windows.
+
+=============== =============================================== ================= ================= ====================
+reset           count                                           C, 1.25 ns        grade, 1.0 ns     minimum in the grade
+=============== =============================================== ================= ================= ====================
+``rst_n``       2 ``clk`` cycles to the core's synchroniser     2 + 3 x 2 = 8,    2 + 3 x 2.5 =     16 cycles of ``clk``,
+                output, then 2 ``fab_clk`` cycles to the        so 9 cycles       9.5, so 10        16 ns
+                slave's copy and 1 ``fab_clk`` edge at which    (11.25 ns)        cycles (10 ns)
+                the slave acts on it
+``fab_rst_n``   2 ``fab_clk`` cycles to the slave's             2 + 3 x 0.5 =     2 + 3 x 0.4 =     8 cycles of
+                synchroniser output, then 2 ``clk`` cycles to   3.5, so 4 cycles  3.2, so 4 cycles  ``fab_clk``, 20 ns
+                the core's copy and 1 ``clk`` edge at which the (10 ns)           (10 ns)
+                core acts on it
+=============== =============================================== ================= ================= ====================
+
+The slices act on ``rst_n`` 5 ``clk`` cycles after the pin falls at the latest (2 to the synchroniser output, the top's and the slice's register, and the edge at which the slice's logic acts), which the first row covers. The grade keeps C's minimum lengths. The 16 cycles of ``rst_n`` are 16 ns at 1.0 ns, against 20 ns in C, and still cover the 10 cycles counted, while the 8 cycles of ``fab_rst_n`` stay 20 ns.
