@@ -1,7 +1,7 @@
 Wanaka-RRE protocol models
 ==========================
 
-The rules that keep a request's segments, its completion and its row apart from every other request's are model-checked in Murphi before the slice RTL is written. There are two models in ``murphi/``. The message model follows one row through its lives, with the transmit side, the network and a core reset around it. The pipeline model is the slice itself, one rule per clock cycle, from the ingress register to the placement and completion FIFOs, with the sweep and the allocation beside it. Both are checked for ownership (no segment counts for a request that did not ask for it), data (every merge and every range works on the request's own row and context word), order (no done record ahead of the request's placements) and deadlock.
+The rules that keep a request's segments, its completion and its row apart from every other request's are model-checked in Murphi before the slice RTL is written. There are two models in ``murphi/``, and the pipeline model has a second version for the 1 GHz grade. The message model follows one row through its lives, with the transmit side, the network and a core reset around it. The pipeline model is the slice itself, one rule per clock cycle, from the ingress register to the placement and completion FIFOs, with the sweep and the allocation beside it. Both are checked for ownership (no segment counts for a request that did not ask for it), data (every merge and every range works on the request's own row and context word), order (no done record ahead of the request's placements) and deadlock.
 
 ``make -C murphi`` generates each checker with rumur, compiles it with ``cc -O2 -mcx16`` on two threads and fails on any error, a deadlock or a run of more than five minutes. ``make -C murphi counterexamples`` sets each rule below back to the weaker one it replaced and checks that the model then fails with the expected error, so every counterexample stays reproducible. Both run outside CI.
 
@@ -10,12 +10,13 @@ Results
 
 Measured on the project machine, two threads.
 
-============= ================================================ =========== ============= ========
-model         size                                             states      rules fired   run time
-============= ================================================ =========== ============= ========
-rre_messages  1 row, 2 segments, 2-bit generation, 1 reset     267,144     1,713,724     3 s
-rre_pipeline  2 rows, 2 segments, 1-bit generation             4,875,012   25,448,092    98 s
-============= ================================================ =========== ============= ========
+=============== ============================================ ========= =========== ========
+model           size                                         states    rules fired run time
+=============== ============================================ ========= =========== ========
+rre_messages    1 row, 2 segments, 2-bit generation, 1 reset 267,144   1,713,724   3 s
+rre_pipeline    2 rows, 2 segments, 1-bit generation         4,875,012 25,448,092  98 s
+rre_pipeline_1g as rre_pipeline, state lookup registered     4,875,012 25,448,092  100 s
+=============== ============================================ ========= =========== ========
 
 Message model
 -------------
@@ -113,3 +114,32 @@ The first, second and fourth rows were faults of the specification. It now has t
 * The quarantine counts from the moment the done or aborted record is accepted on ``cpl``, and the transmit side sends no read for an ID after that record. Counted from the done in the slice, ``QUARANTINE`` would have to cover the lifetime plus the longest time that ``cpl_ready`` and ``reissue_ready`` can be held low.
 * The longest segment lifetime must be shorter than 8 x ``QUARANTINE`` ticks, not equal to it, and the issue hold must end only once the time base is past 8 x ``QUARANTINE``. The reset value of 128 ticks still covers 1 ms.
 * A pending re-arm is dropped only when the row is no longer active with the generation that the sweep read. A descriptor in S3 to S5 never writes the context word, so the model's re-arm does not wait for it. The plan's wait only keeps a read and a write of one SRAM word out of the same cycle, which the model does not represent. The check of the row before the re-arm no longer has a counterexample, because an ended row keeps its deadline until the sweep writes its quarantine end, so a late re-arm of that row only writes the same field again.
+
+Pipeline model of the 1 GHz grade
+---------------------------------
+
+At 1.0 ns the sweep can no longer take its row's state through the row table's 128-way lookup in the cycle that uses it, so the grade registers that lookup. ``rre_pipeline_1g.m`` is the pipeline model with this register (``looked_state``). At the end of every cycle it is loaded with the state of the row that the pointer holds in the next cycle: the same row, the next one, or row 0 after the last. It loads the table as it stood during the cycle, so a state change that lands on that row at the end of the same cycle must be forwarded into it. The generation, fresh flag and reissue count are still read from the table. An invariant requires the register to equal the table's entry at the pointer in every state, so the sweep decides exactly as in the released model and its row time stays ``SWEEP_WAIT`` + 4 cycles.
+
+================== ======================= ============================ =================================
+change             made by                 state                        into the register
+================== ======================= ============================ =================================
+allocation         allocation write        free to active               forwarded
+completion         S5                      active to ended              forwarded (``FORWARD_COMPLETION``)
+record taken       ``cpl_taken``           ended to restart             forwarded
+quarantine end     sweep, look             restart to quarantined       not needed
+release            sweep, decision         quarantined to free          not needed
+abort              sweep, decision         active to ended              not needed
+expiry             sweep, decision         none (reissue count only)    not needed
+================== ======================= ============================ =================================
+
+With every forward in place the model passes with the same 4,875,012 states as the released model, because the register is a function of the table and the pointer. It is the same size and leaves out the same things. Like the released model it lands the sweep's own updates at the end of the decision cycle, where the RTL registers them once more. With 64 rows or more those still land on a row that the register does not load.
+
+We had to decide the following:
+
+* Every read of the row state by the sweep comes from the register: the look, the decision's check of the kept state and the re-arm's check. The pointer stays on the kept row until the sweep moves on, and a second lookup for the later checks would bring back the slow path.
+* The sweep's own changes are not forwarded. Each of them moves the pointer on in the same cycle, so none can land on the row that the register loads. The model raises an error if one does.
+* The three forwards need no priority between them. They start from different states (free, active, ended), so two of them never meet on one row in a cycle.
+
+``FORWARD_COMPLETION`` = 0 drops the latest of the forwards, the completion in S5. The invariant then fails within seven cycles. In our run a request of one segment is read by the sweep while its descriptor is in the ingress register, and the decision finds the descriptor in S4 and leaves the row for the next pass. The pointer passes the free row and comes back in the cycle in which the descriptor completes in S5, so the register shows the ended row as active. The scenario is ``murphi_1g_completion_at_lookup.txt``.
+
+Without the invariant, the first failure in the same variant shows what the stale register does (75,751 states). A stall holds the completing descriptor in S5 while the sweep reads the row. The stall ends in the next cycle, the completion lands, and the decision a cycle later still sees the row active, so it expires or aborts a request that has already ended. The model stops on the read of the ended row's undefined reissue count. With the decision and the re-arm checking the table instead, the variant passes (4,923,392 states), and a missed forward only costs the row its visit in that pass. Note that the released RTL's decision does not read the table at all. It relies on its ``touched`` flag, which counts completions from the read cycle on, so there a completion that the register missed in the cycle before the read would pass the decision unseen.

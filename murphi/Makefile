@@ -6,7 +6,7 @@ THREADS := 2
 LIMIT := 300
 BUILD ?= ../build/murphi
 
-MODELS := rre_messages rre_pipeline
+MODELS := rre_messages rre_pipeline rre_pipeline_1g
 
 # Each variant sets one constant back to the rule it replaces and must fail
 # with the named error, so that every counterexample in the documents stays
@@ -20,7 +20,8 @@ VARIANTS := \
 	rre_pipeline:SWEEP_CHECKS_ROW:0:ranges_taken_from_a_row \
 	rre_pipeline:ENDED_WAITS_FOR_TAKEN:0:freed_before_its_end_record \
 	rre_pipeline:CONTEXT_BYPASS:0:with_another_row \
-	rre_pipeline:HOLD_REGISTERS:0:not_its_own
+	rre_pipeline:HOLD_REGISTERS:0:not_its_own \
+	rre_pipeline_1g:FORWARD_COMPLETION:0:lookup_register_equals_the_row_table
 
 .PHONY: all counterexamples tools clean
 
