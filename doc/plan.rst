@@ -222,3 +222,75 @@ B stepping
 ----------
 
 B clips each missing range at the request's last segment in ``rre_slice_range``, taking the last segment from the sweep's kept context word, and lowers the placement FIFO's stall threshold from three records to two in ``rre_slice_place``, because the DMA engine's B adds a cycle of ready latency. Both are RTL patches in eco/ and a metal-only ECO on the routed A slice.
+
+Speed grade at 1 GHz
+--------------------
+
+The 1 GHz grade is C's function built again on every layer for ``clk`` at 1.0 ns, so the four slices take 4.0 G descriptors/s. ``fab_clk`` stays at 2.5 ns and scan shift at 10 ns. The ports, pin order, registers, reset values and every cycle count that the interface gives are C's (Wanaka-RRE interface, Speed grade at 1 GHz). The levels are ``rre_slice_1g`` and ``rre_top_1g``, built by ``make GRADE=1g`` into build/1g and signed off by signoff/rre_slice_1g.toml and signoff/rre_top_1g.toml. The modules keep their names.
+
+The grade's RTL is its own files. rtl/1g holds a copy of each module that differs from A's, with C's changes written in, and the grade's file list takes those in place of A's of the same name. A, B and C keep their RTL, patches and scripts and still build byte for byte as released, which a parameter in the shared files would not allow, and a diff of rtl/1g/X.sv against rtl/X.sv shows the grade's whole change to a unit. A patch series on a copy would hide the grade's RTL in build/. The constraints are in constraints/1g and the settings that differ in flow/settings/grade_1g.mk.
+
+Starting point
+~~~~~~~~~~~~~~
+
+C's RTL as released passes every run of the testbench at ``+period_ns=1.0`` with ``+stepping=c``, the reset runs included. Synthesized at 1.0 ns and placed with scan flops, clock gates, OCV and uncertainty, the slice reads -3.5 ps at SS (7 endpoints, 13 ps in all) and the top -31 ps, so repair at placement alone nearly closes both levels with ideal clocks (runs/grade_baseline.rst). At 800 MHz the slice's worst routed path ran from the sweep's pointer through the row table's 128-way lookup to the sweep's decision, about 1,160 ps from clock to D, against about 945 ps available now.
+
+Pipeline
+~~~~~~~~
+
+The grade keeps the slice pipeline of seven cycles (Slice pipeline, above) with three changes, none of which moves a cycle count at the ports.
+
+* The sweep reads the state of its row from a register in ``rre_slice_rows``. Every cycle the register is loaded with the table's state of the row that the pointer holds next (the same row, or the next one when the sweep moves on), with every update that lands at the end of that cycle applied exactly as the row's own flops take it: allocation, completion in S5, the sweep's abort, free and expiry updates, the record taken at the ``cpl`` pins and the sweep's quarantine write. So the register always equals the table at the pointer, the sweep decides as in C, and a row still takes ``SWEEP_WAIT`` + 4 cycles. The 128-way lookup now starts and ends at registers, and the select between the two rows is the last gate before the register. An assertion (``sweep_lookup_current``) checks the equality in every testbench run, and the grade's pipeline model checks it in every state (Wanaka-RRE protocol models).
+* ``tick`` and ``cpl_taken`` with ``cpl_taken_row`` are registered where they enter the slice, and the placement FIFO's head is held in an output register, so these three port groups run from a register to a register at both levels (Port budgets, below). The tick register delays the slice's time base by one cycle, which moves no figure that the interface gives, since every interval is counted in ticks. The taken register makes a row restart one cycle later, which only lengthens its quarantine. The head register is loaded with the entry that will be at the FIFO's head in the next cycle, or with the record that S5 writes there, so ``place_data`` is the same in every cycle and the latency stays 7.
+
+Timing budgets at 1.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A path between two flops at SS has 1,000 ps less 35 ps of setup uncertainty, less the capturing flop's setup (about 30 ps) and the clock skew, with every cell and wire 5% slower than its Liberty figure (10% for the SRAMs, which have a typical view only). That is about 930 ps against the 1,180 ps of 800 MHz, 20% less for every path.
+
+The SRAM read to bitmap write runs from the bitmap SRAM's read data (240 ps, 264 ps with its derate) through the merge and the new-bit test to the write enable of the other half, whose setup is 50 ps. That leaves the merge about 620 ps. The grade's first placement gives 805 ps from the clock to the write enable against 915 ps required (+110 ps, ideal clocks). The merge bypass loop, from the bypass register through the merge back into it, is +151 ps at the same placement (``u_merge/bypass_segment`` to ``u_merge/bypass_wrote``). Both stay one cycle.
+
+Port budgets
+~~~~~~~~~~~~
+
+A slice port path runs from a register at one level to a register at the other, and the slice's constraints give the top's part of it as an input or output delay from the mean clock arrival at the slice's registers. At 800 MHz every port carried 300 ps. For the grade each port group's top part was measured on release 1.2's routed top, for its worst slice instance, which is always a far one (runs/grade_budgets.rst). The routes from the strip to the far slices are 154 to 265 um, and buffered wire costs about 1.25 ps per um at SS, so the top needs 300 to 690 ps on most groups. Each group's budget is the measured top part plus 50 ps, rounded up to 25 ps, and the slice keeps the rest of 965 ps.
+
+=================================== ========== =========== ==========================================
+ports                               top (ps)   slice (ps)  note
+=================================== ========== =========== ==========================================
+``in_valid``, ``in_data``           425        540
+``in_ready``                        525        440
+``place_ready``, ``place_taken``    400        565
+``place_valid``, ``place_data``     675        290         head register in the slice
+``alloc_valid``                     450        515
+``alloc_row``, ``alloc_base``,      625        340
+``alloc_last``, ``alloc_timeout``
+``alloc_ack``, ``alloc_gen``        625        340
+``free_valid``, ``free_row``        650        315
+``cpl_valid``, ``cpl_data``         400        565
+``cpl_ready``                       425        540
+``cpl_taken``, ``cpl_taken_row``    675        290         input register in the slice
+``range_valid``, ``range_data``     450        515
+``range_ready``                     350        615
+``tick``                            675        290         input register in the slice
+``cfg_*``                           725        240
+``events``                          550        415
+``rst_n``                           425        540
+=================================== ========== =========== ==========================================
+
+Three groups did not fit a cycle as built at 800 MHz: ``place_data`` (494 ps at the top and 642 ps in the slice, through the FIFO's read mux), ``cpl_taken_row`` (474 and 597, into the row state) and ``tick`` (382 and 729, into the time base). Each would need a quarter of its slice side cut, so each is registered at the slice's edge as above, and the top already drives the inputs from registers and takes ``place_data`` into its output register.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Synthesis maps to LVT first, so flops and clock buffers are LVT, and logic comes from LVT and RVT. Repair may use SLVT on the paths that need it, and the share of SLVT cells must stay at most 35% of each level's cells. The first placement of the grade's slice has 6.1% and the baseline top 2.6%.
+
+Floorplan
+~~~~~~~~~
+
+The slice's core is set from the grade's synthesis at 52%: 2,517 um2 of cells counted as scan flops, 842.7 um2 of macros and 45.5 um2 of taps give 93.474 by 70.200 um, and with the 2.16 um margin a slice of 97.794 by 74.520 um, 0.7% wider and taller than A's. The macros, pins, grid and spares follow the slice's scripts above unchanged. The top is built from that slice as A's is: two rows of two slices 12 um apart, the 46 um strip on the west edge with every wide port in the frozen order, AHB-Lite, clocks, reset and scan on the north edge, and the die a 3:2 rectangle. Spares are fresh, 2% of each level's cell area, on the same grid rule.
+
+Power
+~~~~~
+
+The IR split stays 1.0% in the slice and 2.0% at the top, with each SRAM at 3.125 mW (2.5 mW at 800 MHz scaled to 1 GHz) and the logic's power at 1 GHz. At 800 MHz the top read 1.86%, which scales toward 2.3%, so the top's grid needs more capacity than A's. Its first pass keeps A's grid to measure the drop at the grade's power.
