@@ -162,3 +162,12 @@ release:
 	$(MAKE) -k signoff signoff-b signoff-c SIGNOFF_FLAGS=--release SIGNOFF_ONE_TOP=1 || status=1; \
 	$(MAKE) -k $(RELEASE_CHECKS) || status=1; \
 	exit $$status
+
+# The grade's top configuration, from A's and the bump sources on the
+# grade's own grid
+.PHONY: config-top-1g
+$(BUILD)/rre_top/bump_sources.txt: $(BUILD)/rre_top/6_pdn.odb flow/bump_sources.py
+	$(OPENROAD) -python -exit -no_splash flow/bump_sources.py $< > $@ 2> $(BUILD)/rre_top/logs/bump_sources.log \
+	  || { cat $(BUILD)/rre_top/logs/bump_sources.log; rm -f $@; exit 1; }
+config-top-1g: $(BUILD)/rre_top/bump_sources.txt flow/grade_top_config.py signoff/rre_top.toml
+	python3 flow/grade_top_config.py signoff/rre_top.toml $< signoff/rre_top_1g.toml

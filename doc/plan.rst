@@ -223,6 +223,11 @@ B stepping
 
 B clips each missing range at the request's last segment in ``rre_slice_range``, taking the last segment from the sweep's kept context word, and lowers the placement FIFO's stall threshold from three records to two in ``rre_slice_place``, because the DMA engine's B adds a cycle of ready latency. Both are RTL patches in eco/ and a metal-only ECO on the routed A slice.
 
+C stepping
+----------
+
+C changes one thing against B: the sweep's row time at ``SWEEP_WAIT`` 0. In A and B the sweep asks S3 for a free cycle only after at least one cycle without a read slot, so at 0 a row that needs a read takes 5 cycles, not the ``SWEEP_WAIT`` + 4 of the interface. In C the sweep's request at ``SWEEP_WAIT`` 0 also enters the next state of the placement stall register, so S3 to S5 hold still for that cycle and the sweep reads in it. A row then takes 4 cycles at 0, and nothing changes at 1 and above. The clipped ranges and the stall at two placement records are B's. The change is a patch in eco/ on B's RTL and a metal-only ECO on B's routed slice.
+
 Speed grade at 1 GHz
 --------------------
 
@@ -240,20 +245,20 @@ Pipeline
 
 The grade keeps the slice pipeline of seven cycles (Slice pipeline, above) with three changes, none of which moves a cycle count at the ports.
 
-* The sweep reads the state of its row from a register in ``rre_slice_rows``. Every cycle the register is loaded with the table's state of the row that the pointer holds next (the same row, or the next one when the sweep moves on), with every update that lands at the end of that cycle applied exactly as the row's own flops take it: allocation, completion in S5, the sweep's abort, free and expiry updates, the record taken at the ``cpl`` pins and the sweep's quarantine write. So the register always equals the table at the pointer, the sweep decides as in C, and a row still takes ``SWEEP_WAIT`` + 4 cycles. The 128-way lookup now starts and ends at registers, and the select between the two rows is the last gate before the register. An assertion (``sweep_lookup_current``) checks the equality in every testbench run, and the grade's pipeline model checks it in every state (Wanaka-RRE protocol models).
-* ``tick`` and ``cpl_taken`` with ``cpl_taken_row`` are registered where they enter the slice, and the placement FIFO's head is held in an output register, so these three port groups run from a register to a register at both levels (Port budgets, below). The tick register delays the slice's time base by one cycle, which moves no figure that the interface gives, since every interval is counted in ticks. The taken register makes a row restart one cycle later, which only lengthens its quarantine. The head register is loaded with the entry that will be at the FIFO's head in the next cycle, or with the record that S5 writes there, so ``place_data`` is the same in every cycle and the latency stays 7.
+* The sweep reads the state of its row from a register in ``rre_slice_rows``. The register holds the three state bits alone, and the generation, fresh flag and reissue count are still read from the table at the pointer, as in C, since they go only into registers. Every cycle the register is loaded with the table's state of the row that the pointer holds next (the same row, or the next one when the sweep moves on), with every update that lands at the end of that cycle applied exactly as the row's own flops take it: allocation, completion in S5, the sweep's abort, free and expiry updates, the record taken at the ``cpl`` pins and the sweep's quarantine write. So the register always equals the table at the pointer, the sweep decides as in C, and a row still takes ``SWEEP_WAIT`` + 4 cycles. The pointer only ever steps to the next row, and to row 0 after the last one, where the sweep waits for a tick. A tick during a pass is not acted on, so these two rows are the only ones the register can need. The 128-way lookup now starts and ends at registers, and the select between the two rows is the last gate before the register. An assertion (``sweep_lookup_current``) checks the equality in every testbench run, and the grade's pipeline model checks it in every state (Wanaka-RRE protocol models).
+* ``tick`` and ``cpl_taken`` with ``cpl_taken_row`` are registered where they enter the slice, and the placement FIFO's head is held in an output register, so these three port groups run from a register to a register at both levels (Port budgets, below). The tick register delays the slice's time base by one cycle, which moves no figure that the interface gives, since every interval is counted in ticks. (What a tick is worth in time is another matter: at the reset value of ``TICK_DIV`` it is 0.8 us at 1.0 ns, and the interface's section on the grade gives what that does to the quarantine.) The taken register makes a row restart one cycle later, which only lengthens its quarantine. Neither register is reset, because the top holds both inputs low in reset and sends its first tick ``TICK_DIV`` + 1 cycles after it, and no record is taken before one has been issued. The head register is loaded with the entry that will be at the FIFO's head in the next cycle, or with the record that S5 writes there, so ``place_data`` is the same in every cycle and the latency stays 7.
 
 Timing budgets at 1.0 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A path between two flops at SS has 1,000 ps less 35 ps of setup uncertainty, less the capturing flop's setup (about 30 ps) and the clock skew, with every cell and wire 5% slower than its Liberty figure (10% for the SRAMs, which have a typical view only). That is about 930 ps against the 1,180 ps of 800 MHz, 20% less for every path.
 
-The SRAM read to bitmap write runs from the bitmap SRAM's read data (240 ps, 264 ps with its derate) through the merge and the new-bit test to the write enable of the other half, whose setup is 50 ps. That leaves the merge about 620 ps. The grade's first placement gives 805 ps from the clock to the write enable against 915 ps required (+110 ps, ideal clocks). The merge bypass loop, from the bypass register through the merge back into it, is +151 ps at the same placement (``u_merge/bypass_segment`` to ``u_merge/bypass_wrote``). Both stay one cycle.
+The SRAM read to bitmap write runs from the bitmap SRAM's read data (240 ps, 264 ps with its derate) through the merge and the new-bit test to the write enable of the other half, whose setup is 50 ps. That leaves the merge about 620 ps. The grade's first placement gives 805 ps from the clock to the write enable against 915 ps required (+110 ps, ideal clocks). These SRAM figures are estimates, because the SRAMs have a typical view only and are taken 10% slower at SS. The path still holds if the SRAM's read and setup at SS are up to 1.38 times its typical figures. The merge bypass loop, from the bypass register through the merge back into it, is +151 ps at the same placement (``u_merge/bypass_segment`` to ``u_merge/bypass_wrote``). Both stay one cycle.
 
 Port budgets
 ~~~~~~~~~~~~
 
-A slice port path runs from a register at one level to a register at the other, and the slice's constraints give the top's part of it as an input or output delay from the mean clock arrival at the slice's registers. At 800 MHz every port carried 300 ps. For the grade each port group's top part was measured on release 1.2's routed top, for its worst slice instance, which is always a far one (runs/grade_budgets.rst). The routes from the strip to the far slices are 154 to 265 um, and buffered wire costs about 1.25 ps per um at SS, so the top needs 300 to 690 ps on most groups. Each group's budget is the measured top part plus 50 ps, rounded up to 25 ps, and the slice keeps the rest of 965 ps.
+A slice port path runs from a register at one level to a register at the other, and the slice's constraints give the top's part of it as an input or output delay from the mean clock arrival at the slice's registers. At 800 MHz every port carried 300 ps. For the grade each port group's top part was measured on release 1.2's routed top, for its worst slice instance, which is always a far one (runs/grade_budgets.rst). The routes from the strip to the far slices are 154 to 265 um, and buffered wire costs about 1.25 ps per um at SS, 190 to 330 ps. With the top register's clock-to-output, any logic at the top and the launch clock's arrival against the slice's mean, the top's part comes to 300 to 690 ps. Each group's budget is the measured top part plus 50 ps, rounded up to 25 ps, and the slice keeps the rest of 965 ps. The measured top part holds the late derate of the launching clock. The 50 ps covers the early derate of the slice's own tree on the capturing side (about 20 ps at its 400 ps of insertion at SS), the balance left between the strip's and the slices' trees, and changes of the top's placement. Flat timing across the levels checks the sum. The three groups that are registered at the slice's edge keep 290 ps in the slice for the register's clock-to-output and its wire to the pin, and the top gets the rest.
 
 =================================== ========== =========== ==========================================
 ports                               top (ps)   slice (ps)  note
@@ -278,6 +283,8 @@ ports                               top (ps)   slice (ps)  note
 ``rst_n``                           425        540
 =================================== ========== =========== ==========================================
 
+The top's own port budgets are the specification's figures (500, 560 and 625 ps, AHB-Lite 1,100 ps), counted from the mean clock arrival at the top's port registers as at 800 MHz, so the clock's insertion delay does not count against them. At 1.0 ns a completion output keeps 340 ps for its register's clock-to-output and the wire to the pin.
+
 Three groups did not fit a cycle as built at 800 MHz: ``place_data`` (494 ps at the top and 642 ps in the slice, through the FIFO's read mux), ``cpl_taken_row`` (474 and 597, into the row state) and ``tick`` (382 and 729, into the time base). Each would need a quarter of its slice side cut, so each is registered at the slice's edge as above, and the top already drives the inputs from registers and takes ``place_data`` into its output register.
 
 Threshold voltage
@@ -288,7 +295,7 @@ Synthesis maps to LVT first, so flops and clock buffers are LVT, and logic comes
 Floorplan
 ~~~~~~~~~
 
-The slice's core is set from the grade's synthesis at 52%: 2,517 um2 of cells counted as scan flops, 842.7 um2 of macros and 45.5 um2 of taps give 93.474 by 70.200 um, and with the 2.16 um margin a slice of 97.794 by 74.520 um, 0.7% wider and taller than A's. The macros, pins, grid and spares follow the slice's scripts above unchanged. The top is built from that slice as A's is: two rows of two slices 12 um apart, the 46 um strip on the west edge with every wide port in the frozen order, AHB-Lite, clocks, reset and scan on the north edge, and the die a 3:2 rectangle. Spares are fresh, 2% of each level's cell area, on the same grid rule.
+The slice's core is set from the grade's synthesis at 52%, with the 2% of spares counted as cells. The frozen RTL synthesizes to 2,660.4 um2 of cells counted as scan flops, with 53.2 um2 of spares, 842.7 um2 of macros and 47 um2 of taps, which gives a core of 96.120 by 72.090 um (1,780 sites by 267 rows) and with the 2.16 um margin a slice of 100.44 by 76.41 um, 3.4% wider and taller than A's. (The first pass used the core of the first synthesis without spares, 93.474 by 70.200 um.) The macros, pins, grid and spares follow the slice's scripts above unchanged. The top is built from that slice as A's is: two rows of two slices 12 um apart, the 46 um strip on the west edge with every wide port in the frozen order, AHB-Lite, clocks, reset and scan on the north edge, and the die a 3:2 rectangle, about 263 by 176 um from the frozen slice. A's goal of 44,000 um2 for the die is in A's limits, and the grade's limits set none. Spares are fresh, 2% of each level's cell area, on the same grid rule.
 
 Power
 ~~~~~

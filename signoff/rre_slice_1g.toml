@@ -1,11 +1,49 @@
 include = "signoff/rre_slice_1g.limits.toml"
 design = "designs/rre_slice_1g.json"
 
+[files]
+synth = "build/1g/rre_slice/1_synth.v"
+odb = "build/1g/rre_slice/12_final.odb"
+gds = "build/1g/rre_slice/12_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/1g/rre_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/1g/rre_slice_shift.sdc"]
+
+# kit LEF and Liberty, with the project's model in place of the kit's
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# Port budgets of the partition, as in its SDC
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# In shift the slice's scan ports carry the top's tester budget of 4 ns and
+# up to 0.5 ns of the top's wires (the interface, Scan).
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched on the placed database; the scan ports stand in the RTL with outputs tied low"
+
+# C's range clip and the row time at SWEEP_WAIT 0; the bench takes twelve
+# runs, so these count for coverage and mutants
 [[extra_bench]]
 top = "rre_slice_tb"
 files = ["tb/rre_tb_pkg.sv", "tb/rre_slice_tb.sv"]
 plusargs = ["+test=clip +seed=14 +stepping=c", "+test=sweep_wait_zero +seed=1 +stepping=c"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["sim/fakeregfile_128x64.sv"]
