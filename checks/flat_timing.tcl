@@ -4,13 +4,21 @@ set corner $::env(CORNER)
 set flow_home $::env(FLOW_HOME)
 # A later stepping's levels are built and signed off with its letter as a
 # suffix, so STEPPING=C times rre_slice_c and rre_top_c.
+# The 1 GHz grade (STEPPING=1G) is signed off as rre_slice_1g and rre_top_1g
+# and built under build/1g from its own constraints.
 set suffix ""
+set layout_dir build
+set sdc_dir constraints
 if {[info exists ::env(STEPPING)] && $::env(STEPPING) ne "A"} {
-  if {$::env(STEPPING) ni {B C}} {
-    puts "flat_timing: FAIL: STEPPING is A, B or C, not $::env(STEPPING)"
+  if {$::env(STEPPING) ni {B C 1G}} {
+    puts "flat_timing: FAIL: STEPPING is A, B, C or 1G, not $::env(STEPPING)"
     exit 1
   }
   set suffix _[string tolower $::env(STEPPING)]
+}
+if {$suffix eq "_1g"} {
+  set layout_dir build/1g
+  set sdc_dir constraints/1g
 }
 set work build/checks/flat_timing$suffix/$corner
 file mkdir $work
@@ -95,13 +103,13 @@ foreach level {rre_slice rre_top} {
   }
 
   set stages {}
-  foreach path [glob -nocomplain build/$level$suffix/*.odb] {
+  foreach path [glob -nocomplain [expr {$suffix eq "_1g" ? "$layout_dir/$level" : "build/$level$suffix"}]/*.odb] {
     if {[regexp {^(\d+)_\w+\.odb$} [file tail $path] -> number]} {
       lappend stages [list $number $path]
     }
   }
   if {![llength $stages]} {
-    fail "neither $signoff/layout/final.v with $signoff/parasitics/$corner.spef nor a stage database under build/$level$suffix"
+    fail "neither $signoff/layout/final.v with $signoff/parasitics/$corner.spef nor a stage database of $level$suffix"
   }
   lassign [lindex [lsort -integer -index 0 $stages] end] number database
   if {$number < $cts_stage} {
@@ -170,7 +178,7 @@ foreach slice $slices {
 if {$propagated} {
   set ::clock_tree_built 1
 }
-read_sdc [need constraints/rre_top_func.sdc]
+read_sdc [need $sdc_dir/rre_top_func.sdc]
 
 # The slices' SRAMs have a typical view only and take 10%, as in the slice's own constraints.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]

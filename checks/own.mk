@@ -77,11 +77,12 @@ check-ir-split-bad:
 
 # flat timing, each corner in its own session, both run before the verdict;
 # check-flat-timing-b and check-flat-timing-c time the later steppings
-.PHONY: check-flat-timing-b check-flat-timing-c
+.PHONY: check-flat-timing-b check-flat-timing-c check-flat-timing-1g
 check-flat-timing: FLAT_STEPPING = A
 check-flat-timing-b: FLAT_STEPPING = B
 check-flat-timing-c: FLAT_STEPPING = C
-check-flat-timing check-flat-timing-b check-flat-timing-c:
+check-flat-timing-1g: FLAT_STEPPING = 1G
+check-flat-timing check-flat-timing-b check-flat-timing-c check-flat-timing-1g:
 	mkdir -p $(CHECKS_DIR)
 	status=0; \
 	for corner in SS FF; do \
