@@ -12,7 +12,7 @@ BUILD ?= build
 SIGNOFF ?= signoff
 LEVELS := rre_slice rre_top
 
-.PHONY: all ci model pytest lint bench early xcheck signoff handoff clean check-place-slice check-floorplan-slice
+.PHONY: all ci model pytest lint lint-1g bench early xcheck signoff handoff clean check-place-slice check-floorplan-slice
 
 all: ci
 
@@ -32,15 +32,21 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module rre_top \
 	  rtl/rre_pkg.sv $(filter-out rtl/rre_pkg.sv,$(wildcard rtl/*.sv)) sim/*.sv
 
+# the 1 GHz grade's RTL: its own copies in place of A's
+lint-1g:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module rre_top \
+	  $(foreach file,rtl/rre_pkg.sv $(filter-out rtl/rre_pkg.sv,$(wildcard rtl/*.sv)),$(or $(wildcard rtl/1g/$(notdir $(file))),$(file))) sim/*.sv
+
 # sign-off groups that need only the sources, both levels side by side
 BENCH_GROUPS ?= lock,design,bench,coverage,mutants
+BENCH_LEVELS := rre_slice rre_top rre_slice_1g rre_top_1g
 bench:
 	mkdir -p $(BUILD)/signoff
-	for level in $(LEVELS); do \
+	for level in $(BENCH_LEVELS); do \
 	  ( $(SIGNOFF) run signoff/$$level.toml --only $(BENCH_GROUPS) --out $(BUILD)/signoff/$$level.bench \
 	      > $(BUILD)/signoff/$$level.bench.log 2>&1; echo $$? > $(BUILD)/signoff/$$level.bench.rc ) & \
 	done; wait
-	status=0; for level in $(LEVELS); do \
+	status=0; for level in $(BENCH_LEVELS); do \
 	  cat $(BUILD)/signoff/$$level.bench.log; \
 	  test "$$(cat $(BUILD)/signoff/$$level.bench.rc)" = 0 || status=1; \
 	done; exit $$status
@@ -73,18 +79,29 @@ early: $(BUILD)/rre_slice/9_place.odb $(BUILD)/rre_top/1_synth.v
 	$(SIGNOFF) run signoff/rre_slice.toml --early $(BUILD)/rre_slice/9_place.odb
 	$(SIGNOFF) run signoff/rre_top.toml --early $(BUILD)/rre_top/1_synth.v
 
+# sign-off's early checks of the 1 GHz grade, run with GRADE=1g
+.PHONY: early-grade
+early-grade: $(BUILD)/rre_slice/9_place.odb $(BUILD)/rre_top/1_synth.v
+	$(SIGNOFF) run signoff/rre_slice_$(GRADE).toml --early $(BUILD)/rre_slice/9_place.odb --out build/signoff/rre_slice_$(GRADE).early
+	$(SIGNOFF) run signoff/rre_top_$(GRADE).toml --early $(BUILD)/rre_top/1_synth.v --out build/signoff/rre_top_$(GRADE).early
+
 xcheck:
 	bash checks/xcheck.sh
 
 # the test command of the README and of CI. The bench runs, whose top
 # mutants take most of the time, go on beside the slice's placement and the
 # early checks; the target fails if either part does.
+# The 1 GHz grade's slice flow runs beside A's.
 CI_FLOW_TARGETS := place-slice check-place-slice check-floorplan-slice check-spares-slice early
-ci: pytest lint xcheck
+CI_GRADE_TARGETS := place-slice check-place-slice check-floorplan-slice check-spares-slice early-grade
+ci: pytest lint lint-1g xcheck
 	mkdir -p $(BUILD)
 	status=0; \
 	$(MAKE) bench > $(BUILD)/ci_bench.log 2>&1 & bench=$$!; \
+	$(MAKE) GRADE=1g $(CI_GRADE_TARGETS) > $(BUILD)/ci_grade.log 2>&1 & grade=$$!; \
 	$(MAKE) $(CI_FLOW_TARGETS) || status=1; \
+	wait $$grade || status=1; \
+	cat $(BUILD)/ci_grade.log; \
 	wait $$bench || status=1; \
 	cat $(BUILD)/ci_bench.log; \
 	exit $$status
