@@ -8,3 +8,9 @@ rre_top.1_synth := $(patsubst SYNTH_PERIOD_PS=%,SYNTH_PERIOD_PS=1000,$(rre_top.1
 rre_slice.2_floorplan := CORE_UTILIZATION=52 CORE_ASPECT=0.75 CORE_MARGIN=2.16 TAP_PITCH=25
 # Core as frozen with the grade's RTL (52.0% at its synthesis)
 rre_slice.2_floorplan += CORE_SIZE="93.474 70.200"
+
+# ECO on the routed slice: the first pass keeps the routed slice as it is.
+# The swap rounds are taken back whenever hold is below zero, even when it
+# was so before the round, and repair stopped in the incremental global
+# route with RSZ-0074 (runs/grade_first_pass.rst).
+rre_slice.12_eco := $(patsubst ECO_VT_SWAP=1,ECO_VT_SWAP=0,$(patsubst ECO_REPAIR=1,ECO_REPAIR=0,$(rre_slice.12_eco)))
