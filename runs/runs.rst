@@ -55,6 +55,11 @@ signoff-6aa15d5    top      whole    +0.057       0           +0.004     0      
 signoff-b-94c2262  slice B  whole    +0.012       0           +0.008     0          0 [19]_    56.1 2,747.2
 signoff-b-94c2262  top B    whole    +0.057       0           +0.004     0          0          79.1 3,725.7
 signoff-c-65e57a9  slice C  whole    +0.007       0           +0.008     0          0 [20]_    56.1 2,747.1
+base-1g-a532a5a    slice 1G 9_place  -0.003       -0.013      -          -          -          53.0 2,568.6
+base-1g-a532a5a    top 1G   9_place  -0.031       -0.043      -          -          -          78.6 3,494.8
+pass1-1g-4ab3679   slice 1G 10_cts   +0.007       0           +0.010     -          -          56.4 2,817.3
+pass1-1g-4ab3679   slice 1G whole    -0.071       -0.852      -0.009     0          0 [21]_    56.8 2,844.3
+pass1-1g-4ab3679   top 1G   whole    -0.042       -1.959      +0.003     0          1 [22]_    79.4 3,779.3
 ================== ======== ======== ============ =========== ========== ========== ========== ==== ==================
 
 .. [1] after the twelfth detailed-route iteration, still falling by 30 to 40 an iteration, when the run was stopped with the session. The top reached 4,488 after its second iteration and was stopped too.
@@ -243,6 +248,17 @@ mut-588f063      sign-off's bench, coverage and mutants checks on the top    tb/
                  release-4605d34 caught, survivor 12 left
 ci-0a5cbdd       ``.ci/run`` in a clean clone with an empty HOME passes in   (this table)
                  6 min 56 s on an idle machine, with the new top bench
+base-1g-a532a5a  the 1 GHz grade's baseline: the locked bench at 1.0 ns on   grade_baseline.rst
+                 C's RTL, every run passes; both levels placed at 1.0 ns,
+                 slice -3.5 ps and top -31.3 ps at SS
+budgets-4605d34  each slice port group's top-side delay measured on the    grade_budgets.rst
+                 routed top of release-4605d34; place_data, cpl_taken_row
+                 and tick too long for a 1.0 ns cycle
+model-1g-644937a ``make model`` with the grade's pipeline model: every       models.rst
+                 model passes and every variant fails as it should
+pass1-1g-4ab3679 the grade's first full pass at both levels, sign-off and   grade_first_pass.rst
+                 flat timing: SIGNOFF FAIL at both, setup -71.2 ps (slice)
+                 and -41.7 ps (top), IR 2.18% at the top
 ================ =========================================================== =====================================
 
 .. [14] ``make signoff`` in a clean clone; the same 24 passes and markers as pd-cd2a309, since the slice's files did not change (closure_third.rst).
@@ -251,4 +267,6 @@ ci-0a5cbdd       ``.ci/run`` in a clean clone with an empty HOME passes in   (th
 .. [17] SIGNOFF PASS at both levels; DRC and LVS clean, IR 1.86% VDD and 1.74% VSS, clock slew 25.5 ps, hold is sign-off's worst over every corner; ``make signoff`` took 49 minutes once both levels were built.
 .. [18] ``make signoff`` in the clean clone brought to 6aa15d5, judging the finals of b275601 with the ECO's seven faster-Vt swaps; SIGNOFF PASS at both levels, 55 minutes on the built levels (closure_third.rst).
 .. [19] ``make signoff-b`` in the clean clone of 94c2262 on A's build of signoff-6aa15d5: B's ECO routed to 0 markers in four passes, 208 nets rerouted, no cell moved; SIGNOFF PASS at both B levels, flat timing of B and the layer compare pass (b_eco.rst).
+.. [21] the grade's first pass, routed slice without ECO swaps or repair; SIGNOFF FAIL on slack, clocks and record (grade_first_pass.rst).
+.. [22] SIGNOFF FAIL on slack, bench, coverage, gatesim, routing (one M3 marker), ir (2.18%), levels and record; flat timing -71.2 ps at SS, -9.2 ps hold at FF (grade_first_pass.rst).
 .. [20] C's ECO of eco-c-4ab3266, judged by the ``signoff`` command from a checkout of 65e57a9 beside the locked limits: SIGNOFF PASS; 65 nets rerouted against B, no cell moved; flat timing of C and the layer compare of B against C pass (c_eco.rst).
