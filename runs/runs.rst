@@ -251,12 +251,12 @@ ci-0a5cbdd       ``.ci/run`` in a clean clone with an empty HOME passes in   (th
 base-1g-a532a5a  the 1 GHz grade's baseline: the locked bench at 1.0 ns on   grade_baseline.rst
                  C's RTL, every run passes; both levels placed at 1.0 ns,
                  slice -3.5 ps and top -31.3 ps at SS
-budgets-4605d34  each slice port group's top-side delay measured on the    grade_budgets.rst
+budgets-4605d34  each slice port group's top-side delay measured on the      grade_budgets.rst
                  routed top of release-4605d34; place_data, cpl_taken_row
                  and tick too long for a 1.0 ns cycle
-model-1g-644937a ``make model`` with the grade's pipeline model: every       models.rst
-                 model passes and every variant fails as it should
-pass1-1g-4ab3679 the grade's first full pass at both levels, sign-off and   grade_first_pass.rst
+model-1g-644937a ``make model`` with the grade's pipeline model: every model models.rst
+                 passes and every variant fails as it should
+pass1-1g-4ab3679 the grade's first full pass at both levels, sign-off and    grade_first_pass.rst
                  flat timing: SIGNOFF FAIL at both, setup -71.2 ps (slice)
                  and -41.7 ps (top), IR 2.18% at the top
 ================ =========================================================== =====================================
@@ -267,6 +267,6 @@ pass1-1g-4ab3679 the grade's first full pass at both levels, sign-off and   grad
 .. [17] SIGNOFF PASS at both levels; DRC and LVS clean, IR 1.86% VDD and 1.74% VSS, clock slew 25.5 ps, hold is sign-off's worst over every corner; ``make signoff`` took 49 minutes once both levels were built.
 .. [18] ``make signoff`` in the clean clone brought to 6aa15d5, judging the finals of b275601 with the ECO's seven faster-Vt swaps; SIGNOFF PASS at both levels, 55 minutes on the built levels (closure_third.rst).
 .. [19] ``make signoff-b`` in the clean clone of 94c2262 on A's build of signoff-6aa15d5: B's ECO routed to 0 markers in four passes, 208 nets rerouted, no cell moved; SIGNOFF PASS at both B levels, flat timing of B and the layer compare pass (b_eco.rst).
+.. [20] C's ECO of eco-c-4ab3266, judged by the ``signoff`` command from a checkout of 65e57a9 beside the locked limits: SIGNOFF PASS; 65 nets rerouted against B, no cell moved; flat timing of C and the layer compare of B against C pass (c_eco.rst).
 .. [21] the grade's first pass, routed slice without ECO swaps or repair; SIGNOFF FAIL on slack, clocks and record (grade_first_pass.rst).
 .. [22] SIGNOFF FAIL on slack, bench, coverage, gatesim, routing (one M3 marker), ir (2.18%), levels and record; flat timing -71.2 ps at SS, -9.2 ps hold at FF (grade_first_pass.rst).
-.. [20] C's ECO of eco-c-4ab3266, judged by the ``signoff`` command from a checkout of 65e57a9 beside the locked limits: SIGNOFF PASS; 65 nets rerouted against B, no cell moved; flat timing of C and the layer compare of B against C pass (c_eco.rst).
