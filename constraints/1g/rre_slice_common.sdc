@@ -18,57 +18,63 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Every port carries 300 ps each way. Each port group's budget was derived
-# from its own route at the top, and the farthest, from the strip's north to
-# the south-far slice, needs less than that, so at 1.0 ns the slice keeps
-# 700 ps of its cycle on every port path.
+# Each port group carries the top's part of its route to the far slice,
+# measured on the routed top and rounded up with 50 ps in hand. The slice
+# keeps the rest of its 965 ps. tick, cpl_taken and place_data run from a
+# register to a register, so the top may take most of the cycle on them.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 
 # descriptors from the crossbar
-set_input_delay {*}$core_clock -max 300 [get_ports {in_valid in_data[*]}]
+set_input_delay {*}$core_clock -max 425 [get_ports {in_valid in_data[*]}]
 set_input_delay {*}$core_clock -min 0 [get_ports {in_valid in_data[*]}]
-set_output_delay {*}$core_clock -max 300 [get_ports in_ready]
+set_output_delay {*}$core_clock -max 525 [get_ports in_ready]
 set_output_delay {*}$core_clock -min 0 [get_ports in_ready]
 
 # placement records
-set_output_delay {*}$core_clock -max 300 [get_ports {place_valid place_data[*]}]
+set_output_delay {*}$core_clock -max 675 [get_ports {place_valid place_data[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {place_valid place_data[*]}]
-set_input_delay {*}$core_clock -max 300 [get_ports {place_ready place_taken}]
+set_input_delay {*}$core_clock -max 400 [get_ports {place_ready place_taken}]
 set_input_delay {*}$core_clock -min 0 [get_ports {place_ready place_taken}]
 
 # allocation
-set_input_delay {*}$core_clock -max 300 [get_ports {alloc_valid alloc_row[*] alloc_base[*] alloc_last[*] alloc_timeout[*]}]
-set_input_delay {*}$core_clock -min 0 [get_ports {alloc_valid alloc_row[*] alloc_base[*] alloc_last[*] alloc_timeout[*]}]
-set_output_delay {*}$core_clock -max 300 [get_ports {alloc_ack alloc_gen[*]}]
+set_input_delay {*}$core_clock -max 450 [get_ports alloc_valid]
+set_input_delay {*}$core_clock -min 0 [get_ports alloc_valid]
+set_input_delay {*}$core_clock -max 625 [get_ports {alloc_row[*] alloc_base[*] alloc_last[*] alloc_timeout[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {alloc_row[*] alloc_base[*] alloc_last[*] alloc_timeout[*]}]
+set_output_delay {*}$core_clock -max 625 [get_ports {alloc_ack alloc_gen[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {alloc_ack alloc_gen[*]}]
 
 # free rows
-set_output_delay {*}$core_clock -max 300 [get_ports {free_valid free_row[*]}]
+set_output_delay {*}$core_clock -max 650 [get_ports {free_valid free_row[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {free_valid free_row[*]}]
 
 # completion records
-set_output_delay {*}$core_clock -max 300 [get_ports {cpl_valid cpl_data[*]}]
+set_output_delay {*}$core_clock -max 400 [get_ports {cpl_valid cpl_data[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {cpl_valid cpl_data[*]}]
-set_input_delay {*}$core_clock -max 300 [get_ports {cpl_ready cpl_taken cpl_taken_row[*]}]
-set_input_delay {*}$core_clock -min 0 [get_ports {cpl_ready cpl_taken cpl_taken_row[*]}]
+set_input_delay {*}$core_clock -max 425 [get_ports cpl_ready]
+set_input_delay {*}$core_clock -min 0 [get_ports cpl_ready]
+set_input_delay {*}$core_clock -max 675 [get_ports {cpl_taken cpl_taken_row[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {cpl_taken cpl_taken_row[*]}]
 
 # missing ranges
-set_output_delay {*}$core_clock -max 300 [get_ports {range_valid range_data[*]}]
+set_output_delay {*}$core_clock -max 450 [get_ports {range_valid range_data[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {range_valid range_data[*]}]
-set_input_delay {*}$core_clock -max 300 [get_ports range_ready]
+set_input_delay {*}$core_clock -max 350 [get_ports range_ready]
 set_input_delay {*}$core_clock -min 0 [get_ports range_ready]
 
 # time base and settings
-set_input_delay {*}$core_clock -max 300 [get_ports {tick cfg_quarantine[*] cfg_rearm[*] cfg_max_reissue[*] cfg_sweep_wait[*]}]
-set_input_delay {*}$core_clock -min 0 [get_ports {tick cfg_quarantine[*] cfg_rearm[*] cfg_max_reissue[*] cfg_sweep_wait[*]}]
+set_input_delay {*}$core_clock -max 675 [get_ports tick]
+set_input_delay {*}$core_clock -min 0 [get_ports tick]
+set_input_delay {*}$core_clock -max 725 [get_ports {cfg_quarantine[*] cfg_rearm[*] cfg_max_reissue[*] cfg_sweep_wait[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {cfg_quarantine[*] cfg_rearm[*] cfg_max_reissue[*] cfg_sweep_wait[*]}]
 
 # event pulses
-set_output_delay {*}$core_clock -max 300 [get_ports {events[*]}]
+set_output_delay {*}$core_clock -max 550 [get_ports {events[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {events[*]}]
 
 # reset, already synchronised at the top
-set_input_delay {*}$core_clock -max 300 [get_ports rst_n]
+set_input_delay {*}$core_clock -max 425 [get_ports rst_n]
 set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
 
 # scan chains

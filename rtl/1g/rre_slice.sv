@@ -154,6 +154,21 @@ module rre_slice
     sweep_wait_q <= cfg_sweep_wait;
   end
 
+  // tick and taken rows, registered at the boundary
+  // They come from the top's registers up to about 260 um away and fan out
+  // into the time base and the row table, so they take a register here. The
+  // time base and a row's restart move one cycle later. The top holds both
+  // low through a reset, so the registers need none.
+  logic       tick_q;
+  logic       cpl_taken_q;
+  logic [6:0] cpl_taken_row_q;
+
+  always_ff @(posedge clk) begin
+    tick_q <= tick;
+    cpl_taken_q <= cpl_taken;
+    cpl_taken_row_q <= cpl_taken_row;
+  end
+
   // scan chains are stitched after placement
   logic [3:0] unused_scan_in;
 
@@ -285,8 +300,8 @@ module rre_slice
     .s5_current_gen    (s5_current_gen),
     .s5_reissues       (s5_reissues),
     .complete          (complete),
-    .cpl_taken         (cpl_taken),
-    .cpl_taken_row     (cpl_taken_row),
+    .cpl_taken         (cpl_taken_q),
+    .cpl_taken_row     (cpl_taken_row_q),
     .sweep_row         (sweep_row),
     .sweep_next_row    (sweep_next_row),
     .sweep_move        (sweep_move),
@@ -350,7 +365,7 @@ module rre_slice
     .clk               (clk),
     .rst_n             (reset_n),
     .scan_en           (scan_en),
-    .tick              (tick),
+    .tick              (tick_q),
     .cfg_quarantine    (quarantine_q),
     .cfg_rearm         (rearm_q),
     .cfg_max_reissue   (max_reissue_q),

@@ -63,6 +63,10 @@ module rre_slice_place
   logic                      stall_q;
   logic [PLACEMENT_BITS-1:0] entry [DEPTH];
   logic [DEPTH-1:0]          entry_clk;
+  logic [1:0]                read_after;
+  logic [PLACEMENT_BITS-1:0] head_stay;
+  logic [PLACEMENT_BITS-1:0] head_move;
+  logic [PLACEMENT_BITS-1:0] head_q;
 
   // S5 payload
   always_ff @(posedge clk) begin
@@ -126,8 +130,21 @@ module rre_slice_place
     assign entry[index] = stored;
   end
 
+  // FIFO head
+  // The record leaves from a register of its own beside the pins. It is
+  // loaded with the entry that heads the FIFO in the next cycle, or with
+  // the record written there in this cycle, so it always equals that entry
+  // and the record leaves in the same cycle as from the entries themselves.
+  assign read_after = read_index + 2'd1;
+  assign head_stay = (push && (write_index == read_index)) ? record : entry[read_index];
+  assign head_move = (push && (write_index == read_after)) ? record : entry[read_after];
+
+  always_ff @(posedge clk) begin
+    head_q <= pop ? head_move : head_stay;
+  end
+
   assign place_valid = valid_q;
-  assign place_data = entry[read_index];
+  assign place_data = head_q;
 
   // records not yet taken, for the completion order
   assign pending_next = pending_q + PENDING_BITS'(push) - PENDING_BITS'(place_taken);

@@ -77,6 +77,7 @@ module rre_slice_rows
   localparam logic [CONTEXT_BITS-1:0] END_MASK = {{TIME_BITS{1'b1}}, {CONTEXT_END_LSB{1'b0}}};
 
   logic [STATE_BITS-1:0]      state [TABLE_ROWS];
+  logic [STATE_BITS-1:0]      state_next [TABLE_ROWS];
   logic [GEN_BITS-1:0]        gen [TABLE_ROWS];
   logic                       fresh [TABLE_ROWS];
   logic [REISSUE_BITS-1:0]    reissues [TABLE_ROWS];
@@ -201,7 +202,11 @@ module rre_slice_rows
     end
   end
 
-  sweep_lookup_current: assert property (@(posedge clk) disable iff (!rst_n) sweep_state_q == state[sweep_row]);
+  // The register takes the next state of the row that the pointer holds
+  // next, as that row's own flops do. Checked on next states, so that it
+  // holds from any start, reset included.
+  sweep_lookup_forwarded: assert property (@(posedge clk) disable iff (!rst_n)
+    (sweep_move ? move_state : stay_state) == state_next[sweep_move ? sweep_next_row : sweep_row]);
 
   // table, flops only for rows below ROWS
   for (genvar row = 0; row < TABLE_ROWS; row++) begin : g_row
@@ -223,6 +228,13 @@ module rre_slice_rows
       assign clear_here = clear_q && (clear_row == ROW_BITS'(row));
       assign expire_here = update_expire && (update_row == ROW_BITS'(row));
 
+      // No two updates meet on one row, so each state bit is set and
+      // cleared on its own. That keeps the late completion one gate from
+      // the flops.
+      assign state_next[row][0] = allocate_here || (state[row][0] && !end_here);
+      assign state_next[row][1] = taken_here || (state[row][1] && !free_here);
+      assign state_next[row][2] = end_here || (state[row][2] && !quarantine_here);
+
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           state[row] <= ROW_FREE;
@@ -230,12 +242,7 @@ module rre_slice_rows
           fresh[row] <= 1'b0;
           reissues[row] <= '0;
         end else begin
-          // No two updates meet on one row, so each state bit is set and
-          // cleared on its own. That keeps the late completion one gate from
-          // the flops.
-          state[row][0] <= allocate_here || (state[row][0] && !end_here);
-          state[row][1] <= taken_here || (state[row][1] && !free_here);
-          state[row][2] <= end_here || (state[row][2] && !quarantine_here);
+          state[row] <= state_next[row];
 
           if (allocate_here) begin
             gen[row] <= next_gen;
@@ -256,6 +263,7 @@ module rre_slice_rows
       end
     end else begin : g_unused
       assign state[row] = ROW_FREE;
+      assign state_next[row] = ROW_FREE;
       assign gen[row] = '0;
       assign fresh[row] = 1'b0;
       assign reissues[row] = '0;
