@@ -18,8 +18,8 @@
     "rtl/rre_xbar.sv",
     "rtl/rre_place_out.sv",
     "rtl/rre_alloc.sv",
-    "rtl/rre_cpl_merge.sv",
-    "rtl/rre_reissue_merge.sv",
+    "rtl/1g/rre_cpl_merge.sv",
+    "rtl/1g/rre_reissue_merge.sv",
     "rtl/rre_ahb.sv",
     "rtl/rre_regs.sv",
     "rtl/rre_top.sv"

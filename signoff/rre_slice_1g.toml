@@ -19,13 +19,80 @@ sdc = ["constraints/1g/rre_slice_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
-# Port budgets of the partition, as in its SDC
+# Port budgets of the partition, as in its SDC: each group carries the top's
+# part of its route to the far slice (the plan, Speed grade at 1 GHz, Port
+# budgets). The default is the smallest, and each group's entry tightens it.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.3]
-output_ns = [0.0, 0.3]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.4]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+[[timing.port]]
+name = "in_*"
+modes = ["func"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.525]
+
+[[timing.port]]
+name = "place_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.675]
+
+[[timing.port]]
+name = "alloc_valid"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "alloc_*"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "free_*"
+modes = ["func"]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "cpl_taken*"
+modes = ["func"]
+input_ns = [0.0, 0.675]
+
+[[timing.port]]
+name = "cpl_*"
+modes = ["func"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "range_*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "tick"
+modes = ["func"]
+input_ns = [0.0, 0.675]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.725]
+
+[[timing.port]]
+name = "events*"
+modes = ["func"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.425]
 
 # In shift the slice's scan ports carry the top's tester budget of 4 ns and
 # up to 0.5 ns of the top's wires (the interface, Scan).
