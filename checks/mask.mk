@@ -108,3 +108,19 @@ digests:
 check-digests: digests
 	@grep -v '^#' runs/release_1.1.sha256 | diff - $(DIGESTS) \
 	  && echo "every final database, netlist, DEF and SPEF as in runs/release_1.1.sha256"
+
+# SHA-256 of each level's GDS. Release 1.2's, from the build of
+# release-4605d34, are in runs/release_1.2_gds.sha256, so a build of a later
+# commit shows that the released GDS did not move.
+GDS_DIGESTS := $(MASK)/gds_digests.txt
+.PHONY: gds-digests check-gds-1.2
+gds-digests:
+	@mkdir -p $(MASK)
+	@for level in $(MASK_LEVELS); do \
+	  file=$(BUILD)/$$level/12_final.gds; test -s $$file || { echo "no $$file"; exit 1; }; \
+	  echo "$$(sha256sum < $$file | cut -d' ' -f1)  $$level/12_final.gds"; \
+	done > $(GDS_DIGESTS)
+	@cat $(GDS_DIGESTS)
+check-gds-1.2: gds-digests
+	@grep -v '^#' runs/release_1.2_gds.sha256 | diff - $(GDS_DIGESTS) \
+	  && echo "every level's GDS as in runs/release_1.2_gds.sha256"
