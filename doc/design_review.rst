@@ -360,3 +360,109 @@ These findings come from reading release 1.0 (release-a8b354a) and from building
      - The stream step writes each pin of a level on its metal's drawing datatype as well, at every level and stepping, and the own DRC check reads the drawing datatypes alone (runs/mask_gds.rst). Every level was signed off again. Up to release 1.1 the integration notes asked for the pin datatype to be merged into the drawing one.
      - ``make check-pins``, ``make check-pins-bad``, ``make check-drc-joins``, ``make check-drc-cover``
      - closed: 0 joins through a pin shape alone and every pin on drawing metal at all six levels, where release 1.1's top has 1,618 joins; no ``M5.S.2`` in x5y8 and x9y8 or in any window of the tops (release-4605d34)
+
+Speed grade at 1 GHz
+--------------------
+
+The plan's section on the 1 GHz grade was reviewed after release 1.2 by one reviewer who had only the requirements and the plan and looked for faults against the budgets and at the limits (SG1 to SG5). The grade's own changes were then reviewed by two reviewers who had only the requirements and the plan, one on the pipeline and its hazards and one on budgets, floorplan and power (GR1 to GR10). The registered sweep lookup (SG2's fix) had landed in the RTL by then and was reviewed as written in the plan. The three port groups registered at the slice's edge were reviewed before their RTL landed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - result
+   * - SG1
+     - Durations counted in ``clk`` cycles shrink by 20% at 1.0 ns. With ``TICK_DIV`` at 799 a tick is 0.8 us, so the reset ``QUARANTINE`` covers a segment lifetime of 0.8 ms, not 1 ms. A reset minimum length that counts a ``fab_clk`` edge as 2 ``clk`` cycles is short by half a cycle an edge.
+     - high
+     - Reset values stay. The interface's section on the grade gives the tick, the lifetime covered and the issue hold at 1.0 ns, and the integration notes ask the firmware for ``TICK_DIV`` = 999. The reset minimum lengths were counted again with a ``fab_clk`` cycle of 2.5 ``clk`` cycles: 10 and 4 cycles needed, 16 and 8 kept.
+     - the bench's ``reset``, ``reset_core``, ``reset_fab``, ``reset_ahb``, ``reset_random``, ``wrap`` and ``reuse`` runs at ``+period_ns=1.0``, on C's RTL and on the grade's
+     - pass: every run at 1.0 ns, on C's RTL (base-1g-a532a5a) and on the frozen RTL (bench-1g-27b4cfa)
+   * - SG2
+     - A sweep lookup registered to shorten the worst path either makes a row take ``SWEEP_WAIT`` + 5 cycles, or works on state a cycle old: a descriptor in the retire stage completes row r while the sweep re-arms r or sends an aborted record after the done record.
+     - high
+     - The lookup register is loaded a cycle ahead for both rows the pointer can hold next, with every update of that cycle forwarded, so it always equals the table and the row time stays ``SWEEP_WAIT`` + 4. Assertion ``sweep_lookup_forwarded``; the grade's pipeline model.
+     - murphi model ``rre_pipeline_1g`` and its variant without the completion's forward; the bench's ``expiry``, ``sweep``, ``sweep_wait_zero`` and ``settings`` runs at 1.0 ns
+     - pass: the model and its failing variant (model-1g-644937a), every bench run with the assertion (bench-1g-27b4cfa); the assertion fires with the completion's forward taken out
+   * - SG3
+     - One 130 um wire was taken as the budget of every slice port. From allocation and the merges to the south-far slice the route is about 170 um, so a slice closed against 80 ps fails flat timing on its allocation, free, completion and range ports.
+     - medium
+     - Each port group's budget comes from its own route at the top, measured on release 1.2's routed top (runs/grade_budgets.rst). ``tick``, ``cpl_taken`` with its row and ``place_data`` did not fit a cycle and are registered at both ends.
+     - flat timing across the grade's levels at SS and FF (``make check-flat-timing-1g``)
+     - open: -5.0 ps into the slices in the first pass, on the taken row (pass1-1g-4ab3679); the frozen RTL registers it, and its flat timing comes with the closure
+   * - SG4
+     - With the slice's outline fixed, one added 128-bit stage of scan flops takes it from 52.2% to 52.7%, and upsizing and hold cells add more.
+     - medium
+     - The slice's outline is set from the grade's synthesis at 52% and frozen with its RTL, the top's from it at 3:2 with 12 um channels.
+     - the floorplan script's utilization, and the floorplan check on the placed slice
+     - frozen core 96.120 by 72.090 um, 52.0% with the spares, 52.5% placed (trial-1g-af62565)
+   * - SG5
+     - The SRAMs were kept at 2.5 mW while the logic's power scaled. The top's 1.86% at 800 MHz scales toward 2.3%, above its 2.0% share.
+     - medium
+     - The grade's limits take each SRAM at 3.125 mW. The top's grid gains capacity, sized from the first pass's drop at the grade's power.
+     - sign-off's ir and power at both grade levels
+     - open: the top 2.18% on VDD and 2.12% on VSS on A's grid, the slice 0.62% (pass1-1g-4ab3679)
+   * - GR1
+     - With C's reset values every interval counted in ticks is 20% shorter in time at 1.0 ns, the quarantine included, so a late segment of an earlier life can match a reused row.
+     - medium
+     - As SG1. The plan points to the interface's section on the grade.
+     - as SG1
+     - as SG1
+   * - GR2
+     - The plan calls the grade C's function without saying what C changes, so its claims about the row-state updates, the stall threshold and the row time can't be checked.
+     - low
+     - The plan has a section on C.
+     - none needed
+     - closed in the plan
+   * - GR3
+     - The lookup register's list of forwarded updates leaves out the fresh flag's clear, so a register that held the flag would keep it set after the first write.
+     - low
+     - The register holds the three state bits alone; generation, fresh flag and reissue count are read from the table as in C. The plan says so.
+     - assertion ``sweep_lookup_forwarded`` in every bench run
+     - pass in every bench run (bench-1g-27b4cfa)
+   * - GR4
+     - If a tick restarted a pass, the pointer could jump to row 0 while the register loads the current or the next row.
+     - low
+     - No fault in the design: the sweep acts on a tick only while idle, and the pointer steps to the next row or, after the last, to row 0. The plan says so.
+     - assertion ``sweep_lookup_forwarded``
+     - pass in every bench run (bench-1g-27b4cfa)
+   * - GR5
+     - The slice's core was sized from synthesis without its 2% of spares, so it stands at 52.7% before the tree and repair.
+     - medium
+     - The frozen core counts the spares as cells: 96.120 by 72.090 um at 52.0%.
+     - the floorplan script and the floorplan check
+     - as SG4
+   * - GR6
+     - The grade's die breaks A's goal of 44,000 um2.
+     - low
+     - The goal is A's. The grade's limits set none, and the plan gives the grade's die.
+     - none needed
+     - closed in the plan
+   * - GR7
+     - The budget figures did not add up: a wire cost that gave 190 to 330 ps was quoted as 300 to 690 ps, the registered groups did not follow the stated rule, and two figures were given for the time between flops.
+     - low
+     - The plan states what the 300 to 690 ps holds and the registered groups' own rule, and uses 930 ps throughout.
+     - none needed
+     - closed in the plan
+   * - GR8
+     - The top's port budgets at 1.0 ns were not stated; counted from the clock root, the strip's insertion delay takes the completion outputs past their 340 ps.
+     - high
+     - No fault in the design: the budgets are the specification's, counted from the mean clock arrival at the port registers, as sign-off counts them. The plan says so.
+     - sign-off's slack and port skew at the top
+     - the port budgets hold at the top but for ``reissue_ready`` (-41.7 ps, pass1-1g-4ab3679), whose queue the frozen RTL restructures
+   * - GR9
+     - The slice port budgets add up to exactly 965 ps and leave no room for OCV on the clock paths that the strip and the slices do not share.
+     - medium
+     - The measured top part holds the launch clock's late derate, and the 50 ps of margin covers the capture side's early derate and the balance between the trees. Flat timing checks the sum.
+     - flat timing at SS and FF
+     - as SG3
+   * - GR10
+     - The SRAM read to bitmap write figures rest on a typical view and were not marked as estimates.
+     - low
+     - Marked as estimates, with the slowdown at which the path would fail (1.38 times).
+     - none needed
+     - closed in the plan

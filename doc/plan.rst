@@ -243,17 +243,39 @@ C's RTL as released passes every run of the testbench at ``+period_ns=1.0`` with
 Pipeline
 ~~~~~~~~
 
-The grade keeps the slice pipeline of seven cycles (Slice pipeline, above) with three changes, none of which moves a cycle count at the ports.
+The grade keeps the slice pipeline of seven cycles (Slice pipeline, above) with three changes in the slice and one at the top, none of which moves a cycle count at the ports.
 
 * The sweep reads the state of its row from a register in ``rre_slice_rows``. The register holds the three state bits alone, and the generation, fresh flag and reissue count are still read from the table at the pointer, as in C, since they go only into registers. Every cycle the register is loaded with the table's state of the row that the pointer holds next (the same row, or the next one when the sweep moves on), with every update that lands at the end of that cycle applied exactly as the row's own flops take it: allocation, completion in S5, the sweep's abort, free and expiry updates, the record taken at the ``cpl`` pins and the sweep's quarantine write. So the register always equals the table at the pointer, the sweep decides as in C, and a row still takes ``SWEEP_WAIT`` + 4 cycles. The pointer only ever steps to the next row, and to row 0 after the last one, where the sweep waits for a tick. A tick during a pass is not acted on, so these two rows are the only ones the register can need. The 128-way lookup now starts and ends at registers, and the select between the two rows is the last gate before the register. An assertion (``sweep_lookup_current``) checks the equality in every testbench run, and the grade's pipeline model checks it in every state (Wanaka-RRE protocol models).
 * ``tick`` and ``cpl_taken`` with ``cpl_taken_row`` are registered where they enter the slice, and the placement FIFO's head is held in an output register, so these three port groups run from a register to a register at both levels (Port budgets, below). The tick register delays the slice's time base by one cycle, which moves no figure that the interface gives, since every interval is counted in ticks. (What a tick is worth in time is another matter: at the reset value of ``TICK_DIV`` it is 0.8 us at 1.0 ns, and the interface's section on the grade gives what that does to the quarantine.) The taken register makes a row restart one cycle later, which only lengthens its quarantine. Neither register is reset, because the top holds both inputs low in reset and sends its first tick ``TICK_DIV`` + 1 cycles after it, and no record is taken before one has been issued. The head register is loaded with the entry that will be at the FIFO's head in the next cycle, or with the record that S5 writes there, so ``place_data`` is the same in every cycle and the latency stays 7.
+* At the top, the completion and reissue merges form their output queue's next state both with and without a pop, and the port's ready only picks between the two. The ready arrives 625 ps into the 1.0 ns cycle, and in the first full pass ``reissue_ready`` through the queue's shift and fill logic missed by 41.7 ps (runs/grade_first_pass.rst).
+
+RTL freeze
+~~~~~~~~~~
+
+The grade's RTL is frozen at commit 27b4cfa, after its first full pass at both levels. At the freeze the slice synthesizes to 19,469 cells and the top's own logic to 20,102. The slice's core is 96.120 by 72.090 um and its die 100.440 by 76.410 um, and the top's die is 263.196 by 175.230 um, 3:2 within 0.1%. Placed at 1.0 ns with ideal clocks, the slice reads -6 ps and the top -1 ps at SS, within 1% of the period (run trial-1g-f5933d3).
+
+Each change and what it gained, at SS:
+
+================================== ============================ ============================== ==================================
+change                             before                       after                          runs
+================================== ============================ ============================== ==================================
+sweep lookup registered            C's RTL placed at -3.5 ps;   placed at -3.3 ps, the new     base-1g-a532a5a, pass1-1g-4ab3679
+                                   at 800 MHz the routed        register's input the worst;
+                                   slice's worst path           no lookup path among the
+                                                                routed slice's 79 misses
+``tick``, ``cpl_taken`` and the    flat timing -5.0 ps into     slice placed at -6 ps, no      pass1-1g-4ab3679, trial-1g-af62565
+placement head registered          the slices (taken row)       port path among the misses
+merges' queues ahead of the ready  top -41.7 ps signed off      top placed at -1 ps, the       pass1-1g-4ab3679, trial-1g-af62565,
+                                   (``reissue_ready``), -1.9    ready paths above +0.3 ps      trial-1g-f5933d3
+                                   ps placed (``cpl_ready``)
+================================== ============================ ============================== ==================================
 
 Timing budgets at 1.0 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A path between two flops at SS has 1,000 ps less 35 ps of setup uncertainty, less the capturing flop's setup (about 30 ps) and the clock skew, with every cell and wire 5% slower than its Liberty figure (10% for the SRAMs, which have a typical view only). That is about 930 ps against the 1,180 ps of 800 MHz, 20% less for every path.
 
-The SRAM read to bitmap write runs from the bitmap SRAM's read data (240 ps, 264 ps with its derate) through the merge and the new-bit test to the write enable of the other half, whose setup is 50 ps. That leaves the merge about 620 ps. The grade's first placement gives 805 ps from the clock to the write enable against 915 ps required (+110 ps, ideal clocks). These SRAM figures are estimates, because the SRAMs have a typical view only and are taken 10% slower at SS. The path still holds if the SRAM's read and setup at SS are up to 1.38 times its typical figures. The merge bypass loop, from the bypass register through the merge back into it, is +151 ps at the same placement (``u_merge/bypass_segment`` to ``u_merge/bypass_wrote``). Both stay one cycle.
+The SRAM read to bitmap write runs from the bitmap SRAM's read data (240 ps, 264 ps with its derate) through the merge and the new-bit test to the write enable of the other half, whose setup is 50 ps. That leaves the merge about 620 ps. The grade's first placement gives 805 ps from the clock to the write enable against 915 ps required (+110 ps, ideal clocks). These SRAM figures are estimates, because the SRAMs have a typical view only and are taken 10% slower at SS. The path still holds if the SRAM's read and setup at SS are up to 1.38 times its typical figures. The merge bypass loop, from the bypass register through the merge back into it, is +151 ps at the same placement (``u_merge/bypass_segment`` to ``u_merge/bypass_wrote``). Both stay one cycle. In the first full pass the routed slice, taken without any repair after routing, missed by 71.2 ps on this path from the hold registers' select (``u_merge/hold_valid``), 30 ps of it the SRAMs' clock arriving ahead of the flops', and one round of swaps to SLVT on it gave +4.3 ps (runs/grade_first_pass.rst). That is left to the closure's flow, with no change to the RTL.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -60,6 +60,8 @@ base-1g-a532a5a    top 1G   9_place  -0.031       -0.043      -          -      
 pass1-1g-4ab3679   slice 1G 10_cts   +0.007       0           +0.010     -          -          56.4 2,817.3
 pass1-1g-4ab3679   slice 1G whole    -0.071       -0.852      -0.009     0          0 [21]_    56.8 2,844.3
 pass1-1g-4ab3679   top 1G   whole    -0.042       -1.959      +0.003     0          1 [22]_    79.4 3,779.3
+trial-1g-af62565   slice 1G 9_place  -0.006       -0.010      -          -          -          52.5 2,755.5
+trial-1g-f5933d3   top 1G   9_place  -0.001       -0.004      -          -          -          79.1 3,490.7
 ================== ======== ======== ============ =========== ========== ========== ========== ==== ==================
 
 .. [1] after the twelfth detailed-route iteration, still falling by 30 to 40 an iteration, when the run was stopped with the session. The top reached 4,488 after its second iteration and was stopped too.
@@ -259,6 +261,13 @@ model-1g-644937a ``make model`` with the grade's pipeline model: every model mod
 pass1-1g-4ab3679 the grade's first full pass at both levels, sign-off and    grade_first_pass.rst
                  flat timing: SIGNOFF FAIL at both, setup -71.2 ps (slice)
                  and -41.7 ps (top), IR 2.18% at the top
+trial-1g-af62565 the freeze candidate's slice and top placed at 1.0 ns:      plan.rst
+                 slice -6 ps, 52.5% with its spares; top -2 ps, cpl_ready
+                 the worst
+trial-1g-f5933d3 the frozen RTL's top placed at 1.0 ns: -1 ps, die 263.2 x   plan.rst
+                 175.2 um; the ready paths no longer among the worst
+bench-1g-27b4cfa sign-off's lock, design, bench, coverage and mutants checks tb/runs.md
+                 at both grade levels on the frozen RTL: all pass
 ================ =========================================================== =====================================
 
 .. [14] ``make signoff`` in a clean clone; the same 24 passes and markers as pd-cd2a309, since the slice's files did not change (closure_third.rst).

@@ -4,6 +4,8 @@ Wanaka-RRE is the read-response reorder engine of a 1.6 Tb/s NIC. RDMA read resp
 
 ![Placed top level: the west strip of top logic beside its pins, and the four slices in two rows](runs/rre_top_place.png)
 
+A 1 GHz speed grade of the same function, pins and pin order (`rre_slice_1g` and `rre_top_1g`, C's function with `clk` at 1.0 ns) is built from its own RTL and constraints beside the released steppings. It has had its first full pass and its RTL is frozen, but it is **not signed off** (below).
+
 The specification is in doc/: [the plan](doc/plan.rst) (architecture, pipeline, floorplan and clocking), [the interface](doc/interface.rst) (ports, registers, resets and every case where requests meet), [the design review](doc/design_review.rst) and [the protocol models](doc/models.rst).
 
 ## Status
@@ -24,7 +26,28 @@ Sign-off's DRC checks a draw of each level's windows (36 of the slice's 80, 94 o
 
 A run is named by its kind and the commit whose files it was made from, and runs/runs.rst lists every run.
 
-**RTL freeze** is declared at commit 1a942de. One RTL change came after it, at 2ee73de: each slice registers the four settings where they enter it, because flat timing in run own-09ed742 failed by 90.4 ps on the one-cycle path from the top's registers into slice 1's context SRAM. The outline of the slice stayed as frozen.
+**1 GHz grade.** Its RTL is frozen at commit **27b4cfa**, with the slice's core at 96.120 by 72.090 um (die 100.440 by 76.410 um) and the top's die at 263.196 by 175.230 um (doc/plan.rst, Speed grade at 1 GHz). The first full pass at both levels ran on the RTL before the freeze (run pass1-1g-4ab3679, runs/grade_first_pass.rst): both levels routed to no marker in the router and streamed to GDS, and `signoff run` gave **SIGNOFF FAIL** at both. Every miss stands in signoff/pending with its figure. The freeze's changes answer the misses that the RTL caused; the rest belongs to the grade's closure, which comes next, with its hand-off views and release 2.0. The released A, B and C are untouched by the grade: a build of this repository's last commit from an empty folder gives every released level's final database, netlist, DEF and SPEF as in runs/release_1.1.sha256 and every level's GDS as release 1.2's (runs/release_1.2_gds.sha256).
+
+| target | limit | 1 GHz slice | 1 GHz top | run |
+|---|---|---|---|---|
+| clock `clk`, setup | 1.0 ns at SS, 5% OCV, 35 ps uncertainty | -71.2 ps SS (no ECO swap or repair), +172.4 ps TT, +291.3 ps FF | -41.7 ps SS (`reissue_ready`), +58.9 ps TT, +110.2 ps FF | pass1-1g-4ab3679 |
+| hold, every corner | 8 ps uncertainty | -9.2 ps FF, -2.8 ps TT, +9.6 ps SS | +3.3 ps FF, +12.0 ps TT, +15.2 ps SS | pass1-1g-4ab3679 |
+| flat timing across the levels | setup and hold met | - | setup -71.2 ps SS (inside the slices), -5.0 ps into them; hold -9.2 ps FF | pass1-1g-4ab3679 |
+| placed timing of the frozen RTL | within about 5% of the period | -6 ps SS, ideal clocks | -1 ps SS, ideal clocks | trial-1g-af62565, trial-1g-f5933d3 |
+| descriptor rate | 4.0 G/s (1.0 per slice) | 1.0 G/s | 4.0 G/s | bench-1g-27b4cfa |
+| latency, descriptor to placement | at most 9 cycles | 4 cycles inside the slice | 7 cycles | bench-1g-27b4cfa |
+| cells | slice 44,000 planned, top 28,000 | 19,469 synthesized at the freeze; 21,219 placed in the first pass | 20,102 synthesized at the freeze; 27,513 placed in the first pass | bench-1g-27b4cfa, pass1-1g-4ab3679 |
+| slice utilization | 52% | 52.0% of the frozen core with its spares, 52.5% placed | - | trial-1g-af62565 |
+| SLVT share | at most 35% | 7.7% | 4.8% | pass1-1g-4ab3679 |
+| static IR drop | 1.0% slice, 2.0% top, SRAMs at 3.125 mW | 0.62% | 2.18% VDD, 2.12% VSS (not met) | pass1-1g-4ab3679 |
+| power at SS | - | 30.2 mW | 154.6 mW with the four slices | pass1-1g-4ab3679 |
+| clock tree | slew at most 60 ps at TT | 127.3 ps on the merge's hold registers (not met) | 28.1 ps | pass1-1g-4ab3679 |
+| coverage | 90% of lines and branches | 100% | 100% | bench-1g-27b4cfa |
+| mutants | 26 of 30, and 14 of 20 in control | 96.7%, control 90% | 93.3%, control 100% | bench-1g-27b4cfa (survivors in tb/runs.md) |
+| routing, DRC, LVS | clean | 0 markers; DRC and LVS pass | 1 M3 corner-spacing marker; DRC and LVS pass | pass1-1g-4ab3679 |
+| spares | 2%, each type within 15 um | 48 clusters, worst 11.1 um | as A's rule | pass1-1g-4ab3679 |
+
+**RTL freeze** of A is declared at commit 1a942de. One RTL change came after it, at 2ee73de: each slice registers the four settings where they enter it, because flat timing in run own-09ed742 failed by 90.4 ps on the one-cycle path from the top's registers into slice 1's context SRAM. The outline of the slice stayed as frozen.
 
 | target | limit | A slice | A top | B slice | B top | C slice | C top | run |
 |---|---|---|---|---|---|---|---|---|
@@ -44,7 +67,7 @@ A run is named by its kind and the commit whose files it was made from, and runs
 | static IR drop | 3% per rail, split 1.0% slice and 2.0% top | 0.62% (3.9 mV) | 1.86% VDD (11.7 mV), 1.74% VSS, at the strip's SRAMs | 0.62% | 1.86% VDD, 1.74% VSS | 0.62% | 1.86% VDD, 1.74% VSS | signoff-6aa15d5; release-4605d34 |
 | power at SS | - | 24.2 mW, 20.8 mW of it the three SRAMs | 123.7 mW with the four slices | 24.2 mW | 123.7 mW | 24.2 mW | 123.7 mW | release-4605d34 |
 | coverage | 90% of lines and branches | 100% | 100% | 100% | 100% | 100% | 100% | release-4605d34 |
-| mutants | 26 of 30, and 14 of 20 in control | 96.7%, control 95% | 90.0%, control 95% | 96.7%, control 100% | 86.7%, control 95% | 96.7%, control 95% | 86.7%, control 95% | release-4605d34 (survivors in tb/runs.md) |
+| mutants | 26 of 30, and 14 of 20 in control | 96.7%, control 95% | 90.0%, control 95% | 96.7%, control 100% (95% in mutb-b570890, survivor 106) | 86.7%, control 95% | 96.7%, control 95% | 86.7%, control 95% | release-4605d34 (survivors in tb/runs.md); a mutant whose proof does not finish within sign-off's time counts as a survivor, so a figure can move between runs of the same files |
 | global-route overflow | none | 0 | 0 | - | - | - | - | pd-d2398d9 |
 | routing | no marker | 0 (24 router passes) | 0 (8 router passes) | 0 (4 ECO router passes) | 0 | 0 (5 ECO router passes) | 0 | release-4605d34 |
 | DRC | no class beyond a stock block's | clean | clean | clean | clean | clean | clean | release-4605d34 |
@@ -64,6 +87,8 @@ Since release 1.2 the top bench's `reuse` and `expiry` runs hold three more case
 
 Open:
 
+- The 1 GHz grade is not signed off. From its first pass (pass1-1g-4ab3679): the slice's setup (-71.2 ps at SS into the bitmap write enable, taken without ECO swaps or repair, since the ECO stage's swap rule took back a round that gave +4.3 ps and its repair stopped with `RSZ-0074`), its hold (-9.2 ps at FF on scan inputs) and its clock slew (127.3 ps at TT behind the merge's hold-register gate); the top's static IR (2.18% against 2.0% on A's grid and bumps), one M3 router marker, and its setup from `reissue_ready` (-41.7 ps), which the frozen RTL restructures; flat timing. The frozen RTL has been placed at both levels but not yet routed. The flow's constraints time `scan_en` against `fab_clk` at the top, which costs the top's repair effort at 1.0 ns and is not a sign-off path. The grade has no hand-off views yet, and its windows left by sign-off's DRC draw have not been checked by the own check.
+
 - Sign-off's DRC checks a draw of windows in each run, and no practicable number of `--seed` draws covers every window: six slice draws reached 64 of 80 windows and two top draws 125 of 468, and the windows over the SRAMs and fill are drawn in under 4% of draws (runs/drc_windows.rst). Under signoff 1.6d the draw is unchanged and its help says the same. This stays in signoff/pending as a `tool:` row, and the `signoff` command notes that nothing fails under it, since its drc passes on the windows it draws. The own check `make check-drc-cover` stands in for the windows left; it does not judge the rules that sign-off counts as a stock block's, and it judges latch-up by the rule's text over the whole die, since the flow's deck can't run that rule over a die (design review LT25).
 - The ECO's repair with delay cells stays off at the top, because its router stops with DRT-1231 on two scan pins; the top meets hold without it (+3.7 ps at FF).
 - After C the slice has 219 of its 322 spares, but none of the NAND2, NOR2 and inverters of its west half: its covered logic is up to 56.7 um from a free inverter, and the sweep up to 57.8 um (runs/c_reach.rst). A later stepping there has to use stand-ins, as C did.
@@ -78,13 +103,15 @@ The project needs the `signoff` command (the sign-off of this project: only SIGN
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference-model tests, lint, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement with its gate, floorplan and spare checks, and `signoff run --early` at both levels |
+| `make ci` | the test command: reference-model tests, lint of A's and the grade's RTL, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants` at both levels of A and of the 1 GHz grade, the slice flow through placement with its gate, floorplan and spare checks for A and for the grade side by side, and `signoff run --early` at all four levels |
 | `make model` | the Murphi protocol models and their counterexample variants (outside CI) |
 | `make place-slice`, `make place-top` | the flow to placement; `cts-`, `route-` and `final-` follow |
 | `make signoff` | every level from a clean checkout to GDS, the `signoff` command on each, and the project's own checks |
 | `make signoff-b` | the B stepping: the metal-only ECO of both levels on A's finals, the `signoff` command on each, flat timing of B and the layer compare of A against B |
 | `make signoff-c` | the C stepping: the metal-only ECO of both levels on B's finals, the `signoff` command on each, flat timing of C and the layer compare of B against C |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level and stepping for chip integration, each read back in every mode at every corner |
+| `make GRADE=1g place-slice`, `... final-top` | the 1 GHz grade's flow in build/1g, from rtl/1g in place of A's modules of the same names, constraints/1g and flow/settings/grade_1g.mk; `make GRADE=1g config-top-1g` writes its top's sign-off configuration |
+| `make check-flat-timing-1g` | flat timing of the grade's levels at SS and FF |
 | `make -j2 release` | a whole release from a clean checkout: the three steppings' builds and sign-off runs with `--release`, side by side where memory allows, then every check below that a release needs and the hand-off views |
 
 `build/` is the build folder. It is best made a link to a roomy disk before the first run. Every stage reruns when the hash of its inputs and settings changes, never on a date alone.
@@ -97,6 +124,7 @@ Thread counts are pinned in `flow/settings/platform.mk`, since the detailed rout
 | `make check-drc-cover` | the flow's DRC deck on every window that sign-off's draws left, at all six levels, on the drawing datatypes as a mask is made, and the latch-up rule over each whole die; a release runs it after the sign-off runs. `make check-drc-cover-bad` shows it fail |
 | `make check-pins` | each level's GDS as a mask of drawing layers reads it: drawing metal under every pin and at every join between the top and its slices, no cell or shape twice. `make check-pins-bad` shows it fail on release 1.1's top |
 | `make gds-1.1`, `make compare-1.1` | release 1.1's GDS of every level streamed again from this build's finals by release 1.1's stream step, and each level compared with it |
+| `make check-gds-1.2` | each released level's GDS against release 1.2's (runs/release_1.2_gds.sha256) |
 | `make check-digests` | each level's final database, netlist, DEF and SPEF against release 1.1's (runs/release_1.1.sha256, written by `make digests`) |
 | `make check-drc-joins` | the DRC deck on the top's windows that hold pin joins on M5, at each stepping, and on release 1.1's top, where it must flag them |
 | `make reach-slice-c`, `make patch-timing-c` | a stepping's cones in the previous stepping's routed slice: the nets they read, the spares in reach, and the patch's timing before routing |

@@ -184,3 +184,25 @@ Sign-off's bench, coverage and mutants checks then ran on these benches with a c
 ## Known miss
 
 `+test=sweep_wait_zero` fails in A and B at both levels, and this is the erratum of those steppings in the interface's C section. With `SWEEP_WAIT` 0 their sweep asks for its free cycle only after a cycle without a slot, so each row that needs a read takes 5 cycles while a stream leaves it no slot, one more than `SWEEP_WAIT` + 4: the bubbles come 5.007 (A) and 5.003 (B) cycles apart at the slice and 5.000 at the top, against a bound of 4.063. The run stays in as it is, and its failure message names the erratum. At 1 and above a row takes `SWEEP_WAIT` + 4 cycles in every stepping, within the bound. C stops the pipeline for the bubble cycle, so the sweep reads in it, and passes at both levels.
+
+## The 1 GHz grade
+
+The benches are locked from the grade on: the grade adds no run and no plusarg to them, and its configurations run the same runs with `+stepping=c` at `+period_ns=1.0` (signoff/rre_slice_1g.toml, signoff/rre_top_1g.toml, designs/rre_*_1g.json).
+
+| run | RTL | slice | top |
+|---|---|---|---|
+| base-1g-a532a5a | C's, as released | 12 of 12, and `clip`, `sweep_wait_zero` | 12 of 12, and `settings`, `clip`, `ready_latency`, `sweep_wait_zero` |
+| pass1-1g-4ab3679 | the grade's of 901accb | 12 of 12; coverage 100%; mutants 96.7%, control 95% | 11 of 12: `reset_random` fails on the lookup assertion from a random start; gate-level runs fail on it too; mutants 93.3%, control 100% |
+| bench-1g-27b4cfa | the frozen RTL | 12 of 12; coverage 100% of lines and branches; mutants 96.7%, control 90% | 12 of 12; coverage 100%; mutants 93.3%, control 100% |
+
+The first pass's failure was the assertion on the sweep's lookup register, which compared the register with the table. From a random start the two differ until the slice's registered reset has acted, two edges after power-up. The frozen RTL checks next states instead, which agree from any start, and a copy with the completion's forward taken out fails it in 10 of the slice's 12 runs.
+
+Survivors at the freeze (bench-1g-27b4cfa). The benches are locked, so none gets a new test. A mutant whose proof does not finish within sign-off's time counts as a survivor too, so these figures can move between runs of the same files.
+
+| level | survivor | what it changes |
+|---|---|---|
+| slice | 14 | `reset_n` stuck at 1 in the reset of `u_rows.reissues`, A's known survivor |
+| slice | 103 | a bit of the sweep pointer's reset value inverted, as A's 105 and 106 |
+| slice | 107 | `pending[index] <= '0` inverted in `u_retire.pending`, seen here for the first time; the freeze candidate's draw (af62565) caught it, so its proof or its run may not finish every time |
+| top | 6 | the reissue merge's round-robin bit, C's known survivor: order between slices, which the interface leaves free |
+| top | 12 | the register file's handshake after a core reset, A's known survivor |
