@@ -268,6 +268,9 @@ trial-1g-f5933d3 the frozen RTL's top placed at 1.0 ns: -1 ps, die 263.2 x   pla
                  175.2 um; the ready paths no longer among the worst
 bench-1g-27b4cfa sign-off's lock, design, bench, coverage and mutants checks tb/runs.md
                  at both grade levels on the frozen RTL: all pass
+mutb-b570890     sign-off's bench, coverage and mutants checks on B's slice  (this table)
+                 with release 1.2's files: control 95%, survivor 106 (A's
+                 known one), where release-4605d34 read 100%
 ================ =========================================================== =====================================
 
 .. [14] ``make signoff`` in a clean clone; the same 24 passes and markers as pd-cd2a309, since the slice's files did not change (closure_third.rst).

@@ -38,14 +38,14 @@ A run is named by its kind and the commit whose files it was made from, and runs
 | latency, descriptor to placement | at most 9 cycles | 4 cycles inside the slice | 7 cycles | bench-1g-27b4cfa |
 | cells | slice 44,000 planned, top 28,000 | 19,469 synthesized at the freeze; 21,219 placed in the first pass | 20,102 synthesized at the freeze; 27,513 placed in the first pass | bench-1g-27b4cfa, pass1-1g-4ab3679 |
 | slice utilization | 52% | 52.0% of the frozen core with its spares, 52.5% placed | - | trial-1g-af62565 |
-| SLVT share | at most 35% | 7.7% | 4.8% | pass1-1g-4ab3679 |
+| SLVT share | at most 35% | 7.7% | 4.8%, 7.0% over the die (checks/slvt_share.py on sign-off's netlists) | pass1-1g-4ab3679 |
 | static IR drop | 1.0% slice, 2.0% top, SRAMs at 3.125 mW | 0.62% | 2.18% VDD, 2.12% VSS (not met) | pass1-1g-4ab3679 |
 | power at SS | - | 30.2 mW | 154.6 mW with the four slices | pass1-1g-4ab3679 |
 | clock tree | slew at most 60 ps at TT | 127.3 ps on the merge's hold registers (not met) | 28.1 ps | pass1-1g-4ab3679 |
 | coverage | 90% of lines and branches | 100% | 100% | bench-1g-27b4cfa |
 | mutants | 26 of 30, and 14 of 20 in control | 96.7%, control 90% | 93.3%, control 100% | bench-1g-27b4cfa (survivors in tb/runs.md) |
 | routing, DRC, LVS | clean | 0 markers; DRC and LVS pass | 1 M3 corner-spacing marker; DRC and LVS pass | pass1-1g-4ab3679 |
-| spares | 2%, each type within 15 um | 48 clusters, worst 11.1 um | as A's rule | pass1-1g-4ab3679 |
+| spares | 2%, each type within 15 um | 48 clusters, worst 11.1 um (make check-spares-slice) | 97 clusters, worst 11.8 um (make check-spares-top) | pass1-1g-4ab3679 |
 
 **RTL freeze** of A is declared at commit 1a942de. One RTL change came after it, at 2ee73de: each slice registers the four settings where they enter it, because flat timing in run own-09ed742 failed by 90.4 ps on the one-cycle path from the top's registers into slice 1's context SRAM. The outline of the slice stayed as frozen.
 

@@ -203,6 +203,6 @@ Survivors at the freeze (bench-1g-27b4cfa). The benches are locked, so none gets
 |---|---|---|
 | slice | 14 | `reset_n` stuck at 1 in the reset of `u_rows.reissues`, A's known survivor |
 | slice | 103 | a bit of the sweep pointer's reset value inverted, as A's 105 and 106 |
-| slice | 107 | `pending[index] <= '0` inverted in `u_retire.pending`, seen here for the first time; the freeze candidate's draw (af62565) caught it, so its proof or its run may not finish every time |
+| slice | 107 | `pending[index] <= '0` inverted in `u_retire.pending`, the change of A's known survivor 106 under another number; the freeze candidate's draw (af62565) caught it, so whether it survives rests on its proof finishing in time |
 | top | 6 | the reissue merge's round-robin bit, C's known survivor: order between slices, which the interface leaves free |
 | top | 12 | the register file's handshake after a core reset, A's known survivor |
