@@ -21,11 +21,12 @@ model = ["sim/fakeregfile_128x64.sv"]
 
 # Port budgets of the partition, as in its SDC: each group carries the top's
 # part of its route to the far slice (the plan, Speed grade at 1 GHz, Port
-# budgets). The default is the smallest, and each group's entry tightens it.
+# budgets). The default is the scan ports' 300 ps, and each group's entry
+# tightens it.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.35]
-output_ns = [0.0, 0.4]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
