@@ -80,4 +80,6 @@ Causes and what followed
 * ``reissue_ready`` ran through the output queue's pop, shift and land logic into all three entries. The completion and reissue merges now form the queue's next state with and without a pop, and the ready only picks between them.
 * Left for closure, with no RTL change: the slice's setup from ``u_merge/hold_valid`` into the bitmap write enable, which one round of swaps clears; the router's hold misses on scan inputs of ``u_merge/hold_row``; the clock slew on the hold registers behind their gate; the top's static IR at the grade's power; one M3 corner-spacing marker; the flow's timing of ``scan_en`` against ``fab_clk``; and the ECO stage's swap rule and ``RSZ-0074``.
 
+The routed levels are drawn in runs/rre_slice_1g_route.png and runs/rre_top_1g_route.png (flow/layout_image.py on each final DEF).
+
 Not run: the grade's hand-off views and the DRC of the windows that sign-off's draw left.

@@ -271,6 +271,19 @@ bench-1g-27b4cfa sign-off's lock, design, bench, coverage and mutants checks tb/
 mutb-b570890     sign-off's bench, coverage and mutants checks on B's slice  (this table)
                  with release 1.2's files: control 95%, survivor 106 (A's
                  known one), where release-4605d34 read 100%
+ci-2c247cd       ``.ci/run`` in a clean clone with an empty HOME fails in 8  (this table)
+                 min 51 s: the grade's early check finds the slice's scan
+                 ports at 300 ps against a configured default of 350 ps;
+                 fixed in e66cab3
+ci-e66cab3       ``.ci/run`` in a clean clone with an empty HOME passes in 8 (this table)
+                 min 46 s, with the grade's bench, coverage and mutants at
+                 both levels, its slice placed and checked, and its early
+                 checks
+build20-8888996  every released level and stepping built from an empty       (this table)
+                 folder in a clean clone (started at b570890) and brought to
+                 8888996 with no stage run again: ``make check-digests`` and
+                 ``make check-gds-1.2`` pass; ``check-gds-1.2`` fails on
+                 release 1.1's GDS
 ================ =========================================================== =====================================
 
 .. [14] ``make signoff`` in a clean clone; the same 24 passes and markers as pd-cd2a309, since the slice's files did not change (closure_third.rst).

@@ -26,7 +26,7 @@ Sign-off's DRC checks a draw of each level's windows (36 of the slice's 80, 94 o
 
 A run is named by its kind and the commit whose files it was made from, and runs/runs.rst lists every run.
 
-**1 GHz grade.** Its RTL is frozen at commit **27b4cfa**, with the slice's core at 96.120 by 72.090 um (die 100.440 by 76.410 um) and the top's die at 263.196 by 175.230 um (doc/plan.rst, Speed grade at 1 GHz). The first full pass at both levels ran on the RTL before the freeze (run pass1-1g-4ab3679, runs/grade_first_pass.rst): both levels routed to no marker in the router and streamed to GDS, and `signoff run` gave **SIGNOFF FAIL** at both. Every miss stands in signoff/pending with its figure. The freeze's changes answer the misses that the RTL caused; the rest belongs to the grade's closure, which comes next, with its hand-off views and release 2.0. The released A, B and C are untouched by the grade: a build of this repository's last commit from an empty folder gives every released level's final database, netlist, DEF and SPEF as in runs/release_1.1.sha256 and every level's GDS as release 1.2's (runs/release_1.2_gds.sha256).
+**1 GHz grade.** Its RTL is frozen at commit **27b4cfa**, with the slice's core at 96.120 by 72.090 um (die 100.440 by 76.410 um) and the top's die at 263.196 by 175.230 um (doc/plan.rst, Speed grade at 1 GHz). The first full pass at both levels ran on the RTL before the freeze (run pass1-1g-4ab3679, runs/grade_first_pass.rst): both levels routed to no marker in the router and streamed to GDS, and `signoff run` gave **SIGNOFF FAIL** at both. Every miss stands in signoff/pending with its figure. The freeze's changes answer the misses that the RTL caused; the rest belongs to the grade's closure, which comes next, with its hand-off views and release 2.0. The released A, B and C are untouched by the grade: a build of this repository's last commit from an empty folder gives every released level's final database, netlist, DEF and SPEF as in runs/release_1.1.sha256 and every level's GDS as release 1.2's (runs/release_1.2_gds.sha256, run build20-8888996). CI, with the grade's checks added, passes in a clean clone with an empty HOME in 8 minutes 46 seconds (ci-e66cab3).
 
 | target | limit | 1 GHz slice | 1 GHz top | run |
 |---|---|---|---|---|
