@@ -322,4 +322,4 @@ The slice's core is set from the grade's synthesis at 52%, with the 2% of spares
 Power
 ~~~~~
 
-The IR split stays 1.0% in the slice and 2.0% at the top, with each SRAM at 3.125 mW (2.5 mW at 800 MHz scaled to 1 GHz) and the logic's power at 1 GHz. At 800 MHz the top read 1.86%, which scales toward 2.3%, so the top's grid needs more capacity than A's. The first pass kept A's grid and bumps to measure the drop at the grade's power: 2.18% on VDD at slice 0 and 2.12% on VSS at the reissue SRAM, with the slice at 0.62% (runs/grade_first_pass.rst). To come under 2.0% the grid's resistance must fall by about a tenth. The M7 straps are already at the deck's widest, so the closure puts the M6 and M7 straps every 2.16 um in place of 2.7 um, a quarter more copper. The straps then take 9.2 of M7's 15.6 tracks per um, and by the review's count about 750 M6 tracks stay over each near slice for the 420 wires that cross it; the closure's global route checks that.
+The IR split stays 1.0% in the slice and 2.0% at the top, with each SRAM at 3.125 mW (2.5 mW at 800 MHz scaled to 1 GHz) and the logic's power at 1 GHz. At 800 MHz the top read 1.86%, which scales toward 2.3%, so the top's grid needs more capacity than A's. The first pass kept A's grid and bumps to measure the drop at the grade's power: 2.18% on VDD at slice 0 and 2.12% on VSS at the reissue SRAM, with the slice at 0.62% (runs/grade_first_pass.rst). To come under 2.0% the grid's resistance must fall by about a tenth. The M7 straps are already at the deck's widest, so the closure puts the M6 and M7 straps every 2.16 um in place of 2.7 um, a quarter more copper. The straps then take 9.2 of M7's 15.6 tracks per um, and by the review's count about 750 M6 tracks stay over each near slice for the 420 wires that cross it. The closure's global route checks that.
