@@ -112,6 +112,9 @@ proc drop_touched_wires {block cells_before nets_before} {
   return [dict size $touched_nets]
 }
 
+# Markers that the router's own count leaves out (eco_unroute_marked_nets)
+source $::env(FLOW_DIR)/eco_check_1g.tcl
+
 proc route_again {passes} {
   detailed_route -output_drc $::env(REPORT_DIR)/12_eco_drc.rpt {*}$passes -verbose 1
   set antennas [check_antennas -report_file $::env(REPORT_DIR)/12_eco_antennas.txt]
@@ -182,6 +185,14 @@ source $::env(FLOW_DIR)/report.tcl
 # the final stage, which applies them to the database as routed.
 set db [ord::get_db]
 set swaps {}
+
+# A level's own step ahead of the swaps (the grade's top balances the
+# slices' clocks here, flow/eco_top_1g.tcl)
+if {[llength [info procs eco_balance]]} {
+  eco_balance
+  set stage 12_eco_balanced
+  source $::env(FLOW_DIR)/report.tcl
+}
 
 # Worst hold slack in ps at each corner, and that of each endpoint under
 # the margin
@@ -467,11 +478,21 @@ if {!$repair} {
 
 if {$changed} {
   route_again $passes
+} else {
+  puts "eco: nothing repaired, the database as routed"
+}
+
+# The routed die is checked as a whole, since the router's own count can
+# leave a marker out, and the marked nets are routed again, twice at most.
+for {set round 0} {$round < 2} {incr round} {
+  if {![eco_unroute_marked_nets $::env(REPORT_DIR)/12_eco_check_$round.rpt]} break
+  route_again $passes
+  set changed 1
+}
+if {$changed} {
   write_db $::env(OUTPUT)
   # Timing of the result, from a fresh extraction
   extract
-} else {
-  puts "eco: nothing repaired, the database as routed"
 }
 
 # Swap list for the final stage, with each cell's master as it leaves here.

@@ -78,7 +78,24 @@ set_input_delay {*}$core_clock -max 425 [get_ports rst_n]
 set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
 
 # scan chains
-set_input_delay {*}$core_clock -max 300 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core_clock -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$core_clock -max 300 [get_ports {scan_out[*]}]
+# In functional mode the top gives its own scan ports half a cycle (500 ps)
+# outside, so each chain's pin carries those 500 ps and its chain's route at
+# the top to the far slice, rounded up with 50 ps in hand: in the grade's
+# routed top (close-1g-d2bb6b1) 168, 211, 233 and 162 ps from scan_in to
+# scan_in[0] to [3], and 254, 261, 242 and 222 ps from scan_out[0] to [3]
+# to scan_out. The 300 ps of the first budgets, set before the top had a
+# scan port budget, left the far slice's chain heads 14.1 ps short in flat
+# timing (flat-1g-d2bb6b1). scan_en is held in functional mode and timed
+# in shift.
+set_input_delay {*}$core_clock -max 300 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+set_input_delay {*}$core_clock -max 725 [get_ports {scan_in[0]}]
+set_input_delay {*}$core_clock -max 775 [get_ports {scan_in[1]}]
+set_input_delay {*}$core_clock -max 800 [get_ports {scan_in[2]}]
+set_input_delay {*}$core_clock -max 725 [get_ports {scan_in[3]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_clock -max 825 [get_ports {scan_out[0]}]
+set_output_delay {*}$core_clock -max 825 [get_ports {scan_out[1]}]
+set_output_delay {*}$core_clock -max 800 [get_ports {scan_out[2]}]
+set_output_delay {*}$core_clock -max 775 [get_ports {scan_out[3]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]

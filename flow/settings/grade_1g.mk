@@ -15,6 +15,8 @@ rre_slice.2_floorplan += CORE_SIZE="96.120 72.090"
 # routed database's guides first (without them repair stopped with
 # RSZ-0074, runs/grade_closure.rst)
 rre_slice_ECO_SCRIPT := flow/eco_1g.tcl
+# and checks the routed die as a whole (flow/eco_check_1g.tcl)
+rre_slice_FINAL_VIEWS += flow/eco_check_1g.tcl
 
 # clock tree: gated nets built again from sink clusters (own script)
 rre_slice_CTS_SCRIPT := flow/rre_slice_cts_1g.tcl
@@ -27,8 +29,20 @@ rre_top.6_pdn := $(patsubst M6_PITCH=%,M6_PITCH=2.16,$(patsubst M7_PITCH=%,M7_PI
 
 # ECO on the routed top: the grade's script with repair on, so that hold
 # into the top's registers from the slices' outputs is mended with delay
-# cells and the scan inputs' long routes are buffered
-rre_top.12_eco := $(patsubst ECO_REPAIR=0,ECO_REPAIR=1,$(rre_top.12_eco))
-# The top's wrapper of that script handles two tool stops (flow/eco_top_1g.tcl)
+# cells and the scan inputs' long routes are buffered. A's neighbour halo and
+# padding are dropped: neither kept DRT-1231 away at the 800 MHz top, the
+# wrapper routes a named pin's net again, and without them the grade's first
+# top routed its hold cells in 145 nets in place of 3,246.
+rre_top.12_eco := $(patsubst ECO_REPAIR=0,ECO_REPAIR=1,$(filter-out ECO_NEIGHBOUR_HALO=% ECO_PADDING=%,$(rre_top.12_eco)))
+# Hold is repaired to 17 ps in place of 10: flat timing counts the ports
+# from the mean over every register of the die, which after the balance
+# below can stand up to 6.5 ps ahead of the top's own at FF, and the ECO's
+# hold read up to 4 ps above sign-off's (runs/grade_closure.rst)
+rre_top.12_eco := $(patsubst HOLD_MARGIN=10,HOLD_MARGIN=17,$(rre_top.12_eco))
+# The top's wrapper of that script handles two tool stops and balances the
+# slices' clocks against the top's registers (flow/eco_top_1g.tcl), from the
+# mean latency behind each slice's clock pin in its final views
 rre_top_ECO_SCRIPT := flow/eco_top_1g.tcl
-rre_top_FINAL_VIEWS += flow/eco_1g.tcl
+rre_top_SLICE_LATENCY := $(foreach corner,SS FF,$(ABSTRACT_DIR)/rre_slice_$(corner)_latency.txt)
+rre_top.12_eco += ECO_SLICE_LATENCY="$(foreach corner,SS FF,$(corner)=$(ABSTRACT_DIR)/rre_slice_$(corner)_latency.txt)"
+rre_top_FINAL_VIEWS += flow/eco_1g.tcl flow/eco_check_1g.tcl $(rre_top_SLICE_LATENCY)
