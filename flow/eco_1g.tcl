@@ -3,6 +3,68 @@
 # the touched nets alone
 source $::env(FLOW_DIR)/open.tcl
 
+# Repair on the grade's routed top stopped with RSZ-0074 on u_reissue_merge/_0559_,
+# whose stored guides do not reach one of its five pins (EST-0026, missing
+# route to place8116/A), though the slice's repair ran clean on its guides.
+# Such a net is held as routed and the repair starts again from where it
+# stopped, every move before the stop kept.
+rename repair_timing repair_timing_once
+proc repair_timing {args} {
+  set held {}
+  for {set round 0} {$round < 20} {incr round} {
+    if {![catch {tee -variable output [list repair_timing_once {*}$args]} message]} {
+      if {[llength $held]} {
+        puts "eco: repair held [llength $held] nets as routed for guides that miss a pin: [join $held {, }]"
+      }
+      return
+    }
+    if {![regexp {RSZ-0074\] .* net '([^']+)'} $output -> name]} {
+      error $message
+    }
+    set net [sta::find_net $name]
+    if {$net eq "NULL" || $net eq ""} {
+      error "eco: RSZ-0074 names $name, which is not a net"
+    }
+    set_dont_touch $net
+    lappend held $name
+  }
+  error "eco: repair stopped on RSZ-0074 in 20 rounds"
+}
+
+# The router can stop with DRT-1231 on a pin with no access point inside its
+# worker's box, on a net the ECO did not touch (the grade's slice, on the
+# scan enable of a flop beside new hold cells). The named pins' nets lose
+# their wires, the router reads the design again and routes once more.
+rename detailed_route detailed_route_once
+proc detailed_route {args} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < 3} {incr round} {
+    if {![catch {tee -variable output [list detailed_route_once {*}$args]} message]} {
+      return
+    }
+    set names {}
+    foreach {match name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not} $output] {
+      lappend names $name
+    }
+    if {![llength $names]} {
+      error $message
+    }
+    foreach name [lsort -unique $names] {
+      set term [expr {[string match PIN/* $name] ? [$block findBTerm [string range $name 4 end]] : [$block findITerm $name]}]
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        error "eco: DRT-1231 names $name, which has no net"
+      }
+      set wire [[$term getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "eco: route $round stopped with DRT-1231 on [join [lsort -unique $names] {, }], their nets route again"
+    pin_access
+  }
+  error "eco: the router stopped with DRT-1231 three times"
+}
+
 # The top routes with the slice's early LEF and times here against its final
 # views. Both LEFs hold the outline and pins alone, so they must be equal.
 if {[info exists ::env(EARLY_LEF)]} {
@@ -427,6 +489,58 @@ if {!$repair} {
     unset_dont_use $::env(ECO_HOLD_CELLS)
   }
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+  # Repair can leave a hold miss that it finds no buffer for (RSZ-0064). On
+  # the grade's slice a scan input stayed at -5.9 ps at SS behind a port
+  # buffer that setup repair had made BUFx4f SLVT, with 34.8 ps of setup on
+  # the same pin. The buffers and gates on such a path are tried one at a
+  # time in each smaller size and slower Vt of their kind. Resizing keeps
+  # the nets and their extracted parasitics, so the figures hold. A size is
+  # kept when the pin's hold gains and every setup slack stays above zero.
+  if {[sta::worst_slack -min] < 0} {
+    set mended 0
+    foreach end [find_timing_paths -path_delay min -group_path_count 20 -endpoint_path_count 1 -slack_max 0] {
+      set name [get_full_name [$end pin]]
+      set cells {}
+      foreach pin [[$end path] pins] {
+        set inst [$pin instance]
+        if {[get_cells -quiet [get_full_name $inst]] eq ""} continue
+        set db_inst [sta::sta_to_db_inst $inst]
+        if {[regexp {^(BUF|AND|OR|INV|NAND|NOR)} [[$db_inst getMaster] getName]]
+            && $db_inst ni $cells} {
+          lappend cells $db_inst
+        }
+      }
+      foreach db_inst $cells {
+        set hold [[lindex [find_timing_paths -path_delay min -to [get_pins $name]] 0] slack]
+        if {$hold >= 0} break
+        set master [$db_inst getMaster]
+        if {![regexp {^([A-Z]+[0-9]*)x[0-9a-z]+_ASAP7_75t_(SL|L|R)$} [$master getName] -> kind]} continue
+        set best ""
+        foreach lib [$db getLibs] {
+          foreach other [$lib getMasters] {
+            if {![regexp "^${kind}x\[0-9a-z\]+_ASAP7_75t_(SL|L|R)\$" [$other getName]]
+                || [$other getName] eq [$master getName] || [$other getWidth] > [$master getWidth]} continue
+            if {[llength [$other getMTerms]] != [llength [$master getMTerms]]} continue
+            $db_inst swapMaster $other
+            set trial [[lindex [find_timing_paths -path_delay min -to [get_pins $name]] 0] slack]
+            if {$trial > $hold && [sta::worst_slack -max] > 0 && ($best eq "" || $trial > [lindex $best 1])} {
+              set best [list $other $trial]
+            }
+            $db_inst swapMaster $master
+          }
+        }
+        if {$best ne ""} {
+          $db_inst swapMaster [lindex $best 0]
+          puts [format "eco: %s to %s for hold at %s, %.1f ps" [$db_inst getName] [[lindex $best 0] getName] \
+            $name [sta::time_sta_ui [lindex $best 1]]]
+          incr mended
+        }
+      }
+    }
+    puts [format "eco: %d cells resized for hold, hold %.1f ps, setup %.1f ps" $mended \
+      [sta::worst_slack -min] [sta::worst_slack -max]]
+  }
   set added [dict create]
   foreach inst [$block getInsts] {
     if {![dict exists $cells_before [$inst getName]]} {
