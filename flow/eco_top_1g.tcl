@@ -132,4 +132,15 @@ proc eco_balance {} {
   puts [format "eco: balance done; slices against the top's mean (ps): %s" [offsets $slice_pins $latency $top_means]]
 }
 
+# Hold repair at the top keeps a setup margin. With the 17 ps hold margin
+# alone, a delay cell on place3_ready's path took sign-off's setup to
+# -1.5 ps at SS (close2-1g-5191a71).
+rename repair_timing repair_timing_base
+proc repair_timing {args} {
+  if {"-hold" in $args} {
+    lappend args -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
+  }
+  repair_timing_base {*}$args
+}
+
 source $::env(FLOW_DIR)/eco_1g.tcl

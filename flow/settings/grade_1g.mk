@@ -39,6 +39,9 @@ rre_top.12_eco := $(patsubst ECO_REPAIR=0,ECO_REPAIR=1,$(filter-out ECO_NEIGHBOU
 # below can stand up to 6.5 ps ahead of the top's own at FF, and the ECO's
 # hold read up to 4 ps above sign-off's (runs/grade_closure.rst)
 rre_top.12_eco := $(patsubst HOLD_MARGIN=10,HOLD_MARGIN=17,$(rre_top.12_eco))
+# and keeps 10 ps of setup where it adds a cell, since the flow's figures
+# read up to 3.5 ps above sign-off's on the routed top
+rre_top.12_eco += ECO_HOLD_SETUP_MARGIN=10
 # The top's wrapper of that script handles two tool stops and balances the
 # slices' clocks against the top's registers (flow/eco_top_1g.tcl), from the
 # mean latency behind each slice's clock pin in its final views
