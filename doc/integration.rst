@@ -296,8 +296,8 @@ The grade's levels, ``rre_slice_1g`` and ``rre_top_1g``, have C's ports, pin ord
 =================== ========================= ========================= =============================
 level               die (um)                  core (um)                 run
 =================== ========================= ========================= =============================
-``rre_slice_1g``    100.440 x 76.410          96.120 x 72.090           close-1g-8a1afa7
-``rre_top_1g``      263.196 x 175.230         258.876 x 170.910         close-1g-d2bb6b1
+``rre_slice_1g``    100.440 x 76.410          96.120 x 72.090           close2-1g-5191a71
+``rre_top_1g``      263.196 x 175.230         258.876 x 170.910         close3-1g-58b1018
 =================== ========================= ========================= =============================
 
 ``clk`` runs at 1.0 ns, ``fab_clk`` at 2.5 ns, and scan shift at 10 ns on both. ``TICK_DIV`` should be written to 999 (Tick divider in the 1 GHz grade, above). ``rst_n`` must stay low for at least 16 ``clk`` cycles and ``fab_rst_n`` for at least 8 ``fab_clk`` cycles, as in C. At the 2.5 ratio the synchronisers need 10 and 4, counted in the interface's section on the grade.
@@ -310,6 +310,8 @@ ports                               top (ps)      slice (ps)      register at th
 ``place_valid``, ``place_data``     675           290             the placement FIFO's head
 ``cpl_taken``, ``cpl_taken_row``    675           290             input register
 ``tick``                            675           290             input register
+``scan_in[0]`` to ``scan_in[3]``    725 to 800    165 to 240      none (functional mode)
+``scan_out[0]`` to ``scan_out[3]``  775 to 825    140 to 190      none (functional mode)
 every other group                   350 to 725    240 to 615      none
 =================================== ============= =============== ========================================
 
@@ -318,11 +320,11 @@ The grade's top is fed on A's bumps, but its M6 and M7 straps are every 2.16 um 
 ======== ========= ============================================== ================
 level    share     measured                                       run
 ======== ========= ============================================== ================
-slice    1.0%      0.62% (3.9 mV) on VSS, 0.57% on VDD            close-1g-8a1afa7
-top      2.0%      1.92% (12.1 mV) on VDD, 1.84% on VSS           close-1g-d2bb6b1
+slice    1.0%      0.62% (3.9 mV) on VSS, 0.57% on VDD            close2-1g-5191a71
+top      2.0%      1.92% (12.1 mV) on VDD, 1.84% on VSS           close3-1g-58b1018
 ======== ========= ============================================== ================
 
-Power at SS is 30.5 mW a slice, 25.9 mW of it the three SRAMs, and 155.7 mW for the top with its four slices.
+Power at SS is 30.5 mW a slice, 25.9 mW of it the three SRAMs, and 155.6 mW for the top with its four slices.
 
 Rebuilding the views
 --------------------

@@ -303,7 +303,11 @@ ports                               top (ps)   slice (ps)  note
 ``cfg_*``                           725        240
 ``events``                          550        415
 ``rst_n``                           425        540
+``scan_in[0]`` to ``scan_in[3]``    725 to 800 165 to 240  functional mode; 4,500 in shift
+``scan_out[0]`` to ``scan_out[3]``  775 to 825 140 to 190  functional mode; 4,500 in shift
 =================================== ========== =========== ==========================================
+
+The scan pins kept A's 300 ps until the grade's flat timing read -14.1 ps from ``scan_in[7]`` into the head of a far slice's chain (flat-1g-d2bb6b1). In functional mode the top gives its own scan ports half a cycle outside (500 ps), and the chain's route across the top comes on top of that. Each chain's pins therefore carry the 500 ps and that chain's route to its far slice as measured on close-1g-d2bb6b1's top (162 to 233 ps in, 222 to 261 ps out), rounded up to 25 ps with 50 ps in hand. ``scan_en`` is held low in functional mode and keeps 300 ps.
 
 The top's own port budgets are the specification's figures (500, 560 and 625 ps, AHB-Lite 1,100 ps), counted from the mean clock arrival at the top's port registers as at 800 MHz, so the clock's insertion delay does not count against them. At 1.0 ns a completion output keeps 340 ps for its register's clock-to-output and the wire to the pin.
 
@@ -326,7 +330,9 @@ The slice's tree is built as A's, with one change for its gated nets. The tree b
 
 The SRAMs' clock pins hang on a buffer of their own, fed from the net above the nearest leaf of the free tree, as in A. The SRAM's view has no internal insertion delay, so its clock arrives one buffer after the leaves' input, about 15 ps after the free registers' mean at SS. The write side uses that skew, and the read side pays it: on the routed slice the bitmap write enables have +64 ps and the slowest read (the context SRAM into the placement stage) +15 ps. A later SRAM clock would take the read's margin.
 
-Signed off, the grade's slice has 248 ps of insertion delay at SS and 71 ps of skew, against A's 246 and 72 ps, and 32.6 ps of clock slew at TT (run close-1g-8a1afa7).
+Signed off, the grade's slice has 249 ps of insertion delay at SS and 69 ps of skew, against A's 246 and 72 ps, and 32.4 ps of clock slew at TT (run close2-1g-5191a71).
+
+The top's tree balances the slices against the strip as A's does, on estimated wires at its clock tree stage. Routed and extracted, that left the slices' registers 10 to 21 ps ahead of the top's own, and since the slices hold three quarters of the die's registers, the die's mean clock arrival, from which the ports count when the die is timed flat, came about 10 ps ahead of the top's. The top's ECO therefore balances again on extracted parasitics, by taking the buffers that clock the slices alone one Vt slower while that brings the slices nearer the top's mean. In close3-1g-58b1018 three buffers went to RVT, and the slices ended 4 to 5 ps after the top's registers at SS and 4 to 10 ps ahead at FF. The top's insertion delay is 431 ps at SS with 109 ps of skew.
 
 Power
 ~~~~~

@@ -68,6 +68,12 @@ close-1g-8a1afa7   slice 1G 10_cts   +0.017       0           +0.010     -      
 close-1g-8a1afa7   slice 1G whole    +0.010       0           +0.010     0          0 [24]_    55.8 2,985.2
 close-1g-d2bb6b1   top 1G   9_place  -0.001       -0.001      -          -          -          79.1 3,493.8
 close-1g-d2bb6b1   top 1G   whole    +0.022       0           +0.006     0          0 [25]_    79.7 3,786.9
+close2-1g-5191a71  slice 1G 9_place  -0.006       -0.008      -          -          -          52.5 2,755.7
+close2-1g-5191a71  slice 1G 10_cts   +0.014       0           +0.008     -          -          55.3 2,949.1
+close2-1g-5191a71  slice 1G whole    +0.001       0           +0.010     0          0 [26]_    55.8 2,986.3
+close2-1g-5191a71  top 1G   9_place  +0.019       0           -          -          -          79.1 3,499.9
+close2-1g-5191a71  top 1G   whole    -0.002       -0.007      +0.003     0          0 [27]_    80.0 3,897.4
+close3-1g-58b1018  top 1G   whole    +0.002       0           +0.008     0          0 [28]_    80.0 3,897.4
 ================== ======== ======== ============ =========== ========== ========== ========== ==== ==================
 
 .. [1] after the twelfth detailed-route iteration, still falling by 30 to 40 an iteration, when the run was stopped with the session. The top reached 4,488 after its second iteration and was stopped too.
@@ -88,219 +94,225 @@ At the top after the tree (pd-1243a42), every failing endpoint started at ``scan
 
 Other runs that decided something:
 
-================ =========================================================== =====================================
-run              result                                                      record
-================ =========================================================== =====================================
-model-first      message model found the quarantine fault and two more       models_first.rst
-bench-5ecdbb4    top bench 15 of 16, AHB access right after the fabric reset bench_reset_fab.rst
-ci-b6484e0       ``make ci`` passes in 13.5 minutes; both benches pass,      (this table)
-                 coverage 100% of lines and branches at both levels,
-                 mutants 28 of 30 and 19 of 20 at both levels
-own-8274805      scan shift through all chains of the placed slice (4 of     (this table)
-                 737 flops) and top (4 of 1,002 and one of 74): pass;
-                 SLVT 4.7% slice, 3.9% top; each check fails on its
-                 damaged input
-sp-3711b04       spares 2.03% at both levels, worst distance 11.6 um in the  (this table)
-                 slice and 11.2 um at the top; fails at 32.7 um with a hole
-top-place-fix    top placement from -3.44 ns to -3 ps                        top_first_place.rst
-own-b0727bf      flat timing across the levels on sign-off's netlists and    (this table)
-                 SPEF: setup -95.9 ps at SS into slice 1, hold -65.4 ps at
-                 FF out of slice 3; scan shift through the routed slice's
-                 four chains passes
-signoff-2aaf00b  whole sign-off run of the slice with signoff/pending:       (this table)
-                 SIGNOFF OPEN, figures as signoff-efff2c9
-signoff-02efadc  whole sign-off run of the top with signoff/pending and      (this table)
-                 the slice's OPEN run: SIGNOFF OPEN; IR 11.1% on VDD and
-                 11.4% on VSS with the slices' power (123.3 mW); own IR
-                 split 11.9%
-route-first      slice router capped at nine passes (457 markers, one area   route_first.rst
-                 of ``u_rows``); top's pin windows widened; ECO repair off
-ci-64a81c1       ``make ci`` passes in a fresh clone with an empty HOME in   (this table)
-                 19 minutes 47 seconds
-ir-top           top grid sized on the routed top with analyze_power_grid;   ir_top.rst
-                 sign-off then read 1.78% (signoff-09ed742)
-signoff-09ed742  ``make signoff`` from an empty build folder in a fresh      (this table)
-                 clone: slice FAIL (stale pending rows, hold -1.1 ps, 131
-                 unbuffered outputs), top FAIL (routing, DRC, LVS shorts,
-                 setup -19.6 ps, hold -7.7 ps); IR 0.39% slice, 1.78% top
-pd-cd2a309       second closure pass at both levels: settings registers,     closure_second.rst
-                 46 um strip, SRAM clock buffers, balanced H, ECO
-                 extraction in a session of its own
-reach-2a3b1d2    B's cones in A's routed slice: 34 nets, all present,        b_reach.rst
-                 spares within 10.2 um
-bench-f7ac29e    both benches with the settings runs and either stepping;    (this table)
-                 A 12 of 12 at each level, coverage 100%, mutants 96.7%;
-                 ``+test=sweep_wait_zero`` fails (a row takes 5 cycles at
-                 ``SWEEP_WAIT`` 0 against 4), listed in tb/runs.md
-bench-b-d2d9c8a  B's slice RTL: bench 15 of 15, coverage 100%, mutants       (this table)
-                 96.7%, control 95%
-ci-d2d9c8a       ``make ci`` passes in a fresh clone with an empty HOME in   (this table)
-                 27 minutes 45 seconds, with the top's ECO and the slice's
-                 sign-off running beside it
-own-09ed742      own checks in the same run: IR split, SLVT share, scan      (this table)
-                 shift at both levels, spares, floorplan pass; flat timing
-                 fails (setup -90.4 ps at SS into slice 1, hold -14.5 ps
-                 out of the slices; -46.3 ps on top input ports)
-ir-bumps         sign-off's IR check alone on the routed top of              closure_third.rst
-                 signoff-13e4e5b with four bump plans; the staggered
-                 lattice read 1.86% VDD, 1.73% VSS
-ci-91c077c       ``make ci`` passes in a fresh clone with an empty HOME in   (this table)
-                 28 minutes 50 seconds, with both levels routing beside it
-pd-d2398d9       third closure pass: the top rebuilt from its grid in a      closure_third.rst
-                 clean clone by ``make signoff``, the slice unchanged
-own-d2398d9      own checks of the same run: scan shift at both levels, SLVT   (this table)
-                 share, IR split, spares and floorplan pass; flat timing
-                 fails, hold -2.4 ps at FF out of slice 3 (two paths)
-top-b275601      the top's sign-off after the ECO's faster-Vt swaps: 27      closure_third.rst
-                 checks pass, levels fails (the slice's GDS streamed again
-                 after its own run); hold +3.7 ps FF, IR 1.82%
-own-b275601      flat timing on the same build: hold +1.0 ps at FF, setup    closure_third.rst
-                 +17.3 ps SS, passes
-own-6aa15d5      own checks of ``make signoff`` on 6aa15d5: scan shift at    closure_third.rst
-                 both levels, SLVT share, IR split, spares, floorplan and
-                 flat timing (hold +1.0 ps FF, setup +17.3 ps SS) pass
-handoff-94c2262  ``make handoff-a`` and ``make handoff-b`` on the builds of  integration.rst
-                 signoff-6aa15d5 and signoff-b-94c2262: every view of both
-                 levels reads back in both steppings; the check fails on
-                 a copy without the slice's TT Liberty
-ci-adcc71a       ``.ci/run`` in a clean clone with an empty HOME passes in   (this table)
-                 13 min 17 s, the bench groups beside the slice's placement
-release-a8b354a  release 1.0: ``make signoff`` and ``make signoff-b``, both   (this table)
-                 with ``SIGNOFF_FLAGS=--release``, in a fresh clone of
-                 a8b354a beside the locked limits (lock compared, pass):
-                 SIGNOFF PASS at all four levels, every own check, flat
-                 timing of A and B and the layer compare pass; figures
-                 equal to signoff-6aa15d5 and signoff-b-94c2262; tag v1.0
-compare-c7ec84f  the top's layer-compare counts traced on the release build: compare_trace.rst
-                 its GDS holds the kit cells and the slice's via cells
-                 twice, so a changed via counts 8 times and a slice wire 4;
-                 without its slices the top is the same in A and B on all 39
-                 layers; ``make compare-bad`` passes
-windows-fd5d002  five further drc draws of the release slice and one of the  drc_windows.rst
-                 top: 64 of 80 and 125 of 468 windows checked; the draws
-                 favour windows with logic cells, and the slice's 12 windows
-                 without any were never drawn
-reach-c-77e6e09  C's cones in B's routed slice: 14 nets, all present; no     c_reach.rst
-                 spare type within 15 um of all of C's logic (inverter
-                 57.8 um); the patch meets setup by 105 ps before routing
-bench-65e57a9    both benches on C's RTL as it stands: every listed run and  tb/runs.md
-                 both ``sweep_wait_zero`` runs pass with ``+stepping=c``
-                 (3.994 and 4.000 cycles a row, bound 4.063)
-eco-c-4ab3266    C's ECO on B's final slice of release-a8b354a: 19 spares    c_eco.rst
-                 (stand-ins), 45 nets routed to 0 markers in five passes;
-                 a first build without stand-ins read -180 ps
-handoff-196c13c  the hand-off check over both modes at SS, TT and FF on the  integration.rst
-                 build of release-a8b354a: A and B pass, the copy whose
-                 shift SDC loads only at SS fails at TT and FF
-ci-a3af164       ``.ci/run`` in a clean clone with an empty HOME passes in   (this table)
-                 17 min 29 s, with the release build and C's sign-off
-                 running beside it; the slice placed on 8 threads
-release-8e7e60f  release 1.1's sign-off in the clone of rel-53ce459 brought  (this table)
-                 to 8e7e60f, beside the locked limits: ``make signoff`` and
-                 ``make signoff-b`` with ``--release``, and ``make
-                 signoff-c``'s commands with ``--release``; SIGNOFF PASS at
-                 all six levels, every own check, flat timing of A, B and
-                 C and both layer compares pass; B's and C's ECO (6
-                 threads) byte for byte as in signoff-b-94c2262 and
-                 eco-c-4ab3266; figures as in signoff-6aa15d5,
-                 signoff-b-94c2262 and signoff-c-65e57a9; not tagged
-rel-53ce459      release 1.1's build from an empty folder, flow stages on 8  (this table)
-                 threads: A's routed, ECO and final databases, netlists
-                 and DEF of both levels equal release 1.0's byte for
-                 byte, the SPEF but for its date; the slice's detailed
-                 route took 2 h 47 min with the machine shared
-handoff-b4b59f8  ``make handoff`` and ``make check-handoff-bad`` on the      integration.rst
-                 release 1.1 build: the views of A, B and C at both levels
-                 pass the check; both bad copies fail as they should
-die-7a64bb7      the flow's DRC deck over each released level's whole GDS,   drc_windows.rst
-                 six side by side: all stopped in the latch-up rule, the
-                 slice's by the system at 10 GB, the rest by hand after 57
-                 minutes; the form is dropped
-cover-e45a795    the flow's deck on each window that sign-off's draws left,  drc_windows.rst
-                 on the release build: the three slices pass (44 windows
-                 each); the tops were stopped after 232 windows, their
-                 reports holding ``M5.S.2`` at the slice's pin joins
-seed6-e45a795    a seventh drc draw of A's slice (seed 6) on the release     drc_windows.rst
-                 build under signoff 1.6d: clean, 14 windows new to the
-                 release's draw, 50 of 80 together
-ci-99d2e49       ``.ci/run`` in a clean clone with an empty HOME passes in   (this table)
-                 13 min 45 s, with the DRC check of the release build
-                 running beside it
-build11-aa13a09  release 1.1's flow built from an empty folder on this       mask_gds.rst
-                 machine at the pinned thread counts, every level and
-                 stepping in 1 h 48 min; its finals' digests are
-                 runs/release_1.1.sha256, and ``make gds-1.1`` reproduces
-                 its GDS byte for byte but for the header's dates
-dev-0446b87      the new stream step on build11-aa13a09's finals: only the   mask_gds.rst
-                 six GDS stages ran again; check-pins passes at every
-                 level and fails on 1.1's top (1,618 joins); SIGNOFF PASS
-                 with ``--release`` for ``rre_slice`` and ``rre_slice_b``;
-                 compare-1.1 passes; stopped for the release run
-release-0446b87  first release 1.2 run, ``make -j3 release``: the top's      mask_gds.rst
-                 detailed route was stopped by the system for want of
-                 memory, with two top sign-off runs of dev-0446b87 beside
-                 it; the release target then ran the tops' sign-off one at
-                 a time (4605d34)
-ci-4605d34       ``.ci/run`` in a clean clone with an empty HOME passes in   (this table)
-                 16 min 29 s, with the release run's build beside it
-release-4605d34  release 1.2: ``make -j2 release`` in a clean checkout       mask_gds.rst
-                 beside the locked limits, empty build folder, 3 h 43 min;
-                 SIGNOFF PASS with ``--release`` at all six levels, every
-                 own check, flat timing of A, B and C, both stepping
-                 compares, the DRC of the windows left, the pin joins,
-                 check-pins and its bad input, compare-1.1, check-digests
-                 and the hand-off views all pass
-mut-588f063      sign-off's bench, coverage and mutants checks on the top    tb/runs.md
-                 with the benches of 588f063, the twelve runs alone: 29 of
-                 30 caught, control 20 of 20; survivors 9, 23 and 107 of
-                 release-4605d34 caught, survivor 12 left
-ci-0a5cbdd       ``.ci/run`` in a clean clone with an empty HOME passes in   (this table)
-                 6 min 56 s on an idle machine, with the new top bench
-base-1g-a532a5a  the 1 GHz grade's baseline: the locked bench at 1.0 ns on   grade_baseline.rst
-                 C's RTL, every run passes; both levels placed at 1.0 ns,
-                 slice -3.5 ps and top -31.3 ps at SS
-budgets-4605d34  each slice port group's top-side delay measured on the      grade_budgets.rst
-                 routed top of release-4605d34; place_data, cpl_taken_row
-                 and tick too long for a 1.0 ns cycle
-model-1g-644937a ``make model`` with the grade's pipeline model: every model models.rst
-                 passes and every variant fails as it should
-pass1-1g-4ab3679 the grade's first full pass at both levels, sign-off and    grade_first_pass.rst
-                 flat timing: SIGNOFF FAIL at both, setup -71.2 ps (slice)
-                 and -41.7 ps (top), IR 2.18% at the top
-trial-1g-af62565 the freeze candidate's slice and top placed at 1.0 ns:      plan.rst
-                 slice -6 ps, 52.5% with its spares; top -2 ps, cpl_ready
-                 the worst
-trial-1g-f5933d3 the frozen RTL's top placed at 1.0 ns: -1 ps, die 263.2 x   plan.rst
-                 175.2 um; the ready paths no longer among the worst
-bench-1g-27b4cfa sign-off's lock, design, bench, coverage and mutants checks tb/runs.md
-                 at both grade levels on the frozen RTL: all pass
-mutb-b570890     sign-off's bench, coverage and mutants checks on B's slice  (this table)
-                 with release 1.2's files: control 95%, survivor 106 (A's
-                 known one), where release-4605d34 read 100%
-ci-2c247cd       ``.ci/run`` in a clean clone with an empty HOME fails in 8  (this table)
-                 min 51 s: the grade's early check finds the slice's scan
-                 ports at 300 ps against a configured default of 350 ps;
-                 fixed in e66cab3
-ci-e66cab3       ``.ci/run`` in a clean clone with an empty HOME passes in 8 (this table)
-                 min 46 s, with the grade's bench, coverage and mutants at
-                 both levels, its slice placed and checked, and its early
-                 checks
-build20-8888996  every released level and stepping built from an empty       (this table)
-                 folder in a clean clone (started at b570890) and brought to
-                 8888996 with no stage run again: ``make check-digests`` and
-                 ``make check-gds-1.2`` pass; ``check-gds-1.2`` fails on
-                 release 1.1's GDS
-close-1g-8a1afa7 the grade's slice after the closure: SIGNOFF PASS, recorded grade_closure.rst
-close-1g-d2bb6b1 the grade's top after the closure: SIGNOFF PASS, recorded   grade_closure.rst
-flat-1g-d2bb6b1  flat timing of the grade's levels on both sign-off runs:    grade_closure.rst
-                 setup -14.1 ps at SS (scan input into a far slice), hold
-                 -5.5 ps at FF (top input paths); not met
-views-1g-92fc92e the grade's hand-off views from both sign-off runs, read    grade_closure.rst
-                 back in every mode at every corner; check-handoff-bad,
-                 check-pins and check-pins-bad behave as they should
-ci-d2bb6b1       ``.ci/run`` in a clean clone with an empty HOME passes in   (this table)
-                 11 min 50 s, with the top's sign-off run beside it
-================ =========================================================== =====================================
+================= =========================================================== =====================================
+run               result                                                      record
+================= =========================================================== =====================================
+model-first       message model found the quarantine fault and two more       models_first.rst
+bench-5ecdbb4     top bench 15 of 16, AHB access right after the fabric reset bench_reset_fab.rst
+ci-b6484e0        ``make ci`` passes in 13.5 minutes; both benches pass,      (this table)
+                  coverage 100% of lines and branches at both levels,
+                  mutants 28 of 30 and 19 of 20 at both levels
+own-8274805       scan shift through all chains of the placed slice (4 of     (this table)
+                  737 flops) and top (4 of 1,002 and one of 74): pass;
+                  SLVT 4.7% slice, 3.9% top; each check fails on its
+                  damaged input
+sp-3711b04        spares 2.03% at both levels, worst distance 11.6 um in the  (this table)
+                  slice and 11.2 um at the top; fails at 32.7 um with a hole
+top-place-fix     top placement from -3.44 ns to -3 ps                        top_first_place.rst
+own-b0727bf       flat timing across the levels on sign-off's netlists and    (this table)
+                  SPEF: setup -95.9 ps at SS into slice 1, hold -65.4 ps at
+                  FF out of slice 3; scan shift through the routed slice's
+                  four chains passes
+signoff-2aaf00b   whole sign-off run of the slice with signoff/pending:       (this table)
+                  SIGNOFF OPEN, figures as signoff-efff2c9
+signoff-02efadc   whole sign-off run of the top with signoff/pending and      (this table)
+                  the slice's OPEN run: SIGNOFF OPEN; IR 11.1% on VDD and
+                  11.4% on VSS with the slices' power (123.3 mW); own IR
+                  split 11.9%
+route-first       slice router capped at nine passes (457 markers, one area   route_first.rst
+                  of ``u_rows``); top's pin windows widened; ECO repair off
+ci-64a81c1        ``make ci`` passes in a fresh clone with an empty HOME in   (this table)
+                  19 minutes 47 seconds
+ir-top            top grid sized on the routed top with analyze_power_grid;   ir_top.rst
+                  sign-off then read 1.78% (signoff-09ed742)
+signoff-09ed742   ``make signoff`` from an empty build folder in a fresh      (this table)
+                  clone: slice FAIL (stale pending rows, hold -1.1 ps, 131
+                  unbuffered outputs), top FAIL (routing, DRC, LVS shorts,
+                  setup -19.6 ps, hold -7.7 ps); IR 0.39% slice, 1.78% top
+pd-cd2a309        second closure pass at both levels: settings registers,     closure_second.rst
+                  46 um strip, SRAM clock buffers, balanced H, ECO
+                  extraction in a session of its own
+reach-2a3b1d2     B's cones in A's routed slice: 34 nets, all present,        b_reach.rst
+                  spares within 10.2 um
+bench-f7ac29e     both benches with the settings runs and either stepping;    (this table)
+                  A 12 of 12 at each level, coverage 100%, mutants 96.7%;
+                  ``+test=sweep_wait_zero`` fails (a row takes 5 cycles at
+                  ``SWEEP_WAIT`` 0 against 4), listed in tb/runs.md
+bench-b-d2d9c8a   B's slice RTL: bench 15 of 15, coverage 100%, mutants       (this table)
+                  96.7%, control 95%
+ci-d2d9c8a        ``make ci`` passes in a fresh clone with an empty HOME in   (this table)
+                  27 minutes 45 seconds, with the top's ECO and the slice's
+                  sign-off running beside it
+own-09ed742       own checks in the same run: IR split, SLVT share, scan      (this table)
+                  shift at both levels, spares, floorplan pass; flat timing
+                  fails (setup -90.4 ps at SS into slice 1, hold -14.5 ps
+                  out of the slices; -46.3 ps on top input ports)
+ir-bumps          sign-off's IR check alone on the routed top of              closure_third.rst
+                  signoff-13e4e5b with four bump plans; the staggered
+                  lattice read 1.86% VDD, 1.73% VSS
+ci-91c077c        ``make ci`` passes in a fresh clone with an empty HOME in   (this table)
+                  28 minutes 50 seconds, with both levels routing beside it
+pd-d2398d9        third closure pass: the top rebuilt from its grid in a      closure_third.rst
+                  clean clone by ``make signoff``, the slice unchanged
+own-d2398d9       own checks of the same run: scan shift at both levels, SLVT   (this table)
+                  share, IR split, spares and floorplan pass; flat timing
+                  fails, hold -2.4 ps at FF out of slice 3 (two paths)
+top-b275601       the top's sign-off after the ECO's faster-Vt swaps: 27      closure_third.rst
+                  checks pass, levels fails (the slice's GDS streamed again
+                  after its own run); hold +3.7 ps FF, IR 1.82%
+own-b275601       flat timing on the same build: hold +1.0 ps at FF, setup    closure_third.rst
+                  +17.3 ps SS, passes
+own-6aa15d5       own checks of ``make signoff`` on 6aa15d5: scan shift at    closure_third.rst
+                  both levels, SLVT share, IR split, spares, floorplan and
+                  flat timing (hold +1.0 ps FF, setup +17.3 ps SS) pass
+handoff-94c2262   ``make handoff-a`` and ``make handoff-b`` on the builds of  integration.rst
+                  signoff-6aa15d5 and signoff-b-94c2262: every view of both
+                  levels reads back in both steppings; the check fails on
+                  a copy without the slice's TT Liberty
+ci-adcc71a        ``.ci/run`` in a clean clone with an empty HOME passes in   (this table)
+                  13 min 17 s, the bench groups beside the slice's placement
+release-a8b354a   release 1.0: ``make signoff`` and ``make signoff-b``, both   (this table)
+                  with ``SIGNOFF_FLAGS=--release``, in a fresh clone of
+                  a8b354a beside the locked limits (lock compared, pass):
+                  SIGNOFF PASS at all four levels, every own check, flat
+                  timing of A and B and the layer compare pass; figures
+                  equal to signoff-6aa15d5 and signoff-b-94c2262; tag v1.0
+compare-c7ec84f   the top's layer-compare counts traced on the release build: compare_trace.rst
+                  its GDS holds the kit cells and the slice's via cells
+                  twice, so a changed via counts 8 times and a slice wire 4;
+                  without its slices the top is the same in A and B on all 39
+                  layers; ``make compare-bad`` passes
+windows-fd5d002   five further drc draws of the release slice and one of the  drc_windows.rst
+                  top: 64 of 80 and 125 of 468 windows checked; the draws
+                  favour windows with logic cells, and the slice's 12 windows
+                  without any were never drawn
+reach-c-77e6e09   C's cones in B's routed slice: 14 nets, all present; no     c_reach.rst
+                  spare type within 15 um of all of C's logic (inverter
+                  57.8 um); the patch meets setup by 105 ps before routing
+bench-65e57a9     both benches on C's RTL as it stands: every listed run and  tb/runs.md
+                  both ``sweep_wait_zero`` runs pass with ``+stepping=c``
+                  (3.994 and 4.000 cycles a row, bound 4.063)
+eco-c-4ab3266     C's ECO on B's final slice of release-a8b354a: 19 spares    c_eco.rst
+                  (stand-ins), 45 nets routed to 0 markers in five passes;
+                  a first build without stand-ins read -180 ps
+handoff-196c13c   the hand-off check over both modes at SS, TT and FF on the  integration.rst
+                  build of release-a8b354a: A and B pass, the copy whose
+                  shift SDC loads only at SS fails at TT and FF
+ci-a3af164        ``.ci/run`` in a clean clone with an empty HOME passes in   (this table)
+                  17 min 29 s, with the release build and C's sign-off
+                  running beside it; the slice placed on 8 threads
+release-8e7e60f   release 1.1's sign-off in the clone of rel-53ce459 brought  (this table)
+                  to 8e7e60f, beside the locked limits: ``make signoff`` and
+                  ``make signoff-b`` with ``--release``, and ``make
+                  signoff-c``'s commands with ``--release``; SIGNOFF PASS at
+                  all six levels, every own check, flat timing of A, B and
+                  C and both layer compares pass; B's and C's ECO (6
+                  threads) byte for byte as in signoff-b-94c2262 and
+                  eco-c-4ab3266; figures as in signoff-6aa15d5,
+                  signoff-b-94c2262 and signoff-c-65e57a9; not tagged
+rel-53ce459       release 1.1's build from an empty folder, flow stages on 8  (this table)
+                  threads: A's routed, ECO and final databases, netlists
+                  and DEF of both levels equal release 1.0's byte for
+                  byte, the SPEF but for its date; the slice's detailed
+                  route took 2 h 47 min with the machine shared
+handoff-b4b59f8   ``make handoff`` and ``make check-handoff-bad`` on the      integration.rst
+                  release 1.1 build: the views of A, B and C at both levels
+                  pass the check; both bad copies fail as they should
+die-7a64bb7       the flow's DRC deck over each released level's whole GDS,   drc_windows.rst
+                  six side by side: all stopped in the latch-up rule, the
+                  slice's by the system at 10 GB, the rest by hand after 57
+                  minutes; the form is dropped
+cover-e45a795     the flow's deck on each window that sign-off's draws left,  drc_windows.rst
+                  on the release build: the three slices pass (44 windows
+                  each); the tops were stopped after 232 windows, their
+                  reports holding ``M5.S.2`` at the slice's pin joins
+seed6-e45a795     a seventh drc draw of A's slice (seed 6) on the release     drc_windows.rst
+                  build under signoff 1.6d: clean, 14 windows new to the
+                  release's draw, 50 of 80 together
+ci-99d2e49        ``.ci/run`` in a clean clone with an empty HOME passes in   (this table)
+                  13 min 45 s, with the DRC check of the release build
+                  running beside it
+build11-aa13a09   release 1.1's flow built from an empty folder on this       mask_gds.rst
+                  machine at the pinned thread counts, every level and
+                  stepping in 1 h 48 min; its finals' digests are
+                  runs/release_1.1.sha256, and ``make gds-1.1`` reproduces
+                  its GDS byte for byte but for the header's dates
+dev-0446b87       the new stream step on build11-aa13a09's finals: only the   mask_gds.rst
+                  six GDS stages ran again; check-pins passes at every
+                  level and fails on 1.1's top (1,618 joins); SIGNOFF PASS
+                  with ``--release`` for ``rre_slice`` and ``rre_slice_b``;
+                  compare-1.1 passes; stopped for the release run
+release-0446b87   first release 1.2 run, ``make -j3 release``: the top's      mask_gds.rst
+                  detailed route was stopped by the system for want of
+                  memory, with two top sign-off runs of dev-0446b87 beside
+                  it; the release target then ran the tops' sign-off one at
+                  a time (4605d34)
+ci-4605d34        ``.ci/run`` in a clean clone with an empty HOME passes in   (this table)
+                  16 min 29 s, with the release run's build beside it
+release-4605d34   release 1.2: ``make -j2 release`` in a clean checkout       mask_gds.rst
+                  beside the locked limits, empty build folder, 3 h 43 min;
+                  SIGNOFF PASS with ``--release`` at all six levels, every
+                  own check, flat timing of A, B and C, both stepping
+                  compares, the DRC of the windows left, the pin joins,
+                  check-pins and its bad input, compare-1.1, check-digests
+                  and the hand-off views all pass
+mut-588f063       sign-off's bench, coverage and mutants checks on the top    tb/runs.md
+                  with the benches of 588f063, the twelve runs alone: 29 of
+                  30 caught, control 20 of 20; survivors 9, 23 and 107 of
+                  release-4605d34 caught, survivor 12 left
+ci-0a5cbdd        ``.ci/run`` in a clean clone with an empty HOME passes in   (this table)
+                  6 min 56 s on an idle machine, with the new top bench
+base-1g-a532a5a   the 1 GHz grade's baseline: the locked bench at 1.0 ns on   grade_baseline.rst
+                  C's RTL, every run passes; both levels placed at 1.0 ns,
+                  slice -3.5 ps and top -31.3 ps at SS
+budgets-4605d34   each slice port group's top-side delay measured on the      grade_budgets.rst
+                  routed top of release-4605d34; place_data, cpl_taken_row
+                  and tick too long for a 1.0 ns cycle
+model-1g-644937a  ``make model`` with the grade's pipeline model: every model models.rst
+                  passes and every variant fails as it should
+pass1-1g-4ab3679  the grade's first full pass at both levels, sign-off and    grade_first_pass.rst
+                  flat timing: SIGNOFF FAIL at both, setup -71.2 ps (slice)
+                  and -41.7 ps (top), IR 2.18% at the top
+trial-1g-af62565  the freeze candidate's slice and top placed at 1.0 ns:      plan.rst
+                  slice -6 ps, 52.5% with its spares; top -2 ps, cpl_ready
+                  the worst
+trial-1g-f5933d3  the frozen RTL's top placed at 1.0 ns: -1 ps, die 263.2 x   plan.rst
+                  175.2 um; the ready paths no longer among the worst
+bench-1g-27b4cfa  sign-off's lock, design, bench, coverage and mutants checks tb/runs.md
+                  at both grade levels on the frozen RTL: all pass
+mutb-b570890      sign-off's bench, coverage and mutants checks on B's slice  (this table)
+                  with release 1.2's files: control 95%, survivor 106 (A's
+                  known one), where release-4605d34 read 100%
+ci-2c247cd        ``.ci/run`` in a clean clone with an empty HOME fails in 8  (this table)
+                  min 51 s: the grade's early check finds the slice's scan
+                  ports at 300 ps against a configured default of 350 ps;
+                  fixed in e66cab3
+ci-e66cab3        ``.ci/run`` in a clean clone with an empty HOME passes in 8 (this table)
+                  min 46 s, with the grade's bench, coverage and mutants at
+                  both levels, its slice placed and checked, and its early
+                  checks
+build20-8888996   every released level and stepping built from an empty       (this table)
+                  folder in a clean clone (started at b570890) and brought to
+                  8888996 with no stage run again: ``make check-digests`` and
+                  ``make check-gds-1.2`` pass; ``check-gds-1.2`` fails on
+                  release 1.1's GDS
+close-1g-8a1afa7  the grade's slice after the closure: SIGNOFF PASS, recorded grade_closure.rst
+close-1g-d2bb6b1  the grade's top after the closure: SIGNOFF PASS, recorded   grade_closure.rst
+flat-1g-d2bb6b1   flat timing of the grade's levels on both sign-off runs:    grade_closure.rst
+                  setup -14.1 ps at SS (scan input into a far slice), hold
+                  -5.5 ps at FF (top input paths); not met
+views-1g-92fc92e  the grade's hand-off views from both sign-off runs, read    grade_closure.rst
+                  back in every mode at every corner; check-handoff-bad,
+                  check-pins and check-pins-bad behave as they should
+ci-d2bb6b1        ``.ci/run`` in a clean clone with an empty HOME passes in   (this table)
+                  11 min 50 s, with the top's sign-off run beside it
+close2-1g-5191a71 the grade's slice and top for flat timing: slice SIGNOFF    grade_closure.rst
+                  PASS, recorded; top SIGNOFF FAIL on setup (-1.5 ps at SS)
+close3-1g-58b1018 the grade's top ECO again: SIGNOFF PASS, recorded           grade_closure.rst
+flat-1g-58b1018   flat timing of close2's slice and close3's top: hold met    grade_closure.rst
+                  at SS and FF (+30.8, +3.3 ps), setup +146.7 ps at FF and
+                  -12.1 ps at SS (scan input into a far slice); not met
+================= =========================================================== =====================================
 
 .. [14] ``make signoff`` in a clean clone; the same 24 passes and markers as pd-cd2a309, since the slice's files did not change (closure_third.rst).
 .. [15] 16,672, 4,328, 3,602, 299, 43, 3, 3 and 0 markers in eight passes, 1 h 57 min on 6 threads, with the M5 straps off the slices (closure_third.rst).
@@ -314,3 +326,6 @@ ci-d2bb6b1       ``.ci/run`` in a clean clone with an empty HOME passes in   (th
 .. [23] the closure's second run, gated trees rebuilt with the root driving every leaf: SIGNOFF FAIL on electrical (355 ps of slew at SS on the merge's root net) and clocks (85.2 ps of clock slew at TT on three spare flops, a port register 59.9 ps from the mean), every timing check met (runs/grade_closure.rst).
 .. [24] SIGNOFF PASS, both modes, every corner, with the grade slice's row in runs/signoff.csv; clock slew 32.6 ps at TT, insertion 248 ps, skew 71 ps (runs/grade_closure.rst).
 .. [25] SIGNOFF PASS, both modes, every corner, with its row in runs/signoff.csv; IR 1.92% VDD and 1.84% VSS on the 2.16 um grid, clock slew 25.3 ps; the ECO repaired with 145 delay cells and held one net as routed (runs/grade_closure.rst).
+.. [26] SIGNOFF PASS, both modes, every corner, with its row in runs/signoff.csv; the scan pins at their new budgets, one hold miss mended by resizing its port buffer, ``DRT-1231`` met once in the ECO's route and cleared by its wrapper (runs/grade_closure.rst).
+.. [27] SIGNOFF FAIL on slack: setup -1.5 ps at SS from ``place3_ready`` through a delay cell of the 17 ps hold repair, 9 endpoints; every other check that ran passed (the run was stopped during mutants, runs/grade_closure.rst).
+.. [28] SIGNOFF PASS, both modes, every corner, with its row in runs/signoff.csv; the slices' clocks balanced by three Vt swaps, 1,921 delay cells, IR 1.92% VDD and 1.84% VSS (runs/grade_closure.rst).

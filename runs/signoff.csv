@@ -15,18 +15,18 @@ rre_slice,timed_endpoints,15800
 rre_slice,wire_length_um,129581
 rre_slice_1g,bench_descriptor_rate_gps,1
 rre_slice_1g,bench_max_latency_cycles,4
-rre_slice_1g,cell_area_um2,2985.21
+rre_slice_1g,cell_area_um2,2986.35
 rre_slice_1g,core_area_um2,6929.29
 rre_slice_1g,die_area_um2,7674.62
 rre_slice_1g,excepted_endpoints,0
 rre_slice_1g,exceptions,1
-rre_slice_1g,hold_slack_ns,0.010006
+rre_slice_1g,hold_slack_ns,0.009538
 rre_slice_1g,period_ns,1
-rre_slice_1g,power_mw,30.466
-rre_slice_1g,setup_slack_ns,0.010373
+rre_slice_1g,power_mw,30.4687
+rre_slice_1g,setup_slack_ns,0.000941
 rre_slice_1g,synth_cells,19466
 rre_slice_1g,timed_endpoints,16512
-rre_slice_1g,wire_length_um,130267
+rre_slice_1g,wire_length_um,130337
 rre_slice_b,bench_descriptor_rate_gps,0.8
 rre_slice_b,bench_max_latency_cycles,4
 rre_slice_b,cell_area_um2,2747.15
@@ -72,19 +72,19 @@ rre_top,timed_endpoints,24311
 rre_top,wire_length_um,370244
 rre_top_1g,bench_descriptor_rate_gps,4
 rre_top_1g,bench_max_latency_cycles,7
-rre_top_1g,cell_area_um2,3786.86
+rre_top_1g,cell_area_um2,3897.38
 rre_top_1g,core_area_um2,44244.5
 rre_top_1g,die_area_um2,46119.8
 rre_top_1g,excepted_endpoints,1648
 rre_top_1g,exceptions,13
-rre_top_1g,hold_slack_ns,0.006024
+rre_top_1g,hold_slack_ns,0.007573
 rre_top_1g,max_delays_ns,1
 rre_top_1g,period_ns,1
-rre_top_1g,power_mw,155.654
-rre_top_1g,setup_slack_ns,0.022292
+rre_top_1g,power_mw,155.562
+rre_top_1g,setup_slack_ns,0.002233
 rre_top_1g,synth_cells,20095
 rre_top_1g,timed_endpoints,24347
-rre_top_1g,wire_length_um,380301
+rre_top_1g,wire_length_um,375529
 rre_top_b,bench_descriptor_rate_gps,3.2
 rre_top_b,bench_max_latency_cycles,7
 rre_top_b,cell_area_um2,3725.73
