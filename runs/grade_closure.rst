@@ -186,11 +186,8 @@ Flat timing is in section 10, above.
 Not run or not met
 ------------------
 
-* Flat timing, above.
-* The grade's own DRC of the windows that sign-off's draws leave (``make GRADE=1g check-drc-cover-1g``) ran on the first pass's data (it passed the slice and found the M3 marker at the top), not on this closure's layouts.
-* The check of the routed die in the ECO stage (class 8) is not in the flow.
-* Why one stored guide at the top misses a pin (class 4) was not found.
-* ``DRT-1231`` was not reproduced, so its cure has not met a real stop (class 7).
+* Flat setup at SS (section 10). Writing the slice's views at the edge that the top is held to, with that edge as each input's maximum transition, changes the early views and reruns the top from placement. It has not been done.
+* Running ``pin_access`` after each legalization of the route stage (class 4) has not been done, so the ECO's repair still holds a net as routed (``u_reissue_merge/_0554_`` at the top of close3-1g-58b1018).
 * Release 2.0 has not been run.
 
-The grade's hand-off views were written from both sign-off runs and read back in both modes at SS, TT and FF, and the check failed on the copy without the slice's TT Liberty and on the shift SDC that reads at SS alone (``make GRADE=1g handoff check-handoff-bad``, run views-1g-92fc92e). ``make GRADE=1g check-pins`` passes both levels (every pin and every join on drawing metal, no shape twice), and ``check-pins-bad`` fails on release 1.1's stream of the grade's top as it should.
+The grade's own DRC of the windows that sign-off's draws leave passes on both levels as signed off (``make GRADE=1g check-drc-cover-1g``, run cover-1g-58b1018): the 52 of the slice's 88 windows and the 388 of the top's 486 that the runs' draws left went through the flow's deck with no marker outside the stock rules, and latch-up is met over each die. The grade's hand-off views were written from both sign-off runs and read back in both modes at SS, TT and FF, and the check failed on the copy without the slice's TT Liberty and on the shift SDC that reads at SS alone (``make GRADE=1g handoff check-handoff-bad``, run views-1g-58b1018, as in views-1g-92fc92e before). ``make GRADE=1g check-pins`` passes both levels (every pin and every join on drawing metal, no shape twice), and ``check-pins-bad`` fails on release 1.1's stream of the grade's top as it should (same run).

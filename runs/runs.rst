@@ -312,6 +312,15 @@ close3-1g-58b1018 the grade's top ECO again: SIGNOFF PASS, recorded           gr
 flat-1g-58b1018   flat timing of close2's slice and close3's top: hold met    grade_closure.rst
                   at SS and FF (+30.8, +3.3 ps), setup +146.7 ps at FF and
                   -12.1 ps at SS (scan input into a far slice); not met
+cover-1g-58b1018  the grade's own window DRC on both signed-off layouts: the  grade_closure.rst
+                  52 of the slice's 88 windows and 388 of the top's 486 that
+                  the draws left, no marker outside the stock rules, latch-up
+                  met
+views-1g-58b1018  the grade's hand-off views from both sign-off runs, read    grade_closure.rst
+                  back in every mode at every corner; check-handoff-bad,
+                  check-pins and check-pins-bad behave as they should
+ci-fa10a6f        ``.ci/run`` in a clean clone with an empty HOME passes in   (this table)
+                  15 min 9 s, with the top's window DRC beside it
 ================= =========================================================== =====================================
 
 .. [14] ``make signoff`` in a clean clone; the same 24 passes and markers as pd-cd2a309, since the slice's files did not change (closure_third.rst).

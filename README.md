@@ -26,27 +26,29 @@ Sign-off's DRC checks a draw of each level's windows (36 of the slice's 80, 94 o
 
 A run is named by its kind and the commit whose files it was made from, and runs/runs.rst lists every run.
 
-**1 GHz grade.** Its RTL is frozen at commit **27b4cfa**, and nothing in it changed after the freeze. The slice's die is 100.440 by 76.410 um and the top's 263.196 by 175.230 um (doc/plan.rst, Speed grade at 1 GHz). The closure (runs/grade_closure.rst) rebuilt the slice's gated clock trees from sink clusters, gave the grade its own ECO stage whose swap rounds are judged by their own change to hold and whose repair loads the routed guides (the cause of `RSZ-0074`), dropped the flow's false timing of `scan_en` across the two clocks, put the top's M6 and M7 straps every 2.16 um, and turned on hold repair with delay cells at the top. `rre_slice_1g` is **SIGNOFF PASS** in both modes at every corner, with its row in runs/signoff.csv (run close-1g-8a1afa7). `rre_top_1g` is **SIGNOFF PASS** as well, with its row (run close-1g-d2bb6b1). Flat timing across the grade's levels is not met: setup -14.1 ps at SS from `scan_in[7]` into a far slice's scan flop, and hold -5.5 ps at FF from `place0_ready` into the top's register (own check, run flat-1g-d2bb6b1). The grade's hand-off views are built from both sign-off runs and read back in every mode at every corner, and `check-pins` passes both levels (run views-1g-92fc92e); release 2.0 has not been run. The released A, B and C are untouched by the grade: a build of this repository's last commit from an empty folder gives every released level's final database, netlist, DEF and SPEF as in runs/release_1.1.sha256 and every level's GDS as release 1.2's (runs/release_1.2_gds.sha256, run build20-8888996, before the closure; the closure changed no file of a released stage). CI, with the grade's checks, passes in a clean clone with an empty HOME in 11 minutes 50 seconds (ci-d2bb6b1, with the top's sign-off run beside it).
+**1 GHz grade.** Its RTL is frozen at commit **27b4cfa**, and nothing in it changed after the freeze. The slice's die is 100.440 by 76.410 um and the top's 263.196 by 175.230 um (doc/plan.rst, Speed grade at 1 GHz). The closure (runs/grade_closure.rst) rebuilt the slice's gated clock trees from sink clusters, gave the grade its own ECO stage whose swap rounds are judged by their own change to hold, whose repair loads the routed guides (the cause of `RSZ-0074`) and whose last step checks the routed die as a whole, dropped the flow's false timing of `scan_en` across the two clocks, put the top's M6 and M7 straps every 2.16 um, and turned on hold repair with delay cells at the top. For flat timing the slice's scan pins now carry the top's 500 ps scan budget and each chain's route across the top, and the top's ECO balances the slices' clocks against its own registers on extracted parasitics and repairs hold to 17 ps. `rre_slice_1g` is **SIGNOFF PASS** in both modes at every corner, with its row in runs/signoff.csv (run close2-1g-5191a71). `rre_top_1g` is **SIGNOFF PASS** as well, with its row (run close3-1g-58b1018). Flat timing across the grade's levels meets hold at SS and FF and setup at FF, and misses setup at SS by 12.1 ps from `scan_in[7]` into a far slice's chain head: the slice's Liberty view takes each input at an ideal edge, while the top drives that pin at a 148 ps edge (own check, run flat-1g-58b1018). The grade's hand-off views are built from both sign-off runs and read back in every mode at every corner, and `check-pins` passes both levels (run views-1g-58b1018); release 2.0 has not been run. The released A, B and C are untouched by the grade: a build of this repository's last commit from an empty folder gives every released level's final database, netlist, DEF and SPEF as in runs/release_1.1.sha256 and every level's GDS as release 1.2's (runs/release_1.2_gds.sha256, run build20-8888996, before the closure; the closure changed no file of a released stage). CI, with the grade's checks, passes in a clean clone with an empty HOME in 15 minutes 9 seconds (ci-fa10a6f, with the grade top's own window DRC beside it).
 
 | target | limit | 1 GHz slice | 1 GHz top | run |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, both modes, every corner | PASS, both modes, every corner | close-1g-8a1afa7, close-1g-d2bb6b1 |
-| clock `clk`, setup | 1.0 ns at SS, 5% OCV, 35 ps uncertainty | +10.4 ps SS, +92.8 ps TT, +132.2 ps FF | +22.3 ps SS, +105.4 ps TT, +143.6 ps FF | close-1g-8a1afa7, close-1g-d2bb6b1 |
-| hold, every corner | 8 ps uncertainty | +10.0 ps FF, +16.8 ps TT, +16.7 ps SS | +6.0 ps FF, +15.3 ps TT, +22.0 ps SS | close-1g-8a1afa7, close-1g-d2bb6b1 |
-| flat timing across the levels | setup and hold met | - | setup -14.1 ps SS (`scan_in[7]` into a far slice), hold -5.5 ps FF (`place0_ready`, a top path); not met | flat-1g-d2bb6b1 |
-| descriptor rate | 4.0 G/s (1.0 per slice) | 1.0 G/s | 4.0 G/s | close-1g-8a1afa7, close-1g-d2bb6b1 |
-| latency, descriptor to placement | at most 9 cycles | 4 cycles inside the slice | 7 cycles | close-1g-d2bb6b1 |
-| cells | slice 44,000 planned, top 28,000 | 19,466 synthesized, 22,132 placed | 20,095 synthesized, 27,987 placed | close-1g-8a1afa7, close-1g-d2bb6b1 |
-| die | slice at most 7,700 um2, top at most 46,200 um2 | 100.440 x 76.410 um, 7,674.6 um2 | 263.196 x 175.230 um, 46,119.8 um2 | close-1g-8a1afa7, close-1g-d2bb6b1 |
-| slice utilization | 52% | 52.0% of the frozen core with its spares, 52.5% placed, 55.8% routed | - | close-1g-8a1afa7 |
-| SLVT share | at most 35% | 7.6% | 5.0%, 7.0% over the die (checks/slvt_share.py on sign-off's netlists) | close-1g-d2bb6b1 |
-| static IR drop | 1.0% slice, 2.0% top, SRAMs at 3.125 mW | 0.62% VSS, 0.57% VDD | 1.92% VDD, 1.84% VSS | close-1g-8a1afa7, close-1g-d2bb6b1 |
-| power at SS | - | 30.5 mW | 155.7 mW with the four slices | close-1g-8a1afa7, close-1g-d2bb6b1 |
-| clock tree | slew at most 60 ps at TT | 32.6 ps; 248 ps insertion, 71 ps skew at SS | 25.3 ps; 433 ps insertion, 111 ps skew | close-1g-8a1afa7, close-1g-d2bb6b1 |
-| coverage | 90% of lines and branches | 100% | 100% | close-1g-8a1afa7, close-1g-d2bb6b1 |
-| mutants | 26 of 30, and 14 of 20 in control | 96.7%, control 90% | 93.3%, control 100% | close-1g-8a1afa7, close-1g-d2bb6b1 (survivors in tb/runs.md) |
-| routing, DRC, LVS | clean | 0 markers; DRC and LVS pass | 0 markers; DRC and LVS pass | close-1g-8a1afa7, close-1g-d2bb6b1 |
-| spares | 2%, each type within 15 um | 50 clusters, 2.0%, worst 10.8 um (make GRADE=1g check-spares-slice) | 96 clusters, worst 11.8 um (make GRADE=1g check-spares-top) | close-1g-8a1afa7, close-1g-d2bb6b1 |
+| sign-off | SIGNOFF PASS | PASS, both modes, every corner | PASS, both modes, every corner | close2-1g-5191a71, close3-1g-58b1018 |
+| clock `clk`, setup | 1.0 ns at SS, 5% OCV, 35 ps uncertainty | +0.9 ps SS, +47.3 ps TT, +72.2 ps FF | +2.2 ps SS, +97.7 ps TT, +141.5 ps FF | close2-1g-5191a71, close3-1g-58b1018 |
+| hold, every corner | 8 ps uncertainty | +9.5 ps FF, +17.9 ps TT, +27.4 ps SS | +7.6 ps FF, +19.1 ps TT, +34.8 ps SS | close2-1g-5191a71, close3-1g-58b1018 |
+| flat timing across the levels | setup and hold met | - | hold +3.3 ps FF, +30.8 ps SS; setup +146.7 ps FF, -12.1 ps SS (`scan_in[7]` into a far slice's chain head); not met | flat-1g-58b1018 |
+| descriptor rate | 4.0 G/s (1.0 per slice) | 1.0 G/s | 4.0 G/s | close2-1g-5191a71, close3-1g-58b1018 |
+| latency, descriptor to placement | at most 9 cycles | 4 cycles inside the slice | 7 cycles | close3-1g-58b1018 |
+| cells | slice 44,000 planned, top 28,000 | 19,466 synthesized, 22,144 placed | 20,095 synthesized, 29,592 placed | close2-1g-5191a71, close3-1g-58b1018 |
+| die | slice at most 7,700 um2, top at most 46,200 um2 | 100.440 x 76.410 um, 7,674.6 um2 | 263.196 x 175.230 um, 46,119.8 um2 | close2-1g-5191a71, close3-1g-58b1018 |
+| slice utilization | 52% | 52.0% of the frozen core with its spares, 52.5% placed, 55.8% routed | - | close2-1g-5191a71 |
+| SLVT share | at most 35% | 7.7% | 3.6%, 6.7% over the die (checks/slvt_share.py on sign-off's netlists) | close2-1g-5191a71, close3-1g-58b1018 |
+| static IR drop | 1.0% slice, 2.0% top, SRAMs at 3.125 mW | 0.62% VSS, 0.57% VDD | 1.92% VDD, 1.84% VSS | close2-1g-5191a71, close3-1g-58b1018 |
+| power at SS | - | 30.5 mW | 155.6 mW with the four slices | close2-1g-5191a71, close3-1g-58b1018 |
+| clock tree | slew at most 60 ps at TT | 32.4 ps; 249 ps insertion, 69 ps skew at SS | 24.4 ps; 431 ps insertion, 109 ps skew | close2-1g-5191a71, close3-1g-58b1018 |
+| coverage | 90% of lines and branches | 100% | 100% | close2-1g-5191a71, close3-1g-58b1018 |
+| mutants | 26 of 30, and 14 of 20 in control | 96.7%, control 90% | 93.3%, control 100% | close2-1g-5191a71, close3-1g-58b1018 (survivors in tb/runs.md) |
+| routing, DRC, LVS | clean | 0 markers; DRC and LVS pass | 0 markers; DRC and LVS pass | close2-1g-5191a71, close3-1g-58b1018 |
+| spares | 2%, each type within 15 um | 50 clusters, 2.0%, worst 10.8 um (make GRADE=1g check-spares-slice) | 96 clusters, worst 11.3 um (make GRADE=1g check-spares-top) | close2-1g-5191a71, close3-1g-58b1018 |
+| DRC of the windows that sign-off's draws left (own check standing in for an open sign-off item) | every window checked on the drawing datatypes, no rule beyond a stock block's; latch-up over the whole die | the 52 of 88 windows that the run's draw left, no marker outside the stock rules; latch-up met | the 388 of 486, the same | cover-1g-58b1018 |
+| GDS as a mask of drawing layers reads it | every pin and every join between levels on drawing metal, each cell once, no shape twice | every pin on drawing metal, no shape twice | every pin and every join to a slice on drawing metal, 180 cells, no shape twice | views-1g-58b1018 |
 
 **RTL freeze** of A is declared at commit 1a942de. One RTL change came after it, at 2ee73de: each slice registers the four settings where they enter it, because flat timing in run own-09ed742 failed by 90.4 ps on the one-cycle path from the top's registers into slice 1's context SRAM. The outline of the slice stayed as frozen.
 
@@ -88,7 +90,7 @@ Since release 1.2 the top bench's `reuse` and `expiry` runs hold three more case
 
 Open:
 
-- The 1 GHz grade's flat timing is not met (setup -14.1 ps at SS from `scan_in[7]` into a far slice's scan flop, which the top's sign-off meets by 22.3 ps against the slice's view; hold -5.5 ps at FF on top input paths timed from the mean arrival over every register), and it stays in signoff/pending. Release 2.0 has not been run. The grade's own DRC of the windows that sign-off's draws leave has run only on the first pass's layouts. At the grade's top, repair holds one net as routed because its stored guide misses a pin (cause not found), `DRT-1231` was not reproduced, and the router's checker does not yet run on the finished die, which let the first pass's M3 marker through (runs/grade_closure.rst).
+- The 1 GHz grade's flat timing misses setup at SS by 12.1 ps, from `scan_in[7]` into a far slice's chain head, and it stays in signoff/pending. The slice's Liberty views take every input at an ideal edge and leave out the slice's own wire behind the pin, while the top drives the slices' inputs at a median edge of 74 ps and up to 198 ps, so the top's sign-off sees those paths too early. Writing the views at the edge the top is held to, with that edge as each input's maximum transition, changes the early views and reruns the top from placement; it has not been done. Hold is met flat at both corners (run flat-1g-58b1018). Release 2.0 has not been run. At the grade's top, repair holds one net as routed because its stored guide misses a pin: the route stage finds pin access once, before its repair moves and adds cells, and finding it again after each legalization would cure it, which reruns both levels' routes (runs/grade_closure.rst, class 4).
 
 - Sign-off's DRC checks a draw of windows in each run, and no practicable number of `--seed` draws covers every window: six slice draws reached 64 of 80 windows and two top draws 125 of 468, and the windows over the SRAMs and fill are drawn in under 4% of draws (runs/drc_windows.rst). Under signoff 1.6d the draw is unchanged and its help says the same. This stays in signoff/pending as a `tool:` row, and the `signoff` command notes that nothing fails under it, since its drc passes on the windows it draws. The own check `make check-drc-cover` stands in for the windows left; it does not judge the rules that sign-off counts as a stock block's, and it judges latch-up by the rule's text over the whole die, since the flow's deck can't run that rule over a die (design review LT25).
 - The ECO's repair with delay cells stays off at A's top, because its router stopped with DRT-1231 on two scan pins; A's top meets hold without it (+3.7 ps at FF). The grade's top repairs with delay cells and routed clean.
