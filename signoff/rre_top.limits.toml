@@ -13,7 +13,7 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M7"
 
-# IR and power at the sign-off corner, each SRAM taken at 2.5 mW
+# IR and power at the sign-off corner; each SRAM adds 2.5 mW to its model's own power
 [power]
 corner = "SS"
 macro_mw.fakeregfile_64x64 = 2.5

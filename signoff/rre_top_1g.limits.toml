@@ -13,8 +13,8 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M7"
 
-# IR and power at the sign-off corner, each SRAM taken at 2.5 mW at 800 MHz,
-# so 3.125 mW at 1 GHz
+# IR and power at the sign-off corner; each SRAM adds 3.125 mW (2.5 mW at
+# 800 MHz, scaled to 1 GHz) to its model's own power
 [power]
 corner = "SS"
 macro_mw.fakeregfile_64x64 = 3.125
