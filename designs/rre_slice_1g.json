@@ -4,7 +4,7 @@
     "rtl/rre_pkg.sv",
     "rtl/rre_clock_gate.sv",
     "rtl/rre_sram_2p.sv",
-    "rtl/rre_slice_ingress.sv",
+    "rtl/1g/rre_slice_ingress.sv",
     "rtl/rre_slice_merge.sv",
     "rtl/rre_slice_retire.sv",
     "rtl/1g/rre_slice_rows.sv",

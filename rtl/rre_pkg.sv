@@ -33,15 +33,14 @@ package rre_pkg;
   localparam int CONTEXT_LAST_LSB = ADDRESS_BITS;
   localparam int CONTEXT_END_LSB = ADDRESS_BITS + SEGMENT_BITS;
 
-  // Row states. Bit 0 marks an active row, bit 1 a record taken at the cpl
-  // pins, bit 2 a quarantine end not yet written. The stale and completion
-  // tests look at bit 0 alone.
+  // Row states. Bit 0 marks an active row, bit 1 a running quarantine, bit 2
+  // an ended row whose record is not yet taken at the cpl pins. The stale and
+  // completion tests look at bit 0 alone.
   localparam int STATE_BITS = 3;
   localparam logic [STATE_BITS-1:0] ROW_FREE = 3'b000;
   localparam logic [STATE_BITS-1:0] ROW_ACTIVE = 3'b001;
   localparam logic [STATE_BITS-1:0] ROW_QUARANTINED = 3'b010;
   localparam logic [STATE_BITS-1:0] ROW_ENDED = 3'b100;
-  localparam logic [STATE_BITS-1:0] ROW_RESTART = 3'b110;
 
   // Segments at or above a position, built from a decode of the upper three
   // bits and a thermometer of the lower four to keep it at three gate levels.

@@ -112,11 +112,10 @@ module rre_slice
   logic                       update_abort;
   logic                       update_expire;
   logic [REISSUE_BITS-1:0]    update_reissues;
-  logic                       sweep_quarantine;
   logic                       sweep_write;
-  logic                       sweep_write_whole;
   logic [CONTEXT_BITS-1:0]    sweep_write_word;
   logic                       sweep_port_free;
+  logic [TIME_BITS-1:0]       quarantine_end;
   logic [TIME_BITS-1:0]       time_base;
   logic [SEGMENTS-1:0]        kept_row;
   logic [SLICE_ID_BITS-1:0]   kept_id;
@@ -293,7 +292,6 @@ module rre_slice
     .update_abort      (update_abort),
     .update_expire     (update_expire),
     .update_reissues   (update_reissues),
-    .sweep_quarantine  (sweep_quarantine),
     .s3_valid          (s3_valid),
     .s3_row            (s3_row),
     .alloc_valid       (alloc_valid),
@@ -304,8 +302,8 @@ module rre_slice
     .alloc_ack         (alloc_ack),
     .alloc_gen         (alloc_gen),
     .time_base         (time_base),
+    .quarantine_end    (quarantine_end),
     .sweep_write       (sweep_write),
-    .sweep_write_whole (sweep_write_whole),
     .sweep_write_word  (sweep_write_word),
     .sweep_port_free   (sweep_port_free),
     .context_write     (context_write),
@@ -349,6 +347,7 @@ module rre_slice
     .cfg_max_reissue   (max_reissue_q),
     .cfg_sweep_wait    (sweep_wait_q),
     .time_base         (time_base),
+    .quarantine_end    (quarantine_end),
     .read_slot         (read_slot),
     .sweep_read        (sweep_read),
     .bubble            (bubble),
@@ -376,9 +375,7 @@ module rre_slice
     .update_abort      (update_abort),
     .update_expire     (update_expire),
     .update_reissues   (update_reissues),
-    .sweep_quarantine  (sweep_quarantine),
     .sweep_write       (sweep_write),
-    .sweep_write_whole (sweep_write_whole),
     .sweep_write_word  (sweep_write_word),
     .sweep_port_free   (sweep_port_free),
     .kept_row          (kept_row),

@@ -1,10 +1,11 @@
 // Row table, allocation and the context write port
 // Every row keeps its state, generation, fresh flag and reissue count in
 // flops, read at S3, S5 and by the sweep. A row that ends waits as ended until
-// the top reports its record taken at the cpl pins, then as restart until the
-// sweep writes its quarantine end. An allocation waits in a pending register
-// until no descriptor to its row is in S3 to S5, and always wins the context
-// write port over the sweep.
+// the top reports its record taken at the cpl pins, and in that cycle its
+// quarantine end is written and it becomes quarantined. An allocation waits in
+// a pending register until no descriptor to its row is in S3 to S5. The
+// quarantine write has the context write port first, then the allocation,
+// then the sweep.
 module rre_slice_rows
   import rre_pkg::*;
 (
@@ -43,7 +44,6 @@ module rre_slice_rows
   input  logic                        update_abort,
   input  logic                        update_expire,
   input  logic [REISSUE_BITS-1:0]     update_reissues,
-  input  logic                        sweep_quarantine,
 
   // S3 occupant
   input  logic                        s3_valid,
@@ -60,8 +60,8 @@ module rre_slice_rows
 
   // context writes
   input  logic [TIME_BITS-1:0]        time_base,
+  input  logic [TIME_BITS-1:0]        quarantine_end,
   input  logic                        sweep_write,
-  input  logic                        sweep_write_whole,
   input  logic [CONTEXT_BITS-1:0]     sweep_write_word,
   output logic                        sweep_port_free,
   output logic                        context_write,
@@ -128,7 +128,7 @@ module rre_slice_rows
   assign pending_busy = (s3_valid && (s3_row == pending_row))
                         || (s4_valid && (s4_row == pending_row))
                         || (s5_valid && (s5_row == pending_row));
-  assign allocate = pending_q && !pending_busy;
+  assign allocate = pending_q && !pending_busy && !cpl_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -165,7 +165,6 @@ module rre_slice_rows
       logic allocate_here;
       logic end_here;
       logic taken_here;
-      logic quarantine_here;
       logic free_here;
       logic clear_here;
       logic expire_here;
@@ -174,7 +173,6 @@ module rre_slice_rows
       assign end_here = (complete && (s5_row == ROW_BITS'(row)))
                         || (update_abort && (update_row == ROW_BITS'(row)));
       assign taken_here = cpl_taken && (cpl_taken_row == ROW_BITS'(row)) && (state[row] == ROW_ENDED);
-      assign quarantine_here = sweep_quarantine && (sweep_row == ROW_BITS'(row));
       assign free_here = update_free && (update_row == ROW_BITS'(row));
       assign clear_here = clear_q && (clear_row == ROW_BITS'(row));
       assign expire_here = update_expire && (update_row == ROW_BITS'(row));
@@ -191,7 +189,7 @@ module rre_slice_rows
           // the flops.
           state[row][0] <= allocate_here || (state[row][0] && !end_here);
           state[row][1] <= taken_here || (state[row][1] && !free_here);
-          state[row][2] <= end_here || (state[row][2] && !quarantine_here);
+          state[row][2] <= end_here || (state[row][2] && !taken_here);
 
           if (allocate_here) begin
             gen[row] <= next_gen;
@@ -218,19 +216,26 @@ module rre_slice_rows
     end
   end
 
-  // context write port, allocation ahead of the sweep
-  assign sweep_port_free = !allocate;
-  assign context_write = allocate || sweep_write;
+  // context write port
+  // Only an ended row's record is reported taken, so the quarantine write
+  // needs no look at the row's state. A stale descriptor to the row may read
+  // the word meanwhile, but it uses only the base and last segment.
+  assign sweep_port_free = !allocate && !cpl_taken;
+  assign context_write = cpl_taken || allocate || sweep_write;
 
   always_comb begin
-    if (allocate) begin
+    if (cpl_taken) begin
+      context_row = cpl_taken_row;
+      context_data = {quarantine_end, {CONTEXT_END_LSB{1'b0}}};
+      context_mask = END_MASK;
+    end else if (allocate) begin
       context_row = pending_row;
       context_data = {time_base + TIME_BITS'(pending_timeout), pending_last, pending_base};
       context_mask = '1;
     end else begin
       context_row = sweep_row;
       context_data = sweep_write_word;
-      context_mask = sweep_write_whole ? '1 : END_MASK;
+      context_mask = '1;
     end
   end
 

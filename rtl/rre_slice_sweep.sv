@@ -1,11 +1,10 @@
 // Deadline sweep: time base, row pointer, expiry, quarantine end and re-arm
-// A pass walks the rows from 0 at a tick. Free and ended rows take one cycle,
-// and a restart row gets its quarantine end written without a read. Active and
-// quarantined rows wait for a read slot, are kept (fresh flag applied) in the
-// cycle after the read and decided in the cycle after that, provided their
-// state and generation are unchanged and no descriptor to them is in S3 to S5.
-// An expiry hands the kept row to the range extractor and re-arms the deadline
-// once the last range has left.
+// A pass walks the rows from 0 at a tick. Free and ended rows take one cycle.
+// Active and quarantined rows wait for a read slot, are kept (fresh flag
+// applied) in the cycle after the read and decided in the cycle after that,
+// provided their state and generation are unchanged and no descriptor to them
+// is in S3 to S5. An expiry hands the kept row to the range extractor and
+// re-arms the deadline once the last range has left.
 module rre_slice_sweep
   import rre_pkg::*;
 (
@@ -20,6 +19,7 @@ module rre_slice_sweep
   input  logic [7:0]                  cfg_sweep_wait,
 
   output logic [TIME_BITS-1:0]        time_base,
+  output logic [TIME_BITS-1:0]        quarantine_end,
 
   // read port
   input  logic                        read_slot,
@@ -53,11 +53,9 @@ module rre_slice_sweep
   output logic                        update_abort,
   output logic                        update_expire,
   output logic [REISSUE_BITS-1:0]     update_reissues,
-  output logic                        sweep_quarantine,
 
   // context write
   output logic                        sweep_write,
-  output logic                        sweep_write_whole,
   output logic [CONTEXT_BITS-1:0]     sweep_write_word,
   input  logic                        sweep_port_free,
 
@@ -100,11 +98,9 @@ module rre_slice_sweep
   logic                      in_front;
   logic                      in_pipe;
   logic                      row_passed;
-  logic                      row_restart;
   logic                      row_read;
-  logic                      restart_write;
   logic                      rearm_write;
-  logic [TIME_BITS-1:0]      quarantine_end;
+  logic [TIME_BITS-1:0]      quarantine_end_q;
   logic                      wants_slot;
   logic                      waiting;
   logic [8:0]                wait_next;
@@ -129,16 +125,22 @@ module rre_slice_sweep
   end
 
   assign time_base = time_q;
-  assign quarantine_end = time_q + TIME_BITS'(cfg_quarantine);
+
+  // The top reports a record taken at the cpl pins a cycle after the take, so
+  // the end is formed from the time base and QUARANTINE of the cycle before.
+  always_ff @(posedge clk) begin
+    quarantine_end_q <= time_q + TIME_BITS'(cfg_quarantine);
+  end
+
+  assign quarantine_end = quarantine_end_q;
 
   // row at the pointer
   assign sweep_row = pointer;
   assign in_front = (s3_valid && (s3_row == pointer)) || (s4_valid && (s4_row == pointer));
   assign in_pipe = in_front || (s5_valid && (s5_row == pointer));
-  // Decoded from the state bits (active, taken, end unwritten) rather than
-  // whole codes, to keep the pointer's own loop short.
+  // Decoded from the state bits (active, taken, ended) rather than whole
+  // codes, to keep the pointer's own loop short.
   assign row_passed = !sweep_state[0] && !sweep_state[1];
-  assign row_restart = sweep_state[1] && sweep_state[2];
   assign row_read = !sweep_state[2] && (sweep_state[0] || sweep_state[1]);
   assign last_row = pointer == ROW_BITS'(ROWS - 1);
 
@@ -204,26 +206,18 @@ module rre_slice_sweep
   assign sweep_expire = decide && unchanged && read_active && expired && !at_limit;
   assign abort_record = {read_reissues, 1'b1, pointer, read_gen};
 
-  // Quarantine write of a restart row, which only the sweep moves on, so it
-  // needs no read and no check of the pipeline. A stale descriptor to the row
-  // may read the word meanwhile, but it uses only the base and last segment.
-  assign restart_write = (phase == PHASE_SCAN) && row_restart;
-  assign sweep_quarantine = restart_write && sweep_port_free;
-
   // The re-arm is dropped once the row has left its life, and waits while a
   // descriptor to the row could read the word.
   assign still_live = !touched;
   assign rearm_write = (phase == PHASE_WRITE) && still_live && !in_pipe;
-  assign sweep_write = restart_write || rearm_write;
-  assign sweep_write_whole = phase == PHASE_WRITE;
-  assign sweep_write_word = sweep_write_whole ? {time_q + TIME_BITS'(cfg_rearm), kept_context[CONTEXT_END_LSB-1:0]}
-                                              : {quarantine_end, {CONTEXT_END_LSB{1'b0}}};
+  assign sweep_write = rearm_write;
+  assign sweep_write_word = {time_q + TIME_BITS'(cfg_rearm), kept_context[CONTEXT_END_LSB-1:0]};
 
   // next row
   always_comb begin
     move_on = 1'b0;
     case (phase)
-      PHASE_SCAN: move_on = row_passed || sweep_quarantine || (row_read && read_slot && in_front);
+      PHASE_SCAN: move_on = row_passed || (row_read && read_slot && in_front);
       PHASE_DECIDE: move_on = !sweep_expire;
       PHASE_WRITE: move_on = (rearm_write && sweep_port_free) || !still_live;
       default: move_on = 1'b0;

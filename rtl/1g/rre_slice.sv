@@ -65,6 +65,8 @@ module rre_slice
   logic                       stall;
   logic                       bubble;
   logic                       freeze;
+  logic                       entering_valid;
+  logic [ROW_BITS-1:0]        entering_row;
   logic                       s3_valid;
   logic [DESCRIPTOR_BITS-1:0] s3_descriptor;
   logic                       s3_same_row;
@@ -115,11 +117,10 @@ module rre_slice
   logic                       update_abort;
   logic                       update_expire;
   logic [REISSUE_BITS-1:0]    update_reissues;
-  logic                       sweep_quarantine;
   logic                       sweep_write;
-  logic                       sweep_write_whole;
   logic [CONTEXT_BITS-1:0]    sweep_write_word;
   logic                       sweep_port_free;
+  logic [TIME_BITS-1:0]       quarantine_end;
   logic [TIME_BITS-1:0]       time_base;
   logic [SEGMENTS-1:0]        kept_row;
   logic [SLICE_ID_BITS-1:0]   kept_id;
@@ -157,7 +158,7 @@ module rre_slice
   // tick and taken rows, registered at the boundary
   // They come from the top's registers up to about 260 um away and fan out
   // into the time base and the row table, so they take a register here. The
-  // time base and a row's restart move one cycle later. The top holds both
+  // time base and a row's quarantine move one cycle later. The top holds both
   // low through a reset, so the registers need none.
   logic       tick_q;
   logic       cpl_taken_q;
@@ -223,6 +224,8 @@ module rre_slice
     .s3_descriptor (s3_descriptor),
     .s3_same_row   (s3_same_row),
     .s3_row        (s3_row),
+    .entering_valid (entering_valid),
+    .entering_row  (entering_row),
     .read_slot     (read_slot),
     .sweep_read    (sweep_read),
     .sweep_row     (sweep_row),
@@ -314,7 +317,6 @@ module rre_slice
     .update_abort      (update_abort),
     .update_expire     (update_expire),
     .update_reissues   (update_reissues),
-    .sweep_quarantine  (sweep_quarantine),
     .s3_valid          (s3_valid),
     .s3_row            (s3_row),
     .alloc_valid       (alloc_valid),
@@ -325,8 +327,8 @@ module rre_slice
     .alloc_ack         (alloc_ack),
     .alloc_gen         (alloc_gen),
     .time_base         (time_base),
+    .quarantine_end    (quarantine_end),
     .sweep_write       (sweep_write),
-    .sweep_write_whole (sweep_write_whole),
     .sweep_write_word  (sweep_write_word),
     .sweep_port_free   (sweep_port_free),
     .context_write     (context_write),
@@ -371,10 +373,13 @@ module rre_slice
     .cfg_max_reissue   (max_reissue_q),
     .cfg_sweep_wait    (sweep_wait_q),
     .time_base         (time_base),
+    .quarantine_end    (quarantine_end),
     .read_slot         (read_slot),
     .sweep_read        (sweep_read),
     .bubble            (bubble),
     .freeze            (freeze),
+    .entering_valid    (entering_valid),
+    .entering_row      (entering_row),
     .bitmap_lo_data    (bitmap_lo_data),
     .bitmap_hi_data    (bitmap_hi_data),
     .context_data      (context_data),
@@ -401,9 +406,7 @@ module rre_slice
     .update_abort      (update_abort),
     .update_expire     (update_expire),
     .update_reissues   (update_reissues),
-    .sweep_quarantine  (sweep_quarantine),
     .sweep_write       (sweep_write),
-    .sweep_write_whole (sweep_write_whole),
     .sweep_write_word  (sweep_write_word),
     .sweep_port_free   (sweep_port_free),
     .kept_row          (kept_row),

@@ -1,10 +1,11 @@
 // Row table, allocation and the context write port
 // Every row keeps its state, generation, fresh flag and reissue count in
 // flops, read at S3, S5 and by the sweep. A row that ends waits as ended until
-// the top reports its record taken at the cpl pins, then as restart until the
-// sweep writes its quarantine end. An allocation waits in a pending register
-// until no descriptor to its row is in S3 to S5, and always wins the context
-// write port over the sweep. The sweep reads the state of its row from a
+// the top reports its record taken at the cpl pins, and in that cycle its
+// quarantine end is written and it becomes quarantined. An allocation waits in
+// a pending register until no descriptor to its row is in S3 to S5. The
+// quarantine write has the context write port first, then the allocation,
+// then the sweep. The sweep reads the state of its row from a
 // register, loaded a cycle ahead with that cycle's updates forwarded.
 module rre_slice_rows
   import rre_pkg::*;
@@ -46,7 +47,6 @@ module rre_slice_rows
   input  logic                        update_abort,
   input  logic                        update_expire,
   input  logic [REISSUE_BITS-1:0]     update_reissues,
-  input  logic                        sweep_quarantine,
 
   // S3 occupant
   input  logic                        s3_valid,
@@ -63,8 +63,8 @@ module rre_slice_rows
 
   // context writes
   input  logic [TIME_BITS-1:0]        time_base,
+  input  logic [TIME_BITS-1:0]        quarantine_end,
   input  logic                        sweep_write,
-  input  logic                        sweep_write_whole,
   input  logic [CONTEXT_BITS-1:0]     sweep_write_word,
   output logic                        sweep_port_free,
   output logic                        context_write,
@@ -135,7 +135,7 @@ module rre_slice_rows
   assign pending_busy = (s3_valid && (s3_row == pending_row))
                         || (s4_valid && (s4_row == pending_row))
                         || (s5_valid && (s5_row == pending_row));
-  assign allocate = pending_q && !pending_busy;
+  assign allocate = pending_q && !pending_busy && !cpl_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -179,16 +179,14 @@ module rre_slice_rows
     logic row_allocated;
     logic row_ended;
     logic row_taken;
-    logic row_quarantined;
     logic row_freed;
     row_allocated = allocate && (pending_row == row);
     row_ended = (complete && (s5_row == row)) || (update_abort && (update_row == row));
     row_taken = cpl_taken && (cpl_taken_row == row) && (current == ROW_ENDED);
-    row_quarantined = sweep_quarantine && (sweep_row == row);
     row_freed = update_free && (update_row == row);
     forward_state[0] = row_allocated || (current[0] && !row_ended);
     forward_state[1] = row_taken || (current[1] && !row_freed);
-    forward_state[2] = row_ended || (current[2] && !row_quarantined);
+    forward_state[2] = row_ended || (current[2] && !row_taken);
   endfunction
 
   assign stay_state = forward_state(sweep_row, state[sweep_row]);
@@ -214,7 +212,6 @@ module rre_slice_rows
       logic allocate_here;
       logic end_here;
       logic taken_here;
-      logic quarantine_here;
       logic free_here;
       logic clear_here;
       logic expire_here;
@@ -223,7 +220,6 @@ module rre_slice_rows
       assign end_here = (complete && (s5_row == ROW_BITS'(row)))
                         || (update_abort && (update_row == ROW_BITS'(row)));
       assign taken_here = cpl_taken && (cpl_taken_row == ROW_BITS'(row)) && (state[row] == ROW_ENDED);
-      assign quarantine_here = sweep_quarantine && (sweep_row == ROW_BITS'(row));
       assign free_here = update_free && (update_row == ROW_BITS'(row));
       assign clear_here = clear_q && (clear_row == ROW_BITS'(row));
       assign expire_here = update_expire && (update_row == ROW_BITS'(row));
@@ -233,7 +229,7 @@ module rre_slice_rows
       // the flops.
       assign state_next[row][0] = allocate_here || (state[row][0] && !end_here);
       assign state_next[row][1] = taken_here || (state[row][1] && !free_here);
-      assign state_next[row][2] = end_here || (state[row][2] && !quarantine_here);
+      assign state_next[row][2] = end_here || (state[row][2] && !taken_here);
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -270,19 +266,26 @@ module rre_slice_rows
     end
   end
 
-  // context write port, allocation ahead of the sweep
-  assign sweep_port_free = !allocate;
-  assign context_write = allocate || sweep_write;
+  // context write port
+  // Only an ended row's record is reported taken, so the quarantine write
+  // needs no look at the row's state. A stale descriptor to the row may read
+  // the word meanwhile, but it uses only the base and last segment.
+  assign sweep_port_free = !allocate && !cpl_taken;
+  assign context_write = cpl_taken || allocate || sweep_write;
 
   always_comb begin
-    if (allocate) begin
+    if (cpl_taken) begin
+      context_row = cpl_taken_row;
+      context_data = {quarantine_end, {CONTEXT_END_LSB{1'b0}}};
+      context_mask = END_MASK;
+    end else if (allocate) begin
       context_row = pending_row;
       context_data = {time_base + TIME_BITS'(pending_timeout), pending_last, pending_base};
       context_mask = '1;
     end else begin
       context_row = sweep_row;
       context_data = sweep_write_word;
-      context_mask = sweep_write_whole ? '1 : END_MASK;
+      context_mask = '1;
     end
   end
 
