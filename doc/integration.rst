@@ -167,7 +167,7 @@ Supplies, bumps and IR drop
 
 The top's supply pins are its M7 straps, ``VDD`` and ``VSS``, which the LEF lists as the pins of each rail. M6 and M7 run over the whole die, slices included, and join the slices' own M5 supply pins (Wanaka-RRE plan, Power). The grid is built for bumps on each rail about 50 um apart: four rows of five a rail, the rails alternating 25 um apart along each row and swapping from row to row, with one column over the strip's SRAMs (Wanaka-RRE plan, Power). Each bump's 16 um pad must land on every M7 strap of its rail beneath it, because sign-off feeds the grid at those straps (``flow/bump_sources.py`` gives the points from the routed top). The NIC's bump map should give the block these bumps or closer ones.
 
-The static IR limit is 3% of 0.63 V per rail, with each SRAM taken at 2.5 mW. Since the drops of the two levels add, it is split as 1.0% in the slice and 2.0% at the top. Drop in the package and bumps is outside this budget.
+The static IR limit is 3% of 0.63 V per rail, at 2.5 mW per SRAM. Since the drops of the two levels add, it is split as 1.0% in the slice and 2.0% at the top. Drop in the package and bumps is outside this budget. Sign-off adds the 2.5 mW to the SRAM model's own power, about 4.3 mW at 800 MHz, so each SRAM is analysed at about 6.9 mW and the specification's figure is met with margin (Wanaka-RRE plan, Power). The drops and power below rest on the kit's typical-only SRAM model and are estimates.
 
 ======== ========= ============================================== ================
 level    share     measured                                       run
@@ -315,7 +315,7 @@ ports                               top (ps)      slice (ps)      register at th
 every other group                   350 to 725    240 to 615      none
 =================================== ============= =============== ========================================
 
-The grade's top is fed on A's bumps, but its M6 and M7 straps are every 2.16 um where A's are every 2.7 um, and each bump's pad must still land on every M7 strap of its rail below it. Its static drop, with each SRAM at 3.125 mW:
+The grade's top is fed on A's bumps, but its M6 and M7 straps are every 2.16 um where A's are every 2.7 um, and each bump's pad must still land on every M7 strap of its rail below it. Its static drop, an estimate as in A, with each SRAM analysed at about 8.6 mW (3.125 mW added to the model's own 5.4 mW at 1 GHz):
 
 ======== ========= ============================================== ================
 level    share     measured                                       run
@@ -324,7 +324,7 @@ slice    1.0%      0.62% (3.9 mV) on VSS, 0.57% on VDD            close2-1g-5191
 top      2.0%      1.92% (12.1 mV) on VDD, 1.84% on VSS           close3-1g-58b1018
 ======== ========= ============================================== ================
 
-Power at SS is 30.5 mW a slice, 25.9 mW of it the three SRAMs, and 155.6 mW for the top with its four slices.
+Power at SS, also an estimate, is 30.5 mW a slice, 25.9 mW of it the three SRAMs, and 155.6 mW for the top with its four slices.
 
 Rebuilding the views
 --------------------

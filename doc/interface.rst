@@ -153,7 +153,7 @@ With no contention and every ready high, a descriptor accepted in cycle 0 has ``
 Completion order
 ~~~~~~~~~~~~~~~~
 
-A done or aborted record of a request leaves on ``cpl`` only after every placement record that its slice produced before the request ended has been accepted on ``placeN``. The DMA engine can therefore release a request's buffer as soon as it sees the done record. The order between a request's done or aborted record and its reissue ranges is free. Records of different slices leave in a free order.
+A done or aborted record of a request leaves on ``cpl`` only after every placement record that its slice produced before the request ended has been accepted on ``placeN``. The DMA engine can therefore release a request's buffer as soon as it sees the done record. The order between a request's records on ``cpl``, the issued record included, and its ranges on ``reissue`` is free. With ``cpl_ready`` low a request can expire while its issued record waits, and its ranges then leave for an ID that the transmit side has not yet learned. The transmit side drops a range of an ID that it does not hold, and loses nothing by it, since it has sent no read for that request yet. Records of different slices leave in a free order.
 
 Deadlines, expiry and reissue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -163,11 +163,11 @@ Time is counted in ticks of ``TICK_DIV`` + 1 cycles. The time base is 15 bits, a
 When the sweep finds an active request expired:
 
 * if its reissue count has reached ``MAX_REISSUE``, it is aborted: its row leaves the active state and an aborted record (kind 2) is queued, with the reissue count.
-* otherwise its reissue count rises by one, its missing segments go out on ``reissue`` as ranges, lowest first, each a run of consecutive missing segments, and once the last range has gone its deadline becomes the time base plus ``REARM``. In the A stepping the last range runs to segment 127 whatever the request's last segment, and the transmit side drops what lies beyond the last segment. For example, a request with last segment 9 that lacks only segment 5 gives the ranges 5 to 5 and 10 to 127. The B stepping clips the ranges at the last segment (B stepping).
+* otherwise its reissue count rises by one, its missing segments go out on ``reissue`` as ranges, lowest first, each a run of consecutive missing segments, and once the last range has gone and no descriptor to the row is in S3 to S5, its deadline becomes the time base plus ``REARM``, both as they stand in the cycle of that write. In the A stepping the last range runs to segment 127 whatever the request's last segment, and the transmit side drops what lies beyond the last segment. For example, a request with last segment 9 that lacks only segment 5 gives the ranges 5 to 5 and 10 to 127. The B stepping clips the ranges at the last segment (B stepping).
 
-A request whose row sees a descriptor in the slice pipeline when the sweep reaches it is left for the next pass. A row that needs a read takes the sweep at most ``SWEEP_WAIT`` + 4 cycles (5 cycles at ``SWEEP_WAIT`` 0 in A and B, see C stepping), so a pass takes at most ``ROWS`` x (``SWEEP_WAIT`` + 4) cycles plus the time its ranges take to leave and the time that ``reissue`` is held back. While the sweep extracts ranges or waits to re-arm, it visits no other row. For the expiry test to stay correct, this must stay below 2^14 ticks less the longest timeout or ``REARM``, so ``reissue_ready`` must not be held low for more than about 2^13 ticks.
+A request whose row sees a descriptor in the slice pipeline when the sweep reaches it is left for the next pass. A row that has one there at every visit is left each time, so its expiry waits for as long as that goes on. The descriptor that holds up a re-arm can itself be held in S3 to S5 by a stall (``placeN_ready`` or ``cpl_ready`` held low, see Back-pressure). A row that needs a read takes the sweep at most ``SWEEP_WAIT`` + 4 cycles (5 cycles at ``SWEEP_WAIT`` 0 in A and B, see C stepping), so a pass takes at most ``ROWS`` x (``SWEEP_WAIT`` + 4) cycles plus the time its ranges take to leave, the time that ``reissue`` is held back and the time that a re-arm waits. While the sweep extracts ranges or waits to re-arm, it visits no other row. For the expiry test to stay correct, a pass, together with the passes for which a row is left, must stay below 2^14 ticks less the longest timeout or ``REARM``. So ``reissue_ready`` must not be held low for more than about 2^13 ticks, and neither must ``placeN_ready`` or ``cpl_ready`` while the stall holds a descriptor to a row that waits to re-arm.
 
-A request that completes while its ranges are still going out keeps its done record, and the rest of that expiry's ranges still leave. Its deadline is not re-armed, so its quarantine is never cut short. A request is never both done and aborted, and never done twice. A request's issued record always leaves before its done or aborted record, and within one slice, done and aborted records and ranges keep the order in which the slice made them.
+A request that completes while its ranges are still going out keeps its done record, and the rest of that expiry's ranges still leave. Its deadline is not re-armed, so its quarantine is never cut short. A request is never both done and aborted, and never done twice. A request's issued record always leaves before its done or aborted record. Within one slice, done and aborted records keep the order in which the slice made them on ``cpl``, and ranges keep theirs on ``reissue``, while the order between the two ports is free.
 
 Quarantine and row reuse
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -199,7 +199,7 @@ an AHB write while the core reset pulses        ERROR if the core was in reset w
 Back-pressure
 -------------
 
-``placeN_ready`` low holds slice N's pipeline once its 4-entry placement FIFO and the 2-entry output register fill, and then its descriptors back up through the crossbar to every lane that feeds it. ``cpl_ready`` low fills the 64-entry completion staging FIFO, then each slice's completion FIFO, and then stalls every slice and ``issue``. ``reissue_ready`` low fills the 256-entry reissue staging FIFO and then holds the sweeps; descriptors keep flowing. No record is ever lost or repeated.
+``placeN_ready`` low holds slice N's pipeline once its 4-entry placement FIFO and the 2-entry output register fill, and then its descriptors back up through the crossbar to every lane that feeds it. ``cpl_ready`` low fills the 64-entry completion staging FIFO, then each slice's completion FIFO, and then stalls every slice and ``issue``. ``reissue_ready`` low fills the 256-entry reissue staging FIFO and then holds the sweeps; descriptors keep flowing. When ``reissue_ready`` rises after a long hold, the FIFO sends two ranges every three cycles (two, then a gap) for as long as the slices refill it with a range every cycle, and one range a cycle once they fall behind. No record is ever lost or repeated.
 
 Registers
 ---------
@@ -229,12 +229,12 @@ address name           access reset        bits
 
 A written ``QUARANTINE``, ``REARM``, ``MAX_REISSUE`` or ``SWEEP_WAIT`` reaches the slices one ``clk`` cycle after the register takes it, since each slice registers the settings where they enter. A sweep decision, a re-arm or the start of a quarantine in that cycle still uses the old value. The value is read when it is used: a quarantine already running keeps the end it was given, a deadline keeps the value it was re-armed with, and a row's next expiry compares its count with the ``MAX_REISSUE`` in force at that visit. The issue hold after a core reset reads ``QUARANTINE`` at the top, without that cycle.
 
-Unlisted bits read 0 and ignore writes. RC counters are 32 bits, wrap, count events of all four slices, and clear on any write. A write to a read-only register and any access to an unmapped word completes with OKAY and has no effect, and reads give 0. A change of ``TICK_DIV`` takes effect at the next tick, and the interval already running keeps its length. Reads that end with ERROR, and accesses while the AHB-Lite slave is in reset, return 0. Rows are numbered from 0, and after a core reset every generation is 0, so the first life of a row has generation 1, and the first request goes to slice 0, row 0. A counter increment and a clearing write in the same cycle leave the counter at 0.
+Unlisted bits read 0 and ignore writes. RC counters are 32 bits, wrap, count events of all four slices, and clear on any write to them, whatever its data. A read leaves them unchanged. A write to a read-only register and any access to an unmapped word completes with OKAY and has no effect, and reads give 0. A change of ``TICK_DIV`` takes effect at the next tick, and the interval already running keeps its length. Reads that end with ERROR, and accesses while the AHB-Lite slave is in reset, return 0. Rows are numbered from 0, and after a core reset every generation is 0, so the first life of a row has generation 1, and the first request goes to slice 0, row 0. A counter increment and a clearing write in the same cycle leave the counter at 0.
 
 AHB-Lite slave
 ~~~~~~~~~~~~~~
 
-The slave decodes a transfer when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. IDLE and BUSY transfers get a zero-wait OKAY. A transfer whose ``ahb_hsize`` is not 2 (word) or whose ``ahb_haddr[1:0]`` is not 0 gets an ERROR. Every other transfer needs the core: the slave inserts wait states while it passes the access to ``clk`` and back, which takes about 6 ``fab_clk`` cycles, and completes with OKAY. The slave sees the core reset through a two-stage copy, so it lags the core by two to three ``fab_clk`` cycles. If the core is in reset when an access starts, the slave waits up to four more ``fab_clk`` cycles for it to leave reset and then ends the transfer with ERROR, so an access that starts in the first cycle after the core reset ends is still served. If the core reset comes while an access waits for its acknowledge, the transfer ends with ERROR, and a write may or may not have taken effect before the reset, which clears it anyway. ERROR is the usual two-cycle response. ``ahb_hburst`` and ``ahb_hprot`` are ignored, and a burst is handled as its single beats.
+The slave decodes a transfer when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. IDLE and BUSY transfers get a zero-wait OKAY. A transfer whose ``ahb_hsize`` is not 2 (word) or whose ``ahb_haddr[1:0]`` is not 0 gets an ERROR. Every other transfer needs the core: the slave inserts wait states while it passes the access to ``clk`` and back, which takes about 6 ``fab_clk`` cycles, and completes with OKAY. The slave sees the core reset through a two-stage copy, so it lags the core by two to three ``fab_clk`` cycles. If the core is in reset when an access starts, the slave waits up to four more ``fab_clk`` cycles for it to leave reset and then ends the transfer with ERROR, so an access whose address phase is at the first ``fab_clk`` edge after ``rst_n`` rises is still served. If the core reset comes while an access waits for its acknowledge, the transfer ends with ERROR, and a write may or may not have taken effect before the reset, which clears it anyway. ERROR is the usual two-cycle response. ``ahb_hburst`` and ``ahb_hprot`` are ignored, and a burst is handled as its single beats.
 
 Resets
 ------
@@ -262,7 +262,7 @@ Scan
 
 In scan shift (``scan_en`` high, ``clk`` and ``fab_clk`` at 10 ns) the flops form 21 chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 15 lie in the slices, four each (chain 4s to 4s+3 in slice s). Chains 16 to 19 are the top's ``clk`` chains and chain 20 its ``fab_clk`` chain. The chains invert, since the scan flop has only an inverted output. In functional mode ``scan_en`` must be 0 and ``scan_out`` is not defined.
 
-In shift the tester reaches the scan ports through the NIC's pads and test wiring, which can take most of a shift cycle. Each scan port therefore gives the outside 4 ns of the 10 ns cycle: ``scan_en`` and ``scan_in`` may change up to 4 ns after the rising edge of ``clk`` (``scan_in[20]`` of ``fab_clk``), and ``scan_out`` is valid from 4 ns before the next one. The block then has 6 ns to bring a change of ``scan_en`` to every scan flop and clock gate, and 2 ns for the first and last stage of each chain. In functional mode every scan port has 625 ps each way.
+In shift the tester reaches the scan ports through the NIC's pads and test wiring, which can take most of a shift cycle. Each scan port therefore gives the outside 4 ns of the 10 ns cycle: ``scan_en`` and ``scan_in`` may change up to 4 ns after the rising edge of ``clk`` (``scan_in[20]`` of ``fab_clk``), and ``scan_out`` is valid from 4 ns before the next one. The block then has 6 ns to bring a change of ``scan_en`` to every scan flop and clock gate, and 6 ns each for the first and the last stage of each chain. In functional mode every scan port has 625 ps each way.
 
 B stepping
 ----------

@@ -191,7 +191,7 @@ Clocking
 Power
 ~~~~~
 
-The slice uses M1 to M5 with supply pins on M5. The top uses M1 to M7, with M6 and M7 straps over the whole die joined to the slices' M5 pins, and supply pins on M7. The static IR limit of 3% of 0.63 V per rail is split as 1.0% in the slice and 2.0% at the top, with each SRAM taken at 2.5 mW.
+The slice uses M1 to M5 with supply pins on M5. The top uses M1 to M7, with M6 and M7 straps over the whole die joined to the slices' M5 pins, and supply pins on M7. The static IR limit of 3% of 0.63 V per rail, at 2.5 mW per SRAM, is split as 1.0% in the slice and 2.0% at the top. Sign-off adds the 2.5 mW to the SRAM model's own power, which its Liberty gives as 1.345 pJ on each edge of ``rclk`` and ``wclk``, about 4.3 mW at 800 MHz. With its data pins, each SRAM is therefore analysed at about 6.9 mW, so the specification's 2.5 mW is met with margin. The kit's SRAM model is typical-only, so every power and IR figure that rests on it is an estimate.
 
 The top's supply comes from bumps about 50 um apart on each rail, and each bump's 16 um pad lands on every M7 strap of its rail below it. M6 and M7 run over the whole die, slices included, so that a slice draws on its neighbours' bumps as well as its own. M6 straps are 0.288 um wide every 2.7 um, M7 straps 0.544 um wide every 2.7 um, and M5 straps in the strip and channels every 2.7 um. The M5 straps stop at the slices, whose own M5 straps stand 2.5 um off the top's: drawn across a slice, the top's straps touched its M5 signal wires, which gave 77 M5 markers and a short between the rails in run signoff-13e4e5b. The first M7 straps were 1.088 um wide every 5.4 um, which broke the deck's maximum width of 0.64 um (M7.W.2), so they were halved and doubled in number for the same copper. The bumps stand in four rows of five on each rail. Along a row the two rails alternate 25 um apart, and the next row swaps them, so that each rail's bumps form a staggered lattice with neighbours about 50 um apart. One column stands over the strip's SRAMs, and the rows run through the middles of the two slice rows, of the channel between them and just under the north edge. With three aligned rows the north SRAM's current crossed 23 um of M6 from the nearest VDD bump and read 2.58% of drop (run signoff-13e4e5b). Sign-off feeds each slice's current into the middle of each of its M5 supply pins, so the rows through the slices' middles sit where its model draws most. At the metal's sheet resistance (0.38 and 0.40 ohm a square on M6 and M7), the first grid, whose straps over each slice stopped at its edge, read 11% of drop in sign-off. runs/ir_top.rst records how the grid was sized. The slices' and SRAMs' own grids only join the core straps above their supply pins. Their halo is half the rows' own, because a wider one cut the vias of the rails at the rows' edge, and a row of the middle channel then hung on its M1 rail alone.
 
@@ -337,4 +337,4 @@ The top's tree balances the slices against the strip as A's does, on estimated w
 Power
 ~~~~~
 
-The IR split stays 1.0% in the slice and 2.0% at the top, with each SRAM at 3.125 mW (2.5 mW at 800 MHz scaled to 1 GHz) and the logic's power at 1 GHz. At 800 MHz the top read 1.86%, which scales toward 2.3%, so the top's grid needs more capacity than A's. The first pass kept A's grid and bumps to measure the drop at the grade's power: 2.18% on VDD at slice 0 and 2.12% on VSS at the reissue SRAM, with the slice at 0.62% (runs/grade_first_pass.rst). To come under 2.0% the grid's resistance must fall by about a tenth. The M7 straps are already at the deck's widest, so the closure puts the M6 and M7 straps every 2.16 um in place of 2.7 um, a quarter more copper. The straps then take 9.2 of M7's 15.6 tracks per um, and by the review's count about 750 M6 tracks stay over each near slice for the 420 wires that cross it. The closure's global route checks that. On the first pass's top with the new straps, our own drop analysis, scaled against sign-off's first-pass figures, gave 1.79% on each rail, a global route had no overflow, and 701 M6 tracks stayed free over a near slice, of which the router used up to 216 (runs/grade_closure.rst).
+The IR split stays 1.0% in the slice and 2.0% at the top, with 3.125 mW (2.5 mW at 800 MHz scaled to 1 GHz) added to each SRAM's own 5.4 mW at 1 GHz, which with its data pins gives about 8.6 mW, and the logic's power at 1 GHz. As in A, the drops below rest on the typical-only SRAM model and are estimates. At 800 MHz the top read 1.86%, which scales toward 2.3%, so the top's grid needs more capacity than A's. The first pass kept A's grid and bumps to measure the drop at the grade's power: 2.18% on VDD at slice 0 and 2.12% on VSS at the reissue SRAM, with the slice at 0.62% (runs/grade_first_pass.rst). To come under 2.0% the grid's resistance must fall by about a tenth. The M7 straps are already at the deck's widest, so the closure puts the M6 and M7 straps every 2.16 um in place of 2.7 um, a quarter more copper. The straps then take 9.2 of M7's 15.6 tracks per um, and by the review's count about 750 M6 tracks stay over each near slice for the 420 wires that cross it. The closure's global route checks that. On the first pass's top with the new straps, our own drop analysis, scaled against sign-off's first-pass figures, gave 1.79% on each rail, a global route had no overflow, and 701 M6 tracks stayed free over a near slice, of which the router used up to 216 (runs/grade_closure.rst).

@@ -40,8 +40,8 @@ A run is named by its kind and the commit whose files it was made from, and runs
 | die | slice at most 7,700 um2, top at most 46,200 um2 | 100.440 x 76.410 um, 7,674.6 um2 | 263.196 x 175.230 um, 46,119.8 um2 | close2-1g-5191a71, close3-1g-58b1018 |
 | slice utilization | 52% | 52.0% of the frozen core with its spares, 52.5% placed, 55.8% routed | - | close2-1g-5191a71 |
 | SLVT share | at most 35% | 7.7% | 3.6%, 6.7% over the die (checks/slvt_share.py on sign-off's netlists) | close2-1g-5191a71, close3-1g-58b1018 |
-| static IR drop | 1.0% slice, 2.0% top, SRAMs at 3.125 mW | 0.62% VSS, 0.57% VDD | 1.92% VDD, 1.84% VSS | close2-1g-5191a71, close3-1g-58b1018 |
-| power at SS | - | 30.5 mW | 155.6 mW with the four slices | close2-1g-5191a71, close3-1g-58b1018 |
+| static IR drop (estimate, typical-only SRAM model) | 1.0% slice, 2.0% top, each SRAM analysed at about 8.6 mW (3.125 mW added to its model's own at 1 GHz) | 0.62% VSS, 0.57% VDD | 1.92% VDD, 1.84% VSS | close2-1g-5191a71, close3-1g-58b1018 |
+| power at SS (estimate) | - | 30.5 mW | 155.6 mW with the four slices | close2-1g-5191a71, close3-1g-58b1018 |
 | clock tree | slew at most 60 ps at TT | 32.4 ps; 249 ps insertion, 69 ps skew at SS | 24.4 ps; 431 ps insertion, 109 ps skew | close2-1g-5191a71, close3-1g-58b1018 |
 | coverage | 90% of lines and branches | 100% | 100% | close2-1g-5191a71, close3-1g-58b1018 |
 | mutants | 26 of 30, and 14 of 20 in control | 96.7%, control 90% | 93.3%, control 100% | close2-1g-5191a71, close3-1g-58b1018 (survivors in tb/runs.md) |
@@ -67,8 +67,8 @@ A run is named by its kind and the commit whose files it was made from, and runs
 | slice utilization | 52% | 52.2% of the frozen core at floorplan; 56.1% routed | - | as A | - | as A | - | pd-d2398d9; release-4605d34 |
 | outline | rectangle; top 3:2, channels at most 12 um; goals 7,200 and 44,000 um2 | die 97.1 x 74.0 um (7,187 um2) | die 256.6 x 170.9 um (43,857 um2), strip 46 um | as A | as A | as A | as A | release-4605d34 |
 | SLVT share | at most 35% of cells | 4.7% | 2.4% | as A | as A | as A | as A | release-4605d34 |
-| static IR drop | 3% per rail, split 1.0% slice and 2.0% top | 0.62% (3.9 mV) | 1.86% VDD (11.7 mV), 1.74% VSS, at the strip's SRAMs | 0.62% | 1.86% VDD, 1.74% VSS | 0.62% | 1.86% VDD, 1.74% VSS | signoff-6aa15d5; release-4605d34 |
-| power at SS | - | 24.2 mW, 20.8 mW of it the three SRAMs | 123.7 mW with the four slices | 24.2 mW | 123.7 mW | 24.2 mW | 123.7 mW | release-4605d34 |
+| static IR drop (estimate, typical-only SRAM model) | 3% per rail at 2.5 mW per SRAM, split 1.0% slice and 2.0% top, with each SRAM analysed at about 6.9 mW (2.5 mW added to its model's own) | 0.62% (3.9 mV) | 1.86% VDD (11.7 mV), 1.74% VSS, at the strip's SRAMs | 0.62% | 1.86% VDD, 1.74% VSS | 0.62% | 1.86% VDD, 1.74% VSS | signoff-6aa15d5; release-4605d34 |
+| power at SS (estimate) | - | 24.2 mW, 20.8 mW of it the three SRAMs | 123.7 mW with the four slices | 24.2 mW | 123.7 mW | 24.2 mW | 123.7 mW | release-4605d34 |
 | coverage | 90% of lines and branches | 100% | 100% | 100% | 100% | 100% | 100% | release-4605d34 |
 | mutants | 26 of 30, and 14 of 20 in control | 96.7%, control 95% | 90.0%, control 95% | 96.7%, control 100% (95% in mutb-b570890, survivor 106) | 86.7%, control 95% | 96.7%, control 95% | 86.7%, control 95% | release-4605d34 (survivors in tb/runs.md); a mutant whose proof does not finish within sign-off's time counts as a survivor, so a figure can move between runs of the same files |
 | global-route overflow | none | 0 | 0 | - | - | - | - | pd-d2398d9 |
