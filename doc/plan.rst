@@ -66,7 +66,7 @@ The slice stalls S3, S4 and S5 together from a registered flag, set when the pla
 Row state
 ~~~~~~~~~
 
-``rre_slice_rows`` keeps, for every row, its state, generation, fresh flag and 2-bit reissue count in flops. The states are free, active, ended (the done or aborted record has not yet been accepted on ``cpl``), restart (it has, and the quarantine end is still to be written) and quarantined. The state and generation are checked in S4 for the stale flag, and again when any change takes effect:
+``rre_slice_rows`` keeps, for every row, its state, generation, fresh flag and 2-bit reissue count in flops. The states are free, active, ended (the done or aborted record has not yet been accepted on ``cpl``) and quarantined. The state and generation are checked in S4 for the stale flag, and again when any change takes effect:
 
 * S5 completes a request only for a descriptor that set a new bit, and only while the row is active with the descriptor's generation. The row becomes ended in that cycle.
 * The sweep's abort and expiry take effect only while the row is still active with the generation that the sweep read, and only while no descriptor to that row is in S3, S4 or S5. Otherwise the sweep leaves the row for the next pass. The re-arm write waits while a descriptor to the row is in S3 to S5, so that it never meets a read of the same word, and it is dropped if the row has left the active state or changed generation by then.
@@ -77,12 +77,12 @@ These rules make completion, abort and re-arm of one request mutually exclusive,
 Context write port
 ~~~~~~~~~~~~~~~~~~
 
-``u_context`` has one write port. Allocation goes first and the sweep's quarantine and re-arm writes second. A sweep write that loses simply waits a cycle.
+``u_context`` has one write port. The quarantine write goes first, allocation second and the sweep's re-arm third. An allocation or re-arm that loses simply waits a cycle.
 
 Quarantine
 ~~~~~~~~~~
 
-The top sends ``cpl_taken`` with the row for each done or aborted record accepted at the ``cpl`` pins, and the row moves from ended to restart. The sweep's next visit to a restart row writes its quarantine end (time base plus ``QUARANTINE``) with a masked write of bits [63:49] and makes it quarantined. It needs no read for that. A quarantined row past its end becomes free at a later visit. So the quarantine always counts from the moment the transmit side could have seen the record, and the delay up to the sweep's visit only lengthens it. This was found by the message model, where a done record held back by ``cpl_ready`` let the row's eight lives pass within one segment lifetime.
+The top sends ``cpl_taken`` with the row for each done or aborted record accepted at the ``cpl`` pins, one cycle after the take. In that cycle the slice writes the row's quarantine end with a masked write of bits [63:49], and the row moves from ended to quarantined. The end is the time base plus ``QUARANTINE`` of the cycle of the take, which the sweep keeps in a register for this, so a later write of ``QUARANTINE`` leaves a running quarantine alone. A quarantined row past its end becomes free at the sweep's next visit. So the quarantine always counts from the moment the transmit side could have seen the record. This was found by the message model, where a done record held back by ``cpl_ready`` let the row's eight lives pass within one segment lifetime.
 
 Completion and its order
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -92,11 +92,10 @@ Done and aborted records go into a 4-entry completion FIFO in the slice. Each en
 Sweep and ranges
 ~~~~~~~~~~~~~~~~
 
-``rre_slice_sweep`` keeps the 15-bit time base and walks a row pointer over the rows, one pass per tick. Free and ended rows are passed in one cycle, and a restart row needs only its write. An active or quarantined row needs a read slot: any cycle in which S3 has no descriptor, has one to the same row as S4, or is stalled. After ``SWEEP_WAIT`` cycles without a slot, S3 takes no new descriptor for one cycle. The sweep skips a row that is in S3 or S4 when it would read it and comes back on the next pass.
+``rre_slice_sweep`` keeps the 15-bit time base and walks a row pointer over the rows, one pass per tick. Free and ended rows are passed in one cycle. An active or quarantined row needs a read slot: any cycle in which S3 has no descriptor, has one to the same row as S4, or is stalled. After ``SWEEP_WAIT`` cycles without a slot, S3 takes no new descriptor for one cycle. The sweep skips a row that is in S3 or S4 when it would read it and comes back on the next pass.
 
 The read gives the row (fresh flag applied) and its context word, which the sweep keeps in a register beside the range extractor. In the next cycle it decides:
 
-* restart: the quarantine end is written and the row becomes quarantined.
 * quarantined and past its quarantine end: the row becomes free and is reported to the allocator.
 * active and expired with a reissue count at or above ``MAX_REISSUE``: abort, if the completion FIFO has room and S5 holds no writing descriptor. The row becomes ended.
 * active and expired otherwise: the reissue count rises, and ``rre_slice_range`` extracts the missing ranges from the kept row, two cycles a range (find the next missing segment, then the end of its run). The ranges leave under valid/ready. When the last one has gone, the sweep writes the kept context word back with the deadline set to the time base plus ``REARM``.
@@ -246,7 +245,7 @@ Pipeline
 The grade keeps the slice pipeline of seven cycles (Slice pipeline, above) with three changes in the slice and one at the top, none of which moves a cycle count at the ports.
 
 * The sweep reads the state of its row from a register in ``rre_slice_rows``. The register holds the three state bits alone, and the generation, fresh flag and reissue count are still read from the table at the pointer, as in C, since they go only into registers. Every cycle the register is loaded with the table's state of the row that the pointer holds next (the same row, or the next one when the sweep moves on), with every update that lands at the end of that cycle applied exactly as the row's own flops take it: allocation, completion in S5, the sweep's abort, free and expiry updates, the record taken at the ``cpl`` pins and the sweep's quarantine write. So the register always equals the table at the pointer, the sweep decides as in C, and a row still takes ``SWEEP_WAIT`` + 4 cycles. The pointer only ever steps to the next row, and to row 0 after the last one, where the sweep waits for a tick. A tick during a pass is not acted on, so these two rows are the only ones the register can need. The 128-way lookup now starts and ends at registers, and the select between the two rows is the last gate before the register. An assertion (``sweep_lookup_current``) checks the equality in every testbench run, and the grade's pipeline model checks it in every state (Wanaka-RRE protocol models).
-* ``tick`` and ``cpl_taken`` with ``cpl_taken_row`` are registered where they enter the slice, and the placement FIFO's head is held in an output register, so these three port groups run from a register to a register at both levels (Port budgets, below). The tick register delays the slice's time base by one cycle, which moves no figure that the interface gives, since every interval is counted in ticks. (What a tick is worth in time is another matter: at the reset value of ``TICK_DIV`` it is 0.8 us at 1.0 ns, and the interface's section on the grade gives what that does to the quarantine.) The taken register makes a row restart one cycle later, which only lengthens its quarantine. Neither register is reset, because the top holds both inputs low in reset and sends its first tick ``TICK_DIV`` + 1 cycles after it, and no record is taken before one has been issued. The head register is loaded with the entry that will be at the FIFO's head in the next cycle, or with the record that S5 writes there, so ``place_data`` is the same in every cycle and the latency stays 7.
+* ``tick`` and ``cpl_taken`` with ``cpl_taken_row`` are registered where they enter the slice, and the placement FIFO's head is held in an output register, so these three port groups run from a register to a register at both levels (Port budgets, below). The tick register delays the slice's time base by one cycle, which moves no figure that the interface gives, since every interval is counted in ticks. (What a tick is worth in time is another matter: at the reset value of ``TICK_DIV`` it is 0.8 us at 1.0 ns, and the interface's section on the grade gives what that does to the quarantine.) The taken register brings the quarantine write one cycle later, so the grade's sweep keeps the end of the cycle of the take for two cycles. Neither register is reset, because the top holds both inputs low in reset and sends its first tick ``TICK_DIV`` + 1 cycles after it, and no record is taken before one has been issued. The head register is loaded with the entry that will be at the FIFO's head in the next cycle, or with the record that S5 writes there, so ``place_data`` is the same in every cycle and the latency stays 7.
 * At the top, the completion and reissue merges form their output queue's next state both with and without a pop, and the port's ready only picks between the two. The ready arrives 625 ps into the 1.0 ns cycle, and in the first full pass ``reissue_ready`` through the queue's shift and fill logic missed by 41.7 ps (runs/grade_first_pass.rst).
 
 RTL freeze
