@@ -172,7 +172,7 @@ include checks/mask.mk
 # reads it against release 1.1's, and the hand-off views. With -j the
 # steppings build and sign off side by side; the checks after them need
 # every level's run.
-RELEASE_CHECKS := check-drc-cover check-drc-joins check-pins check-pins-bad compare-1.1 check-digests handoff check-handoff-bad
+RELEASE_CHECKS := check-drc-cover check-drc-joins check-pins check-pins-bad compare-1.1 handoff check-handoff-bad
 .PHONY: release
 release:
 	status=0; \

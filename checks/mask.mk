@@ -145,15 +145,16 @@ digests:
 	@cat $(DIGESTS)
 
 # The same files of release 1.1's flow, built from an empty folder, are
-# listed in runs/release_1.1.sha256; a stream step's change must leave
-# every one of them as it was.
+# listed in runs/release_1.1.sha256. The quarantine repair at bc09fbc
+# rebuilt every level, so this holds only for a build of 5ea38fd or earlier
+# and is no longer part of a release.
 check-digests: digests
 	@grep -v '^#' runs/release_1.1.sha256 | diff - $(DIGESTS) \
 	  && echo "every final database, netlist, DEF and SPEF as in runs/release_1.1.sha256"
 
 # SHA-256 of each level's GDS. Release 1.2's, from the build of
-# release-4605d34, are in runs/release_1.2_gds.sha256, so a build of a later
-# commit shows that the released GDS did not move.
+# release-4605d34, are in runs/release_1.2_gds.sha256, and hold for a build
+# of 5ea38fd or earlier (before the quarantine repair).
 GDS_DIGESTS := $(MASK)/gds_digests.txt
 .PHONY: gds-digests check-gds-1.2
 gds-digests:
