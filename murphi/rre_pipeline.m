@@ -27,7 +27,7 @@ type
   Bits: array [Seg] of boolean;
   Outstanding: 0..OUTSTANDING_MAX;
 
-  RowState: enum { Free, Active, Ended, Restart, Quarantined };
+  RowState: enum { Free, Active, Ended, Quarantined };
   TimeField: enum { Deadline, QuarantineEnd };
   Flag: enum { New, Duplicate, OutOfRange, Stale };
   Source: enum { FromRead, FromBypass };
@@ -188,6 +188,20 @@ begin
   undefine kept_context;
 end;
 
+-- A row that ends waits for cpl_taken, because its quarantine must count
+-- from the record's acceptance at the pins. The weaker rule starts the
+-- quarantine as the request ends in the slice.
+procedure end_row(r: Row);
+begin
+  end_accepted[r] := false;
+  if ENDED_WAITS_FOR_TAKEN = 1 then
+    state[r] := Ended;
+  else
+    state[r] := Quarantined;
+    context[r].time := QuarantineEnd;
+  endif;
+end;
+
 procedure next_row();
 begin
   phase := Look;
@@ -242,6 +256,7 @@ var
   ocpl_count: 0..CPL_DEPTH;
   stalled: boolean;
   port_busy: boolean;
+  taken: boolean;
   cpl_push: boolean;
   cpl_ready: boolean;
   accepted: boolean;
@@ -282,10 +297,19 @@ begin
   new_rdata.valid := false;
 
   -- cpl pins and the cpl_taken return
+  -- The quarantine end is written with the row's state change, ahead of the
+  -- allocation and the sweep on the context port. The write does not look at
+  -- the row, so a take of a row that is not ended is an error here.
   cpl_ready := !top_cpl_valid & cpl_count > 0;
+  taken := taken_valid;
   if taken_valid then
-    if ostate[taken_row] = Ended then
-      state[taken_row] := Restart;
+    if ENDED_WAITS_FOR_TAKEN = 1 then
+      if ostate[taken_row] != Ended then
+        error "record taken for a row that is not ended";
+      endif;
+      context[taken_row].time := QuarantineEnd;
+      state[taken_row] := Quarantined;
+      port_busy := true;
     endif;
     taken_valid := false;
     undefine taken_row;
@@ -379,8 +403,7 @@ begin
       if !complete(arrived[r], o5.last) then
         error "done before every segment arrived";
       endif;
-      state[r] := Ended;
-      end_accepted[r] := false;
+      end_row(r);
       undefine reissues[r];
       undefine arrived[r];
       expired_unarmed[r] := false;
@@ -430,8 +453,8 @@ begin
     s2.seg := (d-1) % SEGS;
   endif;
 
-  -- allocation waits for the row to leave S3 to S5
-  if alloc_valid then
+  -- allocation waits for the row to leave S3 to S5, and for a cycle without a take
+  if alloc_valid & !taken then
     r := alloc_row;
     busy := (o3.valid & o3.row = r) | (o4.valid & o4.row = r) | (o5.valid & o5.row = r);
     if !busy then
@@ -457,16 +480,8 @@ begin
   -- sweep
   switch phase
   case Look:
-    -- An ended row is passed until cpl_taken, because its quarantine must
-    -- count from the record's acceptance at the pins.
-    if ostate[pointer] = Free | (ostate[pointer] = Ended & ENDED_WAITS_FOR_TAKEN = 1) then
+    if ostate[pointer] = Free | ostate[pointer] = Ended then
       next_row();
-    elsif ostate[pointer] = Restart | ostate[pointer] = Ended then
-      if !port_busy then
-        context[pointer].time := QuarantineEnd;
-        state[pointer] := Quarantined;
-        next_row();
-      endif;
     elsif (o3.valid & o3.row = pointer) | (o4.valid & o4.row = pointer) then
       next_row();
     elsif read_slot then
@@ -525,8 +540,7 @@ begin
         if complete(arrived[r], kept_context.last) then
           error "abort of a request whose segments have all arrived";
         endif;
-        state[r] := Ended;
-        end_accepted[r] := false;
+        end_row(r);
         undefine reissues[r];
         undefine arrived[r];
         cpl_push := true;
