@@ -19,6 +19,7 @@ VARIANTS := \
 	rre_pipeline:COUNT_OWN_PLACEMENT:0:done_record_overtook \
 	rre_pipeline:SWEEP_CHECKS_ROW:0:ranges_taken_from_a_row \
 	rre_pipeline:ENDED_WAITS_FOR_TAKEN:0:freed_before_its_end_record \
+	rre_pipeline:REARM_CHECKS_ROW:0:freed_without_its_quarantine_end \
 	rre_pipeline:CONTEXT_BYPASS:0:with_another_row \
 	rre_pipeline:HOLD_REGISTERS:0:not_its_own \
 	rre_pipeline_1g:FORWARD_COMPLETION:0:lookup_register_equals_the_row_table

@@ -19,6 +19,7 @@ const
   SWEEP_CHECKS_ROW: 1;
   REARM_IGNORES_DESCRIPTORS: 1;
   ENDED_WAITS_FOR_TAKEN: 1;
+  REARM_CHECKS_ROW: 1;
 
 type
   Row: 0..ROWS-1;
@@ -571,7 +572,7 @@ begin
     r := kept_row;
     busy := (o3.valid & o3.row = r) | (o4.valid & o4.row = r) | (o5.valid & o5.row = r);
     if !range_valid & !port_busy then
-      if ostate[r] = kept_state & ogen[r] = kept_gen
+      if (REARM_CHECKS_ROW = 0 | (ostate[r] = kept_state & ogen[r] = kept_gen))
          & (REARM_IGNORES_DESCRIPTORS = 1 | !busy) then
         context[r] := kept_context;
         context[r].time := Deadline;
