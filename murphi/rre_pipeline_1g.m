@@ -19,6 +19,7 @@ const
   SWEEP_CHECKS_ROW: 1;
   REARM_IGNORES_DESCRIPTORS: 1;
   ENDED_WAITS_FOR_TAKEN: 1;
+  REARM_CHECKS_ROW: 1;
   FORWARD_COMPLETION: 1;
 
 type
@@ -28,7 +29,7 @@ type
   Bits: array [Seg] of boolean;
   Outstanding: 0..OUTSTANDING_MAX;
 
-  RowState: enum { Free, Active, Ended, Restart, Quarantined };
+  RowState: enum { Free, Active, Ended, Quarantined };
   TimeField: enum { Deadline, QuarantineEnd };
   Flag: enum { New, Duplicate, OutOfRange, Stale };
   Source: enum { FromRead, FromBypass };
@@ -116,11 +117,13 @@ var
   cpl: array [0..CPL_DEPTH-1] of CplEntry;
   cpl_count: 0..CPL_DEPTH;
 
-  -- top output and the cpl_taken return
+  -- top output and the cpl_taken return, registered again at the slice's edge
   top_cpl_valid: boolean;
   top_cpl_row: Row;
   taken_valid: boolean;
   taken_row: Row;
+  slice_taken_valid: boolean;
+  slice_taken_row: Row;
 
   -- sweep and ranges
   phase: Phase;
@@ -190,6 +193,20 @@ begin
   undefine kept_context;
 end;
 
+-- A row that ends waits for cpl_taken, because its quarantine must count
+-- from the record's acceptance at the pins. The weaker rule starts the
+-- quarantine as the request ends in the slice.
+procedure end_row(r: Row);
+begin
+  end_accepted[r] := false;
+  if ENDED_WAITS_FOR_TAKEN = 1 then
+    state[r] := Ended;
+  else
+    state[r] := Quarantined;
+    context[r].time := QuarantineEnd;
+  endif;
+end;
+
 procedure next_row();
 begin
   phase := Look;
@@ -244,6 +261,7 @@ var
   ocpl_count: 0..CPL_DEPTH;
   stalled: boolean;
   port_busy: boolean;
+  taken: boolean;
   cpl_push: boolean;
   cpl_ready: boolean;
   accepted: boolean;
@@ -260,8 +278,8 @@ var
   range_ready: boolean;
   row_ended: boolean;
   ended_row: Row;
-  restart_set: boolean;
-  restart_row: Row;
+  taken_set: boolean;
+  taken_set_row: Row;
   allocate_set: boolean;
   allocate_row: Row;
   complete_set: boolean;
@@ -288,7 +306,7 @@ begin
   port_busy := false;
   cpl_push := false;
   row_ended := false;
-  restart_set := false;
+  taken_set := false;
   allocate_set := false;
   complete_set := false;
   swept := false;
@@ -296,13 +314,28 @@ begin
   new_rdata.valid := false;
 
   -- cpl pins and the cpl_taken return
+  -- The quarantine end is written with the row's state change, ahead of the
+  -- allocation and the sweep on the context port. The write does not look at
+  -- the row, so a take of a row that is not ended is an error here.
   cpl_ready := !top_cpl_valid & cpl_count > 0;
-  if taken_valid then
-    if ostate[taken_row] = Ended then
-      state[taken_row] := Restart;
-      restart_set := true;
-      restart_row := taken_row;
+  taken := slice_taken_valid;
+  if slice_taken_valid then
+    if ENDED_WAITS_FOR_TAKEN = 1 then
+      if ostate[slice_taken_row] != Ended then
+        error "record taken for a row that is not ended";
+      endif;
+      context[slice_taken_row].time := QuarantineEnd;
+      state[slice_taken_row] := Quarantined;
+      port_busy := true;
+      taken_set := true;
+      taken_set_row := slice_taken_row;
     endif;
+    slice_taken_valid := false;
+    undefine slice_taken_row;
+  endif;
+  if taken_valid then
+    slice_taken_valid := true;
+    slice_taken_row := taken_row;
     taken_valid := false;
     undefine taken_row;
   endif;
@@ -395,8 +428,7 @@ begin
       if !complete(arrived[r], o5.last) then
         error "done before every segment arrived";
       endif;
-      state[r] := Ended;
-      end_accepted[r] := false;
+      end_row(r);
       undefine reissues[r];
       undefine arrived[r];
       expired_unarmed[r] := false;
@@ -448,8 +480,8 @@ begin
     s2.seg := (d-1) % SEGS;
   endif;
 
-  -- allocation waits for the row to leave S3 to S5
-  if alloc_valid then
+  -- allocation waits for the row to leave S3 to S5, and for a cycle without a take
+  if alloc_valid & !taken then
     r := alloc_row;
     busy := (o3.valid & o3.row = r) | (o4.valid & o4.row = r) | (o5.valid & o5.row = r);
     if !busy then
@@ -477,18 +509,8 @@ begin
   -- sweep
   switch phase
   case Look:
-    -- An ended row is passed until cpl_taken, because its quarantine must
-    -- count from the record's acceptance at the pins.
-    if looked_state = Free | (looked_state = Ended & ENDED_WAITS_FOR_TAKEN = 1) then
+    if looked_state = Free | looked_state = Ended then
       next_row();
-    elsif looked_state = Restart | looked_state = Ended then
-      if !port_busy then
-        context[pointer].time := QuarantineEnd;
-        state[pointer] := Quarantined;
-        swept := true;
-        swept_row := pointer;
-        next_row();
-      endif;
     elsif (o3.valid & o3.row = pointer) | (o4.valid & o4.row = pointer) then
       next_row();
     elsif read_slot then
@@ -549,8 +571,7 @@ begin
         if complete(arrived[r], kept_context.last) then
           error "abort of a request whose segments have all arrived";
         endif;
-        state[r] := Ended;
-        end_accepted[r] := false;
+        end_row(r);
         undefine reissues[r];
         undefine arrived[r];
         cpl_push := true;
@@ -583,7 +604,7 @@ begin
     r := kept_row;
     busy := (o3.valid & o3.row = r) | (o4.valid & o4.row = r) | (o5.valid & o5.row = r);
     if !range_valid & !port_busy then
-      if looked_state = kept_state & ogen[r] = kept_gen
+      if (REARM_CHECKS_ROW = 0 | (looked_state = kept_state & ogen[r] = kept_gen))
          & (REARM_IGNORES_DESCRIPTORS = 1 | !busy) then
         context[r] := kept_context;
         context[r].time := Deadline;
@@ -600,14 +621,14 @@ begin
   -- The register loads the table as it stood during this cycle, so every
   -- state change that lands on that row at the end of the cycle is forwarded.
   looked_state := ostate[pointer];
-  if restart_set & restart_row = pointer then
-    looked_state := Restart;
+  if taken_set & taken_set_row = pointer then
+    looked_state := Quarantined;
   endif;
   if allocate_set & allocate_row = pointer then
     looked_state := Active;
   endif;
   if complete_set & complete_row = pointer & FORWARD_COMPLETION = 1 then
-    looked_state := Ended;
+    looked_state := state[complete_row];
   endif;
 
   -- Every state change of the sweep's own moves the pointer on, so it never
@@ -742,6 +763,8 @@ begin
   undefine top_cpl_row;
   taken_valid := false;
   undefine taken_row;
+  slice_taken_valid := false;
+  undefine slice_taken_row;
   phase := Look;
   pointer := 0;
   looked_state := Free;
