@@ -10,13 +10,13 @@ Results
 
 Measured on the project machine, two threads.
 
-=============== ============================================ ========= =========== ========
-model           size                                         states    rules fired run time
-=============== ============================================ ========= =========== ========
-rre_messages    1 row, 2 segments, 2-bit generation, 1 reset 267,144   1,713,724   3 s
-rre_pipeline    2 rows, 2 segments, 1-bit generation         4,875,012 25,448,092  98 s
-rre_pipeline_1g as rre_pipeline, state lookup registered     4,875,012 25,448,092  100 s
-=============== ============================================ ========= =========== ========
+=============== =========================================================== ========= =========== ========
+model           size                                                        states    rules fired run time
+=============== =========================================================== ========= =========== ========
+rre_messages    1 row, 2 segments, 2-bit generation, 1 reset                267,144   1,713,724   3 s
+rre_pipeline    2 rows, 2 segments, 1-bit generation                        4,328,108 23,004,744  83 s
+rre_pipeline_1g as rre_pipeline, state lookup and ``cpl_taken`` registered  5,046,020 26,218,396  104 s
+=============== =========================================================== ========= =========== ========
 
 Message model
 -------------
@@ -49,7 +49,7 @@ Pipeline model
 
 The model holds every table of the slice: both bitmap halves as one row, the context word (base, last segment, and whether the time field is a deadline or a quarantine end), and the row flops (state, generation, fresh flag, reissue count). Each cycle, the environment may offer a descriptor, start an allocation, set ``placeN_ready`` and the range port's ready, and let the ``cpl`` pins accept a record, and in the sweep's decision cycle it decides whether the row has expired or left quarantine.
 
-The stages are those of the plan. The ingress register feeds S3, which compares its row with S4, reads the SRAMs or leaves the slot to the sweep. S4 takes the read data, the hold registers or the bypass register (row and context word), applies the fresh flag, sets the stale, out-of-range or duplicate flag and writes the whole row. S5 pushes the placement and completes the request, and the row becomes ended. The stall is registered from the FIFO counts. The placement FIFO drains through the top output register, and ``place_taken`` returns one cycle after the pin. Each completion entry carries its row and its count of outstanding placements. The head moves into the top's output register when that is empty, waits there until the pins accept it, and ``cpl_taken`` comes back with the row in the next cycle. An ended row then becomes restart. The sweep passes free and ended rows and writes the quarantine end of a restart row without a read, which makes the row quarantined. It reads an active or quarantined row in a free slot, keeps the row and context word, decides two cycles after the read, extracts the range and re-arms when the range has gone. Allocation waits for the row to leave S3 to S5. The context port serves allocation first and the sweep second, and a sweep write that loses waits a cycle.
+The stages are those of the plan. The ingress register feeds S3, which compares its row with S4, reads the SRAMs or leaves the slot to the sweep. S4 takes the read data, the hold registers or the bypass register (row and context word), applies the fresh flag, sets the stale, out-of-range or duplicate flag and writes the whole row. S5 pushes the placement and completes the request, and the row becomes ended. The stall is registered from the FIFO counts. The placement FIFO drains through the top output register, and ``place_taken`` returns one cycle after the pin. Each completion entry carries its row and its count of outstanding placements. The head moves into the top's output register when that is empty, waits there until the pins accept it, and ``cpl_taken`` comes back with the row in the next cycle. In that cycle the row table writes the row's quarantine end into its context word, and the row goes from ended to quarantined. The sweep passes free and ended rows. It reads an active or quarantined row in a free slot, keeps the row and context word, decides two cycles after the read, extracts the range and re-arms when the range has gone. Allocation waits for the row to leave S3 to S5. The context port serves the quarantine write first, then the allocation, which waits a cycle when a take lands, and then the sweep, whose write waits a cycle when it loses.
 
 =================== ========= ===========================================
 constant            value     scaled from
@@ -65,7 +65,7 @@ constant            value     scaled from
 ``IN_FLIGHT``       2         descriptors in the ingress register to S5
 =================== ========= ===========================================
 
-A ghost bitmap follows the segments that have arrived for each request. Every merge must see exactly that row and its own context word, every range must come from it, a done must find it full and an abort must not. A re-arm must never be dropped while its request is active, and a quarantined row must never be freed with a deadline in its time field or before the pins have accepted its done or aborted record. At the completion FIFO's head a ghost count of the placements pushed before it and not yet taken at the pin must be zero.
+A ghost bitmap follows the segments that have arrived for each request. Every merge must see exactly that row and its own context word, every range must come from it, a done must find it full and an abort must not. A re-arm must never be dropped while its request is active, and a quarantined row must never be freed with a deadline in its time field or before the pins have accepted its done or aborted record. The quarantine write does not look at the row's state, so a ``cpl_taken`` for a row that is not ended is an error. At the completion FIFO's head a ghost count of the placements pushed before it and not yet taken at the pin must be zero.
 
 We had to decide the following:
 
@@ -74,6 +74,7 @@ We had to decide the following:
 * The count of a new completion entry includes a placement pushed in the same cycle, and a ``place_taken`` in that cycle.
 * A row's SRAM bits after its request ends are taken as all ones, the leftover that shows a missed fresh flag.
 * The top's side of the completion path is one output register, so the pins can hold a record back for any number of cycles while the slice's FIFO fills behind it.
+* The quarantine end has no value in the model. The RTL forms it from the time base and ``QUARANTINE`` of the cycle in which the pins take the record, a cycle before ``cpl_taken`` arrives (two in the grade), and the model only marks the time field as a quarantine end when ``cpl_taken`` writes it.
 
 It leaves out the skid entry of the ingress register, more than two descriptors in flight, the top's holding register, staging FIFO and the records of other slices, the time base and the expiry compare (expiry is a free choice), the B stepping's threshold and range clip, and the event counters. Liveness was cut because rumur's liveness pass did not finish within the limit at this size. Deadlock is covered by rumur's stuttering check and by an invariant that no completion entry waits for more ``place_taken`` pulses than are still to come.
 
@@ -104,35 +105,37 @@ variant                           counterexample                                
 ``CONTEXT_BYPASS`` = 0            A bypassed descriptor is merged with the context word that the     ``murphi_context_bypass.txt``
                                   sweep read for another row.
 ``HOLD_REGISTERS`` = 0            A stalled S4 leaves with the read data of the sweep's row.         ``murphi_hold_registers.txt``
-``ENDED_WAITS_FOR_TAKEN`` = 0     The sweep writes the quarantine end of an ended row. The row is    ``murphi_ended_until_taken.txt``
-                                  freed while the pins still hold its done record back in the top's
-                                  output register.
+``ENDED_WAITS_FOR_TAKEN`` = 0     The quarantine end is written as the request ends in the slice.    ``murphi_ended_until_taken.txt``
+                                  The sweep frees the row while its done record still waits, in our
+                                  run in the slice's completion FIFO behind the request's placement.
+``REARM_CHECKS_ROW`` = 0          A request completes while its range waits, and its done record is  ``murphi_rearm_after_take.txt``
+                                  taken. A re-arm that does not check the row then writes a deadline
+                                  over the quarantine end, and the row is freed without it.
 ================================= ================================================================== ============================================
 
 The first, second and fourth rows were faults of the specification. It now has the following rules, with which the models pass:
 
 * The quarantine counts from the moment the done or aborted record is accepted on ``cpl``, and the transmit side sends no read for an ID after that record. Counted from the done in the slice, ``QUARANTINE`` would have to cover the lifetime plus the longest time that ``cpl_ready`` and ``reissue_ready`` can be held low.
 * The longest segment lifetime must be shorter than 8 x ``QUARANTINE`` ticks, not equal to it, and the issue hold must end only once the time base is past 8 x ``QUARANTINE``. The reset value of 128 ticks still covers 1 ms.
-* A pending re-arm is dropped only when the row is no longer active with the generation that the sweep read. A descriptor in S3 to S5 never writes the context word, so the model's re-arm does not wait for it. The plan's wait only keeps a read and a write of one SRAM word out of the same cycle, which the model does not represent. The check of the row before the re-arm no longer has a counterexample, because an ended row keeps its deadline until the sweep writes its quarantine end, so a late re-arm of that row only writes the same field again.
+* A pending re-arm is dropped only when the row is no longer active with the generation that the sweep read. A descriptor in S3 to S5 never writes the context word, so the model's re-arm does not wait for it. The plan's wait only keeps a read and a write of one SRAM word out of the same cycle, which the model does not represent. The check of the row before the re-arm is needed, because the quarantine end is written as soon as the done record is taken, and a re-arm can still be waiting for its last range then (``REARM_CHECKS_ROW``). The slice drops such a re-arm through its ``touched`` flag.
 
 Pipeline model of the 1 GHz grade
 ---------------------------------
 
-At 1.0 ns the sweep can no longer take its row's state through the row table's 128-way lookup in the cycle that uses it, so the grade registers that lookup. ``rre_pipeline_1g.m`` is the pipeline model with this register (``looked_state``). At the end of every cycle it is loaded with the state of the row that the pointer holds in the next cycle: the same row, the next one, or row 0 after the last. It loads the table as it stood during the cycle, so a state change that lands on that row at the end of the same cycle must be forwarded into it. The generation, fresh flag and reissue count are still read from the table. An invariant requires the register to equal the table's entry at the pointer in every state, so the sweep decides exactly as in the released model and its row time stays ``SWEEP_WAIT`` + 4 cycles.
+At 1.0 ns the sweep can no longer take its row's state through the row table's 128-way lookup in the cycle that uses it, so the grade registers that lookup. ``rre_pipeline_1g.m`` is the pipeline model with this register (``looked_state``) and with the grade's register of ``cpl_taken`` and its row at the slice's edge, so a take reaches the row table two cycles after the pins. At the end of every cycle it is loaded with the state of the row that the pointer holds in the next cycle: the same row, the next one, or row 0 after the last. It loads the table as it stood during the cycle, so a state change that lands on that row at the end of the same cycle must be forwarded into it. The generation, fresh flag and reissue count are still read from the table. An invariant requires the register to equal the table's entry at the pointer in every state, so the sweep decides exactly as in the released model and its row time stays ``SWEEP_WAIT`` + 4 cycles.
 
 ================== ======================= ============================ =================================
 change             made by                 state                        into the register
 ================== ======================= ============================ =================================
 allocation         allocation write        free to active               forwarded
 completion         S5                      active to ended              forwarded (``FORWARD_COMPLETION``)
-record taken       ``cpl_taken``           ended to restart             forwarded
-quarantine end     sweep, look             restart to quarantined       not needed
+record taken       ``cpl_taken``           ended to quarantined         forwarded
 release            sweep, decision         quarantined to free          not needed
 abort              sweep, decision         active to ended              not needed
 expiry             sweep, decision         none (reissue count only)    not needed
 ================== ======================= ============================ =================================
 
-With every forward in place the model passes with the same 4,875,012 states as the released model, because the register is a function of the table and the pointer. It is the same size and leaves out the same things. Like the released model it lands the sweep's own updates at the end of the decision cycle, where the RTL registers them once more. With 64 rows or more those still land on a row that the register does not load.
+With every forward in place the model passes. The register is a function of the table and the pointer and adds no states, and the states above the released model's come from the edge register of ``cpl_taken``. It is the same size and leaves out the same things. Like the released model it lands the sweep's own updates at the end of the decision cycle, where the RTL registers them once more. With 64 rows or more those still land on a row that the register does not load.
 
 We had to decide the following:
 
@@ -142,4 +145,4 @@ We had to decide the following:
 
 ``FORWARD_COMPLETION`` = 0 drops the latest of the forwards, the completion in S5. The invariant then fails within seven cycles. In our run a request of one segment is read by the sweep while its descriptor is in the ingress register, and the decision finds the descriptor in S4 and leaves the row for the next pass. The pointer passes the free row and comes back in the cycle in which the descriptor completes in S5, so the register shows the ended row as active. The scenario is ``murphi_1g_completion_at_lookup.txt``.
 
-Without the invariant, the first failure in the same variant shows what the stale register does (75,751 states). A stall holds the completing descriptor in S5 while the sweep reads the row. The stall ends in the next cycle, the completion lands, and the decision a cycle later still sees the row active, so it expires or aborts a request that has already ended. The model stops on the read of the ended row's undefined reissue count. With the decision and the re-arm checking the table instead, the variant passes (4,923,392 states), and a missed forward only costs the row its visit in that pass. Note that the released RTL's decision does not read the table at all. It relies on its ``touched`` flag, which counts completions from the read cycle on, so there a completion that the register missed in the cycle before the read would pass the decision unseen.
+Without the invariant, the first failure in the same variant shows what the stale register does (69,499 states in our run). A stall holds the completing descriptor in S5 while the sweep reads the row. The stall ends in the next cycle, the completion lands, and the decision a cycle later still sees the row active, so it expires or aborts a request that has already ended. The model stops on the read of the ended row's undefined reissue count. With the decision and the re-arm checking the table instead, the variant passes (5,094,880 states), and a missed forward only costs the row its visit in that pass. Note that the released RTL's decision does not read the table at all. It relies on its ``touched`` flag, which counts completions from the read cycle on, so there a completion that the register missed in the cycle before the read would pass the decision unseen.
