@@ -363,7 +363,16 @@ package rre_tb_pkg;
     endfunction
 
     // The quarantine counts from the cycle in which the done or aborted record was taken at the
-    // cpl pins, and the first of its ticks may come right after it.
+    // cpl pins, with the QUARANTINE in force in that cycle, and the first of its ticks may come
+    // right after it. A value written later never moves its end.
+    function int quarantine_low(request_c r);
+      return quarantine.lowest(r.taken_cycle, r.taken_cycle);
+    endfunction
+
+    function int quarantine_high(request_c r);
+      return quarantine.highest(r.taken_cycle, r.taken_cycle);
+    endfunction
+
     function longint free_bound(request_c r, longint now);
       if (r.taken_cycle < 0) begin
         return 64'h7FFF_FFFF_FFFF_FFFF;
@@ -371,14 +380,14 @@ package rre_tb_pkg;
       if (!timing_valid) begin
         return r.taken_cycle + 1;
       end
-      return r.taken_cycle + (longint'(quarantine.lowest(r.taken_cycle, now)) - 1) * tick_cycles + 1;
+      return r.taken_cycle + (longint'(quarantine_low(r)) - 1) * tick_cycles + 1;
     endfunction
 
-    // The quarantine starts at the sweep's first visit after cpl_taken, and the row is free at a
-    // visit after its end, so free_slack covers two visits and the top's delays.
+    // The row is free at a sweep visit after the quarantine's end, so free_slack covers two
+    // visits and the top's delays.
     function longint free_deadline(request_c r);
-      return r.taken_cycle + longint'(quarantine.highest(r.taken_cycle, r.taken_cycle + free_slack)) * tick_cycles_max +
-             free_slack + range_time(r, r.ranges_before_taken);
+      return r.taken_cycle + longint'(quarantine_high(r)) * tick_cycles_max + free_slack +
+             range_time(r, r.ranges_before_taken);
     endfunction
 
     function bit possibly_free(int index, longint now);
@@ -413,8 +422,8 @@ package rre_tb_pkg;
           fail($sformatf("row of %s was free again in cycle %0d, before its end record was taken", id_text(r.id),
                          r.freed_at));
         end else begin
-          fail($sformatf("row of %s was free again in cycle %0d, before its quarantine could end (cycle %0d)",
-                         id_text(r.id), r.freed_at, free_bound(r, r.freed_at)));
+          fail($sformatf("row of %s was free again in cycle %0d, before its quarantine could end (cycle %0d, QUARANTINE %0d when its record was taken in cycle %0d)",
+                         id_text(r.id), r.freed_at, free_bound(r, r.freed_at), quarantine_low(r), r.taken_cycle));
         end
       end
     endfunction
@@ -515,8 +524,8 @@ package rre_tb_pkg;
           fail($sformatf("issued record %s reuses the row of %s, whose end record was not taken", id_text(id),
                          id_text(old.id)));
         end else begin
-          fail($sformatf("issued record %s reuses the row of %s, which can't be free before cycle %0d",
-                         id_text(id), id_text(old.id), free_bound(old, first_valid)));
+          fail($sformatf("issued record %s reuses the row of %s, which can't be free before cycle %0d (QUARANTINE %0d when its record was taken in cycle %0d)",
+                         id_text(id), id_text(old.id), free_bound(old, first_valid), quarantine_low(old), old.taken_cycle));
         end
       end
       if (last_row[slice] >= 0) begin
@@ -887,8 +896,7 @@ package rre_tb_pkg;
         r = requests[i];
         if (free_seen && free_slack > 0 && timing_valid && r.taken_cycle >= 0 && !r.freed && now > free_deadline(r)) begin
           fail($sformatf("row of %s still not free in cycle %0d, its record was taken in cycle %0d with QUARANTINE at most %0d",
-                         id_text(r.id), now, r.taken_cycle,
-                         quarantine.highest(r.taken_cycle, r.taken_cycle + free_slack)));
+                         id_text(r.id), now, r.taken_cycle, quarantine_high(r)));
         end
         if (expire_slack > 0 && timing_valid && r.watched && r.phase == PHASE_ACTIVE && !r.ended &&
             now > visit_deadline(r)) begin
