@@ -1462,6 +1462,7 @@ module rre_slice_tb;
       int reissue_values[$];
       int rearm_values[$];
       int quarantine_values[$];
+      quarantine_from_acceptance();
       configure(32, 40, 30, 2, 1);
 
       // A pass takes at most ROWS x (SWEEP_WAIT + 4) cycles plus its ranges. A row freed or
@@ -1503,6 +1504,72 @@ module rre_slice_tb;
       model.free_slack = 0;
       model.expire_slack = 0;
       sweep_wait_stream('{3, 40, 12, 255, 1, 2});
+    endtask
+
+    // Every row but one active, and a request on that row completed. A few cycles after its
+    // record is taken, while the sweep has yet to come back to the row, QUARANTINE is written
+    // from 200 to 1, and in the later rounds from 20 to 3000. The row must be free again after
+    // the quarantine in force when the record was taken, no sooner and no later.
+    task quarantine_from_acceptance();
+      plan_c fill[$];
+      int at_taken[$];
+      int later[$];
+      int delay[$];
+      configure(4, 2, 1000, 3, 1);
+      for (int i = 0; i < ROWS - 1; i++) begin
+        fill.push_back(new_plan(42'(i) << 26, 0, 15000, MODE_DIRECTED));
+      end
+      foreach (fill[i]) begin
+        wait_known(fill[i]);
+      end
+
+      model.free_slack = 3 * (ROWS * (1 + 4) + 4) + 600;
+      at_taken = '{200, 200, 200, 20, 20, 20};
+      later = '{1, 1, 1, 3000, 3000, 3000};
+      delay = '{5, 7, 9, 10, 25, 40};
+      foreach (at_taken[round]) begin
+        plan_c p;
+        request_c r;
+        int row;
+        int guard;
+        longint written;
+        @(negedge clk);
+        set_quarantine(at_taken[round]);
+        p = new_plan(42'h5_0000_0000 + (42'(round) << 8), 2, 15000, MODE_DIRECTED);
+        wait_known(p);
+        row = int'(p.id[9:3]);
+        for (int s = 0; s <= 2; s++) begin
+          send(p, s);
+        end
+        wait_ended(p, 2000);
+        r = model.find(p.id);
+        while (r.taken_cycle < 0) begin
+          @(posedge clk);
+        end
+        wait_cycles(delay[round]);
+        @(negedge clk);
+        set_quarantine(later[round]);
+        written = cycle + 1;
+        guard = 0;
+        while (!free_rows[row]) begin
+          @(posedge clk);
+          guard++;
+          if (guard > 40000) begin
+            fail($sformatf("row of %s never free again", id_text(p.id)));
+          end
+        end
+        $display("quarantine: record of %s taken in cycle %0d with QUARANTINE %0d, %0d written in cycle %0d, row free in cycle %0d",
+                 id_text(p.id), r.taken_cycle, at_taken[round], later[round], written, r.freed_at);
+      end
+      model.free_slack = 0;
+      @(negedge clk);
+      set_quarantine(2);
+      foreach (fill[i]) begin
+        send(fill[i], 0);
+      end
+      foreach (fill[i]) begin
+        wait_ended(fill[i], 20000);
+      end
     endtask
 
     // a request that gets some of its segments at once and no descriptor after, held to the

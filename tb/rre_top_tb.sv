@@ -1624,6 +1624,74 @@ module rre_top_tb;
     end
     drain("reuse", 100000);
     free_row_search();
+    quarantine_from_acceptance();
+  endtask
+
+  // Every row but one active, and a request on that row completed while the next issue waits. A
+  // few cycles after its done record is taken, while the sweep has yet to come back to the row,
+  // QUARANTINE is written from 200 to 1, and in the later rounds from 20 to 3000. The waiting
+  // request must get the row after the quarantine in force when the record was taken, no sooner
+  // and no later.
+  task quarantine_from_acceptance();
+    plan_c fill[$];
+    plan_c p;
+    int at_taken[$];
+    int later[$];
+    int delay[$];
+    configure(3, 2, 1000, 3, 2);
+    for (int i = 0; i < 4 * ROWS - 1; i++) begin
+      plan_c q;
+      request(q, 42'(i) << 22, 0, 15000);
+      fill.push_back(q);
+    end
+    request(p, 42'h6_0000_0000, 2, 15000);
+    foreach (fill[i]) begin
+      wait_known(fill[i]);
+    end
+    wait_known(p);
+
+    model.free_slack = 3 * (ROWS * (2 + 4) + 4) + 800;
+    at_taken = '{200, 200, 200, 20, 20, 20};
+    later = '{1, 1, 1, 3000, 3000, 3000};
+    delay = '{2, 4, 6, 10, 25, 40};
+    foreach (at_taken[round]) begin
+      plan_c next;
+      request_c r;
+      longint written;
+      write_setting(REG_QUARANTINE, at_taken[round]);
+      request(next, 42'h6_0000_0000 + (42'(round + 1) << 8), 2, 15000);
+      for (int s = 0; s <= 2; s++) begin
+        send(p, s, s);
+      end
+      wait_ended(p, 5000);
+      r = model.find(p.id);
+      wait_cycles(delay[round]);
+      written = cycle;
+      write_setting(REG_QUARANTINE, later[round]);
+      while (!next.known) begin
+        @(posedge clk);
+        if (cycle > model.free_deadline(r)) begin
+          fail($sformatf("row of %s not given out again by cycle %0d, its done record was taken in cycle %0d with QUARANTINE %0d",
+                         id_text(p.id), cycle, r.taken_cycle, model.quarantine_high(r)));
+        end
+      end
+      if (next.id[11:3] != p.id[11:3]) begin
+        fail($sformatf("the only row that could be free was that of %s, the request got %s", id_text(p.id),
+                       id_text(next.id)));
+      end
+      $display("quarantine: done record of %s taken in cycle %0d with QUARANTINE %0d, %0d written from cycle %0d, row given out in cycle %0d",
+               id_text(p.id), r.taken_cycle, at_taken[round], later[round], written, r.freed_at);
+      p = next;
+    end
+    model.free_slack = 0;
+    write_setting(REG_QUARANTINE, 2);
+    for (int s = 0; s <= 2; s++) begin
+      send(p, s, s);
+    end
+    foreach (fill[i]) begin
+      send(fill[i], 0, i % 4);
+    end
+    drain("quarantine from acceptance", 100000);
   endtask
 
   // With every row taken, one row at a time is freed and must be the one given out next. Rows 127
@@ -1896,6 +1964,7 @@ module rre_top_tb;
     test_race();
     rearm_beside_completion();
   endtask
+
 
   // A row of each slice expires with 64 ranges, and another request of the same slice completes
   // while they leave. Only a completion of the expiring row itself cancels its re-arm, so the next
