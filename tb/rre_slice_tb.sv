@@ -166,6 +166,10 @@ module rre_slice_tb;
   longint      alloc_issue_cycle;
   bit          judging;
 
+  // descriptors in two of every three cycles, and the cycles in which one waits at in_ready
+  bit          in_paced;
+  longint      in_stalls;
+
   // sweep bubbles in a stream, cycles in which in_valid is high and in_ready low
   bit          bubble_watch;
   longint      bubble_last;
@@ -378,6 +382,9 @@ module rre_slice_tb;
       end
     end
 
+    if (in_valid && in_ready === 1'b0) begin
+      in_stalls++;
+    end
     in_fire = in_valid && in_ready === 1'b1;
     if (in_fire) begin
       descriptor_t d;
@@ -562,7 +569,7 @@ module rre_slice_tb;
     in_fire = 0;
     if (!rst_n) begin
       in_valid = 1'b0;
-    end else if (!in_valid) begin
+    end else if (!in_valid && !(in_paced && cycle % 3 == 2)) begin
       logic [11:0] id;
       logic [6:0] segment;
       bit have;
@@ -1035,6 +1042,64 @@ module rre_slice_tb;
       end
       send(stream, 127);
       drain("expiry", 100000);
+      sweep_zero_latency();
+    endtask
+
+    // Rows 0 to 119 active and SWEEP_WAIT 0, with descriptors to rows 100 to 119 in two of every
+    // three cycles. Each row that the sweep reads may hold S3 to S5 for one cycle, and the top
+    // adds 3 cycles to the slice's 4, so the interface's bound of 9 leaves the slice 6 cycles. The
+    // sweep takes at most one slot in 4 cycles.
+    task sweep_zero_latency();
+      plan_c active[$];
+      longint start;
+      longint stalls;
+      longint cycles;
+      configure(2, 0, 1000, 0, 0);
+      foreach (free_rows[row]) begin
+        while (!free_rows[row]) begin
+          @(posedge clk);
+        end
+      end
+      row_pointer = 0;
+      for (int i = 0; i < 120; i++) begin
+        active.push_back(new_plan(42'(i) << 24, 127, 11000, MODE_DIRECTED));
+      end
+      foreach (active[i]) begin
+        wait_known(active[i]);
+      end
+
+      model.measure_latency = 1;
+      model.max_latency = 0;
+      model.min_latency = 1000000;
+      model.latency_counts.delete();
+      in_paced = 1;
+      for (int k = 0; k < 3000; k++) begin
+        send(active[100 + k % 20], rng.range(0, 127));
+      end
+      start = cycle;
+      stalls = in_stalls;
+      wait_sent();
+      cycles = cycle - start;
+      stalls = in_stalls - stalls;
+      in_paced = 0;
+      wait_cycles(20);
+      model.measure_latency = 0;
+      $display("SWEEP_WAIT 0 latency: %0d descriptors in %0d cycles, %0d stalls, latency %0d to %0d cycles (%s)",
+               3000, cycles, stalls, model.min_latency, model.max_latency, model.latency_text());
+      if (model.max_latency > 6) begin
+        fail($sformatf("SWEEP_WAIT 0: a descriptor took %0d cycles to its placement record, the slice's share of the bound is 6 (%s)",
+                       model.max_latency, model.latency_text()));
+      end
+      if (real'(stalls) > real'(cycles) / 4.0 + 2.0) begin
+        fail($sformatf("SWEEP_WAIT 0: descriptors waited at in_ready in %0d of %0d cycles, the sweep may take one slot in 4",
+                       stalls, cycles));
+      end
+
+      // MAX_REISSUE 0 aborts every row at its deadline
+      foreach (active[i]) begin
+        wait_ended(active[i], 40000);
+      end
+      drain("sweep wait 0 latency", 100000);
     endtask
 
     // time base wrap with the longest and shortest timeouts
@@ -1700,6 +1765,8 @@ module rre_slice_tb;
     in_valid = 1'b0;
     in_data = '0;
     in_fire = 0;
+    in_paced = 0;
+    in_stalls = 0;
     place_ready = 1'b0;
     place_taken = 1'b0;
     cpl_taken = 1'b0;

@@ -277,6 +277,7 @@ package rre_tb_pkg;
     bit          measure_latency;
     int          max_latency;
     int          min_latency;
+    int          latency_counts[int];
 
     function new(int rows_per_slice, bit top);
       rows = rows_per_slice;
@@ -320,6 +321,7 @@ package rre_tb_pkg;
       end
       max_latency = 0;
       min_latency = 1000000;
+      latency_counts.delete();
     endfunction
 
     function int row_index(logic [11:0] id);
@@ -607,6 +609,11 @@ package rre_tb_pkg;
         end
         if (latency < min_latency) begin
           min_latency = latency;
+        end
+        if (latency_counts.exists(latency)) begin
+          latency_counts[latency]++;
+        end else begin
+          latency_counts[latency] = 1;
         end
       end
       count_descriptors++;
@@ -910,6 +917,16 @@ package rre_tb_pkg;
           end
         end
       end
+    endfunction
+
+    // measured latencies as text, such as "7: 776, 8: 5973"
+    function string latency_text();
+      string text;
+      text = "";
+      foreach (latency_counts[latency]) begin
+        text = {text, text == "" ? "" : ", ", $sformatf("%0d: %0d", latency, latency_counts[latency])};
+      end
+      return text;
     endfunction
 
     // the ranges of one expiry as text, such as "5..5 10..127"

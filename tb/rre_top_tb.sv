@@ -1963,8 +1963,74 @@ module rre_top_tb;
     sweep_beside_streams();
     test_race();
     rearm_beside_completion();
+    sweep_zero_latency();
   endtask
 
+  // 120 rows of every slice active and SWEEP_WAIT 0. Lane N carries descriptors to the last 20
+  // of them in slice N, in two of every three cycles. No descriptor may take more than the
+  // interface's 9 cycles, and the sweep takes at most one slot in 4.
+  task sweep_zero_latency();
+    plan_c all[$];
+    plan_c streamed[4][$];
+    longint stalls[4];
+    longint start;
+    longint cycles;
+    configure(1, 0, 1000, 0, 0);
+    for (int i = 0; i < 4 * 120; i++) begin
+      plan_c p;
+      request(p, 42'(i) << 20, 127, 11000);
+      all.push_back(p);
+    end
+    foreach (all[i]) begin
+      wait_known(all[i]);
+      if (i >= 4 * 100) begin
+        streamed[all[i].id[11:10]].push_back(all[i]);
+      end
+    end
+    foreach (streamed[slice]) begin
+      if (streamed[slice].size() != 20) begin
+        fail($sformatf("slice %0d got %0d of the last 80 requests, round robin gives 20", slice,
+                       streamed[slice].size()));
+        return;
+      end
+    end
+
+    model.measure_latency = 1;
+    model.max_latency = 0;
+    model.min_latency = 1000000;
+    model.latency_counts.delete();
+    start = cycle + 2;
+    for (int slice = 0; slice < 4; slice++) begin
+      stalls[slice] = lane_stalls[slice];
+      for (int k = 0; k < 3000; k++) begin
+        send(streamed[slice][k % 20], rng.range(0, 127), slice, start + 3 * (k / 2) + k % 2);
+      end
+    end
+    wait_lanes_empty();
+    cycles = cycle - start;
+    wait_cycles(20);
+    model.measure_latency = 0;
+    $display("SWEEP_WAIT 0 latency: %0d descriptors in %0d cycles, latency %0d to %0d cycles (%s)", 4 * 3000,
+             cycles, model.min_latency, model.max_latency, model.latency_text());
+    if (model.max_latency > 9) begin
+      fail($sformatf("SWEEP_WAIT 0: a descriptor took %0d cycles from desc to place, the bound is 9 (%s)",
+                     model.max_latency, model.latency_text()));
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      stalls[slice] = lane_stalls[slice] - stalls[slice];
+      $display("SWEEP_WAIT 0 latency: lane %0d waited at desc%0d_ready in %0d cycles", slice, slice, stalls[slice]);
+      if (real'(stalls[slice]) > real'(cycles) / 4.0 + 2.0) begin
+        fail($sformatf("SWEEP_WAIT 0: lane %0d waited in %0d of %0d cycles, the sweep may take one slot in 4", slice,
+                       stalls[slice], cycles));
+      end
+    end
+
+    // MAX_REISSUE 0 aborts every row at its deadline
+    foreach (all[i]) begin
+      wait_ended(all[i], 60000);
+    end
+    drain("sweep wait 0 latency", 100000);
+  endtask
 
   // A row of each slice expires with 64 ranges, and another request of the same slice completes
   // while they leave. Only a completion of the expiring row itself cancels its re-arm, so the next
