@@ -349,8 +349,10 @@ module rre_slice_tb;
       model.check_late(cycle, 1);
     end
 
+    // The top raises cpl_taken a cycle after the take at its cpl pins, and the quarantine counts
+    // from the take.
     if (cpl_taken === 1'b1) begin
-      model.taken(taken_id, cycle);
+      model.taken(taken_id, cycle - 1);
     end
 
     if (free_valid === 1'b1) begin
