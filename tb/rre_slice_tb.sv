@@ -1529,7 +1529,6 @@ module rre_slice_tb;
       int reissue_values[$];
       int rearm_values[$];
       int quarantine_values[$];
-      quarantine_from_acceptance();
       configure(32, 40, 30, 2, 1);
 
       // A pass takes at most ROWS x (SWEEP_WAIT + 4) cycles plus its ranges. A row freed or
@@ -1571,6 +1570,7 @@ module rre_slice_tb;
       model.free_slack = 0;
       model.expire_slack = 0;
       sweep_wait_stream('{3, 40, 12, 255, 1, 2});
+      quarantine_from_acceptance();
     endtask
 
     // Every row but one active, and a request on that row completed. A few cycles after its
@@ -1634,9 +1634,7 @@ module rre_slice_tb;
       foreach (fill[i]) begin
         send(fill[i], 0);
       end
-      foreach (fill[i]) begin
-        wait_ended(fill[i], 20000);
-      end
+      drain("quarantine from acceptance", 100000);
     endtask
 
     // a request that gets some of its segments at once and no descriptor after, held to the
