@@ -2,19 +2,21 @@
 
 Both benches check every record against the scoreboard in `tb/rre_tb_pkg.sv`, which follows the interface specification. Placement flags and host addresses are predicted in each slice's placement order, the free orders (lane arbitration, done against ranges, records of different slices) are accepted, a row given out or reported free before its done or aborted record was taken at the `cpl` pins, or less than `QUARANTINE` - 1 ticks after that, fails, and every run ends by draining the block and comparing the event counters (the AHB counters at the top, `events` at the slice) with the scoreboard's counts. The top bench runs `clk` at the given `period_ns` and `fab_clk` at 2.5 ns, and every run repeats from its seed.
 
-The scoreboard keeps each setting as a history of written values. Every value is entered with the first cycle in which a slice may use it and the first in which it must: at the slice, the edge that registers `cfg_*` and the edge after it, and at the top, the address phase of the AHB write and two cycles after the transfer ends. A decision is judged against every value that was possibly in force between the earliest cycle it could have been made and the cycle it was seen, so only the new value is accepted once the decision lies wholly after the write. The checks are these:
+The scoreboard keeps each setting as a history of written values. Every value is entered with the first cycle in which a slice may use it and the first in which it must: at the slice, the edge that registers `cfg_*` and the edge after it, and at the top, the address phase of the AHB write and two cycles after the transfer ends. A decision is judged against every value that was possibly in force between the earliest cycle it could have been made and the cycle it was seen, so only the new value is accepted once the decision lies wholly after the write. `QUARANTINE` is judged more tightly, because a quarantine keeps the end it was given when its record was taken (the interface's Registers section). Both of its bounds take the value in force in the cycle of the take: at the slice exactly one value, or either of two in the one cycle in which a write may or may not have reached the slice, and at the top any value whose AHB write was under way in that cycle. The slice bench dates the take one cycle before the `cpl_taken` pulse that it drives, since the top raises `cpl_taken` a cycle after the take at its pins. The checks are these:
 
 | setting | lower bound | upper bound (watched requests and rows only) |
 |---|---|---|
 | `MAX_REISSUE` | an expiry is seen only while the count is below a possible value, an abort only at or above one | |
 | `REARM` | the next expiry or abort no sooner than the smallest possible `REARM` after the last range | no later than the largest possible `REARM` after the last range, plus the sweep's slack |
-| `QUARANTINE` | a row free, or given out again, no sooner than the smallest possible `QUARANTINE` after its record was taken | free (slice) or given out when the allocator passes it (top) no later than the largest possible one, plus the slack |
+| `QUARANTINE` | a row free, or given out again, no sooner than the `QUARANTINE` in force when its record was taken allows | free (slice) or given out when the allocator passes it (top) no later than that value allows, plus the slack |
 | `SWEEP_WAIT` | two sweep bubbles in a stream at least `SWEEP_WAIT` cycles apart | bubbles on average at most (`SWEEP_WAIT` + 4) x `ROWS` / (`ROWS` - 2) cycles apart, in every stepping |
 | `TICK_DIV` (top) | the time base, read through STATUS, moves once per `TICK_DIV` + 1 cycles once the running interval has ended, and a running interval keeps its length | the same |
 
-The slack covers three sweep passes of `ROWS` x (`SWEEP_WAIT` + 4) cycles, two ticks and 600 cycles (800 at the top), and four cycles for every range that the request's slice sent meanwhile. A watched request gets some of its segments once and no descriptor after, so that its sweep visits are not put off. The upper bounds and the `SWEEP_WAIT` and `TICK_DIV` measurements are made in the `settings` runs, the `REARM` upper bound also in the last step of the top's `expiry` run, and the other lower bounds hold in every run.
+The slack covers three sweep passes of `ROWS` x (`SWEEP_WAIT` + 4) cycles, two ticks and 600 cycles (800 at the top), and four cycles for every range that the request's slice sent meanwhile. A watched request gets some of its segments once and no descriptor after, so that its sweep visits are not put off. The upper bounds and the `SWEEP_WAIT` and `TICK_DIV` measurements are made in the `settings` runs, the `REARM` upper bound also in the top's `expiry` run, the `QUARANTINE` upper bound also in the last steps of the slice's `settings` run and the top's `reuse` run, and the other lower bounds hold in every run.
 
 Both benches judge each of the three steppings. They judge A unless they are built with `RRE_STEPPING_B` or `RRE_STEPPING_C` defined, and `+stepping=a`, `b` or `c` chooses at run time. In B and C the scoreboard expects every range to stop at the request's last segment and fails a range that runs past it, and the `ready_latency` runs expect B's placement FIFO depth. The bound on the sweep's bubbles does not depend on the stepping, so `sweep_wait_zero` fails in A and B, whose erratum it shows (Known miss), and passes in C. The reference model takes `stepping="A"`, `"B"` or `"C"`. Its row time for the sweep at `SWEEP_WAIT` 0 is 5 cycles in A and B and 4 in C.
+
+The last step of each `expiry` run holds the descriptor latency at `SWEEP_WAIT` 0 to the interface's bound of 9 cycles in every stepping. In C a read row stops S3 to S5 for one cycle, which a descriptor inside the slice pays once for each such read while it passes, and the top adds its 3 cycles of lane, crossbar and output registers to the slice's 4, so the slice bench holds the slice to 6. A and B take their sweep's slot without stopping the pipeline, so they pass the step (7 to 8 cycles at the top, 4 at the slice). No port shows whether a stop of S3 to S5 came with a read, so the step bounds the latency and the sweep's share of the slots alone: at most one cycle in 4 in which a descriptor waits at the slice's ready (`descN_ready` at the top, `in_ready` at the slice), with two cycles to spare for the ends of the window.
 
 ## Top (`rre_top_tb`)
 
@@ -24,8 +26,8 @@ Both benches judge each of the three steppings. They judge A unless they are bui
 | `+test=random +seed=1` | random issue and traffic with duplicates, sprayed copies, stale and out-of-range descriptors, expiries, reissue and aborts | |
 | `+test=stress +seed=2` | the same with random back-pressure and bursts on every `placeN_ready`, `cpl_ready` and `reissue_ready` | DR2 |
 | `+test=order +seed=3` | done record held until the last placement (segment 9) is taken at `place0`, the same for an aborted record, then `cpl_ready` held low until issue and the slices stall | SR1 |
-| `+test=reuse +seed=4` | every row taken; a request lacking segment 7 completes while its ranges are held, its quarantine is not cut short; duplicate and out-of-range right behind the completing segment with the row reused at once; a segment delayed past its reissue delivered after reuse at the shortest quarantine; a reused row expires fresh; then with every row taken by a two-segment request, rows 127, 126 and again 126 of each slice are freed in turn and must be given out next, once found at or above the pointer and once after the search wraps; then, with the pointer at row 126, rows 1 to 126 of each slice are freed while rows 0 and 127 stay taken, and the next request of each slice must wrap to row 1; rows 2 to 15 follow, row 0 is freed and row 16 must still come first, and every free row is taken again in order; then every row is aborted after one expiry and must be given out again no sooner than `QUARANTINE` ticks after its aborted record and within two sweep passes more | DR1, DR3, DR4, SR3 |
-| `+test=expiry +seed=5` | six rows with 64 ranges each expire while `reissue_ready` is low, two rows streamed back to back with and without placement back-pressure; then a row in each slice expires while first arrivals stream to other rows of that slice; then the final segment in each cycle around the sweep's last-expiry visit; then in each slice a watched row with 64 ranges expires while another request of that slice completes, and its next expiry must come `REARM` (60 ticks of 64 cycles) after its last range, neither sooner nor later than the sweep's slack allows | DR2, DR3, DR7, SR3 |
+| `+test=reuse +seed=4` | every row taken; a request lacking segment 7 completes while its ranges are held, its quarantine is not cut short; duplicate and out-of-range right behind the completing segment with the row reused at once; a segment delayed past its reissue delivered after reuse at the shortest quarantine; a reused row expires fresh; then with every row taken by a two-segment request, rows 127, 126 and again 126 of each slice are freed in turn and must be given out next, once found at or above the pointer and once after the search wraps; then, with the pointer at row 126, rows 1 to 126 of each slice are freed while rows 0 and 127 stay taken, and the next request of each slice must wrap to row 1; rows 2 to 15 follow, row 0 is freed and row 16 must still come first, and every free row is taken again in order; then every row is aborted after one expiry and must be given out again no sooner than `QUARANTINE` ticks after its aborted record and within two sweep passes more; last, with every row but one active and ticks of 4 cycles, a request on the free row completes while the next issue waits, and 2 to 40 cycles after its done record is taken `QUARANTINE` is written from 200 to 1 (three rounds) or from 20 to 3000 (three rounds), and the waiting request must get the row no sooner and no later than the value at the take allows | DR1, DR3, DR4, SR3 |
+| `+test=expiry +seed=5` | six rows with 64 ranges each expire while `reissue_ready` is low, two rows streamed back to back with and without placement back-pressure; then a row in each slice expires while first arrivals stream to other rows of that slice; then the final segment in each cycle around the sweep's last-expiry visit; then in each slice a watched row with 64 ranges expires while another request of that slice completes, and its next expiry must come `REARM` (60 ticks of 64 cycles) after its last range, neither sooner nor later than the sweep's slack allows; last, 120 rows of each slice active with `SWEEP_WAIT` 0 and ticks of 2 cycles, and each lane carries 3,000 descriptors with random segments to 20 of its own slice's rows in two of every three cycles, each of which must have `placeN_valid` within 9 cycles, with at most one cycle in 4 in which `descN_ready` holds one back; `MAX_REISSUE` 0 then aborts every row | DR2, DR3, DR7, SR3 |
 | `+test=wrap +seed=6` | deadlines across the time base's wrap with timeouts 1, 2, 5000, 8191 and 16383, re-arm across the wrap | DR6 |
 | `+test=registers +seed=7` | reset values, every register's bits, read-only and unmapped writes, size and alignment errors, IDLE, BUSY, unselected and burst transfers, counters and their clearing write | |
 | `+test=reset_core +seed=8` | core reset alone in mid-traffic; a write while `rst_n` is low ends with ERROR, and a write sampled at the first `fab_clk` edge after the core reset ends (the third `clk` edge after the rise) is served; segments of earlier requests, the same rows at generation 0, and a new request wait at the ports from that cycle; the issue hold of 8 x `QUARANTINE` ticks, and after a second reset a hold of 8 x 4200 one-cycle ticks that outlasts the 15-bit time base | DR5, SR2 |
@@ -39,7 +41,7 @@ Both benches judge each of the three steppings. They judge A unless they are bui
 
 ## Slice (`rre_slice_tb`)
 
-The bench stands in for the top: it allocates rows from a rotating pointer, feeds `in_*`, keeps a two-record output register whose pin side returns `place_taken` a cycle later, returns `cpl_taken` two or more cycles after it takes each done or aborted record, and drives `tick` and `cfg_*` directly.
+The bench stands in for the top: it allocates rows from a rotating pointer, feeds `in_*`, keeps a two-record output register whose pin side returns `place_taken` a cycle later, returns `cpl_taken` two or more cycles after it takes each done or aborted record, counting the record as taken at the pins a cycle before that pulse, and drives `tick` and `cfg_*` directly.
 
 | run | what it covers | review finding |
 |---|---|---|
@@ -48,12 +50,12 @@ The bench stands in for the top: it allocates rows from a rotating pointer, feed
 | `+test=stress +seed=2` | the same with back-pressure on the output register, `cpl_ready` and `range_ready` | DR2 |
 | `+test=duplicates +seed=3` | duplicate and out-of-range right behind the completing segment in three orders, row reused at once, delayed segment after reuse | DR1, DR4 |
 | `+test=sweep +seed=4` | final segment in each cycle around the sweep's last-expiry visit, a completion while ranges are held with the quarantine timed from `free_valid`, a reused row that expires fresh | DR3, SR3 |
-| `+test=expiry +seed=5` | five rows with 64 ranges each held at `range_ready` while one row is streamed back to back, then with back-pressure | DR2, DR7 |
+| `+test=expiry +seed=5` | five rows with 64 ranges each held at `range_ready` while one row is streamed back to back, then with back-pressure; then rows 0 to 119 active with `SWEEP_WAIT` 0 and ticks of 2 cycles, and 3,000 descriptors with random segments to rows 100 to 119 in two of every three cycles, each of which must have `place_valid` within 6 cycles of its acceptance, with at most one cycle in 4 in which `in_ready` holds one back | DR2, DR7 |
 | `+test=wrap +seed=6` | time base wrap with the longest and shortest timeouts | DR6 |
 | `+test=order +seed=7` | done and aborted records wait for `place_taken`; a done row stays out of the free list while `cpl_taken` is held back; completion back-pressure | SR1 |
 | `+test=reset +seed=8` | slice reset in mid-traffic; a descriptor waits from the rise and is not taken at the first edge, while the slice's own reset register is still low; an allocation in the first cycle after the reset and its request completed; then every other row at generation 0 must be stale | |
 | `+test=rows +seed=9` | every row aborted after one expiry, held out of the free list while `cpl_taken` is held back, and then reused and done after one expiry; each row in turn done, freed and reused with no other row written or freed in between; a row that expired keeps its sweep visit while a stream of duplicates goes to another row, and is aborted during such a stream with `MAX_REISSUE` 0 | |
-| `+test=settings +seed=10` | `MAX_REISSUE`, `REARM` and `QUARANTINE` written 24 times on `cfg_*` in random traffic with expiries, reissues, aborts and three watched requests per write, with ticks of 32 cycles; then every row active, a stream alternating between two rows, and `SWEEP_WAIT` written 3, 40, 12, 255, 1 and 2 with every gap between sweep bubbles judged | |
+| `+test=settings +seed=10` | `MAX_REISSUE`, `REARM` and `QUARANTINE` written 24 times on `cfg_*` in random traffic with expiries, reissues, aborts and three watched requests per write, with ticks of 32 cycles; then every row active, a stream alternating between two rows, and `SWEEP_WAIT` written 3, 40, 12, 255, 1 and 2 with every gap between sweep bubbles judged; last, the quarantine step of the top's `reuse` run on `cfg_quarantine`, written 5 to 40 cycles after `cpl_taken`, with ticks of 4 cycles and the row judged by `free_valid` | |
 | `+test=ready_latency +seed=13` | `place_ready` held low in a stream: the records in the placement FIFO are the descriptors held then, less those held when `cpl_ready` is low, and must be 4 in A and 3 in B and C; then a DMA side whose ready is its buffer's room two cycles before and whose takes reach `place_taken` a cycle later than the top's output register gives them, in random traffic | |
 | `+test=clip +seed=14` | the examples of the B section as in the top's run | |
 | `+test=sweep_wait_zero +seed=1` | the stream of the `settings` run with `SWEEP_WAIT` 2 and then 0, every gap judged and the mean against the bound; fails in A and B, see below | |
@@ -181,13 +183,50 @@ On the unchanged RTL every listed run of the top passes under its own stepping, 
 
 Sign-off's bench, coverage and mutants checks then ran on these benches with a copy of `signoff/rre_top.toml` outside the repository that leaves out its `[[extra_bench]]` runs, under the same name, so that the draw is the same and the twelve runs alone judge it, as at a release (run mut-588f063). The bench passed its twelve runs, coverage was 100%, and mutants 96.7% (29 of 30) and 100% in control (20 of 20); survivors 9, 23 and 107 were caught, and survivor 12 is the only one left. The copies of survivors 9 and 107 were made on A's RTL only, and the slice bench was not changed.
 
+### Quarantine from the take, and latency at `SWEEP_WAIT` 0
+
+Two faults passed every run before these steps. A slice read `QUARANTINE` when its sweep next came to the row after the take, up to a pass later, so a write in between gave a running quarantine a new end, in every stepping and the grade. The scoreboard accepted any value possibly in force between the take and the row's reuse, which is why no run caught it. In C and the grade, at `SWEEP_WAIT` 0, the sweep stopped S3 to S5 for rows that it then skipped, and no run measured latency while a stream ran beside rows that needed reads. We tightened the `QUARANTINE` bounds and added the last steps of the top's `reuse` run, the slice's `settings` run and both `expiry` runs (above).
+
+Run bench-5ea38fd judged the benches as they now stand on the RTL of 5ea38fd, before the repair, and run bench-4835715 on the RTL of 4835715, which writes the quarantine end in the cycle of the take and stops the pipeline at `SWEEP_WAIT` 0 only for a cycle in which the sweep reads. B's and C's RTL came from `make rtl-b rtl-c` on each, and the grade's from its file lists. Run bench-4835715 is sign-off's bench check on each level (`signoff run signoff/LEVEL.toml --only lock,design,bench`), and the `[[extra_bench]]` runs were built the same way. For run bench-5ea38fd the RTL of 5ea38fd was built outside the checkout with the options of sign-off's bench build.
+
+| level | RTL of 5ea38fd, runs that fail | RTL of 4835715 |
+|---|---|---|
+| `rre_slice` | `settings`: row of 0.84.1 was free again in cycle 8883, before its quarantine could end (cycle 12909, QUARANTINE 150 when its record was taken in cycle 8140) | 12 of 12 |
+| `rre_slice_b` | `settings`: row of 0.41.1 still not free in cycle 7622, its record was taken in cycle 3609 with QUARANTINE at most 40 | 12 of 12 |
+| `rre_slice_c` | `settings` as B; `expiry`: a descriptor took 8 cycles to its placement record, the slice's share of the bound is 6 | 12 of 12 |
+| `rre_slice_1g` | `settings`: row of 0.10.1 was free again in cycle 7912 (cycle 12007, QUARANTINE 150 at the take); `expiry`: 8 cycles | 12 of 12 |
+| `rre_top` | `reuse`: issued record 0.57.0 reuses the row of 0.57.7, which can't be free before cycle 57309 (QUARANTINE 200 when its record was taken in cycle 56512) | 12 of 12 |
+| `rre_top_b` | `reuse`, the same for 0.102.0 | 12 of 12 |
+| `rre_top_c` | `reuse` as B; `expiry`: a descriptor took 15 cycles from desc to place, the bound is 9 | 12 of 12 |
+| `rre_top_1g` | `reuse`, the same for 3.4.7; `expiry`: 15 cycles | 12 of 12 |
+
+On the old RTL the slice's `settings` run now fails in its random part, before the quarantine step. Run first, as it was in an earlier form of the run, the step failed in its first round in every stepping (row of 0.127.1 was free again in cycle 1172, before its quarantine could end (cycle 1207, QUARANTINE 200 when its record was taken in cycle 410)), and its three later rounds alone failed as well (row of 0.127.1 still not free in cycle 3023, its record was taken in cycle 410 with QUARANTINE at most 20). At the top, the later rounds alone failed with the row of 0.57.7 not given out again by cycle 59709, its done record taken in cycle 56512 with QUARANTINE 20. The top's `settings` run failed on the old RTL in every stepping too. A and B passed both `expiry` runs there, as they do on the repaired RTL.
+
+The new steps on the RTL of 4835715 (latencies in cycles, with the count of descriptors at the longest):
+
+| step | A | B | C | grade |
+|---|---|---|---|---|
+| top `expiry`, latency of 12,000 descriptors at `SWEEP_WAIT` 0 | 7 to 8 (3,799) | 7 to 8 (3,799) | 7 to 9 (4,086) | 7 to 9 (4,066) |
+| the same on the old RTL | 7 to 8 | 7 to 8 | 7 to 15 (245) | 7 to 15 (235) |
+| slice `expiry`, latency of 3,000 descriptors, and cycles with one held at `in_ready` | 4, none | 4, none | 4 to 6 (15), 8 | 4 to 6 (636), 322 |
+| top `reuse`, cycles from the take to the row given out, `QUARANTINE` 200 at the take (bound 797 to 3,916) | 896 to 1,132 | 1,118 to 1,132 | 1,118 to 1,132 | 1,128 to 1,165 |
+| the same, `QUARANTINE` 20 at the take (bound 77 to 3,196) | 356 | 356 | 356 | 352 to 356 |
+| slice `settings`, cycles from the take to `free_valid`, `QUARANTINE` 200 (bound 797 to 3,332) | 849 to 1,147 | 858 to 1,147 | 858 to 1,147 | 865 to 1,147 |
+| the same, `QUARANTINE` 20 (bound 77 to 2,612) | 371 | 371 | 371 | 371 |
+
+C and the grade reach the bound of 9 at the top and the slice's 6 exactly. Every lane kept `descN_ready` high throughout the top's step, since the lane and crossbar registers absorb the cycles that the sweep takes, so at the top the slot share is bounded only loosely. Sign-off's coverage check with the `[[extra_bench]]` runs gave 100% of lines and branches on `rre_slice`, `rre_slice_b`, `rre_slice_c`, `rre_slice_1g`, `rre_top` and `rre_top_1g`. Mutants and gate-level runs were not run on these benches.
+
+Two runs outside the bench check fail on the RTL of 4835715. `sweep_wait_zero` fails in A and B, as before (Known miss). The top's `settings` run fails in B and C with the same message whether judged by these benches or by those of 5ea38fd: aborted record for 0.83.4 carries reissue count 1, MAX_REISSUE was at least 3 from cycle 32136. `MAX_REISSUE` had been 3 since cycle 28728, and 0.83.4 was issued in cycle 31439, so the slice aborted the request after its first expiry. A passes the run and so does the grade, while A's repaired RTL with `eco/range_clip.patch` alone fails it the same way, so the fault lies where B's range clip meets the repaired slice. Sign-off's coverage check on `rre_top_b` and `rre_top_c` stops on it (error run: run test=settings,seed=12,stepping=b of rre_top_tb does not pass). Seeds 13 to 15 of the run pass in A and B. With the benches of 5ea38fd the slice's `settings` run also failed on B's and C's repaired RTL (row of 0.46.1 was free again in cycle 5020, before its quarantine could end (cycle 8360)). That one was the bench's, which dated the take at the `cpl_taken` pulse rather than a cycle before it, as the plan gives the top's timing (Wanaka-RRE plan, Quarantine).
+
 ## Known miss
 
 `+test=sweep_wait_zero` fails in A and B at both levels, and this is the erratum of those steppings in the interface's C section. With `SWEEP_WAIT` 0 their sweep asks for its free cycle only after a cycle without a slot, so each row that needs a read takes 5 cycles while a stream leaves it no slot, one more than `SWEEP_WAIT` + 4: the bubbles come 5.007 (A) and 5.003 (B) cycles apart at the slice and 5.000 at the top, against a bound of 4.063. The run stays in as it is, and its failure message names the erratum. At 1 and above a row takes `SWEEP_WAIT` + 4 cycles in every stepping, within the bound. C stops the pipeline for the bubble cycle, so the sweep reads in it, and passes at both levels.
 
+The top's `settings` run fails in B and C on the RTL of 4835715 (above). It stays in as it is until the RTL is mended.
+
 ## The 1 GHz grade
 
-The benches are locked from the grade on: the grade adds no run and no plusarg to them, and its configurations run the same runs with `+stepping=c` at `+period_ns=1.0` (signoff/rre_slice_1g.toml, signoff/rre_top_1g.toml, designs/rre_*_1g.json).
+The grade adds no run and no plusarg to the benches, and its configurations run the same runs with `+stepping=c` at `+period_ns=1.0` (signoff/rre_slice_1g.toml, signoff/rre_top_1g.toml, designs/rre_*_1g.json). The quarantine and `SWEEP_WAIT` 0 latency steps, added after the freeze, run in the grade as in C.
 
 | run | RTL | slice | top |
 |---|---|---|---|
@@ -197,7 +236,7 @@ The benches are locked from the grade on: the grade adds no run and no plusarg t
 
 The first pass's failure was the assertion on the sweep's lookup register, which compared the register with the table. From a random start the two differ until the slice's registered reset has acted, two edges after power-up. The frozen RTL checks next states instead, which agree from any start, and a copy with the completion's forward taken out fails it in 10 of the slice's 12 runs.
 
-Survivors at the freeze (bench-1g-27b4cfa). The benches are locked, so none gets a new test. A mutant whose proof does not finish within sign-off's time counts as a survivor too, so these figures can move between runs of the same files.
+Survivors at the freeze (bench-1g-27b4cfa). The benches were locked then, so none got a new test. A mutant whose proof does not finish within sign-off's time counts as a survivor too, so these figures can move between runs of the same files.
 
 | level | survivor | what it changes |
 |---|---|---|
