@@ -11,6 +11,40 @@ if {[info exists ::env(EARLY_LEF)]} {
   }
 }
 
+# The router can stop with DRT-1231 on a pin with no access point inside its
+# worker's box, on a net the ECO did not touch (the slice, on the scan enable
+# of a placement FIFO flop). The named pins' nets lose their wires, the
+# router reads the design again and routes once more.
+rename detailed_route detailed_route_once
+proc detailed_route {args} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < 3} {incr round} {
+    if {![catch {tee -variable output [list detailed_route_once {*}$args]} message]} {
+      return
+    }
+    set names {}
+    foreach {match name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not} $output] {
+      lappend names $name
+    }
+    if {![llength $names]} {
+      error $message
+    }
+    foreach name [lsort -unique $names] {
+      set term [expr {[string match PIN/* $name] ? [$block findBTerm [string range $name 4 end]] : [$block findITerm $name]}]
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        error "eco: DRT-1231 names $name, which has no net"
+      }
+      set wire [[$term getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "eco: route $round stopped with DRT-1231 on [join [lsort -unique $names] {, }], their nets route again"
+    pin_access
+  }
+  error "eco: the router stopped with DRT-1231 three times"
+}
+
 set_wire_rc -clock -layer $::env(CLOCK_LAYER)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 foreach adjustment $::env(LAYER_ADJUSTMENTS) {

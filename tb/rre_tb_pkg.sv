@@ -148,6 +148,11 @@ package rre_tb_pkg;
       must_from.push_back(must);
     endfunction
 
+    // a write whose transfer has ended: the latest value must be in force from then on
+    function void settle(longint must);
+      must_from[$] = must;
+    endfunction
+
     function int latest();
       return values[$];
     endfunction

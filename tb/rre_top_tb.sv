@@ -1039,12 +1039,30 @@ module rre_top_tb;
 
   // A written setting may reach the slices from the write's address phase on, and must have
   // reached them a cycle after the register took it, which is before the transfer ends.
+  // The value is entered before the transfer, because a decision that reads it can be seen
+  // at the ports while the transfer still waits for its response.
   task write_setting(logic [11:0] addr, int value);
     longint start;
     start = cycle;
-    ahb_write(addr, 32'(value));
-    take_setting(addr, value, start, cycle + 2);
+    if (addr == REG_TICK_DIV) begin
+      ahb_write(addr, 32'(value));
+      take_setting(addr, value, start, cycle + 2);
+    end else begin
+      take_setting(addr, value, start, 64'h7FFF_FFFF_FFFF_FFFF);
+      ahb_write(addr, 32'(value));
+      settle_setting(addr, cycle + 2);
+    end
   endtask
+
+  function void settle_setting(logic [11:0] addr, longint must);
+    case (addr)
+      REG_QUARANTINE: model.quarantine.settle(must);
+      REG_REARM: model.rearm.settle(must);
+      REG_MAX_REISSUE: model.max_reissue.settle(must);
+      REG_SWEEP_WAIT: sweep_wait.settle(must);
+      default: ;
+    endcase
+  endfunction
 
   function void take_setting(logic [11:0] addr, int value, longint may, longint must);
     case (addr)
