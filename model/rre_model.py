@@ -33,6 +33,7 @@ SWEEP_WAIT_FLOOR = {"A": 1, "B": 1, "C": 0}
 
 FREE = "free"
 ACTIVE = "active"
+ENDED = "ended"
 QUARANTINED = "quarantined"
 
 ISSUED = 0
@@ -316,14 +317,22 @@ class Slice:
 
     # Done and aborted
     def end_request(self, row_index, kind):
+        # The row stays ended until its record is accepted on cpl, because the
+        # transmit side may send reads for the request until it sees that record.
         row = self.rows[row_index]
-        row.state = QUARANTINED
-        row.end = (self.top.time_base + self.top.registers["QUARANTINE"]) & TIME_MASK
+        row.state = ENDED
         record = Completion(kind, self.request_id(row_index), 0, row.reissue_count)
 
         # The record leaves only once every placement made so far is taken.
         self.completions.append((record, self.placements_made, row.serial))
         self.top.count("DONE" if kind == DONE else "ABORTED")
+
+    def start_quarantine(self, record):
+        # The end is fixed here from the QUARANTINE in force, so a later write
+        # leaves a running quarantine as it is.
+        row = self.rows[split_id(record.request_id)[1]]
+        row.state = QUARANTINED
+        row.end = (self.top.time_base + self.top.registers["QUARANTINE"]) & TIME_MASK
 
     # Sweep
     def sweep_read(self, row_index):
@@ -351,6 +360,7 @@ class Slice:
                 return "freed"
             return "idle"
 
+        # An ended row is passed like a free one until its record is accepted.
         if state != ACTIVE or not time_reached(now, end):
             return "idle"
 
@@ -601,7 +611,7 @@ class RreModel:
             return []
         sources = []
         if self.issued:
-            sources.append((self.issued[0][0], self.issued))
+            sources.append((self.issued[0][0], self.issued, None))
         waiting = {serial for _, serial in self.issued}
 
         # An end record also waits for its request's issued record.
@@ -609,11 +619,11 @@ class RreModel:
             if slice_.completions:
                 record, placements_before, serial = slice_.completions[0]
                 if slice_.placements_taken >= placements_before and serial not in waiting:
-                    sources.append((record, slice_.completions))
+                    sources.append((record, slice_.completions, slice_))
         return sources
 
     def completion_candidates(self):
-        return [record for record, _ in self.completion_sources()]
+        return [record for record, _, _ in self.completion_sources()]
 
     def accept_completion(self, record=None):
         """Take one record from cpl. Without a record, issued records go first, then slices 0 to 3."""
@@ -622,9 +632,11 @@ class RreModel:
             if record is not None:
                 raise ValueError("no completion record may leave now")
             return None
-        for candidate, queue in sources:
+        for candidate, queue, slice_ in sources:
             if record is None or candidate == record:
                 queue.popleft()
+                if slice_ is not None:
+                    slice_.start_quarantine(candidate)
                 return candidate
         raise ValueError("%r may not leave cpl now" % (record,))
 

@@ -8,7 +8,7 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from model.rre_model import (  # noqa: E402
-    ABORTED, DONE, ERROR, HTRANS_BUSY, HTRANS_IDLE, ISSUED, OKAY, QUARANTINED, FREE, ACTIVE,
+    ABORTED, DONE, ERROR, HTRANS_BUSY, HTRANS_IDLE, ISSUED, OKAY, QUARANTINED, FREE, ACTIVE, ENDED,
     REGISTER_ADDRESSES as ADDRESS, Completion, Descriptor, Issue, Placement, Range, RreModel,
     make_id, split_id,
 )
@@ -172,6 +172,8 @@ def test_row_choice_continues_after_the_last_row_given_out():
     # free rows 0 and 5 of slice 1, the pointer there is on row 63
     model.descriptor(make_id(1, 5, 1), 0)
     model.descriptor(make_id(1, 0, 1), 0)
+    model.accept_all_placements()
+    model.accept_all_completions()
     assert model.sweep_pass() == {(1, 0): "freed", (1, 5): "freed"}
     assert model.free_rows(1) == [0, 5]
 
@@ -188,6 +190,8 @@ def test_slice_choice_starts_after_the_slice_chosen_last():
     # the last issue went to slice 3; free a row in slices 0 and 2
     model.descriptor(make_id(2, 7, 1), 0)
     model.descriptor(make_id(0, 9, 1), 0)
+    model.accept_all_placements()
+    model.accept_all_completions()
     model.sweep_pass()
     assert split_id(model.issue(0, 0, 100))[0] == 0
     assert split_id(model.issue(0, 0, 100))[0] == 2
@@ -227,10 +231,11 @@ def test_done_record_and_quarantine_then_free():
     model = started(quarantine=20)
     request_id = model.issue(0x4000, 2, 100)
     deliver(model, request_id, [2, 0, 1])
-    assert row_of(model, request_id).state == QUARANTINED
+    assert row_of(model, request_id).state == ENDED
 
     model.accept_all_placements()
     assert kinds(model.accept_all_completions()) == [ISSUED, DONE]
+    assert row_of(model, request_id).state == QUARANTINED
 
     model.advance_ticks(19)
     assert model.sweep_visit(0, 0) == "idle"
@@ -496,7 +501,7 @@ def test_meet_segment_after_the_expiry_decision_counts_for_the_request():
     assert model.sweep_visit(0, 0) == "expired"
     record = model.descriptor(request_id, 1)
     assert not record.flagged
-    assert row_of(model, request_id).state == QUARANTINED
+    assert row_of(model, request_id).state == ENDED
     model.accept_all_placements()
     assert model.accept_all_completions()[1] == Completion(DONE, request_id, 0, 1)
 
@@ -536,6 +541,8 @@ def test_meet_old_segment_after_its_row_was_reused_is_stale():
     old = fill_all_rows(model, last=1)[0]
     model.descriptor(old, 0)
     model.descriptor(old, 1)
+    model.accept_all_placements()
+    model.accept_all_completions()
     model.sweep_visit(0, 0)
     new = model.issue(0x8000, 1, 100)
     assert split_id(new)[:2] == split_id(old)[:2] and new != old
@@ -551,6 +558,8 @@ def reuse_one_row(model, lives):
     fill_all_rows(model, last=0)
     for _ in range(lives):
         model.descriptor(identities[-1], 0)
+        model.accept_all_placements()
+        model.accept_all_completions()
         while model.sweep_visit(0, 0) != "freed":
             model.advance_ticks(1)
         identities.append(model.issue(0, 0, 10000))
@@ -588,6 +597,8 @@ def test_meet_issue_while_no_slice_has_a_free_row_waits():
 
     model.descriptor(identities[10], 0)
     assert not model.issue_ready()
+    model.accept_all_placements()
+    model.accept_all_completions()
     model.sweep_pass()
     assert model.issue_ready()
     assert split_id(model.issue(0, 0, 100))[:2] == split_id(identities[10])[:2]
@@ -641,6 +652,8 @@ def test_dr1_duplicate_and_out_of_range_behind_completion_with_the_row_reused_at
     deliver(model, first, [0, 1, 2, 3, 4])
     assert not model.descriptor(first, 5).flagged
     assert model.descriptor(first, 5, back_to_back=True).duplicate
+    model.accept_all_placements()
+    records = model.accept_all_completions()
 
     # the row is freed and reused at once
     assert model.sweep_visit(0, 0) == "freed"
@@ -655,7 +668,8 @@ def test_dr1_duplicate_and_out_of_range_behind_completion_with_the_row_reused_at
     assert model.counters["DONE"] == 2
 
     model.accept_all_placements()
-    ends = [record for record in model.accept_all_completions() if record.kind != ISSUED]
+    records += model.accept_all_completions()
+    ends = [record for record in records if record.kind != ISSUED]
     assert ends == [Completion(DONE, first), Completion(DONE, second)]
 
 
@@ -687,6 +701,8 @@ def test_dr3_fresh_row_expires_without_the_old_request_bits():
     model = started(quarantine=0, rows=64)
     old = fill_all_rows(model, last=3)[0]
     deliver(model, old, [0, 1, 2, 3])
+    model.accept_all_placements()
+    model.accept_all_completions()
     model.sweep_visit(0, 0)
     new = model.issue(0, 63, 0)
     assert split_id(new)[:2] == (0, 0)
@@ -704,6 +720,8 @@ def test_dr4_delayed_segment_after_its_reissue_and_the_row_reuse_is_stale():
 
     # the reissued copy completes it
     assert not model.descriptor(request_id, 2).flagged
+    model.accept_all_placements()
+    model.accept_all_completions()
     model.advance_ticks(1)
     assert model.sweep_visit(0, 0) == "freed"
     reused = model.issue(0, 3, 100)
@@ -895,6 +913,11 @@ def test_request_completed_while_its_ranges_go_out():
     assert model.sweep_visit(0, 0, drain=False) == "expired"
     assert model.extract_range(0) == Range(request_id, 1, 1)
     deliver(model, request_id, [1, 3])
+    assert row_of(model, request_id).state == ENDED
+
+    model.accept_all_placements()
+    assert model.accept_all_completions() == [
+        Completion(ISSUED, request_id), Completion(DONE, request_id, 0, 1)]
     assert row_of(model, request_id).state == QUARANTINED
     quarantine_end = row_of(model, request_id).end
 
@@ -907,10 +930,6 @@ def test_request_completed_while_its_ranges_go_out():
     assert model.sweep_visit(0, 0) == "freed"
     model.advance_ticks(1000)
     assert model.sweep_visit(0, 0) == "idle"
-
-    model.accept_all_placements()
-    assert model.accept_all_completions() == [
-        Completion(ISSUED, request_id), Completion(DONE, request_id, 0, 1)]
     assert model.counters["ABORTED"] == 0
     assert model.accept_all_ranges() == [Range(request_id, 1, 1), Range(request_id, 3, 127)]
 
