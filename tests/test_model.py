@@ -244,6 +244,38 @@ def test_done_record_and_quarantine_then_free():
     assert row_of(model, request_id).state == FREE
 
 
+def test_quarantine_runs_from_the_acceptance_of_the_end_record():
+    model = started(quarantine=20)
+    request_id = model.issue(0, 0, 100)
+    model.descriptor(request_id, 0)
+    model.accept_all_placements()
+    assert model.accept_completion() == Completion(ISSUED, request_id)
+
+    # done record held back at cpl, past a wrap of the time base
+    for _ in range(4):
+        model.advance_ticks(10000)
+        assert model.sweep_pass() == {}
+        assert 0 not in model.free_rows(0)
+    assert row_of(model, request_id).state == ENDED
+    assert model.descriptor(request_id, 0).stale
+
+    # the QUARANTINE in force at the acceptance sets the end
+    assert model.ahb_write(ADDRESS["QUARANTINE"], 5) == OKAY
+    assert model.accept_completion() == Completion(DONE, request_id)
+    quarantine_end = (model.time_base + 5) & 0x7FFF
+    assert row_of(model, request_id).state == QUARANTINED
+    assert row_of(model, request_id).end == quarantine_end
+
+    # a later write leaves the running quarantine alone
+    assert model.ahb_write(ADDRESS["QUARANTINE"], 1000) == OKAY
+    assert row_of(model, request_id).end == quarantine_end
+    model.advance_ticks(4)
+    assert model.sweep_visit(0, 0) == "idle"
+    model.advance_ticks(1)
+    assert model.sweep_visit(0, 0) == "freed"
+    assert 0 in model.free_rows(0)
+
+
 # Deadlines and reissue
 
 def test_expiry_ranges_run_to_segment_127_in_a():
