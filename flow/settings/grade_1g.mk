@@ -14,9 +14,12 @@ rre_slice.2_floorplan += CORE_SIZE="96.120 72.090"
 # judged by the change each makes to hold, and whose repair loads the
 # routed database's guides first (without them repair stopped with
 # RSZ-0074, runs/grade_closure.rst)
-rre_slice_ECO_SCRIPT := flow/eco_1g.tcl
-# and checks the routed die as a whole (flow/eco_check_1g.tcl)
-rre_slice_FINAL_VIEWS += flow/eco_check_1g.tcl
+# and checks the routed die as a whole (flow/eco_check_1g.tcl). Ahead of
+# it the latest port registers' clock is pulled towards their mean
+# (flow/eco_slice_1g.tcl, figures in ps).
+rre_slice_ECO_SCRIPT := flow/eco_slice_1g.tcl
+rre_slice_FINAL_VIEWS += flow/eco_1g.tcl flow/eco_check_1g.tcl
+rre_slice.12_eco += ECO_PORT_SPREAD=40 ECO_PORT_HOLD_MARGIN=5
 
 # clock tree: gated nets built again from sink clusters (own script)
 rre_slice_CTS_SCRIPT := flow/rre_slice_cts_1g.tcl
