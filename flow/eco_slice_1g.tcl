@@ -17,9 +17,17 @@ proc eco_balance {} {
   sta::worst_slack_cmd max
 
   # port registers: flops behind an input or ahead of an output
+  set pins {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    lappend pins [$path pin]
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    lappend pins [get_property $path startpoint]
+  }
   set names [dict create]
-  foreach pin [concat [all_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
-                      [all_fanin -to [all_outputs] -startpoints_only -flat]] {
+  foreach pin $pins {
     set inst [$pin instance]
     if {$inst eq "NULL" || $inst eq ""} continue
     set db_inst [sta::sta_to_db_inst $inst]
