@@ -16,13 +16,26 @@ proc eco_balance {} {
   set corner SS
   sta::worst_slack_cmd max
 
-  # port registers: flops behind an input or ahead of an output
+  # Port registers: flops behind a data input or ahead of a data output.
+  # The reset and scan ports reach every flop, so they are left out.
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![regexp {^(rst_n|scan_.*)$} [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
   set pins {}
-  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+  foreach path [find_timing_paths -from $inputs -path_delay max \
       -group_path_count 100000 -endpoint_path_count 1] {
     lappend pins [$path pin]
   }
-  foreach path [find_timing_paths -to [all_outputs] -path_delay max \
+  foreach path [find_timing_paths -to $outputs -path_delay max \
       -group_path_count 100000 -endpoint_path_count 1] {
     lappend pins [get_property $path startpoint]
   }
