@@ -16,18 +16,13 @@ proc eco_balance {} {
   set corner SS
   sta::worst_slack_cmd max
 
-  # Port registers: flops behind a data input or ahead of a data output.
-  # The reset and scan ports reach every flop, so they are left out.
+  # Port registers: flops behind an input or ahead of an output, the chains'
+  # first and last flops included. The reset and scan enable reach every
+  # flop, so they are left out.
   set inputs {}
   foreach port [all_inputs -no_clocks] {
-    if {![regexp {^(rst_n|scan_.*)$} [get_full_name $port]]} {
+    if {[get_full_name $port] ni {rst_n scan_en}} {
       lappend inputs $port
-    }
-  }
-  set outputs {}
-  foreach port [all_outputs] {
-    if {![string match scan_* [get_full_name $port]]} {
-      lappend outputs $port
     }
   }
   set pins {}
@@ -35,7 +30,7 @@ proc eco_balance {} {
       -group_path_count 100000 -endpoint_path_count 1] {
     lappend pins [$path pin]
   }
-  foreach path [find_timing_paths -to $outputs -path_delay max \
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max \
       -group_path_count 100000 -endpoint_path_count 1] {
     lappend pins [get_property $path startpoint]
   }
