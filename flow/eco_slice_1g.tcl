@@ -77,19 +77,23 @@ proc eco_balance {} {
   for {set round 0} {$round < 20 && $spread > $::env(ECO_PORT_SPREAD)} {incr round} {
     # the nearest buffer up the register's tree that can go faster
     set buffer ""
+    set above {}
     set net [[[dict get $names $register] findITerm CLK] getNet]
     for {set level 0} {$level < 4 && $buffer eq ""} {incr level} {
       set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+      if {$driver eq "NULL"} break
       set inst [$driver getInst]
+      set master_name [[$inst getMaster] getName]
+      lappend above "[$inst getName] $master_name"
+      if {![string match BUF* $master_name]} break
       if {![dict exists $tried [$inst getName]]
-          && [regexp {^(BUF.*)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base vt]} {
+          && [regexp {^(BUF.*)_ASAP7_75t_(R|L)$} $master_name -> base vt]} {
         set buffer $inst
       }
       set net [[$inst findITerm A] getNet]
     }
     if {$buffer eq ""} {
-      puts "eco: port registers, no buffer left to swap above $register"
+      puts "eco: port registers, no buffer left to swap above $register: [join $above {, }]"
       break
     }
     dict set tried [$buffer getName] 1
