@@ -7,9 +7,10 @@
 # parasitics, the nearest clock buffer above the latest port register goes
 # one Vt faster, one at a time, while its register comes more than
 # ECO_PORT_SPREAD ps after the mean. A swap stays only if that register
-# gains, the worst hold does not fall below ECO_PORT_HOLD_MARGIN ps or its
-# value before, and setup keeps its margin. The swaps join the ECO's list
-# for the final stage.
+# gains and setup keeps its margin. Hold may lose up to ECO_PORT_HOLD_LOSS
+# ps below zero, which the repair below mends: these registers head and end
+# scan chains, whose short shift paths set the worst hold before repair.
+# The swaps join the ECO's list for the final stage.
 proc eco_balance {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -106,12 +107,14 @@ proc eco_balance {} {
     set after [dict get [arrivals $names $corner] $register]
     set hold_after [sta::worst_slack -min]
     if {$after < $before
-        && $hold_after >= min($hold_before, $::env(ECO_PORT_HOLD_MARGIN))
+        && $hold_after >= min($hold_before, 0) - $::env(ECO_PORT_HOLD_LOSS)
         && [sta::worst_slack -max] >= $::env(ECO_VT_MARGIN)} {
       lappend ::swaps [list [$buffer getName] [$faster getName]]
-      puts [format "eco: port registers, %s to %s, %s %.1f ps earlier" [$buffer getName] [$faster getName] \
-        $register [expr {$before - $after}]]
+      puts [format "eco: port registers, %s to %s, %s %.1f ps earlier, hold %.1f ps" [$buffer getName] \
+        [$faster getName] $register [expr {$before - $after}] $hold_after]
     } else {
+      puts [format "eco: port registers, %s to %s taken back, %s %.1f ps earlier, hold %.1f ps, setup %.1f ps" \
+        [$buffer getName] [$faster getName] $register [expr {$before - $after}] $hold_after [sta::worst_slack -max]]
       $buffer swapMaster $master
     }
     lassign [latest [arrivals $names $corner]] register spread
