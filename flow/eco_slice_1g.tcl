@@ -7,7 +7,7 @@
 # parasitics, the nearest clock buffer above the latest port register goes
 # one Vt faster, one at a time, while its register comes more than
 # ECO_PORT_SPREAD ps after the mean. A swap stays only if that register
-# gains and setup keeps its margin. Hold may lose up to ECO_PORT_HOLD_LOSS
+# gains and setup keeps its margin or its value before. Hold may lose up to ECO_PORT_HOLD_LOSS
 # ps below zero, which the repair below mends: these registers head and end
 # scan chains, whose short shift paths set the worst hold before repair.
 # The swaps join the ECO's list for the final stage.
@@ -101,6 +101,7 @@ proc eco_balance {} {
     set faster [$db findMaster ${base}_ASAP7_75t_[dict get $faster_vt $vt]]
     if {$faster eq "NULL"} continue
     set hold_before [sta::worst_slack -min]
+    set setup_before [sta::worst_slack -max]
     set before [dict get [arrivals $names $corner] $register]
     set master [$buffer getMaster]
     $buffer swapMaster $faster
@@ -108,7 +109,7 @@ proc eco_balance {} {
     set hold_after [sta::worst_slack -min]
     if {$after < $before
         && $hold_after >= min($hold_before, 0) - $::env(ECO_PORT_HOLD_LOSS)
-        && [sta::worst_slack -max] >= $::env(ECO_VT_MARGIN)} {
+        && [sta::worst_slack -max] >= min($setup_before, $::env(ECO_VT_MARGIN))} {
       lappend ::swaps [list [$buffer getName] [$faster getName]]
       puts [format "eco: port registers, %s to %s, %s %.1f ps earlier, hold %.1f ps" [$buffer getName] \
         [$faster getName] $register [expr {$before - $after}] $hold_after]
