@@ -374,6 +374,81 @@ foreach swap $swaps {
 close $stream
 puts "eco: [llength $swaps] cells swapped"
 
+# Clock leaves that spread far. Routed and extracted, A's rebuilt slice had
+# a leaf over 48 um of the die, from row flops down to two spare flops at
+# its south edge, whose clock pins saw a 97 ps edge at TT against the 60 ps
+# limit. A leaf whose sinks span more than ECO_LEAF_SPAN um (width plus
+# height) is cut in two along its longer side, and the half farther from its
+# buffer gets a buffer of its own at its centre, on the same parent net.
+proc wide_clock_leaves {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set found {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      if {[[$iterm getMTerm] getName] ne "CLK"} {
+        set sinks {}
+        break
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+    if {[llength $sinks] < 2} continue
+    lassign [[$driver getInst] getLocation] x y
+    set xs [concat $x [lmap sink $sinks {lindex $sink 1}]]
+    set ys [concat $y [lmap sink $sinks {lindex $sink 2}]]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height > $limit * $dbu} {
+      lappend found [list $net $sinks [expr {$width >= $height ? 1 : 2}]]
+    }
+  }
+  return $found
+}
+
+proc split_clock_leaf {net sinks index} {
+  set block [ord::get_db_block]
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] driver_x driver_y
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set far ""
+  set far_distance -1
+  foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $far_distance} {
+      set far [list $group $x $y]
+      set far_distance $distance
+    }
+  }
+  lassign $far group x y
+  set name [$driver getName]_split
+  set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block [$net getName]_split]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $leaf
+  foreach sink $group {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  puts [format "eco: clock leaf %s cut, %d of its %d sinks to %s" [$net getName] [llength $group] [llength $sinks] $name]
+}
+
+set wide_leaves {}
+if {[info exists ::env(ECO_LEAF_SPAN)]} {
+  set wide_leaves [wide_clock_leaves $::env(ECO_LEAF_SPAN)]
+}
+
 # Cells and connections before the repair
 lassign [snapshot $block] cells_before nets_before
 
@@ -389,8 +464,11 @@ if {[info exists ::env(ECO_REPAIR)]} {
 }
 if {!$repair} {
   puts "eco: repair is off, the figures above stand"
-} elseif {$setup_before < $::env(SETUP_MARGIN) || $hold_before < $::env(HOLD_MARGIN)} {
+} elseif {[llength $wide_leaves] || $setup_before < $::env(SETUP_MARGIN) || $hold_before < $::env(HOLD_MARGIN)} {
   global_route -start_incremental
+  foreach leaf $wide_leaves {
+    split_clock_leaf {*}$leaf
+  }
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
   # Hold takes delay cells, which the flow bars elsewhere, once setup is done.
   if {[info exists ::env(ECO_HOLD_CELLS)]} {

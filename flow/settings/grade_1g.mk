@@ -19,7 +19,7 @@ rre_slice.2_floorplan += CORE_SIZE="96.120 72.090"
 # (flow/eco_slice_1g.tcl, figures in ps).
 rre_slice_ECO_SCRIPT := flow/eco_slice_1g.tcl
 rre_slice_FINAL_VIEWS += flow/eco_1g.tcl flow/eco_check_1g.tcl
-rre_slice.12_eco += ECO_PORT_SPREAD=40 ECO_PORT_HOLD_LOSS=5
+rre_slice.12_eco := $(filter-out ECO_LEAF_SPAN=%,$(rre_slice.12_eco)) ECO_PORT_SPREAD=40 ECO_PORT_HOLD_LOSS=5
 
 # clock tree: gated nets built again from sink clusters (own script)
 rre_slice_CTS_SCRIPT := flow/rre_slice_cts_1g.tcl
