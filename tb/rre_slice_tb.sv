@@ -170,6 +170,10 @@ module rre_slice_tb;
   bit          in_paced;
   longint      in_stalls;
 
+  // rows freed and aborted records taken, one for each row that the sweep reads
+  longint      freed_rows;
+  longint      aborted_records;
+
   // sweep bubbles in a stream, cycles in which in_valid is high and in_ready low
   bit          bubble_watch;
   longint      bubble_last;
@@ -318,6 +322,9 @@ module rre_slice_tb;
       end
       if (cpl_ready) begin
         model.completion(cpl_data[10] ? 2 : 1, {2'b00, cpl_data[9:0]}, 16'h0, int'(cpl_data[12:11]), 32'h0, cpl_first);
+        if (cpl_data[10]) begin
+          aborted_records++;
+        end
         end_plan({2'b00, cpl_data[9:0]}, cpl_data[10] ? 2 : 1);
         taken_queue.push_back({2'b00, cpl_data[9:0]});
         taken_due.push_back(cycle + 2);
@@ -361,6 +368,7 @@ module rre_slice_tb;
         fail($sformatf("row %0d reported free while it was free", free_row));
       end
       free_rows[free_row] = 1;
+      freed_rows++;
     end
 
     if (alloc_ack === 1'b1) begin
@@ -1045,6 +1053,7 @@ module rre_slice_tb;
       send(stream, 127);
       drain("expiry", 100000);
       sweep_zero_latency();
+      sweep_zero_reads();
     endtask
 
     // Rows 0 to 119 active and SWEEP_WAIT 0, with descriptors to rows 100 to 119 in two of every
@@ -1102,6 +1111,83 @@ module rre_slice_tb;
         wait_ended(active[i], 40000);
       end
       drain("sweep wait 0 latency", 100000);
+    endtask
+
+    // At SWEEP_WAIT 0, one stale descriptor a cycle to rows 60, 61 and 62 in turn, while every other
+    // row is aborted at its first visit, freed at the next and given out again at once. Every read
+    // of the sweep then shows as an aborted record or a freed row, and in C every cycle in which
+    // in_ready holds a descriptor back must come with one.
+    task sweep_zero_reads();
+      plan_c stream[3];
+      longint start;
+      longint stalls;
+      longint reads;
+      longint cycles;
+      configure(2, 0, 1000, 0, 0);
+      foreach (free_rows[row]) begin
+        while (!free_rows[row]) begin
+          @(posedge clk);
+        end
+      end
+      row_pointer = 60;
+      foreach (stream[i]) begin
+        stream[i] = new_plan(42'h7_0000_0000 + (42'(i) << 20), 0, 16000, MODE_DIRECTED);
+      end
+      for (int i = 0; i < ROWS - 3; i++) begin
+        void'(new_plan(42'h8_0000_0000 + (42'(i) << 20), 0, 0, MODE_DIRECTED));
+      end
+      foreach (stream[i]) begin
+        wait_known(stream[i]);
+      end
+
+      // stale descriptors, since each carries the row's generation plus 4
+      for (int k = 0; k < 12000; k++) begin
+        logic [11:0] id;
+        id = stream[k % 3].id;
+        send_id({id[11:3], id[2:0] + 3'd4}, k % 128);
+      end
+      for (int k = 0; k < 1500; k++) begin
+        give_out_freed();
+      end
+
+      start = cycle;
+      stalls = in_stalls;
+      reads = freed_rows + aborted_records;
+      while (send_queue.size() > 200) begin
+        give_out_freed();
+      end
+      cycles = cycle - start;
+      stalls = in_stalls - stalls;
+      reads = freed_rows + aborted_records - reads;
+      $display("SWEEP_WAIT 0 reads: %0d cycles, %0d with a descriptor held at in_ready, %0d rows read (freed or aborted)",
+               cycles, stalls, reads);
+      if (stepping == "C" && stalls > reads + 2) begin
+        fail($sformatf("SWEEP_WAIT 0: in_ready held a descriptor back in %0d cycles while the sweep read %0d rows, the pipeline held still without a read",
+                       stalls, reads));
+      end
+      if (real'(stalls) > real'(cycles) / 4.0 + 2.0) begin
+        fail($sformatf("SWEEP_WAIT 0: descriptors waited at in_ready in %0d of %0d cycles, the sweep may take one slot in 4",
+                       stalls, cycles));
+      end
+
+      wait_sent();
+      foreach (stream[i]) begin
+        send(stream[i], 0);
+      end
+      drain("sweep wait 0 reads", 100000);
+    endtask
+
+    // a new request for a row that the slice reported free, timeout 0
+    task give_out_freed();
+      @(posedge clk);
+      if (alloc_queue.size() == 0 && !alloc_busy) begin
+        foreach (free_rows[row]) begin
+          if (free_rows[row]) begin
+            void'(new_plan(42'h9_0000_0000 + (42'(rbuf_count) << 12), 0, 0, MODE_DIRECTED));
+            break;
+          end
+        end
+      end
     endtask
 
     // time base wrap with the longest and shortest timeouts
@@ -1767,6 +1853,8 @@ module rre_slice_tb;
     in_fire = 0;
     in_paced = 0;
     in_stalls = 0;
+    freed_rows = 0;
+    aborted_records = 0;
     place_ready = 1'b0;
     place_taken = 1'b0;
     cpl_taken = 1'b0;

@@ -18,6 +18,8 @@ Both benches judge each of the three steppings. They judge A unless they are bui
 
 The last step of each `expiry` run holds the descriptor latency at `SWEEP_WAIT` 0 to the interface's bound of 9 cycles in every stepping. In C a read row stops S3 to S5 for one cycle, which a descriptor inside the slice pays once for each such read while it passes, and the top adds its 3 cycles of lane, crossbar and output registers to the slice's 4, so the slice bench holds the slice to 6. A and B take their sweep's slot without stopping the pipeline, so they pass the step (7 to 8 cycles at the top, 4 at the slice). No port shows whether a stop of S3 to S5 came with a read, so the step bounds the latency and the sweep's share of the slots alone: at most one cycle in 4 in which a descriptor waits at the slice's ready (`descN_ready` at the top, `in_ready` at the slice), with two cycles to spare for the ends of the window.
 
+The slice's `expiry` run ends with a step in which every read of the sweep can be seen. With `SWEEP_WAIT` 0, ticks of 2 cycles, `QUARANTINE` 0 and `MAX_REISSUE` 0, every row but three gets a request with timeout 0, so the sweep aborts it at its first visit and frees it at the next, and the bench gives each freed row out again at once. Each row that the sweep reads therefore shows at the ports as an aborted record or a freed row. Rows 60, 61 and 62 hold requests with long timeouts, and one descriptor a cycle goes to them in turn, each stale because it carries the row's generation plus 4. When the sweep comes to one of them, the row is in S3 or S4 or is the descriptor that S3 takes next, and in C the sweep must then leave it for the next pass without holding the pipeline (the interface's C section). Over about 14,000 cycles of the stream, the cycles in which `in_ready` holds a descriptor back may exceed the rows read by at most two, for the ends of the window, and may be at most one in 4. A and B have no such rule and lose slots there without a read (2,644 cycles against 2,584 rows read), so in A and B the step judges the share alone.
+
 ## Top (`rre_top_tb`)
 
 | run | what it covers | review finding |
@@ -50,7 +52,7 @@ The bench stands in for the top: it allocates rows from a rotating pointer, feed
 | `+test=stress +seed=2` | the same with back-pressure on the output register, `cpl_ready` and `range_ready` | DR2 |
 | `+test=duplicates +seed=3` | duplicate and out-of-range right behind the completing segment in three orders, row reused at once, delayed segment after reuse | DR1, DR4 |
 | `+test=sweep +seed=4` | final segment in each cycle around the sweep's last-expiry visit, a completion while ranges are held with the quarantine timed from `free_valid`, a reused row that expires fresh | DR3, SR3 |
-| `+test=expiry +seed=5` | five rows with 64 ranges each held at `range_ready` while one row is streamed back to back, then with back-pressure; then rows 0 to 119 active with `SWEEP_WAIT` 0 and ticks of 2 cycles, and 3,000 descriptors with random segments to rows 100 to 119 in two of every three cycles, each of which must have `place_valid` within 6 cycles of its acceptance, with at most one cycle in 4 in which `in_ready` holds one back | DR2, DR7 |
+| `+test=expiry +seed=5` | five rows with 64 ranges each held at `range_ready` while one row is streamed back to back, then with back-pressure; then rows 0 to 119 active with `SWEEP_WAIT` 0 and ticks of 2 cycles, and 3,000 descriptors with random segments to rows 100 to 119 in two of every three cycles, each of which must have `place_valid` within 6 cycles of its acceptance, with at most one cycle in 4 in which `in_ready` holds one back; last, one stale descriptor a cycle to rows 60, 61 and 62 in turn at `SWEEP_WAIT` 0 while every other row is aborted, freed and given out again, and in C every cycle in which `in_ready` holds one back must come with a row read | DR2, DR7 |
 | `+test=wrap +seed=6` | time base wrap with the longest and shortest timeouts | DR6 |
 | `+test=order +seed=7` | done and aborted records wait for `place_taken`; a done row stays out of the free list while `cpl_taken` is held back; completion back-pressure | SR1 |
 | `+test=reset +seed=8` | slice reset in mid-traffic; a descriptor waits from the rise and is not taken at the first edge, while the slice's own reset register is still low; an allocation in the first cycle after the reset and its request completed; then every other row at generation 0 must be stale | |
@@ -218,6 +220,32 @@ C and the grade reach the bound of 9 at the top and the slice's 6 exactly. Every
 
 Two runs outside the bench check fail on the RTL of 4835715. `sweep_wait_zero` fails in A and B, as before (Known miss). The top's `settings` run fails in B and C with the same message whether judged by these benches or by those of 5ea38fd: aborted record for 0.83.4 carries reissue count 1, MAX_REISSUE was at least 3 from cycle 32136. `MAX_REISSUE` had been 3 since cycle 28728, and 0.83.4 was issued in cycle 31439, so the slice aborted the request after its first expiry. A passes the run and so does the grade, while A's repaired RTL with `eco/range_clip.patch` alone fails it the same way, so the fault lies where B's range clip meets the repaired slice. Sign-off's coverage check on `rre_top_b` and `rre_top_c` stops on it (error run: run test=settings,seed=12,stepping=b of rre_top_tb does not pass). Seeds 13 to 15 of the run pass in A and B. With the benches of 5ea38fd the slice's `settings` run also failed on B's and C's repaired RTL (row of 0.46.1 was free again in cycle 5020, before its quarantine could end (cycle 8360)). That one was the bench's, which dated the take at the `cpl_taken` pulse rather than a cycle before it, as the plan gives the top's timing (Wanaka-RRE plan, Quarantine).
 
+### Stops without a read at `SWEEP_WAIT` 0
+
+Sign-off's mutants check on the grade's slice left survivor 101 in control, `entering_row == pointer` stuck at 0 in `u_sweep.front_next` (`rtl/1g/rre_slice_sweep.sv:179`). The mutant forgets the descriptor that S3 takes next. At `SWEEP_WAIT` 0 the sweep then stops S3 to S5 for a row that enters S3 in that cycle, finds the row in front and leaves it for the next pass, so the stream loses a slot and no row is read. The latency step of the slice's `expiry` run did not see this in the grade, because every descriptor still reached `place_valid` within 6 cycles and the lost slots stayed below one in 4. In C the same change already failed that step (a descriptor took 8 cycles to its placement record).
+
+We added the read step at the end of the slice's `expiry` run (above), which holds every cycle in which `in_ready` holds a descriptor back to a read seen at the ports. The mutant was made by hand in copies of the grade's and C's sweep outside the repository, and the slice bench was built as sign-off builds it (Verilator 5.046, `--timing`, `--x-initial unique`, `--x-assign unique`, the project's SRAM and clock gate models, `-O1`) and run with `+verilator+seed+1`. In C, a copy of the bench whose `expiry` run holds the read step alone shows that the step catches it by itself as well. The runs gave:
+
+| RTL | runs that fail, before | runs that fail, after | read step: cycles held, rows read, cycles |
+|---|---|---|---|
+| grade | none | none | 3,501, 3,501, 14,172 |
+| grade with survivor 101 | none of the 14 | `expiry`: in_ready held a descriptor back in 3557 cycles while the sweep read 3516 rows | 3,557, 3,516, 14,230 |
+| C | none | none | 3,501, 3,501, 14,171 |
+| C with the same change | `expiry`, latency 8 cycles | `expiry`, latency 8 cycles | alone: 3,553, 3,512, 14,214 |
+| A, B | none | none | 2,644, 2,584, 13,243 (share alone) |
+
+In C and the grade every held cycle comes with one read. The share is 0.247 there, against 0.200 in A and B, whose rows take 5 cycles. The 14 runs are the twelve with `clip` and `sweep_wait_zero`. The step adds about 16,000 cycles to the slice's `expiry` run (43,078 cycles in the grade), which still takes 0.2 s.
+
+Sign-off's bench, coverage and mutants checks (`signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`, on three cores) then gave the following, before on the benches of the parent commit and after on these. Mutant figures count the `[[extra_bench]]` runs, with the twelve alone in parentheses.
+
+| level | bench | lines, branches | mutants | control | survivors |
+|---|---|---|---|---|---|
+| `rre_slice_1g`, before | 12 of 12 | 100%, 100% | 96.7%, 29 of 30 (93.3%) | 90%, 18 of 20 (90%) | 14, 101, 105 |
+| `rre_slice_1g`, after | 12 of 12 | 100%, 100% | 96.7%, 29 of 30 (93.3%) | 95%, 19 of 20 (95%) | 14, 105 |
+| `rre_slice_c`, after | 12 of 12 | 100%, 100% | 96.7%, 29 of 30 (93.3%) | 95%, 19 of 20 (95%) | 14, 108 |
+
+Survivor 101 is caught by `expiry` at both levels, under the same number in C. The survivors left are known ones: 14 leaves a row's reissue count uncleared at reset, which allocation clears again, 105 inverts a bit of the sweep pointer's reset value, as A's 105 and 106, and C's 108 inverts `pending[index] <= '0'` in `u_retire.pending`, as A's 106. The bench check of A's and B's slice (`--only lock,design,bench`, B's RTL from `make rtl-b`) passed its twelve runs in each. C's slice was not run through sign-off on the old benches. The top bench was not changed, and gate-level runs were not run on these benches.
+
 ## Known miss
 
 `+test=sweep_wait_zero` fails in A and B at both levels, and this is the erratum of those steppings in the interface's C section. With `SWEEP_WAIT` 0 their sweep asks for its free cycle only after a cycle without a slot, so each row that needs a read takes 5 cycles while a stream leaves it no slot, one more than `SWEEP_WAIT` + 4: the bubbles come 5.007 (A) and 5.003 (B) cycles apart at the slice and 5.000 at the top, against a bound of 4.063. The run stays in as it is, and its failure message names the erratum. At 1 and above a row takes `SWEEP_WAIT` + 4 cycles in every stepping, within the bound. C stops the pipeline for the bubble cycle, so the sweep reads in it, and passes at both levels.
@@ -226,7 +254,7 @@ The top's `settings` run fails in B and C on the RTL of 4835715 (above). It stay
 
 ## The 1 GHz grade
 
-The grade adds no run and no plusarg to the benches, and its configurations run the same runs with `+stepping=c` at `+period_ns=1.0` (signoff/rre_slice_1g.toml, signoff/rre_top_1g.toml, designs/rre_*_1g.json). The quarantine and `SWEEP_WAIT` 0 latency steps, added after the freeze, run in the grade as in C.
+The grade adds no run and no plusarg to the benches, and its configurations run the same runs with `+stepping=c` at `+period_ns=1.0` (signoff/rre_slice_1g.toml, signoff/rre_top_1g.toml, designs/rre_*_1g.json). The quarantine and `SWEEP_WAIT` 0 latency and read steps, added after the freeze, run in the grade as in C.
 
 | run | RTL | slice | top |
 |---|---|---|---|
