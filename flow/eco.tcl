@@ -377,9 +377,10 @@ puts "eco: [llength $swaps] cells swapped"
 # Clock leaves that spread far. Routed and extracted, A's rebuilt slice had
 # a leaf over 48 um of the die, from row flops down to two spare flops at
 # its south edge, whose clock pins saw a 97 ps edge at TT against the 60 ps
-# limit. A leaf whose sinks span more than ECO_LEAF_SPAN um (width plus
-# height) is cut in two along its longer side, and the half farther from its
-# buffer gets a buffer of its own at its centre, on the same parent net.
+# limit, and a gated leaf of 36 um gave 73.6 ps. A leaf whose sinks span
+# more than ECO_LEAF_SPAN um (width plus height) is cut in two along its
+# longer side, and the half farther from its buffer gets a buffer of its
+# own at its centre, on the same parent net.
 proc wide_clock_leaves {limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

@@ -79,8 +79,8 @@ rre_slice.12_eco = $(rre_slice.11_route)
 # draws the touched nets again.
 rre_slice.12_eco += ECO_REPAIR=1 ECO_VT_SWAP=1 ECO_VT_MARGIN=5
 rre_slice.12_eco += ECO_HOLD_CELLS="$(foreach vt,L R,HB1xp67_ASAP7_75t_$(vt) HB2xp67_ASAP7_75t_$(vt))"
-# clock leaves over 38 um of the die are cut in two (flow/eco.tcl)
-rre_slice.12_eco += ECO_LEAF_SPAN=38
+# clock leaves over 33 um of the die are cut in two (flow/eco.tcl)
+rre_slice.12_eco += ECO_LEAF_SPAN=33
 
 # fill and extraction
 rre_slice.12_final = $(rre_slice_CORNERS) CLOCK_TREE_BUILT=1
