@@ -218,7 +218,7 @@ The new steps on the RTL of 4835715 (latencies in cycles, with the count of desc
 
 C and the grade reach the bound of 9 at the top and the slice's 6 exactly. Every lane kept `descN_ready` high throughout the top's step, since the lane and crossbar registers absorb the cycles that the sweep takes, so at the top the slot share is bounded only loosely. Sign-off's coverage check with the `[[extra_bench]]` runs gave 100% of lines and branches on `rre_slice`, `rre_slice_b`, `rre_slice_c`, `rre_slice_1g`, `rre_top` and `rre_top_1g`. Mutants and gate-level runs were not run on these benches.
 
-Two runs outside the bench check fail on the RTL of 4835715. `sweep_wait_zero` fails in A and B, as before (Known miss). The top's `settings` run fails in B and C with the same message whether judged by these benches or by those of 5ea38fd: aborted record for 0.83.4 carries reissue count 1, MAX_REISSUE was at least 3 from cycle 32136. `MAX_REISSUE` had been 3 since cycle 28728, and 0.83.4 was issued in cycle 31439, so the slice aborted the request after its first expiry. A passes the run and so does the grade, while A's repaired RTL with `eco/range_clip.patch` alone fails it the same way, so the fault lies where B's range clip meets the repaired slice. Sign-off's coverage check on `rre_top_b` and `rre_top_c` stops on it (error run: run test=settings,seed=12,stepping=b of rre_top_tb does not pass). Seeds 13 to 15 of the run pass in A and B. With the benches of 5ea38fd the slice's `settings` run also failed on B's and C's repaired RTL (row of 0.46.1 was free again in cycle 5020, before its quarantine could end (cycle 8360)). That one was the bench's, which dated the take at the `cpl_taken` pulse rather than a cycle before it, as the plan gives the top's timing (Wanaka-RRE plan, Quarantine).
+Outside the bench check, `sweep_wait_zero` fails in A and B, as before (Known miss). The top's `settings` run first failed in B and C with "aborted record for 0.83.4 carries reissue count 1, MAX_REISSUE was at least 3 from cycle 32136", with these benches and with those of 5ea38fd. The slice was right: the run's last write of `MAX_REISSUE` (1) reached the slices while its AHB transfer still waited for its response, and the abort that it allowed was seen at the `cpl` pins before the bench entered the value, which it did only once the transfer had ended. The repair's timing brought that abort into the window. The top bench now enters a written `QUARANTINE`, `REARM`, `MAX_REISSUE` or `SWEEP_WAIT` when the transfer starts, as possibly in force from then, and as surely in force two cycles after it ends, and the run passes in every stepping. With the benches of 5ea38fd the slice's `settings` run also failed on B's and C's repaired RTL (row of 0.46.1 was free again in cycle 5020, before its quarantine could end (cycle 8360)). That one was the bench's too, which dated the take at the `cpl_taken` pulse rather than a cycle before it, as the plan gives the top's timing (Wanaka-RRE plan, Quarantine).
 
 ### Stops without a read at `SWEEP_WAIT` 0
 
