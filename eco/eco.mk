@@ -26,8 +26,10 @@ ECO_ROUNDS ?= 20
 # bias per bus. The sweep's request comes from the row table late in the
 # cycle, so the patch takes it at its last gates. Its new nets take a
 # prefix of their own, since B's took eco_n and the numbers of each
-# stepping's synthesis can meet.
-ECO_CONES_SETTINGS_c := ECO_BUS_CHUNKS=32 ECO_LATE_DEPTH=8 ECO_NET_PREFIX=eco_c_
+# stepping's synthesis can meet. The sweep's bubble, pointer and phase
+# change only where the pointer's row also equals a descriptor's, which 32
+# biased chunks missed (only the stall register was found), so C takes 256.
+ECO_CONES_SETTINGS_c := ECO_BUS_CHUNKS=256 ECO_LATE_DEPTH=8 ECO_NET_PREFIX=eco_c_
 
 # B left C few NAND2, NOR2 and inverter spares near the sweep, so C's gates
 # may take a nearby AOI22, OAI22 or XNOR2 with inputs joined or tied low.
