@@ -92,22 +92,34 @@ C stepping: at SWEEP_WAIT 0 stop the pipeline in the sweep's bubble cycle, so th
    input  logic [63:0]                 bitmap_lo_data,
    input  logic [63:0]                 bitmap_hi_data,
    input  logic [CONTEXT_BITS-1:0]     context_data,
-@@ -106,6 +109,8 @@
+@@ -106,6 +109,9 @@
    logic                      waiting;
    logic [8:0]                wait_next;
    logic                      bubble_set;
 +  logic                      zero_wait;
 +  logic                      front_next;
++  logic                      slot;
    logic                      last_row;
    logic                      move_on;
    logic                      unchanged;
-@@ -153,9 +158,20 @@
+@@ -146,16 +152,29 @@
+   assign last_row = pointer == ROW_BITS'(ROWS - 1);
+ 
+   // read slot, skipping a row that S3 or S4 holds
++  // With no wait such a row counts as having its slot, so the sweep leaves
++  // it at once and asks for no free cycle for it.
++  assign slot = read_slot || (zero_wait && in_front);
+   assign wants_slot = (phase == PHASE_SCAN) && row_read;
+-  assign sweep_read = wants_slot && read_slot && !in_front;
++  assign sweep_read = wants_slot && slot && !in_front;
+ 
+   // Wait for a slot, then ask S3 to leave one free. The bubble cycle itself
    // is not counted, so a wait of 0 gives a slot every other cycle.
-   assign waiting = wants_slot && !read_slot && !bubble_q;
+-  assign waiting = wants_slot && !read_slot && !bubble_q;
++  assign waiting = wants_slot && !slot && !bubble_q;
    assign wait_next = {1'b0, wait_count} + 9'd1;
 -  assign bubble_set = waiting && (wait_next >= {1'b0, cfg_sweep_wait});
-+  assign bubble_set = waiting && (wait_next >= {1'b0, cfg_sweep_wait})
-+                      && !(zero_wait && (in_front || front_next));
++  assign bubble_set = waiting && (wait_next >= {1'b0, cfg_sweep_wait}) && !(zero_wait && front_next);
    assign bubble = bubble_q;
  
 +  // With no wait the pipeline also stops for the bubble cycle, so that S3
@@ -115,7 +127,7 @@ C stepping: at SWEEP_WAIT 0 stop the pipeline in the sweep's bubble cycle, so th
 +  // 0 too. The stall register takes this a cycle ahead, with the bubble.
 +  // The stop is asked for only when the row will be read in that cycle: not
 +  // in S3 now, which moves to S4, nor in the descriptor that S3 takes at this
-+  // edge. A row in front is left for the next pass at once, without a slot.
++  // edge.
 +  assign zero_wait = cfg_sweep_wait == 8'd0;
 +  assign front_next = (s3_valid && (s3_row == pointer)) || (entering_valid && (entering_row == pointer));
 +  assign freeze = bubble_set && zero_wait;
@@ -123,12 +135,12 @@ C stepping: at SWEEP_WAIT 0 stop the pipeline in the sweep's bubble cycle, so th
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        wait_count <= '0;
-@@ -219,7 +235,7 @@
+@@ -219,7 +238,7 @@
    always_comb begin
      move_on = 1'b0;
      case (phase)
 -      PHASE_SCAN: move_on = row_passed || (row_read && read_slot && in_front);
-+      PHASE_SCAN: move_on = row_passed || (row_read && in_front && (read_slot || zero_wait));
++      PHASE_SCAN: move_on = row_passed || (row_read && slot && in_front);
        PHASE_DECIDE: move_on = !sweep_expire;
        PHASE_WRITE: move_on = (rearm_write && sweep_port_free) || !still_live;
        default: move_on = 1'b0;

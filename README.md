@@ -4,15 +4,27 @@ Wanaka-RRE is the read-response reorder engine of a 1.6 Tb/s NIC. RDMA read resp
 
 ![Placed top level: the west strip of top logic beside its pins, and the four slices in two rows](runs/rre_top_place.png)
 
-A 1 GHz speed grade of the same function, pins and pin order (`rre_slice_1g` and `rre_top_1g`, C's function with `clk` at 1.0 ns) is built from its own RTL and constraints beside the released steppings. Its RTL is frozen and both its levels are **signed off**, though flat timing across them is not yet met and it has no release (below).
+A 1 GHz speed grade of the same function, pins and pin order (`rre_slice_1g` and `rre_top_1g`, C's function with `clk` at 1.0 ns) is built from its own RTL and constraints beside the released steppings. Its RTL is frozen apart from the repair below, both its levels are **signed off** after the repair, flat timing across them is not met, and it has no release.
 
 The specification is in doc/: [the plan](doc/plan.rst) (architecture, pipeline, floorplan and clocking), [the interface](doc/interface.rst) (ports, registers, resets and every case where requests meet), [the design review](doc/design_review.rst) and [the protocol models](doc/models.rst).
 
 ## Status
 
-All three steppings are **signed off** at both levels, and release 1.2 is the one to hand off. Its GDS builds as a mask of drawing layers alone: every pin of every level lies on its metal's drawing datatype as well as on the pin datatype, every join between the top's wires and a slice's lies on drawing metal, and each cell is in the top's GDS once (runs/mask_gds.rst, design review LT24 and LT26). Only the stream step changed from release 1.1, so every level's routed database, netlist, DEF and SPEF is release 1.1's.
+**Repair of the quarantine start and of C's stop at `SWEEP_WAIT` 0.** Two faults were found at the ports after release 1.2. In every stepping and in the grade a write of `QUARANTINE` after a done or aborted record was taken moved the end of the quarantine that the take had started, and in C and the grade the sweep stopped S3 to S5 at `SWEEP_WAIT` 0 for a row that it then skipped, so a descriptor could take 15 cycles against the bound of 9. The slice now writes the quarantine end when the record is taken, from the time base and `QUARANTINE` of that cycle, and in C and the grade the sweep stops the pipeline only for a cycle in which it reads (commit bc09fbc, runs/repair.rst). Both benches test each fault, and each test fails on release 1.2's RTL and passes on the repaired RTL at all eight levels (tb/runs.md). The change is to the slice's RTL, so every level was built again from an empty build folder: A from synthesis, B's and C's metal-only ECOs on A's new finals, and the grade from synthesis (build rebuild-17f4201).
 
-**Release 1.2.** A clean checkout of 4605d34 beside the locked limits, with an empty build folder and the pinned thread counts, ran `make -j2 release` in one go: `make signoff`, `make signoff-b` and `make signoff-c` with `--release`, so `signoff run --release` on all six levels, every own check, flat timing of A, B and C and the layer compares of A against B and B against C, then the DRC of the windows that sign-off's draws left, the pin count and its bad input, the layer compares against release 1.1, the digests of the finals against release 1.1's, and the hand-off views of all three steppings (run release-4605d34). It took 3 h 43 min and passed throughout: **SIGNOFF PASS** with `--release` for `rre_slice`, `rre_top`, `rre_slice_b`, `rre_top_b`, `rre_slice_c` and `rre_top_c`, B's and C's `[frozen]` tables holding against the new finals, every own check, and every figure in the table below. Each level's final database, netlist, DEF and SPEF came out byte for byte as in the build of release 1.1's flow (build11-aa13a09). No pin of any level and no join between the top and a slice rests on the pin datatype alone, where release 1.1's top had 1,618 such joins, and the compare against release 1.1 shows pin shapes added on M4 and M5 drawing and nothing else.
+| level | sign-off of the repaired design | run |
+|---|---|---|
+| `rre_slice` | **SIGNOFF PASS**; setup +20.1 ps SS, hold +4.3 ps FF, clock slew 44.2 ps, IR 0.65%, 24.2 mW, 21,024 cells, 57.1% | repair-0006176 |
+| `rre_top` | REPAIR_A_TOP | repair-0006176 |
+| `rre_slice_b` | **SIGNOFF FAIL** on electrical alone: the B ECO's rewiring loads `u_range/_0947_` (a NOR2x1) with two spares 33 and 55 um away, and five spare pins see up to 363 ps of slew at SS against 320 | repair-0006176 |
+| `rre_top_b` | REPAIR_B_TOP | repair-17f4201 |
+| `rre_slice_c`, `rre_top_c` | REPAIR_C | repair-17f4201 |
+| `rre_slice_1g` | **SIGNOFF PASS**; setup +2.9 ps SS, hold +7.8 ps FF | repair-1g-b565404 |
+| `rre_top_1g` | **SIGNOFF PASS**; setup +16.9 ps SS, hold +13.0 ps FF | repair-1g-0006176 |
+
+Release 1.2, below, is the last release. It was made before the repair and carries both faults, and the tables further down give its figures. No release of the repaired design has been made.
+
+**Release 1.2** (before the repair). Its GDS builds as a mask of drawing layers alone: every pin of every level lies on its metal's drawing datatype as well as on the pin datatype, every join between the top's wires and a slice's lies on drawing metal, and each cell is in the top's GDS once (runs/mask_gds.rst, design review LT24 and LT26). Only the stream step changed from release 1.1, so every level's routed database, netlist, DEF and SPEF is release 1.1's. A clean checkout of 4605d34 beside the locked limits, with an empty build folder and the pinned thread counts, ran `make -j2 release` in one go: `make signoff`, `make signoff-b` and `make signoff-c` with `--release`, so `signoff run --release` on all six levels, every own check, flat timing of A, B and C and the layer compares of A against B and B against C, then the DRC of the windows that sign-off's draws left, the pin count and its bad input, the layer compares against release 1.1, the digests of the finals against release 1.1's, and the hand-off views of all three steppings (run release-4605d34). It took 3 h 43 min and passed throughout: **SIGNOFF PASS** with `--release` for `rre_slice`, `rre_top`, `rre_slice_b`, `rre_top_b`, `rre_slice_c` and `rre_top_c`, B's and C's `[frozen]` tables holding against the new finals, every own check, and every figure in the table below. Each level's final database, netlist, DEF and SPEF came out byte for byte as in the build of release 1.1's flow (build11-aa13a09). No pin of any level and no join between the top and a slice rests on the pin datatype alone, where release 1.1's top had 1,618 such joins, and the compare against release 1.1 shows pin shapes added on M4 and M5 drawing and nothing else.
 
 | release | flow, RTL, constraints and configuration of | run | recorded in |
 |---|---|---|---|
@@ -26,31 +38,33 @@ Sign-off's DRC checks a draw of each level's windows (36 of the slice's 80, 94 o
 
 A run is named by its kind and the commit whose files it was made from, and runs/runs.rst lists every run.
 
-**1 GHz grade.** Its RTL is frozen at commit **27b4cfa**, and nothing in it changed after the freeze. The slice's die is 100.440 by 76.410 um and the top's 263.196 by 175.230 um (doc/plan.rst, Speed grade at 1 GHz). The closure (runs/grade_closure.rst) rebuilt the slice's gated clock trees from sink clusters, gave the grade its own ECO stage whose swap rounds are judged by their own change to hold, whose repair loads the routed guides (the cause of `RSZ-0074`) and whose last step checks the routed die as a whole, dropped the flow's false timing of `scan_en` across the two clocks, put the top's M6 and M7 straps every 2.16 um, and turned on hold repair with delay cells at the top. For flat timing the slice's scan pins now carry the top's 500 ps scan budget and each chain's route across the top, and the top's ECO balances the slices' clocks against its own registers on extracted parasitics and repairs hold to 17 ps. `rre_slice_1g` is **SIGNOFF PASS** in both modes at every corner, with its row in runs/signoff.csv (run close2-1g-5191a71). `rre_top_1g` is **SIGNOFF PASS** as well, with its row (run close3-1g-58b1018). Flat timing across the grade's levels meets hold at SS and FF and setup at FF, and misses setup at SS by 12.1 ps from `scan_in[7]` into a far slice's chain head: the slice's Liberty view takes each input at an ideal edge, while the top drives that pin at a 148 ps edge (own check, run flat-1g-58b1018). The grade's hand-off views are built from both sign-off runs and read back in every mode at every corner, and `check-pins` passes both levels (run views-1g-58b1018); release 2.0 has not been run. The released A, B and C are untouched by the grade: a build of this repository's last commit from an empty folder gives every released level's final database, netlist, DEF and SPEF as in runs/release_1.1.sha256 and every level's GDS as release 1.2's (runs/release_1.2_gds.sha256, run build20-8888996, before the closure; the closure changed no file of a released stage). CI, with the grade's checks, passes in a clean clone with an empty HOME in 15 minutes 9 seconds (ci-fa10a6f, with the grade top's own window DRC beside it).
+**1 GHz grade.** Its RTL was frozen at commit **27b4cfa** and changed after that only by the repair above. The slice's die is 100.440 by 76.410 um and the top's 263.196 by 175.230 um (doc/plan.rst, Speed grade at 1 GHz). The closure (runs/grade_closure.rst) rebuilt the slice's gated clock trees from sink clusters, gave the grade its own ECO stage whose swap rounds are judged by their own change to hold, whose repair loads the routed guides (the cause of `RSZ-0074`) and whose last step checks the routed die as a whole, dropped the flow's false timing of `scan_en` across the two clocks, put the top's M6 and M7 straps every 2.16 um, and turned on hold repair with delay cells at the top. For flat timing the slice's scan pins carry the top's 500 ps scan budget and each chain's route across the top, and the top's ECO balances the slices' clocks against its own registers on extracted parasitics and repairs hold to 17 ps. Rebuilt after the repair, the slice's ECO also takes the clock buffers above its latest port register one Vt faster, because `u_merge/hold_row[14]_reg`, a chain head behind the merge's hold gate, came 52.2 ps after the port registers' mean against 50 (runs/repair.rst). `rre_slice_1g` is **SIGNOFF PASS** in both modes at every corner (run repair-1g-b565404), and so is `rre_top_1g` (run repair-1g-0006176), each with its row in runs/signoff.csv. Flat timing across the grade's levels meets hold at SS and FF and setup at FF, and misses setup at SS by 41.5 ps from `scan_in[7]` into slice 1's chain head `u_merge/hold_row[14]_reg` (13.6 ps into slice 3's). That is the path that missed by 12.1 ps before the repair: the slice's Liberty view takes each input at an ideal edge while the top drives the pin at a slow one, and the port-skew swaps now clock that head about 18 ps earlier (own check, run flat-1g-17f4201). The grade's hand-off views, window DRC, spare maps and GDS checks were made on the builds before the repair (views-1g-58b1018, cover-1g-58b1018) and have not been made again, and release 2.0 has not been run.
 
 | target | limit | 1 GHz slice | 1 GHz top | run |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, both modes, every corner | PASS, both modes, every corner | close2-1g-5191a71, close3-1g-58b1018 |
-| clock `clk`, setup | 1.0 ns at SS, 5% OCV, 35 ps uncertainty | +0.9 ps SS, +47.3 ps TT, +72.2 ps FF | +2.2 ps SS, +97.7 ps TT, +141.5 ps FF | close2-1g-5191a71, close3-1g-58b1018 |
-| hold, every corner | 8 ps uncertainty | +9.5 ps FF, +17.9 ps TT, +27.4 ps SS | +7.6 ps FF, +19.1 ps TT, +34.8 ps SS | close2-1g-5191a71, close3-1g-58b1018 |
-| flat timing across the levels | setup and hold met | - | hold +3.3 ps FF, +30.8 ps SS; setup +146.7 ps FF, -12.1 ps SS (`scan_in[7]` into a far slice's chain head); not met | flat-1g-58b1018 |
-| descriptor rate | 4.0 G/s (1.0 per slice) | 1.0 G/s | 4.0 G/s | close2-1g-5191a71, close3-1g-58b1018 |
-| latency, descriptor to placement | at most 9 cycles | 4 cycles inside the slice | 7 cycles | close3-1g-58b1018 |
-| cells | slice 44,000 planned, top 28,000 | 19,466 synthesized, 22,144 placed | 20,095 synthesized, 29,592 placed | close2-1g-5191a71, close3-1g-58b1018 |
-| die | slice at most 7,700 um2, top at most 46,200 um2 | 100.440 x 76.410 um, 7,674.6 um2 | 263.196 x 175.230 um, 46,119.8 um2 | close2-1g-5191a71, close3-1g-58b1018 |
-| slice utilization | 52% | 52.0% of the frozen core with its spares, 52.5% placed, 55.8% routed | - | close2-1g-5191a71 |
-| SLVT share | at most 35% | 7.7% | 3.6%, 6.7% over the die (checks/slvt_share.py on sign-off's netlists) | close2-1g-5191a71, close3-1g-58b1018 |
-| static IR drop (estimate, typical-only SRAM model) | 1.0% slice, 2.0% top, each SRAM analysed at about 8.6 mW (3.125 mW added to its model's own at 1 GHz) | 0.62% VSS, 0.57% VDD | 1.92% VDD, 1.84% VSS | close2-1g-5191a71, close3-1g-58b1018 |
-| power at SS (estimate) | - | 30.5 mW | 155.6 mW with the four slices | close2-1g-5191a71, close3-1g-58b1018 |
-| clock tree | slew at most 60 ps at TT | 32.4 ps; 249 ps insertion, 69 ps skew at SS | 24.4 ps; 431 ps insertion, 109 ps skew | close2-1g-5191a71, close3-1g-58b1018 |
-| coverage | 90% of lines and branches | 100% | 100% | close2-1g-5191a71, close3-1g-58b1018 |
-| mutants | 26 of 30, and 14 of 20 in control | 96.7%, control 90% | 93.3%, control 100% | close2-1g-5191a71, close3-1g-58b1018 (survivors in tb/runs.md) |
-| routing, DRC, LVS | clean | 0 markers; DRC and LVS pass | 0 markers; DRC and LVS pass | close2-1g-5191a71, close3-1g-58b1018 |
-| spares | 2%, each type within 15 um | 50 clusters, 2.0%, worst 10.8 um (make GRADE=1g check-spares-slice) | 96 clusters, worst 11.3 um (make GRADE=1g check-spares-top) | close2-1g-5191a71, close3-1g-58b1018 |
-| DRC of the windows that sign-off's draws left (own check standing in for an open sign-off item) | every window checked on the drawing datatypes, no rule beyond a stock block's; latch-up over the whole die | the 52 of 88 windows that the run's draw left, no marker outside the stock rules; latch-up met | the 388 of 486, the same | cover-1g-58b1018 |
-| GDS as a mask of drawing layers reads it | every pin and every join between levels on drawing metal, each cell once, no shape twice | every pin on drawing metal, no shape twice | every pin and every join to a slice on drawing metal, 180 cells, no shape twice | views-1g-58b1018 |
+| sign-off | SIGNOFF PASS | PASS, both modes, every corner | PASS, both modes, every corner | repair-1g-b565404, repair-1g-0006176 |
+| clock `clk`, setup | 1.0 ns at SS, 5% OCV, 35 ps uncertainty | +2.9 ps SS, +50.5 ps TT, +75.7 ps FF | +16.9 ps SS, +104.4 ps TT, +144.3 ps FF | repair-1g-b565404, repair-1g-0006176 |
+| hold, every corner | 8 ps uncertainty | +7.8 ps FF, +15.0 ps TT, +22.4 ps SS | +13.0 ps FF, +22.0 ps TT, +35.1 ps SS | repair-1g-b565404, repair-1g-0006176 |
+| flat timing across the levels | setup and hold met | - | hold +9.8 ps FF, +30.1 ps SS; setup +144.4 ps FF, -41.5 ps SS (`scan_in[7]` into slice 1's chain head); not met | flat-1g-17f4201 |
+| descriptor rate | 4.0 G/s (1.0 per slice) | 1.0 G/s | 4.0 G/s | repair-1g-b565404, repair-1g-0006176 |
+| latency, descriptor to placement | at most 9 cycles | 4 cycles inside the slice | 7 cycles, 9 at `SWEEP_WAIT` 0 with the sweep beside a stream | repair-1g-0006176 |
+| cells | slice 44,000 planned, top 28,000 | 20,083 synthesized, 23,146 placed | 20,095 synthesized, 29,581 placed | repair-1g-b565404, repair-1g-0006176 |
+| die | slice at most 7,700 um2, top at most 46,200 um2 | 100.440 x 76.410 um, 7,674.6 um2 | 263.196 x 175.230 um, 46,119.8 um2 | repair-1g-b565404, repair-1g-0006176 |
+| slice utilization | 52% | 52.0% of the frozen core with its spares, 56.9% routed | - | repair-1g-b565404 |
+| SLVT share | at most 35% | 7.9% | 4.0%, 6.9% over the die (checks/slvt_share.py on sign-off's netlists) | repair-1g-b565404, repair-1g-0006176 |
+| static IR drop (estimate, typical-only SRAM model) | 1.0% slice, 2.0% top, each SRAM analysed at about 8.6 mW (3.125 mW added to its model's own at 1 GHz) | 0.62% VSS, 0.57% VDD | 1.92% VDD, 1.84% VSS | repair-1g-b565404, repair-1g-0006176 |
+| power at SS (estimate) | - | 30.6 mW | 156.1 mW with the four slices | repair-1g-b565404, repair-1g-0006176 |
+| clock tree | slew at most 60 ps at TT | 28.9 ps; 248 ps insertion, 77 ps skew at SS | 39.7 ps; 413 ps insertion, 98 ps skew | repair-1g-b565404, repair-1g-0006176 |
+| coverage | 90% of lines and branches | 100% | 100% | repair-1g-b565404, repair-1g-0006176 |
+| mutants | 26 of 30, and 14 of 20 in control | 96.7%, control 95% | 90.0%, control 100% | repair-1g-b565404, repair-1g-0006176 (survivors in tb/runs.md) |
+| routing, DRC, LVS | clean | 0 markers; DRC and LVS pass | 0 markers; DRC and LVS pass | repair-1g-b565404, repair-1g-0006176 |
+| spares | 2%, each type within 15 um | 50 clusters, 2.0%, worst 10.8 um (make GRADE=1g check-spares-slice), before the repair | 96 clusters, worst 11.3 um (make GRADE=1g check-spares-top), before the repair | close2-1g-5191a71, close3-1g-58b1018 |
+| DRC of the windows that sign-off's draws left (own check standing in for an open sign-off item) | every window checked on the drawing datatypes, no rule beyond a stock block's; latch-up over the whole die | before the repair: the 52 of 88 windows that the run's draw left, no marker outside the stock rules; latch-up met | before the repair: the 388 of 486, the same | cover-1g-58b1018 |
+| GDS as a mask of drawing layers reads it | every pin and every join between levels on drawing metal, each cell once, no shape twice | before the repair: every pin on drawing metal, no shape twice | before the repair: every pin and every join to a slice on drawing metal, 180 cells, no shape twice | views-1g-58b1018 |
 
 **RTL freeze** of A is declared at commit 1a942de. One RTL change came after it, at 2ee73de: each slice registers the four settings where they enter it, because flat timing in run own-09ed742 failed by 90.4 ps on the one-cycle path from the top's registers into slice 1's context SRAM. The outline of the slice stayed as frozen.
+
+Release 1.2's figures, before the repair:
 
 | target | limit | A slice | A top | B slice | B top | C slice | C top | run |
 |---|---|---|---|---|---|---|---|---|
