@@ -44,14 +44,46 @@ Every level was built again from an empty build folder in a clean clone of bc09f
 * A's slice ECO stopped with ``DRT-1231`` on ``u_place/entry[100]_reg/SE``. The handler that the grade's ECO already had (the named pin's net loses its wires, pin access is found again and the router runs once more) is now in A's ECO too, and cleared it.
 * A's slice failed sign-off's clock slew: 97.5 ps at TT on ``spare_10_0_sdfh/CLK``, 24 of 2,998 clock pins over 60 ps. The leaf ``clknet_leaf_100_clk_regs`` spanned 48 um, from row flops down to two spare flops at the south edge. The ECO now cuts a leaf whose sinks span more than 38 um in two and gives the far half a buffer of its own on the same parent net (two leaves, 48.4 and 39.5 um).
 * C's ECO stopped in the spare step on a net name (``eco_n44``) that B's ECO had made. C's new nets now take the prefix ``eco_c_``.
+* C's first patch needed 177 spare gates once the cone search, given 256 biased chunks in place of 32, found all 20 changed register inputs (with 32 it found only the stall register, so the ECO would have left the sweep's bubble, pointer and phase as B's). B had left too few NAND2 spares (``spares: no free nand2 spare is left for part of u_sweep/_1552_``). The patch now lets a row in front count as having its slot at ``SWEEP_WAIT`` 0, so B's own skip leaves it at once and the pointer and phase logic stays B's. The behaviour at the ports is the same, and the benches pass on it.
+* B's slice failed sign-off's electrical check. The ECO loads ``u_range/_0947_``, which an A NOR2x1 drives from 30 um away, with two more spare pins 33 and 55 um further on, and five spare pins see up to 363 ps of slew at SS against 320 (``spare_10_2_nand2/B``). Metal alone cannot mend this: it needs the ECO's spare choice to weigh the driver's strength, or a spare buffer on the net. It is open.
+* B's top failed power, IR and levels in its first run, because it started while B's slice run had emptied that run's folder, so the slice's report was missing; every other check passed. It runs again.
 * The grade's slice failed sign-off's port skew: ``u_merge/hold_row[14]_reg`` 52.2 ps after the port registers' mean at SS against 50. Its ECO now takes the nearest clock buffer above the latest port register one Vt faster while that register is more than 40 ps after the mean (the hold gate's leaf, branch and root buffers to SLVT, 57.3 to 39.4 ps in the ECO's own measure).
 
 Results
 -------
 
-RESULTS
+The ``signoff`` command on each level of the rebuilt build, beside the locked limits, with each run's figures in runs/signoff.csv:
+
+================ ================== ======================================================== ==========================
+level            run                verdict and figures                                      before the repair
+================ ================== ======================================================== ==========================
+``rre_slice``    repair-0006176     SIGNOFF PASS. Setup +20.1 ps SS, hold +4.3 ps FF, clock  PASS: +17.3 ps, +8.4 ps,
+                                    slew 44.2 ps at TT, IR 0.65%, 24.2 mW, 21,024 cells,     56.7 ps, 0.62%
+                                    mutants 96.7% and control 100%
+``rre_top``      repair-0006176     SIGNOFF PASS. Setup +11.8 ps SS, hold +2.1 ps FF, clock  PASS: +57.1 ps, +3.7 ps,
+                                    slew 59.1 ps, IR 1.86% VDD and 1.74% VSS, 123.9 mW,      25.5 ps, 1.86%
+                                    mutants 96.7% and control 100%
+``rre_slice_b``  repair-0006176     SIGNOFF FAIL on electrical alone (spare pin slew 363 ps  PASS
+                                    against 320 at SS). Setup +19.1 ps SS, hold +3.0 ps FF
+``rre_top_b``    repair-dfb35bd     no passing run yet (see Layout)                          PASS
+``rre_slice_c``  repair-dfb35bd     not signed off: the ECO of the patch's second form had   PASS
+                                    not finished when this was written
+``rre_top_c``    repair-dfb35bd     not signed off, as its slice                             PASS
+``rre_slice_1g`` repair-1g-b565404  SIGNOFF PASS. Setup +2.9 ps SS, hold +7.8 ps FF, clock   PASS (close2-1g-5191a71):
+                                    slew 28.9 ps, IR 0.62%, 30.6 mW, mutants 96.7% and       +0.9 ps, +9.5 ps
+                                    control 95%
+``rre_top_1g``   repair-1g-0006176  SIGNOFF PASS. Setup +16.9 ps SS, hold +13.0 ps FF, clock PASS (close3-1g-58b1018):
+                                    slew 39.7 ps, IR 1.92%, 156.1 mW, mutants 90.0% and      +2.2 ps, +7.6 ps
+                                    control 100%
+================ ================== ======================================================== ==========================
+
+Flat timing of the grade (run flat-1g-17f4201) meets hold at SS and FF (+30.1 and +9.8 ps) and setup at FF (+144.4 ps), and misses setup at SS by 41.5 ps, from ``scan_in[7]`` into slice 1's chain head ``u_merge/hold_row[14]_reg`` (13.6 ps into slice 3's). Before the repair that path missed by 12.1 ps. The port-skew swaps now clock that head about 18 ps earlier, on top of the ideal input edge that the slice's Liberty view takes (runs/grade_closure.rst, Flat timing).
+
+Flat timing of A (own check on the sign-off runs' netlists and parasitics) no longer meets: setup -21.4 ps at SS from ``scan_in[15]`` into slice 3's chain head ``spare_10_0_sdfh`` (-5.8 ps into slice 1's), and hold -22.9 ps at FF from slice 3's placement FIFO (``u_place/entry[304]_reg``) into the top's ``u_place_out3/spare_data[48]_reg``. Release 1.2 met both (+17.3 ps and +1.0 ps, the latter after the top ECO's faster-Vt swaps). The chain head is one of the spare flops whose clock leaf the slice's ECO cut, so it is clocked earlier than before. The hold miss was not taken to its cause in this run.
+
+At the grade's top one new mutant survives: survivor 12, ``accept`` stuck at 0 in ``u_slice3.u_ingress.entering_valid``. It is the change that the slice bench's read step catches at the slice (survivor 101 there). At the top the lane and crossbar registers absorb the cycles that the sweep takes, so no test at the top's ports separates it yet (tb/runs.md).
 
 Not run
 -------
 
-NOTRUN
+Flat timing of B and C, the layer compares of A against B and B against C, the spare maps, the hand-off views, the window DRC, the GDS checks and CI on the rebuilt build were not run when this was written, and no release of the repaired design has been made. Release 1.2's digests (runs/release_1.1.sha256, runs/release_1.2_gds.sha256) no longer apply, since every level changed.

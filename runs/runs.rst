@@ -74,6 +74,11 @@ close2-1g-5191a71  slice 1G whole    +0.001       0           +0.010     0      
 close2-1g-5191a71  top 1G   9_place  +0.019       0           -          -          -          79.1 3,499.9
 close2-1g-5191a71  top 1G   whole    -0.002       -0.007      +0.003     0          0 [27]_    80.0 3,897.4
 close3-1g-58b1018  top 1G   whole    +0.002       0           +0.008     0          0 [28]_    80.0 3,897.4
+repair-0006176     slice    whole    +0.020       0           +0.004     0          0 [29]_    57.1 2,807.8
+repair-0006176     top      whole    +0.012       0           +0.002     0          0 [30]_    79.1 -
+repair-0006176     slice B  whole    +0.019       0           +0.003     0          0 [31]_    57.1 -
+repair-1g-b565404  slice 1G whole    +0.003       0           +0.008     0          0 [32]_    56.9 3,058.0
+repair-1g-0006176  top 1G   whole    +0.017       0           +0.013     0          0 [33]_    80.0 3,898.4
 ================== ======== ======== ============ =========== ========== ========== ========== ==== ==================
 
 .. [1] after the twelfth detailed-route iteration, still falling by 30 to 40 an iteration, when the run was stopped with the session. The top reached 4,488 after its second iteration and was stopped too.
@@ -321,6 +326,14 @@ views-1g-58b1018  the grade's hand-off views from both sign-off runs, read    gr
                   check-pins and check-pins-bad behave as they should
 ci-fa10a6f        ``.ci/run`` in a clean clone with an empty HOME passes in   (this table)
                   15 min 9 s, with the top's window DRC beside it
+bench-5ea38fd     the new quarantine and SWEEP_WAIT 0 steps on the RTL before  tb/runs.md
+                  the repair: they fail at all eight levels
+bench-4835715     the same on the repaired RTL: every level 12 of 12           tb/runs.md
+rebuild-17f4201   every level from an empty build folder after the repair:     repair.rst
+                  A and the grade from synthesis, B's and C's ECOs on A's
+flat-1g-17f4201   flat timing of the rebuilt grade: hold met at SS and FF,     repair.rst
+                  setup +144.4 ps FF, -41.5 ps SS (scan input into slice 1's
+                  chain head); not met
 ================= =========================================================== =====================================
 
 .. [14] ``make signoff`` in a clean clone; the same 24 passes and markers as pd-cd2a309, since the slice's files did not change (closure_third.rst).
@@ -338,3 +351,8 @@ ci-fa10a6f        ``.ci/run`` in a clean clone with an empty HOME passes in   (t
 .. [26] SIGNOFF PASS, both modes, every corner, with its row in runs/signoff.csv; the scan pins at their new budgets, one hold miss mended by resizing its port buffer, ``DRT-1231`` met once in the ECO's route and cleared by its wrapper (runs/grade_closure.rst).
 .. [27] SIGNOFF FAIL on slack: setup -1.5 ps at SS from ``place3_ready`` through a delay cell of the 17 ps hold repair, 9 endpoints; every other check that ran passed (the run was stopped during mutants, runs/grade_closure.rst).
 .. [28] SIGNOFF PASS, both modes, every corner, with its row in runs/signoff.csv; the slices' clocks balanced by three Vt swaps, 1,921 delay cells, IR 1.92% VDD and 1.84% VSS (runs/grade_closure.rst).
+.. [29] SIGNOFF PASS, both modes, every corner, after the quarantine repair, from an empty build; the ECO cleared ``DRT-1231`` on ``u_place/entry[100]_reg/SE`` and cut three clock leaves that spanned over 33 um (clock slew 97.5 ps at TT before, 44.2 after) (repair.rst).
+.. [30] SIGNOFF PASS, both modes, every corner; clock slew 59.1 ps at TT, IR 1.86% VDD and 1.74% VSS (repair.rst).
+.. [31] SIGNOFF FAIL on electrical alone: five spare pins of B's ECO at up to 363 ps of slew at SS against 320 (repair.rst).
+.. [32] SIGNOFF PASS, both modes, every corner, after the repair; the ECO took the clock buffers above ``u_merge/hold_row[14]_reg`` one Vt faster for port skew (52.2 ps against 50 before) (repair.rst).
+.. [33] SIGNOFF PASS, both modes, every corner, after the repair; 1,682 delay cells, IR 1.92% VDD and 1.84% VSS (repair.rst).

@@ -273,3 +273,5 @@ Survivors at the freeze (bench-1g-27b4cfa). The benches were locked then, so non
 | slice | 107 | `pending[index] <= '0` inverted in `u_retire.pending`, the change of A's known survivor 106 under another number; the freeze candidate's draw (af62565) caught it, so whether it survives rests on its proof finishing in time |
 | top | 6 | the reissue merge's round-robin bit, C's known survivor: order between slices, which the interface leaves free |
 | top | 12 | the register file's handshake after a core reset, A's known survivor |
+
+After the repair, sign-off's draw on the rebuilt levels left these (repair-1g-b565404, repair-1g-0006176). At the slice, 14 and 105 (the sweep pointer's reset bit, 103 above) are left, and 101, the descriptor that S3 takes next left out of the sweep's rule, is caught by the slice's `expiry` run. At the top, 6 and 13 (the register file's handshake, 12 above) are left, and survivor 12 is new: `accept` stuck at 0 in `u_slice3.u_ingress.entering_valid`, the same change as the slice's 101 in one slice. No run at the top's ports catches it, because the lane and crossbar registers absorb the cycles that the sweep takes, so a held descriptor slot is not seen at `descN_ready` there. It is a listed miss of the top bench (90.0%, control 100%).
