@@ -79,7 +79,7 @@ level            run                verdict and figures                         
 
 Flat timing of the grade (run flat-1g-17f4201) meets hold at SS and FF (+30.1 and +9.8 ps) and setup at FF (+144.4 ps), and misses setup at SS by 41.5 ps, from ``scan_in[7]`` into slice 1's chain head ``u_merge/hold_row[14]_reg`` (13.6 ps into slice 3's). Before the repair that path missed by 12.1 ps. The port-skew swaps now clock that head about 18 ps earlier, on top of the ideal input edge that the slice's Liberty view takes (runs/grade_closure.rst, Flat timing).
 
-Flat timing of A (own check on the sign-off runs' netlists and parasitics) no longer meets: setup -21.4 ps at SS from ``scan_in[15]`` into slice 3's chain head ``spare_10_0_sdfh`` (-5.8 ps into slice 1's), and hold -22.9 ps at FF from slice 3's placement FIFO (``u_place/entry[304]_reg``) into the top's ``u_place_out3/spare_data[48]_reg``. Release 1.2 met both (+17.3 ps and +1.0 ps, the latter after the top ECO's faster-Vt swaps). The chain head is one of the spare flops whose clock leaf the slice's ECO cut, so it is clocked earlier than before. The hold miss was not taken to its cause in this run.
+Flat timing of A (own check on the sign-off runs' netlists and parasitics) no longer meets: setup -21.4 ps at SS from ``scan_in[15]`` into slice 3's chain head ``spare_10_0_sdfh`` (-5.8 ps into slice 1's), and hold -22.9 ps at FF from slice 3's placement FIFO (``u_place/entry[304]_reg``) into the top's ``u_place_out3/spare_data[48]_reg``. Release 1.2 met both (+17.3 ps and +1.0 ps, the latter after the top ECO's faster-Vt swaps). The chain head is one of the spare flops whose clock leaf the slice's ECO cut, so it is clocked earlier than before. The top's ECO saw the hold miss on its own views (worst hold -25.4 ps), but its round of faster-Vt swaps was taken back because setup fell to 2.4 ps, under its 5 ps margin, and its repair with delay cells is off at A's top. That repair was turned off because the router once stopped with ``DRT-1231`` on two scan pins, which the ECO now handles, so turning it on at A's top is the next step; it reruns the top's ECO and the three tops' sign-off.
 
 At the grade's top one new mutant survives: survivor 12, ``accept`` stuck at 0 in ``u_slice3.u_ingress.entering_valid``. It is the change that the slice bench's read step catches at the slice (survivor 101 there). At the top the lane and crossbar registers absorb the cycles that the sweep takes, so no test at the top's ports separates it yet (tb/runs.md).
 
