@@ -44,7 +44,7 @@ Every level was built again from an empty build folder in a clean clone of bc09f
 * A's slice ECO stopped with ``DRT-1231`` on ``u_place/entry[100]_reg/SE``. The handler that the grade's ECO already had (the named pin's net loses its wires, pin access is found again and the router runs once more) is now in A's ECO too, and cleared it.
 * A's slice failed sign-off's clock slew: 97.5 ps at TT on ``spare_10_0_sdfh/CLK``, 24 of 2,998 clock pins over 60 ps. The leaf ``clknet_leaf_100_clk_regs`` spanned 48 um, from row flops down to two spare flops at the south edge. The ECO now cuts a leaf whose sinks span more than 38 um in two and gives the far half a buffer of its own on the same parent net (two leaves, 48.4 and 39.5 um).
 * C's ECO stopped in the spare step on a net name (``eco_n44``) that B's ECO had made. C's new nets now take the prefix ``eco_c_``.
-* C's first patch needed 177 spare gates once the cone search, given 256 biased chunks in place of 32, found all 20 changed register inputs (with 32 it found only the stall register, so the ECO would have left the sweep's bubble, pointer and phase as B's). B had left too few NAND2 spares (``spares: no free nand2 spare is left for part of u_sweep/_1552_``). The patch now lets a row in front count as having its slot at ``SWEEP_WAIT`` 0, so B's own skip leaves it at once and the pointer and phase logic stays B's. The behaviour at the ports is the same, and the benches pass on it.
+* C's first patch needed 177 spare gates once the cone search, given 256 biased chunks in place of 32, found all 20 changed register inputs (with 32 it found only the stall register, so the ECO would have left the sweep's bubble, pointer and phase as B's). B had left too few NAND2 spares (``spares: no free nand2 spare is left for part of u_sweep/_1552_``). The patch now lets a row in front count as having its slot at ``SWEEP_WAIT`` 0, so B's own skip leaves it at once and the pointer and phase logic stays B's. The behaviour at the ports is the same, and the benches pass on it. Its cone search then stopped on two registers of C's synthesis that have lost their names and so have no counterpart in B (``cones: B has u_rows/_18992_/D, A has not``, ``FAIL 2 register or macro inputs of B have no counterpart in A``), and C is not signed off after the repair.
 * B's slice failed sign-off's electrical check. The ECO loads ``u_range/_0947_``, which an A NOR2x1 drives from 30 um away, with two more spare pins 33 and 55 um further on, and five spare pins see up to 363 ps of slew at SS against 320 (``spare_10_2_nand2/B``). Metal alone cannot mend this: it needs the ECO's spare choice to weigh the driver's strength, or a spare buffer on the net. It is open.
 * B's top failed power, IR and levels in its first run, because it started while B's slice run had emptied that run's folder, so the slice's report was missing; every other check passed. It runs again.
 * The grade's slice failed sign-off's port skew: ``u_merge/hold_row[14]_reg`` 52.2 ps after the port registers' mean at SS against 50. Its ECO now takes the nearest clock buffer above the latest port register one Vt faster while that register is more than 40 ps after the mean (the hold gate's leaf, branch and root buffers to SLVT, 57.3 to 39.4 ps in the ECO's own measure).
@@ -66,8 +66,8 @@ level            run                verdict and figures                         
 ``rre_slice_b``  repair-0006176     SIGNOFF FAIL on electrical alone (spare pin slew 363 ps  PASS
                                     against 320 at SS). Setup +19.1 ps SS, hold +3.0 ps FF
 ``rre_top_b``    repair-dfb35bd     no passing run yet (see Layout)                          PASS
-``rre_slice_c``  repair-dfb35bd     not signed off: the ECO of the patch's second form had   PASS
-                                    not finished when this was written
+``rre_slice_c``  repair-dfb35bd     not signed off: the ECO of the patch's second form       PASS
+                                    stops in its cone search (see Layout)
 ``rre_top_c``    repair-dfb35bd     not signed off, as its slice                             PASS
 ``rre_slice_1g`` repair-1g-b565404  SIGNOFF PASS. Setup +2.9 ps SS, hold +7.8 ps FF, clock   PASS (close2-1g-5191a71):
                                     slew 28.9 ps, IR 0.62%, 30.6 mW, mutants 96.7% and       +0.9 ps, +9.5 ps

@@ -18,7 +18,7 @@ The specification is in doc/: [the plan](doc/plan.rst) (architecture, pipeline, 
 | `rre_top` | **SIGNOFF PASS**; setup +11.8 ps SS, hold +2.1 ps FF, clock slew 59.1 ps, IR 1.86% VDD and 1.74% VSS, 123.9 mW, 27,210 cells | repair-0006176 |
 | `rre_slice_b` | **SIGNOFF FAIL** on electrical alone: the B ECO's rewiring loads `u_range/_0947_` (a NOR2x1) with two spares 33 and 55 um away, and five spare pins see up to 363 ps of slew at SS against 320 | repair-0006176 |
 | `rre_top_b` | not signed off yet: its first run started while B's slice run had emptied that run's folder, so power, IR and levels could not read the slice's report; every other check passed, and the run is being made again | repair-17f4201 |
-| `rre_slice_c`, `rre_top_c` | not signed off after the repair: the first form of C's patch needed 177 spare gates, more NAND2 than B left free, and the ECO of its second form had not finished when this was written | repair-dfb35bd |
+| `rre_slice_c`, `rre_top_c` | not signed off after the repair: the first form of C's patch needed 177 spare gates, more NAND2 than B left free, and for its second form the ECO's cone search stops on two registers of C's synthesis that have lost their names (`u_rows/_18992_`, `_18993_`), so it cannot pair them with B's | repair-dfb35bd |
 | `rre_slice_1g` | **SIGNOFF PASS**; setup +2.9 ps SS, hold +7.8 ps FF | repair-1g-b565404 |
 | `rre_top_1g` | **SIGNOFF PASS**; setup +16.9 ps SS, hold +13.0 ps FF | repair-1g-0006176 |
 
@@ -106,7 +106,7 @@ Since release 1.2 the top bench's `reuse` and `expiry` runs hold three more case
 
 Open:
 
-- The repaired design is not signed off at every level: `rre_slice_b` fails sign-off's electrical check on five spare pins of B's ECO (363 ps of slew at SS against 320), B's top and C have no passing run yet, and flat timing of A misses by 21.4 ps (setup, SS) and 22.9 ps (hold, FF) (runs/repair.rst, signoff/pending). No release of the repaired design has been made, and release 1.2 carries both faults.
+- The repaired design is not signed off at every level: `rre_slice_b` fails sign-off's electrical check on five spare pins of B's ECO (363 ps of slew at SS against 320), B's top has no passing run yet, C's ECO of the repaired patch has not been made, and flat timing of A misses by 21.4 ps (setup, SS) and 22.9 ps (hold, FF) (runs/repair.rst, signoff/pending). No release of the repaired design has been made, and release 1.2 carries both faults.
 - The 1 GHz grade's flat timing misses setup at SS by 41.5 ps, from `scan_in[7]` into slice 1's chain head, and it stays in signoff/pending. The slice's Liberty views take every input at an ideal edge and leave out the slice's own wire behind the pin, while the top drives the slices' inputs at slow edges, and the slice's port-skew swaps now clock that chain head about 18 ps earlier. Writing the views at the edge the top is held to, with that edge as each input's maximum transition, or moving the chain's head off the merge's hold gate, would change the views or the chains and rerun the top; neither has been done. Hold is met flat at both corners (run flat-1g-17f4201). At the grade's top, repair holds one net as routed because its stored guide misses a pin (runs/grade_closure.rst, class 4).
 - At the grade's top one mutant survives in `u_slice3.u_ingress.entering_valid` (survivor 12), which the slice bench catches at the slice but no run at the top's ports catches (tb/runs.md).
 - Sign-off's DRC checks a draw of windows in each run, and no practicable number of `--seed` draws covers every window: six slice draws reached 64 of 80 windows and two top draws 125 of 468, and the windows over the SRAMs and fill are drawn in under 4% of draws (runs/drc_windows.rst). Under signoff 1.6d the draw is unchanged and its help says the same. This stays in signoff/pending as a `tool:` row, and the `signoff` command notes that nothing fails under it, since its drc passes on the windows it draws. The own check `make check-drc-cover` stands in for the windows left; it does not judge the rules that sign-off counts as a stock block's, and it judges latch-up by the rule's text over the whole die, since the flow's deck can't run that rule over a die (design review LT25).
