@@ -83,7 +83,9 @@ Flat timing of A (own check on the sign-off runs' netlists and parasitics) no lo
 
 At the grade's top one new mutant survives: survivor 12, ``accept`` stuck at 0 in ``u_slice3.u_ingress.entering_valid``. It is the change that the slice bench's read step catches at the slice (survivor 101 there). At the top the lane and crossbar registers absorb the cycles that the sweep takes, so no test at the top's ports separates it yet (tb/runs.md).
 
+A's own checks (run own-dfb35bd): scan shift through every chain, SLVT share (slice 4.1%, top 2.4%, die 3.7%), the IR split, spare distance at both levels and the floorplan check pass, and each fails on its bad input. The layer compare of A against B passes at both levels (0 front-end and 9 interconnect layers differ, nothing outside the slices at the top). CI passes in a clean clone with an empty HOME in 14 min 20 s (ci-5bb228e).
+
 Not run
 -------
 
-Flat timing of B and C, the layer compares of A against B and B against C, the spare maps, the hand-off views, the window DRC, the GDS checks and CI on the rebuilt build were not run when this was written, and no release of the repaired design has been made. Release 1.2's digests (runs/release_1.1.sha256, runs/release_1.2_gds.sha256) no longer apply, since every level changed.
+Flat timing of B and C, the layer compare of B against C, the spare maps, the hand-off views, the window DRC, the GDS checks and CI on the rebuilt build were not run when this was written, and no release of the repaired design has been made. Release 1.2's digests (runs/release_1.1.sha256, runs/release_1.2_gds.sha256) no longer apply, since every level changed.

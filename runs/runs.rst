@@ -334,6 +334,11 @@ rebuild-17f4201   every level from an empty build folder after the repair:     r
 flat-1g-17f4201   flat timing of the rebuilt grade: hold met at SS and FF,     repair.rst
                   setup +144.4 ps FF, -41.5 ps SS (scan input into slice 1's
                   chain head); not met
+own-dfb35bd       A's own checks on the rebuilt levels pass but flat timing   repair.rst
+                  (-21.4 ps setup at SS, -22.9 ps hold at FF); the layer
+                  compare of A against B passes at both levels
+ci-5bb228e        ``.ci/run`` in a clean clone with an empty HOME passes in   (this table)
+                  14 min 20 s
 ================= =========================================================== =====================================
 
 .. [14] ``make signoff`` in a clean clone; the same 24 passes and markers as pd-cd2a309, since the slice's files did not change (closure_third.rst).

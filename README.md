@@ -22,7 +22,7 @@ The specification is in doc/: [the plan](doc/plan.rst) (architecture, pipeline, 
 | `rre_slice_1g` | **SIGNOFF PASS**; setup +2.9 ps SS, hold +7.8 ps FF | repair-1g-b565404 |
 | `rre_top_1g` | **SIGNOFF PASS**; setup +16.9 ps SS, hold +13.0 ps FF | repair-1g-0006176 |
 
-Flat timing (own check) no longer meets at A: setup -21.4 ps at SS from `scan_in[15]` into slice 3's chain head, a spare flop on a clock leaf that the slice's ECO cut, and hold -22.9 ps at FF from slice 3's placement FIFO into the top's output register (run own-0006176). Flat timing of B and C, the layer compares, the spare maps, the hand-off views, the window DRC and the GDS checks have not been made on the rebuilt levels. These misses stand in signoff/pending.
+A's own checks on the rebuilt levels pass (scan shift through every chain, SLVT share 4.1% and 2.4%, the IR split, spare distance at both levels and the floorplan check, each failing on its bad input as it should), except flat timing, which no longer meets: setup -21.4 ps at SS from `scan_in[15]` into slice 3's chain head, a spare flop on a clock leaf that the slice's ECO cut, and hold -22.9 ps at FF from slice 3's placement FIFO into the top's output register, which the top's ECO saw but could not mend with its repair off (run own-dfb35bd). The layer compare of A against B passes at both levels: no front-end layer differs, 9 interconnect layers do inside the slices, and nothing differs outside them (run own-dfb35bd), so B stays metal-only. Flat timing of B and C, the spare maps, the hand-off views, the window DRC and the GDS checks have not been made on the rebuilt levels. The misses stand in signoff/pending. CI passes in a clean clone with an empty HOME in 14 minutes 20 seconds (ci-5bb228e).
 
 Release 1.2, below, is the last release. It was made before the repair and carries both faults, and the tables further down give its figures. No release of the repaired design has been made.
 
