@@ -46,7 +46,7 @@ Every level was built again from an empty build folder in a clean clone of bc09f
 * C's ECO stopped in the spare step on a net name (``eco_n44``) that B's ECO had made. C's new nets now take the prefix ``eco_c_``.
 * C's first patch needed 177 spare gates once the cone search, given 256 biased chunks in place of 32, found all 20 changed register inputs (with 32 it found only the stall register, so the ECO would have left the sweep's bubble, pointer and phase as B's). B had left too few NAND2 spares (``spares: no free nand2 spare is left for part of u_sweep/_1552_``). The patch now lets a row in front count as having its slot at ``SWEEP_WAIT`` 0, so B's own skip leaves it at once and the pointer and phase logic stays B's. The behaviour at the ports is the same, and the benches pass on it. Its cone search then stopped on two registers of C's synthesis that have lost their names and so have no counterpart in B (``cones: B has u_rows/_18992_/D, A has not``, ``FAIL 2 register or macro inputs of B have no counterpart in A``), and C is not signed off after the repair.
 * B's slice failed sign-off's electrical check. The ECO loads ``u_range/_0947_``, which an A NOR2x1 drives from 30 um away, with two more spare pins 33 and 55 um further on, and five spare pins see up to 363 ps of slew at SS against 320 (``spare_10_2_nand2/B``). Metal alone cannot mend this: it needs the ECO's spare choice to weigh the driver's strength, or a spare buffer on the net. It is open.
-* B's top failed power, IR and levels in its first run, because it started while B's slice run had emptied that run's folder, so the slice's report was missing; every other check passed. It runs again.
+* B's top failed power, IR and levels in its first run, because it started while B's slice run had emptied that run's folder, so the slice's report was missing; every other check passed. Its second run (repair-dfb35bd) fails on levels alone, because B's slice fails.
 * The grade's slice failed sign-off's port skew: ``u_merge/hold_row[14]_reg`` 52.2 ps after the port registers' mean at SS against 50. Its ECO now takes the nearest clock buffer above the latest port register one Vt faster while that register is more than 40 ps after the mean (the hold gate's leaf, branch and root buffers to SLVT, 57.3 to 39.4 ps in the ECO's own measure).
 
 Results
@@ -65,7 +65,8 @@ level            run                verdict and figures                         
                                     mutants 96.7% and control 100%
 ``rre_slice_b``  repair-0006176     SIGNOFF FAIL on electrical alone (spare pin slew 363 ps  PASS
                                     against 320 at SS). Setup +19.1 ps SS, hold +3.0 ps FF
-``rre_top_b``    repair-dfb35bd     no passing run yet (see Layout)                          PASS
+``rre_top_b``    repair-dfb35bd     SIGNOFF FAIL on levels alone (its slice's run fails);     PASS
+                                    setup +11.8 ps SS, hold +2.1 ps FF, mutants 93.3%
 ``rre_slice_c``  repair-dfb35bd     not signed off: the ECO of the patch's second form       PASS
                                     stops in its cone search (see Layout)
 ``rre_top_c``    repair-dfb35bd     not signed off, as its slice                             PASS
@@ -85,7 +86,9 @@ At the grade's top one new mutant survives: survivor 12, ``accept`` stuck at 0 i
 
 A's own checks (run own-dfb35bd): scan shift through every chain, SLVT share (slice 4.1%, top 2.4%, die 3.7%), the IR split, spare distance at both levels and the floorplan check pass, and each fails on its bad input. The layer compare of A against B passes at both levels (0 front-end and 9 interconnect layers differ, nothing outside the slices at the top). CI passes in a clean clone with an empty HOME in 14 min 20 s (ci-5bb228e).
 
+Flat timing of B (run flat-b-dfb35bd) misses as A's does: setup -21.0 ps at SS, hold -22.0 ps at FF, on the same paths.
+
 Not run
 -------
 
-Flat timing of B and C, the layer compare of B against C, the spare maps, the hand-off views, the window DRC, the GDS checks and CI on the rebuilt build were not run when this was written, and no release of the repaired design has been made. Release 1.2's digests (runs/release_1.1.sha256, runs/release_1.2_gds.sha256) no longer apply, since every level changed.
+Flat timing of C, the layer compare of B against C, the spare maps, the hand-off views, the window DRC, the GDS checks and CI on the rebuilt build were not run when this was written, and no release of the repaired design has been made. Release 1.2's digests (runs/release_1.1.sha256, runs/release_1.2_gds.sha256) no longer apply, since every level changed.

@@ -77,6 +77,7 @@ close3-1g-58b1018  top 1G   whole    +0.002       0           +0.008     0      
 repair-0006176     slice    whole    +0.020       0           +0.004     0          0 [29]_    57.1 2,807.8
 repair-0006176     top      whole    +0.012       0           +0.002     0          0 [30]_    79.1 -
 repair-0006176     slice B  whole    +0.019       0           +0.003     0          0 [31]_    57.1 -
+repair-dfb35bd     top B    whole    +0.012       0           +0.002     0          0 [34]_    79.1 -
 repair-1g-b565404  slice 1G whole    +0.003       0           +0.008     0          0 [32]_    56.9 3,058.0
 repair-1g-0006176  top 1G   whole    +0.017       0           +0.013     0          0 [33]_    80.0 3,898.4
 ================== ======== ======== ============ =========== ========== ========== ========== ==== ==================
@@ -339,6 +340,8 @@ own-dfb35bd       A's own checks on the rebuilt levels pass but flat timing   re
                   compare of A against B passes at both levels
 ci-5bb228e        ``.ci/run`` in a clean clone with an empty HOME passes in   (this table)
                   14 min 20 s
+flat-b-dfb35bd    flat timing of B on the rebuilt levels: -21.0 ps setup at   repair.rst
+                  SS, -22.0 ps hold at FF, A's paths; not met
 ================= =========================================================== =====================================
 
 .. [14] ``make signoff`` in a clean clone; the same 24 passes and markers as pd-cd2a309, since the slice's files did not change (closure_third.rst).
@@ -361,3 +364,4 @@ ci-5bb228e        ``.ci/run`` in a clean clone with an empty HOME passes in   (t
 .. [31] SIGNOFF FAIL on electrical alone: five spare pins of B's ECO at up to 363 ps of slew at SS against 320 (repair.rst).
 .. [32] SIGNOFF PASS, both modes, every corner, after the repair; the ECO took the clock buffers above ``u_merge/hold_row[14]_reg`` one Vt faster for port skew (52.2 ps against 50 before) (repair.rst).
 .. [33] SIGNOFF PASS, both modes, every corner, after the repair; 1,682 delay cells, IR 1.92% VDD and 1.84% VSS (repair.rst).
+.. [34] SIGNOFF FAIL on levels alone, since its slice's run fails; every other check passed (repair.rst).

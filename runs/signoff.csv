@@ -95,6 +95,7 @@ rre_top_b,exceptions,13
 rre_top_b,hold_slack_ns,0.002115
 rre_top_b,max_delays_ns,1.25
 rre_top_b,period_ns,1.25
+rre_top_b,power_mw,123.944
 rre_top_b,setup_slack_ns,0.011823
 rre_top_b,synth_cells,19907
 rre_top_b,timed_endpoints,24311

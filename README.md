@@ -17,12 +17,12 @@ The specification is in doc/: [the plan](doc/plan.rst) (architecture, pipeline, 
 | `rre_slice` | **SIGNOFF PASS**; setup +20.1 ps SS, hold +4.3 ps FF, clock slew 44.2 ps, IR 0.65%, 24.2 mW, 21,024 cells, 57.1% | repair-0006176 |
 | `rre_top` | **SIGNOFF PASS**; setup +11.8 ps SS, hold +2.1 ps FF, clock slew 59.1 ps, IR 1.86% VDD and 1.74% VSS, 123.9 mW, 27,210 cells | repair-0006176 |
 | `rre_slice_b` | **SIGNOFF FAIL** on electrical alone: the B ECO's rewiring loads `u_range/_0947_` (a NOR2x1) with two spares 33 and 55 um away, and five spare pins see up to 363 ps of slew at SS against 320 | repair-0006176 |
-| `rre_top_b` | not signed off yet: its first run started while B's slice run had emptied that run's folder, so power, IR and levels could not read the slice's report; every other check passed, and the run is being made again | repair-17f4201 |
+| `rre_top_b` | **SIGNOFF FAIL** on levels alone, because its slice's run fails; every other check passes (setup +11.8 ps SS, hold +2.1 ps FF, IR 1.86%, mutants 93.3% and control 100%) | repair-dfb35bd |
 | `rre_slice_c`, `rre_top_c` | not signed off after the repair: the first form of C's patch needed 177 spare gates, more NAND2 than B left free, and for its second form the ECO's cone search stops on two registers of C's synthesis that have lost their names (`u_rows/_18992_`, `_18993_`), so it cannot pair them with B's | repair-dfb35bd |
 | `rre_slice_1g` | **SIGNOFF PASS**; setup +2.9 ps SS, hold +7.8 ps FF | repair-1g-b565404 |
 | `rre_top_1g` | **SIGNOFF PASS**; setup +16.9 ps SS, hold +13.0 ps FF | repair-1g-0006176 |
 
-A's own checks on the rebuilt levels pass (scan shift through every chain, SLVT share 4.1% and 2.4%, the IR split, spare distance at both levels and the floorplan check, each failing on its bad input as it should), except flat timing, which no longer meets: setup -21.4 ps at SS from `scan_in[15]` into slice 3's chain head, a spare flop on a clock leaf that the slice's ECO cut, and hold -22.9 ps at FF from slice 3's placement FIFO into the top's output register, which the top's ECO saw but could not mend with its repair off (run own-dfb35bd). The layer compare of A against B passes at both levels: no front-end layer differs, 9 interconnect layers do inside the slices, and nothing differs outside them (run own-dfb35bd), so B stays metal-only. Flat timing of B and C, the spare maps, the hand-off views, the window DRC and the GDS checks have not been made on the rebuilt levels. The misses stand in signoff/pending. CI passes in a clean clone with an empty HOME in 14 minutes 20 seconds (ci-5bb228e).
+A's own checks on the rebuilt levels pass (scan shift through every chain, SLVT share 4.1% and 2.4%, the IR split, spare distance at both levels and the floorplan check, each failing on its bad input as it should), except flat timing, which no longer meets: setup -21.4 ps at SS from `scan_in[15]` into slice 3's chain head, a spare flop on a clock leaf that the slice's ECO cut, and hold -22.9 ps at FF from slice 3's placement FIFO into the top's output register, which the top's ECO saw but could not mend with its repair off (run own-dfb35bd). The layer compare of A against B passes at both levels: no front-end layer differs, 9 interconnect layers do inside the slices, and nothing differs outside them (run own-dfb35bd), so B stays metal-only. Flat timing of B misses as A's does (-21.0 ps setup at SS, -22.0 ps hold at FF, run flat-b-dfb35bd). Flat timing of C, the spare maps, the hand-off views, the window DRC and the GDS checks have not been made on the rebuilt levels. The misses stand in signoff/pending. CI passes in a clean clone with an empty HOME in 14 minutes 20 seconds (ci-5bb228e).
 
 Release 1.2, below, is the last release. It was made before the repair and carries both faults, and the tables further down give its figures. No release of the repaired design has been made.
 
@@ -100,13 +100,15 @@ Release 1.2's figures, before the repair:
 | clock tree | slew at most 60 ps at TT; port registers within 62.5 ps of the mean | slew 56.7 ps, latency 246 ps, skew 72 ps | slew 25.5 ps, latency 399 ps, port registers within 30.7 ps | slew 56.8 ps, latency 246 ps, skew 72 ps | as A | slew 56.8 ps, latency 246 ps, skew 73 ps | as A | release-4605d34 |
 | spares | a later stepping starts from the map | 322 free | 588 free | 238 free; the covered logic no longer has a free NAND2, NOR2, inverter, AOI22 and OAI22 within 15 um everywhere | 588 free | 219 free; the covered logic up to 45.6, 49.3 and 56.7 um from a free NAND2, NOR2 and inverter, 16.3 um from an XNOR2 | 588 free | make spare-map on the build of signoff-b-94c2262 (doc/rre_slice_spares.csv, doc/rre_top_spares.csv); make spare-map SPARE_MAP_STEPPING=c on the build of signoff-c-65e57a9 |
 
-Closed: the specification, the protocol models, the reference model, the RTL of every unit, both testbenches with every review case and bench runs that write each setting in mid-traffic, the constraints of both modes (the shift mode times `scan_en` against the tester's budgets), scan chains and their shift simulation, spares, both clock trees, routing to no marker at both levels, and sign-off of both levels from a clean checkout (runs/closure_third.rst). The B stepping: its RTL as patches on A's, its benches, the ECO as scripted stages (cones proved by SAT, 49 gates on 84 spares, the touched nets rerouted by the whole slice's router to no marker), sign-off of both B levels, the layer compare and the spare maps after B (runs/b_eco.rst). The C stepping: its patch, the interface's C section, the reference model and both benches with `+stepping=c`, its reach in B's slice (runs/c_reach.rst), the ECO as the same scripted stages with the base stepping as a parameter, sign-off of both C levels, flat timing of C, the layer compare of B against C and the spare maps after C (runs/c_eco.rst). The hand-off views of all three steppings at both levels, with their check passing on each and failing on a copy that lacks a view or whose shift SDC reads only at SS (doc/integration.rst). The hand-off GDS as a mask of drawing layers reads it, with the pin count, the compare against release 1.1 and the DRC of the pin joins (runs/mask_gds.rst). The trace of the top's layer-compare counts and a compare of the top without its slices (runs/compare_trace.rst). Thread counts pinned per stage, and every stage, the GDS included, reruns on content. CI passes in a clean clone with an empty HOME in 6 minutes 56 seconds on an idle machine (ci-0a5cbdd), and in 16 minutes 29 seconds with the release run's build beside it (ci-4605d34).
+Closed with the repair: the RTL change at every stepping and the grade, a test of each fault in both benches, the reference model's and the protocol models' quarantine rule, and sign-off of A and of the grade at both levels on levels built again from an empty folder (runs/repair.rst).
+
+Closed for release 1.2, before the repair: the specification, the protocol models, the reference model, the RTL of every unit, both testbenches with every review case and bench runs that write each setting in mid-traffic, the constraints of both modes (the shift mode times `scan_en` against the tester's budgets), scan chains and their shift simulation, spares, both clock trees, routing to no marker at both levels, and sign-off of both levels from a clean checkout (runs/closure_third.rst). The B stepping: its RTL as patches on A's, its benches, the ECO as scripted stages (cones proved by SAT, 49 gates on 84 spares, the touched nets rerouted by the whole slice's router to no marker), sign-off of both B levels, the layer compare and the spare maps after B (runs/b_eco.rst). The C stepping: its patch, the interface's C section, the reference model and both benches with `+stepping=c`, its reach in B's slice (runs/c_reach.rst), the ECO as the same scripted stages with the base stepping as a parameter, sign-off of both C levels, flat timing of C, the layer compare of B against C and the spare maps after C (runs/c_eco.rst). The hand-off views of all three steppings at both levels, with their check passing on each and failing on a copy that lacks a view or whose shift SDC reads only at SS (doc/integration.rst). The hand-off GDS as a mask of drawing layers reads it, with the pin count, the compare against release 1.1 and the DRC of the pin joins (runs/mask_gds.rst). The trace of the top's layer-compare counts and a compare of the top without its slices (runs/compare_trace.rst). Thread counts pinned per stage, and every stage, the GDS included, reruns on content. CI passes in a clean clone with an empty HOME in 6 minutes 56 seconds on an idle machine (ci-0a5cbdd), and in 16 minutes 29 seconds with the release run's build beside it (ci-4605d34).
 
 Since release 1.2 the top bench's `reuse` and `expiry` runs hold three more cases that the release's mutant draw at the top left uncaught (survivors 9, 23 and 107 in tb/runs.md). Sign-off's bench, coverage and mutants checks on the top with these benches, run from a copy of its configuration without the `[[extra_bench]]` runs, as a release judges mutants, caught 29 of 30 (control 20 of 20); only survivor 12, explained there, is left (run mut-588f063). The release's own figures above are from the benches of 4605d34.
 
 Open:
 
-- The repaired design is not signed off at every level: `rre_slice_b` fails sign-off's electrical check on five spare pins of B's ECO (363 ps of slew at SS against 320), B's top has no passing run yet, C's ECO of the repaired patch has not been made, and flat timing of A misses by 21.4 ps (setup, SS) and 22.9 ps (hold, FF) (runs/repair.rst, signoff/pending). No release of the repaired design has been made, and release 1.2 carries both faults.
+- The repaired design is not signed off at every level: `rre_slice_b` fails sign-off's electrical check on five spare pins of B's ECO (363 ps of slew at SS against 320), B's top fails only because its slice does, C's ECO of the repaired patch has not been made, and flat timing of A misses by 21.4 ps (setup, SS) and 22.9 ps (hold, FF) (runs/repair.rst, signoff/pending). No release of the repaired design has been made, and release 1.2 carries both faults.
 - The 1 GHz grade's flat timing misses setup at SS by 41.5 ps, from `scan_in[7]` into slice 1's chain head, and it stays in signoff/pending. The slice's Liberty views take every input at an ideal edge and leave out the slice's own wire behind the pin, while the top drives the slices' inputs at slow edges, and the slice's port-skew swaps now clock that chain head about 18 ps earlier. Writing the views at the edge the top is held to, with that edge as each input's maximum transition, or moving the chain's head off the merge's hold gate, would change the views or the chains and rerun the top; neither has been done. Hold is met flat at both corners (run flat-1g-17f4201). At the grade's top, repair holds one net as routed because its stored guide misses a pin (runs/grade_closure.rst, class 4).
 - At the grade's top one mutant survives in `u_slice3.u_ingress.entering_valid` (survivor 12), which the slice bench catches at the slice but no run at the top's ports catches (tb/runs.md).
 - Sign-off's DRC checks a draw of windows in each run, and no practicable number of `--seed` draws covers every window: six slice draws reached 64 of 80 windows and two top draws 125 of 468, and the windows over the SRAMs and fill are drawn in under 4% of draws (runs/drc_windows.rst). Under signoff 1.6d the draw is unchanged and its help says the same. This stays in signoff/pending as a `tool:` row, and the `signoff` command notes that nothing fails under it, since its drc passes on the windows it draws. The own check `make check-drc-cover` stands in for the windows left; it does not judge the rules that sign-off counts as a stock block's, and it judges latch-up by the rule's text over the whole die, since the flow's deck can't run that rule over a die (design review LT25).
