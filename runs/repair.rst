@@ -88,6 +88,8 @@ A's own checks (run own-dfb35bd): scan shift through every chain, SLVT share (sl
 
 Flat timing of B (run flat-b-dfb35bd) misses as A's does: setup -21.0 ps at SS, hold -22.0 ps at FF, on the same paths.
 
+runs/rre_top_route.png and runs/rre_top_1g_route.png are the rebuilt tops as routed, written by the flow's final stage.
+
 Not run
 -------
 
