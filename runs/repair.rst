@@ -6,7 +6,7 @@ Two faults were seen at the ports of laid-out levels. The first is in every step
 Causes
 ------
 
-The slice wrote a row's quarantine end only when the sweep next visited the row in the restart state (``quarantine_end = time_q + cfg_quarantine``), up to a pass after ``cpl_taken``. A pass also waits for ranges and for reissue back-pressure, so a ``QUARANTINE`` written in between set the end of a quarantine that had begun at the take. In the issue's case a row with ``QUARANTINE`` 200 at the take came back 108 ticks later, after a write of 1.
+The slice wrote a row's quarantine end only when the sweep next visited the row in the restart state (``quarantine_end = time_q + cfg_quarantine``), up to a pass after ``cpl_taken``. A pass also waits for ranges and for reissue back-pressure, so a ``QUARANTINE`` written in between set the end of a quarantine that had begun at the take. In one case a row with ``QUARANTINE`` 200 at the take came back 108 ticks later, after a write of 1.
 
 C's patch set the stall register from the sweep's request for its free cycle (``freeze = bubble_set && (cfg_sweep_wait == 0)``), whatever row S3 took at that edge. When that descriptor was to the pointer's row, S3 held it in the frozen cycle, the row was in front and the sweep left it unread, and two cycles later the same happened on the next row. S3 to S5 stopped every other cycle with no read at all.
 
