@@ -118,7 +118,7 @@ for position in range(len(gates)):
     if not points:
         points = [centre(insts[endpoint["inst"]].getBBox()) for endpoint in patch["endpoints"]]
     places[position] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
-# A tap inverter stays at the register it reads.
+# A tap inverter stays at the register or gate it reads.
 for _ in range(30):
     for position in range(len(gates)):
         if gates[position].get("tap"):

@@ -30,25 +30,7 @@ rre_slice.10_cts += LEAF_REACH=12
 # grade's power on A's bumps (doc/plan.rst, Speed grade at 1 GHz, Power)
 rre_top.6_pdn := $(patsubst M6_PITCH=%,M6_PITCH=2.16,$(patsubst M7_PITCH=%,M7_PITCH=2.16,$(rre_top.6_pdn)))
 
-# ECO on the routed top: the grade's script with repair on, so that hold
-# into the top's registers from the slices' outputs is mended with delay
-# cells and the scan inputs' long routes are buffered. A's neighbour halo and
-# padding are dropped: neither kept DRT-1231 away at the 800 MHz top, the
-# wrapper routes a named pin's net again, and without them the grade's first
-# top routed its hold cells in 145 nets in place of 3,246.
-rre_top.12_eco := $(patsubst ECO_REPAIR=0,ECO_REPAIR=1,$(filter-out ECO_NEIGHBOUR_HALO=% ECO_PADDING=%,$(rre_top.12_eco)))
-# Hold is repaired to 17 ps in place of 10: flat timing counts the ports
-# from the mean over every register of the die, which after the balance
-# below can stand up to 6.5 ps ahead of the top's own at FF, and the ECO's
-# hold read up to 4 ps above sign-off's (runs/grade_closure.rst)
-rre_top.12_eco := $(patsubst HOLD_MARGIN=10,HOLD_MARGIN=17,$(rre_top.12_eco))
-# and keeps 10 ps of setup where it adds a cell, since the flow's figures
-# read up to 3.5 ps above sign-off's on the routed top
-rre_top.12_eco += ECO_HOLD_SETUP_MARGIN=10
-# The top's wrapper of that script handles two tool stops and balances the
-# slices' clocks against the top's registers (flow/eco_top_1g.tcl), from the
-# mean latency behind each slice's clock pin in its final views
-rre_top_ECO_SCRIPT := flow/eco_top_1g.tcl
-rre_top_SLICE_LATENCY := $(foreach corner,SS FF,$(ABSTRACT_DIR)/rre_slice_$(corner)_latency.txt)
-rre_top.12_eco += ECO_SLICE_LATENCY="$(foreach corner,SS FF,$(corner)=$(ABSTRACT_DIR)/rre_slice_$(corner)_latency.txt)"
-rre_top_FINAL_VIEWS += flow/eco_1g.tcl flow/eco_check_1g.tcl $(rre_top_SLICE_LATENCY)
+# ECO on the routed top: A's settings and script (flow/settings/rre_top.mk).
+# A's neighbour halo and padding went with A's old script: neither kept
+# DRT-1231 away at the 800 MHz top, and without them the grade's first top
+# routed its hold cells in 145 nets in place of 3,246.

@@ -91,17 +91,32 @@ rre_top.10_cts += CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=40 CTS_LEAF_PULL=4 BA
 rre_top.11_route = $(rre_top_CORNERS) CLOCK_TREE_BUILT=1 SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7
 rre_top.11_route += LAYER_ADJUSTMENTS="M2:0.1 M3:0.1 M4:0.1 M5:0.1 M6:0.1 M7:0.1" PLACE_DISPLACEMENT="2000 400"
 
-# ECO against the slice's final views
-rre_top.12_eco = $(rre_top.11_route)
-# Setup by threshold-voltage swaps against the slices' final views. Repair
-# is off: its router stopped with DRT-1231 (no access point) on the scan
-# pins of u_ahb/ahb_hrdata[24]_reg and u_alloc/free_q[67]_reg, with their
-# neighbours' nets routed again and a site kept clear beside every new cell
-# (runs/closure_second.rst).
-rre_top.12_eco += ECO_REPAIR=0 ECO_VT_SWAP=1 ECO_VT_MARGIN=5 ECO_VT_HOLD=1 ECO_VT_HOLD_MARGIN=3 $(rre_top_FINAL_LIBS) $(call early_views,$(ABSTRACT_DIR))
-rre_top.12_eco += ECO_NEIGHBOUR_HALO=1.0 ECO_PADDING=1
+# ECO against the slice's final views, with the grade's top script
+# (flow/eco_top_1g.tcl on flow/eco_1g.tcl), which balances the slices' clocks
+# against the top's registers, judges each swap round by the change it makes
+# to hold, repairs with the routed database's guides loaded, routes a net
+# again where the router stops with DRT-1231, and checks the routed die as a
+# whole. Repair is on, so that hold into the top's registers from the
+# slices' outputs is mended with delay cells and the scan inputs' long
+# routes are buffered: with it off, A's rebuilt top missed flat timing by
+# 22.9 ps of hold at FF from slice 3's placement FIFO into u_place_out3, a
+# miss that the ECO saw on its own views (-25.4 ps) and could not mend by
+# swaps (runs/repair.rst).
+# Hold is repaired to 17 ps in place of 10: flat timing counts the ports
+# from the mean over every register of the die, which after the balance can
+# stand up to 6.5 ps ahead of the top's own at FF, and the ECO's hold read
+# up to 4 ps above sign-off's (runs/grade_closure.rst).
+rre_top.12_eco = $(patsubst HOLD_MARGIN=10,HOLD_MARGIN=17,$(rre_top.11_route))
+rre_top.12_eco += ECO_REPAIR=1 ECO_VT_SWAP=1 ECO_VT_MARGIN=5 ECO_VT_HOLD=1 ECO_VT_HOLD_MARGIN=3 $(rre_top_FINAL_LIBS) $(call early_views,$(ABSTRACT_DIR))
 rre_top.12_eco += ECO_HOLD_CELLS="$(foreach vt,L R,HB1xp67_ASAP7_75t_$(vt) HB2xp67_ASAP7_75t_$(vt))"
 rre_top.12_eco += EARLY_LEF=$(ABSTRACT_EARLY_DIR)/rre_slice.lef FINAL_LEF=$(ABSTRACT_DIR)/rre_slice.lef
+# A delay cell keeps 10 ps of setup where it is added, since the flow's
+# figures read up to 3.5 ps above sign-off's on the routed top.
+rre_top.12_eco += ECO_HOLD_SETUP_MARGIN=10
+rre_top_ECO_SCRIPT := flow/eco_top_1g.tcl
+rre_top_SLICE_LATENCY = $(foreach corner,SS FF,$(ABSTRACT_DIR)/rre_slice_$(corner)_latency.txt)
+rre_top.12_eco += ECO_SLICE_LATENCY="$(foreach corner,SS FF,$(corner)=$(ABSTRACT_DIR)/rre_slice_$(corner)_latency.txt)"
+rre_top_FINAL_VIEWS += flow/eco_1g.tcl flow/eco_check_1g.tcl $(rre_top_SLICE_LATENCY)
 
 # fill and extraction
 rre_top.12_final = $(rre_top_CORNERS) $(rre_top_FINAL_LIBS) CLOCK_TREE_BUILT=1 FILL_CELLS="$(FILL_CELLS)"
