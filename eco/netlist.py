@@ -193,6 +193,12 @@ def plain(name):
     return name.replace("\\", "")
 
 
+def data_input(iterm):
+    """Whether a register or macro pin carries data, not a clock or scan."""
+    mterm = iterm.getMTerm()
+    return mterm.getSigType() != "CLOCK" and mterm.getName() not in ("CLK", "SE", "SI", "rclk", "wclk")
+
+
 class Netlist:
     """A flat OpenDB block as cells with functions. Flops, clock gates and
     macros cut the logic: their outputs are free variables named after the
@@ -415,12 +421,8 @@ class Netlist:
             if kind not in ("sequential", "macro"):
                 continue
             for iterm in inst.getITerms():
-                if not iterm.isInputSignal() or iterm.getNet() is None:
-                    continue
-                mterm = iterm.getMTerm()
-                if mterm.getSigType() == "CLOCK" or mterm.getName() in ("CLK", "SE", "SI", "rclk", "wclk"):
-                    continue
-                points[(plain(inst.getName()), mterm.getName())] = iterm
+                if iterm.isInputSignal() and iterm.getNet() is not None and data_input(iterm):
+                    points[(plain(inst.getName()), iterm.getMTerm().getName())] = iterm
         for bterm in self.block.getBTerms():
             if bterm.getIoType() == "OUTPUT" and bterm.getNet() is not None:
                 points[("port", plain(bterm.getName()))] = bterm
