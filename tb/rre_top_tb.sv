@@ -1982,6 +1982,7 @@ module rre_top_tb;
     test_race();
     rearm_beside_completion();
     sweep_zero_latency();
+    sweep_zero_reads();
   endtask
 
   // 120 rows of every slice active and SWEEP_WAIT 0. Lane N carries descriptors to the last 20
@@ -2048,6 +2049,105 @@ module rre_top_tb;
       wait_ended(all[i], 60000);
     end
     drain("sweep wait 0 latency", 100000);
+  endtask
+
+  // At SWEEP_WAIT 0, lane 3 carries one stale descriptor a cycle to three active rows of slice 3 in
+  // turn, so the sweep always finds them in S3 or S4 or about to enter S3 and passes them without a
+  // read. A lane that never idles leaves its skid and the crossbar's nothing to absorb, and every
+  // slot that slice 3 loses shows at desc3_ready. Meanwhile slice 3 reads only the rows of requests
+  // with timeout 0, each of which expires three times, is aborted and is freed at the next visit.
+  // That makes five reads per request, and in C every held cycle must come with one of them.
+  task sweep_zero_reads();
+    plan_c issued[$];
+    plan_c stream[$];
+    plan_c expiring[$];
+    plan_c counted[$];
+    longint start;
+    longint held;
+    longint reads;
+    longint cycles;
+    longint last_abort;
+    int window;
+    configure(1, 0, 0, 3, 0);
+    for (int i = 0; i < 12; i++) begin
+      plan_c p;
+      request(p, 42'h70_0000 + (42'(i) << 12), 0, 16383);
+      issued.push_back(p);
+    end
+    foreach (issued[i]) begin
+      wait_known(issued[i]);
+      if (issued[i].id[11:10] == 2'd3) begin
+        stream.push_back(issued[i]);
+      end else begin
+        send(issued[i], 0, int'(issued[i].id[11:10]));
+      end
+    end
+    if (stream.size() != 3) begin
+      fail($sformatf("slice 3 got %0d of 12 requests, round robin gives 3", stream.size()));
+      return;
+    end
+
+    // stale, since each carries its row's generation plus 4
+    window = 8000;
+    for (int k = 0; k < window + 800; k++) begin
+      logic [11:0] id;
+      id = stream[k % 3].id;
+      send_id({id[11:3], id[2:0] + 3'd4}, k % 128, 3);
+    end
+    wait_cycles(200);
+
+    // rows to read, given out after the window opens
+    start = cycle;
+    held = lane_stalls[3];
+    for (int i = 0; i < 4 * 24; i++) begin
+      plan_c p;
+      request(p, 42'h78_0000 + (42'(i) << 12), 0, 0);
+      expiring.push_back(p);
+    end
+    last_abort = 0;
+    foreach (expiring[i]) begin
+      wait_known(expiring[i]);
+      wait_ended(expiring[i], 20000);
+      if (expiring[i].id[11:10] == 2'd3) begin
+        counted.push_back(expiring[i]);
+        if (expiring[i].end_cycle > last_abort) begin
+          last_abort = expiring[i].end_cycle;
+        end
+      end
+    end
+
+    // each aborted row is freed at the sweep's next visit
+    while (cycle < last_abort + 3 * ROWS * (cfg_sweep_wait + 4) || cycle < start + window) begin
+      @(posedge clk);
+    end
+    cycles = cycle - start;
+    held = lane_stalls[3] - held;
+    reads = 0;
+    foreach (counted[i]) begin
+      reads += counted[i].ranges_seen + 2;
+    end
+    $display("SWEEP_WAIT 0 reads: %0d cycles, %0d with a descriptor held at desc3_ready, %0d rows read in slice 3 (%0d requests, the last aborted %0d cycles into the window)",
+             cycles, held, reads, counted.size(), last_abort - start);
+    if (lane_plan[3].size() == 0) begin
+      fail("SWEEP_WAIT 0 reads: the stream on lane 3 ran out before the window closed");
+    end
+
+    // Up to five descriptors wait between desc3 and S3: two in the lane's skid register, two in the
+    // crossbar's output skid register and one in the spare entry of the slice's ingress skid. The
+    // held cycles can therefore differ by five from the slots that slice 3 lost in the window.
+    if (stepping == "C" && held > reads + 2 + 2 + 1) begin
+      fail($sformatf("SWEEP_WAIT 0: desc3_ready held a descriptor back in %0d cycles while slice 3 read %0d rows, the pipeline held still without a read",
+                     held, reads));
+    end
+    if (real'(held) > real'(cycles) / 4.0 + 2.0) begin
+      fail($sformatf("SWEEP_WAIT 0: lane 3 waited in %0d of %0d cycles, the sweep may take one slot in 4", held, cycles));
+    end
+
+    wait_lanes_empty();
+    foreach (stream[i]) begin
+      send(stream[i], 0, 3);
+    end
+    drain("sweep wait 0 reads", 100000);
   endtask
 
   // A row of each slice expires with 64 ranges, and another request of the same slice completes
