@@ -106,11 +106,12 @@ Closed for release 1.2, before the repair: the specification, the protocol model
 
 Since release 1.2 the top bench's `reuse` and `expiry` runs hold three more cases that the release's mutant draw at the top left uncaught (survivors 9, 23 and 107 in tb/runs.md). Sign-off's bench, coverage and mutants checks on the top with these benches, run from a copy of its configuration without the `[[extra_bench]]` runs, as a release judges mutants, caught 29 of 30 (control 20 of 20); only survivor 12, explained there, is left (run mut-588f063). The release's own figures above are from the benches of 4605d34.
 
+At the grade's top, survivor 12 of the repaired levels' draw (`u_slice3.u_ingress.entering_valid` without `accept`) is now caught as well. The top's `expiry` run keeps lane 3 full at `SWEEP_WAIT` 0, so that every slot that slice 3 loses shows at `desc3_ready`, and in C and the grade each such cycle must come with a row read seen at the ports. Sign-off's mutants check on the grade's top then caught 28 of 30 (control 20 of 20), leaving the known survivors 6 and 13 (run mut-1g-2d2db7e, tb/runs.md).
+
 Open:
 
 - The repaired design is not signed off at every level: `rre_slice_b` fails sign-off's electrical check on five spare pins of B's ECO (363 ps of slew at SS against 320), B's top fails only because its slice does, C's ECO of the repaired patch has not been made, and flat timing of A misses by 21.4 ps (setup, SS) and 22.9 ps (hold, FF) (runs/repair.rst, signoff/pending). No release of the repaired design has been made, and release 1.2 carries both faults.
 - The 1 GHz grade's flat timing misses setup at SS by 41.5 ps, from `scan_in[7]` into slice 1's chain head, and it stays in signoff/pending. The slice's Liberty views take every input at an ideal edge and leave out the slice's own wire behind the pin, while the top drives the slices' inputs at slow edges, and the slice's port-skew swaps now clock that chain head about 18 ps earlier. Writing the views at the edge the top is held to, with that edge as each input's maximum transition, or moving the chain's head off the merge's hold gate, would change the views or the chains and rerun the top; neither has been done. Hold is met flat at both corners (run flat-1g-17f4201). At the grade's top, repair holds one net as routed because its stored guide misses a pin (runs/grade_closure.rst, class 4).
-- At the grade's top one mutant survives in `u_slice3.u_ingress.entering_valid` (survivor 12), which the slice bench catches at the slice but no run at the top's ports catches (tb/runs.md).
 - Sign-off's DRC checks a draw of windows in each run, and no practicable number of `--seed` draws covers every window: six slice draws reached 64 of 80 windows and two top draws 125 of 468, and the windows over the SRAMs and fill are drawn in under 4% of draws (runs/drc_windows.rst). Under signoff 1.6d the draw is unchanged and its help says the same. This stays in signoff/pending as a `tool:` row, and the `signoff` command notes that nothing fails under it, since its drc passes on the windows it draws. The own check `make check-drc-cover` stands in for the windows left; it does not judge the rules that sign-off counts as a stock block's, and it judges latch-up by the rule's text over the whole die, since the flow's deck can't run that rule over a die (design review LT25).
 - The ECO's repair with delay cells stays off at A's top, because its router stopped with DRT-1231 on two scan pins; A's top meets hold without it (+3.7 ps at FF). The grade's top repairs with delay cells and routed clean.
 - After C the slice has 219 of its 322 spares, but none of the NAND2, NOR2 and inverters of its west half: its covered logic is up to 56.7 um from a free inverter, and the sweep up to 57.8 um (runs/c_reach.rst). A later stepping there has to use stand-ins, as C did.

@@ -16,9 +16,11 @@ The slack covers three sweep passes of `ROWS` x (`SWEEP_WAIT` + 4) cycles, two t
 
 Both benches judge each of the three steppings. They judge A unless they are built with `RRE_STEPPING_B` or `RRE_STEPPING_C` defined, and `+stepping=a`, `b` or `c` chooses at run time. In B and C the scoreboard expects every range to stop at the request's last segment and fails a range that runs past it, and the `ready_latency` runs expect B's placement FIFO depth. The bound on the sweep's bubbles does not depend on the stepping, so `sweep_wait_zero` fails in A and B, whose erratum it shows (Known miss), and passes in C. The reference model takes `stepping="A"`, `"B"` or `"C"`. Its row time for the sweep at `SWEEP_WAIT` 0 is 5 cycles in A and B and 4 in C.
 
-The last step of each `expiry` run holds the descriptor latency at `SWEEP_WAIT` 0 to the interface's bound of 9 cycles in every stepping. In C a read row stops S3 to S5 for one cycle, which a descriptor inside the slice pays once for each such read while it passes, and the top adds its 3 cycles of lane, crossbar and output registers to the slice's 4, so the slice bench holds the slice to 6. A and B take their sweep's slot without stopping the pipeline, so they pass the step (7 to 8 cycles at the top, 4 at the slice). No port shows whether a stop of S3 to S5 came with a read, so the step bounds the latency and the sweep's share of the slots alone: at most one cycle in 4 in which a descriptor waits at the slice's ready (`descN_ready` at the top, `in_ready` at the slice), with two cycles to spare for the ends of the window.
+The latency step near the end of each `expiry` run holds the descriptor latency at `SWEEP_WAIT` 0 to the interface's bound of 9 cycles in every stepping. In C a read row stops S3 to S5 for one cycle, which a descriptor inside the slice pays once for each such read while it passes, and the top adds its 3 cycles of lane, crossbar and output registers to the slice's 4, so the slice bench holds the slice to 6. A and B take their sweep's slot without stopping the pipeline, so they pass the step (7 to 8 cycles at the top, 4 at the slice). That step cannot tell whether a stop of S3 to S5 came with a read, so it bounds the latency and the sweep's share of the slots alone: at most one cycle in 4 in which a descriptor waits at the slice's ready (`descN_ready` at the top, `in_ready` at the slice), with two cycles to spare for the ends of the window.
 
 The slice's `expiry` run ends with a step in which every read of the sweep can be seen. With `SWEEP_WAIT` 0, ticks of 2 cycles, `QUARANTINE` 0 and `MAX_REISSUE` 0, every row but three gets a request with timeout 0, so the sweep aborts it at its first visit and frees it at the next, and the bench gives each freed row out again at once. Each row that the sweep reads therefore shows at the ports as an aborted record or a freed row. Rows 60, 61 and 62 hold requests with long timeouts, and one descriptor a cycle goes to them in turn, each stale because it carries the row's generation plus 4. When the sweep comes to one of them, the row is in S3 or S4 or is the descriptor that S3 takes next, and in C the sweep must then leave it for the next pass without holding the pipeline (the interface's C section). Over about 14,000 cycles of the stream, the cycles in which `in_ready` holds a descriptor back may exceed the rows read by at most two, for the ends of the window, and may be at most one in 4. A and B have no such rule and lose slots there without a read (2,644 cycles against 2,584 rows read), so in A and B the step judges the share alone.
+
+The top's `expiry` run ends with a step of the same kind. At the top the lane's skid register and the crossbar's output skid register lie between the pin and the slice, and they absorb a lost slot unless the lane is never idle. Lane 3 therefore carries one stale descriptor in every cycle, 8,800 in all, to three rows of slice 3 in turn. With `SWEEP_WAIT` 0, ticks of 2 cycles, `QUARANTINE` 0, `REARM` 0 and `MAX_REISSUE` 3, the bench gives out 96 requests with timeout 0 once the window has opened, and slice 3 gets 24 of them. Each expires three times, is aborted at its fourth visit and is freed at its fifth. Three of these reads show as ranges and one as the aborted record, and the free follows within a pass of the record, so the 24 requests give 120 reads that the ports account for. The other rows of slice 3 are free, and the three streamed rows must be passed without a read. The window lasts 8,000 cycles and closes no sooner than three passes of `ROWS` x (`SWEEP_WAIT` + 4) cycles after the last aborted record of slice 3, so every free falls inside it. In C the cycles in which `desc3_ready` holds a descriptor back may exceed the rows read by at most five. Up to five descriptors wait between `desc3` and S3, two in the lane's skid register, two in the crossbar's output skid register and one in the spare entry of the slice's ingress skid (Wanaka-RRE plan, Slice pipeline and Top units), so the held cycles can differ by that many from the slots that the slice lost in the window. A and B judge the share alone, at most one cycle in 4 with two to spare, as at the slice. They lose slots beside the streamed rows without a read (273 held cycles against 120 rows read), as they do at the slice.
 
 ## Top (`rre_top_tb`)
 
@@ -29,7 +31,7 @@ The slice's `expiry` run ends with a step in which every read of the sweep can b
 | `+test=stress +seed=2` | the same with random back-pressure and bursts on every `placeN_ready`, `cpl_ready` and `reissue_ready` | DR2 |
 | `+test=order +seed=3` | done record held until the last placement (segment 9) is taken at `place0`, the same for an aborted record, then `cpl_ready` held low until issue and the slices stall | SR1 |
 | `+test=reuse +seed=4` | every row taken; a request lacking segment 7 completes while its ranges are held, its quarantine is not cut short; duplicate and out-of-range right behind the completing segment with the row reused at once; a segment delayed past its reissue delivered after reuse at the shortest quarantine; a reused row expires fresh; then with every row taken by a two-segment request, rows 127, 126 and again 126 of each slice are freed in turn and must be given out next, once found at or above the pointer and once after the search wraps; then, with the pointer at row 126, rows 1 to 126 of each slice are freed while rows 0 and 127 stay taken, and the next request of each slice must wrap to row 1; rows 2 to 15 follow, row 0 is freed and row 16 must still come first, and every free row is taken again in order; then every row is aborted after one expiry and must be given out again no sooner than `QUARANTINE` ticks after its aborted record and within two sweep passes more; last, with every row but one active and ticks of 4 cycles, a request on the free row completes while the next issue waits, and 2 to 40 cycles after its done record is taken `QUARANTINE` is written from 200 to 1 (three rounds) or from 20 to 3000 (three rounds), and the waiting request must get the row no sooner and no later than the value at the take allows | DR1, DR3, DR4, SR3 |
-| `+test=expiry +seed=5` | six rows with 64 ranges each expire while `reissue_ready` is low, two rows streamed back to back with and without placement back-pressure; then a row in each slice expires while first arrivals stream to other rows of that slice; then the final segment in each cycle around the sweep's last-expiry visit; then in each slice a watched row with 64 ranges expires while another request of that slice completes, and its next expiry must come `REARM` (60 ticks of 64 cycles) after its last range, neither sooner nor later than the sweep's slack allows; last, 120 rows of each slice active with `SWEEP_WAIT` 0 and ticks of 2 cycles, and each lane carries 3,000 descriptors with random segments to 20 of its own slice's rows in two of every three cycles, each of which must have `placeN_valid` within 9 cycles, with at most one cycle in 4 in which `descN_ready` holds one back; `MAX_REISSUE` 0 then aborts every row | DR2, DR3, DR7, SR3 |
+| `+test=expiry +seed=5` | six rows with 64 ranges each expire while `reissue_ready` is low, two rows streamed back to back with and without placement back-pressure; then a row in each slice expires while first arrivals stream to other rows of that slice; then the final segment in each cycle around the sweep's last-expiry visit; then in each slice a watched row with 64 ranges expires while another request of that slice completes, and its next expiry must come `REARM` (60 ticks of 64 cycles) after its last range, neither sooner nor later than the sweep's slack allows; then 120 rows of each slice active with `SWEEP_WAIT` 0 and ticks of 2 cycles, and each lane carries 3,000 descriptors with random segments to 20 of its own slice's rows in two of every three cycles, each of which must have `placeN_valid` within 9 cycles, with at most one cycle in 4 in which `descN_ready` holds one back, and `MAX_REISSUE` 0 then aborts every row; last, lane 3 carries one stale descriptor a cycle to three rows of slice 3 at `SWEEP_WAIT` 0 while 24 requests of that slice with timeout 0 expire three times, are aborted and are freed, and in C every cycle in which `desc3_ready` holds one back must come with one of their 120 row reads, with five to spare | DR2, DR3, DR7, SR3 |
 | `+test=wrap +seed=6` | deadlines across the time base's wrap with timeouts 1, 2, 5000, 8191 and 16383, re-arm across the wrap | DR6 |
 | `+test=registers +seed=7` | reset values, every register's bits, read-only and unmapped writes, size and alignment errors, IDLE, BUSY, unselected and burst transfers, counters and their clearing write | |
 | `+test=reset_core +seed=8` | core reset alone in mid-traffic; a write while `rst_n` is low ends with ERROR, and a write sampled at the first `fab_clk` edge after the core reset ends (the third `clk` edge after the rise) is served; segments of earlier requests, the same rows at generation 0, and a new request wait at the ports from that cycle; the issue hold of 8 x `QUARANTINE` ticks, and after a second reset a hold of 8 x 4200 one-cycle ticks that outlasts the 15-bit time base | DR5, SR2 |
@@ -246,6 +248,33 @@ Sign-off's bench, coverage and mutants checks (`signoff run signoff/LEVEL.toml -
 
 Survivor 101 is caught by `expiry` at both levels, under the same number in C. The survivors left are known ones: 14 leaves a row's reissue count uncleared at reset, which allocation clears again, 105 inverts a bit of the sweep pointer's reset value, as A's 105 and 106, and C's 108 inverts `pending[index] <= '0'` in `u_retire.pending`, as A's 106. The bench check of A's and B's slice (`--only lock,design,bench`, B's RTL from `make rtl-b`) passed its twelve runs in each. C's slice was not run through sign-off on the old benches. The top bench was not changed, and gate-level runs were not run on these benches.
 
+### Slots lost without a read at the top
+
+Sign-off's mutants check on the grade's top (repair-1g-0006176) left survivor 12, `accept` stuck at 0 in `u_slice3.u_ingress.entering_valid` (`rtl/1g/rre_slice_ingress.sv:86`). It is the slice's survivor 101 seen from the ingress side. Slice 3's sweep is not told that a descriptor from `in_data` enters S3 at that edge, so at `SWEEP_WAIT` 0 it stops S3 to S5 for a row that then turns out to be in front, and the stream loses a slot with no read. The top's latency step did not see it, because its lanes idle one cycle in three and their skid and the crossbar's take up the lost slot, so `descN_ready` stayed high.
+
+We added the read step at the end of the top's `expiry` run (above). The mutant was made by hand outside the repository in three renamed copies: the grade's `rre_slice_ingress` with the change, the grade's `rre_slice` instantiating it, and `rre_top` with only `u_slice3` on that slice, so slices 0 to 2 stay as they are. The same copies were made of C's RTL from `make rtl-c`. The top bench was built as sign-off builds it (Verilator 5.046, `--timing`, `--x-initial unique`, `--x-assign unique`, the project's SRAM and clock gate models, `-O1`) and run with `+verilator+seed+1` and the level's `+period_ns`, with the benches of the parent commit (before) and of 2d2db7e (after). The runs are the twelve with `settings`, `clip`, `ready_latency` and `sweep_wait_zero`.
+
+| RTL, stepping | runs that fail, before | runs that fail, after | read step: held cycles, rows read |
+|---|---|---|---|
+| grade, `c` | none of the twelve | none | 120, 120 |
+| grade with survivor 12 in slice 3, `c` | none of the 16 | `expiry`: desc3_ready held a descriptor back in 146 cycles while slice 3 read 120 rows | 146, 120 |
+| C, `c` | not run | none | 120, 120 |
+| C with the same change in slice 3, `c` | none of the 16 | `expiry`: 147 cycles against 120 rows | 147, 120 |
+| B, `b` | not run | `sweep_wait_zero` (Known miss) | 273, 120 (share alone) |
+| A, `a` | not run | `sweep_wait_zero` (Known miss) | 273, 120 (share alone) |
+| B under `+stepping=c` | not run | `expiry`: 273 cycles against 120 rows | 273, 120 |
+
+Every held cycle comes with one read in C and the grade, and the count is the same from three random starts and from all ones (`+verilator+rand+reset+2` with seeds 2 to 4, and `+verilator+rand+reset+1`) and with `+seed` 1, 2, 3 and 17. With the mutant the excess is 26 to 28 cycles, against the five allowed. The window closes 8,000 cycles after it opens, and the last aborted record of slice 3 comes 1,570 to 1,792 cycles into it. The step adds 10,485 cycles to the grade's `expiry` run (57,764 before, 68,249 after), and sign-off's bench check of the twelve took 34 s both before and after.
+
+Sign-off's bench and mutants checks on the grade's top (`signoff run signoff/rre_top_1g.toml -j 4 --only bench,mutants`, run mut-1g-2d2db7e, 575 s for the mutants on four cores) gave:
+
+| run | bench | mutants | control | survivors |
+|---|---|---|---|---|
+| repair-1g-0006176 | pass | 90.0%, 27 of 30 | 100% | 6, 12, 13 |
+| mut-1g-2d2db7e | pass, 16 of 16 items | 93.3%, 28 of 30 (90.0% by the twelve alone) | 100%, 20 of 20 | 6, 13 |
+
+Survivor 12 is caught by `test=expiry,seed=5,stepping=c` ("desc3_ready held a descriptor back in 146 cycles while slice 3 read 120 rows, the pipeline held still without a read"). Survivors 6 and 13 are the known ones, the reissue merge's round-robin bit and the register file's handshake (12 at the freeze). Coverage, gate-level runs and the other levels' mutants were not run on this bench, and the slice bench was not changed.
+
 ## Known miss
 
 `+test=sweep_wait_zero` fails in A and B at both levels, and this is the erratum of those steppings in the interface's C section. With `SWEEP_WAIT` 0 their sweep asks for its free cycle only after a cycle without a slot, so each row that needs a read takes 5 cycles while a stream leaves it no slot, one more than `SWEEP_WAIT` + 4: the bubbles come 5.007 (A) and 5.003 (B) cycles apart at the slice and 5.000 at the top, against a bound of 4.063. The run stays in as it is, and its failure message names the erratum. At 1 and above a row takes `SWEEP_WAIT` + 4 cycles in every stepping, within the bound. C stops the pipeline for the bubble cycle, so the sweep reads in it, and passes at both levels.
@@ -274,4 +303,4 @@ Survivors at the freeze (bench-1g-27b4cfa). The benches were locked then, so non
 | top | 6 | the reissue merge's round-robin bit, C's known survivor: order between slices, which the interface leaves free |
 | top | 12 | the register file's handshake after a core reset, A's known survivor |
 
-After the repair, sign-off's draw on the rebuilt levels left these (repair-1g-b565404, repair-1g-0006176). At the slice, 14 and 105 (the sweep pointer's reset bit, 103 above) are left, and 101, the descriptor that S3 takes next left out of the sweep's rule, is caught by the slice's `expiry` run. At the top, 6 and 13 (the register file's handshake, 12 above) are left, and survivor 12 is new: `accept` stuck at 0 in `u_slice3.u_ingress.entering_valid`, the same change as the slice's 101 in one slice. No run at the top's ports catches it, because the lane and crossbar registers absorb the cycles that the sweep takes, so a held descriptor slot is not seen at `descN_ready` there. It is a listed miss of the top bench (90.0%, control 100%).
+After the repair, sign-off's draw on the rebuilt levels left these (repair-1g-b565404, repair-1g-0006176). At the slice, 14 and 105 (the sweep pointer's reset bit, 103 above) are left, and 101, the descriptor that S3 takes next left out of the sweep's rule, is caught by the slice's `expiry` run. At the top, 6 and 13 (the register file's handshake, 12 above) are left, and survivor 12 is new: `accept` stuck at 0 in `u_slice3.u_ingress.entering_valid`, the same change as the slice's 101 in one slice. No run at the top's ports caught it then, because the lane and crossbar registers absorbed the cycles that the sweep took, so a held descriptor slot was not seen at `descN_ready`. The read step at the end of the top's `expiry` run now catches it (Slots lost without a read at the top, above, run mut-1g-2d2db7e).
