@@ -130,6 +130,18 @@ proc eco_balance {} {
     puts [format "eco: balance, %s to %s" [$inst getName] [$slower getName]]
   }
   puts [format "eco: balance done; slices against the top's mean (ps): %s" [offsets $slice_pins $latency $top_means]]
+
+  # Scan inputs into the slices
+  # These ports reach a slice's chain head with no top register between,
+  # and the slice's view times its input without OCV. Flat timing of the
+  # grade read these paths up to 64 ps worse than the views (flat-1g-17f4201),
+  # so the ECO times them against a larger input delay than the SDC gives,
+  # and the repair below buffers them to it.
+  if {[info exists ::env(ECO_SCAN_IN_DELAY)]} {
+    lassign $::env(ECO_SCAN_IN_DELAY) delay ports
+    set_input_delay {*}[at_mean_arrival clk] -max $delay [get_ports $ports]
+    puts "eco: [llength [get_ports $ports]] scan inputs timed at $delay ps"
+  }
 }
 
 # Hold repair at the top keeps a setup margin. With the 17 ps hold margin
