@@ -80,6 +80,9 @@ repair-0006176     slice B  whole    +0.019       0           +0.003     0      
 repair-dfb35bd     top B    whole    +0.012       0           +0.002     0          0 [34]_    79.1 -
 repair-1g-b565404  slice 1G whole    +0.003       0           +0.008     0          0 [32]_    56.9 3,058.0
 repair-1g-0006176  top 1G   whole    +0.017       0           +0.013     0          0 [33]_    80.0 3,898.4
+repair2-aeec702    top      whole    +0.056       0           +0.011     0          0 [35]_    79.4 3,845.8
+repair2-886f861    slice B  whole    +0.001       0           +0.002     0          0 [36]_    57.1 -
+repair2-886f861    top B    whole    +0.056       0           +0.011     0          0 [37]_    79.4 -
 ================== ======== ======== ============ =========== ========== ========== ========== ==== ==================
 
 .. [1] after the twelfth detailed-route iteration, still falling by 30 to 40 an iteration, when the run was stopped with the session. The top reached 4,488 after its second iteration and was stopped too.
@@ -342,6 +345,16 @@ ci-5bb228e        ``.ci/run`` in a clean clone with an empty HOME passes in   (t
                   14 min 20 s
 flat-b-dfb35bd    flat timing of B on the rebuilt levels: -21.0 ps setup at   repair.rst
                   SS, -22.0 ps hold at FF, A's paths; not met
+mut-1g-2d2db7e    sign-off's bench and mutants checks on the grade's top with  tb/runs.md
+                  the new read step: 28 of 30, control 20 of 20
+flat-aeec702      flat timing of A after the top's ECO with repair on: setup  repair.rst
+                  +4.2 ps SS, hold +2.7 ps FF; met
+own-aeec702       A's own checks on the new top: scan shift, SLVT share, IR   repair.rst
+                  split, spares and floorplan pass, each fails on its bad
+                  input
+flat-886f861      flat timing of B: setup +0.5 ps SS, hold +4.4 ps FF; met    repair.rst
+compare-886f861   layer compare of A against B on the new layouts: 0          repair.rst
+                  front-end layers differ, nothing outside the slices
 ================= =========================================================== =====================================
 
 .. [14] ``make signoff`` in a clean clone; the same 24 passes and markers as pd-cd2a309, since the slice's files did not change (closure_third.rst).
@@ -365,3 +378,6 @@ flat-b-dfb35bd    flat timing of B on the rebuilt levels: -21.0 ps setup at   re
 .. [32] SIGNOFF PASS, both modes, every corner, after the repair; the ECO took the clock buffers above ``u_merge/hold_row[14]_reg`` one Vt faster for port skew (52.2 ps against 50 before) (repair.rst).
 .. [33] SIGNOFF PASS, both modes, every corner, after the repair; 1,682 delay cells, IR 1.92% VDD and 1.84% VSS (repair.rst).
 .. [34] SIGNOFF FAIL on levels alone, since its slice's run fails; every other check passed (repair.rst).
+.. [35] SIGNOFF PASS, both modes, every corner, recorded; the ECO with repair on: 1,610 delay cells and 16 buffers after the slices' clock balance (repair.rst, Second pass).
+.. [36] SIGNOFF PASS, both modes, every corner, recorded; a tap inverter on ``u_range/_0947_`` (repair.rst, Second pass).
+.. [37] SIGNOFF PASS, both modes, every corner, recorded (repair.rst, Second pass).

@@ -34,13 +34,13 @@ rre_slice_b,core_area_um2,6466.26
 rre_slice_b,die_area_um2,7186.86
 rre_slice_b,excepted_endpoints,0
 rre_slice_b,exceptions,1
-rre_slice_b,hold_slack_ns,0.003036
+rre_slice_b,hold_slack_ns,0.002432
 rre_slice_b,period_ns,1.25
 rre_slice_b,power_mw,24.2275
-rre_slice_b,setup_slack_ns,0.019149
+rre_slice_b,setup_slack_ns,0.000531
 rre_slice_b,synth_cells,18769
 rre_slice_b,timed_endpoints,15878
-rre_slice_b,wire_length_um,131814
+rre_slice_b,wire_length_um,131727
 rre_slice_c,bench_descriptor_rate_gps,0.8
 rre_slice_c,bench_max_latency_cycles,4
 rre_slice_c,cell_area_um2,2747.15
@@ -57,49 +57,49 @@ rre_slice_c,timed_endpoints,15800
 rre_slice_c,wire_length_um,132614
 rre_top,bench_descriptor_rate_gps,3.2
 rre_top,bench_max_latency_cycles,7
-rre_top,cell_area_um2,3727.29
+rre_top,cell_area_um2,3845.82
 rre_top,core_area_um2,42028.7
 rre_top,die_area_um2,43856.9
 rre_top,excepted_endpoints,1648
 rre_top,exceptions,13
-rre_top,hold_slack_ns,0.002115
+rre_top,hold_slack_ns,0.01077
 rre_top,max_delays_ns,1.25
 rre_top,period_ns,1.25
-rre_top,power_mw,123.935
-rre_top,setup_slack_ns,0.011777
+rre_top,power_mw,123.944
+rre_top,setup_slack_ns,0.056479
 rre_top,synth_cells,19907
 rre_top,timed_endpoints,24311
-rre_top,wire_length_um,369086
+rre_top,wire_length_um,371811
 rre_top_1g,bench_descriptor_rate_gps,4
 rre_top_1g,bench_max_latency_cycles,7
-rre_top_1g,cell_area_um2,3898.41
+rre_top_1g,cell_area_um2,3900.3
 rre_top_1g,core_area_um2,44244.5
 rre_top_1g,die_area_um2,46119.8
 rre_top_1g,excepted_endpoints,1648
 rre_top_1g,exceptions,13
-rre_top_1g,hold_slack_ns,0.013031
+rre_top_1g,hold_slack_ns,0.012938
 rre_top_1g,max_delays_ns,1
 rre_top_1g,period_ns,1
-rre_top_1g,power_mw,156.079
-rre_top_1g,setup_slack_ns,0.016868
+rre_top_1g,power_mw,156.075
+rre_top_1g,setup_slack_ns,0.015659
 rre_top_1g,synth_cells,20095
 rre_top_1g,timed_endpoints,24344
-rre_top_1g,wire_length_um,374286
+rre_top_1g,wire_length_um,374257
 rre_top_b,bench_descriptor_rate_gps,3.2
 rre_top_b,bench_max_latency_cycles,7
-rre_top_b,cell_area_um2,3727.29
+rre_top_b,cell_area_um2,3845.82
 rre_top_b,core_area_um2,42028.7
 rre_top_b,die_area_um2,43856.9
 rre_top_b,excepted_endpoints,1648
 rre_top_b,exceptions,13
-rre_top_b,hold_slack_ns,0.002115
+rre_top_b,hold_slack_ns,0.01077
 rre_top_b,max_delays_ns,1.25
 rre_top_b,period_ns,1.25
-rre_top_b,power_mw,123.944
-rre_top_b,setup_slack_ns,0.011823
+rre_top_b,power_mw,123.953
+rre_top_b,setup_slack_ns,0.055938
 rre_top_b,synth_cells,19907
 rre_top_b,timed_endpoints,24311
-rre_top_b,wire_length_um,369086
+rre_top_b,wire_length_um,371811
 rre_top_c,bench_descriptor_rate_gps,3.2
 rre_top_c,bench_max_latency_cycles,7
 rre_top_c,cell_area_um2,3725.73
