@@ -213,9 +213,9 @@ These findings come from reading the first whole sign-off run of both levels (ru
    * - LT7
      - Hold misses of -1.1 ps in the slice and up to -7.7 ps at the top, and the ECO stage's repair was off after its router crashed.
      - medium
-     - The ECO stage repairs setup and hold on extracted parasitics with the slices' final views at the top, legalizes only new and resized cells, and routes the touched nets again. In the slice it repairs hold with delay cells. At the top that repair stays off, because its router stops with DRT-1231 on two scan pins (closure_second.rst), and hold is met by Vt swaps instead (LT15).
+     - The ECO stage repairs setup and hold on extracted parasitics with the slices' final views at the top, legalizes only new and resized cells, and routes the touched nets again. It repairs hold with delay cells at both levels. The router's stop with DRT-1231 on a pin it did not touch is handled by routing that pin's net again (closure_second.rst, repair.rst).
      - sign-off hold at every corner
-     - slice +8.4 ps at FF (signoff-caec10e); top -0.9 ps at FF with repair off (signoff-13e4e5b), +3.7 ps at FF with the Vt swaps and the repair still off (signoff-6aa15d5)
+     - slice +8.4 ps at FF (signoff-caec10e); top -0.9 ps at FF with repair off (signoff-13e4e5b), +3.7 ps at FF with the Vt swaps and the repair still off (signoff-6aa15d5), +10.8 ps at FF with 1,610 delay cells (repair2-aeec702)
    * - LT8
      - The router stopped after a fixed number of passes with markers left.
      - medium
@@ -272,11 +272,11 @@ The second closure pass left the top with the misses of run signoff-13e4e5b. The
      - sign-off IR; IR split
      - 1.86% VDD, 1.74% VSS (signoff-d2398d9)
    * - LT15
-     - Hold at FF out of slice 3 into ``u_place_out3``'s north-channel registers, whose clock comes 124 ps after the slice's flops; the top's ECO cannot add delay cells while its router stops with DRT-1231.
+     - Hold at FF out of slice 3 into ``u_place_out3``'s north-channel registers, whose clock comes 124 ps after the slice's flops; the top's ECO could not add delay cells while its router stopped with DRT-1231.
      - medium
-     - Vt swaps for hold in the ECO stage: gates and buffers one Vt slower, and where none is left the capturing flop or its nearest clock buffer one Vt faster.
+     - Vt swaps for hold in the ECO stage: gates and buffers one Vt slower, and where none is left the capturing flop or its nearest clock buffer one Vt faster. Since the repair, the top's ECO balances the slices' clocks against its own registers and repairs hold with delay cells.
      - flat timing
-     - -2.4 ps at FF (own-d2398d9); +1.0 ps with the capturing flops and their leaf buffer one Vt faster (own-b275601), and the same in the whole run own-6aa15d5 and in release-a8b354a
+     - -2.4 ps at FF (own-d2398d9); +1.0 ps with the capturing flops and their leaf buffer one Vt faster (own-b275601), and the same in the whole run own-6aa15d5 and in release-a8b354a; -22.9 ps after the repair's rebuild (own-dfb35bd), +13.6 ps on every path out of the slices with the delay cells (flat-aeec702)
 
 
 Release 1.1

@@ -83,6 +83,8 @@ repair-1g-0006176  top 1G   whole    +0.017       0           +0.013     0      
 repair2-aeec702    top      whole    +0.056       0           +0.011     0          0 [35]_    79.4 3,845.8
 repair2-886f861    slice B  whole    +0.001       0           +0.002     0          0 [36]_    57.1 -
 repair2-886f861    top B    whole    +0.056       0           +0.011     0          0 [37]_    79.4 -
+repair2-1g-886f861 top 1G   whole    +0.016       0           +0.013     0          0 [38]_    80.0 3,900.3
+eco-1g-9ee5a14     top 1G   12_final -0.002       -           +0.016     -          0 [39]_    -    -
 ================== ======== ======== ============ =========== ========== ========== ========== ==== ==================
 
 .. [1] after the twelfth detailed-route iteration, still falling by 30 to 40 an iteration, when the run was stopped with the session. The top reached 4,488 after its second iteration and was stopped too.
@@ -355,6 +357,11 @@ own-aeec702       A's own checks on the new top: scan shift, SLVT share, IR   re
 flat-886f861      flat timing of B: setup +0.5 ps SS, hold +4.4 ps FF; met    repair.rst
 compare-886f861   layer compare of A against B on the new layouts: 0          repair.rst
                   front-end layers differ, nothing outside the slices
+flat-1g-886f861   flat timing of the grade with the scan inputs timed at 550  repair.rst
+                  ps in its top ECO: setup -1.3 ps SS (scan input into slice
+                  1's chain head), +142.8 ps FF; hold met; not met
+ci-9ee5a14        ``.ci/run`` in a clean clone with an empty HOME passes in   (this table)
+                  17 min 53 s, with the top bench's new read step
 ================= =========================================================== =====================================
 
 .. [14] ``make signoff`` in a clean clone; the same 24 passes and markers as pd-cd2a309, since the slice's files did not change (closure_third.rst).
@@ -381,3 +388,5 @@ compare-886f861   layer compare of A against B on the new layouts: 0          re
 .. [35] SIGNOFF PASS, both modes, every corner, recorded; the ECO with repair on: 1,610 delay cells and 16 buffers after the slices' clock balance (repair.rst, Second pass).
 .. [36] SIGNOFF PASS, both modes, every corner, recorded; a tap inverter on ``u_range/_0947_`` (repair.rst, Second pass).
 .. [37] SIGNOFF PASS, both modes, every corner, recorded (repair.rst, Second pass).
+.. [38] SIGNOFF PASS, both modes, every corner, recorded; the ECO timed the slice scan inputs at 550 ps (repair.rst, Second pass).
+.. [39] the same ECO at 600 ps, flow timing on the final database: ``cpl_ready`` into ``u_cpl_merge/moved_valid[1]_reg`` at -1.8 ps through a new delay cell; set aside, not signed off (repair.rst, Second pass).

@@ -34,7 +34,7 @@ rre_top.6_pdn := $(patsubst M6_PITCH=%,M6_PITCH=2.16,$(patsubst M7_PITCH=%,M7_PI
 # A's neighbour halo and padding went with A's old script: neither kept
 # DRT-1231 away at the 800 MHz top, and without them the grade's first top
 # routed its hold cells in 145 nets in place of 3,246.
-# The scan inputs that enter a slice are timed at 600 ps in place of the
+# The scan inputs that enter a slice are timed at 550 ps in place of the
 # SDC's 500, since flat timing read them up to 64 ps worse than the slice
 # views (flat-1g-17f4201), and the repair's 40 ps margin covers the rest.
-rre_top.12_eco += ECO_SCAN_IN_DELAY="600 scan_in[15:0]"
+rre_top.12_eco += ECO_SCAN_IN_DELAY="550 scan_in[15:0]"
