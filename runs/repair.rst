@@ -90,7 +90,38 @@ Flat timing of B (run flat-b-dfb35bd) misses as A's does: setup -21.0 ps at SS, 
 
 runs/rre_top_route.png and runs/rre_top_1g_route.png are the rebuilt tops as routed, written by the flow's final stage.
 
+Second pass
+-----------
+
+The second pass mended the misses above at their causes and signed off again the levels that they touched.
+
+A's top ECO now runs the grade's top script (``flow/eco_top_1g.tcl`` on ``flow/eco_1g.tcl``) with repair on, and hold is repaired to 17 ps. The script first balances the slices' clocks against the top's own registers on extracted parasitics: three H-tree buffers went to RVT and moved the slices from 18 to 28 ps ahead of the top's mean at SS to within 2 ps. Nineteen Vt swaps followed, then 1,610 delay cells and 16 buffers. The router stopped once with ``DRT-1231`` on ``u_reissue_merge/stage_raddr[3]_reg/D``, the handler routed that net again, and the routed die had no marker. The ECO's setup margin of 40 ps against the slice views also took the scan inputs into the slices from +11.8 ps to +57 and +59 ps against the views (flow timing on the final database), which left flat timing +4.2 ps on the worst of them, so the views still read these paths about 55 ps better than flat timing.
+
+B's ECO now reads a net of A through a tap inverter at its driver when a gate of drive x1 or less drives it over more than 25 um of span. In B only ``u_range/_0947_`` qualifies (the NOR2x1 of the first pass, 33.2 um), and its two patch loads moved to ``spare_2_4_inv`` beside the driver. The patch is 76 spare gates in place of 74, and the electrical check passes. The tap lengthens ``u_range/step[1]_reg`` to ``position[4]_reg`` to +0.5 ps at SS, the slice's worst path.
+
+The top bench's ``expiry`` run now ends with a step that keeps lane 3 full of stale descriptors at ``SWEEP_WAIT`` 0, so that every slot slice 3 loses shows at ``desc3_ready``, and in C and the grade each held cycle must come with a row read seen at the ports. It catches the grade top's survivor 12 (run mut-1g-2d2db7e, tb/runs.md).
+
+The grade's top ECO times the scan inputs that enter a slice against a larger input delay than the SDC's 500 ps, so that its repair buffers them beyond what the slice views ask. At 550 ps the repair took flat timing from -41.5 to -1.3 ps (top buffers to BUFx6f and SLVT, 165 ps from the pin to the slice against 196). The pass from the slice pin to the chain head is the slice's own (two hold buffers and a port buffer, 238 ps) and was left as signed off. A second ECO at 600 ps (run eco-1g-9ee5a14) reached further on the scan inputs, but one of its delay cells, on ``cpl_ready``'s path into ``u_cpl_merge/moved_valid[1]_reg``, left that top path at -1.8 ps of setup at SS after routing (flow timing on the final database), so the grade keeps 550 ps and the first ECO's layout.
+
+C's cone search stopped on two registers of C's synthesis that had lost their names. They are unnamed copies of bits 5 and 6 of ``u_rows/pending_row``: Yosys merges the register into the read port of the row table's ``gen``, and memory mapping takes it out again as seven unnamed flops beside the named one. The netlist writer numbers them, and C's numbers ran two higher than those in B's slice, so pairing by number matched five copies to the wrong bits and left two over. Numbered registers no longer pair by their number: a copy pairs through the named register it copies, the rest by data input as before, and last by the named register, macro and port inputs that it alone reaches (run eco-c-e760ce2). B's patch comes out gate for gate as before. C's patch is then proved at all 20 changed register inputs, after 3 counterexamples, as 218 spare gates (100 NAND2, 68 NOR2, 38 inverters, 7 XNOR2, 3 OAI22, 2 AOI22), where B's slice leaves 206 free (14 NAND2, 25 NOR2, 32 inverters, 47 XNOR2, 44 OAI22, 44 AOI22), so the spare step stops (``spares: no free nor2 spare is left``). C is not signed off.
+
+=============== ================== =========================================================== ======================
+level           run                verdict and figures                                         first pass
+=============== ================== =========================================================== ======================
+``rre_top``     repair2-aeec702    SIGNOFF PASS. Setup +56.5 ps SS, hold +10.8 ps FF, clock    +11.8 ps, +2.1 ps
+                                   slew 59.1 ps, IR 1.86%, 123.9 mW, 28,836 cells, mutants
+                                   96.7% and control 100%
+``rre_slice_b`` repair2-886f861    SIGNOFF PASS. Setup +0.5 ps SS, hold +2.4 ps FF, clock slew FAIL, electrical
+                                   44.6 ps, IR 0.65%, mutants 96.7% and control 95%
+``rre_top_b``   repair2-886f861    SIGNOFF PASS. Setup +55.9 ps SS, hold +10.8 ps FF, mutants  FAIL, levels
+                                   93.3% and control 100%
+``rre_top_1g``  repair2-1g-886f861 SIGNOFF PASS. Setup +15.7 ps SS, hold +12.9 ps FF, mutants  +16.9 ps, +13.0 ps
+                                   93.3% and control 100% (survivor 12 now caught)
+=============== ================== =========================================================== ======================
+
+Flat timing of A (run flat-aeec702) meets setup and hold at SS and FF: setup +4.2 ps at SS (``scan_in[7]`` into slice 1's chain head), hold +2.7 ps at FF (``desc3_data[37]`` into the crossbar's lane register). Flat timing of B (run flat-886f861) meets them too: setup +0.5 ps at SS (B's tap path inside each slice), hold +4.4 ps at FF. The layer compare of A against B passes at both levels on the new layouts: no front-end layer differs, 9 interconnect layers do inside the slices, and nothing differs outside them at the top (run compare-886f861). ``compare-bad`` fails on its moved cell and moved via as it should.
+
 Not run
 -------
 
-Flat timing of C, the layer compare of B against C, the spare maps, the hand-off views, the window DRC, the GDS checks and CI on the rebuilt build were not run when this was written, and no release of the repaired design has been made. Release 1.2's digests (runs/release_1.1.sha256, runs/release_1.2_gds.sha256) no longer apply, since every level changed.
+The spare maps, the hand-off views, the window DRC and the GDS checks were not run on the rebuilt levels, and no release of the repaired design has been made. Release 1.2's digests (runs/release_1.1.sha256, runs/release_1.2_gds.sha256) no longer apply, since every level changed. CI passes in a clean clone with an empty HOME in 17 min 53 s with the top bench's new step (ci-9ee5a14).

@@ -362,6 +362,9 @@ flat-1g-886f861   flat timing of the grade with the scan inputs timed at 550  re
                   1's chain head), +142.8 ps FF; hold met; not met
 ci-9ee5a14        ``.ci/run`` in a clean clone with an empty HOME passes in   (this table)
                   17 min 53 s, with the top bench's new read step
+eco-c-e760ce2     C's cone search with numbered registers paired by           repair.rst
+                  structure: proved at all 20 inputs as 218 spare gates; the
+                  spare step stops, since B's slice leaves 206 free
 ================= =========================================================== =====================================
 
 .. [14] ``make signoff`` in a clean clone; the same 24 passes and markers as pd-cd2a309, since the slice's files did not change (closure_third.rst).

@@ -15,14 +15,14 @@ The specification is in doc/: [the plan](doc/plan.rst) (architecture, pipeline, 
 | level | sign-off of the repaired design | run |
 |---|---|---|
 | `rre_slice` | **SIGNOFF PASS**; setup +20.1 ps SS, hold +4.3 ps FF, clock slew 44.2 ps, IR 0.65%, 24.2 mW, 21,024 cells, 57.1% | repair-0006176 |
-| `rre_top` | **SIGNOFF PASS**; setup +11.8 ps SS, hold +2.1 ps FF, clock slew 59.1 ps, IR 1.86% VDD and 1.74% VSS, 123.9 mW, 27,210 cells | repair-0006176 |
-| `rre_slice_b` | **SIGNOFF FAIL** on electrical alone: the B ECO's rewiring loads `u_range/_0947_` (a NOR2x1) with two spares 33 and 55 um away, and five spare pins see up to 363 ps of slew at SS against 320 | repair-0006176 |
-| `rre_top_b` | **SIGNOFF FAIL** on levels alone, because its slice's run fails; every other check passes (setup +11.8 ps SS, hold +2.1 ps FF, IR 1.86%, mutants 93.3% and control 100%) | repair-dfb35bd |
-| `rre_slice_c`, `rre_top_c` | not signed off after the repair: the first form of C's patch needed 177 spare gates, more NAND2 than B left free, and for its second form the ECO's cone search stops on two registers of C's synthesis that have lost their names (`u_rows/_18992_`, `_18993_`), so it cannot pair them with B's | repair-dfb35bd |
+| `rre_top` | **SIGNOFF PASS**; setup +56.5 ps SS, hold +10.8 ps FF, clock slew 59.1 ps, IR 1.86% VDD, 123.9 mW, 28,836 cells (1,610 of them delay cells of the ECO) | repair2-aeec702 |
+| `rre_slice_b` | **SIGNOFF PASS**; setup +0.5 ps SS, hold +2.4 ps FF, clock slew 44.6 ps, IR 0.65%, 76 spares rewired, one of them a tap inverter | repair2-886f861 |
+| `rre_top_b` | **SIGNOFF PASS**; setup +55.9 ps SS, hold +10.8 ps FF, mutants 93.3% and control 100% | repair2-886f861 |
+| `rre_slice_c`, `rre_top_c` | not signed off after the repair: C's cone search now pairs the registers that synthesis numbered and proves the patch at all 20 changed register inputs, but the patch needs 218 spare gates where B's slice leaves 206 free (100 NAND2 against 14, 68 NOR2 against 25), so the spare step stops | eco-c-e760ce2 |
 | `rre_slice_1g` | **SIGNOFF PASS**; setup +2.9 ps SS, hold +7.8 ps FF | repair-1g-b565404 |
-| `rre_top_1g` | **SIGNOFF PASS**; setup +16.9 ps SS, hold +13.0 ps FF | repair-1g-0006176 |
+| `rre_top_1g` | **SIGNOFF PASS**; setup +15.7 ps SS, hold +12.9 ps FF; its ECO times the scan inputs into the slices at 550 ps | repair2-1g-886f861 |
 
-A's own checks on the rebuilt levels pass (scan shift through every chain, SLVT share 4.1% and 2.4%, the IR split, spare distance at both levels and the floorplan check, each failing on its bad input as it should), except flat timing, which no longer meets: setup -21.4 ps at SS from `scan_in[15]` into slice 3's chain head, a spare flop on a clock leaf that the slice's ECO cut, and hold -22.9 ps at FF from slice 3's placement FIFO into the top's output register, which the top's ECO saw but could not mend with its repair off (run own-dfb35bd). The layer compare of A against B passes at both levels: no front-end layer differs, 9 interconnect layers do inside the slices, and nothing differs outside them (run own-dfb35bd), so B stays metal-only. Flat timing of B misses as A's does (-21.0 ps setup at SS, -22.0 ps hold at FF, run flat-b-dfb35bd). Flat timing of C, the spare maps, the hand-off views, the window DRC and the GDS checks have not been made on the rebuilt levels. The misses stand in signoff/pending. CI passes in a clean clone with an empty HOME in 14 minutes 20 seconds (ci-5bb228e).
+A second pass mended the first rebuild's misses at their causes (runs/repair.rst, Second pass). A's top ECO now runs with repair on: it balances the slices' clocks against the top's registers, repairs hold with delay cells to 17 ps and keeps 40 ps of setup against the slice views, which the scan inputs into the slices need because the views read them about 55 ps better than flat timing does. B's ECO reads a net that a weak gate drives over a long span through a tap inverter at the driver, which mends B's slew. A's own checks pass on the new top (scan shift through every chain, SLVT share 4.1% and 2.3%, the IR split, spare distance at both levels and the floorplan check, each failing on its bad input as it should, run own-aeec702). Flat timing meets setup and hold at SS and FF for A (setup +4.2 ps SS, hold +2.7 ps FF, run flat-aeec702) and for B (+0.5 ps, +4.4 ps, run flat-886f861). The layer compare of A against B passes at both levels: no front-end layer differs, 9 interconnect layers do inside the slices, and nothing differs outside them (run compare-886f861), so B stays metal-only. C has no ECO of the repaired patch yet, because its patch does not fit the spares that B leaves (runs/repair.rst, Second pass). The grade's top signs off again with its ECO timing the scan inputs into the slices at 550 ps, and flat timing across the grade now misses setup by 1.3 ps where the first rebuild missed by 41.5 ps (runs repair2-1g-886f861, flat-1g-886f861). The spare maps, the hand-off views, the window DRC and the GDS checks have not been made on the rebuilt levels. What is still open stands in signoff/pending. CI passes in a clean clone with an empty HOME in 17 minutes 53 seconds (ci-9ee5a14).
 
 Release 1.2, below, is the last release. It was made before the repair and carries both faults, and the tables further down give its figures. No release of the repaired design has been made.
 
@@ -40,26 +40,26 @@ Sign-off's DRC checks a draw of each level's windows (36 of the slice's 80, 94 o
 
 A run is named by its kind and the commit whose files it was made from, and runs/runs.rst lists every run.
 
-**1 GHz grade.** Its RTL was frozen at commit **27b4cfa** and changed after that only by the repair above. The slice's die is 100.440 by 76.410 um and the top's 263.196 by 175.230 um (doc/plan.rst, Speed grade at 1 GHz). The closure (runs/grade_closure.rst) rebuilt the slice's gated clock trees from sink clusters, gave the grade its own ECO stage whose swap rounds are judged by their own change to hold, whose repair loads the routed guides (the cause of `RSZ-0074`) and whose last step checks the routed die as a whole, dropped the flow's false timing of `scan_en` across the two clocks, put the top's M6 and M7 straps every 2.16 um, and turned on hold repair with delay cells at the top. For flat timing the slice's scan pins carry the top's 500 ps scan budget and each chain's route across the top, and the top's ECO balances the slices' clocks against its own registers on extracted parasitics and repairs hold to 17 ps. Rebuilt after the repair, the slice's ECO also takes the clock buffers above its latest port register one Vt faster, because `u_merge/hold_row[14]_reg`, a chain head behind the merge's hold gate, came 52.2 ps after the port registers' mean against 50 (runs/repair.rst). `rre_slice_1g` is **SIGNOFF PASS** in both modes at every corner (run repair-1g-b565404), and so is `rre_top_1g` (run repair-1g-0006176), each with its row in runs/signoff.csv. Flat timing across the grade's levels meets hold at SS and FF and setup at FF, and misses setup at SS by 41.5 ps from `scan_in[7]` into slice 1's chain head `u_merge/hold_row[14]_reg` (13.6 ps into slice 3's). That is the path that missed by 12.1 ps before the repair: the slice's Liberty view takes each input at an ideal edge while the top drives the pin at a slow one, and the port-skew swaps now clock that head about 18 ps earlier (own check, run flat-1g-17f4201). The grade's hand-off views, window DRC, spare maps and GDS checks were made on the builds before the repair (views-1g-58b1018, cover-1g-58b1018) and have not been made again, and release 2.0 has not been run.
+**1 GHz grade.** Its RTL was frozen at commit **27b4cfa** and changed after that only by the repair above. The slice's die is 100.440 by 76.410 um and the top's 263.196 by 175.230 um (doc/plan.rst, Speed grade at 1 GHz). The closure (runs/grade_closure.rst) rebuilt the slice's gated clock trees from sink clusters, gave the grade its own ECO stage whose swap rounds are judged by their own change to hold, whose repair loads the routed guides (the cause of `RSZ-0074`) and whose last step checks the routed die as a whole, dropped the flow's false timing of `scan_en` across the two clocks, put the top's M6 and M7 straps every 2.16 um, and turned on hold repair with delay cells at the top. For flat timing the slice's scan pins carry the top's 500 ps scan budget and each chain's route across the top, and the top's ECO balances the slices' clocks against its own registers on extracted parasitics and repairs hold to 17 ps. Rebuilt after the repair, the slice's ECO also takes the clock buffers above its latest port register one Vt faster, because `u_merge/hold_row[14]_reg`, a chain head behind the merge's hold gate, came 52.2 ps after the port registers' mean against 50 (runs/repair.rst). The top's ECO, A's script since the second pass, times the scan inputs that enter a slice at 550 ps in place of the SDC's 500, because flat timing read them up to 64 ps worse than the slice views, and its repair buffers them to that. `rre_slice_1g` is **SIGNOFF PASS** in both modes at every corner (run repair-1g-b565404), and so is `rre_top_1g` (run repair2-1g-886f861), each with its row in runs/signoff.csv. Flat timing across the grade's levels meets hold at SS and FF and setup at FF, and misses setup at SS by 1.3 ps from `scan_in[7]` into slice 1's chain head `u_merge/hold_row[14]_reg`, where the first rebuild missed by 41.5 ps (own check, run flat-1g-886f861). The rest of that path is the slice's own, 238 ps from its pin to the chain head. A push to 600 ps left a new delay cell's top path at -1.8 ps, so the grade keeps 550 ps (runs/repair.rst, Second pass). The grade's hand-off views, window DRC, spare maps and GDS checks were made on the builds before the repair (views-1g-58b1018, cover-1g-58b1018) and have not been made again, and release 2.0 has not been run.
 
 | target | limit | 1 GHz slice | 1 GHz top | run |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, both modes, every corner | PASS, both modes, every corner | repair-1g-b565404, repair-1g-0006176 |
-| clock `clk`, setup | 1.0 ns at SS, 5% OCV, 35 ps uncertainty | +2.9 ps SS, +50.5 ps TT, +75.7 ps FF | +16.9 ps SS, +104.4 ps TT, +144.3 ps FF | repair-1g-b565404, repair-1g-0006176 |
-| hold, every corner | 8 ps uncertainty | +7.8 ps FF, +15.0 ps TT, +22.4 ps SS | +13.0 ps FF, +22.0 ps TT, +35.1 ps SS | repair-1g-b565404, repair-1g-0006176 |
-| flat timing across the levels | setup and hold met | - | hold +9.8 ps FF, +30.1 ps SS; setup +144.4 ps FF, -41.5 ps SS (`scan_in[7]` into slice 1's chain head); not met | flat-1g-17f4201 |
-| descriptor rate | 4.0 G/s (1.0 per slice) | 1.0 G/s | 4.0 G/s | repair-1g-b565404, repair-1g-0006176 |
-| latency, descriptor to placement | at most 9 cycles | 4 cycles inside the slice | 7 cycles, 9 at `SWEEP_WAIT` 0 with the sweep beside a stream | repair-1g-0006176 |
-| cells | slice 44,000 planned, top 28,000 | 20,083 synthesized, 23,146 placed | 20,095 synthesized, 29,581 placed | repair-1g-b565404, repair-1g-0006176 |
-| die | slice at most 7,700 um2, top at most 46,200 um2 | 100.440 x 76.410 um, 7,674.6 um2 | 263.196 x 175.230 um, 46,119.8 um2 | repair-1g-b565404, repair-1g-0006176 |
+| sign-off | SIGNOFF PASS | PASS, both modes, every corner | PASS, both modes, every corner | repair-1g-b565404, repair2-1g-886f861 |
+| clock `clk`, setup | 1.0 ns at SS, 5% OCV, 35 ps uncertainty | +2.9 ps SS, +50.5 ps TT, +75.7 ps FF | +15.7 ps SS, +104.4 ps TT, +143.2 ps FF | repair-1g-b565404, repair2-1g-886f861 |
+| hold, every corner | 8 ps uncertainty | +7.8 ps FF, +15.0 ps TT, +22.4 ps SS | +12.9 ps FF, +22.4 ps TT, +35.0 ps SS | repair-1g-b565404, repair2-1g-886f861 |
+| flat timing across the levels | setup and hold met | - | hold +9.8 ps FF, +30.1 ps SS; setup +142.8 ps FF, -1.3 ps SS (`scan_in[7]` into slice 1's chain head); not met | flat-1g-886f861 |
+| descriptor rate | 4.0 G/s (1.0 per slice) | 1.0 G/s | 4.0 G/s | repair-1g-b565404, repair2-1g-886f861 |
+| latency, descriptor to placement | at most 9 cycles | 4 cycles inside the slice | 7 cycles, 9 at `SWEEP_WAIT` 0 with the sweep beside a stream | repair2-1g-886f861 |
+| cells | slice 44,000 planned, top 28,000 | 20,083 synthesized, 23,146 placed | 20,095 synthesized, 29,587 placed | repair-1g-b565404, repair2-1g-886f861 |
+| die | slice at most 7,700 um2, top at most 46,200 um2 | 100.440 x 76.410 um, 7,674.6 um2 | 263.196 x 175.230 um, 46,119.8 um2 | repair-1g-b565404, repair2-1g-886f861 |
 | slice utilization | 52% | 52.0% of the frozen core with its spares, 56.9% routed | - | repair-1g-b565404 |
-| SLVT share | at most 35% | 7.9% | 4.0%, 6.9% over the die (checks/slvt_share.py on sign-off's netlists) | repair-1g-b565404, repair-1g-0006176 |
-| static IR drop (estimate, typical-only SRAM model) | 1.0% slice, 2.0% top, each SRAM analysed at about 8.6 mW (3.125 mW added to its model's own at 1 GHz) | 0.62% VSS, 0.57% VDD | 1.92% VDD, 1.84% VSS | repair-1g-b565404, repair-1g-0006176 |
-| power at SS (estimate) | - | 30.6 mW | 156.1 mW with the four slices | repair-1g-b565404, repair-1g-0006176 |
-| clock tree | slew at most 60 ps at TT | 28.9 ps; 248 ps insertion, 77 ps skew at SS | 39.7 ps; 413 ps insertion, 98 ps skew | repair-1g-b565404, repair-1g-0006176 |
-| coverage | 90% of lines and branches | 100% | 100% | repair-1g-b565404, repair-1g-0006176 |
-| mutants | 26 of 30, and 14 of 20 in control | 96.7%, control 95% | 90.0%, control 100% | repair-1g-b565404, repair-1g-0006176 (survivors in tb/runs.md) |
-| routing, DRC, LVS | clean | 0 markers; DRC and LVS pass | 0 markers; DRC and LVS pass | repair-1g-b565404, repair-1g-0006176 |
+| SLVT share | at most 35% | 7.9% | 4.0%, 6.9% over the die (checks/slvt_share.py on sign-off's netlists) | repair-1g-b565404, repair2-1g-886f861 |
+| static IR drop (estimate, typical-only SRAM model) | 1.0% slice, 2.0% top, each SRAM analysed at about 8.6 mW (3.125 mW added to its model's own at 1 GHz) | 0.62% VSS, 0.57% VDD | 1.92% VDD, 1.84% VSS | repair-1g-b565404, repair2-1g-886f861 |
+| power at SS (estimate) | - | 30.6 mW | 156.1 mW with the four slices | repair-1g-b565404, repair2-1g-886f861 |
+| clock tree | slew at most 60 ps at TT | 28.9 ps; 248 ps insertion, 77 ps skew at SS | 39.6 ps; 413 ps insertion, 98 ps skew | repair-1g-b565404, repair2-1g-886f861 |
+| coverage | 90% of lines and branches | 100% | 100% | repair-1g-b565404, repair2-1g-886f861 |
+| mutants | 26 of 30, and 14 of 20 in control | 96.7%, control 95% | 93.3%, control 100% | repair-1g-b565404, repair2-1g-886f861 (survivors in tb/runs.md) |
+| routing, DRC, LVS | clean | 0 markers; DRC and LVS pass | 0 markers; DRC and LVS pass | repair-1g-b565404, repair2-1g-886f861 |
 | spares | 2%, each type within 15 um | 50 clusters, 2.0%, worst 10.8 um (make GRADE=1g check-spares-slice), before the repair | 96 clusters, worst 11.3 um (make GRADE=1g check-spares-top), before the repair | close2-1g-5191a71, close3-1g-58b1018 |
 | DRC of the windows that sign-off's draws left (own check standing in for an open sign-off item) | every window checked on the drawing datatypes, no rule beyond a stock block's; latch-up over the whole die | before the repair: the 52 of 88 windows that the run's draw left, no marker outside the stock rules; latch-up met | before the repair: the 388 of 486, the same | cover-1g-58b1018 |
 | GDS as a mask of drawing layers reads it | every pin and every join between levels on drawing metal, each cell once, no shape twice | before the repair: every pin on drawing metal, no shape twice | before the repair: every pin and every join to a slice on drawing metal, 180 cells, no shape twice | views-1g-58b1018 |
@@ -100,7 +100,7 @@ Release 1.2's figures, before the repair:
 | clock tree | slew at most 60 ps at TT; port registers within 62.5 ps of the mean | slew 56.7 ps, latency 246 ps, skew 72 ps | slew 25.5 ps, latency 399 ps, port registers within 30.7 ps | slew 56.8 ps, latency 246 ps, skew 72 ps | as A | slew 56.8 ps, latency 246 ps, skew 73 ps | as A | release-4605d34 |
 | spares | a later stepping starts from the map | 322 free | 588 free | 238 free; the covered logic no longer has a free NAND2, NOR2, inverter, AOI22 and OAI22 within 15 um everywhere | 588 free | 219 free; the covered logic up to 45.6, 49.3 and 56.7 um from a free NAND2, NOR2 and inverter, 16.3 um from an XNOR2 | 588 free | make spare-map on the build of signoff-b-94c2262 (doc/rre_slice_spares.csv, doc/rre_top_spares.csv); make spare-map SPARE_MAP_STEPPING=c on the build of signoff-c-65e57a9 |
 
-Closed with the repair: the RTL change at every stepping and the grade, a test of each fault in both benches, the reference model's and the protocol models' quarantine rule, and sign-off of A and of the grade at both levels on levels built again from an empty folder (runs/repair.rst).
+Closed with the repair: the RTL change at every stepping and the grade, a test of each fault in both benches, the reference model's and the protocol models' quarantine rule, sign-off of A, B and the grade at both levels on levels built again from an empty folder, flat timing of A and B, and the layer compare of A against B (runs/repair.rst).
 
 Closed for release 1.2, before the repair: the specification, the protocol models, the reference model, the RTL of every unit, both testbenches with every review case and bench runs that write each setting in mid-traffic, the constraints of both modes (the shift mode times `scan_en` against the tester's budgets), scan chains and their shift simulation, spares, both clock trees, routing to no marker at both levels, and sign-off of both levels from a clean checkout (runs/closure_third.rst). The B stepping: its RTL as patches on A's, its benches, the ECO as scripted stages (cones proved by SAT, 49 gates on 84 spares, the touched nets rerouted by the whole slice's router to no marker), sign-off of both B levels, the layer compare and the spare maps after B (runs/b_eco.rst). The C stepping: its patch, the interface's C section, the reference model and both benches with `+stepping=c`, its reach in B's slice (runs/c_reach.rst), the ECO as the same scripted stages with the base stepping as a parameter, sign-off of both C levels, flat timing of C, the layer compare of B against C and the spare maps after C (runs/c_eco.rst). The hand-off views of all three steppings at both levels, with their check passing on each and failing on a copy that lacks a view or whose shift SDC reads only at SS (doc/integration.rst). The hand-off GDS as a mask of drawing layers reads it, with the pin count, the compare against release 1.1 and the DRC of the pin joins (runs/mask_gds.rst). The trace of the top's layer-compare counts and a compare of the top without its slices (runs/compare_trace.rst). Thread counts pinned per stage, and every stage, the GDS included, reruns on content. CI passes in a clean clone with an empty HOME in 6 minutes 56 seconds on an idle machine (ci-0a5cbdd), and in 16 minutes 29 seconds with the release run's build beside it (ci-4605d34).
 
@@ -110,11 +110,11 @@ At the grade's top, survivor 12 of the repaired levels' draw (`u_slice3.u_ingres
 
 Open:
 
-- The repaired design is not signed off at every level: `rre_slice_b` fails sign-off's electrical check on five spare pins of B's ECO (363 ps of slew at SS against 320), B's top fails only because its slice does, C's ECO of the repaired patch has not been made, and flat timing of A misses by 21.4 ps (setup, SS) and 22.9 ps (hold, FF) (runs/repair.rst, signoff/pending). No release of the repaired design has been made, and release 1.2 carries both faults.
-- The 1 GHz grade's flat timing misses setup at SS by 41.5 ps, from `scan_in[7]` into slice 1's chain head, and it stays in signoff/pending. The slice's Liberty views take every input at an ideal edge and leave out the slice's own wire behind the pin, while the top drives the slices' inputs at slow edges, and the slice's port-skew swaps now clock that chain head about 18 ps earlier. Writing the views at the edge the top is held to, with that edge as each input's maximum transition, or moving the chain's head off the merge's hold gate, would change the views or the chains and rerun the top; neither has been done. Hold is met flat at both corners (run flat-1g-17f4201). At the grade's top, repair holds one net as routed because its stored guide misses a pin (runs/grade_closure.rst, class 4).
+- C is not signed off after the repair. Its cone search proves the repaired patch as 218 spare gates, more than the 206 that B's slice leaves free (runs/repair.rst). The patch must take fewer gates, for example by driving B's existing nets anew where one value serves every register input they reach, and take stand-ins once a type runs out, and then meet timing in B's routed slice; that work has not landed. `rre_slice_c:*` and `rre_top_c:*` stay in signoff/pending.
+- The 1 GHz grade's flat timing misses setup at SS by 1.3 ps, from `scan_in[7]` into slice 1's chain head, and it stays in signoff/pending. The slice views read the scan inputs up to 64 ps better than flat timing, and the top's ECO buffers them to a budget 50 ps tighter than the SDC's, which leaves the slice's own 238 ps from its pin to the chain head. Writing the views with OCV on the slice's clock and data, or moving the chain's head nearer its pin, would change the views or the slice; neither has been done. Hold is met flat at both corners (run flat-1g-886f861). At the grade's top, repair holds one net as routed because its stored guide misses a pin (runs/grade_closure.rst, class 4).
+- No release of the repaired design has been made, and release 1.2 carries both faults. The spare maps, the hand-off views, the window DRC and the GDS checks have not been made on the rebuilt levels.
 - Sign-off's DRC checks a draw of windows in each run, and no practicable number of `--seed` draws covers every window: six slice draws reached 64 of 80 windows and two top draws 125 of 468, and the windows over the SRAMs and fill are drawn in under 4% of draws (runs/drc_windows.rst). Under signoff 1.6d the draw is unchanged and its help says the same. This stays in signoff/pending as a `tool:` row, and the `signoff` command notes that nothing fails under it, since its drc passes on the windows it draws. The own check `make check-drc-cover` stands in for the windows left; it does not judge the rules that sign-off counts as a stock block's, and it judges latch-up by the rule's text over the whole die, since the flow's deck can't run that rule over a die (design review LT25).
-- The ECO's repair with delay cells stays off at A's top, because its router stopped with DRT-1231 on two scan pins; A's top meets hold without it (+3.7 ps at FF). The grade's top repairs with delay cells and routed clean.
-- After C the slice has 219 of its 322 spares, but none of the NAND2, NOR2 and inverters of its west half: its covered logic is up to 56.7 um from a free inverter, and the sweep up to 57.8 um (runs/c_reach.rst). A later stepping there has to use stand-ins, as C did.
+- In release 1.2, after C the slice has 219 of its 322 spares, but none of the NAND2, NOR2 and inverters of its west half: its covered logic is up to 56.7 um from a free inverter, and the sweep up to 57.8 um (runs/c_reach.rst). A later stepping there has to use stand-ins, as C did.
 - At C's top one mutant survives, in the reissue merge's round-robin bit. It changes only the order between slices, which the interface leaves free, and no test at the ports catches it (tb/runs.md).
 - At `SWEEP_WAIT` 0, A and B take 5 cycles a row against the 4 the interface gives, which stays their listed erratum (tb/runs.md).
 
