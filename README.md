@@ -16,7 +16,7 @@ The specification is in doc/: [the plan](doc/plan.rst) (architecture, pipeline, 
 |---|---|---|
 | `rre_slice` | **SIGNOFF PASS**; setup +20.1 ps SS, hold +4.3 ps FF, clock slew 44.2 ps, IR 0.65%, 24.2 mW, 21,024 cells, 57.1% | repair-0006176 |
 | `rre_top` | **SIGNOFF PASS**; setup +56.5 ps SS, hold +10.8 ps FF, clock slew 59.1 ps, IR 1.86% VDD, 123.9 mW, 28,836 cells (1,610 of them delay cells of the ECO) | repair2-aeec702 |
-| `rre_slice_b` | **SIGNOFF PASS**; setup +0.5 ps SS, hold +2.4 ps FF, clock slew 44.6 ps, IR 0.65%, 76 spares rewired, one of them a tap inverter | repair2-886f861 |
+| `rre_slice_b` | **SIGNOFF PASS**; setup +0.5 ps SS, hold +2.4 ps FF, clock slew 44.6 ps, IR 0.65%, 76 spares rewired, among them a tap inverter at the driver of `u_range/_0947_` | repair2-886f861 |
 | `rre_top_b` | **SIGNOFF PASS**; setup +55.9 ps SS, hold +10.8 ps FF, mutants 93.3% and control 100% | repair2-886f861 |
 | `rre_slice_c`, `rre_top_c` | not signed off after the repair: C's cone search now pairs the registers that synthesis numbered and proves the patch at all 20 changed register inputs, but the patch needs 218 spare gates where B's slice leaves 206 free (100 NAND2 against 14, 68 NOR2 against 25), so the spare step stops | eco-c-e760ce2 |
 | `rre_slice_1g` | **SIGNOFF PASS**; setup +2.9 ps SS, hold +7.8 ps FF | repair-1g-b565404 |
