@@ -142,7 +142,7 @@ The project needs the `signoff` command (the sign-off of this project: only SIGN
 
 `build/` is the build folder. It is best made a link to a roomy disk before the first run. Every stage reruns when the hash of its inputs and settings changes, never on a date alone.
 
-Thread counts are pinned in `flow/settings/platform.mk`, since the detailed router's result depends on them: the flow's stages run on 8 threads and the ECO's routing on 6, whatever the command line says, and each count is part of its stage's signature. The records in runs/ were made at these counts. The `signoff` command takes its own `-j`, which changes no result.
+Thread counts are pinned in `flow/settings/platform.mk`, since the detailed router's result depends on them: the flow's stages run on 8 threads and the ECO's routing on 6. Each count is part of its stage's signature, so a different `FLOW_THREADS` or `ECO_THREADS` on make's command line, which make lets override the file, reruns those stages. The records in runs/ were made at these counts. The `signoff` command takes its own `-j`, which changes no result.
 
 | further check | what it does |
 |---|---|
