@@ -134,7 +134,7 @@ Issue
 
 A request on ``issue`` is given a free row. The slice is chosen round robin among the slices that have a free row, starting after the slice chosen last. Within the slice the row is the first free one at or after the row after the one given out last in that slice, wrapping at ``ROWS``. The row's generation advances by one (modulo 8), and the request's deadline is set to the time base plus its timeout. Its issued record (kind 0) then goes out on ``cpl`` with the new ID and the requester tag. Issued records leave in issue order, and each leaves only after the row is ready for its descriptors, so a descriptor sent after the issued record is seen is never stale.
 
-The issue port holds one request while it is allocated, which takes about six cycles, so ``issue_ready`` is low for part of that time. It also stays low while no slice has a free row, while the completion path is full, and during the hold after a core reset (Resets).
+The issue port holds one request while it is allocated, which takes about six cycles, so ``issue_ready`` is low for part of that time. The allocation also waits while a descriptor to the chosen row, which can only be a late one, is in S3 to S5 of its slice, so ``placeN_ready`` held low can hold the allocation, its issued record and ``issue_ready`` for as long as it stays low. It also stays low while no slice has a free row, while the completion path is full, and during the hold after a core reset (Resets).
 
 Descriptors and placements
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -199,7 +199,7 @@ an AHB write while the core reset pulses        ERROR if the core was in reset w
 Back-pressure
 -------------
 
-``placeN_ready`` low holds slice N's pipeline once its 4-entry placement FIFO and the 2-entry output register fill, and then its descriptors back up through the crossbar to every lane that feeds it. ``cpl_ready`` low fills the 64-entry completion staging FIFO, then each slice's completion FIFO, and then stalls every slice and ``issue``. ``reissue_ready`` low fills the 256-entry reissue staging FIFO and then holds the sweeps; descriptors keep flowing. When ``reissue_ready`` rises after a long hold, the FIFO sends two ranges every three cycles (two, then a gap) for as long as the slices refill it with a range every cycle, and one range a cycle once they fall behind. No record is ever lost or repeated.
+``placeN_ready`` low holds slice N's pipeline once its 4-entry placement FIFO and the 2-entry output register fill, and then its descriptors back up through the crossbar to every lane that feeds it, and it can hold an issue given to slice N (Issue). ``cpl_ready`` low fills the 64-entry completion staging FIFO, then each slice's completion FIFO, and then stalls every slice and ``issue``. ``reissue_ready`` low fills the 256-entry reissue staging FIFO and then holds the sweeps; descriptors keep flowing. When ``reissue_ready`` rises after a long hold, the FIFO sends two ranges every three cycles (two, then a gap) for as long as the slices refill it with a range every cycle, and one range a cycle once they fall behind. No record is ever lost or repeated.
 
 Registers
 ---------

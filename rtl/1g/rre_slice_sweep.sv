@@ -172,9 +172,9 @@ module rre_slice_sweep
   // With no wait the pipeline also stops for the bubble cycle, so that S3
   // leaves the slot in that cycle and the row takes SWEEP_WAIT + 4 cycles at
   // 0 too. The stall register takes this a cycle ahead, with the bubble.
-  // The stop is asked for only when the row will be read in that cycle: not
-  // in S3 now, which moves to S4, nor in the descriptor that S3 takes at this
-  // edge. A row in front is left for the next pass at once, without a slot.
+  // The request reads the row's state as it stands and leaves out a row in
+  // S3 now or taken by S3 at this edge, which waits for the next pass. A row
+  // that S5 ends in the request cycle is passed without a read while S3 to S5 hold.
   assign zero_wait = cfg_sweep_wait == 8'd0;
   assign front_next = (s3_valid && (s3_row == pointer)) || (entering_valid && (entering_row == pointer));
   assign freeze = bubble_set && zero_wait;
