@@ -121,7 +121,7 @@ signoff-run-rre_slice: final-slice
 signoff-run-rre_top: final-top signoff-run-rre_slice
 signoff-run-rre_slice_b: eco-slice-b
 signoff-run-rre_top_b: eco-top-b signoff-run-rre_slice_b
-signoff-run-rre_slice_c: eco-slice-c
+signoff-run-rre_slice_c: final-slice-c
 signoff-run-rre_top_c: eco-top-c signoff-run-rre_slice_c
 # A top's run takes about 25 GB at its peak, so a release runs the tops one
 # at a time, beside the slices' runs and the build.
@@ -154,14 +154,14 @@ signoff-b: signoff-run-rre_slice_b signoff-run-rre_top_b
 	$(MAKE) -k check-flat-timing-b compare compare-bad || status=1; \
 	exit $$status
 
-# The C stepping on B's final layout, in the same way: the ECO at both
-# levels, the signoff command on each, flat timing and the layer compare of
-# B against C
+# The C stepping: its slice built on every layer, the top with A's layout
+# and four C slices, the signoff command on each, flat timing, C's own
+# checks and the compare of the top outside its slices against A's
 .PHONY: signoff-c
 signoff-c: signoff-run-rre_slice_c signoff-run-rre_top_c
 	status=0; \
 	$(call signoff_verdicts,rre_slice_c rre_top_c); \
-	$(MAKE) -k check-flat-timing-c compare-c compare-c-bad || status=1; \
+	$(MAKE) -k check-flat-timing-c check-own-c compare-top-own-c || status=1; \
 	exit $$status
 
 include checks/handoff.mk

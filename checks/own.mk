@@ -13,6 +13,17 @@ check-own: check-scan-slice check-scan-top check-slvt check-ir-split check-flat-
 
 check-own-bad: check-scan-slice-bad check-slvt-bad check-ir-split-bad
 
+# C's slice is built on its own, so it gets the checks of a new layout:
+# scan shift, the SLVT share of its levels, and the IR split of its runs
+.PHONY: check-own-c
+check-own-c:
+	FLOW_HOME=$(FLOW_HOME) python3 checks/scan_shift.py rre_slice --threads $(SCAN_THREADS) \
+	  --odb $(BUILD)/rre_slice_c/12_final.odb --work $(CHECKS_DIR)/scan_rre_slice_c
+	python3 checks/slvt_share.py --netlist rre_slice=$(BUILD)/signoff/rre_slice_c/layout/final.v \
+	  --netlist rre_top=$(BUILD)/signoff/rre_top_c/layout/final.v --work $(CHECKS_DIR)/slvt_c
+	python3 checks/ir_split.py --report rre_slice=$(BUILD)/signoff/rre_slice_c/report.json \
+	  --report rre_top=$(BUILD)/signoff/rre_top_c/report.json
+
 # scan shift through every chain
 check-scan-slice:
 	FLOW_HOME=$(FLOW_HOME) python3 checks/scan_shift.py rre_slice --threads $(SCAN_THREADS) \

@@ -1,8 +1,17 @@
-# Later steppings: patched RTL and the metal-only ECO on the previous
-# stepping's routed slice. B is made on A's final layout and C on B's.
+# Later steppings: patched RTL, and for B the metal-only ECO on A's routed
+# slice. C's slice is built on every layer from its RTL (C_BUILD), and
+# both later tops keep A's layout with the stepping's slices.
 
 RTL_A_DIR ?= rtl
 ECO_STEPPINGS := b c
+C_BUILD = $(BUILD)/c
+
+# C's metal-only ECO on B's routed slice ran up to commit 752d847 and
+# stops with the repaired patch at its spare step, since the patch needs
+# more NAND2 and NOR2 spares than B leaves. Its rules load only with
+# C_METAL_ECO=1, outside the build and CI.
+C_METAL_ECO ?=
+METAL_ECO_STEPPINGS := b $(if $(C_METAL_ECO),c)
 
 # Each stepping's RTL is A's with its patches and those of the steppings before it.
 ECO_PATCHES_b := eco/range_clip.patch eco/place_ready.patch
@@ -11,6 +20,9 @@ ECO_PATCHES_c := $(ECO_PATCHES_b) eco/sweep_no_wait.patch
 # The stepping whose final layout each ECO starts from
 ECO_FROM_b := a
 ECO_FROM_c := b
+# The top whose layout each later top keeps
+TOP_FROM_b := a
+TOP_FROM_c := a
 level_dir = $(BUILD)/$(1)$(if $(filter-out a,$(2)),_$(2))
 
 # Logic that each patch changes, for its reach: B's range extractor and FIFO
@@ -36,20 +48,13 @@ ECO_CONES_SETTINGS_c := ECO_BUS_CHUNKS=256 ECO_LATE_DEPTH=8 ECO_NET_PREFIX=eco_c
 ECO_SPARES_SETTINGS_c := ECO_SPARE_STANDINS=1
 ECO_SETTINGS = $(rre_slice.11_route) FILL_CELLS="$(FILL_CELLS)" THREADS=$(ECO_THREADS)
 
-# $(1) stepping, $(2) the stepping it starts from
-define eco_rules
-RTL_$(1)_DIR = $(BUILD)/rtl_$(1)
-RTL_$(1)_FILES = $$(RTL_$(1)_DIR)/rre_pkg.sv $$(filter-out $$(RTL_$(1)_DIR)/rre_pkg.sv,$$(addprefix $$(RTL_$(1)_DIR)/,$$(notdir $$(sort $$(wildcard $(RTL_A_DIR)/*.sv)))))
-ECO_$(1)_DIR = $(BUILD)/rre_slice_$(1)
-ECO_$(1)_BASE ?= $(call level_dir,rre_slice,$(2))/12_final.odb
-ECO_$(1)_BASE_SPEF ?= $$(basename $$(ECO_$(1)_BASE)).spef
-TOP_$(1)_DIR = $(BUILD)/rre_top_$(1)
-TOP_$(1)_BASE ?= $(call level_dir,rre_top,$(2))
-
-.PHONY: rtl-$(1) synth-slice-$(1) reach-slice-$(1) eco-slice-$(1) eco-top-$(1)
-
 # RTL, a patched copy of the frozen A RTL. Each stage below reruns when
 # the hash of its inputs and settings changes, as the flow's stages do.
+# $(1) stepping
+define rtl_rules
+RTL_$(1)_DIR = $(BUILD)/rtl_$(1)
+RTL_$(1)_FILES = $$(RTL_$(1)_DIR)/rre_pkg.sv $$(filter-out $$(RTL_$(1)_DIR)/rre_pkg.sv,$$(addprefix $$(RTL_$(1)_DIR)/,$$(notdir $$(sort $$(wildcard $(RTL_A_DIR)/*.sv)))))
+.PHONY: rtl-$(1)
 $(BUILD)/rtl_$(1).sig: $$(wildcard $(RTL_A_DIR)/*.sv) $$(ECO_PATCHES_$(1)) FORCE
 	$$(call signature,$$(ECO_PATCHES_$(1)))
 $$(RTL_$(1)_DIR)/.patched: $(BUILD)/rtl_$(1).sig
@@ -64,9 +69,19 @@ $$(RTL_$(1)_DIR)/.patched: $(BUILD)/rtl_$(1).sig
 	@touch $$@
 
 rtl-$(1): $$(RTL_$(1)_DIR)/.patched
+$$(RTL_$(1)_FILES): $$(RTL_$(1)_DIR)/.patched
+endef
+$(foreach stepping,$(ECO_STEPPINGS),$(eval $(call rtl_rules,$(stepping))))
+
+# The metal-only ECO of a slice on the routed slice of the stepping before it
+# $(1) stepping, $(2) the stepping it starts from
+define eco_rules
+ECO_$(1)_DIR = $(BUILD)/rre_slice_$(1)
+ECO_$(1)_BASE ?= $(call level_dir,rre_slice,$(2))/12_final.odb
+ECO_$(1)_BASE_SPEF ?= $$(basename $$(ECO_$(1)_BASE)).spef
+.PHONY: synth-slice-$(1) reach-slice-$(1) eco-slice-$(1)
 
 # The slice, synthesised with A's script and settings
-$$(RTL_$(1)_FILES): $$(RTL_$(1)_DIR)/.patched
 $$(ECO_$(1)_DIR)/1_synth.sig: $$(RTL_$(1)_FILES) flow/synth.tcl $$(rre_slice_SYNTH_MACRO_LIBS) flow/settings/platform.mk FORCE
 	$$(call signature,$$(rre_slice.1_synth))
 $$(ECO_$(1)_DIR)/1_synth.v: $$(ECO_$(1)_DIR)/1_synth.sig
@@ -201,8 +216,36 @@ $$(ECO_$(1)_DIR)/abstract/rre_slice.lef: $$(ECO_$(1)_DIR)/abstract.sig
 	@cmp -s $$@ $$(ABSTRACT_DIR)/rre_slice.lef || { echo "the $(1) slice's LEF differs from A's"; rm -f $$@; exit 1; }
 $$(foreach corner,$$(ABSTRACT_CORNERS),$$(ECO_$(1)_DIR)/abstract/rre_slice_$$(corner).lib): $$(ECO_$(1)_DIR)/abstract/rre_slice.lef
 
+endef
+$(foreach stepping,$(METAL_ECO_STEPPINGS),$(eval $(call eco_rules,$(stepping),$(ECO_FROM_$(stepping)))))
+
+# C's slice: the flow on every layer in a build folder of its own, from C's
+# RTL and the settings in flow/settings/stepping_c.mk. Its final files and
+# views are then copied to build/rre_slice_c, where each later step reads a
+# stepping's slice, a file only when its content changed.
+C_SLICE_FILES := 1_synth.v $(foreach kind,odb def v spef gds,12_final.$(kind)) \
+  $(foreach corner,$(ABSTRACT_CORNERS),abstract/rre_slice_$(corner).lib) abstract/rre_slice.lef
+.PHONY: final-slice-c
+ifeq ($(C_METAL_ECO),)
+final-slice-c: rtl-c $(ABSTRACT_DIR)/rre_slice.lef
+	@$(MAKE) --no-print-directory FLOW_STEPPING=c BUILD=$(C_BUILD) RTL_DIR=$(RTL_c_DIR) final-slice
+	@for file in $(C_SLICE_FILES); do \
+	  mkdir -p $(dir $(BUILD)/rre_slice_c/$$file); \
+	  cmp -s $(C_BUILD)/rre_slice/$$file $(BUILD)/rre_slice_c/$$file || cp $(C_BUILD)/rre_slice/$$file $(BUILD)/rre_slice_c/$$file || exit 1; \
+	done
+	@cmp -s $(BUILD)/rre_slice_c/abstract/rre_slice.lef $(ABSTRACT_DIR)/rre_slice.lef \
+	  || { echo "the C slice's LEF differs from A's, so it can't stand in A's top"; exit 1; }
+$(addprefix $(BUILD)/rre_slice_c/,$(C_SLICE_FILES)): final-slice-c ;
+eco-slice-c: final-slice-c
+endif
+
 # The top with four new slices: its own synthesis from the stepping's RTL,
-# the base's layout, and a GDS with the new slices merged in
+# the layout of A's top, and a GDS with the new slices merged in
+# $(1) stepping, $(2) the stepping whose top layout it keeps
+define top_rules
+TOP_$(1)_DIR = $(BUILD)/rre_top_$(1)
+TOP_$(1)_BASE ?= $(call level_dir,rre_top,$(2))
+.PHONY: eco-top-$(1)
 $$(TOP_$(1)_DIR)/1_synth.sig: $$(RTL_$(1)_FILES) flow/synth.tcl $$(rre_top_SYNTH_MACRO_LIBS) flow/settings/platform.mk FORCE
 	$$(call signature,$$(rre_top.1_synth))
 $$(TOP_$(1)_DIR)/1_synth.v: $$(TOP_$(1)_DIR)/1_synth.sig
@@ -218,12 +261,15 @@ $$(foreach kind,odb def v spef,$$(TOP_$(1)_DIR)/12_final.$$(kind)): $$(TOP_$(1)_
 	@mkdir -p $$(TOP_$(1)_DIR)/logs
 	@cp $$< $$@
 
-eco-top-$(1): $$(TOP_$(1)_DIR)/1_synth.v $$(foreach kind,odb def v spef gds,$$(TOP_$(1)_DIR)/12_final.$$(kind)) $$(ECO_$(1)_DIR)/abstract/rre_slice.lef
+eco-top-$(1): $$(TOP_$(1)_DIR)/1_synth.v $$(foreach kind,odb def v spef gds,$$(TOP_$(1)_DIR)/12_final.$$(kind)) \
+  $(BUILD)/rre_slice_$(1)/abstract/rre_slice.lef
 endef
-$(foreach stepping,$(ECO_STEPPINGS),$(eval $(call eco_rules,$(stepping),$(ECO_FROM_$(stepping)))))
+$(foreach stepping,$(ECO_STEPPINGS),$(eval $(call top_rules,$(stepping),$(TOP_FROM_$(stepping)))))
 
-# GDS of each stepping's levels, the top with that stepping's slices
-$(foreach stepping,$(ECO_STEPPINGS),$(eval $(call stream_rules,$(call level_dir,rre_slice,$(stepping))/12_final.gds,$(call level_dir,rre_slice,$(stepping))/12_final.def,rre_slice,$(rre_slice_MACRO_LEFS),$(rre_slice_MACRO_GDS),flow/stream_gds.py)))
+# GDS of each stepping's levels, the top with that stepping's slices. C's
+# slice, built by the flow, streams its own in its build folder.
+.PHONY: eco-slice-c
+$(foreach stepping,$(METAL_ECO_STEPPINGS),$(eval $(call stream_rules,$(call level_dir,rre_slice,$(stepping))/12_final.gds,$(call level_dir,rre_slice,$(stepping))/12_final.def,rre_slice,$(rre_slice_MACRO_LEFS),$(rre_slice_MACRO_GDS),flow/stream_gds.py)))
 $(foreach stepping,$(ECO_STEPPINGS),$(eval $(call stream_rules,$(call level_dir,rre_top,$(stepping))/12_final.gds,$(call level_dir,rre_top,$(stepping))/12_final.def,rre_top,$(rre_top_MACRO_LEFS),$(call level_dir,rre_slice,$(stepping))/12_final.gds,flow/stream_gds.py)))
 
 # A's top database files come from its final stage.

@@ -26,6 +26,9 @@ include flow/settings/rre_top.mk
 ifneq ($(GRADE),)
 include flow/settings/grade_$(GRADE).mk
 endif
+ifneq ($(FLOW_STEPPING),)
+include flow/settings/stepping_$(FLOW_STEPPING).mk
+endif
 
 FLOW_COMMON := flow/settings/platform.mk flow/open.tcl flow/report.tcl flow/fanout_tree.tcl flow/clock_report.tcl flow/clock_gates.tcl flow/sram_clock.tcl
 

@@ -1,8 +1,8 @@
 include = "signoff/rre_slice.limits.toml"
 design = "designs/rre_slice_c.json"
 
-# C's RTL, patched into build/rtl_c, resynthesised with A's script, and the
-# metal-only ECO on B's final slice
+# C's RTL, patched into build/rtl_c and built on every layer by the flow in
+# build/c, whose final files are copied to build/rre_slice_c
 [files]
 synth = "build/rre_slice_c/1_synth.v"
 odb = "build/rre_slice_c/12_final.odb"
@@ -46,12 +46,9 @@ top = "rre_slice_tb"
 files = ["tb/rre_tb_pkg.sv", "tb/rre_slice_tb.sv"]
 plusargs = ["+test=clip +seed=14 +stepping=c", "+test=sweep_wait_zero +seed=1 +stepping=c"]
 
-# Cells, their places, the clock tree, pins and outline stay as in B's
-# final slice, and so does every layer above the slice's M5. The router
-# changes wires and vias on M1 to M5, also on neighbouring nets, and the
-# spares that the ECO takes change their connections.
+# C's slices stand in A's top, so the ports, pin shapes, pin order and
+# outline stay A's. Cells, placement, clock tree and wires are C's own.
 [frozen]
-start = "build/rre_slice_b/12_final.odb"
-keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-reason = "the C stepping is a metal-only respin of B's routed slice"
+start = "build/rre_slice/12_final.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the C slice is built on every layer and must fit A's top unchanged"

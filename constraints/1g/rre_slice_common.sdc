@@ -86,14 +86,16 @@ set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
 # to scan_out. The 300 ps of the first budgets, set before the top had a
 # scan port budget, left the far slice's chain heads 14.1 ps short in flat
 # timing (flat-1g-d2bb6b1). scan_en is held in functional mode and timed
-# in shift.
+# in shift. The earliest arrival at a chain's pin is the same route at FF,
+# well over 40 ps, so hold is timed from 40 ps and the slice pads no more
+# delay ahead of the chain heads than the top's route leaves it short.
 set_input_delay {*}$core_clock -max 300 [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 set_input_delay {*}$core_clock -max 725 [get_ports {scan_in[0]}]
 set_input_delay {*}$core_clock -max 775 [get_ports {scan_in[1]}]
 set_input_delay {*}$core_clock -max 800 [get_ports {scan_in[2]}]
 set_input_delay {*}$core_clock -max 725 [get_ports {scan_in[3]}]
-set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_clock -min 40 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_clock -max 825 [get_ports {scan_out[0]}]
 set_output_delay {*}$core_clock -max 825 [get_ports {scan_out[1]}]
 set_output_delay {*}$core_clock -max 800 [get_ports {scan_out[2]}]
