@@ -230,7 +230,7 @@ ifeq ($(C_METAL_ECO),)
 final-slice-c: rtl-c $(ABSTRACT_DIR)/rre_slice.lef
 	@$(MAKE) --no-print-directory FLOW_STEPPING=c BUILD=$(C_BUILD) RTL_DIR=$(RTL_c_DIR) final-slice
 	@for file in $(C_SLICE_FILES); do \
-	  mkdir -p $(dir $(BUILD)/rre_slice_c/$$file); \
+	  mkdir -p $$(dirname $(BUILD)/rre_slice_c/$$file); \
 	  cmp -s $(C_BUILD)/rre_slice/$$file $(BUILD)/rre_slice_c/$$file || cp $(C_BUILD)/rre_slice/$$file $(BUILD)/rre_slice_c/$$file || exit 1; \
 	done
 	@cmp -s $(BUILD)/rre_slice_c/abstract/rre_slice.lef $(ABSTRACT_DIR)/rre_slice.lef \
