@@ -225,7 +225,7 @@ B clips each missing range at the request's last segment in ``rre_slice_range``,
 C stepping
 ----------
 
-C changes one thing against B: the sweep's row time at ``SWEEP_WAIT`` 0. In A and B the sweep asks S3 for a free cycle only after at least one cycle without a read slot, so at 0 a row that needs a read takes 5 cycles, not the ``SWEEP_WAIT`` + 4 of the interface. In C the sweep's request at ``SWEEP_WAIT`` 0 also enters the next state of the placement stall register, so S3 to S5 hold still for that cycle and the sweep reads in it. A row then takes 4 cycles at 0, and nothing changes at 1 and above. The clipped ranges and the stall at two placement records are B's. The change is a patch in eco/ on B's RTL and a metal-only ECO on B's routed slice.
+C changes one thing against B: the sweep's row time at ``SWEEP_WAIT`` 0. In A and B the sweep asks S3 for a free cycle only after at least one cycle without a read slot, so at 0 a row that needs a read takes 5 cycles, not the ``SWEEP_WAIT`` + 4 of the interface. In C the sweep's request at ``SWEEP_WAIT`` 0 also enters the next state of the placement stall register, so S3 to S5 hold still for that cycle and the sweep reads in it. A row then takes 4 cycles at 0, and nothing changes at 1 and above. The clipped ranges and the stall at two placement records are B's. The change is a patch in eco/ on B's RTL. Its logic needs more NAND2 and NOR2 gates than B's slice has free spares, so C's slice is built on every layer from the patched RTL, with A's floorplan, pins and outline. Its LEF is A's, and C's top is A's top with four C slices in it.
 
 Speed grade at 1 GHz
 --------------------
@@ -306,7 +306,7 @@ ports                               top (ps)   slice (ps)  note
 ``scan_out[0]`` to ``scan_out[3]``  775 to 825 140 to 190  functional mode; 4,500 in shift
 =================================== ========== =========== ==========================================
 
-The scan pins kept A's 300 ps until the grade's flat timing read -14.1 ps from ``scan_in[7]`` into the head of a far slice's chain (flat-1g-d2bb6b1). In functional mode the top gives its own scan ports half a cycle outside (500 ps), and the chain's route across the top comes on top of that. Each chain's pins therefore carry the 500 ps and that chain's route to its far slice as measured on close-1g-d2bb6b1's top (162 to 233 ps in, 222 to 261 ps out), rounded up to 25 ps with 50 ps in hand. ``scan_en`` is held low in functional mode and keeps 300 ps.
+The scan pins kept A's 300 ps until the grade's flat timing read -14.1 ps from ``scan_in[7]`` into the head of a far slice's chain (flat-1g-d2bb6b1). In functional mode the top gives its own scan ports half a cycle outside (500 ps), and the chain's route across the top comes on top of that. Each chain's pins therefore carry the 500 ps and that chain's route to its far slice as measured on close-1g-d2bb6b1's top (162 to 233 ps in, 222 to 261 ps out), rounded up to 25 ps with 50 ps in hand. ``scan_en`` is held low in functional mode and keeps 300 ps. The same route makes the scan inputs arrive at least 40 ps after the clock in both modes, so their least input delay is 40 ps where every other input's is 0. With 0 the slice padded the path from each scan pin to its chain head with hold buffers, and flat timing then missed setup into the far slice's chain head by 1.3 ps (flat-1g-886f861).
 
 The top's own port budgets are the specification's figures (500, 560 and 625 ps, AHB-Lite 1,100 ps), counted from the mean clock arrival at the top's port registers as at 800 MHz, so the clock's insertion delay does not count against them. At 1.0 ns a completion output keeps 340 ps for its register's clock-to-output and the wire to the pin.
 

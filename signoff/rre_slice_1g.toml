@@ -22,13 +22,21 @@ model = ["sim/fakeregfile_128x64.sv"]
 # Port budgets of the partition, as in its SDC: each group carries the top's
 # part of its route to the far slice (the plan, Speed grade at 1 GHz, Port
 # budgets). The default is the scan ports' 300 ps, and each group's entry
-# tightens it.
+# tightens it. The scan inputs arrive over the top's route at least 40 ps
+# after the clock, so the default's least input delay is 40 ps, and every
+# other input's entry takes it back to 0. Flat timing checks hold across
+# both levels.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.3]
+input_ns = [0.04, 0.3]
 output_ns = [0.0, 0.3]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.3]
 
 [[timing.port]]
 name = "in_*"
@@ -98,9 +106,18 @@ input_ns = [0.0, 0.425]
 # In shift the slice's scan ports carry the top's tester budget of 4 ns and
 # up to 0.5 ns of the top's wires (the interface, Scan).
 [[timing.port]]
-name = "scan_*"
+name = "scan_en"
 modes = ["shift"]
 input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.04, 4.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
 output_ns = [0.0, 4.5]
 
 [[inserted]]
