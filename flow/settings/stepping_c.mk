@@ -5,9 +5,12 @@
 # clock tree: gated nets built again from sink clusters, as in the grade.
 # With A's tree and ECO, C's slice missed the clock slew limit at TT and
 # hold at a scan input at FF (runs/repair.rst, Third pass).
-rre_slice_CTS_SCRIPT := flow/rre_slice_cts_1g.tcl
+rre_slice_CTS_SCRIPT := flow/rre_slice_cts_c.tcl
+rre_slice_CTS_INPUTS += flow/rre_slice_cts_1g.tcl
 rre_slice.10_cts += MACRO_HALO=2.16 GATED_CLUSTER_SIZE=16 GATED_CLUSTER_SPAN=24 GATED_GROUP_SIZE=6 GATED_GROUP_SPAN=30
 rre_slice.10_cts += LEAF_REACH=12
+# each SRAM clock buffer within 2 um of a strap that reaches its row's rails
+rre_slice.10_cts += SRAM_RAIL_REACH=2
 
 # ECO on the routed slice: the grade's script, which repairs hold at the
 # scan inputs on extracted parasitics and pulls the latest port registers'
