@@ -214,9 +214,12 @@ compare-c-bad: checks/gds_compare.py checks/gds_break.py
 # the lists of every stepping since A. Hold buffers are left out of the
 # covered logic as well: like the buffers in SPARE_SKIP they come from
 # repair, which an ECO never patches, but hold repair runs after the spare
-# stage, so its list lacks them.
+# stage, so its list lacks them. C's slice, built anew, takes no list of
+# B's unless C_METAL_ECO gives the metal-only C.
 SPARE_MAP_STEPPING ?= b
-eco_chain = $(if $(filter-out a,$(1)),$(call eco_chain,$(ECO_FROM_$(1))) $(1))
+SPARE_FROM_b := a
+SPARE_FROM_c = $(if $(C_METAL_ECO),b,a)
+eco_chain = $(if $(filter-out a,$(1)),$(call eco_chain,$(SPARE_FROM_$(1))) $(1))
 spare_map_list = $(call level_dir,$(1),$(2))/eco_spares.csv
 spare_map_lists = $(foreach stepping,$(call eco_chain,$(SPARE_MAP_STEPPING)),\
   $(if $(wildcard $(call spare_map_list,$(1),$(stepping))),$(call stepping_letter,$(stepping))=$(call spare_map_list,$(1),$(stepping))))
