@@ -309,13 +309,13 @@ These findings come from reading release 1.0 (release-a8b354a) and from building
    * - LT18
      - The cone search found no changed register for C: its random patterns share one bias per chunk, so ``SWEEP_WAIT`` all zeros while the sweep waits never came up. A routed form of the patch missed setup by 180 ps, because B had taken the NAND2, NOR2 and inverter spares of the west half and the late input crossed 50 um to a free inverter.
      - high
-     - 32 more pattern chunks with a bias per register bus, and stand-in spares: a nearby AOI22, OAI22 or XNOR2 serves a far NAND2, NOR2 or inverter, with inputs joined or tied low. Both are set for C alone, and B's patch comes out the same.
+     - 32 more pattern chunks with a bias per register bus, and stand-in spares: a nearby AOI22, OAI22 or XNOR2 serves a far NAND2, NOR2 or inverter, with inputs joined or tied low. Both are set for C alone, and B's patch comes out the same. This held for release 1.2's C. The repaired patch needs 218 spare gates where B leaves 206, so C's slice is now built on every layer from its RTL (runs/repair.rst, Third pass).
      - the cones' SAT proof; routed timing; sign-off equiv and rtl of C
      - patch proved; spares 6.3 um from their pins on average (24.8 before); equiv 2,981 of 2,981 registers (signoff-c-65e57a9)
    * - LT19
      - C's logic stands outside the spare grid's covered logic (merge, retire, range and FIFO control): no free spare of any type C needs lies within 15 um of all of ``u_sweep``, the stall register and the settings registers.
      - medium
-     - Recorded as a finding of C's reach (runs/c_reach.rst); C uses the spares that are left, and its timing, not its reach, decides.
+     - Recorded as a finding of C's reach (runs/c_reach.rst); release 1.2's C used the spares that were left, and its timing, not its reach, decided. C's slice is now built on every layer with spares of its own (runs/repair.rst, Third pass).
      - ``make reach-slice-c``
      - fails as recorded: inverter 57.8 um, NOR2 50.6 um, NAND2 44.3 um, OAI22 21.2 um (reach-c-77e6e09)
    * - LT20

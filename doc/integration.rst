@@ -1,7 +1,7 @@
 Wanaka-RRE integration notes
 ============================
 
-Wanaka-RRE reaches the NIC top as one hardened macro, ``rre_top``, which holds four placements of the hardened slice ``rre_slice`` and the top's own strip of logic beside its west pins. It comes in three steppings. A is the design as frozen. B is a metal-only respin of A's routed slice that clips each reissue range at the request's last segment and drops placement ready at two FIFO entries instead of three (Wanaka-RRE interface, B stepping). C is a metal-only respin of B's routed slice whose sweep takes 4 cycles a row at ``SWEEP_WAIT`` 0, as the interface gives, where A and B take 5 (Wanaka-RRE interface, C stepping). The B and C tops are A's top with its own layout unchanged and four B or C slices in it. Cells, placement, clock tree, outline, pins and every front-end layer are the same in both, so the NIC floorplan need not know which stepping it holds.
+Wanaka-RRE reaches the NIC top as one hardened macro, ``rre_top``, which holds four placements of the hardened slice ``rre_slice`` and the top's own strip of logic beside its west pins. It comes in three steppings. A is the design as frozen. B is a metal-only respin of A's routed slice that clips each reissue range at the request's last segment and drops placement ready at two FIFO entries instead of three (Wanaka-RRE interface, B stepping). C is B with a sweep that takes 4 cycles a row at ``SWEEP_WAIT`` 0, as the interface gives, where A and B take 5 (Wanaka-RRE interface, C stepping), and its slice is built again on every layer with A's floorplan, pins and outline. The B and C tops are A's top with its own layout unchanged and four B or C slices in it. Outline, pins and the top's own layout are the same in all three, so the NIC floorplan need not know which stepping it holds. B's slice also keeps A's cells, placement, clock tree and every front-end layer.
 
 We hand off the slice's views as well as the top's, because timing across the two levels needs the slice's netlist and parasitics (What the views leave out).
 
@@ -31,7 +31,7 @@ Views
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - the constraints of each mode as one file (Constraints)
 
-A's views come from ``make signoff``. The GDS is the final stage's, and the other views come from the layout, netlist and parasitics that sign-off judged at each level. B's come from the ECO's databases and B's own sign-off runs, which are named after the level with the suffix ``_b``, and C's likewise from ``make signoff-c`` with the suffix ``_c``. The LEF's outline and pins are the same in both steppings, since B's sign-off holds them to A's, and its obstructions follow each stepping's wiring.
+A's views come from ``make signoff``. The GDS is the final stage's, and the other views come from the layout, netlist and parasitics that sign-off judged at each level. B's come from the ECO's databases and B's own sign-off runs, which are named after the level with the suffix ``_b``, and C's likewise from ``make signoff-c`` with the suffix ``_c``. The LEF's outline and pins are the same in every stepping, since B's and C's sign-off hold them to A's.
 
 Each level's pins are in its GDS on the drawing datatype of their metal as well as on its pin datatype (for example 50/0 and 50/251 on M5), with their labels on the label datatype (50/2). A mask made from the drawing datatypes alone therefore has metal under every pin: the NIC's wire that ends on a pin of ``rre_top`` meets metal there, and inside the top each wire that ends on a slice's pin meets the slice's own wire on the drawing datatype. ``make check-pins`` counts both on each level's GDS with the pin datatype read only to find the pins, and fails on release 1.1's top, whose pins were on the pin datatype alone (``make check-pins-bad``, design review LT26). Each cell is in the top's GDS once, the slice's kit and via cells included (LT24).
 
@@ -277,16 +277,16 @@ The kit's map gives the layers below M1 as the device layers, the middle-of-line
      - 21, 25, 35, 45 and so on to 95
      - interconnect
 
-At the top the four slices are the new stepping's, so the plain compare counts their changes there too. ``make compare-top-own`` (part of ``make compare``, and ``compare-top-own-c`` of ``make compare-c``) runs the compare with ``--leave-out rre_slice``: every instance of the slice is taken out of both layouts, the four must stand in the same places and orientations in both, and every remaining layer, interconnect included, must be the same. The counts at the top are flattened shapes, so a changed wire or via in a slice counts four times there. Up to release 1.1 the top's GDS held each kit cell and via cell that the slice uses twice over, and a changed via counted eight times (runs/compare_trace.rst in the repository).
+At the top the four slices are the new stepping's, so the plain compare counts their changes there too. ``make compare-top-own`` (part of ``make compare``, and ``compare-top-own-c`` for A's top against C's, part of ``make signoff-c``) runs the compare with ``--leave-out rre_slice``: every instance of the slice is taken out of both layouts, the four must stand in the same places and orientations in both, and every remaining layer, interconnect included, must be the same. The counts at the top are flattened shapes, so a changed wire or via in a slice counts four times there. Up to release 1.1 the top's GDS held each kit cell and via cell that the slice uses twice over, and a changed via counted eight times (runs/compare_trace.rst in the repository).
 
-``make compare-bad`` shows the compare pass A's slice against itself and fail on a copy of it with one NAND2 moved by a site, and fail on A's top, without its slices, against a copy with one of the top's own V1 vias moved by a site. ``make compare-c-bad`` does the same for C's slice, and the moved copy is compared with B's slice, so the moved cell must show among C's own wiring changes. In signoff-b-94c2262 no front-end layer differs at either level; at the slice nine interconnect layers differ, M1 to M5 and V1 to V4 (from 363 shapes on V4 to 5,692 on M3), and nothing above M5. The counts per layer are in the B ECO record (runs/b_eco.rst in the repository).
+``make compare-bad`` shows the compare pass A's slice against itself and fail on a copy of it with one NAND2 moved by a site, and fail on A's top, without its slices, against a copy with one of the top's own V1 vias moved by a site. ``make compare-c`` and ``make compare-c-bad`` compared B's and C's layouts while C was a metal-only ECO, up to commit 752d847. C's slice is now built anew, so its front-end layers differ from B's by design, and neither is part of the build. In signoff-b-94c2262 no front-end layer differs at either level; at the slice nine interconnect layers differ, M1 to M5 and V1 to V4 (from 363 shapes on V4 to 5,692 on M3), and nothing above M5. The counts per layer are in the B ECO record (runs/b_eco.rst in the repository).
 
 Spare map
 ---------
 
-``make spare-map`` writes the map of each level into doc/ (``rre_slice_spares.csv`` and ``rre_top_spares.csv``), so that a later stepping starts from it. The committed maps are the C stepping's, made from the build of signoff-c-65e57a9. Each row is one spare instance (named ``spare_*``) with its type, master, placement in um as in the DEF, and its state: free, taken by B for the gate and output net that B's ECO list names, or the tie cell of its cluster. The last two columns give its distance, along x plus y, to the nearest covered logic and whether that is within 15 um. The covered logic is the same as for the spare check: the merge, retire, range and placement FIFO control of the slice, and the placement output registers and both merges at the top (Wanaka-RRE plan, Test structures), without the buffers that repair added.
+``make spare-map`` writes the map of each level into doc/ (``rre_slice_spares.csv`` and ``rre_top_spares.csv``), so that a later stepping starts from it. The committed maps are those of release 1.2, whose C was a metal-only ECO on B's slice, made from the build of signoff-c-65e57a9. C's slice is now built anew with its own spares, all free, and the maps have not been written again since. Each row is one spare instance (named ``spare_*``) with its type, master, placement in um as in the DEF, and its state: free, taken by B for the gate and output net that B's ECO list names, or the tie cell of its cluster. The last two columns give its distance, along x plus y, to the nearest covered logic and whether that is within 15 um. The covered logic is the same as for the spare check: the merge, retire, range and placement FIFO control of the slice, and the placement output registers and both merges at the top (Wanaka-RRE plan, Test structures), without the buffers that repair added.
 
-Each ECO's list names only the spares that it took, so the map of a stepping reads the lists of every stepping since A (B's and C's for ``SPARE_MAP_STEPPING=c``) and gives each taken spare the stepping that took it. The map fails when the database and those lists disagree, for example a listed spare that is still free, a connected spare that no list names, or a spare that two lists name. Its summary gives, for each type, the free spares, those taken, and the worst distance from the covered logic to a free one. In A every spare is free, and every type stands within 11.6 um of the slice's covered logic and 11.2 um of the top's. B took 84 of the slice's 322 spares (22 NAND2, 24 NOR2, 29 inverters, 4 AOI22, 5 OAI22) and none at the top. After B the slice keeps 238 free spares, but the covered logic nearest ``u_range`` is up to 45.6 um from a free NAND2, 49.3 um from a NOR2, 56.7 um from an inverter, 16.0 um from an AOI22 and 20.5 um from an OAI22, so a later stepping that changes that logic again needs longer wires or more spares. C took 19 more, all stand-ins of the types that it maps onto (8 AOI22, 6 OAI22 and 5 XNOR2), because B had left no NAND2, NOR2 or inverter near the sweep. After C the slice keeps 219: the covered logic is up to 45.6 um from a free NAND2, 49.3 um from a NOR2, 56.7 um from an inverter, 32.9 um from an AOI22, 33.3 um from an OAI22 and 16.3 um from an XNOR2, and the sweep, the stall register and the settings registers, which the map does not cover, up to 44.3, 50.6, 57.8, 28.0, 28.5 and 16.2 um. The spare flops are untouched, within 11.1 um. The top keeps all 588 logic spares, each type within 11.6 um.
+Each ECO's list names only the spares that it took, so the map of a stepping reads the lists of every stepping since A (B's and C's for ``SPARE_MAP_STEPPING=c``) and gives each taken spare the stepping that took it. The map fails when the database and those lists disagree, for example a listed spare that is still free, a connected spare that no list names, or a spare that two lists name. Its summary gives, for each type, the free spares, those taken, and the worst distance from the covered logic to a free one. In A every spare is free, and every type stands within 11.6 um of the slice's covered logic and 11.2 um of the top's. B took 84 of the slice's 322 spares (22 NAND2, 24 NOR2, 29 inverters, 4 AOI22, 5 OAI22) and none at the top. After B the slice keeps 238 free spares, but the covered logic nearest ``u_range`` is up to 45.6 um from a free NAND2, 49.3 um from a NOR2, 56.7 um from an inverter, 16.0 um from an AOI22 and 20.5 um from an OAI22, so a later stepping that changes that logic again needs longer wires or more spares. Release 1.2's C took 19 more, all stand-ins of the types that it maps onto (8 AOI22, 6 OAI22 and 5 XNOR2), because B had left no NAND2, NOR2 or inverter near the sweep. After C the slice keeps 219: the covered logic is up to 45.6 um from a free NAND2, 49.3 um from a NOR2, 56.7 um from an inverter, 32.9 um from an AOI22, 33.3 um from an OAI22 and 16.3 um from an XNOR2, and the sweep, the stall register and the settings registers, which the map does not cover, up to 44.3, 50.6, 57.8, 28.0, 28.5 and 16.2 um. The spare flops are untouched, within 11.1 um. The top keeps all 588 logic spares, each type within 11.6 um.
 
 The 1 GHz grade
 ---------------
@@ -338,7 +338,7 @@ Rebuilding the views
    * - ``make signoff``
      - A's databases and sign-off runs, which A's views are taken from
    * - ``make signoff-b``, ``make signoff-c``
-     - a later stepping's ECO at both levels and its sign-off runs, which its views are taken from
+     - B's ECO, or C's slice built on every layer, the later top at both levels and their sign-off runs, which the stepping's views are taken from
    * - ``make handoff``
      - the views of every stepping, each read back (``STEPPINGS="a b"`` for A and B alone)
    * - ``make handoff-a``, ``make handoff-b``, ``make handoff-c``
@@ -347,11 +347,11 @@ Rebuilding the views
      - the check alone, on the views as they stand
    * - ``make check-handoff-bad``
      - the check on A's views less one Liberty view, and with a shift SDC that reads at SS alone, both of which must fail
-   * - ``make compare``, ``make compare-c``
-     - the layer compare of A and B, or of B and C, at both levels
-   * - ``make compare-bad``, ``make compare-c-bad``
-     - the compare of A or C against itself and against a copy with a moved cell
+   * - ``make compare``
+     - the layer compare of A and B at both levels
+   * - ``make compare-bad``
+     - the compare of A against itself and against a copy with a moved cell
    * - ``make spare-map``
      - the spare maps, from B (``SPARE_MAP_STEPPING=a`` for A, ``c`` for C)
 
-The views of B or C need that stepping's databases from the ECO stages and its sign-off runs of both levels first.
+The views of B or C need that stepping's databases and its sign-off runs of both levels first.

@@ -310,7 +310,7 @@ The records waiting for lane N are those in the FIFO and the two in the top's ou
 C stepping
 ----------
 
-The C stepping is a metal-only respin of B's slice and changes one thing: the sweep's row time at ``SWEEP_WAIT`` 0. Everything in B, the clipped ranges and the shallower placement back-pressure included, holds in C, and so does the rest of this page.
+The C stepping changes one thing against B: the sweep's row time at ``SWEEP_WAIT`` 0. Everything in B, the clipped ranges and the shallower placement back-pressure included, holds in C, and so does the rest of this page.
 
 The sweep waits ``SWEEP_WAIT`` cycles for a free read slot on a row that needs a read, and then makes S3 leave the next cycle free. In A and B the request for that free cycle always goes out after at least one cycle without a slot, so ``SWEEP_WAIT`` 0 acts as 1 and such a row takes 5 cycles while descriptors stream, one more than the ``SWEEP_WAIT`` + 4 that this page gives. This is an erratum of A and B, and software that needs the shorter pass there must allow for 5 cycles a row. In C, when ``SWEEP_WAIT`` is 0, the slice's pipeline (S3 to S5) also holds still in the cycle of that request, as it does under placement back-pressure, so the sweep reads in that cycle and the row takes 4 cycles. The sweep asks for that cycle only when it will read the row in it, that is when neither the descriptor in S3 nor the one that S3 takes next is to the row, and a row that a descriptor in S3 or S4 holds is left for the next pass at once, without waiting for a slot. The request reads the row's state as it stands in the request cycle. When S5 completes that same row in that cycle, the row is ended in the next cycle and the sweep passes it without a read, but S3 to S5 still hold still for that one cycle. At 1 and above nothing changes.
 

@@ -121,6 +121,46 @@ level           run                verdict and figures                          
 
 Flat timing of A (run flat-aeec702) meets setup and hold at SS and FF: setup +4.2 ps at SS (``scan_in[7]`` into slice 1's chain head), hold +2.7 ps at FF (``desc3_data[37]`` into the crossbar's lane register). Flat timing of B (run flat-886f861) meets them too: setup +0.5 ps at SS (B's tap path inside each slice), hold +4.4 ps at FF. The layer compare of A against B passes at both levels on the new layouts: no front-end layer differs, 9 interconnect layers do inside the slices, and nothing differs outside them at the top (run compare-886f861). ``compare-bad`` fails on its moved cell and moved via as it should.
 
+Third pass
+----------
+
+The third pass signs off C again and meets the grade's flat timing.
+
+**C built on every layer.** The repaired patch needs 218 spare gates where B's slice leaves 206 (Second pass above). Fewer gates were not found, and the requirements hold B alone to metal-only changes, so C's slice is now built on every layer from its patched RTL with A's floorplan, pin placement and outline (``make final-slice-c`` in build/c, settings in flow/settings/stepping_c.mk). The build checks that the slice's LEF is A's, byte for byte, so C's slices stand in A's top unchanged, and C's top is a copy of A's final top as B's is. Sign-off's ``[frozen]`` table holds C's slice to A's ports, pin shapes, pin order and outline, and C's top to A's top on every layer outside the slices. The metal-only rules of C stay in eco/eco.mk and load only with ``C_METAL_ECO=1``.
+
+A first build of C with A's clock tree and ECO settings, whose build folder and commit did not survive a change of machine, failed sign-off on clock slew at TT (73.6 ps on a gated branch) and on hold at FF from ``scan_in[2]`` into a spare flop that heads a chain (-10.5 ps). Those are the two things that the grade's clock tree and ECO scripts were written for at 1 GHz (runs/grade_closure.rst): gated nets built again from sink clusters, and hold repair on extracted parasitics that takes in the scan inputs. C's slice therefore takes both scripts. Built so from the files of d63eeb3 (run repair3-d63eeb3), it passed every check but IR:
+
+::
+
+    FAIL  ir           0 of 2 items passed, 1018 s
+            fail drop/VDD: 1.0914 % (at most 1), 6.88 mV at clkbuf_sram_u_bitmap_hi/u_macro (83.862, 34.29)
+            fail drop/VSS: 1.0878 % (at most 1), 6.85 mV at clkbuf_sram_u_bitmap_hi/u_macro (83.862, 34.02)
+
+The clock tree hangs each SRAM's clock pins on a BUFx12f of their own, placed where the pins are. For ``u_bitmap_hi`` that is the east end of row 118, which the macro's halo cuts at 84.456 um. The M5 straps at 84.66 (VSS) and 84.85 um (VDD) lie beyond that end and do not reach the row's rails, so the buffer drew its current over 4.4 um of M1 rail from the straps at 79.3 and 79.5 um. A's slice has the same buffer, but its static drop peaks elsewhere at 0.65%. C's clock tree stage (flow/rre_slice_cts_c.tcl, on the grade's script) now moves each SRAM clock buffer along its row to within 2 um of the nearest strap that crosses the row: 2.41 um for ``u_bitmap_hi`` and 1.26 um for ``u_bitmap_lo``. The slice was built again from its clock tree stage (run repair3-b0d3455).
+
+The slice then signed off (run repair3-b0d3455, recorded), and so did the grade's slice:
+
+================ =================== ========================================================= ==========================
+level            run                 verdict and figures                                       before
+================ =================== ========================================================= ==========================
+``rre_slice_c``  repair3-d63eeb3     SIGNOFF FAIL on IR alone: 1.09% on VDD and VSS at the     no metal-only ECO fitted
+                                     ``u_bitmap_hi`` clock buffer. Setup +25.6 ps SS, hold     (eco-c-e760ce2)
+                                     +8.4 ps FF, clock slew 26.6 ps
+``rre_slice_c``  repair3-b0d3455     SIGNOFF PASS. Setup +22.2 ps SS, +329.7 ps TT, +446.6 ps  as above
+                                     FF; hold +22.6 ps SS, +8.9 ps FF; clock slew 27.3 ps,
+                                     insertion 249 ps; IR 0.84%; 24.2 mW; 18,810 cells
+                                     synthesized, 20,989 placed, 56.9%; mutants 96.7% and
+                                     control 100%; ``[frozen]`` ports, pins, pin order and
+                                     outline as A's
+``rre_slice_1g`` repair3-1g-01b4cbd  SIGNOFF PASS. Setup +4.9 ps SS, +63.4 ps TT, +80.8 ps FF; PASS (repair-1g-b565404):
+                                     hold +14.9 ps SS, +8.4 ps FF, shift mode included; clock  +2.9 ps, +7.8 ps
+                                     slew 30.7 ps; IR 0.62%; 30.6 mW; 23,093 cells placed
+================ =================== ========================================================= ==========================
+
+**The grade's scan inputs.** Flat timing of the grade missed setup at SS by 1.3 ps from ``scan_in[7]`` into slice 1's chain head (flat-1g-886f861), through 238 ps inside the slice from its pin. Most of that was hold padding, because the slice's SDC let each scan input arrive with the clock edge, while over the top's route it arrives at least 40 ps later. The grade slice's scan inputs now carry a least input delay of 40 ps in both modes, and sign-off's port budgets take it. The first sign-off run of the rebuilt slice (repair3-1g-d63eeb3, stopped once it had failed) still read the shift SDC's 0 ps, and missed hold in shift mode by 28.7 ps on ``scan_in[3]``, and its SDC check failed the functional SDC's 40 ps against a budget of 0. Neither file is an input of the flow's stages, so the layout stood, and the slice signed off on its second run.
+
+The tops of C and of the grade, on these slices, and flat timing across each are the next runs; what they gave is below once they end.
+
 Not run
 -------
 

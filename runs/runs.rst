@@ -85,6 +85,10 @@ repair2-886f861    slice B  whole    +0.001       0           +0.002     0      
 repair2-886f861    top B    whole    +0.056       0           +0.011     0          0 [37]_    79.4 -
 repair2-1g-886f861 top 1G   whole    +0.016       0           +0.013     0          0 [38]_    80.0 3,900.3
 eco-1g-9ee5a14     top 1G   12_final -0.002       -           +0.016     -          0 [39]_    -    -
+repair3-d63eeb3    slice C  whole    +0.026       0           +0.008     0          0 [40]_    56.8 2,794.2
+repair3-b0d3455    slice C  whole    +0.022       0           +0.009     0          0 [41]_    56.9 2,796.6
+repair3-1g-d63eeb3 slice 1G whole    +0.005       0           -0.029     0          - [42]_    56.8 3,054.2
+repair3-1g-01b4cbd slice 1G whole    +0.005       0           +0.008     0          0 [43]_    56.8 3,054.2
 ================== ======== ======== ============ =========== ========== ========== ========== ==== ==================
 
 .. [1] after the twelfth detailed-route iteration, still falling by 30 to 40 an iteration, when the run was stopped with the session. The top reached 4,488 after its second iteration and was stopped too.
@@ -365,6 +369,8 @@ ci-9ee5a14        ``.ci/run`` in a clean clone with an empty HOME passes in   (t
 eco-c-e760ce2     C's cone search with numbered registers paired by           repair.rst
                   structure: proved at all 20 inputs as 218 spare gates; the
                   spare step stops, since B's slice leaves 206 free
+ci-48abefd        ``.ci/run`` in a clean clone with an empty HOME passes in   (this table)
+                  18 min 13 s, with C's slice built on every layer
 ================= =========================================================== =====================================
 
 .. [14] ``make signoff`` in a clean clone; the same 24 passes and markers as pd-cd2a309, since the slice's files did not change (closure_third.rst).
@@ -393,3 +399,7 @@ eco-c-e760ce2     C's cone search with numbered registers paired by           re
 .. [37] SIGNOFF PASS, both modes, every corner, recorded (repair.rst, Second pass).
 .. [38] SIGNOFF PASS, both modes, every corner, recorded; the ECO timed the slice scan inputs at 550 ps (repair.rst, Second pass).
 .. [39] the same ECO at 600 ps, flow timing on the final database: ``cpl_ready`` into ``u_cpl_merge/moved_valid[1]_reg`` at -1.8 ps through a new delay cell; set aside, not signed off (repair.rst, Second pass).
+.. [40] C's slice built on every layer from its RTL with the grade's clock tree and ECO scripts: SIGNOFF FAIL on IR alone, 1.09% at the ``u_bitmap_hi`` clock buffer at the end of a row that no strap reaches (repair.rst, Third pass).
+.. [41] SIGNOFF PASS, both modes, every corner, recorded; each SRAM clock buffer within 2 um of a strap that crosses its row, IR 0.84% (repair.rst, Third pass).
+.. [42] the grade's slice with its scan inputs at 40 ps in the functional SDC alone; sign-off stopped after its SDC check failed that against a budget of 0 and hold in shift missed by 28.7 ps on ``scan_in[3]`` (repair.rst, Third pass).
+.. [43] SIGNOFF PASS, both modes, every corner, recorded; the layout of repair3-1g-d63eeb3 (repair.rst, Third pass).

@@ -15,18 +15,18 @@ rre_slice,timed_endpoints,15878
 rre_slice,wire_length_um,129136
 rre_slice_1g,bench_descriptor_rate_gps,1
 rre_slice_1g,bench_max_latency_cycles,4
-rre_slice_1g,cell_area_um2,3058.04
+rre_slice_1g,cell_area_um2,3054.22
 rre_slice_1g,core_area_um2,6929.29
 rre_slice_1g,die_area_um2,7674.62
 rre_slice_1g,excepted_endpoints,0
 rre_slice_1g,exceptions,1
-rre_slice_1g,hold_slack_ns,0.007815
+rre_slice_1g,hold_slack_ns,0.008437
 rre_slice_1g,period_ns,1
-rre_slice_1g,power_mw,30.5756
-rre_slice_1g,setup_slack_ns,0.00285
+rre_slice_1g,power_mw,30.5723
+rre_slice_1g,setup_slack_ns,0.004932
 rre_slice_1g,synth_cells,20083
 rre_slice_1g,timed_endpoints,16662
-rre_slice_1g,wire_length_um,133825
+rre_slice_1g,wire_length_um,133770
 rre_slice_b,bench_descriptor_rate_gps,0.8
 rre_slice_b,bench_max_latency_cycles,4
 rre_slice_b,cell_area_um2,2808.31
@@ -43,18 +43,18 @@ rre_slice_b,timed_endpoints,15878
 rre_slice_b,wire_length_um,131727
 rre_slice_c,bench_descriptor_rate_gps,0.8
 rre_slice_c,bench_max_latency_cycles,4
-rre_slice_c,cell_area_um2,2747.15
+rre_slice_c,cell_area_um2,2796.6
 rre_slice_c,core_area_um2,6466.26
 rre_slice_c,die_area_um2,7186.86
 rre_slice_c,excepted_endpoints,0
 rre_slice_c,exceptions,1
-rre_slice_c,hold_slack_ns,0.008356
+rre_slice_c,hold_slack_ns,0.008937
 rre_slice_c,period_ns,1.25
-rre_slice_c,power_mw,24.1648
-rre_slice_c,setup_slack_ns,0.006586
-rre_slice_c,synth_cells,18136
-rre_slice_c,timed_endpoints,15800
-rre_slice_c,wire_length_um,132614
+rre_slice_c,power_mw,24.1973
+rre_slice_c,setup_slack_ns,0.022202
+rre_slice_c,synth_cells,18810
+rre_slice_c,timed_endpoints,15878
+rre_slice_c,wire_length_um,127163
 rre_top,bench_descriptor_rate_gps,3.2
 rre_top,bench_max_latency_cycles,7
 rre_top,cell_area_um2,3845.82

@@ -4,13 +4,13 @@ Wanaka-RRE is the read-response reorder engine of a 1.6 Tb/s NIC. RDMA read resp
 
 ![Placed top level: the west strip of top logic beside its pins, and the four slices in two rows](runs/rre_top_place.png)
 
-A 1 GHz speed grade of the same function, pins and pin order (`rre_slice_1g` and `rre_top_1g`, C's function with `clk` at 1.0 ns) is built from its own RTL and constraints beside the released steppings. Its RTL is frozen apart from the repair below, both its levels are **signed off** after the repair, flat timing across them is not met, and it has no release.
+A 1 GHz speed grade of the same function, pins and pin order (`rre_slice_1g` and `rre_top_1g`, C's function with `clk` at 1.0 ns) is built from its own RTL and constraints beside the released steppings. Its RTL is frozen apart from the repair below, its slice is **signed off** after the third pass, its top's sign-off and flat timing on that slice are still to be run, and it has no release.
 
 The specification is in doc/: [the plan](doc/plan.rst) (architecture, pipeline, floorplan and clocking), [the interface](doc/interface.rst) (ports, registers, resets and every case where requests meet), [the design review](doc/design_review.rst) and [the protocol models](doc/models.rst).
 
 ## Status
 
-**Repair of the quarantine start and of C's stop at `SWEEP_WAIT` 0.** Two faults were found at the ports after release 1.2. In every stepping and in the grade a write of `QUARANTINE` after a done or aborted record was taken moved the end of the quarantine that the take had started, and in C and the grade the sweep stopped S3 to S5 at `SWEEP_WAIT` 0 for a row that it then skipped, so a descriptor could take 15 cycles against the bound of 9. The slice now writes the quarantine end when the record is taken, from the time base and `QUARANTINE` of that cycle, and in C and the grade the sweep stops the pipeline only for a cycle in which it reads (commit bc09fbc, runs/repair.rst). Both benches test each fault, and each test fails on release 1.2's RTL and passes on the repaired RTL at all eight levels (tb/runs.md). The change is to the slice's RTL, so every level was built again from an empty build folder: A from synthesis, B's and C's metal-only ECOs on A's new finals, and the grade from synthesis (build rebuild-17f4201).
+**Repair of the quarantine start and of C's stop at `SWEEP_WAIT` 0.** Two faults were found at the ports after release 1.2. In every stepping and in the grade a write of `QUARANTINE` after a done or aborted record was taken moved the end of the quarantine that the take had started, and in C and the grade the sweep stopped S3 to S5 at `SWEEP_WAIT` 0 for a row that it then skipped, so a descriptor could take 15 cycles against the bound of 9. The slice now writes the quarantine end when the record is taken, from the time base and `QUARANTINE` of that cycle, and in C and the grade the sweep stops the pipeline only for a cycle in which it reads (commit bc09fbc, runs/repair.rst). Both benches test each fault, and each test fails on release 1.2's RTL and passes on the repaired RTL at all eight levels (tb/runs.md). The change is to the slice's RTL, so every level was built again from an empty build folder: A from synthesis, B's metal-only ECO on A's new finals, C's slice on every layer from its RTL, and the grade from synthesis.
 
 | level | sign-off of the repaired design | run |
 |---|---|---|
@@ -18,11 +18,14 @@ The specification is in doc/: [the plan](doc/plan.rst) (architecture, pipeline, 
 | `rre_top` | **SIGNOFF PASS**; setup +56.5 ps SS, hold +10.8 ps FF, clock slew 59.1 ps, IR 1.86% VDD, 123.9 mW, 28,836 cells (1,610 of them delay cells of the ECO) | repair2-aeec702 |
 | `rre_slice_b` | **SIGNOFF PASS**; setup +0.5 ps SS, hold +2.4 ps FF, clock slew 44.6 ps, IR 0.65%, 76 spares rewired, among them a tap inverter at the driver of `u_range/_0947_` | repair2-886f861 |
 | `rre_top_b` | **SIGNOFF PASS**; setup +55.9 ps SS, hold +10.8 ps FF, mutants 93.3% and control 100% | repair2-886f861 |
-| `rre_slice_c`, `rre_top_c` | not signed off after the repair: C's cone search now pairs the registers that synthesis numbered and proves the patch at all 20 changed register inputs, but the patch needs 218 spare gates where B's slice leaves 206 free (100 NAND2 against 14, 68 NOR2 against 25), so the spare step stops | eco-c-e760ce2 |
-| `rre_slice_1g` | **SIGNOFF PASS**; setup +2.9 ps SS, hold +7.8 ps FF | repair-1g-b565404 |
-| `rre_top_1g` | **SIGNOFF PASS**; setup +15.7 ps SS, hold +12.9 ps FF; its ECO times the scan inputs into the slices at 550 ps | repair2-1g-886f861 |
+| `rre_slice_c` | **SIGNOFF PASS**, built on every layer with A's floorplan, pins and outline; setup +22.2 ps SS, hold +8.9 ps FF, clock slew 27.3 ps, IR 0.84%, 24.2 mW, 20,989 cells, 56.9% | repair3-b0d3455 |
+| `rre_top_c` | not signed off on the new C slices yet | - |
+| `rre_slice_1g` | **SIGNOFF PASS**; setup +4.9 ps SS, hold +8.4 ps FF, its scan inputs timed for hold from 40 ps | repair3-1g-01b4cbd |
+| `rre_top_1g` | not signed off on the third pass's slice yet; on the second pass's, **SIGNOFF PASS** with setup +15.7 ps SS and hold +12.9 ps FF | repair2-1g-886f861 |
 
-A second pass mended the first rebuild's misses at their causes (runs/repair.rst, Second pass). A's top ECO now runs with repair on: it balances the slices' clocks against the top's registers, repairs hold with delay cells to 17 ps and keeps 40 ps of setup against the slice views, which the scan inputs into the slices need because the views read them about 55 ps better than flat timing does. B's ECO reads a net that a weak gate drives over a long span through a tap inverter at the driver, which mends B's slew. A's own checks pass on the new top (scan shift through every chain, SLVT share 4.1% and 2.3%, the IR split, spare distance at both levels and the floorplan check, each failing on its bad input as it should, run own-aeec702). Flat timing meets setup and hold at SS and FF for A (setup +4.2 ps SS, hold +2.7 ps FF, run flat-aeec702) and for B (+0.5 ps, +4.4 ps, run flat-886f861). The layer compare of A against B passes at both levels: no front-end layer differs, 9 interconnect layers do inside the slices, and nothing differs outside them (run compare-886f861), so B stays metal-only. C has no ECO of the repaired patch yet, because its patch does not fit the spares that B leaves (runs/repair.rst, Second pass). The grade's top signs off again with its ECO timing the scan inputs into the slices at 550 ps, and flat timing across the grade now misses setup by 1.3 ps where the first rebuild missed by 41.5 ps (runs repair2-1g-886f861, flat-1g-886f861). The spare maps, the hand-off views, the window DRC and the GDS checks have not been made on the rebuilt levels. What is still open stands in signoff/pending. CI passes in a clean clone with an empty HOME in 17 minutes 53 seconds (ci-9ee5a14).
+A second pass mended the first rebuild's misses at their causes (runs/repair.rst, Second pass). A's top ECO now runs with repair on: it balances the slices' clocks against the top's registers, repairs hold with delay cells to 17 ps and keeps 40 ps of setup against the slice views, which the scan inputs into the slices need because the views read them about 55 ps better than flat timing does. B's ECO reads a net that a weak gate drives over a long span through a tap inverter at the driver, which mends B's slew. A's own checks pass on the new top (scan shift through every chain, SLVT share 4.1% and 2.3%, the IR split, spare distance at both levels and the floorplan check, each failing on its bad input as it should, run own-aeec702). Flat timing meets setup and hold at SS and FF for A (setup +4.2 ps SS, hold +2.7 ps FF, run flat-aeec702) and for B (+0.5 ps, +4.4 ps, run flat-886f861). The layer compare of A against B passes at both levels: no front-end layer differs, 9 interconnect layers do inside the slices, and nothing differs outside them (run compare-886f861), so B stays metal-only. The grade's top signs off again with its ECO timing the scan inputs into the slices at 550 ps, and flat timing across the grade now misses setup by 1.3 ps where the first rebuild missed by 41.5 ps (runs repair2-1g-886f861, flat-1g-886f861). The spare maps, the hand-off views, the window DRC and the GDS checks have not been made on the rebuilt levels. What is still open stands in signoff/pending.
+
+A third pass (runs/repair.rst, Third pass) builds C's slice on every layer, because its repaired patch needs more NAND2 and NOR2 spares than B's slice leaves and the metal-only rule binds B alone. C's slice keeps A's floorplan, pins, outline and LEF, takes the grade's clock tree and ECO scripts, and moves each SRAM clock buffer to within 2 um of a strap that reaches its row, which took its static drop from 1.09% to 0.84%. C's top is A's top with four C slices. The grade slice's scan inputs are timed for hold from 40 ps, the least delay over the top's route, so that the slice no longer pads their paths to the chain heads with hold buffers. CI passes in a clean clone with an empty HOME in 18 minutes 13 seconds (ci-48abefd).
 
 Release 1.2, below, is the last release. It was made before the repair and carries both faults, and the tables further down give its figures. No release of the repaired design has been made.
 
@@ -110,8 +113,8 @@ At the grade's top, survivor 12 of the repaired levels' draw (`u_slice3.u_ingres
 
 Open:
 
-- C is not signed off after the repair. Its cone search proves the repaired patch as 218 spare gates, more than the 206 that B's slice leaves free (runs/repair.rst). The patch must take fewer gates, for example by driving B's existing nets anew where one value serves every register input they reach, and take stand-ins once a type runs out, and then meet timing in B's routed slice; that work has not landed. `rre_slice_c:*` and `rre_top_c:*` stay in signoff/pending.
-- The 1 GHz grade's flat timing misses setup at SS by 1.3 ps, from `scan_in[7]` into slice 1's chain head, and it stays in signoff/pending. The slice views read the scan inputs up to 64 ps better than flat timing, and the top's ECO buffers them to a budget 50 ps tighter than the SDC's, which leaves the slice's own 238 ps from its pin to the chain head. Writing the views with OCV on the slice's clock and data, or moving the chain's head nearer its pin, would change the views or the slice; neither has been done. Hold is met flat at both corners (run flat-1g-886f861). At the grade's top, repair holds one net as routed because its stored guide misses a pin (runs/grade_closure.rst, class 4).
+- C's top has not been signed off on C's new slices, and flat timing of C has not been run on them. `rre_top_c:*` stays in signoff/pending.
+- The 1 GHz grade's flat timing missed setup at SS by 1.3 ps on the second pass, from `scan_in[7]` into slice 1's chain head (run flat-1g-886f861), through 238 ps inside the slice, most of it hold buffers. The third pass's slice times its scan inputs for hold from 40 ps and no longer pads those paths; flat timing on it, after the grade's top is signed off on it, has not been run yet, and `flat_timing_1g` stays in signoff/pending. At the grade's top, repair holds one net as routed because its stored guide misses a pin (runs/grade_closure.rst, class 4).
 - No release of the repaired design has been made, and release 1.2 carries both faults. The spare maps, the hand-off views, the window DRC and the GDS checks have not been made on the rebuilt levels.
 - Sign-off's DRC checks a draw of windows in each run, and no practicable number of `--seed` draws covers every window: six slice draws reached 64 of 80 windows and two top draws 125 of 468, and the windows over the SRAMs and fill are drawn in under 4% of draws (runs/drc_windows.rst). Under signoff 1.6d the draw is unchanged and its help says the same. This stays in signoff/pending as a `tool:` row, and the `signoff` command notes that nothing fails under it, since its drc passes on the windows it draws. The own check `make check-drc-cover` stands in for the windows left; it does not judge the rules that sign-off counts as a stock block's, and it judges latch-up by the rule's text over the whole die, since the flow's deck can't run that rule over a die (design review LT25).
 - In release 1.2, after C the slice has 219 of its 322 spares, but none of the NAND2, NOR2 and inverters of its west half: its covered logic is up to 56.7 um from a free inverter, and the sweep up to 57.8 um (runs/c_reach.rst). A later stepping there has to use stand-ins, as C did.
@@ -131,7 +134,7 @@ The project needs the `signoff` command (the sign-off of this project: only SIGN
 | `make place-slice`, `make place-top` | the flow to placement; `cts-`, `route-` and `final-` follow |
 | `make signoff` | every level from a clean checkout to GDS, the `signoff` command on each, and the project's own checks |
 | `make signoff-b` | the B stepping: the metal-only ECO of both levels on A's finals, the `signoff` command on each, flat timing of B and the layer compare of A against B |
-| `make signoff-c` | the C stepping: the metal-only ECO of both levels on B's finals, the `signoff` command on each, flat timing of C and the layer compare of B against C |
+| `make signoff-c` | the C stepping: its slice built on every layer from C's RTL with A's floorplan, pins and outline (flow/settings/stepping_c.mk), the top as A's with four C slices, the `signoff` command on each, flat timing of C, C's own checks (`make check-own-c`) and the compare of the top outside its slices against A's |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level and stepping for chip integration, each read back in every mode at every corner |
 | `make GRADE=1g place-slice`, `... final-top` | the 1 GHz grade's flow in build/1g, from rtl/1g in place of A's modules of the same names, constraints/1g and flow/settings/grade_1g.mk; `make GRADE=1g config-top-1g` writes its top's sign-off configuration |
 | `make check-flat-timing-1g` | flat timing of the grade's levels at SS and FF |
@@ -153,8 +156,9 @@ Thread counts are pinned in `flow/settings/platform.mk`, since the detailed rout
 | `make check-gds-1.2` | each released level's GDS against release 1.2's (runs/release_1.2_gds.sha256) |
 | `make check-digests` | each level's final database, netlist, DEF and SPEF against release 1.1's (runs/release_1.1.sha256, written by `make digests`) |
 | `make check-drc-joins` | the DRC deck on the top's windows that hold pin joins on M5, at each stepping, and on release 1.1's top, where it must flag them |
-| `make reach-slice-c`, `make patch-timing-c` | a stepping's cones in the previous stepping's routed slice: the nets they read, the spares in reach, and the patch's timing before routing |
-| `make spare-map SPARE_MAP_STEPPING=c` | the spare maps in doc/ after the C stepping |
+| `make reach-slice-b`, `make patch-timing-b` | a stepping's cones in the previous stepping's routed slice: the nets they read, the spares in reach, and the patch's timing before routing |
+| `make C_METAL_ECO=1 eco-slice-c`, `... reach-slice-c`, `... compare-c` | C as the metal-only ECO on B's routed slice that release 1.2 shipped (commit 4605d34). These rules ran up to commit 752d847 and are outside the build and CI. With the repaired patch the ECO stops at its spare step (run eco-c-e760ce2) |
+| `make spare-map SPARE_MAP_STEPPING=c` | the spare maps in doc/ of the C stepping's levels |
 
 ## Layout of the repository
 
