@@ -159,7 +159,29 @@ level            run                 verdict and figures                        
 
 **The grade's scan inputs.** Flat timing of the grade missed setup at SS by 1.3 ps from ``scan_in[7]`` into slice 1's chain head (flat-1g-886f861), through 238 ps inside the slice from its pin. Most of that was hold padding, because the slice's SDC let each scan input arrive with the clock edge, while over the top's route it arrives at least 40 ps later. The grade slice's scan inputs now carry a least input delay of 40 ps in both modes, and sign-off's port budgets take it. The first sign-off run of the rebuilt slice (repair3-1g-d63eeb3, stopped once it had failed) still read the shift SDC's 0 ps, and missed hold in shift mode by 28.7 ps on ``scan_in[3]``, and its SDC check failed the functional SDC's 40 ps against a budget of 0. Neither file is an input of the flow's stages, so the layout stood, and the slice signed off on its second run.
 
-The tops of C and of the grade, on these slices, and flat timing across each are the next runs; what they gave is below once they end.
+The grade's top was built again on the new slice views. Its ECO added 1,726 delay cells, routed 3,635 nets again after one ``DRT-1231`` on ``u_xbar/g_lane[3].data_q[42]_reg/SE``, and left no marker.
+
+================ =================== ========================================================= ==========================
+level            run                 verdict and figures                                       before
+================ =================== ========================================================= ==========================
+``rre_top_1g``   repair3-1g-01b4cbd  SIGNOFF PASS. Setup +16.8 ps SS, +97.1 ps TT, +138.3 ps   PASS (repair2-1g-886f861):
+                                     FF; hold +30.1 ps SS, +8.9 ps FF; clock slew 24.5 ps; IR  +15.7 ps, +12.9 ps
+                                     1.92% VDD and 1.84% VSS; 156.1 mW; 29,492 cells placed,
+                                     80.0%; mutants 93.3% and control 100%
+================ =================== ========================================================= ==========================
+
+Flat timing of the grade (own check on the sign-off runs' netlists and parasitics, run flat-1g-01b4cbd) now meets setup and hold at SS and FF:
+
+::
+
+    flat_timing: SS worst setup slack (ps): all paths 4.9, into the slices 34.7, out of the slices 78.3
+    flat_timing: SS worst hold slack (ps): all paths 30.1, into the slices 58.6, out of the slices 71.4
+    flat_timing: FF worst setup slack (ps): all paths 140.9, into the slices 200.5, out of the slices 226.3
+    flat_timing: FF worst hold slack (ps): all paths 7.8, into the slices 20.4, out of the slices 19.5
+
+The worst setup path at SS is the slice's own (``u_merge/same_row_q_reg`` to ``u_place/s5_duplicate_reg``, as in the slice's run), and the scan inputs into the slices, -1.3 ps before, are no longer among the worst. The worst hold path at FF runs from ``cpl_ready`` into the top's ``u_cpl_merge/out_record_q[45]_reg``.
+
+C's top on the new slices and flat timing of C are the next runs.
 
 Not run
 -------

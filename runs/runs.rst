@@ -89,6 +89,7 @@ repair3-d63eeb3    slice C  whole    +0.026       0           +0.008     0      
 repair3-b0d3455    slice C  whole    +0.022       0           +0.009     0          0 [41]_    56.9 2,796.6
 repair3-1g-d63eeb3 slice 1G whole    +0.005       0           -0.029     0          - [42]_    56.8 3,054.2
 repair3-1g-01b4cbd slice 1G whole    +0.005       0           +0.008     0          0 [43]_    56.8 3,054.2
+repair3-1g-01b4cbd top 1G   whole    +0.017       0           +0.009     0          0 [44]_    80.0 3,895.9
 ================== ======== ======== ============ =========== ========== ========== ========== ==== ==================
 
 .. [1] after the twelfth detailed-route iteration, still falling by 30 to 40 an iteration, when the run was stopped with the session. The top reached 4,488 after its second iteration and was stopped too.
@@ -371,6 +372,9 @@ eco-c-e760ce2     C's cone search with numbered registers paired by           re
                   spare step stops, since B's slice leaves 206 free
 ci-48abefd        ``.ci/run`` in a clean clone with an empty HOME passes in   (this table)
                   18 min 13 s, with C's slice built on every layer
+flat-1g-01b4cbd   flat timing of the grade with its slice's scan inputs timed  repair.rst
+                  from 40 ps for hold: setup +4.9 ps SS, +140.9 ps FF, hold
+                  +30.1 ps SS, +7.8 ps FF; met
 ================= =========================================================== =====================================
 
 .. [14] ``make signoff`` in a clean clone; the same 24 passes and markers as pd-cd2a309, since the slice's files did not change (closure_third.rst).
@@ -403,3 +407,4 @@ ci-48abefd        ``.ci/run`` in a clean clone with an empty HOME passes in   (t
 .. [41] SIGNOFF PASS, both modes, every corner, recorded; each SRAM clock buffer within 2 um of a strap that crosses its row, IR 0.84% (repair.rst, Third pass).
 .. [42] the grade's slice with its scan inputs at 40 ps in the functional SDC alone; sign-off stopped after its SDC check failed that against a budget of 0 and hold in shift missed by 28.7 ps on ``scan_in[3]`` (repair.rst, Third pass).
 .. [43] SIGNOFF PASS, both modes, every corner, recorded; the layout of repair3-1g-d63eeb3 (repair.rst, Third pass).
+.. [44] SIGNOFF PASS, both modes, every corner, recorded; built again on the slice of repair3-1g-01b4cbd, 1,726 delay cells (repair.rst, Third pass).

@@ -72,19 +72,19 @@ rre_top,timed_endpoints,24311
 rre_top,wire_length_um,371811
 rre_top_1g,bench_descriptor_rate_gps,4
 rre_top_1g,bench_max_latency_cycles,7
-rre_top_1g,cell_area_um2,3900.3
+rre_top_1g,cell_area_um2,3895.92
 rre_top_1g,core_area_um2,44244.5
 rre_top_1g,die_area_um2,46119.8
 rre_top_1g,excepted_endpoints,1648
 rre_top_1g,exceptions,13
-rre_top_1g,hold_slack_ns,0.012938
+rre_top_1g,hold_slack_ns,0.008869
 rre_top_1g,max_delays_ns,1
 rre_top_1g,period_ns,1
-rre_top_1g,power_mw,156.075
-rre_top_1g,setup_slack_ns,0.015659
+rre_top_1g,power_mw,156.108
+rre_top_1g,setup_slack_ns,0.016775
 rre_top_1g,synth_cells,20095
-rre_top_1g,timed_endpoints,24344
-rre_top_1g,wire_length_um,374257
+rre_top_1g,timed_endpoints,24347
+rre_top_1g,wire_length_um,379775
 rre_top_b,bench_descriptor_rate_gps,3.2
 rre_top_b,bench_max_latency_cycles,7
 rre_top_b,cell_area_um2,3845.82

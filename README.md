@@ -4,7 +4,7 @@ Wanaka-RRE is the read-response reorder engine of a 1.6 Tb/s NIC. RDMA read resp
 
 ![Placed top level: the west strip of top logic beside its pins, and the four slices in two rows](runs/rre_top_place.png)
 
-A 1 GHz speed grade of the same function, pins and pin order (`rre_slice_1g` and `rre_top_1g`, C's function with `clk` at 1.0 ns) is built from its own RTL and constraints beside the released steppings. Its RTL is frozen apart from the repair below, its slice is **signed off** after the third pass, its top's sign-off and flat timing on that slice are still to be run, and it has no release.
+A 1 GHz speed grade of the same function, pins and pin order (`rre_slice_1g` and `rre_top_1g`, C's function with `clk` at 1.0 ns) is built from its own RTL and constraints beside the released steppings. Its RTL is frozen apart from the repair below, both its levels are **signed off** after the repair, flat timing across them is met, and it has no release.
 
 The specification is in doc/: [the plan](doc/plan.rst) (architecture, pipeline, floorplan and clocking), [the interface](doc/interface.rst) (ports, registers, resets and every case where requests meet), [the design review](doc/design_review.rst) and [the protocol models](doc/models.rst).
 
@@ -21,7 +21,7 @@ The specification is in doc/: [the plan](doc/plan.rst) (architecture, pipeline, 
 | `rre_slice_c` | **SIGNOFF PASS**, built on every layer with A's floorplan, pins and outline; setup +22.2 ps SS, hold +8.9 ps FF, clock slew 27.3 ps, IR 0.84%, 24.2 mW, 20,989 cells, 56.9% | repair3-b0d3455 |
 | `rre_top_c` | not signed off on the new C slices yet | - |
 | `rre_slice_1g` | **SIGNOFF PASS**; setup +4.9 ps SS, hold +8.4 ps FF, its scan inputs timed for hold from 40 ps | repair3-1g-01b4cbd |
-| `rre_top_1g` | not signed off on the third pass's slice yet; on the second pass's, **SIGNOFF PASS** with setup +15.7 ps SS and hold +12.9 ps FF | repair2-1g-886f861 |
+| `rre_top_1g` | **SIGNOFF PASS**; setup +16.8 ps SS, hold +8.9 ps FF; its ECO times the scan inputs into the slices at 550 ps; flat timing across the grade met (setup +4.9 ps SS, hold +7.8 ps FF, run flat-1g-01b4cbd) | repair3-1g-01b4cbd |
 
 A second pass mended the first rebuild's misses at their causes (runs/repair.rst, Second pass). A's top ECO now runs with repair on: it balances the slices' clocks against the top's registers, repairs hold with delay cells to 17 ps and keeps 40 ps of setup against the slice views, which the scan inputs into the slices need because the views read them about 55 ps better than flat timing does. B's ECO reads a net that a weak gate drives over a long span through a tap inverter at the driver, which mends B's slew. A's own checks pass on the new top (scan shift through every chain, SLVT share 4.1% and 2.3%, the IR split, spare distance at both levels and the floorplan check, each failing on its bad input as it should, run own-aeec702). Flat timing meets setup and hold at SS and FF for A (setup +4.2 ps SS, hold +2.7 ps FF, run flat-aeec702) and for B (+0.5 ps, +4.4 ps, run flat-886f861). The layer compare of A against B passes at both levels: no front-end layer differs, 9 interconnect layers do inside the slices, and nothing differs outside them (run compare-886f861), so B stays metal-only. The grade's top signs off again with its ECO timing the scan inputs into the slices at 550 ps, and flat timing across the grade now misses setup by 1.3 ps where the first rebuild missed by 41.5 ps (runs repair2-1g-886f861, flat-1g-886f861). The spare maps, the hand-off views, the window DRC and the GDS checks have not been made on the rebuilt levels. What is still open stands in signoff/pending.
 
@@ -43,26 +43,26 @@ Sign-off's DRC checks a draw of each level's windows (36 of the slice's 80, 94 o
 
 A run is named by its kind and the commit whose files it was made from, and runs/runs.rst lists every run.
 
-**1 GHz grade.** Its RTL was frozen at commit **27b4cfa** and changed after that only by the repair above. The slice's die is 100.440 by 76.410 um and the top's 263.196 by 175.230 um (doc/plan.rst, Speed grade at 1 GHz). The closure (runs/grade_closure.rst) rebuilt the slice's gated clock trees from sink clusters, gave the grade its own ECO stage whose swap rounds are judged by their own change to hold, whose repair loads the routed guides (the cause of `RSZ-0074`) and whose last step checks the routed die as a whole, dropped the flow's false timing of `scan_en` across the two clocks, put the top's M6 and M7 straps every 2.16 um, and turned on hold repair with delay cells at the top. For flat timing the slice's scan pins carry the top's 500 ps scan budget and each chain's route across the top, and the top's ECO balances the slices' clocks against its own registers on extracted parasitics and repairs hold to 17 ps. Rebuilt after the repair, the slice's ECO also takes the clock buffers above its latest port register one Vt faster, because `u_merge/hold_row[14]_reg`, a chain head behind the merge's hold gate, came 52.2 ps after the port registers' mean against 50 (runs/repair.rst). The top's ECO, A's script since the second pass, times the scan inputs that enter a slice at 550 ps in place of the SDC's 500, because flat timing read them up to 64 ps worse than the slice views, and its repair buffers them to that. `rre_slice_1g` is **SIGNOFF PASS** in both modes at every corner (run repair-1g-b565404), and so is `rre_top_1g` (run repair2-1g-886f861), each with its row in runs/signoff.csv. Flat timing across the grade's levels meets hold at SS and FF and setup at FF, and misses setup at SS by 1.3 ps from `scan_in[7]` into slice 1's chain head `u_merge/hold_row[14]_reg`, where the first rebuild missed by 41.5 ps (own check, run flat-1g-886f861). The rest of that path is the slice's own, 238 ps from its pin to the chain head. A push to 600 ps left a new delay cell's top path at -1.8 ps, so the grade keeps 550 ps (runs/repair.rst, Second pass). The grade's hand-off views, window DRC, spare maps and GDS checks were made on the builds before the repair (views-1g-58b1018, cover-1g-58b1018) and have not been made again, and release 2.0 has not been run.
+**1 GHz grade.** Its RTL was frozen at commit **27b4cfa** and changed after that only by the repair above. The slice's die is 100.440 by 76.410 um and the top's 263.196 by 175.230 um (doc/plan.rst, Speed grade at 1 GHz). The closure (runs/grade_closure.rst) rebuilt the slice's gated clock trees from sink clusters, gave the grade its own ECO stage whose swap rounds are judged by their own change to hold, whose repair loads the routed guides (the cause of `RSZ-0074`) and whose last step checks the routed die as a whole, dropped the flow's false timing of `scan_en` across the two clocks, put the top's M6 and M7 straps every 2.16 um, and turned on hold repair with delay cells at the top. For flat timing the slice's scan pins carry the top's 500 ps scan budget and each chain's route across the top, and the top's ECO balances the slices' clocks against its own registers on extracted parasitics and repairs hold to 17 ps. Rebuilt after the repair, the slice's ECO also takes the clock buffers above its latest port register one Vt faster, because `u_merge/hold_row[14]_reg`, a chain head behind the merge's hold gate, came 52.2 ps after the port registers' mean against 50 (runs/repair.rst). The top's ECO, A's script since the second pass, times the scan inputs that enter a slice at 550 ps in place of the SDC's 500, because flat timing read them up to 64 ps worse than the slice views, and its repair buffers them to that. The slice's scan inputs are timed for hold from 40 ps, the least delay over the top's route to them, in both modes, so the slice no longer pads their paths to the chain heads with hold buffers. With 0 ps, flat timing missed setup at SS by 1.3 ps from `scan_in[7]` into slice 1's chain head through 238 ps inside the slice (flat-1g-886f861). `rre_slice_1g` is **SIGNOFF PASS** in both modes at every corner, and so is `rre_top_1g` (run repair3-1g-01b4cbd for both), each with its row in runs/signoff.csv. Flat timing across the grade's levels meets setup and hold at SS and FF: setup +4.9 ps at SS, the slice's own worst path, and +34.7 ps on the paths into the slices, hold +7.8 ps at FF (own check, run flat-1g-01b4cbd, runs/repair.rst, Third pass). The grade's hand-off views, window DRC, spare maps and GDS checks were made on the builds before the repair (views-1g-58b1018, cover-1g-58b1018) and have not been made again, and release 2.0 has not been run.
 
 | target | limit | 1 GHz slice | 1 GHz top | run |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, both modes, every corner | PASS, both modes, every corner | repair-1g-b565404, repair2-1g-886f861 |
-| clock `clk`, setup | 1.0 ns at SS, 5% OCV, 35 ps uncertainty | +2.9 ps SS, +50.5 ps TT, +75.7 ps FF | +15.7 ps SS, +104.4 ps TT, +143.2 ps FF | repair-1g-b565404, repair2-1g-886f861 |
-| hold, every corner | 8 ps uncertainty | +7.8 ps FF, +15.0 ps TT, +22.4 ps SS | +12.9 ps FF, +22.4 ps TT, +35.0 ps SS | repair-1g-b565404, repair2-1g-886f861 |
-| flat timing across the levels | setup and hold met | - | hold +9.8 ps FF, +30.1 ps SS; setup +142.8 ps FF, -1.3 ps SS (`scan_in[7]` into slice 1's chain head); not met | flat-1g-886f861 |
-| descriptor rate | 4.0 G/s (1.0 per slice) | 1.0 G/s | 4.0 G/s | repair-1g-b565404, repair2-1g-886f861 |
-| latency, descriptor to placement | at most 9 cycles | 4 cycles inside the slice | 7 cycles, 9 at `SWEEP_WAIT` 0 with the sweep beside a stream | repair2-1g-886f861 |
-| cells | slice 44,000 planned, top 28,000 | 20,083 synthesized, 23,146 placed | 20,095 synthesized, 29,587 placed | repair-1g-b565404, repair2-1g-886f861 |
-| die | slice at most 7,700 um2, top at most 46,200 um2 | 100.440 x 76.410 um, 7,674.6 um2 | 263.196 x 175.230 um, 46,119.8 um2 | repair-1g-b565404, repair2-1g-886f861 |
-| slice utilization | 52% | 52.0% of the frozen core with its spares, 56.9% routed | - | repair-1g-b565404 |
-| SLVT share | at most 35% | 7.9% | 4.0%, 6.9% over the die (checks/slvt_share.py on sign-off's netlists) | repair-1g-b565404, repair2-1g-886f861 |
-| static IR drop (estimate, typical-only SRAM model) | 1.0% slice, 2.0% top, each SRAM analysed at about 8.6 mW (3.125 mW added to its model's own at 1 GHz) | 0.62% VSS, 0.57% VDD | 1.92% VDD, 1.84% VSS | repair-1g-b565404, repair2-1g-886f861 |
-| power at SS (estimate) | - | 30.6 mW | 156.1 mW with the four slices | repair-1g-b565404, repair2-1g-886f861 |
-| clock tree | slew at most 60 ps at TT | 28.9 ps; 248 ps insertion, 77 ps skew at SS | 39.6 ps; 413 ps insertion, 98 ps skew | repair-1g-b565404, repair2-1g-886f861 |
-| coverage | 90% of lines and branches | 100% | 100% | repair-1g-b565404, repair2-1g-886f861 |
-| mutants | 26 of 30, and 14 of 20 in control | 96.7%, control 95% | 93.3%, control 100% | repair-1g-b565404, repair2-1g-886f861 (survivors in tb/runs.md) |
-| routing, DRC, LVS | clean | 0 markers; DRC and LVS pass | 0 markers; DRC and LVS pass | repair-1g-b565404, repair2-1g-886f861 |
+| sign-off | SIGNOFF PASS | PASS, both modes, every corner | PASS, both modes, every corner | repair3-1g-01b4cbd |
+| clock `clk`, setup | 1.0 ns at SS, 5% OCV, 35 ps uncertainty | +4.9 ps SS, +63.4 ps TT, +80.8 ps FF | +16.8 ps SS, +97.1 ps TT, +138.3 ps FF | repair3-1g-01b4cbd |
+| hold, every corner | 8 ps uncertainty | +8.4 ps FF, +14.3 ps TT, +14.9 ps SS | +8.9 ps FF, +17.4 ps TT, +30.1 ps SS | repair3-1g-01b4cbd |
+| flat timing across the levels | setup and hold met | - | met: setup +4.9 ps SS (+34.7 ps into the slices), +140.9 ps FF; hold +30.1 ps SS, +7.8 ps FF | flat-1g-01b4cbd |
+| descriptor rate | 4.0 G/s (1.0 per slice) | 1.0 G/s | 4.0 G/s | repair3-1g-01b4cbd |
+| latency, descriptor to placement | at most 9 cycles | 4 cycles inside the slice | 7 cycles, 9 at `SWEEP_WAIT` 0 with the sweep beside a stream | repair3-1g-01b4cbd |
+| cells | slice 44,000 planned, top 28,000 | 20,083 synthesized, 23,093 placed | 20,095 synthesized, 29,492 placed | repair3-1g-01b4cbd |
+| die | slice at most 7,700 um2, top at most 46,200 um2 | 100.440 x 76.410 um, 7,674.6 um2 | 263.196 x 175.230 um, 46,119.8 um2 | repair3-1g-01b4cbd |
+| slice utilization | 52% | 52.0% of the frozen core with its spares, 56.8% routed | - | repair3-1g-01b4cbd |
+| SLVT share | at most 35% | 7.8% | 4.1%, 6.9% over the die (checks/slvt_share.py on sign-off's netlists) | repair3-1g-01b4cbd |
+| static IR drop (estimate, typical-only SRAM model) | 1.0% slice, 2.0% top, each SRAM analysed at about 8.6 mW (3.125 mW added to its model's own at 1 GHz) | 0.62% VSS, 0.57% VDD | 1.92% VDD, 1.84% VSS | repair3-1g-01b4cbd |
+| power at SS (estimate) | - | 30.6 mW | 156.1 mW with the four slices | repair3-1g-01b4cbd |
+| clock tree | slew at most 60 ps at TT | 30.7 ps; 247 ps insertion, 70 ps skew at SS | 24.5 ps; 422 ps insertion, 103 ps skew | repair3-1g-01b4cbd |
+| coverage | 90% of lines and branches | 100% | 100% | repair3-1g-01b4cbd |
+| mutants | 26 of 30, and 14 of 20 in control | 96.7%, control 95% | 93.3%, control 100% | repair3-1g-01b4cbd (survivors in tb/runs.md) |
+| routing, DRC, LVS | clean | 0 markers; DRC and LVS pass | 0 markers; DRC and LVS pass | repair3-1g-01b4cbd |
 | spares | 2%, each type within 15 um | 50 clusters, 2.0%, worst 10.8 um (make GRADE=1g check-spares-slice), before the repair | 96 clusters, worst 11.3 um (make GRADE=1g check-spares-top), before the repair | close2-1g-5191a71, close3-1g-58b1018 |
 | DRC of the windows that sign-off's draws left (own check standing in for an open sign-off item) | every window checked on the drawing datatypes, no rule beyond a stock block's; latch-up over the whole die | before the repair: the 52 of 88 windows that the run's draw left, no marker outside the stock rules; latch-up met | before the repair: the 388 of 486, the same | cover-1g-58b1018 |
 | GDS as a mask of drawing layers reads it | every pin and every join between levels on drawing metal, each cell once, no shape twice | before the repair: every pin on drawing metal, no shape twice | before the repair: every pin and every join to a slice on drawing metal, 180 cells, no shape twice | views-1g-58b1018 |
@@ -114,7 +114,7 @@ At the grade's top, survivor 12 of the repaired levels' draw (`u_slice3.u_ingres
 Open:
 
 - C's top has not been signed off on C's new slices, and flat timing of C has not been run on them. `rre_top_c:*` stays in signoff/pending.
-- The 1 GHz grade's flat timing missed setup at SS by 1.3 ps on the second pass, from `scan_in[7]` into slice 1's chain head (run flat-1g-886f861), through 238 ps inside the slice, most of it hold buffers. The third pass's slice times its scan inputs for hold from 40 ps and no longer pads those paths; flat timing on it, after the grade's top is signed off on it, has not been run yet, and `flat_timing_1g` stays in signoff/pending. At the grade's top, repair holds one net as routed because its stored guide misses a pin (runs/grade_closure.rst, class 4).
+- At the grade's top, repair holds one net as routed because its stored guide misses a pin (runs/grade_closure.rst, class 4).
 - No release of the repaired design has been made, and release 1.2 carries both faults. The spare maps, the hand-off views, the window DRC and the GDS checks have not been made on the rebuilt levels.
 - Sign-off's DRC checks a draw of windows in each run, and no practicable number of `--seed` draws covers every window: six slice draws reached 64 of 80 windows and two top draws 125 of 468, and the windows over the SRAMs and fill are drawn in under 4% of draws (runs/drc_windows.rst). Under signoff 1.6d the draw is unchanged and its help says the same. This stays in signoff/pending as a `tool:` row, and the `signoff` command notes that nothing fails under it, since its drc passes on the windows it draws. The own check `make check-drc-cover` stands in for the windows left; it does not judge the rules that sign-off counts as a stock block's, and it judges latch-up by the rule's text over the whole die, since the flow's deck can't run that rule over a die (design review LT25).
 - In release 1.2, after C the slice has 219 of its 322 spares, but none of the NAND2, NOR2 and inverters of its west half: its covered logic is up to 56.7 um from a free inverter, and the sweep up to 57.8 um (runs/c_reach.rst). A later stepping there has to use stand-ins, as C did.
