@@ -155,13 +155,13 @@ $(addprefix compare-,$(LEVELS)): compare-%: checks/gds_compare.py
 $(addprefix compare-c-,$(LEVELS)): compare-c-%: checks/gds_compare.py
 	$(call compare_level,c,$*,$(COMPARE)/$*_c.txt)
 
-# The top without its slices: each stepping keeps the top's own layout on
-# every layer, and the slices stand where they did.
+# The top without its slices: each stepping keeps A's top layout on every
+# layer, and the slices stand where they did.
 define compare_top_own
 	@mkdir -p $(COMPARE)
-	@echo "== compare rre_top outside its slices, $(call stepping_letter,$(ECO_FROM_$(1))) against $(call stepping_letter,$(1))"
-	@$(PYTHON_KLAYOUT) checks/gds_compare.py --layers $(KIT_LAYERS) --names $(call compare_names,$(1)) --leave-out rre_slice \
-	  $(call level_dir,rre_top,$(ECO_FROM_$(1)))/12_final.gds $(call level_dir,rre_top,$(1))/12_final.gds \
+	@echo "== compare rre_top outside its slices, $(call stepping_letter,$(TOP_FROM_$(1))) against $(call stepping_letter,$(1))"
+	@$(PYTHON_KLAYOUT) checks/gds_compare.py --layers $(KIT_LAYERS) --names $(call stepping_letter,$(TOP_FROM_$(1))),$(call stepping_letter,$(1)) --leave-out rre_slice \
+	  $(call level_dir,rre_top,$(TOP_FROM_$(1)))/12_final.gds $(call level_dir,rre_top,$(1))/12_final.gds \
 	  > $(2) 2>&1; status=$$?; grep "^gds_compare" $(2); exit $$status
 endef
 compare-top-own: checks/gds_compare.py
