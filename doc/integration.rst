@@ -5,7 +5,7 @@ Wanaka-RRE reaches the NIC top as one hardened macro, ``rre_top``, which holds f
 
 We hand off the slice's views as well as the top's, because timing across the two levels needs the slice's netlist and parasitics (What the views leave out).
 
-Both levels of A pass sign-off, and flat timing across them meets setup and hold (signoff-6aa15d5, own-6aa15d5). Both levels of B pass sign-off against A's final layout, with flat timing met (signoff-b-94c2262), and both levels of C against B's (signoff-c-65e57a9). Every figure below comes from the run it names, and the table of runs lists them all.
+After the quarantine repair, both levels of every stepping pass sign-off, and flat timing across them meets setup and hold: A (repair-0006176, repair2-aeec702, flat-aeec702), B on A's final layout (repair2-886f861, flat-886f861) and C with its slice built anew (repair3-b0d3455, flat-c-b0d3455). Figures below that name signoff-6aa15d5, signoff-b-94c2262 or signoff-c-65e57a9 are release 1.2's, made before the repair. Every figure below comes from the run it names, and the table of runs lists them all.
 
 Views
 -----
@@ -284,9 +284,9 @@ At the top the four slices are the new stepping's, so the plain compare counts t
 Spare map
 ---------
 
-``make spare-map`` writes the map of each level into doc/ (``rre_slice_spares.csv`` and ``rre_top_spares.csv``), so that a later stepping starts from it. The committed maps are those of release 1.2, whose C was a metal-only ECO on B's slice, made from the build of signoff-c-65e57a9. C's slice is now built anew with its own spares, all free, and the maps have not been written again since. Each row is one spare instance (named ``spare_*``) with its type, master, placement in um as in the DEF, and its state: free, taken by B for the gate and output net that B's ECO list names, or the tie cell of its cluster. The last two columns give its distance, along x plus y, to the nearest covered logic and whether that is within 15 um. The covered logic is the same as for the spare check: the merge, retire, range and placement FIFO control of the slice, and the placement output registers and both merges at the top (Wanaka-RRE plan, Test structures), without the buffers that repair added.
+``make spare-map`` writes the map of each level into doc/ (``rre_slice_spares.csv`` and ``rre_top_spares.csv``), so that a later stepping starts from it. The committed maps are the C stepping's after the quarantine repair, made from the build of repair3-b0d3455. C's slice is built anew, so all its spares are free: 47 of each type, every type within 10.9 um of the covered logic, and at the top 84 of each type within 11.9 um. Each row is one spare instance (named ``spare_*``) with its type, master, placement in um as in the DEF, and its state: free, taken by B for the gate and output net that B's ECO list names, or the tie cell of its cluster. The last two columns give its distance, along x plus y, to the nearest covered logic and whether that is within 15 um. The covered logic is the same as for the spare check: the merge, retire, range and placement FIFO control of the slice, and the placement output registers and both merges at the top (Wanaka-RRE plan, Test structures), without the buffers that repair added.
 
-Each ECO's list names only the spares that it took, so the map of a stepping reads the lists of every stepping since A (B's and C's for ``SPARE_MAP_STEPPING=c``) and gives each taken spare the stepping that took it. The map fails when the database and those lists disagree, for example a listed spare that is still free, a connected spare that no list names, or a spare that two lists name. Its summary gives, for each type, the free spares, those taken, and the worst distance from the covered logic to a free one. In A every spare is free, and every type stands within 11.6 um of the slice's covered logic and 11.2 um of the top's. B took 84 of the slice's 322 spares (22 NAND2, 24 NOR2, 29 inverters, 4 AOI22, 5 OAI22) and none at the top. After B the slice keeps 238 free spares, but the covered logic nearest ``u_range`` is up to 45.6 um from a free NAND2, 49.3 um from a NOR2, 56.7 um from an inverter, 16.0 um from an AOI22 and 20.5 um from an OAI22, so a later stepping that changes that logic again needs longer wires or more spares. Release 1.2's C took 19 more, all stand-ins of the types that it maps onto (8 AOI22, 6 OAI22 and 5 XNOR2), because B had left no NAND2, NOR2 or inverter near the sweep. After C the slice keeps 219: the covered logic is up to 45.6 um from a free NAND2, 49.3 um from a NOR2, 56.7 um from an inverter, 32.9 um from an AOI22, 33.3 um from an OAI22 and 16.3 um from an XNOR2, and the sweep, the stall register and the settings registers, which the map does not cover, up to 44.3, 50.6, 57.8, 28.0, 28.5 and 16.2 um. The spare flops are untouched, within 11.1 um. The top keeps all 588 logic spares, each type within 11.6 um.
+Each ECO's list names only the spares that it took, so the map of a stepping reads the lists of every stepping since A (B's and C's for ``SPARE_MAP_STEPPING=c``) and gives each taken spare the stepping that took it. The map fails when the database and those lists disagree, for example a listed spare that is still free, a connected spare that no list names, or a spare that two lists name. Its summary gives, for each type, the free spares, those taken, and the worst distance from the covered logic to a free one. In A every spare is free, and every type stands within 11.6 um of the slice's covered logic and 11.2 um of the top's. B took 84 of the slice's 322 spares (22 NAND2, 24 NOR2, 29 inverters, 4 AOI22, 5 OAI22) and none at the top. After B the slice keeps 238 free spares, but the covered logic nearest ``u_range`` is up to 45.6 um from a free NAND2, 49.3 um from a NOR2, 56.7 um from an inverter, 16.0 um from an AOI22 and 20.5 um from an OAI22, so a later stepping that changes that logic again needs longer wires or more spares. Release 1.2's C, a metal-only ECO on B's slice, took 19 more, all stand-ins of the types that it maps onto (8 AOI22, 6 OAI22 and 5 XNOR2), because B had left no NAND2, NOR2 or inverter near the sweep. After it the slice kept 219: the covered logic was up to 45.6 um from a free NAND2, 49.3 um from a NOR2, 56.7 um from an inverter, 32.9 um from an AOI22, 33.3 um from an OAI22 and 16.3 um from an XNOR2, and the sweep, the stall register and the settings registers, which the map does not cover, up to 44.3, 50.6, 57.8, 28.0, 28.5 and 16.2 um. The spare flops were untouched, within 11.1 um, and the top kept all 588 logic spares, each type within 11.6 um.
 
 The 1 GHz grade
 ---------------

@@ -181,9 +181,26 @@ Flat timing of the grade (own check on the sign-off runs' netlists and parasitic
 
 The worst setup path at SS is the slice's own (``u_merge/same_row_q_reg`` to ``u_place/s5_duplicate_reg``, as in the slice's run), and the scan inputs into the slices, -1.3 ps before, are no longer among the worst. The worst hold path at FF runs from ``cpl_ready`` into the top's ``u_cpl_merge/out_record_q[45]_reg``.
 
-C's top on the new slices and flat timing of C are the next runs.
+C's top is a copy of A's final top with the four C slices in its GDS, and it signed off on their views:
+
+================ =================== ========================================================= ==========================
+level            run                 verdict and figures                                       before
+================ =================== ========================================================= ==========================
+``rre_top_c``    repair3-b0d3455     SIGNOFF PASS. Setup +60.2 ps SS, +212.6 ps TT, +286.0 ps  not signed off after the
+                                     FF; hold +37.0 ps SS, +10.8 ps FF; clock slew 59.1 ps; IR repair (eco-c-e760ce2)
+                                     1.86% VDD and 1.74% VSS; 123.8 mW; 28,836 cells, 79.4%;
+                                     mutants 93.3% and control 100% (survivors 6 and 13);
+                                     ``[frozen]`` 24 of 24, no cell of the top added, moved,
+                                     removed or resized against A's
+================ =================== ========================================================= ==========================
+
+Flat timing of C (run flat-c-b0d3455) meets setup and hold at SS and FF: setup +22.2 ps at SS, the slice's own worst path (``u_place/s5_id[3]_reg`` to ``u_retire/record[3][4]_reg``), +57.8 ps into the slices; hold +29.9 ps at SS and +1.9 ps at FF, the latter from ``desc3_data[37]`` into the crossbar's lane register, the top's own path that A's flat timing reads at +2.7 ps (flat-aeec702). C's own checks pass (run own-c-b0d3455, ``make check-own-c``): scan shift through its 4 chains of 2,998 flops, SLVT share 3.9% in the slice, 2.3% at the top and 3.4% over the die, and the IR split (2.70% VDD and 2.57% VSS in all). The scripts are the same as A's, whose bad inputs fail them (``make check-own-bad``). The compare of A's top against C's outside the slices finds no layer that differs (run compare-c-48dbb3e, ``make compare-top-own-c``).
+
+Sign-off's DRC in these runs still checked a draw of the windows (36 of the slice's 80, 94 of the top's 468, and 36 of 88 and 98 of 486 in the grade), so its ``tool:`` row stays.
+
+The grade's hand-off views were written again from its new sign-off runs and read back in every mode at every corner (``make GRADE=1g handoff``, run views-1g-8c7381d), and ``make GRADE=1g check-handoff-bad`` failed on its two damaged copies as it should.
 
 Not run
 -------
 
-The spare maps, the hand-off views, the window DRC and the GDS checks were not run on the rebuilt levels, and no release of the repaired design has been made. Release 1.2's digests (runs/release_1.1.sha256, runs/release_1.2_gds.sha256) no longer apply, since every level changed. CI passes in a clean clone with an empty HOME in 17 min 53 s with the top bench's new step (ci-9ee5a14).
+The spare maps in doc/ were written again for C after the third pass (``make spare-map SPARE_MAP_STEPPING=c`` on the build of repair3-b0d3455). The hand-off views of A, B and C, the grade's spare maps, and the window DRC and the GDS checks of every level were not run on the rebuilt levels, and no release of the repaired design has been made. Release 1.2's digests (runs/release_1.1.sha256, runs/release_1.2_gds.sha256) no longer apply, since every level changed. CI passes in a clean clone with an empty HOME in 17 min 53 s with the top bench's new step (ci-9ee5a14).

@@ -90,6 +90,7 @@ repair3-b0d3455    slice C  whole    +0.022       0           +0.009     0      
 repair3-1g-d63eeb3 slice 1G whole    +0.005       0           -0.029     0          - [42]_    56.8 3,054.2
 repair3-1g-01b4cbd slice 1G whole    +0.005       0           +0.008     0          0 [43]_    56.8 3,054.2
 repair3-1g-01b4cbd top 1G   whole    +0.017       0           +0.009     0          0 [44]_    80.0 3,895.9
+repair3-b0d3455    top C    whole    +0.060       0           +0.011     0          0 [45]_    79.4 3,845.8
 ================== ======== ======== ============ =========== ========== ========== ========== ==== ==================
 
 .. [1] after the twelfth detailed-route iteration, still falling by 30 to 40 an iteration, when the run was stopped with the session. The top reached 4,488 after its second iteration and was stopped too.
@@ -375,6 +376,15 @@ ci-48abefd        ``.ci/run`` in a clean clone with an empty HOME passes in   (t
 flat-1g-01b4cbd   flat timing of the grade with its slice's scan inputs timed  repair.rst
                   from 40 ps for hold: setup +4.9 ps SS, +140.9 ps FF, hold
                   +30.1 ps SS, +7.8 ps FF; met
+flat-c-b0d3455    flat timing of C on its new slices: setup +22.2 ps SS,      repair.rst
+                  +282.4 ps FF, hold +29.9 ps SS, +1.9 ps FF; met
+own-c-b0d3455     ``make check-own-c``: scan shift through C's 4 chains, SLVT repair.rst
+                  share 3.9%, 2.3% and 3.4% over the die, IR split 2.70%;
+                  pass
+compare-c-48dbb3e A's top against C's outside the slices: no layer differs    repair.rst
+views-1g-8c7381d  ``make GRADE=1g handoff`` on the grade's new sign-off runs: repair.rst
+                  every view read back in every mode at every corner; the
+                  bad copies fail
 ================= =========================================================== =====================================
 
 .. [14] ``make signoff`` in a clean clone; the same 24 passes and markers as pd-cd2a309, since the slice's files did not change (closure_third.rst).
@@ -408,3 +418,4 @@ flat-1g-01b4cbd   flat timing of the grade with its slice's scan inputs timed  r
 .. [42] the grade's slice with its scan inputs at 40 ps in the functional SDC alone; sign-off stopped after its SDC check failed that against a budget of 0 and hold in shift missed by 28.7 ps on ``scan_in[3]`` (repair.rst, Third pass).
 .. [43] SIGNOFF PASS, both modes, every corner, recorded; the layout of repair3-1g-d63eeb3 (repair.rst, Third pass).
 .. [44] SIGNOFF PASS, both modes, every corner, recorded; built again on the slice of repair3-1g-01b4cbd, 1,726 delay cells (repair.rst, Third pass).
+.. [45] SIGNOFF PASS, both modes, every corner, recorded; A's top layout with four C slices built on every layer, ``[frozen]`` against A's top (repair.rst, Third pass).

@@ -102,16 +102,16 @@ rre_top_b,timed_endpoints,24311
 rre_top_b,wire_length_um,371811
 rre_top_c,bench_descriptor_rate_gps,3.2
 rre_top_c,bench_max_latency_cycles,7
-rre_top_c,cell_area_um2,3725.73
+rre_top_c,cell_area_um2,3845.82
 rre_top_c,core_area_um2,42028.7
 rre_top_c,die_area_um2,43856.9
 rre_top_c,excepted_endpoints,1648
 rre_top_c,exceptions,13
-rre_top_c,hold_slack_ns,0.00368
+rre_top_c,hold_slack_ns,0.01077
 rre_top_c,max_delays_ns,1.25
 rre_top_c,period_ns,1.25
-rre_top_c,power_mw,123.678
-rre_top_c,setup_slack_ns,0.057106
+rre_top_c,power_mw,123.831
+rre_top_c,setup_slack_ns,0.060247
 rre_top_c,synth_cells,19907
 rre_top_c,timed_endpoints,24311
-rre_top_c,wire_length_um,370244
+rre_top_c,wire_length_um,371811

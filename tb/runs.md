@@ -272,6 +272,8 @@ Sign-off's bench and mutants checks on the grade's top (`signoff run signoff/rre
 |---|---|---|---|---|
 | repair-1g-0006176 | pass | 90.0%, 27 of 30 | 100% | 6, 12, 13 |
 | mut-1g-2d2db7e | pass, 16 of 16 items | 93.3%, 28 of 30 (90.0% by the twelve alone) | 100%, 20 of 20 | 6, 13 |
+| repair3-1g-01b4cbd | pass | 93.3%, 28 of 30 | 100% | 6, 13 |
+| repair3-b0d3455 (C's top) | pass | 93.3%, 28 of 30 (90.0% by the twelve alone) | 100% | 6, 13 |
 
 Survivor 12 is caught by `test=expiry,seed=5,stepping=c` ("desc3_ready held a descriptor back in 146 cycles while slice 3 read 120 rows, the pipeline held still without a read"). Survivors 6 and 13 are the known ones, the reissue merge's round-robin bit and the register file's handshake (12 at the freeze). Coverage, gate-level runs and the other levels' mutants were not run on this bench, and the slice bench was not changed.
 
@@ -304,3 +306,5 @@ Survivors at the freeze (bench-1g-27b4cfa). The benches were locked then, so non
 | top | 12 | the register file's handshake after a core reset, A's known survivor |
 
 After the repair, sign-off's draw on the rebuilt levels left these (repair-1g-b565404, repair-1g-0006176). At the slice, 14 and 105 (the sweep pointer's reset bit, 103 above) are left, and 101, the descriptor that S3 takes next left out of the sweep's rule, is caught by the slice's `expiry` run. At the top, 6 and 13 (the register file's handshake, 12 above) are left, and survivor 12 is new: `accept` stuck at 0 in `u_slice3.u_ingress.entering_valid`, the same change as the slice's 101 in one slice. No run at the top's ports caught it then, because the lane and crossbar registers absorbed the cycles that the sweep took, so a held descriptor slot was not seen at `descN_ready`. The read step at the end of the top's `expiry` run now catches it (Slots lost without a read at the top, above, run mut-1g-2d2db7e).
+
+The third pass's runs drew the same survivors. C's slice, built on every layer (repair3-b0d3455), read 96.7% and 100% in control with survivor 14 alone, and the grade's slice (repair3-1g-01b4cbd) 96.7% and 95% in control with survivors 14 and 105.
