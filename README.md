@@ -23,7 +23,7 @@ The specification is in doc/: [the plan](doc/plan.rst) (architecture, pipeline, 
 | `rre_slice_1g` | **SIGNOFF PASS**; setup +4.9 ps SS, hold +8.4 ps FF, its scan inputs timed for hold from 40 ps | repair3-1g-01b4cbd |
 | `rre_top_1g` | **SIGNOFF PASS**; setup +16.8 ps SS, hold +8.9 ps FF; its ECO times the scan inputs into the slices at 550 ps; flat timing across the grade met (setup +4.9 ps SS, hold +7.8 ps FF, run flat-1g-01b4cbd) | repair3-1g-01b4cbd |
 
-A second pass mended the first rebuild's misses at their causes (runs/repair.rst, Second pass). A's top ECO now runs with repair on: it balances the slices' clocks against the top's registers, repairs hold with delay cells to 17 ps and keeps 40 ps of setup against the slice views, which the scan inputs into the slices need because the views read them about 55 ps better than flat timing does. B's ECO reads a net that a weak gate drives over a long span through a tap inverter at the driver, which mends B's slew. A's own checks pass on the new top (scan shift through every chain, SLVT share 4.1% and 2.3%, the IR split, spare distance at both levels and the floorplan check, each failing on its bad input as it should, run own-aeec702). Flat timing meets setup and hold at SS and FF for A (setup +4.2 ps SS, hold +2.7 ps FF, run flat-aeec702) and for B (+0.5 ps, +4.4 ps, run flat-886f861). The layer compare of A against B passes at both levels: no front-end layer differs, 9 interconnect layers do inside the slices, and nothing differs outside them (run compare-886f861), so B stays metal-only. The grade's top signs off again with its ECO timing the scan inputs into the slices at 550 ps, and flat timing across the grade now misses setup by 1.3 ps where the first rebuild missed by 41.5 ps (runs repair2-1g-886f861, flat-1g-886f861). The hand-off views, the window DRC and the GDS checks have not been made on the rebuilt levels. What is still open stands in signoff/pending.
+A second pass mended the first rebuild's misses at their causes (runs/repair.rst, Second pass). A's top ECO now runs with repair on: it balances the slices' clocks against the top's registers, repairs hold with delay cells to 17 ps and keeps 40 ps of setup against the slice views, which the scan inputs into the slices need because the views read them about 55 ps better than flat timing does. B's ECO reads a net that a weak gate drives over a long span through a tap inverter at the driver, which mends B's slew. A's own checks pass on the new top (scan shift through every chain, SLVT share 4.1% and 2.3%, the IR split, spare distance at both levels and the floorplan check, each failing on its bad input as it should, run own-aeec702). Flat timing meets setup and hold at SS and FF for A (setup +4.2 ps SS, hold +2.7 ps FF, run flat-aeec702) and for B (+0.5 ps, +4.4 ps, run flat-886f861). The layer compare of A against B passes at both levels: no front-end layer differs, 9 interconnect layers do inside the slices, and nothing differs outside them (run compare-886f861), so B stays metal-only. The grade's top signs off again with its ECO timing the scan inputs into the slices at 550 ps, and flat timing across the grade then missed setup by 1.3 ps, where the first rebuild missed by 41.5 ps, which the third pass below closes (runs repair2-1g-886f861, flat-1g-886f861). The hand-off views, the window DRC and the GDS checks have not been made on the rebuilt levels. What is still open stands in signoff/pending.
 
 A third pass (runs/repair.rst, Third pass) builds C's slice on every layer, because its repaired patch needs more NAND2 and NOR2 spares than B's slice leaves and the metal-only rule binds B alone. C's slice keeps A's floorplan, pins, outline and LEF, takes the grade's clock tree and ECO scripts, and moves each SRAM clock buffer to within 2 um of a strap that reaches its row, which took its static drop from 1.09% to 0.84%. C's top is A's top with four C slices and signs off, flat timing of C meets setup and hold at SS and FF, and C's own checks pass (scan shift through its chains, SLVT share 3.9% and 2.3%, the IR split at 2.70%, run own-c-b0d3455). The grade slice's scan inputs are timed for hold from 40 ps, the least delay over the top's route, so that the slice no longer pads their paths to the chain heads with hold buffers. CI passes in a clean clone with an empty HOME in 18 minutes 13 seconds (ci-48abefd).
 
