@@ -198,9 +198,9 @@ Flat timing of C (run flat-c-b0d3455) meets setup and hold at SS and FF: setup +
 
 Sign-off's DRC in these runs still checked a draw of the windows (36 of the slice's 80, 94 of the top's 468, and 36 of 88 and 98 of 486 in the grade), so its ``tool:`` row stays.
 
-The grade's hand-off views were written again from its new sign-off runs and read back in every mode at every corner (``make GRADE=1g handoff``, run views-1g-8c7381d), and ``make GRADE=1g check-handoff-bad`` failed on its two damaged copies as it should.
+C's hand-off views were written from its sign-off runs and read back in every mode at every corner (``make handoff-c``, run views-c-cc150a7). The grade's hand-off views were written again from its new sign-off runs and read back in every mode at every corner (``make GRADE=1g handoff``, run views-1g-8c7381d), and ``make GRADE=1g check-handoff-bad`` failed on its two damaged copies as it should.
 
 Not run
 -------
 
-The spare maps in doc/ were written again for C after the third pass (``make spare-map SPARE_MAP_STEPPING=c`` on the build of repair3-b0d3455). The hand-off views of A, B and C, the grade's spare maps, and the window DRC and the GDS checks of every level were not run on the rebuilt levels, and no release of the repaired design has been made. Release 1.2's digests (runs/release_1.1.sha256, runs/release_1.2_gds.sha256) no longer apply, since every level changed. CI passes in a clean clone with an empty HOME in 17 min 53 s with the top bench's new step (ci-9ee5a14).
+The spare maps in doc/ were written again for C after the third pass (``make spare-map SPARE_MAP_STEPPING=c`` on the build of repair3-b0d3455). The hand-off views of A and B, the grade's spare maps, and the window DRC and the GDS checks of every level were not run on the rebuilt levels, and no release of the repaired design has been made. Release 1.2's digests (runs/release_1.1.sha256, runs/release_1.2_gds.sha256) no longer apply, since every level changed. CI passes in a clean clone with an empty HOME in 17 min 53 s with the top bench's new step (ci-9ee5a14).

@@ -382,6 +382,8 @@ own-c-b0d3455     ``make check-own-c``: scan shift through C's 4 chains, SLVT re
                   share 3.9%, 2.3% and 3.4% over the die, IR split 2.70%;
                   pass
 compare-c-48dbb3e A's top against C's outside the slices: no layer differs    repair.rst
+views-c-cc150a7   ``make handoff-c`` on C's sign-off runs: every view of both   repair.rst
+                  levels read back in every mode at every corner
 views-1g-8c7381d  ``make GRADE=1g handoff`` on the grade's new sign-off runs: repair.rst
                   every view read back in every mode at every corner; the
                   bad copies fail

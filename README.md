@@ -23,7 +23,7 @@ The specification is in doc/: [the plan](doc/plan.rst) (architecture, pipeline, 
 | `rre_slice_1g` | **SIGNOFF PASS**; setup +4.9 ps SS, hold +8.4 ps FF, its scan inputs timed for hold from 40 ps | repair3-1g-01b4cbd |
 | `rre_top_1g` | **SIGNOFF PASS**; setup +16.8 ps SS, hold +8.9 ps FF; its ECO times the scan inputs into the slices at 550 ps; flat timing across the grade met (setup +4.9 ps SS, hold +7.8 ps FF, run flat-1g-01b4cbd) | repair3-1g-01b4cbd |
 
-A second pass mended the first rebuild's misses at their causes (runs/repair.rst, Second pass). A's top ECO now runs with repair on: it balances the slices' clocks against the top's registers, repairs hold with delay cells to 17 ps and keeps 40 ps of setup against the slice views, which the scan inputs into the slices need because the views read them about 55 ps better than flat timing does. B's ECO reads a net that a weak gate drives over a long span through a tap inverter at the driver, which mends B's slew. A's own checks pass on the new top (scan shift through every chain, SLVT share 4.1% and 2.3%, the IR split, spare distance at both levels and the floorplan check, each failing on its bad input as it should, run own-aeec702). Flat timing meets setup and hold at SS and FF for A (setup +4.2 ps SS, hold +2.7 ps FF, run flat-aeec702) and for B (+0.5 ps, +4.4 ps, run flat-886f861). The layer compare of A against B passes at both levels: no front-end layer differs, 9 interconnect layers do inside the slices, and nothing differs outside them (run compare-886f861), so B stays metal-only. The grade's top signs off again with its ECO timing the scan inputs into the slices at 550 ps, and flat timing across the grade then missed setup by 1.3 ps, where the first rebuild missed by 41.5 ps, which the third pass below closes (runs repair2-1g-886f861, flat-1g-886f861). The hand-off views, the window DRC and the GDS checks have not been made on the rebuilt levels. What is still open stands in signoff/pending.
+A second pass mended the first rebuild's misses at their causes (runs/repair.rst, Second pass). A's top ECO now runs with repair on: it balances the slices' clocks against the top's registers, repairs hold with delay cells to 17 ps and keeps 40 ps of setup against the slice views, which the scan inputs into the slices need because the views read them about 55 ps better than flat timing does. B's ECO reads a net that a weak gate drives over a long span through a tap inverter at the driver, which mends B's slew. A's own checks pass on the new top (scan shift through every chain, SLVT share 4.1% and 2.3%, the IR split, spare distance at both levels and the floorplan check, each failing on its bad input as it should, run own-aeec702). Flat timing meets setup and hold at SS and FF for A (setup +4.2 ps SS, hold +2.7 ps FF, run flat-aeec702) and for B (+0.5 ps, +4.4 ps, run flat-886f861). The layer compare of A against B passes at both levels: no front-end layer differs, 9 interconnect layers do inside the slices, and nothing differs outside them (run compare-886f861), so B stays metal-only. The grade's top signs off again with its ECO timing the scan inputs into the slices at 550 ps, and flat timing across the grade then missed setup by 1.3 ps, where the first rebuild missed by 41.5 ps, which the third pass below closes (runs repair2-1g-886f861, flat-1g-886f861). What is still open stands in signoff/pending.
 
 A third pass (runs/repair.rst, Third pass) builds C's slice on every layer, because its repaired patch needs more NAND2 and NOR2 spares than B's slice leaves and the metal-only rule binds B alone. C's slice keeps A's floorplan, pins, outline and LEF, takes the grade's clock tree and ECO scripts, and moves each SRAM clock buffer to within 2 um of a strap that reaches its row, which took its static drop from 1.09% to 0.84%. C's top is A's top with four C slices and signs off, flat timing of C meets setup and hold at SS and FF, and C's own checks pass (scan shift through its chains, SLVT share 3.9% and 2.3%, the IR split at 2.70%, run own-c-b0d3455). The grade slice's scan inputs are timed for hold from 40 ps, the least delay over the top's route, so that the slice no longer pads their paths to the chain heads with hold buffers. CI passes in a clean clone with an empty HOME in 18 minutes 13 seconds (ci-48abefd).
 
@@ -103,7 +103,7 @@ Release 1.2's figures, before the repair:
 | clock tree | slew at most 60 ps at TT; port registers within 62.5 ps of the mean | slew 56.7 ps, latency 246 ps, skew 72 ps | slew 25.5 ps, latency 399 ps, port registers within 30.7 ps | slew 56.8 ps, latency 246 ps, skew 72 ps | as A | slew 56.8 ps, latency 246 ps, skew 73 ps | as A | release-4605d34 |
 | spares | a later stepping starts from the map | 322 free | 588 free | 238 free; the covered logic no longer has a free NAND2, NOR2, inverter, AOI22 and OAI22 within 15 um everywhere | 588 free | 219 free; the covered logic up to 45.6, 49.3 and 56.7 um from a free NAND2, NOR2 and inverter, 16.3 um from an XNOR2 | 588 free | make spare-map on the build of signoff-b-94c2262 (doc/rre_slice_spares.csv, doc/rre_top_spares.csv); make spare-map SPARE_MAP_STEPPING=c on the build of signoff-c-65e57a9 |
 
-Closed with the repair: the RTL change at every stepping and the grade, a test of each fault in both benches, the reference model's and the protocol models' quarantine rule, sign-off of A, B, C and the grade at both levels on levels built again, flat timing of A, B, C and the grade, the layer compare of A against B, C's own checks, C's spare maps and the grade's hand-off views (runs/repair.rst).
+Closed with the repair: the RTL change at every stepping and the grade, a test of each fault in both benches, the reference model's and the protocol models' quarantine rule, sign-off of A, B, C and the grade at both levels on levels built again, flat timing of A, B, C and the grade, the layer compare of A against B, C's own checks, C's spare maps and the hand-off views of C and the grade (runs/repair.rst).
 
 Closed for release 1.2, before the repair: the specification, the protocol models, the reference model, the RTL of every unit, both testbenches with every review case and bench runs that write each setting in mid-traffic, the constraints of both modes (the shift mode times `scan_en` against the tester's budgets), scan chains and their shift simulation, spares, both clock trees, routing to no marker at both levels, and sign-off of both levels from a clean checkout (runs/closure_third.rst). The B stepping: its RTL as patches on A's, its benches, the ECO as scripted stages (cones proved by SAT, 49 gates on 84 spares, the touched nets rerouted by the whole slice's router to no marker), sign-off of both B levels, the layer compare and the spare maps after B (runs/b_eco.rst). The C stepping: its patch, the interface's C section, the reference model and both benches with `+stepping=c`, its reach in B's slice (runs/c_reach.rst), the ECO as the same scripted stages with the base stepping as a parameter, sign-off of both C levels, flat timing of C, the layer compare of B against C and the spare maps after C (runs/c_eco.rst). The hand-off views of all three steppings at both levels, with their check passing on each and failing on a copy that lacks a view or whose shift SDC reads only at SS (doc/integration.rst). The hand-off GDS as a mask of drawing layers reads it, with the pin count, the compare against release 1.1 and the DRC of the pin joins (runs/mask_gds.rst). The trace of the top's layer-compare counts and a compare of the top without its slices (runs/compare_trace.rst). Thread counts pinned per stage, and every stage, the GDS included, reruns on content. CI passes in a clean clone with an empty HOME in 6 minutes 56 seconds on an idle machine (ci-0a5cbdd), and in 16 minutes 29 seconds with the release run's build beside it (ci-4605d34).
 
@@ -114,7 +114,7 @@ At the grade's top, survivor 12 of the repaired levels' draw (`u_slice3.u_ingres
 Open:
 
 - At the grade's top, repair holds one net as routed because its stored guide misses a pin (runs/grade_closure.rst, class 4).
-- No release of the repaired design has been made, and release 1.2 carries both faults. The hand-off views, the window DRC and the GDS checks have not been made on the rebuilt levels.
+- No release of the repaired design has been made, and release 1.2 carries both faults. The hand-off views of C and of the grade were written from their new sign-off runs and pass their check (views-c-cc150a7, views-1g-8c7381d); those of A and B, the window DRC and the GDS checks have not been made on the rebuilt levels.
 - Sign-off's DRC checks a draw of windows in each run, and no practicable number of `--seed` draws covers every window: six slice draws reached 64 of 80 windows and two top draws 125 of 468, and the windows over the SRAMs and fill are drawn in under 4% of draws (runs/drc_windows.rst). Under signoff 1.6d the draw is unchanged and its help says the same. This stays in signoff/pending as a `tool:` row, and the `signoff` command notes that nothing fails under it, since its drc passes on the windows it draws. The own check `make check-drc-cover` stands in for the windows left; it does not judge the rules that sign-off counts as a stock block's, and it judges latch-up by the rule's text over the whole die, since the flow's deck can't run that rule over a die (design review LT25).
 - The spare maps in doc/ are C's after the repair (`make spare-map SPARE_MAP_STEPPING=c` on the build of repair3-b0d3455). C's slice is built anew, so every spare is free, 47 of each type within 10.9 um of the covered logic, and the top keeps 84 of each type within 11.9 um. The sweep, the stall register and the settings registers, which C changed, lie outside the spare grid's covered logic, as they did in release 1.2 (design review LT19).
 - At C's top one mutant survives, in the reissue merge's round-robin bit. It changes only the order between slices, which the interface leaves free, and no test at the ports catches it (tb/runs.md).
